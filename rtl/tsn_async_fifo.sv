@@ -1,0 +1,144 @@
+// ----------------------------------------------------------------------------
+// tsn_async_fifo.sv
+// Dual-clock FIFO with Gray pointers and reset handshake
+// ----------------------------------------------------------------------------
+
+module tsn_async_fifo #(
+  parameter int WIDTH     = 8,
+  parameter int ADDR_BITS = 2
+) (
+  // Write side
+  input  logic               wr_clk,
+  input  logic               wr_rst_n,
+  input  logic               wr_valid,
+  output logic               wr_ready,
+  input  logic [WIDTH-1:0]   wr_data,
+  output logic [ADDR_BITS:0] wr_free,
+  output logic               wr_peer_alive,
+
+  // Read side
+  input  logic               rd_clk,
+  input  logic               rd_sync_clk,
+  input  logic               rd_rst_n,
+  output logic               rd_valid,
+  input  logic               rd_ready,
+  output logic [WIDTH-1:0]   rd_data,
+  output logic               rd_peer_alive
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  function automatic logic [ADDR_BITS:0] gray_to_binary(input logic [ADDR_BITS:0] gray);
+    logic [ADDR_BITS:0] binary;
+    binary[ADDR_BITS] = gray[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // Peer reset chains
+  // A reset of either side clears both pointers at once, and each side
+  // stays cleared until two of its own edges after the other side leaves
+  // reset. The far side therefore reads as empty, or full, meanwhile.
+  logic wr_alive_stage1;
+  logic rd_alive_stage1;
+  logic wr_active_n;
+  logic rd_active_n;
+
+  always_ff @(posedge wr_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_alive_stage1 <= 1'b0;
+      wr_peer_alive   <= 1'b0;
+    end else begin
+      wr_alive_stage1 <= 1'b1;
+      wr_peer_alive   <= wr_alive_stage1;
+    end
+  end
+
+  always_ff @(posedge rd_sync_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_alive_stage1 <= 1'b0;
+      rd_peer_alive   <= 1'b0;
+    end else begin
+      rd_alive_stage1 <= 1'b1;
+      rd_peer_alive   <= rd_alive_stage1;
+    end
+  end
+
+  assign wr_active_n = wr_rst_n & wr_peer_alive;
+  assign rd_active_n = rd_rst_n & rd_peer_alive;
+
+  // Write side
+  logic [ADDR_BITS:0] wr_binary;
+  logic [ADDR_BITS:0] wr_gray;
+  logic [ADDR_BITS:0] rd_gray_stage1;
+  logic [ADDR_BITS:0] rd_gray_wr;
+  logic [ADDR_BITS:0] rd_binary_wr;
+  logic [ADDR_BITS:0] wr_binary_next;
+  logic               wr_push;
+
+  assign rd_binary_wr   = gray_to_binary(rd_gray_wr);
+  assign wr_free        = (ADDR_BITS+1)'(DEPTH) - (wr_binary - rd_binary_wr);
+  assign wr_ready       = wr_peer_alive & (wr_free != '0);
+  assign wr_push        = wr_valid & wr_ready;
+  assign wr_binary_next = wr_binary + 1'b1;
+
+  always_ff @(posedge wr_clk or negedge wr_active_n) begin
+    if (!wr_active_n) begin
+      wr_binary      <= '0;
+      wr_gray        <= '0;
+      rd_gray_stage1 <= '0;
+      rd_gray_wr     <= '0;
+    end else begin
+      rd_gray_stage1 <= rd_gray;
+      rd_gray_wr     <= rd_gray_stage1;
+      if (wr_push) begin
+        wr_binary <= wr_binary_next;
+        wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
+      mem[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+    end
+  end
+
+  // Read side
+  // The write pointer is synchronised on the free-running clock, so that
+  // rd_valid can wake a gated reader.
+  logic [ADDR_BITS:0] rd_binary;
+  logic [ADDR_BITS:0] rd_gray;
+  logic [ADDR_BITS:0] wr_gray_stage1;
+  logic [ADDR_BITS:0] wr_gray_rd;
+  logic [ADDR_BITS:0] rd_binary_next;
+
+  assign rd_valid       = rd_peer_alive & (wr_gray_rd != rd_gray);
+  assign rd_data        = mem[rd_binary[ADDR_BITS-1:0]];
+  assign rd_binary_next = rd_binary + 1'b1;
+
+  always_ff @(posedge rd_sync_clk or negedge rd_active_n) begin
+    if (!rd_active_n) begin
+      wr_gray_stage1 <= '0;
+      wr_gray_rd     <= '0;
+    end else begin
+      wr_gray_stage1 <= wr_gray;
+      wr_gray_rd     <= wr_gray_stage1;
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_active_n) begin
+    if (!rd_active_n) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+    end else if (rd_valid && rd_ready) begin
+      rd_binary <= rd_binary_next;
+      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+endmodule
