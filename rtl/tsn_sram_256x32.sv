@@ -29,7 +29,7 @@ module tsn_sram_256x32 (
   assign csb0 = ~enable0 | test_mode;
   assign csb1 = ~enable1 | test_mode;
 
-  sky130_sram_1kbyte_1rw1r_256x32_8 u_macro (
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk0),
     .csb0   (csb0),
     .web0   (~write0),

@@ -1,0 +1,110 @@
+// ----------------------------------------------------------------------------
+// tsn_ptp_clock.sv
+// PTP time counter and clk_tx settings
+// ----------------------------------------------------------------------------
+
+module tsn_ptp_clock
+  import tsn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Commands from the core
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  tx_command_t cmd_data,
+
+  // Time
+  output logic [63:0] ptp_time,
+  output logic [1:0]  ptp_epoch,
+
+  // Settings
+  output logic [63:0] base_time,
+  output logic [31:0] cycle_time,
+  output logic [7:0]  gcl_length0,
+  output logic [7:0]  gcl_length1,
+  output logic        gcl_swap0,
+  output logic        gcl_swap1,
+  output logic [31:0] drop_limit
+);
+
+  localparam logic [31:0] RATE_RESET       = 32'h1000_0000;
+  localparam logic [31:0] CYCLE_RESET      = 32'd1_000_000;
+  localparam logic [31:0] DROP_LIMIT_RESET = 32'd100_000;
+
+  logic [23:0] fraction;
+  logic [31:0] rate;
+
+  // Command decode
+  logic command;
+  logic time_set;
+  logic time_step;
+
+  assign cmd_ready = 1'b1;
+  assign command   = cmd_valid;
+  assign time_set  = command && (cmd_data.code == TXCMD_TIME_SET);
+  assign time_step = command && (cmd_data.code == TXCMD_TIME_STEP);
+
+  // Time advance
+  logic [24:0] fraction_sum;
+  logic [63:0] time_advance;
+  logic [63:0] time_stepped;
+
+  assign fraction_sum = {1'b0, fraction} + {1'b0, rate[23:0]};
+  assign time_advance = ptp_time + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+  assign time_stepped = ptp_time + cmd_data.data + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_time <= '0;
+      fraction <= '0;
+    end else if (time_set) begin
+      ptp_time <= cmd_data.data;
+      fraction <= '0;
+    end else if (time_step) begin
+      ptp_time <= time_stepped;
+      fraction <= fraction_sum[23:0];
+    end else begin
+      ptp_time <= time_advance;
+      fraction <= fraction_sum[23:0];
+    end
+  end
+
+  // Settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_epoch   <= '0;
+      rate        <= RATE_RESET;
+      base_time   <= '0;
+      cycle_time  <= CYCLE_RESET;
+      gcl_length0 <= '0;
+      gcl_length1 <= '0;
+      drop_limit  <= DROP_LIMIT_RESET;
+    end else if (command) begin
+      ptp_epoch <= cmd_data.epoch;
+      case (cmd_data.code)
+        TXCMD_RATE:       rate       <= cmd_data.data[31:0];
+        TXCMD_BASE_TIME:  base_time  <= cmd_data.data;
+        TXCMD_CYCLE_TIME: cycle_time <= cmd_data.data[31:0];
+        TXCMD_GCL_LENGTH: begin
+          gcl_length0 <= cmd_data.data[7:0];
+          gcl_length1 <= cmd_data.data[15:8];
+        end
+        TXCMD_DROP_LIMIT: drop_limit <= cmd_data.data[31:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Swap pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gcl_swap0 <= 1'b0;
+      gcl_swap1 <= 1'b0;
+    end else begin
+      gcl_swap0 <= command && (cmd_data.code == TXCMD_GCL_SWAP) && cmd_data.data[0];
+      gcl_swap1 <= command && (cmd_data.code == TXCMD_GCL_SWAP) && cmd_data.data[1];
+    end
+  end
+
+endmodule

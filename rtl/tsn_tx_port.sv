@@ -1,0 +1,554 @@
+// ----------------------------------------------------------------------------
+// tsn_tx_port.sv
+// Launch control and MAC client of one port
+// ----------------------------------------------------------------------------
+
+module tsn_tx_port
+  import tsn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_alive,
+  input  logic [63:0] ptp_time,
+  input  logic [1:0]  ptp_epoch,
+  input  logic [31:0] drop_limit,
+  input  logic [7:0]  gate_states,
+
+  // Staged records
+  input  logic        record_valid,
+  output logic        record_ready,
+  input  tx_record_t  record_data,
+
+  // Staging SRAM, read port
+  output logic        stage_enable1,
+  output logic [8:0]  stage_addr1,
+  input  logic [31:0] stage_rdata1,
+  output logic [9:0]  free_gray,
+
+  // Completion events
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic [1:0]  event_data,
+
+  // MAC client
+  output logic [15:0] mac_tdata,
+  output logic [1:0]  mac_tkeep,
+  output logic        mac_tvalid,
+  input  logic        mac_tready,
+  output logic        mac_tlast,
+  output logic        mac_tuser
+);
+
+  localparam int SLOTS       = 4;
+  localparam int FIFO_WORDS  = 4;
+  localparam int RTAG_FIRST  = 8;
+  localparam int RTAG_LAST   = 10;
+
+  typedef enum logic [1:0] {
+    SLOT_WAITING,
+    SLOT_SENDING,
+    SLOT_FINISHED
+  } slot_state_t;
+
+  // --------------------------------------------------------------------------
+  // Slot table
+  // --------------------------------------------------------------------------
+
+  tx_record_t  slot_record      [SLOTS];
+  logic [31:0] slot_first_word  [SLOTS];
+  slot_state_t slot_state       [SLOTS];
+  logic [1:0]  slot_event       [SLOTS];
+  logic [3:0]  precedes         [SLOTS];
+  logic [SLOTS-1:0] slot_used;
+  logic [SLOTS-1:0] slot_settled;
+  logic [SLOTS-1:0] slot_first_valid;
+  logic [SLOTS-1:0] reached;
+  logic [SLOTS-1:0] expired;
+
+  logic [1:0]  head;
+  logic [2:0]  count;
+  logic [1:0]  tail;
+
+  assign tail         = head + count[1:0];
+  assign record_ready = core_alive && (count < 3'(SLOTS));
+
+  // Launch and drop comparisons
+  logic [SLOTS-1:0] reached_next;
+  logic [SLOTS-1:0] expired_next;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [64:0] since_launch;
+      since_launch    = {1'b0, ptp_time} - {1'b0, slot_record[i].launch_time};
+      reached_next[i] = !since_launch[64];
+      expired_next[i] = !since_launch[64] && (drop_limit != 32'd0) &&
+                        ((since_launch[63:32] != 32'd0) || (since_launch[31:0] >= drop_limit));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reached <= '0;
+      expired <= '0;
+    end else begin
+      reached <= reached_next;
+      expired <= expired_next;
+    end
+  end
+
+  // Launch order of the slot that settles this cycle against the older ones
+  logic [SLOTS-1:0] settling;
+  logic [1:0]       settling_index;
+  logic [63:0]      settling_launch;
+  logic [SLOTS-1:0] not_later;
+
+  assign settling = slot_used & ~slot_settled;
+
+  always_comb begin
+    settling_index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (settling[i]) begin
+        settling_index = 2'(i);
+      end
+    end
+    settling_launch = slot_record[settling_index].launch_time;
+    for (int j = 0; j < SLOTS; j++) begin
+      not_later[j] = slot_record[j].launch_time <= settling_launch;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Selection
+  // --------------------------------------------------------------------------
+
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] winner;
+  logic [1:0]       winner_index;
+  logic             sending;
+  logic             start;
+  logic [1:0]       stream_inflight;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      candidate[i] = slot_used[i] && slot_settled[i] && slot_first_valid[i] &&
+                     (slot_state[i] == SLOT_WAITING) && reached[i] &&
+                     (slot_record[i].epoch == ptp_epoch) &&
+                     gate_states[slot_record[i].traffic_class];
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      winner[i] = candidate[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if ((j != i) && candidate[j] && !precedes[i][j]) begin
+          winner[i] = 1'b0;
+        end
+      end
+    end
+    winner_index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (winner[i]) begin
+        winner_index = 2'(i);
+      end
+    end
+  end
+
+  // A new frame waits for the last stream read of an aborted one.
+  assign start = core_alive && !sending && (winner != '0) && (stream_inflight == 2'd0);
+
+  logic [10:0] winner_length;
+  logic [8:0]  winner_start;
+  logic        winner_rtag;
+  logic [11:0] winner_out_length;
+  logic [9:0]  winner_words;
+
+  // R-tag insertion needs the VLAN tag in bytes 12 to 15.
+  assign winner_length     = slot_record[winner_index].length;
+  assign winner_start      = slot_record[winner_index].start_word;
+  assign winner_rtag       = slot_record[winner_index].rtag && (winner_length >= 11'd16);
+  assign winner_out_length = {1'b0, winner_length} + (winner_rtag ? 12'd6 : 12'd0);
+  assign winner_words      = 10'((12'(winner_length) + 12'd3) >> 2);
+
+  // --------------------------------------------------------------------------
+  // Staging SRAM reads
+  // --------------------------------------------------------------------------
+
+  // Each read carries its owner: the stream of the frame being sent, or the
+  // first-word prefetch of one slot.
+  logic        read_stream_a;
+  logic [1:0]  read_slot_a;
+  logic        read_valid_b;
+  logic        read_stream_b;
+  logic [1:0]  read_slot_b;
+
+  logic [8:0]  fetch_addr;
+  logic [9:0]  fetch_remaining;
+  logic [2:0]  fifo_count;
+  logic [1:0]  stream_slot;
+
+  logic [2:0]  stream_room;
+  logic        issue_start;
+  logic        issue_stream;
+  logic        issue_prefetch;
+  logic [1:0]  prefetch_index;
+  logic [SLOTS-1:0] prefetch_wanted;
+
+  assign stream_inflight = 2'(stage_enable1 && read_stream_a) + 2'(read_valid_b && read_stream_b);
+  assign stream_room     = 3'(FIFO_WORDS) - fifo_count - {1'b0, stream_inflight};
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      prefetch_wanted[i] = slot_used[i] && (slot_state[i] == SLOT_WAITING) && !slot_first_valid[i] &&
+                           !(stage_enable1 && !read_stream_a && (read_slot_a == 2'(i))) &&
+                           !(read_valid_b && !read_stream_b && (read_slot_b == 2'(i)));
+    end
+    prefetch_index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (prefetch_wanted[i]) begin
+        prefetch_index = 2'(i);
+      end
+    end
+  end
+
+  assign issue_start    = start && (winner_words > 10'd1);
+  assign issue_stream   = core_alive && !start && sending && (fetch_remaining != 10'd0) && (stream_room != 3'd0);
+  assign issue_prefetch = core_alive && !issue_start && !issue_stream && (prefetch_wanted != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_enable1 <= 1'b0;
+      read_stream_a <= 1'b0;
+      read_valid_b  <= 1'b0;
+      read_stream_b <= 1'b0;
+    end else if (!core_alive) begin
+      stage_enable1 <= 1'b0;
+      read_valid_b  <= 1'b0;
+    end else begin
+      stage_enable1 <= issue_start || issue_stream || issue_prefetch;
+      read_stream_a <= issue_start || issue_stream;
+      read_valid_b  <= stage_enable1;
+      read_stream_b <= read_stream_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot_b <= read_slot_a;
+    if (issue_start) begin
+      stage_addr1 <= winner_start + 9'd1;
+      read_slot_a <= winner_index;
+    end else if (issue_stream) begin
+      stage_addr1 <= fetch_addr;
+      read_slot_a <= stream_slot;
+    end else if (issue_prefetch) begin
+      stage_addr1 <= slot_record[prefetch_index].start_word;
+      read_slot_a <= prefetch_index;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame stream
+  // --------------------------------------------------------------------------
+
+  logic [31:0] fifo_word [FIFO_WORDS];
+  logic [1:0]  fifo_read;
+  logic [1:0]  fifo_write;
+  logic        fifo_push;
+  logic        fifo_pop;
+
+  logic [10:0] beat_index;
+  logic [10:0] beat_total;
+  logic [10:0] half_index;
+  logic [10:0] half_total;
+  logic        frame_rtag;
+  logic        frame_odd;
+  logic [15:0] frame_sequence;
+  logic [1:0]  frame_epoch;
+  logic        frame_owned;
+  logic        final_loaded;
+
+  logic        abort_request;
+  logic        can_load;
+  logic        tag_beat;
+  logic        have_data;
+  logic        emit;
+  logic        emit_last;
+  logic        emit_abort;
+  logic        hold_abort;
+  logic        frame_done;
+  logic [15:0] emit_data;
+  logic [15:0] source_half;
+  logic [15:0] tag_half;
+
+  assign fifo_push = read_valid_b && read_stream_b && sending;
+
+  assign abort_request = sending && ((ptp_epoch != frame_epoch) || !core_alive);
+  assign can_load      = !mac_tvalid || mac_tready;
+  assign tag_beat      = frame_rtag && (beat_index >= 11'(RTAG_FIRST)) && (beat_index <= 11'(RTAG_LAST));
+  assign have_data     = tag_beat || (fifo_count != 3'd0);
+  assign emit          = sending && !final_loaded && can_load && (have_data || abort_request);
+  assign emit_abort    = emit && abort_request;
+  assign emit_last     = emit_abort || (beat_index == beat_total - 11'd1);
+  assign hold_abort    = abort_request && !can_load && !mac_tuser;
+  assign fifo_pop      = emit && !tag_beat && (fifo_count != 3'd0) &&
+                         (half_index[0] || (half_index == half_total - 11'd1));
+  assign frame_done    = sending && mac_tvalid && mac_tready && mac_tlast;
+
+  always_comb begin
+    case (beat_index[1:0])
+      2'd0:    tag_half = {ETHERTYPE_RTAG[7:0], ETHERTYPE_RTAG[15:8]};
+      2'd1:    tag_half = 16'h0000;
+      default: tag_half = {frame_sequence[7:0], frame_sequence[15:8]};
+    endcase
+  end
+
+  assign source_half = half_index[0] ? fifo_word[fifo_read][31:16] : fifo_word[fifo_read][15:0];
+
+  always_comb begin
+    if (tag_beat) begin
+      emit_data = tag_half;
+    end else if (fifo_count != 3'd0) begin
+      emit_data = source_half;
+    end else begin
+      emit_data = 16'h0000;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending         <= 1'b0;
+      final_loaded    <= 1'b0;
+      frame_owned     <= 1'b0;
+      fifo_count      <= '0;
+      fifo_read       <= '0;
+      fifo_write      <= '0;
+      fetch_addr      <= '0;
+      fetch_remaining <= '0;
+      beat_index      <= '0;
+      beat_total      <= '0;
+      half_index      <= '0;
+      half_total      <= '0;
+      frame_epoch     <= '0;
+      frame_rtag      <= 1'b0;
+      frame_odd       <= 1'b0;
+      frame_sequence  <= '0;
+      stream_slot     <= '0;
+    end else begin
+      if (start) begin
+        sending         <= 1'b1;
+        final_loaded    <= 1'b0;
+        frame_owned     <= 1'b1;
+        fifo_count      <= 3'd1;
+        fifo_read       <= '0;
+        fifo_write      <= 2'd1;
+        fetch_addr      <= winner_start + 9'd2;
+        fetch_remaining <= winner_words - 10'd1 - 10'(issue_start);
+        beat_index      <= '0;
+        half_index      <= '0;
+        beat_total      <= 11'((winner_out_length + 12'd1) >> 1);
+        half_total      <= 11'((12'(winner_length) + 12'd1) >> 1);
+        frame_rtag      <= winner_rtag;
+        frame_odd       <= winner_length[0];
+        frame_sequence  <= slot_record[winner_index].seq_num;
+        frame_epoch     <= slot_record[winner_index].epoch;
+        stream_slot     <= winner_index;
+      end else begin
+        if (issue_stream) begin
+          fetch_addr      <= fetch_addr + 9'd1;
+          fetch_remaining <= fetch_remaining - 10'd1;
+        end
+        if (fifo_push) begin
+          fifo_write <= fifo_write + 2'd1;
+        end
+        if (fifo_pop) begin
+          fifo_read <= fifo_read + 2'd1;
+        end
+        fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+        if (emit) begin
+          beat_index <= beat_index + 11'd1;
+          if (!tag_beat) begin
+            half_index <= half_index + 11'd1;
+          end
+          if (emit_last) begin
+            final_loaded <= 1'b1;
+          end
+        end
+        if (hold_abort) begin
+          final_loaded <= 1'b1;
+        end
+        if (frame_done) begin
+          sending <= 1'b0;
+        end
+        if (!core_alive) begin
+          frame_owned <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fifo_word[0] <= slot_first_word[winner_index];
+    end else if (fifo_push) begin
+      fifo_word[fifo_write] <= stage_rdata1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // MAC client
+  // --------------------------------------------------------------------------
+
+  // An abort while a beat waits on tready turns that beat into the last one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_tvalid <= 1'b0;
+      mac_tlast  <= 1'b0;
+      mac_tuser  <= 1'b0;
+      mac_tkeep  <= '0;
+    end else if (emit) begin
+      mac_tvalid <= 1'b1;
+      mac_tlast  <= emit_last;
+      mac_tuser  <= emit_abort;
+      mac_tkeep  <= (emit_last && !emit_abort && frame_odd) ? 2'b01 : 2'b11;
+    end else if (hold_abort) begin
+      mac_tlast <= 1'b1;
+      mac_tuser <= 1'b1;
+    end else if (mac_tready) begin
+      mac_tvalid <= 1'b0;
+      mac_tlast  <= 1'b0;
+      mac_tuser  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      mac_tdata <= emit_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot updates
+  // --------------------------------------------------------------------------
+
+  logic       free_now;
+  logic       event_free;
+  logic [9:0] free_pointer;
+  logic [9:0] free_pointer_next;
+  logic [9:0] head_words;
+
+  assign head_words = 10'((12'(slot_record[head].length) + 12'd3) >> 2);
+  assign event_free = !event_valid || event_ready;
+
+  // A slot is freed only when no read of its words is still in flight.
+  assign free_now = core_alive && (count != 3'd0) && (slot_state[head] == SLOT_FINISHED) && event_free &&
+                    !(stage_enable1 && (read_slot_a == head)) &&
+                    !(read_valid_b && (read_slot_b == head));
+
+  assign free_pointer_next = free_pointer + head_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head             <= '0;
+      count            <= '0;
+      slot_used        <= '0;
+      slot_settled     <= '0;
+      slot_first_valid <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_state[i] <= SLOT_WAITING;
+        slot_event[i] <= TXEVENT_SENT;
+        precedes[i]   <= '0;
+      end
+    end else if (!core_alive) begin
+      head             <= '0;
+      count            <= '0;
+      slot_used        <= '0;
+      slot_settled     <= '0;
+      slot_first_valid <= '0;
+    end else begin
+      count <= count + 3'(record_valid && record_ready) - 3'(free_now);
+      if (free_now) begin
+        head            <= head + 2'd1;
+        slot_used[head] <= 1'b0;
+      end
+
+      // Settle and order
+      if (settling != '0) begin
+        slot_settled[settling_index] <= 1'b1;
+        for (int j = 0; j < SLOTS; j++) begin
+          if (j != int'(settling_index)) begin
+            precedes[j][settling_index] <= not_later[j];
+            precedes[settling_index][j] <= !not_later[j];
+          end
+        end
+      end
+
+      // Prefetched first words
+      if (read_valid_b && !read_stream_b) begin
+        slot_first_valid[read_slot_b] <= 1'b1;
+      end
+
+      // Flush, drop and launch
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_used[i] && (slot_state[i] == SLOT_WAITING)) begin
+          if (slot_record[i].epoch != ptp_epoch) begin
+            slot_state[i] <= SLOT_FINISHED;
+            slot_event[i] <= TXEVENT_FLUSHED;
+          end else if (start && (winner_index == 2'(i))) begin
+            slot_state[i] <= SLOT_SENDING;
+          end else if (slot_settled[i] && expired[i]) begin
+            slot_state[i] <= SLOT_FINISHED;
+            slot_event[i] <= TXEVENT_DROPPED;
+          end
+        end
+      end
+
+      if (frame_done && frame_owned) begin
+        slot_state[stream_slot] <= SLOT_FINISHED;
+        slot_event[stream_slot] <= mac_tuser ? TXEVENT_FLUSHED : TXEVENT_SENT;
+      end
+
+      // New record
+      if (record_valid && record_ready) begin
+        slot_used[tail]        <= 1'b1;
+        slot_settled[tail]     <= 1'b0;
+        slot_first_valid[tail] <= 1'b0;
+        slot_state[tail]       <= SLOT_WAITING;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid && record_ready) begin
+      slot_record[tail] <= record_data;
+    end
+    if (read_valid_b && !read_stream_b) begin
+      slot_first_word[read_slot_b] <= stage_rdata1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Freed pointer and events
+  // --------------------------------------------------------------------------
+
+  // The event of a slot leaves after its words are freed, so that the core
+  // always finds the new freed pointer once it has taken the event.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_pointer <= '0;
+      free_gray    <= '0;
+      event_valid  <= 1'b0;
+      event_data   <= '0;
+    end else if (!core_alive) begin
+      free_pointer <= '0;
+      free_gray    <= '0;
+      event_valid  <= 1'b0;
+    end else begin
+      if (free_now) begin
+        free_pointer <= free_pointer_next;
+        free_gray    <= free_pointer_next ^ (free_pointer_next >> 1);
+        event_valid  <= 1'b1;
+        event_data   <= slot_event[head];
+      end else if (event_ready) begin
+        event_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
