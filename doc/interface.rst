@@ -134,7 +134,8 @@ Time changes. A time set or step (``TIME_COMMAND``), or a reset of
 entries and requests not yet issued are counted in ``FLUSHED_LAUNCHES``, and
 frames already requested or staged in ``TX_FLUSHED``. A frame that is being
 transmitted when its time changes ends at its next beat with ``tlast`` and
-``tuser`` (abort) and is counted in ``TX_FLUSHED``.
+``tuser`` (abort) and is counted in ``TX_FLUSHED``. The epoch has two bits,
+so at most three time commands may be given within one ``LEAD_TIME``.
 
 R-tag. A frame of a replicated stream is sent on both ports, with the 802.1CB
 R-tag inserted after its VLAN tag, at byte 16:
@@ -222,13 +223,19 @@ received) and a take-any flag. For a frame with sequence number ``s``, let
 - otherwise it is accepted.
 
 An accepted frame is forwarded. The history is written only when a forwarded
-frame ends without error: take-any is cleared, and ``s`` is entered (for
-``d > 0``, ``H`` shifts by ``d``, bit 0 is set and ``R`` becomes ``s``). A
-frame that ends with an error leaves the history unchanged, so the other
-port's copy can still be accepted. While one copy of a sequence number is
-being forwarded, the other port's copy is forwarded too; of two copies that
-end without error, the one that ends second ends with ``tuser`` set, so DMA
-keeps exactly one. When both ports present the same stream in one core
+frame ends without error: take-any is cleared, and ``s`` is entered into the
+stream's history as it stands at the frame's end, not as it stood at its
+header (for ``d > 0`` against the ``R`` of that moment, ``H`` shifts by
+``d``, bit 0 is set and ``R`` becomes ``s``). A frame that ends with an error
+leaves the history unchanged, so the other port's copy can still be
+accepted. While one copy of a sequence number is being forwarded, the other
+port's copy is forwarded too. A good end that enters ``s`` marks the other
+port's copy of the same stream and number, if one is in flight, as the
+second copy: it ends with ``tuser`` set and writes nothing, so DMA keeps
+exactly one. An unmarked copy that ends without error after its number has
+left the history window is delivered without ``tuser`` and leaves the
+history unchanged. Two good ends in the same core cycle are entered one
+after the other, port 0 first. When both ports present the same stream in one core
 cycle, port 0 is served first. With ``RECOVERY_ENABLE`` clear, tagged frames
 are forwarded with the R-tag removed.
 
@@ -462,7 +469,9 @@ its sender sees it full, until both sides are out of reset.
    ===============  ==========================================================
    Reset            Effect
    ===============  ==========================================================
-   ``rst_core_n``   registers, counters, queue and request lists return to
+   ``rst_core_n``   registers, counters (but for RX_CONFIG_DROPPED_p and
+                    RX_OVERFLOW_p, which are kept on ``clk_rxN`` and cleared
+                    by ``rst_rxN_n``), queue and request lists return to
                     their reset values; the tables are initialised (section
                     7); staged frames are discarded on ``clk_tx``; frames in
                     receive are cut short or dropped as overflow

@@ -1,0 +1,202 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the Sugarberry-TSN architecture
+.. ----------------------------------------------------------------------------
+
+============================
+Sugarberry-TSN design review
+============================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding gives the failing case, its severity, the fix now in
+the Sugarberry-TSN specification, and the run that covers it. Bench runs are
+named as in the testbench (``workload``, ``idle``, ``resets``, ``latency``,
+``gating``, ``review``, ``overflow``, ``time``), and flow items are the
+trunk report, the floorplan check and the idle-power script. These runs are
+specified ahead of the testbench and flow, and none has been run yet.
+
+The findings on the architecture as first planned are listed below.
+
+.. list-table:: Findings on the planned architecture
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Enable registers clocked at the tap see the clock 1.8 ns before their
+       region's flops. With region means 0.35 ns either side and 0.5 ns of
+       skew inside a region, the domain spans 1.2 ns, and a wake register on
+       ``s_axis_tx_tvalid`` lies 1.8 ns from the mean against 0.5 ns.
+     - high
+     - An always-on branch beside each gate, through a gate cell with its
+       enable tied high and balanced to the region's mean. Region means are
+       held within 0.1 ns of the domain mean.
+     - trunk report (skew per region, domain spread, port registers against
+       the mean), sign-off skew at port registers
+   * - R2
+     - With 4 us windows and no enabled stream, the timer still wakes G1 for
+       a 256-entry sweep per window, so G1 is open 77% of the time and idle
+       power is 20 to 50% of full load. A time snapshot inside G1 would also
+       stop while G1 is closed.
+     - high
+     - The window timer runs only while the count of enabled streams, kept by
+       configuration, is not 0. Time snapshot and window timer sit on the
+       always-on branch, and the port logic sits behind inferred gates.
+     - ``idle`` run with the shortest window, idle-power script
+   * - R3
+     - Stream 17, sequence 500 arrives with an FCS error on port 0. Its header
+       marks 500 as received, and the good copy from port 1 is then dropped as
+       a duplicate.
+     - high
+     - The history is written only when a forwarded copy ends without error.
+       A second copy of a sequence number in flight is forwarded too, and the
+       good copy that ends second carries ``tuser``.
+     - ``review`` run (errored first copy, good second copy), recovery
+       protocol model
+   * - R4
+     - Two 1,000-byte frames arrive 100 ns apart. Forwarded as whole frames,
+       port 0 holds the host stream for 8 us while port 1 needs about 124
+       words of buffer, and the MAC cannot be stalled.
+     - high
+     - Both ports and the responses are interleaved beat by beat on
+       ``m_axis_rx`` and told apart by ``tid``. DMA reassembles by ``tid``.
+     - ``workload`` run with both ports at line rate (``host_rx_mbps``)
+   * - R5
+     - With 4 us windows, stream 255 at offset 0 enters the queue 0.93 us
+       before it is due, while staging takes 3 to 4.6 us.
+     - high
+     - Each window's sweep ends one lead time before the window opens, and
+       the lead time must cover DMA latency plus 9.2 us of staging with both ports
+       filling.
+     - ``review`` run (stream 255 at offset 0, shortest window)
+   * - R6
+     - Port 1's gate stays closed and its buffer fills. The ingress holds
+       ``s_axis_tx_tready`` low, so port 0 frames and the configuration packet
+       that would open the gate wait behind it. A frame over 2 KiB never
+       completes.
+     - high
+     - Segment requests are sent only for a port with room. A staged frame
+       not started within ``DROP_LIMIT`` of its launch is dropped and
+       counted, and a frame over 1,522 bytes is dropped and counted.
+     - ``review`` run (gate held closed on one port, ``tready`` held low,
+       oversize frame)
+   * - R7
+     - Back-to-back 1,518-byte frames on both ports in phase. The in-order
+       host stream fills port 1 only after port 0, which waits for space, so
+       port 1 is 0.2 us late in every period even with no DMA latency.
+     - medium
+     - Requests in 256-byte segments, alternating between the ports as space
+       frees.
+     - ``workload`` run (maximum frames on both ports back to back)
+   * - R8
+     - A 65-byte frame on a 16-bit client without byte enables gets one extra
+       byte on transmit and a wrong ``tkeep`` on receive.
+     - high
+     - ``tkeep[1:0]`` on every MAC client, and the byte count carried through
+       R-tag insertion, removal and packing.
+     - ``review`` run (every length from 60 to 68 bytes, 1,521 and 1,522
+       bytes, both directions)
+   * - R9
+     - Cycle 250 us, k = 0, time stepped by 10 ms. A sequence number derived
+       from the time jumps by 40, and listeners treat the stream as rogue
+       until their timeout.
+     - medium
+     - Phase and sequence number come from the executed-cycle counter, which
+       is never recomputed from the time.
+     - ``time`` run (steps forward and back with replicated streams)
+   * - R10
+     - With a 150 um west strip, the south row (150 + 2 x 683.1 + 2 x 479.78
+       + 3 x 60 um) leaves 34 um east and gaps under 60 um. The read-port
+       ``csb1`` and several ``addr1`` bits are on the east side and bottom
+       edge, not the top.
+     - medium
+     - West strip of 120 um, read-address registers beside those pins, and
+       the macro pins' slew listed with a reason.
+     - floorplan check (keep-outs, orientation, pin sides), sign-off slew
+       report on the placed design
+   * - R11
+     - With the gate lists' port 0 on G4, G4 sinks lie 2.75 mm from the west
+       tap, about 1.7 ns of subtree against 1.4 ns.
+     - medium
+     - Port 0 of the gate lists is clocked from G1, beside those macros.
+     - trunk report (insertion per region)
+
+2 Further findings
+==================
+
+The six further cases below came from reading the architecture against the
+Sugarberry-TSN interface description. Each is fixed in the specification.
+
+.. list-table:: Further findings
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The time is set back by 1 s with frames staged. Their launch times were
+       computed from the old time, so they wait for 1 s and block the port
+       for the length of the step.
+     - high
+     - Every time set, step and ``clk_tx`` reset changes an epoch that every
+       launch carries, and every launch of an old epoch is discarded and
+       counted.
+     - ``time`` run (set back with frames staged), ``resets`` run
+       (``rst_tx_n`` with frames staged)
+   * - R13
+     - A receive FIFO overflows in mid-frame. The rest of the frame is lost,
+       but the beats already written end as a good frame, so DMA receives a
+       damaged frame without ``tuser``.
+     - high
+     - One FIFO entry is kept for the end of a frame, a truncated frame ends
+       there with the error bit, and following frames are dropped whole until
+       a whole frame fits.
+     - ``overflow`` run (``m_axis_rx_tready`` held low with both ports at
+       line rate)
+   * - R14
+     - The stream and history tables are never initialised. After power-up,
+       streams with a random enable bit launch, and recovery drops frames on
+       random histories.
+     - high
+     - After every core reset each entry of both tables is written (streams
+       disabled, histories empty with take-any) before any other access, with
+       ``s_axis_tx_tready`` held low until then.
+     - ``resets`` run (every table read in the first cycles after
+       initialisation, access in the first cycle after reset)
+   * - R15
+     - After idle or a time step the walker resumes in the next cycle, so the
+       executed-cycle counter no longer matches the cycle number from
+       ``BASE_TIME``, and streams with k > 0 launch in the wrong cycles.
+     - medium
+     - The walker resumes only in a cycle whose number from ``BASE_TIME``
+       equals the counter modulo 128.
+     - ``time`` run (step, then check phases), ``idle`` run (streams
+       disabled and enabled again)
+   * - R16
+     - A frame of class 3 waits behind a closed gate at the head of its port,
+       and a due frame of class 5 waits behind it.
+     - high
+     - Each port holds up to four staged records and releases the eligible
+       one with the earliest launch time. Buffer space is reclaimed in
+       staging order.
+     - ``latency`` run (closed gate on one class, eligible frame of another)
+   * - R17
+     - The dispatcher does not know a frame's length, so it cannot tell how
+       many 256-byte segments to request.
+     - high
+     - Word B of each stream gives the segment count (1 to 6), and the
+       dispatcher sends exactly that many requests.
+     - ``workload`` run (every segment count), ``review`` run (count that
+       does not match the frame)

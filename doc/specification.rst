@@ -1,0 +1,824 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Architecture, floorplan and derivations of Sugarberry-TSN
+.. ----------------------------------------------------------------------------
+
+============================
+Sugarberry-TSN specification
+============================
+
+1 Design
+========
+
+Sugarberry-TSN is the scheduled talker and listener engine for two redundant
+Gigabit TSN ports. It sits between the DMA engine of the SoC (west edge) and
+two Gigabit MAC clients (east edge). The block is one flat level,
+``sugarberry_tsn``, built in sky130hd with eight sky130 SRAM macros and signed
+off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). It holds
+about 37,000 cells (estimate from the plan). A flat level is used because the
+single-cycle queue insertion and the regional clock gates must be timed
+together with the clock trunk.
+
+The ports, packets, registers and tables seen from outside are given in the
+Sugarberry-TSN interface description.
+
+1.1 Data flow
+-------------
+
+On transmit, the schedule walker reads the stream table once for every launch
+window and inserts the launches that fall due in that window into a sorted
+queue. The dispatcher removes the head of the queue one lead time before its
+launch and asks DMA for the frame in segments. The ingress writes the
+segments into the staging buffer of the frame's port, or of both ports for a
+replicated stream, and posts a frame record across to ``clk_tx`` when the
+frame is complete. The transmit port releases the frame when the 64-bit PTP
+time reaches its launch time and the 802.1Qbv gate of its traffic class is
+open. Frames of replicated streams get the 802.1CB R-tag on the way out.
+
+On receive, each port parses the header, removes the R-tag, packs the frame
+into 64-bit beats and writes them into its crossing FIFO. In ``clk_core``,
+sequence recovery decides for each tagged frame against the per-stream
+history, and the egress interleaves the accepted frames of both ports and the
+configuration responses beat by beat on ``m_axis_rx``.
+
+Configuration packets arrive on ``s_axis_tx`` with ``tdest`` 1. The ingress
+passes them to the configuration block, which holds the registers, reaches
+every table through the unit that owns its SRAM port, and sends the settings
+that ``clk_tx`` needs across a command FIFO.
+
+1.2 Units
+---------
+
+The units and their clock regions are fixed by the top level. They are listed
+below by region.
+
+.. table:: Units by clock region
+
+   ========================  ======================================  ==============================================
+   Unit                      Region (clock)                          Function
+   ========================  ======================================  ==============================================
+   ``tsn_walker``            schedule and queue (``clk_g1``)         sweeps the stream table, inserts launches
+   ``tsn_launch_queue``      schedule and queue (``clk_g1``)         sorted queue of ``QUEUE_DEPTH`` entries
+   ``tsn_dispatch``          schedule and queue (``clk_g1``)         head removal, segment requests, port 0 of the
+                                                                     stream and gate-list SRAMs
+   ``tsn_tx_ingress``        transmit staging (``clk_g2``)           host beats, staging writes, frame records,
+                                                                     transmit counters
+   ``tsn_seq_recovery``      listener (``clk_g3``)                   802.1CB recovery on the common history
+   ``tsn_rx_egress``         listener (``clk_g3``)                   merge onto ``m_axis_rx``
+   ``tsn_config``            host and configuration (``clk_g4``)     commands, registers, responses, ``irq``
+   ``tsn_time_sync``         always-on (``clk_a1``)                  snapshot of the PTP time
+   ``tsn_window_timer``      always-on (``clk_a1``)                  window timing, executed-cycle counter
+   ``tsn_gate_ctrl`` (x4)    always-on (``clk_a1`` to ``clk_a4``)    registered gate enables
+   ``tsn_ptp_clock``         transmit (``clk_tx``)                   PTP time, clk_tx settings
+   ``tsn_gcl`` (x2)          transmit (``clk_tx``)                   802.1Qbv gate-list executor
+   ``tsn_tx_port`` (x2)      transmit (``clk_tx``)                   launch, R-tag insertion, MAC client
+   ``tsn_rx_port`` (x2)      receive (``clk_rx0``, ``clk_rx1``)      header parse, R-tag removal, packing
+   ========================  ======================================  ==============================================
+
+The crossing FIFOs' read-side synchronisers, the core reset synchroniser and
+the interrupt status also sit on the always-on branches.
+
+1.3 Crossings
+-------------
+
+Every transfer between clocks goes through one of the crossings below. The
+FIFOs are ``tsn_async_fifo`` with Gray pointers. Where the reader sits in a
+gated region, its copy of the write pointer is synchronised on the region's
+always-on branch, so that a non-empty FIFO can wake the region.
+
+.. table:: Clock crossings
+
+   ======================  ==================  ==================  =========  ==========================================
+   Instance                Write side          Read side           Depth      Contents
+   ======================  ==================  ==================  =========  ==========================================
+   ``u_txcmd_fifo``        ``clk_g4``          ``clk_tx``          4          clk_tx command: code, epoch, 64-bit data
+   ``u_record_fifoN``      ``clk_g2``          ``clk_tx``          4          frame record: epoch, launch time,
+                                                                              sequence number, class, R-tag flag,
+                                                                              length, start word
+   ``u_event_fifoN``       ``clk_tx``          ``clk_g2``          4          frame sent, dropped or flushed
+   ``u_rx_fifoN``          ``clk_rxN``         ``clk_g3``          16         64-bit beat with keep, start, end,
+                                                                              error, R-tag flag, stream, sequence
+   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, read pointer returned
+   ``u_stage1``                                                               in Gray code
+   ``u_gcl0``, ``u_gcl1``  ``clk_g1``          ``clk_tx``          256        admin bank written, operating bank read
+   ``u_time_sync``         ``clk_tx``          ``clk_a1``          1          64-bit PTP time and epoch by handshake
+   receive counters        ``clk_rxN``         ``clk_a4``          1          16-bit Gray counts of configuration
+                                                                              drops and overflows
+   ======================  ==================  ==================  =========  ==========================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The four clocks are mutually asynchronous in the functional mode. They are
+listed below.
+
+.. table:: Clocks
+
+   ======================  ==================  ===========  ===========  =====================================
+   Clock                   Pin                 ``func``     ``shift``    Domain contents
+   ======================  ==================  ===========  ===========  =====================================
+   ``clk_core``            south-west corner   12.0 ns      40 ns        schedule, queue, staging write side,
+                                                                         listener, host and configuration
+   ``clk_tx``              east, between the   16.0 ns      40 ns        PTP time, both gate lists, both
+                           two ports                                     transmit ports, staging read side
+   ``clk_rx0``,            east, with its      15.998 ns    40 ns        receive front end of one port
+   ``clk_rx1``             port
+   ======================  ==================  ===========  ===========  =====================================
+
+Setup uncertainty is 3% of the functional period (0.36 ns for ``clk_core``,
+0.48 ns for the port clocks) and 1.2 ns in ``shift``. Hold uncertainty is
+50 ps. The 15.998 ns period of the receive clocks is 62.5 MHz plus 100 ppm.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset. Assertion is asynchronous, and
+release passes through ``tsn_reset_sync`` (two flops) on the domain's own
+clock. The core reset is synchronised on ``clk_a4``, an always-on branch, so
+that its synchroniser is clocked whatever the state of the gates. The outward
+effect of each reset alone is given in the Sugarberry-TSN interface
+description, section 9. Inside the block each reset does the following.
+
+.. table:: Each reset alone
+
+   ===============  ==============================================================
+   Reset            Effect inside the block
+   ===============  ==============================================================
+   ``rst_core_n``   Clears every ``clk_core`` flop, always-on ones included. The
+                    gate enables return to open. The dispatcher and recovery then
+                    write every entry of the stream and history tables (about 260
+                    cycles) before any other access, with ``s_axis_tx_tready``
+                    held low. The transmit ports see the record FIFOs' write side
+                    in reset and discard their staged records. The receive ports
+                    see their FIFOs full, so frames in progress end as overflow.
+                    The configuration block sends the reset values of the
+                    clk_tx settings once ``clk_tx`` is out of reset.
+   ``rst_tx_n``     Clears the PTP clock, both gate-list executors and both
+                    transmit ports. The ingress sees the record FIFOs' read side
+                    in reset, resets both staging buffers, and consumes without
+                    staging the data of requests already sent. The
+                    configuration block changes the epoch, which flushes the
+                    queue and request lists, sends no clk_tx command while
+                    the command FIFO's read side is in reset, and then sends
+                    the whole clk_tx set again.
+   ``rst_rxN_n``    Clears receive port ``N`` and the write side of its FIFO,
+                    including its two 16-bit counters. Recovery sees the FIFO's
+                    write side in reset and ends a frame that it is forwarding
+                    from that port with ``tuser`` set. The in-flight stream and
+                    sequence number of the port are cleared.
+   ===============  ==============================================================
+
+The far side of each crossing is held empty, and its writer sees it full,
+from the assertion of either side's reset until two edges of its own clock
+after both sides are out of reset (``tsn_async_fifo`` peer chains).
+
+Minimum length. Every reset must be held low for at least 128 ns. That is 8
+cycles of ``clk_tx`` or ``clk_rxN`` and 10 whole cycles of ``clk_core``. The
+flops and the peer chains of the crossings clear at assertion without a
+clock, so the length is set by the work that needs clock edges while the
+reset is held:
+
+- the gate enables are forced open at assertion, and each gate's latch passes
+  the new enable only in a low phase of ``clk_core``, so the regions are
+  clocked again within one core cycle (12 ns).
+- the time snapshot is a request and acknowledgement through two synchroniser
+  stages in each direction, about three ``clk_tx`` and three ``clk_core``
+  cycles per round trip (84 ns, estimate from the plan until
+  ``tsn_time_sync`` is written). A reset of one side must outlast one round
+  trip, so that no toggle still in a synchroniser reaches the far side after
+  the reset ends.
+
+The longer of the two is the handshake round trip, and 128 ns leaves 44 ns
+over it. The same length applies to every reset alone and to any set of them
+together. The reset's own clock must run for the two synchroniser edges after
+release, and ``clk_core`` must run during a core reset so that the gates open.
+
+2.3 Modes
+---------
+
+The two modes are set by static pins, as listed below.
+
+.. table:: Modes
+
+   =========  =============  ===========  ====================================================
+   Mode       ``test_mode``  ``scan_en``  Behaviour
+   =========  =============  ===========  ====================================================
+   ``func``   0              0            functional clocks, gates follow their enables
+   ``shift``  1              1            all four clock pins at 25 MHz, every clock gate open
+                                          through its test enable, every SRAM chip select
+                                          inactive, reset pins drive the reset trees directly
+   =========  =============  ===========  ====================================================
+
+The reset synchronisers are bypassed while ``test_mode`` is 1 so that the
+scan chains control every asynchronous reset. Eight scan chains are used,
+chains 0 to 4 on ``clk_core``, 5 on ``clk_tx``, 6 on ``clk_rx0`` and 7 on
+``clk_rx1``. No chain crosses a clock or ends on the first stage of a
+synchroniser. The chains are stitched by location after the first global
+placement, and ``scan_en`` gets a buffer tree.
+
+3 Schedule
+==========
+
+The schedule model (cycle, windows, executed-cycle counter, alignment,
+sequence numbers and sweeps) is given in the Sugarberry-TSN interface
+description, section 3. It is built from two units.
+
+Window timer. ``tsn_window_timer`` sits on the always-on branch ``clk_a1``
+and works from the time snapshot. For each launch window it computes the
+window's start ``T``, its offset range and the cycle start, and raises
+``sweep_request`` at ``T - LEAD_TIME - 3,200 ns`` or when the previous sweep
+is acknowledged, whichever is later. The request carries the window start,
+the lowest and highest offset of the window (the highest of the last window
+is the largest offset), the cycle start, the executed-cycle counter ``X`` and
+the epoch, and is held until ``sweep_ack``. The timer stays idle while
+``TX_ENABLE`` is clear or no stream is enabled (``enabled_count`` is 0), so
+that an empty schedule never opens G1.
+
+Alignment. The timer owns ``X``. When it starts, and after every epoch
+change, it chooses the first cycle ``n`` with ``n mod 128 = X mod 128`` whose
+first sweep can still begin in time, and skips the cycles before it without
+advancing ``X``. Because the resumed cycles are consecutive, ``X mod 128``
+stays equal to ``n mod 128`` and phases stay aligned with ``BASE_TIME``. This
+holds after idle as well as after a time set or step.
+
+Walker. ``tsn_walker`` reads both stream words of one index per core cycle on
+the SRAMs' port 1, from index 0 to 255. An enabled stream with period
+exponent ``k`` launches when ``X mod 2^k = phase mod 2^k`` and its offset
+lies in the window's range. Its entry gets the launch time (cycle start plus
+offset, a 64-bit sum), the sequence number ``(X >> k) mod 2^16``, and the
+port, replicate flag and class from word B. The walker waits while the queue
+refuses an insertion. An insertion made when the time snapshot is already
+past ``launch - LEAD_TIME`` is counted in ``LATE_LAUNCHES``.
+
+``X`` is 23 bits wide, because the sequence number needs bits ``k`` to
+``k + 15`` with ``k`` up to 7. Its wrap at 2^23 is a multiple of both 128 and
+2^(k+16), so neither phases nor sequence numbers jump when it wraps.
+
+4 Launch queue
+==============
+
+The queue is a sorted shift register of ``QUEUE_DEPTH`` entries (planned 64,
+48 to 80 accepted), with the earliest launch at the head. The entry follows
+``launch_t`` of ``tsn_pkg``, as below.
+
+.. table:: Queue entry
+
+   ===================  ======  ==========================================
+   Field                Bits    Contents
+   ===================  ======  ==========================================
+   ``launch_time``      64      PTP time of the launch, ns
+   ``stream``           8       stream number
+   ``seq_num``          16      R-tag sequence number
+   ``port``             1       port of a stream that is not replicated
+   ``replicate``        1       send on both ports
+   ``traffic_class``    3       class, selects the gate
+   valid                1       entry in use
+   ===================  ======  ==========================================
+
+An entry is 94 bits, so the queue holds 6,016 flops at the planned depth.
+
+Insertion. The new entry is broadcast from a register in G1 to every
+position. Each position compares the new launch time with its own in the same
+cycle, and the entries later than the new one shift by one place while the
+new one is written into the gap. A new launch equal to a stored one goes
+behind it. One insertion and one removal can happen in the same cycle, and
+the head is valid in the cycle after an insertion. Note that this compare and
+the broadcast fanout must close in one cycle at the east end of the clock
+trunk, and the insertion is never split over two cycles, because the
+dispatcher relies on the head of the next cycle.
+
+Bound. The queue must hold every launch that can fall due in one window plus
+one sweep (section 14.2). A configuration with more launches than
+``QUEUE_DEPTH`` in such a span stalls the walker and produces late launches,
+which are counted.
+
+Flush. An epoch change empties the queue in one cycle, and the entries are
+counted in ``FLUSHED_LAUNCHES``.
+
+5 Dispatch
+==========
+
+The dispatcher removes the head of the queue once the time snapshot reaches
+``launch - LEAD_TIME`` and reads the stream's word B on port 0 of
+``u_stream1`` for its descriptor and segment count. The frame goes into a
+small request list of its port, or of both ports for a replicated stream.
+
+Segment requests. A frame has exactly the number of segments given in word B
+(1 to 6, 0 read as 1). Each segment is 256 bytes (64 words), and the last one
+carries the remainder. The dispatcher sends exactly that many requests on
+``dma_req``, the first with ``dma_req_first``, and tells the ingress on the
+``seg`` handshake which buffers each segment goes to and whether it is the
+last. The frame's epoch, launch time, stream, sequence number, class and
+replicate flag go to the ingress with its first segment (``frame_t``).
+Requests of one frame stay in order, and requests of the two ports alternate.
+
+Room. A request is sent only when every buffer that it fills has room for a
+whole segment (64 words) beyond the segments already requested, and holds
+fewer than eight frames (section 14.5). A replicated frame therefore waits
+for room in both buffers. Because of this, DMA never sends a beat that the
+ingress cannot write, and the host stream never waits on a full buffer.
+
+Flush. An epoch change empties the request lists, and the frames that had no
+request sent are counted in ``FLUSHED_LAUNCHES``. A frame with its first
+segment requested is fetched to its end, so that the host stream stays in
+step with the requests, and the transmit port discards it when its record
+arrives with the old epoch.
+
+6 Staging
+=========
+
+Each port has a 512 x 32 staging buffer (``u_stage0``, ``u_stage1``), written
+by the ingress on port 0 in G2 and read by the transmit port on port 1 in
+``clk_tx``. The buffer is used as a dual-clock FIFO. The ingress owns the
+write pointer, and the port returns its free pointer in Gray code
+(``stage_free_gray``).
+
+The ingress writes one 32-bit word per core cycle, so a 64-bit host beat
+takes two cycles. Words of a replicated frame are written to both buffers in
+the same cycle. Each buffer has at most one frame in progress. When its last
+segment ends, the ingress posts a record with the frame's start word and
+length across ``u_record_fifoN``. A frame longer than 1,522 bytes, or one
+with a format error, is never posted, and the write pointer returns to the
+frame's start.
+
+The port holds up to four staged records. It may release them out of order
+(section 7), but it returns space in staging order, so the free pointer
+passes a frame only when every frame staged before it has been sent, dropped
+or flushed. For each record that leaves, the port sends an event (sent,
+dropped or flushed) back to the ingress, which keeps the transmit counters.
+
+7 Launch
+========
+
+Eligibility. A staged frame of port ``p`` is eligible when its epoch equals
+the current epoch, the PTP time is at or past its launch time, and bit
+``tc`` of the port's gate states is 1. Every frame is completely staged
+before its record is posted, so a launch never underruns.
+
+Selection. Of the eligible frames, the port releases the one with the
+earliest launch time, ties in staging order. A frame behind a closed gate
+therefore never holds back a frame of another class. The first words of every
+staged frame are prefetched into registers, so that no SRAM read lies
+between selection and the first beat. Frames are released one at a time, and
+a frame that has started is sent to its end.
+
+Latency. From the ``clk_tx`` edge at which the PTP time first reaches the
+launch time (or the gate opens, if later), the first beat must be on
+``macN_tx_tdata`` with ``tvalid`` high by the fourth edge. The edges are
+allotted as below.
+
+.. table:: Launch latency budget
+
+   =====  =========================================================
+   Edge   Registered at that edge
+   =====  =========================================================
+   1      eligibility of each staged record (time, gate, epoch)
+   2      selection of the earliest eligible record
+   3      first prefetched word loaded into the serialiser
+   4      first beat and ``tvalid`` in the MAC client register
+   =====  =========================================================
+
+The port RTL may merge stages but must not add one. The serialiser then
+sends one 16-bit beat per cycle while ``tready`` is high and reads one staging
+word every two cycles.
+
+Drop limit. A frame that has not started when the PTP time reaches its launch
+time plus ``DROP_LIMIT`` is dropped and counted in ``TX_DROPPED_p``. The sum
+is formed once when the record arrives. One blocked port (gate closed or
+``tready`` low) therefore holds its buffer for at most the drop limit, and
+never the other port or the host stream.
+
+Time changes. The epoch (2 bits) advances on every ``TIME_COMMAND`` and on
+every ``clk_tx`` reset. Every launch carries the epoch in which it was
+computed, and each holder discards a launch of another epoch: the queue and
+request lists at once in the core, and the port for its staged records and
+for the record at the head of its FIFO in every ``clk_tx`` cycle. A frame
+that is being sent when the epoch changes ends at its next beat with
+``tlast`` and ``tuser``. A time set back therefore never blocks a port for
+the length of the step.
+
+Note that a 2-bit epoch repeats after four changes. A frame fetched in epoch
+``e`` reaches the port within one lead time after the first change (its
+remaining segments get room as soon as the stale records are flushed), so
+four time commands must never be given within one ``LEAD_TIME``. Otherwise
+such a frame could arrive with a matching epoch and be launched at a time
+computed from the old clock.
+
+8 802.1CB replication and recovery
+==================================
+
+8.1 R-tag insertion
+-------------------
+
+A frame of a replicated stream is fetched once, staged in both buffers and
+sent on both ports. Its record carries the R-tag flag and the sequence number
+from the queue entry. The port inserts the six R-tag bytes after byte 15 as
+three whole 16-bit beats, so no byte lane moves, and the frame's byte count
+grows by six. A replicated frame must carry a VLAN tag in bytes 12 to 15,
+which the port does not check.
+
+8.2 Receive and recovery
+------------------------
+
+Each receive port classifies the frame on bytes 12 to 21 as in the
+Sugarberry-TSN interface description, section 4, removes the R-tag (three
+16-bit beats), packs the rest into 64-bit beats, and writes them with the
+stream, sequence number and R-tag flag into its crossing FIFO. One FIFO
+entry is reserved for the end of a frame. If a frame finds the FIFO full, the
+port writes that entry as the frame's end with the error bit set and drops
+the following frames whole until a whole frame fits again, so a damaged frame
+never reaches DMA without ``tuser``.
+
+The history sits in ``u_hist0`` (word A, the 32-bit history ``H``) and
+``u_hist1`` (word B, the recovery sequence number ``R``, take-any and the
+time of the last accepted frame). Recovery reads the history when the first
+beat of a frame is at the head of its FIFO, decides, and writes the history
+only when a forwarded frame ends without error. The first beat waits in the
+FIFO for the decision, so a dropped frame is dropped whole, and the rest of
+an accepted frame is forwarded as it arrives. Each port has at most one frame
+in flight, held in two registers (stream and sequence number). A second copy
+of a sequence number that is in flight on the other port is forwarded too,
+and of two copies that end without error, the second ends with ``tuser``
+set. When both ports present the same stream in one cycle, port 0 is served
+first, and a read of a stream that is being written gets the value being
+written (bypass).
+
+The last-accept time is bits 30:16 of the time snapshot, a 15-bit count of
+65,536 ns units that repeats every 2^31 ns (2.15 s). The 14-bit
+``RECOVERY_TIMEOUT`` reaches at most half of that, so the modular
+difference is unambiguous within one repeat. A stream that stays silent for
+longer than 2.15 s can look recent, and its first frames can then be dropped
+as rogues for up to one timeout.
+
+The egress serves the two ports in turn and sends a configuration response
+beat only in a slot that neither port can use. Both ports at line rate need
+three in four host slots (section 14.7), so while DMA keeps
+``m_axis_rx_tready`` high a long response never causes a receive overflow.
+
+.. include:: recovery_model.rst
+
+9 Configuration
+===============
+
+``tsn_config`` runs the commands of each packet in order, each to completion,
+and builds the response as in the Sugarberry-TSN interface description,
+section 5. It reaches every table through the unit that owns the SRAM port.
+
+.. table:: Table access paths
+
+   =====================================  ======================  ================================
+   Table                                  Owner of port 0         Path from configuration
+   =====================================  ======================  ================================
+   stream words A and B (spaces 1, 2)     ``tsn_dispatch``        ``st_table`` handshake into G1
+   gate lists (spaces 3, 4)               ``tsn_dispatch``        ``st_table`` handshake into G1
+   history words A and B (spaces 5, 6)    ``tsn_seq_recovery``    ``hs_table`` handshake into G3
+   =====================================  ======================  ================================
+
+A configuration write to the stream entry that the walker reads in the same
+cycle waits one cycle, because the macros do not define a read on one port of
+an address that the other port writes. A history write takes effect before a
+recovery read of the same entry. The gate-list executor reads only the
+operating bank, and configuration writes only the admin bank.
+
+Enabled streams. ``tsn_config`` keeps ``ENABLED_STREAMS`` (``enabled_count``)
+up to date on every write of word B, from the old and new enable bits. The
+window timer uses it to stay idle.
+
+clk_tx settings. ``RATE``, ``BASE_TIME``, ``CYCLE_TIME``, ``DROP_LIMIT``, the
+list lengths, swaps and time commands are sent as ``tx_command_t`` across
+``u_txcmd_fifo``. While the FIFO's read side is in reset, commands are not
+sent and the registers keep their values. When ``clk_tx`` leaves reset, and
+after a core reset, the whole set is sent again. The operating banks come
+back from ``clk_tx`` through synchronisers.
+
+Counters and interrupt. Each counter is kept in the unit that sees its
+event. The 16-bit receive counters are kept on ``clk_rxN`` and read in Gray
+code on ``clk_a4``, where one changing bit at a time gives a valid count in
+every sample. ``IRQ_STATUS`` is updated on the always-on branch, so that an
+event sets it while G4 is closed.
+
+10 Clock gating
+===============
+
+The four regional gates (``tsn_clock_gate``, sky130_fd_sc_hd__sdlclkp_4)
+sit on the clock trunk, and each shuts while its region has nothing pending.
+At least 90% of the ``clk_core`` flops must sit behind a gate (planned 97%,
+estimate from the plan). The rules below keep data safe across a closed
+gate.
+
+Enables. Each enable is the OR of its region's ``pending`` outputs,
+registered by ``tsn_gate_ctrl`` on the region's always-on branch. It is 1
+from reset, so every region can run its own initialisation. A unit raises
+``pending`` while it holds any state that must advance (a frame in progress,
+an entry to pop, a valid output not yet taken, a counter update) and while
+any of its wake inputs is high.
+
+Wake. The wake inputs are ``s_axis_tx_tvalid``, the non-empty flags of the
+crossing FIFOs (synchronised on the always-on branches), ``sweep_request``,
+and the valid of every handshake from another region (``seg``, ``frame``,
+``st_table``, ``hs_table``, ``cfg_beat``, ``resp``). Every signal into a
+gated region is a level held until the region takes it, never a pulse. A
+wake costs one or two cycles.
+
+region_open. A region whose gate is closed sees no edges, so its registered
+outputs do not change. Every ``ready`` and every ``valid`` that a gated
+region drives towards the pins, an always-on unit or another region is
+therefore ANDed with its ``region_open``. A transfer then completes only at
+an edge that both sides see, and a closed region never accepts or drops a
+beat.
+
+Always-on branches. Beside each gate, a gate of the same cell with its enable
+tied high drives an always-on branch (``clk_a1`` to ``clk_a4``), balanced to
+the region's mean arrival. The gate enables, the core reset synchroniser, the
+time snapshot, the window timer, the read-side synchronisers of the crossing
+FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
+is then an ordinary balanced sink.
+
+Port clocks. ``clk_tx``, ``clk_rx0`` and ``clk_rx1`` have ordinary trees, and
+their port logic sits behind clock gates that synthesis infers, so that it is
+quiet at idle.
+
+Idle. With every stream disabled and no traffic, all four gates are closed.
+Standard-cell power in that state, with all four clocks running and the
+shortest window, must be at most 15% of the power at full load.
+
+11 Clock distribution
+=====================
+
+``clk_core`` enters at the south-west corner. A planned trunk of large clock
+buffers runs north in the west strip to the middle of the core and then east
+along the middle of the logic band, on met3 and met4 with double width and
+spacing. Four taps on the trunk each drive one regional gate and its
+always-on twin, as below.
+
+.. table:: Trunk taps
+
+   =====  ========================  ==========================
+   Gate   Region                    Tap position
+   =====  ========================  ==========================
+   G4     host and configuration    west
+   G3     listener                  north-west of the centre
+   G2     transmit staging          south-west of the centre
+   G1     schedule and queue        east, far end of the trunk
+   =====  ========================  ==========================
+
+The tree builder then builds one subtree under each gate. Delay is added at
+the earlier taps so that every region's mean arrival lies within 0.1 ns of
+the domain mean. Insertion must stay within 3.5 ns from the pin, skew within
+0.5 ns in a region and 0.7 ns across the domain, and every register on a
+port path within 0.5 ns of the mean arrival. The margins are derived in
+sections 14.8 and 14.9.
+
+The gate-list macros' port 0 is clocked from G1, beside them in the east,
+because a G4 subtree reaching them from the west tap would be about 2.75 mm
+long, about 1.7 ns against its 1.4 ns share (estimate from the plan).
+
+The trunk report gives each region's insertion delay and skew, the domain's
+maximum minus minimum arrival, every port register's distance from the mean,
+and each gate's enable slack.
+
+12 Floorplan
+============
+
+12.1 Memories
+-------------
+
+The eight macros and their ports are listed below. Port 0 is read-write and
+port 1 is read-only.
+
+.. table:: SRAM macros
+
+   ==============================  ======================  ========================  ========================  ==========================
+   Instance                        Macro                   Port 0 (clock, user)      Port 1 (clock, user)      Contents
+   ==============================  ======================  ========================  ========================  ==========================
+   ``u_stream0``, ``u_stream1``    32x256                  G1, configuration and     G1, walker                stream words A and B
+                                                           dispatcher
+   ``u_stage0``, ``u_stage1``      32x512                  G2, ingress               ``clk_tx``, port          frame words
+   ``u_gcl0``, ``u_gcl1``          32x256                  G1, admin bank writes     ``clk_tx``, executor      gate states and intervals
+   ``u_hist0``, ``u_hist1``        32x256                  G3, write-back            G3, read                  history words A and B
+   ==============================  ======================  ========================  ========================  ==========================
+
+The 32x256 macro is sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um) and
+the 32x512 macro is sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um).
+SRAM read data appears after the falling clock edge, so every macro output
+goes to a register within half a cycle. Port 1 pins are not all on the top
+edge. ``csb1`` and the middle address bits are on the east side and the
+highest address bits on the bottom edge (``addr1[3:1]`` and ``addr1[7:4]`` of
+the 32x256 macro, ``addr1[6:2]`` and ``addr1[8:7]`` of the 32x512 macro), so
+the read-address registers sit in the gap or channel beside those pins. The
+macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets,
+so those pins are listed as macro pins with that reason and held to the
+constraints' own slew limit. In ``shift`` every chip
+select is held inactive.
+
+12.2 Core and macro placement
+-----------------------------
+
+The core is 2,690 x 1,795 um (section 14.1), long east-west. The macros form
+two rows with the logic band between them. Each macro's read port (port 1,
+top edge) faces the band, and its other edge faces a 60 um channel of
+standard-cell rows at the core edge, where the port 0 registers sit. The
+first placement is listed below, with x measured from the core's south-west
+corner and adjusted for the 6.9 um grid rule on the macros' top edges.
+
+.. table:: Macro rows
+
+   ======================  ===========  ==========================================================
+   Row                     Orientation  West to east (x, um)
+   ======================  ===========  ==========================================================
+   south, y = 60           R0           ``u_stage0`` (120), ``u_stage1`` (863), ``u_gcl0`` (1,606),
+                                        ``u_gcl1`` (2,146)
+   north, top edge at      MX           ``u_hist0`` (120), ``u_hist1`` (660), ``u_stream0`` (1,300),
+   y = 1,735                            ``u_stream1`` (1,840)
+   ======================  ===========  ==========================================================
+
+This leaves 60 um between macros, a 120 um west strip for the trunk, and
+64 um east of ``u_gcl1``. The band runs from about y = 480 to y = 1,330.
+Host and configuration is placed in its west part, the listener north of the
+centre, transmit staging south of the centre, and schedule and queue with the
+transmit and receive ports in the east. The queue sits between the stream
+table and the gate lists. Each region has a soft placement region so that its
+subtree stays compact, and soft blockages keep the channels between macros
+free of logic.
+
+12.3 Pins
+---------
+
+West pins lie within the band's height. East pins are grouped by port, with
+port 0 to the north, port 1 to the south and ``clk_tx`` between them. The
+pin sides and budgets are given in the Sugarberry-TSN integration notes,
+section 2.
+
+13 Power
+========
+
+The grid has met1 followpins, met4 straps running north-south and met5 straps
+running east-west. met5 crosses every macro and joins its met4 rings. Signals
+use met1 to met4 only. Static IR drop must be at most 3% per rail at the
+typical corner, with each SRAM taken at 3 mW. The grid is fed at the ends of
+the met5 straps on the west and east edges.
+
+14 Derivations
+==============
+
+14.1 Core outline
+-----------------
+
+The core is sized for 45% utilisation of cells and macros at an aspect ratio
+of 1.5:1. The areas are below.
+
+.. table:: Area of the core
+
+   ==========================================  ===============
+   Item                                        Area
+   ==========================================  ===============
+   6 x 479.78 x 397.5 um (32x256 macros)       1,144,275 um2
+   2 x 683.1 x 416.54 um (32x512 macros)       569,077 um2
+   standard cells (estimate from the plan)     450,000 um2
+   total                                       2,163,352 um2
+   core at 45% utilisation                     4.808 mm2
+   ==========================================  ===============
+
+At 1.5:1 the width is the square root of 1.5 x 4.808 mm2, 2.686 mm, and the
+height is 1.790 mm. The core is rounded up to 2,690 x 1,795 um (4.829 mm2),
+which gives 44.8% utilisation. The cell area is replaced by the first
+synthesis figure, and the outline is derived again from it.
+
+The south row needs 120 + 2 x 683.1 + 2 x 479.78 + 3 x 60 = 2,625.8 um,
+which leaves 64 um east of ``u_gcl1``. The column height is 60 + 416.54 for
+the south row and 397.5 + 60 for the north row, which leaves a band of
+1,795 - 934.0 = 861 um between the rows.
+
+14.2 Queue depth
+----------------
+
+An entry is inserted no earlier than the start of its window's sweep,
+``T - LEAD_TIME - 3,200 ns``, and removed at ``launch - LEAD_TIME``, where
+the launch lies before ``T + L``. It therefore stays at most ``L + 3,200`` ns.
+When the sweep of one window starts, the entries of the previous window that
+remain are those with launches in its last 3,200 ns. The queue must thus hold
+every launch in any span of ``L + 3.2`` us, which is 7.2 us at the shortest
+window.
+
+At line rate a port sends a 60-byte frame (with preamble, FCS and gap, 84
+bytes) every 672 ns, so in 7.2 us the two ports can carry at most 22 such
+frames. The planned 64 entries hold about three times that, so at the
+shortest window the queue fills only for launches that the ports could not
+send anyway. With long windows every launch of a cycle can fall into one
+window, and software must choose ``WINDOW_SHIFT`` so that no window plus
+3.2 us holds more than ``QUEUE_DEPTH`` launches. The depth is set after the
+first synthesis, within 48 to 80, to bring the level nearest 37,000 cells.
+
+14.3 Lead time
+--------------
+
+A 1,522-byte frame is 191 host beats. With both ports filling, two such
+frames are 382 beats, and at one beat in two core cycles they take
+382 x 24 ns = 9,168 ns. ``LEAD_TIME`` must therefore be at least the DMA
+latency plus 9.2 us. The time snapshot lags the PTP time by up to one
+handshake round trip (84 ns, estimate from the plan), which must be counted
+in the DMA latency. At the reset value of 20,000 ns the DMA latency may be up
+to 10.8 us.
+
+14.4 Launch window
+------------------
+
+A sweep reads 256 entries at one per core cycle, 256 x 12 ns = 3,072 ns. The
+sweep starts 3,200 ns before the dispatch point, which leaves 128 ns (10 cycles)
+for the read, the launch-time sum and the last insertion. The window
+``L = CYCLE_TIME >> WINDOW_SHIFT`` must be at least 4,000 ns, so that one
+sweep ends before the next one is due, with 800 ns (66 cycles) left for
+queue-full waits and configuration writes that collide with the walker. At
+that window a sweep keeps G1 open 77% of the time, which is why the window
+timer stays idle while no stream is enabled.
+
+14.5 FIFO depths
+----------------
+
+The depths of the crossings are derived below.
+
+.. table:: Crossing FIFO depths
+
+   ==================  =======  =============================================================
+   FIFO                Depth    Derivation
+   ==================  =======  =============================================================
+   receive             16       A port at line rate writes a beat every 64 ns. One entry is
+                                kept for the end of a frame. About 4 beats wait for the
+                                recovery decision (22 header bytes, crossing and pipeline,
+                                about 260 ns, estimate from the plan), which leaves about
+                                11 beats (700 ns) for the host stream's turns and stalls.
+   records             4        The port holds four staged records. The dispatcher's room
+                                rule keeps at most eight frames per port between request and
+                                release (512 / 64, one per whole segment of the buffer), four
+                                in the port and four in the FIFO, so the ingress never waits
+                                on the FIFO.
+   commands            4        Commands come at most one per host beat (24 ns) and leave one
+                                per ``clk_tx`` cycle. Four entries cover the Gray pointer
+                                round trip (about 80 ns, estimate from the plan).
+   events              4        One event per record, at most eight for a flush, which the
+                                FIFO passes in two round trips while the port waits.
+   ==================  =======  =============================================================
+
+14.6 Staging buffer
+-------------------
+
+A buffer holds 512 words (2,048 bytes). A 1,522-byte frame takes 381 words
+but reserves six segments of 64 words (384) while it is fetched. That leaves
+128 words, two segments of the next frame, so a port can fetch its next frame
+while a maximum frame waits for launch. A frame is staged without its R-tag,
+so the R-tag needs no room.
+
+14.7 Host rate
+--------------
+
+The host streams carry one 64-bit beat in any two core cycles, 64 bits per
+24 ns = 2,667 Mb/s. Both ports at line rate need 2,000 Mb/s of frame data,
+which is 75% of that. The remaining quarter carries the partial last beats,
+the configuration packets and their responses. The two cycles per beat match
+the staging write port, which takes one 32-bit word per cycle. The testbench
+must measure at least 2,600 Mb/s on each host stream in its ``workload``
+run.
+
+14.8 Clock trunk
+----------------
+
+The insertion budget at ss is below.
+
+.. table:: clk_core insertion budget
+
+   ==================================  ========
+   Stage                               Delay
+   ==================================  ========
+   trunk to the furthest tap (G1)      1.4 ns
+   regional gate                       0.4 ns
+   subtree                             1.4 ns
+   total                               3.2 ns
+   limit                               3.5 ns
+   ==================================  ========
+
+This leaves 0.3 ns of margin. All three stage figures are estimates from
+the plan until the trunk report gives them.
+
+14.9 Skew allotment
+-------------------
+
+The domain limit of 0.7 ns is divided between the spread of the region means
+and the skew inside one region. With every region's mean within 0.1 ns of the
+domain mean, two regions' means differ by at most 0.2 ns. A region whose
+0.5 ns of skew is centred on its mean then stays within 0.35 ns of the domain
+mean, so the domain spans at most 0.7 ns. Without the balance at the taps,
+region means at plus or minus 0.35 ns and 0.5 ns inside a region would span
+1.2 ns.
+
+14.10 Gate enable timing
+------------------------
+
+An enable register on an always-on branch sees the clock at the region's
+mean, which is the gate delay plus the subtree (1.8 ns) after the gate's own
+input. The enable must reach the gate's latch before the next rising edge at
+the gate, so it has 12.0 - 1.8 - 0.36 = 9.84 ns less the register's
+clock-to-output delay and the latch's setup, about 9 ns (estimate from the
+plan until the trunk report gives the enable slack).
