@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands of the Sugarberry-TSN flow
+# ----------------------------------------------------------------------------
+
+THREADS     := 4
+
+# Synthesis
+SYNTHESIS   := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Placement, routing and layout checks
+ROUTER      := laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence, run in the job's own folder
+EQUIVALENCE := eqcheck --config job.yaml
+EQUIV_JOB   := tclsh tools/eqcheck_job.tcl
+
+# Simulation
+SIMULATOR   := poppy sim
+
+# Messages of a constraint that names nothing, in synthesis and layout logs
+UNMATCHED   := not found\|SDC-002
+
+# Pictures and sign-off run on the open tools
+VIEWER      := openroad -threads $(THREADS) -no_splash -exit
