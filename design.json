@@ -26,31 +26,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "clk_tx", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "clk_rx0", "period_ns": 15.998, "target_ns": 15.998},
-    {"port": "clk_rx1", "period_ns": 15.998, "target_ns": 15.998}
+    {
+      "port": "clk_core",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "clk_rx0",
+      "period_ns": 15.998,
+      "target_ns": 15.998
+    },
+    {
+      "port": "clk_rx1",
+      "period_ns": 15.998,
+      "target_ns": 15.998
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_tx_n", "active": "low", "sync": false},
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false}
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_sugarberry_tsn",
-    "files": ["tb/tsn_model.sv", "tb/tb_sugarberry_tsn.sv"],
+    "files": [
+      "tb/tsn_model.sv",
+      "tb/tb_sugarberry_tsn.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsn_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_host_tx_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_host_tx_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,7 +6,7 @@
 module sugarberry_tsn
   import tsn_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 48
 ) (
   // Clocks and resets
   input  logic        clk_core,

@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build and check targets of Sugarberry-TSN
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+TOP          := sugarberry_tsn
+BUILD        := build/$(TOP)
+QUEUE_DEPTH  ?= 48
+FLOW_SETTINGS ?=
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+FLOW_COMMON  := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
+CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
+STAGE_ENV    := BUILD_DIR=$(BUILD) FLOW_SETTINGS="$(FLOW_SETTINGS)"
+PLACED_DEF   ?= $(BUILD)/scan_stitch/scan_stitch.def
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
+        check-floorplan-bad-case picture queue-depth signoff-function bench model docs ci FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,FILE,INPUTS,WORDS): FILE changes only when the inputs'
+# content or the words change, so that a stage redoes only then.
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call stage,NAME,SCRIPT): runs one layout stage and keeps its log
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "Stage $(1)"
+	@$(STAGE_ENV) $(ROUTER) $(2) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Views and synthesis
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(BUILD)/views/inputs.sha256,flow/views.tcl,$(MACROS)))
+$(BUILD)/views/views.done: $(BUILD)/views/inputs.sha256
+	tclsh flow/views.tcl $(BUILD)/views $(MACROS)
+	@touch $@
+
+$(eval $(call stamp,$(BUILD)/synth/inputs.sha256,$(SYNTH_SCRIPT) $(RTL_FILES) design.json flow/settings.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) $(BUILD)/views/inputs.sha256,$(QUEUE_DEPTH)))
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha256 $(BUILD)/views/views.done
+	@echo "Synthesis, QUEUE_DEPTH $(QUEUE_DEPTH)"
+	@$(SYNTHESIS) $(SYNTH_SCRIPT) $(BUILD)/synth $(QUEUE_DEPTH) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/synth.v
+
+# Cell counts for each queue depth
+queue-depth: $(BUILD)/views/views.done
+	@for depth in 48 64 80; do \
+	    mkdir -p $(BUILD)/depth$$depth; \
+	    $(SYNTHESIS) $(SYNTH_SCRIPT) $(BUILD)/depth$$depth $$depth $(RTL_FILES) > $(BUILD)/depth$$depth/synth.log 2>&1 || exit 1; \
+	    echo "QUEUE_DEPTH $$depth: $$(awk '/^cells/ {print $$2}' $(BUILD)/depth$$depth/results.txt) cells"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(BUILD)/floorplan/inputs.sha256,flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/synth/synth.v,))
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
+	$(call stage,floorplan,flow/floorplan.tcl)
+
+$(eval $(call stamp,$(BUILD)/power_grid/inputs.sha256,flow/power_grid.tcl $(FLOW_COMMON) $(BUILD)/floorplan/floorplan.odb,))
+$(BUILD)/power_grid/power_grid.odb: $(BUILD)/power_grid/inputs.sha256
+	$(call stage,power_grid,flow/power_grid.tcl)
+
+$(eval $(call stamp,$(BUILD)/scan_insert/inputs.sha256,flow/scan_insert.tcl $(FLOW_COMMON) $(BUILD)/power_grid/power_grid.odb,))
+$(BUILD)/scan_insert/scan_insert.odb: $(BUILD)/scan_insert/inputs.sha256
+	$(call stage,scan_insert,flow/scan_insert.tcl)
+
+$(eval $(call stamp,$(BUILD)/place/inputs.sha256,flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/scan_insert/scan_insert.odb,))
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
+	$(call stage,place,flow/place.tcl)
+
+$(eval $(call stamp,$(BUILD)/scan_stitch/inputs.sha256,flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/place/place.odb,))
+$(BUILD)/scan_stitch/scan_stitch.odb: $(BUILD)/scan_stitch/inputs.sha256
+	$(call stage,scan_stitch,flow/scan_stitch.tcl)
+
+$(eval $(call stamp,$(BUILD)/detail_place/inputs.sha256,flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/scan_stitch/scan_stitch.odb,))
+$(BUILD)/detail_place/detail_place.odb: $(BUILD)/detail_place/inputs.sha256
+	$(call stage,detail_place,flow/detail_place.tcl)
+
+# Placed timing per mode
+$(BUILD)/detail_place/timing/%.summary: $(BUILD)/detail_place/detail_place.odb flow/timing.tcl $(CONSTRAINTS)
+	@$(STAGE_ENV) STAGE=detail_place MODE=$* $(ROUTER) flow/timing.tcl \
+	    > $(BUILD)/detail_place/timing_$*.log 2>&1 || { tail -n 30 $(BUILD)/detail_place/timing_$*.log; exit 1; }
+	@cat $@
+
+floorplan: $(BUILD)/power_grid/power_grid.odb
+place: $(BUILD)/detail_place/timing/func.summary $(BUILD)/detail_place/timing/shift.summary
+
+# ----------------------------------------------------------------------------
+# CI flow: synthesis through global placement and stitching
+# ----------------------------------------------------------------------------
+
+ci-flow: $(BUILD)/scan_stitch/scan_stitch.odb
+	@for mode in func shift; do \
+	    $(STAGE_ENV) STAGE=scan_stitch MODE=$$mode $(ROUTER) flow/checks.tcl \
+	        > $(BUILD)/scan_stitch/checks_$$mode.log 2>&1 || { tail -n 30 $(BUILD)/scan_stitch/checks_$$mode.log; exit 1; }; \
+	    grep -h "^Check" $(BUILD)/scan_stitch/checks_$$mode.log; \
+	done
+	@! grep -H "$(UNMATCHED)" $(BUILD)/{synth,floorplan,place,scan_stitch}/*.log
+
+# ----------------------------------------------------------------------------
+# Equivalence, early sign-off and the floorplan check
+# ----------------------------------------------------------------------------
+
+EQ_NETLIST ?= $(BUILD)/scan_stitch/scan_stitch.v
+equivalence: $(BUILD)/scan_stitch/scan_stitch.odb
+	@$(EQUIV_JOB) $(BUILD)/equivalence $(EQ_NETLIST) $(BUILD)/synth/stages $(QUEUE_DEPTH) $(RTL_FILES)
+	@cd $$(realpath $(BUILD)/equivalence) && $(EQUIVALENCE)
+
+early: $(BUILD)/scan_stitch/scan_stitch.odb
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out build/signoff_early
+
+check-floorplan: $(BUILD)/scan_stitch/scan_stitch.odb
+	@FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def PLACED_DEF=$(PLACED_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" \
+	    $(ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep "^Floorplan"
+
+# The same check on a placed DEF with a flipped macro, a cell in a channel
+# and a pin on the wrong edge must fail
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	@mkdir -p $(BUILD)/bad_case
+	@tclsh $(BAD_CASE)/make_bad_def.tcl $(PLACED_DEF) $(BUILD)/bad_case/placed.def
+	@if FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def PLACED_DEF=$(BUILD)/bad_case/placed.def \
+	    FLOW_SETTINGS="$(BAD_CASE)/settings.tcl" \
+	    $(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/bad_case/check.log 2>&1; then \
+	    echo "The floorplan check passed a bad floorplan"; exit 1; \
+	fi
+	@grep "^Floorplan FAIL" $(BUILD)/bad_case/check.log
+	@for rule in $$(cat $(BAD_CASE)/expected_failures); do \
+	    grep -q "^Floorplan FAIL $$rule" $(BUILD)/bad_case/check.log || { echo "Missed: $$rule"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Picture and sign-off
+# ----------------------------------------------------------------------------
+
+picture: $(BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place/detail_place.def IMAGE=$(BUILD)/picture/layout.png \
+	    $(VIEWER) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
+	@echo "Picture: $(BUILD)/picture/layout.png"
+
+# Sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_function
+
+bench:
+	signoff run signoff/$(TOP).toml --only design,bench --out build/signoff_bench
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model all
+
+# Documents build without a warning
+docs:
+	@mkdir -p build/docs
+	@for document in doc/*.rst; do \
+	    python3 -m docutils --halt=2 --report=2 $$document build/docs/$$(basename $$document .rst).html || exit 1; \
+	done
+	@echo "Documents build"
+
+ci:
+	scripts/ci.sh
+
+FORCE:

@@ -1,0 +1,164 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Reading and writing of the layout stages
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set build_dir build/sugarberry_tsn
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+    set build_dir $::env(BUILD_DIR)
+}
+set_thread_count $threads
+
+proc read_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef [sram_lef_files] {
+        read_lef $lef
+    }
+    read_liberty $::slow_liberty
+    foreach liberty [sram_liberty_files] {
+        read_liberty $liberty
+    }
+}
+
+proc read_stage {stage} {
+    read_views
+    read_db $::build_dir/$stage/$stage.odb
+}
+
+proc read_constraints {mode} {
+    read_sdc constraints/$mode.sdc
+    source $::platform_dir/setRC.tcl
+}
+
+proc write_stage {stage} {
+    file mkdir $::build_dir/$stage
+    write_db $::build_dir/$stage/$stage.odb
+    write_def $::build_dir/$stage/$stage.def
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# The macro of a wrapper instance, such as u_stream0
+proc find_macro {unit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[string first "$unit." [$inst getName]] == 0 || [string first "$unit/" [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro under $unit, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Every standard cell whose path starts with one of the units
+proc unit_cells {units} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        foreach unit $units {
+            if {[string first "$unit." $name] == 0 || [string first "$unit/" $name] == 0} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to
+# its port; the result is the port's name.
+array set net_source {}
+proc clock_source {net} {
+    set visited {}
+    while {$net ne "NULL"} {
+        set key [$net getName]
+        if {[info exists ::net_source($key)]} {
+            set source $::net_source($key)
+            break
+        }
+        lappend visited $key
+        set source ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set source [$bterm getName]
+            }
+        }
+        if {$source ne ""} {
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    foreach key $visited {
+        set ::net_source($key) $source
+    }
+    return $source
+}
+
+# Moves standard cells out of the soft blockages over the macro channels,
+# to the nearer end of the channel. Repair buffers land there, and
+# legalisation alone would keep them.
+proc clear_channels {} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                set height [expr {[$box yMax] - [$box yMin]}]
+                if {[$box yMin] - $y0 < $y1 - [$box yMax]} {
+                    set y [expr {$y0 - $height}]
+                } else {
+                    set y $y1
+                }
+                $inst setLocation [$box xMin] $y
+                incr moved
+                break
+            }
+        }
+    }
+    puts "Cells moved out of the macro channels: $moved"
+}

@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Flow settings of Sugarberry-TSN, by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Platform and views
+# ----------------------------------------------------------------------------
+
+set design_top    sugarberry_tsn
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_liberty  $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_macros   {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set view_dir      build/sugarberry_tsn/views
+set site_name     unithd
+set threads       4
+
+proc platform_setting {name} {
+    set channel [open $::platform_dir/config.mk r]
+    set text [read $channel]
+    close $channel
+    set value {}
+    set text [string map {"\\\n" " "} $text]
+    foreach line [split $text \n] {
+        if {[regexp "^\\s*export\\s+$name\\s*(\\+=|\\?=|=)\\s*(.*)$" $line -> operator words]} {
+            if {$operator ne "+="} {
+                set value {}
+            }
+            lappend value {*}$words
+        }
+    }
+    return $value
+}
+
+proc sram_liberty_files {} {
+    lmap macro $::sram_macros { file join $::view_dir $macro.lib }
+}
+
+proc sram_lef_files {} {
+    lmap macro $::sram_macros { file join $::view_dir $macro.lef }
+}
+
+set dont_use_cells [platform_setting DONT_USE_CELLS]
+set tap_cell       [platform_setting TAP_CELL_NAME]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set always_on_gates   {u_gate_a1 u_gate_a2 u_gate_a3 u_gate_a4}
+set port_clock_units  {u_ptp_clock u_gcl_port0 u_gcl_port1 u_tx_port0 u_tx_port1 u_rx_port0 u_rx_port1}
+set inferred_gate     sky130_fd_sc_hd__sdlclkp_1
+set inferred_gate_min 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilisation   0.45
+set aspect_ratio  1.5
+set core_margin   2.0
+set west_strip    120.0
+set macro_channel 60.0
+set macro_pitch_y 6.9
+set macro_top_offset 0.8
+set flush_limit   14.0
+
+# Macro rows, west to east
+# The north row leaves a wider channel between the history and the stream
+# tables, so that the schedule region reaches the stream tables' read ports.
+set south_row       {u_stage0 u_stage1 u_gcl0 u_gcl1}
+set north_row       {u_hist0 u_hist1 u_stream0 u_stream1}
+set south_orient    R0
+set north_orient    MX
+set north_extra_gap {u_stream0 100.0}
+
+# Clock regions, each a share of the logic band's width and height
+# {name units x_from x_to y_from y_to}
+set clock_regions {
+    g4 {u_config}                                   0.00 0.18 0.00 1.00
+    g3 {u_seq_recovery u_rx_egress}                 0.18 0.50 0.50 1.00
+    g2 {u_tx_ingress}                               0.18 0.50 0.00 0.50
+    g1 {u_walker u_launch_queue u_dispatch}         0.50 0.86 0.00 1.00
+}
+
+# Pins, by edge
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set host_pins    {s_axis_tx_* m_axis_rx_* dma_req_* irq rst_core_n test_mode scan_en}
+set east_port0   {mac0_tx_* mac0_rx_* clk_rx0 rst_rx0_n}
+set east_port1   {mac1_tx_* mac1_rx_* clk_rx1 rst_rx1_n}
+set east_middle  {clk_tx rst_tx_n}
+set west_chains  {0 1 2 3 4}
+set east_chains  {5 6 7}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width    0.48
+set strap_width   1.6
+set met4_pitch    27.14
+set met5_pitch    27.2
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set place_density   0.55
+set signal_layers   met1-met4
+set chain_clocks {
+    0 clk_core
+    1 clk_core
+    2 clk_core
+    3 clk_core
+    4 clk_core
+    5 clk_tx
+    6 clk_rx0
+    7 clk_rx1
+}
+set first_stage_pattern *stage1*
+set chain_column       30.0
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
+set scan_enable_fanout 24
+
+# ----------------------------------------------------------------------------
+# Overrides
+# ----------------------------------------------------------------------------
+
+# A test case or an experiment may replace any value above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    foreach override $::env(FLOW_SETTINGS) {
+        source $override
+    }
+}

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Landing checks, one line of verdict each
+# ----------------------------------------------------------------------------
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+# Step runner
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name}.log"
+  local start
+  start=$(date +%s)
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS ${name} ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL ${name} ($(( $(date +%s) - start )) s), last lines of ${log}:"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+step documents   make docs
+step function    make signoff-function
+step flow        make ci-flow
+step floorplan   make check-floorplan
+step floorplan_fails_on_bad_input make check-floorplan-bad-case
+step equivalence make equivalence
+step early       make early
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
