@@ -80,7 +80,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=resets",
+      "+test=review",
+      "+test=timestep",
+      "+test=further",
+      "+test=gating",
+      "+test=workload +seed=2 +slow_rx1"
     ]
   },
   "spec": "doc/specification.rst",

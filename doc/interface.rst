@@ -73,7 +73,8 @@ network order (the most significant byte first).
 Frames. Every frame on every client is 60 to 1,522 bytes long, odd lengths
 included, and excludes the FCS. A frame of a replicated stream carries a VLAN
 tag (bytes 12 to 15), and gets a 6-byte R-tag on the MAC clients, so it may
-be 1,528 bytes long there.
+be 1,528 bytes long there. On the MAC receive clients ``tvalid`` stays high
+from the first to the last beat of a frame.
 
 Host rate. The block accepts at most one beat in any two consecutive core
 cycles on ``s_axis_tx`` and presents at most one beat in any two on
@@ -119,7 +120,9 @@ with the earliest launch time, ties in staging order, so that a frame behind
 a closed gate does not hold back a frame of another class. Frames are
 released one at a time, and a frame that has started always completes.
 
-Latency. If port ``p`` is idle, the first beat of an eligible frame is on
+Latency. A frame counts as staged once its record has reached ``clk_tx``. If
+the frame was staged at least four ``clk_tx`` cycles before its launch time
+and port ``p`` is not sending another frame, the first beat of an eligible frame is on
 ``macN_tx_tdata`` with ``tvalid`` high no later than the fourth rising edge
 of ``clk_tx`` after the edge at which the PTP time first reaches its launch
 time (or at which its gate opens, whichever is later). Beats of one frame
@@ -127,14 +130,18 @@ follow without gaps while ``tready`` is high.
 
 Drop limit. A frame that has not started when the PTP time reaches its
 launch time plus ``DROP_LIMIT`` is dropped and counted in ``TX_DROPPED_p``.
-A ``DROP_LIMIT`` of 0 disables this.
+A frame has started once its first beat is presented with ``tvalid`` high,
+whether or not ``tready`` is high. A ``DROP_LIMIT`` of 0 disables this.
 
 Time changes. A time set or step (``TIME_COMMAND``), or a reset of
 ``clk_tx``, discards every launch that was computed from the old time: queue
 entries and requests not yet issued are counted in ``FLUSHED_LAUNCHES``, and
 frames already requested or staged in ``TX_FLUSHED``. A frame that is being
 transmitted when its time changes ends at its next beat with ``tlast`` and
-``tuser`` (abort) and is counted in ``TX_FLUSHED``. The epoch has two bits,
+``tuser`` (abort) and is counted in ``TX_FLUSHED``. A replicated frame counts once for each
+port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``. Clearing
+``TX_ENABLE`` stops further sweeps; launches already queued or staged are
+still sent. The epoch has two bits,
 so at most three time commands may be given within one ``LEAD_TIME``.
 
 R-tag. A frame of a replicated stream is sent on both ports, with the 802.1CB
@@ -215,7 +222,7 @@ received) and a take-any flag. For a frame with sequence number ``s``, let
 
 - with take-any set, or when more than ``RECOVERY_TIMEOUT`` units of 65,536
   ns have passed since the stream last accepted a frame, the frame is
-  accepted;
+  accepted, and its good end sets ``R`` to ``s`` and ``H`` to 1;
 - if ``d >= 32`` or ``d <= -32`` the frame is a rogue: it is dropped and
   counted in ``RX_ROGUE``;
 - if ``d <= 0`` and bit ``-d`` of ``H`` is set, it is a duplicate: it is
@@ -229,10 +236,12 @@ header (for ``d > 0`` against the ``R`` of that moment, ``H`` shifts by
 ``d``, bit 0 is set and ``R`` becomes ``s``). A frame that ends with an error
 leaves the history unchanged, so the other port's copy can still be
 accepted. While one copy of a sequence number is being forwarded, the other
-port's copy is forwarded too. A good end that enters ``s`` marks the other
-port's copy of the same stream and number, if one is in flight, as the
-second copy: it ends with ``tuser`` set and writes nothing, so DMA keeps
-exactly one. An unmarked copy that ends without error after its number has
+port's copy is forwarded too. Every good end of an unmarked copy marks the
+other port's copy of the same stream and number, if one is in flight, as
+the second copy, whether or not the end writes the history: it ends with ``tuser`` set and writes nothing, so DMA keeps
+exactly one. The order of two ends is the order in which their last beats
+leave the crossing FIFOs, which the host can see reversed by up to a few
+beats of interleaving. An unmarked copy that ends without error after its number has
 left the history window is delivered without ``tuser`` and leaves the
 history unchanged. Two good ends in the same core cycle are entered one
 after the other, port 0 first. When both ports present the same stream in one core
@@ -313,8 +322,10 @@ give status 2.
 6 Registers
 ===========
 
-Registers are 32 bits wide. Writes to read-only registers are ignored with
-status 0. The registers are listed below with their reset values.
+Registers are 32 bits wide, and bits that the table does not name read as
+0. Writes to read-only registers are ignored with status 0, and indices that
+the table does not list give status 2. Table words read back as written
+(a segment count of 0 reads as 0 and acts as 1). The registers are listed below with their reset values.
 
 .. table:: Registers (space 0)
 
@@ -372,7 +383,10 @@ length, and the pending bit clears.
 Time. TIME_COMMAND 1 sets the PTP time to TIME and clears its fraction.
 TIME_COMMAND 2 adds TIME as a signed number. Each command changes the epoch
 (STATUS bits 3:2), which discards the launches of the old time (section 2.2).
-The PTP time advances by RATE every ``clk_tx`` cycle. A reset of ``clk_tx``
+The PTP time advances by RATE every ``clk_tx`` cycle. A time command takes
+effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last beat of its
+packet, and after ``rst_tx_n`` is released the time counts from 0 within
+three ``clk_tx`` cycles. A reset of ``clk_tx``
 alone restarts the time at 0, changes the epoch, and the configuration block
 sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and the list lengths to
 ``clk_tx`` again.
@@ -480,12 +494,18 @@ its sender sees it full, until both sides are out of reset.
                     cut short without ``tlast``; the core changes the epoch
                     (section 2.2) and sends the clk_tx settings again
    ``rst_rxN_n``    the port's receive logic and FIFO are cleared; a frame
-                    being forwarded from that port ends at once with ``tuser``
+                    being forwarded from that port ends at once with
+                    ``tuser``; if the client is in the middle of a frame when
+                    the port leaves reset, the rest of that frame is
+                    discarded
    ===============  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tx_tready`` is low during a core reset and its initialisation, and
-``macN_tx_tvalid`` is low during a ``clk_tx`` reset.
+``macN_tx_tvalid`` is low during a ``clk_tx`` reset. ``m_axis_rx_tvalid``
+and ``dma_req_valid`` are low during a core reset. After a core reset the
+configuration block changes the epoch and sends its reset settings to
+``clk_tx``, as after a ``clk_tx`` reset.
 
 10 Requests that meet
 =====================

@@ -49,13 +49,31 @@ module tsn_rx_port
   logic        config_frame;
   logic        remove_tag;
 
+  // Frame alignment
+  // The reset synchroniser releases the port up to two cycles after the
+  // pin, possibly in the middle of a frame. Words are taken only once the
+  // client has been idle or has ended a frame since the reset, so that the
+  // tail of a frame is never taken for a whole one.
+  logic aligned;
+  logic word_valid;
+
+  assign word_valid = mac_tvalid & aligned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else if (!mac_tvalid || mac_tlast) begin
+      aligned <= 1'b1;
+    end
+  end
+
   // Bytes 2w and 2w+1 as a network-order field
   assign word_value   = {mac_tdata[7:0], mac_tdata[15:8]};
-  assign deciding     = mac_tvalid & ~header_done & (mac_tlast | (word_index == 4'd10));
+  assign deciding     = word_valid & ~header_done & (mac_tlast | (word_index == 4'd10));
   assign full_header  = (word_index == 4'd10) & (mac_tkeep == 2'b11);
   assign rtag_frame       = outer_vlan & inner_rtag;
   assign config_frame = outer_config | (outer_vlan & inner_config);
-  assign remove_tag   = mac_tvalid & ~header_done & full_header & rtag_frame;
+  assign remove_tag   = word_valid & ~header_done & full_header & rtag_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,7 +83,7 @@ module tsn_rx_port
       outer_config <= 1'b0;
       inner_rtag   <= 1'b0;
       inner_config <= 1'b0;
-    end else if (mac_tvalid) begin
+    end else if (word_valid) begin
       if (mac_tlast) begin
         word_index  <= '0;
         header_done <= 1'b0;
@@ -107,10 +125,10 @@ module tsn_rx_port
   end
 
   always_ff @(posedge clk) begin
-    if (mac_tvalid && word_index == 4'd7) begin
+    if (word_valid && word_index == 4'd7) begin
       info_stream <= mac_tdata[15:8];
     end
-    if (mac_tvalid && word_index == 4'd10) begin
+    if (word_valid && word_index == 4'd10) begin
       info_seq <= word_value;
     end
   end
@@ -134,13 +152,13 @@ module tsn_rx_port
     merged_keep[2*pack_lane +: 2]   = mac_tkeep;
   end
 
-  assign push = mac_tvalid & ~remove_tag & (mac_tlast | (pack_lane == 2'd3));
+  assign push = word_valid & ~remove_tag & (mac_tlast | (pack_lane == 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_lane <= '0;
       pack_sop  <= 1'b1;
-    end else if (mac_tvalid) begin
+    end else if (word_valid) begin
       if (remove_tag || push) begin
         pack_lane <= '0;
       end else begin
@@ -155,7 +173,7 @@ module tsn_rx_port
   end
 
   always_ff @(posedge clk) begin
-    if (mac_tvalid) begin
+    if (word_valid) begin
       pack_data <= merged_data;
       pack_keep <= merged_keep;
     end

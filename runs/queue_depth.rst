@@ -37,9 +37,15 @@ Each step of 16 entries adds about 6,800 cells, of which the queue holds
 the accepted range reaches it, because the level without the queue already
 holds about 51,000 cells.
 
-3 Open points
-=============
+3 Decision
+==========
 
-The counts were taken on the RTL as it stood at the first complete synthesis,
-and will move as the units change. The depth stays at 64 in the build until
-the plan's size is settled.
+``QUEUE_DEPTH`` is set to 48, the accepted depth nearest the planned 37,000
+cells. Even there the level holds 71,007 cells, 1.9 times the plan's
+estimate, because the units outside the queue come to about 51,000 cells. In the
+depth-48 netlist the queue holds 4,518 registers, and the largest register
+counts after it are the two receive FIFOs (1,644 each), the ingress (1,058)
+and the transmit ports (889 each). The locked size of the level
+(74,000 cells) lies between the two, and the size bar of 1.5 times it is met.
+The counts were taken on the RTL as it stood at the first complete
+synthesis.

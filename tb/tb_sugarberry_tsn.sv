@@ -1,0 +1,2283 @@
+// ----------------------------------------------------------------------------
+// tb_sugarberry_tsn.sv
+// Self-checking top-level testbench of Sugarberry-TSN
+// ----------------------------------------------------------------------------
+
+module tb_sugarberry_tsn;
+  import tsn_model::*;
+
+  // --------------------------------------------------------------------------
+  // Run options
+  // --------------------------------------------------------------------------
+
+  string        test_name = "workload";
+  int           seed      = 1;
+  real          core_period = 12.0;
+  real          tx_period   = 16.0;
+  real          rx_period[2];
+  random_source random;
+
+  int           error_count;
+  int           check_count;
+  realtime      watchdog_ns = 400_000.0;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic        clk_core = 1'b0;
+  logic        clk_tx   = 1'b0;
+  logic        clk_rx0  = 1'b0;
+  logic        clk_rx1  = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_tx_n   = 1'b0;
+  logic        rst_rx0_n  = 1'b0;
+  logic        rst_rx1_n  = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  logic [7:0]  scan_out;
+
+  logic [63:0] s_axis_tx_tdata  = '0;
+  logic [7:0]  s_axis_tx_tkeep  = '0;
+  logic        s_axis_tx_tlast  = 1'b0;
+  logic        s_axis_tx_tdest  = 1'b0;
+  logic        s_axis_tx_tvalid = 1'b0;
+  logic        s_axis_tx_tready;
+
+  logic [63:0] m_axis_rx_tdata;
+  logic [7:0]  m_axis_rx_tkeep;
+  logic        m_axis_rx_tlast;
+  logic        m_axis_rx_tuser;
+  logic [1:0]  m_axis_rx_tid;
+  logic        m_axis_rx_tvalid;
+  logic        m_axis_rx_tready = 1'b0;
+
+  logic        dma_req_valid;
+  logic        dma_req_ready = 1'b0;
+  logic [15:0] dma_req_descriptor;
+  logic [7:0]  dma_req_stream;
+  logic        dma_req_first;
+  logic        irq;
+
+  logic [15:0] mac0_tx_tdata;
+  logic [1:0]  mac0_tx_tkeep;
+  logic        mac0_tx_tvalid;
+  logic        mac0_tx_tready = 1'b0;
+  logic        mac0_tx_tlast;
+  logic        mac0_tx_tuser;
+  logic [15:0] mac1_tx_tdata;
+  logic [1:0]  mac1_tx_tkeep;
+  logic        mac1_tx_tvalid;
+  logic        mac1_tx_tready = 1'b0;
+  logic        mac1_tx_tlast;
+  logic        mac1_tx_tuser;
+
+  logic [15:0] mac0_rx_tdata  = '0;
+  logic [1:0]  mac0_rx_tkeep  = '0;
+  logic        mac0_rx_tvalid = 1'b0;
+  logic        mac0_rx_tlast  = 1'b0;
+  logic        mac0_rx_tuser  = 1'b0;
+  logic [15:0] mac1_rx_tdata  = '0;
+  logic [1:0]  mac1_rx_tkeep  = '0;
+  logic        mac1_rx_tvalid = 1'b0;
+  logic        mac1_rx_tlast  = 1'b0;
+  logic        mac1_rx_tuser  = 1'b0;
+
+  sugarberry_tsn dut (
+    .clk_core (clk_core), .clk_tx (clk_tx), .clk_rx0 (clk_rx0), .clk_rx1 (clk_rx1),
+    .rst_core_n (rst_core_n), .rst_tx_n (rst_tx_n), .rst_rx0_n (rst_rx0_n), .rst_rx1_n (rst_rx1_n),
+    .test_mode (test_mode), .scan_en (scan_en), .scan_in (scan_in), .scan_out (scan_out),
+    .s_axis_tx_tdata (s_axis_tx_tdata), .s_axis_tx_tkeep (s_axis_tx_tkeep), .s_axis_tx_tlast (s_axis_tx_tlast),
+    .s_axis_tx_tdest (s_axis_tx_tdest), .s_axis_tx_tvalid (s_axis_tx_tvalid), .s_axis_tx_tready (s_axis_tx_tready),
+    .m_axis_rx_tdata (m_axis_rx_tdata), .m_axis_rx_tkeep (m_axis_rx_tkeep), .m_axis_rx_tlast (m_axis_rx_tlast),
+    .m_axis_rx_tuser (m_axis_rx_tuser), .m_axis_rx_tid (m_axis_rx_tid), .m_axis_rx_tvalid (m_axis_rx_tvalid),
+    .m_axis_rx_tready (m_axis_rx_tready),
+    .dma_req_valid (dma_req_valid), .dma_req_ready (dma_req_ready), .dma_req_descriptor (dma_req_descriptor),
+    .dma_req_stream (dma_req_stream), .dma_req_first (dma_req_first),
+    .irq (irq),
+    .mac0_tx_tdata (mac0_tx_tdata), .mac0_tx_tkeep (mac0_tx_tkeep), .mac0_tx_tvalid (mac0_tx_tvalid),
+    .mac0_tx_tready (mac0_tx_tready), .mac0_tx_tlast (mac0_tx_tlast), .mac0_tx_tuser (mac0_tx_tuser),
+    .mac0_rx_tdata (mac0_rx_tdata), .mac0_rx_tkeep (mac0_rx_tkeep), .mac0_rx_tvalid (mac0_rx_tvalid),
+    .mac0_rx_tlast (mac0_rx_tlast), .mac0_rx_tuser (mac0_rx_tuser),
+    .mac1_tx_tdata (mac1_tx_tdata), .mac1_tx_tkeep (mac1_tx_tkeep), .mac1_tx_tvalid (mac1_tx_tvalid),
+    .mac1_tx_tready (mac1_tx_tready), .mac1_tx_tlast (mac1_tx_tlast), .mac1_tx_tuser (mac1_tx_tuser),
+    .mac1_rx_tdata (mac1_rx_tdata), .mac1_rx_tkeep (mac1_rx_tkeep), .mac1_rx_tvalid (mac1_rx_tvalid),
+    .mac1_rx_tlast (mac1_rx_tlast), .mac1_rx_tuser (mac1_rx_tuser)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    check_count++;
+    if (seen != expected) fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, seen, seen, expected, expected));
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    check_count++;
+    if (!condition) fail(what);
+  endfunction
+
+  function automatic string show_bytes(bytes_t data, int from, int count);
+    string text = "";
+    for (int i = from; i < from + count && i < data.size(); i++) text = {text, $sformatf("%02x ", data[i])};
+    return text;
+  endfunction
+
+  // First difference of two byte strings, or -1
+  function automatic int first_difference(bytes_t seen, bytes_t expected);
+    for (int i = 0; i < seen.size() && i < expected.size(); i++) if (seen[i] != expected[i]) return i;
+    if (seen.size() != expected.size()) return (seen.size() < expected.size()) ? seen.size() : expected.size();
+    return -1;
+  endfunction
+
+  task automatic finish_run();
+    if (error_count > 0 || check_count == 0) begin
+      $display("%0d checks, %0d errors", check_count, error_count);
+      $display("BENCH FAIL %s", test_name);
+    end else begin
+      $display("%0d checks, %0d errors", check_count, error_count);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  longint core_cycle;
+  longint tx_edge;
+  longint rx_edge[2];
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    rx_period[0] = 15.998;
+    rx_period[1] = 15.998;
+    if ($test$plusargs("slow_rx1")) rx_period[1] = 16.0016;
+    random = new(seed);
+  end
+
+  initial begin
+    #(0.5 + (seed % 7) * 0.9);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(1.3 + (seed % 5) * 1.7);
+    forever #(tx_period / 2.0) clk_tx = ~clk_tx;
+  end
+
+  initial begin
+    #(2.1 + (seed % 3) * 2.3);
+    forever #(rx_period[0] / 2.0) clk_rx0 = ~clk_rx0;
+  end
+
+  initial begin
+    #(0.7 + (seed % 11) * 0.6);
+    forever #(rx_period[1] / 2.0) clk_rx1 = ~clk_rx1;
+  end
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_rx0) rx_edge[0] <= rx_edge[0] + 1;
+  always @(posedge clk_rx1) rx_edge[1] <= rx_edge[1] + 1;
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ns(realtime duration);
+    #(duration);
+    @(posedge clk_core);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // PTP time as the bench tracks it
+  // --------------------------------------------------------------------------
+
+  // The time after clk_tx clock_edge e of an epoch is origin + 16 (e - edge0 - delta),
+  // where delta is the unknown delay of the design's counter in edges. Every
+  // launch narrows the interval [lo, hi] of delta that the observations allow.
+  class time_base;
+    int lo;
+    int hi;
+  endclass
+
+  class time_epoch;
+    time_base base;
+    longint   edge0;
+    longint   origin;
+    longint   change_edge;
+  endclass
+
+  time_epoch epochs[$];
+  int        current_epoch;
+  longint    tx_release_edge;
+  bit        tx_in_reset = 1'b1;
+
+  function automatic longint ceil_div16(longint value);
+    return (value >= 0) ? (value + 15) / 16 : -((-value) / 16);
+  endfunction
+
+  function automatic longint reach_edge(int epoch, longint t);
+    return epochs[epoch].edge0 + ceil_div16(t - epochs[epoch].origin);
+  endfunction
+
+  function automatic longint ptp_at(int epoch, longint clock_edge, int delta);
+    return epochs[epoch].origin + 16 * (clock_edge - epochs[epoch].edge0 - delta);
+  endfunction
+
+  function automatic longint ptp_now();
+    return ptp_at(current_epoch, tx_edge, epochs[current_epoch].base.lo);
+  endfunction
+
+  function automatic void new_epoch(time_base base, longint edge0, longint origin);
+    time_epoch epoch = new;
+    epoch.base        = base;
+    epoch.edge0       = edge0;
+    epoch.origin      = origin;
+    epoch.change_edge = tx_edge;
+    epochs.push_back(epoch);
+    current_epoch = epochs.size() - 1;
+  endfunction
+
+  // Time restarts at 0 when rst_tx_n is released
+  always @(posedge clk_tx) begin
+    tx_edge <= tx_edge + 1;
+    if (!rst_tx_n) begin
+      tx_in_reset <= 1'b1;
+    end else if (tx_in_reset) begin
+      automatic time_base base = new;
+      tx_in_reset     <= 1'b0;
+      tx_release_edge = tx_edge;
+      base.lo = 0;
+      base.hi = 4;
+      new_epoch(base, tx_edge, 0);
+    end
+  end
+
+  task automatic wait_ptp(longint t);
+    while (ptp_now() < t) @(posedge clk_tx);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset monitors
+  // --------------------------------------------------------------------------
+
+  int     core_reset_edges;
+  int     tx_reset_edges;
+  longint core_release_cycle = -1;
+  bit     core_ready;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+      core_ready       <= 1'b0;
+      if (core_reset_edges >= 1) begin
+        if (s_axis_tx_tready !== 1'b0) fail("s_axis_tx_tready is not low during the core reset");
+        if (m_axis_rx_tvalid !== 1'b0) fail("m_axis_rx_tvalid is not low during the core reset");
+        if (dma_req_valid !== 1'b0) fail("dma_req_valid is not low during the core reset");
+      end
+    end else begin
+      if (core_reset_edges > 0) core_release_cycle <= core_cycle;
+      core_reset_edges <= 0;
+      if (core_release_cycle >= 0 && core_cycle - core_release_cycle < 240 && s_axis_tx_tready !== 1'b0)
+        fail($sformatf("s_axis_tx_tready rose %0d cycles after the core reset, before initialisation",
+                       core_cycle - core_release_cycle));
+      if (s_axis_tx_tready === 1'b1) core_ready <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_tx) begin
+    if (!rst_tx_n) begin
+      tx_reset_edges <= tx_reset_edges + 1;
+      if (tx_reset_edges >= 1 && (mac0_tx_tvalid !== 1'b0 || mac1_tx_tvalid !== 1'b0))
+        fail("macN_tx_tvalid is not low during the clk_tx reset");
+    end else begin
+      tx_reset_edges <= 0;
+    end
+  end
+
+  // Outputs must be known once their domain has left reset
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_ready) begin
+      if ($isunknown({s_axis_tx_tready, m_axis_rx_tvalid, dma_req_valid, irq}))
+        fail("a core control output is unknown");
+      if (m_axis_rx_tvalid && $isunknown({m_axis_rx_tlast, m_axis_rx_tid, m_axis_rx_tkeep}))
+        fail("m_axis_rx control bits are unknown with tvalid");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration packets
+  // --------------------------------------------------------------------------
+
+  class config_packet;
+    logic [63:0] beats[$];
+    logic [7:0]  keeps[$];
+    int          tag;
+    bit          expect_response;
+    int          opcode[$];
+    int          space[$];
+    int          index[$];
+    int          expect_status[$];
+    bit          check_data[$];
+    logic [31:0] expect_data[$];
+    logic [31:0] expect_mask[$];
+    logic [31:0] read_data[$];
+    bit          done;
+    realtime     accepted_time;
+    longint      accepted_edge;
+  endclass
+
+  config_packet config_queue[$];
+  config_packet awaiting[$];
+  int           next_tag = 16'h100;
+
+  logic [31:0]   register_shadow[64];
+  bit            register_known[64];
+  logic [31:0]   gcl_shadow[2][256];
+  bit            gcl_known[2][256];
+  schedule_model schedule;
+  gate_model     gate0;
+  gate_model     gate1;
+
+  // Handles are kept in scalars: the simulator loses writes to arrays of
+  // class handles and of byte queues made inside tasks.
+  function automatic gate_model gates(int port);
+    return (port == 0) ? gate0 : gate1;
+  endfunction
+  recovery_model recovery;
+
+  function automatic void reset_shadow();
+    foreach (register_shadow[i]) register_known[i] = reset_value(i, register_shadow[i]);
+    register_known[REG_IRQ_STATUS] = 0;
+    register_known[REG_GCL_CONTROL] = 0;
+    for (int index = REG_LATE_LAUNCHES; index <= REG_RX_FRAMES_1; index++) register_known[index] = 0;
+    schedule = new;
+  endfunction
+
+  function automatic config_packet new_packet();
+    config_packet packet = new;
+    packet.tag = next_tag;
+    next_tag = (next_tag + 1) & 16'hFFFF;
+    packet.expect_response = 1;
+    packet.beats.push_back(header_beat0(16'(packet.tag)));
+    packet.keeps.push_back(8'hFF);
+    packet.beats.push_back(header_beat1(16'h88B5, 16'(packet.tag)));
+    packet.keeps.push_back(8'hFF);
+    return packet;
+  endfunction
+
+  function automatic void add_command(config_packet packet, int opcode, int space, int index, logic [31:0] data,
+                                      int status, bit check, logic [31:0] expected, logic [31:0] mask);
+    packet.beats.push_back(command_beat(opcode, space, index, data));
+    packet.keeps.push_back(8'hFF);
+    packet.opcode.push_back(opcode);
+    packet.space.push_back(space);
+    packet.index.push_back(index);
+    packet.expect_status.push_back(status);
+    packet.check_data.push_back(check);
+    packet.expect_data.push_back(expected);
+    packet.expect_mask.push_back(mask);
+  endfunction
+
+  // Register and table writes keep the shadow that later reads are compared with
+  function automatic void cfg_write(config_packet packet, int space, int index, logic [31:0] data);
+    int status = STATUS_DONE;
+    if (space == SPACE_REGISTERS && index >= 0 && index < 64 && register_known[index]) begin
+      if (index inside {REG_CONTROL, REG_IRQ_ENABLE, REG_BASE_TIME_LO, REG_BASE_TIME_HI, REG_CYCLE_TIME,
+                        REG_WINDOW_SHIFT, REG_LEAD_TIME, REG_DROP_LIMIT, REG_TIME_LO, REG_TIME_HI, REG_RATE,
+                        REG_RECOVERY_TIMEOUT})
+        register_shadow[index] = data & defined_bits(index);
+    end
+    if (space == SPACE_STREAM_A) schedule.word_a[index] = data;
+    if (space == SPACE_STREAM_B) schedule.word_b[index] = data;
+    if (space == SPACE_GCL0 || space == SPACE_GCL1) begin
+      gcl_shadow[space - SPACE_GCL0][index] = data;
+      gcl_known[space - SPACE_GCL0][index]  = 1;
+    end
+    add_command(packet, OP_WRITE, space, index, data, status, 0, '0, '0);
+  endfunction
+
+  function automatic void cfg_read(config_packet packet, int space, int index);
+    bit          check = 0;
+    logic [31:0] expected = '0;
+    logic [31:0] mask = '1;
+    if (space == SPACE_REGISTERS && index >= 0 && index < 64 && register_known[index]) begin
+      check    = 1;
+      expected = register_shadow[index];
+      mask     = defined_bits(index);
+    end
+    if (space == SPACE_REGISTERS && index == REG_ENABLED_STREAMS) begin
+      check    = 1;
+      expected = schedule.enabled_count();
+    end
+    if (space == SPACE_STREAM_A) begin
+      check    = 1;
+      expected = schedule.word_a[index];
+    end
+    if (space == SPACE_STREAM_B) begin
+      check    = 1;
+      expected = schedule.word_b[index];
+    end
+    if ((space == SPACE_GCL0 || space == SPACE_GCL1) && gcl_known[space - SPACE_GCL0][index]) begin
+      check    = 1;
+      expected = gcl_shadow[space - SPACE_GCL0][index];
+    end
+    add_command(packet, OP_READ, space, index, '0, STATUS_DONE, check, expected, mask);
+  endfunction
+
+  function automatic void cfg_read_expect(config_packet packet, int space, int index, logic [31:0] expected,
+                                          logic [31:0] mask);
+    add_command(packet, OP_READ, space, index, '0, STATUS_DONE, 1, expected, mask);
+  endfunction
+
+  task automatic config_send(config_packet packet);
+    config_queue.push_back(packet);
+  endtask
+
+  task automatic config_wait(config_packet packet);
+    realtime start = $realtime;
+    while (!packet.done) begin
+      @(posedge clk_core);
+      if ($realtime - start > 60_000.0) begin
+        fail($sformatf("no response to configuration packet tag 0x%04x", packet.tag));
+        return;
+      end
+    end
+  endtask
+
+  task automatic config_run(config_packet packet);
+    config_send(packet);
+    config_wait(packet);
+  endtask
+
+  task automatic write_register(int index, logic [31:0] value);
+    config_packet packet = new_packet();
+    cfg_write(packet, SPACE_REGISTERS, index, value);
+    config_run(packet);
+  endtask
+
+  task automatic read_register(int index, output logic [31:0] value);
+    config_packet packet = new_packet();
+    add_command(packet, OP_READ, SPACE_REGISTERS, index, '0, STATUS_DONE, 0, '0, '0);
+    config_run(packet);
+    value = packet.read_data.size() > 0 ? packet.read_data[0] : '0;
+  endtask
+
+  // Response on tid 2: beats 0 and 1 of the request, then one beat per command
+  function automatic void take_response(bytes_t data, bit tuser);
+    config_packet packet;
+    int beats = data.size() / 8;
+    logic [63:0] beat[$];
+    if (data.size() % 8 != 0) fail($sformatf("configuration response of %0d bytes is not whole beats", data.size()));
+    for (int b = 0; b < beats; b++) begin
+      logic [63:0] value;
+      for (int i = 0; i < 8; i++) value[8*i +: 8] = data[8*b + i];
+      beat.push_back(value);
+    end
+    if (awaiting.size() == 0) begin
+      fail($sformatf("configuration response with no packet outstanding (%0d beats)", beats));
+      return;
+    end
+    packet = awaiting.pop_front();
+    check_count++;
+    if (tuser) fail($sformatf("configuration response tag 0x%04x ends with tuser", packet.tag));
+    if (beats != packet.opcode.size() + 2) begin
+      fail($sformatf("response to tag 0x%04x has %0d beats, expected %0d", packet.tag, beats, packet.opcode.size() + 2));
+      packet.done = 1;
+      return;
+    end
+    if (beat[0] !== packet.beats[0] || beat[1] !== packet.beats[1])
+      fail($sformatf("response to tag 0x%04x does not repeat the request header (%016x %016x)", packet.tag, beat[0], beat[1]));
+    for (int c = 0; c < packet.opcode.size(); c++) begin
+      logic [63:0] value = beat[c + 2];
+      int status = int'(value[55:52]);
+      if (value[63:60] != 4'(packet.opcode[c]) || value[59:56] != 4'(packet.space[c]) || value[47:32] != 16'(packet.index[c]))
+        fail($sformatf("response beat %0d of tag 0x%04x is %016x, not for opcode %0d space %0d index 0x%0x",
+                       c, packet.tag, value, packet.opcode[c], packet.space[c], packet.index[c]));
+      if (status != packet.expect_status[c])
+        fail($sformatf("command %0d of tag 0x%04x (opcode %0d space %0d index 0x%0x) has status %0d, expected %0d",
+                       c, packet.tag, packet.opcode[c], packet.space[c], packet.index[c], status, packet.expect_status[c]));
+      if (packet.opcode[c] == OP_WRITE && value[31:0] != 0)
+        fail($sformatf("write response of tag 0x%04x carries data %08x", packet.tag, value[31:0]));
+      if (packet.check_data[c] && ((value[31:0] ^ packet.expect_data[c]) & packet.expect_mask[c]) != 0)
+        fail($sformatf("read of space %0d index 0x%0x gives %08x, expected %08x (mask %08x)",
+                       packet.space[c], packet.index[c], value[31:0], packet.expect_data[c], packet.expect_mask[c]));
+      packet.read_data.push_back(value[31:0]);
+    end
+    packet.done = 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // DMA: segment requests and the host transmit stream
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    logic [15:0] descriptor;
+    int          stream;
+    bit          first;
+    longint      ready_cycle;
+  } request_t;
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    bit          last;
+    bit          dest;
+  } host_beat_t;
+
+  request_t   requests[$];
+  host_beat_t segment_beats[$];
+  host_beat_t packet_beats[$];
+  bit         beat_loaded;
+  host_beat_t beat_now;
+
+  // Frame progress per stream
+  logic [15:0] progress_descriptor[256];
+  int          progress_offset[256];
+  int          progress_requests[256];
+  int          progress_segments[256];
+  bit          progress_open[256];
+
+  int          dma_latency_min = 8;
+  int          dma_latency_max = 30;
+  int          dma_ready_percent = 100;
+  bit          config_mid_segment;
+  bit          check_descriptors = 1;
+  int          request_count;
+  longint      host_tx_beats;
+  longint      host_tx_valid_cycles;
+  bit          measure_tx;
+  int          requests_per_stream[256];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      requests.delete();
+      segment_beats.delete();
+      packet_beats.delete();
+      beat_loaded      <= 1'b0;
+      s_axis_tx_tvalid <= 1'b0;
+      dma_req_ready    <= 1'b0;
+      foreach (progress_open[i]) progress_open[i] = 0;
+    end else begin
+
+      // Segment requests
+      if (dma_req_valid === 1'b1 && dma_req_ready) begin
+        automatic request_t request;
+        automatic int stream = int'(dma_req_stream);
+        request.descriptor  = dma_req_descriptor;
+        request.stream      = stream;
+        request.first       = dma_req_first;
+        request.ready_cycle = core_cycle + random.range(dma_latency_min, dma_latency_max);
+        request_count++;
+        requests_per_stream[stream]++;
+        if (check_descriptors && dma_req_descriptor != schedule.word_b[stream][15:0])
+          fail($sformatf("request for stream %0d names descriptor %04x, its word B holds %04x",
+                         stream, dma_req_descriptor, schedule.word_b[stream][15:0]));
+        if (dma_req_first) begin
+          if (progress_open[stream] && progress_requests[stream] != progress_segments[stream])
+            fail($sformatf("stream %0d: new frame after %0d of %0d requests of the previous one",
+                           stream, progress_requests[stream], progress_segments[stream]));
+          progress_open[stream]       = 1;
+          progress_descriptor[stream] = dma_req_descriptor;
+          progress_requests[stream]   = 1;
+          progress_offset[stream]     = 0;
+          progress_segments[stream]   = (schedule.word_b[stream][27:25] == 0) ? 1 : int'(schedule.word_b[stream][27:25]);
+        end else if (!progress_open[stream]) begin
+          fail($sformatf("request for stream %0d without dma_req_first and no frame open", stream));
+        end else begin
+          progress_requests[stream]++;
+          if (progress_requests[stream] > progress_segments[stream])
+            fail($sformatf("stream %0d: request %0d for a frame of %0d segments", stream,
+                           progress_requests[stream], progress_segments[stream]));
+        end
+        requests.push_back(request);
+      end
+      dma_req_ready <= (random.range(1, 100) <= dma_ready_percent);
+
+      // Host stream handshake
+      if (measure_tx && s_axis_tx_tvalid) host_tx_valid_cycles++;
+      if (s_axis_tx_tvalid && s_axis_tx_tready === 1'b1) begin
+        if (measure_tx) host_tx_beats++;
+        if (beat_now.dest && awaiting.size() > 0) begin
+          automatic config_packet last_packet = awaiting[awaiting.size() - 1];
+          if (last_packet.accepted_edge == 0) begin
+            last_packet.accepted_edge = tx_edge;
+            last_packet.accepted_time = $realtime;
+          end
+        end
+        beat_loaded = 0;
+      end
+      if (!beat_loaded) load_host_beat();
+      s_axis_tx_tvalid <= beat_loaded;
+      s_axis_tx_tdata  <= beat_loaded ? beat_now.data : '0;
+      s_axis_tx_tkeep  <= beat_loaded ? beat_now.keep : '0;
+      s_axis_tx_tlast  <= beat_loaded ? beat_now.last : 1'b0;
+      s_axis_tx_tdest  <= beat_loaded ? beat_now.dest : 1'b0;
+    end
+  end
+
+  function automatic void start_packet();
+    config_packet packet = config_queue.pop_front();
+    for (int i = 0; i < packet.beats.size(); i++) begin
+      host_beat_t beat;
+      beat.data = packet.beats[i];
+      beat.keep = packet.keeps[i];
+      beat.last = (i == packet.beats.size() - 1);
+      beat.dest = 1;
+      packet_beats.push_back(beat);
+    end
+    packet.accepted_edge = 0;
+    if (packet.expect_response) awaiting.push_back(packet);
+  endfunction
+
+  function automatic void start_segment();
+    request_t request = requests.pop_front();
+    int       stream = request.stream;
+    bytes_t   frame;
+    int       length;
+    int       from;
+    int       to;
+    if (!progress_open[stream]) return;
+    frame  = dma_frame(stream, progress_descriptor[stream]);
+    length = frame.size();
+    from   = progress_offset[stream];
+    to     = (from + 256 < length) ? from + 256 : length;
+    for (int b = from; b < to; b += 8) begin
+      host_beat_t beat;
+      beat.data = '0;
+      beat.keep = '0;
+      for (int i = 0; i < 8 && b + i < to; i++) begin
+        beat.data[8*i +: 8] = frame[b + i];
+        beat.keep[i] = 1'b1;
+      end
+      beat.last = (b + 8 >= to) && (to == length);
+      beat.dest = 0;
+      segment_beats.push_back(beat);
+    end
+    progress_offset[stream] = to;
+  endfunction
+
+  function automatic void load_host_beat();
+    if (packet_beats.size() == 0 && config_queue.size() > 0 &&
+        (segment_beats.size() == 0 || (config_mid_segment && random.range(0, 7) == 0)))
+      start_packet();
+    if (packet_beats.size() == 0 && segment_beats.size() == 0 && requests.size() > 0 &&
+        requests[0].ready_cycle <= core_cycle)
+      start_segment();
+    if (packet_beats.size() > 0) begin
+      beat_now    = packet_beats.pop_front();
+      beat_loaded = 1;
+    end else if (segment_beats.size() > 0) begin
+      beat_now    = segment_beats.pop_front();
+      beat_loaded = 1;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // MAC transmit clients and the launch scoreboard
+  // --------------------------------------------------------------------------
+
+  class byte_buffer;
+    bytes_t data;
+  endclass
+
+  function automatic byte_buffer tx_buffer(int port);
+    return (port == 0) ? tx_buffer0 : tx_buffer1;
+  endfunction
+
+  class tx_seen;
+    int     port;
+    bytes_t data;
+    bit     tuser;
+    bit     cut;
+    longint first_edge;
+    longint last_edge;
+  endclass
+
+  launch_t launches[$];
+  tx_seen  tx_frames[2][$];
+  int      tx_sent[2];
+  int      tx_aborted[2];
+  int      tx_skipped[2];
+  int      mac_ready_mode[2];
+  int      mac_gap[2];
+  bit      tx_in_frame[2];
+  bit      tx_valid_seen[2];
+  bit      tx_waiting[2];
+  bit      tx_moved_middle[2];
+  logic [15:0] tx_held_data[2];
+  byte_buffer tx_buffer0 = new;
+  byte_buffer tx_buffer1 = new;
+  longint  tx_first_edge[2];
+  longint  tx_last_end[2];
+  bit      tx_abort_allowed;
+  bit      tx_unexpected_allowed;
+  longint  drop_limit_ns = 100_000;
+  longint  worst_latency[2];
+
+  logic [15:0] mac_tdata[2];
+  logic [1:0]  mac_tkeep[2];
+  logic        mac_tvalid[2];
+  logic        mac_tlast[2];
+  logic        mac_tuser[2];
+  logic        mac_tready[2];
+
+  assign mac_tdata[0]  = mac0_tx_tdata;
+  assign mac_tdata[1]  = mac1_tx_tdata;
+  assign mac_tkeep[0]  = mac0_tx_tkeep;
+  assign mac_tkeep[1]  = mac1_tx_tkeep;
+  assign mac_tvalid[0] = mac0_tx_tvalid;
+  assign mac_tvalid[1] = mac1_tx_tvalid;
+  assign mac_tlast[0]  = mac0_tx_tlast;
+  assign mac_tlast[1]  = mac1_tx_tlast;
+  assign mac_tuser[0]  = mac0_tx_tuser;
+  assign mac_tuser[1]  = mac1_tx_tuser;
+  assign mac_tready[0] = mac0_tx_tready;
+  assign mac_tready[1] = mac1_tx_tready;
+
+  // Gate open at time t or in the few cycles before
+  function automatic bit gate_was_open(int port, int traffic_class, int epoch, longint clock_edge);
+    time_base base = epochs[epoch].base;
+    for (int delta = base.lo; delta <= base.hi && delta <= base.lo + 8; delta++)
+      for (int back = 0; back <= 7; back++)
+        if (gates(port).states_at(ptp_at(epoch, clock_edge, delta) - 16 * back) & (1 << traffic_class)) return 1;
+    return 0;
+  endfunction
+
+  // Launch check on the first beat of a frame
+  function automatic void check_launch_time(int port, int number, longint first_edge, longint previous_end, int length);
+    launch_t   entry = launches[number];
+    time_base  base = epochs[entry.epoch].base;
+    longint    gate_time = gates(port).open_time(entry.launch, entry.traffic_class);
+    longint    eligible = (gate_time > entry.launch) ? gate_time : entry.launch;
+    int        slack = (gate_time > entry.launch) ? 2 : 0;
+    longint    reach = reach_edge(entry.epoch, eligible);
+    longint    offset = first_edge - reach;
+    int        high = int'(offset - 1);
+    int        low  = int'(offset - 4 - slack);
+    string     what = $sformatf("port %0d stream %0d seq %0d launch %0d ns", port, entry.stream, entry.seq, entry.launch);
+    // Idle means no frame since long enough before the launch to stage this
+    // one at 6 ns a byte, the rate of each port while both fill
+    bit        idle = (reach + base.lo - previous_end) > 16 + (length * 6 + 1_000) / 16;
+    check_count++;
+    if (gate_time < 0) begin
+      fail($sformatf("%s: sent although its gate never opens", what));
+      return;
+    end
+    // A failing launch leaves the offset interval as it was, so that one
+    // fault does not shift the time model for the rest of the run.
+    begin
+      int new_lo = (idle && low > base.lo) ? low : base.lo;
+      int new_hi = (high < base.hi) ? high : base.hi;
+      if (new_lo > new_hi)
+        fail($sformatf("launch latency: %s (eligible %0d ns) has its first beat %0d clk_tx edges after the model reaches it; earlier launches allow %0d to %0d",
+                       what, eligible, offset, base.lo + 1, base.hi + 4 + slack));
+      else begin
+        base.lo = new_lo;
+        base.hi = new_hi;
+      end
+    end
+    if (base.lo <= base.hi && !gate_was_open(port, entry.traffic_class, entry.epoch, first_edge))
+      fail($sformatf("%s starts while gate %0d is closed", what, entry.traffic_class));
+    if (idle && offset > worst_latency[port]) worst_latency[port] = offset;
+  endfunction
+
+  // Pending launch that a frame of this stream on this port belongs to
+  function automatic int match_launch(int port, int stream, bit has_seq, int seq, longint first_edge);
+    for (int i = 0; i < launches.size(); i++) begin
+      launch_t entry = launches[i];
+      longint  latest;
+      if (entry.stream != stream || !entry.port_mask[port] || entry.state[port] != LAUNCH_PENDING) continue;
+      if (has_seq) begin
+        if (entry.seq == seq) return i;
+        continue;
+      end
+      latest = ptp_at(entry.epoch, first_edge, epochs[entry.epoch].base.lo);
+      if (entry.launch > latest + 64) continue;
+      if (drop_limit_ns != 0 && latest > entry.launch + drop_limit_ns + 2_000) begin
+        launches[i].state[port] = LAUNCH_SKIPPED;
+        continue;
+      end
+      return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void finish_tx_frame(int port, bit tuser, bit cut, longint last_edge);
+    tx_seen  frame = new;
+    bytes_t  data = tx_buffer(port).data;
+    int      stream;
+    int      seq = -1;
+    bit      with_vlan;
+    int      number;
+    bit      idle;
+    longint  previous_end;
+    frame.port       = port;
+    frame.data       = data;
+    frame.tuser      = tuser;
+    frame.cut        = cut;
+    frame.first_edge = tx_first_edge[port];
+    frame.last_edge  = last_edge;
+    tx_frames[port].push_back(frame);
+    previous_end = tx_last_end[port];
+    tx_last_end[port] = last_edge;
+    if (tuser || cut) begin
+      tx_aborted[port]++;
+      if (!tx_abort_allowed)
+        fail($sformatf("port %0d: frame of %0d bytes %s", port, data.size(), cut ? "cut short" : "ends with tuser"));
+      if (data.size() >= 22 && data[16] == 8'hF1 && data[17] == 8'hC1) seq = {data[20], data[21]};
+      if (data.size() >= 12) begin
+        number = match_launch(port, data[11], seq >= 0, seq, tx_first_edge[port]);
+        if (number >= 0) launches[number].state[port] = LAUNCH_ABORTED;
+      end
+      return;
+    end
+    check_count++;
+    if (data.size() < 60) begin
+      fail($sformatf("port %0d: frame of %0d bytes", port, data.size()));
+      return;
+    end
+    stream = data[11];
+    with_vlan = (data[16] == 8'hF1 && data[17] == 8'hC1);
+    if (with_vlan) seq = {data[20], data[21]};
+    number = match_launch(port, stream, with_vlan, seq, tx_first_edge[port]);
+    if (number < 0) begin
+      if (!tx_unexpected_allowed)
+        fail($sformatf("port %0d: frame of stream %0d%s that no launch explains, first beat at clock_edge %0d (PTP about %0d ns)",
+                       port, stream, with_vlan ? $sformatf(" seq %0d", seq) : "", tx_first_edge[port], ptp_now()));
+      return;
+    end else begin
+      launch_t entry = launches[number];
+      bytes_t  expected = dma_frame(stream, entry.descriptor);
+      int      difference;
+      if (entry.port_mask == 3) expected = insert_rtag(expected, entry.seq);
+      difference = first_difference(data, expected);
+      if (difference >= 0)
+        fail($sformatf("port %0d stream %0d seq %0d: %0d bytes, expected %0d; byte %0d is [%s] expected [%s]",
+                       port, stream, entry.seq, data.size(), expected.size(), difference,
+                       show_bytes(data, difference, 4), show_bytes(expected, difference, 4)));
+      launches[number].state[port] = LAUNCH_SENT;
+      tx_sent[port]++;
+      if ($test$plusargs("debug"))
+        note($sformatf("port %0d stream %0d seq %0d launch %0d: first beat at PTP %0d, %0d bytes, idle %0d, gates %02x",
+                       port, stream, entry.seq, entry.launch, ptp_at(entry.epoch, tx_first_edge[port], 0), data.size(), idle,
+                       gates(port).states_at(entry.launch)));
+      check_launch_time(port, number, tx_first_edge[port], previous_end, data.size());
+    end
+  endfunction
+
+  task automatic tx_monitor(int port);
+    if (!rst_tx_n) begin
+      if (tx_in_frame[port]) finish_tx_frame(port, 1'b0, 1'b1, tx_edge - 1);
+      tx_in_frame[port]     = 0;
+      tx_valid_seen[port]   = 0;
+      tx_waiting[port]      = 0;
+      tx_moved_middle[port] = 0;
+      if (port == 0) tx_buffer0 = new;
+      else           tx_buffer1 = new;
+      return;
+    end
+
+    // AXI rules: tvalid holds limit_time the handshake, beats follow without gaps
+    if (tx_waiting[port] && mac_tvalid[port] !== 1'b1)
+      fail($sformatf("port %0d: tvalid fell without a handshake", port));
+    if (tx_waiting[port] && mac_tvalid[port] === 1'b1 && mac_tdata[port] !== tx_held_data[port])
+      fail($sformatf("port %0d: tdata changed while tvalid waited for tready", port));
+    if (tx_moved_middle[port] && mac_tready[port] && mac_tvalid[port] !== 1'b1)
+      fail($sformatf("port %0d: gap inside a frame while tready is high", port));
+    tx_moved_middle[port] = 0;
+    tx_waiting[port] = 0;
+
+    if (mac_tvalid[port] === 1'b1) begin
+      if (!tx_in_frame[port]) begin
+        tx_in_frame[port]   = 1;
+        tx_first_edge[port] = tx_edge - 1;
+        if (port == 0) tx_buffer0 = new;
+      else           tx_buffer1 = new;
+      end
+      if ($isunknown({mac_tkeep[port], mac_tlast[port]})) fail($sformatf("port %0d: unknown tkeep or tlast", port));
+      if (mac_tready[port]) begin
+        byte_buffer buffer = tx_buffer(port);
+        if (!mac_tlast[port] && mac_tkeep[port] != 2'b11)
+          fail($sformatf("port %0d: tkeep %b before the last beat", port, mac_tkeep[port]));
+        if (mac_tlast[port] && mac_tkeep[port] == 2'b00)
+          fail($sformatf("port %0d: empty last beat", port));
+        if (mac_tlast[port] && mac_tkeep[port] == 2'b10)
+          fail($sformatf("port %0d: last beat keeps only the upper byte", port));
+        if (mac_tkeep[port][0]) buffer.data.push_back(mac_tdata[port][7:0]);
+        if (mac_tkeep[port][1]) buffer.data.push_back(mac_tdata[port][15:8]);
+        if (mac_tlast[port]) begin
+          finish_tx_frame(port, mac_tuser[port], 1'b0, tx_edge);
+          tx_in_frame[port] = 0;
+        end else begin
+          tx_moved_middle[port] = 1;
+        end
+      end else begin
+        tx_waiting[port]   = 1;
+        tx_held_data[port] = mac_tdata[port];
+      end
+    end
+  endtask
+
+  // MAC ready: a gap of twelve cycles after each frame, or held low
+  task automatic mac_ready_step(int port);
+    bit ready;
+    if (mac_gap[port] > 0) mac_gap[port]--;
+    if (mac_tvalid[port] === 1'b1 && mac_tready[port] && mac_tlast[port] === 1'b1) mac_gap[port] = 12;
+    case (mac_ready_mode[port])
+      1:       ready = 0;
+      2:       ready = (random.range(0, 3) != 0);
+      default: ready = (mac_gap[port] == 0);
+    endcase
+    if (port == 0) mac0_tx_tready <= ready;
+    else           mac1_tx_tready <= ready;
+  endtask
+
+  always @(posedge clk_tx) begin
+    tx_monitor(0);
+    tx_monitor(1);
+    mac_ready_step(0);
+    mac_ready_step(1);
+  end
+
+  // Launches of cycles first_cycle onwards, with the executed-cycle counter
+  function automatic void add_cycles(int epoch, longint first_cycle, longint first_counter, int count);
+    for (int i = 0; i < count; i++) schedule.cycle_launches(first_cycle + i, first_counter + i, epoch, launches);
+  endfunction
+
+  // Every launch up to this PTP time has been sent, or dropped where allowed
+  function automatic void check_launches_until(longint limit_time, bit drops_allowed);
+    for (int i = 0; i < launches.size(); i++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (!launches[i].port_mask[port] || launches[i].epoch != current_epoch) continue;
+        if (launches[i].launch > limit_time || !launches[i].required) continue;
+        check_count++;
+        if (launches[i].state[port] == LAUNCH_PENDING && drops_allowed &&
+            ptp_now() > launches[i].launch + drop_limit_ns + 2_000)
+          launches[i].state[port] = LAUNCH_SKIPPED;
+        if (launches[i].state[port] == LAUNCH_PENDING)
+          fail($sformatf("port %0d: launch of stream %0d seq %0d at %0d ns was never sent", port,
+                         launches[i].stream, launches[i].seq, launches[i].launch));
+        if (launches[i].state[port] == LAUNCH_SKIPPED && !drops_allowed)
+          fail($sformatf("port %0d: launch of stream %0d seq %0d at %0d ns was dropped", port,
+                         launches[i].stream, launches[i].seq, launches[i].launch));
+      end
+    end
+  endfunction
+
+  function automatic int count_state(int port, int state);
+    int count = 0;
+    foreach (launches[i]) if (launches[i].port_mask[port] && launches[i].state[port] == state) count++;
+    return count;
+  endfunction
+
+  // Launches not yet sent are discarded by a time change or a reset
+  function automatic int retire_pending(longint before_launch);
+    int count = 0;
+    foreach (launches[i]) begin
+      bit pending = 0;
+      for (int port = 0; port < 2; port++)
+        if (launches[i].port_mask[port] && launches[i].state[port] == LAUNCH_PENDING) begin
+          launches[i].state[port] = LAUNCH_SKIPPED;
+          pending = 1;
+        end
+      if (pending) count++;
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // MAC receive clients
+  // --------------------------------------------------------------------------
+
+  class rx_item;
+    int       port;
+    int       number;
+    rx_kind_e kind;
+    int       stream;
+    int       seq;
+    bit       error;
+    bytes_t   data;
+    realtime  not_before;
+    realtime  word_time[$];
+    realtime  start_time;
+    realtime  end_time;
+    bit       disturbed;
+    bit       overflow;
+    int       outcome;
+    bit       outcome_tuser;
+    realtime  outcome_time;
+    realtime  host_time[$];
+  endclass
+
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_FULL = 1;
+  localparam int OUTCOME_CUT  = 2;
+
+  rx_item  rx_queue[2][$];
+  rx_item  rx_done[$];
+  rx_item  rx_sent[2][$];
+  rx_item  rx_current0;
+  rx_item  rx_current1;
+  int      rx_word[2];
+  int      rx_gap[2];
+  int      rx_number;
+  bit      rx_port_reset[2];
+  bit      rx_overflow_window[2];
+
+  function automatic rx_item current(int port);
+    return (port == 0) ? rx_current0 : rx_current1;
+  endfunction
+
+  function automatic void set_current(int port, rx_item item);
+    if (port == 0) rx_current0 = item;
+    else           rx_current1 = item;
+  endfunction
+
+  function automatic rx_item rx_send(int port, rx_kind_e kind, int stream, int seq, int length, bit error,
+                                     realtime not_before);
+    rx_item item = new;
+    rx_number++;
+    item.port       = port;
+    item.number     = rx_number;
+    item.kind       = kind;
+    item.stream     = stream;
+    item.seq        = seq;
+    item.error      = error;
+    item.data       = rx_frame(kind, port, rx_number, stream, seq, length);
+    item.not_before = not_before;
+    rx_queue[port].push_back(item);
+    return item;
+  endfunction
+
+  task automatic rx_driver(int port, output logic [15:0] data, output logic [1:0] keep, output logic valid,
+                          output logic last, output logic user);
+    bit in_reset = (port == 0) ? !rst_rx0_n : !rst_rx1_n;
+    data  = '0;
+    keep  = '0;
+    valid = 1'b0;
+    last  = 1'b0;
+    user  = 1'b0;
+    if (in_reset) rx_port_reset[port] = 1;
+    // The MAC loses a frame that meets a port reset
+    if (current(port) != null && in_reset) begin
+      current(port).disturbed = 1;
+      current(port).end_time  = $realtime;
+      set_current(port, null);
+      rx_gap[port] = 0;
+    end
+    if (current(port) != null && rx_overflow_window[port]) current(port).overflow = 1;
+    if (rx_gap[port] > 0) begin
+      rx_gap[port]--;
+    end else begin
+      if (current(port) == null && rx_queue[port].size() > 0 && rx_queue[port][0].not_before <= $realtime) begin
+        set_current(port, rx_queue[port].pop_front());
+        current(port).start_time = $realtime;
+        rx_word[port] = 0;
+        rx_sent[port].push_back(current(port));
+        if (in_reset || rx_port_reset[port]) current(port).disturbed = 1;
+        if (rx_overflow_window[port]) current(port).overflow = 1;
+        rx_port_reset[port] = 0;
+      end
+      if (current(port) != null) begin
+        rx_item item = current(port);
+        int     byte_index = 2 * rx_word[port];
+        valid   = 1'b1;
+        data[7:0] = item.data[byte_index];
+        keep    = 2'b01;
+        if (byte_index + 1 < item.data.size()) begin
+          data[15:8] = item.data[byte_index + 1];
+          keep = 2'b11;
+        end
+        last = (byte_index + 2 >= item.data.size());
+        user = last && item.error;
+        item.word_time.push_back($realtime + rx_period[port]);
+        rx_word[port]++;
+        if (last) begin
+          item.end_time = $realtime + rx_period[port];
+          set_current(port, null);
+          rx_gap[port] = 12;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk_rx0) begin
+    logic [15:0] data;
+    logic [1:0]  keep;
+    logic        valid;
+    logic        last;
+    logic        user;
+    rx_driver(0, data, keep, valid, last, user);
+    mac0_rx_tdata  <= data;
+    mac0_rx_tkeep  <= keep;
+    mac0_rx_tvalid <= valid;
+    mac0_rx_tlast  <= last;
+    mac0_rx_tuser  <= user;
+  end
+
+  always @(posedge clk_rx1) begin
+    logic [15:0] data;
+    logic [1:0]  keep;
+    logic        valid;
+    logic        last;
+    logic        user;
+    rx_driver(1, data, keep, valid, last, user);
+    mac1_rx_tdata  <= data;
+    mac1_rx_tkeep  <= keep;
+    mac1_rx_tvalid <= valid;
+    mac1_rx_tlast  <= last;
+    mac1_rx_tuser  <= user;
+  end
+
+  function automatic bit rx_idle();
+    return rx_queue[0].size() == 0 && rx_queue[1].size() == 0 && rx_current0 == null && rx_current1 == null;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host receive stream
+  // --------------------------------------------------------------------------
+
+  class rx_delivery;
+    int      tid;
+    bytes_t  data;
+    bit      tuser;
+    realtime end_time;
+    realtime beat_time[$];
+  endclass
+
+  rx_delivery delivered[2][$];
+  rx_delivery assembly0;
+  rx_delivery assembly1;
+  rx_delivery assembly2;
+  int         host_ready_mode;
+  bit         host_hold;
+  longint     host_rx_beats;
+  realtime    host_transfer_time[$];
+  int         host_transfer_tid[$];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      assembly0 = new;
+      assembly1 = new;
+      assembly2 = new;
+      m_axis_rx_tready <= 1'b0;
+    end else begin
+      if (m_axis_rx_tvalid === 1'b1 && m_axis_rx_tready) begin
+        automatic int tid = int'(m_axis_rx_tid);
+        host_rx_beats++;
+        host_transfer_time.push_back($realtime);
+        host_transfer_tid.push_back(tid);
+        if (tid > 2) begin
+          fail($sformatf("m_axis_rx beat with tid %0d", tid));
+        end else begin
+          automatic rx_delivery frame = (tid == 0) ? assembly0 : (tid == 1) ? assembly1 : assembly2;
+          if (!m_axis_rx_tlast && m_axis_rx_tkeep != 8'hFF)
+            fail($sformatf("tid %0d: tkeep %b before the last beat", tid, m_axis_rx_tkeep));
+          if (m_axis_rx_tlast && (m_axis_rx_tkeep == 0 || ((m_axis_rx_tkeep + 8'd1) & m_axis_rx_tkeep) != 0))
+            fail($sformatf("tid %0d: last beat tkeep %b is not contiguous from bit 0", tid, m_axis_rx_tkeep));
+          if (frame == null) frame = new;
+          for (int i = 0; i < 8; i++) if (m_axis_rx_tkeep[i]) frame.data.push_back(m_axis_rx_tdata[8*i +: 8]);
+          frame.beat_time.push_back($realtime);
+          if (m_axis_rx_tlast) begin
+            frame.tid      = tid;
+            frame.tuser    = m_axis_rx_tuser;
+            frame.end_time = $realtime;
+            if (tid == 2) take_response(frame.data, m_axis_rx_tuser);
+            else          delivered[tid].push_back(frame);
+            frame = new;
+          end
+          if (tid == 0) assembly0 = frame;
+          else if (tid == 1) assembly1 = frame;
+          else assembly2 = frame;
+        end
+      end
+      case (host_ready_mode)
+        1:       m_axis_rx_tready <= !host_hold && (random.range(0, 3) != 0);
+        default: m_axis_rx_tready <= !host_hold;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Receive scoreboard
+  // --------------------------------------------------------------------------
+
+  int rx_expected_config[2];
+  int rx_expected_overflow[2];
+  int rx_expected_duplicates;
+  int rx_expected_rogue;
+  int rx_delivered_count[2];
+  bit recovery_enabled = 1;
+
+  // Match what the host got with what each MAC sent, then replay recovery
+  function automatic void rx_check();
+    rx_item order[$];
+    for (int port = 0; port < 2; port++) begin
+      int position = 0;
+      foreach (delivered[port][d]) begin
+        rx_delivery frame = delivered[port][d];
+        int         number;
+        rx_item     item = null;
+        bytes_t     expected;
+        check_count++;
+        if (frame.data.size() < 12) begin
+          fail($sformatf("tid %0d: frame of %0d bytes", port, frame.data.size()));
+          continue;
+        end
+        number = {frame.data[8], frame.data[9], frame.data[10], frame.data[11]};
+        if (frame.data[7] != port) fail($sformatf("tid %0d carries a frame that port %0d received", port, frame.data[7]));
+        while (position < rx_sent[port].size() && rx_sent[port][position].number != number) position++;
+        if (position >= rx_sent[port].size()) begin
+          fail($sformatf("tid %0d: frame of %0d bytes with tuser %0d carries number %0d, out of order or never sent; bytes 0 to 15 [%s]",
+                         port, frame.data.size(), frame.tuser, number, show_bytes(frame.data, 0, 16)));
+          position = 0;
+          continue;
+        end
+        item = rx_sent[port][position];
+        position++;
+        expected = rx_delivered(item.data);
+        item.outcome_tuser = frame.tuser;
+        item.outcome_time  = frame.end_time;
+        item.host_time     = frame.beat_time;
+        if (first_difference(frame.data, expected) < 0) begin
+          item.outcome = OUTCOME_FULL;
+          if (item.error && !frame.tuser) fail($sformatf("tid %0d: frame %0d had an FCS error but ends without tuser", port, number));
+        end else if (frame.tuser && frame.data.size() < expected.size() &&
+                     first_difference(frame.data, expected) == frame.data.size()) begin
+          item.outcome = OUTCOME_CUT;
+          if (!item.overflow && !item.disturbed)
+            fail($sformatf("tid %0d: frame %0d cut short after %0d of %0d bytes", port, number, frame.data.size(), expected.size()));
+        end else begin
+          int difference = first_difference(frame.data, expected);
+          item.outcome = OUTCOME_CUT;
+          if (!(item.disturbed && frame.tuser))
+            fail($sformatf("tid %0d: frame %0d (%0d bytes, tuser %0d) differs from the %0d bytes sent at byte %0d: [%s] expected [%s]",
+                           port, number, frame.data.size(), frame.tuser, expected.size(), difference,
+                           show_bytes(frame.data, difference, 6), show_bytes(expected, difference, 6)));
+        end
+      end
+      rx_delivered_count[port] += delivered[port].size();
+      delivered[port] = {};
+    end
+
+    // Plain and configuration frames, and recovery in header order
+    for (int port = 0; port < 2; port++) foreach (rx_sent[port][i]) begin
+      rx_item item = rx_sent[port][i];
+      if (item.end_time == 0) continue;
+      if (item.kind == RX_CONFIG || item.kind == RX_CONFIG_VLAN) begin
+        check_count++;
+        if (item.outcome != OUTCOME_NONE) fail($sformatf("port %0d: configuration EtherType frame %0d was forwarded", port, item.number));
+        else if (!item.disturbed && !item.overflow) rx_expected_config[port]++;
+      end else if (item.kind == RX_RTAG && recovery_enabled) begin
+        order.push_back(item);
+      end else begin
+        check_count++;
+        if (item.outcome == OUTCOME_NONE && !item.disturbed && !item.overflow)
+          fail($sformatf("port %0d: frame %0d (%0d bytes) was never delivered", port, item.number, item.data.size()));
+        if (item.outcome == OUTCOME_FULL && item.outcome_tuser != item.error && !item.disturbed)
+          fail($sformatf("port %0d: frame %0d ends with tuser %0d, sent with error %0d", port, item.number,
+                         item.outcome_tuser, item.error));
+        if (item.overflow && item.outcome != OUTCOME_FULL) rx_expected_overflow[port]++;
+      end
+    end
+    order.sort() with (item.word_time.size() > 10 ? item.word_time[10] : item.end_time);
+    replay_recovery(order);
+    for (int port = 0; port < 2; port++) begin
+      rx_item keep[$];
+      foreach (rx_sent[port][i]) begin
+        if (rx_sent[port][i].end_time == 0) keep.push_back(rx_sent[port][i]);
+        else rx_done.push_back(rx_sent[port][i]);
+      end
+      rx_sent[port] = keep;
+    end
+  endfunction
+
+  // Decision at the header, history written when a good copy ends
+  function automatic void replay_recovery(rx_item order[$]);
+    rx_item committed[$];
+    realtime margin = 1_500.0;
+    foreach (order[i]) begin
+      rx_item  item = order[i];
+      realtime header = item.word_time[10];
+      int      strict;
+      int      loose;
+      recovery_model alternative = new;
+      // Commits that surely came before, and those too near to tell
+      for (int c = 0; c < committed.size(); c++) begin
+        if (committed[c].end_time + margin < header) begin
+          recovery.commit(committed[c].stream, committed[c].seq, 0);
+          committed.delete(c);
+          c--;
+        end
+      end
+      strict = recovery.decide(item.stream, item.seq, 0);
+      alternative.recovery_seq[item.stream] = recovery.recovery_seq[item.stream];
+      alternative.history[item.stream]      = recovery.history[item.stream];
+      alternative.take_any[item.stream]     = recovery.take_any[item.stream];
+      foreach (committed[c]) if (committed[c].stream == item.stream && committed[c].end_time < header + margin)
+        alternative.commit(committed[c].stream, committed[c].seq, 0);
+      loose = alternative.decide(item.stream, item.seq, 0);
+      check_count++;
+      if (item.disturbed || item.overflow) begin
+        if (item.outcome == OUTCOME_FULL && !item.error) committed.push_back(item);
+        if (item.overflow && item.outcome != OUTCOME_FULL) rx_expected_overflow[item.port]++;
+        continue;
+      end
+      if (item.outcome == OUTCOME_NONE) begin
+        if (strict == 0 && loose == 0)
+          fail($sformatf("port %0d: stream %0d seq %0d (frame %0d) was dropped, recovery should accept it",
+                         item.port, item.stream, item.seq, item.number));
+        if (strict == 1 || loose == 1) rx_expected_duplicates++;
+        else if (strict == 2) rx_expected_rogue++;
+      end else begin
+        if (strict != 0 && loose != 0)
+          fail($sformatf("port %0d: stream %0d seq %0d (frame %0d) was forwarded, recovery should drop it as %s",
+                         item.port, item.stream, item.seq, item.number, strict == 1 ? "a duplicate" : "a rogue"));
+        if (item.outcome == OUTCOME_FULL && !item.error) committed.push_back(item);
+      end
+    end
+    foreach (committed[c]) recovery.commit(committed[c].stream, committed[c].seq, 0);
+
+    // Of good copies forwarded whole, exactly one ends without tuser
+    foreach (order[i]) begin
+      int clean = 0;
+      int good = 0;
+      if (order[i].outcome != OUTCOME_FULL || order[i].error || order[i].disturbed || order[i].overflow) continue;
+      foreach (order[j]) begin
+        if (order[j].stream != order[i].stream || order[j].seq != order[i].seq) continue;
+        if (order[j].outcome == OUTCOME_FULL && !order[j].error && !order[j].disturbed) begin
+          good++;
+          if (!order[j].outcome_tuser) clean++;
+        end
+      end
+      check_count++;
+      if (clean != 1)
+        fail($sformatf("stream %0d seq %0d: %0d good copies forwarded, %0d of them without tuser", order[i].stream,
+                       order[i].seq, good, clean));
+      if (good == 2 && !order[i].outcome_tuser) begin
+        foreach (order[j]) if (order[j] != order[i] && order[j].stream == order[i].stream && order[j].seq == order[i].seq &&
+                               order[j].outcome == OUTCOME_FULL && order[j].outcome_time + 300.0 < order[i].outcome_time)
+          fail($sformatf("stream %0d seq %0d: port %0d copy ends on the host at %0.1f ns after the port %0d copy (%0.1f ns, tuser %0d) and has no tuser; the MACs ended them at %0.1f and %0.1f ns",
+                         order[i].stream, order[i].seq, order[i].port, order[i].outcome_time, order[j].port, order[j].outcome_time,
+                         order[j].outcome_tuser, order[i].end_time, order[j].end_time));
+      end
+    end
+  endfunction
+
+  // Host receive rate while the block has beats waiting
+  real     drain_bits;
+  real     drain_ns;
+  realtime drain_start[$];
+
+  task automatic host_backlog(int hold_cycles);
+    host_hold = 1;
+    wait_core(hold_cycles);
+    drain_start.push_back($realtime + core_period);
+    host_hold = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common sequences
+  // --------------------------------------------------------------------------
+
+  task automatic power_on();
+    reset_shadow();
+    recovery = new;
+    gate0 = new;
+    gate1 = new;
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    rst_rx0_n  = 1'b0;
+    rst_rx1_n  = 1'b0;
+    #(128.0);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    #(core_period * 0.37);
+    rst_rx0_n  = 1'b1;
+    #(tx_period * 0.41);
+    rst_rx1_n  = 1'b1;
+    wait_ready();
+  endtask
+
+  // The block may hold tready low until it sees tvalid, so initialisation
+  // is seen through a packet that waits from the first cycle after reset.
+  task automatic wait_ready();
+    config_packet packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_STATUS, 32'h1, 32'h1);
+    config_send(packet);
+    config_wait(packet);
+    if (!packet.done) finish_run();
+  endtask
+
+  // Every register with a reset value, and the state flags
+  // The receive-port counters live on their port clocks and survive a core
+  // reset alone: rx_kept 1 expects the values read before the reset, as
+  // when no frame arrived around it.
+  int rx_port_counters[4];
+
+  task automatic read_rx_port_counters();
+    config_packet packet = new_packet();
+    for (int index = REG_RX_CONFIG_0; index <= REG_RX_OVERFLOW_1; index++) cfg_read(packet, SPACE_REGISTERS, index);
+    config_run(packet);
+    for (int index = 0; index < 4; index++) rx_port_counters[index] = int'(packet.read_data[index]);
+  endtask
+
+  task automatic check_reset_state(input bit rx_kept = 1'b0);
+    config_packet packet = new_packet();
+    for (int index = 0; index <= REG_RX_FRAMES_1; index++) if (register_known[index]) cfg_read(packet, SPACE_REGISTERS, index);
+    for (int index = REG_LATE_LAUNCHES; index <= REG_RX_FRAMES_1; index++) begin
+      if (index >= REG_RX_CONFIG_0 && index <= REG_RX_OVERFLOW_1) begin
+        cfg_read_expect(packet, SPACE_REGISTERS, index, rx_kept ? rx_port_counters[index - REG_RX_CONFIG_0] : 0, '1);
+      end else begin
+        cfg_read_expect(packet, SPACE_REGISTERS, index, 0, '1);
+      end
+    end
+    cfg_read(packet, SPACE_REGISTERS, REG_ENABLED_STREAMS);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 0, 32'hFF);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 0, 32'h000F_0000);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_STATUS, 32'h3, 32'h3);
+    cfg_read(packet, SPACE_STREAM_A, 0);
+    cfg_read(packet, SPACE_STREAM_B, 0);
+    cfg_read(packet, SPACE_STREAM_A, 255);
+    cfg_read(packet, SPACE_STREAM_B, 255);
+    cfg_read_expect(packet, SPACE_HISTORY_A, 0, 0, '1);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 0, 32'h0001_0000, 32'h0001_FFFF);
+    cfg_read_expect(packet, SPACE_HISTORY_A, 255, 0, '1);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 255, 32'h0001_0000, 32'h0001_FFFF);
+    config_run(packet);
+    expect_true("irq is low after reset", irq === 1'b0);
+  endtask
+
+  // Counters against what the bench saw
+  task automatic check_counters(int late, int flushed, int oversize, int format, int discarded,
+                                bit check_tx_frames, bit check_drops, bit check_rx);
+    config_packet packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_LATE_LAUNCHES, late, '1);
+    if (flushed >= 0) cfg_read_expect(packet, SPACE_REGISTERS, REG_FLUSHED_LAUNCHES, flushed, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_OVERSIZE, oversize, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_FORMAT_ERRORS, format, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_CONFIG_DISCARDED, discarded, '1);
+    if (check_tx_frames) begin
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, tx_sent[0], '1);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, tx_sent[1], '1);
+    end
+    if (check_drops) begin
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, count_state(0, LAUNCH_SKIPPED), '1);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, count_state(1, LAUNCH_SKIPPED), '1);
+    end
+    if (check_rx) begin
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_FRAMES_0, rx_delivered_count[0], '1);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_FRAMES_1, rx_delivered_count[1], '1);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_CONFIG_0, rx_expected_config[0], 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_CONFIG_1, rx_expected_config[1], 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_0, rx_expected_overflow[0], 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_1, rx_expected_overflow[1], 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_DUPLICATES, rx_expected_duplicates, '1);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_ROGUE, rx_expected_rogue, '1);
+    end
+    config_run(packet);
+  endtask
+
+  // Schedule registers, one packet
+  task automatic set_schedule(longint base_time, int cycle_time, int window_shift, int lead_time, int drop_limit);
+    config_packet packet = new_packet();
+    cfg_write(packet, SPACE_REGISTERS, REG_BASE_TIME_LO, base_time[31:0]);
+    cfg_write(packet, SPACE_REGISTERS, REG_BASE_TIME_HI, base_time[63:32]);
+    cfg_write(packet, SPACE_REGISTERS, REG_CYCLE_TIME, cycle_time);
+    cfg_write(packet, SPACE_REGISTERS, REG_WINDOW_SHIFT, window_shift);
+    cfg_write(packet, SPACE_REGISTERS, REG_LEAD_TIME, lead_time);
+    cfg_write(packet, SPACE_REGISTERS, REG_DROP_LIMIT, drop_limit);
+    config_run(packet);
+    schedule.base_time    = base_time;
+    schedule.cycle_time   = cycle_time;
+    schedule.window_shift = window_shift;
+    drop_limit_ns         = drop_limit;
+    for (int port = 0; port < 2; port++) begin
+      gates(port).base_time  = base_time;
+      gates(port).cycle_time = cycle_time;
+    end
+  endtask
+
+  // Cycle 0 starts far enough ahead that its first sweep begins in time
+  task automatic start_schedule(output longint base, input int cycle_time, input int window_shift,
+                                input int lead_time, input int drop_limit);
+    base = ((ptp_now() + lead_time + 3_200 + 4_000) / cycle_time + 1) * cycle_time;
+    set_schedule(base, cycle_time, window_shift, lead_time, drop_limit);
+    gate0.active_from = base;
+    gate1.active_from = base;
+    set_control(1, 1);
+  endtask
+
+  function automatic void add_stream(config_packet packet, int stream, int offset, int phase, int length, bit with_vlan,
+                                     int k, int port, bit replicate, int traffic_class);
+    logic [15:0] descriptor = make_descriptor(length, with_vlan | replicate, stream % 16);
+    cfg_write(packet, SPACE_STREAM_A, stream, word_a_of(offset, phase));
+    cfg_write(packet, SPACE_STREAM_B, stream, word_b_of(descriptor, k, port, replicate, traffic_class, 1,
+                                                        segments_of(length)));
+  endfunction
+
+  // Admin bank 1, then a swap at the next cycle start
+  task automatic set_gate_list(int port, int states[$], int intervals[$], longint active_from);
+    config_packet packet = new_packet();
+    gate_model gate = gates(port);
+    for (int i = 0; i < states.size(); i++) begin
+      cfg_write(packet, SPACE_GCL0 + port, 128 + i, {intervals[i][23:0], states[i][7:0]});
+      gate.states[i]   = states[i];
+      gate.interval[i] = intervals[i];
+    end
+    config_run(packet);
+    gate.length      = states.size();
+    gate.active_from = active_from;
+  endtask
+
+  task automatic swap_gate_lists(int length0, int length1);
+    config_packet packet = new_packet();
+    cfg_write(packet, SPACE_REGISTERS, REG_GCL_CONTROL, {12'h0, 4'b0011, length1[7:0], length0[7:0]});
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_GCL_CONTROL, {12'h0, 4'b0011, length1[7:0], length0[7:0]}, 32'h000F_FFFF);
+    config_run(packet);
+  endtask
+
+  task automatic set_control(bit tx_enable, bit recovery_enable);
+    write_register(REG_CONTROL, {29'h0, recovery_enable, 1'b0, tx_enable});
+    recovery_enabled = recovery_enable;
+  endtask
+
+  // Receive traffic at line rate on both ports limit_time a time
+  int rx_seq[256];
+
+  task automatic rx_line_rate(realtime limit_time, int streams_from, int streams_count, int max_length);
+    while ($realtime < limit_time) begin
+      int choice = random.range(0, 99);
+      int length = random.range(60, max_length);
+      realtime start = $realtime;
+      if (choice < 55) begin
+        int stream = streams_from + random.range(0, streams_count - 1);
+        int seq = rx_seq[stream];
+        bit error = (random.range(0, 19) == 0);
+        rx_seq[stream] = (seq + 1) & 16'hFFFF;
+        if (length < 60) length = 60;
+        void'(rx_send(0, RX_RTAG, stream, seq, length, error, start));
+        void'(rx_send(1, RX_RTAG, stream, seq, length, 1'b0, start));
+      end else if (choice < 93) begin
+        void'(rx_send(0, (choice & 1) ? RX_VLAN : RX_PLAIN, 100 + choice, 0, length, 1'b0, start));
+        void'(rx_send(1, (choice & 1) ? RX_PLAIN : RX_VLAN, 101 + choice, 0, length, random.range(0, 29) == 0, start));
+      end else begin
+        void'(rx_send(0, (choice & 1) ? RX_CONFIG : RX_CONFIG_VLAN, 3, 0, length, 1'b0, start));
+        void'(rx_send(1, (choice & 1) ? RX_CONFIG_VLAN : RX_CONFIG, 3, 0, length, 1'b0, start));
+      end
+      while (rx_queue[0].size() > 1 || rx_queue[1].size() > 1) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_rx_drained();
+    realtime start = $realtime;
+    while (!rx_idle() && $realtime - start < 100_000.0) @(posedge clk_core);
+    wait_ns(3_000.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  // Launch check state for the end of a run
+  task automatic finish_tx(longint limit_time, bit drops_allowed);
+    check_launches_until(limit_time, drops_allowed);
+    note($sformatf("port 0: %0d frames, port 1: %0d frames, worst idle latency %0d and %0d clk_tx edges past the model, time offset %0d to %0d",
+                   tx_sent[0], tx_sent[1], worst_latency[0], worst_latency[1],
+                   epochs[current_epoch].base.lo, epochs[current_epoch].base.hi));
+  endtask
+
+  // Drain windows: from tready rising limit_time the block runs out of beats
+  task automatic host_rx_figure(output real rate);
+    realtime transfer[$];
+    realtime available[$];
+    foreach (rx_done[i]) begin
+      rx_item item = rx_done[i];
+      if (item.outcome != OUTCOME_FULL) continue;
+      for (int b = 0; b < item.host_time.size(); b++) begin
+        int last = 8 * b + 7;
+        int wire_index;
+        if (last >= item.data.size() - ((item.kind == RX_RTAG && recovery_enabled) ? 6 : 0))
+          last = item.data.size() - 1 - ((item.kind == RX_RTAG && recovery_enabled) ? 6 : 0);
+        wire_index = (item.kind == RX_RTAG && recovery_enabled && last >= 16) ? last + 6 : last;
+        transfer.push_back(item.host_time[b]);
+        available.push_back(item.word_time[wire_index / 2] + 300.0);
+      end
+    end
+    drain_bits = 0;
+    drain_ns = 0;
+    foreach (drain_start[w]) begin
+      realtime first = 0;
+      realtime last = 0;
+      int      count = 0;
+      realtime times[$];
+      foreach (transfer[i]) if (transfer[i] >= drain_start[w] && transfer[i] < drain_start[w] + 3_000.0) times.push_back(transfer[i]);
+      times.sort();
+      foreach (times[j]) begin
+        int backlog = 0;
+        foreach (transfer[m]) if (transfer[m] > times[j] && available[m] <= times[j]) backlog++;
+        if (count == 0) first = times[j];
+        last = times[j];
+        count++;
+        if (backlog == 0) break;
+      end
+      if (count >= 6) begin
+        drain_bits += (count - 1) * 64.0;
+        drain_ns   += last - first;
+      end
+    end
+    rate = (drain_ns > 0) ? drain_bits / drain_ns * 1000.0 : 0.0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // workload
+  // ------------------------------------------------------------------------
+
+  task automatic test_workload();
+    config_packet packet;
+    real tx_rate;
+    real rx_rate;
+    longint base;
+    power_on();
+    check_reset_state();
+    packet = new_packet();
+    add_stream(packet,   0,     0, 0,  500, 1, 0, 0, 1, 3);
+    add_stream(packet,   3,  4500, 0,  300, 1, 0, 0, 1, 6);
+    add_stream(packet,   4,  5000, 0, 1000, 0, 1, 0, 0, 2);
+    add_stream(packet,   5,  5000, 1,  700, 1, 1, 0, 0, 2);
+    add_stream(packet,   7,  8500, 1,  300, 1, 1, 0, 1, 7);
+    add_stream(packet,   9, 12500, 0,  200, 0, 0, 0, 0, 1);
+    add_stream(packet,   2,   100, 0,  400, 1, 0, 1, 0, 5);
+    add_stream(packet,   6,  4200, 0,  400, 0, 0, 1, 0, 0);
+    add_stream(packet, 255, 12000, 0,   61, 0, 0, 1, 0, 0);
+    cfg_read(packet, SPACE_REGISTERS, REG_ENABLED_STREAMS);
+    cfg_read(packet, SPACE_STREAM_B, 4);
+    config_run(packet);
+    set_gate_list(0, '{8'hFF, 8'hBF, 8'hFF}, '{4000, 2000, 14000}, base);
+    set_gate_list(1, '{8'hFF, 8'hDF, 8'hFF}, '{3000, 3000, 14000}, base);
+    start_schedule(base, 20_000, 2, 10_000, 100_000);
+    swap_gate_lists(3, 3);
+    add_cycles(current_epoch, 0, 0, 3);
+    measure_tx = 1;
+    fork
+      rx_line_rate(base + 34_000.0, 20, 8, 1000);
+      begin
+        while ($realtime < base + 34_000.0) begin
+          wait_ns(4_000.0 + random.range(0, 1000));
+          host_backlog(40);
+        end
+      end
+    join
+    wait_ptp(base + 41_000);
+    measure_tx = 0;
+    wait_rx_drained();
+    rx_check();
+    finish_tx(base + 36_000, 0);
+    check_counters(0, 0, 0, 0, 0, 0, 0, 1);
+    tx_rate = (host_tx_valid_cycles > 0) ? host_tx_beats * 64.0 / (host_tx_valid_cycles * core_period) * 1000.0 : 0.0;
+    host_rx_figure(rx_rate);
+    $display("FIGURE host_tx_mbps %0.1f", tx_rate);
+    $display("FIGURE host_rx_mbps %0.1f", rx_rate);
+    expect_true($sformatf("host transmit rate %0.1f Mb/s reaches 2,600", tx_rate), tx_rate >= 2600.0);
+    expect_true($sformatf("host receive rate %0.1f Mb/s reaches 2,600", rx_rate), rx_rate >= 2600.0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // idle
+  // ------------------------------------------------------------------------
+
+  task automatic test_idle();
+    longint base;
+    power_on();
+    check_reset_state();
+    start_schedule(base, 4_000, 0, 10_000, 100_000);
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    wait_ns(30_000.0);
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    expect_equal("segment requests while idle", request_count, 0);
+    expect_equal("frames sent on port 0 while idle", tx_frames[0].size(), 0);
+    expect_equal("frames sent on port 1 while idle", tx_frames[1].size(), 0);
+    expect_equal("frames delivered while idle", delivered[0].size() + delivered[1].size(), 0);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 1);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // review cases
+  // ------------------------------------------------------------------------
+
+  task automatic test_review();
+    config_packet packet;
+    logic [31:0] value;
+    longint base;
+    rx_item first;
+    rx_item second;
+    power_on();
+    check_reset_state();
+
+    // Lengths, shortest window, stream 255 at offset 0, oversize, closed gate
+    packet = new_packet();
+    add_stream(packet, 255,     0, 0,  200, 1, 0, 0, 1, 0);
+    for (int i = 0; i < 9; i++) add_stream(packet, 50 + i, 400 + 350 * i, 0, 60 + i, i & 1, 0, i % 3 == 2 ? 0 : i & 1, i % 3 == 2, 1);
+    add_stream(packet,  73,  4000, 0, 1522, 1, 0, 0, 1, 2);
+    add_stream(packet,  60,  4000, 0, 1522, 0, 0, 0, 0, 3);
+    add_stream(packet,  59,  4000, 0, 1521, 1, 0, 1, 0, 3);
+    add_stream(packet,  71, 29000, 0,  100, 0, 0, 1, 0, 5);
+    add_stream(packet,  72, 29100, 0,  100, 0, 0, 1, 0, 1);
+    add_stream(packet,  70, 30000, 0, 1530, 0, 0, 1, 0, 1);
+    config_run(packet);
+    set_gate_list(1, '{8'hDF}, '{32000}, 0);
+    start_schedule(base, 32_000, 3, 10_000, 20_000);
+    swap_gate_lists(0, 1);
+    add_cycles(current_epoch, 0, 0, 3);
+    foreach (launches[i]) if (launches[i].stream == 70 || launches[i].stream == 71) launches[i].required = 0;
+
+    // Errored first copy, then the good copy on the other port
+    first  = rx_send(0, RX_RTAG, 17, 500, 300, 1'b1, 0);
+    second = rx_send(1, RX_RTAG, 17, 500, 300, 1'b0, $realtime + 6_000.0);
+    void'(rx_send(0, RX_RTAG, 17, 501, 200, 1'b0, $realtime + 9_000.0));
+    void'(rx_send(1, RX_RTAG, 17, 501, 200, 1'b0, $realtime + 13_000.0));
+    void'(rx_send(0, RX_RTAG, 17, 600, 100, 1'b0, $realtime + 16_000.0));
+    void'(rx_send(1, RX_RTAG, 17, 502, 100, 1'b0, $realtime + 18_000.0));
+
+    // Every length from 60 to 68, and the longest, both ways
+    for (int length = 60; length <= 69; length++) begin
+      int size = (length == 69) ? 1521 : length;
+      void'(rx_send(0, RX_PLAIN, 1, 0, size, 1'b0, $realtime + 20_000.0));
+      void'(rx_send(1, RX_VLAN, 2, 0, size, 1'b0, $realtime + 20_000.0));
+      void'(rx_send(0, RX_RTAG, 40, length, size + 6, 1'b0, $realtime + 20_000.0));
+      void'(rx_send(1, RX_RTAG, 40, length, size + 6, 1'b0, $realtime + 20_000.0));
+    end
+    void'(rx_send(0, RX_PLAIN, 1, 0, 1522, 1'b0, $realtime + 20_000.0));
+    void'(rx_send(1, RX_PLAIN, 1, 0, 1522, 1'b0, $realtime + 20_000.0));
+    void'(rx_send(0, RX_RTAG, 41, 9, 1528, 1'b0, $realtime + 20_000.0));
+    void'(rx_send(1, RX_RTAG, 41, 9, 1528, 1'b0, $realtime + 20_000.0));
+    wait_rx_drained();
+
+    // History of stream 17 after the good copies
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_HISTORY_A, 17, 32'h7, '1);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 17, 502, 32'h0001_FFFF);
+    config_run(packet);
+
+    wait_ptp(base + 32_000 + 31_000);
+    rx_check();
+    expect_true("the errored first copy is forwarded with tuser", first.outcome == OUTCOME_FULL && first.outcome_tuser);
+    expect_true("the good second copy is forwarded without tuser", second.outcome == OUTCOME_FULL && !second.outcome_tuser);
+    finish_tx(base + 32_000 + 20_000, 1);
+    foreach (launches[i]) begin
+      if (launches[i].stream == 71 && launches[i].cycle == 0)
+        expect_true("closed-gate frame of stream 71 is dropped", launches[i].state[1] == LAUNCH_PENDING);
+      if (launches[i].stream == 71 && launches[i].cycle == 0) launches[i].state[1] = LAUNCH_SKIPPED;
+    end
+    read_register(REG_OVERSIZE, value);
+    expect_true($sformatf("OVERSIZE_DROPPED %0d counts the oversize frames", value), value == 1 || value == 2);
+    check_counters(0, 0, int'(value), 0, 0, 0, 0, 1);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'h8C, 32'hFF);
+    config_run(packet);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // time changes
+  // ------------------------------------------------------------------------
+
+  // A step keeps the counter's delay, a set starts a new unknown one
+  task automatic time_command(int command, longint value);
+    config_packet packet = new_packet();
+    longint old_edge = tx_edge;
+    cfg_write(packet, SPACE_REGISTERS, REG_TIME_LO, value[31:0]);
+    cfg_write(packet, SPACE_REGISTERS, REG_TIME_HI, value[63:32]);
+    cfg_write(packet, SPACE_REGISTERS, REG_TIME_COMMAND, command);
+    config_run(packet);
+    if (command == 2) begin
+      new_epoch(epochs[current_epoch].base, epochs[current_epoch].edge0, epochs[current_epoch].origin + value);
+    end else begin
+      automatic time_base base = new;
+      base.lo = 0;
+      base.hi = int'(tx_edge - old_edge) + 200;
+      new_epoch(base, old_edge, value);
+    end
+  endtask
+
+  task automatic test_timestep();
+    config_packet packet;
+    logic [31:0] value;
+    longint base;
+    int cycle = 10_000;
+    int flushed;
+    power_on();
+    check_reset_state();
+    packet = new_packet();
+    add_stream(packet, 10, 1000, 0, 200, 1, 0, 0, 1, 0);
+    add_stream(packet, 11, 3000, 0, 150, 1, 1, 0, 1, 1);
+    add_stream(packet, 12, 2000, 0, 100, 0, 0, 0, 0, 2);
+    add_stream(packet, 13, 4000, 1, 120, 0, 1, 1, 0, 3);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 3);
+    tx_abort_allowed = 1;
+
+    // Step back 2 us in cycle 1, with cycle 2 staged
+    wait_ptp(base + cycle + 5_300);
+    time_command(2, -2_000);
+    flushed = retire_pending(0);
+    add_cycles(current_epoch, 3, 3, 2);
+    wait_ptp(base + 3 * cycle + 5_300);
+    finish_tx(base + 3 * cycle + 5_000, 0);
+
+    // Set back 2 us in cycle 3, with cycle 4 staged
+    time_command(1, base + 3 * cycle + 3_500);
+    flushed += retire_pending(0);
+    add_cycles(current_epoch, 5, 5, 2);
+    wait_ptp(base + 5 * cycle + 5_300);
+    finish_tx(base + 5 * cycle + 5_000, 0);
+
+    // Step forward 127 cycles in cycle 5; cycle 7 follows as cycle 135
+    time_command(2, 127 * cycle);
+    flushed += retire_pending(0);
+    add_cycles(current_epoch, 135, 7, 3);
+    wait_ptp(base + 136 * cycle + 6_000);
+    finish_tx(base + 136 * cycle + 5_000, 0);
+    read_register(REG_TX_FLUSHED, value);
+    note($sformatf("TX_FLUSHED %0d, FLUSHED_LAUNCHES read next; bench retired %0d launches", value, flushed));
+    expect_true($sformatf("TX_FLUSHED %0d counts the %0d staged launches", value, flushed), value >= flushed && value <= 2 * flushed);
+    read_register(REG_LATE_LAUNCHES, value);
+    expect_equal("LATE_LAUNCHES after time changes", value, 0);
+    read_register(REG_STATUS, value);
+    expect_true("STATUS initialised after time changes", value[0]);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // further cases
+  // ------------------------------------------------------------------------
+
+  task automatic test_further();
+    config_packet packet;
+    logic [31:0] value;
+    longint base;
+    int cycle = 25_000;
+    rx_item cut;
+    rx_item intact;
+    power_on();
+    check_reset_state();
+
+    // Status codes, discarded packets and a refused gate-list write
+    packet = new_packet();
+    add_command(packet, OP_READ, 7, 0, '0, STATUS_BAD_INDEX, 0, '0, '0);
+    add_command(packet, OP_READ, SPACE_REGISTERS, 'h2A, '0, STATUS_BAD_INDEX, 0, '0, '0);
+    add_command(packet, OP_READ, SPACE_STREAM_A, 256, '0, STATUS_BAD_INDEX, 0, '0, '0);
+    add_command(packet, 3, SPACE_REGISTERS, 0, '0, STATUS_BAD_OP, 0, '0, '0);
+    add_command(packet, OP_WRITE, SPACE_GCL0, 5, 32'h0000_10FF, STATUS_REFUSED, 0, '0, '0);
+    add_command(packet, OP_READ, SPACE_REGISTERS, REG_ID, '0, STATUS_BAD_OP, 0, '0, '0);
+    packet.keeps[packet.keeps.size() - 1] = 8'h0F;
+    cfg_read(packet, SPACE_REGISTERS, REG_ID);
+    cfg_write(packet, SPACE_REGISTERS, REG_ID, 32'h1234_5678);
+    cfg_read(packet, SPACE_REGISTERS, REG_ID);
+    config_run(packet);
+    packet = new_packet();
+    packet.beats[1] = header_beat1(16'h88B6, 16'(packet.tag));
+    packet.expect_response = 0;
+    cfg_read(packet, SPACE_REGISTERS, REG_ID);
+    config_send(packet);
+    packet = new_packet();
+    packet.beats.delete(1);
+    packet.keeps.delete(1);
+    packet.expect_response = 0;
+    config_send(packet);
+
+    // Segments 1 to 6, a closed gate ahead of another class, a blocked MAC
+    packet = new_packet();
+    add_stream(packet, 81,  500, 0,  200, 0, 0, 1, 0, 0);
+    add_stream(packet, 82, 1500, 0,  400, 1, 0, 1, 0, 0);
+    add_stream(packet, 83, 3000, 0,  700, 0, 0, 1, 0, 0);
+    add_stream(packet, 84, 6000, 0,  900, 1, 0, 0, 0, 0);
+    add_stream(packet, 85, 12000, 0, 1200, 0, 1, 1, 0, 0);
+    add_stream(packet, 86, 12000, 1, 1450, 1, 1, 1, 0, 0);
+    add_stream(packet, 90, 1000, 0,  300, 0, 0, 0, 0, 4);
+    add_stream(packet, 91, 2000, 0,  200, 1, 0, 0, 0, 2);
+    add_stream(packet, 92, 11000, 0, 150, 1, 0, 0, 1, 6);
+    config_run(packet);
+    set_gate_list(0, '{8'hEF, 8'hFF}, '{8000, 12000}, 0);
+    start_schedule(base, cycle, 1, 10_000, 10_000);
+    swap_gate_lists(2, 0);
+    add_cycles(current_epoch, 0, 0, 4);
+    fork
+      begin
+        wait_ptp(base + 200);
+        packet = new_packet();
+        cfg_read_expect(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h000C_0002, 32'h000F_FFFF);
+        config_run(packet);
+      end
+    join_none
+
+    // Receive overflow: port 0 copy cut while DMA holds tready low
+    wait_ptp(base + 1_000);
+    host_hold = 1;
+    rx_overflow_window[0] = 1;
+    cut = rx_send(0, RX_RTAG, 30, 7, 600, 1'b0, 0);
+    void'(rx_send(0, RX_PLAIN, 1, 0, 200, 1'b0, 0));
+    void'(rx_send(0, RX_VLAN, 1, 0, 100, 1'b0, 0));
+    wait_ns(12_000.0);
+    host_hold = 0;
+    wait_ns(3_000.0);
+    rx_overflow_window[0] = 0;
+    intact = rx_send(1, RX_RTAG, 30, 7, 600, 1'b0, 0);
+    void'(rx_send(0, RX_PLAIN, 1, 0, 300, 1'b0, $realtime + 2_000.0));
+
+    // MAC tready held low on port 0 through cycle 1
+    wait_ptp(base + cycle - 2_000);
+    mac_ready_mode[0] = 1;
+    tx_abort_allowed = 0;
+    packet = new_packet();
+    cfg_read(packet, SPACE_REGISTERS, REG_ENABLED_STREAMS);
+    config_run(packet);
+    wait_ptp(base + 2 * cycle + 2_000);
+    mac_ready_mode[0] = 0;
+    wait_ptp(base + 3 * cycle + 14_000);
+    wait_rx_drained();
+    rx_check();
+    expect_true("the cut copy ends with tuser", cut.outcome == OUTCOME_CUT && cut.outcome_tuser);
+    expect_true("the intact copy from port 1 is delivered", intact.outcome == OUTCOME_FULL && !intact.outcome_tuser);
+    finish_tx(base + 3 * cycle + 2_000, 1);
+    note($sformatf("port 0 launches dropped: %0d", count_state(0, LAUNCH_SKIPPED)));
+    expect_true("frames past DROP_LIMIT on the blocked port are dropped", count_state(0, LAUNCH_SKIPPED) > 0);
+    check_counters(0, 0, 0, 0, 2, 1, 1, 1);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_HISTORY_B, 30, 7, 32'h0001_FFFF);
+    cfg_read_expect(packet, SPACE_HISTORY_A, 30, 1, '1);
+    config_run(packet);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------------
+
+  task automatic pulse_reset(int which, realtime length);
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_tx_n   = 1'b0;
+      2: rst_rx0_n  = 1'b0;
+      3: rst_rx1_n  = 1'b0;
+      default: begin
+        rst_core_n = 1'b0;
+        rst_tx_n   = 1'b0;
+        rst_rx0_n  = 1'b0;
+        rst_rx1_n  = 1'b0;
+      end
+    endcase
+    #(length);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    rst_rx0_n  = 1'b1;
+    rst_rx1_n  = 1'b1;
+  endtask
+
+  // After a core reset the block starts again from its reset values
+  task automatic after_core_reset();
+    reset_shadow();
+    recovery = new;
+    recovery_enabled = 1;
+    foreach (progress_open[i]) progress_open[i] = 0;
+    awaiting.delete();
+    wait_ready();
+  endtask
+
+  task automatic snapshot_time(output longint value);
+    config_packet packet = new_packet();
+    cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_LO);
+    cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_HI);
+    config_run(packet);
+    value = {packet.read_data[1], packet.read_data[0]};
+  endtask
+
+  task automatic test_resets();
+    config_packet packet;
+    longint base;
+    longint value;
+    int cycle = 10_000;
+    rx_item victim;
+    power_on();
+    check_reset_state();
+
+    // Receive reset alone in mid-frame, then a frame at once
+    for (int port = 0; port < 2; port++) begin
+      victim = rx_send(port, RX_PLAIN, 5, 0, 800, 1'b0, 0);
+      void'(rx_send(1 - port, RX_VLAN, 5, 0, 800, 1'b0, 0));
+      wait_ns(2_000.0);
+      victim.disturbed = 1;
+      pulse_reset(2 + port, 128.0);
+      void'(rx_send(port, RX_PLAIN, 5, 0, 100, 1'b0, 0));
+      rx_queue[port][0].disturbed = 1;
+      void'(rx_send(port, RX_VLAN, 6, 0, 120, 1'b0, 0));
+      wait_rx_drained();
+      expect_true($sformatf("the frame cut by the port %0d reset is not delivered clean", port),
+                  victim.outcome == OUTCOME_NONE || victim.outcome_tuser);
+    end
+    rx_check();
+
+    // Sweep a receive reset over the crossing of a frame end
+    for (int offset = 0; offset < 8; offset++) begin
+      victim = rx_send(0, RX_PLAIN, 7, 0, 64, 1'b0, 0);
+      while (victim.end_time == 0) @(posedge clk_rx0);
+      repeat (offset) @(posedge clk_rx0);
+      victim.disturbed = 1;
+      pulse_reset(2, 128.0);
+      wait_ns(500.0);
+      void'(rx_send(0, RX_PLAIN, 8, 0, 64, 1'b0, 0));
+      wait_rx_drained();
+    end
+    rx_check();
+
+    // Transmit traffic, then clk_tx reset alone during a frame
+    packet = new_packet();
+    add_stream(packet, 20, 1000, 0, 1000, 1, 0, 0, 1, 0);
+    add_stream(packet, 21, 2000, 0,  200, 0, 0, 1, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 2);
+    wait_ptp(base + 3_000);
+    tx_abort_allowed = 1;
+    pulse_reset(1, 128.0);
+    void'(retire_pending(0));
+    wait_ns(200.0);
+    time_command(1, base - 3_000);
+    add_cycles(current_epoch, 2, 2, 2);
+    wait_ptp(base + 3 * cycle + 6_000);
+    finish_tx(base + 2 * cycle + 5_000, 0);
+
+    // Sweep a clk_tx reset over the crossing of a time set
+    for (int offset = 0; offset < 8; offset++) begin
+      packet = new_packet();
+      cfg_write(packet, SPACE_REGISTERS, REG_TIME_LO, 32'h4000_0000);
+      cfg_write(packet, SPACE_REGISTERS, REG_TIME_HI, 0);
+      cfg_write(packet, SPACE_REGISTERS, REG_TIME_COMMAND, 1);
+      config_run(packet);
+      repeat (offset) @(posedge clk_tx);
+      pulse_reset(1, 128.0);
+      wait_ns(1_000.0);
+      snapshot_time(value);
+      expect_true($sformatf("time %0d ns after a clk_tx reset %0d cycles after a set", value, offset),
+                  (value >= 0 && value < 3_000) || (value >= 64'h4000_0000 && value < 64'h4000_0000 + 8_000));
+    end
+    void'(retire_pending(0));
+
+    // Core reset alone in mid-traffic; the next packet waits for initialisation
+    tx_abort_allowed = 1;
+    tx_unexpected_allowed = 1;
+    victim = rx_send(0, RX_PLAIN, 9, 0, 1000, 1'b0, 0);
+    void'(rx_send(1, RX_RTAG, 9, 3, 1000, 1'b0, 0));
+    wait_ns(3_000.0);
+    victim.disturbed = 1;
+    rx_queue[1] = {};
+    foreach (rx_sent[1][i]) rx_sent[1][i].disturbed = 1;
+    pulse_reset(0, 128.0);
+    after_core_reset();
+    packet = new_packet();
+    cfg_read(packet, SPACE_REGISTERS, REG_ENABLED_STREAMS);
+    cfg_read(packet, SPACE_STREAM_B, 20);
+    cfg_read(packet, SPACE_STREAM_B, 21);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 9, 32'h0001_0000, 32'h0001_FFFF);
+    config_run(packet);
+    wait_rx_drained();
+    foreach (rx_sent[0][i]) rx_sent[0][i].disturbed = 1;
+    foreach (rx_sent[1][i]) rx_sent[1][i].disturbed = 1;
+    rx_check();
+    rx_delivered_count[0] = 0;
+    rx_delivered_count[1] = 0;
+    tx_unexpected_allowed = 0;
+    void'(retire_pending(0));
+    tx_sent[0] = 0;
+    tx_sent[1] = 0;
+
+    // Stale enables must not launch after the tables are initialised
+    request_count = 0;
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    wait_ptp(base + 2 * cycle);
+    expect_equal("segment requests after the core reset", request_count, 0);
+    check_counters(0, 0, 0, 0, 0, 1, 0, 0);
+
+    // Core reset swept over the crossing of a time set
+    read_rx_port_counters();
+    for (int offset = 0; offset < 6; offset++) begin
+      packet = new_packet();
+      cfg_write(packet, SPACE_REGISTERS, REG_TIME_LO, 32'h2000_0000);
+      cfg_write(packet, SPACE_REGISTERS, REG_TIME_HI, 0);
+      cfg_write(packet, SPACE_REGISTERS, REG_TIME_COMMAND, 1);
+      config_send(packet);
+      while (packet.accepted_edge == 0) @(posedge clk_core);
+      repeat (offset + 2) @(posedge clk_core);
+      pulse_reset(0, 128.0);
+      after_core_reset();
+      snapshot_time(value);
+      expect_true($sformatf("clk_tx time %0d ns after a core reset %0d cycles into a set", value, offset),
+                  value > 0);
+      check_reset_state(1'b1);
+    end
+
+    // All four together at the minimum length
+    pulse_reset(4, 128.0);
+    after_core_reset();
+    check_reset_state();
+    snapshot_time(value);
+    expect_true($sformatf("time %0d ns after all resets", value), value < 8_000);
+    void'(rx_send(0, RX_RTAG, 12, 1, 200, 1'b0, 0));
+    void'(rx_send(1, RX_RTAG, 12, 1, 200, 1'b0, 0));
+    wait_rx_drained();
+    rx_check();
+    check_counters(0, -1, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // clock gating
+  // ------------------------------------------------------------------------
+
+  task automatic test_gating();
+    config_packet packet;
+    longint base = 0;
+    int cycle = 4_000;
+    rx_item item;
+    power_on();
+    wait_ns(6_000.0);
+    check_reset_state();
+
+    // Receive after idle, with the host stream held back for a while
+    wait_ns(5_000.0);
+    item = rx_send(1, RX_VLAN, 3, 0, 90, 1'b0, 0);
+    wait_ns(4_000.0);
+    host_hold = 1;
+    void'(rx_send(0, RX_RTAG, 4, 77, 70, 1'b0, 0));
+    packet = new_packet();
+    cfg_read(packet, SPACE_REGISTERS, REG_CONTROL);
+    config_send(packet);
+    wait_ns(3_000.0);
+    host_hold = 0;
+    config_wait(packet);
+    wait_rx_drained();
+    rx_check();
+
+    // Start after idle: the first cycle keeps n mod 128 equal to X mod 128
+    set_schedule(base, cycle, 0, 10_000, 100_000);
+    packet = new_packet();
+    add_stream(packet, 5, 1000, 0, 100, 1, 1, 0, 1, 0);
+    add_stream(packet, 6,  500, 0,  80, 0, 0, 1, 0, 0);
+    config_run(packet);
+    time_command(1, 493_800);
+    wait_ns(2_000.0);
+    dma_latency_min = 150;
+    dma_latency_max = 300;
+    set_control(1, 1);
+    add_cycles(current_epoch, 128, 0, 12);
+    wait_ptp(131 * cycle + 5_000);
+    finish_tx(131 * cycle + 3_000, 0);
+
+    // Configuration and receive after a long idle gap
+    set_control(0, 1);
+    packet = new_packet();
+    add_command(packet, OP_WRITE, SPACE_STREAM_B, 5, '0, STATUS_DONE, 0, '0, '0);
+    add_command(packet, OP_WRITE, SPACE_STREAM_B, 6, '0, STATUS_DONE, 0, '0, '0);
+    config_run(packet);
+    schedule.word_b[5] = '0;
+    schedule.word_b[6] = '0;
+    wait_ns(12_000.0);
+    packet = new_packet();
+    cfg_read(packet, SPACE_REGISTERS, REG_ENABLED_STREAMS);
+    cfg_read(packet, SPACE_STREAM_A, 5);
+    config_run(packet);
+    void'(rx_send(0, RX_PLAIN, 3, 0, 61, 1'b0, 0));
+    wait_rx_drained();
+    rx_check();
+    check_counters(0, 0, 0, 0, 0, 1, 1, 1);
+  endtask
+
+  initial begin
+    #(0.01);
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+    if (!(test_name inside {"workload", "idle", "resets", "review", "timestep", "further", "gating"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // One process per run keeps each compiled routine small
+  initial begin
+    #(0.02);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "review") begin
+      test_review();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "timestep") begin
+      test_timestep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "further") begin
+      test_further();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "gating") begin
+      test_gating();
+      finish_run();
+    end
+  end
+
+endmodule
