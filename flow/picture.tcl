@@ -14,7 +14,11 @@ foreach lef [sram_lef_files] {
 }
 read_def $::env(DEF)
 
-# Whole die, about 1,600 pixels wide
+# Whole die, PIXELS wide (1,600 unless given)
+set pixels 1600
+if {[info exists ::env(PIXELS)]} {
+    set pixels $::env(PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE)
+save_image -resolution [expr {$width / double($pixels)}] $::env(IMAGE)
