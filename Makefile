@@ -152,6 +152,9 @@ check-floorplan-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 	    grep -q "^Floorplan FAIL $$rule" $(BUILD)/bad_case/check.log || { echo "Missed: $$rule"; exit 1; }; \
 	done
 
+# Clock trees, routing and finishing
+include flow/backend.mk
+
 # ----------------------------------------------------------------------------
 # Picture and sign-off
 # ----------------------------------------------------------------------------
@@ -164,7 +167,7 @@ picture: $(BUILD)/detail_place/detail_place.odb
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out build/signoff_bench

@@ -15,10 +15,12 @@ cases through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding gives the failing case, its severity, the fix now in
 the Sugarberry-TSN specification, and the run that covers it. Bench runs are
-named as in the testbench (``workload``, ``idle``, ``resets``, ``latency``,
-``gating``, ``review``, ``overflow``, ``time``), and flow items are the
-trunk report, the floorplan check and the idle-power script. These runs are
-specified ahead of the testbench and flow, and none has been run yet.
+named as in the testbench (``workload``, ``idle``, ``resets``, ``review``,
+``timestep``, ``further``, ``gating``); the launch-latency assertion holds in
+every run. Flow items are the trunk report, the floorplan check and the
+idle-power script. Every bench run named here passed on the RTL of commit
+9fda0de. The trunk report, the idle-power script and the placed slew report
+are not built yet, so R1, R2 (power), R10 (slew) and R11 are open there.
 
 The findings on the architecture as first planned are listed below.
 
@@ -96,15 +98,16 @@ The findings on the architecture as first planned are listed below.
      - medium
      - Requests in 256-byte segments, alternating between the ports as space
        frees.
-     - ``workload`` run (maximum frames on both ports back to back)
+     - ``review`` run (maximum frames on both ports back to back)
    * - R8
      - A 65-byte frame on a 16-bit client without byte enables gets one extra
        byte on transmit and a wrong ``tkeep`` on receive.
      - high
      - ``tkeep[1:0]`` on every MAC client, and the byte count carried through
        R-tag insertion, removal and packing.
-     - ``review`` run (every length from 60 to 68 bytes, 1,521 and 1,522
-       bytes, both directions)
+     - ``review`` run (every length from 60 to 68 bytes both ways, 1,521
+       and 1,522 bytes on receive, 1,522 bytes on transmit; 1,521 bytes on
+       transmit is not yet run)
    * - R9
      - Cycle 250 us, k = 0, time stepped by 10 ms. A sequence number derived
        from the time jumps by 40, and listeners treat the stream as rogue
@@ -112,7 +115,7 @@ The findings on the architecture as first planned are listed below.
      - medium
      - Phase and sequence number come from the executed-cycle counter, which
        is never recomputed from the time.
-     - ``time`` run (steps forward and back with replicated streams)
+     - ``timestep`` run (steps forward and back with replicated streams)
    * - R10
      - With a 150 um west strip, the south row (150 + 2 x 683.1 + 2 x 479.78
        + 3 x 60 um) leaves 34 um east and gaps under 60 um. The read-port
@@ -153,7 +156,7 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
      - Every time set, step and ``clk_tx`` reset changes an epoch that every
        launch carries, and every launch of an old epoch is discarded and
        counted.
-     - ``time`` run (set back with frames staged), ``resets`` run
+     - ``timestep`` run (set back with frames staged), ``resets`` run
        (``rst_tx_n`` with frames staged)
    * - R13
      - A receive FIFO overflows in mid-frame. The rest of the frame is lost,
@@ -163,8 +166,9 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
      - One FIFO entry is kept for the end of a frame, a truncated frame ends
        there with the error bit, and following frames are dropped whole until
        a whole frame fits.
-     - ``overflow`` run (``m_axis_rx_tready`` held low with both ports at
-       line rate)
+     - ``further`` run (``m_axis_rx_tready`` held low until a receive FIFO
+       overflows; the cut copy ends with ``tuser`` and the intact copy of the
+       other port is delivered)
    * - R14
      - The stream and history tables are never initialised. After power-up,
        streams with a random enable bit launch, and recovery drops frames on
@@ -182,8 +186,8 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
      - medium
      - The walker resumes only in a cycle whose number from ``BASE_TIME``
        equals the counter modulo 128.
-     - ``time`` run (step, then check phases), ``idle`` run (streams
-       disabled and enabled again)
+     - ``timestep`` run (forward step of an odd number of cycles, then
+       phases checked), ``gating`` run (schedule started again after idle)
    * - R16
      - A frame of class 3 waits behind a closed gate at the head of its port,
        and a due frame of class 5 waits behind it.
@@ -191,12 +195,14 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
      - Each port holds up to four staged records and releases the eligible
        one with the earliest launch time. Buffer space is reclaimed in
        staging order.
-     - ``latency`` run (closed gate on one class, eligible frame of another)
+     - ``further`` and ``workload`` runs (closed gate on one class, eligible
+       frame of another sent first)
    * - R17
      - The dispatcher does not know a frame's length, so it cannot tell how
        many 256-byte segments to request.
      - high
      - Word B of each stream gives the segment count (1 to 6), and the
        dispatcher sends exactly that many requests.
-     - ``workload`` run (every segment count), ``review`` run (count that
-       does not match the frame)
+     - ``further`` run (segment counts 1 to 6; the DMA model fails on any
+       extra or missing request); a count that does not match the frame is
+       not yet run

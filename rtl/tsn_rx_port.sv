@@ -145,11 +145,18 @@ module tsn_rx_port
   logic [7:0]  merged_keep;
   logic        push;
 
+  // The lane is written through constant part-selects. A variable base on
+  // the left becomes a shift by a negative amount in the written netlist,
+  // which the simulator reads as no shift, so upper lanes would be lost.
   always_comb begin
     merged_data = pack_data;
     merged_keep = (pack_lane == 2'd0) ? 8'h00 : pack_keep;
-    merged_data[16*pack_lane +: 16] = mac_tdata;
-    merged_keep[2*pack_lane +: 2]   = mac_tkeep;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (pack_lane == 2'(lane)) begin
+        merged_data[16*lane +: 16] = mac_tdata;
+        merged_keep[2*lane +: 2]   = mac_tkeep;
+      end
+    end
   end
 
   assign push = word_valid & ~remove_tag & (mac_tlast | (pack_lane == 2'd3));
