@@ -127,6 +127,108 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_enable_fanout 24
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and finishing
+# ----------------------------------------------------------------------------
+
+# Timing corners: cell Liberty and extraction rules of each
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set timing_corners {
+    ss_100C_1v60 max
+    ff_n40C_1v95 min
+}
+set report_corners {
+    ss_100C_1v60 max
+    tt_025C_1v80 nom
+    ff_n40C_1v95 min
+}
+
+proc corner_liberty {corner} {
+    file join $::cell_lib_dir sky130_fd_sc_hd__$corner.lib
+}
+
+proc corner_rc_rules {rules} {
+    file join $::rc_rules_dir rules.openrcx.sky130A.$rules.calibre
+}
+
+# Reads the views at every corner and the stage, with both modes
+# The SRAMs have a typical view only, so it serves every corner.
+proc read_corner_stage {stage corners} {
+    define_corners {*}[dict keys $corners]
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef [sram_lef_files] {
+        read_lef $lef
+    }
+    foreach corner [dict keys $corners] {
+        read_liberty -corner $corner [corner_liberty $corner]
+        foreach liberty [sram_liberty_files] {
+            read_liberty -corner $corner $liberty
+        }
+    }
+    read_db $::build_dir/$stage/$stage.odb
+}
+
+# Modes: func takes the corners' own scenes, shift gets a scene per corner
+proc read_modes {corners} {
+    read_sdc -mode func constraints/func.sdc
+    read_sdc -mode shift constraints/shift.sdc
+    foreach corner [dict keys $corners] {
+        define_scene shift_$corner -mode shift \
+            -liberty [concat [list [corner_liberty $corner]] [sram_liberty_files]]
+    }
+    set_mode func
+    source $::platform_dir/setRC.tcl
+}
+
+# Clock trunk
+set trunk_buffer    sky130_fd_sc_hd__clkbuf_16
+set trunk_pitch     1000.0
+set trunk_column    50.0
+set trunk_rule      clock_trunk
+set trunk_layers    {met3 met4}
+
+# Regional gates and their twins, with the side of the trunk they sit on
+set gate_pairs {
+    g1 u_gate_g1 u_gate_a1  0
+    g2 u_gate_g2 u_gate_a2 -1
+    g3 u_gate_g3 u_gate_a3  1
+    g4 u_gate_g4 u_gate_a4  0
+}
+set gate_cell_name u_cell
+
+# Clock tree targets at the slow corner
+set tree_skew          0.3
+set insertion_limit    3.5
+set region_skew_limit  0.5
+set domain_skew_limit  0.7
+set region_mean_window 0.1
+set clock_slew_limit   1.0
+
+# Delay cells that balance the earlier taps, longest first
+set balance_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_1
+}
+set balance_step 0.04
+
+# Timing repair
+set hold_margin  0.1
+set setup_margin 0.0
+
+# Routing
+set diode_cell      sky130_fd_sc_hd__diode_2
+set antenna_margin  10
+set route_layer_adjustments {
+    met1 0.2
+    met2 0.2
+    met3 0.2
+    met4 0.2
+}
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# ----------------------------------------------------------------------------
 # Overrides
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# backend.mk
+# Clock trees, routing and finishing targets
+# ----------------------------------------------------------------------------
+
+MODES          := func shift
+REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ROUTED_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TRUNK_STAGE    ?= route
+FINAL_FROM     ?= route
+
+.PHONY: cts route final routed-timing trunk-report check-trunk-bad-case picture-final
+
+# ----------------------------------------------------------------------------
+# Clock trunk and trees
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(BUILD)/clock_trunk/inputs.sha256,flow/clock_trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/detail_place/detail_place.odb,))
+$(BUILD)/clock_trunk/clock_trunk.odb: $(BUILD)/clock_trunk/inputs.sha256
+	$(call stage,clock_trunk,flow/clock_trunk.tcl)
+
+$(eval $(call stamp,$(BUILD)/cts/inputs.sha256,flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/clock_trunk/clock_trunk.odb,))
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	$(call stage,cts,flow/cts.tcl)
+
+cts: $(BUILD)/cts/cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(BUILD)/route/inputs.sha256,flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/cts/cts.odb,))
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
+	$(call stage,route,flow/route.tcl)
+
+route: $(BUILD)/route/route.odb
+
+# Extracted timing per mode and corner
+ROUTED_SUMMARIES := $(foreach mode,$(MODES),$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/route/timing/$(mode).$(corner).summary))
+$(BUILD)/route/timing/%.summary: $(BUILD)/route/route.odb flow/routed_timing.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@$(STAGE_ENV) STAGE=route MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) \
+	    $(ROUTER) flow/routed_timing.tcl > $(BUILD)/route/timing_$*.log 2>&1 || { tail -n 30 $(BUILD)/route/timing_$*.log; exit 1; }
+	@cat $@
+
+routed-timing: $(ROUTED_SUMMARIES)
+
+# ----------------------------------------------------------------------------
+# Fill, DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(BUILD)/final/inputs.sha256,flow/finish.tcl scripts/copy_pins.py $(FLOW_COMMON) $(BUILD)/$(FINAL_FROM)/$(FINAL_FROM).odb,$(FINAL_FROM)))
+$(BUILD)/final/final.def: $(BUILD)/final/inputs.sha256
+	@mkdir -p $(@D)
+	@echo "Stage final"
+	@$(STAGE_ENV) FROM_STAGE=$(FINAL_FROM) $(ROUTER) flow/finish.tcl > $(BUILD)/final/final.log 2>&1 || { tail -n 30 $(BUILD)/final/final.log; exit 1; }
+
+final: $(BUILD)/final/final.def
+
+# ----------------------------------------------------------------------------
+# Trunk report
+# ----------------------------------------------------------------------------
+
+# Every mode and corner runs, and the target fails if any of them failed
+trunk-report: $(BUILD)/$(TRUNK_STAGE)/$(TRUNK_STAGE).odb
+	@failed=0; \
+	for mode in $(MODES); do \
+	    for corner in $(REPORT_CORNERS); do \
+	        $(STAGE_ENV) STAGE=$(TRUNK_STAGE) MODE=$$mode CORNER=$$corner $(ROUTER) scripts/trunk_report.tcl \
+	            > $(BUILD)/$(TRUNK_STAGE)/trunk_$$mode.$$corner.log 2>&1 || failed=1; \
+	        grep -h "^Trunk $$mode\|^FAIL" $(BUILD)/$(TRUNK_STAGE)/trunk_$$mode.$$corner.log; \
+	    done; \
+	done; \
+	exit $$failed
+
+# Limits below the tree's figures must make the report fail
+TRUNK_BAD_CASE := tests/cases/trunk_bad
+check-trunk-bad-case: $(BUILD)/$(TRUNK_STAGE)/$(TRUNK_STAGE).odb
+	@mkdir -p $(BUILD)/trunk_bad_case
+	@if BUILD_DIR=$(BUILD) FLOW_SETTINGS="$(TRUNK_BAD_CASE)/settings.tcl" STAGE=$(TRUNK_STAGE) MODE=func CORNER=ss_100C_1v60 \
+	    $(ROUTER) scripts/trunk_report.tcl > $(BUILD)/trunk_bad_case/check.log 2>&1; then \
+	    echo "The trunk report passed limits that the tree breaks"; exit 1; \
+	fi
+	@for rule in $$(cat $(TRUNK_BAD_CASE)/expected_failures); do \
+	    grep -q "^FAIL .*$$rule" $(BUILD)/trunk_bad_case/check.log || { echo "Missed: $$rule"; exit 1; }; \
+	done
+	@grep -c "^FAIL" $(BUILD)/trunk_bad_case/check.log | sed 's/^/Trunk bad case failures: /'
+
+# ----------------------------------------------------------------------------
+# Picture of the routed layout
+# ----------------------------------------------------------------------------
+
+picture-final: $(BUILD)/final/final.def
+	@mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/final.def IMAGE=$(BUILD)/picture/final.png \
+	    $(VIEWER) flow/picture.tcl > $(BUILD)/picture/final.log 2>&1
+	@echo "Picture: $(BUILD)/picture/final.png"

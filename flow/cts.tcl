@@ -1,0 +1,214 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Subtrees, tap balance and timing repair after the tree
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_corner_stage clock_trunk $timing_corners
+read_modes $timing_corners
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set first_corner [lindex $timing_corners 0]
+
+# ----------------------------------------------------------------------------
+# Subtrees
+# ----------------------------------------------------------------------------
+
+# One tree under every clock gate, and the port clocks from their pins
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend tree_nets [$net getName]
+    }
+}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set name [get_name $port]
+        if {$name ne "clk_core"} {
+            lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+        }
+    }
+}
+puts "Tree roots: [llength $tree_nets]"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -no_inverters
+report_cts
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+
+# Mean rising arrival at the flops under a gate, from a sample of its
+# sinks; the subtree's own buffers are walked through.
+proc gate_sinks {unit} {
+    set pins {}
+    set nets [list [[[[ord::get_db_block] findInst "$unit.$::gate_cell_name"] findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+# Late arrival, which is the slow corner's in this session
+proc pin_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc branch_mean {unit} {
+    set pins [gate_sinks $unit]
+    set step [expr {max(1, [llength $pins] / 200)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set sum [expr {$sum + [pin_arrival [lindex $pins $index]]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+# A delay cell between the trunk and the gate's clock pin
+proc insert_delay {unit master index} {
+    set block [ord::get_db_block]
+    set gate [$block findInst "$unit.$::gate_cell_name"]
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set name "clock_delay_${unit}_$index"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    # The trunk nets are kept from repair, so the lock is lifted for the edit
+    set locked [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $clock_pin disconnect
+    [$cell findITerm A] connect $feed
+    $feed setDoNotTouch $locked
+    [$cell findITerm X] connect $net
+    $clock_pin connect $net
+    lassign [$gate getLocation] x y
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc remove_delay {cell} {
+    set feed [[$cell findITerm A] getNet]
+    set net [[$cell findITerm X] getNet]
+    set locked [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $feed
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    $feed setDoNotTouch $locked
+}
+
+proc branch_means {} {
+    estimate_parasitics -placement
+    set means {}
+    foreach {region gate twin side} $::gate_pairs {
+        foreach unit [list $gate $twin] {
+            dict set means $unit [branch_mean $unit]
+        }
+    }
+    return $means
+}
+
+# Every branch is brought up to the latest one, one delay cell at a time
+set delay_count 0
+set latest ""
+for {set round 0} {$round < 12} {incr round} {
+    set means [branch_means]
+    if {$latest eq ""} {
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    puts [format "Balance round %d: %s" $round [join [lmap {unit mean} $means { format "%s %.3f" $unit $mean }] ", "]]
+    set changed 0
+    dict for {unit mean} $means {
+        set short [expr {$latest - $mean}]
+        if {$short < $balance_step} {
+            continue
+        }
+        # Longest cell that does not overshoot
+        foreach master $balance_cells {
+            set cell [insert_delay $unit $master $delay_count]
+            estimate_parasitics -placement
+            set added [expr {[branch_mean $unit] - $mean}]
+            if {$added <= $short + $balance_step} {
+                puts [format "  %s: %s adds %.3f of %.3f" $unit $master $added $short]
+                incr delay_count
+                set changed 1
+                break
+            }
+            remove_delay $cell
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "Delay cells at the taps: $delay_count"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the tree's mean arrival once it is built
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Legal placement
+clear_channels
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+    puts "Scene [$scene name]"
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_clock_latency
+
+write_stage cts

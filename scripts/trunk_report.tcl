@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# trunk_report.tcl
+# clk_core insertion, skew, port registers and gate enables
+# ----------------------------------------------------------------------------
+
+# Environment: STAGE, MODE, CORNER
+
+source flow/common.tcl
+
+set stage  $::env(STAGE)
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+read_corner_stage $stage [dict create $corner [dict get $report_corners $corner]]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# Extracted wires where the stage has them, else estimates
+# They are loaded again after the constraints, whose loads would
+# otherwise be timed wrongly.
+set spef $build_dir/$stage/$corner.spef
+proc load_parasitics {} {
+    if {[file exists $::spef]} {
+        read_spef $::spef
+    } else {
+        estimate_parasitics -placement
+    }
+}
+load_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+load_parasitics
+
+set report_dir $build_dir/$stage/trunk
+file mkdir $report_dir
+set channel [open $report_dir/$mode.$corner.rpt w]
+set failures {}
+
+proc line {text} {
+    puts $::channel $text
+    puts $text
+}
+
+proc fail {text} {
+    lappend ::failures $text
+    line "FAIL $text"
+}
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# Walks a clock net down through buffers, delay cells and clock gates.
+# Returns {sinks pins}: the clock pins that end the tree, and every pin on it.
+proc walk_tree {net} {
+    set sinks {}
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend pins $name
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set next "NULL"
+            set term [[$iterm getMTerm] getName]
+            if {$term eq "A"} {
+                foreach output {X Y} {
+                    if {[$inst findITerm $output] ne "NULL"} {
+                        set next [[$inst findITerm $output] getNet]
+                    }
+                }
+            } elseif {$term eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+                set next [[$inst findITerm GCLK] getNet]
+            }
+            if {$next ne "NULL"} {
+                lappend nets $next
+            } else {
+                lappend sinks [list $name [[$inst getMaster] isBlock]]
+            }
+        }
+    }
+    list $sinks $pins
+}
+
+# Arrival at a rising edge, midway between early and late
+proc arrival {pin} {
+    set object [get_pins $pin]
+    expr {([get_property $object arrival_max_rise] + [get_property $object arrival_min_rise]) / 2}
+}
+
+proc stats {values} {
+    set count [llength $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+    list $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+set arrivals [dict create]
+set domain {}
+set branch_rows {}
+foreach {region gate twin side} $gate_pairs {
+    set region_values {}
+    foreach unit [list $gate $twin] {
+        set cell [$block findInst "$unit.$gate_cell_name"]
+        lassign [walk_tree [[$cell findITerm GCLK] getNet]] sinks pins
+        set values {}
+        foreach sink $sinks {
+            lassign $sink pin is_macro
+            if {$is_macro} {
+                continue
+            }
+            set value [arrival $pin]
+            dict set arrivals [lindex [split $pin /] 0] $value
+            lappend values $value
+        }
+        lappend region_values {*}$values
+        lappend domain {*}$values
+        lappend branch_rows [list $region $unit {*}[stats $values]]
+    }
+    lappend branch_rows [list $region "region" {*}[stats $region_values]]
+}
+lassign [stats $domain] domain_count domain_mean domain_min domain_max
+set domain_spread [expr {$domain_max - $domain_min}]
+
+line "Trunk report, $stage, mode $mode, corner $corner"
+line ""
+line [format "%-6s %-10s %7s %8s %8s %8s %8s %9s" region branch flops mean min max skew from_mean]
+foreach row $branch_rows {
+    lassign $row region unit count mean low high
+    set skew [expr {$high - $low}]
+    line [format "%-6s %-10s %7d %8.3f %8.3f %8.3f %8.3f %9.3f" $region $unit $count $mean $low $high $skew [expr {$mean - $domain_mean}]]
+    if {$high > $insertion_limit} {
+        fail [format "%s %s insertion %.3f ns over %.3f" $region $unit $high $insertion_limit]
+    }
+    if {$unit eq "region" && $skew > $region_skew_limit} {
+        fail [format "%s skew %.3f ns over %.3f" $region $skew $region_skew_limit]
+    }
+}
+line ""
+line [format "Domain: %d flops, mean %.3f, min %.3f, max %.3f, max minus min %.3f ns" \
+    $domain_count $domain_mean $domain_min $domain_max $domain_spread]
+if {$domain_spread > $domain_skew_limit} {
+    fail [format "domain skew %.3f ns over %.3f" $domain_spread $domain_skew_limit]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that take data from a port or give it to one
+set skipped {clk_core clk_tx clk_rx0 clk_rx1 rst_core_n rst_tx_n rst_rx0_n rst_rx1_n test_mode scan_en}
+set data_inputs  [lsearch -all -inline -not -exact [lmap port [all_inputs] { expr {[get_name $port] in $skipped ? "" : $port} }] ""]
+set port_registers [dict create]
+foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
+    dict set port_registers [get_name [get_cells -of_objects $pin]] input
+}
+foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    dict set port_registers [get_name [get_cells -of_objects $pin]] output
+}
+
+line ""
+line [format "%-60s %-6s %9s" register side from_mean]
+set farthest 0.0
+set counted 0
+dict for {register side} $port_registers {
+    if {![dict exists $arrivals $register]} {
+        continue
+    }
+    set distance [expr {[dict get $arrivals $register] - $domain_mean}]
+    set farthest [expr {max($farthest, abs($distance))}]
+    incr counted
+    puts $channel [format "%-60s %-6s %9.3f" $register $side $distance]
+}
+line [format "Port registers on clk_core: %d, farthest %.3f ns from the mean" $counted $farthest]
+
+# ----------------------------------------------------------------------------
+# Gate enables
+# ----------------------------------------------------------------------------
+
+line ""
+foreach {region gate twin side} $gate_pairs {
+    set slack [get_property [get_pins $gate.$gate_cell_name/GATE] slack_max]
+    line [format "Enable slack %s (%s/GATE): %s" $region $gate $slack]
+}
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+
+# The SDC's set_max_transition holds the clock paths too
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+set pin_count 0
+foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
+    lassign [walk_tree [[$block findBTerm $port] getNet]] sinks pins
+    foreach pin $pins {
+        set slew [get_property [get_pins $pin] slew_max]
+        incr pin_count
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin $pin
+        }
+        if {$slew > $clock_slew_limit} {
+            incr over
+            if {$over <= 20} {
+                fail [format "clock slew %.3f ns at %s over %.3f" $slew $pin $clock_slew_limit]
+            }
+        }
+    }
+}
+line ""
+line [format "Clock-path slew: %d pins, worst %.3f ns at %s, %d over %.3f" \
+    $pin_count $worst_slew $worst_pin $over $clock_slew_limit]
+
+close $channel
+if {[llength $failures] > 0} {
+    puts "Trunk $mode $corner: [llength $failures] failures"
+    exit 1
+}
+puts "Trunk $mode $corner: pass"

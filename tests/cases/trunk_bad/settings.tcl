@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Clock tree limits that no built tree meets
+# ----------------------------------------------------------------------------
+
+set insertion_limit   0.5
+set region_skew_limit 0.001
+set domain_skew_limit 0.001
+set clock_slew_limit  0.01
