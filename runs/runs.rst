@@ -22,4 +22,7 @@ for runs that reached global or detailed routing.
                                                   placement
    r02   2026-12-23   ca5daa2, depth 48           detailed     -0.099     -0.16      0.495     --     2,519,270     ``r02_depth48_placement.rst``
                                                   placement
+   r03   2026-12-23   ca5daa2, depth 48           clock tree   +0.14      0          0.07      --     2,519,270     ``r03_clock_tree.rst``
+                                                  (estimated
+                                                  wires)
    ====  ===========  ==========================  ===========  =========  =========  ========  =====  ============  ================================
