@@ -18,6 +18,10 @@ EQUIV_JOB   := tclsh tools/eqcheck_job.tcl
 
 # Simulation
 SIMULATOR   := poppy sim
+SIMULATION  := $(SIMULATOR) --threads $(THREADS)
+
+# Gate-level simulation, with the cells' timing checks off
+GATE_SIMULATION := $(SIMULATION) -nospecify
 
 # Messages of a constraint that names nothing, in synthesis and layout logs
 UNMATCHED   := not found\|SDC-002
