@@ -188,3 +188,6 @@ ci:
 	scripts/ci.sh
 
 FORCE:
+
+# Own sign-off scripts
+include scripts/own_checks.mk

@@ -246,7 +246,7 @@ proc drive {net pins level} {
         set y [tcl::mathop::+ {*}[lmap pin $group { lindex [centre [$pin getInst]] 1 }]]
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm X] connect $branch
         foreach pin $group {
             $pin connect $branch

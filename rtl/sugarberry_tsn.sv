@@ -287,6 +287,7 @@ module sugarberry_tsn
   logic        txcmd_rd_alive_unused;
 
   tsn_async_fifo #(.WIDTH($bits(tx_command_t)), .ADDR_BITS(2)) u_txcmd_fifo (
+    .test_mode (test_mode),
     .wr_clk (clk_g4), .wr_rst_n (core_rst_n), .wr_valid (txcmd_valid), .wr_ready (txcmd_ready),
     .wr_data (txcmd_data), .wr_free (txcmd_free_unused), .wr_peer_alive (txcmd_peer_alive),
     .rd_clk (clk_tx), .rd_sync_clk (clk_tx), .rd_rst_n (tx_rst_n), .rd_valid (txcmd_rd_valid),
@@ -314,6 +315,7 @@ module sugarberry_tsn
   logic       record1_rd_alive;
 
   tsn_async_fifo #(.WIDTH($bits(tx_record_t)), .ADDR_BITS(2)) u_record_fifo0 (
+    .test_mode (test_mode),
     .wr_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record0_valid), .wr_ready (record0_ready),
     .wr_data (record0_data), .wr_free (record0_free_unused), .wr_peer_alive (record0_alive),
     .rd_clk (clk_tx), .rd_sync_clk (clk_tx), .rd_rst_n (tx_rst_n), .rd_valid (record0_rd_valid),
@@ -321,6 +323,7 @@ module sugarberry_tsn
   );
 
   tsn_async_fifo #(.WIDTH($bits(tx_record_t)), .ADDR_BITS(2)) u_record_fifo1 (
+    .test_mode (test_mode),
     .wr_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record1_valid), .wr_ready (record1_ready),
     .wr_data (record1_data), .wr_free (record1_free_unused), .wr_peer_alive (record1_alive_unused),
     .rd_clk (clk_tx), .rd_sync_clk (clk_tx), .rd_rst_n (tx_rst_n), .rd_valid (record1_rd_valid),
@@ -348,6 +351,7 @@ module sugarberry_tsn
   logic       event1_rd_alive_unused;
 
   tsn_async_fifo #(.WIDTH(2), .ADDR_BITS(2)) u_event_fifo0 (
+    .test_mode (test_mode),
     .wr_clk (clk_tx), .wr_rst_n (tx_rst_n), .wr_valid (event0_valid), .wr_ready (event0_ready),
     .wr_data (event0_data), .wr_free (event0_free_unused), .wr_peer_alive (event0_alive_unused),
     .rd_clk (clk_g2), .rd_sync_clk (clk_a2), .rd_rst_n (core_rst_n), .rd_valid (event0_rd_valid),
@@ -355,6 +359,7 @@ module sugarberry_tsn
   );
 
   tsn_async_fifo #(.WIDTH(2), .ADDR_BITS(2)) u_event_fifo1 (
+    .test_mode (test_mode),
     .wr_clk (clk_tx), .wr_rst_n (tx_rst_n), .wr_valid (event1_valid), .wr_ready (event1_ready),
     .wr_data (event1_data), .wr_free (event1_free_unused), .wr_peer_alive (event1_alive_unused),
     .rd_clk (clk_g2), .rd_sync_clk (clk_a2), .rd_rst_n (core_rst_n), .rd_valid (event1_rd_valid),
@@ -382,6 +387,7 @@ module sugarberry_tsn
   logic     rx1_rd_alive;
 
   tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4)) u_rx_fifo0 (
+    .test_mode (test_mode),
     .wr_clk (clk_rx0), .wr_rst_n (rx0_rst_n), .wr_valid (rx0_wr_valid), .wr_ready (rx0_wr_ready),
     .wr_data (rx0_wr_data), .wr_free (rx0_wr_free), .wr_peer_alive (rx0_wr_alive),
     .rd_clk (clk_g3), .rd_sync_clk (clk_a3), .rd_rst_n (core_rst_n), .rd_valid (rx0_rd_valid),
@@ -389,6 +395,7 @@ module sugarberry_tsn
   );
 
   tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4)) u_rx_fifo1 (
+    .test_mode (test_mode),
     .wr_clk (clk_rx1), .wr_rst_n (rx1_rst_n), .wr_valid (rx1_wr_valid), .wr_ready (rx1_wr_ready),
     .wr_data (rx1_wr_data), .wr_free (rx1_wr_free), .wr_peer_alive (rx1_wr_alive),
     .rd_clk (clk_g3), .rd_sync_clk (clk_a3), .rd_rst_n (core_rst_n), .rd_valid (rx1_rd_valid),

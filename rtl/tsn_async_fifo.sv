@@ -7,6 +7,8 @@ module tsn_async_fifo #(
   parameter int WIDTH     = 8,
   parameter int ADDR_BITS = 2
 ) (
+  input  logic               test_mode,
+
   // Write side
   input  logic               wr_clk,
   input  logic               wr_rst_n,
@@ -68,8 +70,11 @@ module tsn_async_fifo #(
     end
   end
 
-  assign wr_active_n = wr_rst_n & wr_peer_alive;
-  assign rd_active_n = rd_rst_n & rd_peer_alive;
+  // In test mode the peer chains sit in the scan chains, so the pointers
+  // take their own side's reset alone; otherwise a shifted 0 would clear
+  // them in the middle of a shift.
+  assign wr_active_n = wr_rst_n & (wr_peer_alive | test_mode);
+  assign rd_active_n = rd_rst_n & (rd_peer_alive | test_mode);
 
   // Write side
   logic [ADDR_BITS:0] wr_binary;

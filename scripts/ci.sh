@@ -34,6 +34,12 @@ step floorplan   make check-floorplan
 step floorplan_fails_on_bad_input make check-floorplan-bad-case
 step equivalence make equivalence
 step early       make early
+step scan_shift  make scan-shift
+step scan_shift_fails_on_bad_input make scan-shift-bad-case
+step four_state  make four-state
+step four_state_fails_on_bad_input make four-state-bad-case
+step gated_share make gated-share
+step gated_share_fails_on_bad_input make gated-share-bad-case
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

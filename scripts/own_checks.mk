@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# own_checks.mk
+# Scan shift, four-state and gated share checks
+# ----------------------------------------------------------------------------
+
+OWN_BUILD   := build/own_checks
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+.PHONY: scan-shift scan-shift-bad-case four-state four-state-bad-case gated-share gated-share-bad-case
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST  ?= $(BUILD)/scan_stitch/scan_stitch.v
+SCAN_REPORT   ?= $(BUILD)/scan_stitch/scan_stitch.log
+SCAN_BAD_CASE := tests/cases/scan_bad
+
+scan-shift: $(BUILD)/scan_stitch/scan_stitch.odb
+	@python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --out $(OWN_BUILD)/scan_shift -- $(GATE_SIMULATION)
+
+# A chain that passes whole must fail once it skips one flop
+scan-shift-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	@mkdir -p $(OWN_BUILD)/scan_bad
+	@python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --out $(OWN_BUILD)/scan_bad/whole -- $(GATE_SIMULATION) > $(OWN_BUILD)/scan_bad/whole.log 2>&1 || true
+	@chain=$$(sed -n 's/^Scan shift PASS chain \([0-9]*\):.*/\1/p' $(OWN_BUILD)/scan_bad/whole.log | head -n 1); \
+	if [ -z "$$chain" ]; then echo "No chain passes whole, so a broken one shows nothing"; exit 1; fi; \
+	python3 $(SCAN_BAD_CASE)/break_chain.py $(SCAN_NETLIST) $(OWN_BUILD)/scan_bad/broken.v $$chain || exit 1; \
+	if python3 scripts/scan_shift_sim.py --netlist $(OWN_BUILD)/scan_bad/broken.v --report $(SCAN_REPORT) \
+	    --out $(OWN_BUILD)/scan_bad/broken -- $(GATE_SIMULATION) > $(OWN_BUILD)/scan_bad/check.log 2>&1; then \
+	    echo "The scan shift check passed a broken chain"; exit 1; \
+	fi; \
+	grep "^Scan shift FAIL chain $$chain:" $(OWN_BUILD)/scan_bad/check.log || { echo "Missed: chain $$chain"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+FOUR_STATE_BAD_CASE := tests/cases/four_state_bad
+FOUR_STATE_CHECKS   := 18
+
+# $(call four_state,FOLDER,SOURCES,DELAY): runs the testbench on the sources
+# and leaves the simulator's exit status in FOLDER/exit_status
+define four_state
+	@mkdir -p $(1)
+	@for macro in $(MACROS); do \
+	    sed 's/parameter VERBOSE = 1 /parameter VERBOSE = 0 /' $(SRAM_MODELS)/$$macro.v > $(1)/$$macro.v; \
+	done
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY=$(3) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(foreach macro,$(MACROS),$(1)/$(macro).v) $(2) tests/four_state/tb_four_state.sv \
+	    "--top-module tb_four_state" > $(1)/files.f
+	@$(if $(3),$(GATE_SIMULATION),$(SIMULATION)) -f $(1)/files.f > $(1)/four_state.log 2>&1; echo $$? > $(1)/exit_status
+endef
+
+# $(call four_state_verdict,FOLDER): fails unless every check passed
+define four_state_verdict
+	@sed -n 's/^Four-state/$(notdir $(1)): &/p' $(1)/four_state.log
+	@test "$$(cat $(1)/exit_status)" = 0 && ! grep -q "^Four-state FAIL" $(1)/four_state.log && \
+	    test "$$(grep -c '^Four-state PASS' $(1)/four_state.log)" = $(FOUR_STATE_CHECKS) || \
+	    { echo "Four-state check failed on $(notdir $(1)), log $(1)/four_state.log"; exit 1; }
+endef
+
+# The RTL, then the synthesized netlist with a 1 ns clock-to-output on the flops
+four-state: $(BUILD)/synth/synth.v
+	$(call four_state,$(OWN_BUILD)/four_state/rtl,$(RTL_FILES),)
+	$(call four_state_verdict,$(OWN_BUILD)/four_state/rtl)
+	$(call four_state,$(OWN_BUILD)/four_state/netlist,$(BUILD)/synth/synth.v,#1)
+	$(call four_state_verdict,$(OWN_BUILD)/four_state/netlist)
+
+# RTL with one control register left without reset must fail
+four-state-bad-case:
+	@mkdir -p $(OWN_BUILD)/four_state_bad
+	$(call four_state,$(OWN_BUILD)/four_state_bad,$$(python3 $(FOUR_STATE_BAD_CASE)/make_bad_rtl.py $(OWN_BUILD)/four_state_bad/rtl $(RTL_FILES)),)
+	@if test "$$(cat $(OWN_BUILD)/four_state_bad/exit_status)" = 0; then \
+	    echo "The four-state check passed RTL with a register left without reset"; exit 1; \
+	fi
+	@grep "^Four-state FAIL" $(OWN_BUILD)/four_state_bad/four_state.log
+	@for signal in $$(cat $(FOUR_STATE_BAD_CASE)/expected_failures); do \
+	    grep -q "^Four-state FAIL $$signal:" $(OWN_BUILD)/four_state_bad/four_state.log || { echo "Missed: $$signal"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Gated share
+# ----------------------------------------------------------------------------
+
+GATED_DEF           ?= $(BUILD)/detail_place/detail_place.def
+GATED_SHARE_BAD_CASE := tests/cases/gated_share_bad
+
+gated-share: $(BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(OWN_BUILD)
+	@GATED_DEF=$(GATED_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" $(ROUTER) scripts/gated_share.tcl \
+	    > $(OWN_BUILD)/gated_share.log 2>&1; status=$$?; \
+	    grep "^Gated share\|^Always-on\|^Region" $(OWN_BUILD)/gated_share.log; exit $$status
+
+# Always-on gates named as the regional ones must fail
+gated-share-bad-case: $(BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(OWN_BUILD)/gated_share_bad
+	@if GATED_DEF=$(GATED_DEF) FLOW_SETTINGS="$(GATED_SHARE_BAD_CASE)/settings.tcl" $(ROUTER) scripts/gated_share.tcl \
+	    > $(OWN_BUILD)/gated_share_bad/check.log 2>&1; then \
+	    echo "The gated share check passed with the gates' roles swapped"; exit 1; \
+	fi
+	@grep "^Gated share FAIL" $(OWN_BUILD)/gated_share_bad/check.log

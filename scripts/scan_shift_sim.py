@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# scan_shift_sim.py
+# Shift simulation of every scan chain
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+CHAINS = 8
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+CELL_MODELS = os.path.join(KIT, "sky130_fd_sc_hd", "verilog")
+SRAM_MODELS = os.path.join(KIT, "sky130_sram_macros", "verilog")
+MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+TESTBENCH = "tests/scan/tb_scan_shift.sv"
+
+
+def chain_lengths(report):
+    lengths = {}
+    with open(report) as log:
+        for line in log:
+            found = re.match(r"Chain (\d+) on (\S+)\s+(\d+) flops", line)
+            if found:
+                lengths[int(found.group(1))] = int(found.group(3))
+    missing = [chain for chain in range(CHAINS) if chain not in lengths]
+    if missing:
+        sys.exit(f"Scan shift FAIL: the stitching report {report} gives no length for chains {missing}")
+    return lengths
+
+
+# The kit's SRAM models are copied quiet, so that the log stays readable.
+# They are deselected in test mode and only have to elaborate.
+def quiet_sram_models(folder):
+    paths = []
+    for macro in MACROS:
+        with open(os.path.join(SRAM_MODELS, macro + ".v")) as source:
+            text = source.read()
+        text, count = re.subn(r"parameter VERBOSE = 1", "parameter VERBOSE = 0", text)
+        if count != 1:
+            sys.exit(f"Scan shift FAIL: no VERBOSE parameter in the model of {macro}")
+        path = os.path.join(folder, macro + ".v")
+        with open(path, "w") as copy:
+            copy.write(text)
+        paths.append(os.path.abspath(path))
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True, help="log of the stitching stage")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("simulator", nargs=argparse.REMAINDER, help="simulator command, after --")
+    options = parser.parse_args()
+    simulator = [word for word in options.simulator if word != "--"]
+    if not simulator:
+        sys.exit("Scan shift FAIL: no simulator command")
+
+    lengths = chain_lengths(options.report)
+    os.makedirs(options.out, exist_ok=True)
+
+    # Sources
+    # The flops get a clock-to-output of 1 ns. At zero delay a flop behind a
+    # deeper clock branch could take its neighbour's new value at the same
+    # edge, and the chain would read one flop short.
+    sources = [
+        "+define+FUNCTIONAL",
+        "+define+UNIT_DELAY=#1",
+        os.path.join(CELL_MODELS, "primitives.v"),
+        os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v"),
+        *quiet_sram_models(options.out),
+        os.path.abspath(options.netlist),
+        os.path.abspath(TESTBENCH),
+        "--top-module tb_scan_shift",
+    ]
+    file_list = os.path.join(options.out, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(sources) + "\n")
+
+    # Run
+    plusargs = [f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)]
+    command = simulator + ["-f", file_list] + plusargs
+    log_path = os.path.join(options.out, "scan_shift.log")
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+
+    # Verdict
+    with open(log_path) as log:
+        lines = [line.rstrip() for line in log if re.match(r"Scan shift (PASS|FAIL)", line)]
+    for line in lines:
+        print(line)
+    passed = [line for line in lines if line.startswith("Scan shift PASS")]
+    if status != 0 or len(passed) != CHAINS:
+        print(f"Scan shift FAIL: {len(passed)} of {CHAINS} chains passed, simulator exit {status}, log {log_path}")
+        return 1
+    print(f"Scan shift PASS: all {CHAINS} chains, {sum(lengths.values())} flops")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
