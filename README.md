@@ -36,8 +36,12 @@ placed, with ideal clocks, until the clock-tree stage lands.
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, 9fda0de | met on RTL |
 | Cells | about 37,000 (requirements), 74,000 (locked) | 71,007 at QUEUE_DEPTH 48 | queue-depth synthesis | see open items |
 | Outline | 1.5:1, 45% starting utilisation | 2,943 x 1,961 um, 51.6% after legalisation | r02, ca5daa2 | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | not built | -- | open |
-| Gated share of core flops | >= 90% | not measured | -- | open |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion about 5.2 ns, skew 0.25 ns in a region, 0.247 ns across the domain (ss, func, estimated wires) | r03, 9d7b0d6 | open: insertion |
+| Gated share of core flops | >= 90% | 92.4% (9,433 of 10,209) on the placed design | `make gated-share`, 1f7e7c2 | met on the placed design |
+| Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,768 flops) | `make scan-shift`, 1f7e7c2 | met on the stitched netlist |
+| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, 1f7e7c2 | met |
+| Coverage | 90% of lines and branches | 97.3% of lines, 95.2% of branches | sign-off coverage, 9fda0de | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%), 15 of 20 (75%) | sign-off mutants, b42220c | open: survivors need better tests |
 | Idle power | <= 15% of full load | not measured | -- | open |
 | Static IR drop | <= 3% per rail | not measured | -- | open |
 | Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | 9fda0de | open |
@@ -50,11 +54,13 @@ models; the self-checking bench (eight runs, all passing); constraints for
 `func` and `shift`; synthesis; the floorplan, power grid, scan swap, global
 placement, location stitching of eight scan chains and detailed placement,
 with placed timing within 5% of the period in both modes; equivalence of the
-stitched netlist with the RTL; and the landing checks in CI.
+stitched netlist with the RTL; coverage; the scan shift simulation, the
+four-state simulation and the gated share; and the landing checks in CI.
 
-Open: the clock trunk and trees, routing, GDS, the whole sign-off run and the
-project's own sign-off scripts (scan shift simulation, four-state
-simulation, trunk report, gated share, idle power); coverage; RTL freeze.
+Open: the clock trunk and trees (built, but 5.2 ns of insertion against
+3.5 ns), routing, GDS, the whole sign-off run, the trunk report's remaining
+sections, the idle-power script, the mutant draw over all modules, and RTL
+freeze.
 `signoff/pending` lists every open sign-off item with its figure. The design
 is not signed off.
 
@@ -62,11 +68,13 @@ is not signed off.
 
 The test command is `make ci` (CI runs it through `.ci/run`). It builds the
 documents, runs the sign-off groups that need only the sources (lock,
-design, bench and mutants), runs the flow through global placement and
+design, bench, coverage and mutants), runs the flow through global placement and
 stitching, checks the placed design against the floorplan and scan targets
 (and shows that check failing on a bad case), proves the stitched netlist
-equal to the RTL, and runs the early sign-off on the placed DEF. It ends with
-a line `N passed, N failed`.
+equal to the RTL, runs the early sign-off on the placed DEF, and runs the
+scan shift, four-state and gated-share checks, each also on a bad case that
+it must fail. It ends with a line `N passed, N failed`. A clean run took
+16 minutes here.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make picture`, `make bench`,
