@@ -87,7 +87,10 @@
       "+test=timestep",
       "+test=further",
       "+test=gating",
-      "+test=workload +seed=2 +slow_rx1"
+      "+test=workload +seed=2 +slow_rx1",
+      "+test=queue",
+      "+test=gates",
+      "+test=listener"
     ]
   },
   "spec": "doc/specification.rst",

@@ -378,7 +378,9 @@ GCL_CONTROL. Bits 7:0 and 15:8 are the admin list lengths of ports 0 and 1
 swap for port 0 or 1. Reading bits 16 and 17 gives the pending swaps, and
 bits 18 and 19 the operating banks. A swap takes effect at the next cycle
 start on ``clk_tx``: the admin bank becomes the operating bank with the admin
-length, and the pending bit clears.
+length that was in GCL_CONTROL when the swap was requested, and the pending
+bit clears. A length written while the swap is pending applies at the next
+swap.
 
 Time. TIME_COMMAND 1 sets the PTP time to TIME and clears its fraction.
 TIME_COMMAND 2 adds TIME as a signed number. Each command changes the epoch

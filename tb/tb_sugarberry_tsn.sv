@@ -563,6 +563,8 @@ module tb_sugarberry_tsn;
   int          dma_latency_min = 8;
   int          dma_latency_max = 30;
   int          dma_ready_percent = 100;
+  int          dma_stall_stream = -1;
+  bit          dma_stalled;
   bit          config_mid_segment;
   bit          check_descriptors = 1;
   int          request_count;
@@ -613,6 +615,12 @@ module tb_sugarberry_tsn;
                            progress_requests[stream], progress_segments[stream]));
         end
         requests.push_back(request);
+
+        // Hold back every later request once this stream has started
+        if (stream == dma_stall_stream && dma_req_first) begin
+          dma_ready_percent = 0;
+          dma_stalled       = 1;
+        end
       end
       dma_req_ready <= (random.range(1, 100) <= dma_ready_percent);
 
@@ -736,6 +744,8 @@ module tb_sugarberry_tsn;
   bit      tx_unexpected_allowed;
   longint  drop_limit_ns = 100_000;
   longint  worst_latency[2];
+  bit      check_launch_order;
+  longint  last_launch_sent[2];
 
   logic [15:0] mac_tdata[2];
   logic [1:0]  mac_tkeep[2];
@@ -880,6 +890,10 @@ module tb_sugarberry_tsn;
                        show_bytes(data, difference, 4), show_bytes(expected, difference, 4)));
       launches[number].state[port] = LAUNCH_SENT;
       tx_sent[port]++;
+      if (check_launch_order && entry.launch < last_launch_sent[port])
+        fail($sformatf("port %0d stream %0d: launch %0d ns sent after launch %0d ns", port, stream, entry.launch,
+                       last_launch_sent[port]));
+      last_launch_sent[port] = entry.launch;
       if ($test$plusargs("debug"))
         note($sformatf("port %0d stream %0d seq %0d launch %0d: first beat at PTP %0d, %0d bytes, idle %0d, gates %02x",
                        port, stream, entry.seq, entry.launch, ptp_at(entry.epoch, tx_first_edge[port], 0), data.size(), idle,
@@ -1328,18 +1342,20 @@ module tb_sugarberry_tsn;
       // Commits that surely came before, and those too near to tell
       for (int c = 0; c < committed.size(); c++) begin
         if (committed[c].end_time + margin < header) begin
-          recovery.commit(committed[c].stream, committed[c].seq, 0);
+          recovery.commit(committed[c].stream, committed[c].seq, longint'(committed[c].end_time));
           committed.delete(c);
           c--;
         end
       end
-      strict = recovery.decide(item.stream, item.seq, 0);
+      strict = recovery.decide(item.stream, item.seq, longint'(header));
       alternative.recovery_seq[item.stream] = recovery.recovery_seq[item.stream];
       alternative.history[item.stream]      = recovery.history[item.stream];
       alternative.take_any[item.stream]     = recovery.take_any[item.stream];
+      alternative.last_accept[item.stream]  = recovery.last_accept[item.stream];
+      alternative.timeout_ns                = recovery.timeout_ns;
       foreach (committed[c]) if (committed[c].stream == item.stream && committed[c].end_time < header + margin)
-        alternative.commit(committed[c].stream, committed[c].seq, 0);
-      loose = alternative.decide(item.stream, item.seq, 0);
+        alternative.commit(committed[c].stream, committed[c].seq, longint'(committed[c].end_time));
+      loose = alternative.decide(item.stream, item.seq, longint'(header));
       check_count++;
       if (item.disturbed || item.overflow) begin
         if (item.outcome == OUTCOME_FULL && !item.error) committed.push_back(item);
@@ -1359,7 +1375,7 @@ module tb_sugarberry_tsn;
         if (item.outcome == OUTCOME_FULL && !item.error) committed.push_back(item);
       end
     end
-    foreach (committed[c]) recovery.commit(committed[c].stream, committed[c].seq, 0);
+    foreach (committed[c]) recovery.commit(committed[c].stream, committed[c].seq, longint'(committed[c].end_time));
 
     // Of good copies forwarded whole, exactly one ends without tuser
     foreach (order[i]) begin
@@ -1559,6 +1575,24 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_REGISTERS, REG_GCL_CONTROL, {12'h0, 4'b0011, length1[7:0], length0[7:0]}, 32'h000F_FFFF);
     config_run(packet);
   endtask
+
+  // Admin bank of one port, with a model that takes over at active_from
+  function automatic void plan_gate_list(config_packet packet, int port, int bank, int states[$], int intervals[$],
+                                         int length, longint active_from);
+    gate_model next = new;
+    for (int i = 0; i < states.size(); i++) begin
+      cfg_write(packet, SPACE_GCL0 + port, 128 * bank + i, {intervals[i][23:0], states[i][7:0]});
+      next.states[i]   = states[i];
+      next.interval[i] = intervals[i];
+    end
+    next.length      = length;
+    next.base_time   = gates(port).base_time;
+    next.cycle_time  = gates(port).cycle_time;
+    next.active_from = active_from;
+    next.earlier     = gates(port);
+    if (port == 0) gate0 = next;
+    else           gate1 = next;
+  endfunction
 
   task automatic set_control(bit tx_enable, bit recovery_enable);
     write_register(REG_CONTROL, {29'h0, recovery_enable, 1'b0, tx_enable});
@@ -2214,10 +2248,251 @@ module tb_sugarberry_tsn;
     check_counters(0, 0, 0, 0, 0, 1, 1, 1);
   endtask
 
+  // ------------------------------------------------------------------------
+  // launch queue and request lists
+  // ------------------------------------------------------------------------
+
+  task automatic test_queue();
+    config_packet packet;
+    logic [31:0] value;
+    longint base;
+    int cycle = 40_000;
+    int rank;
+    power_on();
+    check_reset_state();
+
+    // Time step while the port 1 head has issued part of its segments
+    packet = new_packet();
+    add_stream(packet, 30, 1_000, 0, 1_400, 0, 1, 1, 0, 0);
+    add_stream(packet, 31, 3_000, 0,   200, 0, 1, 1, 0, 0);
+    add_stream(packet, 32, 1_000, 1,   300, 0, 1, 1, 0, 0);
+    config_run(packet);
+    dma_stall_stream = 30;
+    start_schedule(base, cycle, 0, 20_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    wait_ptp(base - 16_000);
+    expect_true("DMA holds the second segment request of stream 30", dma_stalled && dma_req_valid === 1'b1);
+    time_command(2, 0);
+    void'(retire_pending(0));
+    add_cycles(current_epoch, 1, 1, 1);
+
+    // Stream 32 is queued behind the held frame before DMA goes on
+    wait_ptp(base + cycle - 17_000);
+    dma_stall_stream  = -1;
+    dma_ready_percent = 100;
+    wait_ptp(base + cycle - 16_000);
+    set_control(0, 1);
+    wait_ptp(base + cycle + 4_000);
+    finish_tx(base + cycle + 2_000, 0);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_FLUSHED_LAUNCHES, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
+    for (int stream = 30; stream <= 32; stream++) cfg_write(packet, SPACE_STREAM_B, stream, '0);
+    config_run(packet);
+
+    // Forty-seven launches of one window, inserted out of launch order
+    cycle = 56_000;
+    for (int group = 0; group < 5; group++) begin
+      packet = new_packet();
+      for (int s = 9 * group; s < 9 * group + 9; s++) begin
+        rank = (s * 29) % 45;
+        add_stream(packet, 100 + s, 3_000 + 1_200 * rank, 0, 60 + s, 0, 0, rank % 2, 0, 0);
+      end
+      config_run(packet);
+    end
+    packet = new_packet();
+    add_stream(packet, 150, 3_000 + 1_200 * 10, 0, 64, 0, 0, 0, 0, 0);
+    add_stream(packet, 151, 3_000 + 1_200 * 21, 0, 64, 0, 0, 1, 0, 0);
+    config_run(packet);
+
+    // Two cycles have run, so the schedule goes on with cycle 2
+    base = ((ptp_now() + 20_000 + 3_200 + 4_000) / cycle + 1) * cycle - 2 * cycle;
+    set_schedule(base, cycle, 0, 20_000, 100_000);
+    set_control(1, 1);
+    add_cycles(current_epoch, 2, 2, 2);
+    check_launch_order = 1;
+
+    // The last launches of cycle 2 leave while cycle 3 fills the queue
+    wait_ptp(base + 3 * cycle);
+    mac_ready_mode[0] = 2;
+    wait_ptp(base + 3 * cycle + 5_000);
+    set_control(0, 1);
+    wait_ptp(base + 4 * cycle + 3_000);
+    mac_ready_mode[0] = 0;
+    finish_tx(base + 4 * cycle, 0);
+    expect_equal("frames sent on port 0", tx_sent[0], 2 * 24);
+    expect_equal("frames sent on port 1", tx_sent[1], 1 + 2 * 23);
+    read_register(REG_LATE_LAUNCHES, value);
+    expect_equal("LATE_LAUNCHES with a full queue", value, 0);
+    read_register(REG_TX_FRAMES_0, value);
+    expect_equal("TX_FRAMES_0", value, tx_sent[0]);
+    read_register(REG_TX_FRAMES_1, value);
+    expect_equal("TX_FRAMES_1", value, tx_sent[1]);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // gate lists
+  // ------------------------------------------------------------------------
+
+  task automatic test_gates();
+    config_packet packet;
+    longint base;
+    longint restart;
+    int cycle = 20_000;
+    int short_cycle = 16_000;
+    power_on();
+    check_reset_state();
+
+    // Class 0 probes on port 0, classes 0 and 1 on port 1
+    packet = new_packet();
+    add_stream(packet, 40, 1_000, 0, 120, 0, 0, 0, 0, 0);
+    add_stream(packet, 41, 3_000, 0, 100, 0, 0, 0, 0, 0);
+    add_stream(packet, 42, 6_000, 0,  80, 0, 0, 0, 0, 0);
+    add_stream(packet, 43, 1_000, 0,  90, 0, 0, 1, 0, 0);
+    add_stream(packet, 44, 5_000, 0, 110, 0, 0, 1, 0, 1);
+    config_run(packet);
+
+    // Cycle 0: lengths 2 and 3 from bank 1
+    packet = new_packet();
+    plan_gate_list(packet, 0, 1, '{8'hFE, 8'hFF}, '{5_000, 15_000}, 2, 0);
+    plan_gate_list(packet, 1, 1, '{8'hFF, 8'hFD, 8'hFF}, '{4_000, 6_000, 10_000}, 3, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    swap_gate_lists(2, 3);
+    add_cycles(current_epoch, 0, 0, 4);
+
+    // Cycle 1: length 3 on both ports from bank 0
+    // Each swap is requested early in a cycle, while port 1 still runs its
+    // entry 0, so that the read of the new entry 0 meets a fetched entry 1.
+    wait_ptp(base + 500);
+    packet = new_packet();
+    plan_gate_list(packet, 0, 0, '{8'hFF, 8'hFE, 8'hFF}, '{2_000, 5_000, 13_000}, 3, base + cycle);
+    plan_gate_list(packet, 1, 0, '{8'hFF, 8'hFD, 8'hFF}, '{4_000, 6_000, 10_000}, 3, base + cycle);
+    cfg_write(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h0003_0303);
+    config_run(packet);
+
+    // Cycle 2: length 5 on port 0, with two more entries written behind it
+    wait_ptp(base + cycle + 500);
+    packet = new_packet();
+    plan_gate_list(packet, 0, 1, '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFE, 8'hFF, 8'hFF},
+                   '{1_000, 1_000, 1_000, 1_000, 3_000, 2_000, 2_000}, 5, base + 2 * cycle);
+    plan_gate_list(packet, 1, 1, '{8'hFF, 8'hFD, 8'hFF}, '{4_000, 6_000, 10_000}, 3, base + 2 * cycle);
+    cfg_write(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h0003_0305);
+    config_run(packet);
+
+    // Cycle 3: length 0, all gates open
+    wait_ptp(base + 2 * cycle + 500);
+    packet = new_packet();
+    plan_gate_list(packet, 0, 0, '{8'hFF}, '{1_000}, 0, base + 3 * cycle);
+    plan_gate_list(packet, 1, 0, '{8'hFF}, '{1_000}, 0, base + 3 * cycle);
+    cfg_write(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h0003_0000);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h000F_0000, 32'h000F_0000);
+    config_run(packet);
+
+    // New cycle time while running; cycle 4 of the new schedule is next
+    wait_ptp(base + 3 * cycle + 1_000);
+    restart = base + 3 * cycle + 30_000;
+    set_schedule(restart - 4 * short_cycle, short_cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 4, 4, 2);
+    wait_ptp(restart + 6_000);
+    set_control(0, 1);
+    wait_ptp(restart + 2 * short_cycle + 8_000);
+    finish_tx(restart + 2 * short_cycle, 0);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // listener
+  // ------------------------------------------------------------------------
+
+  task automatic test_listener();
+    config_packet packet;
+    realtime start;
+    longint set_value = 64'hFFFF_E800;
+    realtime set_time;
+    longint previous;
+    int order[$];
+    power_on();
+    check_reset_state();
+
+    // Configuration EtherType on both ports, plain and behind a VLAN tag
+    // The first frame after a port reset may be lost, so it is a plain one.
+    for (int port = 0; port < 2; port++) begin
+      void'(rx_send(port, RX_PLAIN, 3, 0, 62, 1'b0, 0));
+      void'(rx_send(port, RX_CONFIG, 3, 0, 64, 1'b0, 0));
+      void'(rx_send(port, RX_PLAIN, 3, 0, 70, 1'b0, 0));
+      void'(rx_send(port, RX_CONFIG_VLAN, 3, 0, 90, 1'b0, 0));
+      void'(rx_send(port, RX_CONFIG, 3, 0, 200, 1'b0, 0));
+      void'(rx_send(port, RX_VLAN, 3, 0, 66, 1'b0, 0));
+    end
+    wait_rx_drained();
+    rx_check();
+    expect_equal("configuration frames dropped on port 0", rx_expected_config[0], 3);
+    expect_equal("configuration frames dropped on port 1", rx_expected_config[1], 3);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 1);
+
+    // Numbers out of order inside the window, with a timeout of one unit
+    write_register(REG_RECOVERY_TIMEOUT, 1);
+    recovery.timeout_ns = 65_536;
+    start = $realtime;
+    order = '{10, 12, 11, 12, 11, 13};
+    foreach (order[i]) begin
+      void'(rx_send(0, RX_RTAG, 60, order[i], 100, 1'b0, start + 3_000.0 * i));
+      void'(rx_send(1, RX_RTAG, 61, order[i] + 20, 120, 1'b0, start + 1_500.0 + 3_000.0 * i));
+    end
+    wait_rx_drained();
+    rx_check();
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_HISTORY_A, 60, 32'hF, '1);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 60, 13, 32'h0001_FFFF);
+    cfg_read_expect(packet, SPACE_HISTORY_A, 61, 32'hF, '1);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 61, 33, 32'h0001_FFFF);
+    config_run(packet);
+
+    // After two silent units an old number is taken as take-any
+    wait_ns(150_000.0);
+    start = $realtime;
+    order = '{11, 11, 12};
+    foreach (order[i]) void'(rx_send(0, RX_RTAG, 60, order[i], 100, 1'b0, start + 3_000.0 * i));
+    wait_rx_drained();
+    rx_check();
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_HISTORY_A, 60, 32'h3, '1);
+    cfg_read_expect(packet, SPACE_HISTORY_B, 60, 12, 32'h0001_FFFF);
+    config_run(packet);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 1);
+    expect_equal("duplicates dropped", rx_expected_duplicates, 5);
+
+    // Snapshots read back to back while the time crosses bit 32
+    time_command(1, set_value);
+    set_time = $realtime;
+    previous = set_value;
+    for (int round = 0; round < 12; round++) begin
+      packet = new_packet();
+      for (int i = 0; i < 4; i++) begin
+        cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_LO);
+        cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_HI);
+      end
+      config_run(packet);
+      for (int i = 0; i < 4; i++) begin
+        longint value = {packet.read_data[2 * i + 1], packet.read_data[2 * i]};
+        expect_true($sformatf("snapshot %0x follows %0x", value, previous), value >= previous);
+        expect_true($sformatf("snapshot %0x within the time since the set", value),
+                    value <= set_value + longint'($realtime - set_time) + 2_000);
+        previous = value;
+      end
+      wait_ns(1_000.0);
+    end
+    expect_true($sformatf("snapshot %0x has crossed bit 32", previous), previous > 64'hFFFF_FFFF);
+  endtask
+
   initial begin
     #(0.01);
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
-    if (!(test_name inside {"workload", "idle", "resets", "review", "timestep", "further", "gating"})) begin
+    if (!(test_name inside {"workload", "idle", "resets", "review", "timestep", "further", "gating", "queue", "gates",
+                           "listener"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2276,6 +2551,30 @@ module tb_sugarberry_tsn;
     #(0.02);
     if (test_name == "gating") begin
       test_gating();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "queue") begin
+      test_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "gates") begin
+      test_gates();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "listener") begin
+      test_listener();
       finish_run();
     end
   end

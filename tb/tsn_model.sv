@@ -351,19 +351,22 @@ package tsn_model;
     longint base_time;
     longint cycle_time;
     longint active_from;
+    gate_model earlier;
 
     function new();
       length      = 0;
       active_from = 0;
       base_time   = 0;
       cycle_time  = 1_000_000;
+      earlier     = null;
     endfunction
 
     // Gate states at PTP time t
     function automatic int states_at(longint t);
       longint offset;
       longint sum = 0;
-      if (length == 0 || t < active_from || t < base_time) return 8'hFF;
+      if (t < active_from) return (earlier != null) ? earlier.states_at(t) : 8'hFF;
+      if (length == 0 || t < base_time) return 8'hFF;
       offset = (t - base_time) % cycle_time;
       for (int i = 0; i < length; i++) begin
         sum += interval[i];
@@ -420,7 +423,8 @@ package tsn_model;
 
     function automatic void commit(int stream, int seq, longint now);
       int d = int'(shortint'(seq - recovery_seq[stream]));
-      if (take_any[stream] || d >= 32 || d <= -32) begin
+      bit timed_out = timeout_ns != 0 && now - last_accept[stream] > timeout_ns;
+      if (take_any[stream] || timed_out || d >= 32 || d <= -32) begin
         history[stream]      = 32'h1;
         recovery_seq[stream] = seq & 16'hFFFF;
       end else if (d > 0) begin
