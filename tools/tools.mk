@@ -23,6 +23,11 @@ SIMULATION  := $(SIMULATOR) --threads $(THREADS)
 # Gate-level simulation, with the cells' timing checks off
 GATE_SIMULATION := $(SIMULATION) -nospecify
 
+# Gate-level runs of the bench, whose files set no timescale, and the
+# option that dumps every signal of a run
+BENCH_SIMULATION := $(GATE_SIMULATION) --timescale 1ns/1ps
+SIMULATION_DUMP  := -vcd
+
 # Messages of a constraint that names nothing, in synthesis and layout logs
 UNMATCHED   := not found\|SDC-002
 
