@@ -191,3 +191,4 @@ FORCE:
 
 # Own sign-off scripts
 include scripts/own_checks.mk
+include scripts/idle_power.mk
