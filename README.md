@@ -41,8 +41,8 @@ placed, with ideal clocks, until the clock-tree stage lands.
 | Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,768 flops) | `make scan-shift`, 1f7e7c2 | met on the stitched netlist |
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, 1f7e7c2 | met |
 | Coverage | 90% of lines and branches | 97.3% of lines, 95.2% of branches | sign-off coverage, 9fda0de | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%), 15 of 20 (75%) | sign-off mutants, b42220c | open: survivors need better tests |
-| Idle power | <= 15% of full load | not measured | -- | open |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, e98b4b3 | met |
+| Idle power | <= 15% of full load | 38.5% (23.69 of 61.49 mW, tt, placed netlist, estimated wires) | `make idle-power`, 2b162fd | open: port-clock flops are clocked at idle |
 | Static IR drop | <= 3% per rail | not measured | -- | open |
 | Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | 9fda0de | open |
 
@@ -50,7 +50,7 @@ placed, with ideal clocks, until the clock-tree stage lands.
 
 Closed: the specification, interface description, design review table and
 integration notes; the RTL of every unit at full size; the recovery protocol
-models; the self-checking bench (eight runs, all passing); constraints for
+models; the self-checking bench (eleven runs, all passing); constraints for
 `func` and `shift`; synthesis; the floorplan, power grid, scan swap, global
 placement, location stitching of eight scan chains and detailed placement,
 with placed timing within 5% of the period in both modes; equivalence of the
@@ -59,8 +59,7 @@ four-state simulation and the gated share; and the landing checks in CI.
 
 Open: the clock trunk and trees (built, but 5.2 ns of insertion against
 3.5 ns), routing, GDS, the whole sign-off run, the trunk report's remaining
-sections, the idle-power script, the mutant draw over all modules, and RTL
-freeze.
+sections, idle power (38.5% against 15%), and RTL freeze.
 `signoff/pending` lists every open sign-off item with its figure. The design
 is not signed off.
 
