@@ -13,8 +13,9 @@ Sugarberry-TSN integration notes
 Sugarberry-TSN is the scheduled talker and listener engine for two redundant
 Gigabit TSN ports. It is one hard block, ``sugarberry_tsn``, placed between
 the DMA engine of the SoC on its west edge and two Gigabit MACs on its east
-edge. The core is 2,690 x 1,795 um (estimate from the plan until the first
-synthesis). Its ports, packets, registers and tables are given in the
+edge. The core is 2,899.84 x 1,933.92 um at ``QUEUE_DEPTH`` 48, derived from
+the synthesized netlist (Sugarberry-TSN specification, section 14.1). Its
+ports, packets, registers and tables are given in the
 Sugarberry-TSN interface description, and its architecture in the
 Sugarberry-TSN specification.
 
@@ -49,11 +50,12 @@ the mean clock arrival at the block's registers.
    ``scan_in[7:5]``, ``scan_out[7:5]``  east                    own chain clock   40% of 40 ns
    ===================================  ======================  ================  ===================
 
-West pins lie within the height of the logic band, from about y = 480 to
-y = 1,330 um. Because the budgets count from the mean arrival at the block's
-registers, the SoC must balance its own clock tree to the block's insertion
-delay, which is at most 3.5 ns for ``clk_core`` and is given for each clock
-in the trunk report and the Liberty view.
+West pins lie within the height of the logic band, from y = 477 to
+y = 1,473 um above the die's south edge. Because the budgets count from the
+mean arrival at the block's registers, the SoC must balance its own clock
+tree to the block's insertion delay, which is given for each clock in the
+trunk report and the Liberty view. The target for ``clk_core`` is at most 3.5 ns. The first clock tree
+reached about 5.2 ns, so this figure is not final.
 
 3 Clocks
 ========
@@ -90,14 +92,17 @@ both are out of reset, so no sequencing is needed for correctness.
 
 At power-up, all four clocks are started, all four resets are held for at
 least 128 ns, and they are released. The core then writes its tables for
-about 260 core cycles (3.1 us) with ``s_axis_tx_tready`` low. ``STATUS``
+256 core cycles (3.1 us) with ``s_axis_tx_tready`` low. ``STATUS``
 bit 0 shows the end of initialisation and bit 1 shows that ``clk_tx`` is out
 of reset.
 
 A reset of ``clk_tx`` alone restarts the PTP time at 0 and discards every
 launch, so software must set the time again afterwards. A frame that is being
 sent stops without ``tlast``, so the MAC transmit client should be reset
-together with ``rst_tx_n``.
+together with ``rst_tx_n``. A core reset alone ends a frame that is being
+sent at its next beat with ``tlast`` and ``tuser``, which the MAC treats as
+an abort. After a receive reset the port ignores the client until it is idle
+or ends a frame.
 
 5 Host software
 ===============
@@ -113,7 +118,7 @@ schedule.
    ``DROP_LIMIT`` and ``RECOVERY_TIMEOUT``. The window
    ``CYCLE_TIME >> WINDOW_SHIFT`` must be at least 4,000 ns, and
    ``WINDOW_SHIFT`` must be large enough that no window plus 3.2 us holds
-   more than 64 launches (the planned queue depth, estimate from the plan).
+   more than 48 launches (``QUEUE_DEPTH``).
    ``LEAD_TIME`` must be at least the DMA latency plus 9.2 us.
 3. Write the streams. For each stream, write word A (offset and phase), then
    word B with the enable bit set. To change a running stream, clear its
@@ -170,8 +175,9 @@ On receive, DMA reassembles frames by ``m_axis_rx_tid`` (0 and 1 for the
 ports, 2 for configuration responses). A frame whose last beat has
 ``tuser`` set must be discarded. This marks FCS errors, overflows and the
 second good copy of a replicated frame. ``m_axis_rx_tready`` should stay high.
-Each port's receive FIFO rides out about 0.7 us of stall at line rate
-(estimate from the plan), and a longer stall drops frames as overflow.
+Each port's receive FIFO rides out about 0.9 us of stall at line rate
+(Sugarberry-TSN specification, section 14.5), and a longer stall cuts the
+frame in progress and drops the following frames as overflow.
 
 7 MAC client obligations
 ========================
@@ -187,7 +193,9 @@ gaps while ``tready`` is high, and the MAC should hold ``tready`` high for a
 whole frame, because a frame that cannot start within ``DROP_LIMIT`` of its
 launch is dropped. A last beat with ``tuser`` set is an abort, and the MAC
 must end that frame with a bad FCS. The launch latency is measured to the
-first beat on the client, so the MAC's own delay to the wire adds to it.
+first beat on the client, which the block presents by the third ``clk_tx``
+edge after the launch time against a limit of four, so the MAC's own delay to
+the wire adds to it.
 
 Receive. There is no ``tready``, so the MAC may send a beat in every cycle of
 its recovered clock. ``tuser`` on the last beat marks an FCS error and

@@ -118,7 +118,8 @@ launch time and bit ``tc`` (its traffic class) of the port's gate states is
 1. Each port holds up to four staged frames and releases the eligible one
 with the earliest launch time, ties in staging order, so that a frame behind
 a closed gate does not hold back a frame of another class. Frames are
-released one at a time, and a frame that has started always completes.
+released one at a time, and a frame that has started completes, unless a
+time change or a core reset ends it early (below and section 9).
 
 Latency. A frame counts as staged once its record has reached ``clk_tx``. If
 the frame was staged at least four ``clk_tx`` cycles before its launch time
@@ -135,7 +136,9 @@ whether or not ``tready`` is high. A ``DROP_LIMIT`` of 0 disables this.
 
 Time changes. A time set or step (``TIME_COMMAND``), or a reset of
 ``clk_tx``, discards every launch that was computed from the old time: queue
-entries and requests not yet issued are counted in ``FLUSHED_LAUNCHES``, and
+entries and requests not yet issued are counted in ``FLUSHED_LAUNCHES`` (a
+launch that the walker holds for insertion at that moment is discarded
+without being counted), and
 frames already requested or staged in ``TX_FLUSHED``. A frame that is being
 transmitted when its time changes ends at its next beat with ``tlast`` and
 ``tuser`` (abort) and is counted in ``TX_FLUSHED``. A replicated frame counts once for each
@@ -429,7 +432,11 @@ Each entry holds its gate states for its interval, then the next entry
 follows. After the last entry, its states hold until the next cycle start.
 Before ``BASE_TIME``, and with a list length of 0, every gate is open. A new
 gate state applies within two ``clk_tx`` cycles of the time at which it is
-due.
+due when the entry before it lasts at least 48 ns; after a shorter entry it
+may apply later, without moving the due times of the entries that follow.
+After a time set or step, or a change of ``BASE_TIME`` or ``CYCLE_TIME``,
+the executor takes about 70 ``clk_tx`` cycles to find the current cycle,
+during which every gate is open or keeps its state.
 
 .. table:: Gate-list entry (spaces 3 and 4)
 
@@ -489,15 +496,19 @@ its sender sees it full, until both sides are out of reset.
                     RX_OVERFLOW_p, which are kept on ``clk_rxN`` and cleared
                     by ``rst_rxN_n``), queue and request lists return to
                     their reset values; the tables are initialised (section
-                    7); staged frames are discarded on ``clk_tx``; frames in
-                    receive are cut short or dropped as overflow
+                    7); staged frames are discarded on ``clk_tx``, and a
+                    frame being sent ends at its next beat with ``tlast``
+                    and ``tuser``; frames in receive are cut short or
+                    dropped as overflow
    ``rst_tx_n``     PTP time to 0, gate lists to all open with bank 0
                     operating, staged frames lost, a frame in transmission is
                     cut short without ``tlast``; the core changes the epoch
                     (section 2.2) and sends the clk_tx settings again
    ``rst_rxN_n``    the port's receive logic and FIFO are cleared; a frame
-                    being forwarded from that port ends at once with
-                    ``tuser``; if the client is in the middle of a frame when
+                    being forwarded from that port ends at once with an
+                    added one-byte beat (``tkeep`` 0x01) carrying ``tlast``
+                    and ``tuser``, and one of which no beat was forwarded
+                    yet is dropped; if the client is in the middle of a frame when
                     the port leaves reset, the rest of that frame is
                     discarded
    ===============  ==========================================================

@@ -14,10 +14,12 @@ Sugarberry-TSN is the scheduled talker and listener engine for two redundant
 Gigabit TSN ports. It sits between the DMA engine of the SoC (west edge) and
 two Gigabit MAC clients (east edge). The block is one flat level,
 ``sugarberry_tsn``, built in sky130hd with eight sky130 SRAM macros and signed
-off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). It holds
-about 37,000 cells (estimate from the plan). A flat level is used because the
-single-cycle queue insertion and the regional clock gates must be timed
-together with the clock trunk.
+off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). At
+``QUEUE_DEPTH`` 48 it holds 71,007 cells, 17,766 of them registers, which is
+about 1.9 times the plan's estimate of 37,000 (Queue depth after the first
+synthesis, section 3). A flat level is used because the single-cycle queue
+insertion and the regional clock gates must be timed together with the clock
+trunk.
 
 The ports, packets, registers and tables seen from outside are given in the
 Sugarberry-TSN interface description.
@@ -75,8 +77,9 @@ below by region.
    ``tsn_rx_port`` (x2)      receive (``clk_rx0``, ``clk_rx1``)      header parse, R-tag removal, packing
    ========================  ======================================  ==============================================
 
-The crossing FIFOs' read-side synchronisers, the core reset synchroniser and
-the interrupt status also sit on the always-on branches.
+The crossing FIFOs' read-side synchronisers, the core reset synchroniser, the
+interrupt status and the pending-swap bits also sit on the always-on
+branches.
 
 1.3 Crossings
 -------------
@@ -98,13 +101,29 @@ always-on branch, so that a non-empty FIFO can wake the region.
    ``u_event_fifoN``       ``clk_tx``          ``clk_g2``          4          frame sent, dropped or flushed
    ``u_rx_fifoN``          ``clk_rxN``         ``clk_g3``          16         64-bit beat with keep, start, end,
                                                                               error, R-tag flag, stream, sequence
-   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, read pointer returned
+   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, freed pointer returned
    ``u_stage1``                                                               in Gray code
    ``u_gcl0``, ``u_gcl1``  ``clk_g1``          ``clk_tx``          256        admin bank written, operating bank read
    ``u_time_sync``         ``clk_tx``          ``clk_a1``          1          64-bit PTP time and epoch by handshake
    receive counters        ``clk_rxN``         ``clk_a4``          1          16-bit Gray counts of configuration
                                                                               drops and overflows
+   operating banks         ``clk_tx``          ``clk_a4``          1          one bit per port
    ======================  ==================  ==================  =========  ==========================================
+
+Time snapshot. ``tsn_time_sync`` copies the PTP time and epoch into
+``clk_core`` with a toggle handshake. A request toggle crosses to ``clk_tx``
+through two flops, the time is captured in the same edge that toggles the
+acknowledgement, and the acknowledgement crosses back through two flops,
+after which the held time is copied and the next request is sent. By
+construction a round trip takes at most three ``clk_tx`` and four
+``clk_core`` cycles (96 ns), and the snapshot is at most one round trip and
+one capture old. A simulation of ``tsn_time_sync`` alone, which is not kept
+in the repository, with ``clk_tx`` at 16 ns plus or minus 100 ppm and six
+phases against ``clk_core``, gave a refresh every 60 to 84 ns and a snapshot
+at most 132 ns old. The rest of this document takes 150 ns as the bound on
+its age. After a reset of either side,
+``time_valid`` is low until one complete handshake has passed, because the
+held word may predate the reset.
 
 2 Clocks, resets and modes
 ==========================
@@ -149,26 +168,34 @@ description, section 9. Inside the block each reset does the following.
    ===============  ==============================================================
    ``rst_core_n``   Clears every ``clk_core`` flop, always-on ones included. The
                     gate enables return to open. The dispatcher and recovery then
-                    write every entry of the stream and history tables (about 260
+                    write every entry of the stream and history tables (256
                     cycles) before any other access, with ``s_axis_tx_tready``
                     held low. The transmit ports see the record FIFOs' write side
-                    in reset and discard their staged records. The receive ports
-                    see their FIFOs full, so frames in progress end as overflow.
-                    The configuration block sends the reset values of the
-                    clk_tx settings once ``clk_tx`` is out of reset.
+                    in reset, discard their staged records, and end a frame that
+                    is being sent at its next beat with ``tlast`` and ``tuser``.
+                    The receive ports see their FIFOs closed, so a frame in
+                    progress and every new frame are dropped and counted as
+                    overflow. Once ``clk_tx`` is out of reset the configuration
+                    block changes the epoch and sends the reset values of the
+                    clk_tx settings.
    ``rst_tx_n``     Clears the PTP clock, both gate-list executors and both
                     transmit ports. The ingress sees the record FIFOs' read side
-                    in reset, resets both staging buffers, and consumes without
-                    staging the data of requests already sent. The
-                    configuration block changes the epoch, which flushes the
-                    queue and request lists, sends no clk_tx command while
-                    the command FIFO's read side is in reset, and then sends
+                    in reset, resets both staging buffers, counts the records
+                    that had no event in ``TX_FLUSHED``, and consumes without
+                    staging the data of requests already sent. Commands to
+                    ``clk_tx`` are dropped while the command FIFO's read side is
+                    in reset, and the registers keep the values written. When
+                    ``clk_tx`` leaves reset the configuration block changes the
+                    epoch, which flushes the queue and request lists, and sends
                     the whole clk_tx set again.
    ``rst_rxN_n``    Clears receive port ``N`` and the write side of its FIFO,
-                    including its two 16-bit counters. Recovery sees the FIFO's
-                    write side in reset and ends a frame that it is forwarding
-                    from that port with ``tuser`` set. The in-flight stream and
-                    sequence number of the port are cleared.
+                    including its two 16-bit counters, which no other reset
+                    clears. Recovery sees the FIFO's write side in reset and
+                    releases the port's in-flight entry. A frame that it has
+                    started to forward from that port is ended with one extra
+                    beat (``tkeep`` 0x01, ``tuser`` 1). After release the port
+                    takes no word until the client is idle or ends a frame, so
+                    the tail of a frame is never taken for a whole one.
    ===============  ==============================================================
 
 The far side of each crossing is held empty, and its writer sees it full,
@@ -185,11 +212,8 @@ reset is held:
   the new enable only in a low phase of ``clk_core``, so the regions are
   clocked again within one core cycle (12 ns).
 - the time snapshot is a request and acknowledgement through two synchroniser
-  stages in each direction, about three ``clk_tx`` and three ``clk_core``
-  cycles per round trip (84 ns, estimate from the plan until
-  ``tsn_time_sync`` is written). A reset of one side must outlast one round
-  trip, so that no toggle still in a synchroniser reaches the far side after
-  the reset ends.
+  stages in each direction, at most 96 ns per round trip (section 1.3). A reset of one side must outlast one round trip, so that no
+  toggle still in a synchroniser reaches the far side after the reset ends.
 
 The longer of the two is the handshake round trip, and 128 ns leaves 44 ns
 over it. The same length applies to every reset alone and to any set of them
@@ -213,11 +237,14 @@ The two modes are set by static pins, as listed below.
    =========  =============  ===========  ====================================================
 
 The reset synchronisers are bypassed while ``test_mode`` is 1 so that the
-scan chains control every asynchronous reset. Eight scan chains are used,
-chains 0 to 4 on ``clk_core``, 5 on ``clk_tx``, 6 on ``clk_rx0`` and 7 on
-``clk_rx1``. No chain crosses a clock or ends on the first stage of a
-synchroniser. The chains are stitched by location after the first global
-placement, and ``scan_en`` gets a buffer tree.
+scan chains control every asynchronous reset. The peer chains of the crossing
+FIFOs are scan flops too, so in test mode each FIFO's pointers take their own
+side's reset alone. Otherwise a 0 shifted through a peer chain would clear
+the pointers in the middle of a shift. Eight scan chains are used, chains 0
+to 4 on ``clk_core``, 5 on ``clk_tx``, 6 on ``clk_rx0`` and 7 on ``clk_rx1``.
+No chain crosses a clock or ends on the first stage of a synchroniser. The
+chains are stitched by location after the first global placement, and
+``scan_en`` gets a buffer tree.
 
 3 Schedule
 ==========
@@ -229,29 +256,52 @@ description, section 3. It is built from two units.
 Window timer. ``tsn_window_timer`` sits on the always-on branch ``clk_a1``
 and works from the time snapshot. For each launch window it computes the
 window's start ``T``, its offset range and the cycle start, and raises
-``sweep_request`` at ``T - LEAD_TIME - 3,200 ns`` or when the previous sweep
-is acknowledged, whichever is later. The request carries the window start,
-the lowest and highest offset of the window (the highest of the last window
-is the largest offset), the cycle start, the executed-cycle counter ``X`` and
-the epoch, and is held until ``sweep_ack``. The timer stays idle while
-``TX_ENABLE`` is clear or no stream is enabled (``enabled_count`` is 0), so
-that an empty schedule never opens G1.
+``sweep_request`` once the snapshot plus ``LEAD_TIME`` plus 3,200 ns reaches
+``T``, or when the previous sweep is acknowledged, whichever is later. The
+request carries the window start, the lowest and highest offset of the window
+(a highest offset of 0 marks the last window, which has no upper bound), the
+cycle start, the executed-cycle counter ``X`` and the epoch, and is held
+until ``sweep_ack``. The timer stays idle while ``TX_ENABLE`` is clear, while
+no stream is enabled (``enabled_count`` is 0), while the snapshot is not
+valid, and while the snapshot's epoch differs from the core's, so that an
+empty schedule never opens G1.
 
-Alignment. The timer owns ``X``. When it starts, and after every epoch
-change, it chooses the first cycle ``n`` with ``n mod 128 = X mod 128`` whose
-first sweep can still begin in time, and skips the cycles before it without
-advancing ``X``. Because the resumed cycles are consecutive, ``X mod 128``
-stays equal to ``n mod 128`` and phases stay aligned with ``BASE_TIME``. This
-holds after idle as well as after a time set or step.
+Start. The timer divides the time since ``BASE_TIME`` by ``CYCLE_TIME`` one
+quotient bit per cycle, which takes 66 cycles with the set-up and the final
+subtraction, and keeps the remainder and the low seven bits of the cycle
+number. It then steps one cycle per clock until it finds the first cycle
+``n`` that is in time and has ``n mod 128 = X mod 128``, which takes up to
+about 128 steps. A cycle is in time when ``S(n) >= snapshot + LEAD_TIME +
+3,200 ns``. Before ``BASE_TIME`` no division is needed and cycle 0 is the
+first one tried. A start therefore takes up to about 194 cycles (2.3 us).
+
+Alignment. The timer owns ``X``. Skipped cycles do not advance it, and the
+resumed cycles are consecutive, so ``X mod 128`` stays equal to
+``n mod 128`` and phases stay aligned with ``BASE_TIME``. This holds after
+idle as well as after a time set or step. A cycle counts as executed once any
+of its sweeps has been requested, so a restart in the middle of a cycle
+advances ``X`` and its sequence numbers are never sent twice.
+
+Restart. The timer starts again on an epoch change and on a change of
+``BASE_TIME``, ``CYCLE_TIME`` or ``WINDOW_SHIFT``. A sweep that has been
+requested is allowed to finish first. With ``CYCLE_TIME`` at 0 the search
+never finds a cycle, so the timer stalls without requesting a sweep until the
+setting changes. The window shift is taken from ``WINDOW_SHIFT`` bits 2:0,
+the only bits that the register keeps.
 
 Walker. ``tsn_walker`` reads both stream words of one index per core cycle on
 the SRAMs' port 1, from index 0 to 255. An enabled stream with period
 exponent ``k`` launches when ``X mod 2^k = phase mod 2^k`` and its offset
 lies in the window's range. Its entry gets the launch time (cycle start plus
 offset, a 64-bit sum), the sequence number ``(X >> k) mod 2^16``, and the
-port, replicate flag and class from word B. The walker waits while the queue
-refuses an insertion. An insertion made when the time snapshot is already
-past ``launch - LEAD_TIME`` is counted in ``LATE_LAUNCHES``.
+port, replicate flag and class from word B. A sweep takes about 261 cycles
+(3.13 us) when the queue never refuses an insertion. While the queue is full,
+a matching entry waits in the walker's insert register, the read that returns
+in that cycle is dropped, and the sweep reads that index again. An insertion
+made when the snapshot plus ``LEAD_TIME`` is already past the launch is
+counted in ``LATE_LAUNCHES``. A sweep requested in an old epoch is
+acknowledged without reading, and an epoch change abandons a sweep in
+progress.
 
 ``X`` is 23 bits wide, because the sequence number needs bits ``k`` to
 ``k + 15`` with ``k`` up to 7. Its wrap at 2^23 is a multiple of both 128 and
@@ -260,9 +310,10 @@ past ``launch - LEAD_TIME`` is counted in ``LATE_LAUNCHES``.
 4 Launch queue
 ==============
 
-The queue is a sorted shift register of ``QUEUE_DEPTH`` entries (planned 64,
-48 to 80 accepted), with the earliest launch at the head. The entry follows
-``launch_t`` of ``tsn_pkg``, as below.
+The queue is a sorted shift register of ``QUEUE_DEPTH`` entries with the
+earliest launch at the head. ``QUEUE_DEPTH`` is 48, the accepted depth (48 to
+80) nearest the planned size (Queue depth after the first synthesis,
+section 3). The entry follows ``launch_t`` of ``tsn_pkg``, as below.
 
 .. table:: Queue entry
 
@@ -278,54 +329,75 @@ The queue is a sorted shift register of ``QUEUE_DEPTH`` entries (planned 64,
    valid                1       entry in use
    ===================  ======  ==========================================
 
-An entry is 94 bits, so the queue holds 6,016 flops at the planned depth.
+An entry is 94 bits, so the 48 entries and the entry count hold 4,518 flops.
 
 Insertion. The new entry is broadcast from a register in G1 to every
 position. Each position compares the new launch time with its own in the same
 cycle, and the entries later than the new one shift by one place while the
 new one is written into the gap. A new launch equal to a stored one goes
-behind it. One insertion and one removal can happen in the same cycle, and
-the head is valid in the cycle after an insertion. Note that this compare and
-the broadcast fanout must close in one cycle at the east end of the clock
-trunk, and the insertion is never split over two cycles, because the
-dispatcher relies on the head of the next cycle.
+behind it, so equal launch times keep insertion order. One insertion and one
+removal can happen in the same cycle, and the head is valid in the cycle
+after an insertion. A full queue refuses an insertion even when the head is
+removed in the same cycle. Note that this compare and the broadcast fanout
+must close in one cycle at the east end of the clock trunk, and the insertion
+is never split over two cycles, because the dispatcher relies on the head of
+the next cycle.
 
 Bound. The queue must hold every launch that can fall due in one window plus
 one sweep (section 14.2). A configuration with more launches than
 ``QUEUE_DEPTH`` in such a span stalls the walker and produces late launches,
 which are counted.
 
-Flush. An epoch change empties the queue in one cycle, and the entries are
-counted in ``FLUSHED_LAUNCHES``.
+Flush. The dispatcher flushes the queue in the cycle after it sees an epoch
+change, and the entries are counted in ``FLUSHED_LAUNCHES``. A flush wins
+over an insertion or a removal in the same cycle. A launch that is still in
+the walker's insert register is discarded with the sweep and is not counted.
 
 5 Dispatch
 ==========
 
-The dispatcher removes the head of the queue once the time snapshot reaches
-``launch - LEAD_TIME`` and reads the stream's word B on port 0 of
-``u_stream1`` for its descriptor and segment count. The frame goes into a
-small request list of its port, or of both ports for a replicated stream.
+The dispatcher removes the head of the queue once the snapshot plus
+``LEAD_TIME`` reaches its launch time. The due flag is registered, and a
+removal blocks the next cycle while the new head is evaluated, so at most one
+entry leaves every two cycles. A removal also needs the snapshot's epoch to
+equal the core's, room in the request list of its port (or of both ports for
+a replicated stream), and no configuration access to word B in that cycle.
+In the removal cycle the dispatcher reads the stream's word B on port 0 of
+``u_stream1``, and the descriptor and segment count reach the request list in
+the next cycle.
+
+Request lists. Each port has a request list of two entries, and a replicated
+entry is written into both. Each port has one frame in progress, the head of
+its list, whose requests are all issued before the next frame of that port
+starts. Clearing ``TX_ENABLE`` stops further sweeps, but launches already in
+the queue are still dispatched and sent. G1 stays open while the queue holds
+an entry, so that the due flag is evaluated every cycle.
 
 Segment requests. A frame has exactly the number of segments given in word B
 (1 to 6, 0 read as 1). Each segment is 256 bytes (64 words), and the last one
 carries the remainder. The dispatcher sends exactly that many requests on
-``dma_req``, the first with ``dma_req_first``, and tells the ingress on the
-``seg`` handshake which buffers each segment goes to and whether it is the
-last. The frame's epoch, launch time, stream, sequence number, class and
-replicate flag go to the ingress with its first segment (``frame_t``).
-Requests of one frame stay in order, and requests of the two ports alternate.
+``dma_req``, the first with ``dma_req_first``. For each request it first
+hands the ingress the frame record (``frame_t``, first segment only), then
+the segment record (the buffers that it fills and whether it is the last),
+and only then raises ``dma_req_valid``, so that the ingress always knows a
+segment before its data arrives. Requests of one frame stay in order, and
+when both ports have a frame ready their requests alternate.
 
 Room. A request is sent only when every buffer that it fills has room for a
-whole segment (64 words) beyond the segments already requested, and holds
-fewer than eight frames (section 14.5). A replicated frame therefore waits
-for room in both buffers. Because of this, DMA never sends a beat that the
-ingress cannot write, and the host stream never waits on a full buffer.
+whole segment (64 words) beyond the segments already requested and not yet
+written. A replicated frame therefore waits for room in both buffers. Because
+of this, DMA never sends a beat that the ingress cannot write, and the host
+stream never waits on a full buffer. The ingress takes a new frame record
+only while the port has fewer than two frames between request and record
+(section 6). Until it does, the dispatcher holds the frame record and issues
+no request for either port, so a port with ten frames between request and
+release delays the other port's requests until one of them leaves.
 
 Flush. An epoch change empties the request lists, and the frames that had no
-request sent are counted in ``FLUSHED_LAUNCHES``. A frame with its first
-segment requested is fetched to its end, so that the host stream stays in
-step with the requests, and the transmit port discards it when its record
-arrives with the old epoch.
+segment chosen yet are counted in ``FLUSHED_LAUNCHES``, a replicated frame
+once. A frame counts as started once its first segment is chosen. It is
+fetched to its end, so that the host stream stays in step with the requests,
+and the transmit port discards it when its record arrives with the old epoch.
 
 6 Staging
 =========
@@ -333,22 +405,39 @@ arrives with the old epoch.
 Each port has a 512 x 32 staging buffer (``u_stage0``, ``u_stage1``), written
 by the ingress on port 0 in G2 and read by the transmit port on port 1 in
 ``clk_tx``. The buffer is used as a dual-clock FIFO. The ingress owns the
-write pointer, and the port returns its free pointer in Gray code
-(``stage_free_gray``).
+write pointer, and the port returns its freed pointer in Gray code
+(``stage_free_gray``), which the ingress synchronises on G2.
 
-The ingress writes one 32-bit word per core cycle, so a 64-bit host beat
-takes two cycles. Words of a replicated frame are written to both buffers in
-the same cycle. Each buffer has at most one frame in progress. When its last
-segment ends, the ingress posts a record with the frame's start word and
-length across ``u_record_fifoN``. A frame longer than 1,522 bytes, or one
-with a format error, is never posted, and the write pointer returns to the
-frame's start.
+Host beats. The ingress takes one beat in two cycles and keeps that rate
+without bubbles while ``tvalid`` is high. A configuration beat is held in a
+one-beat register until the configuration block takes it, and only such a
+held beat stops the host stream. Frame beats are checked against a 16-entry
+FIFO of segment records from the dispatcher. The frame records wait in a
+two-entry metadata FIFO per port, each entry from the frame's first request
+until its record is posted, so at most two frames per port lie between
+request and record.
+
+Writes. A 64-bit beat is written as two 32-bit words in consecutive cycles,
+and a last beat of four bytes or fewer as one word. Words of a replicated
+frame are written to both buffers in the same cycle. Each buffer has at most
+one frame in progress. The frame's length is 8 bytes for each beat before the
+last plus the number of bits set in the last beat's ``tkeep``. A frame longer
+than 1,522 bytes, or one with a format error, is never posted, and the write
+pointer returns to the frame's start. ``seg_complete`` is raised two edges
+after the segment's last beat is taken, when the write pointer already counts
+its words, so that the dispatcher never sees the segment's room twice.
+
+Records. When a frame's last segment ends, its metadata entry takes the
+frame's start word and length and is posted across ``u_record_fifoN``. If the
+FIFO is full, the entry waits, and the next frame record for that port is
+refused once two are waiting.
 
 The port holds up to four staged records. It may release them out of order
-(section 7), but it returns space in staging order, so the free pointer
+(section 7), but it returns space in staging order, so the freed pointer
 passes a frame only when every frame staged before it has been sent, dropped
 or flushed. For each record that leaves, the port sends an event (sent,
 dropped or flushed) back to the ingress, which keeps the transmit counters.
+Events leave in staging order, each after its words have been freed.
 
 7 Launch
 ========
@@ -359,37 +448,39 @@ the current epoch, the PTP time is at or past its launch time, and bit
 before its record is posted, so a launch never underruns.
 
 Selection. Of the eligible frames, the port releases the one with the
-earliest launch time, ties in staging order. A frame behind a closed gate
-therefore never holds back a frame of another class. The first words of every
-staged frame are prefetched into registers, so that no SRAM read lies
+earliest launch time, ties in staging order. A new record is ordered against
+the others in the cycle after it arrives. A frame behind a closed gate
+therefore never holds back a frame of another class. The first word of every
+staged frame is prefetched into a register, so that no SRAM read lies
 between selection and the first beat. Frames are released one at a time, and
-a frame that has started is sent to its end.
+a frame that has started is sent to its end unless the epoch changes or the
+core side goes into reset.
 
-Latency. From the ``clk_tx`` edge at which the PTP time first reaches the
-launch time (or the gate opens, if later), the first beat must be on
-``macN_tx_tdata`` with ``tvalid`` high by the fourth edge. The edges are
-allotted as below.
+Latency. The interface allows the first beat to be on ``macN_tx_tdata`` with
+``tvalid`` high by the fourth ``clk_tx`` edge after the PTP time first
+reaches the launch time (or the gate opens, if later). The port uses three,
+as below, and the testbench asserts the limit on every launch of every run.
 
-.. table:: Launch latency budget
+.. table:: Launch latency
 
    =====  =========================================================
    Edge   Registered at that edge
    =====  =========================================================
-   1      eligibility of each staged record (time, gate, epoch)
-   2      selection of the earliest eligible record
-   3      first prefetched word loaded into the serialiser
-   4      first beat and ``tvalid`` in the MAC client register
+   1      launch-time and drop comparison of each staged record
+   2      selection, first prefetched word loaded into the serialiser
+   3      first beat and ``tvalid`` in the MAC client register
    =====  =========================================================
 
-The port RTL may merge stages but must not add one. The serialiser then
-sends one 16-bit beat per cycle while ``tready`` is high and reads one staging
-word every two cycles.
+The serialiser then sends one 16-bit beat per cycle while ``tready`` is high
+and reads one staging word every two cycles through a four-word buffer.
 
 Drop limit. A frame that has not started when the PTP time reaches its launch
-time plus ``DROP_LIMIT`` is dropped and counted in ``TX_DROPPED_p``. The sum
-is formed once when the record arrives. One blocked port (gate closed or
-``tready`` low) therefore holds its buffer for at most the drop limit, and
-never the other port or the host stream.
+time plus ``DROP_LIMIT`` is dropped and counted in ``TX_DROPPED_p``. The
+comparison is made for every staged record in every cycle. A record that is
+already past that time when it arrives is dropped once it is ordered, and a
+record that becomes eligible and expired in the same cycle is launched. One
+blocked port (gate closed or ``tready`` low) therefore holds its buffer for
+at most the drop limit, and never the host stream.
 
 Time changes. The epoch (2 bits) advances on every ``TIME_COMMAND`` and on
 every ``clk_tx`` reset. Every launch carries the epoch in which it was
@@ -397,8 +488,8 @@ computed, and each holder discards a launch of another epoch: the queue and
 request lists at once in the core, and the port for its staged records and
 for the record at the head of its FIFO in every ``clk_tx`` cycle. A frame
 that is being sent when the epoch changes ends at its next beat with
-``tlast`` and ``tuser``. A time set back therefore never blocks a port for
-the length of the step.
+``tlast`` and ``tuser`` and is counted as flushed. A time set back therefore
+never blocks a port for the length of the step.
 
 Note that a 2-bit epoch repeats after four changes. A frame fetched in epoch
 ``e`` reaches the port within one lead time after the first change (its
@@ -406,6 +497,23 @@ remaining segments get room as soon as the stale records are flushed), so
 four time commands must never be given within one ``LEAD_TIME``. Otherwise
 such a frame could arrive with a matching epoch and be launched at a time
 computed from the old clock.
+
+Gate lists. ``tsn_gcl`` starts the operating list at entry 0 at every cycle
+start and prefetches the next entry while the current one holds. The prefetch
+takes three ``clk_tx`` cycles, so a gate change applies at the edge after its
+due time for intervals of at least 48 ns. Shorter intervals apply late and
+catch up, because each due time is summed from the previous due time. A
+length above 128 is taken as 128, and a length of 0 keeps every gate open, as
+does a ``CYCLE_TIME`` of 0 and any time before ``BASE_TIME``. A swap takes
+effect at the next cycle start once entry 0 of the new bank has been read,
+which takes two cycles after the request. A swap request that arrives while a
+swap is pending joins it. After the time moves back, or ``BASE_TIME`` or
+``CYCLE_TIME`` changes, every gate opens and the executor restarts from
+``BASE_TIME``. When the time is a whole cycle or more past the next cycle
+start, the executor finds its place by a division of about 66 cycles and then
+steps through the entries that are already due. All gates stay open during
+that division after a backward move, and keep their last states after a
+forward one.
 
 8 802.1CB replication and recovery
 ==================================
@@ -418,7 +526,8 @@ sent on both ports. Its record carries the R-tag flag and the sequence number
 from the queue entry. The port inserts the six R-tag bytes after byte 15 as
 three whole 16-bit beats, so no byte lane moves, and the frame's byte count
 grows by six. A replicated frame must carry a VLAN tag in bytes 12 to 15,
-which the port does not check.
+which the port does not check. A frame shorter than 16 bytes is sent without
+the R-tag.
 
 8.2 Receive and recovery
 ------------------------
@@ -426,46 +535,88 @@ which the port does not check.
 Each receive port classifies the frame on bytes 12 to 21 as in the
 Sugarberry-TSN interface description, section 4, removes the R-tag (three
 16-bit beats), packs the rest into 64-bit beats, and writes them with the
-stream, sequence number and R-tag flag into its crossing FIFO. One FIFO
-entry is reserved for the end of a frame. If a frame finds the FIFO full, the
-port writes that entry as the frame's end with the error bit set and drops
-the following frames whole until a whole frame fits again, so a damaged frame
-never reaches DMA without ``tuser``.
+stream, sequence number and R-tag flag into its crossing FIFO. A frame that
+ends before byte 22 is passed on without any check for an R-tag or a
+configuration EtherType. The first beat is held in the port until the header
+has been decided.
 
-The history sits in ``u_hist0`` (word A, the 32-bit history ``H``) and
-``u_hist1`` (word B, the recovery sequence number ``R``, take-any and the
-time of the last accepted frame). Recovery reads the history when the first
-beat of a frame is at the head of its FIFO, decides, and writes the history
-only when a forwarded frame ends without error. The first beat waits in the
-FIFO for the decision, so a dropped frame is dropped whole, and the rest of
-an accepted frame is forwarded as it arrives. Each port has at most one frame
-in flight, held in two registers (stream and sequence number). A second copy
-of a sequence number that is in flight on the other port is forwarded too,
-and of two copies that end without error, the second ends with ``tuser``
-set. When both ports present the same stream in one cycle, port 0 is served
-first, and a read of a stream that is being written gets the value being
-written (bypass).
+Admission. A frame is written into the FIFO only if at least 8 entries are
+free at its first beat. Each further beat needs 2 free entries. A middle beat
+that finds only 1 ends the frame there with the error bit set, and the frames
+that follow are dropped whole until one is admitted again, so a damaged frame
+never reaches DMA without ``tuser``. Each cut or refused frame counts once in
+``RX_OVERFLOW_p``. The two receive counters are kept on ``clk_rxN`` and are
+cleared only by the port's own reset.
 
-The last-accept time is bits 30:16 of the time snapshot, a 15-bit count of
-65,536 ns units that repeats every 2^31 ns (2.15 s). The 14-bit
-``RECOVERY_TIMEOUT`` reaches at most half of that, so the modular
+History. The history sits in ``u_hist0`` (word A, the 32-bit history ``H``)
+and ``u_hist1`` (word B, the recovery sequence number ``R``, take-any and the
+time of the last accepted frame). Recovery decides when the first beat of a
+tagged frame is at the head of its FIFO, and writes the history only when a
+forwarded frame ends without error. The first beat waits in the FIFO for the
+decision, so a dropped frame is dropped whole, and the rest of an accepted
+frame is forwarded as it arrives. Untagged frames, and every frame while
+``RECOVERY_ENABLE`` is clear, are forwarded without a decision. Each port has
+at most one frame in flight, held in two registers (stream and sequence
+number).
+
+Pipeline. One operation per cycle enters a three-stage pipeline, in the
+priority order of the table below.
+
+.. table:: Recovery operations by priority
+
+   ========  =============================  ==============================================
+   Priority  Operation                      Trigger
+   ========  =============================  ==============================================
+   1         configuration read or write    ``hs_table`` request
+   2         commit, port 0                 good last beat of a tracked frame on port 0
+   3         commit, port 1                 good last beat of a tracked frame on port 1
+   4         decision, port 0               tagged first beat at the head of FIFO 0
+   5         decision, port 1               tagged first beat at the head of FIFO 1
+   ========  =============================  ==============================================
+
+Stage R presents the read address to port 1 of both history macros, stage D
+waits for the SRAM, and stage C decides, computes the new words and writes
+them through port 0. The words written in the two cycles before stage C are
+forwarded to it, and a read that meets a stage C write of the same entry is
+not sent to the macro. The decision is therefore known three cycles after the
+header reaches the head of its FIFO. When both ports end a good frame in one
+cycle, port 1's commit waits one cycle and sees port 0's write.
+
+Second copy. A second copy of a sequence number that is in flight on the
+other port is forwarded too. Every good end that enters the commit stage
+marks the other port's in-flight copy of the same stream and number, which
+then ends with ``tuser`` set and writes nothing, so DMA keeps exactly one.
+
+Last-accept time. The last-accept time is bits 30:16 of the time snapshot, a
+15-bit count of 65,536 ns units that repeats every 2^31 ns (2.15 s). The
+14-bit ``RECOVERY_TIMEOUT`` reaches at most half of that, so the modular
 difference is unambiguous within one repeat. A stream that stays silent for
 longer than 2.15 s can look recent, and its first frames can then be dropped
 as rogues for up to one timeout.
 
-The egress serves the two ports in turn and sends a configuration response
-beat only in a slot that neither port can use. Both ports at line rate need
-three in four host slots (section 14.7), so while DMA keeps
-``m_axis_rx_tready`` high a long response never causes a receive overflow.
+Port reset. When a port's FIFO write side goes into reset while recovery is
+forwarding a frame from it, recovery ends that frame with one extra beat
+(``tkeep`` 0x01, ``tuser`` 1). A frame of which no beat has been forwarded
+yet is dropped.
+
+Egress. The egress serves the two ports in turn and sends a configuration
+response beat only in a slot that neither port can use. Its output register
+is loaded only while empty, so it presents at most one beat in two cycles.
+Both ports at line rate need three in four host slots (section 14.7), so
+while DMA keeps ``m_axis_rx_tready`` high a long response never causes a
+receive overflow.
 
 .. include:: recovery_model.rst
 
 9 Configuration
 ===============
 
-``tsn_config`` runs the commands of each packet in order, each to completion,
-and builds the response as in the Sugarberry-TSN interface description,
-section 5. It reaches every table through the unit that owns the SRAM port.
+``tsn_config`` runs the commands of each packet in order, one at a time and
+each to completion, and builds the response as in the Sugarberry-TSN
+interface description, section 5. A packet is accepted only if bytes 12 and
+13 carry the EtherType 0x88B5 in lanes 4 and 5 of beat 1, with those lanes'
+``tkeep`` bits set. The block reaches every table through the unit that owns
+the SRAM port.
 
 .. table:: Table access paths
 
@@ -484,30 +635,34 @@ recovery read of the same entry. The gate-list executor reads only the
 operating bank, and configuration writes only the admin bank.
 
 Enabled streams. ``tsn_config`` keeps ``ENABLED_STREAMS`` (``enabled_count``)
-up to date on every write of word B, from the old and new enable bits. The
-window timer uses it to stay idle.
+up to date on every write of word B, by reading the old word before the write
+and comparing the enable bits. The window timer uses it to stay idle.
 
 clk_tx settings. ``RATE``, ``BASE_TIME``, ``CYCLE_TIME``, ``DROP_LIMIT``, the
 list lengths, swaps and time commands are sent as ``tx_command_t`` across
 ``u_txcmd_fifo``. While the FIFO's read side is in reset, commands are not
-sent and the registers keep their values. When ``clk_tx`` leaves reset, and
-after a core reset, the whole set is sent again. The operating banks come
-back from ``clk_tx`` through synchronisers.
+sent and the registers keep their values. After a core reset and after a
+``clk_tx`` reset, once ``clk_tx`` is out of reset, the epoch changes and
+``RATE``, ``BASE_TIME``, ``CYCLE_TIME``, ``DROP_LIMIT`` and the list lengths
+are sent again, ahead of any new command. The operating banks come back from
+``clk_tx`` through synchronisers.
 
 Counters and interrupt. Each counter is kept in the unit that sees its
 event. The 16-bit receive counters are kept on ``clk_rxN`` and read in Gray
 code on ``clk_a4``, where one changing bit at a time gives a valid count in
-every sample. ``IRQ_STATUS`` is updated on the always-on branch, so that an
-event sets it while G4 is closed.
+every sample. ``IRQ_STATUS`` is kept on the always-on branch ``clk_a4``,
+where it watches a low bit of each counter (the low byte of
+``FLUSHED_LAUNCHES``), so that an event sets it while G4 is closed.
 
 10 Clock gating
 ===============
 
 The four regional gates (``tsn_clock_gate``, sky130_fd_sc_hd__sdlclkp_4)
 sit on the clock trunk, and each shuts while its region has nothing pending.
-At least 90% of the ``clk_core`` flops must sit behind a gate (planned 97%,
-estimate from the plan). The rules below keep data safe across a closed
-gate.
+At least 90% of the ``clk_core`` flops must sit behind a gate. On the placed
+design 9,433 of the 10,209 ``clk_core`` flops do (92.4%, ``make
+gated-share``), against the 97% that the plan estimated. The rules below keep
+data safe across a closed gate.
 
 Enables. Each enable is the OR of its region's ``pending`` outputs,
 registered by ``tsn_gate_ctrl`` on the region's always-on branch. It is 1
@@ -538,12 +693,14 @@ FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
 is then an ordinary balanced sink.
 
 Port clocks. ``clk_tx``, ``clk_rx0`` and ``clk_rx1`` have ordinary trees, and
-their port logic sits behind clock gates that synthesis infers, so that it is
-quiet at idle.
+their port logic sits behind clock gates that synthesis infers.
 
 Idle. With every stream disabled and no traffic, all four gates are closed.
 Standard-cell power in that state, with all four clocks running and the
-shortest window, must be at most 15% of the power at full load.
+shortest window, must be at most 15% of the power at full load. The placed
+design uses 23.69 mW at idle against 61.49 mW at full load (38.5%, ``make
+idle-power``, tt, estimated wires). The excess comes from 7,231 flops on the
+port clocks that are still clocked at idle, so this limit is not met yet.
 
 11 Clock distribution
 =====================
@@ -578,7 +735,27 @@ long, about 1.7 ns against its 1.4 ns share (estimate from the plan).
 
 The trunk report gives each region's insertion delay and skew, the domain's
 maximum minus minimum arrival, every port register's distance from the mean,
-and each gate's enable slack.
+and each gate's enable slack. The first tree (run r03) is summarised in the
+table below, from the trunk report at ss in ``func``.
+
+.. table:: First clock tree, run r03
+
+   ====================================  ====================  ====================
+   Figure                                Limit                 Run r03
+   ====================================  ====================  ====================
+   trunk arrival at the G4 and G3 taps   --                    0.85 to 0.94 ns
+   trunk arrival at the G2 and G1 taps   1.4 ns (budget)       1.36 to 1.50 ns
+   insertion at the flops                3.5 ns                about 5.2 ns
+   skew within a region                  0.5 ns                0.25 ns
+   skew across the domain                0.7 ns                0.247 ns
+   branch means from the domain mean     0.1 ns                -0.133 to +0.070 ns
+   ====================================  ====================  ====================
+
+The trunk and the gates stay within their budget, but the subtrees do not,
+because each region's flops were spread over the die once the placement
+regions were dropped before repair. Two branches (the G1 always-on branch and
+the gated G2 branch) lie 0.133 and 0.101 ns from the domain mean. The
+port-register, gate-enable and slew sections of the report have not run yet.
 
 12 Floorplan
 ============
@@ -611,33 +788,35 @@ the 32x256 macro, ``addr1[6:2]`` and ``addr1[8:7]`` of the 32x512 macro), so
 the read-address registers sit in the gap or channel beside those pins. The
 macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets,
 so those pins are listed as macro pins with that reason and held to the
-constraints' own slew limit. In ``shift`` every chip
-select is held inactive.
+constraints' own slew limit. In ``shift`` every chip select is held inactive.
 
 12.2 Core and macro placement
 -----------------------------
 
-The core is 2,690 x 1,795 um (section 14.1), long east-west. The macros form
-two rows with the logic band between them. Each macro's read port (port 1,
-top edge) faces the band, and its other edge faces a 60 um channel of
-standard-cell rows at the core edge, where the port 0 registers sit. The
-first placement is listed below, with x measured from the core's south-west
-corner and adjusted for the 6.9 um grid rule on the macros' top edges.
+The core is 2,899.84 x 1,933.92 um at ``QUEUE_DEPTH`` 48 (section 14.1),
+long east-west. The macros form two rows with the logic band between them.
+Each macro's read port (port 1, top edge) faces the band, and its other edge
+faces a 60 um channel of standard-cell rows at the core edge, where the port
+0 registers sit. The placement is listed below, with x measured from the
+core's south-west corner and the top edges set on the 6.9 um grid of the
+macros' pins.
 
 .. table:: Macro rows
 
    ======================  ===========  ==========================================================
    Row                     Orientation  West to east (x, um)
    ======================  ===========  ==========================================================
-   south, y = 60           R0           ``u_stage0`` (120), ``u_stage1`` (863), ``u_gcl0`` (1,606),
+   south, y = 57.6         R0           ``u_stage0`` (120), ``u_stage1`` (863), ``u_gcl0`` (1,606),
                                         ``u_gcl1`` (2,146)
    north, top edge at      MX           ``u_hist0`` (120), ``u_hist1`` (660), ``u_stream0`` (1,300),
-   y = 1,735                            ``u_stream1`` (1,840)
+   y = 1,868                            ``u_stream1`` (1,839)
    ======================  ===========  ==========================================================
 
-This leaves 60 um between macros, a 120 um west strip for the trunk, and
-64 um east of ``u_gcl1``. The band runs from about y = 480 to y = 1,330.
-Host and configuration is placed in its west part, the listener north of the
+This leaves 60 um between macros, 160 um between ``u_hist1`` and
+``u_stream0`` so that the schedule region reaches the stream tables' read
+ports, a 120 um west strip for the trunk, 274 um east of ``u_gcl1`` and
+581 um east of ``u_stream1``. The band runs from y = 474 to y = 1,470 um. Host
+and configuration is placed in its west part, the listener north of the
 centre, transmit staging south of the centre, and schedule and queue with the
 transmit and receive ports in the east. The queue sits between the stream
 table and the gate lists. Each region has a soft placement region so that its
@@ -659,7 +838,8 @@ The grid has met1 followpins, met4 straps running north-south and met5 straps
 running east-west. met5 crosses every macro and joins its met4 rings. Signals
 use met1 to met4 only. Static IR drop must be at most 3% per rail at the
 typical corner, with each SRAM taken at 3 mW. The grid is fed at the ends of
-the met5 straps on the west and east edges.
+the met5 straps on the west and east edges. IR drop has not been analysed
+yet, because the block is not routed.
 
 14 Derivations
 ==============
@@ -668,7 +848,9 @@ the met5 straps on the west and east edges.
 -----------------
 
 The core is sized for 45% utilisation of cells and macros at an aspect ratio
-of 1.5:1. The areas are below.
+of 1.5:1. The floorplan step reads the cell area from the synthesized
+netlist, so the outline follows the netlist. The areas at ``QUEUE_DEPTH`` 48
+are below.
 
 .. table:: Area of the core
 
@@ -677,20 +859,22 @@ of 1.5:1. The areas are below.
    ==========================================  ===============
    6 x 479.78 x 397.5 um (32x256 macros)       1,144,275 um2
    2 x 683.1 x 416.54 um (32x512 macros)       569,077 um2
-   standard cells (estimate from the plan)     450,000 um2
-   total                                       2,163,352 um2
-   core at 45% utilisation                     4.808 mm2
+   standard cells (synthesized, depth 48)      809,476 um2
+   total                                       2,522,828 um2
+   core at 45% utilisation                     5.606 mm2
    ==========================================  ===============
 
-At 1.5:1 the width is the square root of 1.5 x 4.808 mm2, 2.686 mm, and the
-height is 1.790 mm. The core is rounded up to 2,690 x 1,795 um (4.829 mm2),
-which gives 44.8% utilisation. The cell area is replaced by the first
-synthesis figure, and the outline is derived again from it.
+At 1.5:1 the width is the square root of 1.5 x 5.606 mm2, 2.900 mm, and the
+height is 1.933 mm. Rounded to whole sites and rows, the core is 2,899.84 x
+1,933.92 um (5.608 mm2). The plan estimated 450,000 um2 of cells and a core
+of 2,690 x 1,795 um. The cells take 1.8 times that, because the units outside
+the queue alone come to about 51,000 cells. After repair and legalisation in
+run r02 the utilisation was 51.6%.
 
 The south row needs 120 + 2 x 683.1 + 2 x 479.78 + 3 x 60 = 2,625.8 um,
-which leaves 64 um east of ``u_gcl1``. The column height is 60 + 416.54 for
-the south row and 397.5 + 60 for the north row, which leaves a band of
-1,795 - 934.0 = 861 um between the rows.
+which leaves 274 um east of ``u_gcl1``. The south macros' top edges sit at
+y = 474.2 um and the north macros' bottom edges at y = 1,470.5 um, which
+leaves a band of 996 um between the rows.
 
 14.2 Queue depth
 ----------------
@@ -705,12 +889,11 @@ window.
 
 At line rate a port sends a 60-byte frame (with preamble, FCS and gap, 84
 bytes) every 672 ns, so in 7.2 us the two ports can carry at most 22 such
-frames. The planned 64 entries hold about three times that, so at the
-shortest window the queue fills only for launches that the ports could not
-send anyway. With long windows every launch of a cycle can fall into one
-window, and software must choose ``WINDOW_SHIFT`` so that no window plus
-3.2 us holds more than ``QUEUE_DEPTH`` launches. The depth is set after the
-first synthesis, within 48 to 80, to bring the level nearest 37,000 cells.
+frames. The 48 entries hold more than twice that, so at the shortest window
+the queue fills only for launches that the ports could not send anyway. With
+long windows every launch of a cycle can fall into one window, and software
+must choose ``WINDOW_SHIFT`` so that no window plus 3.2 us holds more than 48
+launches.
 
 14.3 Lead time
 --------------
@@ -718,22 +901,21 @@ first synthesis, within 48 to 80, to bring the level nearest 37,000 cells.
 A 1,522-byte frame is 191 host beats. With both ports filling, two such
 frames are 382 beats, and at one beat in two core cycles they take
 382 x 24 ns = 9,168 ns. ``LEAD_TIME`` must therefore be at least the DMA
-latency plus 9.2 us. The time snapshot lags the PTP time by up to one
-handshake round trip (84 ns, estimate from the plan), which must be counted
-in the DMA latency. At the reset value of 20,000 ns the DMA latency may be up
-to 10.8 us.
+latency plus 9.2 us. The time snapshot lags the PTP time by up to 150 ns
+(section 1.3), which must be counted in the DMA latency. At the reset value
+of 20,000 ns the DMA latency may therefore be up to about 10.7 us.
 
 14.4 Launch window
 ------------------
 
-A sweep reads 256 entries at one per core cycle, 256 x 12 ns = 3,072 ns. The
-sweep starts 3,200 ns before the dispatch point, which leaves 128 ns (10 cycles)
-for the read, the launch-time sum and the last insertion. The window
-``L = CYCLE_TIME >> WINDOW_SHIFT`` must be at least 4,000 ns, so that one
-sweep ends before the next one is due, with 800 ns (66 cycles) left for
-queue-full waits and configuration writes that collide with the walker. At
-that window a sweep keeps G1 open 77% of the time, which is why the window
-timer stays idle while no stream is enabled.
+A sweep reads 256 entries at one per core cycle and, with its pipeline, takes
+about 261 cycles (3,132 ns) when no insertion is refused. The sweep starts
+3,200 ns before the dispatch point, which leaves 68 ns for the snapshot's age
+and the last insertion. The window ``L = CYCLE_TIME >> WINDOW_SHIFT`` must be
+at least 4,000 ns, so that one sweep ends before the next one is due, with
+868 ns (72 cycles) left for queue-full waits. At that window a sweep keeps G1
+open 78% of the time, which is why the window timer stays idle while no
+stream is enabled.
 
 14.5 FIFO depths
 ----------------
@@ -745,21 +927,23 @@ The depths of the crossings are derived below.
    ==================  =======  =============================================================
    FIFO                Depth    Derivation
    ==================  =======  =============================================================
-   receive             16       A port at line rate writes a beat every 64 ns. One entry is
-                                kept for the end of a frame. About 4 beats wait for the
-                                recovery decision (22 header bytes, crossing and pipeline,
-                                about 260 ns, estimate from the plan), which leaves about
-                                11 beats (700 ns) for the host stream's turns and stalls.
-   records             4        The port holds four staged records. The dispatcher's room
-                                rule keeps at most eight frames per port between request and
-                                release (512 / 64, one per whole segment of the buffer), four
-                                in the port and four in the FIFO, so the ingress never waits
-                                on the FIFO.
-   commands            4        Commands come at most one per host beat (24 ns) and leave one
-                                per ``clk_tx`` cycle. Four entries cover the Gray pointer
-                                round trip (about 80 ns, estimate from the plan).
-   events              4        One event per record, at most eight for a flush, which the
-                                FIFO passes in two round trips while the port waits.
+   receive             16       A port at line rate writes a beat every 64 ns. The first beat
+                                waits in the port until byte 21, and the decision follows
+                                three core cycles after it reaches the head, so about one
+                                beat waits for recovery. A frame in progress is cut with 1
+                                entry free, which leaves about 14 beats (0.9 us) for the host
+                                stream's turns and stalls. A new frame needs 8 free entries,
+                                so the port recovers only once the FIFO has half drained.
+   records             4        The port holds four staged records and takes one only into a
+                                free slot. The ingress keeps a record in its metadata entry
+                                until the FIFO takes it, and refuses a third frame per port,
+                                so a full FIFO stops the dispatcher and never loses a record.
+                                At most ten frames per port lie between request and release.
+   commands            4        Commands go one at a time, and the PTP clock takes one in
+                                every ``clk_tx`` cycle. Four entries cover the Gray pointer
+                                round trip, which is at most 84 ns like the snapshot's.
+   events              4        One event per record, and a port frees a record only while
+                                its event register is free, so the FIFO never overflows.
    ==================  =======  =============================================================
 
 14.6 Staging buffer
@@ -780,27 +964,32 @@ which is 75% of that. The remaining quarter carries the partial last beats,
 the configuration packets and their responses. The two cycles per beat match
 the staging write port, which takes one 32-bit word per cycle. The testbench
 must measure at least 2,600 Mb/s on each host stream in its ``workload``
-run.
+run. It measured 2,669.2 Mb/s on ``s_axis_tx`` and 2,666.7 Mb/s on
+``m_axis_rx``. The transmit figure is taken over the cycles with ``tvalid``
+high, so it can exceed the ceiling by one beat's share.
 
 14.8 Clock trunk
 ----------------
 
-The insertion budget at ss is below.
+The insertion budget at ss is below, with the first tree's figures beside
+it.
 
 .. table:: clk_core insertion budget
 
-   ==================================  ========
-   Stage                               Delay
-   ==================================  ========
-   trunk to the furthest tap (G1)      1.4 ns
-   regional gate                       0.4 ns
-   subtree                             1.4 ns
-   total                               3.2 ns
-   limit                               3.5 ns
-   ==================================  ========
+   ==================================  ========  ===============
+   Stage                               Budget    Run r03
+   ==================================  ========  ===============
+   trunk to the furthest tap (G1)      1.4 ns    1.50 ns
+   regional gate                       0.4 ns    about 0.5 ns
+   subtree                             1.4 ns    about 3.2 ns
+   total                               3.2 ns    about 5.2 ns
+   limit                               3.5 ns    3.5 ns
+   ==================================  ========  ===============
 
-This leaves 0.3 ns of margin. All three stage figures are estimates from
-the plan until the trunk report gives them.
+The budget leaves 0.3 ns of margin. The first tree overruns it in the
+subtrees, which span the die while each region's flops are spread (section
+11). The placement fix of run r04 keeps the regions' registers together and
+is to be judged by the next tree.
 
 14.9 Skew allotment
 -------------------
@@ -817,8 +1006,10 @@ region means at plus or minus 0.35 ns and 0.5 ns inside a region would span
 ------------------------
 
 An enable register on an always-on branch sees the clock at the region's
-mean, which is the gate delay plus the subtree (1.8 ns) after the gate's own
-input. The enable must reach the gate's latch before the next rising edge at
-the gate, so it has 12.0 - 1.8 - 0.36 = 9.84 ns less the register's
-clock-to-output delay and the latch's setup, about 9 ns (estimate from the
-plan until the trunk report gives the enable slack).
+mean, which is the gate delay plus the subtree after the gate's own input.
+The enable must reach the gate's latch before the next rising edge at the
+gate, so it has 12.0 ns less that delay and the 0.36 ns of uncertainty, less
+the register's clock-to-output delay and the latch's setup. The budget's
+1.8 ns leaves 9.84 ns, about 9 ns after those two delays. The first tree's
+3.7 ns (about 0.5 ns of gate and 3.2 ns of subtree) leaves 7.94 ns before
+them. The trunk report's enable-slack section has not run yet.

@@ -732,11 +732,12 @@ module tsn_config
   // Interrupts
   // --------------------------------------------------------------------------
 
-  // FLUSHED_LAUNCHES can advance by several at once, so its low byte is
-  // watched. Every other counter advances by at most one per edge.
-  logic [19:0] watch;
-  logic [19:0] watch_seen;
-  logic [19:0] watch_change;
+  // FLUSHED_LAUNCHES and TX_FLUSHED can advance by several at once (a
+  // flush of the queue, a replicated frame on both ports), so their low
+  // bytes are watched. Every other counter advances by at most one per edge.
+  logic [26:0] watch;
+  logic [26:0] watch_seen;
+  logic [26:0] watch_change;
   logic [7:0]  group_event;
   logic [1:0]  settle_count;
 
@@ -751,7 +752,7 @@ module tsn_config
     oversize_count[0],
     tx_dropped_count1[0],
     tx_dropped_count0[0],
-    tx_flushed_count[0],
+    tx_flushed_count[7:0],
     flushed_count[7:0],
     late_count[0]
   };
@@ -759,13 +760,13 @@ module tsn_config
   assign watch_change = watch ^ watch_seen;
 
   assign group_event[0] = watch_change[0];
-  assign group_event[1] = |watch_change[9:1];
-  assign group_event[2] = |watch_change[11:10];
-  assign group_event[3] = |watch_change[13:12];
-  assign group_event[4] = watch_change[14];
-  assign group_event[5] = |watch_change[16:15];
-  assign group_event[6] = |watch_change[18:17];
-  assign group_event[7] = watch_change[19];
+  assign group_event[1] = |watch_change[16:1];
+  assign group_event[2] = |watch_change[18:17];
+  assign group_event[3] = |watch_change[20:19];
+  assign group_event[4] = watch_change[21];
+  assign group_event[5] = |watch_change[23:22];
+  assign group_event[6] = |watch_change[25:24];
+  assign group_event[7] = watch_change[26];
 
   // The receive counters keep counting through a core reset, so events are
   // ignored until the synchronisers have settled.

@@ -35,7 +35,7 @@ placed, with ideal clocks, until the clock-tree stage lands.
 | Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, 9fda0de | met |
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, 9fda0de | met on RTL |
 | Cells | about 37,000 (requirements), 74,000 (locked) | 71,007 at QUEUE_DEPTH 48 | queue-depth synthesis | see open items |
-| Outline | 1.5:1, 45% starting utilisation | 2,943 x 1,961 um, 51.6% after legalisation | r02, ca5daa2 | met |
+| Outline | 1.5:1, 45% starting utilisation | 2,899.84 x 1,933.92 um core, 51.6% after legalisation | r02, ca5daa2 | met |
 | clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion about 5.2 ns, skew 0.25 ns in a region, 0.247 ns across the domain (ss, func, estimated wires) | r03, 9d7b0d6 | open: insertion |
 | Gated share of core flops | >= 90% | 92.4% (9,433 of 10,209) on the placed design | `make gated-share`, 1f7e7c2 | met on the placed design |
 | Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,768 flops) | `make scan-shift`, 1f7e7c2 | met on the stitched netlist |
