@@ -22,7 +22,7 @@ PLACED_DEF   ?= $(BUILD)/scan_stitch/scan_stitch.def
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
-        check-floorplan-bad-case picture queue-depth signoff-function bench model docs ci FORCE
+        check-floorplan-bad-case picture queue-depth signoff-function bench model docs signoff ci FORCE
 
 all: place
 
@@ -183,6 +183,20 @@ docs:
 	    python3 -m docutils --halt=2 --report=2 $$document build/docs/$$(basename $$document .rst).html || exit 1; \
 	done
 	@echo "Documents build"
+
+# Whole sign-off: every level rebuilt to GDS, then the command and the
+# project's own scripts on the final layout
+# Each step runs even when an earlier one failed, and the target fails
+# if any did.
+signoff: final
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff || status=1; \
+	$(MAKE) trunk-report || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
+	$(MAKE) idle-power POWER_STAGE=final || status=1; \
+	exit $$status
 
 ci:
 	scripts/ci.sh

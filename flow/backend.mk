@@ -9,7 +9,7 @@ ROUTED_CORNERS := ss_100C_1v60 ff_n40C_1v95
 TRUNK_STAGE    ?= route
 FINAL_FROM     ?= route
 
-.PHONY: cts route final routed-timing trunk-report check-trunk-bad-case picture-final
+.PHONY: cts global-route route eco final routed-timing trunk-report check-trunk-bad-case picture-final
 
 # ----------------------------------------------------------------------------
 # Clock trunk and trees
@@ -29,18 +29,33 @@ cts: $(BUILD)/cts/cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(BUILD)/route/inputs.sha256,flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/cts/cts.odb,))
+$(eval $(call stamp,$(BUILD)/global_route/inputs.sha256,flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/cts/cts.odb,))
+$(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/inputs.sha256
+	$(call stage,global_route,flow/global_route.tcl)
+	@grep -h "^Timing\|^worst\|^tns\|^Antenna" $(BUILD)/global_route/global_route.log
+
+$(eval $(call stamp,$(BUILD)/route/inputs.sha256,flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/global_route/global_route.odb,))
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,flow/route.tcl)
+	@grep -h "^Antenna" $(BUILD)/route/route.log
 
+global-route: $(BUILD)/global_route/global_route.odb
 route: $(BUILD)/route/route.odb
 
-# Extracted timing per mode and corner
-ROUTED_SUMMARIES := $(foreach mode,$(MODES),$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/route/timing/$(mode).$(corner).summary))
-$(BUILD)/route/timing/%.summary: $(BUILD)/route/route.odb flow/routed_timing.tcl $(CONSTRAINTS)
+# Repair on extracted wires, only where routed timing asks for it
+$(eval $(call stamp,$(BUILD)/eco/inputs.sha256,flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/route/route.odb,))
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
+	$(call stage,eco,flow/eco.tcl)
+
+eco: $(BUILD)/eco/eco.odb
+
+# Extracted timing per mode and corner, of the route or the eco stage
+TIMING_STAGE ?= $(FINAL_FROM)
+ROUTED_SUMMARIES := $(foreach mode,$(MODES),$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/$(TIMING_STAGE)/timing/$(mode).$(corner).summary))
+$(BUILD)/$(TIMING_STAGE)/timing/%.summary: $(BUILD)/$(TIMING_STAGE)/$(TIMING_STAGE).odb flow/routed_timing.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	@$(STAGE_ENV) STAGE=route MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) \
-	    $(ROUTER) flow/routed_timing.tcl > $(BUILD)/route/timing_$*.log 2>&1 || { tail -n 30 $(BUILD)/route/timing_$*.log; exit 1; }
+	@$(STAGE_ENV) STAGE=$(TIMING_STAGE) MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) \
+	    $(ROUTER) flow/routed_timing.tcl > $(BUILD)/$(TIMING_STAGE)/timing_$*.log 2>&1 || { tail -n 30 $(BUILD)/$(TIMING_STAGE)/timing_$*.log; exit 1; }
 	@cat $@
 
 routed-timing: $(ROUTED_SUMMARIES)
@@ -78,6 +93,7 @@ TRUNK_BAD_CASE := tests/cases/trunk_bad
 check-trunk-bad-case: $(BUILD)/$(TRUNK_STAGE)/$(TRUNK_STAGE).odb
 	@mkdir -p $(BUILD)/trunk_bad_case
 	@if BUILD_DIR=$(BUILD) FLOW_SETTINGS="$(TRUNK_BAD_CASE)/settings.tcl" STAGE=$(TRUNK_STAGE) MODE=func CORNER=ss_100C_1v60 \
+	    TRUNK_REPORT_DIR=$(BUILD)/trunk_bad_case \
 	    $(ROUTER) scripts/trunk_report.tcl > $(BUILD)/trunk_bad_case/check.log 2>&1; then \
 	    echo "The trunk report passed limits that the tree breaks"; exit 1; \
 	fi
@@ -87,11 +103,16 @@ check-trunk-bad-case: $(BUILD)/$(TRUNK_STAGE)/$(TRUNK_STAGE).odb
 	@grep -c "^FAIL" $(BUILD)/trunk_bad_case/check.log | sed 's/^/Trunk bad case failures: /'
 
 # ----------------------------------------------------------------------------
-# Picture of the routed layout
+# Pictures of the routed layout and of global-route demand
 # ----------------------------------------------------------------------------
 
-picture-final: $(BUILD)/final/final.def
+DIE_SIZE = $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/final/final.def)
+ADJUSTMENTS = $$(echo 'source flow/settings.tcl; puts $$route_layer_adjustments' | tclsh | xargs)
+
+picture-final: $(BUILD)/final/final.def $(BUILD)/global_route/global_route.odb
 	@mkdir -p $(BUILD)/picture
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/final.def IMAGE=$(BUILD)/picture/final.png \
 	    $(VIEWER) flow/picture.tcl > $(BUILD)/picture/final.log 2>&1
-	@echo "Picture: $(BUILD)/picture/final.png"
+	python3 scripts/congestion_map.py $(BUILD)/global_route/route.guide $(BUILD)/picture/congestion.png \
+	    --die $(DIE_SIZE) --adjustments $(ADJUSTMENTS)
+	@echo "Pictures: $(BUILD)/picture/final.png, $(BUILD)/picture/congestion.png"

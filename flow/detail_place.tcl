@@ -9,14 +9,6 @@ read_stage scan_stitch
 read_constraints func
 set_dont_use $dont_use_cells
 
-# Clock regions
-# The legaliser treats a region as a fence against every other cell, and
-# moved unrelated logic out of the schedule region by up to 2 mm. The
-# regions have shaped global placement, so they go before repair.
-foreach region [[ord::get_db_block] getRegions] {
-    odb::dbRegion_destroy $region
-}
-
 # Repair
 # Ports under case analysis (scan_en, test_mode) are repaired too, so that
 # the scan_en tree built at stitching is sized with the rest.

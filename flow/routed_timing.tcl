@@ -15,7 +15,7 @@ source $platform_dir/setRC.tcl
 
 # The SPEF is read again after the constraints, whose loads would
 # otherwise be timed wrongly
-set spef $build_dir/route/$corner.spef
+set spef $build_dir/$stage/$corner.spef
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

@@ -51,9 +51,26 @@ set tap_cell       [platform_setting TAP_CELL_NAME]
 # ----------------------------------------------------------------------------
 
 set always_on_gates   {u_gate_a1 u_gate_a2 u_gate_a3 u_gate_a4}
-set port_clock_units  {u_ptp_clock u_gcl_port0 u_gcl_port1 u_tx_port0 u_tx_port1 u_rx_port0 u_rx_port1}
 set inferred_gate     sky130_fd_sc_hd__sdlclkp_1
 set inferred_gate_min 4
+
+# Port-clock registers that may get inferred gates
+# The crossing FIFOs and the time snapshot are named by their port-clock
+# registers alone, because their other registers run on clk_core.
+set port_clock_registers {
+    u_ptp_clock/*
+    u_gcl_port0/*
+    u_gcl_port1/*
+    u_tx_port0/*
+    u_tx_port1/*
+    u_rx_port0/*
+    u_rx_port1/*
+    u_rx_fifo0/mem*
+    u_rx_fifo1/mem*
+    u_event_fifo0/mem*
+    u_event_fifo1/mem*
+    u_time_sync/held*
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -196,13 +213,22 @@ set gate_pairs {
 }
 set gate_cell_name u_cell
 
+# Region boxes, shrunk in placement to their cells' area at this density,
+# with room for the area that repair adds
+set region_density 0.45
+set region_growth  1.3
+
 # Clock tree targets at the slow corner
-set tree_skew          0.3
-set insertion_limit    3.5
-set region_skew_limit  0.5
-set domain_skew_limit  0.7
-set region_mean_window 0.1
-set clock_slew_limit   1.0
+set tree_skew            0.3
+set insertion_limit      3.5
+set region_skew_limit    0.5
+set domain_skew_limit    0.7
+set region_mean_window   0.1
+set port_register_window 0.5
+set enable_slack_limit   0.0
+
+# Clock-path slew limit, on top of the SDC's own, which binds if lower
+set clock_slew_limit     1.0
 
 # Delay cells that balance the earlier taps, longest first
 set balance_cells {
@@ -218,13 +244,15 @@ set hold_margin  0.1
 set setup_margin 0.0
 
 # Routing
+# Global routing keeps back the share of each layer that the detailed
+# router loses to pin access on met1 and met2. met3 and met4 lose little.
 set diode_cell      sky130_fd_sc_hd__diode_2
-set antenna_margin  10
+set antenna_margin  30
 set route_layer_adjustments {
-    met1 0.2
-    met2 0.2
-    met3 0.2
-    met4 0.2
+    met1 0.45
+    met2 0.35
+    met3 0.1
+    met4 0.1
 }
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

@@ -11,18 +11,18 @@ Every layout run that decided something is listed below, with its record.
 Slack is at ss_100C_1v60 with ideal clocks up to the clock tree, in the
 functional mode unless the row says otherwise. Area is that of the
 synthesized netlist, SRAMs included. Overflow and DRC counts stand only
-for runs that reached global or detailed routing.
+for runs that reached global or detailed routing. WNS and hold are the
+worst over the modes and corners that the run timed.
 
 .. table:: Runs
 
-   ====  ===========  ==========================  ===========  =========  =========  ========  =====  ============  ================================
-   Run   Date         RTL and settings            Stage        WNS (ns)   TNS (ns)   Hold      Ovfl.  Area (um2)    Record
-   ====  ===========  ==========================  ===========  =========  =========  ========  =====  ============  ================================
-   r01   2026-12-23   5da3be8, depth 64           detailed     -2.093     -247       0.615     --     2,598,799     ``r01_first_placement.rst``
-                                                  placement
-   r02   2026-12-23   ca5daa2, depth 48           detailed     -0.099     -0.16      0.495     --     2,519,270     ``r02_depth48_placement.rst``
-                                                  placement
-   r03   2026-12-23   ca5daa2, depth 48           clock tree   +0.14      0          0.07      --     2,519,270     ``r03_clock_tree.rst``
-                                                  (estimated
-                                                  wires)
-   ====  ===========  ==========================  ===========  =========  =========  ========  =====  ============  ================================
+   ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
+   Run  Date        RTL and settings         Stage reached                WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+   ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
+   r01  2026-12-23  5da3be8, depth 64        detailed placement           -2.093    -247      0.615      --        --   2,598,799   ``r01_first_placement.rst``
+   r02  2026-12-23  ca5daa2, depth 48        detailed placement           -0.099    -0.16     0.495      --        --   2,519,270   ``r02_depth48_placement.rst``
+   r03  2026-12-23  ca5daa2, depth 48        clock tree, estimated wires  +0.14     0         0.07       --        --   2,519,270   ``r03_clock_tree.rst``
+   r04  2026-12-23  b42220c, regions shrunk  global route, no tree        +1.63     0         --         470       --   2,521,962   ``r04_route_overflow.rst``
+   r05  2026-12-24  ba8b158, depth 48        detailed route, extracted    +0.574    0         0.091      2,429     0    2,520,051   ``r05_routed_layout.rst``
+   r06  2026-12-23  b42220c and 1f7e7c2      clock tree, estimated wires  --        --        --         --        --   2,522,829   ``r06_trunk_insertion.rst``
+   ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

@@ -3,7 +3,8 @@
 # clk_core insertion, skew, port registers and gate enables
 # ----------------------------------------------------------------------------
 
-# Environment: STAGE, MODE, CORNER
+# Environment: STAGE, MODE, CORNER, and TRUNK_REPORT_DIR if the report goes
+# elsewhere than the stage's trunk folder
 
 source flow/common.tcl
 
@@ -26,12 +27,23 @@ proc load_parasitics {} {
     }
 }
 load_parasitics
+
+# The SDC's slew limit is kept as the constraints are read
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    set values [lsearch -all -inline -not -glob $args -*]
+    set ::sdc_slew_limit [lindex $values 0]
+    sdc_set_max_transition {*}$args
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 load_parasitics
 
 set report_dir $build_dir/$stage/trunk
+if {[info exists ::env(TRUNK_REPORT_DIR)]} {
+    set report_dir $::env(TRUNK_REPORT_DIR)
+}
 file mkdir $report_dir
 set channel [open $report_dir/$mode.$corner.rpt w]
 set failures {}
@@ -77,14 +89,22 @@ proc walk_tree {net} {
             } elseif {$term eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
                 set next [[$inst findITerm GCLK] getNet]
             }
+            # Antenna loads and diodes on the clock nets are no sinks
+            set master [$inst getMaster]
             if {$next ne "NULL"} {
                 lappend nets $next
-            } else {
-                lappend sinks [list $name [[$inst getMaster] isBlock]]
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend sinks [list $name [$master isBlock]]
             }
         }
     }
     list $sinks $pins
+}
+
+# Instance names without escapes, as the database and the timer spell
+# bus bits differently
+proc plain_name {name} {
+    string map {\\ ""} $name
 }
 
 # Arrival at a rising edge, midway between early and late
@@ -118,7 +138,7 @@ foreach {region gate twin side} $gate_pairs {
                 continue
             }
             set value [arrival $pin]
-            dict set arrivals [lindex [split $pin /] 0] $value
+            dict set arrivals [plain_name [lindex [split $pin /] 0]] $value
             lappend values $value
         }
         lappend region_values {*}$values
@@ -157,48 +177,72 @@ if {$domain_spread > $domain_skew_limit} {
 
 # Registers that take data from a port or give it to one
 set skipped {clk_core clk_tx clk_rx0 clk_rx1 rst_core_n rst_tx_n rst_rx0_n rst_rx1_n test_mode scan_en}
-set data_inputs  [lsearch -all -inline -not -exact [lmap port [all_inputs] { expr {[get_name $port] in $skipped ? "" : $port} }] ""]
-set port_registers [dict create]
-foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
-    dict set port_registers [get_name [get_cells -of_objects $pin]] input
-}
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_property $pin is_port]} {
-        continue
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni $skipped} {
+        lappend data_inputs $port
     }
-    dict set port_registers [get_name [get_cells -of_objects $pin]] output
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [plain_name [get_name [get_property $pin instance]]] input
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [plain_name [get_name [get_property $pin instance]]] output
+    }
 }
 
 line ""
 line [format "%-60s %-6s %9s" register side from_mean]
 set farthest 0.0
+set farthest_register ""
 set counted 0
+set outside 0
 dict for {register side} $port_registers {
     if {![dict exists $arrivals $register]} {
         continue
     }
     set distance [expr {[dict get $arrivals $register] - $domain_mean}]
-    set farthest [expr {max($farthest, abs($distance))}]
+    if {abs($distance) > $farthest} {
+        set farthest [expr {abs($distance)}]
+        set farthest_register $register
+    }
     incr counted
     puts $channel [format "%-60s %-6s %9.3f" $register $side $distance]
+    if {abs($distance) > $port_register_window} {
+        incr outside
+        if {$outside <= 20} {
+            fail [format "port register %s %.3f ns from the mean, over %.3f" $register $distance $port_register_window]
+        }
+    }
 }
-line [format "Port registers on clk_core: %d, farthest %.3f ns from the mean" $counted $farthest]
+line [format "Port registers on clk_core: %d, farthest %.3f ns from the mean (%s), %d beyond %.3f" \
+    $counted $farthest $farthest_register $outside $port_register_window]
 
 # ----------------------------------------------------------------------------
 # Gate enables
 # ----------------------------------------------------------------------------
 
+# The twins' enables are tied high and have no check
 line ""
 foreach {region gate twin side} $gate_pairs {
     set slack [get_property [get_pins $gate.$gate_cell_name/GATE] slack_max]
-    line [format "Enable slack %s (%s/GATE): %s" $region $gate $slack]
+    line [format "Enable slack %s (%s/GATE): %.3f ns" $region $gate $slack]
+    if {$slack < $enable_slack_limit} {
+        fail [format "%s enable slack %.3f ns under %.3f" $region $slack $enable_slack_limit]
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Clock-path slew
 # ----------------------------------------------------------------------------
 
-# The SDC's set_max_transition holds the clock paths too
+# The SDC's set_max_transition holds the clock paths too; the settings
+# may tighten it
+set slew_limit [expr {min($sdc_slew_limit, $clock_slew_limit)}]
 set worst_slew 0.0
 set worst_pin ""
 set over 0
@@ -212,17 +256,17 @@ foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
             set worst_slew $slew
             set worst_pin $pin
         }
-        if {$slew > $clock_slew_limit} {
+        if {$slew > $slew_limit} {
             incr over
             if {$over <= 20} {
-                fail [format "clock slew %.3f ns at %s over %.3f" $slew $pin $clock_slew_limit]
+                fail [format "clock slew %.3f ns at %s over %.3f" $slew $pin $slew_limit]
             }
         }
     }
 }
 line ""
 line [format "Clock-path slew: %d pins, worst %.3f ns at %s, %d over %.3f" \
-    $pin_count $worst_slew $worst_pin $over $clock_slew_limit]
+    $pin_count $worst_slew $worst_pin $over $slew_limit]
 
 close $channel
 if {[llength $failures] > 0} {

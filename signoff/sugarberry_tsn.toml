@@ -5,6 +5,7 @@
 
 include = "signoff/sugarberry_tsn.limits.toml"
 design  = "design.json"
+patience = 2
 
 [files]
 synth = "build/sugarberry_tsn/synth/synth.v"
