@@ -43,8 +43,7 @@ set_keep_hierarchy -all -across
 
 # Inferred clock gates, port clocks only
 # clk_core is gated by the regional gates alone.
-set gated_registers [lmap unit $port_clock_units { string cat $unit /* }]
-set_clock_gating -cells $inferred_gate -min_bits $inferred_gate_min {*}$gated_registers
+set_clock_gating -cells $inferred_gate -min_bits $inferred_gate_min {*}$port_clock_registers
 
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
