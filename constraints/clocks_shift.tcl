@@ -21,8 +21,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_tx clk_rx0 clk_rx1}]
 
 # Test controls
 # The tester holds test_mode high through shift: every clock gate is
-# open, the SRAM chip selects are off and the reset pins drive the
-# reset trees directly.
+# open and the SRAM chip selects are off.
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]

@@ -23,8 +23,7 @@ foreach {launch capture} {
 
 # Reset inputs
 # Each reset is asserted asynchronously and released through a
-# synchroniser of its own clock, or in test mode drives its reset tree
-# directly.
+# synchroniser of its own clock.
 foreach {reset clock} {
     rst_core_n clk_core
     rst_tx_n   clk_tx

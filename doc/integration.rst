@@ -96,6 +96,11 @@ least 128 ns, and they are released. The core then writes its tables for
 bit 0 shows the end of initialisation and bit 1 shows that ``clk_tx`` is out
 of reset.
 
+The reset synchronisers have no test-mode path and are not in the scan
+chains. Before a scan shift the tester must release the four reset pins and
+give every clock at least two edges. The pins must then stay released, and
+every reset stays deasserted while the chains shift.
+
 A reset of ``clk_tx`` alone restarts the PTP time at 0 and discards every
 launch, so software must set the time again afterwards. A frame that is being
 sent stops without ``tlast``, so the MAC transmit client should be reset

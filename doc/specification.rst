@@ -233,18 +233,28 @@ The two modes are set by static pins, as listed below.
    ``func``   0              0            functional clocks, gates follow their enables
    ``shift``  1              1            all four clock pins at 25 MHz, every clock gate open
                                           through its test enable, every SRAM chip select
-                                          inactive, reset pins drive the reset trees directly
+                                          inactive
    =========  =============  ===========  ====================================================
 
-The reset synchronisers are bypassed while ``test_mode`` is 1 so that the
-scan chains control every asynchronous reset. The peer chains of the crossing
-FIFOs are scan flops too, so in test mode each FIFO's pointers take their own
-side's reset alone. Otherwise a 0 shifted through a peer chain would clear
-the pointers in the middle of a shift. Eight scan chains are used, chains 0
-to 4 on ``clk_core``, 5 on ``clk_tx``, 6 on ``clk_rx0`` and 7 on ``clk_rx1``.
-No chain crosses a clock or ends on the first stage of a synchroniser. The
-chains are stitched by location after the first global placement, and
-``scan_en`` gets a buffer tree.
+The reset synchronisers have no test-mode path, and their flops are left out
+of the scan chains. Each reset tree is therefore driven by the second stage
+of its synchroniser in both modes. A shift starts with the reset pins
+released, and every reset is deasserted from the second edge of its clock
+after release until the shift ends. A multiplexer from the pin would also
+stop synthesis from inferring the port-clock gates, because an enable read
+from a register behind such a reset is not timed.
+
+The peer chains of the crossing FIFOs are scan flops, so in test mode each
+FIFO's pointers take their own side's reset alone. Otherwise a 0 shifted
+through a peer chain would clear the pointers in the middle of a shift. The
+``clk_tx`` alive chain of the time snapshot is a scan flop as well, but it
+only masks ``time_valid`` and reaches no reset.
+
+Eight scan chains are used, chains 0 to 4 on ``clk_core``, 5 on ``clk_tx``,
+6 on ``clk_rx0`` and 7 on ``clk_rx1``. The eight reset synchroniser flops
+are the only flops outside them. No chain crosses a clock or ends on the
+first stage of a synchroniser. The chains are stitched by location after the
+first global placement, and ``scan_en`` gets a buffer tree.
 
 3 Schedule
 ==========
@@ -660,7 +670,7 @@ where it watches a low bit of each counter (the low byte of
 The four regional gates (``tsn_clock_gate``, sky130_fd_sc_hd__sdlclkp_4)
 sit on the clock trunk, and each shuts while its region has nothing pending.
 At least 90% of the ``clk_core`` flops must sit behind a gate. On the placed
-design 9,433 of the 10,209 ``clk_core`` flops do (92.4%, ``make
+design 9,433 of the 10,216 ``clk_core`` flops do (92.3%, ``make
 gated-share``), against the 97% that the plan estimated. The rules below keep
 data safe across a closed gate.
 
@@ -693,14 +703,21 @@ FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
 is then an ordinary balanced sink.
 
 Port clocks. ``clk_tx``, ``clk_rx0`` and ``clk_rx1`` have ordinary trees, and
-their port logic sits behind clock gates that synthesis infers.
+their port logic sits behind clock gates that synthesis infers (628 gates
+for 6,664 of the 7,561 port-clock flops). Synthesis infers a gate only for an
+enable read from registers whose reset it can time, which is why the reset
+synchronisers have no test-mode path (section 2.3). The receive port keeps
+its queue's non-empty flag as a register (``queue_filled``), so that the
+gates of the crossing FIFO's storage close on an empty queue. The 897
+ungated flops are mostly the PTP time and the executors' previous time,
+which change every cycle, and the ``clk_tx`` settings and the counters whose
+enables read a crossing FIFO's peer chain.
 
 Idle. With every stream disabled and no traffic, all four gates are closed.
 Standard-cell power in that state, with all four clocks running and the
 shortest window, must be at most 15% of the power at full load. The placed
-design uses 23.69 mW at idle against 61.49 mW at full load (38.5%, ``make
-idle-power``, tt, estimated wires). The excess comes from 7,231 flops on the
-port clocks that are still clocked at idle, so this limit is not met yet.
+design uses 8.66 mW at idle against 49.49 mW at full load (17.5%, ``make
+idle-power``, tt, estimated wires), so this limit is not met yet.
 
 11 Clock distribution
 =====================

@@ -33,7 +33,10 @@ set test_enable [port_net test_mode]
 
 # The twin has two more pins, so each flop is made again under its own
 # name, with its connections and its clock region.
+# The reset synchronisers stay plain flops, because a 0 shifted into one
+# of them would assert its domain's reset in the middle of a shift.
 set swapped [dict create]
+set unscanned 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master getType] ne "CORE"} {
@@ -41,6 +44,10 @@ foreach inst [$block getInsts] {
     }
     set name [$master getName]
     if {![regexp {__(e?)df} $name]} {
+        continue
+    }
+    if {[string match $unscanned_pattern [string map {. /} [$inst getName]]]} {
+        incr unscanned
         continue
     }
     set twin_name [regsub {__(e?)df} $name {__s\1df}]
@@ -74,6 +81,10 @@ foreach inst [$block getInsts] {
 dict for {swap count} $swapped {
     puts [format "Scan swap: %6d %s" $count $swap]
 }
+if {$unscanned == 0} {
+    error "no flop matches $unscanned_pattern"
+}
+puts [format "Left unscanned: %6d flops on %s" $unscanned $unscanned_pattern]
 
 # ----------------------------------------------------------------------------
 # Inferred clock gates

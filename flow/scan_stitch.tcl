@@ -39,11 +39,16 @@ proc output_net {inst} {
 # Scan flops
 # ----------------------------------------------------------------------------
 
+# The reset synchronisers must have been left as plain flops
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
-        lappend scan_flops $inst
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
     }
+    if {[string match $unscanned_pattern [string map {. /} [$inst getName]]]} {
+        error "[$inst getName] is a scan flop"
+    }
+    lappend scan_flops $inst
 }
 
 # ----------------------------------------------------------------------------

@@ -139,6 +139,7 @@ set chain_clocks {
     7 clk_rx1
 }
 set first_stage_pattern *stage1*
+set unscanned_pattern  u_reset_*/stage*
 set chain_column       30.0
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_enable_fanout 24

@@ -118,10 +118,10 @@ module sugarberry_tsn
   logic rx0_rst_n;
   logic rx1_rst_n;
 
-  tsn_reset_sync u_reset_core (.clk(clk_a4),  .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_rst_n));
-  tsn_reset_sync u_reset_tx   (.clk(clk_tx),  .rst_in_n(rst_tx_n),   .test_mode(test_mode), .rst_out_n(tx_rst_n));
-  tsn_reset_sync u_reset_rx0  (.clk(clk_rx0), .rst_in_n(rst_rx0_n),  .test_mode(test_mode), .rst_out_n(rx0_rst_n));
-  tsn_reset_sync u_reset_rx1  (.clk(clk_rx1), .rst_in_n(rst_rx1_n),  .test_mode(test_mode), .rst_out_n(rx1_rst_n));
+  tsn_reset_sync u_reset_core (.clk(clk_a4),  .rst_in_n(rst_core_n), .rst_out_n(core_rst_n));
+  tsn_reset_sync u_reset_tx   (.clk(clk_tx),  .rst_in_n(rst_tx_n),   .rst_out_n(tx_rst_n));
+  tsn_reset_sync u_reset_rx0  (.clk(clk_rx0), .rst_in_n(rst_rx0_n),  .rst_out_n(rx0_rst_n));
+  tsn_reset_sync u_reset_rx1  (.clk(clk_rx1), .rst_in_n(rst_rx1_n),  .rst_out_n(rx1_rst_n));
 
   // --------------------------------------------------------------------------
   // Configuration registers

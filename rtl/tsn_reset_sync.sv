@@ -6,7 +6,6 @@
 module tsn_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -23,9 +22,8 @@ module tsn_reset_sync (
     end
   end
 
-  // Scan bypass
-  // In test mode the pin drives the reset tree directly, so that the
-  // scan chains can control every asynchronous reset.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Both stages stay out of the scan chains, so that the reset tree holds
+  // still while the chains shift with the reset pin released.
+  assign rst_out_n = stage2;
 
 endmodule

@@ -200,23 +200,33 @@ module tsn_rx_port
   logic [3:0]  queue_held;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer_next;
+  logic [2:0]  read_pointer_next;
+  logic        queue_filled;
   logic [1:0]  tail_index;
   logic [1:0]  head_index;
   logic        head_ready;
 
-  assign tail_index = write_pointer[1:0] - 2'd1;
-  assign head_index = read_pointer[1:0];
-  assign head_ready = (write_pointer != read_pointer) & ~queue_held[head_index];
+  // queue_filled is the pointers' inequality, kept as a register so that
+  // the crossing FIFO's write gates close on an empty queue.
+  assign tail_index         = write_pointer[1:0] - 2'd1;
+  assign head_index         = read_pointer[1:0];
+  assign head_ready         = queue_filled & ~queue_held[head_index];
+  assign write_pointer_next = write_pointer + 3'(push);
+  assign read_pointer_next  = read_pointer + 3'(head_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      queue_filled  <= 1'b0;
       queue_sop     <= '0;
       queue_eop     <= '0;
       queue_error   <= '0;
       queue_held    <= '0;
     end else begin
+      queue_filled <= write_pointer_next != read_pointer_next;
+
       if (deciding) begin
         queue_held <= '0;
       end

@@ -25,4 +25,5 @@ worst over the modes and corners that the run timed.
    r04  2026-12-23  b42220c, regions shrunk  global route, no tree        +1.63     0         --         470       --   2,521,962   ``r04_route_overflow.rst``
    r05  2026-12-24  ba8b158, depth 48        detailed route, extracted    +0.574    0         0.091      2,429     0    2,520,051   ``r05_routed_layout.rst``
    r06  2026-12-23  b42220c and 1f7e7c2      clock tree, estimated wires  --        --        --         --        --   2,522,829   ``r06_trunk_insertion.rst``
+   r07  2026-12-24  reset bypass removed     detailed placement           +0.285    0         0.470      --        --   2,505,934   ``r07_port_clock_gating.rst``
    ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

@@ -26,12 +26,13 @@ module tb_scan_shift;
   // --------------------------------------------------------------------------
 
   logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
   sugarberry_tsn dut (
     .clk_core (clk), .clk_tx (clk), .clk_rx0 (clk), .clk_rx1 (clk),
-    .rst_core_n (1'b1), .rst_tx_n (1'b1), .rst_rx0_n (1'b1), .rst_rx1_n (1'b1),
+    .rst_core_n (rst_n), .rst_tx_n (rst_n), .rst_rx0_n (rst_n), .rst_rx1_n (rst_n),
     .test_mode (1'b1), .scan_en (1'b1), .scan_in (scan_in), .scan_out (scan_out),
     .s_axis_tx_tdata ('0), .s_axis_tx_tkeep ('0), .s_axis_tx_tlast (1'b0), .s_axis_tx_tdest (1'b0),
     .s_axis_tx_tvalid (1'b0), .s_axis_tx_tready (),
@@ -72,6 +73,13 @@ module tb_scan_shift;
       mismatches[chain] = 0;
       compared[chain] = 0;
     end
+
+    // Reset pulse, then the two edges that the reset synchronisers need
+    // before the first shift. The pins stay released from here on.
+    repeat (2) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(HALF_PERIOD / 2);
 
     // After edge n the last flop of a chain of length L holds stream bit n - L
     for (int edge_count = 1; edge_count <= longest + PATTERN_BITS; edge_count++) begin
