@@ -12,39 +12,44 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Placed layout, run r02](doc/images/layout_placed.png)
+![Routed layout, run r05](doc/images/layout_routed.png)
 
-The picture is the placed layout of run r02 (commit ca5daa2), drawn by
-`make picture` (`flow/picture.tcl`): the SRAM rows north and south, the
-logic band between them, and the power straps on met4 and met5.
+The picture is the routed layout of run r05 (flow of commit bcae099 on the
+RTL of ba8b158), drawn by `make picture` (`flow/picture.tcl`) from the final
+DEF: the SRAM rows north and south, the logic band between them, the power
+straps on met4 and met5. The congestion map of its global route is in
+`doc/images/congestion_routed.png`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Timing figures are
-placed, with ideal clocks, until the clock-tree stage lands.
+measured figure, with the run and commit that gave it. The routed figures
+are of run r05, whose RTL (ba8b158) predates the last RTL change
+(3f67533, reset synchronisers without a test-mode bypass); the layout of
+that RTL is not routed yet.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, WNS >= 0 | -0.099 ns placed (TNS -0.16 ns) | r02, ca5daa2 | open: no clock tree or routing yet |
-| clk_tx, func | 16.0 ns | +1.756 ns placed | r02, ca5daa2 | open: not routed |
-| clk_rx0, clk_rx1, func | 15.998 ns | +3.965, +1.103 ns placed | r02, ca5daa2 | open: not routed |
-| shift mode, all clocks | 40.0 ns | +13.254 ns worst setup, +0.495 ns hold, placed | r02, ca5daa2 | open: not routed |
-| Placement within 5% of the period | clk_core >= -0.6 ns, ports >= -0.8 ns | -0.099 ns, +1.103 ns | r02, ca5daa2 | met |
+| clk_core, func | 12.0 ns, slack >= 0 | +0.764 ns setup at ss, +0.091 ns hold at ff, extracted; sign-off slack check passed on this layout | r05, bcae099 | met on r05 |
+| clk_tx, func | 16.0 ns | +0.574 ns setup at ss, extracted | r05, bcae099 | met on r05 |
+| clk_rx0, clk_rx1, func | 15.998 ns | +3.912, +3.582 ns setup at ss, extracted | r05, bcae099 | met on r05 |
+| shift mode, all clocks | 40.0 ns | at least +14.1 ns setup; hold as in func | r05, bcae099 | met on r05 |
+| Placement within 5% of the period | clk_core >= -0.6 ns, ports >= -0.8 ns | -0.099 ns, +1.103 ns (r02); +0.285 ns, +1.358 ns (r07) | r02, r07 | met |
 | Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload`, 9fda0de | met |
 | Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, 9fda0de | met |
-| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, 9fda0de | met on RTL |
-| Cells | about 37,000 (requirements), 74,000 (locked) | 71,007 at QUEUE_DEPTH 48 | queue-depth synthesis | see open items |
-| Outline | 1.5:1, 45% starting utilisation | 2,899.84 x 1,933.92 um core, 51.6% after legalisation | r02, ca5daa2 | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion about 5.2 ns, skew 0.25 ns in a region, 0.247 ns across the domain (ss, func, estimated wires) | r03, 9d7b0d6 | open: insertion |
-| Gated share of core flops | >= 90% | 92.4% (9,433 of 10,209) on the placed design | `make gated-share`, 1f7e7c2 | met on the placed design |
-| Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,768 flops) | `make scan-shift`, 1f7e7c2 | met on the stitched netlist |
-| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, 1f7e7c2 | met |
-| Coverage | 90% of lines and branches | 97.3% of lines, 95.2% of branches | sign-off coverage, 9fda0de | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, e98b4b3 | met |
-| Idle power | <= 15% of full load | 38.5% (23.69 of 61.49 mW, tt, placed netlist, estimated wires) | `make idle-power`, 2b162fd | open: port-clock flops are clocked at idle |
-| Static IR drop | <= 3% per rail | not measured | -- | open |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | 9fda0de | open |
+| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, e98b4b3 | met on RTL |
+| Cells | about 37,000 (requirements), 74,000 (locked) | 71,007 at QUEUE_DEPTH 48 (70,002 at r07) | queue-depth synthesis, r07 | see open items |
+| Outline | 1.5:1, 45% starting utilisation | 2,899.84 x 1,933.92 um core, 49.9% after routing (r05) | r02, r05 | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.96 ns at ss (2.69 at tt, 1.77 at ff); skew 0.276 ns in a region, 0.316 ns across the domain; gate-enable slack >= 6.12 ns | `make trunk-report`, r05 | open: insertion at ss |
+| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) on the placed design | `make gated-share`, r07 | met on the placed design |
+| Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,769 flops) | `make scan-shift`, r07 | met on the stitched netlist |
+| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, r07 | met |
+| Coverage | 90% of lines and branches | 97.7% of lines, 95.9% of branches | sign-off coverage, 3f67533 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, 3f67533 | met |
+| Idle power | <= 15% of full load | 17.5% (8.66 of 49.49 mW, tt, placed netlist, estimated wires) | `make idle-power`, r07 | open |
+| Static IR drop | <= 3% per rail | not measured: the final netlist of r05 could not be read | sign-off, r05 | open |
+| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations | r05 | met in the router; the kit's DRC deck not yet judged |
+| Sign-off | SIGNOFF PASS | first whole run on r05: see `runs/r08_first_signoff.rst` | r05 | open |
 
 ## State
 
@@ -52,14 +57,17 @@ Closed: the specification, interface description, design review table and
 integration notes; the RTL of every unit at full size; the recovery protocol
 models; the self-checking bench (eleven runs, all passing); constraints for
 `func` and `shift`; synthesis; the floorplan, power grid, scan swap, global
-placement, location stitching of eight scan chains and detailed placement,
-with placed timing within 5% of the period in both modes; equivalence of the
+placement, location stitching of eight scan chains, detailed placement, the
+clock trunk and trees, routing and GDS, with routed timing met in both modes
+at ss and ff; equivalence of the
 stitched netlist with the RTL; coverage; the scan shift simulation, the
 four-state simulation and the gated share; and the landing checks in CI.
 
-Open: the clock trunk and trees (built, but 5.2 ns of insertion against
-3.5 ns), routing, GDS, the whole sign-off run, the trunk report's remaining
-sections, idle power (38.5% against 15%), and RTL freeze.
+Open: clock insertion (4.96 ns against 3.5 ns at ss), idle power (17.5%
+against 15%), the sign-off items listed in `signoff/pending` (among them a
+final netlist that the sign-off command could not read, scan_en slew, port
+buffers and the trunk nets' parasitics), a layout of the latest RTL, and
+RTL freeze.
 `signoff/pending` lists every open sign-off item with its figure. The design
 is not signed off.
 
