@@ -52,7 +52,8 @@ The table lists each check with its outcome on the layout itself.
    structure,
    crossings,
    power, ir
-   drc          running when this record was written
+   drc          pass: the kit's deck found nothing (SRAMs as black boxes; density
+                not checked)
    ===========  ========================================================================
 
 A line of the report shows the netlist fault:
@@ -63,6 +64,11 @@ A line of the report shows the netlist fault:
     cell `\clock_delay_u_gate_a1_0' because a signal with the same name was
     already created at .../layout/final.v:12338.7-12338.30!
 
+The whole run took 72 minutes 36 seconds. Its figures include a sign-off
+setup slack of 0.693 ns and hold slack of 0.0086 ns over both modes and all
+three corners, 71,432 synthesized cells, a die of 5.62 mm2 and 5.76 m of
+signal wire.
+
 3 Diagnosis and what follows
 ============================
 
@@ -72,5 +78,6 @@ stitching already does. The scan_en tree is not repaired because the flow
 holds scan_en by case analysis, so its buffers drive too far. The three
 inputs without a buffer are under case analysis or feed logic directly, and
 the flow's port buffering skips them. The trunk nets' missing parasitics
-were not yet diagnosed. These four faults are the next layout run; the
+were not yet diagnosed. DRC was still running when the record was first
+written and passed at the end. These four faults are the next layout run; the
 router check is to be run again with the machine to itself.

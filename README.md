@@ -48,8 +48,8 @@ that RTL is not routed yet.
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, 3f67533 | met |
 | Idle power | <= 15% of full load | 17.5% (8.66 of 49.49 mW, tt, placed netlist, estimated wires) | `make idle-power`, r07 | open |
 | Static IR drop | <= 3% per rail | not measured: the final netlist of r05 could not be read | sign-off, r05 | open |
-| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations | r05 | met in the router; the kit's DRC deck not yet judged |
-| Sign-off | SIGNOFF PASS | first whole run on r05: see `runs/r08_first_signoff.rst` | r05 | open |
+| Routing and decks | no DRC, no antenna violation, LVS clean | 0 router violations; sign-off antenna, DRC (kit's KLayout deck) and LVS pass | r05, r08 | met on r05 |
+| Sign-off | SIGNOFF PASS | first whole run on r05: 19 checks pass (slack, clocks, DRC, LVS among them); netlist checks, electrical, parasitics and the router check open; see `runs/r08_first_signoff.rst` | r08 | open: SIGNOFF FAIL on stale pending rows, now renewed |
 
 ## State
 
