@@ -106,7 +106,7 @@ for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $buffer_master "clock_trunk_$index"]
     place_cell $inst [course_point [expr {$index * $spacing}]]
     [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block "clock_trunk_$index"]
+    set net [odb::dbNet_create $block "clock_trunk_${index}_net"]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     lappend trunk_nets $net

@@ -82,6 +82,39 @@ proc unit_cells {units} {
     return $found
 }
 
+# Slew and load repair, test nets included
+# Case analysis makes the nets behind test_mode and scan_en constant, and
+# repair then leaves them alone even with -case_ports, which reaches only
+# the ports' own nets. The case analysis is lifted for the repair and set
+# again afterwards, at 0 as in the functional mode, which every repair
+# session has current.
+proc repair_limits {} {
+    set ports [get_ports {test_mode scan_en}]
+    unset_case_analysis $ports
+    repair_design -case_ports
+    set_case_analysis 0 $ports
+}
+
+# Ports whose net meets a cell other than a buffer, an inverter or an
+# antenna diode
+proc unbuffered_ports {{skipped {}}} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $skipped} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {__((clk)?(buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s|dlybuf4s[0-9]+)|diode)_[0-9]+$} $master]} {
+                lappend found [$bterm getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # Follows a clock net back through buffers, inverters and clock gates to
 # its port; the result is the port's name.
 array set net_source {}

@@ -98,7 +98,7 @@ proc insert_delay {unit master index} {
     set feed [$clock_pin getNet]
     set name "clock_delay_${unit}_$index"
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     # The trunk nets are kept from repair, so the lock is lifted for the edit
     set locked [$feed isDoNotTouch]
@@ -192,7 +192,7 @@ set_mode func
 
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 

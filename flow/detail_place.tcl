@@ -9,11 +9,37 @@ read_stage scan_stitch
 read_constraints func
 set_dont_use $dont_use_cells
 
+# Port buffers
+# Sign-off wants a buffer between every port that switches and its logic.
+# The command leaves out the inputs under case analysis, so those get one
+# by hand, and every port buffer is kept from timing repair, which would
+# take it out again.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        lappend clock_ports [get_name $port]
+    }
+}
+buffer_ports -buffer_cell $port_buffer
+foreach name [unbuffered_ports $clock_ports] {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [regsub -all {[][]} $name _]buffer
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getNet] ne "NULL" && [$bterm getName] ni $clock_ports} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+set unbuffered [unbuffered_ports $clock_ports]
+if {[llength $unbuffered] > 0} {
+    error "ports without a buffer: $unbuffered"
+}
+
 # Repair
-# Ports under case analysis (scan_en, test_mode) are repaired too, so that
-# the scan_en tree built at stitching is sized with the rest.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 set_opt_config -close_reachable 1 -area_per_period 20
 repair_timing -setup -skip_pin_swap
 

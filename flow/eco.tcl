@@ -31,7 +31,7 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

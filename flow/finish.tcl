@@ -16,6 +16,29 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 
 # ----------------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------------
+
+# A net that shares its name with a cell makes the netlist illegal
+# Verilog, and its SPEF nodes (NET:N) read as that cell's pins.
+set block [ord::get_db_block]
+set clashes {}
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
+    }
+}
+if {[llength $clashes] > 0} {
+    error "nets named as cells: $clashes"
+}
+
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered] > 0} {
+    error "ports without a buffer: $unbuffered"
+}
+puts "Netlist checks: no net named as a cell, every port buffered"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -36,13 +36,13 @@ report_scenes "on global routes"
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers on long wires broke the slew limit by up to 0.56 ns after
 # routing, so the limits are repaired once more behind them
-repair_design
+repair_limits
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clear_channels

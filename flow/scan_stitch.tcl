@@ -220,9 +220,10 @@ foreach {chain clock} $chain_clocks {
 # scan_en tree
 # ----------------------------------------------------------------------------
 
-# Splits pins at the median of the longer side until each part fits the fanout
-proc bisect {pins} {
-    if {[llength $pins] <= $::scan_enable_fanout} {
+# Splits pins at the median of the longer side until each part holds
+# at most limit pins
+proc bisect {pins limit} {
+    if {[llength $pins] <= $limit} {
         return [list $pins]
     }
     set xs [lmap pin $pins { lindex [centre [$pin getInst]] 0 }]
@@ -230,27 +231,35 @@ proc bisect {pins} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lmap item [lsort -integer -index 1 [lmap pin $pins { list $pin [lindex [centre [$pin getInst]] $axis] }]] { lindex $item 0 }]
     set half [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]
 }
 
+# Level 0 drives the flops, and the levels above drive a few buffers each
+# with strong cells, so that no branch spans more than its share of the die.
+# The buffers are kept from timing repair once built, because it saw no
+# path through the constant net and removed or shrank most of them in the
+# first layout.
 proc drive {net pins level} {
-    if {[llength $pins] <= $::scan_enable_fanout} {
+    set limit [expr {$level == 0 ? $::scan_enable_fanout : $::scan_enable_branches}]
+    if {[llength $pins] <= $limit} {
         foreach pin $pins {
             $pin connect $net
         }
         return
     }
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::scan_enable_buffer]
+    set cell [expr {$level == 0 ? $::scan_enable_buffer : $::scan_enable_trunk_buffer}]
+    set master [[ord::get_db] findMaster $cell]
     set inputs {}
     set index 0
-    foreach group [bisect $pins] {
+    foreach group [bisect $pins $limit] {
         set name "scan_enable_${level}_$index"
         set buffer [odb::dbInst_create $block $master $name]
         set x [tcl::mathop::+ {*}[lmap pin $group { lindex [centre [$pin getInst]] 0 }]]
         set y [tcl::mathop::+ {*}[lmap pin $group { lindex [centre [$pin getInst]] 1 }]]
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
+        lappend ::scan_enable_cells $buffer
         set branch [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm X] connect $branch
         foreach pin $group {
@@ -259,7 +268,7 @@ proc drive {net pins level} {
         lappend inputs [$buffer findITerm A]
         incr index
     }
-    puts "scan_en level $level: $index buffers"
+    puts "scan_en level $level: $index buffers of $cell"
     drive $net $inputs [expr {$level + 1}]
 }
 
@@ -300,7 +309,23 @@ foreach inst $scan_flops {
 foreach name [dict keys $old_nets] {
     drop_unloaded [$block findNet $name] $scan_enable
 }
-drive $scan_enable $enable_pins 0
+
+# Root buffer at the pin, so that the port drives one input alone
+set root [odb::dbInst_create $block [$db findMaster $scan_enable_trunk_buffer] scan_enable_root]
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm scan_en] getBBox]
+set root_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $scan_enable
+set root_net [odb::dbNet_create $block scan_enable_root_net]
+[$root findITerm X] connect $root_net
+set scan_enable_cells [list $root]
+drive $root_net $enable_pins 0
+foreach cell $scan_enable_cells {
+    $cell setDoNotTouch 1
+}
 clear_channels
 
 global_connect

@@ -141,8 +141,11 @@ set chain_clocks {
 set first_stage_pattern *stage1*
 set unscanned_pattern  u_reset_*/stage*
 set chain_column       30.0
-set scan_enable_buffer sky130_fd_sc_hd__buf_8
-set scan_enable_fanout 24
+set scan_enable_buffer       sky130_fd_sc_hd__buf_8
+set scan_enable_fanout       24
+set scan_enable_trunk_buffer sky130_fd_sc_hd__buf_16
+set scan_enable_branches     4
+set port_buffer              sky130_fd_sc_hd__buf_4
 
 # ----------------------------------------------------------------------------
 # Clock trees, routing and finishing

@@ -27,4 +27,5 @@ worst over the modes and corners that the run timed.
    r06  2026-12-23  b42220c and 1f7e7c2      clock tree, estimated wires  --        --        --         --        --   2,522,829   ``r06_trunk_insertion.rst``
    r07  2026-12-24  reset bypass removed     detailed placement           +0.285    0         0.470      --        --   2,505,934   ``r07_port_clock_gating.rst``
    r08  2026-12-24  bcae099 on r05           whole sign-off               pass      0         pass       --        --   2,520,051   ``r08_first_signoff.rst``
+   r09  2026-12-24  3f67533, sign-off fixes  ECO route, extracted         +0.301    0         0.122      770       0    2,505,934   ``r09_signoff_fixes.rst``
    ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
