@@ -63,11 +63,15 @@ at ss and ff; equivalence of the
 stitched netlist with the RTL; coverage; the scan shift simulation, the
 four-state simulation and the gated share; and the landing checks in CI.
 
-Open: clock insertion (4.96 ns against 3.5 ns at ss), idle power (17.5%
-against 15%), the sign-off items listed in `signoff/pending` (among them a
-final netlist that the sign-off command could not read, scan_en slew, port
-buffers and the trunk nets' parasitics), a layout of the latest RTL, and
-RTL freeze.
+Open: clock insertion (4.96 ns on r05, 5.36 ns on r09, against 3.5 ns at
+ss), idle power (17.5% against 15%), the sign-off items listed in
+`signoff/pending`, and RTL freeze. Run r09 rebuilt the layout of the latest
+RTL (3f67533) with the faults of the first sign-off run fixed (a legal final
+netlist, the scan_en tree and port buffers, the trunk nets' parasitics):
+timing meets in both modes at ss and ff (worst setup +0.301 ns, hold
++0.122 ns), and sign-off's structure and parasitics checks pass on it, but
+one clk_core tree buffer still breaks slew and capacitance, and the whole
+sign-off has not been run on it.
 `signoff/pending` lists every open sign-off item with its figure. The design
 is not signed off.
 
