@@ -22,7 +22,7 @@ PLACED_DEF   ?= $(BUILD)/scan_stitch/scan_stitch.def
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
-        check-floorplan-bad-case picture queue-depth signoff-function bench model docs signoff ci FORCE
+        check-floorplan-bad-case picture queue-depth signoff-function bench model docs feed-points signoff ci FORCE
 
 all: place
 
@@ -184,11 +184,15 @@ docs:
 	done
 	@echo "Documents build"
 
+# Feed points of the power check, from the final DEF's met5 straps
+feed-points: final
+	python3 scripts/feed_points.py $(BUILD)/final/final.def signoff/$(TOP).toml
+
 # Whole sign-off: every level rebuilt to GDS, then the command and the
 # project's own scripts on the final layout
 # Each step runs even when an earlier one failed, and the target fails
 # if any did.
-signoff: final
+signoff: final feed-points
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff || status=1; \
 	$(MAKE) trunk-report || status=1; \
