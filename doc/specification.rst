@@ -274,7 +274,8 @@ cycle start, the executed-cycle counter ``X`` and the epoch, and is held
 until ``sweep_ack``. The timer stays idle while ``TX_ENABLE`` is clear, while
 no stream is enabled (``enabled_count`` is 0), while the snapshot is not
 valid, and while the snapshot's epoch differs from the core's, so that an
-empty schedule never opens G1.
+empty schedule never opens G1. An idle timer holds every register, including
+the deadline, which is computed again in the two cycles before its first use.
 
 Start. The timer divides the time since ``BASE_TIME`` by ``CYCLE_TIME`` one
 quotient bit per cycle, which takes 66 cycles with the set-up and the final
@@ -700,24 +701,34 @@ tied high drives an always-on branch (``clk_a1`` to ``clk_a4``), balanced to
 the region's mean arrival. The gate enables, the core reset synchroniser, the
 time snapshot, the window timer, the read-side synchronisers of the crossing
 FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
-is then an ordinary balanced sink.
+is then an ordinary balanced sink. The window timer and the snapshot copy
+(``core_time``, ``time_epoch``) also sit behind 38 gates that synthesis
+infers. The copy is clocked once per handshake, and 327 of the timer's 490
+flops see no clock while it is idle. Synthesis leaves the window start, the
+cycle start, the cycle counter and ``cycle_low`` ungated, because their
+enables arrive late.
 
 Port clocks. ``clk_tx``, ``clk_rx0`` and ``clk_rx1`` have ordinary trees, and
-their port logic sits behind clock gates that synthesis infers (628 gates
-for 6,664 of the 7,561 port-clock flops). Synthesis infers a gate only for an
+their port logic sits behind clock gates that synthesis infers (645 gates
+for 6,816 of the 7,561 port-clock flops). Synthesis infers a gate only for an
 enable read from registers whose reset it can time, which is why the reset
 synchronisers have no test-mode path (section 2.3). The receive port keeps
 its queue's non-empty flag as a register (``queue_filled``), so that the
-gates of the crossing FIFO's storage close on an empty queue. The 897
-ungated flops are mostly the PTP time and the executors' previous time,
-which change every cycle, and the ``clk_tx`` settings and the counters whose
-enables read a crossing FIFO's peer chain.
+gates of the crossing FIFO's storage close on an empty queue. Each
+executor's previous time loads its upper 56 bits only when they differ from
+the PTP time, which at the reset rate is once in 16 cycles. The fraction of
+the PTP time holds while ``RATE`` is a whole number of nanoseconds and the
+fraction is 0. The 745 ungated flops are mostly the PTP time and the low
+byte of each executor's previous time, which change every cycle, and the
+``clk_tx`` settings and the counters whose enables read a crossing FIFO's
+peer chain.
 
 Idle. With every stream disabled and no traffic, all four gates are closed.
 Standard-cell power in that state, with all four clocks running and the
 shortest window, must be at most 15% of the power at full load. The placed
-design uses 8.66 mW at idle against 49.49 mW at full load (17.5%, ``make
-idle-power``, tt, estimated wires), so this limit is not met yet.
+design uses 6.39 mW at idle against 45.24 mW at full load (14.1%, ``make
+idle-power``, tt, estimated wires). The routed design, whose clock trees add
+to the idle power, has not been measured with these gates yet.
 
 11 Clock distribution
 =====================

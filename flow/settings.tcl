@@ -54,10 +54,12 @@ set always_on_gates   {u_gate_a1 u_gate_a2 u_gate_a3 u_gate_a4}
 set inferred_gate     sky130_fd_sc_hd__sdlclkp_1
 set inferred_gate_min 4
 
-# Port-clock registers that may get inferred gates
-# The crossing FIFOs and the time snapshot are named by their port-clock
-# registers alone, because their other registers run on clk_core.
-set port_clock_registers {
+# Registers that may get inferred gates
+# The crossing FIFOs are named by their port-clock registers alone, because
+# their other registers run on clk_core. The only clk_core registers listed
+# are the window timer and the snapshot copy, which sit on the always-on
+# branch clk_a1 outside every regional gate.
+set gated_registers {
     u_ptp_clock/*
     u_gcl_port0/*
     u_gcl_port1/*
@@ -70,6 +72,9 @@ set port_clock_registers {
     u_event_fifo0/mem*
     u_event_fifo1/mem*
     u_time_sync/held*
+    u_time_sync/core_time*
+    u_time_sync/time_epoch*
+    u_window_timer/*
 }
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,7 @@ module tsn_gcl (
   logic [31:0] cycle_used;
   logic [63:0] next_start;
   logic [63:0] time_previous;
+  logic        previous_high_load;
   logic        catch_up;
 
   // Bank and length
@@ -149,11 +150,18 @@ module tsn_gcl (
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
-      read_addr  <= '0;
     end else begin
       read_valid <= gcl_enable1;
       read_first <= !need_next;
-      read_addr  <= gcl_addr1;
+    end
+  end
+
+  // Read only together with read_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+    end else if (gcl_enable1) begin
+      read_addr <= gcl_addr1;
     end
   end
 
@@ -218,6 +226,30 @@ module tsn_gcl (
   end
 
   // --------------------------------------------------------------------------
+  // Previous time
+  // --------------------------------------------------------------------------
+
+  // The upper bits load only when they differ, which keeps them equal to
+  // the previous time while their clock stops for most cycles.
+  assign previous_high_load = ptp_time[63:8] != time_previous[63:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_previous[7:0] <= '0;
+    end else begin
+      time_previous[7:0] <= ptp_time[7:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_previous[63:8] <= '0;
+    end else if (previous_high_load) begin
+      time_previous[63:8] <= ptp_time[63:8];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Schedule state
   // --------------------------------------------------------------------------
 
@@ -233,7 +265,6 @@ module tsn_gcl (
       base_used     <= '0;
       cycle_used    <= CYCLE_RESET;
       next_start    <= '0;
-      time_previous <= '0;
       catch_up      <= 1'b0;
       list_active   <= 1'b0;
       entry_index   <= '0;
@@ -242,8 +273,6 @@ module tsn_gcl (
       gate_states   <= ALL_OPEN;
       divide_count  <= '0;
     end else begin
-      time_previous <= ptp_time;
-
       if (restart) begin
         mode        <= MODE_WAIT;
         base_used   <= base_time;

@@ -49,24 +49,32 @@ module tsn_ptp_clock
   logic [24:0] fraction_sum;
   logic [63:0] time_advance;
   logic [63:0] time_stepped;
+  logic        fraction_moves;
 
-  assign fraction_sum = {1'b0, fraction} + {1'b0, rate[23:0]};
-  assign time_advance = ptp_time + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
-  assign time_stepped = ptp_time + cmd_data.data + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+  assign fraction_sum   = {1'b0, fraction} + {1'b0, rate[23:0]};
+  assign time_advance   = ptp_time + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+  assign time_stepped   = ptp_time + cmd_data.data + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+
+  // A whole-ns rate leaves a zero fraction at zero, even through a set
+  assign fraction_moves = (rate[23:0] != 24'd0) | (fraction != 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ptp_time <= '0;
-      fraction <= '0;
     end else if (time_set) begin
       ptp_time <= cmd_data.data;
-      fraction <= '0;
     end else if (time_step) begin
       ptp_time <= time_stepped;
-      fraction <= fraction_sum[23:0];
     end else begin
       ptp_time <= time_advance;
-      fraction <= fraction_sum[23:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction <= '0;
+    end else if (fraction_moves) begin
+      fraction <= time_set ? 24'd0 : fraction_sum[23:0];
     end
   end
 

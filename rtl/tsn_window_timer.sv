@@ -53,12 +53,16 @@ module tsn_window_timer (
   // reaches its window start.
   logic [32:0] lead_total;
   logic [64:0] deadline;
+  logic        timer_enable;
 
+  // Both hold while the timer is idle. Leaving idle takes two edges
+  // (idle with run, then TIMER_START), so the deadline is fresh again by
+  // the first compare in TIMER_SEARCH.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_total <= '0;
       deadline   <= '0;
-    end else begin
+    end else if (timer_enable) begin
       lead_total <= {1'b0, cfg_lead_time} + {1'b0, SWEEP_TIME};
       deadline   <= {1'b0, core_time} + {32'd0, lead_total};
     end
@@ -78,6 +82,9 @@ module tsn_window_timer (
   assign shift_request = cfg_window_shift[3] ? 3'd7 : cfg_window_shift[2:0];
   assign run           = cfg_tx_enable & (enabled_count != 9'd0) & time_valid & (time_epoch == epoch);
   assign changed       = (cfg_base_time != base_used) | (cfg_cycle_time != cycle_used) | (shift_request != shift_used) | (epoch != sweep_epoch);
+
+  // Common register enable for clock gating
+  assign timer_enable  = run | (state != TIMER_IDLE);
 
   // --------------------------------------------------------------------------
   // Cycle and window arithmetic
@@ -130,110 +137,111 @@ module tsn_window_timer (
       bit_count          <= '0;
       cycle_low          <= '0;
       cycle_begun        <= 1'b0;
-    end else if (state != TIMER_SWEEP && state != TIMER_IDLE && (!run || (state != TIMER_START && changed))) begin
-      // Stop or restart
-      // A cycle that has issued a sweep counts as executed, so that its
-      // sequence numbers are never sent twice.
-      state       <= run ? TIMER_START : TIMER_IDLE;
-      cycle_begun <= 1'b0;
-      if (cycle_begun) begin
-        sweep_cycle_count <= sweep_cycle_count + 23'd1;
-      end
-    end else begin
-      case (state)
-        TIMER_IDLE: begin
-          if (run) begin
+    end else if (timer_enable) begin
+      if (state != TIMER_SWEEP && state != TIMER_IDLE && (!run || (state != TIMER_START && changed))) begin
+        // Stop or restart
+        // A cycle that has issued a sweep counts as executed, so that its
+        // sequence numbers are never sent twice.
+        state       <= run ? TIMER_START : TIMER_IDLE;
+        cycle_begun <= 1'b0;
+        if (cycle_begun) begin
+          sweep_cycle_count <= sweep_cycle_count + 23'd1;
+        end
+      end else begin
+        case (state)
+          // Enabled in idle only by run
+          TIMER_IDLE: begin
             state <= TIMER_START;
           end
-        end
 
-        TIMER_START: begin
-          base_used          <= cfg_base_time;
-          cycle_used         <= cfg_cycle_time;
-          shift_used         <= shift_request;
-          sweep_epoch        <= epoch;
-          window_length      <= cfg_cycle_time >> shift_request;
-          sweep_window_start <= core_time;
-          remainder          <= '0;
-          bit_count          <= '1;
-          if (since_base[64]) begin
-            sweep_cycle_start <= cfg_base_time;
-            cycle_low         <= '0;
-            state             <= TIMER_SEARCH;
-          end else begin
-            sweep_cycle_start <= since_base[63:0];
-            state             <= TIMER_DIVIDE;
-          end
-        end
-
-        // One quotient bit per cycle, only the low seven are kept
-        TIMER_DIVIDE: begin
-          remainder         <= fits ? 32'(partial - {1'b0, cycle_used}) : partial[31:0];
-          sweep_cycle_start <= {sweep_cycle_start[62:0], 1'b0};
-          cycle_low         <= {cycle_low[5:0], fits};
-          bit_count         <= bit_count - 6'd1;
-          if (bit_count == 6'd0) begin
-            state <= TIMER_ALIGN;
-          end
-        end
-
-        // Start of the current cycle
-        TIMER_ALIGN: begin
-          sweep_cycle_start <= sweep_window_start - {32'd0, remainder};
-          state             <= TIMER_SEARCH;
-        end
-
-        // First cycle in time with the counter's alignment
-        TIMER_SEARCH: begin
-          if ({1'b0, sweep_cycle_start} >= deadline && cycle_low == sweep_cycle_count[6:0]) begin
-            sweep_window_start <= sweep_cycle_start;
-            sweep_offset_low   <= '0;
-            window_index       <= '0;
-            state              <= TIMER_WAIT;
-          end else begin
-            sweep_cycle_start <= next_cycle_start;
-            cycle_low         <= cycle_low + 7'd1;
-          end
-        end
-
-        TIMER_WAIT: begin
-          if (deadline >= {1'b0, sweep_window_start}) begin
-            sweep_request <= 1'b1;
-            cycle_begun   <= 1'b1;
-            if (window_index == last_index || window_end[32:25] != 8'd0) begin
-              window_last       <= 1'b1;
-              sweep_offset_high <= '0;
+          TIMER_START: begin
+            base_used          <= cfg_base_time;
+            cycle_used         <= cfg_cycle_time;
+            shift_used         <= shift_request;
+            sweep_epoch        <= epoch;
+            window_length      <= cfg_cycle_time >> shift_request;
+            sweep_window_start <= core_time;
+            remainder          <= '0;
+            bit_count          <= '1;
+            if (since_base[64]) begin
+              sweep_cycle_start <= cfg_base_time;
+              cycle_low         <= '0;
+              state             <= TIMER_SEARCH;
             end else begin
-              window_last       <= 1'b0;
-              sweep_offset_high <= window_end[24:0];
+              sweep_cycle_start <= since_base[63:0];
+              state             <= TIMER_DIVIDE;
             end
-            state <= TIMER_SWEEP;
           end
-        end
 
-        TIMER_SWEEP: begin
-          if (sweep_ack) begin
-            sweep_request <= 1'b0;
-            state         <= TIMER_WAIT;
-            if (window_last) begin
-              sweep_cycle_count  <= sweep_cycle_count + 23'd1;
-              cycle_begun        <= 1'b0;
-              sweep_cycle_start  <= next_cycle_start;
-              sweep_window_start <= next_cycle_start;
+          // One quotient bit per cycle, only the low seven are kept
+          TIMER_DIVIDE: begin
+            remainder         <= fits ? 32'(partial - {1'b0, cycle_used}) : partial[31:0];
+            sweep_cycle_start <= {sweep_cycle_start[62:0], 1'b0};
+            cycle_low         <= {cycle_low[5:0], fits};
+            bit_count         <= bit_count - 6'd1;
+            if (bit_count == 6'd0) begin
+              state <= TIMER_ALIGN;
+            end
+          end
+
+          // Start of the current cycle
+          TIMER_ALIGN: begin
+            sweep_cycle_start <= sweep_window_start - {32'd0, remainder};
+            state             <= TIMER_SEARCH;
+          end
+
+          // First cycle in time with the counter's alignment
+          TIMER_SEARCH: begin
+            if ({1'b0, sweep_cycle_start} >= deadline && cycle_low == sweep_cycle_count[6:0]) begin
+              sweep_window_start <= sweep_cycle_start;
               sweep_offset_low   <= '0;
               window_index       <= '0;
+              state              <= TIMER_WAIT;
             end else begin
-              sweep_window_start <= sweep_window_start + {32'd0, window_length};
-              sweep_offset_low   <= sweep_offset_high;
-              window_index       <= window_index + 7'd1;
+              sweep_cycle_start <= next_cycle_start;
+              cycle_low         <= cycle_low + 7'd1;
             end
           end
-        end
 
-        default: begin
-          state <= TIMER_IDLE;
-        end
-      endcase
+          TIMER_WAIT: begin
+            if (deadline >= {1'b0, sweep_window_start}) begin
+              sweep_request <= 1'b1;
+              cycle_begun   <= 1'b1;
+              if (window_index == last_index || window_end[32:25] != 8'd0) begin
+                window_last       <= 1'b1;
+                sweep_offset_high <= '0;
+              end else begin
+                window_last       <= 1'b0;
+                sweep_offset_high <= window_end[24:0];
+              end
+              state <= TIMER_SWEEP;
+            end
+          end
+
+          TIMER_SWEEP: begin
+            if (sweep_ack) begin
+              sweep_request <= 1'b0;
+              state         <= TIMER_WAIT;
+              if (window_last) begin
+                sweep_cycle_count  <= sweep_cycle_count + 23'd1;
+                cycle_begun        <= 1'b0;
+                sweep_cycle_start  <= next_cycle_start;
+                sweep_window_start <= next_cycle_start;
+                sweep_offset_low   <= '0;
+                window_index       <= '0;
+              end else begin
+                sweep_window_start <= sweep_window_start + {32'd0, window_length};
+                sweep_offset_low   <= sweep_offset_high;
+                window_index       <= window_index + 7'd1;
+              end
+            end
+          end
+
+          default: begin
+            state <= TIMER_IDLE;
+          end
+        endcase
+      end
     end
   end
 
