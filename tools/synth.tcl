@@ -41,9 +41,10 @@ set_keep_registers
 # unit's path, by which the floorplan places the clock regions.
 set_keep_hierarchy -all -across
 
-# Inferred clock gates, port clocks only
-# clk_core is gated by the regional gates alone.
-set_clock_gating -cells $inferred_gate -min_bits $inferred_gate_min {*}$port_clock_registers
+# Inferred clock gates
+# Only the listed registers get them: the port-clock logic, and the window
+# timer and time snapshot on clk_core's always-on branch.
+set_clock_gating -cells $inferred_gate -min_bits $inferred_gate_min {*}$gated_registers
 
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
