@@ -90,7 +90,8 @@
       "+test=workload +seed=2 +slow_rx1",
       "+test=queue",
       "+test=gates",
-      "+test=listener"
+      "+test=listener",
+      "+test=resume"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,19 +214,21 @@ module tb_sugarberry_tsn;
   // PTP time as the bench tracks it
   // --------------------------------------------------------------------------
 
-  // The time after clk_tx clock_edge e of an epoch is origin + 16 (e - edge0 - delta),
-  // where delta is the unknown delay of the design's counter in edges. Every
-  // launch narrows the interval [lo, hi] of delta that the observations allow.
+  // The time after clk_tx clock_edge e of an epoch is origin plus what RATE
+  // gains in (e - edge0 - delta) cycles, where delta is the unknown delay of
+  // the design's counter in edges. Every launch narrows the interval [lo, hi]
+  // of delta that the observations allow.
   class time_base;
     int lo;
     int hi;
   endclass
 
   class time_epoch;
-    time_base base;
-    longint   edge0;
-    longint   origin;
-    longint   change_edge;
+    time_base    base;
+    longint      edge0;
+    longint      origin;
+    logic [31:0] rate;
+    longint      change_edge;
   endclass
 
   time_epoch epochs[$];
@@ -234,33 +236,32 @@ module tb_sugarberry_tsn;
   longint    tx_release_edge;
   bit        tx_in_reset = 1'b1;
 
-  function automatic longint ceil_div16(longint value);
-    return (value >= 0) ? (value + 15) / 16 : -((-value) / 16);
-  endfunction
-
   function automatic longint reach_edge(int epoch, longint t);
-    return epochs[epoch].edge0 + ceil_div16(t - epochs[epoch].origin);
+    return epochs[epoch].edge0 + ptp_cycles_to(t - epochs[epoch].origin, epochs[epoch].rate);
   endfunction
 
   function automatic longint ptp_at(int epoch, longint clock_edge, int delta);
-    return epochs[epoch].origin + 16 * (clock_edge - epochs[epoch].edge0 - delta);
+    return epochs[epoch].origin + ptp_elapsed(clock_edge - epochs[epoch].edge0 - delta, epochs[epoch].rate);
   endfunction
 
   function automatic longint ptp_now();
     return ptp_at(current_epoch, tx_edge, epochs[current_epoch].base.lo);
   endfunction
 
-  function automatic void new_epoch(time_base base, longint edge0, longint origin);
+  function automatic void new_epoch(time_base base, longint edge0, longint origin, logic [31:0] rate);
     time_epoch epoch = new;
     epoch.base        = base;
     epoch.edge0       = edge0;
     epoch.origin      = origin;
+    epoch.rate        = rate;
     epoch.change_edge = tx_edge;
     epochs.push_back(epoch);
     current_epoch = epochs.size() - 1;
   endfunction
 
   // Time restarts at 0 when rst_tx_n is released
+  // It counts at the reset RATE until the register is sent again, so this
+  // epoch is exact only while RATE keeps its reset value.
   always @(posedge clk_tx) begin
     tx_edge <= tx_edge + 1;
     if (!rst_tx_n) begin
@@ -271,7 +272,7 @@ module tb_sugarberry_tsn;
       tx_release_edge = tx_edge;
       base.lo = 0;
       base.hi = 4;
-      new_epoch(base, tx_edge, 0);
+      new_epoch(base, tx_edge, 0, RATE_RESET);
     end
   end
 
@@ -1849,12 +1850,13 @@ module tb_sugarberry_tsn;
     cfg_write(packet, SPACE_REGISTERS, REG_TIME_COMMAND, command);
     config_run(packet);
     if (command == 2) begin
-      new_epoch(epochs[current_epoch].base, epochs[current_epoch].edge0, epochs[current_epoch].origin + value);
+      new_epoch(epochs[current_epoch].base, epochs[current_epoch].edge0, epochs[current_epoch].origin + value,
+                epochs[current_epoch].rate);
     end else begin
       automatic time_base base = new;
       base.lo = 0;
       base.hi = int'(tx_edge - old_edge) + 200;
-      new_epoch(base, old_edge, value);
+      new_epoch(base, old_edge, value, register_shadow[REG_RATE]);
     end
   endtask
 
@@ -2488,11 +2490,100 @@ module tb_sugarberry_tsn;
     expect_true($sformatf("snapshot %0x has crossed bit 32", previous), previous > 64'hFFFF_FFFF);
   endtask
 
+  // ------------------------------------------------------------------------
+  // fractional rate, stop and resume
+  // ------------------------------------------------------------------------
+
+  // The snapshot is at most 150 ns (ten clk_tx edges) old when it is read
+  task automatic check_snapshot();
+    config_packet packet = new_packet();
+    time_base     base = epochs[current_epoch].base;
+    longint       value;
+    longint       earliest;
+    longint       latest;
+    cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_LO);
+    cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_HI);
+    config_run(packet);
+    value    = {packet.read_data[1], packet.read_data[0]};
+    earliest = ptp_at(current_epoch, packet.accepted_edge - 10, base.hi);
+    latest   = ptp_at(current_epoch, tx_edge, base.lo);
+    expect_true($sformatf("snapshot %0d ns lies between %0d and %0d ns", value, earliest, latest),
+                value >= earliest && value <= latest);
+  endtask
+
+  task automatic test_resume();
+    config_packet packet;
+    longint base;
+    longint first;
+    longint executed;
+    int cycle = 4_000;
+    power_on();
+    check_reset_state();
+
+    // 15.9 ns per cycle, then a set and a step with the fraction running
+    write_register(REG_RATE, 32'h0FE6_6666);
+    time_command(1, 64'd5_000_000_000);
+    time_command(2, 1_000_003);
+    check_snapshot();
+
+    // Periods of 1 to 32 cycles, every offset in window 0
+    packet = new_packet();
+    add_stream(packet, 20,  200, 0, 80, 1, 0, 0, 1, 0);
+    add_stream(packet, 21, 1400, 1, 72, 1, 1, 0, 1, 0);
+    add_stream(packet, 22, 2400, 0, 64, 0, 0, 0, 0, 0);
+    add_stream(packet, 23, 2400, 3, 60, 0, 2, 1, 0, 0);
+    add_stream(packet, 24, 3300, 0, 66, 1, 5, 0, 1, 0);
+    add_stream(packet, 25, 3300, 1, 68, 1, 5, 0, 1, 0);
+    config_run(packet);
+
+    // Thirty-two cycles at the shortest window
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 32);
+    executed = 32;
+
+    // Stop after the sweep of cycle 31 and before that of cycle 32
+    // Sweeps start 13,200 ns ahead of their window, and a packet lands within
+    // about 1.3 us of being sent, behind at most one segment.
+    wait_ptp(base + 31 * cycle - 11_700);
+    set_control(0, 1);
+    check_snapshot();
+
+    // Resume with two windows per cycle
+    cycle = 8_000;
+    first = executed;
+    base = ((ptp_now() + 10_000 + 3_200 + 8_000) / cycle + 1) * cycle - first * cycle;
+    set_schedule(base, cycle, 1, 10_000, 100_000);
+    set_control(1, 1);
+    first = schedule.aligned_cycle(first, executed);
+    add_cycles(current_epoch, first, executed, 1);
+
+    // Stop between the two window sweeps of that cycle, which counts as executed
+    wait_ptp(base + first * cycle - 11_700);
+    set_control(0, 1);
+    executed++;
+
+    // Resume one cycle early, which alignment skips
+    first = executed - 1;
+    base = ((ptp_now() + 10_000 + 3_200 + 8_000) / cycle + 1) * cycle - first * cycle;
+    set_schedule(base, cycle, 1, 10_000, 100_000);
+    set_control(1, 1);
+    first = schedule.aligned_cycle(first, executed);
+    add_cycles(current_epoch, first, executed, 2);
+
+    // Stop after the first window sweep of the second cycle
+    wait_ptp(base + first * cycle - 3_000);
+    set_control(0, 1);
+    wait_ptp(base + (first + 1) * cycle + 6_000);
+    finish_tx(base + (first + 1) * cycle + 4_000, 0);
+    check_snapshot();
+    check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+  endtask
+
   initial begin
     #(0.01);
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "idle", "resets", "review", "timestep", "further", "gating", "queue", "gates",
-                           "listener"})) begin
+                           "listener", "resume"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2575,6 +2666,14 @@ module tb_sugarberry_tsn;
     #(0.02);
     if (test_name == "listener") begin
       test_listener();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "resume") begin
+      test_resume();
       finish_run();
     end
   end

@@ -66,7 +66,8 @@ package tsn_model;
   localparam int STATUS_BAD_INDEX = 2;
   localparam int STATUS_REFUSED   = 3;
 
-  localparam logic [31:0] BLOCK_ID = 32'h53544E31;
+  localparam logic [31:0] BLOCK_ID   = 32'h53544E31;
+  localparam logic [31:0] RATE_RESET = 32'h1000_0000;
 
   // Reset values of every register with one
   function automatic bit reset_value(int index, output logic [31:0] value);
@@ -77,7 +78,7 @@ package tsn_model;
       REG_CYCLE_TIME:       value = 32'd1_000_000;
       REG_LEAD_TIME:        value = 32'd20_000;
       REG_DROP_LIMIT:       value = 32'd100_000;
-      REG_RATE:             value = 32'h1000_0000;
+      REG_RATE:             value = RATE_RESET;
       REG_TIME_COMMAND, REG_SNAPSHOT_LO, REG_SNAPSHOT_HI, REG_STATUS: return 0;
       default:              if (index > REG_RX_FRAMES_1 || (index > REG_STATUS && index < REG_LATE_LAUNCHES)) return 0;
     endcase
@@ -252,6 +253,24 @@ package tsn_model;
   endfunction
 
   // --------------------------------------------------------------------------
+  // PTP clock
+  // --------------------------------------------------------------------------
+
+  // The time keeps a 24-bit fraction and gains RATE (8.24 fixed point) in
+  // every clk_tx cycle. Both functions count from a zero fraction, as after
+  // a time set, and a step moves the whole trajectory.
+  function automatic longint ptp_elapsed(longint cycles, logic [31:0] rate);
+    return (cycles * longint'(rate)) >>> 24;
+  endfunction
+
+  // Fewest cycles after which the time has gained span ns
+  function automatic longint ptp_cycles_to(longint span, logic [31:0] rate);
+    longint scaled = span <<< 24;
+    longint step = longint'(rate);
+    return (scaled >= 0) ? (scaled + step - 1) / step : -((-scaled) / step);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Schedule
   // --------------------------------------------------------------------------
 
@@ -293,6 +312,11 @@ package tsn_model;
 
     function automatic longint cycle_start(longint n);
       return base_time + n * cycle_time;
+    endfunction
+
+    // First cycle from n on whose number agrees with counter x modulo 128
+    function automatic longint aligned_cycle(longint n, longint x);
+      return n + ((x - n) & 127);
     endfunction
 
     function automatic int enabled_count();
