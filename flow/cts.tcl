@@ -18,28 +18,43 @@ set first_corner [lindex $timing_corners 0]
 # ----------------------------------------------------------------------------
 
 # One tree under every clock gate, and the port clocks from their pins
-set tree_nets {}
+set regional_nets {}
+set gated_nets {}
+set port_nets {}
 foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-        lappend tree_nets [$net getName]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    if {[regexp {^u_gate_[ga][1-4][./]} [$inst getName]]} {
+        lappend regional_nets [$net getName]
+    } else {
+        lappend gated_nets [$net getName]
     }
 }
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
         set name [get_name $port]
         if {$name ne "clk_core"} {
-            lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+            lappend port_nets [[[$block findBTerm $name] getNet] getName]
         }
     }
 }
-puts "Tree roots: [llength $tree_nets]"
+puts "Tree roots: [llength $regional_nets] regional, [llength $gated_nets] inferred gates, [llength $port_nets] ports"
 
+# Inferred gates first, so that the trees above them balance their branches.
+# Each call builds only the nets that it is given and keeps the trees of the
+# calls before it. Built in one call with their gates, the port clocks put
+# their own flops, the port registers among them, up to 1.0 ns ahead of the
+# gated flops and their mean arrival.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -no_inverters
+clock_tree_synthesis -clk_nets $gated_nets -max_skew $tree_skew -no_inverters
+clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew -no_inverters \
+    -buf_list $regional_tree_buffers -max_slew $regional_tree_slew
+clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters
 report_cts
 
 # ----------------------------------------------------------------------------
@@ -47,7 +62,7 @@ report_cts
 # ----------------------------------------------------------------------------
 
 # Mean rising arrival at the flops under a gate, from a sample of its
-# sinks; the subtree's own buffers are walked through.
+# sinks; the subtree's own buffers and inferred gates are walked through.
 proc gate_sinks {unit} {
     set pins {}
     set nets [list [[[[ord::get_db_block] findInst "$unit.$::gate_cell_name"] findITerm GCLK] getNet]]
@@ -63,8 +78,12 @@ proc gate_sinks {unit} {
             if {$output eq "NULL"} {
                 set output [$inst findITerm Y]
             }
-            if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            set term [[$iterm getMTerm] getName]
+            set gated [$inst findITerm GCLK]
+            if {$term eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]
+            } elseif {$term eq "CLK" && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
+                lappend nets [$gated getNet]
             } else {
                 lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
             }
@@ -189,6 +208,66 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+
+# ----------------------------------------------------------------------------
+# Port registers of the port clocks
+# ----------------------------------------------------------------------------
+
+# The port budgets count from each clock's mean arrival, so the port
+# registers' distance from it is reported here; sign-off holds it.
+proc clock_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+# Registers of the clock on paths from data inputs or to outputs
+proc port_registers {clock} {
+    set clocked [dict create]
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set clocked [get_full_name $cell] 1
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp $::port_register_skip [get_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp $::port_register_skip [get_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set found [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                        [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        set name [get_full_name $cell]
+        if {[dict exists $clocked $name]} {
+            dict set found $name 1
+        }
+    }
+    dict keys $found
+}
+
+estimate_parasitics -placement
+foreach clock $port_clocks {
+    set mean [clock_mean $clock]
+    set earliest 0.0
+    set latest 0.0
+    set registers [port_registers $clock]
+    foreach name $registers {
+        set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+        set earliest [expr {min($earliest, $offset)}]
+        set latest [expr {max($latest, $offset)}]
+    }
+    puts [format "Port registers of %s: %d, mean arrival %.3f ns, from %+.3f to %+.3f ns of it" \
+        $clock [llength $registers] $mean $earliest $latest]
+}
 
 detailed_placement
 estimate_parasitics -placement
