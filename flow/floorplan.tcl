@@ -40,6 +40,12 @@ set row_height  [microns [$site getHeight]]
 set core_area   [expr {($cell_area + $macro_area) / $utilisation}]
 set core_width  [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+
+# The outline fixed at RTL freeze replaces the estimate
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+    set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+}
 set core_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
 set core_y0 [expr {$row_height * ceil($core_margin / $row_height)}]
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -90,6 +90,10 @@ set macro_pitch_y 6.9
 set macro_top_offset 0.8
 set flush_limit   14.0
 
+# Core outline in um, fixed at RTL freeze: the estimate from the frozen
+# netlist at the utilisation and aspect ratio above
+set core_size     {2896.16 1931.20}
+
 # Macro rows, west to east
 # The north row leaves a wider channel between the history and the stream
 # tables, so that the schedule region reaches the stream tables' read ports.
