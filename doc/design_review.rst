@@ -19,8 +19,7 @@ named as in the testbench (``workload``, ``idle``, ``resets``, ``review``,
 ``timestep``, ``further``, ``gating``); the launch-latency assertion holds in
 every run. Flow items are the trunk report, the floorplan check and the
 idle-power script. Every bench run named here passed on the RTL of commit
-9fda0de. The trunk report, the idle-power script and the placed slew report
-are not built yet, so R1, R2 (power), R10 (slew) and R11 are open there.
+9fda0de. Section 3 gives what the routed layouts showed of R1, R2 and R11.
 
 The findings on the architecture as first planned are listed below.
 
@@ -206,3 +205,57 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
      - ``further`` run (segment counts 1 to 6; the DMA model fails on any
        extra or missing request); a count that does not match the frame is
        not yet run
+
+3 Findings from layout
+======================
+
+The routed layouts found the cases below. Figures are at ss_100C_1v60
+unless stated, from the trunk report and the idle-power script on the
+final layout of the run named.
+
+.. list-table:: Findings from layout
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - With an empty schedule the window timer's 490 flops on the always-on
+       branch, about 900 port-clock flops and the trees to them kept their
+       clocks: 14.47 of 61.20 mW (23.6%) at idle on run r09.
+     - high
+     - The window timer holds every register while idle, behind one enable,
+       and the snapshot copy loads once per handshake, both behind gates
+       that synthesis infers on ``clk_a1``. The executors' previous time
+       loads its upper bits only on a change, and the PTP fraction only
+       while it moves. Still open: 13.75 of 58.97 mW (23.3%) on run r10.
+       The port clocks' own trees take 5.3 mW of it and the 683 inferred
+       gates 1.4 mW, so the remaining fix is a coarse gate for each port's
+       logic, with enables that do not read a crossing FIFO's peer chain.
+     - idle-power script on the final netlist; ``idle`` and ``resume`` runs
+   * - R19
+     - The G1 subtree spans 5,525 flops over 820 x 775 um. At ss each level
+       of clock buffer takes 0.3 to 0.5 ns, so the subtree needs about
+       2.3 ns against the plan's 1.4 ns, and the trunk to the G1 gate takes
+       1.6 ns and the gate 0.45 ns. Insertion was 5.36 ns on run r09.
+     - high
+     - The regional subtrees are built from ``clkbuf_8`` and ``clkbuf_16``
+       at a slew aim of 0.2 ns, five levels under G1: 4.69 ns on run r10,
+       still over the 3.5 ns limit at ss (met at tt and ff). A second gate
+       for G1 would not shorten its deepest branch. Open.
+     - trunk report (insertion per region and corner)
+   * - R20
+     - Built in one call with their inferred gates, the port clocks' trees
+       put their ungated flops up to 1.0 ns ahead of the gated ones, and
+       159 port registers lay more than 0.5 ns from their clock's mean
+       arrival, from which the port budgets count (run r09).
+     - high
+     - The inferred gates' trees are built first, then the regional
+       subtrees, then the port clocks, so that each tree balances the
+       branches below it. Port registers lie within 0.12 ns of the mean on
+       run r10. The port clocks' trees then take 5.3 mW at idle, against
+       3.8 mW on run r09.
+     - sign-off clock check (port registers); the tree stage's port report
