@@ -86,6 +86,60 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Two-flop synchronisers of Gray pointers and counts, the snapshot
+# handshake and the gate-list bank bits
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_event_fifo0.rd_gray", "u_event_fifo0.wr_gray", "u_event_fifo1.rd_gray", "u_event_fifo1.wr_gray",
+    "u_record_fifo0.rd_gray", "u_record_fifo0.wr_gray", "u_record_fifo1.rd_gray", "u_record_fifo1.wr_gray",
+    "u_rx_fifo0.rd_gray", "u_rx_fifo0.wr_gray", "u_rx_fifo1.rd_gray", "u_rx_fifo1.wr_gray",
+    "u_txcmd_fifo.rd_gray", "u_txcmd_fifo.wr_gray",
+    "u_tx_port0.free_gray", "u_tx_port1.free_gray",
+    "u_rx_port0.overflow_gray", "u_rx_port1.overflow_gray",
+    "u_rx_port0.config_drop_gray", "u_rx_port1.config_drop_gray",
+    "u_gcl_port0.operating_bank", "u_gcl_port1.operating_bank",
+    "u_time_sync.request", "u_time_sync.acknowledge"
+]
+reason = "Gray-coded FIFO pointers and counts, the snapshot request and acknowledge, and the operating bank, each sampled by a two-flop synchroniser"
+
+# Raw resets reach only the reset synchronisers of their domain
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_tx_n", "rst_rx0_n", "rst_rx1_n"]
+to     = [
+    "u_reset_core.stage1", "u_reset_core.stage2", "u_reset_tx.stage1", "u_reset_tx.stage2",
+    "u_reset_rx0.stage1", "u_reset_rx0.stage2", "u_reset_rx1.stage1", "u_reset_rx1.stage2"
+]
+reason = "asynchronous reset inputs, asserted at once and released through two flops in each domain"
+
+# A synchronised reset clears the other side's alive chain of each crossing
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset_core.stage2", "u_reset_tx.stage2", "u_reset_rx0.stage2", "u_reset_rx1.stage2"]
+reason = "each side's reset clears the peer-alive chain on the other side of its crossings, which is released through two flops there"
+
+# Words read only once a synchronised pointer or handshake says they are held
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_rx_fifo0.mem", "u_rx_fifo1.mem", "u_txcmd_fifo.mem",
+    "u_record_fifo0.mem", "u_record_fifo1.mem", "u_event_fifo0.mem", "u_event_fifo1.mem"
+]
+reason = "FIFO words, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_time_sync.held"]
+to     = ["u_time_sync.core_time", "u_time_sync.time_epoch"]
+reason = "time snapshot, held on clk_tx and copied only after the synchronised request and acknowledge"
+
+# ----------------------------------------------------------------------------
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
