@@ -196,10 +196,11 @@ signoff: final feed-points
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff || status=1; \
 	$(MAKE) trunk-report || status=1; \
-	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/final.v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
 	$(MAKE) idle-power POWER_STAGE=final || status=1; \
+	$(MAKE) utilisation || status=1; \
 	exit $$status
 
 ci:

@@ -40,6 +40,8 @@ step four_state  make four-state
 step four_state_fails_on_bad_input make four-state-bad-case
 step gated_share make gated-share
 step gated_share_fails_on_bad_input make gated-share-bad-case
+step utilisation make utilisation UTILISATION_DEF=build/sugarberry_tsn/scan_stitch/scan_stitch.def
+step utilisation_fails_on_bad_input make utilisation-bad-case UTILISATION_DEF=build/sugarberry_tsn/scan_stitch/scan_stitch.def
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -103,3 +103,29 @@ gated-share-bad-case: $(BUILD)/detail_place/detail_place.odb
 	    echo "The gated share check passed with the gates' roles swapped"; exit 1; \
 	fi
 	@grep "^Gated share FAIL" $(OWN_BUILD)/gated_share_bad/check.log
+
+# ----------------------------------------------------------------------------
+# Outline and utilisation
+# ----------------------------------------------------------------------------
+
+UTILISATION_DEF      ?= $(BUILD)/final/final.def
+UTILISATION_BAD_CASE := tests/cases/utilisation_bad
+
+.PHONY: utilisation utilisation-bad-case
+
+utilisation: $(UTILISATION_DEF)
+	@mkdir -p $(OWN_BUILD)/utilisation
+	@UTILISATION_DEF=$(UTILISATION_DEF) $(ROUTER) scripts/utilisation.tcl > $(OWN_BUILD)/utilisation/check.log 2>&1; \
+	status=$$?; grep "^Utilisation" $(OWN_BUILD)/utilisation/check.log; exit $$status
+
+# A smaller frozen outline and a lower limit must both fail on the same layout
+utilisation-bad-case: $(UTILISATION_DEF)
+	@mkdir -p $(OWN_BUILD)/utilisation_bad
+	@if UTILISATION_DEF=$(UTILISATION_DEF) FLOW_SETTINGS=$(UTILISATION_BAD_CASE)/settings.tcl \
+	    $(ROUTER) scripts/utilisation.tcl > $(OWN_BUILD)/utilisation_bad/check.log 2>&1; then \
+	    echo "The utilisation check passed a layout off its outline and over its limit"; exit 1; \
+	fi
+	@for rule in core_x1 die_y1 "of the core is used"; do \
+	    grep -q "^Utilisation FAIL.*$$rule" $(OWN_BUILD)/utilisation_bad/check.log || { echo "Missed: $$rule"; exit 1; }; \
+	done
+	@grep "^Utilisation FAIL" $(OWN_BUILD)/utilisation_bad/check.log
