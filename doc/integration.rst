@@ -54,8 +54,9 @@ West pins lie within the height of the logic band, from y = 477 to
 y = 1,473 um above the die's south edge. Because the budgets count from the
 mean arrival at the block's registers, the SoC must balance its own clock
 tree to the block's insertion delay, which is given for each clock in the
-trunk report and the Liberty view. The target for ``clk_core`` is at most 3.5 ns. The first clock tree
-reached about 5.2 ns, so this figure is not final.
+trunk report and the Liberty view. The target for ``clk_core`` is at most
+3.5 ns. The final layout of run r11 reaches 4.69 ns at ss (2.56 ns at tt and
+1.67 ns at ff), so this figure is not final.
 
 3 Clocks
 ========

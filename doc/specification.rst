@@ -15,9 +15,9 @@ Gigabit TSN ports. It sits between the DMA engine of the SoC (west edge) and
 two Gigabit MAC clients (east edge). The block is one flat level,
 ``sugarberry_tsn``, built in sky130hd with eight sky130 SRAM macros and signed
 off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). At
-``QUEUE_DEPTH`` 48 it holds 71,007 cells, 17,766 of them registers, which is
-about 1.9 times the plan's estimate of 37,000 (Queue depth after the first
-synthesis, section 3). A flat level is used because the single-cycle queue
+``QUEUE_DEPTH`` 48 the frozen RTL holds 72,254 cells, 17,777 of them
+registers, which is about 1.95 times the plan's estimate of 37,000 (Queue
+depth after the first synthesis, section 3). A flat level is used because the single-cycle queue
 insertion and the regional clock gates must be timed together with the clock
 trunk.
 
@@ -727,8 +727,10 @@ Idle. With every stream disabled and no traffic, all four gates are closed.
 Standard-cell power in that state, with all four clocks running and the
 shortest window, must be at most 15% of the power at full load. The placed
 design uses 6.39 mW at idle against 45.24 mW at full load (14.1%, ``make
-idle-power``, tt, estimated wires). The routed design, whose clock trees add
-to the idle power, has not been measured with these gates yet.
+idle-power``, tt, estimated wires), but the final netlist, whose clock trees
+run at idle too, uses 13.75 mW against 58.97 mW (23.3%), so this limit is not
+met. The port clocks' own trees take 5.3 mW of the idle power and the
+inferred gates 1.4 mW.
 
 11 Clock distribution
 =====================
@@ -763,27 +765,28 @@ long, about 1.7 ns against its 1.4 ns share (estimate from the plan).
 
 The trunk report gives each region's insertion delay and skew, the domain's
 maximum minus minimum arrival, every port register's distance from the mean,
-and each gate's enable slack. The first tree (run r03) is summarised in the
-table below, from the trunk report at ss in ``func``.
+and each gate's enable slack. The final layout of run r11 is summarised in
+the table below, from the trunk report at ss in ``func``. Arrivals are taken
+midway between the early and the late edge.
 
-.. table:: First clock tree, run r03
+.. table:: Clock tree of run r11
 
    ====================================  ====================  ====================
-   Figure                                Limit                 Run r03
+   Figure                                Limit                 Run r11
    ====================================  ====================  ====================
-   trunk arrival at the G4 and G3 taps   --                    0.85 to 0.94 ns
-   trunk arrival at the G2 and G1 taps   1.4 ns (budget)       1.36 to 1.50 ns
-   insertion at the flops                3.5 ns                about 5.2 ns
-   skew within a region                  0.5 ns                0.25 ns
-   skew across the domain                0.7 ns                0.247 ns
-   branch means from the domain mean     0.1 ns                -0.133 to +0.070 ns
+   insertion at the flops (max)          3.5 ns                4.693 ns
+   skew within a region                  0.5 ns                0.254 ns (G3)
+   skew across the domain                0.7 ns                0.279 ns
+   branch means from the domain mean     0.1 ns                -0.142 to +0.046 ns
+   port registers from the mean          0.5 ns                0.163 ns
+   gate-enable slack                     0 ns                  6.792 ns (G1)
+   clock-path slew                       1.0 ns                0.471 ns
    ====================================  ====================  ====================
 
-The trunk and the gates stay within their budget, but the subtrees do not,
-because each region's flops were spread over the die once the placement
-regions were dropped before repair. Two branches (the G1 always-on branch and
-the gated G2 branch) lie 0.133 and 0.101 ns from the domain mean. The
-port-register, gate-enable and slew sections of the report have not run yet.
+Insertion is met at tt (2.557 ns) and ff (1.671 ns) but not at ss. The G4
+region's mean lies 0.140 ns before the domain mean, over the 0.1 ns window
+of section 14.9, because the taps are balanced on estimated wires before
+routing. Every skew limit is met.
 
 12 Floorplan
 ============
@@ -999,25 +1002,25 @@ high, so it can exceed the ceiling by one beat's share.
 14.8 Clock trunk
 ----------------
 
-The insertion budget at ss is below, with the first tree's figures beside
-it.
+The insertion budget at ss is below, with the late arrivals of run r11
+beside it (at a queue flop of G1, the latest branch).
 
 .. table:: clk_core insertion budget
 
    ==================================  ========  ===============
-   Stage                               Budget    Run r03
+   Stage                               Budget    Run r11
    ==================================  ========  ===============
-   trunk to the furthest tap (G1)      1.4 ns    1.50 ns
-   regional gate                       0.4 ns    about 0.5 ns
-   subtree                             1.4 ns    about 3.2 ns
-   total                               3.2 ns    about 5.2 ns
+   trunk to the furthest tap (G1)      1.4 ns    1.80 ns
+   regional gate                       0.4 ns    0.57 ns
+   subtree                             1.4 ns    2.53 ns
+   total                               3.2 ns    4.90 ns
    limit                               3.5 ns    3.5 ns
    ==================================  ========  ===============
 
-The budget leaves 0.3 ns of margin. The first tree overruns it in the
-subtrees, which span the die while each region's flops are spread (section
-11). The placement fix of run r04 keeps the regions' registers together and
-is to be judged by the next tree.
+The subtree overruns its budget most. G1 holds 5,525 flops over about
+820 x 775 um, and its subtree of ``clkbuf_8`` and ``clkbuf_16`` cells needs
+five levels at 0.3 to 0.5 ns each at ss. The other regions are delayed at
+their taps to G1's mean arrival, so G1 sets the insertion of the domain.
 
 14.9 Skew allotment
 -------------------
