@@ -28,4 +28,6 @@ worst over the modes and corners that the run timed.
    r07  2026-12-24  reset bypass removed     detailed placement           +0.285    0         0.470      --        --   2,505,934   ``r07_port_clock_gating.rst``
    r08  2026-12-24  bcae099 on r05           whole sign-off               pass      0         pass       --        --   2,520,051   ``r08_first_signoff.rst``
    r09  2026-12-24  3f67533, sign-off fixes  ECO route, extracted         +0.301    0         0.122      770       0    2,505,934   ``r09_signoff_fixes.rst``
+   r10  2026-12-24  4fc6a62, trees rebuilt   whole flow, sign-off slack   +0.596    0         0.154      2,326     0    2,516,279   ``r10_idle_and_trees.rst``
+   r11  2026-12-24  4fc6a62, outline fixed   whole sign-off               pass      0         pass       2,326     0    2,516,279   ``r11_frozen_signoff.rst``
    ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

@@ -12,68 +12,84 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Routed layout, run r05](doc/images/layout_routed.png)
+![Routed layout, run r11](doc/images/layout_routed.png)
 
-The picture is the routed layout of run r05 (flow of commit bcae099 on the
-RTL of ba8b158), drawn by `make picture` (`flow/picture.tcl`) from the final
-DEF: the SRAM rows north and south, the logic band between them, the power
-straps on met4 and met5. The congestion map of its global route is in
-`doc/images/congestion_routed.png`.
+The picture is the routed layout of run r11 (flow of commit ffd22fd on the
+frozen RTL of 4fc6a62), drawn by `make picture-final` (`flow/picture.tcl`)
+from the final DEF: the SRAM rows north and south, the logic band between
+them, the power straps on met4 and met5. The congestion map of its global
+route is in `doc/images/congestion_routed.png`.
+
+## RTL freeze
+
+The RTL is frozen at commit 4fc6a62. The last changes gave the registers
+that ran at idle clean enables, so that synthesis gates their clocks (the
+idle-power report of run r09), and the bench gained the `resume` run for
+the two mutants that the change left uncaught. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The freeze fixes the outline (`core_size` in `flow/settings.tcl`), which
+`make utilisation` checks on the final layout.
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 2,900.76 | 1,936.64 | 5,617,728 |
+| Core | 2,896.16 | 1,931.20 | 5,593,064 |
+
+The frozen netlist (72,254 cells, 2,516,279 um2 with the SRAMs) uses 45.0%
+of the core, and the final layout of run r11 49.9% (standard cells without
+fill, taps and diodes, and the SRAMs).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. The routed figures
-are of run r05, whose RTL (ba8b158) predates the last RTL change
-(3f67533, reset synchronisers without a test-mode bypass); the layout of
-that RTL is not routed yet.
+measured figure, with the run and commit that gave it. Runs r10 and r11
+are the same layout (the rebuild with the outline fixed gave the same DEF
+byte for byte); the whole sign-off run is on r11.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | +0.764 ns setup at ss, +0.091 ns hold at ff, extracted; sign-off slack check passed on this layout | r05, bcae099 | met on r05 |
-| clk_tx, func | 16.0 ns | +0.574 ns setup at ss, extracted | r05, bcae099 | met on r05 |
-| clk_rx0, clk_rx1, func | 15.998 ns | +3.912, +3.582 ns setup at ss, extracted | r05, bcae099 | met on r05 |
-| shift mode, all clocks | 40.0 ns | at least +14.1 ns setup; hold as in func | r05, bcae099 | met on r05 |
-| Placement within 5% of the period | clk_core >= -0.6 ns, ports >= -0.8 ns | -0.099 ns, +1.103 ns (r02); +0.285 ns, +1.358 ns (r07) | r02, r07 | met |
-| Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload`, 9fda0de | met |
-| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, 9fda0de | met |
+| clk_core, func | 12.0 ns, slack >= 0 | worst setup slack +0.596 ns, hold +0.154 ns over every mode and corner (sign-off, extracted) | r11, whole sign-off | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | passed in the same check | r11 | met |
+| shift mode, all clocks | 40.0 ns | passed in the same check | r11 | met |
+| Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload`, sign-off goals of r11 | met |
+| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, sign-off goals of r11 | met |
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, e98b4b3 | met on RTL |
-| Cells | about 37,000 (requirements), 74,000 (locked) | 71,007 at QUEUE_DEPTH 48 (70,002 at r07) | queue-depth synthesis, r07 | see open items |
-| Outline | 1.5:1, 45% starting utilisation | 2,899.84 x 1,933.92 um core, 49.9% after routing (r05) | r02, r05 | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.96 ns at ss (2.69 at tt, 1.77 at ff); skew 0.276 ns in a region, 0.316 ns across the domain; gate-enable slack >= 6.12 ns | `make trunk-report`, r05 | open: insertion at ss |
-| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) on the placed design | `make gated-share`, r07 | met on the placed design |
-| Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,769 flops) | `make scan-shift`, r07 | met on the stitched netlist |
-| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, r07 | met |
-| Coverage | 90% of lines and branches | 97.7% of lines, 95.9% of branches | sign-off coverage, 3f67533 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, 3f67533 | met |
-| Idle power | <= 15% of full load | 17.5% (8.66 of 49.49 mW, tt, placed netlist, estimated wires) | `make idle-power`, r07 | open |
-| Static IR drop | <= 3% per rail | not measured: the final netlist of r05 could not be read | sign-off, r05 | open |
-| Routing and decks | no DRC, no antenna violation, LVS clean | 0 router violations; sign-off antenna, DRC (kit's KLayout deck) and LVS pass | r05, r08 | met on r05 |
-| Sign-off | SIGNOFF PASS | first whole run on r05: 19 checks pass (slack, clocks, DRC, LVS among them); netlist checks, electrical, parasitics and the router check open; see `runs/r08_first_signoff.rst` | r08 | open: SIGNOFF FAIL on stale pending rows, now renewed |
+| Cells | about 37,000 (requirements), 74,000 (locked) | 72,254 at QUEUE_DEPTH 48 by the synthesis report (sign-off counts 72,246) | synthesis of 4fc6a62 | see open items |
+| Outline | 1.5:1, 45% starting utilisation | frozen at 2,896.16 x 1,931.20 um core, 45.0% at synthesis, 49.9% routed | r11, `make utilisation` | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.69 ns at ss (2.56 at tt, 1.67 at ff); skew 0.254 ns in a region, 0.279 ns across the domain; gate-enable slack >= 6.79 ns; clock-path slew <= 0.471 ns | `make trunk-report`, r10 | open: insertion at ss |
+| Port registers of the port clocks | within 0.5 ns of the clock's mean | within 0.12 ns after the tree; sign-off clock check passes | r10, r11 | met |
+| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, r11 final | met |
+| Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,769 flops) | `make scan-shift`, r11 final netlist | met |
+| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, r11 | met |
+| Coverage | 90% of lines and branches | 98.0% of lines, 96.2% of branches | sign-off coverage, 3a52c3e | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, 3a52c3e | met |
+| Idle power | <= 15% of full load | 23.3% (13.75 of 58.97 mW, tt, final netlist, wires estimated from placement) | `make idle-power`, r11 | open |
+| Routing and decks | no DRC, no antenna violation, LVS clean | 0 router violations; sign-off routing, antenna, DRC (kit's KLayout deck, SRAMs as black boxes, density not checked) and LVS pass | r11 | met |
+| Static IR drop | <= 3% per rail | 0.26% VGND, 0.27% VPWR at 102 mW (tt), fed at the 142 met5 strap ends of each rail | sign-off ir, r11 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass in both modes (slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.27%, routing, antenna, DRC, LVS among them); see `runs/r11_frozen_signoff.rst` | r11, ffd22fd | passed; the job is not done while the two targets above are open |
 
 ## State
 
 Closed: the specification, interface description, design review table and
-integration notes; the RTL of every unit at full size; the recovery protocol
-models; the self-checking bench (eleven runs, all passing); constraints for
-`func` and `shift`; synthesis; the floorplan, power grid, scan swap, global
-placement, location stitching of eight scan chains, detailed placement, the
-clock trunk and trees, routing and GDS, with routed timing met in both modes
-at ss and ff; equivalence of the
-stitched netlist with the RTL; coverage; the scan shift simulation, the
-four-state simulation and the gated share; and the landing checks in CI.
+integration notes; the RTL of every unit at full size, now frozen; the
+recovery protocol models; the self-checking bench (twelve runs, all
+passing); constraints for `func` and `shift`; synthesis; the floorplan,
+power grid, scan swap, global placement, location stitching of eight scan
+chains, detailed placement, the clock trunk and trees, routing and GDS,
+with timing met in both modes at every corner; equivalence of the
+stitched and of the final netlist; coverage; the scan shift simulation on
+the final netlist, the four-state simulation, the gated share and the
+utilisation of the outline; and the landing checks in CI.
 
-Open: clock insertion (4.96 ns on r05, 5.36 ns on r09, against 3.5 ns at
-ss), idle power (17.5% against 15%), the sign-off items listed in
-`signoff/pending`, and RTL freeze. Run r09 rebuilt the layout of the latest
-RTL (3f67533) with the faults of the first sign-off run fixed (a legal final
-netlist, the scan_en tree and port buffers, the trunk nets' parasitics):
-timing meets in both modes at ss and ff (worst setup +0.301 ns, hold
-+0.122 ns), and sign-off's structure and parasitics checks pass on it, but
-one clk_core tree buffer still breaks slew and capacitance, and the whole
-sign-off has not been run on it.
-`signoff/pending` lists every open sign-off item with its figure. The design
-is not signed off.
+Open: clock insertion (4.69 ns against 3.5 ns at ss, design review R19),
+idle power (23.3% against 15%, design review R18) and the cell count
+against the requirements' estimate, each a row of `signoff/pending` under
+the project's own key. The whole sign-off of run r11 passes (SIGNOFF PASS),
+so no sign-off check stands in that list. The requirements call the job done when
+sign-off passes with the trunk and idle-power targets met, which is not
+the case yet. The figures above come from runs r10 and r11 at commits
+e15fb8d to ffd22fd.
 
 ## Building and testing
 
@@ -83,12 +99,22 @@ design, bench, coverage and mutants), runs the flow through global placement and
 stitching, checks the placed design against the floorplan and scan targets
 (and shows that check failing on a bad case), proves the stitched netlist
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
-scan shift, four-state and gated-share checks, each also on a bad case that
-it must fail. It ends with a line `N passed, N failed`. A clean run took
-16 minutes here.
+scan shift, four-state, gated-share and utilisation checks, each also on a
+bad case that it must fail. It ends with a line `N passed, N failed`. A
+clean run took 13 minutes here (15 passed, commit f501c17).
+
+`make signoff` rebuilds every result from synthesis to GDS (`make final`,
+about 20 minutes at four threads), writes the feed points of the power
+check from the final DEF, runs the whole sign-off and then the project's
+own checks on the final layout: the trunk report at every corner and mode,
+the scan shift simulation of the final netlist, the four-state simulation,
+the gated share, idle power and the utilisation of the outline. The whole
+sign-off took about 70 minutes and 30 GB here; run nothing else beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
-detailed placement, with timing per mode), `make picture`, `make bench`,
+detailed placement, with timing per mode), `make final` (to the GDS and the
+final DEF and netlist), `make trunk-report`, `make idle-power`,
+`make picture-final`, `make picture`, `make bench`,
 `make model` (the recovery protocol models, outside CI), `make docs`.
 Results go to `build/`, which may be a link to a cache folder.
 
