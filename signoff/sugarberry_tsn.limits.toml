@@ -83,3 +83,8 @@ min    = 2600
 [[goal]]
 figure = "bench_host_rx_mbps"
 min    = 2600
+
+# Outline fixed at RTL freeze: die 2,900.76 x 1,936.64 um, core 2,896.16 x 1,931.20 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5617800
