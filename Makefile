@@ -189,17 +189,19 @@ feed-points: final
 	python3 scripts/feed_points.py $(BUILD)/final/final.def signoff/$(TOP).toml
 
 # Whole sign-off: every level rebuilt to GDS, then the command and the
-# project's own scripts on the final layout
+# project's own scripts on the final layout. Idle power reads the typical
+# extraction of the routed wires.
 # Each step runs even when an earlier one failed, and the target fails
-# if any did.
+# if any did. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: final feed-points
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) trunk-report || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/final.v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
-	$(MAKE) idle-power POWER_STAGE=final || status=1; \
+	$(MAKE) idle-power POWER_STAGE=final POWER_SPEF=$(BUILD)/$(FINAL_FROM)/tt_025C_1v80.spef || status=1; \
 	$(MAKE) utilisation || status=1; \
 	exit $$status
 
