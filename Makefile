@@ -22,7 +22,7 @@ PLACED_DEF   ?= $(BUILD)/scan_stitch/scan_stitch.def
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
-        check-floorplan-bad-case picture queue-depth signoff-function bench model docs feed-points signoff ci FORCE
+        check-floorplan-bad-case picture queue-depth unit-size signoff-function bench model docs feed-points signoff ci FORCE
 
 all: place
 
@@ -70,6 +70,11 @@ queue-depth: $(BUILD)/views/views.done
 	    $(SYNTHESIS) $(SYNTH_SCRIPT) $(BUILD)/depth$$depth $$depth $(RTL_FILES) > $(BUILD)/depth$$depth/synth.log 2>&1 || exit 1; \
 	    echo "QUEUE_DEPTH $$depth: $$(awk '/^cells/ {print $$2}' $(BUILD)/depth$$depth/results.txt) cells"; \
 	done
+
+# Cells and flops by unit, written into the specification
+unit-size: $(BUILD)/synth/synth.v
+	python3 scripts/unit_size.py --queue-depth $(QUEUE_DEPTH) $(BUILD)/synth/synth.v \
+	    $(BUILD)/synth/results.txt $(BUILD)/synth/cells.txt doc/unit_size.rst
 
 # ----------------------------------------------------------------------------
 # Layout stages

@@ -16,10 +16,10 @@ two Gigabit MAC clients (east edge). The block is one flat level,
 ``sugarberry_tsn``, built in sky130hd with eight sky130 SRAM macros and signed
 off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). At
 ``QUEUE_DEPTH`` 48 the frozen RTL holds 72,254 cells, 17,777 of them
-registers, which is about 1.95 times the plan's estimate of 37,000 (Queue
-depth after the first synthesis, section 3). A flat level is used because the single-cycle queue
-insertion and the regional clock gates must be timed together with the clock
-trunk.
+registers, which is about 1.95 times the plan's estimate of 37,000 and
+within the locked limit of 74,000 (section 1.4). A flat level is used
+because the single-cycle queue insertion and the regional clock gates must
+be timed together with the clock trunk.
 
 The ports, packets, registers and tables seen from outside are given in the
 Sugarberry-TSN interface description.
@@ -124,6 +124,48 @@ at most 132 ns old. The rest of this document takes 150 ns as the bound on
 its age. After a reset of either side,
 ``time_valid`` is low until one complete handshake has passed, because the
 held word may predate the reset.
+
+1.4 Size
+--------
+
+The size of each unit is measured on the synthesis netlist, in which every
+cell carries the instance path of its unit. ``scripts/unit_size.py`` (``make
+unit-size``) counts the cells by path, checks that the rows add up to the
+cell and register totals of the synthesis report and that each crossing FIFO
+holds the flops of its shape, and writes the tables below. Logic that
+synthesis optimises across a unit border is grouped into one of the units it
+joins. What is left in the top level (border logic, the ``test_mode``
+buffers and two tie cells) has its own row. The ``tsn_sync`` instances are
+taken out of their parent units. The flops are counted before the scan swap,
+which replaces a flop by its scan twin in the layout and so adds area but no
+cells.
+
+.. include:: unit_size.rst
+
+Against the estimate. The netlist holds 72,254 cells against the estimate of
+about 37,000. Four causes account for most of the difference.
+
+- The launch queue takes 20,117 cells (27.8%). Its insertion completes in one
+  cycle (section 4), so each of the 48 positions has its own 64-bit
+  comparator against the broadcast entry and a select of hold, shift or new
+  entry on each of its 94 bits, about 420 cells a position.
+- Storage is kept in flops. The queue and the crossing FIFOs hold 8,862 of the
+  17,777 flops as storage (4,518 and 4,344), and the two receive FIFOs with
+  their read selects take 9,583 cells.
+- The ``clk_tx`` units work on the 64-bit PTP time in every cycle. Each
+  transmit port subtracts the launch time of each of its four staged records
+  from the PTP time, compares the difference with ``DROP_LIMIT`` and orders
+  the records by launch time. Each gate-list executor compares the time with
+  its due and previous times, sums due times and divides after a restart,
+  and the window timer divides the time since ``BASE_TIME``. Together with
+  the PTP clock these units take 21,364 cells (29.6%).
+- Registers keep their names, polarity and count, so that the sign-off
+  comparison with the RTL pairs every flop. A synthesis of the same RTL
+  without these settings gave 70,495 cells and 17,535 registers, so they
+  cost 1,759 cells (2.4%) and 242 registers.
+
+Everything outside the queue comes to 52,137 cells, which alone exceeds the
+estimate.
 
 2 Clocks, resets and modes
 ==========================
@@ -899,8 +941,8 @@ At 1.5:1 the width is the square root of 1.5 x 5.606 mm2, 2.900 mm, and the
 height is 1.933 mm. Rounded to whole sites and rows, the core is 2,899.84 x
 1,933.92 um (5.608 mm2). The plan estimated 450,000 um2 of cells and a core
 of 2,690 x 1,795 um. The cells take 1.8 times that, because the units outside
-the queue alone come to about 51,000 cells. After repair and legalisation in
-run r02 the utilisation was 51.6%.
+the queue alone come to about 52,000 cells (section 1.4). After repair and
+legalisation in run r02 the utilisation was 51.6%.
 
 The south row needs 120 + 2 x 683.1 + 2 x 479.78 + 3 x 60 = 2,625.8 um,
 which leaves 274 um east of ``u_gcl1``. The south macros' top edges sit at
@@ -976,6 +1018,23 @@ The depths of the crossings are derived below.
    events              4        One event per record, and a port frees a record only while
                                 its event register is free, so the FIFO never overflows.
    ==================  =======  =============================================================
+
+Each entry carries one whole transfer, so the writer pushes once per
+transfer. The widths follow the types of ``tsn_pkg`` as below, and the
+measured flops of each FIFO are given in section 1.4.
+
+.. table:: Crossing FIFO widths
+
+   ==========  =====  =============================================================
+   FIFO        Width  Fields (bits)
+   ==========  =====  =============================================================
+   receive     100    data 64, keep 8, start, end, error, R-tag flag, stream 8,
+                      sequence number 16
+   records     106    epoch 2, launch time 64, sequence number 16, class 3,
+                      R-tag flag, length 11, start word 9
+   commands    70     code 4, epoch 2, data 64
+   events      2      sent, dropped or flushed
+   ==========  =====  =============================================================
 
 14.6 Staging buffer
 -------------------

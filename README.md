@@ -55,7 +55,7 @@ byte for byte); the whole sign-off run is on r11.
 | Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload`, sign-off goals of r11 | met |
 | Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, sign-off goals of r11 | met |
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, e98b4b3 | met on RTL |
-| Cells | about 37,000 (requirements), 74,000 (locked) | 72,254 at QUEUE_DEPTH 48 by the synthesis report (sign-off counts 72,246) | synthesis of 4fc6a62 | see open items |
+| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 72,254 at QUEUE_DEPTH 48 by the synthesis report (sign-off counts 72,246), 1.95 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 4fc6a62, `make unit-size` | met (locked limit) |
 | Outline | 1.5:1, 45% starting utilisation | frozen at 2,896.16 x 1,931.20 um core, 45.0% at synthesis, 49.9% routed | r11, `make utilisation` | met |
 | clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.69 ns at ss (2.56 at tt, 1.67 at ff); skew 0.254 ns in a region, 0.279 ns across the domain; gate-enable slack >= 6.79 ns; clock-path slew <= 0.471 ns | `make trunk-report`, r10 | open: insertion at ss |
 | Port registers of the port clocks | within 0.5 ns of the clock's mean | within 0.12 ns after the tree; sign-off clock check passes | r10, r11 | met |
@@ -82,11 +82,13 @@ stitched and of the final netlist; coverage; the scan shift simulation on
 the final netlist, the four-state simulation, the gated share and the
 utilisation of the outline; and the landing checks in CI.
 
-Open: clock insertion (4.69 ns against 3.5 ns at ss, design review R19),
-idle power (23.3% against 15%, design review R18) and the cell count
-against the requirements' estimate, each a row of `signoff/pending` under
-the project's own key. The whole sign-off of run r11 passes (SIGNOFF PASS),
-so no sign-off check stands in that list. The requirements call the job done when
+Open: clock insertion (4.69 ns against 3.5 ns at ss, design review R19)
+and idle power (23.3% against 15%, design review R18), each a row of
+`signoff/pending` under the project's own key. The cell count is within the
+locked limit, and the Sugarberry-TSN specification, section 1.4, gives it
+by unit with the reasons it exceeds the requirements' estimate. The whole
+sign-off of run r11 passes (SIGNOFF PASS), so no sign-off check stands in
+that list. The requirements call the job done when
 sign-off passes with the trunk and idle-power targets met, which is not
 the case yet. The figures above come from runs r10 and r11 at commits
 e15fb8d to ffd22fd.
@@ -114,7 +116,9 @@ sign-off took about 70 minutes and 30 GB here; run nothing else beside it.
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
 final DEF and netlist), `make trunk-report`, `make idle-power`,
-`make picture-final`, `make picture`, `make bench`,
+`make picture-final`, `make picture`, `make bench`, `make unit-size`
+(cells and flops by unit from the synthesis netlist, written into
+`doc/unit_size.rst`),
 `make model` (the recovery protocol models, outside CI), `make docs`.
 Results go to `build/`, which may be a link to a cache folder.
 
