@@ -195,7 +195,9 @@ module tb_sugarberry_tsn;
   always @(posedge clk_rx0) rx_edge[0] <= rx_edge[0] + 1;
   always @(posedge clk_rx1) rx_edge[1] <= rx_edge[1] + 1;
 
+  // The resets run holds every reset sweep and needs the longer limit
   initial begin
+    if ($test$plusargs("test=resets")) watchdog_ns = 800_000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     finish_run();
@@ -1043,6 +1045,7 @@ module tb_sugarberry_tsn;
     bit       overflow;
     int       outcome;
     bit       outcome_tuser;
+    int       outcome_bytes;
     realtime  outcome_time;
     realtime  host_time[$];
   endclass
@@ -1275,6 +1278,7 @@ module tb_sugarberry_tsn;
         position++;
         expected = rx_delivered(item.data);
         item.outcome_tuser = frame.tuser;
+        item.outcome_bytes = frame.data.size();
         item.outcome_time  = frame.end_time;
         item.host_time     = frame.beat_time;
         if (first_difference(frame.data, expected) < 0) begin
@@ -2013,7 +2017,34 @@ module tb_sugarberry_tsn;
   // resets
   // ------------------------------------------------------------------------
 
+  // Requirement                               Part of the resets run and its check
+  // ----------------------------------------  -------------------------------------------------------
+  // Each reset alone, in mid-traffic           rst_rxN_n in mid-frame: the frame is lost or ends with
+  //                                            tuser; rst_tx_n during a frame: the frame is cut; core
+  //                                            reset with both ports busy: tables and registers at
+  //                                            reset values, no launch from stale enables
+  // No port accepts a transfer in reset        monitors on every edge of a reset: s_axis_tx_tready,
+  //                                            m_axis_rx_tvalid, dma_req_valid low in a core reset and
+  //                                            tready through initialisation, macN_tx_tvalid low in a
+  //                                            clk_tx reset; STATUS bit 1 reads 0 during a clk_tx reset
+  // Access in the first cycle after a reset    core_first_cycle (host beat and configuration offered
+  //                                            at once, taken only after 256 cycles), tx_first_cycle
+  //                                            (time set at release is lost or applied, epoch changes),
+  //                                            rx_first_cycles (frame from edge 1 dropped whole, from
+  //                                            edge 3 taken whole), launch due as rst_tx_n ends is not
+  //                                            sent and counts in TX_FLUSHED
+  // Minimum length (128 ns), alone             every pulse_reset of this run
+  // Minimum length, together                   all four at once, and in random_resets
+  // From a random start state                  random_resets: reset and time drawn from the seed
+  // In each cycle of a transfer between clocks sweeps of rst_rx0_n over a frame end, rst_tx_n and the
+  //                                            core reset over a time set, and snapshot_sweep over
+  //                                            every edge of the snapshot handshake on both sides
+
+  realtime reset_assert_time;
+  realtime reset_release_time;
+
   task automatic pulse_reset(int which, realtime length);
+    reset_assert_time = $realtime;
     case (which)
       0: rst_core_n = 1'b0;
       1: rst_tx_n   = 1'b0;
@@ -2031,15 +2062,20 @@ module tb_sugarberry_tsn;
     rst_tx_n   = 1'b1;
     rst_rx0_n  = 1'b1;
     rst_rx1_n  = 1'b1;
+    reset_release_time = $realtime;
   endtask
 
   // After a core reset the block starts again from its reset values
-  task automatic after_core_reset();
+  task automatic forget_core_state();
     reset_shadow();
     recovery = new;
     recovery_enabled = 1;
     foreach (progress_open[i]) progress_open[i] = 0;
     awaiting.delete();
+  endtask
+
+  task automatic after_core_reset();
+    forget_core_state();
     wait_ready();
   endtask
 
@@ -2051,12 +2087,169 @@ module tb_sugarberry_tsn;
     value = {packet.read_data[1], packet.read_data[0]};
   endtask
 
+  task automatic read_status(output logic [31:0] value);
+    read_register(REG_STATUS, value);
+  endtask
+
+  // MAC receive beat in the first cycles after a receive reset
+  // A frame that starts while the synchroniser still holds the port in
+  // reset is dropped whole, and from the third edge it is taken whole.
+  task automatic rx_first_cycles(int port);
+    rx_item  item;
+    realtime period = rx_period[port];
+    for (int first_edge = 1; first_edge <= 4; first_edge++) begin
+      wait_rx_drained();
+      pulse_reset(2 + port, 128.0);
+      if (port == 0) repeat (first_edge - 1) @(posedge clk_rx0);
+      else           repeat (first_edge - 1) @(posedge clk_rx1);
+      #0.1;
+      item = rx_send(port, RX_VLAN, 14, 0, 90 + first_edge, 1'b0, 0);
+      while (item.start_time == 0) @(posedge clk_core);
+      expect_true($sformatf("port %0d: frame meant for edge %0d after release starts %0.3f ns after it", port,
+                            first_edge, item.start_time - reset_release_time),
+                  item.start_time > reset_release_time + (first_edge - 1) * period &&
+                  item.start_time <= reset_release_time + first_edge * period);
+      wait_rx_drained();
+      item.disturbed = (first_edge <= 2);
+      rx_check();
+      if (first_edge == 1)
+        expect_equal($sformatf("port %0d: frame started in the first cycle after its reset, outcome", port),
+                     item.outcome, OUTCOME_NONE);
+      else if (first_edge == 2)
+        expect_true($sformatf("port %0d: frame started in the second cycle after its reset is delivered in part", port),
+                    item.outcome == OUTCOME_NONE || (item.outcome == OUTCOME_FULL && !item.outcome_tuser));
+      else
+        expect_true($sformatf("port %0d: frame started %0d cycles after its reset is not delivered whole", port,
+                              first_edge),
+                    item.outcome == OUTCOME_FULL && !item.outcome_tuser);
+    end
+  endtask
+
+  // Host beat and configuration in the first cycle after a core reset
+  task automatic core_first_cycle();
+    config_packet packet = new_packet();
+    realtime      offered;
+    pulse_reset(0, 128.0);
+    forget_core_state();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_STATUS, 32'h1, 32'h1);
+    cfg_write(packet, SPACE_REGISTERS, REG_IRQ_ENABLE, 32'h5);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_ENABLE, 32'h5, '1);
+    cfg_write(packet, SPACE_REGISTERS, REG_IRQ_ENABLE, 32'h0);
+    config_send(packet);
+    @(posedge clk_core);
+    #0.1;
+    offered = $realtime;
+    expect_true("host beat is not offered in the first clk_core cycle after the core reset",
+                s_axis_tx_tvalid === 1'b1 && offered - reset_release_time <= core_period + 0.1);
+    config_wait(packet);
+    expect_true($sformatf("first host beat after the core reset taken %0.1f ns after release, before initialisation",
+                          packet.accepted_time - reset_release_time),
+                packet.accepted_time - reset_release_time >= 256 * core_period);
+  endtask
+
+  // Configuration across to clk_tx during and just after a clk_tx reset
+  // Commands are dropped while the read side of the command FIFO is in
+  // reset, so a time set sent at release may be lost or applied, but the
+  // time must then be one of the two.
+  task automatic tx_first_cycle();
+    config_packet packet;
+    logic [31:0]  old_status;
+    logic [31:0]  reset_status;
+    logic [31:0]  new_status;
+    longint       value;
+    longint       elapsed;
+    read_status(old_status);
+    rst_tx_n = 1'b0;
+    read_status(reset_status);
+    expect_equal("STATUS clk_tx alive during the clk_tx reset", reset_status[1], 0);
+    wait_ns(128.0);
+    rst_tx_n = 1'b1;
+    reset_release_time = $realtime;
+    packet = new_packet();
+    cfg_write(packet, SPACE_REGISTERS, REG_TIME_LO, 32'h4000_0000);
+    cfg_write(packet, SPACE_REGISTERS, REG_TIME_HI, 0);
+    cfg_write(packet, SPACE_REGISTERS, REG_TIME_COMMAND, 1);
+    config_run(packet);
+    wait_ns(1_000.0);
+    snapshot_time(value);
+    elapsed = longint'($realtime - reset_release_time);
+    expect_true($sformatf("time %0d ns %0d ns after a time set sent at the clk_tx release", value, elapsed),
+                (value > elapsed - 400 && value <= elapsed) ||
+                (value > 64'h4000_0000 + elapsed - 600 && value <= 64'h4000_0000 + elapsed));
+    read_status(new_status);
+    expect_equal("STATUS clk_tx alive after the clk_tx reset", new_status[1], 1);
+    expect_true("epoch unchanged by the clk_tx reset", new_status[3:2] != old_status[3:2]);
+  endtask
+
+  // Reset swept over each edge of the first snapshot round trips
+  // The handshake restarts from its reset state at every release, so
+  // asserting the reset again k edges later meets each of its steps in turn.
+  task automatic snapshot_sweep(int which, int edges);
+    logic [31:0] old_status;
+    logic [31:0] new_status;
+    for (int offset = 0; offset < edges; offset++) begin
+      read_status(old_status);
+      pulse_reset(which, 128.0);
+      if (which == 0) begin
+        repeat (offset) @(posedge clk_core);
+      end else begin
+        repeat (offset) @(posedge clk_tx);
+      end
+      pulse_reset(which, 128.0);
+      if (which == 0) after_core_reset();
+      else wait_ns(1_000.0);
+      note($sformatf("%s reset %0d edges into the snapshot handshake", which == 0 ? "core" : "clk_tx", offset));
+      check_snapshot();
+      read_status(new_status);
+      expect_equal($sformatf("STATUS clk_tx alive after reset sweep step %0d", offset), new_status[1], 1);
+      if (which == 1) expect_true($sformatf("epoch unchanged by clk_tx reset sweep step %0d", offset),
+                                  new_status[3:2] != old_status[3:2]);
+    end
+  endtask
+
+  // Minimum-length resets at random times in mid-traffic
+  // Frames in flight around a reset may be lost or cut, and the frames
+  // sent after it must arrive whole.
+  task automatic random_resets(int trials);
+    rx_item fresh[2];
+    for (int trial = 0; trial < trials; trial++) begin
+      int which = random.range(0, 4);
+      for (int port = 0; port < 2; port++) begin
+        void'(rx_send(port, RX_PLAIN, 15, 0, random.range(60, 600), 1'b0, 0));
+        void'(rx_send(port, RX_VLAN, 16, 0, random.range(60, 600), 1'b0, 0));
+      end
+      #(random.range(100, 6_000) * 1.0 + random.range(0, 999) / 1000.0);
+      for (int port = 0; port < 2; port++) begin
+        foreach (rx_sent[port][i]) rx_sent[port][i].disturbed = 1;
+        foreach (rx_queue[port][i]) rx_queue[port][i].disturbed = 1;
+      end
+      note($sformatf("random reset %0d of %0d: %s", trial + 1, trials,
+                     which == 4 ? "all four" : which == 0 ? "rst_core_n" : which == 1 ? "rst_tx_n" :
+                     which == 2 ? "rst_rx0_n" : "rst_rx1_n"));
+      pulse_reset(which, 128.0);
+      if (which == 0 || which == 4) after_core_reset();
+      wait_rx_drained();
+      rx_check();
+      rx_port_reset[0] = 0;
+      rx_port_reset[1] = 0;
+      for (int port = 0; port < 2; port++) fresh[port] = rx_send(port, RX_PLAIN, 17, 0, 200, 1'b0, 0);
+      wait_rx_drained();
+      rx_check();
+      for (int port = 0; port < 2; port++)
+        expect_true($sformatf("port %0d: frame after random reset %0d is not delivered whole", port, trial + 1),
+                    fresh[port].outcome == OUTCOME_FULL && !fresh[port].outcome_tuser);
+      if (which == 1 || which == 4) wait_ns(1_000.0);
+      check_snapshot();
+    end
+  endtask
+
   task automatic test_resets();
     config_packet packet;
     longint base;
     longint value;
     int cycle = 10_000;
     rx_item victim;
+    logic [31:0] flushed;
     power_on();
     check_reset_state();
 
@@ -2096,10 +2289,12 @@ module tb_sugarberry_tsn;
     config_run(packet);
     start_schedule(base, cycle, 0, 10_000, 100_000);
     add_cycles(current_epoch, 0, 0, 2);
-    wait_ptp(base + 3_000);
+    wait_ptp(base + 2_000 - 128);
     tx_abort_allowed = 1;
     pulse_reset(1, 128.0);
     void'(retire_pending(0));
+    read_register(REG_TX_FLUSHED, flushed);
+    expect_true("the launch due as clk_tx left reset was not counted in TX_FLUSHED", flushed >= 1);
     wait_ns(200.0);
     time_command(1, base - 3_000);
     add_cycles(current_epoch, 2, 2, 2);
@@ -2186,6 +2381,18 @@ module tb_sugarberry_tsn;
     wait_rx_drained();
     rx_check();
     check_counters(0, -1, 0, 0, 0, 0, 0, 0);
+
+    // First cycle after each reset
+    core_first_cycle();
+    tx_first_cycle();
+    rx_first_cycles(0);
+    rx_first_cycles(1);
+
+    // Snapshot handshake sweeps
+    snapshot_sweep(1, 12);
+    snapshot_sweep(0, 12);
+
+    random_resets(8);
   endtask
 
   // ------------------------------------------------------------------------
