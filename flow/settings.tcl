@@ -244,6 +244,9 @@ set region_mean_window   0.1
 set port_register_window 0.5
 set enable_slack_limit   0.0
 
+# Region whose latest branch the trunk report lists pin by pin
+set branch_region        g1
+
 # Port clocks whose port registers the tree stage reports, and the ports
 # other than data that it leaves out
 set port_clocks          {clk_tx clk_rx0 clk_rx1}

@@ -140,6 +140,9 @@ foreach {region gate twin side} $gate_pairs {
             set value [arrival $pin]
             dict set arrivals [plain_name [lindex [split $pin /] 0]] $value
             lappend values $value
+            if {$region eq $branch_region && (![info exists latest_sink] || $value > [lindex $latest_sink 1])} {
+                set latest_sink [list $pin $value]
+            }
         }
         lappend region_values {*}$values
         lappend domain {*}$values
@@ -169,6 +172,77 @@ line [format "Domain: %d flops, mean %.3f, min %.3f, max %.3f, max minus min %.3
     $domain_count $domain_mean $domain_min $domain_max $domain_spread]
 if {$domain_spread > $domain_skew_limit} {
     fail [format "domain skew %.3f ns over %.3f" $domain_spread $domain_skew_limit]
+}
+
+# ----------------------------------------------------------------------------
+# Latest branch of one region
+# ----------------------------------------------------------------------------
+
+# Pins from the clk_core port down to a sink, inputs and outputs in order
+proc branch_pins {pin} {
+    set block [ord::get_db_block]
+    lassign [split $pin /] name term
+    set iterm [[$block findInst $name] findITerm $term]
+    set pins [list $pin]
+    while {1} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set pins [linsert $pins 0 "[$inst getName]/[[$driver getMTerm] getName]"]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            error "no clock input on [$inst getName]"
+        }
+        set pins [linsert $pins 0 "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $pins
+}
+
+proc stage_name {inst master level} {
+    switch -glob -- $inst {
+        clock_trunk_*  { return "trunk [string range $inst 12 end]" }
+        clock_delay_*  { return "tap delay" }
+        u_gate_*       { return "regional gate" }
+    }
+    if {[string match *__sdlclkp_* $master]} {
+        return "inferred gate"
+    }
+    if {[string match *__clkbuf_* $master] || [string match *__buf_* $master]} {
+        return "subtree level $level"
+    }
+    return "leaf flop"
+}
+
+line ""
+lassign $latest_sink worst_pin worst_value
+line [format "Latest %s branch, to %s (%.3f ns)" $branch_region $worst_pin $worst_value]
+line [format "%-18s %-54s %-32s %8s %8s %8s" stage pin cell arrival slew step]
+set clock_slew [get_property [get_ports clk_core] slew_max]
+line [format "%-18s %-54s %-32s %8.3f %8.3f %8s" "clock pin" clk_core "" 0.0 $clock_slew ""]
+set previous 0.0
+set level 0
+foreach pin [branch_pins $worst_pin] {
+    set inst [lindex [split $pin /] 0]
+    set master [[[$block findInst $inst] getMaster] getName]
+    if {[lindex [split $pin /] 1] eq "A" && ![string match clock_* $inst]} {
+        incr level
+    }
+    set value [arrival $pin]
+    set slew [get_property [get_pins $pin] slew_max]
+    line [format "%-18s %-54s %-32s %8.3f %8.3f %8.3f" [stage_name $inst $master $level] $pin \
+        [string map {sky130_fd_sc_hd__ ""} $master] $value $slew [expr {$value - $previous}]]
+    set previous $value
 }
 
 # ----------------------------------------------------------------------------
