@@ -30,4 +30,7 @@ worst over the modes and corners that the run timed.
    r09  2026-12-24  3f67533, sign-off fixes  ECO route, extracted         +0.301    0         0.122      770       0    2,505,934   ``r09_signoff_fixes.rst``
    r10  2026-12-24  4fc6a62, trees rebuilt   whole flow, sign-off slack   +0.596    0         0.154      2,326     0    2,516,279   ``r10_idle_and_trees.rst``
    r11  2026-12-24  4fc6a62, outline fixed   whole sign-off               pass      0         pass       2,326     0    2,516,279   ``r11_frozen_signoff.rst``
+   r12a  2026-12-24  placed G1, G2 tops       clock tree, estimated        --        --        --         --        --   2,516,279   ``r12a_placed_subtree.rst``
+   r12b  2026-12-24  trunk in 2 segments      detailed route, extracted    --        --        --         2,412     --   2,516,279   ``r12b_trunk_segments.rst``
+   r12c  2026-12-24  leaves of 30, 0.24 ns    clock tree, estimated        --        --        --         --        --   2,516,279   ``r12c_leaf_clusters.rst``
    ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

@@ -235,7 +235,7 @@ set level 0
 foreach pin [branch_pins $worst_pin] {
     set inst [lindex [split $pin /] 0]
     set master [[[$block findInst $inst] getMaster] getName]
-    if {[lindex [split $pin /] 1] eq "A" && ![string match clock_* $inst]} {
+    if {[lindex [split $pin /] 1] eq "A" && ![regexp {^clock_(trunk|delay)_} $inst]} {
         incr level
     }
     set value [arrival $pin]
@@ -321,8 +321,16 @@ set worst_slew 0.0
 set worst_pin ""
 set over 0
 set pin_count 0
+set sink_slew {0 {0.0 ""} 1 {0.0 ""}}
 foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
     lassign [walk_tree [[$block findBTerm $port] getNet]] sinks pins
+    foreach sink $sinks {
+        lassign $sink pin is_macro
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew > [lindex [dict get $sink_slew $is_macro] 0]} {
+            dict set sink_slew $is_macro [list $slew $pin]
+        }
+    }
     foreach pin $pins {
         set slew [get_property [get_pins $pin] slew_max]
         incr pin_count
@@ -341,6 +349,8 @@ foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
 line ""
 line [format "Clock-path slew: %d pins, worst %.3f ns at %s, %d over %.3f" \
     $pin_count $worst_slew $worst_pin $over $slew_limit]
+line [format "Clock-pin slew: registers worst %.3f ns at %s, SRAMs worst %.3f ns at %s" \
+    {*}[dict get $sink_slew 0] {*}[dict get $sink_slew 1]]
 
 close $channel
 if {[llength $failures] > 0} {
