@@ -16,21 +16,21 @@ worst over the modes and corners that the run timed.
 
 .. table:: Runs
 
-   ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
-   Run  Date        RTL and settings         Stage reached                WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
-   ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
-   r01  2026-12-23  5da3be8, depth 64        detailed placement           -2.093    -247      0.615      --        --   2,598,799   ``r01_first_placement.rst``
-   r02  2026-12-23  ca5daa2, depth 48        detailed placement           -0.099    -0.16     0.495      --        --   2,519,270   ``r02_depth48_placement.rst``
-   r03  2026-12-23  ca5daa2, depth 48        clock tree, estimated wires  +0.14     0         0.07       --        --   2,519,270   ``r03_clock_tree.rst``
-   r04  2026-12-23  b42220c, regions shrunk  global route, no tree        +1.63     0         --         470       --   2,521,962   ``r04_route_overflow.rst``
-   r05  2026-12-24  ba8b158, depth 48        detailed route, extracted    +0.574    0         0.091      2,429     0    2,520,051   ``r05_routed_layout.rst``
-   r06  2026-12-23  b42220c and 1f7e7c2      clock tree, estimated wires  --        --        --         --        --   2,522,829   ``r06_trunk_insertion.rst``
-   r07  2026-12-24  reset bypass removed     detailed placement           +0.285    0         0.470      --        --   2,505,934   ``r07_port_clock_gating.rst``
-   r08  2026-12-24  bcae099 on r05           whole sign-off               pass      0         pass       --        --   2,520,051   ``r08_first_signoff.rst``
-   r09  2026-12-24  3f67533, sign-off fixes  ECO route, extracted         +0.301    0         0.122      770       0    2,505,934   ``r09_signoff_fixes.rst``
-   r10  2026-12-24  4fc6a62, trees rebuilt   whole flow, sign-off slack   +0.596    0         0.154      2,326     0    2,516,279   ``r10_idle_and_trees.rst``
-   r11  2026-12-24  4fc6a62, outline fixed   whole sign-off               pass      0         pass       2,326     0    2,516,279   ``r11_frozen_signoff.rst``
+   ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
+   Run   Date        RTL and settings         Stage reached                WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+   ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
+   r01   2026-12-23  5da3be8, depth 64        detailed placement           -2.093    -247      0.615      --        --   2,598,799   ``r01_first_placement.rst``
+   r02   2026-12-23  ca5daa2, depth 48        detailed placement           -0.099    -0.16     0.495      --        --   2,519,270   ``r02_depth48_placement.rst``
+   r03   2026-12-23  ca5daa2, depth 48        clock tree, estimated wires  +0.14     0         0.07       --        --   2,519,270   ``r03_clock_tree.rst``
+   r04   2026-12-23  b42220c, regions shrunk  global route, no tree        +1.63     0         --         470       --   2,521,962   ``r04_route_overflow.rst``
+   r05   2026-12-24  ba8b158, depth 48        detailed route, extracted    +0.574    0         0.091      2,429     0    2,520,051   ``r05_routed_layout.rst``
+   r06   2026-12-23  b42220c and 1f7e7c2      clock tree, estimated wires  --        --        --         --        --   2,522,829   ``r06_trunk_insertion.rst``
+   r07   2026-12-24  reset bypass removed     detailed placement           +0.285    0         0.470      --        --   2,505,934   ``r07_port_clock_gating.rst``
+   r08   2026-12-24  bcae099 on r05           whole sign-off               pass      0         pass       --        --   2,520,051   ``r08_first_signoff.rst``
+   r09   2026-12-24  3f67533, sign-off fixes  ECO route, extracted         +0.301    0         0.122      770       0    2,505,934   ``r09_signoff_fixes.rst``
+   r10   2026-12-24  4fc6a62, trees rebuilt   whole flow, sign-off slack   +0.596    0         0.154      2,326     0    2,516,279   ``r10_idle_and_trees.rst``
+   r11   2026-12-24  4fc6a62, outline fixed   whole sign-off               pass      0         pass       2,326     0    2,516,279   ``r11_frozen_signoff.rst``
    r12a  2026-12-24  placed G1, G2 tops       clock tree, estimated        --        --        --         --        --   2,516,279   ``r12a_placed_subtree.rst``
    r12b  2026-12-24  trunk in 2 segments      detailed route, extracted    --        --        --         2,412     --   2,516,279   ``r12b_trunk_segments.rst``
    r12c  2026-12-24  leaves of 30, 0.24 ns    clock tree, estimated        --        --        --         --        --   2,516,279   ``r12c_leaf_clusters.rst``
-   ===  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
+   ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
