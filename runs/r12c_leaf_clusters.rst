@@ -3,9 +3,9 @@
 .. Regional leaves sized to the clock-pin slew bound
 .. ----------------------------------------------------------------------------
 
-===============================================
+=================================================
 Run r12c: regional leaves sized to the slew bound
-===============================================
+=================================================
 
 1 Reason
 ========
