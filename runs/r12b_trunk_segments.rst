@@ -29,8 +29,9 @@ each choice below, giving the late arrival at the G1 gate clock pin at ss.
    2,946           x2           0.920        0.954
    ==============  ===========  ===========  ================
 
-Two segments at double width were kept (``trunk_pitch`` 1500). The tap
-balance then needed 15 delay cells instead of 17, and G2 none.
+Two segments at double width were chosen for this run (``trunk_pitch``
+1500). The tap balance then needed 15 delay cells instead of 17, and G2
+none.
 
 2 Result
 ========
@@ -70,3 +71,7 @@ at ss the report gave the lines below.
 * The branch means leave the 0.1 ns window on the routed layout.
 * tt, ff and shift on the routed layout, and the sign-off clock and slack
   checks, were not run.
+* The flow scripts keep the trunk of run r11 (``trunk_pitch`` 1000). The
+  routed gain of 0.10 ns does not outweigh branch means that leave the
+  0.1 ns window (G4 at -0.211 ns against -0.140 ns on run r11) on a layout
+  that was not signed off.

@@ -46,6 +46,8 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 puts "Idle power design: $::env(POWER_ODB), $power_corner, parasitics $parasitics"
 
+source scripts/idle_groups.tcl
+
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set all_pins [get_pins -hierarchical *]
@@ -86,6 +88,7 @@ foreach {run variable} {workload WORKLOAD_VCD idle IDLE_VCD} {
     set report $report_dir/$run.power.rpt
     report_power -digits 4 > $report
     report_power -highest_power_instances 20 -digits 4 > $report_dir/$run.instances.rpt
+    power_groups $run
 
     # Group rows: internal, switching, leakage and total, in W
     set groups [dict create]
