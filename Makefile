@@ -155,6 +155,9 @@ check-floorplan-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 # Clock trees, routing and finishing
 include flow/backend.mk
 
+# Hand-off views for the SoC
+include flow/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Picture and sign-off
 # ----------------------------------------------------------------------------
