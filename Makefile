@@ -155,7 +155,7 @@ check-floorplan-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 # Clock trees, routing and finishing
 include flow/backend.mk
 
-# Hand-off views for the SoC
+# Hand-off views for the SoC and their read-back
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -192,7 +192,8 @@ feed-points: final
 	python3 scripts/feed_points.py $(BUILD)/final/final.def signoff/$(TOP).toml
 
 # Whole sign-off: every level rebuilt to GDS, then the command and the
-# project's own scripts on the final layout
+# project's own scripts on the final layout, and the hand-off views with
+# their read-back
 # Each step runs even when an earlier one failed, and the target fails
 # if any did.
 signoff: final feed-points
@@ -204,6 +205,7 @@ signoff: final feed-points
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
 	$(MAKE) idle-power POWER_STAGE=final || status=1; \
 	$(MAKE) utilisation || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 ci:
