@@ -11,54 +11,103 @@ Sugarberry-TSN integration notes
 =======
 
 Sugarberry-TSN is the scheduled talker and listener engine for two redundant
-Gigabit TSN ports. It is one hard block, ``sugarberry_tsn``, placed between
-the DMA engine of the SoC on its west edge and two Gigabit MACs on its east
-edge. The core is 2,899.84 x 1,933.92 um at ``QUEUE_DEPTH`` 48, derived from
-the synthesized netlist (Sugarberry-TSN specification, section 14.1). Its
-ports, packets, registers and tables are given in the
-Sugarberry-TSN interface description, and its architecture in the
-Sugarberry-TSN specification.
+Gigabit TSN ports. It is one hard block, ``sugarberry_tsn``, in sky130hd
+with eight SRAM macros, placed between the DMA engine of the SoC on its west
+edge and two Gigabit MACs on its east edge. Its ports, packets, registers
+and tables are given in the Sugarberry-TSN interface description, and its
+architecture in the Sugarberry-TSN specification.
 
-2 Pins
-======
+Every figure in these notes comes from the final layout of run r11 or from
+the hand-off views built from it (views of run r11), unless a section says
+otherwise.
 
-The pin groups, their edges and their timing budgets are listed below. The
-budget is the external delay that the SoC may use on each path, measured from
-the mean clock arrival at the block's registers.
+2 Outline and pins
+==================
 
-.. table:: Pin groups
+The outline below is fixed at RTL freeze. The SRAM rows lie along the north
+and south edges of the core and the logic band between them.
 
-   ===================================  ======================  ================  ===================
-   Pins                                 Edge                    Clock             External budget
-   ===================================  ======================  ================  ===================
-   ``clk_core``                         south-west corner       --                --
-   ``s_axis_tx_*``                      west                    ``clk_core``      4.8 ns in and out
-   ``m_axis_rx_*``                      west                    ``clk_core``      4.8 ns in and out
-   ``dma_req_*``                        west                    ``clk_core``      4.8 ns in and out
-   ``irq``                              west                    ``clk_core``      4.8 ns
-   ``rst_core_n``, ``test_mode``,       west                    asynchronous      none
-   ``scan_en``                                                  or static
-   ``scan_in[4:0]``, ``scan_out[4:0]``  west                    ``clk_core``      40% of 40 ns
-   ``mac0_tx_*``, ``mac0_rx_*``         east, north part        ``clk_tx``,       7.2 ns in and out
-                                                                ``clk_rx0``
-   ``clk_tx``                           east, between ports     --                --
-   ``mac1_tx_*``, ``mac1_rx_*``         east, south part        ``clk_tx``,       7.2 ns in and out
-                                                                ``clk_rx1``
-   ``clk_rx0``, ``clk_rx1``             east, with its port     --                --
-   ``rst_tx_n``, ``rst_rx0_n``,         east                    asynchronous      none
-   ``rst_rx1_n``
-   ``scan_in[7:5]``, ``scan_out[7:5]``  east                    own chain clock   40% of 40 ns
-   ===================================  ======================  ================  ===================
+.. table:: Outline, run r11
 
-West pins lie within the height of the logic band, from y = 477 to
-y = 1,473 um above the die's south edge. Because the budgets count from the
-mean arrival at the block's registers, the SoC must balance its own clock
-tree to the block's insertion delay, which is given for each clock in the
-trunk report and the Liberty view. The target for ``clk_core`` is at most
-3.5 ns. The final layout of run r11 reaches 4.69 ns at ss (2.56 ns at tt and
-1.67 ns at ff), so this figure is not final.
+   ==========  ==========  ===========  =======================
+   Outline     Width (um)  Height (um)  Origin
+   ==========  ==========  ===========  =======================
+   Die         2,900.76    1,936.64     (0, 0)
+   Core        2,896.16    1,931.20     (2.30, 2.72)
+   ==========  ==========  ===========  =======================
 
-3 Clocks
+Every signal pin is a met3 rectangle of 0.80 x 0.30 um on the west or east
+edge of the die, at a pitch of 1.36 um or a multiple of it. The north and
+south edges carry no pin. The pin groups are listed below with the
+y-coordinates of their centres and their timing budgets. A budget is the
+external delay that the SoC may use on the path, measured from the mean
+clock arrival at the block's registers.
+
+.. table:: Pin map by edge, run r11
+
+   ================================  =======  =======================  ================  ===================
+   Pins                              Edge     y (um)                   Clock             External budget
+   ================================  =======  =======================  ================  ===================
+   ``clk_core``                      west     18.02                    --                --
+   ``rst_core_n``                    west     477.70                   asynchronous      none
+   ``scan_out[4:0]``                 west     479.06 to 484.50         ``clk_core``      40% of 40 ns
+   ``irq``                           west     564.74                   ``clk_core``      4.8 ns
+   ``s_axis_tx_*``                   west     567.46 to 972.74         ``clk_core``      4.8 ns in and out
+   ``dma_req_*``                     west     621.86 to 1,123.70       ``clk_core``      4.8 ns in and out
+   ``m_axis_rx_*``                   west     1,091.06 to 1,395.70     ``clk_core``      4.8 ns in and out
+   ``test_mode``                     west     1,432.42                 static            none
+   ``scan_in[4:0]``                  west     1,462.34 to 1,467.78     ``clk_core``      40% of 40 ns
+   ``scan_en``                       west     1,469.14                 static            none
+   ``mac1_tx_*``                     east     477.70 to 506.26         ``clk_tx``        7.2 ns in and out
+   ``clk_rx1``                       east     674.90                   --                --
+   ``rst_rx1_n``                     east     866.66                   asynchronous      none
+   ``mac1_rx_*``                     east     868.02 to 895.22         ``clk_rx1``       7.2 ns
+   ``clk_tx``                        east     896.58                   --                --
+   ``scan_in[7:5]``                  east     897.94 to 1,054.34       chain clock       40% of 40 ns
+   ``scan_out[7:5]``                 east     1,046.18 to 1,052.98     chain clock       40% of 40 ns
+   ``rst_tx_n``                      east     1,047.54                 asynchronous      none
+   ``mac0_tx_*``                     east     1,055.70 to 1,084.26     ``clk_tx``        7.2 ns in and out
+   ``clk_rx0``                       east     1,441.94                 --                --
+   ``rst_rx0_n``                     east     1,450.10                 asynchronous      none
+   ``mac0_rx_*``                     east     1,443.30 to 1,471.86     ``clk_rx0``       7.2 ns
+   ================================  =======  =======================  ================  ===================
+
+The exact position of every pin is in the LEF abstract (section 9). Every
+input drives one buffer and every output is driven by one, so the pin
+capacitances in the Liberty model are those of single buffer inputs (about
+3 fF).
+
+3 Power
+=======
+
+The grid has met4 straps running north and south at a pitch of 27.14 um and
+met5 straps running east and west at 27.2 um per rail, 1.6 um wide. met5
+crosses every macro. The standard cells use ``VPWR`` and ``VGND``, and the
+macros ``vccd1`` and ``vssd1``, which join the same grid. The block has no
+power ring of its own.
+
+The SoC ring must join every met5 strap at both its west and its east end.
+The abstract gives each strap end as a 1.6 x 1.6 um pin square at the die
+edge. The strap ends are listed below.
+
+.. table:: met5 strap ends, run r11
+
+   ======  =======  ======================================  ========================
+   Rail    Straps   Centre y (um)                           Pin squares, x (um)
+   ======  =======  ======================================  ========================
+   VPWR    71       29.92 + 27.2 k, k = 0 to 70             0 to 1.6, 2,899.16 to
+                                                            2,900.76
+   VGND    71       16.32 + 27.2 k, k = 0 to 70             as VPWR
+   ======  =======  ======================================  ========================
+
+The static IR drop was judged with the block fed at exactly these 142 strap
+ends of each rail. Sign-off of run r11 read 0.26% on VGND and 0.27% on VPWR
+(4.70 and 4.84 mV worst) at 102 mW, at the typical corner with each SRAM
+taken at 3 mW, against a limit of 3% per rail. A ring that joins fewer
+strap ends gives a larger drop than this figure, so such a feed must be
+judged again.
+
+4 Clocks
 ========
 
 The block needs four clocks, all mutually asynchronous. They are listed
@@ -81,26 +130,62 @@ scan shift all four clock pins run at 25 MHz. A receive clock must run while
 its reset is released. If a MAC loses its recovered clock, the SoC must
 assert that port's receive reset until the clock is back.
 
-4 Resets
+Each clock enters at its pin (section 2) and reaches its registers through
+the block's own tree. Because the port budgets count from the mean clock
+arrival at the block's registers, the SoC must balance its own tree to the
+insertion delays below. They are the mean arrival over each clock's
+registers, from the pin with an ideal edge, as the timing model gives them
+(views of run r11, mode ``func``).
+
+.. table:: Insertion delay from the clock pin, views of run r11
+
+   ==============  ==========  ==========  ==========
+   Clock           ss (ns)     tt (ns)     ff (ns)
+   ==============  ==========  ==========  ==========
+   ``clk_core``    4.508       2.461       1.615
+   ``clk_tx``      4.789       2.609       1.732
+   ``clk_rx0``     3.283       1.797       1.193
+   ``clk_rx1``     3.970       2.158       1.435
+   ==============  ==========  ==========  ==========
+
+The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
+-40 C). The block's SDC assumes a ``sky130_fd_sc_hd__clkbuf_8`` driving each
+clock pin, which adds about 0.07 ns at ss to these figures.
+
+The trunk report of ``clk_core`` gives its spread over the 10,216 flops of
+the domain. The figures below include that driver.
+
+.. table:: clk_core tree, trunk report of run r11
+
+   ======  ==========  ==========  ==========  ====================
+   Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
+   ======  ==========  ==========  ==========  ====================
+   ss      4.579       4.414       4.697       0.283
+   tt      2.500       2.397       2.558       0.161
+   ff      1.640       1.556       1.672       0.116
+   ======  ==========  ==========  ==========  ====================
+
+The target for ``clk_core`` insertion is at most 3.5 ns at ss. Run r11
+misses it (design review R19), so the figures above are not final and the
+SoC tree must be balanced again to the views of the run that closes it.
+
+5 Resets
 ========
 
 The four resets are active low, asserted asynchronously and released through
 a synchroniser of the block's own clock. Each must be held low for at least
 128 ns (Sugarberry-TSN interface description, section 9), and its clock must
-run for at least two cycles after release. They may be asserted and released in any
-order, alone or together. A crossing between two domains stays closed until
-both are out of reset, so no sequencing is needed for correctness.
+run for at least two cycles after release. They may be asserted and released
+in any order, alone or together. A crossing between two domains stays closed
+until both are out of reset, so no sequencing is needed for correctness.
+Each reset pin is timed as a maximum delay of half its clock's period to its
+synchroniser, without clock latency.
 
 At power-up, all four clocks are started, all four resets are held for at
 least 128 ns, and they are released. The core then writes its tables for
 256 core cycles (3.1 us) with ``s_axis_tx_tready`` low. ``STATUS``
 bit 0 shows the end of initialisation and bit 1 shows that ``clk_tx`` is out
 of reset.
-
-The reset synchronisers have no test-mode path and are not in the scan
-chains. Before a scan shift the tester must release the four reset pins and
-give every clock at least two edges. The pins must then stay released, and
-every reset stays deasserted while the chains shift.
 
 A reset of ``clk_tx`` alone restarts the PTP time at 0 and discards every
 launch, so software must set the time again afterwards. A frame that is being
@@ -110,7 +195,39 @@ sent at its next beat with ``tlast`` and ``tuser``, which the MAC treats as
 an abort. After a receive reset the port ignores the client until it is idle
 or ends a frame.
 
-5 Host software
+6 Test mode and scan
+====================
+
+``test_mode`` and ``scan_en`` are tied low in the application. In test
+``test_mode`` is held high, which opens every clock gate and turns the SRAM
+chip selects off, and ``scan_en`` high shifts the chains. The block has
+eight scan chains, each on one clock, with 17,769 flops in all. They are
+listed below.
+
+.. table:: Scan chains, run r11
+
+   =====  ==============  ======  ======================  =======================
+   Chain  Clock           Flops   ``scan_in`` pin         ``scan_out`` pin
+   =====  ==============  ======  ======================  =======================
+   0      ``clk_core``    2,043   west, y 1,467.78        west, y 479.06
+   1      ``clk_core``    2,043   west, y 1,466.42        west, y 480.42
+   2      ``clk_core``    2,043   west, y 1,465.06        west, y 481.78
+   3      ``clk_core``    2,043   west, y 1,463.70        west, y 483.14
+   4      ``clk_core``    2,042   west, y 1,462.34        west, y 484.50
+   5      ``clk_tx``      3,337   east, y 897.94          east, y 1,046.18
+   6      ``clk_rx0``     2,109   east, y 899.30          east, y 1,048.90
+   7      ``clk_rx1``     2,109   east, y 1,054.34        east, y 1,052.98
+   =====  ==============  ======  ======================  =======================
+
+A chain shifts one bit per rising edge of its clock, at up to 25 MHz, with
+its data budget at 40% of the 40 ns period. The tester must release the four
+reset pins and give every clock at least two edges before a scan shift,
+because the reset synchronisers have no test-mode path and are not in the
+chains. The pins must then stay released, and every reset stays deasserted
+while the chains shift. The chains are stitched in the layout, so
+``scan_in`` and ``scan_out`` are connected only in the routed netlist.
+
+7 Host software
 ===============
 
 The host configures the block with configuration packets on ``s_axis_tx``
@@ -150,8 +267,11 @@ Interrupts. ``irq`` is a level. The handler reads ``IRQ_STATUS`` and the
 counters of the groups that are set, and writes 1 to those bits to clear
 them.
 
-6 DMA obligations
-=================
+8 DMA and MAC client obligations
+================================
+
+8.1 DMA
+-------
 
 On transmit, DMA must meet the rules below.
 
@@ -185,8 +305,8 @@ Each port's receive FIFO rides out about 0.9 us of stall at line rate
 (Sugarberry-TSN specification, section 14.5), and a longer stall cuts the
 frame in progress and drops the following frames as overflow.
 
-7 MAC client obligations
-========================
+8.2 MAC clients
+---------------
 
 Each MAC client is a 16-bit AXI4-Stream per direction (Sugarberry-TSN
 interface description, section 1). The MAC adds preamble and FCS on transmit
@@ -207,37 +327,97 @@ Receive. There is no ``tready``, so the MAC may send a beat in every cycle of
 its recovered clock. ``tuser`` on the last beat marks an FCS error and
 ``tkeep[1:0]`` the odd last byte.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-The Makefile builds the views below from the final routed database.
+``make views`` builds the views below from the final database of
+``make final`` into ``build/sugarberry_tsn/handoff/``. They are build
+products and are not kept in the repository.
 
 .. table:: Hand-off views
 
-   ===============  ==========  ==============================================================
-   View             Format      Contents
-   ===============  ==========  ==============================================================
-   layout           GDS         the block merged with the standard cells and SRAM macros
-   abstract         LEF         outline, pins, obstructions on met1 to met4, met5 supply straps
-   timing model     Liberty     port timing of the block at ss, 1.60 V, 100 C, mode ``func``
-   netlist          Verilog     routed gate-level netlist with scan chains
-   parasitics       SPEF        extracted parasitics of the routed block
-   constraints      SDC         one file per mode, ``func`` and ``shift``
-   trunk report     text        insertion, skew and gate-enable slack per region
-   ===============  ==========  ==============================================================
+   ======================================  =======  =========================================================
+   File                                    Format   Contents
+   ======================================  =======  =========================================================
+   ``sugarberry_tsn.gds``                  GDS      the block with the standard cells and the kit's SRAM
+                                                    layouts merged in, pin shapes on datatypes 16 and 20
+   ``sugarberry_tsn.lef``                  LEF      outline, 294 met3 signal pins with antenna values,
+                                                    obstructions on li1 to met5, met5 supply pins at the
+                                                    142 strap ends of each rail
+   ``liberty/sugarberry_tsn_func_*.lib``   Liberty  timing model of mode ``func`` at ss, tt and ff, one file
+                                                    a corner
+   ``sugarberry_tsn.v``                    Verilog  routed netlist with scan chains, without supply pins
+   ``sugarberry_tsn.pg.v``                 Verilog  the same netlist with ``VPWR`` and ``VGND`` on every cell
+   ``spef/sugarberry_tsn.*.spef``          SPEF     extracted parasitics at ss, tt and ff
+   ``func.sdc``, ``shift.sdc``             SDC      constraints of each mode as timed after the tree
+   ``trunk/*.rpt``                         text     trunk report at every corner and mode
+   ======================================  =======  =========================================================
 
-The SRAM macros come with typical Liberty only (1.8 V, 25 C). Timing through
-them at the slow corner carries a 10% derate, so every figure that rests on
-an SRAM path, in the Liberty view and in the sign-off reports, is an
-estimate. The scan chains are stitched in the layout, so ``scan_in`` and
-``scan_out`` are connected only in the routed netlist.
+Both netlists leave out the fill cells. The SPEF files are the extraction of
+the repair stage, whose wires the final stage keeps unchanged. Each timing
+model was written in a session with its corner alone, from the ``func`` SDC
+without its ``set_driving_cell`` lines, so that no driver is counted into
+the arcs.
 
-9 Power
-=======
+The SDC files give the port delays against a reference register of the
+block (``-reference_pin``), as the block was timed after its tree. They also
+hold the derates of 5% on cells and nets and 10% on the SRAMs. The delay
+arcs of the timing model are written without these derates, while its
+setup and hold arcs include them. A top that times the model must therefore
+apply the same derates to it.
 
-The grid has met4 straps running north-south and met5 straps running
-east-west, and met5 crosses every macro. The SoC feeds the block at the ends
-of the met5 straps on its west and east edges, where its power ring joins
-them. Static IR drop inside the block is at most 3% per rail at the typical
-corner, with each SRAM taken at 3 mW. The standard cells use ``VPWR`` and
-``VGND``, and the macros ``vccd1`` and ``vssd1``, which join the same grid.
+The views are read back by ``make views-check``, which ``make signoff`` also
+runs. Each check prints one PASS or FAIL line and fails the target on a
+fault. The results on the views of run r11 are listed below.
+
+.. table:: Read-back of the views of run r11
+
+   ==============  ====================================================  ==========================================
+   Check           Method                                                Result
+   ==============  ====================================================  ==========================================
+   Abstract        the LEF placed as a macro in an empty top that        PASS: 294 signal pins, 284 feed points
+                   instantiates the block, its pins and obstructions     on met5, outline 2,900.76 x 1,936.64 um
+                   compared with the final layout and feed points
+   GDS             top cell, outline, met1 to met5, pin labels and       PASS: 296 pins labelled, 6 + 2 SRAMs
+                   the SRAM cells against the kit's layouts              with the kit's layouts
+   Timing model    port slacks of the model in the empty top against     PASS at ss, tt and ff: 568 slacks each
+                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0070 ns (ss)
+   SDC             every object that each file names, looked up in       PASS: 304 objects in each of ``func``
+                   the final netlist                                     and ``shift``, none unmatched
+   ==============  ====================================================  ==========================================
+
+The timing model is compared at input setup and hold and at output setup
+and hold of every data and scan port, with port delays taken from the clock
+edge at the pin. The tolerance is 0.010 ns. The worst differences were
+0.0070 ns at ss, 0.0051 ns at tt and 0.0027 ns at ff, all on outputs.
+The four reset pins are not compared, because their bound is a maximum
+delay without clock latency, while the model gives them recovery arcs that
+count the latency inside the block.
+
+10 Keep-outs
+============
+
+The abstract blocks the whole outline on li1 and met1 to met5, so the SoC
+must place no cell and route no wire over the block. On met3 the
+obstruction stops 0.80 um short of the die edge, which is the depth of the
+signal pins, and on met5 it stops 1.6 um short of the west and east edges,
+which is the size of the strap ends. SoC wires reach the signal pins on met3
+and the strap ends on met5 from outside the die only.
+
+The abstract carries the antenna areas of the block's own pin nets, which
+the top router should read. No sign-off check of this project has judged
+antennas on nets that cross the block edge.
+
+11 Caveats
+==========
+
+The SRAM macros come with a typical Liberty only (tt, 1.80 V, 25 C), and
+every corner uses it with a derate of 10% each way. Every figure that rests
+on an SRAM path is therefore an estimate. This holds for the timing models
+at all three corners, whose headers carry an estimate line, and for the
+sign-off timing of the block.
+
+The DRC deck of the sign-off saw the SRAMs as black boxes and did not run
+its density rules. LVS took the SRAMs as the kit's black boxes too. The
+SRAM layouts themselves, the density of the block and the density of the
+SoC around it must therefore be checked at the top, with the merged GDS.

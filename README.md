@@ -108,12 +108,15 @@ about 20 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
 own checks on the final layout: the trunk report at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation,
-the gated share, idle power and the utilisation of the outline. The whole
+the gated share, idle power and the utilisation of the outline. It ends with
+`make views-check`, which builds the hand-off views and reads each one back. The whole
 sign-off took about 70 minutes and 30 GB here; run nothing else beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
-final DEF and netlist), `make trunk-report`, `make idle-power`,
+final DEF and netlist), `make views` (the hand-off views of the final layout
+in `build/sugarberry_tsn/handoff/`, about 3 minutes with their read-back),
+`make views-bad-case`, `make trunk-report`, `make idle-power`,
 `make picture-final`, `make picture`, `make bench`,
 `make model` (the recovery protocol models, outside CI), `make docs`.
 Results go to `build/`, which may be a link to a cache folder.
