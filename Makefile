@@ -160,6 +160,9 @@ check-floorplan-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 # Clock trees, routing and finishing
 include flow/backend.mk
 
+# Hand-off views for the SoC and their read-back
+include flow/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Picture and sign-off
 # ----------------------------------------------------------------------------
@@ -194,8 +197,9 @@ feed-points: final
 	python3 scripts/feed_points.py $(BUILD)/final/final.def signoff/$(TOP).toml
 
 # Whole sign-off: every level rebuilt to GDS, then the command and the
-# project's own scripts on the final layout. Idle power reads the typical
-# extraction of the routed wires.
+# project's own scripts on the final layout, and the hand-off views with
+# their read-back. Idle power reads the typical extraction of the routed
+# wires.
 # Each step runs even when an earlier one failed, and the target fails
 # if any did. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -208,6 +212,7 @@ signoff: final feed-points
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
 	$(MAKE) idle-power POWER_STAGE=final POWER_SPEF=$(BUILD)/$(FINAL_FROM)/tt_025C_1v80.spef || status=1; \
 	$(MAKE) utilisation || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 ci:
