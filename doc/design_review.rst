@@ -20,6 +20,10 @@ named as in the testbench (``workload``, ``idle``, ``resets``, ``review``,
 every run. Flow items are the trunk report, the floorplan check and the
 idle-power script. Every bench run named here passed on the RTL of commit
 9fda0de. Section 3 gives what the routed layouts showed of R1, R2 and R11.
+Rows R21 to R29 are findings on the planned port clock gates for idle
+power, worked from the requirements and a draft of that change alone. The
+change is neither in the specification nor in the RTL, so their fixes are
+open and their covers are cases still to be written.
 
 The findings on the architecture as first planned are listed below.
 
@@ -259,3 +263,86 @@ final layout of the run named.
        run r10. The port clocks' trees then take 5.3 mW at idle, against
        3.8 mW on run r09.
      - sign-off clock check (port registers); the tree stage's port report
+   * - R21
+     - The planned port clock gates (coarse gates on clk_tx for each transmit
+       port and on clk_rxN for each receive port, for idle power) leave the
+       crossing FIFOs' peer chains behind the gates. After a core reset with
+       a port idle the chains get no edge, so a later receive frame is
+       counted as overflow, or a record waits behind a gate that its own not-
+       empty flag cannot open.
+     - high
+     - Every peer chain and pointer synchroniser of a port-clock crossing
+       goes on the always-on part of its port clock (a write-side
+       synchroniser clock on ``tsn_async_fifo``), the transmit enable
+       includes the core side in reset, and admission is tested when the
+       first beat is written. Open: not in the RTL.
+     - bench case with both port gates shut across a core reset, then a frame
+       on each receive port and a record staged four cycles before its launch
+   * - R22
+     - A gate list that begins to operate at ``BASE_TIME`` while its port
+       gate is shut is never noticed, so a late frame can leave through a
+       closed 802.1Qbv gate and a swap lands one cycle late.
+     - high
+     - The executors stay on the always-on part of ``clk_tx``, where their
+       registers already have inferred gates. Open: not in the RTL.
+     - cases with a list starting, a swap and a cycle-time change while the
+       port is idle; an assertion that no frame starts while its class is
+       closed in the reference model
+   * - R23
+     - The launch-bound argument of the change was wrong: a record can reach
+       ``clk_tx`` as late as its launch, and with a two-edge wake the bound
+       of four ``clk_tx`` cycles holds with one edge to spare.
+     - medium
+     - Give the wake as an edge table from the synchronised write pointer to
+       the first beat. Open.
+     - directed case with the record staged exactly four cycles before launch
+       after at least ten shut cycles, at six phases
+   * - R24
+     - The receive enable can drop before the end beat of a frame is
+       published by the write pointer, so the tail of a short frame stays
+       invisible until the next frame.
+     - medium
+     - Hold the receive enable until the write pointer that includes the end
+       beat and any counter update is registered. Open.
+     - assertion that a receive gate never shuts with unpublished state; lone
+       60- and 61-byte frames at an idle port
+   * - R25
+     - Signals from the always-on part into a gated port (restart, swap,
+       epoch) are lost if they are pulses while the gate is shut.
+     - medium
+     - Every such signal is a level held until taken, or a setting that the
+       gated logic compares with its own copy. Open.
+     - setting changes made while each port gate is shut
+   * - R26
+     - The change gave no estimate of the idle power left after it. On run
+       r11 with extracted wires the idle run takes 16.76 mW against 67.01 mW
+       (25.0%), of which the port clocks' ungated trees take 7.29 mW, their
+       ungated flops 2.25 mW and their inferred gates 1.29 mW.
+     - medium
+     - Estimate the always-on remainder against 15% before the RTL, and
+       measure with ``make idle-power`` on the final layout. Open.
+     - idle-power report by clock-tree group
+   * - R27
+     - The gated and always-on parts of each port clock are not balanced,
+       while the PTP time and the receive capture stage feed gated registers.
+     - low
+     - Drive each always-on part from a twin gate held open, as on
+       ``clk_core``, and report port-clock skew. Open.
+     - trunk report extended to the port clocks; hold at ff
+   * - R28
+     - The freed pointer of each staging buffer is synchronised on the gated
+       G2 branch, so G2 can shut before the synchroniser has settled and
+       leave the ingress one frame short of room.
+     - medium
+     - Synchronise the freed pointer on ``clk_a2`` and wake G2 when it
+       differs from the ingress's copy. Open.
+     - case where a port needs exactly the room of the frame it just sent,
+       with no other traffic
+   * - R29
+     - The change left the length of the reset wake term, the test enable of
+       the port gates and their enable timing undefined.
+     - low
+     - The test enable is ``test_mode``, the wake term lasts until both sides
+       of every crossing are out of reset, and the port gates join the
+       enable-slack report. Open.
+     - scan shift simulation and four-state simulation with the port gates

@@ -33,4 +33,5 @@ worst over the modes and corners that the run timed.
    r12a  2026-12-24  placed G1, G2 tops       clock tree, estimated        --        --        --         --        --   2,516,279   ``r12a_placed_subtree.rst``
    r12b  2026-12-24  trunk in 2 segments      detailed route, extracted    --        --        --         2,412     --   2,516,279   ``r12b_trunk_segments.rst``
    r12c  2026-12-24  leaves of 30, 0.24 ns    clock tree, estimated        --        --        --         --        --   2,516,279   ``r12c_leaf_clusters.rst``
+   r13   2026-12-24  r11 layout, idle power   final, extracted             --        --        --         --        --   2,516,279   ``r13_idle_extracted.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
