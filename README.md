@@ -57,14 +57,16 @@ byte for byte); the whole sign-off run is on r11.
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, e98b4b3 | met on RTL |
 | Cells | 74,000 (locked), estimate about 37,000 (requirements) | 72,254 at QUEUE_DEPTH 48 by the synthesis report (sign-off counts 72,246), 1.95 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 4fc6a62, `make unit-size` | met (locked limit) |
 | Outline | 1.5:1, 45% starting utilisation | frozen at 2,896.16 x 1,931.20 um core, 45.0% at synthesis, 49.9% routed | r11, `make utilisation` | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.69 ns at ss (2.56 at tt, 1.67 at ff); skew 0.254 ns in a region, 0.279 ns across the domain; gate-enable slack >= 6.79 ns; clock-path slew <= 0.471 ns | `make trunk-report`, r10 | open: insertion at ss |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.69 ns at ss (2.56 at tt, 1.67 at ff); skew 0.254 ns in a region, 0.279 ns across the domain; gate-enable slack >= 6.79 ns; clock-path slew <= 0.471 ns. Three further attempts missed: placed subtree tops 4.51 ns (tree stage), two trunk segments 4.59 ns routed, wider leaves 4.46 ns (tree stage) | `make trunk-report`, r10; attempts r12a to r12c | open: insertion at ss |
 | Port registers of the port clocks | within 0.5 ns of the clock's mean | within 0.12 ns after the tree; sign-off clock check passes | r10, r11 | met |
 | Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, r11 final | met |
 | Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,769 flops) | `make scan-shift`, r11 final netlist | met |
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, r11 | met |
-| Coverage | 90% of lines and branches | 98.0% of lines, 96.2% of branches | sign-off coverage, 3a52c3e | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants, 3a52c3e | met |
-| Idle power | <= 15% of full load | 23.3% (13.75 of 58.97 mW, tt, final netlist, wires estimated from placement) | `make idle-power`, r11 | open |
+| Coverage | 90% of lines and branches | 98.1% of lines, 96.4% of branches | sign-off coverage with the reset tests, bcaae6d | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%); 27 of 30 and 20 of 20 at 3a52c3e before the reset tests, the cause of the difference not found | sign-off mutants, bcaae6d | met |
+| Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, and resets over every edge of the time snapshot handshake; all pass | bench, bcaae6d | met on RTL, with the gaps listed below |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | `make views` and `make views-check` on the layout of r11: abstract placed as a macro, GDS layers and SRAMs, Liberty port timing within 0.010 ns of flat timing at ss, tt and ff (worst 0.0070 ns at ss), SDC with no unmatched object; each check fails on its bad case | views of r11, 4bfc060 | met |
+| Idle power | <= 15% of full load | 25.0% (16.76 of 67.01 mW, tt, final layout of r11 with extracted wires; 23.3% with wires estimated from placement); the port clocks' ungated trees take 7.29 mW at idle | `make idle-power` with the routed extraction, r13 on the r11 layout | open |
 | Routing and decks | no DRC, no antenna violation, LVS clean | 0 router violations; sign-off routing, antenna, DRC (kit's KLayout deck, SRAMs as black boxes, density not checked) and LVS pass | r11 | met |
 | Static IR drop | <= 3% per rail | 0.26% VGND, 0.27% VPWR at 102 mW (tt), fed at the 142 met5 strap ends of each rail | sign-off ir, r11 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass in both modes (slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.27%, routing, antenna, DRC, LVS among them); see `runs/r11_frozen_signoff.rst` | r11, ffd22fd | passed; the job is not done while the two targets above are open |
@@ -72,26 +74,44 @@ byte for byte); the whole sign-off run is on r11.
 ## State
 
 Closed: the specification, interface description, design review table and
-integration notes; the RTL of every unit at full size, now frozen; the
-recovery protocol models; the self-checking bench (twelve runs, all
-passing); constraints for `func` and `shift`; synthesis; the floorplan,
-power grid, scan swap, global placement, location stitching of eight scan
-chains, detailed placement, the clock trunk and trees, routing and GDS,
-with timing met in both modes at every corner; equivalence of the
-stitched and of the final netlist; coverage; the scan shift simulation on
-the final netlist, the four-state simulation, the gated share and the
-utilisation of the outline; and the landing checks in CI.
+integration notes; the RTL of every unit at full size, frozen at 4fc6a62;
+the recovery protocol models; the self-checking bench (twelve runs, all
+passing, with the reset tests); constraints for `func` and `shift`;
+synthesis and its size by unit; the floorplan, power grid, scan swap,
+global placement, location stitching of eight scan chains, detailed
+placement, the clock trunk and trees, routing and GDS, with timing met in
+both modes at every corner; equivalence of the stitched and of the final
+netlist; coverage; the scan shift simulation on the final netlist, the
+four-state simulation, the gated share and the utilisation of the outline;
+the hand-off views with their read-back; and the landing checks in CI.
 
-Open: clock insertion (4.69 ns against 3.5 ns at ss, design review R19)
-and idle power (23.3% against 15%, design review R18), each a row of
-`signoff/pending` under the project's own key. The cell count is within the
-locked limit, and the Sugarberry-TSN specification, section 1.4, gives it
-by unit with the reasons it exceeds the requirements' estimate. The whole
-sign-off of run r11 passes (SIGNOFF PASS), so no sign-off check stands in
-that list. The requirements call the job done when
-sign-off passes with the trunk and idle-power targets met, which is not
-the case yet. The figures above come from runs r10 and r11 at commits
-e15fb8d to ffd22fd.
+Open, each a row of `signoff/pending` under the project's own key:
+
+- clk_core insertion, 4.69 ns against 3.5 ns at ss (design review R19).
+  Three further attempts (runs r12a to r12c) missed it, because each
+  clkbuf_16 level costs 0.35 ns or more at ss and the G1 subtree still
+  needs four to five levels. The flow keeps the signed-off trunk of r11.
+- Idle power, 25.0% against 15% on extracted wires (run r13). The coarse
+  port clock gates that would stop the port clocks' trees at idle were
+  specified in draft and reviewed (design review R21 to R29, high findings
+  on peer chains and gate lists), and are not in the RTL or the
+  specification yet.
+
+The whole sign-off of run r11 passes (SIGNOFF PASS), so no sign-off check
+stands in that list. The requirements call the job done when sign-off
+passes with the trunk and idle-power targets met, which is not the case,
+so the job is not done. Release 1.0 has not been taken: its run, from a
+clean clone with `make signoff SIGNOFF_FLAGS=--release`, waits for the
+idle-power change.
+
+Gaps of the reset tests: the one-byte end beat of a frame already being
+forwarded is not reached, a receive frame in the first cycle after a core
+reset is not tested, and the record FIFO crossing is not swept edge by
+edge. The views check pins and obstructions of the abstract but routes
+nothing to the block, so antennas on nets across its edge are not judged.
+
+The figures above come from runs r10 to r13 at commits e15fb8d to
+4bfc060; the sign-off figures from run r11 at ffd22fd.
 
 ## Building and testing
 
@@ -110,13 +130,15 @@ about 20 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
 own checks on the final layout: the trunk report at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation,
-the gated share, idle power and the utilisation of the outline. The whole
-sign-off took about 70 minutes and 30 GB here; run nothing else beside it.
+the gated share, idle power on the typical extraction of the routed wires,
+the utilisation of the outline, and the hand-off views with their
+read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
+sign-off took about 83 minutes and 30 GB here; run nothing else beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
 final DEF and netlist), `make trunk-report`, `make idle-power`,
-`make picture-final`, `make picture`, `make bench`, `make unit-size`
+`make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make unit-size`
 (cells and flops by unit from the synthesis netlist, written into
 `doc/unit_size.rst`),
 `make model` (the recovery protocol models, outside CI), `make docs`.
