@@ -18,6 +18,7 @@
     "rtl/tsn_ptp_clock.sv",
     "rtl/tsn_gcl.sv",
     "rtl/tsn_tx_port.sv",
+    "rtl/tsn_rx_capture.sv",
     "rtl/tsn_rx_port.sv",
     "rtl/tsn_seq_recovery.sv",
     "rtl/tsn_rx_egress.sv",

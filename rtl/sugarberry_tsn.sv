@@ -110,6 +110,39 @@ module sugarberry_tsn
   tsn_clock_gate u_gate_a4 (.clk(clk_core), .enable(1'b1), .test_enable(test_mode), .gated_clk(clk_a4));
 
   // --------------------------------------------------------------------------
+  // Port clock gates
+  // --------------------------------------------------------------------------
+
+  // Each transmit and receive port sits behind a gate of its own near its
+  // clock's entry, so that the whole tree below the gate stops while the
+  // port is idle. Everything that must see edges while a port is idle (the
+  // reset synchronisers, the PTP time and its settings, the gate-list
+  // executors, the crossing FIFOs' peer chains and pointer synchronisers,
+  // the receive capture stages) runs on an always-on branch beside the
+  // gates, from a twin cell held open so that both branches have the same
+  // delay.
+
+  logic clk_tx_on;
+  logic clk_tx0_g;
+  logic clk_tx1_g;
+  logic clk_rx0_on;
+  logic clk_rx0_g;
+  logic clk_rx1_on;
+  logic clk_rx1_g;
+  logic tx0_open;
+  logic tx1_open;
+  logic rx0_open;
+  logic rx1_open;
+
+  tsn_clock_gate u_gate_tx_on  (.clk(clk_tx),  .enable(1'b1),     .test_enable(test_mode), .gated_clk(clk_tx_on));
+  tsn_clock_gate u_gate_tx0    (.clk(clk_tx),  .enable(tx0_open), .test_enable(test_mode), .gated_clk(clk_tx0_g));
+  tsn_clock_gate u_gate_tx1    (.clk(clk_tx),  .enable(tx1_open), .test_enable(test_mode), .gated_clk(clk_tx1_g));
+  tsn_clock_gate u_gate_rx0_on (.clk(clk_rx0), .enable(1'b1),     .test_enable(test_mode), .gated_clk(clk_rx0_on));
+  tsn_clock_gate u_gate_rx0    (.clk(clk_rx0), .enable(rx0_open), .test_enable(test_mode), .gated_clk(clk_rx0_g));
+  tsn_clock_gate u_gate_rx1_on (.clk(clk_rx1), .enable(1'b1),     .test_enable(test_mode), .gated_clk(clk_rx1_on));
+  tsn_clock_gate u_gate_rx1    (.clk(clk_rx1), .enable(rx1_open), .test_enable(test_mode), .gated_clk(clk_rx1_g));
+
+  // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
 
@@ -118,10 +151,10 @@ module sugarberry_tsn
   logic rx0_rst_n;
   logic rx1_rst_n;
 
-  tsn_reset_sync u_reset_core (.clk(clk_a4),  .rst_in_n(rst_core_n), .rst_out_n(core_rst_n));
-  tsn_reset_sync u_reset_tx   (.clk(clk_tx),  .rst_in_n(rst_tx_n),   .rst_out_n(tx_rst_n));
-  tsn_reset_sync u_reset_rx0  (.clk(clk_rx0), .rst_in_n(rst_rx0_n),  .rst_out_n(rx0_rst_n));
-  tsn_reset_sync u_reset_rx1  (.clk(clk_rx1), .rst_in_n(rst_rx1_n),  .rst_out_n(rx1_rst_n));
+  tsn_reset_sync u_reset_core (.clk(clk_a4),     .rst_in_n(rst_core_n), .rst_out_n(core_rst_n));
+  tsn_reset_sync u_reset_tx   (.clk(clk_tx_on),  .rst_in_n(rst_tx_n),   .rst_out_n(tx_rst_n));
+  tsn_reset_sync u_reset_rx0  (.clk(clk_rx0_on), .rst_in_n(rst_rx0_n),  .rst_out_n(rx0_rst_n));
+  tsn_reset_sync u_reset_rx1  (.clk(clk_rx1_on), .rst_in_n(rst_rx1_n),  .rst_out_n(rx1_rst_n));
 
   // --------------------------------------------------------------------------
   // Configuration registers
@@ -233,28 +266,28 @@ module sugarberry_tsn
     .test_mode (test_mode),
     .clk0 (clk_g2), .enable0 (stage0_enable0), .write0 (stage0_write0), .addr0 (stage0_addr0),
     .wdata0 (stage0_wdata0), .rdata0 (stage0_rdata0_unused),
-    .clk1 (clk_tx), .enable1 (stage0_enable1), .addr1 (stage0_addr1), .rdata1 (stage0_rdata1)
+    .clk1 (clk_tx0_g), .enable1 (stage0_enable1), .addr1 (stage0_addr1), .rdata1 (stage0_rdata1)
   );
 
   tsn_sram_512x32 u_stage1 (
     .test_mode (test_mode),
     .clk0 (clk_g2), .enable0 (stage1_enable0), .write0 (stage1_write0), .addr0 (stage1_addr0),
     .wdata0 (stage1_wdata0), .rdata0 (stage1_rdata0_unused),
-    .clk1 (clk_tx), .enable1 (stage1_enable1), .addr1 (stage1_addr1), .rdata1 (stage1_rdata1)
+    .clk1 (clk_tx1_g), .enable1 (stage1_enable1), .addr1 (stage1_addr1), .rdata1 (stage1_rdata1)
   );
 
   tsn_sram_256x32 u_gcl0 (
     .test_mode (test_mode),
     .clk0 (clk_g1), .enable0 (gcl0_enable0), .write0 (gcl0_write0), .addr0 (gcl0_addr0),
     .wdata0 (gcl0_wdata0), .rdata0 (gcl0_rdata0),
-    .clk1 (clk_tx), .enable1 (gcl0_enable1), .addr1 (gcl0_addr1), .rdata1 (gcl0_rdata1)
+    .clk1 (clk_tx_on), .enable1 (gcl0_enable1), .addr1 (gcl0_addr1), .rdata1 (gcl0_rdata1)
   );
 
   tsn_sram_256x32 u_gcl1 (
     .test_mode (test_mode),
     .clk0 (clk_g1), .enable0 (gcl1_enable0), .write0 (gcl1_write0), .addr0 (gcl1_addr0),
     .wdata0 (gcl1_wdata0), .rdata0 (gcl1_rdata0),
-    .clk1 (clk_tx), .enable1 (gcl1_enable1), .addr1 (gcl1_addr1), .rdata1 (gcl1_rdata1)
+    .clk1 (clk_tx_on), .enable1 (gcl1_enable1), .addr1 (gcl1_addr1), .rdata1 (gcl1_rdata1)
   );
 
   tsn_sram_256x32 u_hist0 (
@@ -288,9 +321,9 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(tx_command_t)), .ADDR_BITS(2)) u_txcmd_fifo (
     .test_mode (test_mode),
-    .wr_clk (clk_g4), .wr_rst_n (core_rst_n), .wr_valid (txcmd_valid), .wr_ready (txcmd_ready),
+    .wr_clk (clk_g4), .wr_sync_clk (clk_g4), .wr_rst_n (core_rst_n), .wr_valid (txcmd_valid), .wr_ready (txcmd_ready),
     .wr_data (txcmd_data), .wr_free (txcmd_free_unused), .wr_peer_alive (txcmd_peer_alive),
-    .rd_clk (clk_tx), .rd_sync_clk (clk_tx), .rd_rst_n (tx_rst_n), .rd_valid (txcmd_rd_valid),
+    .rd_clk (clk_tx_on), .rd_sync_clk (clk_tx_on), .rd_rst_n (tx_rst_n), .rd_valid (txcmd_rd_valid),
     .rd_ready (txcmd_rd_ready), .rd_data (txcmd_rd_data), .rd_peer_alive (txcmd_rd_alive_unused)
   );
 
@@ -316,17 +349,17 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(tx_record_t)), .ADDR_BITS(2)) u_record_fifo0 (
     .test_mode (test_mode),
-    .wr_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record0_valid), .wr_ready (record0_ready),
+    .wr_clk (clk_g2), .wr_sync_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record0_valid), .wr_ready (record0_ready),
     .wr_data (record0_data), .wr_free (record0_free_unused), .wr_peer_alive (record0_alive),
-    .rd_clk (clk_tx), .rd_sync_clk (clk_tx), .rd_rst_n (tx_rst_n), .rd_valid (record0_rd_valid),
+    .rd_clk (clk_tx0_g), .rd_sync_clk (clk_tx_on), .rd_rst_n (tx_rst_n), .rd_valid (record0_rd_valid),
     .rd_ready (record0_rd_ready), .rd_data (record0_rd_data), .rd_peer_alive (record0_rd_alive)
   );
 
   tsn_async_fifo #(.WIDTH($bits(tx_record_t)), .ADDR_BITS(2)) u_record_fifo1 (
     .test_mode (test_mode),
-    .wr_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record1_valid), .wr_ready (record1_ready),
+    .wr_clk (clk_g2), .wr_sync_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record1_valid), .wr_ready (record1_ready),
     .wr_data (record1_data), .wr_free (record1_free_unused), .wr_peer_alive (record1_alive_unused),
-    .rd_clk (clk_tx), .rd_sync_clk (clk_tx), .rd_rst_n (tx_rst_n), .rd_valid (record1_rd_valid),
+    .rd_clk (clk_tx1_g), .rd_sync_clk (clk_tx_on), .rd_rst_n (tx_rst_n), .rd_valid (record1_rd_valid),
     .rd_ready (record1_rd_ready), .rd_data (record1_rd_data), .rd_peer_alive (record1_rd_alive)
   );
 
@@ -352,7 +385,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH(2), .ADDR_BITS(2)) u_event_fifo0 (
     .test_mode (test_mode),
-    .wr_clk (clk_tx), .wr_rst_n (tx_rst_n), .wr_valid (event0_valid), .wr_ready (event0_ready),
+    .wr_clk (clk_tx0_g), .wr_sync_clk (clk_tx_on), .wr_rst_n (tx_rst_n), .wr_valid (event0_valid), .wr_ready (event0_ready),
     .wr_data (event0_data), .wr_free (event0_free_unused), .wr_peer_alive (event0_alive_unused),
     .rd_clk (clk_g2), .rd_sync_clk (clk_a2), .rd_rst_n (core_rst_n), .rd_valid (event0_rd_valid),
     .rd_ready (event0_rd_ready), .rd_data (event0_rd_data), .rd_peer_alive (event0_rd_alive_unused)
@@ -360,7 +393,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH(2), .ADDR_BITS(2)) u_event_fifo1 (
     .test_mode (test_mode),
-    .wr_clk (clk_tx), .wr_rst_n (tx_rst_n), .wr_valid (event1_valid), .wr_ready (event1_ready),
+    .wr_clk (clk_tx1_g), .wr_sync_clk (clk_tx_on), .wr_rst_n (tx_rst_n), .wr_valid (event1_valid), .wr_ready (event1_ready),
     .wr_data (event1_data), .wr_free (event1_free_unused), .wr_peer_alive (event1_alive_unused),
     .rd_clk (clk_g2), .rd_sync_clk (clk_a2), .rd_rst_n (core_rst_n), .rd_valid (event1_rd_valid),
     .rd_ready (event1_rd_ready), .rd_data (event1_rd_data), .rd_peer_alive (event1_rd_alive_unused)
@@ -388,7 +421,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4)) u_rx_fifo0 (
     .test_mode (test_mode),
-    .wr_clk (clk_rx0), .wr_rst_n (rx0_rst_n), .wr_valid (rx0_wr_valid), .wr_ready (rx0_wr_ready),
+    .wr_clk (clk_rx0_g), .wr_sync_clk (clk_rx0_on), .wr_rst_n (rx0_rst_n), .wr_valid (rx0_wr_valid), .wr_ready (rx0_wr_ready),
     .wr_data (rx0_wr_data), .wr_free (rx0_wr_free), .wr_peer_alive (rx0_wr_alive),
     .rd_clk (clk_g3), .rd_sync_clk (clk_a3), .rd_rst_n (core_rst_n), .rd_valid (rx0_rd_valid),
     .rd_ready (rx0_rd_ready), .rd_data (rx0_rd_data), .rd_peer_alive (rx0_rd_alive)
@@ -396,7 +429,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4)) u_rx_fifo1 (
     .test_mode (test_mode),
-    .wr_clk (clk_rx1), .wr_rst_n (rx1_rst_n), .wr_valid (rx1_wr_valid), .wr_ready (rx1_wr_ready),
+    .wr_clk (clk_rx1_g), .wr_sync_clk (clk_rx1_on), .wr_rst_n (rx1_rst_n), .wr_valid (rx1_wr_valid), .wr_ready (rx1_wr_ready),
     .wr_data (rx1_wr_data), .wr_free (rx1_wr_free), .wr_peer_alive (rx1_wr_alive),
     .rd_clk (clk_g3), .rd_sync_clk (clk_a3), .rd_rst_n (core_rst_n), .rd_valid (rx1_rd_valid),
     .rd_ready (rx1_rd_ready), .rd_data (rx1_rd_data), .rd_peer_alive (rx1_rd_alive)
@@ -420,7 +453,7 @@ module sugarberry_tsn
 
   tsn_time_sync u_time_sync (
     .clk_core (clk_a1), .rst_core_n (core_rst_n),
-    .clk_tx (clk_tx), .rst_tx_n (tx_rst_n),
+    .clk_tx (clk_tx_on), .rst_tx_n (tx_rst_n),
     .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
     .core_time (core_time), .time_epoch (time_epoch), .time_valid (time_valid)
   );
@@ -726,7 +759,7 @@ module sugarberry_tsn
   logic [7:0]  gate_states1;
 
   tsn_ptp_clock u_ptp_clock (
-    .clk (clk_tx), .rst_n (tx_rst_n),
+    .clk (clk_tx_on), .rst_n (tx_rst_n),
     .cmd_valid (txcmd_rd_valid), .cmd_ready (txcmd_rd_ready), .cmd_data (txcmd_rd_data),
     .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
     .base_time (tx_base_time), .cycle_time (tx_cycle_time),
@@ -735,7 +768,7 @@ module sugarberry_tsn
   );
 
   tsn_gcl u_gcl_port0 (
-    .clk (clk_tx), .rst_n (tx_rst_n), .ptp_time (ptp_time),
+    .clk (clk_tx_on), .rst_n (tx_rst_n), .ptp_time (ptp_time),
     .base_time (tx_base_time), .cycle_time (tx_cycle_time),
     .list_length (gcl_length0), .swap_request (gcl_swap0),
     .gcl_enable1 (gcl0_enable1), .gcl_addr1 (gcl0_addr1), .gcl_rdata1 (gcl0_rdata1),
@@ -743,7 +776,7 @@ module sugarberry_tsn
   );
 
   tsn_gcl u_gcl_port1 (
-    .clk (clk_tx), .rst_n (tx_rst_n), .ptp_time (ptp_time),
+    .clk (clk_tx_on), .rst_n (tx_rst_n), .ptp_time (ptp_time),
     .base_time (tx_base_time), .cycle_time (tx_cycle_time),
     .list_length (gcl_length1), .swap_request (gcl_swap1),
     .gcl_enable1 (gcl1_enable1), .gcl_addr1 (gcl1_addr1), .gcl_rdata1 (gcl1_rdata1),
@@ -751,47 +784,137 @@ module sugarberry_tsn
   );
 
   tsn_tx_port u_tx_port0 (
-    .clk (clk_tx), .rst_n (tx_rst_n), .core_alive (record0_rd_alive), .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
+    .clk (clk_tx0_g), .rst_n (tx_rst_n), .core_alive (record0_rd_alive), .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
     .drop_limit (tx_drop_limit), .gate_states (gate_states0),
     .record_valid (record0_rd_valid), .record_ready (record0_rd_ready), .record_data (record0_rd_data),
     .stage_enable1 (stage0_enable1), .stage_addr1 (stage0_addr1), .stage_rdata1 (stage0_rdata1),
     .free_gray (stage_free_gray0),
     .event_valid (event0_valid), .event_ready (event0_ready), .event_data (event0_data),
     .mac_tdata (mac0_tx_tdata), .mac_tkeep (mac0_tx_tkeep), .mac_tvalid (mac0_tx_tvalid),
-    .mac_tready (mac0_tx_tready), .mac_tlast (mac0_tx_tlast), .mac_tuser (mac0_tx_tuser)
+    .mac_tready (mac0_tx_tready), .mac_tlast (mac0_tx_tlast), .mac_tuser (mac0_tx_tuser),
+    .busy (tx0_busy)
   );
 
   tsn_tx_port u_tx_port1 (
-    .clk (clk_tx), .rst_n (tx_rst_n), .core_alive (record1_rd_alive), .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
+    .clk (clk_tx1_g), .rst_n (tx_rst_n), .core_alive (record1_rd_alive), .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
     .drop_limit (tx_drop_limit), .gate_states (gate_states1),
     .record_valid (record1_rd_valid), .record_ready (record1_rd_ready), .record_data (record1_rd_data),
     .stage_enable1 (stage1_enable1), .stage_addr1 (stage1_addr1), .stage_rdata1 (stage1_rdata1),
     .free_gray (stage_free_gray1),
     .event_valid (event1_valid), .event_ready (event1_ready), .event_data (event1_data),
     .mac_tdata (mac1_tx_tdata), .mac_tkeep (mac1_tx_tkeep), .mac_tvalid (mac1_tx_tvalid),
-    .mac_tready (mac1_tx_tready), .mac_tlast (mac1_tx_tlast), .mac_tuser (mac1_tx_tuser)
+    .mac_tready (mac1_tx_tready), .mac_tlast (mac1_tx_tlast), .mac_tuser (mac1_tx_tuser),
+    .busy (tx1_busy)
   );
+
+  // Transmit gate enables
+  // A port's gate opens in the cycle after a record becomes visible on its
+  // FIFO's always-on read side, so that the port pops it on the same edge
+  // as without the gate. The registered term keeps the gate open while the
+  // port holds state that must advance, for one edge after it has none,
+  // and while the core side is in reset, so that the port clears its slots
+  // and freed pointer as the core does. Only the FIFO's not-empty flag acts
+  // in the same cycle: it rises only on an edge of the always-on branch,
+  // and where a core reset clears it at once the registered term, loaded
+  // from it on the edge before, still holds the gate open, so the enable
+  // never rises between edges. A reset of clk_tx sets the registered term,
+  // so that the ports see edges while their reset is asserted and are
+  // reset whatever state they started in.
+  logic tx0_busy;
+  logic tx1_busy;
+  logic tx0_hold;
+  logic tx1_hold;
+
+  always_ff @(posedge clk_tx_on or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      tx0_hold <= 1'b1;
+      tx1_hold <= 1'b1;
+    end else begin
+      tx0_hold <= tx0_busy | record0_rd_valid | ~record0_rd_alive;
+      tx1_hold <= tx1_busy | record1_rd_valid | ~record1_rd_alive;
+    end
+  end
+
+  assign tx0_open = tx0_hold | record0_rd_valid;
+  assign tx1_open = tx1_hold | record1_rd_valid;
 
   // --------------------------------------------------------------------------
   // Receive clock domains
   // --------------------------------------------------------------------------
 
-  tsn_rx_port u_rx_port0 (
-    .clk (clk_rx0), .rst_n (rx0_rst_n),
+  // The MAC words pass an always-on capture stage. Its valid opens the
+  // port's gate for the next edge, which takes the word, so no word of a
+  // frame reaching an idle port is lost. The registered term keeps the gate
+  // open while the port has beats queued or a frame in progress, and is set
+  // by the port's reset as on clk_tx.
+  logic [15:0] cap0_tdata;
+  logic [1:0]  cap0_tkeep;
+  logic        cap0_tvalid;
+  logic        cap0_tlast;
+  logic        cap0_tuser;
+  logic [15:0] cap1_tdata;
+  logic [1:0]  cap1_tkeep;
+  logic        cap1_tvalid;
+  logic        cap1_tlast;
+  logic        cap1_tuser;
+  logic        rx0_busy;
+  logic        rx1_busy;
+  logic        rx0_hold;
+  logic        rx1_hold;
+
+  tsn_rx_capture u_rx_capture0 (
+    .clk (clk_rx0_on), .rst_n (rx0_rst_n),
     .mac_tdata (mac0_rx_tdata), .mac_tkeep (mac0_rx_tkeep), .mac_tvalid (mac0_rx_tvalid),
     .mac_tlast (mac0_rx_tlast), .mac_tuser (mac0_rx_tuser),
+    .cap_tdata (cap0_tdata), .cap_tkeep (cap0_tkeep), .cap_tvalid (cap0_tvalid),
+    .cap_tlast (cap0_tlast), .cap_tuser (cap0_tuser)
+  );
+
+  tsn_rx_capture u_rx_capture1 (
+    .clk (clk_rx1_on), .rst_n (rx1_rst_n),
+    .mac_tdata (mac1_rx_tdata), .mac_tkeep (mac1_rx_tkeep), .mac_tvalid (mac1_rx_tvalid),
+    .mac_tlast (mac1_rx_tlast), .mac_tuser (mac1_rx_tuser),
+    .cap_tdata (cap1_tdata), .cap_tkeep (cap1_tkeep), .cap_tvalid (cap1_tvalid),
+    .cap_tlast (cap1_tlast), .cap_tuser (cap1_tuser)
+  );
+
+  always_ff @(posedge clk_rx0_on or negedge rx0_rst_n) begin
+    if (!rx0_rst_n) begin
+      rx0_hold <= 1'b1;
+    end else begin
+      rx0_hold <= rx0_busy | cap0_tvalid;
+    end
+  end
+
+  always_ff @(posedge clk_rx1_on or negedge rx1_rst_n) begin
+    if (!rx1_rst_n) begin
+      rx1_hold <= 1'b1;
+    end else begin
+      rx1_hold <= rx1_busy | cap1_tvalid;
+    end
+  end
+
+  assign rx0_open = rx0_hold | cap0_tvalid;
+  assign rx1_open = rx1_hold | cap1_tvalid;
+
+  tsn_rx_port u_rx_port0 (
+    .clk (clk_rx0_g), .rst_n (rx0_rst_n),
+    .mac_tdata (cap0_tdata), .mac_tkeep (cap0_tkeep), .mac_tvalid (cap0_tvalid),
+    .mac_tlast (cap0_tlast), .mac_tuser (cap0_tuser),
     .fifo_valid (rx0_wr_valid), .fifo_ready (rx0_wr_ready), .fifo_data (rx0_wr_data),
     .fifo_free (rx0_wr_free), .fifo_alive (rx0_wr_alive),
-    .config_drop_gray (rx_config_gray0), .overflow_gray (rx_overflow_gray0)
+    .config_drop_gray (rx_config_gray0), .overflow_gray (rx_overflow_gray0),
+    .busy (rx0_busy)
   );
 
   tsn_rx_port u_rx_port1 (
-    .clk (clk_rx1), .rst_n (rx1_rst_n),
-    .mac_tdata (mac1_rx_tdata), .mac_tkeep (mac1_rx_tkeep), .mac_tvalid (mac1_rx_tvalid),
-    .mac_tlast (mac1_rx_tlast), .mac_tuser (mac1_rx_tuser),
+    .clk (clk_rx1_g), .rst_n (rx1_rst_n),
+    .mac_tdata (cap1_tdata), .mac_tkeep (cap1_tkeep), .mac_tvalid (cap1_tvalid),
+    .mac_tlast (cap1_tlast), .mac_tuser (cap1_tuser),
     .fifo_valid (rx1_wr_valid), .fifo_ready (rx1_wr_ready), .fifo_data (rx1_wr_data),
     .fifo_free (rx1_wr_free), .fifo_alive (rx1_wr_alive),
-    .config_drop_gray (rx_config_gray1), .overflow_gray (rx_overflow_gray1)
+    .config_drop_gray (rx_config_gray1), .overflow_gray (rx_overflow_gray1),
+    .busy (rx1_busy)
   );
 
 endmodule

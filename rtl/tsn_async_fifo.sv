@@ -11,6 +11,7 @@ module tsn_async_fifo #(
 
   // Write side
   input  logic               wr_clk,
+  input  logic               wr_sync_clk,
   input  logic               wr_rst_n,
   input  logic               wr_valid,
   output logic               wr_ready,
@@ -45,12 +46,15 @@ module tsn_async_fifo #(
   // A reset of either side clears both pointers at once, and each side
   // stays cleared until two of its own edges after the other side leaves
   // reset. The far side therefore reads as empty, or full, meanwhile.
+  // Each side's chain and pointer synchroniser run on that side's sync
+  // clock, the free-running branch of its clock, so that they settle while
+  // a gate in front of the side's own logic is shut.
   logic wr_alive_stage1;
   logic rd_alive_stage1;
   logic wr_active_n;
   logic rd_active_n;
 
-  always_ff @(posedge wr_clk or negedge rd_rst_n) begin
+  always_ff @(posedge wr_sync_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       wr_alive_stage1 <= 1'b0;
       wr_peer_alive   <= 1'b0;
@@ -91,19 +95,25 @@ module tsn_async_fifo #(
   assign wr_push        = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_active_n) begin
+  // The read pointer is synchronised on the write side's free-running
+  // clock, so that the free count is current when a gated writer wakes.
+  always_ff @(posedge wr_sync_clk or negedge wr_active_n) begin
     if (!wr_active_n) begin
-      wr_binary      <= '0;
-      wr_gray        <= '0;
       rd_gray_stage1 <= '0;
       rd_gray_wr     <= '0;
     end else begin
       rd_gray_stage1 <= rd_gray;
       rd_gray_wr     <= rd_gray_stage1;
-      if (wr_push) begin
-        wr_binary <= wr_binary_next;
-        wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
-      end
+    end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_active_n) begin
+    if (!wr_active_n) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (wr_push) begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
     end
   end
 

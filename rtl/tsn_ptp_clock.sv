@@ -46,27 +46,49 @@ module tsn_ptp_clock
   assign time_step = command && (cmd_data.code == TXCMD_TIME_STEP);
 
   // Time advance
+  // The low byte takes the whole nanoseconds of the rate and the fraction's
+  // carry; the upper 56 bits load only on that byte's carry or a command,
+  // so that they are clocked once in 16 cycles at the nominal 16 ns a
+  // cycle.
   logic [24:0] fraction_sum;
-  logic [63:0] time_advance;
+  logic [8:0]  low_sum;
+  logic [55:0] high_advance;
   logic [63:0] time_stepped;
+  logic        high_load;
   logic        fraction_moves;
 
   assign fraction_sum   = {1'b0, fraction} + {1'b0, rate[23:0]};
-  assign time_advance   = ptp_time + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+  assign low_sum        = {1'b0, ptp_time[7:0]} + {1'b0, rate[31:24]} + {8'd0, fraction_sum[24]};
+  assign high_advance   = ptp_time[63:8] + {55'd0, low_sum[8]};
   assign time_stepped   = ptp_time + cmd_data.data + {56'd0, rate[31:24]} + {63'd0, fraction_sum[24]};
+  assign high_load      = time_set | time_step | low_sum[8];
 
   // A whole-ns rate leaves a zero fraction at zero, even through a set
   assign fraction_moves = (rate[23:0] != 24'd0) | (fraction != 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ptp_time <= '0;
+      ptp_time[7:0] <= '0;
     end else if (time_set) begin
-      ptp_time <= cmd_data.data;
+      ptp_time[7:0] <= cmd_data.data[7:0];
     end else if (time_step) begin
-      ptp_time <= time_stepped;
+      ptp_time[7:0] <= time_stepped[7:0];
     end else begin
-      ptp_time <= time_advance;
+      ptp_time[7:0] <= low_sum[7:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_time[63:8] <= '0;
+    end else if (high_load) begin
+      if (time_set) begin
+        ptp_time[63:8] <= cmd_data.data[63:8];
+      end else if (time_step) begin
+        ptp_time[63:8] <= time_stepped[63:8];
+      end else begin
+        ptp_time[63:8] <= high_advance;
+      end
     end
   end
 

@@ -25,7 +25,10 @@ module tsn_rx_port
 
   // Counters, Gray coded
   output logic [15:0] config_drop_gray,
-  output logic [15:0] overflow_gray
+  output logic [15:0] overflow_gray,
+
+  // State that must still advance, for the port's clock gate
+  output logic        busy
 );
 
   // A frame is admitted only with this many free FIFO entries at its first
@@ -49,23 +52,11 @@ module tsn_rx_port
   logic        config_frame;
   logic        remove_tag;
 
-  // Frame alignment
-  // The reset synchroniser releases the port up to two cycles after the
-  // pin, possibly in the middle of a frame. Words are taken only once the
-  // client has been idle or has ended a frame since the reset, so that the
-  // tail of a frame is never taken for a whole one.
-  logic aligned;
+  // The MAC words arrive through the port's always-on capture stage, which
+  // also holds them back until the client is aligned to a frame boundary.
   logic word_valid;
 
-  assign word_valid = mac_tvalid & aligned;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aligned <= 1'b0;
-    end else if (!mac_tvalid || mac_tlast) begin
-      aligned <= 1'b1;
-    end
-  end
+  assign word_valid = mac_tvalid;
 
   // Bytes 2w and 2w+1 as a network-order field
   assign word_value   = {mac_tdata[7:0], mac_tdata[15:8]};
@@ -368,5 +359,16 @@ module tsn_rx_port
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate request
+  // --------------------------------------------------------------------------
+
+  // A beat in the queue leaves on the next edge, and a frame in progress
+  // must see a reset of the core side; each FIFO write, pointer update and
+  // counter update takes effect on the edge that handles its beat. Without
+  // either, the port changes only with a new word, which opens the gate
+  // itself.
+  assign busy = queue_filled | in_frame;
 
 endmodule

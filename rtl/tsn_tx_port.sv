@@ -36,7 +36,10 @@ module tsn_tx_port
   output logic        mac_tvalid,
   input  logic        mac_tready,
   output logic        mac_tlast,
-  output logic        mac_tuser
+  output logic        mac_tuser,
+
+  // State that must still advance, for the port's clock gate
+  output logic        busy
 );
 
   localparam int SLOTS       = 4;
@@ -550,5 +553,15 @@ module tsn_tx_port
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate request
+  // --------------------------------------------------------------------------
+
+  // With no slot in use, no frame on the client, no read in flight and no
+  // event waiting, an edge changes nothing that is used later: the launch
+  // comparisons are redone for a new slot before it settles. The port's
+  // gate may then shut until a record arrives or the core side resets.
+  assign busy = (count != 3'd0) || sending || mac_tvalid || event_valid || stage_enable1 || read_valid_b;
 
 endmodule
