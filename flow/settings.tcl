@@ -50,7 +50,7 @@ set tap_cell       [platform_setting TAP_CELL_NAME]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-set always_on_gates   {u_gate_a1 u_gate_a2 u_gate_a3 u_gate_a4}
+set always_on_gates   {u_gate_a1 u_gate_a2 u_gate_a3 u_gate_a4 u_gate_tx_on u_gate_rx0_on u_gate_rx1_on}
 set inferred_gate     sky130_fd_sc_hd__sdlclkp_1
 set inferred_gate_min 4
 
@@ -67,6 +67,8 @@ set gated_registers {
     u_tx_port1/*
     u_rx_port0/*
     u_rx_port1/*
+    u_rx_capture0/*
+    u_rx_capture1/*
     u_rx_fifo0/mem*
     u_rx_fifo1/mem*
     u_event_fifo0/mem*
