@@ -19,6 +19,7 @@ set first_corner [lindex $timing_corners 0]
 
 # One tree under every clock gate, and the port clocks from their pins
 set regional_nets {}
+set port_gate_nets {}
 set gated_nets {}
 set port_nets {}
 foreach inst [$block getInsts] {
@@ -31,6 +32,8 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^u_gate_[ga][1-4][./]} [$inst getName]]} {
         lappend regional_nets [$net getName]
+    } elseif {[regexp {^u_gate_(tx|rx)} [$inst getName]]} {
+        lappend port_gate_nets [$net getName]
     } else {
         lappend gated_nets [$net getName]
     }
@@ -43,7 +46,7 @@ foreach clock [all_clocks] {
         }
     }
 }
-puts "Tree roots: [llength $regional_nets] regional, [llength $gated_nets] inferred gates, [llength $port_nets] ports"
+puts "Tree roots: [llength $regional_nets] regional, [llength $port_gate_nets] port gates, [llength $gated_nets] inferred gates, [llength $port_nets] ports"
 
 # Inferred gates first, so that the trees above them balance their branches.
 # Each call builds only the nets that it is given and keeps the trees of the
@@ -54,6 +57,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets $gated_nets -max_skew $tree_skew -no_inverters
 clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew -no_inverters \
     -buf_list $regional_tree_buffers -max_slew $regional_tree_slew
+clock_tree_synthesis -clk_nets $port_gate_nets -max_skew $tree_skew -no_inverters
 clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters
 report_cts
 
@@ -149,29 +153,43 @@ proc remove_delay {cell} {
     $feed setDoNotTouch $locked
 }
 
+# Gates of each clock whose branches are balanced against each other
+set balance_groups [dict create clk_core [concat {*}[lmap {region gate twin side} $gate_pairs { list $gate $twin }]]]
+dict for {clock gates} $port_gate_groups {
+    dict set balance_groups $clock $gates
+}
+
 proc branch_means {} {
     estimate_parasitics -placement
     set means {}
-    foreach {region gate twin side} $::gate_pairs {
-        foreach unit [list $gate $twin] {
+    dict for {clock units} $::balance_groups {
+        foreach unit $units {
             dict set means $unit [branch_mean $unit]
         }
     }
     return $means
 }
 
-# Every branch is brought up to the latest one, one delay cell at a time
+# Every branch is brought up to the latest one of its clock, one delay cell
+# at a time
 set delay_count 0
-set latest ""
+set latest [dict create]
 for {set round 0} {$round < 12} {incr round} {
     set means [branch_means]
-    if {$latest eq ""} {
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {[dict size $latest] == 0} {
+        dict for {clock units} $balance_groups {
+            dict set latest $clock [tcl::mathfunc::max {*}[lmap unit $units { dict get $means $unit }]]
+        }
     }
     puts [format "Balance round %d: %s" $round [join [lmap {unit mean} $means { format "%s %.3f" $unit $mean }] ", "]]
     set changed 0
     dict for {unit mean} $means {
-        set short [expr {$latest - $mean}]
+        dict for {clock units} $balance_groups {
+            if {$unit in $units} {
+                set target [dict get $latest $clock]
+            }
+        }
+        set short [expr {$target - $mean}]
         if {$short < $balance_step} {
             continue
         }

@@ -228,6 +228,13 @@ set gate_pairs {
 }
 set gate_cell_name u_cell
 
+# Port clock gates and their always-on twins, balanced within each clock
+set port_gate_groups {
+    clk_tx  {u_gate_tx_on u_gate_tx0 u_gate_tx1}
+    clk_rx0 {u_gate_rx0_on u_gate_rx0}
+    clk_rx1 {u_gate_rx1_on u_gate_rx1}
+}
+
 # Region boxes, shrunk in placement to their cells' area at this density,
 # with room for the area that repair adds
 set region_density 0.45
