@@ -34,6 +34,7 @@ proc tree_label {clock_name above kind} {
     switch -- $above {
         trunk    { set part "ungated" }
         port     { set part "under port gates" }
+        port_on  { set part "under always-on twins" }
         inferred { set part "under inferred gates" }
         default  { set part "ungated" }
     }
@@ -71,6 +72,9 @@ foreach clock_name {clk_core clk_tx clk_rx0 clk_rx1} {
                 } elseif {[string match u_gate_g* $name]} {
                     set below regional_g
                     set kind "regional gates"
+                } elseif {[string match u_gate_*_on* $name]} {
+                    set below port_on
+                    set kind "port gates"
                 } elseif {[string match u_gate_* $name]} {
                     set below port
                     set kind "port gates"
