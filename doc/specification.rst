@@ -750,29 +750,97 @@ flops see no clock while it is idle. Synthesis leaves the window start, the
 cycle start, the cycle counter and ``cycle_low`` ungated, because their
 enables arrive late.
 
-Port clocks. ``clk_tx``, ``clk_rx0`` and ``clk_rx1`` have ordinary trees, and
-their port logic sits behind clock gates that synthesis infers (645 gates
-for 6,816 of the 7,561 port-clock flops). Synthesis infers a gate only for an
-enable read from registers whose reset it can time, which is why the reset
-synchronisers have no test-mode path (section 2.3). The receive port keeps
-its queue's non-empty flag as a register (``queue_filled``), so that the
-gates of the crossing FIFO's storage close on an empty queue. Each
-executor's previous time loads its upper 56 bits only when they differ from
-the PTP time, which at the reset rate is once in 16 cycles. The fraction of
-the PTP time holds while ``RATE`` is a whole number of nanoseconds and the
-fraction is 0. The 745 ungated flops are mostly the PTP time and the low
-byte of each executor's previous time, which change every cycle, and the
-``clk_tx`` settings and the counters whose enables read a crossing FIFO's
-peer chain.
+Port clocks. Each transmit port and each receive port sits behind a clock
+gate of its own. The port gates are ``tsn_clock_gate`` cells like the
+regional gates, with ``test_mode`` as their test enable. They are listed in
+the table below, and each enable is the OR of its two terms.
 
-Idle. With every stream disabled and no traffic, all four gates are closed.
-Standard-cell power in that state, with all four clocks running and the
-shortest window, must be at most 15% of the power at full load. The placed
-design uses 6.39 mW at idle against 45.24 mW at full load (14.1%, ``make
-idle-power``, tt, estimated wires), but the final netlist, whose clock trees
-run at idle too, uses 13.75 mW against 58.97 mW (23.3%), so this limit is not
-met. The port clocks' own trees take 5.3 mW of the idle power and the
-inferred gates 1.4 mW.
+.. table:: Port clock gates
+
+   ===============  ===========  ========================================  ==================================
+   Gate             Clock        Logic behind the gate                     Enable terms
+   ===============  ===========  ========================================  ==================================
+   ``u_gate_tx0``   ``clk_tx``   ``u_tx_port0``, port 1 of ``u_stage0``,   ``tx0_hold``, ``u_record_fifo0``
+                                 read side of ``u_record_fifo0``, write    not empty (``record0_rd_valid``)
+                                 side of ``u_event_fifo0``
+   ``u_gate_tx1``   ``clk_tx``   ``u_tx_port1``, port 1 of ``u_stage1``,   ``tx1_hold``, ``u_record_fifo1``
+                                 read side of ``u_record_fifo1``, write    not empty (``record1_rd_valid``)
+                                 side of ``u_event_fifo1``
+   ``u_gate_rx0``   ``clk_rx0``  ``u_rx_port0``, write side of             ``rx0_hold``, captured word valid
+                                 ``u_rx_fifo0``                            (``cap0_tvalid``)
+   ``u_gate_rx1``   ``clk_rx1``  ``u_rx_port1``, write side of             ``rx1_hold``, captured word valid
+                                 ``u_rx_fifo1``                            (``cap1_tvalid``)
+   ===============  ===========  ========================================  ==================================
+
+Port enables. The hold registers sit on the always-on branch of their
+clock. ``tx0_hold`` and ``tx1_hold`` load the port's ``busy`` output, the
+record FIFO's not-empty flag, and a core-side reset as seen by the FIFO's
+peer chain. A transmit port is busy while a slot is in use, a frame is being
+sent, ``tvalid`` is high on its MAC client, an event is waiting or a staging
+read is in flight. ``rx0_hold`` and ``rx1_hold`` load the receive port's
+``busy`` output and the captured valid, and a receive port is busy while its
+beat queue holds a beat or a frame is in progress. Each hold register is set
+by its clock's reset (``rst_tx_n`` or ``rst_rxN_n``), so that the ports see
+edges while their reset is asserted and are reset whatever state they
+started in.
+
+Both terms of a receive enable are registers on the always-on branch. Of
+the transmit terms, only the FIFO's not-empty flag acts in the same cycle.
+It rises only on an edge of the always-on branch, and where a core reset
+clears it at once, the hold register, loaded from it on the edge before,
+keeps the gate open. The enable therefore never rises between edges.
+
+Port wake. A record that becomes visible on the FIFO's always-on read side
+after edge ``t0`` opens the gate for edge ``t0 + 1``, at which the port pops
+it, as it would without the gate. A wake therefore costs no edge on
+transmit, and the launch latency of section 7 is unchanged. On receive, the
+capture stage takes a MAC word at edge ``t0``, and its valid opens the gate
+for edge ``t0 + 1``, at which the port takes the word. The capture stage
+makes the receive path one ``clk_rxN`` cycle longer.
+
+Port always-on branches. Beside the port gates, twins of the same cell with
+the enable tied high (``u_gate_tx_on``, ``u_gate_rx0_on``,
+``u_gate_rx1_on``) drive an always-on branch of each port clock. These
+branches clock the reset synchronisers, the PTP time and clk_tx settings
+(``u_ptp_clock``), the ``clk_tx`` side of the time snapshot, the gate-list
+executors ``u_gcl_port0`` and ``u_gcl_port1`` with port 1 of their SRAMs,
+the command FIFO's read side, the hold registers and the receive capture
+stages. They also clock every peer chain and pointer synchroniser of the
+port-clock crossings, for which ``tsn_async_fifo`` has a write-side
+synchroniser clock (``wr_sync_clk``) beside the read-side one. The executors
+stay on the always-on branch because finding their place after a wake would
+need the division of about 66 cycles (section 7). The capture stage
+(``tsn_rx_capture``) registers each MAC receive word, because the client has
+no ``tready``, and holds the frame-alignment flag of section 2.2.
+
+Freed pointer. The freed pointer of each staging buffer comes from a gated
+transmit port and is synchronised in G2. The ingress's settle counter keeps
+G2 open for three edges after each event is taken, and the port moves the
+freed pointer before its event leaves, so the pointer has passed the
+synchroniser before G2 can shut.
+
+Inferred gates on the port clocks. Synthesis still infers gates for the port
+logic and for the registers on the port clocks' always-on branches. It
+infers a gate only for an enable read from registers whose reset it can
+time, which is why the reset synchronisers have no test-mode path (section
+2.3). The receive port keeps its queue's non-empty flag as a register
+(``queue_filled``), so that the gates of the crossing FIFO's storage close
+on an empty queue. The PTP time's upper 56 bits load only on the carry out
+of its low byte or on a set or step, and each executor's previous time
+loads its upper 56 bits only when they differ from the PTP time. At the
+reset rate both happen once in 16 cycles. The fraction of the PTP time holds
+while ``RATE`` is a whole number of nanoseconds and the fraction is 0.
+
+Idle. With every stream disabled and no traffic, all four regional gates
+and the four port gates are closed. Standard-cell power in that state, with
+all four clocks running and the shortest window, must be at most 15% of the
+power at full load. The placed design uses 6.39 mW at idle against 45.24 mW
+at full load (14.1%, ``make idle-power``, tt, estimated wires), but the
+final netlist, whose clock trees run at idle too, uses 13.75 mW against
+58.97 mW (23.3%), so this limit is not met. The port clocks' own trees take
+5.3 mW of the idle power and the inferred gates 1.4 mW. These figures were
+measured before the port gates were added, those of the final netlist on run
+r10. With extracted wires the same RTL gave 25.0% on run r13.
 
 11 Clock distribution
 =====================
@@ -800,6 +868,12 @@ the domain mean. Insertion must stay within 3.5 ns from the pin, skew within
 0.5 ns in a region and 0.7 ns across the domain, and every register on a
 port path within 0.5 ns of the mean arrival. The margins are derived in
 sections 14.8 and 14.9.
+
+The port clocks have no trunk. The tree builder builds the trees under the
+inferred gates first, then the subtrees under the regional gates and under
+the port gates and their twins, and last the root of each port clock from
+its pin. The branches of each port clock are then balanced with delay cells
+ahead of its gates, as the taps of ``clk_core`` are.
 
 The gate-list macros' port 0 is clocked from G1, beside them in the east,
 because a G4 subtree reaching them from the west tap would be about 2.75 mm
@@ -846,8 +920,10 @@ port 1 is read-only.
    ==============================  ======================  ========================  ========================  ==========================
    ``u_stream0``, ``u_stream1``    32x256                  G1, configuration and     G1, walker                stream words A and B
                                                            dispatcher
-   ``u_stage0``, ``u_stage1``      32x512                  G2, ingress               ``clk_tx``, port          frame words
-   ``u_gcl0``, ``u_gcl1``          32x256                  G1, admin bank writes     ``clk_tx``, executor      gate states and intervals
+   ``u_stage0``, ``u_stage1``      32x512                  G2, ingress               ``clk_tx`` through the    frame words
+                                                                                     port's gate, port
+   ``u_gcl0``, ``u_gcl1``          32x256                  G1, admin bank writes     ``clk_tx`` always-on      gate states and intervals
+                                                                                     branch, executor
    ``u_hist0``, ``u_hist1``        32x256                  G3, write-back            G3, read                  history words A and B
    ==============================  ======================  ========================  ========================  ==========================
 
