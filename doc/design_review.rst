@@ -16,14 +16,16 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding gives the failing case, its severity, the fix now in
 the Sugarberry-TSN specification, and the run that covers it. Bench runs are
 named as in the testbench (``workload``, ``idle``, ``resets``, ``review``,
-``timestep``, ``further``, ``gating``); the launch-latency assertion holds in
-every run. Flow items are the trunk report, the floorplan check and the
-idle-power script. Every bench run named here passed on the RTL of commit
-9fda0de. Section 3 gives what the routed layouts showed of R1, R2 and R11.
-Rows R21 to R29 are findings on the planned port clock gates for idle
-power, worked from the requirements and a draft of that change alone. The
-change is neither in the specification nor in the RTL, so their fixes are
-open and their covers are cases still to be written.
+``timestep``, ``further``, ``gating``, ``gates``, ``listener``); the
+launch-latency assertion holds in every run. Flow items are the trunk
+report, the floorplan check and the idle-power script. Every bench run named
+in rows R1 to R20 passed on the RTL of commit 9fda0de. Section 3 gives what
+the routed layouts showed of R1, R2 and R11. Rows R21 to R29 are findings on
+the port clock gates for idle power, worked from the requirements and a
+draft of that change. Their fixes are in the RTL of commit 81171c0 and in
+the Sugarberry-TSN specification, section 10. Their covers are cases of the
+``resets``, ``gates`` and ``listener`` runs and checks on the final layout,
+and no result of them on that RTL is recorded here yet.
 
 The findings on the architecture as first planned are listed below.
 
@@ -272,77 +274,104 @@ final layout of the run named.
        empty flag cannot open.
      - high
      - Every peer chain and pointer synchroniser of a port-clock crossing
-       goes on the always-on part of its port clock (a write-side
-       synchroniser clock on ``tsn_async_fifo``), the transmit enable
-       includes the core side in reset, and admission is tested when the
-       first beat is written. Open: not in the RTL.
-     - bench case with both port gates shut across a core reset, then a frame
-       on each receive port and a record staged four cycles before its launch
+       runs on the always-on branch of its port clock, through a write-side
+       synchroniser clock (``wr_sync_clk``) on ``tsn_async_fifo`` beside the
+       read-side one. The transmit hold register stays set while the
+       record FIFO's peer chain shows the core side in reset. A receive
+       port tests admission at the edge that writes the first beat, against
+       a free count synchronised on the always-on branch.
+     - ``resets`` run: core reset with both ports idle
    * - R22
      - A gate list that begins to operate at ``BASE_TIME`` while its port
        gate is shut is never noticed, so a late frame can leave through a
        closed 802.1Qbv gate and a swap lands one cycle late.
      - high
-     - The executors stay on the always-on part of ``clk_tx``, where their
-       registers already have inferred gates. Open: not in the RTL.
-     - cases with a list starting, a swap and a cycle-time change while the
-       port is idle; an assertion that no frame starts while its class is
-       closed in the reference model
+     - The executors ``u_gcl_port0`` and ``u_gcl_port1`` and port 1 of the
+       gate-list SRAMs run on the always-on branch of ``clk_tx``
+       (``u_gate_tx_on``). They are kept always-on because finding their
+       place after a wake would need the division of about 66 cycles.
+     - ``gates`` run: list start, swap and cycle-time change while the port
+       is idle
    * - R23
      - The launch-bound argument of the change was wrong: a record can reach
        ``clk_tx`` as late as its launch, and with a two-edge wake the bound
        of four ``clk_tx`` cycles holds with one edge to spare.
      - medium
-     - Give the wake as an edge table from the synchronised write pointer to
-       the first beat. Open.
-     - directed case with the record staged exactly four cycles before launch
-       after at least ten shut cycles, at six phases
+     - The gate's enable is the record FIFO's not-empty flag ORed with the
+       hold register, so a wake takes no extra edge. The record becomes
+       visible after edge ``t0`` on the always-on read side, the gate opens
+       for edge ``t0 + 1``, and the port pops the record at ``t0 + 1``, as
+       it did without the gate. The bound of the Sugarberry-TSN interface
+       description, section 2.2, is unchanged.
+     - ``gates`` run: launch on an idle port, staged at the lead time
    * - R24
      - The receive enable can drop before the end beat of a frame is
        published by the write pointer, so the tail of a short frame stays
        invisible until the next frame.
      - medium
-     - Hold the receive enable until the write pointer that includes the end
-       beat and any counter update is registered. Open.
-     - assertion that a receive gate never shuts with unpublished state; lone
-       60- and 61-byte frames at an idle port
+     - The receive hold term lasts while the beat queue holds a beat or a
+       frame is in progress. Each FIFO write, pointer update and counter
+       update happens on the edge that handles its beat, so nothing is left
+       to publish when the gate shuts.
+     - ``listener`` run: lone 60- and 61-byte frames at an idle receive port
    * - R25
      - Signals from the always-on part into a gated port (restart, swap,
        epoch) are lost if they are pulses while the gate is shut.
      - medium
-     - Every such signal is a level held until taken, or a setting that the
-       gated logic compares with its own copy. Open.
-     - setting changes made while each port gate is shut
+     - Restart and swap stay inside the always-on executors. What enters a
+       gated port from an always-on branch is a level or a setting: the PTP
+       time and epoch, the gate states, ``DROP_LIMIT``, and the crossing
+       FIFOs' flags, free counts and peer state. The captured receive word
+       is valid for one cycle, and its valid opens the gate for the edge
+       that takes it.
+     - ``gates`` run: list start, swap and cycle-time change while the port
+       is idle
    * - R26
      - The change gave no estimate of the idle power left after it. On run
        r11 with extracted wires the idle run takes 16.76 mW against 67.01 mW
        (25.0%), of which the port clocks' ungated trees take 7.29 mW, their
        ungated flops 2.25 mW and their inferred gates 1.29 mW.
      - medium
-     - Estimate the always-on remainder against 15% before the RTL, and
-       measure with ``make idle-power`` on the final layout. Open.
-     - idle-power report by clock-tree group
+     - Each port's tree below its gate stops while the port is idle. On the
+       port clocks only the always-on branches keep running: the reset
+       synchronisers, the PTP time and clk_tx settings, the executors, the
+       snapshot's ``clk_tx`` side, the command FIFO's read side, the
+       crossing synchronisers and peer chains, the capture stages and the
+       hold registers. The PTP time's upper 56 bits load only on the carry
+       out of its low byte, once in 16 cycles at the reset rate. The
+       remainder was not estimated and is left to the measurement.
+     - ``make idle-power`` on the final layout, by clock-tree group
    * - R27
      - The gated and always-on parts of each port clock are not balanced,
        while the PTP time and the receive capture stage feed gated registers.
      - low
-     - Drive each always-on part from a twin gate held open, as on
-       ``clk_core``, and report port-clock skew. Open.
-     - trunk report extended to the port clocks; hold at ff
+     - Twins of the port gates' cell with the enable tied high
+       (``u_gate_tx_on``, ``u_gate_rx0_on``, ``u_gate_rx1_on``) drive the
+       always-on branches. The tree stage builds the port gates' subtrees
+       after the inferred gates' trees and before the port clocks' roots,
+       and balances the branches of each port clock with delay cells ahead
+       of the gates, as on ``clk_core``.
+     - tree stage's balance rounds for the port clocks; sign-off clock check
    * - R28
      - The freed pointer of each staging buffer is synchronised on the gated
        G2 branch, so G2 can shut before the synchroniser has settled and
        leave the ingress one frame short of room.
      - medium
-     - Synchronise the freed pointer on ``clk_a2`` and wake G2 when it
-       differs from the ingress's copy. Open.
-     - case where a port needs exactly the room of the frame it just sent,
-       with no other traffic
+     - The freed pointer stays synchronised on G2. The ingress's existing
+       settle counter keeps G2 open for three edges after each event is
+       taken, and the port moves the freed pointer before its event leaves,
+       so the synchroniser has passed the pointer before G2 can shut.
+     - ``gates`` run: a port that needs exactly the room of the frame it
+       has just sent, with no other traffic
    * - R29
      - The change left the length of the reset wake term, the test enable of
        the port gates and their enable timing undefined.
      - low
-     - The test enable is ``test_mode``, the wake term lasts until both sides
-       of every crossing are out of reset, and the port gates join the
-       enable-slack report. Open.
-     - scan shift simulation and four-state simulation with the port gates
+     - The test enable of every port gate and twin is ``test_mode``. The
+       hold registers are set by their clock's reset, so each port sees
+       edges while its reset is asserted, and the transmit ones stay set
+       while the record FIFO's peer chain shows the core side in reset. Of
+       the enable terms, only the transmit FIFO's not-empty flag acts in
+       the same cycle, and it rises only on an edge of the always-on
+       branch.
+     - ``resets`` run: port resets while idle
