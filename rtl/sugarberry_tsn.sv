@@ -419,7 +419,7 @@ module sugarberry_tsn
   logic     rx0_rd_alive;
   logic     rx1_rd_alive;
 
-  tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4)) u_rx_fifo0 (
+  tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4), .WORD_GATES(1'b1)) u_rx_fifo0 (
     .test_mode (test_mode),
     .wr_clk (clk_rx0_g), .wr_sync_clk (clk_rx0_on), .wr_rst_n (rx0_rst_n), .wr_valid (rx0_wr_valid), .wr_ready (rx0_wr_ready),
     .wr_data (rx0_wr_data), .wr_free (rx0_wr_free), .wr_peer_alive (rx0_wr_alive),
@@ -427,7 +427,7 @@ module sugarberry_tsn
     .rd_ready (rx0_rd_ready), .rd_data (rx0_rd_data), .rd_peer_alive (rx0_rd_alive)
   );
 
-  tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4)) u_rx_fifo1 (
+  tsn_async_fifo #(.WIDTH($bits(rx_beat_t)), .ADDR_BITS(4), .WORD_GATES(1'b1)) u_rx_fifo1 (
     .test_mode (test_mode),
     .wr_clk (clk_rx1_g), .wr_sync_clk (clk_rx1_on), .wr_rst_n (rx1_rst_n), .wr_valid (rx1_wr_valid), .wr_ready (rx1_wr_ready),
     .wr_data (rx1_wr_data), .wr_free (rx1_wr_free), .wr_peer_alive (rx1_wr_alive),

@@ -4,8 +4,9 @@
 // ----------------------------------------------------------------------------
 
 module tsn_async_fifo #(
-  parameter int WIDTH     = 8,
-  parameter int ADDR_BITS = 2
+  parameter int WIDTH      = 8,
+  parameter int ADDR_BITS  = 2,
+  parameter bit WORD_GATES = 1'b0
 ) (
   input  logic               test_mode,
 
@@ -117,9 +118,28 @@ module tsn_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      mem[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  // Storage
+  // Synthesis infers no gate for a write enable that enters by a port from
+  // logic on a gated clock, so deep FIFOs on a port clock gate each word
+  // themselves.
+  if (WORD_GATES) begin : g_word_gates
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+      logic word_clk;
+      logic word_write;
+
+      assign word_write = wr_push && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(word));
+
+      tsn_clock_gate u_gate (.clk(wr_clk), .enable(word_write), .test_enable(test_mode), .gated_clk(word_clk));
+
+      always_ff @(posedge word_clk) begin
+        mem[word] <= wr_data;
+      end
+    end
+  end else begin : g_word_enables
+    always_ff @(posedge wr_clk) begin
+      if (wr_push) begin
+        mem[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+      end
     end
   end
 
