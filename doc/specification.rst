@@ -71,15 +71,21 @@ below by region.
    ``tsn_time_sync``         always-on (``clk_a1``)                  snapshot of the PTP time
    ``tsn_window_timer``      always-on (``clk_a1``)                  window timing, executed-cycle counter
    ``tsn_gate_ctrl`` (x4)    always-on (``clk_a1`` to ``clk_a4``)    registered gate enables
-   ``tsn_ptp_clock``         transmit (``clk_tx``)                   PTP time, clk_tx settings
-   ``tsn_gcl`` (x2)          transmit (``clk_tx``)                   802.1Qbv gate-list executor
-   ``tsn_tx_port`` (x2)      transmit (``clk_tx``)                   launch, R-tag insertion, MAC client
-   ``tsn_rx_port`` (x2)      receive (``clk_rx0``, ``clk_rx1``)      header parse, R-tag removal, packing
+   ``tsn_ptp_clock``         transmit, always-on (``clk_tx_on``)     PTP time, clk_tx settings
+   ``tsn_gcl`` (x2)          transmit, always-on (``clk_tx_on``)     802.1Qbv gate-list executor
+   ``tsn_tx_port`` (x2)      transmit port (``clk_tx0_g``,           launch, R-tag insertion, MAC client
+                             ``clk_tx1_g``)
+   ``tsn_rx_capture`` (x2)   receive, always-on (``clk_rx0_on``,     capture of the MAC receive words, frame
+                             ``clk_rx1_on``)                         alignment
+   ``tsn_rx_port`` (x2)      receive port (``clk_rx0_g``,            header parse, R-tag removal, packing
+                             ``clk_rx1_g``)
    ========================  ======================================  ==============================================
 
 The crossing FIFOs' read-side synchronisers, the core reset synchroniser, the
 interrupt status and the pending-swap bits also sit on the always-on
-branches.
+branches. On the port clocks, the FIFOs' peer chains and pointer
+synchronisers of both sides sit on the always-on branches, and each port
+behind its own gate (section 10).
 
 1.3 Crossings
 -------------
@@ -252,7 +258,9 @@ reset is held:
 
 - the gate enables are forced open at assertion, and each gate's latch passes
   the new enable only in a low phase of ``clk_core``, so the regions are
-  clocked again within one core cycle (12 ns).
+  clocked again within one core cycle (12 ns). The port gates' hold registers
+  are set in the same way by ``rst_tx_n`` and ``rst_rxN_n``, within one cycle
+  of the port clock (16 ns).
 - the time snapshot is a request and acknowledgement through two synchroniser
   stages in each direction, at most 96 ns per round trip (section 1.3). A reset of one side must outlast one round trip, so that no
   toggle still in a synchroniser reaches the far side after the reset ends.
@@ -825,7 +833,10 @@ infers a gate only for an enable read from registers whose reset it can
 time, which is why the reset synchronisers have no test-mode path (section
 2.3). The receive port keeps its queue's non-empty flag as a register
 (``queue_filled``), so that the gates of the crossing FIFO's storage close
-on an empty queue. The PTP time's upper 56 bits load only on the carry out
+on an empty queue. Behind a port gate synthesis infers no gate for the
+receive FIFOs' storage, whose write enable enters the FIFO by a port, so
+each of their 16 words has a ``tsn_clock_gate`` of its own
+(``WORD_GATES``), opened by that word's write. The PTP time's upper 56 bits load only on the carry out
 of its low byte or on a set or step, and each executor's previous time
 loads its upper 56 bits only when they differ from the PTP time. At the
 reset rate both happen once in 16 cycles. The fraction of the PTP time holds
