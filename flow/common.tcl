@@ -106,7 +106,7 @@ proc unbuffered_ports {{skipped {}}} {
         }
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {![regexp {__((clk)?(buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s|dlybuf4s[0-9]+)|diode)_[0-9]+$} $master]} {
+            if {![regexp {__((clk)?(buf|bufbuf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s|dlybuf4s[0-9]+)|diode)_[0-9]+$} $master]} {
                 lappend found [$bterm getName]
                 break
             }

@@ -69,8 +69,6 @@ set gated_registers {
     u_rx_port1/*
     u_rx_capture0/*
     u_rx_capture1/*
-    u_rx_fifo0/mem*
-    u_rx_fifo1/mem*
     u_event_fifo0/mem*
     u_event_fifo1/mem*
     u_time_sync/held*

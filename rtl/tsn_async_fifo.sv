@@ -41,8 +41,6 @@ module tsn_async_fifo #(
     return binary;
   endfunction
 
-  logic [WIDTH-1:0] mem [DEPTH];
-
   // Peer reset chains
   // A reset of either side clears both pointers at once, and each side
   // stays cleared until two of its own edges after the other side leaves
@@ -122,25 +120,37 @@ module tsn_async_fifo #(
   // Synthesis infers no gate for a write enable that enters by a port from
   // logic on a gated clock, so deep FIFOs on a port clock gate each word
   // themselves.
+  logic [ADDR_BITS-1:0] rd_address;
+  logic [WIDTH-1:0]     mem [DEPTH];
+
   if (WORD_GATES) begin : g_word_gates
+    logic [DEPTH-1:0][WIDTH-1:0] words;
+
     for (genvar word = 0; word < DEPTH; word++) begin : g_word
-      logic word_clk;
-      logic word_write;
+      logic             word_clk;
+      logic             word_write;
+      logic [WIDTH-1:0] word_data;
 
       assign word_write = wr_push && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(word));
 
       tsn_clock_gate u_gate (.clk(wr_clk), .enable(word_write), .test_enable(test_mode), .gated_clk(word_clk));
 
       always_ff @(posedge word_clk) begin
-        mem[word] <= wr_data;
+        word_data <= wr_data;
       end
+
+      assign words[word] = word_data;
     end
+
+    assign rd_data = words[rd_address];
   end else begin : g_word_enables
     always_ff @(posedge wr_clk) begin
       if (wr_push) begin
         mem[wr_binary[ADDR_BITS-1:0]] <= wr_data;
       end
     end
+
+    assign rd_data = mem[rd_address];
   end
 
   // Read side
@@ -153,7 +163,7 @@ module tsn_async_fifo #(
   logic [ADDR_BITS:0] rd_binary_next;
 
   assign rd_valid       = rd_peer_alive & (wr_gray_rd != rd_gray);
-  assign rd_data        = mem[rd_binary[ADDR_BITS-1:0]];
+  assign rd_address     = rd_binary[ADDR_BITS-1:0];
   assign rd_binary_next = rd_binary + 1'b1;
 
   always_ff @(posedge rd_sync_clk or negedge rd_active_n) begin
