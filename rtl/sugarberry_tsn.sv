@@ -459,7 +459,7 @@ module sugarberry_tsn
   );
 
   tsn_window_timer u_window_timer (
-    .clk (clk_a1), .rst_n (core_rst_n),
+    .clk (clk_a1), .rst_n (core_rst_n), .test_mode (test_mode),
     .core_time (core_time), .time_epoch (time_epoch), .time_valid (time_valid), .epoch (epoch),
     .cfg_tx_enable (cfg_tx_enable), .cfg_base_time (cfg_base_time), .cfg_cycle_time (cfg_cycle_time),
     .cfg_window_shift (cfg_window_shift), .cfg_lead_time (cfg_lead_time), .enabled_count (enabled_count),
@@ -759,7 +759,7 @@ module sugarberry_tsn
   logic [7:0]  gate_states1;
 
   tsn_ptp_clock u_ptp_clock (
-    .clk (clk_tx_on), .rst_n (tx_rst_n),
+    .clk (clk_tx_on), .rst_n (tx_rst_n), .test_mode (test_mode),
     .cmd_valid (txcmd_rd_valid), .cmd_ready (txcmd_rd_ready), .cmd_data (txcmd_rd_data),
     .ptp_time (ptp_time), .ptp_epoch (ptp_epoch),
     .base_time (tx_base_time), .cycle_time (tx_cycle_time),

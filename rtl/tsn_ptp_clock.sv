@@ -8,6 +8,7 @@ module tsn_ptp_clock
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Commands from the core
   input  logic        cmd_valid,
@@ -101,7 +102,18 @@ module tsn_ptp_clock
   end
 
   // Settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The command valid comes from a crossing FIFO whose peer chain synthesis
+  // cannot time, so it infers no gate for these registers. They take an
+  // explicit gate, opened by a command or the reset, to stay unclocked
+  // while idle.
+  logic settings_clk;
+  logic settings_clock_on;
+
+  assign settings_clock_on = command | ~rst_n;
+
+  tsn_clock_gate u_gate_settings (.clk(clk), .enable(settings_clock_on), .test_enable(test_mode), .gated_clk(settings_clk));
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       ptp_epoch   <= '0;
       rate        <= RATE_RESET;

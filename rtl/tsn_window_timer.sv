@@ -6,6 +6,7 @@
 module tsn_window_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Time and configuration
   input  logic [63:0] core_time,
@@ -55,10 +56,22 @@ module tsn_window_timer (
   logic [64:0] deadline;
   logic        timer_enable;
 
+  // Every register of the timer loads only with timer_enable. Synthesis
+  // leaves the widest of them ungated because the enable arrives late by
+  // its estimate, so the whole timer sits behind one explicit gate. The
+  // gate is also open in reset, so that the registers see edges while it
+  // is asserted.
+  logic timer_clk;
+  logic timer_clock_on;
+
+  assign timer_clock_on = timer_enable | ~rst_n;
+
+  tsn_clock_gate u_gate_timer (.clk(clk), .enable(timer_clock_on), .test_enable(test_mode), .gated_clk(timer_clk));
+
   // Both hold while the timer is idle. Leaving idle takes two edges
   // (idle with run, then TIMER_START), so the deadline is fresh again by
   // the first compare in TIMER_SEARCH.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_total <= '0;
       deadline   <= '0;
@@ -117,7 +130,7 @@ module tsn_window_timer (
 
   // sweep_cycle_start holds the dividend and sweep_window_start the time
   // of the division while no sweep is requested, to save ungated flops.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= TIMER_IDLE;
       sweep_request      <= 1'b0;
