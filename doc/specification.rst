@@ -751,12 +751,14 @@ tied high drives an always-on branch (``clk_a1`` to ``clk_a4``), balanced to
 the region's mean arrival. The gate enables, the core reset synchroniser, the
 time snapshot, the window timer, the read-side synchronisers of the crossing
 FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
-is then an ordinary balanced sink. The window timer and the snapshot copy
-(``core_time``, ``time_epoch``) also sit behind 38 gates that synthesis
-infers. The copy is clocked once per handshake, and 327 of the timer's 490
-flops see no clock while it is idle. Synthesis leaves the window start, the
-cycle start, the cycle counter and ``cycle_low`` ungated, because their
-enables arrive late.
+is then an ordinary balanced sink. The snapshot copy (``core_time``,
+``time_epoch``) sits behind gates that synthesis infers and is clocked once
+per handshake. Every register of the window timer loads only while the
+timer runs or leaves idle, and synthesis leaves the widest of them (window
+start, cycle start, cycle counter, ``cycle_low``) ungated because that
+enable arrives late by its estimate. The whole timer therefore sits behind
+an explicit gate (``u_gate_timer``), open while it runs and in reset, with
+the gates that synthesis infers for its smaller groups below it.
 
 Port clocks. Each transmit port and each receive port sits behind a clock
 gate of its own. The port gates are ``tsn_clock_gate`` cells like the
@@ -836,7 +838,10 @@ time, which is why the reset synchronisers have no test-mode path (section
 on an empty queue. Behind a port gate synthesis infers no gate for the
 receive FIFOs' storage, whose write enable enters the FIFO by a port, so
 each of their 16 words has a ``tsn_clock_gate`` of its own
-(``WORD_GATES``), opened by that word's write. The PTP time's upper 56 bits load only on the carry out
+(``WORD_GATES``), opened by that word's write. Nor does it infer one for
+the ``clk_tx`` settings, whose enable is the command FIFO's valid, so they
+sit behind an explicit gate (``u_gate_settings``) opened by a command or
+the reset. The PTP time's upper 56 bits load only on the carry out
 of its low byte or on a set or step, and each executor's previous time
 loads its upper 56 bits only when they differ from the PTP time. At the
 reset rate both happen once in 16 cycles. The fraction of the PTP time holds
