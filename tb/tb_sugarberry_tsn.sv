@@ -195,9 +195,10 @@ module tb_sugarberry_tsn;
   always @(posedge clk_rx0) rx_edge[0] <= rx_edge[0] + 1;
   always @(posedge clk_rx1) rx_edge[1] <= rx_edge[1] + 1;
 
-  // The resets run holds every reset sweep and needs the longer limit
+  // The resets run holds every reset sweep, and the gates run long idle
+  // gaps, so both need the longer limit
   initial begin
-    if ($test$plusargs("test=resets")) watchdog_ns = 800_000.0;
+    if ($test$plusargs("test=resets") || $test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     finish_run();
@@ -237,6 +238,8 @@ module tb_sugarberry_tsn;
   int        current_epoch;
   longint    tx_release_edge;
   bit        tx_in_reset = 1'b1;
+  longint    last_edge_index;
+  realtime   last_edge_time;
 
   function automatic longint reach_edge(int epoch, longint t);
     return epochs[epoch].edge0 + ptp_cycles_to(t - epochs[epoch].origin, epochs[epoch].rate);
@@ -266,6 +269,8 @@ module tb_sugarberry_tsn;
   // epoch is exact only while RATE keeps its reset value.
   always @(posedge clk_tx) begin
     tx_edge <= tx_edge + 1;
+    last_edge_index = tx_edge;
+    last_edge_time  = $realtime;
     if (!rst_tx_n) begin
       tx_in_reset <= 1'b1;
     end else if (tx_in_reset) begin
@@ -281,6 +286,10 @@ module tb_sugarberry_tsn;
   task automatic wait_ptp(longint t);
     while (ptp_now() < t) @(posedge clk_tx);
   endtask
+
+  function automatic realtime edge_time(longint clock_edge);
+    return last_edge_time + (clock_edge - last_edge_index) * tx_period;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Reset monitors
@@ -548,6 +557,7 @@ module tb_sugarberry_tsn;
     logic [7:0]  keep;
     bit          last;
     bit          dest;
+    int          stream;
   } host_beat_t;
 
   request_t   requests[$];
@@ -575,6 +585,10 @@ module tb_sugarberry_tsn;
   longint      host_tx_valid_cycles;
   bit          measure_tx;
   int          requests_per_stream[256];
+
+  // Last beat of a stream's frame held back until a set time
+  realtime     last_beat_release[256];
+  realtime     last_beat_taken[256];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -631,6 +645,7 @@ module tb_sugarberry_tsn;
       if (measure_tx && s_axis_tx_tvalid) host_tx_valid_cycles++;
       if (s_axis_tx_tvalid && s_axis_tx_tready === 1'b1) begin
         if (measure_tx) host_tx_beats++;
+        if (!beat_now.dest && beat_now.last) last_beat_taken[beat_now.stream] = $realtime;
         if (beat_now.dest && awaiting.size() > 0) begin
           automatic config_packet last_packet = awaiting[awaiting.size() - 1];
           if (last_packet.accepted_edge == 0) begin
@@ -655,8 +670,9 @@ module tb_sugarberry_tsn;
       host_beat_t beat;
       beat.data = packet.beats[i];
       beat.keep = packet.keeps[i];
-      beat.last = (i == packet.beats.size() - 1);
-      beat.dest = 1;
+      beat.last   = (i == packet.beats.size() - 1);
+      beat.dest   = 1;
+      beat.stream = 0;
       packet_beats.push_back(beat);
     end
     packet.accepted_edge = 0;
@@ -683,8 +699,9 @@ module tb_sugarberry_tsn;
         beat.data[8*i +: 8] = frame[b + i];
         beat.keep[i] = 1'b1;
       end
-      beat.last = (b + 8 >= to) && (to == length);
-      beat.dest = 0;
+      beat.last   = (b + 8 >= to) && (to == length);
+      beat.dest   = 0;
+      beat.stream = stream;
       segment_beats.push_back(beat);
     end
     progress_offset[stream] = to;
@@ -700,7 +717,8 @@ module tb_sugarberry_tsn;
     if (packet_beats.size() > 0) begin
       beat_now    = packet_beats.pop_front();
       beat_loaded = 1;
-    end else if (segment_beats.size() > 0) begin
+    end else if (segment_beats.size() > 0 &&
+                 !(segment_beats[0].last && last_beat_release[segment_beats[0].stream] > $realtime)) begin
       beat_now    = segment_beats.pop_front();
       beat_loaded = 1;
     end
@@ -815,6 +833,40 @@ module tb_sugarberry_tsn;
     if (base.lo <= base.hi && !gate_was_open(port, entry.traffic_class, entry.epoch, first_edge))
       fail($sformatf("%s starts while gate %0d is closed", what, entry.traffic_class));
     if (idle && offset > worst_latency[port]) worst_latency[port] = offset;
+  endfunction
+
+  // Late staging
+  // The last beat of a frame is offered so that its record reaches clk_tx
+  // exactly four cycles before the launch edge, as late as the interface
+  // allows. After the pause the ingress region wakes in one cycle and
+  // takes the beat on the second core edge after it is offered, then posts
+  // the record two core edges later. The record FIFO's read side sees it
+  // after two clk_tx flops, so the pointer is written in the core cycle
+  // before edge L - 5 of a launch at edge L. The launch edge is taken at
+  // the earliest delay that the time model allows. A slower wake shows as
+  // a lead under four cycles.
+  function automatic longint launch_edge(longint launch_time);
+    return reach_edge(current_epoch, launch_time) + epochs[current_epoch].base.lo;
+  endfunction
+
+  task automatic stage_late(int stream, longint launch_time);
+    last_beat_release[stream] = edge_time(launch_edge(launch_time) - 5) - 5.0 * core_period;
+  endtask
+
+  // clk_tx cycles from the record reaching clk_tx to the launch edge
+  function automatic int staging_lead(int stream, longint launch_time);
+    longint  edge_l = launch_edge(launch_time);
+    realtime posted = last_beat_taken[stream] + 2.0 * core_period;
+    longint  first = edge_l;
+    while (edge_time(first - 1) > posted) first--;
+    while (edge_time(first) <= posted) first++;
+    return int'(edge_l - (first + 1));
+  endfunction
+
+  function automatic void expect_staged_late(int port, int stream, longint launch_time);
+    int lead = staging_lead(stream, launch_time);
+    expect_true($sformatf("port %0d stream %0d: record reached clk_tx %0d cycles before its launch edge, not 4",
+                          port, stream, lead), lead == 4);
   endfunction
 
   // Pending launch that a frame of this stream on this port belongs to
@@ -1406,6 +1458,25 @@ module tb_sugarberry_tsn;
                          order[j].outcome_tuser, order[i].end_time, order[j].end_time));
       end
     end
+  endfunction
+
+  // Receive tail latency
+  // From the clk_rx edge that takes a frame's last word to the transfer of
+  // its last beat on m_axis_rx, with the host ready and no other traffic:
+  //   capture stage, port, FIFO write              3 clk_rx cycles     48 ns
+  //   write pointer through two core flops         3 clk_core cycles   36 ns
+  //   FIFO read, egress register, one beat in two  3 clk_core cycles   36 ns
+  // The host transfers that beat within 120 ns, and a tail held in the
+  // port until the next frame exceeds it by microseconds.
+  realtime rx_tail_bound = 3 * 16.0 + 6 * 12.0;
+
+  function automatic void expect_rx_tail(rx_item item);
+    realtime tail = item.outcome_time - item.end_time;
+    note($sformatf("port %0d: frame %0d of %0d bytes ends on m_axis_rx %0.1f ns after its last word",
+                   item.port, item.number, item.data.size(), tail));
+    expect_true($sformatf("port %0d: frame %0d of %0d bytes ends on m_axis_rx %0.1f ns after its last word, over %0.1f ns",
+                          item.port, item.number, item.data.size(), tail, rx_tail_bound),
+                item.outcome != OUTCOME_NONE && tail <= rx_tail_bound);
   endfunction
 
   // Host receive rate while the block has beats waiting
@@ -2118,10 +2189,12 @@ module tb_sugarberry_tsn;
       else if (first_edge == 2)
         expect_true($sformatf("port %0d: frame started in the second cycle after its reset is delivered in part", port),
                     item.outcome == OUTCOME_NONE || (item.outcome == OUTCOME_FULL && !item.outcome_tuser));
-      else
+      else begin
         expect_true($sformatf("port %0d: frame started %0d cycles after its reset is not delivered whole", port,
                               first_edge),
                     item.outcome == OUTCOME_FULL && !item.outcome_tuser);
+        expect_rx_tail(item);
+      end
     end
   endtask
 
@@ -2393,6 +2466,119 @@ module tb_sugarberry_tsn;
     snapshot_sweep(0, 12);
 
     random_resets(8);
+    idle_core_reset();
+    idle_tx_reset();
+  endtask
+
+  // Core reset with both ports idle
+  // Both ports send and receive a frame first, so that the freed pointers
+  // and the receive FIFOs' pointers are away from their reset values. No
+  // port then moves for 2.5 us before the reset and 3 us after it. After
+  // initialisation each port receives a frame and sends one staged as late
+  // as the interface allows.
+  task automatic idle_core_reset();
+    config_packet packet;
+    longint base;
+    int cycle = 20_000;
+    rx_item fresh[2];
+    tx_abort_allowed = 0;
+    packet = new_packet();
+    add_stream(packet, 26, 2_000, 0, 200, 0, 0, 0, 0, 0);
+    add_stream(packet, 27, 2_600, 0, 160, 0, 0, 1, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    void'(rx_send(0, RX_PLAIN, 18, 0, 300, 1'b0, 0));
+    void'(rx_send(1, RX_VLAN, 18, 0, 300, 1'b0, 0));
+    wait_ptp(base - 9_000);
+    set_control(0, 1);
+    wait_ptp(base + 4_000);
+    finish_tx(base + 3_000, 0);
+    wait_rx_drained();
+    rx_check();
+    read_rx_port_counters();
+    wait_ns(2_500.0);
+    note("core reset with both ports idle");
+    pulse_reset(0, 128.0);
+    after_core_reset();
+
+    // Cycle 0 again, as the counter restarts
+    packet = new_packet();
+    add_stream(packet, 28, 6_000, 0, 120, 0, 0, 0, 0, 0);
+    add_stream(packet, 29, 7_000, 0, 130, 0, 0, 1, 0, 0);
+    config_run(packet);
+    for (int port = 0; port < 2; port++) fresh[port] = rx_send(port, RX_PLAIN, 19, 0, 100, 1'b0, 0);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    stage_late(28, base + 6_000);
+    stage_late(29, base + 7_000);
+    wait_ptp(base - 9_000);
+    set_control(0, 1);
+    wait_ptp(base + 9_000);
+    for (int stream = 28; stream <= 29; stream++)
+      expect_staged_late(stream - 28, stream, base + 6_000 + 1_000 * (stream - 28));
+    finish_tx(base + 8_000, 0);
+    wait_rx_drained();
+    rx_check();
+    for (int port = 0; port < 2; port++)
+      expect_true($sformatf("port %0d: frame after the idle core reset is delivered whole", port),
+                  fresh[port].outcome == OUTCOME_FULL && !fresh[port].outcome_tuser);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_0, rx_port_counters[2], 32'hFFFF);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_1, rx_port_counters[3], 32'hFFFF);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_FRAMES_0, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_FRAMES_1, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_LATE_LAUNCHES, 0, '1);
+    config_run(packet);
+  endtask
+
+  // clk_tx reset with both ports idle, and the schedule offered at once
+  // Cycle 0 has run, so the walker goes on with cycle 1, which the time
+  // counted from the release reaches after 20 us. The configuration is
+  // offered in the first core cycle after the release, and each port then
+  // sends a frame staged as late as the interface allows.
+  task automatic idle_tx_reset();
+    config_packet packet;
+    longint base = 0;
+    int cycle = 20_000;
+    wait_ns(2_500.0);
+    note("clk_tx reset with both ports idle");
+    pulse_reset(1, 128.0);
+    packet = new_packet();
+    cfg_write(packet, SPACE_REGISTERS, REG_BASE_TIME_LO, 0);
+    cfg_write(packet, SPACE_REGISTERS, REG_BASE_TIME_HI, 0);
+    cfg_write(packet, SPACE_REGISTERS, REG_CYCLE_TIME, cycle);
+    cfg_write(packet, SPACE_REGISTERS, REG_CONTROL, 32'h5);
+    config_send(packet);
+    @(posedge clk_core);
+    #0.1;
+    expect_true("configuration is offered in the first core cycle after the clk_tx reset",
+                s_axis_tx_tvalid === 1'b1 && $realtime - reset_release_time <= core_period + 0.1);
+    config_wait(packet);
+    schedule.base_time  = base;
+    schedule.cycle_time = cycle;
+    for (int port = 0; port < 2; port++) begin
+      gates(port).base_time  = base;
+      gates(port).cycle_time = cycle;
+    end
+    add_cycles(current_epoch, 1, 1, 1);
+    stage_late(28, base + cycle + 6_000);
+    stage_late(29, base + cycle + 7_000);
+    wait_ptp(base + cycle - 9_000);
+    set_control(0, 1);
+    wait_ptp(base + cycle + 9_000);
+    for (int stream = 28; stream <= 29; stream++)
+      expect_staged_late(stream - 28, stream, base + cycle + 6_000 + 1_000 * (stream - 28));
+    finish_tx(base + cycle + 8_000, 0);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 2, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 2, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_FLUSHED_LAUNCHES, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_LATE_LAUNCHES, 0, '1);
+    config_run(packet);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2454,6 +2640,19 @@ module tb_sugarberry_tsn;
     void'(rx_send(0, RX_PLAIN, 3, 0, 61, 1'b0, 0));
     wait_rx_drained();
     rx_check();
+    check_counters(0, 0, 0, 0, 0, 1, 1, 1);
+
+    // Lone 60- and 61-byte frames, each at a port idle for 3 us
+    for (int length = 60; length <= 61; length++) begin
+      for (int port = 0; port < 2; port++) begin
+        item = rx_send(port, RX_PLAIN, 8, 0, length, 1'b0, 0);
+        wait_rx_drained();
+        rx_check();
+        expect_true($sformatf("port %0d: lone %0d-byte frame is delivered whole", port, length),
+                    item.outcome == OUTCOME_FULL && !item.outcome_tuser);
+        expect_rx_tail(item);
+      end
+    end
     check_counters(0, 0, 0, 0, 0, 1, 1, 1);
   endtask
 
@@ -2610,6 +2809,101 @@ module tb_sugarberry_tsn;
     wait_ptp(restart + 2 * short_cycle + 8_000);
     finish_tx(restart + 2 * short_cycle, 0);
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+    idle_list_changes();
+    idle_launches();
+    check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+  endtask
+
+  // Lists that start, swap and restart while both ports are idle
+  // Cycles 4 and 5 have run, so the walker goes on with cycle 6. Every
+  // frame is staged late, so that each change meets ports with nothing
+  // staged. Port 0 sends class 2 at offset 2,000 ns and port 1 class 3 at
+  // 2,600 ns, and each launch finds its class closed under the list that
+  // is due, or under the list it would still have if the change were
+  // missed. The host stream is in order, so the second last beat can be
+  // held back only after the first has gone.
+  task automatic idle_list_changes();
+    config_packet packet;
+    longint base;
+    longint start;
+    int cycle = 20_000;
+    int short_cycle = 12_000;
+    packet = new_packet();
+    for (int stream = 40; stream <= 44; stream++) cfg_write(packet, SPACE_STREAM_B, stream, '0);
+    add_stream(packet, 45, 2_000, 0, 100, 0, 0, 0, 0, 2);
+    add_stream(packet, 46, 2_600, 0, 110, 0, 0, 1, 0, 3);
+    config_run(packet);
+
+    // BASE_TIME ahead, with a swap pending that starts the lists there
+    base = ((ptp_now() + 20_000) / cycle + 1) * cycle;
+    set_schedule(base, cycle, 0, 5_000, 100_000);
+    packet = new_packet();
+    plan_gate_list(packet, 0, 1, '{8'hFF, 8'hFB, 8'hFF}, '{1_000, 4_000, 15_000}, 3, base);
+    plan_gate_list(packet, 1, 1, '{8'hFF, 8'hF7, 8'hFF}, '{1_000, 4_000, 15_000}, 3, base);
+    cfg_write(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h0003_0303);
+    config_run(packet);
+    set_control(1, 1);
+    add_cycles(current_epoch, 6, 6, 2);
+    start = base + 6 * cycle;
+    stage_late(45, start + 2_000);
+    stage_late(46, start + 2_600);
+    wait_ptp(start + 7_000);
+    expect_staged_late(0, 45, start + 2_000);
+    expect_staged_late(1, 46, start + 2_600);
+
+    // Swap requested in cycle 6, due at the start of cycle 7
+    packet = new_packet();
+    plan_gate_list(packet, 0, 0, '{8'hFB, 8'hFF}, '{3_500, 16_500}, 2, start + cycle);
+    plan_gate_list(packet, 1, 0, '{8'hFF, 8'hF7}, '{8_000, 12_000}, 2, start + cycle);
+    cfg_write(packet, SPACE_REGISTERS, REG_GCL_CONTROL, 32'h0003_0202);
+    config_run(packet);
+    stage_late(45, start + cycle + 2_000);
+    stage_late(46, start + cycle + 2_600);
+    wait_ptp(start + cycle + 6_000);
+    expect_staged_late(0, 45, start + cycle + 2_000);
+    expect_staged_late(1, 46, start + cycle + 2_600);
+
+    // New cycle time and BASE_TIME in cycle 7; cycle 8 follows on them
+    start = ((ptp_now() + 5_000 + 3_200 + 4_000) / short_cycle + 1) * short_cycle;
+    set_schedule(start - 8 * short_cycle, short_cycle, 0, 5_000, 100_000);
+    add_cycles(current_epoch, 8, 8, 1);
+    stage_late(45, start + 2_000);
+    stage_late(46, start + 2_600);
+
+    // Stop after the sweep of cycle 8
+    wait_ptp(start - 4_500);
+    set_control(0, 1);
+    wait_ptp(start + 6_000);
+    expect_staged_late(0, 45, start + 2_000);
+    expect_staged_late(1, 46, start + 2_600);
+    finish_tx(start + 5_000, 0);
+  endtask
+
+  // Launches after a long idle gap, staged as late as the interface allows
+  // Cycle 8 has run, so the walker goes on with cycle 9. Offsets 3,008 ns
+  // (188 clk_tx cycles) apart put the core edge that offers each last beat
+  // at each of the three phases that 12 ns and 16 ns clocks have against
+  // clk_tx, on both ports. Each port is idle for over 5 us before its
+  // launch, with nothing staged.
+  task automatic idle_launches();
+    config_packet packet;
+    longint base;
+    int cycle = 40_000;
+    packet = new_packet();
+    cfg_write(packet, SPACE_STREAM_B, 45, '0);
+    cfg_write(packet, SPACE_STREAM_B, 46, '0);
+    for (int i = 0; i < 6; i++) add_stream(packet, 50 + i, 5_000 + 3_008 * i, 0, 90 + i, 0, 0, i % 2, 0, 0);
+    config_run(packet);
+    base = ((ptp_now() + 5_000 + 3_200 + 4_000) / cycle + 1) * cycle - 9 * cycle;
+    set_schedule(base, cycle, 0, 5_000, 100_000);
+    add_cycles(current_epoch, 9, 9, 1);
+    for (int i = 0; i < 6; i++) stage_late(50 + i, base + 9 * cycle + 5_000 + 3_008 * i);
+    set_control(1, 1);
+    wait_ptp(base + 9 * cycle + 22_000);
+    set_control(0, 1);
+    wait_ptp(base + 9 * cycle + 24_000);
+    for (int i = 0; i < 6; i++) expect_staged_late(i % 2, 50 + i, base + 9 * cycle + 5_000 + 3_008 * i);
+    finish_tx(base + 9 * cycle + 22_000, 0);
   endtask
 
   // ------------------------------------------------------------------------
