@@ -2094,6 +2094,10 @@ module tb_sugarberry_tsn;
   //                                            tuser; rst_tx_n during a frame: the frame is cut; core
   //                                            reset with both ports busy: tables and registers at
   //                                            reset values, no launch from stale enables
+  // Each reset with the ports idle             idle_core_reset: frames and late-staged launches after
+  //                                            it, RX_OVERFLOW_p kept; idle_tx_reset: schedule offered
+  //                                            in the first core cycle after, late-staged launches;
+  //                                            rx_first_cycles: whole frames meet the tail bound
   // No port accepts a transfer in reset        monitors on every edge of a reset: s_axis_tx_tready,
   //                                            m_axis_rx_tvalid, dma_req_valid low in a core reset and
   //                                            tready through initialisation, macN_tx_tvalid low in a
