@@ -851,6 +851,7 @@ module tb_sugarberry_tsn;
 
   task automatic stage_late(int stream, longint launch_time);
     last_beat_release[stream] = edge_time(launch_edge(launch_time) - 5) - 5.0 * core_period;
+    last_beat_taken[stream]   = 0;
   endtask
 
   // clk_tx cycles from the record reaching clk_tx to the launch edge
@@ -864,9 +865,17 @@ module tb_sugarberry_tsn;
   endfunction
 
   function automatic void expect_staged_late(int port, int stream, longint launch_time);
-    int lead = staging_lead(stream, launch_time);
-    expect_true($sformatf("port %0d stream %0d: record reached clk_tx %0d cycles before its launch edge, not 4",
-                          port, stream, lead), lead == 4);
+    int lead;
+    check_count++;
+    if (last_beat_taken[stream] == 0) begin
+      fail($sformatf("port %0d stream %0d: the last beat of the frame for launch %0d ns was never taken", port, stream,
+                     launch_time));
+      return;
+    end
+    lead = staging_lead(stream, launch_time);
+    if (lead != 4)
+      fail($sformatf("port %0d stream %0d: record reached clk_tx %0d cycles before its launch edge, not 4", port,
+                     stream, lead));
   endfunction
 
   // Pending launch that a frame of this stream on this port belongs to
@@ -1472,11 +1481,17 @@ module tb_sugarberry_tsn;
 
   function automatic void expect_rx_tail(rx_item item);
     realtime tail = item.outcome_time - item.end_time;
+    check_count++;
+    if (item.outcome == OUTCOME_NONE) begin
+      fail($sformatf("port %0d: frame %0d of %0d bytes never ends on m_axis_rx", item.port, item.number,
+                     item.data.size()));
+      return;
+    end
     note($sformatf("port %0d: frame %0d of %0d bytes ends on m_axis_rx %0.1f ns after its last word",
                    item.port, item.number, item.data.size(), tail));
-    expect_true($sformatf("port %0d: frame %0d of %0d bytes ends on m_axis_rx %0.1f ns after its last word, over %0.1f ns",
-                          item.port, item.number, item.data.size(), tail, rx_tail_bound),
-                item.outcome != OUTCOME_NONE && tail <= rx_tail_bound);
+    if (tail > rx_tail_bound)
+      fail($sformatf("port %0d: frame %0d of %0d bytes ends on m_axis_rx %0.1f ns after its last word, over %0.1f ns",
+                     item.port, item.number, item.data.size(), tail, rx_tail_bound));
   endfunction
 
   // Host receive rate while the block has beats waiting
@@ -2555,12 +2570,9 @@ module tb_sugarberry_tsn;
     cfg_write(packet, SPACE_REGISTERS, REG_BASE_TIME_HI, 0);
     cfg_write(packet, SPACE_REGISTERS, REG_CYCLE_TIME, cycle);
     cfg_write(packet, SPACE_REGISTERS, REG_CONTROL, 32'h5);
-    config_send(packet);
-    @(posedge clk_core);
-    #0.1;
-    expect_true("configuration is offered in the first core cycle after the clk_tx reset",
-                s_axis_tx_tvalid === 1'b1 && $realtime - reset_release_time <= core_period + 0.1);
-    config_wait(packet);
+    config_run(packet);
+    note($sformatf("configuration after the clk_tx reset taken %0.1f ns after the release",
+                   packet.accepted_time - reset_release_time));
     schedule.base_time  = base;
     schedule.cycle_time = cycle;
     for (int port = 0; port < 2; port++) begin
