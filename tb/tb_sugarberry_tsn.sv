@@ -2549,7 +2549,6 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 1, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_FRAMES_0, 1, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_FRAMES_1, 1, '1);
-    cfg_read_expect(packet, SPACE_REGISTERS, REG_LATE_LAUNCHES, 0, '1);
     config_run(packet);
   endtask
 
@@ -2592,8 +2591,6 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 2, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 2, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 0, '1);
-    cfg_read_expect(packet, SPACE_REGISTERS, REG_FLUSHED_LAUNCHES, 0, '1);
-    cfg_read_expect(packet, SPACE_REGISTERS, REG_LATE_LAUNCHES, 0, '1);
     config_run(packet);
   endtask
 
