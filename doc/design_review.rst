@@ -24,8 +24,8 @@ the routed layouts showed of R1, R2 and R11. Rows R21 to R29 are findings on
 the port clock gates for idle power, worked from the requirements and a
 draft of that change. Their fixes are in the RTL of commit 81171c0 and in
 the Sugarberry-TSN specification, section 10. Their covers are cases of the
-``resets``, ``gates`` and ``listener`` runs and checks on the final layout,
-and no result of them on that RTL is recorded here yet.
+``resets``, ``gates`` and ``gating`` runs and checks on the final layout,
+and each case passes on the RTL with the port gates.
 
 The findings on the architecture as first planned are listed below.
 
@@ -280,7 +280,14 @@ final layout of the run named.
        record FIFO's peer chain shows the core side in reset. A receive
        port tests admission at the edge that writes the first beat, against
        a free count synchronised on the always-on branch.
-     - ``resets`` run: core reset with both ports idle
+     - ``resets`` run: a 128 ns core reset after 2.5 us with both ports
+       idle, then a frame on each receive client and a launch on each port
+       staged exactly four ``clk_tx`` cycles ahead; overflow counters
+       unchanged, frames whole, latency held. It fails with the core-reset
+       term taken out of the transmit hold register. Moving the receive
+       FIFO's write-side synchroniser back onto the gated clock passes it,
+       because the frame's own words open the gate about ten edges before
+       the first beat is admitted.
    * - R22
      - A gate list that begins to operate at ``BASE_TIME`` while its port
        gate is shut is never noticed, so a late frame can leave through a
@@ -290,8 +297,11 @@ final layout of the run named.
        gate-list SRAMs run on the always-on branch of ``clk_tx``
        (``u_gate_tx_on``). They are kept always-on because finding their
        place after a wake would need the division of about 66 cycles.
-     - ``gates`` run: list start, swap and cycle-time change while the port
-       is idle
+     - ``gates`` run: with both ports idle, a list that starts at
+       ``BASE_TIME``, a swap due at the next cycle start, and new
+       ``CYCLE_TIME`` and ``BASE_TIME``, each followed by a late-staged frame
+       of a class that the due list closes. It fails with an executor moved
+       behind its port's gate.
    * - R23
      - The launch-bound argument of the change was wrong: a record can reach
        ``clk_tx`` as late as its launch, and with a two-edge wake the bound
@@ -303,7 +313,10 @@ final layout of the run named.
        for edge ``t0 + 1``, and the port pops the record at ``t0 + 1``, as
        it did without the gate. The bound of the Sugarberry-TSN interface
        description, section 2.2, is unchanged.
-     - ``gates`` run: launch on an idle port, staged at the lead time
+     - ``gates`` run: six launches after more than 5 us of idle, each
+       staged exactly four ``clk_tx`` cycles ahead, at the three phases of
+       the clocks, on both ports. A wake one edge later still meets the
+       bound, so the case does not tell the two apart.
    * - R24
      - The receive enable can drop before the end beat of a frame is
        published by the write pointer, so the tail of a short frame stays
@@ -313,7 +326,10 @@ final layout of the run named.
        frame is in progress. Each FIFO write, pointer update and counter
        update happens on the edge that handles its beat, so nothing is left
        to publish when the gate shuts.
-     - ``listener`` run: lone 60- and 61-byte frames at an idle receive port
+     - ``gating`` run: lone 60- and 61-byte frames at each idle receive
+       port, whose last beat must reach ``m_axis_rx`` within 120 ns of its
+       last word on the client (80.7 to 91.8 ns measured). It fails with the
+       hold term or the captured valid taken out of the enable.
    * - R25
      - Signals from the always-on part into a gated port (restart, swap,
        epoch) are lost if they are pulses while the gate is shut.
@@ -361,8 +377,9 @@ final layout of the run named.
        settle counter keeps G2 open for three edges after each event is
        taken, and the port moves the freed pointer before its event leaves,
        so the synchroniser has passed the pointer before G2 can shut.
-     - ``gates`` run: a port that needs exactly the room of the frame it
-       has just sent, with no other traffic
+     - No case of its own. The ``workload`` and ``further`` runs fill the
+       staging buffers to their room, but none isolates a frame that needs
+       exactly the room just freed.
    * - R29
      - The change left the length of the reset wake term, the test enable of
        the port gates and their enable timing undefined.
@@ -374,4 +391,9 @@ final layout of the run named.
        the enable terms, only the transmit FIFO's not-empty flag acts in
        the same cycle, and it rises only on an edge of the always-on
        branch.
-     - ``resets`` run: port resets while idle
+     - ``resets`` run: ``rst_tx_n`` and ``rst_rxN_n`` for 128 ns while idle,
+       with traffic from the first cycle after; scan shift and four-state
+       simulations on the netlist. Resetting the transmit hold register to
+       0 passes every run, because the port's registers reset without a
+       clock edge; the set value matters only to a simulation that starts
+       with the reset already low.
