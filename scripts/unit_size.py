@@ -134,7 +134,7 @@ def fifo_shapes(top_path, package_path):
     widths = struct_widths(package_path)
     shapes = {}
     text = open(top_path).read()
-    pattern = r"tsn_async_fifo\s*#\(\.WIDTH\(([^)]*\)?)\),\s*\.ADDR_BITS\((\d+)\)\)\s*(\w+)"
+    pattern = r"tsn_async_fifo\s*#\(\.WIDTH\(([^)]*\)?)\),\s*\.ADDR_BITS\((\d+)\)(?:,\s*\.WORD_GATES\([^)]*\))?\)\s*(\w+)"
     for width_text, address_bits, instance in re.findall(pattern, text):
         bits = re.match(r"\$bits\((\w+)\)", width_text)
         width = widths[bits.group(1)] if bits else int(width_text)
