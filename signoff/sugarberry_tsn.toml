@@ -128,7 +128,8 @@ reason = "each side's reset clears the peer-alive chain on the other side of its
 [[crossing]]
 scheme = "qualified"
 from   = [
-    "u_rx_fifo0.g_word_gates", "u_rx_fifo1.g_word_gates", "u_txcmd_fifo.mem",
+    "u_rx_fifo0.g_word_gates.g_word[*].word_data", "u_rx_fifo1.g_word_gates.g_word[*].word_data",
+    "u_txcmd_fifo.mem",
     "u_record_fifo0.mem", "u_record_fifo1.mem", "u_event_fifo0.mem", "u_event_fifo1.mem"
 ]
 reason = "FIFO words, read only below the synchronised write pointer"
