@@ -54,7 +54,45 @@ puts "Tree roots: [llength $regional_nets] regional, [llength $port_gate_nets] p
 # their own flops, the port registers among them, up to 1.0 ns ahead of the
 # gated flops and their mean arrival.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -clk_nets $gated_nets -max_skew $tree_skew -no_inverters
+
+# Gates below an explicit gate inside a unit (the window timer, the clk_tx
+# settings) are built one nesting level at a time, innermost first. Built
+# in one call with their parent, they left the window timer's flops up to
+# 0.4 ns behind the rest of clk_a1.
+proc gate_children {net_name} {
+    set children {}
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+        set gated [[$iterm getInst] findITerm GCLK]
+        if {![$iterm isOutputSignal] && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
+            lappend children [[$gated getNet] getName]
+        }
+    }
+    return $children
+}
+
+set built {}
+set waiting $gated_nets
+while {[llength $waiting] > 0} {
+    set level {}
+    foreach net $waiting {
+        set ready 1
+        foreach child [gate_children $net] {
+            if {$child in $gated_nets && $child ni $built} {
+                set ready 0
+            }
+        }
+        if {$ready} {
+            lappend level $net
+        }
+    }
+    if {[llength $level] == 0} {
+        error "clock gates nested in a loop: $waiting"
+    }
+    puts "Inferred and unit gates, level of [llength $level] nets"
+    clock_tree_synthesis -clk_nets $level -max_skew $tree_skew -no_inverters
+    set built [concat $built $level]
+    set waiting [lmap net $waiting { expr {$net in $level ? [continue] : $net} }]
+}
 clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew -no_inverters \
     -buf_list $regional_tree_buffers -max_slew $regional_tree_slew
 clock_tree_synthesis -clk_nets $port_gate_nets -max_skew $tree_skew -no_inverters
