@@ -34,6 +34,11 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers load nets that repair_limits has already passed. On r14c
+# fifteen pins were left over the slew limit (2.51 ns against 1.0 at ss),
+# so the limits are repaired again.
+repair_limits
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
