@@ -34,11 +34,6 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-
-# Hold buffers load nets that repair_limits has already passed. On r14c
-# fifteen pins were left over the slew limit (2.51 ns against 1.0 at ss),
-# so the limits are repaired again.
-repair_limits
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
@@ -48,6 +43,23 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
     -verbose 1
+
+# Second round on the routed wires
+# Limits repaired on the first extraction still left pins over the slew
+# limit once the hold buffers were routed (1.67 ns against 1.0 at ss on
+# r14d), so they are repaired once more on an extraction of this routing.
+extract_parasitics -ext_model_file [corner_rc_rules max]
+write_spef $report_dir/repair_routed.spef
+read_spef $report_dir/repair_routed.spef
+global_route -start_incremental
+repair_limits
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -verbose 1
+
 set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
 puts "Antenna violations: $antenna_count"
 write_stage eco
