@@ -47,17 +47,12 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
 # Second round on the routed wires
 # Limits repaired on the first extraction still left pins over the slew
 # limit once the hold buffers were routed (1.67 ns against 1.0 at ss on
-# r14d), so they are repaired once more on an extraction of this routing,
-# with a margin for the wires that this round routes anew (three pins were
-# left at up to 1.62 ns on r14e without it).
+# r14d), so they are repaired once more on an extraction of this routing.
 extract_parasitics -ext_model_file [corner_rc_rules max]
 write_spef $report_dir/repair_routed.spef
 read_spef $report_dir/repair_routed.spef
 global_route -start_incremental
-set scan_ports [get_ports {test_mode scan_en}]
-unset_case_analysis $scan_ports
-repair_design -case_ports -slew_margin 30
-set_case_analysis 0 $scan_ports
+repair_limits
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/route_drc.rpt \
