@@ -34,4 +34,7 @@ worst over the modes and corners that the run timed.
    r12b  2026-12-24  trunk in 2 segments      detailed route, extracted    --        --        --         2,412     --   2,516,279   ``r12b_trunk_segments.rst``
    r12c  2026-12-24  leaves of 30, 0.24 ns    clock tree, estimated        --        --        --         --        --   2,516,279   ``r12c_leaf_clusters.rst``
    r13   2026-12-24  r11 layout, idle power   final, extracted             --        --        --         --        --   2,516,279   ``r13_idle_extracted.rst``
+   r14a  2026-12-24  467a211, port gates      final, idle power            --        --        --         --        0    2,507,326   ``r14_port_gates.rst``
+   r14b  2026-12-24  6545b94, FIFO words      final, idle power            --        --        --         --        0    2,474,903   ``r14_port_gates.rst``
+   r14c  2026-12-24  791a2a5, explicit gates  whole sign-off               +0.471    0         0.134      4,668     0    2,478,387   ``r14_port_gates.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

@@ -12,23 +12,26 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Routed layout, run r11](doc/images/layout_routed.png)
+![Routed layout, run r14](doc/images/layout_routed.png)
 
-The picture is the routed layout of run r11 (flow of commit ffd22fd on the
-frozen RTL of 4fc6a62), drawn by `make picture-final` (`flow/picture.tcl`)
-from the final DEF: the SRAM rows north and south, the logic band between
-them, the power straps on met4 and met5. The congestion map of its global
-route is in `doc/images/congestion_routed.png`.
+The picture is the routed layout of run r14 (commit d898416), drawn by
+`make picture-final` (`flow/picture.tcl`) from the final DEF: the SRAM rows
+north and south, the logic band between them, the power straps on met4 and
+met5. The congestion map of its global route is in
+`doc/images/congestion_routed.png`.
 
-## RTL freeze
+## RTL and outline
 
-The RTL is frozen at commit 4fc6a62. The last changes gave the registers
-that ran at idle clean enables, so that synthesis gates their clocks (the
-idle-power report of run r09), and the bench gained the `resume` run for
-the two mutants that the change left uncaught. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 4fc6a62 for run r11. It changed once after
+that, for idle power (run r13's report): each transmit and receive port
+now sits behind a clock gate of its own, with always-on twins for the
+logic that must see edges at idle, a capture stage on the MAC receive
+inputs, word gates on the receive FIFOs and explicit gates on the
+`clk_tx` settings and the window timer (Sugarberry-TSN specification,
+section 10; design review R21 to R29). Later RTL changes need a reason
+from a report, a review or a failing test.
 
-The freeze fixes the outline (`core_size` in `flow/settings.tcl`), which
+The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
 `make utilisation` checks on the final layout.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
@@ -36,82 +39,79 @@ The freeze fixes the outline (`core_size` in `flow/settings.tcl`), which
 | Die | 2,900.76 | 1,936.64 | 5,617,728 |
 | Core | 2,896.16 | 1,931.20 | 5,593,064 |
 
-The frozen netlist (72,254 cells, 2,516,279 um2 with the SRAMs) uses 45.0%
-of the core, and the final layout of run r11 49.9% (standard cells without
-fill, taps and diodes, and the SRAMs).
+The netlist (67,915 cells, 2,478,387 um2 with the SRAMs) uses 44.3% of the
+core.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Runs r10 and r11
-are the same layout (the rebuild with the outline fixed gave the same DEF
-byte for byte); the whole sign-off run is on r11.
+measured figure, with the run and commit that gave it. Run r14 is the
+layout of the RTL with port gates; its whole sign-off ran in a fresh clone
+of commit COMMIT_SIGNOFF.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | worst setup slack +0.596 ns, hold +0.154 ns over every mode and corner (sign-off, extracted) | r11, whole sign-off | met |
-| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | passed in the same check | r11 | met |
-| shift mode, all clocks | 40.0 ns | passed in the same check | r11 | met |
-| Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload`, sign-off goals of r11 | met |
-| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, sign-off goals of r11 | met |
-| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run | bench, e98b4b3 | met on RTL |
-| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 72,254 at QUEUE_DEPTH 48 by the synthesis report (sign-off counts 72,246), 1.95 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 4fc6a62, `make unit-size` | met (locked limit) |
-| Outline | 1.5:1, 45% starting utilisation | frozen at 2,896.16 x 1,931.20 um core, 45.0% at synthesis, 49.9% routed | r11, `make utilisation` | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 4.69 ns at ss (2.56 at tt, 1.67 at ff); skew 0.254 ns in a region, 0.279 ns across the domain; gate-enable slack >= 6.79 ns; clock-path slew <= 0.471 ns. Three further attempts missed: placed subtree tops 4.51 ns (tree stage), two trunk segments 4.59 ns routed, wider leaves 4.46 ns (tree stage) | `make trunk-report`, r10; attempts r12a to r12c | open: insertion at ss |
-| Port registers of the port clocks | within 0.5 ns of the clock's mean | within 0.12 ns after the tree; sign-off clock check passes | r10, r11 | met |
-| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, r11 final | met |
-| Scan chains | eight chains flushed | all eight shift 40 bits through unchanged (17,769 flops) | `make scan-shift`, r11 final netlist | met |
-| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | `make four-state`, r11 | met |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.4% of branches | sign-off coverage with the reset tests, bcaae6d | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%); 27 of 30 and 20 of 20 at 3a52c3e before the reset tests, the cause of the difference not found | sign-off mutants, bcaae6d | met |
-| Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, and resets over every edge of the time snapshot handshake; all pass | bench, bcaae6d | met on RTL, with the gaps listed below |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | `make views` and `make views-check` on the layout of r11: abstract placed as a macro, GDS layers and SRAMs, Liberty port timing within 0.010 ns of flat timing at ss, tt and ff (worst 0.0070 ns at ss), SDC with no unmatched object; each check fails on its bad case | views of r11, 4bfc060 | met |
-| Idle power | <= 15% of full load | 25.0% (16.76 of 67.01 mW, tt, final layout of r11 with extracted wires; 23.3% with wires estimated from placement); the port clocks' ungated trees take 7.29 mW at idle | `make idle-power` with the routed extraction, r13 on the r11 layout | open |
-| Routing and decks | no DRC, no antenna violation, LVS clean | 0 router violations; sign-off routing, antenna, DRC (kit's KLayout deck, SRAMs as black boxes, density not checked) and LVS pass | r11 | met |
-| Static IR drop | <= 3% per rail | 0.26% VGND, 0.27% VPWR at 102 mW (tt), fed at the 142 met5 strap ends of each rail | sign-off ir, r11 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass in both modes (slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.27%, routing, antenna, DRC, LVS among them); see `runs/r11_frozen_signoff.rst` | r11, ffd22fd | passed; the job is not done while the two targets above are open |
+| clk_core, func | 12.0 ns, slack >= 0 | worst setup slack +0.894 ns (clk_tx), +0.66 ns on clk_core; hold +0.139 ns, over every mode and corner (routed timing, extracted) | r14e, `make routed-timing` | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r14e | met |
+| shift mode, all clocks | 40.0 ns | met in the same report | r14e | met |
+| Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload` | met |
+| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload` | met |
+| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports | bench | met on RTL |
+| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 67,915 at QUEUE_DEPTH 48 by the synthesis report, 1.84 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 791a2a5, `make unit-size` | met (locked limit) |
+| Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.3% at synthesis | `make utilisation` | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain, branch means within 0.1 ns | insertion 4.967 ns at ss; skew 0.179 ns in a region, 0.283 ns across the domain; branch means -0.023 to +0.081 ns; clock-path slew <= 0.479 ns. Three attempts on r12 missed the insertion | `make trunk-report`, r14d | open: insertion at ss |
+| Port registers of the port clocks | within 0.5 ns of the clock's mean | within 0.482 ns at the tree stage | r14 | met |
+| Gated share of core flops | >= 90% | see sign-off below | `make gated-share` | met on r11 (92.3%) |
+| Idle power | <= 15% of full load | 12.2% (8.20 of 67.16 mW, tt, final layout of r14c with extracted wires; 25.0% before the port gates, run r13) | `make idle-power`, r14c | met |
+| Coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, a74729a | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 (survivors 11, 17, 21) | sign-off mutants, a74729a | met |
+| Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, and resets with every port idle | bench | met on RTL, with the gaps listed below |
+| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations | r14e | met |
+| Electrical | Liberty's slew and capacitance | 3 pins over the 1.0 ns slew limit at ss (worst 1.62 ns) | r14e, routed timing | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF_RESULT | r14e | SIGNOFF_STATE |
 
 ## State
 
 Closed: the specification, interface description, design review table and
-integration notes; the RTL of every unit at full size, frozen at 4fc6a62;
-the recovery protocol models; the self-checking bench (twelve runs, all
-passing, with the reset tests); constraints for `func` and `shift`;
-synthesis and its size by unit; the floorplan, power grid, scan swap,
-global placement, location stitching of eight scan chains, detailed
-placement, the clock trunk and trees, routing and GDS, with timing met in
-both modes at every corner; equivalence of the stitched and of the final
-netlist; coverage; the scan shift simulation on the final netlist, the
-four-state simulation, the gated share and the utilisation of the outline;
-the hand-off views with their read-back; and the landing checks in CI.
+integration notes; the RTL of every unit at full size; the recovery
+protocol models; the self-checking bench (twelve runs, all passing, with
+the reset tests and the idle-port cases of the port gates); constraints
+for `func` and `shift`; synthesis and its size by unit; the floorplan,
+power grid, scan swap, global placement, location stitching of eight scan
+chains, detailed placement, the clock trunk and trees, routing and GDS,
+with timing met in both modes at every corner; equivalence of the
+stitched and of the final netlist; coverage; the scan shift simulation on
+the final netlist, the four-state simulation, the gated share and the
+utilisation of the outline; idle power within 15% of full load on the
+final layout; the hand-off views with their read-back; and the landing
+checks in CI.
 
-Open, each a row of `signoff/pending` under the project's own key:
+Open, a row of `signoff/pending` under the project's own key:
 
-- clk_core insertion, 4.69 ns against 3.5 ns at ss (design review R19).
-  Three further attempts (runs r12a to r12c) missed it, because each
-  clkbuf_16 level costs 0.35 ns or more at ss and the G1 subtree still
-  needs four to five levels. The flow keeps the signed-off trunk of r11.
-- Idle power, 25.0% against 15% on extracted wires (run r13). The coarse
-  port clock gates that would stop the port clocks' trees at idle were
-  specified in draft and reviewed (design review R21 to R29, high findings
-  on peer chains and gate lists), and are not in the RTL or the
-  specification yet.
+- clk_core insertion, 4.967 ns at ss against 3.5 ns (design review R19).
+  Three attempts (runs r12a to r12c) missed it, because each clkbuf_16
+  level costs 0.35 ns or more at ss and the G1 subtree still needs four to
+  five levels. The port gates did not change the trunk.
 
-The whole sign-off of run r11 passes (SIGNOFF PASS), so no sign-off check
-stands in that list. The requirements call the job done when sign-off
-passes with the trunk and idle-power targets met, which is not the case,
-so the job is not done. Release 1.0 has not been taken: its run, from a
-clean clone with `make signoff SIGNOFF_FLAGS=--release`, waits for the
-idle-power change.
+STATE_SIGNOFF
 
-Gaps of the reset tests: the one-byte end beat of a frame already being
+Release 1.0 has not been taken. Its run, `signoff run
+signoff/sugarberry_tsn.toml --release` after `make signoff` in a clean
+clone, applies the release bars, under which nothing may stay open, and
+the clk_core insertion row above is open.
+
+Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
 reset is not tested, and the record FIFO crossing is not swept edge by
-edge. The views check pins and obstructions of the abstract but routes
-nothing to the block, so antennas on nets across its edge are not judged.
+edge. Of the port-gate cases, resetting the transmit hold register to 0
+and moving a receive FIFO's write-side synchroniser onto the gated clock
+pass every run, and no case isolates a frame that needs exactly the
+staging room just freed (design review R21, R28, R29). The views check
+pins and obstructions of the abstract but routes nothing to the block, so
+antennas on nets across its edge are not judged.
 
-The figures above come from runs r10 to r13 at commits e15fb8d to
-4bfc060; the sign-off figures from run r11 at ffd22fd.
+The figures above come from run r14 (records in `runs/`) at the commits
+named in the table.
 
 ## Building and testing
 
