@@ -355,7 +355,11 @@ final layout of the run named.
        crossing synchronisers and peer chains, the capture stages and the
        hold registers. The PTP time's upper 56 bits load only on the carry
        out of its low byte, once in 16 cycles at the reset rate. The
-       remainder was not estimated and is left to the measurement.
+       remainder was not estimated before the RTL. Measured on the final
+       layout of run r14c, the idle run takes 8.20 of 67.16 mW (12.2%),
+       after the receive FIFOs' storage, the ``clk_tx`` settings and the
+       window timer were given explicit gates (run r14a put full load at
+       79.2 mW and r14b idle at 15.6%).
      - ``make idle-power`` on the final layout, by clock-tree group
    * - R27
      - The gated and always-on parts of each port clock are not balanced,

@@ -17,9 +17,10 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r11 or from
-the hand-off views built from it (views of run r11), unless a section says
-otherwise.
+Every figure in these notes comes from the final layout of run r14e, the
+RTL with port clock gates, or from the hand-off views built from it (views
+of run r14e). Tables marked run r11 come from the layout before the port
+gates, whose outline, pins and power grid run r14e keeps unchanged.
 
 2 Outline and pins
 ==================
@@ -135,17 +136,17 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of run r11, mode ``func``).
+(views of run r14e, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r11
+.. table:: Insertion delay from the clock pin, views of run r14e
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
    ==============  ==========  ==========  ==========
-   ``clk_core``    4.508       2.461       1.615
-   ``clk_tx``      4.789       2.609       1.732
-   ``clk_rx0``     3.283       1.797       1.193
-   ``clk_rx1``     3.970       2.158       1.435
+   ``clk_core``    4.771       2.606       1.713
+   ``clk_tx``      6.388       3.472       2.295
+   ``clk_rx0``     4.246       2.333       1.557
+   ``clk_rx1``     5.487       2.924       1.902
    ==============  ==========  ==========  ==========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
@@ -155,17 +156,17 @@ clock pin, which adds about 0.07 ns at ss to these figures.
 The trunk report of ``clk_core`` gives its spread over the 10,216 flops of
 the domain. The figures below include that driver.
 
-.. table:: clk_core tree, trunk report of run r11
+.. table:: clk_core tree, trunk report of run r14e
 
    ======  ==========  ==========  ==========  ====================
    Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
    ======  ==========  ==========  ==========  ====================
-   ss      4.579       4.414       4.697       0.283
-   tt      2.500       2.397       2.558       0.161
-   ff      1.640       1.556       1.672       0.116
+   ss      4.846       4.686       4.967       0.281
+   tt      2.646       2.570       2.740       0.170
+   ff      1.739       1.676       1.813       0.137
    ======  ==========  ==========  ==========  ====================
 
-The target for ``clk_core`` insertion is at most 3.5 ns at ss. Run r11
+The target for ``clk_core`` insertion is at most 3.5 ns at ss. Run r14e
 misses it (design review R19), so the figures above are not final and the
 SoC tree must be balanced again to the views of the run that closes it.
 

@@ -123,7 +123,7 @@ stitching, checks the placed design against the floorplan and scan targets
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift, four-state, gated-share and utilisation checks, each also on a
 bad case that it must fail. It ends with a line `N passed, N failed`. A
-clean run took 13 minutes here (15 passed, commit f501c17).
+clean run took 22 minutes here while a whole sign-off ran beside it (15 passed, commit 24b4c26).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 20 minutes at four threads), writes the feed points of the power
