@@ -162,13 +162,54 @@ on the RTL (sign-off ``--only lock,design,bench,coverage,mutants``):
 coverage 3 of 3 items, mutants 27 of 30 and 20 of 20 (survivors 11, 17
 and 21; 97 set aside by rule), with the new idle-port cases of the bench.
 
-3 Left open
+3 Whole sign-off of r14e
+========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on the main build at commit
+24b4c26. A fresh clone had rebuilt r14c to the same final DEF byte for
+byte, and rerunning the ECO of r14e gave the same three slew pins in the
+flow's timing. The pending list held only the insertion row then. Lines from the report:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 293 s
+   PASS  crossings    7 of 7 items passed, 680 s
+   PASS  gatesim      24 of 24 items passed, 1382 s
+   OPEN  electrical   15 of 19 items passed, 1714 s
+           fail slew/func/ss_100C_1v60: 15 pins over; worst load_slew38378/A 2.046 ns (at most 1)
+   PASS  slack        48 of 48 items passed, 1728 s
+   FAIL  clocks       27 of 28 items passed, 2273 s
+           fail port_skew/func/ss_100C_1v60/clk_tx: 0.57494 ns (at most 0.5), u_tx_port0.fifo_count[0]$_DFF_PN0_/CLK at 6.206, mean 6.781; 3 of 90 port registers over
+   PASS  ir           2 of 2 items passed, 2388 s
+   PASS  routing      6 of 6 items passed, 2649 s
+   PASS  lvs          11 of 11 items passed, 3215 s
+
+Sign-off's extraction finds 15 pins over the slew limit where the flow's
+own finds 3, and both ECO rounds were judged on the flow's. The port
+registers of ``clk_tx`` lay within 0.482 ns of the mean at the tree stage
+on estimated wires. Both are pending rows now. Idle power on r14e is 12.0%
+(8.06 of 67.37 mW) and the gated share 92.3%. The run ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5324 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL sugarberry_tsn (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` was renewed by this run. The port skew row was added
+to the pending list after it, and no run was made with it listed.
+
+4 Left open
 ===========
 
 * Global route still overflows (4,668 tracks, about twice r11's), and
   detailed routing still ends clean. The cause was not looked into.
-* The port registers of ``clk_tx`` lie up to 0.481 ns before the clock's
-  mean at the tree stage, against a limit of 0.5 ns.
+* The port registers of ``clk_tx`` lie 0.575 ns before the clock's mean in
+  sign-off at ss. The tree stage balances the port gates' branches by
+  their means only, so the transmit ports' own registers were not pulled
+  towards the mean.
+* Fifteen signal pins exceed the slew limit in sign-off. The ECO repairs
+  on the flow's extraction, which reads fewer of them.
 * The always-on tree of the port clocks was not clustered. Placing the
   PTP clock and the executors together would shorten it.
 * The idle figure rests on the bench's ``idle`` run, with the gate lists

@@ -36,5 +36,8 @@ worst over the modes and corners that the run timed.
    r13   2026-12-24  r11 layout, idle power   final, extracted             --        --        --         --        --   2,516,279   ``r13_idle_extracted.rst``
    r14a  2026-12-24  467a211, port gates      final, idle power            --        --        --         --        0    2,507,326   ``r14_port_gates.rst``
    r14b  2026-12-24  6545b94, FIFO words      final, idle power            --        --        --         --        0    2,474,903   ``r14_port_gates.rst``
-   r14c  2026-12-24  791a2a5, explicit gates  whole sign-off               +0.471    0         0.134      4,668     0    2,478,387   ``r14_port_gates.rst``
+   r14c  2026-12-24  791a2a5, explicit gates  whole sign-off, stopped      +0.471    0         0.134      4,668     0    2,478,387   ``r14_port_gates.rst``
+   r14d  2026-12-24  4039414, nested trees    final, extracted             --        --        --         --        0    2,478,387   ``r14_port_gates.rst``
+   r14e  2026-12-24  24b4c26, second ECO      whole sign-off               +0.894    0         0.139      --        0    2,478,387   ``r14_port_gates.rst``
+   r14f  2026-12-24  284f68a, slew margin     final, extracted             +0.818    0         0.140      --        0    2,478,387   ``r14_port_gates.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

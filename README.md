@@ -46,8 +46,8 @@ core.
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Run r14 is the
-layout of the RTL with port gates; its whole sign-off ran in a fresh clone
-of commit COMMIT_SIGNOFF.
+layout of the RTL with port gates; its whole sign-off ran on the main
+build at commit 24b4c26 (`make signoff SIGNOFF_FLAGS=--record`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -60,15 +60,16 @@ of commit COMMIT_SIGNOFF.
 | Cells | 74,000 (locked), estimate about 37,000 (requirements) | 67,915 at QUEUE_DEPTH 48 by the synthesis report, 1.84 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 791a2a5, `make unit-size` | met (locked limit) |
 | Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.3% at synthesis | `make utilisation` | met |
 | clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain, branch means within 0.1 ns | insertion 4.967 ns at ss; skew 0.179 ns in a region, 0.283 ns across the domain; branch means -0.023 to +0.081 ns; clock-path slew <= 0.479 ns. Three attempts on r12 missed the insertion | `make trunk-report`, r14d | open: insertion at ss |
-| Port registers of the port clocks | within 0.5 ns of the clock's mean | within 0.482 ns at the tree stage | r14 | met |
-| Gated share of core flops | >= 90% | see sign-off below | `make gated-share` | met on r11 (92.3%) |
-| Idle power | <= 15% of full load | 12.2% (8.20 of 67.16 mW, tt, final layout of r14c with extracted wires; 25.0% before the port gates, run r13) | `make idle-power`, r14c | met |
+| Port registers of the port clocks | within 0.5 ns of the clock's mean | 0.482 ns at the tree stage on estimated wires, 0.575 ns in sign-off (row below) | r14e | open |
+| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, r14e | met |
+| Idle power | <= 15% of full load | 12.0% (8.06 of 67.37 mW, tt, final layout of r14e with extracted wires; 25.0% before the port gates, run r13) | `make idle-power`, r14e | met |
 | Coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, a74729a | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 (survivors 11, 17, 21) | sign-off mutants, a74729a | met |
 | Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, and resets with every port idle | bench | met on RTL, with the gaps listed below |
 | Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations | r14e | met |
-| Electrical | Liberty's slew and capacitance | 3 pins over the 1.0 ns slew limit at ss (worst 1.62 ns) | r14e, routed timing | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF_RESULT | r14e | SIGNOFF_STATE |
+| Electrical | Liberty's slew and capacitance | 15 pins over the 1.0 ns slew limit at ss (worst 2.046 ns), 5 at tt; capacitance met | sign-off electrical, r14e | open (pending row) |
+| Port skew | port registers within 0.5 ns of their clock's mean (sign-off, with macros) | clk_tx 0.575 ns at ss (3 of 90 registers); the other clocks and corners meet it | sign-off clocks, r14e | open (pending row) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (slack in both modes at every corner, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.26%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area); clocks fails on the port skew of clk_tx (0.575 ns against 0.5) and electrical is open (15 slew pins); see `runs/r14_port_gates.rst` | r14e, 24b4c26 | not signed off |
 
 ## State
 
@@ -83,7 +84,7 @@ with timing met in both modes at every corner; equivalence of the
 stitched and of the final netlist; coverage; the scan shift simulation on
 the final netlist, the four-state simulation, the gated share and the
 utilisation of the outline; idle power within 15% of full load on the
-final layout; the hand-off views with their read-back; and the landing
+final layout (12.0%); the hand-off views with their read-back; and the landing
 checks in CI.
 
 Open, a row of `signoff/pending` under the project's own key:
@@ -93,7 +94,19 @@ Open, a row of `signoff/pending` under the project's own key:
   level costs 0.35 ns or more at ss and the G1 subtree still needs four to
   five levels. The port gates did not change the trunk.
 
-STATE_SIGNOFF
+- Port skew of clk_tx, 0.575 ns at ss against 0.5 ns in sign-off: three
+  registers of the transmit ports arrive early. The tree stage balanced
+  the port gates' branches by their means, on estimated wires.
+- Slew, 15 signal pins over 1.0 ns at ss in sign-off (worst 2.046 ns). The
+  second ECO round repairs on the flow's own extraction, which sees 3 of
+  them, and a slew margin made it worse.
+
+The whole sign-off of r14e ends in SIGNOFF FAIL, on the port skew, which
+was found in that run and added to the pending list after it, and no run
+has been made since. Run r11, the layout
+before the port gates, passed (SIGNOFF PASS) but missed idle power. The
+requirements call the job done when sign-off passes with the trunk and
+idle-power targets met, so the job is not done.
 
 Release 1.0 has not been taken. Its run, `signoff run
 signoff/sugarberry_tsn.toml --release` after `make signoff` in a clean
@@ -133,7 +146,7 @@ the scan shift simulation of the final netlist, the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off took about 83 minutes and 30 GB here; run nothing else beside it.
+sign-off took 83 to 95 minutes and about 30 GB here; run nothing else beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
