@@ -205,7 +205,7 @@ chip selects off, and ``scan_en`` high shifts the chains. The block has
 eight scan chains, each on one clock, with 17,769 flops in all. They are
 listed below.
 
-.. table:: Scan chains, run r11
+.. table:: Scan chains, run r14e
 
    =====  ==============  ======  ======================  =======================
    Chain  Clock           Flops   ``scan_in`` pin         ``scan_out`` pin
@@ -215,9 +215,9 @@ listed below.
    2      ``clk_core``    2,043   west, y 1,465.06        west, y 481.78
    3      ``clk_core``    2,043   west, y 1,463.70        west, y 483.14
    4      ``clk_core``    2,042   west, y 1,462.34        west, y 484.50
-   5      ``clk_tx``      3,337   east, y 897.94          east, y 1,046.18
-   6      ``clk_rx0``     2,109   east, y 899.30          east, y 1,048.90
-   7      ``clk_rx1``     2,109   east, y 1,054.34        east, y 1,052.98
+   5      ``clk_tx``      3,339   east, y 897.94          east, y 1,046.18
+   6      ``clk_rx0``     2,131   east, y 899.30          east, y 1,048.90
+   7      ``clk_rx1``     2,131   east, y 1,054.34        east, y 1,052.98
    =====  ==============  ======  ======================  =======================
 
 A chain shifts one bit per rising edge of its clock, at up to 25 MHz, with
@@ -369,9 +369,9 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r11 are listed below.
+fault. The results on the views of run r14e are listed below.
 
-.. table:: Read-back of the views of run r11
+.. table:: Read-back of the views of run r14e
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
@@ -382,7 +382,7 @@ fault. The results on the views of run r11 are listed below.
    GDS             top cell, outline, met1 to met5, pin labels and       PASS: 296 pins labelled, 6 + 2 SRAMs
                    the SRAM cells against the kit's layouts              with the kit's layouts
    Timing model    port slacks of the model in the empty top against     PASS at ss, tt and ff: 568 slacks each
-                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0070 ns (ss)
+                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0083 ns (ss)
    SDC             every object that each file names, looked up in       PASS: 304 objects in each of ``func``
                    the final netlist                                     and ``shift``, none unmatched
    ==============  ====================================================  ==========================================

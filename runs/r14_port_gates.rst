@@ -196,6 +196,22 @@ on estimated wires. Both are pending rows now. Idle power on r14e is 12.0%
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF FAIL sugarberry_tsn (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+The project's own checks that ``make signoff`` runs after it, on the same
+layout:
+
+.. code-block:: text
+
+   Trunk func ss_100C_1v60: 12 failures        (insertion only, pending)
+   Scan shift PASS: all 8 chains, 17815 flops
+   Gated share PASS: 9433 of 10216 clk_core flops behind a regional gate (92.3%, limit 90%)
+   Idle power PASS: idle 8.064 mW is 12.0% of workload 67.373 mW (limit 15%), parasitics extracted
+   Utilisation cells: 89702 standard cells 1074169 um2, macros 1713352 um2, 49.8% of the core
+   Timing model PASS ss_100C_1v60: 568 port slacks within 0.010 ns, worst difference 0.0083 ns
+   SDC PASS func: func.sdc, 900 commands, 304 objects, none unmatched
+
+The four-state simulation found no unknown control output on the RTL or
+the netlist, and the abstract and GDS read-backs passed.
+
 ``runs/signoff.csv`` was renewed by this run. The port skew row was added
 to the pending list after it, and no run was made with it listed.
 
