@@ -310,20 +310,159 @@ proc port_registers {clock} {
     dict keys $found
 }
 
-estimate_parasitics -placement
-foreach clock $port_clocks {
-    set mean [clock_mean $clock]
-    set earliest 0.0
-    set latest 0.0
-    set registers [port_registers $clock]
-    foreach name $registers {
-        set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
-        set earliest [expr {min($earliest, $offset)}]
-        set latest [expr {max($latest, $offset)}]
+proc report_port_registers {} {
+    estimate_parasitics -placement
+    foreach clock $::port_clocks {
+        set mean [clock_mean $clock]
+        set earliest 0.0
+        set latest 0.0
+        set registers [port_registers $clock]
+        foreach name $registers {
+            set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+            set earliest [expr {min($earliest, $offset)}]
+            set latest [expr {max($latest, $offset)}]
+        }
+        puts [format "Port registers of %s: %d, mean arrival %.3f ns, from %+.3f to %+.3f ns of it" \
+            $clock [llength $registers] $mean $earliest $latest]
     }
-    puts [format "Port registers of %s: %d, mean arrival %.3f ns, from %+.3f to %+.3f ns of it" \
-        $clock [llength $registers] $mean $earliest $latest]
 }
+report_port_registers
+
+# Early port registers
+# Sign-off holds each port register within 0.5 ns of its clock's mean
+# arrival. On r14e the three port registers of clk_tx on one leaf read
+# 0.482 ns early here and 0.575 ns early after routing. A leaf that
+# carries a port register earlier than the aim below gets one delay cell
+# after its driver, chosen so that the leaf's port registers come nearest
+# the mean without passing the late bound; the cell's clock pins keep
+# their slew within the leaf's own or the ceiling below. Routing and
+# repair moved port registers by up to 0.26 ns against the mean (the
+# receive capture leaf of clk_rx0 on r15b, -0.15 ns here and -0.41 ns
+# routed), so the aim is 0.12 ns, and the late bound 0.25 ns.
+set port_register_aim    0.12
+set port_register_late   0.25
+set port_leaf_slew_limit 0.25
+set port_leaf_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
+}
+
+# Clock pins of a net's loads with their worst slew at this corner
+proc leaf_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    return $worst
+}
+
+# A delay cell between a leaf net's driver and its loads, beside the driver
+proc insert_leaf_delay {net master name} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $leaf
+    lassign [$driver getLocation] x y
+    $cell setLocation [expr {max(0, $x - [[$cell getMaster] getWidth])}] $y
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Offsets from the mean of the port registers on one leaf net
+proc leaf_offsets {net mean registers} {
+    set offsets {}
+    foreach iterm [$net getITerms] {
+        # The database escapes brackets in names, the timer does not
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {![$iterm isOutputSignal] && [dict exists $registers $name]} {
+            lappend offsets [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+        }
+    }
+    return $offsets
+}
+
+set port_leaf_count 0
+set port_leaves_refused {}
+foreach clock $port_clocks {
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [clock_mean $clock]
+        set registers [dict create]
+        foreach name [port_registers $clock] {
+            dict set registers $name 1
+        }
+        # Leaf nets with an early port register
+        set leaves [dict create]
+        dict for {name unused} $registers {
+            set pin [get_pins $name/CLK]
+            set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+            if {$offset < -$port_register_aim} {
+                set net [[[$block findInst $name] findITerm CLK] getNet]
+                if {[$net getName] ni $port_leaves_refused} {
+                    dict set leaves [$net getName] 1
+                }
+            }
+        }
+        if {[dict size $leaves] == 0} {
+            break
+        }
+        foreach net_name [dict keys $leaves] {
+            set net [$block findNet $net_name]
+            set before [leaf_offsets $net $mean $registers]
+            set slew_ceiling [expr {max($port_leaf_slew_limit, [leaf_sink_slew $net])}]
+            set best ""
+            set best_offset 0.0
+            foreach master $port_leaf_cells {
+                set inst [insert_leaf_delay $net $master port_leaf_delay_$port_leaf_count]
+                set leaf [[$inst findITerm X] getNet]
+                estimate_parasitics -placement
+                set after [leaf_offsets $leaf $mean $registers]
+                set early [tcl::mathfunc::min {*}$after]
+                set late [tcl::mathfunc::max {*}$after]
+                set slew [leaf_sink_slew $leaf]
+                set fits [expr {$late <= $port_register_late && $slew <= $slew_ceiling}]
+                puts [format "  %s %s: port registers %+.3f..%+.3f ns of the mean, clock slew %.3f%s" \
+                    $net_name $master $early $late $slew [expr {$fits ? "" : ", refused"}]]
+                remove_delay $inst
+                if {$fits && ($best eq "" || abs($early) < abs($best_offset))} {
+                    set best $master
+                    set best_offset $early
+                }
+            }
+            if {$best ne ""} {
+                insert_leaf_delay $net $best port_leaf_delay_$port_leaf_count
+                incr port_leaf_count
+                puts [format "Port leaf %s of %s: %s, earliest port register %+.3f -> %+.3f ns" \
+                    $net_name $clock $best [tcl::mathfunc::min {*}$before] $best_offset]
+            } else {
+                puts "Port leaf $net_name of $clock: no delay cell fits"
+                lappend port_leaves_refused $net_name
+            }
+        }
+    }
+}
+puts "Delay cells on port leaves: $port_leaf_count"
+report_port_registers
 
 detailed_placement
 estimate_parasitics -placement
