@@ -51,6 +51,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $report_dir/$mod
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 > $report_dir/$mode.$corner.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/$mode.$corner.hold_ends.rpt
 report_checks -path_delay min -group_path_count 1 -digits 3 > $report_dir/$mode.$corner.hold.rpt
+# Limits with test_mode and scan_en free, as sign-off checks their nets too
+unset_case_analysis [get_ports {test_mode scan_en}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$mode.$corner.electrical.rpt
 report_tns
 report_wns
