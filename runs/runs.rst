@@ -40,4 +40,9 @@ worst over the modes and corners that the run timed.
    r14d  2026-12-24  4039414, nested trees    final, extracted             --        --        --         --        0    2,478,387   ``r14_port_gates.rst``
    r14e  2026-12-24  24b4c26, second ECO      whole sign-off               +0.894    0         0.139      --        0    2,478,387   ``r14_port_gates.rst``
    r14f  2026-12-24  284f68a, slew margin     final, extracted             +0.818    0         0.140      --        0    2,478,387   ``r14_port_gates.rst``
+   r15a  2026-12-25  port leaves 0.25 ns      ECO, stopped                 --        --        --         4,664     --   2,478,387   ``r15_port_leaves.rst``
+   r15b  2026-12-25  ECO routed rounds        final, extracted             +0.745    0         --         4,664     0    2,478,387   ``r15_port_leaves.rst``
+   r15c  2026-12-25  repeaters at 1.0 ns      final, sign-off partial      +0.745    0         0.134      4,664     0    2,478,387   ``r15_port_leaves.rst``
+   r15d  2026-12-25  port leaves 0.12 ns      final, extracted             --        --        --         5,046     0    2,478,387   ``r15_port_leaves.rst``
+   r15e  2026-12-25  0884529, repeaters 0.95  final, extracted             +0.521    0         0.129      5,046     0    2,478,387   ``r15_port_leaves.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

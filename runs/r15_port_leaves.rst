@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------------
+.. r15_port_leaves.rst
+.. Port-register leaves and slew repair on routed wires
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run r15: port-register leaves and routed slew repair
+=====================================================
+
+1 Causes
+========
+
+The whole sign-off of r14e (``runs/r14_port_gates.rst``) failed on two
+items, both on the layout and none in the RTL, which stays as in r14.
+
+Port skew of ``clk_tx``, 0.575 ns against 0.5 ns. Sign-off's arrivals at
+ss show the three early port registers on one leaf net of the
+``u_gate_tx0`` tree, 0.21 ns before the next port register of the clock:
+
+.. code-block:: text
+
+   sink  clk_tx  u_tx_port0.fifo_count[0]$_DFF_PN0_/CLK   6.206295
+   sink  clk_tx  u_tx_port0.fifo_read[0]$_DFFE_PN0P_/CLK  6.206736
+   sink  clk_tx  u_tx_port0.fifo_read[1]$_DFFE_PN0P_/CLK  6.206834
+   sink  clk_tx  u_tx_port0.free_pointer[3]$_DFFE_PN0P_/CLK 6.413
+
+The leaf ``clknet_leaf_42__08420_`` (4 sinks, ``buf_12``) hangs nine
+buffer levels below the gate. The tree stage had balanced the port gates'
+branches by their means only, and read this leaf 0.482 ns early on
+estimated wires.
+
+Slew, 15 pins over 1.0 ns at ss. Read in a session of the flow with
+sign-off's own SPEF of r14e, 12 of the 15 pins showed; the other 3 showed
+once ``test_mode`` and ``scan_en`` were left free. So the record of r14
+was wrong to blame the extraction: the flow's electrical report held the
+test ports at 0 by case analysis, which makes their nets constant and
+leaves them out, while sign-off checks them. The nets over the limit were
+few and long:
+
+.. code-block:: text
+
+   net35128  load_slew35396 (1606, 484) -> load_slew38378 (1604, 324)   1,920 um of wire
+   _08456_   _11250_ inv_6  (1662, 518) -> load_slew38379 (1600, 341)   1,987 um of wire
+   net23607  rebuffer23607 inv_6 (1590, 480) -> 8 loads near (1655, 40) 1,543 um of wire
+
+Their pins lie 0.2 to 0.5 mm apart, in and below the 60 um channel between
+``u_stage1`` and ``u_gcl0``. The routes went down the next channel
+(between ``u_gcl0`` and ``u_gcl1``, where the global route's tightest
+area lies), along the strip below the south row and up again; net35128
+alone has 831 um of met1. Repair sizes its buffers on straight-line
+estimates and never saw that length. The south row's SRAMs face that
+strip with their 73-pin side, and 963 cells of ``u_tx_port1`` sit in it.
+
+2 Fixes and runs
+================
+
+Each run rebuilt from the tree stage (``make final``, four threads) on the
+placement of r14.
+
+r15a (aim 0.25 ns, channels cleared in the ECO). The tree stage now gives
+each leaf that carries a port register more than the aim before its
+clock's mean one delay cell after its driver, chosen by trial among
+``clkdlybuf4s50_2`` to ``clkbuf_16`` so that the leaf's port registers
+come nearest the mean, within a late bound and a clock-slew ceiling. On
+``clk_tx`` 11 leaves and on ``clk_rx1`` one got a cell:
+
+.. code-block:: text
+
+   Port registers of clk_tx: 90, mean arrival 6.983 ns, from -0.482 to +0.000 ns of it
+   Port leaf clknet_leaf_42__08420_ of clk_tx: sky130_fd_sc_hd__clkdlybuf4s25_2, earliest port register -0.482 -> +0.046 ns
+   Delay cells on port leaves: 12
+   Port registers of clk_tx: 90, mean arrival 6.986 ns, from -0.183 to +0.044 ns of it
+
+The ECO also moved cells out of the macro channels before each
+legalisation, as the earlier stages do (294 cells there after the first
+repair). That made it worse: the moved cells' nets were routed anew, and
+the routed rounds read 48 and then 44 pins over the limit with the test
+ports free. The run was stopped in the ECO, and the channel clearing
+dropped from it.
+
+r15b. The ECO without the clearing, counting with the test ports free,
+repairs the limits on the routed extraction twice at most: 26 pins over
+after the first routing, 4 after the second. The flow's timing of the
+result read one pin over (``load_slew35654/A``, 1.05 ns).
+
+r15c. After those rounds, each net still over the limit gets a
+``buf_8`` at the point of its routed wire farthest from its pins, and a
+weak buffer or inverter driving it is raised to size 8; the ECO then
+routes once more. One net (net31666, 1,788 um of wire) got a repeater, and
+the flow read no pin over. Sign-off on r15c (``--only clocks,electrical``):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 718 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst u_gcl0.u_macro/din0[16] 1.009 ns (at most 1), u_config._3352_/A2 1.004 ns (at most 1)
+   port_skew/func/ss_100C_1v60/clk_rx0 pass 0.44347 ns (at most 0.5), u_rx_capture0.cap_tdata[7]$_DFFE_PP_/CLK at 4.452, mean 4.896
+   port_skew/func/ss_100C_1v60/clk_rx1 pass 0.18322 ns (at most 0.5)
+   port_skew/func/ss_100C_1v60/clk_tx pass 0.23226 ns (at most 0.5)
+
+So the port skew of ``clk_tx`` was mended, ``clk_rx0`` had only 0.057 ns to
+spare, and sign-off's extraction of the final layout read two pins a few
+picoseconds over that the flow's read under the limit. The receive
+capture leaf of ``clk_rx0`` had read -0.153 ns at the tree stage, within
+the aim, and -0.408 ns on the routed extraction (the flow's own reading,
+from a session on ``eco/ss_100C_1v60.spef``).
+
+r15d (aim 0.12 ns, late bound 0.25 ns). 21 leaves got a delay cell, among
+them the capture leaf of ``clk_rx0``; at the tree stage the port registers
+lay from -0.080 to +0.068 ns (``clk_tx``), -0.117 to +0.139 ns
+(``clk_rx0``) and -0.042 to +0.259 ns (``clk_rx1``) of their means. The ECO
+read 19 and then 2 pins over the limit in its routed rounds, and none
+before the repeaters.
+
+r15e. The repeaters take the nets over 0.95 ns, leaving room for the
+difference seen on r15c:
+
+.. code-block:: text
+
+   Routed round 1: 19 pins over the slew limit
+   Routed round 2: 2 pins over the slew limit
+   Before repeaters: 1 pins over 0.95 ns
+   Driver rebuffer14675 raised from sky130_fd_sc_hd__inv_6 to sky130_fd_sc_hd__inv_8
+   Repeater on net14675 (1522 um of wire) at (2097.4, 244.0)
+   After repeaters: 0 pins over the slew limit, 0 over 0.95 ns
+   Antenna violations: 0
+
+3 Result of r15e
+================
+
+.. table:: Run r15e, flow's figures
+
+   ==================================  ===================================
+   Figure                              Value
+   ==================================  ===================================
+   setup slack, ss, func               +0.521 ns (clk_tx), +0.720 (clk_core)
+   hold slack, ff                      +0.129 ns (clk_rx0)
+   pins over the slew limit            0 at ss and ff, both modes, test ports free
+   port registers from clock mean      -0.139..+0.042 ns (clk_tx), -0.350..+0.131 (clk_rx0), -0.102..+0.189 (clk_rx1), routed, ss
+   delay cells on port leaves          21
+   hold buffers inserted by the ECO    2,991 (2,949 on r14e)
+   global-route overflow               5,046 tracks (4,860 on r14e)
+   router violations, antennas         0, 0
+   ==================================  ===================================
+
+Slacks and electrical counts are from ``make routed-timing`` on the eco
+stage with its extraction, every mode and corner. The port-register
+figures come from a session of the flow's procedures (``clock_mean``,
+``port_registers`` in ``flow/cts.tcl``) on the ss extraction; on r14e the
+same session read 0.562 ns where sign-off read 0.575 ns, and on r15c
+0.226 and 0.408 ns where sign-off read 0.232 and 0.443 ns. Sign-off's
+judgement of r15e is the release run, section 4.
+
+4 Release run
+=============
+
+Recorded below once it has run.
+
+5 Left open
+===========
+
+* The detoured routes have a cause that the ECO only works round: the
+  south row's SRAMs face the strip below them with their 73-pin side,
+  the strip holds 963 cells of ``u_tx_port1``, and the channels between
+  the macros carry the nets to it. Turning the south row over would face
+  that side to the logic; it was not tried, because the read ports, which
+  face the logic now, carry the timing-critical reads.
+* The routed extraction moves port registers by up to 0.26 ns against
+  their clock's mean compared with the tree stage's estimate, so the tree
+  stage aims at 0.12 ns to hold 0.5 ns after routing. No check in the
+  flow measures the routed figure; sign-off does.
+* Global route overflows by about 5,000 tracks, and the ECO inserts about
+  3,000 hold buffers; neither cause was analysed.
