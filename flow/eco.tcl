@@ -16,6 +16,33 @@ file mkdir $report_dir
 # Extracted wires
 # ----------------------------------------------------------------------------
 
+# Via resistance
+# The platform's technology LEF gives the cut layers no resistance, so the
+# extraction counted every via as a short. On r15e it read a net between
+# pins 544 um apart at 0.938 ns of slew where sign-off read 1.012 ns. The
+# kit's nominal technology LEF gives each cut's resistance; it is read
+# from the kit here and set on the layers before any extraction.
+proc set_cut_resistances {} {
+    set tlef [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd techlef sky130_fd_sc_hd__nom.tlef]
+    set channel [open $tlef r]
+    set layer ""
+    set found {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {$layer in {mcon via via2 via3 via4} && [regexp {^\s*RESISTANCE\s+([0-9.]+)} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            dict set found $layer $ohms
+        }
+    }
+    close $channel
+    if {[dict size $found] != 5} {
+        error "cut resistances in $tlef: found $found, expected mcon, via, via2, via3, via4"
+    }
+    puts "Cut resistances (ohm per cut): $found"
+}
+set_cut_resistances
+
 # One extraction with the slow rules serves both corners here. Hold at the
 # fast corner is judged again afterwards on its own rules.
 extract_parasitics -ext_model_file [corner_rc_rules max]
@@ -102,11 +129,12 @@ for {set round 1} {$round <= 2} {incr round} {
 # estimates, never saw that length. Each net still over gets a buffer at
 # the point of its routed wire farthest from its pins, which halves the
 # wire that each driver sees, and a weak buffer or inverter driving it is
-# raised to size 8. The nets are taken at 0.95 ns, against the limit of
-# 1.0 ns: on r15c, sign-off's extraction of the final layout read two pins
-# at 1.004 and 1.009 ns that the flow's read under 1.0 ns.
+# raised to size 8. The nets are taken at 0.93 ns, against the limit of
+# 1.0 ns: on r15c and r15e, sign-off read pins at 1.004 to 1.012 ns that
+# the flow read under the limit, and with the via resistance above the
+# flow still read 0.975 ns for sign-off's 1.012 ns.
 set sdc_max_transition 1.0
-set repeater_slew      0.95
+set repeater_slew      0.93
 # Point of the net's routed wire farthest from both its driver and its
 # nearest load, in database units
 proc route_far_point {net} {
