@@ -17,10 +17,12 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r14e, the
+Every figure in these notes comes from the final layout of run r15f, the
 RTL with port clock gates, or from the hand-off views built from it (views
-of run r14e). Tables marked run r11 come from the layout before the port
-gates, whose outline, pins and power grid run r14e keeps unchanged.
+of run r15f). Run r15f rebuilt the clock trees and the routing on the
+placement of run r14e, so the scan chains, marked run r14e, are that
+run's. Tables marked run r11 come from the layout before the port gates,
+whose outline, pins and power grid runs r14e and r15f keep unchanged.
 
 2 Outline and pins
 ==================
@@ -136,17 +138,17 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of run r14e, mode ``func``).
+(views of run r15f, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r14e
+.. table:: Insertion delay from the clock pin, views of run r15f
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
    ==============  ==========  ==========  ==========
-   ``clk_core``    4.771       2.606       1.713
-   ``clk_tx``      6.388       3.472       2.295
-   ``clk_rx0``     4.246       2.333       1.557
-   ``clk_rx1``     5.487       2.924       1.902
+   ``clk_core``    4.774       2.605       1.713
+   ``clk_tx``      6.374       3.467       2.293
+   ``clk_rx0``     4.258       2.344       1.566
+   ``clk_rx1``     5.482       2.923       1.902
    ==============  ==========  ==========  ==========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
@@ -156,17 +158,17 @@ clock pin, which adds about 0.07 ns at ss to these figures.
 The trunk report of ``clk_core`` gives its spread over the 10,216 flops of
 the domain. The figures below include that driver.
 
-.. table:: clk_core tree, trunk report of run r14e
+.. table:: clk_core tree, trunk report of run r15f
 
    ======  ==========  ==========  ==========  ====================
    Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
    ======  ==========  ==========  ==========  ====================
-   ss      4.846       4.686       4.967       0.281
-   tt      2.646       2.570       2.740       0.170
-   ff      1.739       1.676       1.813       0.137
+   ss      4.838       4.729       4.975       0.246
+   tt      2.636       2.542       2.743       0.201
+   ff      1.732       1.659       1.813       0.154
    ======  ==========  ==========  ==========  ====================
 
-The target for ``clk_core`` insertion is at most 3.5 ns at ss. Run r14e
+The target for ``clk_core`` insertion is at most 3.5 ns at ss. Run r15f
 misses it (design review R19), so the figures above are not final and the
 SoC tree must be balanced again to the views of the run that closes it.
 
@@ -369,9 +371,9 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r14e are listed below.
+fault. The results on the views of run r15f are listed below.
 
-.. table:: Read-back of the views of run r14e
+.. table:: Read-back of the views of run r15f
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
@@ -390,7 +392,7 @@ fault. The results on the views of run r14e are listed below.
 The timing model is compared at input setup and hold and at output setup
 and hold of every data and scan port, with port delays taken from the clock
 edge at the pin. The tolerance is 0.010 ns. The worst differences were
-0.0070 ns at ss, 0.0051 ns at tt and 0.0027 ns at ff, all on outputs.
+0.0083 ns at ss, 0.0052 ns at tt and 0.0047 ns at ff.
 The four reset pins are not compared, because their bound is a maximum
 delay without clock latency, while the model gives them recovery arcs that
 count the latency inside the block.

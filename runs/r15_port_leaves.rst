@@ -124,20 +124,51 @@ difference seen on r15c:
    After repeaters: 0 pins over the slew limit, 0 over 0.95 ns
    Antenna violations: 0
 
-3 Result of r15e
+Sign-off on r15e (``--only clocks,electrical``) still found one pin over:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 656 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer17298/A 1.012 ns (at most 1)
+
+Read in the flow with each SPEF, the same pin gave 0.938 ns on the flow's
+extraction and 1.012 ns on sign-off's. The wire capacitance was nearly the
+same (0.341 and 0.344 pF); the resistance was not. Sign-off's extraction
+sets each via's resistance from the kit (mcon 9.3, via 4.5, via2 3.41,
+via3 3.41, via4 0.38 ohm per cut), and the platform's technology LEF, which
+the flow reads, gives the cut layers none. The ECO now reads those figures
+from the kit's nominal technology LEF and sets them before it extracts;
+the flow then read 0.975 ns for the same pin, so the repeaters take the
+nets over 0.93 ns (commit 2fca51c).
+
+r15f (commit 2fca51c), rebuilt from the ECO of r15e:
+
+.. code-block:: text
+
+   Cut resistances (ohm per cut): mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38
+   Routed round 1: 24 pins over the slew limit
+   Routed round 2: 5 pins over the slew limit
+   Before repeaters: 4 pins over 0.93 ns
+   Repeater on net35512 (1871 um of wire) at (2075.8, 491.2)
+   Repeater on net33861 (2272 um of wire) at (861.7, 254.8)
+   Repeater on net3457 (1886 um of wire) at (2088.7, 450.6)
+   After repeaters: 0 pins over the slew limit, 0 over 0.93 ns
+   Antenna violations: 0
+
+3 Result of r15f
 ================
 
-.. table:: Run r15e, flow's figures
+.. table:: Run r15f, flow's figures
 
    ==================================  ===================================
    Figure                              Value
    ==================================  ===================================
-   setup slack, ss, func               +0.521 ns (clk_tx), +0.720 (clk_core)
-   hold slack, ff                      +0.129 ns (clk_rx0)
+   setup slack, ss, func               +0.518 ns (clk_tx), +0.719 (clk_core)
+   hold slack, ff                      +0.132 ns (clk_rx0)
    pins over the slew limit            0 at ss and ff, both modes, test ports free
-   port registers from clock mean      -0.139..+0.042 ns (clk_tx), -0.350..+0.131 (clk_rx0), -0.102..+0.189 (clk_rx1), routed, ss
+   port registers from clock mean      -0.139..+0.047 ns (clk_tx), -0.355..+0.140 (clk_rx0), -0.102..+0.190 (clk_rx1), routed, ss
    delay cells on port leaves          21
-   hold buffers inserted by the ECO    2,991 (2,949 on r14e)
+   hold buffers inserted by the ECO    3,010 (2,949 on r14e)
    global-route overflow               5,046 tracks (4,860 on r14e)
    router violations, antennas         0, 0
    ==================================  ===================================
@@ -147,8 +178,26 @@ stage with its extraction, every mode and corner. The port-register
 figures come from a session of the flow's procedures (``clock_mean``,
 ``port_registers`` in ``flow/cts.tcl``) on the ss extraction; on r14e the
 same session read 0.562 ns where sign-off read 0.575 ns, and on r15c
-0.226 and 0.408 ns where sign-off read 0.232 and 0.443 ns. Sign-off's
-judgement of r15e is the release run, section 4.
+0.226 and 0.408 ns where sign-off read 0.232 and 0.443 ns. Sign-off on r15f
+(``--only clocks,electrical``, before the release run):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 791 s
+   PASS  clocks       28 of 28 items passed, 1357 s
+   port_skew/func/ss_100C_1v60/clk_rx0 pass 0.4005 ns (at most 0.5), u_rx_capture0.cap_tvalid$_DFF_PN0_/CLK at 4.564, mean 4.964
+   port_skew/func/ss_100C_1v60/clk_rx1 pass 0.1724 ns (at most 0.5)
+   port_skew/func/ss_100C_1v60/clk_tx pass 0.15988 ns (at most 0.5)
+   port_skew/func/ss_100C_1v60/clk_core pass 0.14436 ns (at most 0.5)
+   slew/func/tt_025C_1v80 pass 132.46 ps (at most 150)
+
+The trunk report (``make trunk-report``, route stage) gives ``clk_core``
+insertion 4.975 ns at ss (G2; 4.967 ns on r14e), region skew 0.117 to
+0.154 ns, domain spread 0.246 ns and region means -0.035 to +0.093 ns of
+the domain mean. The views of r15f read back: timing models within 0.010
+ns of flat timing at every corner (worst 0.0083 ns at ss), abstract, GDS
+and both SDC files pass. The whole judgement of this layout is the release
+run, section 4, made from a clean clone of the same commit.
 
 4 Release run
 =============

@@ -44,5 +44,6 @@ worst over the modes and corners that the run timed.
    r15b  2026-12-25  ECO routed rounds        final, extracted             +0.745    0         --         4,664     0    2,478,387   ``r15_port_leaves.rst``
    r15c  2026-12-25  repeaters at 1.0 ns      final, sign-off partial      +0.745    0         0.134      4,664     0    2,478,387   ``r15_port_leaves.rst``
    r15d  2026-12-25  port leaves 0.12 ns      final, extracted             --        --        --         5,046     0    2,478,387   ``r15_port_leaves.rst``
-   r15e  2026-12-25  0884529, repeaters 0.95  final, extracted             +0.521    0         0.129      5,046     0    2,478,387   ``r15_port_leaves.rst``
+   r15e  2026-12-25  0884529, repeaters 0.95  sign-off partial             +0.521    0         0.129      5,046     0    2,478,387   ``r15_port_leaves.rst``
+   r15f  2026-12-25  2fca51c, via resistance  release run                  +0.518    0         0.132      5,046     0    2,478,387   ``r15_port_leaves.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
