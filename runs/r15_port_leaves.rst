@@ -202,7 +202,65 @@ run, section 4, made from a clean clone of the same commit.
 4 Release run
 =============
 
-Recorded below once it has run.
+A clean clone of commit 2fca51c ran ``make signoff
+SIGNOFF_FLAGS=--release`` once (136 minutes at four threads, layout
+included). Its final DEF equals that of r15f byte for byte. Lines from the
+report:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  equiv        6 of 6 items passed, 267 s
+   PASS  bench        18 of 18 items passed, 497 s
+   PASS  crossings    7 of 7 items passed, 922 s
+   PASS  gatesim      24 of 24 items passed, 1144 s
+   PASS  electrical   19 of 19 items passed, 1158 s
+   PASS  slack        48 of 48 items passed, 1171 s
+   PASS  mutants      2 of 2 items passed, 1539 s
+   PASS  power        6 of 6 items passed, 1764 s
+   PASS  clocks       28 of 28 items passed, 1832 s
+   PASS  rtl          6 of 6 items passed, 2025 s
+   PASS  ir           2 of 2 items passed, 2173 s
+   PASS  routing      6 of 6 items passed, 2260 s
+   PASS  lvs          11 of 11 items passed, 3380 s
+   PASS  drc          3 of 3 items passed, 5261 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 10368, recorded as 10372 (within 0.02)
+           fail setup_slack_ns: 0.76114, recorded as 1.1948 (within 0.24)
+   SIGNOFF FAIL sugarberry_tsn (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every design check passed. ``record`` compared the run with
+``runs/signoff.csv`` as the whole sign-off of r14e had written it, and
+two figures had moved with the new layout: the worst setup slack (0.761
+ns, 0.43 ns below r14e's, beyond 2% of the 12 ns period) and the count of
+excepted endpoints (four fewer). The file should have been renewed with
+``--record`` on r15f before the release run. The clone had no copy of the
+locked limits beside it, so ``lock`` was not applicable; ``signoff lock``
+passes in the project.
+
+The project's own checks that ``make signoff`` ran after it, on the same
+layout:
+
+.. code-block:: text
+
+   Trunk func ss_100C_1v60: 12 failures        (insertion 4.982 ns at ss, pending row)
+   Trunk func tt_025C_1v80: pass
+   Scan shift PASS: all 8 chains, 17815 flops
+   Gated share PASS: 9433 of 10216 clk_core flops behind a regional gate (92.3%, limit 90%)
+   Idle power PASS: idle 8.077 mW is 12.0% of workload 67.461 mW (limit 15%), parasitics extracted
+   Utilisation cells: 89332 standard cells 1072808 um2, macros 1713352 um2, 49.8% of the core
+   Timing model PASS ss_100C_1v60: 568 port slacks within 0.010 ns, worst difference 0.0083 ns
+   SDC PASS func: func.sdc, 900 commands, 304 objects, none unmatched
+
+The four-state simulation passed on the RTL and on the netlist, and the
+abstract and GDS read-backs passed. ``make signoff`` itself exited with
+an error, from the sign-off verdict and from the trunk report's insertion
+failures. IR drop was 0.26% (VPWR) with the feed points of the final DEF.
+
+Afterwards ``signoff run --only slack,exceptions --record`` on the release
+clone's build renewed the two checks' figures in ``runs/signoff.csv``.
+The release run was not repeated, so release 1.0 stays not signed off.
 
 5 Left open
 ===========

@@ -6,13 +6,13 @@ sugarberry_tsn,bench_idle_start_ns,6247
 sugarberry_tsn,cell_area_um2,1.07451e+06
 sugarberry_tsn,core_area_um2,5.59306e+06
 sugarberry_tsn,die_area_um2,5.61773e+06
-sugarberry_tsn,excepted_endpoints,10372
+sugarberry_tsn,excepted_endpoints,10368
 sugarberry_tsn,exceptions,8
-sugarberry_tsn,hold_slack_ns,0.139106
+sugarberry_tsn,hold_slack_ns,0.141088
 sugarberry_tsn,max_delays_ns,93.999
 sugarberry_tsn,period_ns,12
 sugarberry_tsn,power_mw,98.5608
-sugarberry_tsn,setup_slack_ns,1.19476
+sugarberry_tsn,setup_slack_ns,0.761144
 sugarberry_tsn,synth_cells,67907
 sugarberry_tsn,timed_endpoints,93194
 sugarberry_tsn,wire_length_um,5.77104e+06

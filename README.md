@@ -12,9 +12,10 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Routed layout, run r14](doc/images/layout_routed.png)
+![Routed layout, run r15f](doc/images/layout_routed.png)
 
-The picture is the routed layout of run r14 (commit d898416), drawn by
+The picture is the routed layout of run r15f (commit 2fca51c, the release
+run's layout: the same final DEF, byte for byte), drawn by
 `make picture-final` (`flow/picture.tcl`) from the final DEF: the SRAM rows
 north and south, the logic band between them, the power straps on met4 and
 met5. The congestion map of its global route is in
@@ -45,31 +46,32 @@ core.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Run r14 is the
-layout of the RTL with port gates; its whole sign-off ran on the main
-build at commit 24b4c26 (`make signoff SIGNOFF_FLAGS=--record`).
+measured figure, with the run and commit that gave it. Run r15f is the
+layout of the RTL with port gates after the fixes of run r15; its release
+run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
+2fca51c, `runs/r15_port_leaves.rst`, section 4) gave the sign-off figures.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | worst setup slack +0.894 ns (clk_tx), +0.66 ns on clk_core; hold +0.139 ns, over every mode and corner (routed timing, extracted) | r14e, `make routed-timing` | met |
-| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r14e | met |
-| shift mode, all clocks | 40.0 ns | met in the same report | r14e | met |
+| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +0.761 ns, hold +0.141 ns, over both modes and every corner; the flow's routed timing reads +0.518 ns (clk_tx), +0.719 ns on clk_core, hold +0.132 ns | release run, 2fca51c | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | release run, 2fca51c | met |
+| shift mode, all clocks | 40.0 ns | met in the same report | release run, 2fca51c | met |
 | Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload` | met |
 | Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload` | met |
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports | bench | met on RTL |
 | Cells | 74,000 (locked), estimate about 37,000 (requirements) | 67,915 at QUEUE_DEPTH 48 by the synthesis report, 1.84 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 791a2a5, `make unit-size` | met (locked limit) |
 | Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.3% at synthesis | `make utilisation` | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain, branch means within 0.1 ns | insertion 4.967 ns at ss; skew 0.179 ns in a region, 0.283 ns across the domain; branch means -0.023 to +0.081 ns; clock-path slew <= 0.479 ns. Three attempts on r12 missed the insertion | `make trunk-report`, r14d | open: insertion at ss |
-| Port registers of the port clocks | within 0.5 ns of the clock's mean | 0.482 ns at the tree stage on estimated wires, 0.575 ns in sign-off (row below) | r14e | open |
-| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, r14e | met |
-| Idle power | <= 15% of full load | 12.0% (8.06 of 67.37 mW, tt, final layout of r14e with extracted wires; 25.0% before the port gates, run r13) | `make idle-power`, r14e | met |
-| Coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, a74729a | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 (survivors 11, 17, 21) | sign-off mutants, a74729a | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain, branch means within 0.1 ns | insertion 4.982 ns at ss (G2); skew 0.154 ns in a region, 0.246 ns across the domain; region means -0.035 to +0.093 ns of the domain mean. Three attempts on r12 missed the insertion | `make trunk-report`, release run | open: insertion at ss |
+| Port registers of the port clocks | within 0.5 ns of the clock's mean | sign-off at ss: clk_tx 0.160 ns, clk_rx0 0.401 ns, clk_rx1 0.172 ns (0.575 ns on clk_tx for r14e) | sign-off clocks, r15f | met |
+| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, release run | met |
+| Idle power | <= 15% of full load | 12.0% (8.08 of 67.46 mW, tt, final layout of r15f with extracted wires; 25.0% before the port gates, run r13) | `make idle-power`, release run | met |
+| Coverage | 90% of lines and branches | 98.2% of lines, 96.1% of branches | sign-off coverage, release run | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 | sign-off mutants, release run | met |
 | Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, and resets with every port idle | bench | met on RTL, with the gaps listed below |
-| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations | r14e | met |
-| Electrical | Liberty's slew and capacitance | 15 pins over the 1.0 ns slew limit at ss (worst 2.046 ns), 5 at tt; capacitance met | sign-off electrical, r14e | open (pending row) |
-| Port skew | port registers within 0.5 ns of their clock's mean (sign-off, with macros) | clk_tx 0.575 ns at ss (3 of 90 registers); the other clocks and corners meet it | sign-off clocks, r14e | open (pending row) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (slack in both modes at every corner, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.26%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area); clocks fails on the port skew of clk_tx (0.575 ns against 0.5) and electrical is open (15 slew pins); see `runs/r14_port_gates.rst` | r14e, 24b4c26 | not signed off |
+| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r15f, release run | met |
+| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner (15 slew pins on r14e) | sign-off electrical, release run | met |
+| Port skew | port registers within 0.5 ns of their clock's mean (sign-off, with macros) | met for every clock, mode and corner (row above for ss) | sign-off clocks, release run | met |
+| Sign-off | SIGNOFF PASS | release run: SIGNOFF FAIL on `record` alone: 28 checks pass (slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.26%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area); `record` compared the run with the figures of r14e, and setup slack (0.761 against 1.195 ns) and the count of excepted endpoints (10,368 against 10,372) had moved | release run, 2fca51c | not signed off |
 
 ## State
 
@@ -84,34 +86,37 @@ with timing met in both modes at every corner; equivalence of the
 stitched and of the final netlist; coverage; the scan shift simulation on
 the final netlist, the four-state simulation, the gated share and the
 utilisation of the outline; idle power within 15% of full load on the
-final layout (12.0%); the hand-off views with their read-back; and the landing
-checks in CI.
+final layout (12.0%); the electrical limits and the port skew in sign-off;
+the hand-off views with their read-back; and the landing checks in CI.
 
 Open, a row of `signoff/pending` under the project's own key:
 
-- clk_core insertion, 4.967 ns at ss against 3.5 ns (design review R19).
-  Three attempts (runs r12a to r12c) missed it, because each clkbuf_16
-  level costs 0.35 ns or more at ss and the G1 subtree still needs four to
-  five levels. The port gates did not change the trunk.
+- clk_core insertion, 4.982 ns at ss against 3.5 ns on the release
+  layout (design review R19; 4.967 ns on r14e). Three attempts (runs r12a
+  to r12c) missed it, because each clkbuf_16 level costs 0.35 ns or more
+  at ss and the G1 subtree still needs four to five levels. The port gates
+  and run r15 did not change the trunk.
 
-- Port skew of clk_tx, 0.575 ns at ss against 0.5 ns in sign-off: three
-  registers of the transmit ports arrive early. The tree stage balanced
-  the port gates' branches by their means, on estimated wires.
-- Slew, 15 signal pins over 1.0 ns at ss in sign-off (worst 2.046 ns). The
-  second ECO round repairs on the flow's own extraction, which sees 3 of
-  them, and a slew margin made it worse.
+Mended in run r15 (`runs/r15_port_leaves.rst`): the port skew of clk_tx
+(0.575 ns on r14e, 0.160 ns now), by delay cells on the leaves of early
+port registers at the tree stage; and the 15 slew pins of r14e, by counting
+slew with the test ports free as sign-off does, repair rounds on the
+routed wires, buffers at the far point of detoured routes, and the kit's
+via resistance in the flow's extraction.
 
-The whole sign-off of r14e ends in SIGNOFF FAIL, on the port skew, which
-was found in that run and added to the pending list after it, and no run
-has been made since. Run r11, the layout
-before the port gates, passed (SIGNOFF PASS) but missed idle power. The
-requirements call the job done when sign-off passes with the trunk and
-idle-power targets met, so the job is not done.
-
-Release 1.0 has not been taken. Its run, `signoff run
-signoff/sugarberry_tsn.toml --release` after `make signoff` in a clean
-clone, applies the release bars, under which nothing may stay open, and
-the clk_core insertion row above is open.
+Release 1.0 (commit 2fca51c). The release run, `make signoff
+SIGNOFF_FLAGS=--release` once in a clean clone (136 minutes), ended in
+SIGNOFF FAIL on `record` alone: every design check passed, but the run
+was compared with `runs/signoff.csv` as recorded for r14e, and its setup
+slack (0.761 ns against 1.195 ns, beyond 2% of the period) and its count
+of excepted endpoints (10,368 against 10,372) had moved. The file should
+have been renewed with `--record` on the new layout before the release
+run. It was renewed afterwards from the release clone's build (`signoff
+run --only slack,exceptions --record`), and the release run has not been
+repeated, so release 1.0 is not signed off. The clean clone had no
+locked limits beside it, so `lock` was not applicable there; `signoff
+lock` passes in the project. The requirements call the job done only
+with the insertion target met as well, so the job is not done.
 
 Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
@@ -123,8 +128,8 @@ staging room just freed (design review R21, R28, R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
 antennas on nets across its edge are not judged.
 
-The figures above come from run r14 (records in `runs/`) at the commits
-named in the table.
+The figures above come from runs r15f and the release run (records in
+`runs/`) at the commits named in the table.
 
 ## Building and testing
 
@@ -136,7 +141,7 @@ stitching, checks the placed design against the floorplan and scan targets
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift, four-state, gated-share and utilisation checks, each also on a
 bad case that it must fail. It ends with a line `N passed, N failed`. A
-clean run took 22 minutes here while a whole sign-off ran beside it (15 passed, commit 24b4c26).
+clean run took 21 minutes here beside the release run (15 passed, commit 2fca51c).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 20 minutes at four threads), writes the feed points of the power
@@ -146,7 +151,8 @@ the scan shift simulation of the final netlist, the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off took 83 to 95 minutes and about 30 GB here; run nothing else beside it.
+sign-off took 83 to 95 minutes and about 30 GB here, and the release run
+from a clean clone, layout included, 136 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
