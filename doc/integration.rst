@@ -106,7 +106,9 @@ edge. The strap ends are listed below.
 The static IR drop was judged with the block fed at exactly these 142 strap
 ends of each rail. Sign-off of run r11 read 0.26% on VGND and 0.27% on VPWR
 (4.70 and 4.84 mV worst) at 102 mW, at the typical corner with each SRAM
-taken at 3 mW, against a limit of 3% per rail. A ring that joins fewer
+taken at 3 mW, against a limit of 3% per rail. The release run of run r15f
+read 0.26% on both rails (4.60 mV on VGND, 4.74 mV on VPWR, at
+``u_stream0.u_macro``) at 98.6 mW. A ring that joins fewer
 strap ends gives a larger drop than this figure, so such a feed must be
 judged again.
 
