@@ -116,3 +116,15 @@ picture-final: $(BUILD)/final/final.def $(BUILD)/global_route/global_route.odb
 	python3 scripts/congestion_map.py $(BUILD)/global_route/route.guide $(BUILD)/picture/congestion.png \
 	    --die $(DIE_SIZE) --adjustments $(ADJUSTMENTS)
 	@echo "Pictures: $(BUILD)/picture/final.png, $(BUILD)/picture/congestion.png"
+
+# ----------------------------------------------------------------------------
+# Where the hold buffers end (a report; HOLD_STAGE = route or eco)
+# ----------------------------------------------------------------------------
+
+HOLD_STAGE ?= eco
+
+.PHONY: hold-buffer-ends
+hold-buffer-ends: $(BUILD)/$(HOLD_STAGE)/$(HOLD_STAGE).odb
+	@HOLD_STAGE=$(HOLD_STAGE) $(STAGE_ENV) $(ROUTER) scripts/hold_buffer_ends.tcl \
+	    > $(BUILD)/$(HOLD_STAGE)/hold_buffer_ends.log 2>&1 || { tail -n 20 $(BUILD)/$(HOLD_STAGE)/hold_buffer_ends.log; exit 1; }
+	@grep "^Hold buffers" $(BUILD)/$(HOLD_STAGE)/hold_buffer_ends.log

@@ -275,5 +275,17 @@ The release run was not repeated, so release 1.0 stays not signed off.
   their clock's mean compared with the tree stage's estimate, so the tree
   stage aims at 0.12 ns to hold 0.5 ns after routing. No check in the
   flow measures the routed figure; sign-off does.
-* Global route overflows by about 5,000 tracks, and the ECO inserts about
-  3,000 hold buffers; neither cause was analysed.
+* Global route overflows by about 5,000 tracks; its cause beyond the
+  south row's detours was not analysed.
+* The ECO inserts 3,010 hold buffers (``eco.log`` of r15f: 15 endpoints
+  under the 0.1 ns hold margin in the first scene it reports, 530 cells
+  resized, worst hold slack from 0.083 to 0.138 ns). Following each
+  buffer named ``hold*`` in the databases of r15f to the first other cell
+  that it drives: of 4,439 in the ECO's database, 3,929 end at a scan
+  flop's SCD pin, 286 at a D pin, 195 at an A pin and 29 elsewhere; of
+  1,429 in the routed database before the ECO, 1,169 end at SCD. Nine in
+  ten are thus on the shift mode's chain links, held to the flow's 0.1 ns
+  margin, and the ECO's extraction adds 2,760 of them. Ordering each
+  chain by clock leaf after the tree stage, which could lower the links'
+  clock skew, was not tried. The counts are from
+  ``scripts/hold_buffer_ends.tcl`` (``make hold-buffer-ends``).

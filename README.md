@@ -157,7 +157,8 @@ from a clean clone, layout included, 136 minutes.
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
 final DEF and netlist), `make trunk-report`, `make idle-power`,
-`make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make unit-size`
+`make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make hold-buffer-ends`
+(where the hold buffers of a stage end, `HOLD_STAGE=route` or `eco`), `make unit-size`
 (cells and flops by unit from the synthesis netlist, written into
 `doc/unit_size.rst`),
 `make model` (the recovery protocol models, outside CI), `make docs`.
