@@ -260,7 +260,43 @@ failures. IR drop was 0.26% (VPWR) with the feed points of the final DEF.
 
 Afterwards ``signoff run --only slack,exceptions --record`` on the release
 clone's build renewed the two checks' figures in ``runs/signoff.csv``.
-The release run was not repeated, so release 1.0 stays not signed off.
+
+4.1 Second release run
+----------------------
+
+A clean clone of commit b4d6294, whose flow and sources equal those of
+2fca51c (the commits between them are records and documents), ran
+``make signoff SIGNOFF_FLAGS=--release`` once more, with a copy of the
+locked limits beside the clone. It took 126 minutes at four threads,
+layout included, and its final DEF again equals that of r15f byte for
+byte. Lines from the report:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  bench        18 of 18 items passed, 448 s
+   PASS  coverage     3 of 3 items passed, 804 s
+   PASS  electrical   19 of 19 items passed, 1442 s
+   PASS  slack        48 of 48 items passed, 1460 s
+   PASS  mutants      2 of 2 items passed, 1540 s
+   PASS  clocks       28 of 28 items passed, 2046 s
+   PASS  ir           2 of 2 items passed, 2131 s
+   PASS  lvs          11 of 11 items passed, 2830 s
+   PASS  drc          3 of 3 items passed, 4822 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sugarberry_tsn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures equal those of the first release run: setup slack 0.761 ns,
+hold slack 0.141 ns, 98.6 mW, 10,368 excepted endpoints. The mutant
+survivors were 11, 17 and 21 of the draw over all modules, as on r14.
+The project's own checks after it gave the same lines as in the first
+run: the trunk report fails at ss on insertion alone (4.975 ns on the
+route stage's extraction and 4.982 ns on the ECO's, the pending row), and the scan shift (8 chains,
+17,815 flops), four-state, gated share (92.3%), idle power (12.0%),
+utilisation (49.8%), views and read-backs pass. ``make signoff`` exited
+with an error from the trunk report.
 
 5 Left open
 ===========

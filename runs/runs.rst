@@ -46,4 +46,5 @@ worst over the modes and corners that the run timed.
    r15d  2026-12-25  port leaves 0.12 ns      final, extracted             --        --        --         5,046     0    2,478,387   ``r15_port_leaves.rst``
    r15e  2026-12-25  0884529, repeaters 0.95  sign-off partial             +0.521    0         0.129      5,046     0    2,478,387   ``r15_port_leaves.rst``
    r15f  2026-12-25  2fca51c, via resistance  release run                  +0.518    0         0.132      5,046     0    2,478,387   ``r15_port_leaves.rst``
+   r15g  2026-12-25  b4d6294, as r15f         release run, SIGNOFF PASS    +0.518    0         0.132      5,046     0    2,478,387   ``r15_port_leaves.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

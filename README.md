@@ -15,7 +15,7 @@ regionally gated branches of the core clock.
 ![Routed layout, run r15f](doc/images/layout_routed.png)
 
 The picture is the routed layout of run r15f (commit 2fca51c, the release
-run's layout: the same final DEF, byte for byte), drawn by
+runs' layout: the same final DEF, byte for byte), drawn by
 `make picture-final` (`flow/picture.tcl`) from the final DEF: the SRAM rows
 north and south, the logic band between them, the power straps on met4 and
 met5. The congestion map of its global route is in
@@ -47,15 +47,16 @@ core.
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Run r15f is the
-layout of the RTL with port gates after the fixes of run r15; its release
-run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
-2fca51c, `runs/r15_port_leaves.rst`, section 4) gave the sign-off figures.
+layout of the RTL with port gates after the fixes of run r15; its second
+release run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+commit b4d6294, run r15g, `runs/r15_port_leaves.rst`, section 4.1) gave
+the sign-off figures and SIGNOFF PASS.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +0.761 ns, hold +0.141 ns, over both modes and every corner; the flow's routed timing reads +0.518 ns (clk_tx), +0.719 ns on clk_core, hold +0.132 ns | release run, 2fca51c | met |
-| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | release run, 2fca51c | met |
-| shift mode, all clocks | 40.0 ns | met in the same report | release run, 2fca51c | met |
+| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +0.761 ns, hold +0.141 ns, over both modes and every corner; the flow's routed timing reads +0.518 ns (clk_tx), +0.719 ns on clk_core, hold +0.132 ns | release run, b4d6294 | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | release run, b4d6294 | met |
+| shift mode, all clocks | 40.0 ns | met in the same report | release run, b4d6294 | met |
 | Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload` | met |
 | Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload` | met |
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports | bench | met on RTL |
@@ -71,7 +72,7 @@ run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
 | Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r15f, release run | met |
 | Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner (15 slew pins on r14e) | sign-off electrical, release run | met |
 | Port skew | port registers within 0.5 ns of their clock's mean (sign-off, with macros) | met for every clock, mode and corner (row above for ss) | sign-off clocks, release run | met |
-| Sign-off | SIGNOFF PASS | release run: SIGNOFF FAIL on `record` alone: 28 checks pass (slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, power, IR drop 0.26%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area); `record` compared the run with the figures of r14e, and setup slack (0.761 against 1.195 ns) and the count of excepted endpoints (10,368 against 10,372) had moved | release run, 2fca51c | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.26%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); the first release run, of 2fca51c, had failed on `record` alone | release run, b4d6294 | met |
 
 ## State
 
@@ -104,19 +105,15 @@ slew with the test ports free as sign-off does, repair rounds on the
 routed wires, buffers at the far point of detoured routes, and the kit's
 via resistance in the flow's extraction.
 
-Release 1.0 (commit 2fca51c). The release run, `make signoff
-SIGNOFF_FLAGS=--release` once in a clean clone (136 minutes), ended in
-SIGNOFF FAIL on `record` alone: every design check passed, but the run
-was compared with `runs/signoff.csv` as recorded for r14e, and its setup
-slack (0.761 ns against 1.195 ns, beyond 2% of the period) and its count
-of excepted endpoints (10,368 against 10,372) had moved. The file should
-have been renewed with `--record` on the new layout before the release
-run. It was renewed afterwards from the release clone's build (`signoff
-run --only slack,exceptions --record`), and the release run has not been
-repeated, so release 1.0 is not signed off. The clean clone had no
-locked limits beside it, so `lock` was not applicable there; `signoff
-lock` passes in the project. The requirements call the job done only
-with the insertion target met as well, so the job is not done.
+Release 1.0 (commit b4d6294). The release run, `make signoff
+SIGNOFF_FLAGS=--release` once in a clean clone with the locked limits
+beside it (126 minutes, layout included), gave SIGNOFF PASS with 30
+checks passed. Its final DEF equals that of r15f byte for byte. A first
+release run, of 2fca51c (same flow and sources), had failed on `record`
+alone, because `runs/signoff.csv` still held the figures of r14e; the
+file was renewed with `--record` before the second run. The requirements
+call the job done only with the insertion target met as well, so the job
+is not done.
 
 Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
@@ -128,8 +125,8 @@ staging room just freed (design review R21, R28, R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
 antennas on nets across its edge are not judged.
 
-The figures above come from runs r15f and the release run (records in
-`runs/`) at the commits named in the table.
+The figures above come from run r15f and its second release run, r15g
+(records in `runs/`), at the commits named in the table.
 
 ## Building and testing
 
@@ -151,8 +148,8 @@ the scan shift simulation of the final netlist, the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off took 83 to 95 minutes and about 30 GB here, and the release run
-from a clean clone, layout included, 136 minutes.
+sign-off took 83 to 95 minutes and about 30 GB here, and a release run
+from a clean clone, layout included, 126 to 136 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
