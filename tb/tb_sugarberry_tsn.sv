@@ -2129,6 +2129,8 @@ module tb_sugarberry_tsn;
   // In each cycle of a transfer between clocks sweeps of rst_rx0_n over a frame end, rst_tx_n and the
   //                                            core reset over a time set, and snapshot_sweep over
   //                                            every edge of the snapshot handshake on both sides
+  // No snapshot from before a reset            snapshot_across_release: core reset while rst_tx_n is held,
+  //                                            snapshot reads at each phase of the clk_tx release
 
   realtime reset_assert_time;
   realtime reset_release_time;
@@ -2296,6 +2298,54 @@ module tb_sugarberry_tsn;
       expect_equal($sformatf("STATUS clk_tx alive after reset sweep step %0d", offset), new_status[1], 1);
       if (which == 1) expect_true($sformatf("epoch unchanged by clk_tx reset sweep step %0d", offset),
                                   new_status[3:2] != old_status[3:2]);
+    end
+  endtask
+
+  // Snapshot reads across the clk_tx release that ends a core reset
+  // The core reset clears the copy while rst_tx_n is held, so every read
+  // gives 0 until the first handshake after the release completes, and
+  // then a time counted from that release. The time is first set far
+  // ahead, so that a word captured before the resets stands out. Each step
+  // moves the release by one core cycle against the reads of one packet.
+  task automatic snapshot_across_release(int steps);
+    for (int step = 0; step < steps; step++) begin
+      config_packet packet;
+      realtime      release_time;
+      longint       elapsed;
+      int           count;
+      time_command(1, 64'h4000_0000);
+      wait_ns(1_000.0);
+      rst_tx_n = 1'b0;
+      wait_ns(128.0);
+      rst_core_n = 1'b0;
+      #(128.0);
+      rst_core_n = 1'b1;
+      after_core_reset();
+
+      packet = new_packet();
+      for (int i = 0; i < 24; i++) cfg_read(packet, SPACE_REGISTERS, REG_SNAPSHOT_LO);
+      config_send(packet);
+      while (packet.accepted_edge == 0) @(posedge clk_core);
+      repeat (12 + step) @(posedge clk_core);
+      rst_tx_n = 1'b1;
+      release_time = $realtime;
+      config_wait(packet);
+      elapsed = longint'($realtime - release_time);
+      count = packet.read_data.size();
+      note($sformatf("core reset with clk_tx held, release step %0d", step));
+
+      expect_true($sformatf("step %0d: the first snapshot read gives %0d ns, not 0 before the clk_tx release", step,
+                            count > 0 ? packet.read_data[0] : -1),
+                  count > 0 && packet.read_data[0] == 0);
+      expect_true($sformatf("step %0d: the last snapshot read still gives 0, before any handshake after the release",
+                            step),
+                  count > 0 && packet.read_data[count - 1] != 0);
+      foreach (packet.read_data[i])
+        expect_true($sformatf("step %0d: snapshot read %0d gives %0d ns, more than the %0d ns since the clk_tx release",
+                              step, i, packet.read_data[i], elapsed),
+                    packet.read_data[i] <= elapsed);
+      wait_ns(1_000.0);
+      check_snapshot();
     end
   endtask
 
@@ -2483,6 +2533,7 @@ module tb_sugarberry_tsn;
     // Snapshot handshake sweeps
     snapshot_sweep(1, 12);
     snapshot_sweep(0, 12);
+    snapshot_across_release(4);
 
     random_resets(8);
     idle_core_reset();
