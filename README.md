@@ -126,7 +126,9 @@ and moving a receive FIFO's write-side synchroniser onto the gated clock
 pass every run, and no case isolates a frame that needs exactly the
 staging room just freed (design review R21, R28, R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
-antennas on nets across its edge are not judged.
+antennas on nets across its edge are not judged. Sign-off mutants 17 and 21
+change no output of the block and survive every run;
+`doc/mutant_survivors.rst` gives the argument for each.
 
 The figures above come from runs r15f and the release run (records in
 `runs/`) at the commits named in the table.
