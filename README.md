@@ -67,7 +67,7 @@ the sign-off figures and SIGNOFF PASS.
 | Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, release run | met |
 | Idle power | <= 15% of full load | 12.0% (8.08 of 67.46 mW, tt, final layout of r15f with extracted wires; 25.0% before the port gates, run r13) | `make idle-power`, release run | met |
 | Coverage | 90% of lines and branches | 98.2% of lines, 96.1% of branches | sign-off coverage, release run | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 | sign-off mutants, release run | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 in the release run; 28 of 30, 20 of 20 with the bench of 199f8a2 (mutant 11 now caught by the `resets` run); survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst` | sign-off mutants, release run, b4d6294; `signoff run --only design,bench,coverage,mutants`, 199f8a2 | met |
 | Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, and resets with every port idle | bench | met on RTL, with the gaps listed below |
 | Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r15f, release run | met |
 | Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner (15 slew pins on r14e) | sign-off electrical, release run | met |
@@ -124,8 +124,8 @@ pass every run, and no case isolates a frame that needs exactly the
 staging room just freed (design review R21, R28, R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
 antennas on nets across its edge are not judged. Sign-off mutants 17 and 21
-change no output of the block and survive every run;
-`doc/mutant_survivors.rst` gives the argument for each.
+survive every run; `doc/mutant_survivors.rst` argues, edge by edge, that
+neither changes an output of the block, so they stand as listed misses.
 
 The figures above come from run r15f and its second release run, r15g
 (records in `runs/`), at the commits named in the table.
@@ -183,6 +183,6 @@ platform files from the OpenROAD flow scripts in `$FLOW_HOME`.
 | `tools/` | the tool commands, the synthesis script and the tools' notes |
 | `scripts/` | landing checks and the floorplan check |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface description, design review, integration notes |
+| `doc/` | specification, interface description, design review, integration notes, surviving mutants |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | cases written by the project (`tests/cases/`) |
