@@ -140,7 +140,7 @@ stitching, checks the placed design against the floorplan and scan targets
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift, four-state, gated-share and utilisation checks, each also on a
 bad case that it must fail. It ends with a line `N passed, N failed`. A
-clean run took 21 minutes here beside the release run (15 passed, commit 2fca51c).
+clean run took 15 minutes here (15 passed, commit 857c93c).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 20 minutes at four threads), writes the feed points of the power
