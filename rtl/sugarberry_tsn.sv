@@ -458,8 +458,12 @@ module sugarberry_tsn
     .core_time (core_time), .time_epoch (time_epoch), .time_valid (time_valid)
   );
 
+  // The timer's own gate takes clk_core at the G1 tap, beside u_gate_a1
+  // rather than below it. Below it, the two gates in series set the
+  // latest branch of the domain. clk_a1's enable is tied high, so the
+  // timer's enable alone is the AND of the two.
   tsn_window_timer u_window_timer (
-    .clk (clk_a1), .rst_n (core_rst_n), .test_mode (test_mode),
+    .clk (clk_core), .rst_n (core_rst_n), .test_mode (test_mode),
     .core_time (core_time), .time_epoch (time_epoch), .time_valid (time_valid), .epoch (epoch),
     .cfg_tx_enable (cfg_tx_enable), .cfg_base_time (cfg_base_time), .cfg_cycle_time (cfg_cycle_time),
     .cfg_window_shift (cfg_window_shift), .cfg_lead_time (cfg_lead_time), .enabled_count (enabled_count),
