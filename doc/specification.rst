@@ -719,19 +719,29 @@ where it watches a low bit of each counter (the low byte of
 10 Clock gating
 ===============
 
-The four regional gates (``tsn_clock_gate``, sky130_fd_sc_hd__sdlclkp_4)
-sit on the clock trunk, and each shuts while its region has nothing pending.
-At least 90% of the ``clk_core`` flops must sit behind a gate. On the placed
-design 9,433 of the 10,216 ``clk_core`` flops do (92.3%, ``make
-gated-share``), against the 97% that the plan estimated. The rules below keep
-data safe across a closed gate.
+The four regional gates ``u_gate_g1`` to ``u_gate_g4`` (``tsn_clock_gate``,
+sky130_fd_sc_hd__sdlclkp_4) hang on the clock trunk at their taps
+(section 11), and each shuts while its region has nothing pending. The G1,
+G2 and G3 gates are each built as several copies of their cell that act as
+one gate. At least 90% of the ``clk_core`` flops must sit behind a gate, and
+each flop is counted once whichever copy clocks it. On the placed design 9,433 of
+the 10,216 ``clk_core`` flops do (92.3%, ``make gated-share``), against the
+97% that the plan estimated. The rules below keep data safe across a closed
+gate.
 
 Enables. Each enable is the OR of its region's ``pending`` outputs,
 registered by ``tsn_gate_ctrl`` on the region's always-on branch. It is 1
 from reset, so every region can run its own initialisation. A unit raises
 ``pending`` while it holds any state that must advance (a frame in progress,
 an entry to pop, a valid output not yet taken, a counter update) and while
-any of its wake inputs is high.
+any of its wake inputs is high. The one enable register of each
+``tsn_gate_ctrl`` drives every copy of its gate, and every copy takes
+``test_mode`` as its test enable, so in ``shift`` every copy is held open.
+The shift constraints set ``test_mode`` by case analysis on its pin and
+name no gate pin, so that no copy is left out. Because the enables are 1
+from reset and would hide a copy whose test enable is not ``test_mode``,
+the scan shift simulation shifts a pattern that holds 0 in every
+gate-enable register for several edges.
 
 Wake. The wake inputs are ``s_axis_tx_tvalid``, the non-empty flags of the
 crossing FIFOs (synchronised on the always-on branches), ``sweep_request``,
@@ -747,10 +757,11 @@ therefore ANDed with its ``region_open``. A transfer then completes only at
 an edge that both sides see, and a closed region never accepts or drops a
 beat.
 
-Always-on branches. Beside each gate, a gate of the same cell with its enable
-tied high drives an always-on branch (``clk_a1`` to ``clk_a4``), balanced to
-the region's mean arrival. The gate enables, the core reset synchroniser, the
-time snapshot, the window timer, the read-side synchronisers of the crossing
+Always-on branches. Beside each regional gate, a twin of the same cell with
+its enable tied high (``u_gate_a1`` to ``u_gate_a4``) drives an always-on
+branch (``clk_a1`` to ``clk_a4``), balanced with the regional branches
+(section 11). The gate enables, the core reset synchroniser, the time
+snapshot, the window timer, the read-side synchronisers of the crossing
 FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
 is then an ordinary balanced sink. The snapshot copy (``core_time``,
 ``time_epoch``) sits behind gates that synthesis infers and is clocked once
@@ -758,8 +769,9 @@ per handshake. Every register of the window timer loads only while the
 timer runs or leaves idle, and synthesis leaves the widest of them (window
 start, cycle start, cycle counter, ``cycle_low``) ungated because that
 enable arrives late by its estimate. The whole timer therefore sits behind
-an explicit gate (``u_gate_timer``), open while it runs and in reset, with
-the gates that synthesis infers for its smaller groups below it.
+an explicit gate (``u_gate_timer``) on ``clk_a1``, open while it runs and
+in reset, with the gates that synthesis infers for its smaller groups below
+it. These gates in series are placed as section 11 describes.
 
 Port clocks. Each transmit port and each receive port sits behind a clock
 gate of its own. The port gates are ``tsn_clock_gate`` cells like the
@@ -851,22 +863,23 @@ while ``RATE`` is a whole number of nanoseconds and the fraction is 0.
 Idle. With every stream disabled and no traffic, all four regional gates
 and the four port gates are closed. Standard-cell power in that state, with
 all four clocks running and the shortest window, must be at most 15% of the
-power at full load. The placed design uses 6.39 mW at idle against 45.24 mW
-at full load (14.1%, ``make idle-power``, tt, estimated wires), but the
-final netlist, whose clock trees run at idle too, uses 13.75 mW against
-58.97 mW (23.3%), so this limit is not met. The port clocks' own trees take
-5.3 mW of the idle power and the inferred gates 1.4 mW. These figures were
-measured before the port gates were added, those of the final netlist on run
-r10. With extracted wires the same RTL gave 25.0% on run r13.
+power at full load. The ``clk_core`` trunk, its tap inverters and the G1
+distribution have no gate, so they run at idle as the always-on branches do
+and count in this limit. Earlier runs, all with the clkbuf_16 trunk,
+measured 13.75 mW at idle against 58.97 mW at full load (23.3%) on the
+final netlist of run r10, before the port gates were added, and 8.08 mW
+against 67.46 mW (12.0%) on the final layout of run r15f (tt, extracted
+wires).
 
 11 Clock distribution
 =====================
 
-``clk_core`` enters at the south-west corner. A planned trunk of large clock
-buffers runs north in the west strip to the middle of the core and then east
-along the middle of the logic band, on met3 and met4 with double width and
-spacing. Four taps on the trunk each drive one regional gate and its
-always-on twin, as below.
+``clk_core`` enters at the south-west corner. A planned trunk of
+sky130_fd_sc_hd__clkinv_16 inverters runs north in the 120 um west strip to
+the middle of the logic band, about 955 um on met4, and then east along the
+middle of the band to the G1 tap, about 1,991 um on met3. Trunk nets are
+routed with double width and spacing. Each regional gate and its always-on
+twin hang on the trunk at one of the four taps below.
 
 .. table:: Trunk taps
 
@@ -879,12 +892,95 @@ always-on twin, as below.
    G1     schedule and queue        east, far end of the trunk
    =====  ========================  ==========================
 
-The tree builder then builds one subtree under each gate. Delay is added at
-the earlier taps so that every region's mean arrival lies within 0.1 ns of
-the domain mean. Insertion must stay within 3.5 ns from the pin, skew within
-0.5 ns in a region and 0.7 ns across the domain, and every register on a
-port path within 0.5 ns of the mean arrival. The margins are derived in
-sections 14.8 and 14.9.
+Trunk. The course is cut into segments of equal length, each driven by one
+clkinv_16. Their count is set from the stage delay and slew that the flow's
+own timing measures at ss at the trunk stage (section 14.8). The routed
+length of every segment must stay within 10% of its planned course length,
+because a detour on the last segment to a gate costs about 0.3 ns.
+
+Taps. Each gate and each twin takes the clock from the trunk net that
+passes its tap through sky130_fd_sc_hd__clkinv_4 tap inverters of its own.
+The count is set by the inversions from the pin to the gate's own clock pin.
+At a tap without a distribution driver, one tap inverter is used where the
+trunk net has passed an odd number of inversions and two where it has passed
+an even number. At a tap followed by a clkinv_16 distribution driver the
+counts are swapped, because the driver inverts once more. Every gate, gate
+copy and twin therefore receives the clock after an even number of
+inversions, and its latch is transparent while the clock is low, as in an
+ordinary gated clock. The trunk report gives the count at each of their
+clock pins and fails on an odd one. A tap inverter presents about 0.010 pF of
+input, so the taps barely load the trunk. A gate that is not copied and its
+twin are placed at their tap on the shortest wire.
+
+G1 copies. The G1 region holds about 5,500 flops over about 820 x 775 um,
+more than the subtree of one gate can reach within its budget. Its gate
+cell is therefore copied, and each copy is placed at the centroid of its
+own cluster of G1 flops. A short inverter distribution, the tap inverters
+followed by a clkinv_16 driver, carries the clock from the G1 tap to the
+copies, with an even count of inversions in all from the pin to every copy.
+The copies share one enable register and the test enable (section 10), so
+logically G1 remains one gate with one pending condition.
+
+The port 0 registers of the stream tables and gate lists sit in the
+channels at the core edges, about 900 um from the trunk, and belong to the
+clusters. A distribution driver carries at most about 1,600 um of wire
+(about 0.35 pF with the copies' clock pins), so that with its tap inverter
+it takes about 0.5 ns at ss. Where the copies need more wire, the tap
+inverter is a clkinv_8 that drives one clkinv_16 for each group of copies
+(north channel, band, south channel). Distribution nets are routed like
+trunk nets. The copy count is set at the trunk stage as the smallest for
+which every copy's subtree takes at most 1.2 ns at ss, and the trunk report
+lists each copy with its flops, distribution delay and subtree delay.
+
+G2 and G3 are copied in the same way. Each has one copy at the port 0
+registers of its macros (the staging buffers in the south channel, the
+history tables in the north channel) and one for the rest of its region,
+because from a gate at the tap those registers lie about 2,000 um away
+(section 14.8). Their taps lie about 0.2 ns earlier on the trunk than the
+G1 tap, which pays for the distribution. G4 keeps a single gate.
+
+Below the gates. Each gate or gate copy drives exactly one
+sky130_fd_sc_hd__clkinv_8 or clkbuf_8, the root of its subtree, and the
+clock pins of the gates in series below it, which sit beside the root. The
+tree builder builds the subtree below that cell from clkbuf_8 and clkbuf_16
+and may use clkinv cells beside them. Every flop must receive the true clock
+polarity.
+
+Gates in series. A gate in series below a regional gate costs 0.34 to
+0.48 ns at ss, which the budget cannot carry as an extra level. Such gates
+are the window timer's explicit gate ``u_gate_timer`` under ``clk_a1`` and
+the gates that synthesis infers below it or on the always-on branches. Each
+takes the place of a tree level. It is placed directly below the gate that
+clocks it, with its clock pin on that gate's output net beside the root
+cell, and gets a shallow tree of its own. Each such clock pin adds about
+0.013 ns to the gate above, which counts in the 1.2 ns below that gate. The
+branches without such a gate are balanced to it. If an explicit unit gate
+would still set the latest branch, it must become a sibling of its regional
+gate at the tap, with the AND of the region's enable and the unit's own as
+its enable, each registered as before. ``u_gate_timer`` is placed so from
+the start, beside ``u_gate_a1`` at the G1 tap with tap inverters of its
+own, because below the twin it and a tree for the timer's widest registers
+would take 1.14 to 1.57 ns (section 14.8). Only the gates that synthesis
+infers remain in series.
+
+Balance. The tree builder builds the trees under the gates in series
+first and then the subtrees under the gates, gate copies and twins. Delay
+cells ahead of the clock pins of the earlier gates (the tap padding) then
+balance every branch to the latest one. A branch is measured by the
+midpoint of its earliest and latest flop arrival, not by its mean, because
+a lopsided branch can lie within 0.1 ns of the domain by its mean and still
+take the domain over 0.7 ns (section 14.9).
+
+Insertion must stay within 3.5 ns from the pin. The domain's maximum minus
+minimum flop arrival is the binding skew figure and must stay within 0.7 ns.
+Skew within a region must stay within 0.5 ns, and every register on a port
+path within 0.5 ns of the mean arrival. Every branch (gate, gate copy, twin
+or gate in series) must spread over at most 0.5 ns. The copies of one region
+must each spread over at most 0.4 ns, with their midpoints within 0.1 ns of
+each other. These limits hold at each of the three corners and apply to
+arrivals taken midway between the early and the late edge, so that the
+derate of on-chip variation falls on the timing of paths only. The budget
+and margins are derived in sections 14.8 to 14.10.
 
 The port clocks have no trunk. The tree builder builds the trees under the
 inferred gates first, then the subtrees under the regional gates and under
@@ -894,15 +990,22 @@ ahead of its gates, as the taps of ``clk_core`` are.
 
 The gate-list macros' port 0 is clocked from G1, beside them in the east,
 because a G4 subtree reaching them from the west tap would be about 2.75 mm
-long, about 1.7 ns against its 1.4 ns share (estimate from the plan).
+long, about 1.7 ns against the 1.2 ns allowed below a gate (estimate from
+the plan).
 
-The trunk report gives each region's insertion delay and skew, the domain's
-maximum minus minimum arrival, every port register's distance from the mean,
-and each gate's enable slack. The final layout of run r11 is summarised in
-the table below, from the trunk report at ss in ``func``. Arrivals are taken
-midway between the early and the late edge.
+The trunk report gives each trunk segment's planned and routed length with
+its stage delay and slew, each branch's earliest and latest flop arrival
+and their midpoint, each region's insertion delay and skew, the domain's
+maximum minus minimum arrival, every port register's distance from the
+mean, and the arrival and enable slack of each gate and gate copy.
 
-.. table:: Clock tree of run r11
+On release 1.0 the insertion at ss was 4.982 ns, on the G2 branch. The
+earlier final layout of run r11, with a clkbuf_16 trunk and one gate per
+region, is summarised in the table below from the trunk report at ss in
+``func``. Its arrivals are taken midway between the early and the late
+edge.
+
+.. table:: Clock tree of run r11 (clkbuf_16 trunk, earlier run)
 
    ====================================  ====================  ====================
    Figure                                Limit                 Run r11
@@ -910,16 +1013,13 @@ midway between the early and the late edge.
    insertion at the flops (max)          3.5 ns                4.693 ns
    skew within a region                  0.5 ns                0.254 ns (G3)
    skew across the domain                0.7 ns                0.279 ns
-   branch means from the domain mean     0.1 ns                -0.142 to +0.046 ns
    port registers from the mean          0.5 ns                0.163 ns
    gate-enable slack                     0 ns                  6.792 ns (G1)
    clock-path slew                       1.0 ns                0.471 ns
    ====================================  ====================  ====================
 
-Insertion is met at tt (2.557 ns) and ff (1.671 ns) but not at ss. The G4
-region's mean lies 0.140 ns before the domain mean, over the 0.1 ns window
-of section 14.9, because the taps are balanced on estimated wires before
-routing. Every skew limit is met.
+Insertion was met at tt (2.557 ns) and ff (1.671 ns) but not at ss. Every
+skew limit was met.
 
 12 Floorplan
 ============
@@ -1154,45 +1254,173 @@ high, so it can exceed the ceiling by one beat's share.
 14.8 Clock trunk
 ----------------
 
-The insertion budget at ss is below, with the late arrivals of run r11
-beside it (at a queue flop of G1, the latest branch).
+Every region's branch gets the same insertion budget at ss, listed below
+from the pin to the flops. The last column gives the late arrivals of run
+r11 at a queue flop of G1 on its clkbuf_16 trunk, which had no distribution
+stage and whose figures include the routed wires.
 
-.. table:: clk_core insertion budget
+.. table:: clk_core insertion budget at ss
 
-   ==================================  ========  ===============
-   Stage                               Budget    Run r11
-   ==================================  ========  ===============
-   trunk to the furthest tap (G1)      1.4 ns    1.80 ns
-   regional gate                       0.4 ns    0.57 ns
-   subtree                             1.4 ns    2.53 ns
-   total                               3.2 ns    4.90 ns
+   ==================================  ========  ==========================
+   Stage                               Budget    Run r11, clkbuf_16 trunk
+   ==================================  ========  ==========================
+   trunk to the tap                    0.85 ns   1.80 ns
+   distribution to the gate copies     0.5 ns    --
+   regional gate                       0.45 ns   0.57 ns
+   below the gate                      1.2 ns    2.53 ns
+   total of the stages                 3.0 ns    4.90 ns
+   routed wires                        0.5 ns    --
    limit                               3.5 ns    3.5 ns
-   ==================================  ========  ===============
+   ==================================  ========  ==========================
 
-The subtree overruns its budget most. G1 holds 5,525 flops over about
-820 x 775 um, and its subtree of ``clkbuf_8`` and ``clkbuf_16`` cells needs
-five levels at 0.3 to 0.5 ns each at ss. The other regions are delayed at
-their taps to G1's mean arrival, so G1 sets the insertion of the domain.
+At the other taps the trunk and distribution shares are checked together,
+as 1.35 ns from the pin to the gate's clock pin, because the tap padding
+there also makes up the trunk beyond the tap (about 1.0 ns of tap inverter
+and padding at G4). The stage delays are estimated from the kit's Liberty
+at ss with an input slew of 0.22 ns, as below.
+
+.. table:: Clock cells at ss, 0.22 ns input slew
+
+   =================  ===================  ================  =================
+   Cell               Delay before load    Delay per pF      Input
+   =================  ===================  ================  =================
+   clkbuf_16          0.26 ns              about 1.0 ns      0.0075 pF
+   clkinv_16          0.10 ns              about 0.67 ns     0.038 pF
+   sdlclkp_4          0.31 ns              about 3.3 ns      0.004 pF (clock)
+   =================  ===================  ================  =================
+
+Trunk. The course to the G1 tap runs about 955 um on met4 and 1,991 um on
+met3. At 1.48e-4 and 2.15e-4 pF/um that is about 0.14 and 0.43 pF of wire,
+0.57 pF in all. With clkbuf_16 stages, two segments reach the G1 tap in
+about 1.3 ns and three in about 1.56 ns, where earlier runs measured 1.28
+and 1.49 ns. Either misses the 0.85 ns share. A clkinv_16 has well under
+half the delay before load of a clkbuf_16 and a lower slope. Two clkinv_16
+segments take about 0.85 ns, with 0.39 ns of slew at the tap, when the taps
+hang on the trunk through clkinv_4 cells. Four segments take about 1.04 ns
+with 0.21 ns of slew before the tap loads, and 1.27 ns with them. The slew
+counts as well as the delay, because the figures above assume 0.22 ns at
+each input. The run record checks these estimates against the flow's own
+timing at the trunk stage, which sets the count of segments.
+
+Routed wires. The 0.5 ns left after the stages is for the routed wires. On
+run r12b the routed wire from the second trunk buffer to the G1 gate added
+0.33 ns and 0.78 ns of slew, against 0.04 ns estimated, which would take
+most of that margin alone. This is why the routed length of every trunk
+segment is held within 10% of its course (section 11).
+
+Gate. An sdlclkp_4 driving one clkinv_8 takes about 0.44 ns, within its
+0.45 ns share. Driving a clkinv_16 with 30 um of wire it takes about
+0.52 ns, which is why a gate drives a single clkinv_8 or clkbuf_8. A copy
+behind a distribution driver sees about 0.39 ns of input slew rather than
+0.22 ns, which lengthens the gate, so the trunk report gives each gate's
+delay and input slew at ss.
+
+Below the gate. Earlier runs measured 0.3 to 0.5 ns for each level of
+clkbuf_8 and clkbuf_16 at ss, and up to 0.63 ns with leaves of 30 flops, so
+the 1.2 ns below a gate holds two to three levels. One gate over the whole
+G1 region needed five levels on run r10 and four on run r12c, and the other
+branches were padded to it. Each G1 copy is given a cluster small enough for
+its subtree to fit the 1.2 ns. A gate in series takes 0.34 to 0.48 ns of
+the same share, so it must replace a level rather than add one.
+
+Copies. With levels of 0.3 to 0.5 ns and leaves of up to 0.63 ns, the
+1.2 ns below a copy holds a root and one leaf level, about 16 leaves of 30
+flops (500 flops), or three levels only at the fast end of that range. A
+tap inverter of about 0.15 ns and a clkinv_16 at 0.10 ns plus 0.67 ns per
+pF leave about 0.37 pF for a distribution net within 0.5 ns, about 1,600 um
+of met3 with the copies' clock pins. Copies in both channels and over the
+band need about 3,100 um from the G1 tap (930 um north, 940 um south and
+1,200 um over the band), or about 0.72 ns on one driver, so each group of
+copies gets its own driver. Whether one copy count meets both shares is
+settled at the trunk stage.
+
+Channels. From a gate at the G2 tap (trunk at y = 972 um, south-west of the
+centre) to the port 0 registers of ``u_stage0`` near x = 130 um in the
+south channel, a subtree runs about 2,000 um through the 60 um gap between
+the staging macros. A root, two clkbuf_16 levels of about 1,000 um
+(0.49 ns each) and a leaf level take about 1.7 to 1.9 ns, and clkinv_16
+pairs in place of the clkbuf_16 about 1.3 ns, against 1.2 ns. The G3
+subtree to the history tables' port 0 in the north channel is alike. A copy
+in the channel needs about 1,300 um of distribution (367 um to the gap and
+940 um down), within one driver.
+
+Window timer. Below ``u_gate_a1``, ``u_gate_timer`` (0.44 ns) with a root
+and a leaf level for the timer's widest registers (0.3 to 0.5 ns and 0.4 to
+0.63 ns) takes 1.14 to 1.57 ns against 1.2 ns, and the gates that synthesis
+infers for its smaller groups would be a third gate in series. As a sibling
+of the twin at the tap, the timer gate takes the gate share and leaves the
+1.2 ns to its tree and the inferred gates.
+
+Duty cycle. The rise and fall delays of a clock stage differ, and stages of
+unequal size and load (trunk inverters on 0.29 pF segments, tap inverters,
+the distribution driver, the gate and the root) do not cancel in pairs.
+From the pin to a flop the high and low phases are estimated to change by
+up to about 0.3 ns at ss and 0.15 ns at ff, against 6.0 ns each. The flops'
+minimum pulse widths are far below what is left. An SRAM's read data
+appears after the falling edge, so a shorter low phase comes straight off
+its half-cycle path. Minimum pulse width is therefore checked at every flop,
+gate and SRAM clock pin at ss and ff in both modes, and the half-cycle
+paths are timed from the propagated falling edge. The constraints take a
+50% duty cycle at the pin until the SoC clock controller states its
+tolerance.
 
 14.9 Skew allotment
 -------------------
 
-The domain limit of 0.7 ns is divided between the spread of the region means
-and the skew inside one region. With every region's mean within 0.1 ns of the
-domain mean, two regions' means differ by at most 0.2 ns. A region whose
-0.5 ns of skew is centred on its mean then stays within 0.35 ns of the domain
-mean, so the domain spans at most 0.7 ns. Without the balance at the taps,
-region means at plus or minus 0.35 ns and 0.5 ns inside a region would span
-1.2 ns.
+The domain's maximum minus minimum flop arrival, limited to 0.7 ns, is the
+binding skew figure, and the 0.5 ns within a region is a share of it. The
+tap padding brings every branch's midpoint to within 0.1 ns of the latest
+branch's midpoint. Padded from below only, two midpoints then differ by at
+most 0.1 ns. Where a padding step may carry a branch up to 0.1 ns past the
+latest one, they differ by at most 0.2 ns.
+
+A region whose flops spread over at most 0.5 ns has every flop within
+0.25 ns of its midpoint. The domain's earliest flop is then no more than
+0.25 ns before the lowest midpoint and its latest no more than 0.25 ns
+after the highest. The domain therefore spans at most 0.25 + 0.2 + 0.25 =
+0.7 ns, or 0.6 ns when the midpoints lie within 0.1 ns. The bound holds
+only if every branch, twins and gates in series included, spreads over at
+most 0.5 ns (section 11).
+
+The copies of one region share the distribution, so the tap padding cannot
+move one copy against another. With each copy spread over at most 0.4 ns
+and their midpoints within 0.1 ns, the region spans at most 0.2 + 0.1 +
+0.2 = 0.5 ns.
+
+Common path pessimism removal credits a clock path only up to the point
+where two branches part. G4 leaves the trunk about 0.35 ns from the pin, so
+a path between G4 and G1 has about 3.1 ns of unshared clock path on each
+side at ss. The 5% derate of sign-off costs it about 0.31 ns of setup at
+ss, and with about 1.5 ns each side at ff, 0.15 ns of hold. Paths between
+G1 copies part at the distribution net, with about 1.65 ns each side, and
+lose about 0.17 ns, which the queue's broadcast must carry. This cost falls
+on the paths, not on the 0.7 ns, whose arrivals carry no derate.
+
+The mean gives no such bound. Take two regions with the same mean, each
+spread over 0.5 ns. In the first most flops arrive late and the mean lies
+0.4 ns after its earliest flop. In the second most arrive early and the
+mean lies 0.1 ns after its earliest flop, 0.4 ns before its latest. The
+first region's earliest flop is 0.4 ns before the common mean and the
+second's latest 0.4 ns after it, so the domain spans 0.8 ns although the
+means agree.
 
 14.10 Gate enable timing
 ------------------------
 
-An enable register on an always-on branch sees the clock at the region's
-mean, which is the gate delay plus the subtree after the gate's own input.
-The enable must reach the gate's latch before the next rising edge at the
-gate, so it has 12.0 ns less that delay and the 0.36 ns of uncertainty, less
-the register's clock-to-output delay and the latch's setup. The budget's
-1.8 ns leaves 9.84 ns, about 9 ns after those two delays. The first tree's
-3.7 ns (about 0.5 ns of gate and 3.2 ns of subtree) leaves 7.94 ns before
-them. The trunk report's enable-slack section has not run yet.
+Each enable register sits on its region's always-on branch, which is
+balanced with the region's flops. It therefore sees the clock about
+0.45 + 1.2 = 1.65 ns after the gate or gate copy sees it. The enable must
+reach the gate's latch before the next rising edge at the gate, so it has
+12.0 ns less 1.65 ns and the 0.36 ns of uncertainty, which leaves 9.99 ns
+for the register's clock-to-output delay, the enable net and the latch's
+setup.
+
+The one enable register of G1, G2 or G3 drives every copy of its gate, and
+its net fans out over the region and into the channels. Its setup at ss and
+its hold at ff are therefore checked at every copy, and the enable-slack
+section of the trunk report lists each copy. At the farthest G1 copy, about
+1,600 um away, the buffered net takes an estimated 1.5 ns at ss, which
+leaves about 8 ns. Hold is helped by the same offset, because the
+register's edge comes after the edge at which the copies' latches close, so
+the register must stay on the always-on branch below its twin and never be
+clocked from the tap or the distribution.
