@@ -101,6 +101,18 @@ check-trunk-bad-case: $(BUILD)/$(TRUNK_STAGE)/$(TRUNK_STAGE).odb
 	    grep -q "^FAIL .*$$rule" $(BUILD)/trunk_bad_case/check.log || { echo "Missed: $$rule"; exit 1; }; \
 	done
 	@grep -c "^FAIL" $(BUILD)/trunk_bad_case/check.log | sed 's/^/Trunk bad case failures: /'
+	@rm -rf $(BUILD)/trunk_bad_case/inverted && mkdir -p $(BUILD)/trunk_bad_case/inverted/clock_trunk
+	@cp $(BUILD)/clock_trunk/trunk_course.txt $(BUILD)/trunk_bad_case/inverted/clock_trunk/
+	@$(STAGE_ENV) STAGE=$(TRUNK_STAGE) BAD_DIR=$(BUILD)/trunk_bad_case/inverted $(ROUTER) $(TRUNK_BAD_CASE)/skip_tap_inverter.tcl \
+	    > $(BUILD)/trunk_bad_case/inverted.log 2>&1 || { tail -n 20 $(BUILD)/trunk_bad_case/inverted.log; exit 1; }
+	@if BUILD_DIR=$(BUILD)/trunk_bad_case/inverted STAGE=$(TRUNK_STAGE) MODE=func CORNER=ss_100C_1v60 \
+	    TRUNK_REPORT_DIR=$(BUILD)/trunk_bad_case/inverted \
+	    $(ROUTER) scripts/trunk_report.tcl > $(BUILD)/trunk_bad_case/inverted/check.log 2>&1; then \
+	    echo "The trunk report passed a gate on an inverted clock"; exit 1; \
+	fi
+	@grep -q "^FAIL clock of clk_core reaches .* odd number of inverters" $(BUILD)/trunk_bad_case/inverted/check.log || \
+	    { echo "Missed: inverted clock"; exit 1; }
+	@echo "Trunk bad case: gate on an inverted clock found"
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed layout and of global-route demand

@@ -54,26 +54,205 @@ set pin_box [[$block findBTerm clk_core] getBBox]
 set start_y [expr {max($core_y0 + 1.0, [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]])}]
 set rise [expr {$trunk_y - $start_y}]
 
-# Taps at the median x of each region's flops
-set taps {}
-foreach {region gate twin side} $gate_pairs {
-    set xs {}
-    set ys {}
-    foreach iterm [[[[gate_inst $gate] findITerm GCLK] getNet] getITerms] {
+# Clock sinks under a gate, through the gates below it
+proc gate_sinks {cell} {
+    set sinks {}
+    foreach iterm [[[$cell findITerm GCLK] getNet] getITerms] {
+        set child [$iterm getInst]
         if {[$iterm isOutputSignal]} {
             continue
         }
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs [microns $x]
-        lappend ys [microns $y]
+        if {[$child findITerm GCLK] ne "NULL"} {
+            lappend sinks {*}[gate_sinks $child]
+        } else {
+            lappend sinks $child
+        }
     }
-    set tap_x [expr {max($trunk_x + 20.0, [median $xs])}]
-    lappend taps [list $region $gate $twin $side [expr {$rise + $tap_x - $trunk_x}] $tap_x]
-    puts [format "Tap %s: %d flops, median at (%.1f, %.1f), tap at x %.1f" \
-        $region [llength $xs] [median $xs] [median $ys] $tap_x]
+    return $sinks
 }
-set taps [lsort -real -index 4 $taps]
-set length [lindex $taps end 4]
+
+# ----------------------------------------------------------------------------
+# Gate copies
+# ----------------------------------------------------------------------------
+
+proc place_cell {inst point} {
+    lassign $point x y
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Splits a region's flops into columns and rows of equal counts, one
+# cluster for each cell of the gate; the result is {column cluster} pairs
+proc clusters {iterms count} {
+    set columns [expr {int(ceil(sqrt($count / 2.0)))}]
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set points [lsort -integer -index 0 $points]
+    set result {}
+    set placed 0
+    for {set column 0} {$column < $columns} {incr column} {
+        set rows [expr {($count - [llength $result]) / ($columns - $column)}]
+        set share [expr {([llength $points] - $placed) * $rows / ($count - [llength $result])}]
+        set slice [lsort -integer -index 1 [lrange $points $placed [expr {$placed + $share - 1}]]]
+        set taken 0
+        for {set row 0} {$row < $rows} {incr row} {
+            set size [expr {([llength $slice] - $taken) / ($rows - $row)}]
+            lappend result [list $column [lrange $slice $taken [expr {$taken + $size - 1}]]]
+            incr taken $size
+        }
+        incr placed $share
+    }
+    return $result
+}
+
+# Moves each flop to the nearest cluster centroid that has room, a few
+# rounds, so that no cluster takes the far tail of a column; the nearest
+# flops choose first, and the columns of the first split are kept for the
+# distribution
+proc refine_clusters {clusters rounds size_limit} {
+    set count [llength $clusters]
+    set total [tcl::mathop::+ {*}[lmap pair $clusters { llength [lindex $pair 1] }]]
+    set size_limit [expr {max($size_limit, ($total + $count - 1) / $count)}]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set centres [lmap pair $clusters { centroid [lindex $pair 1] }]
+        set choices {}
+        foreach pair $clusters {
+            foreach point [lindex $pair 1] {
+                lassign $point x y
+                set distances {}
+                set index 0
+                foreach centre $centres {
+                    lappend distances [list $index [expr {abs([microns $x] - [lindex $centre 0]) + abs([microns $y] - [lindex $centre 1])}]]
+                    incr index
+                }
+                set distances [lsort -real -index 1 $distances]
+                lappend choices [list [lindex $distances 0 1] $distances $point]
+            }
+        }
+        set members [lrepeat $count {}]
+        set sizes [lrepeat $count 0]
+        foreach choice [lsort -real -index 0 $choices] {
+            lassign $choice nearest distances point
+            foreach option $distances {
+                set index [lindex $option 0]
+                if {[lindex $sizes $index] < $size_limit} {
+                    lset members $index [concat [lindex $members $index] [list $point]]
+                    lset sizes $index [expr {[lindex $sizes $index] + 1}]
+                    break
+                }
+            }
+        }
+        set clusters [lmap pair $clusters cluster $members { list [lindex $pair 0] $cluster }]
+    }
+    return $clusters
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    list [expr {[microns $sum_x] / [llength $points]}] [expr {[microns $sum_y] / [llength $points]}]
+}
+
+set copy_cells [dict create]
+foreach {region count} $gate_copies {
+    foreach {name gate twin side} $gate_pairs {
+        if {$name eq $region} {
+            break
+        }
+    }
+    set original [gate_inst $gate]
+    set gated [[$original findITerm GCLK] getNet]
+    set flops {}
+    set macro_rows [dict create]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            dict lappend macro_rows [expr {$y < $core_middle ? "south" : "north"}] [list $x $y $iterm]
+        } else {
+            lappend flops $iterm
+        }
+    }
+
+    # The SRAM clock pins of each macro row take a copy of their own, so
+    # that no flop cluster is balanced against a pin beyond the band
+    set groups [refine_clusters [clusters $flops $count] $cluster_rounds $cluster_size_limit]
+    dict for {row points} $macro_rows {
+        lappend groups [list $row $points]
+    }
+
+    set cells {}
+    set index 0
+    foreach {column cluster} [concat {*}$groups] {
+        if {$index == 0} {
+            set cell $original
+            set net $gated
+        } else {
+            set cell [odb::dbInst_create $block [$original getMaster] "$gate.${gate_cell_name}_copy$index"]
+            foreach term {GATE SCE} {
+                [$cell findITerm $term] connect [[$original findITerm $term] getNet]
+            }
+            set net [clock_net "[$gated getName]_copy$index"]
+            [$cell findITerm GCLK] connect $net
+            foreach point $cluster {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        dict lappend cells $column $cell
+        place_cell $cell [centroid $cluster]
+        puts [format "Gate copy %s: %d sinks, at (%.1f, %.1f)" [$cell getName] [llength $cluster] {*}[centroid $cluster]]
+        incr index
+    }
+    dict set copy_cells $gate $cells
+}
+
+# A tap for each gate and twin, at the median x of its own flops, and for
+# each column of a copied gate's cells, at the median x of the column
+set taps {}
+foreach {region gate twin side} $gate_pairs {
+    foreach unit [region_units $region $gate $twin] {
+        if {[dict exists $copy_cells $unit]} {
+            dict for {column cells} [dict get $copy_cells $unit] {
+                set xs [lmap cell $cells { microns [lindex [$cell getLocation] 0] }]
+                set tap_x [expr {max($trunk_x + 20.0, [median $xs])}]
+                lappend taps [list $region $unit $side [expr {$rise + $tap_x - $trunk_x}] $tap_x $column]
+                puts [format "Tap %s column %s: %d cells, tap at x %.1f" $unit $column [llength $cells] $tap_x]
+            }
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach sink [gate_sinks [gate_inst $unit]] {
+            lassign [$sink getLocation] x y
+            lappend xs [microns $x]
+            lappend ys [microns $y]
+        }
+        set tap_x [expr {max($trunk_x + 20.0, [median $xs])}]
+        lappend taps [list $region $unit $side [expr {$rise + $tap_x - $trunk_x}] $tap_x ""]
+        puts [format "Tap %s: %d flops, median at (%.1f, %.1f), tap at x %.1f" \
+            $unit [llength $xs] [median $xs] [median $ys] $tap_x]
+    }
+}
+set taps [lsort -real -index 3 $taps]
+set length [lindex $taps end 3]
 
 # Point at a distance along the course: north first, then east
 proc course_point {distance} {
@@ -84,67 +263,126 @@ proc course_point {distance} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk buffers
+# Trunk inverters
 # ----------------------------------------------------------------------------
 
-proc place_cell {inst point} {
-    lassign $point x y
-    set master [$inst getMaster]
-    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu $y]
-    $inst setPlacementStatus PLACED
+# An inverter on a clock net; the result is the net that it drives
+proc add_inverter {master name point input} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    place_cell $inst $point
+    [$inst findITerm A] connect $input
+    set output [clock_net "${name}_net"]
+    [$inst findITerm Y] connect $output
+    return $output
 }
 
 set clock_port [[$block findBTerm clk_core] getNet]
-set buffer_master [$db findMaster $trunk_buffer]
-
-set count [expr {int(ceil($length / $trunk_pitch))}]
-set spacing [expr {$length / $count}]
+set spacing [expr {$length / $trunk_stages}]
 set trunk_nets {}
 set trunk_starts {}
 set previous $clock_port
-for {set index 0} {$index < $count} {incr index} {
-    set inst [odb::dbInst_create $block $buffer_master "clock_trunk_$index"]
-    place_cell $inst [course_point [expr {$index * $spacing}]]
-    [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block "clock_trunk_${index}_net"]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    lappend trunk_nets $net
+for {set index 0} {$index < $trunk_stages} {incr index} {
+    set previous [add_inverter $trunk_inverter clock_trunk_$index [course_point [expr {$index * $spacing}]] $previous]
+    lappend trunk_nets $previous
     lappend trunk_starts [expr {$index * $spacing}]
-    set previous $net
 }
-puts [format "Trunk: %d buffers, %.0f um apart, %.0f um long" $count $spacing $length]
+puts [format "Trunk: %d inverters, %.0f um apart, %.0f um long" $trunk_stages $spacing $length]
+
+# Planned course of each segment, for the routed-length check
+set course_file [open $build_dir/clock_trunk/trunk_course.txt w]
+foreach net $trunk_nets start $trunk_starts {
+    puts $course_file [format "%s %.1f" [$net getName] [expr {min($spacing, $length - $start)}]]
+}
+close $course_file
+set ruled_nets $trunk_nets
 
 # ----------------------------------------------------------------------------
 # Gate pairs at the taps
 # ----------------------------------------------------------------------------
 
+# Every gate takes the clock after an even number of inversions, so that
+# its latch is open while the clock is low. A copied gate takes it from a
+# distribution driver beside the tap.
+set tap_count 0
+set series_gates {}
 foreach tap $taps {
-    lassign $tap region gate twin side distance tap_x
-
-    # The gates hang on the trunk net that passes their tap
-    set feed [lindex $trunk_nets 0]
-    foreach net $trunk_nets start $trunk_starts {
-        if {$start <= $distance} {
-            set feed $net
+    lassign $tap region unit side distance tap_x column
+    foreach {name gate twin pair_side} $gate_pairs {
+        if {$name eq $region} {
+            break
         }
     }
 
-    # Gate pair beside the tap, on its region's side
-    lassign [course_point $distance] x y
-    set offset 0.0
-    foreach unit [list $gate $twin] {
-        set cell [gate_inst $unit]
-        set clock_pin [$cell findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $feed
-        place_cell $cell [list [expr {$x + $offset}] [expr {$y + 6 * $side}]]
-        set offset [expr {$offset + 12.0}]
+    set feed [lindex $trunk_nets 0]
+    set parity 1
+    foreach net $trunk_nets start $trunk_starts {
+        if {$start <= $distance} {
+            set feed $net
+            set parity [expr {[lsearch $trunk_nets $net] + 1}]
+        }
     }
-    puts [format "Tap %s on %s at (%.1f, %.1f)" $region [$feed getName] $x $y]
+
+    lassign [course_point $distance] x y
+
+    # Each column of a copied gate takes a distribution driver of its own
+    # at its tap
+    if {$column ne ""} {
+        set chain [expr {$parity % 2 ? [list $distribution_driver] : [list $tap_inverter $distribution_driver]}]
+        # The copies at the SRAM clock pins are early however far, so that
+        # a smaller inverter serves them and spares the trunk
+        if {$column in {south north}} {
+            set chain [expr {$parity % 2 ? [list $macro_tap_inverter] : [list $tap_inverter $macro_tap_inverter]}]
+        }
+        set input $feed
+        set step 0.0
+        foreach master $chain {
+            set input [add_inverter $master clock_tap_$tap_count [list [expr {$x + $step}] $y] $input]
+            set step [expr {$step + 6.0}]
+            incr tap_count
+        }
+        $input rename "clock_${region}_distribution_$column"
+        lappend ruled_nets $input
+        foreach cell [dict get $copy_cells $unit $column] {
+            [$cell findITerm CLK] disconnect
+            [$cell findITerm CLK] connect $input
+        }
+    } else {
+        set chain [expr {$parity % 2 ? [list $tap_inverter] : [list $tap_inverter $tap_inverter]}]
+        set input $feed
+        set step 0.0
+        foreach master $chain {
+            set input [add_inverter $master clock_tap_$tap_count [list [expr {$x + $step}] $y] $input]
+            set step [expr {$step + 4.0}]
+            incr tap_count
+        }
+
+        set cell [gate_inst $unit]
+        [$cell findITerm CLK] disconnect
+        [$cell findITerm CLK] connect $input
+        set gate_y [expr {$y + 6 * ($side == 0 ? 1 : $side)}]
+        place_cell $cell [list $x $gate_y]
+
+        # Gates below a regional gate or twin sit beside it, so that they
+        # take the place of a tree level instead of adding one. A unit
+        # gate at a tap keeps the gates below it beside their flops.
+        set offset 10.0
+        foreach iterm [[[$cell findITerm GCLK] getNet] getITerms] {
+            set child [$iterm getInst]
+            if {$unit ni [list $gate $twin]} {
+                break
+            }
+            if {![$iterm isOutputSignal] && [$child findITerm GCLK] ne "NULL"} {
+                place_cell $child [list [expr {$x + $offset}] $gate_y]
+                lappend series_gates $child
+                set offset [expr {$offset + 12.0}]
+                puts "Gate [$child getName] beside [$cell getName]"
+            }
+        }
+    }
+    puts [format "Tap %s %s on %s (%d inversions) at (%.1f, %.1f)" $unit $column [$feed getName] $parity $x $y]
 }
 
-# Only the first trunk buffer may stay on the port
+# Only the first trunk inverter may stay on the port
 foreach iterm [$clock_port getITerms] {
     if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
         error "clk_core still drives [[$iterm getInst] getName]"
@@ -162,15 +400,20 @@ check_placement -verbose
 # Later stages size and move none of them
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clock_trunk_* $name]} {
+    if {[string match clock_trunk_* $name] || [string match clock_tap_* $name]} {
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
     }
 }
 foreach {region gate twin side} $gate_pairs {
-    foreach unit [list $gate $twin] {
-        [gate_inst $unit] setPlacementStatus FIRM
+    foreach unit [region_units $region $gate $twin] {
+        foreach cell [gate_cells $unit] {
+            $cell setPlacementStatus FIRM
+        }
     }
+}
+foreach cell $series_gates {
+    $cell setPlacementStatus FIRM
 }
 
 set doubled {}
@@ -178,7 +421,7 @@ foreach layer $trunk_layers {
     lappend doubled $layer *2
 }
 create_ndr -name $trunk_rule -width $doubled -spacing $doubled
-foreach net $trunk_nets {
+foreach net $ruled_nets {
     assign_ndr -ndr $trunk_rule -net [$net getName]
     $net setDoNotTouch 1
 }
@@ -190,8 +433,12 @@ foreach net $trunk_nets {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach {region gate twin side} $gate_pairs {
-    foreach unit [list $gate $twin] {
-        report_arrival [get_pins $unit.$gate_cell_name/CLK] -digits 3
+    foreach unit [region_units $region $gate $twin] {
+        foreach cell [gate_cells $unit] {
+            set pin [get_pins [$cell getName]/CLK]
+            puts [format "Gate clock %-28s arrival %.3f ns, slew %.3f ns" [$cell getName] \
+                [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+        }
     }
 }
 

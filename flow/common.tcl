@@ -160,6 +160,37 @@ proc clock_source {net} {
     return $source
 }
 
+# Gate wrappers of a region that hang on the trunk: its gate, its twin
+# and the unit gates at its tap
+proc region_units {region gate twin} {
+    set units [list $gate $twin]
+    foreach {name unit} $::tap_gates {
+        if {$name eq $region} {
+            lappend units $unit
+        }
+    }
+    return $units
+}
+
+# Cells of a clock gate wrapper, such as u_gate_g1: its own cell first,
+# then the copies that the trunk stage made of it
+proc gate_cells {unit} {
+    set block [ord::get_db_block]
+    set cell [$block findInst "$unit.$::gate_cell_name"]
+    if {$cell eq "NULL"} {
+        error "no clock gate $unit.$::gate_cell_name"
+    }
+    set copies {}
+    foreach inst [$block getInsts] {
+        set prefix "$unit.${::gate_cell_name}_copy"
+        set name [$inst getName]
+        if {[string match $prefix* $name]} {
+            lappend copies [list [string range $name [string length $prefix] end] $inst]
+        }
+    }
+    concat [list $cell] [lmap copy [lsort -integer -index 0 $copies] { lindex $copy 1 }]
+}
+
 # Moves standard cells out of the soft blockages over the macro channels,
 # to the nearer end of the channel. Repair buffers land there, and
 # legalisation alone would keep them.

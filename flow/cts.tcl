@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
         lappend gated_nets [$net getName]
     }
 }
+set core_nets [lmap net [concat $regional_nets $gated_nets] {
+    expr {[clock_source [$block findNet $net]] eq "clk_core" ? $net : [continue]}
+}]
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
         set name [get_name $port]
@@ -47,6 +50,29 @@ foreach clock [all_clocks] {
     }
 }
 puts "Tree roots: [llength $regional_nets] regional, [llength $port_gate_nets] port gates, [llength $gated_nets] inferred gates, [llength $port_nets] ports"
+
+# Gates in series on clk_core take the strongest gate cell, because an
+# inferred gate of the smallest size took 0.69 ns into its own tree at ss
+foreach net $core_nets {
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    if {$net ni $regional_nets && [[$driver getMaster] getName] ne $series_gate_cell} {
+        replace_cell [$driver getName] $series_gate_cell
+    }
+}
+
+# Gates directly below a regional gate or twin are left out of its tree
+# and hang on the gate's output beside it, where the trunk stage placed
+# them. In its tree, the tree builder put them four levels down.
+set series_pins {}
+foreach net $regional_nets {
+    foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [$inst findITerm GCLK] ne "NULL"} {
+            lappend series_pins [list [$inst getName] $net]
+            $iterm disconnect
+        }
+    }
+}
 
 # Inferred gates first, so that the trees above them balance their branches.
 # Each call builds only the nets that it is given and keeps the trees of the
@@ -89,12 +115,23 @@ while {[llength $waiting] > 0} {
         error "clock gates nested in a loop: $waiting"
     }
     puts "Inferred and unit gates, level of [llength $level] nets"
-    clock_tree_synthesis -clk_nets $level -max_skew $tree_skew -no_inverters
+    set core_level [lmap net $level { expr {$net in $core_nets ? $net : [continue]} }]
+    set port_level [lmap net $level { expr {$net in $core_nets ? [continue] : $net} }]
+    if {[llength $core_level] > 0} {
+        clock_tree_synthesis -clk_nets $core_level -max_skew $tree_skew
+    }
+    if {[llength $port_level] > 0} {
+        clock_tree_synthesis -clk_nets $port_level -max_skew $tree_skew -no_inverters
+    }
     set built [concat $built $level]
     set waiting [lmap net $waiting { expr {$net in $level ? [continue] : $net} }]
 }
-clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew -no_inverters \
-    -buf_list $regional_tree_buffers -max_slew $regional_tree_slew
+clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew \
+    -buf_list $regional_tree_buffers -root_buf $regional_tree_root -max_slew $regional_tree_slew
+foreach pin $series_pins {
+    lassign $pin name net
+    [[$block findInst $name] findITerm CLK] connect [$block findNet $net]
+}
 clock_tree_synthesis -clk_nets $port_gate_nets -max_skew $tree_skew -no_inverters
 clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters
 report_cts
@@ -103,11 +140,11 @@ report_cts
 # Tap balance
 # ----------------------------------------------------------------------------
 
-# Mean rising arrival at the flops under a gate, from a sample of its
-# sinks; the subtree's own buffers and inferred gates are walked through.
-proc gate_sinks {unit} {
+# Clock pins under a gate cell; the subtree's own buffers, inverters and
+# gates are walked through
+proc gate_sinks {cell_name} {
     set pins {}
-    set nets [list [[[[ord::get_db_block] findInst "$unit.$::gate_cell_name"] findITerm GCLK] getNet]]
+    set nets [list [[[[ord::get_db_block] findInst $cell_name] findITerm GCLK] getNet]]
     while {[llength $nets] > 0} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -139,25 +176,21 @@ proc pin_arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise
 }
 
-proc branch_mean {unit} {
-    set pins [gate_sinks $unit]
-    set step [expr {max(1, [llength $pins] / 200)}]
-    set sum 0.0
-    set count 0
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-        set sum [expr {$sum + [pin_arrival [lindex $pins $index]]}]
-        incr count
-    }
-    expr {$sum / $count}
+# A branch is placed by the midpoint of its earliest and latest flop, so
+# that a lopsided branch cannot hold the domain's spread over its limit
+# while its mean looks centred
+proc branch_midpoint {cell_name} {
+    set values [lmap pin [gate_sinks $cell_name] { pin_arrival $pin }]
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
 }
 
 # A delay cell between the trunk and the gate's clock pin
-proc insert_delay {unit master index} {
+proc insert_delay {cell_name master index} {
     set block [ord::get_db_block]
-    set gate [$block findInst "$unit.$::gate_cell_name"]
+    set gate [$block findInst $cell_name]
     set clock_pin [$gate findITerm CLK]
     set feed [$clock_pin getNet]
-    set name "clock_delay_${unit}_$index"
+    set name "clock_delay_$index"
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -191,21 +224,143 @@ proc remove_delay {cell} {
     $feed setDoNotTouch $locked
 }
 
-# Gates of each clock whose branches are balanced against each other
-set balance_groups [dict create clk_core [concat {*}[lmap {region gate twin side} $gate_pairs { list $gate $twin }]]]
-dict for {clock gates} $port_gate_groups {
-    dict set balance_groups $clock $gates
-}
+# ----------------------------------------------------------------------------
+# Balance inside a branch with gates in series
+# ----------------------------------------------------------------------------
 
-proc branch_means {} {
-    estimate_parasitics -placement
-    set means {}
-    dict for {clock units} $::balance_groups {
-        foreach unit $units {
-            dict set means $unit [branch_mean $unit]
+# Clock pins below a net, through buffers, inverters and gates
+proc net_sinks {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output "NULL"
+            foreach term {X Y GCLK} {
+                if {[$inst findITerm $term] ne "NULL"} {
+                    set output [$inst findITerm $term]
+                }
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                lappend nets [$output getNet]
+            } else {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
         }
     }
-    return $means
+    return $pins
+}
+
+proc pins_midpoint {pins} {
+    set values [lmap pin $pins { pin_arrival $pin }]
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+}
+
+# The flops straight below a gate with gates in series beside them come
+# a gate delay earlier than those behind the series gates, so delay cells
+# ahead of the root of their tree bring them level. On the first trial of
+# the midpoint balance they spread the A1 branch over 0.59 ns.
+set parents [lsort -unique [lmap pin $series_pins { lindex $pin 1 }]]
+set series_delay_count 0
+foreach parent $parents {
+    set net [$block findNet $parent]
+    set children [lmap pin $series_pins { expr {[lindex $pin 1] eq $parent ? [lindex $pin 0] : [continue]} }]
+    set root ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $children} {
+            set root [$iterm getInst]
+        }
+    }
+    if {$root eq ""} {
+        continue
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        estimate_parasitics -placement
+        set series_sinks [concat {*}[lmap child $children { net_sinks [[[$block findInst $child] findITerm GCLK] getNet] }]]
+        set direct_sinks [net_sinks [[$root findITerm [expr {[$root findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet]]
+        set series_midpoint [pins_midpoint $series_sinks]
+        set direct_midpoint [pins_midpoint $direct_sinks]
+        set short [expr {$series_midpoint - $direct_midpoint}]
+        puts [format "Series balance %s: direct %.3f, behind series gates %.3f" $parent $direct_midpoint $series_midpoint]
+        if {$short < $balance_step} {
+            break
+        }
+        set added_cell 0
+        foreach master $balance_cells {
+            set name "clock_series_delay_$series_delay_count"
+            set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+            set delayed [odb::dbNet_create $block "${name}_net"]
+            $delayed setSigType CLOCK
+            set root_pin [$root findITerm A]
+            $root_pin disconnect
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $delayed
+            $root_pin connect $delayed
+            lassign [$root getLocation] x y
+            $cell setLocation [expr {max(0, $x - [[$cell getMaster] getWidth])}] $y
+            $cell setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set added [expr {[pins_midpoint $direct_sinks] - $direct_midpoint}]
+            if {$added <= $short + $balance_step} {
+                puts [format "  %s: %s adds %.3f of %.3f" $parent $master $added $short]
+                incr series_delay_count
+                set root $cell
+                set added_cell 1
+                break
+            }
+            $root_pin disconnect
+            [$cell findITerm A] disconnect
+            [$cell findITerm X] disconnect
+            $root_pin connect $net
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $delayed
+        }
+        if {!$added_cell} {
+            break
+        }
+    }
+}
+puts "Delay cells below gates with gates in series: $series_delay_count"
+
+# Gate cells of each clock whose branches are balanced against each
+# other, every copy of a gate among them
+proc cell_names {units} {
+    set names {}
+    foreach unit $units {
+        foreach cell [gate_cells $unit] {
+            lappend names [$cell getName]
+        }
+    }
+    return $names
+}
+set balance_groups [dict create clk_core [cell_names [concat {*}[lmap {region gate twin side} $gate_pairs { region_units $region $gate $twin }]]]]
+dict for {clock gates} $port_gate_groups {
+    dict set balance_groups $clock [cell_names $gates]
+}
+
+proc clocks_flops {cell_name} {
+    foreach pin [gate_sinks $cell_name] {
+        if {![[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc branch_midpoints {} {
+    estimate_parasitics -placement
+    set midpoints {}
+    dict for {clock cells} $::balance_groups {
+        foreach cell $cells {
+            dict set midpoints $cell [branch_midpoint $cell]
+        }
+    }
+    return $midpoints
 }
 
 # Every branch is brought up to the latest one of its clock, one delay cell
@@ -213,36 +368,40 @@ proc branch_means {} {
 set delay_count 0
 set latest [dict create]
 for {set round 0} {$round < 12} {incr round} {
-    set means [branch_means]
+    set midpoints [branch_midpoints]
+    # A copy that clocks SRAMs alone is balanced up to the rest but does
+    # not set the level, since the insertion limit is taken at the flops
     if {[dict size $latest] == 0} {
-        dict for {clock units} $balance_groups {
-            dict set latest $clock [tcl::mathfunc::max {*}[lmap unit $units { dict get $means $unit }]]
+        dict for {clock cells} $balance_groups {
+            dict set latest $clock [tcl::mathfunc::max {*}[lmap cell $cells {
+                expr {[clocks_flops $cell] ? [dict get $midpoints $cell] : [continue]}
+            }]]
         }
     }
-    puts [format "Balance round %d: %s" $round [join [lmap {unit mean} $means { format "%s %.3f" $unit $mean }] ", "]]
+    puts [format "Balance round %d: %s" $round [join [lmap {cell midpoint} $midpoints { format "%s %.3f" $cell $midpoint }] ", "]]
     set changed 0
-    dict for {unit mean} $means {
-        dict for {clock units} $balance_groups {
-            if {$unit in $units} {
+    dict for {cell midpoint} $midpoints {
+        dict for {clock cells} $balance_groups {
+            if {$cell in $cells} {
                 set target [dict get $latest $clock]
             }
         }
-        set short [expr {$target - $mean}]
+        set short [expr {$target - $midpoint}]
         if {$short < $balance_step} {
             continue
         }
         # Longest cell that does not overshoot
         foreach master $balance_cells {
-            set cell [insert_delay $unit $master $delay_count]
+            set inst [insert_delay $cell $master $delay_count]
             estimate_parasitics -placement
-            set added [expr {[branch_mean $unit] - $mean}]
+            set added [expr {[branch_midpoint $cell] - $midpoint}]
             if {$added <= $short + $balance_step} {
-                puts [format "  %s: %s adds %.3f of %.3f" $unit $master $added $short]
+                puts [format "  %s: %s adds %.3f of %.3f" $cell $master $added $short]
                 incr delay_count
                 set changed 1
                 break
             }
-            remove_delay $cell
+            remove_delay $inst
         }
     }
     if {!$changed} {

@@ -211,11 +211,32 @@ proc read_modes {corners} {
 }
 
 # Clock trunk
-set trunk_buffer    sky130_fd_sc_hd__clkbuf_16
-set trunk_pitch     1000.0
-set trunk_column    50.0
-set trunk_rule      clock_trunk
-set trunk_layers    {met3 met4}
+# A clkinv_16 passes the edge in 0.10 ns before load against 0.26 ns for a
+# clkbuf_16, whose first stage is small. Each gate hangs on the trunk
+# through tap inverters of its own, one or two so that it sees the clock
+# after an even number of inversions.
+set trunk_inverter      sky130_fd_sc_hd__clkinv_16
+set trunk_stages        3
+set trunk_column        50.0
+set trunk_rule          clock_trunk
+set trunk_layers        {met3 met4}
+set tap_inverter        sky130_fd_sc_hd__clkinv_4
+set distribution_driver sky130_fd_sc_hd__clkinv_16
+set macro_tap_inverter  sky130_fd_sc_hd__clkinv_8
+set segment_tolerance   0.1
+
+# Regions whose gate is copied, with the number of cells; the copies share
+# the enable register and sit at the centroids of their flop clusters
+set gate_copies {
+    g1 12
+    g2 4
+    g3 2
+    g4 2
+}
+# A copy's cluster stays within eight leaves of 64 flops, three levels of
+# the tree builder's tree
+set cluster_rounds     8
+set cluster_size_limit 500
 
 # Regional gates and their twins, with the side of the trunk they sit on
 set gate_pairs {
@@ -225,6 +246,11 @@ set gate_pairs {
     g4 u_gate_g4 u_gate_a4  0
 }
 set gate_cell_name u_cell
+
+# Unit gates that take the clock at a region's tap, beside its pair
+set tap_gates {
+    g1 u_window_timer.u_gate_timer
+}
 
 # Port clock gates and their always-on twins, balanced within each clock
 set port_gate_groups {
@@ -242,7 +268,14 @@ set region_growth  1.3
 # The regional subtrees take the large clock buffers only, with a sharper
 # slew aim than the cells' own, which takes G1 from 11 levels to 5.
 set tree_skew            0.3
-set regional_tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set regional_tree_buffers {
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_16
+}
+set regional_tree_root   sky130_fd_sc_hd__clkinv_8
+set series_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set regional_tree_slew   0.2
 set insertion_limit      3.5
 set region_skew_limit    0.5

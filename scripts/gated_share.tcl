@@ -28,12 +28,16 @@ set block [ord::get_db_block]
 # Clock tracing
 # ----------------------------------------------------------------------------
 
-# The wrapper of a gate cell, such as u_gate_g1 for u_gate_g1.u_cell
+# The wrapper of a gate cell, such as u_gate_g1 for u_gate_g1.u_cell or
+# for a copy of it, u_gate_g1.u_cell_copy2
 proc gate_wrapper {inst} {
     set name [$inst getName]
     foreach gate [concat $::regional_gates $::always_on_gates] {
-        if {$name eq "$gate.$::gate_cell_name" || $name eq "$gate/$::gate_cell_name"} {
-            return $gate
+        foreach separator {. /} {
+            set cell "$gate$separator$::gate_cell_name"
+            if {$name eq $cell || [string match ${cell}_copy* $name]} {
+                return $gate
+            }
         }
     }
     return ""

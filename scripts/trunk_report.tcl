@@ -62,14 +62,17 @@ proc fail {text} {
 # Clock network
 # ----------------------------------------------------------------------------
 
-# Walks a clock net down through buffers, delay cells and clock gates.
-# Returns {sinks pins}: the clock pins that end the tree, and every pin on it.
+# Walks a clock net down through buffers, inverters, delay cells and
+# clock gates. Returns {sinks pins inverted}: the clock pins that end the
+# tree, every pin on it, and the sinks reached through an odd number of
+# inverters.
 proc walk_tree {net} {
     set sinks {}
     set pins {}
-    set nets [list $net]
+    set inverted {}
+    set nets [list [list $net 0]]
     while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net parity
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -92,13 +95,17 @@ proc walk_tree {net} {
             # Antenna loads and diodes on the clock nets are no sinks
             set master [$inst getMaster]
             if {$next ne "NULL"} {
-                lappend nets $next
+                set flip [regexp {__(clk)?inv_} [$master getName]]
+                lappend nets [list $next [expr {$parity ^ $flip}]]
             } elseif {[$master isSequential] || [$master isBlock]} {
                 lappend sinks [list $name [$master isBlock]]
+                if {$parity} {
+                    lappend inverted $name
+                }
             }
         }
     }
-    list $sinks $pins
+    list $sinks $pins $inverted
 }
 
 # Instance names without escapes, as the database and the timer spell
@@ -126,10 +133,12 @@ proc stats {values} {
 set arrivals [dict create]
 set domain {}
 set branch_rows {}
+set domain_latest [list "" 0.0]
+set sram_branches {}
 foreach {region gate twin side} $gate_pairs {
     set region_values {}
-    foreach unit [list $gate $twin] {
-        set cell [$block findInst "$unit.$gate_cell_name"]
+    foreach cell [concat {*}[lmap unit [region_units $region $gate $twin] { gate_cells $unit }]] {
+        set unit [string map [list ".$gate_cell_name" ""] [$cell getName]]
         lassign [walk_tree [[$cell findITerm GCLK] getNet]] sinks pins
         set values {}
         foreach sink $sinks {
@@ -143,6 +152,14 @@ foreach {region gate twin side} $gate_pairs {
             if {$region eq $branch_region && (![info exists latest_sink] || $value > [lindex $latest_sink 1])} {
                 set latest_sink [list $pin $value]
             }
+            if {$value > [lindex $domain_latest 1]} {
+                set domain_latest [list $pin $value]
+            }
+        }
+        # A copy at the SRAM clock pins has no flops to time
+        if {[llength $values] == 0} {
+            lappend sram_branches $unit
+            continue
         }
         lappend region_values {*}$values
         lappend domain {*}$values
@@ -155,17 +172,21 @@ set domain_spread [expr {$domain_max - $domain_min}]
 
 line "Trunk report, $stage, mode $mode, corner $corner"
 line ""
-line [format "%-6s %-10s %7s %8s %8s %8s %8s %9s" region branch flops mean min max skew from_mean]
+line [format "%-6s %-16s %7s %8s %8s %8s %8s %9s %9s" region branch flops mean min max skew midpoint from_mean]
 foreach row $branch_rows {
     lassign $row region unit count mean low high
     set skew [expr {$high - $low}]
-    line [format "%-6s %-10s %7d %8.3f %8.3f %8.3f %8.3f %9.3f" $region $unit $count $mean $low $high $skew [expr {$mean - $domain_mean}]]
+    line [format "%-6s %-16s %7d %8.3f %8.3f %8.3f %8.3f %9.3f %9.3f" $region $unit $count $mean $low $high $skew \
+        [expr {($low + $high) / 2}] [expr {$mean - $domain_mean}]]
     if {$high > $insertion_limit} {
         fail [format "%s %s insertion %.3f ns over %.3f" $region $unit $high $insertion_limit]
     }
     if {$unit eq "region" && $skew > $region_skew_limit} {
         fail [format "%s skew %.3f ns over %.3f" $region $skew $region_skew_limit]
     }
+}
+if {[llength $sram_branches] > 0} {
+    line "Branches to SRAM clock pins only: [join $sram_branches {, }]"
 }
 line ""
 line [format "Domain: %d flops, mean %.3f, min %.3f, max %.3f, max minus min %.3f ns" \
@@ -212,37 +233,83 @@ proc branch_pins {pin} {
 proc stage_name {inst master level} {
     switch -glob -- $inst {
         clock_trunk_*  { return "trunk [string range $inst 12 end]" }
+        clock_tap_*    { return "tap inverter" }
         clock_delay_*  { return "tap delay" }
-        u_gate_*       { return "regional gate" }
+        u_gate_*       { return [expr {[string match *_copy* $inst] ? "gate copy" : "regional gate"}] }
     }
     if {[string match *__sdlclkp_* $master]} {
-        return "inferred gate"
+        return "gate in series"
     }
-    if {[string match *__clkbuf_* $master] || [string match *__buf_* $master]} {
+    if {[regexp {__(clk)?(buf|inv)_} $master]} {
         return "subtree level $level"
     }
     return "leaf flop"
 }
 
-line ""
-lassign $latest_sink worst_pin worst_value
-line [format "Latest %s branch, to %s (%.3f ns)" $branch_region $worst_pin $worst_value]
-line [format "%-18s %-54s %-32s %8s %8s %8s" stage pin cell arrival slew step]
-set clock_slew [get_property [get_ports clk_core] slew_max]
-line [format "%-18s %-54s %-32s %8.3f %8.3f %8s" "clock pin" clk_core "" 0.0 $clock_slew ""]
-set previous 0.0
-set level 0
-foreach pin [branch_pins $worst_pin] {
-    set inst [lindex [split $pin /] 0]
-    set master [[[$block findInst $inst] getMaster] getName]
-    if {[lindex [split $pin /] 1] eq "A" && ![regexp {^clock_(trunk|delay)_} $inst]} {
-        incr level
+# Every pin from the port to one sink, with its arrival, slew and step
+proc list_branch {title sink} {
+    lassign $sink worst_pin worst_value
+    line ""
+    line [format "%s, to %s (%.3f ns)" $title $worst_pin $worst_value]
+    line [format "%-18s %-54s %-32s %8s %8s %8s" stage pin cell arrival slew step]
+    set clock_slew [get_property [get_ports clk_core] slew_max]
+    line [format "%-18s %-54s %-32s %8.3f %8.3f %8s" "clock pin" clk_core "" 0.0 $clock_slew ""]
+    set previous 0.0
+    set level 0
+    foreach pin [branch_pins $worst_pin] {
+        set inst [lindex [split $pin /] 0]
+        set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+        if {[lindex [split $pin /] 1] eq "A" && ![regexp {^clock_(trunk|delay|tap)_} $inst]} {
+            incr level
+        }
+        set value [arrival $pin]
+        set slew [get_property [get_pins $pin] slew_max]
+        line [format "%-18s %-54s %-32s %8.3f %8.3f %8.3f" [stage_name $inst $master $level] $pin \
+            [string map {sky130_fd_sc_hd__ ""} $master] $value $slew [expr {$value - $previous}]]
+        set previous $value
     }
-    set value [arrival $pin]
-    set slew [get_property [get_pins $pin] slew_max]
-    line [format "%-18s %-54s %-32s %8.3f %8.3f %8.3f" [stage_name $inst $master $level] $pin \
-        [string map {sky130_fd_sc_hd__ ""} $master] $value $slew [expr {$value - $previous}]]
-    set previous $value
+}
+
+list_branch "Latest $branch_region branch" $latest_sink
+list_branch "Latest branch of the domain" $domain_latest
+
+# ----------------------------------------------------------------------------
+# Trunk segments
+# ----------------------------------------------------------------------------
+
+# Routed length of each segment against its planned course; a stage
+# without wires on the trunk reports no lengths
+set course_file $build_dir/clock_trunk/trunk_course.txt
+if {![file exists $course_file]} {
+    fail "no planned trunk course in $course_file"
+} else {
+    set channel_in [open $course_file r]
+    set courses [split [string trim [read $channel_in]] \n]
+    close $channel_in
+    line ""
+    line [format "%-28s %10s %10s %8s" segment planned routed ratio]
+    foreach course $courses {
+        lassign $course net_name planned
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fail "trunk segment $net_name missing"
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            line [format "%-28s %10.1f %10s %8s" $net_name $planned "--" "--"]
+            if {$stage in {route eco final}} {
+                fail "trunk segment $net_name has no routed wire"
+            }
+            continue
+        }
+        set routed [microns [$wire getLength]]
+        set ratio [expr {$routed / $planned}]
+        line [format "%-28s %10.1f %10.1f %8.3f" $net_name $planned $routed $ratio]
+        if {$ratio > 1.0 + $segment_tolerance} {
+            fail [format "trunk segment %s routed %.1f um against %.1f planned" $net_name $routed $planned]
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -302,11 +369,22 @@ line [format "Port registers on clk_core: %d, farthest %.3f ns from the mean (%s
 
 # The twins' enables are tied high and have no check
 line ""
+# Every copy of a gate takes the one enable register, so each copy's
+# setup and hold are listed
 foreach {region gate twin side} $gate_pairs {
-    set slack [get_property [get_pins $gate.$gate_cell_name/GATE] slack_max]
-    line [format "Enable slack %s (%s/GATE): %.3f ns" $region $gate $slack]
-    if {$slack < $enable_slack_limit} {
-        fail [format "%s enable slack %.3f ns under %.3f" $region $slack $enable_slack_limit]
+    foreach cell [gate_cells $gate] {
+        set pin [get_pins [$cell getName]/GATE]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        set clock [arrival [$cell getName]/CLK]
+        line [format "Enable slack %s (%s/GATE): setup %.3f ns, hold %.3f ns, gate clock at %.3f ns" \
+            $region [$cell getName] $setup $hold $clock]
+        if {$setup < $enable_slack_limit} {
+            fail [format "%s enable setup slack %.3f ns under %.3f at %s" $region $setup $enable_slack_limit [$cell getName]]
+        }
+        if {$hold < $enable_slack_limit} {
+            fail [format "%s enable hold slack %.3f ns under %.3f at %s" $region $hold $enable_slack_limit [$cell getName]]
+        }
     }
 }
 
@@ -322,8 +400,15 @@ set worst_pin ""
 set over 0
 set pin_count 0
 set sink_slew {0 {0.0 ""} 1 {0.0 ""}}
+set inverted_sinks 0
 foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
-    lassign [walk_tree [[$block findBTerm $port] getNet]] sinks pins
+    lassign [walk_tree [[$block findBTerm $port] getNet]] sinks pins inverted
+    foreach sink $inverted {
+        incr inverted_sinks
+        if {$inverted_sinks <= 20} {
+            fail "clock of $port reaches $sink through an odd number of inverters"
+        }
+    }
     foreach sink $sinks {
         lassign $sink pin is_macro
         set slew [get_property [get_pins $pin] slew_max]
@@ -349,6 +434,7 @@ foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
 line ""
 line [format "Clock-path slew: %d pins, worst %.3f ns at %s, %d over %.3f" \
     $pin_count $worst_slew $worst_pin $over $slew_limit]
+line "Clock sinks reached through an odd number of inverters: $inverted_sinks"
 line [format "Clock-pin slew: registers worst %.3f ns at %s, SRAMs worst %.3f ns at %s" \
     {*}[dict get $sink_slew 0] {*}[dict get $sink_slew 1]]
 
