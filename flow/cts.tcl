@@ -290,7 +290,11 @@ foreach parent $parents {
         if {$short < $balance_step} {
             break
         }
-        set added_cell 0
+        # The cell that leaves the smallest difference, tried one by one;
+        # the delay cell's slew slows the root as well, so even the
+        # smallest one adds about 0.45 ns there
+        set best ""
+        set best_residual [expr {abs($short)}]
         foreach master $balance_cells {
             set name "clock_series_delay_$series_delay_count"
             set cell [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -306,12 +310,10 @@ foreach parent $parents {
             $cell setPlacementStatus PLACED
             estimate_parasitics -placement
             set added [expr {[pins_midpoint $direct_sinks] - $direct_midpoint}]
-            if {$added <= $short + $balance_step} {
-                puts [format "  %s: %s adds %.3f of %.3f" $parent $master $added $short]
-                incr series_delay_count
-                set root $cell
-                set added_cell 1
-                break
+            if {abs($short - $added) < $best_residual} {
+                set best $master
+                set best_residual [expr {abs($short - $added)}]
+                set best_added $added
             }
             $root_pin disconnect
             [$cell findITerm A] disconnect
@@ -320,9 +322,24 @@ foreach parent $parents {
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $delayed
         }
-        if {!$added_cell} {
+        if {$best eq ""} {
             break
         }
+        set name "clock_series_delay_$series_delay_count"
+        set cell [odb::dbInst_create $block [$db findMaster $best] $name]
+        set delayed [odb::dbNet_create $block "${name}_net"]
+        $delayed setSigType CLOCK
+        set root_pin [$root findITerm A]
+        $root_pin disconnect
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $delayed
+        $root_pin connect $delayed
+        lassign [$root getLocation] x y
+        $cell setLocation [expr {max(0, $x - [[$cell getMaster] getWidth])}] $y
+        $cell setPlacementStatus PLACED
+        puts [format "  %s: %s adds %.3f of %.3f" $parent $best $best_added $short]
+        incr series_delay_count
+        set root $cell
     }
 }
 puts "Delay cells below gates with gates in series: $series_delay_count"

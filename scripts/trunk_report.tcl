@@ -114,10 +114,12 @@ proc plain_name {name} {
     string map {\\ ""} $name
 }
 
-# Arrival at a rising edge, midway between early and late
-proc arrival {pin} {
+# Arrival at a rising edge, midway between early and late; at a pin
+# behind an odd number of inverters, of its falling edge
+proc arrival {pin {inverted 0}} {
     set object [get_pins $pin]
-    expr {([get_property $object arrival_max_rise] + [get_property $object arrival_min_rise]) / 2}
+    set edge [expr {$inverted ? "fall" : "rise"}]
+    expr {([get_property $object arrival_max_$edge] + [get_property $object arrival_min_$edge]) / 2}
 }
 
 proc stats {values} {
@@ -256,14 +258,21 @@ proc list_branch {title sink} {
     line [format "%-18s %-54s %-32s %8.3f %8.3f %8s" "clock pin" clk_core "" 0.0 $clock_slew ""]
     set previous 0.0
     set level 0
+    set inverted 0
     foreach pin [branch_pins $worst_pin] {
         set inst [lindex [split $pin /] 0]
         set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
         if {[lindex [split $pin /] 1] eq "A" && ![regexp {^clock_(trunk|delay|tap)_} $inst]} {
             incr level
         }
-        set value [arrival $pin]
-        set slew [get_property [get_pins $pin] slew_max]
+        if {[lindex [split $pin /] 1] eq "Y" && [regexp {__(clk)?inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        # Behind an odd number of inverters the rising edge at the pin
+        # comes from the falling one at the port, so the falling edge is
+        # listed there
+        set value [arrival $pin $inverted]
+        set slew [get_property [get_pins $pin] [expr {$inverted ? "slew_max_fall" : "slew_max_rise"}]]
         line [format "%-18s %-54s %-32s %8.3f %8.3f %8.3f" [stage_name $inst $master $level] $pin \
             [string map {sky130_fd_sc_hd__ ""} $master] $value $slew [expr {$value - $previous}]]
         set previous $value
