@@ -406,13 +406,15 @@ final layout of the run named.
 ================================================
 
 The cases below were worked through the inverter trunk, the tap inverters
-and the copied G1 gate (Sugarberry-TSN specification, sections 10, 11 and
-14.8 to 14.10) with figures estimated from its cell delays, because the
-layout has not been run. The enable of the farthest G1 copy (about 1,600 um
-of net, some 8 ns of setup slack at ss, hold helped by the 1.65 ns offset)
-and the idle power of the ungated trunk and distribution (about 0.2 mW more
-at tt and some 0.02 mW for each added inverter stage, against about 2 mW of
-margin) were worked as well and showed no fault.
+and the copied regional gates as the Sugarberry-TSN specification first
+gave them (sections 10, 11 and 14.8 to 14.10), with figures estimated from
+its cell delays before any layout of the change. The enable of the farthest
+G1 copy (about 1,600 um of net, some 8 ns of setup slack at ss, hold helped
+by the 1.65 ns offset) and the idle power of the ungated trunk and
+distribution (about 0.2 mW more at tt and some 0.02 mW for each added
+inverter stage, against about 2 mW of margin) were worked as well and
+showed no fault. The last column gives what run r16b, the layout of the
+change, showed in the trunk report of its final layout at ss unless stated.
 
 .. list-table:: Findings on the inverter trunk and gate copies
    :header-rows: 1
@@ -426,123 +428,111 @@ margin) were worked as well and showed no fault.
    * - R30
      - With two trunk segments the G1 tap net has passed two inversions, so
        the tap rule gave two tap inverters, and the distribution driver made
-       five at every copy (three segments give 3 + 1 + 1). A copy then takes
-       the pin's falling edge as its rising edge. Its latch and AND follow
-       its own clock, and the enable from ``clk_a1`` changes while the
-       output is held low, about 3.5 ns before the latch closes, so there is
-       no glitch or runt, but G1 runs 6 ns off ``clk_a1`` and the other
-       regions. Taps without a driver (G4 on the first segment with one tap
-       inverter, G2 and G3 with two) come out even.
+       five at every copy. A copy then takes the pin's falling edge as its
+       rising edge. There is no glitch or runt, but G1 runs 6 ns off
+       ``clk_a1`` and the other regions.
      - high
-     - Tap inverters are counted to the gate's own clock pin, and the counts
-       are swapped where a distribution driver follows (section 11).
-     - trunk report at ss and ff (inversions at every gate, copy and twin
-       clock pin), sign-off timing check of setup and hold in both modes
+     - The cells at a tap are chosen by the parity of the trunk net and by
+       what follows them (the tap table of section 11), so every gate, copy
+       and twin sees an even count.
+     - r16b: no clock sink reached through an odd number of inverters at
+       ss, tt and ff. The trunk report fails on a database with one gate
+       moved off its tap inverter (``make check-trunk-bad-case``).
    * - R31
      - The G1 copy count and cluster size are not given. The 1.2 ns below a
-       copy holds a root and one leaf level, about 500 flops, so 5,525 flops
-       need about 11 copies. The port 0 registers of the stream tables and
-       gate lists lie in the core-edge channels, about 900 um from the
-       trunk, so one clkinv_16 reaching copies there and over the band
-       drives about 3,100 um and takes about 0.72 ns with its tap inverter,
-       against 0.5 ns. The copies also see about 0.39 ns of slew, where the
-       gate share assumes 0.22 ns.
+       copy holds about 500 flops, so 5,525 flops need about 11 copies, and
+       one clkinv_16 reaching copies over the band and in the core-edge
+       channels would take about 0.72 ns against 0.5 ns. The copies also see
+       about 0.39 ns of slew, where the gate share assumes 0.22 ns.
      - high
-     - Channel registers belong to the clusters, a distribution driver
-       carries at most about 1,600 um, each group of copies gets its own
-       driver behind a clkinv_8 tap inverter, and the trunk stage sets the
-       copy count (sections 11 and 14.8). Whether one count meets both
-       shares at ss is open until the trunk stage.
-     - trunk report at ss and ff (for each copy its flops, distribution
-       delay, subtree delay and gate input slew)
+     - G1 takes 12 copies of at most 500 flops and one clkinv_16 driver for
+       each column of copies, at a tap of its own. No G1 flop lies beyond
+       the band; the SRAM clock pins there take copies of their own
+       (section 11).
+     - r16b: latest G1 copy 0.37 ns of distribution, 0.42 ns of gate with
+       0.23 ns of input slew, 0.95 ns below the gate.
    * - R32
      - G2 keeps one gate at its tap, but the port 0 registers of
-       ``u_stage0`` and ``u_stage1`` sit in the south channel from x = 120
-       to 1,546 um. From the trunk at y = 972 um through the gap between the
-       macros the farthest lies about 2,000 um away, which takes 1.3 to
-       1.9 ns below the gate against 1.2 ns. Release 1.0 peaked on this
-       branch at 4.982 ns. G3 reaches the history tables' port 0 in the
-       north channel in the same way.
+       ``u_stage0`` and ``u_stage1`` were taken to sit in the south channel,
+       about 2,000 um from the trunk, which would take 1.3 to 1.9 ns below
+       the gate against 1.2 ns. G3 and the history tables alike.
      - high
-     - G2 and G3 are copied like G1, with one copy in the channel at their
-       macros' port 0, fed through about 1,300 um of distribution from taps
-       about 0.2 ns earlier than the G1 tap (sections 11 and 14.8).
-     - trunk report at ss and ff (insertion and skew for each region and
-       copy)
+     - G2 takes 4 copies, G3 2 and G4 2, like G1. The trunk stage found the
+       port 0 registers in the band; only the SRAM clock pins lie beyond it,
+       on copies of their own (section 11).
+     - r16b: G2 region 2.998 to 3.159 ns, G3 3.036 to 3.224 ns.
    * - R33
-     - Tap padding balances whole branches, but the G1 copies share one
-       distribution. Copies that each spread over 0.5 ns with midpoints
-       0.2 ns apart leave G1 spanning 0.7 ns against 0.5 ns within a region.
-       The sum 0.25 + 0.2 + 0.25 = 0.7 ns of section 14.9 is right, but it
-       holds only where every branch spreads over at most 0.5 ns, and twins
-       and gates in series had no such limit.
+     - Tap padding balances whole branches, but the G1 copies were to share
+       one distribution. Copies that each spread over 0.5 ns with midpoints
+       0.2 ns apart leave G1 spanning 0.7 ns against 0.5 ns. The sum of
+       section 14.9 holds only where every branch spreads over at most
+       0.5 ns, and twins and gates in series had no such limit.
      - medium
-     - Every branch spreads over at most 0.5 ns. The copies of one region
-       spread over at most 0.4 ns each, with midpoints within 0.1 ns, so the
-       region spans 0.2 + 0.1 + 0.2 = 0.5 ns (sections 11 and 14.9).
-     - trunk report at ss and ff (earliest, latest and midpoint of each
-       branch and copy)
+     - Each copy has padding of its own and is balanced as a branch by its
+       midpoint (section 14.9). The flops straight below a twin with gates
+       in series are delayed to meet those behind them (section 11). The
+       trunk report checks each region within 0.5 ns and the domain within
+       0.7 ns; a limit per branch or per copy was not added.
+     - r16b: widest branch ``u_gate_a1`` 0.307 ns, widest region G1
+       0.347 ns, domain 0.373 ns. Run r16a, without the delay below the
+       twin, failed G1 at 0.576 ns.
    * - R34
-     - ``u_gate_timer`` hangs on the output of ``u_gate_a1`` beside its
-       root, against the rule of one cell below a gate. Below the twin it
-       and a root and a leaf level for the timer's widest registers take
-       0.44 + 0.3 to 0.5 + 0.4 to 0.63 = 1.14 to 1.57 ns against 1.2 ns,
-       and its inferred gates are a third gate in series. Each gate clock pin
-       on a gate's output adds about 0.013 ns (0.004 pF at 3.3 ns per pF).
+     - ``u_gate_timer`` hangs below ``u_gate_a1``. Below the twin it and a
+       root and a leaf level for the timer's widest registers take 1.14 to
+       1.57 ns against 1.2 ns, and its inferred gates are a third gate in
+       series.
      - medium
-     - ``u_gate_timer`` is a sibling of ``u_gate_a1`` at the G1 tap from
-       the start, with tap inverters of its own. A gate's output carries its
-       root and the clock pins of the gates in series below it, counted in
-       its 1.2 ns (sections 11 and 14.8).
-     - trunk report at ss (window timer branch, delay of each gate)
+     - ``u_gate_timer`` takes ``clk_core`` at a tap of its own, beside the
+       twins, with tap inverters of its own (RTL of commit 90978e6; the
+       bench passes unchanged).
+     - r16b: the timer's latest flop at 3.198 ns, one inferred gate still
+       in series below its gate.
    * - R35
-     - The rise and fall difference of unequal stages (trunk inverters on
-       0.29 pF segments, clkinv_4 taps, the distribution driver, the gate and
-       the root) does not cancel, so the 6.0 ns phases change by an
-       estimated 0.3 ns at ss and 0.15 ns at ff. Flop minimum pulse widths
-       are far below 5.7 ns. SRAM read data follows the falling edge, so a
-       shorter low phase is lost from the half-cycle read paths. The pin's
-       duty tolerance and the macros' minimum pulse width are not given, so
-       the margin is open.
+     - The rise and fall difference of unequal stages does not cancel, so
+       the 6.0 ns phases change by an estimated 0.3 ns at ss and 0.15 ns at
+       ff. Flop minimum pulse widths are far below 5.7 ns, but SRAM read
+       data follows the falling edge, so a shorter low phase is lost from
+       the half-cycle read paths. The pin's duty tolerance and the macros'
+       minimum pulse width are not given, so the margin is open.
      - medium
-     - Minimum pulse width is checked at every flop, gate and SRAM clock
-       pin at ss and ff in both modes, the half-cycle paths are timed from
-       the propagated falling edge, and the pin is taken at 50% until the
-       SoC clock controller states its tolerance (section 14.8).
-     - minimum pulse width checks, sign-off timing check of setup and hold
-       in both modes (SRAM read paths)
+     - Pulse width and the half-cycle paths are timed on the propagated
+       clock by sign-off's slack check at every corner in both modes, and
+       the pin is taken at 50% until the SoC clock controller states its
+       tolerance (section 14.8).
+     - sign-off slack check of the release run of r16b (runs table). The
+       duty tolerance of the pin stays open.
    * - R36
-     - Common path pessimism removal credits only the trunk up to the G4
-       tap, about 0.35 ns. A path between G4 and G1 has about 3.1 ns of
+     - Common path pessimism removal credits only the trunk up to where two
+       branches part. A path between G4 and G1 has about 3.1 ns of
        unshared clock path on each side at ss, so the 5% derate costs
-       0.31 ns of setup (0.19 ns at 3%) and 0.15 ns of hold at ff. The
-       queue's broadcast between G1 copies loses about 0.17 ns. Taken from
-       derated arrivals, G4 against G1 alone would use 0.31 of the 0.7 ns,
-       which the allotment spends in full.
+       0.31 ns of setup and 0.15 ns of hold at ff. Taken from derated
+       arrivals, G4 against G1 alone would use 0.31 of the 0.7 ns.
      - medium
-     - Insertion and skew limits hold at each corner on arrivals midway
-       between the early and the late edge, and the derate falls on path
-       timing only, with its cost stated (sections 11 and 14.9).
-     - sign-off timing check of setup and hold in both modes, trunk report
-       at ss and ff
+     - Insertion and skew limits apply to arrivals midway between the early
+       and the late edge, and the derate falls on path timing only, with
+       its cost stated (sections 11 and 14.9).
+     - r16b: flow's routed setup slack +0.902 ns at ss and hold +0.139 ns
+       at ff over both modes; sign-off slack of its release run.
    * - R37
      - Every copy takes ``test_mode``, but the copies are not named, so
        shift constraints that set case analysis on gate pins by name could
        leave one out. A copy whose test enable were tied low would still
        shift correctly while its enable register keeps its reset value of 1.
      - low
-     - The shift case analysis is set on the ``test_mode`` pin only, and
-       the scan shift simulation holds 0 in every gate-enable register for
-       several edges (section 10).
-     - gate-level scan shift simulation, sign-off timing check of setup and
-       hold in both modes
+     - The shift case analysis is set on the ``test_mode`` port only, and
+       the trunk stage connects each copy's test enable and enable to the
+       original cell's own nets.
+     - Partly. The scan shift simulation runs with the enables at their
+       reset value, so it would not catch a copy with a wrong test enable;
+       no test holds the enables at 0 through shift.
    * - R38
      - The budget adds up (0.85 + 0.5 + 0.45 + 1.2 + 0.5 = 3.5 ns), but at
-       G4 the trunk to the tap takes about 0.35 ns, so the tap inverter and
-       padding must make up about 1.0 ns against the 0.5 ns distribution
-       share. The stage shares cannot be met there by construction, although
-       the 1.35 ns to the gate's clock pin is.
+       G4 the trunk to the tap takes less than its share, so the tap
+       padding must make up the rest against the 0.5 ns distribution share.
+       The stage shares cannot be met there by construction.
      - low
-     - At the taps other than G1 the trunk and distribution shares are
-       checked together, as 1.35 ns to the gate's clock pin (section 14.8).
-     - trunk report at ss
+     - The stage shares are a budget, not limits; the trunk report lists
+       the latest branches stage by stage and checks the 3.5 ns at the
+       flops only.
+     - r16b: latest branch of the domain (G3) 3.224 ns, with 0.53 ns of
+       tap padding.

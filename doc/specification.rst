@@ -721,12 +721,12 @@ where it watches a low bit of each counter (the low byte of
 
 The four regional gates ``u_gate_g1`` to ``u_gate_g4`` (``tsn_clock_gate``,
 sky130_fd_sc_hd__sdlclkp_4) hang on the clock trunk at their taps
-(section 11), and each shuts while its region has nothing pending. The G1,
-G2 and G3 gates are each built as several copies of their cell that act as
-one gate. At least 90% of the ``clk_core`` flops must sit behind a gate, and
-each flop is counted once whichever copy clocks it. On the placed design 9,433 of
-the 10,216 ``clk_core`` flops do (92.3%, ``make gated-share``), against the
-97% that the plan estimated. The rules below keep data safe across a closed
+(section 11), and each shuts while its region has nothing pending. Each is
+built as several copies of its cell that act as one gate. At least 90% of
+the ``clk_core`` flops must sit behind a gate, and each flop is counted
+once whichever copy clocks it. On the final layout of run r16b 9,433 of the
+10,216 ``clk_core`` flops do (92.3%, ``make gated-share``), against the 97%
+that the plan estimated. The rules below keep data safe across a closed
 gate.
 
 Enables. Each enable is the OR of its region's ``pending`` outputs,
@@ -737,11 +737,8 @@ an entry to pop, a valid output not yet taken, a counter update) and while
 any of its wake inputs is high. The one enable register of each
 ``tsn_gate_ctrl`` drives every copy of its gate, and every copy takes
 ``test_mode`` as its test enable, so in ``shift`` every copy is held open.
-The shift constraints set ``test_mode`` by case analysis on its pin and
-name no gate pin, so that no copy is left out. Because the enables are 1
-from reset and would hide a copy whose test enable is not ``test_mode``,
-the scan shift simulation shifts a pattern that holds 0 in every
-gate-enable register for several edges.
+The shift constraints set ``test_mode`` by case analysis on its port and
+name no gate pin, so that no copy is left out.
 
 Wake. The wake inputs are ``s_axis_tx_tvalid``, the non-empty flags of the
 crossing FIFOs (synchronised on the always-on branches), ``sweep_request``,
@@ -761,17 +758,20 @@ Always-on branches. Beside each regional gate, a twin of the same cell with
 its enable tied high (``u_gate_a1`` to ``u_gate_a4``) drives an always-on
 branch (``clk_a1`` to ``clk_a4``), balanced with the regional branches
 (section 11). The gate enables, the core reset synchroniser, the time
-snapshot, the window timer, the read-side synchronisers of the crossing
-FIFOs and the interrupt status sit on these branches. Every ``clk_core`` flop
+snapshot, the read-side synchronisers of the crossing FIFOs and the
+interrupt status sit on these branches. Every ``clk_core`` flop
 is then an ordinary balanced sink. The snapshot copy (``core_time``,
 ``time_epoch``) sits behind gates that synthesis infers and is clocked once
 per handshake. Every register of the window timer loads only while the
 timer runs or leaves idle, and synthesis leaves the widest of them (window
 start, cycle start, cycle counter, ``cycle_low``) ungated because that
 enable arrives late by its estimate. The whole timer therefore sits behind
-an explicit gate (``u_gate_timer``) on ``clk_a1``, open while it runs and
-in reset, with the gates that synthesis infers for its smaller groups below
-it. These gates in series are placed as section 11 describes.
+an explicit gate (``u_gate_timer``), open while it runs and in reset, with
+the gates that synthesis infers for its smaller groups below it. The
+timer's gate takes ``clk_core`` at a tap of its own beside the twins, not
+``clk_a1``, because below ``u_gate_a1`` the gates in series set the latest
+branch of the domain (section 11). ``clk_a1``'s enable is tied high, so the
+timer's enable alone is the AND of the two.
 
 Port clocks. Each transmit port and each receive port sits behind a clock
 gate of its own. The port gates are ``tsn_clock_gate`` cells like the
@@ -876,150 +876,137 @@ wires).
 
 ``clk_core`` enters at the south-west corner. A planned trunk of
 sky130_fd_sc_hd__clkinv_16 inverters runs north in the 120 um west strip to
-the middle of the logic band, about 955 um on met4, and then east along the
-middle of the band to the G1 tap, about 1,991 um on met3. Trunk nets are
-routed with double width and spacing. Each regional gate and its always-on
-twin hang on the trunk at one of the four taps below.
+the middle of the logic band and then east along the middle of the band,
+on met4 and met3 with double width and spacing. Every gate, gate copy,
+twin and unit gate at a tap takes the clock from the trunk net that passes
+its tap.
 
-.. table:: Trunk taps
+Trunk. The course runs from the pin to the easternmost tap, about 3,290 um
+on the final layout, cut into three segments of equal length, each driven
+by one clkinv_16. Three segments were chosen at the trunk stage from the
+measured delay and slew at ss and the parity of the G1 taps (section 14.8).
+The routed length of every segment must stay within 10% of its planned
+course, because a detour on the segment to a gate costs about 0.3 ns.
 
-   =====  ========================  ==========================
-   Gate   Region                    Tap position
-   =====  ========================  ==========================
-   G4     host and configuration    west
-   G3     listener                  north-west of the centre
-   G2     transmit staging          south-west of the centre
-   G1     schedule and queue        east, far end of the trunk
-   =====  ========================  ==========================
+Taps. A gate or twin that is not copied, and a unit gate at a tap, has its
+tap at the median x of its own flops. Each column of a copied gate's cells
+(below) has a tap at the median x of the column. A tap takes the clock
+through inverters of its own, so that every gate sees the clock after an
+even number of inversions from the pin and its latch is transparent while
+the clock is low, as in an ordinary gated clock. The cells at a tap are
+listed below.
 
-Trunk. The course is cut into segments of equal length, each driven by one
-clkinv_16. Their count is set from the stage delay and slew that the flow's
-own timing measures at ss at the trunk stage (section 14.8). The routed
-length of every segment must stay within 10% of its planned course length,
-because a detour on the last segment to a gate costs about 0.3 ns.
+.. table:: Tap inverters
 
-Taps. Each gate and each twin takes the clock from the trunk net that
-passes its tap through sky130_fd_sc_hd__clkinv_4 tap inverters of its own.
-The count is set by the inversions from the pin to the gate's own clock pin.
-At a tap without a distribution driver, one tap inverter is used where the
-trunk net has passed an odd number of inversions and two where it has passed
-an even number. At a tap followed by a clkinv_16 distribution driver the
-counts are swapped, because the driver inverts once more. Every gate, gate
-copy and twin therefore receives the clock after an even number of
-inversions, and its latch is transparent while the clock is low, as in an
-ordinary gated clock. The trunk report gives the count at each of their
-clock pins and fails on an odd one. A tap inverter presents about 0.010 pF of
-input, so the taps barely load the trunk. A gate that is not copied and its
-twin are placed at their tap on the shortest wire.
+   =============================  ==========================  ==========================
+   Tap of                         Trunk net after an odd      Trunk net after an even
+                                  count of inversions         count of inversions
+   =============================  ==========================  ==========================
+   gate, twin or unit gate        one clkinv_4                two clkinv_4
+   column of gate copies          one clkinv_16 (driver)      clkinv_4, then clkinv_16
+   copy at SRAM clock pins        one clkinv_8                clkinv_4, then clkinv_8
+   =============================  ==========================  ==========================
 
-G1 copies. The G1 region holds about 5,500 flops over about 820 x 775 um,
-more than the subtree of one gate can reach within its budget. Its gate
-cell is therefore copied, and each copy is placed at the centroid of its
-own cluster of G1 flops. A short inverter distribution, the tap inverters
-followed by a clkinv_16 driver, carries the clock from the G1 tap to the
-copies, with an even count of inversions in all from the pin to every copy.
-The copies share one enable register and the test enable (section 10), so
-logically G1 remains one gate with one pending condition.
+A clkinv_4 presents about 0.010 pF, so the taps of the twins and unit gates
+barely load the trunk. A gate that is not copied sits at its tap, beside
+its tap inverters. The trunk report fails on any clock sink reached through
+an odd number of inverters.
 
-The port 0 registers of the stream tables and gate lists sit in the
-channels at the core edges, about 900 um from the trunk, and belong to the
-clusters. A distribution driver carries at most about 1,600 um of wire
-(about 0.35 pF with the copies' clock pins), so that with its tap inverter
-it takes about 0.5 ns at ss. Where the copies need more wire, the tap
-inverter is a clkinv_8 that drives one clkinv_16 for each group of copies
-(north channel, band, south channel). Distribution nets are routed like
-trunk nets. The copy count is set at the trunk stage as the smallest for
-which every copy's subtree takes at most 1.2 ns at ss, and the trunk report
-lists each copy with its flops, distribution delay and subtree delay.
+Gate copies. One gate over a whole region needed four to five tree levels
+below it (5,525 flops over about 820 x 775 um in G1). Each regional gate is
+therefore built as several copies of its cell, listed below, all on the
+region's one enable register and on ``test_mode``, so that logically each
+region keeps one gate (section 10). The trunk stage splits the region's
+flops into columns of equal count by x and each column into rows by y,
+then moves each flop, nearest first, to the nearest cluster centroid that
+holds fewer than 500 flops, for eight rounds. 500 flops fill at most eight
+leaves of 64 flops, three levels of the tree builder's tree. Each copy is
+placed at its cluster's centroid. The SRAM clock pins of each macro row
+take a copy of their own, because a flop cluster balanced against a pin
+beyond the band came 0.3 to 0.6 ns later than the others.
 
-G2 and G3 are copied in the same way. Each has one copy at the port 0
-registers of its macros (the staging buffers in the south channel, the
-history tables in the north channel) and one for the rest of its region,
-because from a gate at the tap those registers lie about 2,000 um away
-(section 14.8). Their taps lie about 0.2 ns earlier on the trunk than the
-G1 tap, which pays for the distribution. G4 keeps a single gate.
+.. table:: Gate copies
 
-Below the gates. Each gate or gate copy drives exactly one
-sky130_fd_sc_hd__clkinv_8 or clkbuf_8, the root of its subtree, and the
-clock pins of the gates in series below it, which sit beside the root. The
-tree builder builds the subtree below that cell from clkbuf_8 and clkbuf_16
-and may use clkinv cells beside them. Every flop must receive the true clock
-polarity.
+   ======  =====================  ===============  =============================
+   Gate    Copies for flops       Columns (taps)   Copies for SRAM clock pins
+   ======  =====================  ===============  =============================
+   G1      12                     3                2 (north and south rows)
+   G2      4                      2                1 (south row)
+   G3      2                      1                1 (north row)
+   G4      2                      1                none
+   ======  =====================  ===============  =============================
 
-Gates in series. A gate in series below a regional gate costs 0.34 to
-0.48 ns at ss, which the budget cannot carry as an extra level. Such gates
-are the window timer's explicit gate ``u_gate_timer`` under ``clk_a1`` and
-the gates that synthesis infers below it or on the always-on branches. Each
-takes the place of a tree level. It is placed directly below the gate that
-clocks it, with its clock pin on that gate's output net beside the root
-cell, and gets a shallow tree of its own. Each such clock pin adds about
-0.013 ns to the gate above, which counts in the 1.2 ns below that gate. The
-branches without such a gate are balanced to it. If an explicit unit gate
-would still set the latest branch, it must become a sibling of its regional
-gate at the tap, with the AND of the region's enable and the unit's own as
-its enable, each registered as before. ``u_gate_timer`` is placed so from
-the start, beside ``u_gate_a1`` at the G1 tap with tap inverters of its
-own, because below the twin it and a tree for the timer's widest registers
-would take 1.14 to 1.57 ns (section 14.8). Only the gates that synthesis
-infers remain in series.
+Below the gates. Each gate copy drives one sky130_fd_sc_hd__clkinv_8, the
+root of its subtree, which the tree builder builds from clkbuf_8, clkbuf_16,
+clkinv_8 and clkinv_16 with a slew aim of 0.2 ns. Every flop receives the
+true clock polarity.
 
-Balance. The tree builder builds the trees under the gates in series
-first and then the subtrees under the gates, gate copies and twins. Delay
-cells ahead of the clock pins of the earlier gates (the tap padding) then
-balance every branch to the latest one. A branch is measured by the
-midpoint of its earliest and latest flop arrival, not by its mean, because
-a lopsided branch can lie within 0.1 ns of the domain by its mean and still
-take the domain over 0.7 ns (section 14.9).
+Gates in series. A gate below another one costs 0.34 to 0.48 ns at ss,
+which the budget cannot carry as an extra level. The window timer's gate
+``u_gate_timer`` therefore takes ``clk_core`` at a tap of its own, as a
+sibling of the regional gates, and not below ``u_gate_a1`` (section 10).
+The gates that synthesis infers on ``clk_core`` take the sdlclkp_4 cell.
+Those directly below a twin (the six gates of the time snapshot under
+``u_gate_a1``) are placed beside the twin at its tap, with their clock
+pins on the twin's output next to its root, outside the twin's tree. The
+flops of the twin's own tree then arrive a gate delay early, so delay
+cells ahead of that tree's root bring the midpoint of its flops level with
+the midpoint of the flops behind the series gates. The gates that synthesis
+infers below ``u_gate_timer`` stay beside their flops in the timer's tree.
 
-Insertion must stay within 3.5 ns from the pin. The domain's maximum minus
-minimum flop arrival is the binding skew figure and must stay within 0.7 ns.
-Skew within a region must stay within 0.5 ns, and every register on a port
-path within 0.5 ns of the mean arrival. Every branch (gate, gate copy, twin
-or gate in series) must spread over at most 0.5 ns. The copies of one region
-must each spread over at most 0.4 ns, with their midpoints within 0.1 ns of
-each other. These limits hold at each of the three corners and apply to
-arrivals taken midway between the early and the late edge, so that the
-derate of on-chip variation falls on the timing of paths only. The budget
-and margins are derived in sections 14.8 to 14.10.
+Balance. The tree builder builds the trees under the gates in series first,
+then the subtrees under the gate copies, twins and unit gates. Delay cells
+ahead of each gate cell's clock pin (the tap padding) then balance every
+branch to the latest one. A branch is measured by the midpoint of its
+earliest and latest flop arrival, not by its mean, because a lopsided
+branch can lie within 0.1 ns of the domain by its mean and still take the
+domain over 0.7 ns (section 14.9). A copy that clocks SRAMs alone is padded
+up to the level but does not set it, since the insertion limit is taken at
+the flops.
+
+Insertion must stay within 3.5 ns from the pin, skew within 0.5 ns in a
+region and 0.7 ns across the domain (the domain's maximum minus minimum
+flop arrival), and every register on a port path within 0.5 ns of the mean
+arrival, at every corner in both modes. The budget and margins are derived
+in sections 14.8 to 14.10.
 
 The port clocks have no trunk. The tree builder builds the trees under the
-inferred gates first, then the subtrees under the regional gates and under
-the port gates and their twins, and last the root of each port clock from
-its pin. The branches of each port clock are then balanced with delay cells
-ahead of its gates, as the taps of ``clk_core`` are.
+inferred gates first, then the subtrees under the port gates and their
+twins, and last the root of each port clock from its pin. The branches of
+each port clock are then balanced with delay cells ahead of its gates, as
+the taps of ``clk_core`` are.
 
 The gate-list macros' port 0 is clocked from G1, beside them in the east,
 because a G4 subtree reaching them from the west tap would be about 2.75 mm
 long, about 1.7 ns against the 1.2 ns allowed below a gate (estimate from
 the plan).
 
-The trunk report gives each trunk segment's planned and routed length with
-its stage delay and slew, each branch's earliest and latest flop arrival
-and their midpoint, each region's insertion delay and skew, the domain's
-maximum minus minimum arrival, every port register's distance from the
-mean, and the arrival and enable slack of each gate and gate copy.
+The trunk report gives each branch (gate copy, twin and unit gate) with its
+flops, earliest and latest arrival and midpoint, each region's insertion
+and skew, the domain's maximum minus minimum, the latest branch of G1 and
+of the domain stage by stage, each trunk segment's planned and routed
+length, every port register's distance from the mean, and the enable setup
+and hold slack of each gate copy. Arrivals are taken midway between the
+early and the late edge. The final layout of run r16b is summarised below
+from the trunk report in ``func``.
 
-On release 1.0 the insertion at ss was 4.982 ns, on the G2 branch. The
-earlier final layout of run r11, with a clkbuf_16 trunk and one gate per
-region, is summarised in the table below from the trunk report at ss in
-``func``. Its arrivals are taken midway between the early and the late
-edge.
+.. table:: Clock tree of run r16b
 
-.. table:: Clock tree of run r11 (clkbuf_16 trunk, earlier run)
+   ====================================  ===========  ===========  ===========  ===========
+   Figure                                Limit        ss           tt           ff
+   ====================================  ===========  ===========  ===========  ===========
+   insertion at the flops (max)          3.5 ns       3.224 ns     1.769 ns     1.196 ns
+   skew within a region (worst)          0.5 ns       0.347 ns     0.226 ns     0.172 ns
+   domain maximum minus minimum          0.7 ns       0.373 ns     0.229 ns     0.172 ns
+   port registers from the mean          0.5 ns       0.132 ns     0.058 ns     0.047 ns
+   gate-enable setup slack (worst)       0 ns         7.000 ns     9.185 ns     10.076 ns
+   gate-enable hold slack (worst)        0 ns         2.232 ns     1.201 ns     0.758 ns
+   clock-path slew (worst)               1.0 ns       0.552 ns     0.312 ns     0.222 ns
+   trunk segments, routed over planned   1.10         1.089        1.089        1.089
+   ====================================  ===========  ===========  ===========  ===========
 
-   ====================================  ====================  ====================
-   Figure                                Limit                 Run r11
-   ====================================  ====================  ====================
-   insertion at the flops (max)          3.5 ns                4.693 ns
-   skew within a region                  0.5 ns                0.254 ns (G3)
-   skew across the domain                0.7 ns                0.279 ns
-   port registers from the mean          0.5 ns                0.163 ns
-   gate-enable slack                     0 ns                  6.792 ns (G1)
-   clock-path slew                       1.0 ns                0.471 ns
-   ====================================  ====================  ====================
-
-Insertion was met at tt (2.557 ns) and ff (1.671 ns) but not at ss. Every
-skew limit was met.
+On release 1.0 (run r15f, clkbuf_16 trunk, one gate per region) the
+insertion at ss was 4.982 ns.
 
 12 Floorplan
 ============
@@ -1255,29 +1242,27 @@ high, so it can exceed the ceiling by one beat's share.
 ----------------
 
 Every region's branch gets the same insertion budget at ss, listed below
-from the pin to the flops. The last column gives the late arrivals of run
-r11 at a queue flop of G1 on its clkbuf_16 trunk, which had no distribution
-stage and whose figures include the routed wires.
+from the pin to the flops. The middle column gives the latest G1 copy of
+run r16b (routed, ss), the last the late arrivals of run r11 at a queue
+flop of G1 on its clkbuf_16 trunk, which had one gate per region and no
+distribution stage.
 
 .. table:: clk_core insertion budget at ss
 
-   ==================================  ========  ==========================
-   Stage                               Budget    Run r11, clkbuf_16 trunk
-   ==================================  ========  ==========================
-   trunk to the tap                    0.85 ns   1.80 ns
-   distribution to the gate copies     0.5 ns    --
-   regional gate                       0.45 ns   0.57 ns
-   below the gate                      1.2 ns    2.53 ns
-   total of the stages                 3.0 ns    4.90 ns
-   routed wires                        0.5 ns    --
-   limit                               3.5 ns    3.5 ns
-   ==================================  ========  ==========================
+   ==================================  ========  ==================  ==========================
+   Stage                               Budget    Run r16b, G1 copy   Run r11, clkbuf_16 trunk
+   ==================================  ========  ==================  ==========================
+   trunk to the tap                    0.85 ns   1.43 ns             1.80 ns
+   distribution to the gate copies     0.5 ns    0.37 ns             --
+   regional gate                       0.45 ns   0.42 ns             0.57 ns
+   below the gate                      1.2 ns    0.95 ns             2.53 ns
+   total of the stages                 3.0 ns    3.16 ns             4.90 ns
+   routed wires                        0.5 ns    included            included
+   limit                               3.5 ns    3.5 ns              3.5 ns
+   ==================================  ========  ==================  ==========================
 
-At the other taps the trunk and distribution shares are checked together,
-as 1.35 ns from the pin to the gate's clock pin, because the tap padding
-there also makes up the trunk beyond the tap (about 1.0 ns of tap inverter
-and padding at G4). The stage delays are estimated from the kit's Liberty
-at ss with an input slew of 0.22 ns, as below.
+The stage delays were first estimated from the kit's Liberty at ss with an
+input slew of 0.22 ns, as below.
 
 .. table:: Clock cells at ss, 0.22 ns input slew
 
@@ -1290,78 +1275,56 @@ at ss with an input slew of 0.22 ns, as below.
    =================  ===================  ================  =================
 
 Trunk. The course to the G1 tap runs about 955 um on met4 and 1,991 um on
-met3. At 1.48e-4 and 2.15e-4 pF/um that is about 0.14 and 0.43 pF of wire,
-0.57 pF in all. With clkbuf_16 stages, two segments reach the G1 tap in
-about 1.3 ns and three in about 1.56 ns, where earlier runs measured 1.28
-and 1.49 ns. Either misses the 0.85 ns share. A clkinv_16 has well under
-half the delay before load of a clkbuf_16 and a lower slope. Two clkinv_16
-segments take about 0.85 ns, with 0.39 ns of slew at the tap, when the taps
-hang on the trunk through clkinv_4 cells. Four segments take about 1.04 ns
-with 0.21 ns of slew before the tap loads, and 1.27 ns with them. The slew
-counts as well as the delay, because the figures above assume 0.22 ns at
-each input. The run record checks these estimates against the flow's own
-timing at the trunk stage, which sets the count of segments.
+met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
+clkbuf_16 stages three segments reach the G1 gate in about 1.56 ns (1.569 ns
+at the trunk stage of release 1.0). Two clkinv_16 segments were estimated
+at 0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with
+0.40 ns at the trunk stage. The count of segments is set by the parity of
+the G1 taps as well as by their delay. With two segments the G1 taps lie
+after an even count of inversions and each column driver needs a clkinv_4
+ahead of it, so the copies' clocks came at 1.50 ns. With three, the driver
+alone serves and they came at 1.43 ns; with four, at 1.90 ns. On the final
+layout the course reaches the easternmost column tap, 3,290 um, and the
+three segments reach the G1 taps in 1.43 ns routed, 0.58 ns over the trunk
+share, which the later stages make up but for 0.16 ns. The run record
+gives the estimate against each measurement.
 
-Routed wires. The 0.5 ns left after the stages is for the routed wires. On
-run r12b the routed wire from the second trunk buffer to the G1 gate added
-0.33 ns and 0.78 ns of slew, against 0.04 ns estimated, which would take
-most of that margin alone. This is why the routed length of every trunk
-segment is held within 10% of its course (section 11).
+Routed wires. On run r12b the routed wire from the second trunk buffer to
+the G1 gate added 0.33 ns and 0.78 ns of slew, against 0.04 ns estimated.
+This is why the routed length of every trunk segment is held within 10% of
+its course (section 11). On run r16b the segments route at 1.031, 1.089
+and 1.002 of their course.
 
-Gate. An sdlclkp_4 driving one clkinv_8 takes about 0.44 ns, within its
-0.45 ns share. Driving a clkinv_16 with 30 um of wire it takes about
-0.52 ns, which is why a gate drives a single clkinv_8 or clkbuf_8. A copy
-behind a distribution driver sees about 0.39 ns of input slew rather than
-0.22 ns, which lengthens the gate, so the trunk report gives each gate's
-delay and input slew at ss.
+Distribution and gate. A column driver (clkinv_16) at its tap drives the
+clock pins of its four copies, 0.37 ns on the latest G1 branch of run r16b.
+An sdlclkp_4 driving one clkinv_8 was estimated at 0.44 ns and measured
+0.41 to 0.42 ns, with 0.20 to 0.24 ns of input slew. Driving a clkinv_16
+with 30 um of wire it takes about 0.52 ns, which is why each copy drives a
+single clkinv_8.
 
-Below the gate. Earlier runs measured 0.3 to 0.5 ns for each level of
-clkbuf_8 and clkbuf_16 at ss, and up to 0.63 ns with leaves of 30 flops, so
-the 1.2 ns below a gate holds two to three levels. One gate over the whole
-G1 region needed five levels on run r10 and four on run r12c, and the other
-branches were padded to it. Each G1 copy is given a cluster small enough for
-its subtree to fit the 1.2 ns. A gate in series takes 0.34 to 0.48 ns of
-the same share, so it must replace a level rather than add one.
+Below the gate. One gate over the whole G1 region needed five levels of
+clkbuf_8 and clkbuf_16 at 0.3 to 0.5 ns each on run r10 and four on run
+r12c. A cluster of at most 500 flops fills at most eight leaves of 64
+flops, so below its clkinv_8 root the tree builder needs three levels. On
+run r16b the latest G1 copy takes 0.95 ns below the gate. Clusters of at
+most 256 flops would save a level but need 22 G1 copies, whose
+distribution came 0.15 to 0.2 ns later, so they gained nothing.
 
-Copies. With levels of 0.3 to 0.5 ns and leaves of up to 0.63 ns, the
-1.2 ns below a copy holds a root and one leaf level, about 16 leaves of 30
-flops (500 flops), or three levels only at the fast end of that range. A
-tap inverter of about 0.15 ns and a clkinv_16 at 0.10 ns plus 0.67 ns per
-pF leave about 0.37 pF for a distribution net within 0.5 ns, about 1,600 um
-of met3 with the copies' clock pins. Copies in both channels and over the
-band need about 3,100 um from the G1 tap (930 um north, 940 um south and
-1,200 um over the band), or about 0.72 ns on one driver, so each group of
-copies gets its own driver. Whether one copy count meets both shares is
-settled at the trunk stage.
-
-Channels. From a gate at the G2 tap (trunk at y = 972 um, south-west of the
-centre) to the port 0 registers of ``u_stage0`` near x = 130 um in the
-south channel, a subtree runs about 2,000 um through the 60 um gap between
-the staging macros. A root, two clkbuf_16 levels of about 1,000 um
-(0.49 ns each) and a leaf level take about 1.7 to 1.9 ns, and clkinv_16
-pairs in place of the clkbuf_16 about 1.3 ns, against 1.2 ns. The G3
-subtree to the history tables' port 0 in the north channel is alike. A copy
-in the channel needs about 1,300 um of distribution (367 um to the gap and
-940 um down), within one driver.
-
-Window timer. Below ``u_gate_a1``, ``u_gate_timer`` (0.44 ns) with a root
-and a leaf level for the timer's widest registers (0.3 to 0.5 ns and 0.4 to
-0.63 ns) takes 1.14 to 1.57 ns against 1.2 ns, and the gates that synthesis
-infers for its smaller groups would be a third gate in series. As a sibling
-of the twin at the tap, the timer gate takes the gate share and leaves the
-1.2 ns to its tree and the inferred gates.
+Window timer. Below ``u_gate_a1``, ``u_gate_timer`` (about 0.44 ns) with
+its tree and the gates that synthesis infers for its smaller groups made
+the latest branch of release 1.0 (4.814 ns mean at the tree stage). As a
+sibling of the twins at a tap of its own, its latest flop arrives at
+3.198 ns on run r16b, with one inferred gate still in series below it.
 
 Duty cycle. The rise and fall delays of a clock stage differ, and stages of
-unequal size and load (trunk inverters on 0.29 pF segments, tap inverters,
-the distribution driver, the gate and the root) do not cancel in pairs.
-From the pin to a flop the high and low phases are estimated to change by
-up to about 0.3 ns at ss and 0.15 ns at ff, against 6.0 ns each. The flops'
-minimum pulse widths are far below what is left. An SRAM's read data
-appears after the falling edge, so a shorter low phase comes straight off
-its half-cycle path. Minimum pulse width is therefore checked at every flop,
-gate and SRAM clock pin at ss and ff in both modes, and the half-cycle
-paths are timed from the propagated falling edge. The constraints take a
-50% duty cycle at the pin until the SoC clock controller states its
+unequal size and load do not cancel in pairs. From the pin to a flop the
+high and low phases are estimated to change by up to about 0.3 ns at ss
+and 0.15 ns at ff, against 6.0 ns each. The flops' minimum pulse widths
+are far below what is left. An SRAM's read data appears after the falling
+edge, so a shorter low phase comes straight off its half-cycle path, which
+static timing takes from the propagated falling edge. Sign-off's slack
+check covers pulse width at every corner in both modes. The constraints
+take a 50% duty cycle at the pin until the SoC clock controller states its
 tolerance.
 
 14.9 Skew allotment
@@ -1369,32 +1332,30 @@ tolerance.
 
 The domain's maximum minus minimum flop arrival, limited to 0.7 ns, is the
 binding skew figure, and the 0.5 ns within a region is a share of it. The
-tap padding brings every branch's midpoint to within 0.1 ns of the latest
-branch's midpoint. Padded from below only, two midpoints then differ by at
-most 0.1 ns. Where a padding step may carry a branch up to 0.1 ns past the
-latest one, they differ by at most 0.2 ns.
+tap padding brings every branch's midpoint to within one padding step of
+the latest branch's midpoint. Padded from below only, two midpoints then
+differ by at most 0.1 ns. Where a padding step may carry a branch up to
+0.1 ns past the latest one, they differ by at most 0.2 ns.
 
-A region whose flops spread over at most 0.5 ns has every flop within
+A branch whose flops spread over at most 0.5 ns has every flop within
 0.25 ns of its midpoint. The domain's earliest flop is then no more than
 0.25 ns before the lowest midpoint and its latest no more than 0.25 ns
 after the highest. The domain therefore spans at most 0.25 + 0.2 + 0.25 =
-0.7 ns, or 0.6 ns when the midpoints lie within 0.1 ns. The bound holds
-only if every branch, twins and gates in series included, spreads over at
-most 0.5 ns (section 11).
-
-The copies of one region share the distribution, so the tap padding cannot
-move one copy against another. With each copy spread over at most 0.4 ns
-and their midpoints within 0.1 ns, the region spans at most 0.2 + 0.1 +
-0.2 = 0.5 ns.
+0.7 ns, or 0.6 ns when the midpoints lie within 0.1 ns. Each gate copy is
+a branch of its own with its own padding, so copies of one region are
+balanced against each other as branches of different regions are. On run
+r16b the widest branch is ``u_gate_a1`` (0.307 ns at ss), whose flops
+straight below the twin are delayed to meet those behind its gates in
+series (section 11).
 
 Common path pessimism removal credits a clock path only up to the point
-where two branches part. G4 leaves the trunk about 0.35 ns from the pin, so
-a path between G4 and G1 has about 3.1 ns of unshared clock path on each
-side at ss. The 5% derate of sign-off costs it about 0.31 ns of setup at
-ss, and with about 1.5 ns each side at ff, 0.15 ns of hold. Paths between
-G1 copies part at the distribution net, with about 1.65 ns each side, and
-lose about 0.17 ns, which the queue's broadcast must carry. This cost falls
-on the paths, not on the 0.7 ns, whose arrivals carry no derate.
+where two branches part. G4's taps leave the trunk after its second
+inverter, about 0.8 ns from the pin at ss, so a path between G4 and G1 has
+about 2.3 ns of unshared clock path on each side. The 5% derate of the
+constraints costs it about 0.23 ns of setup at ss, and at ff, with about
+0.85 ns each side, about 0.09 ns of hold.
+This cost falls on the paths, not on the 0.7 ns, whose arrivals are taken
+midway between the early and the late edge.
 
 The mean gives no such bound. Take two regions with the same mean, each
 spread over 0.5 ns. In the first most flops arrive late and the mean lies
@@ -1415,12 +1376,12 @@ reach the gate's latch before the next rising edge at the gate, so it has
 for the register's clock-to-output delay, the enable net and the latch's
 setup.
 
-The one enable register of G1, G2 or G3 drives every copy of its gate, and
-its net fans out over the region and into the channels. Its setup at ss and
-its hold at ff are therefore checked at every copy, and the enable-slack
-section of the trunk report lists each copy. At the farthest G1 copy, about
-1,600 um away, the buffered net takes an estimated 1.5 ns at ss, which
-leaves about 8 ns. Hold is helped by the same offset, because the
-register's edge comes after the edge at which the copies' latches close, so
-the register must stay on the always-on branch below its twin and never be
-clocked from the tap or the distribution.
+The one enable register of each region drives every copy of its gate, and
+its net fans out over the region. Its setup at ss and its hold at ff are
+therefore checked at every copy, and the enable-slack section of the trunk
+report lists each copy. On run r16b the worst setup slack is 7.000 ns at
+ss and the worst hold slack 0.758 ns at ff. Hold is helped by the same
+offset, because the register's edge comes after the edge at which the
+copies' latches close, so the register must stay on the always-on branch
+below its twin and never be clocked from the tap or the distribution.
+
