@@ -125,8 +125,8 @@ trials t3 to t12, which all started from it.
 4 Result
 ========
 
-r16b is the layout of commit 3167a82's flow with the series balance of the
-next commit, built by ``make final`` at four threads. The trunk report of
+r16b is the layout of commit 21cb448, built by ``make final`` at four
+threads; every stage's inputs equal those of that commit. The trunk report of
 the final layout (``make trunk-report TRUNK_STAGE=eco``) passes at every
 corner in ``func``:
 
