@@ -314,8 +314,8 @@ The schedule model (cycle, windows, executed-cycle counter, alignment,
 sequence numbers and sweeps) is given in the Sugarberry-TSN interface
 description, section 3. It is built from two units.
 
-Window timer. ``tsn_window_timer`` sits on the always-on branch ``clk_a1``
-and works from the time snapshot. For each launch window it computes the
+Window timer. ``tsn_window_timer`` takes ``clk_core`` through its own gate
+at a tap beside the twins (section 10) and works from the time snapshot. For each launch window it computes the
 window's start ``T``, its offset range and the cycle start, and raises
 ``sweep_request`` once the snapshot plus ``LEAD_TIME`` plus 3,200 ns reaches
 ``T``, or when the previous sweep is acknowledged, whichever is later. The
@@ -865,11 +865,12 @@ and the four port gates are closed. Standard-cell power in that state, with
 all four clocks running and the shortest window, must be at most 15% of the
 power at full load. The ``clk_core`` trunk, its tap inverters and the G1
 distribution have no gate, so they run at idle as the always-on branches do
-and count in this limit. Earlier runs, all with the clkbuf_16 trunk,
-measured 13.75 mW at idle against 58.97 mW at full load (23.3%) on the
-final netlist of run r10, before the port gates were added, and 8.08 mW
-against 67.46 mW (12.0%) on the final layout of run r15f (tt, extracted
-wires).
+and count in this limit. The final layout of run r16b uses 8.80 mW at idle
+against 66.38 mW at full load (13.3%, ``make idle-power``, tt, extracted
+wires). Earlier runs, all with the clkbuf_16 trunk, measured 13.75 mW
+against 58.97 mW (23.3%) on the final netlist of run r10, before the port
+gates were added, and 8.08 mW against 67.46 mW (12.0%) on the final layout
+of run r15f.
 
 11 Clock distribution
 =====================
