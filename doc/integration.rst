@@ -17,12 +17,12 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r15f, the
-RTL with port clock gates, or from the hand-off views built from it (views
-of run r15f). Run r15f rebuilt the clock trees and the routing on the
-placement of run r14e, so the scan chains, marked run r14e, are that
-run's. Tables marked run r11 come from the layout before the port gates,
-whose outline, pins and power grid runs r14e and r15f keep unchanged.
+Every figure in these notes comes from the final layout of run r16b,
+release 1.1, or from the hand-off views that its release run r16c built
+from it (views of run r16c). Tables marked run r14e or run r11 come from
+earlier layouts whose outline, pins, power grid and scan chain lengths run
+r16b keeps unchanged (its scan shift simulation counts the same flops in
+each chain).
 
 2 Outline and pins
 ==================
@@ -106,9 +106,9 @@ edge. The strap ends are listed below.
 The static IR drop was judged with the block fed at exactly these 142 strap
 ends of each rail. Sign-off of run r11 read 0.26% on VGND and 0.27% on VPWR
 (4.70 and 4.84 mV worst) at 102 mW, at the typical corner with each SRAM
-taken at 3 mW, against a limit of 3% per rail. The release run of run r15f
-read 0.26% on both rails (4.60 mV on VGND, 4.74 mV on VPWR, at
-``u_stream0.u_macro``) at 98.6 mW. A ring that joins fewer
+taken at 3 mW, against a limit of 3% per rail. The sign-off of run r16b
+read 0.26% on VGND and 0.27% on VPWR (4.71 and 4.85 mV, at
+``u_stream0.u_macro``) at 97.9 mW. A ring that joins fewer
 strap ends gives a larger drop than this figure, so such a feed must be
 judged again.
 
@@ -140,17 +140,17 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of run r15f, mode ``func``).
+(views of the release run r16c of the layout of run r16b, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r15f
+.. table:: Insertion delay from the clock pin, views of run r16c
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
    ==============  ==========  ==========  ==========
-   ``clk_core``    4.774       2.605       1.713
-   ``clk_tx``      6.374       3.467       2.293
-   ``clk_rx0``     4.258       2.344       1.566
-   ``clk_rx1``     5.482       2.923       1.902
+   ``clk_core``    2.917       1.612       1.080
+   ``clk_tx``      5.589       3.065       2.044
+   ``clk_rx0``     4.281       2.341       1.554
+   ``clk_rx1``     4.874       2.600       1.695
    ==============  ==========  ==========  ==========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
@@ -158,21 +158,23 @@ The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
 clock pin, which adds about 0.07 ns at ss to these figures.
 
 The trunk report of ``clk_core`` gives its spread over the 10,216 flops of
-the domain. The figures below include that driver.
+the domain, with arrivals midway between the early and the late edge. The
+figures below include that driver.
 
-.. table:: clk_core tree, trunk report of run r15f
+.. table:: clk_core tree, trunk report of run r16b
 
    ======  ==========  ==========  ==========  ====================
    Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
    ======  ==========  ==========  ==========  ====================
-   ss      4.838       4.729       4.975       0.246
-   tt      2.636       2.542       2.743       0.201
-   ff      1.732       1.659       1.813       0.154
+   ss      3.091       2.851       3.224       0.373
+   tt      1.710       1.540       1.769       0.229
+   ff      1.146       1.024       1.196       0.172
    ======  ==========  ==========  ==========  ====================
 
-The target for ``clk_core`` insertion is at most 3.5 ns at ss. Run r15f
-misses it (design review R19), so the figures above are not final and the
-SoC tree must be balanced again to the views of the run that closes it.
+The target for ``clk_core`` insertion is at most 3.5 ns at ss, which run
+r16b meets. The SoC tree must be balanced to the views of the release that
+it integrates; the views of release 1.0 (run r15f) gave 4.774 ns at ss for
+``clk_core``.
 
 5 Resets
 ========
@@ -373,9 +375,9 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r15f are listed below.
+fault. The results on the views of run r16c are listed below.
 
-.. table:: Read-back of the views of run r15f
+.. table:: Read-back of the views of run r16c
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
@@ -386,7 +388,7 @@ fault. The results on the views of run r15f are listed below.
    GDS             top cell, outline, met1 to met5, pin labels and       PASS: 296 pins labelled, 6 + 2 SRAMs
                    the SRAM cells against the kit's layouts              with the kit's layouts
    Timing model    port slacks of the model in the empty top against     PASS at ss, tt and ff: 568 slacks each
-                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0083 ns (ss)
+                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0061 ns (ss)
    SDC             every object that each file names, looked up in       PASS: 304 objects in each of ``func``
                    the final netlist                                     and ``shift``, none unmatched
    ==============  ====================================================  ==========================================
@@ -394,7 +396,7 @@ fault. The results on the views of run r15f are listed below.
 The timing model is compared at input setup and hold and at output setup
 and hold of every data and scan port, with port delays taken from the clock
 edge at the pin. The tolerance is 0.010 ns. The worst differences were
-0.0083 ns at ss, 0.0052 ns at tt and 0.0047 ns at ff.
+0.0061 ns at ss, 0.0029 ns at tt and 0.0030 ns at ff.
 The four reset pins are not compared, because their bound is a maximum
 delay without clock latency, while the model gives them recovery arcs that
 count the latency inside the block.

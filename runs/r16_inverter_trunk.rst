@@ -180,6 +180,52 @@ Every G1 copy's enable has 7.00 to 8.42 ns of setup slack at ss and 2.67
 to 3.72 ns of hold slack (same report at ss); no sink is reached through an
 odd number of inverters; the worst clock-path slew is 0.552 ns.
 
+4.1 Sign-off
+------------
+
+The whole sign-off of the final layout, with ``--record`` in the working
+build (``signoff run signoff/sugarberry_tsn.toml --record``, 43 minutes),
+gave SIGNOFF PASS with 29 checks passed and renewed ``runs/signoff.csv``
+(commit 8278e6f). Among its items:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+         clocks: 17827 of 17827 registers' clocks and edges proved equal to the synthesised netlist
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       28 of 28 items passed
+         port_skew/func/ss_100C_1v60/clk_core: 0.14805 ns (at most 0.5), 0 of 266 port registers over
+   PASS  slack        48 of 48 items passed
+         setup/func/ss_100C_1v60: 1.0874 ns    hold/func/ff_n40C_1v95: 0.13484 ns
+         pulse_width/func/ss_100C_1v60: 4.4432 ns
+   PASS  ir           drop/VPWR: 0.26933 % (at most 3)
+   PASS  mutants      28 of 30 caught; 20 of 20 in control logic
+   SIGNOFF PASS sugarberry_tsn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The equivalence and gate-level checks took the gate copies and the
+inverter trunk as they are; no item needed a row of the pending list.
+
+4.2 Release run r16c
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+d477f00, with the locked limits beside it, took 70 minutes with the layout.
+Its final DEF equals that of r16b (sha256 9af6184e3395bedf...). The
+sign-off gave ``SIGNOFF PASS sugarberry_tsn: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` with ``record`` passing against the
+renewed ``runs/signoff.csv``, and the project's scripts all passed:
+
+.. code-block:: text
+
+   Trunk func ss_100C_1v60: pass          (and tt, ff, and the three in shift)
+   Scan shift PASS: all 8 chains, 17815 flops
+   Gated share PASS: 9433 of 10216 clk_core flops behind a regional gate (92.3%, limit 90%)
+   Idle power PASS: idle 8.800 mW is 13.3% of workload 66.380 mW (limit 15%), parasitics extracted
+   Utilisation PASS
+   Timing model PASS ss_100C_1v60: 568 port slacks within 0.010 ns, worst difference 0.0061 ns
+   rc=0 seconds=4206
+
 5 Not done and unchecked
 ========================
 

@@ -49,4 +49,5 @@ worst over the modes and corners that the run timed.
    r15g  2026-12-25  b4d6294, as r15f         release run, SIGNOFF PASS    +0.518    0         0.132      5,046     0    2,478,387   ``r15_port_leaves.rst``
    r16a  2026-12-25  3167a82, inverter trunk  detailed route, extracted    --        --        --         --        --   2,478,771   ``r16_inverter_trunk.rst``
    r16b  2026-12-25  21cb448, A1 balanced     final, extracted             +0.902    0         0.139      1,636     0    2,478,771   ``r16_inverter_trunk.rst``
+   r16c  2026-12-25  d477f00, as r16b         release run, SIGNOFF PASS    +1.087    0         0.135      1,636     0    2,478,771   ``r16_inverter_trunk.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================
