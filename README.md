@@ -148,7 +148,7 @@ stitching, checks the placed design against the floorplan and scan targets
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift, four-state, gated-share and utilisation checks, each also on a
 bad case that it must fail. It ends with a line `N passed, N failed`. A
-clean run took 12 minutes here (15 passed, commit fd8f633).
+clean run took 14 minutes here (15 passed, commit b272e2b).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 13 minutes at four threads), writes the feed points of the power
