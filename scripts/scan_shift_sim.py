@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+import scan_netlist
+
 CHAINS = 8
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
 CELL_MODELS = os.path.join(KIT, "sky130_fd_sc_hd", "verilog")
@@ -48,11 +50,42 @@ def quiet_sram_models(folder):
     return paths
 
 
+# Every regional gate cell, the layout's copies included, gets 0 on its
+# enable in a copy of the netlist. The pins are tied in the text rather than
+# forced from a testbench, so that the value holds from time zero in any
+# simulator and the copy shows what was simulated.
+def close_gates(path, folder, regions):
+    try:
+        netlist = scan_netlist.Netlist(path)
+        gates = netlist.regional_gates()
+    except (OSError, scan_netlist.NetlistError) as error:
+        sys.exit(f"Scan shift FAIL: {error}")
+    if not gates:
+        sys.exit(f"Scan shift FAIL: no regional clock gate in {path}")
+    for register, cells in sorted(gates.items()):
+        print(f"Scan shift: {len(cells)} gate cells on enable register {scan_netlist.display(register)}")
+    if regions is not None and len(gates) != regions:
+        sys.exit(f"Scan shift FAIL: the regional gates hang on {len(gates)} enable registers, not {regions}")
+
+    ties = {(cell, "GATE"): "1'b0" for cells in gates.values() for cell in cells}
+    try:
+        text = netlist.tied(ties)
+    except scan_netlist.NetlistError as error:
+        sys.exit(f"Scan shift FAIL: {error}")
+    closed = os.path.join(folder, "gates_closed.v")
+    with open(closed, "w") as copy:
+        copy.write(text)
+    print(f"Scan shift: {len(ties)} regional gate cells with their enable tied to 0")
+    return closed, len(ties)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True, help="log of the stitching stage")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--gates-closed", action="store_true", help="enable of every regional gate cell at 0")
+    parser.add_argument("--regions", type=int, help="enable registers of the regional gates")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="simulator command, after --")
     options = parser.parse_args()
     simulator = [word for word in options.simulator if word != "--"]
@@ -61,6 +94,10 @@ def main():
 
     lengths = chain_lengths(options.report)
     os.makedirs(options.out, exist_ok=True)
+    netlist = options.netlist
+    closed = 0
+    if options.gates_closed:
+        netlist, closed = close_gates(options.netlist, options.out, options.regions)
 
     # Sources
     # The flops get a clock-to-output of 1 ns. At zero delay a flop behind a
@@ -72,7 +109,7 @@ def main():
         os.path.join(CELL_MODELS, "primitives.v"),
         os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v"),
         *quiet_sram_models(options.out),
-        os.path.abspath(options.netlist),
+        os.path.abspath(netlist),
         os.path.abspath(TESTBENCH),
         "--top-module tb_scan_shift",
     ]
@@ -98,7 +135,8 @@ def main():
     if status != 0 or len(passed) != CHAINS:
         print(f"Scan shift FAIL: {len(passed)} of {CHAINS} chains passed, simulator exit {status}, log {log_path}")
         return 1
-    print(f"Scan shift PASS: all {CHAINS} chains, {sum(lengths.values())} flops")
+    closed_note = f", {closed} regional gate cells closed" if closed else ""
+    print(f"Scan shift PASS: all {CHAINS} chains, {sum(lengths.values())} flops{closed_note}")
     return 0
 
 
