@@ -36,6 +36,43 @@ scan-shift-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 	grep "^Scan shift FAIL chain $$chain:" $(OWN_BUILD)/scan_bad/check.log || { echo "Missed: chain $$chain"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Scan shift with the regional gates closed
+# ----------------------------------------------------------------------------
+
+# The four regional gates of clk_core, however many cells the layout made of
+# each
+REGIONS             := 4
+GATE_BAD_CASE       := tests/cases/scan_gate_bad
+SCAN_GATES_CLOSED   = python3 scripts/scan_shift_sim.py --gates-closed --regions $(REGIONS) --report $(SCAN_REPORT)
+
+.PHONY: scan-shift-gates-closed scan-shift-gates-closed-bad-case
+
+# Every regional gate cell has its enable tied to 0, so that its flops shift
+# only through the test enable
+scan-shift-gates-closed: $(BUILD)/scan_stitch/scan_stitch.odb
+	@$(SCAN_GATES_CLOSED) --netlist $(SCAN_NETLIST) --out $(OWN_BUILD)/scan_gates_closed -- $(GATE_SIMULATION)
+
+# With one gate cell's test enable also low, exactly the chains through its
+# flops must fail
+scan-shift-gates-closed-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	@mkdir -p $(OWN_BUILD)/scan_gate_bad
+	@python3 $(GATE_BAD_CASE)/tie_test_enable.py $(SCAN_NETLIST) $(SCAN_REPORT) $(OWN_BUILD)/scan_gate_bad/broken.v \
+	    | tee $(OWN_BUILD)/scan_gate_bad/broken.txt
+	@if $(SCAN_GATES_CLOSED) --netlist $(OWN_BUILD)/scan_gate_bad/broken.v --out $(OWN_BUILD)/scan_gate_bad/run \
+	    -- $(GATE_SIMULATION) > $(OWN_BUILD)/scan_gate_bad/check.log 2>&1; then \
+	    echo "The scan shift check passed a gate cell with its test enable low"; exit 1; \
+	fi
+	@chains=$$(sed -n 's/^Chain \([0-9]*\) on .*/\1/p' $(SCAN_REPORT)); \
+	behind=" $$(sed -n 's/^Chains behind it: //p' $(OWN_BUILD)/scan_gate_bad/broken.txt) "; \
+	if [ -z "$$chains" ] || [ -z "$${behind// /}" ]; then echo "No chains to judge"; exit 1; fi; \
+	for chain in $$chains; do \
+	    verdict=PASS; \
+	    if [[ "$$behind" == *" $$chain "* ]]; then verdict=FAIL; fi; \
+	    grep "^Scan shift $$verdict chain $$chain:" $(OWN_BUILD)/scan_gate_bad/check.log || \
+	        { echo "Missed: chain $$chain should be $$verdict"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------------
 
