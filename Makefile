@@ -203,11 +203,17 @@ feed-points: final
 # Each step runs even when an earlier one failed, and the target fails
 # if any did. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
+
+# Chains of the final netlist, with the lengths that their stitching logged
+FINAL_SCAN    := SCAN_NETLIST=$(BUILD)/final/final.v SCAN_REPORT=$(BUILD)/scan_stitch/scan_stitch.log
+
 signoff: final feed-points
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) trunk-report || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/final.v || status=1; \
+	$(MAKE) scan-shift $(FINAL_SCAN) || status=1; \
+	$(MAKE) scan-shift-gates-closed $(FINAL_SCAN) || status=1; \
+	$(MAKE) scan-shift-gates-closed-bad-case $(FINAL_SCAN) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
 	$(MAKE) idle-power POWER_STAGE=final POWER_SPEF=$(BUILD)/$(FINAL_FROM)/tt_025C_1v80.spef || status=1; \
