@@ -522,9 +522,13 @@ change, showed in the trunk report of its final layout at ss unless stated.
      - The shift case analysis is set on the ``test_mode`` port only, and
        the trunk stage connects each copy's test enable and enable to the
        original cell's own nets.
-     - Partly. The scan shift simulation runs with the enables at their
-       reset value, so it would not catch a copy with a wrong test enable;
-       no test holds the enables at 0 through shift.
+     - r16b: the scan shift simulation with the enable of every regional
+       gate cell tied to 0 passes all eight chains on the final netlist (24
+       cells). Its bad case ties the test enable of ``u_gate_g1`` copy 11
+       low, and exactly chain 4, the one chain through its 420 flops,
+       fails. The simulation with free enables fails that copy only because
+       the enable registers are chain flops and shift in a 0. With the
+       copy's enable held at 1 it passed all eight chains.
    * - R38
      - The budget adds up (0.85 + 0.5 + 0.45 + 1.2 + 0.5 = 3.5 ns), but at
        G4 the trunk to the tap takes less than its share, so the tap

@@ -738,7 +738,11 @@ any of its wake inputs is high. The one enable register of each
 ``tsn_gate_ctrl`` drives every copy of its gate, and every copy takes
 ``test_mode`` as its test enable, so in ``shift`` every copy is held open.
 The shift constraints set ``test_mode`` by case analysis on its port and
-name no gate pin, so that no copy is left out.
+name no gate pin, so that no copy is left out. The scan shift simulation is
+also run with the enable of every regional gate cell tied to 0, so that
+each copy must pass the clock through its test enable. The cells are found
+in the netlist as the clock gates whose enable comes from a register and
+whose clock comes from the pin with no gate between.
 
 Wake. The wake inputs are ``s_axis_tx_tvalid``, the non-empty flags of the
 crossing FIFOs (synchronised on the always-on branches), ``sweep_request``,

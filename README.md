@@ -90,7 +90,8 @@ chains, detailed placement, the clock trunk and trees, routing and GDS,
 with timing met in both modes at every corner; the clk_core insertion
 within 3.5 ns at ss (3.224 ns), with skew within its limits; equivalence
 of the stitched and of the final netlist; coverage; the scan shift
-simulation on the final netlist, the four-state simulation, the gated
+simulation on the final netlist, also with every regional gate cell's
+enable tied to 0 (design review R37), the four-state simulation, the gated
 share and the utilisation of the outline; idle power within 15% of full
 load on the final layout (13.3%); the electrical limits and the port skew
 in sign-off; the hand-off views with their read-back; and the landing
@@ -117,9 +118,6 @@ Open items, not in this release's scope:
   hold-buffer-ends`).
 - The clk_core trunk takes 1.43 ns to the G1 taps, over its 0.85 ns share
   of the budget; the stages below make it up (run r16's record, section 4).
-- Design review R37: the scan shift simulation runs with the gate enables
-  at their reset value, so it would not catch a gate copy with a wrong test
-  enable.
 
 Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
@@ -146,15 +144,18 @@ design, bench, coverage and mutants), runs the flow through global placement and
 stitching, checks the placed design against the floorplan and scan targets
 (and shows that check failing on a bad case), proves the stitched netlist
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
-scan shift, four-state, gated-share and utilisation checks, each also on a
-bad case that it must fail. It ends with a line `N passed, N failed`. A
-clean run took 14 minutes here (15 passed, commit b272e2b).
+scan shift (also with the regional gates closed), four-state, gated-share
+and utilisation checks, each also on a bad case that it must fail. It ends
+with a line `N passed, N failed`. A clean run took 14 minutes here (15
+passed, commit b272e2b). The two steps of the scan shift with the regional
+gates closed were added later and took 5 and 7 seconds here.
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 13 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
 own checks on the final layout: the trunk report at every corner and mode,
-the scan shift simulation of the final netlist, the four-state simulation,
+the scan shift simulation of the final netlist, also with the regional
+gates closed and on that run's bad case, the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
