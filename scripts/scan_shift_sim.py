@@ -63,7 +63,8 @@ def close_gates(path, folder, regions):
     if not gates:
         sys.exit(f"Scan shift FAIL: no regional clock gate in {path}")
     for register, cells in sorted(gates.items()):
-        print(f"Scan shift: {len(cells)} gate cells on enable register {scan_netlist.display(register)}")
+        print(f"Scan shift: enable register {scan_netlist.display(register)} drives gate cells "
+              + " ".join(scan_netlist.display(cell) for cell in cells))
     if regions is not None and len(gates) != regions:
         sys.exit(f"Scan shift FAIL: the regional gates hang on {len(gates)} enable registers, not {regions}")
 
