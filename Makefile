@@ -22,7 +22,7 @@ PLACED_DEF   ?= $(BUILD)/scan_stitch/scan_stitch.def
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
-        check-floorplan-bad-case picture queue-depth unit-size signoff-function bench model docs feed-points signoff ci FORCE
+        check-floorplan-bad-case picture queue-depth unit-size unit-nets signoff-function bench model docs feed-points signoff ci FORCE
 
 all: place
 
@@ -75,6 +75,10 @@ queue-depth: $(BUILD)/views/views.done
 unit-size: $(BUILD)/synth/synth.v
 	python3 scripts/unit_size.py --queue-depth $(QUEUE_DEPTH) $(BUILD)/synth/synth.v \
 	    $(BUILD)/synth/results.txt $(BUILD)/synth/cells.txt doc/unit_size.rst
+
+# Nets between units, SRAM ports and pins, for the floorplan's regions
+unit-nets: $(BUILD)/synth/synth.v
+	python3 scripts/unit_nets.py $(BUILD)/synth/synth.v --top 60
 
 # ----------------------------------------------------------------------------
 # Layout stages
