@@ -15,7 +15,7 @@ FINAL_FROM     ?= eco
 # Clock trunk and trees
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(BUILD)/clock_trunk/inputs.sha256,flow/clock_trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/detail_place/detail_place.odb,))
+$(eval $(call stamp,$(BUILD)/clock_trunk/inputs.sha256,flow/clock_trunk.tcl flow/port_spines.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/detail_place/detail_place.odb,))
 $(BUILD)/clock_trunk/clock_trunk.odb: $(BUILD)/clock_trunk/inputs.sha256
 	$(call stage,clock_trunk,flow/clock_trunk.tcl)
 
@@ -140,3 +140,14 @@ hold-buffer-ends: $(BUILD)/$(HOLD_STAGE)/$(HOLD_STAGE).odb
 	@HOLD_STAGE=$(HOLD_STAGE) $(STAGE_ENV) $(ROUTER) scripts/hold_buffer_ends.tcl \
 	    > $(BUILD)/$(HOLD_STAGE)/hold_buffer_ends.log 2>&1 || { tail -n 20 $(BUILD)/$(HOLD_STAGE)/hold_buffer_ends.log; exit 1; }
 	@grep "^Hold buffers" $(BUILD)/$(HOLD_STAGE)/hold_buffer_ends.log
+
+# ----------------------------------------------------------------------------
+# Clock cells, leaf nets and loads of each clock
+# ----------------------------------------------------------------------------
+
+CLOCK_STAGE ?= $(FINAL_FROM)
+.PHONY: clock-network
+clock-network: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb
+	@$(STAGE_ENV) STAGE=$(CLOCK_STAGE) $(ROUTER) scripts/clock_network.tcl > $(BUILD)/$(CLOCK_STAGE)/clock_network.log 2>&1 || \
+	    { tail -n 30 $(BUILD)/$(CLOCK_STAGE)/clock_network.log; exit 1; }
+	@grep -h "^Clock\|^  \|^All" $(BUILD)/$(CLOCK_STAGE)/clock_network.log

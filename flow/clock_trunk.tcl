@@ -217,8 +217,16 @@ foreach {region count} $gate_copies {
             }
         }
         dict lappend cells $column $cell
-        place_cell $cell [centroid $cluster]
-        puts [format "Gate copy %s: %d sinks, at (%.1f, %.1f)" [$cell getName] [llength $cluster] {*}[centroid $cluster]]
+        # A copy for an SRAM row sits in the band at the row's edge, since
+        # the centroid of the clock pins can fall in a macro channel
+        set point [centroid $cluster]
+        if {$column eq "north"} {
+            lset point 1 [expr {$band_y1 - 10.0}]
+        } elseif {$column eq "south"} {
+            lset point 1 [expr {$band_y0 + 10.0}]
+        }
+        place_cell $cell $point
+        puts [format "Gate copy %s: %d sinks, at (%.1f, %.1f)" [$cell getName] [llength $cluster] {*}$point]
         incr index
     }
     dict set copy_cells $gate $cells
@@ -390,6 +398,55 @@ foreach iterm [$clock_port getITerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Inferred gates
+# ----------------------------------------------------------------------------
+
+# Every other clock gate sits at the middle of its own loads, where its
+# tree starts. The placer had left some of them hundreds of um from their
+# flops, beside the logic of their enables.
+set placed_gates [dict create]
+foreach cell $series_gates {
+    dict set placed_gates [$cell getName] 1
+}
+foreach {region gate twin side} $gate_pairs {
+    foreach unit [region_units $region $gate $twin] {
+        foreach cell [gate_cells $unit] {
+            dict set placed_gates [$cell getName] 1
+        }
+    }
+}
+foreach {clock units} $port_gate_groups {
+    foreach unit $units {
+        dict set placed_gates [[gate_inst $unit] getName] 1
+    }
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $placed_gates [$inst getName]]} {
+        continue
+    }
+    set points {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y]
+        }
+    }
+    if {[llength $points] > 0} {
+        place_cell $inst [centroid $points]
+        incr moved_gates
+    }
+}
+puts "Clock gates moved to the middle of their loads: $moved_gates"
+
+# ----------------------------------------------------------------------------
+# Port clock spines
+# ----------------------------------------------------------------------------
+
+source flow/port_spines.tcl
+
+# ----------------------------------------------------------------------------
 # Legal places and wiring rule
 # ----------------------------------------------------------------------------
 
@@ -414,6 +471,10 @@ foreach {region gate twin side} $gate_pairs {
 }
 foreach cell $series_gates {
     $cell setPlacementStatus FIRM
+}
+foreach cell $spine_cells {
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
 }
 
 set doubled {}

@@ -44,7 +44,7 @@ set core_nets [lmap net [concat $regional_nets $gated_nets] {
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
         set name [get_name $port]
-        if {$name ne "clk_core"} {
+        if {$name ne "clk_core" && ![dict exists $port_gate_groups $name]} {
             lappend port_nets [[[$block findBTerm $name] getNet] getName]
         }
     }
@@ -57,6 +57,11 @@ foreach net $core_nets {
     set driver [[[$block findNet $net] getFirstOutput] getInst]
     if {$net ni $regional_nets && [[$driver getMaster] getName] ne $series_gate_cell} {
         replace_cell [$driver getName] $series_gate_cell
+        # A gate held beside its twin by the trunk stage grows here, so it
+        # is legalised again with the rest
+        if {[$driver getPlacementStatus] eq "FIRM"} {
+            $driver setPlacementStatus PLACED
+        }
     }
 }
 
@@ -96,6 +101,36 @@ proc gate_children {net_name} {
     return $children
 }
 
+# An inferred gate with no more loads than a leaf, close together, drives
+# them itself: a tree would add a leaf cell and its delay for nothing
+proc gate_drives_directly {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getInst] findITerm GCLK] ne "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+        incr loads
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    expr {$loads <= $::direct_gate_loads && $span <= $::direct_gate_span}
+}
+
+set direct_nets {}
+# Clock cells only in the trees
+# The tree builder still chose buf_16 and buf_12 for long clock wires
+# while the data buffers were allowed.
+set data_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__inv_*}]
+set_dont_use $data_buffers
+
 set built {}
 set waiting $gated_nets
 while {[llength $waiting] > 0} {
@@ -115,26 +150,43 @@ while {[llength $waiting] > 0} {
         error "clock gates nested in a loop: $waiting"
     }
     puts "Inferred and unit gates, level of [llength $level] nets"
-    set core_level [lmap net $level { expr {$net in $core_nets ? $net : [continue]} }]
-    set port_level [lmap net $level { expr {$net in $core_nets ? [continue] : $net} }]
+    set direct [lmap net $level { expr {[gate_drives_directly $net] ? $net : [continue]} }]
+    set core_level [lmap net $level { expr {$net in $core_nets && $net ni $direct ? $net : [continue]} }]
+    set port_level [lmap net $level { expr {$net in $core_nets || $net in $direct ? [continue] : $net} }]
+    puts "  [llength $direct] gates drive their loads without a tree"
+    foreach net $direct {
+        set driver [[[$block findNet $net] getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ne $series_gate_cell} {
+            replace_cell [$driver getName] $series_gate_cell
+        }
+    }
+    lappend direct_nets {*}$direct
     if {[llength $core_level] > 0} {
-        clock_tree_synthesis -clk_nets $core_level -max_skew $tree_skew
+        clock_tree_synthesis -clk_nets $core_level -max_skew $tree_skew -buf_list $port_tree_cells \
+            -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size
     }
     if {[llength $port_level] > 0} {
-        clock_tree_synthesis -clk_nets $port_level -max_skew $tree_skew -no_inverters
+        clock_tree_synthesis -clk_nets $port_level -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells \
+            -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size -max_slew $port_tree_slew
     }
     set built [concat $built $level]
     set waiting [lmap net $waiting { expr {$net in $level ? [continue] : $net} }]
 }
 clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew \
-    -buf_list $regional_tree_buffers -root_buf $regional_tree_root -max_slew $regional_tree_slew
+    -buf_list $regional_tree_buffers -root_buf $regional_tree_root -max_slew $regional_tree_slew \
+    -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size
 foreach pin $series_pins {
     lassign $pin name net
     [[$block findInst $name] findITerm CLK] connect [$block findNet $net]
 }
-clock_tree_synthesis -clk_nets $port_gate_nets -max_skew $tree_skew -no_inverters
-clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters
+clock_tree_synthesis -clk_nets $port_gate_nets -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells \
+    -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size -max_slew $port_tree_slew
+if {[llength $port_nets] > 0} {
+    clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells
+}
 report_cts
+unset_dont_use $data_buffers
+set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
 # Tap balance
@@ -639,6 +691,39 @@ foreach clock $port_clocks {
 }
 puts "Delay cells on port leaves: $port_leaf_count"
 report_port_registers
+
+# Clock cells stay as built
+# Timing repair otherwise resized the tree builder's clkbuf_16 cells into
+# buf_16, which draw more power on every edge.
+set clock_cells 0
+set nets [lmap clock {clk_core clk_tx clk_rx0 clk_rx1} { [$block findBTerm $clock] getNet }]
+set seen [dict create]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+        if {[$iterm isOutputSignal] || (!$gate && [[$inst getMaster] isSequential]) || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach term {X Y GCLK} {
+            set output [$inst findITerm $term]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                if {$term ne "GCLK" && ![$inst isDoNotTouch]} {
+                    $inst setDoNotTouch 1
+                    incr clock_cells
+                }
+            }
+        }
+    }
+}
+puts "Clock cells kept from repair: $clock_cells"
 
 detailed_placement
 estimate_parasitics -placement

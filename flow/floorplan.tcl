@@ -159,6 +159,17 @@ foreach {name units x_from x_to y_from y_to} $clock_regions {
     puts "Region $name: [llength $cells] cells of $units"
 }
 
+foreach {name units x0 y0 x1 y1} $port_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType SUGGESTED
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set cells [unit_cells $units]
+    foreach inst $cells {
+        $region addInst $inst
+    }
+    puts "Region $name: [llength $cells] cells of $units"
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -151,14 +151,23 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Second pass without the fences
+# Second pass without the clock-region fences
 # The other cells may then use the room left inside the boxes, which
 # clears the crowding between the west region and the middle ones. The
-# legaliser would also treat a region as a fence, so none is kept.
+# port-clock regions stay, because without them the placer drew the
+# receive ports and the snapshot hundreds of um towards their FIFOs and
+# the transmit units. The legaliser would also treat a region as a fence,
+# so none is kept after placement.
+set clock_region_names [lmap {name units x_from x_to y_from y_to} $clock_regions { set name }]
+foreach region [$block getRegions] {
+    if {[$region getName] in $clock_region_names} {
+        odb::dbRegion_destroy $region
+    }
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
-global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 foreach net $sync_nets {
     $net setDoNotTouch 0

@@ -104,12 +104,36 @@ set north_orient    MX
 set north_extra_gap {u_stream0 100.0}
 
 # Clock regions, each a share of the logic band's width and height
+# The south part of the band, up to 0.294 of its height, holds the clk_tx
+# units over the read ports of the south row.
 # {name units x_from x_to y_from y_to}
 set clock_regions {
-    g4 {u_config}                                   0.00 0.18 0.00 1.00
-    g3 {u_seq_recovery u_rx_egress}                 0.18 0.50 0.50 1.00
-    g2 {u_tx_ingress}                               0.18 0.50 0.00 0.50
-    g1 {u_walker u_launch_queue u_dispatch}         0.50 0.86 0.00 1.00
+    g4 {u_config}                                          0.00 0.14 0.294 1.00
+    g3 {u_seq_recovery u_rx_egress}                        0.14 0.46 0.55  1.00
+    g2 {u_tx_ingress}                                      0.14 0.48 0.294 0.55
+    g1 {u_walker u_launch_queue u_dispatch u_window_timer} 0.50 0.96 0.294 1.00
+}
+
+# Port-clock regions in um, placed by the nets of each unit
+# The transmit ports and gate control executors sit over the read ports
+# that they use every clk_tx cycle, with the time counter between them.
+# The snapshot sits between G2 and G1 beside the A1 tap, whose branch
+# clocks its core-side registers. Each receive port sits east of G3 beside
+# the write side of its FIFO, whose storage lies with the recovery unit
+# (317 nets against 20 to the capture stage), and each capture stage at
+# its pins. These regions stay through the second placement pass.
+# {name units x0 y0 x1 y1}
+set port_regions {
+    tx0   {u_tx_port0}        260.0  477.0  930.0  770.0
+    tx1   {u_tx_port1}        930.0  477.0 1560.0  770.0
+    ptp   {u_ptp_clock}      1560.0  477.0 1760.0  770.0
+    gclp0 {u_gcl_port0}      1760.0  477.0 2200.0  770.0
+    gclp1 {u_gcl_port1}      2200.0  477.0 2640.0  770.0
+    snap  {u_time_sync}      1380.0  780.0 1448.0 1000.0
+    rx0   {u_rx_port0}       1336.0 1255.0 1448.0 1473.0
+    rx1   {u_rx_port1}       1336.0 1030.0 1448.0 1250.0
+    cap0  {u_rx_capture0}    2790.0 1200.0 2896.0 1400.0
+    cap1  {u_rx_capture1}    2790.0  560.0 2896.0  760.0
 }
 
 # Pins, by edge
@@ -259,6 +283,18 @@ set port_gate_groups {
     clk_rx1 {u_gate_rx1_on u_gate_rx1}
 }
 
+# Port clock spines
+# Each port clock runs from its pin on a row of clkinv_16 inverters through
+# the middle of its loads. Each port gate is copied so that no copy's loads
+# span more than the copy span in x, and each copy hangs on the spine
+# through tap inverters of its own at the median x of its loads.
+set spine_inverter     sky130_fd_sc_hd__clkinv_16
+set spine_tap_inverter sky130_fd_sc_hd__clkinv_4
+set spine_spacing      700.0
+set spine_inset        20.0
+set port_copy_span     400.0
+set port_copy_flops    300
+
 # Region boxes, shrunk in placement to their cells' area at this density,
 # with room for the area that repair adds
 set region_density 0.45
@@ -275,6 +311,23 @@ set regional_tree_buffers {
     sky130_fd_sc_hd__clkinv_16
 }
 set regional_tree_root   sky130_fd_sc_hd__clkinv_8
+
+# Clock cells of the other trees, and the leaves of every tree
+# A leaf of clkbuf_8 drives 16 to 32 sinks within the slew aim at ss, so
+# the x16 cells stay in the upper levels where wire crosses a region. The
+# trees below the port gates and the inferred gates take buffers only: with
+# inverters the tree of the snapshot registers took a level more.
+set port_tree_cells {
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
+}
+set port_tree_slew     0.25
+set leaf_cell          sky130_fd_sc_hd__clkbuf_8
+set leaf_cluster_size  24
+
+# Inferred gates that drive their flops without a tree of their own
+set direct_gate_loads  16
+set direct_gate_span   150.0
 set series_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set regional_tree_slew   0.2
 set insertion_limit      3.5
