@@ -19,7 +19,7 @@ $(eval $(call stamp,$(BUILD)/clock_trunk/inputs.sha256,flow/clock_trunk.tcl $(FL
 $(BUILD)/clock_trunk/clock_trunk.odb: $(BUILD)/clock_trunk/inputs.sha256
 	$(call stage,clock_trunk,flow/clock_trunk.tcl)
 
-$(eval $(call stamp,$(BUILD)/cts/inputs.sha256,flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/clock_trunk/clock_trunk.odb,))
+$(eval $(call stamp,$(BUILD)/cts/inputs.sha256,flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/clock_trunk/clock_trunk.odb,))
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	$(call stage,cts,flow/cts.tcl)
 

@@ -640,6 +640,9 @@ foreach clock $port_clocks {
 puts "Delay cells on port leaves: $port_leaf_count"
 report_port_registers
 
+# Scan chains again, now that the clock arrivals are known
+source flow/scan_restitch.tcl
+
 detailed_placement
 estimate_parasitics -placement
 repair_limits
@@ -662,3 +665,4 @@ report_clock_skew
 report_clock_latency
 
 write_stage cts
+write_verilog $build_dir/cts/cts.v
