@@ -201,13 +201,15 @@ feed-points: final
 # their read-back. Idle power reads the typical extraction of the routed
 # wires.
 # Each step runs even when an earlier one failed, and the target fails
-# if any did. SIGNOFF_FLAGS=--release applies the release bars.
+# if any did. SIGNOFF_FLAGS=--release applies the release bars. The shift
+# simulation takes the chain lengths from the tree stage, which stitches
+# the chains again.
 SIGNOFF_FLAGS ?=
 signoff: final feed-points
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) trunk-report || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/final.v || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/final.v SCAN_REPORT=$(BUILD)/cts/cts.log || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
 	$(MAKE) idle-power POWER_STAGE=final POWER_SPEF=$(BUILD)/$(FINAL_FROM)/tt_025C_1v80.spef || status=1; \

@@ -30,7 +30,13 @@ sdc  = ["constraints/shift.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and again after the clock trees"
+
+# Lock-up latches of the scan chains, where a link passes to a later clock branch
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lock-up latches, transparent while the launching flop's clock is low, on the scan data path alone"
 
 # ----------------------------------------------------------------------------
 # Macro pins
