@@ -307,6 +307,20 @@ are the only flops outside them. No chain crosses a clock or ends on the
 first stage of a synchroniser. The chains are stitched by location after the
 first global placement, and ``scan_en`` gets a buffer tree.
 
+Once the clock trees are built and balanced, the tree stage stitches every
+chain again from the clock arrivals at ff in shift mode, before its timing
+repair. Each chain keeps its clock, and the chains of a clock keep lengths
+within one flop of each other. Each next flop is the nearest one whose clock
+arrives no more than 0.03 ns before the latest arrival still unstitched, so
+a chain runs from the late clock branches to the early ones and a link can
+end on a later clock by 0.03 ns at most. The first flop of each chain is the
+one nearest its scan input and the last the one nearest its scan output. A
+link whose capturing clock arrives later than the launching one by the shift
+hold margin or more (0.084 ns, section 14.11) passes a lock-up latch
+(sky130_fd_sc_hd__dlxtn_1), which is clocked from the launching flop's clock
+net and placed beside it. A latch holds the data through the high phase of
+the clock and adds no flop to the chain's length.
+
 3 Schedule
 ==========
 
@@ -1386,3 +1400,29 @@ offset, because the register's edge comes after the edge at which the
 copies' latches close, so the register must stay on the always-on branch
 below its twin and never be clocked from the tap or the distribution.
 
+14.11 Shift hold margin
+-----------------------
+
+A scan link holds at ff while its capturing flop's clock arrives less than
+the shift hold margin after its launching flop's. The margin is made up of
+the terms below, taken from the ff_n40C_1v95 Liberty at a clock slew of
+0.08 ns and 2 fF on Q.
+
+.. table:: Shift hold margin at ff
+
+   ==========================================================  =========
+   Term                                                        Value
+   ==========================================================  =========
+   clock-to-output of sdfrtp_1, the shortest, derated 0.95     +0.178 ns
+   SCD hold time of sedfxtp, the largest                       +0.056 ns
+   hold uncertainty in ``shift``                               -0.050 ns
+   derates 0.10 apart on 1.0 ns of unshared clock path         -0.100 ns
+   margin                                                      0.084 ns
+   ==========================================================  =========
+
+The unshared clock path is taken for a link between branches. It is about
+0.8 ns below the ``clk_core`` trunk taps and 1.0 to 1.4 ns below the roots
+of the port clocks at ff. Timing repair pads every link whose hold slack is
+under 0.1 ns, and on the stitch of run r16b the placed estimate showed
+padding on links between branches from a rise of 0.04 ns. The order window
+of 0.03 ns therefore lies well inside the margin.
