@@ -205,11 +205,14 @@ feed-points: final
 # their read-back. Idle power reads the typical extraction of the routed
 # wires.
 # Each step runs even when an earlier one failed, and the target fails
-# if any did. SIGNOFF_FLAGS=--release applies the release bars.
+# if any did. SIGNOFF_FLAGS=--release applies the release bars. The shift
+# simulation takes the chain lengths from the tree stage, which stitches
+# the chains again.
 SIGNOFF_FLAGS ?=
 
-# Chains of the final netlist, with the lengths that their stitching logged
-FINAL_SCAN    := SCAN_NETLIST=$(BUILD)/final/final.v SCAN_REPORT=$(BUILD)/scan_stitch/scan_stitch.log
+# Chains of the final netlist, with the lengths that the tree stage logged
+# when it stitched them again
+FINAL_SCAN    := SCAN_NETLIST=$(BUILD)/final/final.v SCAN_REPORT=$(BUILD)/cts/cts.log
 
 signoff: final feed-points
 	@status=0; \

@@ -692,6 +692,9 @@ foreach clock $port_clocks {
 puts "Delay cells on port leaves: $port_leaf_count"
 report_port_registers
 
+# Scan chains again, now that the clock arrivals are known
+source flow/scan_restitch.tcl
+
 # Clock cells stay as built
 # Timing repair otherwise resized the tree builder's clkbuf_16 cells into
 # buf_16, which draw more power on every edge.
@@ -747,3 +750,4 @@ report_clock_skew
 report_clock_latency
 
 write_stage cts
+write_verilog $build_dir/cts/cts.v
