@@ -302,10 +302,85 @@ through a peer chain would clear the pointers in the middle of a shift. The
 only masks ``time_valid`` and reaches no reset.
 
 Eight scan chains are used, chains 0 to 4 on ``clk_core``, 5 on ``clk_tx``,
-6 on ``clk_rx0`` and 7 on ``clk_rx1``. The eight reset synchroniser flops
-are the only flops outside them. No chain crosses a clock or ends on the
-first stage of a synchroniser. The chains are stitched by location after the
-first global placement, and ``scan_en`` gets a buffer tree.
+6 on ``clk_rx0`` and 7 on ``clk_rx1``. The five ``clk_core`` chains differ
+in length by at most two flops or 2% of the longest, whichever is more. The
+eight reset synchroniser flops are the only flops outside them. No chain
+crosses a clock or ends on the first stage of a synchroniser. The chains are
+stitched by location after the first global placement, and stitched again in
+the tree stage once the clock arrivals are known (section 2.4). ``scan_en``
+gets a buffer tree.
+
+2.4 Scan chains and shift verification
+--------------------------------------
+
+The first stitch orders each chain by location alone, so a link can end on
+a flop whose clock arrives later than that of the flop before it, and hold
+repair then pads the link. On run r16b, 2,666 of the 2,954 hold buffers sat
+at scan data inputs (``make hold-buffer-ends``). The tree stage therefore
+stitches the chains a second time, after the trees are balanced and before
+timing repair, with the arrival of every flop at ff taken midway between the
+early and the late edge. Each chain keeps its clock and its scan pins, the
+chains keep their count of eight, and the ``clk_core`` chains stay balanced.
+
+Link rule. A link may end on a flop whose clock arrives later than that of
+the launching flop only by less than the shift hold margin, 0.08 ns at ff
+(section 14.13). A link that would rise by the margin or more passes through
+a lock-up latch.
+
+Order. A chain visits the regional branches and gate copies of its clock in
+falling order of their arrival, and the flops within a branch by location.
+Where a chain must pass to a later branch, a lock-up latch
+(sky130_fd_sc_hd__dlxtn_1) is placed beside the launching flop and clocked
+from that flop's clock net, so that it is open while the clock is low. The
+latch holds the old bit through the high phase, in which the later flop
+captures, and passes the new bit at the falling edge. A chain therefore
+still shifts one bit per flop and cycle. The chain as a whole is not sorted
+by arrival, because that order sends each chain back and forth across its
+clock's area and multiplies the scan wire.
+
+Note that hold repair pads every link whose hold slack at ff is under its
+own margin of 0.1 ns. Between branches that part near the pin a link has
+only about 0.08 ns of slack before any rise (section 14.13), so the order
+keeps links as far under the shift hold margin as location allows, and the
+margin is the point at which a latch becomes necessary. The aim is at most
+267 hold buffers at scan data inputs, a tenth of the count of run r16b. Run
+r17 has [[FIGURE: hold buffers in all and at scan data inputs on r17, make
+hold-buffer-ends]] and [[FIGURE: lock-up latches and scan link length on
+r17, from the tree stage's report]].
+
+Netlists. The tree stage writes the stitched netlist in the new order and
+reports each chain with its clock and flop count. The final netlist keeps
+that order, the scan shift simulation of the final netlist reads the chain
+lengths from the tree stage's report, and the equivalence checks of the
+stitched and final netlists take the chains as they now run. The lock-up
+latches have no counterpart in the RTL. They drive scan data inputs only,
+which ``scan_en`` at 0 cuts off, so the equivalence check must take them as
+state that reaches no compared point.
+
+Shift is verified by the checks below. The simulations run on the final
+netlist with the kit's cell models.
+
+.. table:: Shift verification
+
+   ===================================  ===============================  ================================  ==================================
+   Check                                Set-up                           Passes when                       Bad case, which must fail
+   ===================================  ===============================  ================================  ==================================
+   scan shift simulation                ``test_mode`` and ``scan_en``    a pattern leaves every chain      one chain broken, which must be
+   (``make scan-shift``)                high, resets released, gate      after exactly its length in       reported as failing
+                                        enables free                     cycles
+   scan shift simulation with the       as above, with the enable of     as above                          one gate copy's test enable tied
+   regional gates closed                every regional gate, and so of                                     low, and exactly the chains
+   (``make scan-shift-gates-closed``)   every copy, held at 0                                              through its flops fail
+   equivalence check                    ``scan_en`` at 0, scan outputs   stitched and final netlists       --
+                                        taken off both sides             equal the RTL
+   ===================================  ===============================  ================================  ==================================
+
+With its enable held at 0, each regional gate passes the clock through its
+test enable alone, so a copy whose test enable is not ``test_mode`` stops
+the chains through its flops. This run closes design review R37, in which a
+copy with a wrong test enable still shifted because its enable register
+held its reset value of 1. The port gates are not part of it, because their
+enables come through logic from hold registers that shift with the chains.
 
 3 Schedule
 ==========
@@ -775,7 +850,10 @@ timer's enable alone is the AND of the two.
 
 Port clocks. Each transmit port and each receive port sits behind a clock
 gate of its own. The port gates are ``tsn_clock_gate`` cells like the
-regional gates, with ``test_mode`` as their test enable. They are listed in
+regional gates, with ``test_mode`` as their test enable. In the layout each
+port gate and each port twin is built as several copies of its cell along
+its clock's spine, all on the gate's one enable and test enable, so that
+logically each port keeps one gate (section 11). The gates are listed in
 the table below, and each enable is the OR of its two terms.
 
 .. table:: Port clock gates
@@ -860,17 +938,18 @@ loads its upper 56 bits only when they differ from the PTP time. At the
 reset rate both happen once in 16 cycles. The fraction of the PTP time holds
 while ``RATE`` is a whole number of nanoseconds and the fraction is 0.
 
-Idle. With every stream disabled and no traffic, all four regional gates
-and the four port gates are closed. Standard-cell power in that state, with
-all four clocks running and the shortest window, must be at most 15% of the
-power at full load. The ``clk_core`` trunk, its tap inverters and the G1
-distribution have no gate, so they run at idle as the always-on branches do
-and count in this limit. The final layout of run r16b uses 8.80 mW at idle
-against 66.38 mW at full load (13.3%, ``make idle-power``, tt, extracted
-wires). Earlier runs, all with the clkbuf_16 trunk, measured 13.75 mW
-against 58.97 mW (23.3%) on the final netlist of run r10, before the port
-gates were added, and 8.08 mW against 67.46 mW (12.0%) on the final layout
-of run r15f.
+Idle. With every stream disabled and no traffic, all four regional gates and
+the four port gates are closed. Standard-cell power in that state, with all
+four clocks running and the shortest window, must be at most 15% of the
+power at full load. The ``clk_core`` trunk, its tap inverters, the G1
+distribution and the three port-clock spines with their tap inverters have
+no gate, so they run at idle as the always-on branches do and count in this
+limit. The clock network has power aims of its own (section 13). The final
+layout of run r16b uses 8.80 mW at idle against 66.38 mW at full load
+(13.3%, ``make idle-power``, tt, extracted wires). Earlier runs, all with
+the clkbuf_16 trunk, measured 13.75 mW against 58.97 mW (23.3%) on the final
+netlist of run r10, before the port gates were added, and 8.08 mW against
+67.46 mW (12.0%) on the final layout of run r15f.
 
 11 Clock distribution
 =====================
@@ -880,7 +959,8 @@ sky130_fd_sc_hd__clkinv_16 inverters runs north in the 120 um west strip to
 the middle of the logic band and then east along the middle of the band,
 on met4 and met3 with double width and spacing. Every gate, gate copy,
 twin and unit gate at a tap takes the clock from the trunk net that passes
-its tap.
+its tap. The port clocks enter on the east edge, each on a spine of
+inverters of its own.
 
 Trunk. The course runs from the pin to the easternmost tap, about 3,290 um
 on the final layout, cut into three segments of equal length, each driven
@@ -900,12 +980,13 @@ listed below.
 .. table:: Tap inverters
 
    =============================  ==========================  ==========================
-   Tap of                         Trunk net after an odd      Trunk net after an even
-                                  count of inversions         count of inversions
+   Tap of                         Trunk or spine net after    Trunk or spine net after
+                                  an odd count of inversions  an even count of inversions
    =============================  ==========================  ==========================
    gate, twin or unit gate        one clkinv_4                two clkinv_4
    column of gate copies          one clkinv_16 (driver)      clkinv_4, then clkinv_16
    copy at SRAM clock pins        one clkinv_8                clkinv_4, then clkinv_8
+   port gate or twin copy         one clkinv_4                two clkinv_4
    =============================  ==========================  ==========================
 
 A clkinv_4 presents about 0.010 pF, so the taps of the twins and unit gates
@@ -938,9 +1019,9 @@ beyond the band came 0.3 to 0.6 ns later than the others.
    ======  =====================  ===============  =============================
 
 Below the gates. Each gate copy drives one sky130_fd_sc_hd__clkinv_8, the
-root of its subtree, which the tree builder builds from clkbuf_8, clkbuf_16,
-clkinv_8 and clkinv_16 with a slew aim of 0.2 ns. Every flop receives the
-true clock polarity.
+root of its subtree, which the tree builder builds with a slew aim of 0.2 ns
+from the clock cells given below. Every flop receives the true clock
+polarity.
 
 Gates in series. A gate below another one costs 0.34 to 0.48 ns at ss,
 which the budget cannot carry as an extra level. The window timer's gate
@@ -965,17 +1046,11 @@ domain over 0.7 ns (section 14.9). A copy that clocks SRAMs alone is padded
 up to the level but does not set it, since the insertion limit is taken at
 the flops.
 
-Insertion must stay within 3.5 ns from the pin, skew within 0.5 ns in a
-region and 0.7 ns across the domain (the domain's maximum minus minimum
-flop arrival), and every register on a port path within 0.5 ns of the mean
-arrival, at every corner in both modes. The budget and margins are derived
-in sections 14.8 to 14.10.
-
-The port clocks have no trunk. The tree builder builds the trees under the
-inferred gates first, then the subtrees under the port gates and their
-twins, and last the root of each port clock from its pin. The branches of
-each port clock are then balanced with delay cells ahead of its gates, as
-the taps of ``clk_core`` are.
+The insertion of ``clk_core`` must stay within 3.5 ns from the pin, its
+skew within 0.5 ns in a region and 0.7 ns across the domain (the domain's
+maximum minus minimum flop arrival), and every register on a port path
+within 0.5 ns of the mean arrival, at every corner in both modes. The
+budget and margins are derived in sections 14.8 to 14.10.
 
 The gate-list macros' port 0 is clocked from G1, beside them in the east,
 because a G4 subtree reaching them from the west tap would be about 2.75 mm
@@ -991,7 +1066,7 @@ and hold slack of each gate copy. Arrivals are taken midway between the
 early and the late edge. The final layout of run r16b is summarised below
 from the trunk report in ``func``.
 
-.. table:: Clock tree of run r16b
+.. table:: clk_core tree of run r16b
 
    ====================================  ===========  ===========  ===========  ===========
    Figure                                Limit        ss           tt           ff
@@ -1008,6 +1083,88 @@ from the trunk report in ``func``.
 
 On release 1.0 (run r15f, clkbuf_16 trunk, one gate per region) the
 insertion at ss was 4.982 ns.
+
+Port-clock spines. Each port clock runs from its pin on a row of
+sky130_fd_sc_hd__clkinv_16 inverters, its spine, and has no tree above its
+gates. The spine runs from the pin across to the row at the median y of the
+clock's loads and then west along that row, with about 700 um between
+inverters, on the trunk's layers and non-default rule. The receive FIFOs'
+storage, written on ``clk_rxN`` behind its word gates, lies beside recovery
+(section 12.3), so each receive spine runs west across the band to it.
+
+Port gate copies. Each of the seven port gates and twins (``u_gate_tx_on``,
+``u_gate_tx0``, ``u_gate_tx1``, ``u_gate_rx0_on``, ``u_gate_rx0``,
+``u_gate_rx1_on`` and ``u_gate_rx1``) is copied so that the loads of no
+copy span more than 500 um in x or hold more than about 300 flops. The
+loads are split by x into groups of equal flop count, and an inferred gate
+counts with its flops, at their mean position. Every copy takes the gate's
+own enable and test enable nets. A copy hangs on the spine stage that passes
+the median x of its loads, through one or two clkinv_4 tap inverters chosen
+by the parity of that stage (table above), so that it sees the clock after
+an even number of inversions. It is placed at its tap's x, midway between
+the spine and the median y of its loads.
+
+The tree builder builds the trees under the inferred gates first and then
+the subtree under each port gate copy. The branches of each port clock are
+then balanced to its latest branch with delay cells ahead of the copies'
+clock pins, by the midpoint of each branch's earliest and latest flop, as
+the taps of ``clk_core`` are.
+
+Port-clock insertion. The aim for each port clock is at most 3.5 ns at ss
+from the pin to its latest flop (section 14.11). On release 1.1, whose port
+clocks had trees from their pins, the timing model gave mean insertions of
+5.589 ns for ``clk_tx``, 4.281 ns for ``clk_rx0`` and 4.874 ns for
+``clk_rx1`` at ss (views of run r16c). The port budgets of the MAC clients
+still count from the mean clock arrival at the registers, and every port
+register must stay within 0.5 ns of that mean. On run r17 the latest flops
+arrive at [[FIGURE: latest flop arrival at ss of clk_tx, clk_rx0 and
+clk_rx1 on r17]], and the timing model gives mean insertions of [[FIGURE:
+mean insertion of each port clock at ss, tt and ff, views of r17]].
+
+Clock cells. Every cell on a clock path is a clock gate, a clkbuf, a clkinv,
+or a clkdlybuf delay cell that balances a branch. The x16 cells (clkbuf_16
+and clkinv_16) are used only where a stage drives wire across a region,
+that is on the trunk, the spines, the distribution drivers and the upper
+levels of the trees. Apart from the direct gates below, every leaf is a
+clkbuf_8 with 16 to 32 sinks, and the tree builder forms leaves of up to
+24. A clkbuf_8 with 24 flop clock pins
+and their wire has a slew of about 0.29 ns at ss, within the 1.0 ns clock
+slew limit (section 14.12). In the regional subtrees of ``clk_core`` the
+0.2 ns slew aim holds a clkbuf_8 leaf to about 16 sinks.
+
+Direct gates. An inferred gate with at most 16 loads within 150 um (the half
+perimeter of their box) drives its flops itself, without a tree of its own,
+because a tree would add a leaf cell and about 0.2 ns. Such a gate takes the
+sdlclkp_4 cell, because an sdlclkp_1 with 16 loads passes the clock slew
+limit at ss (section 14.12).
+
+Repair. Once the trees are balanced, every buffer and inverter on a clock
+path is kept from timing repair. On run r16b repair had resized clock
+buffers into ordinary ones, and 1,440 buf_16 sat on clock paths, all but one
+of them in the port-clock trees. A buf_16 presents nearly twice the input
+capacitance of a clkbuf_16 (0.0136 against 0.0074 pF at tt).
+
+The clock network of run r16b is summarised below from the census of each
+clock's cells and leaves (``scripts/clock_network.tcl``) on its repaired
+layout, whose clock network the final layout keeps. Sinks are flop and SRAM
+clock pins, and a leaf is a net that drives sinks.
+
+.. table:: Clock network of run r16b
+
+   ============  =======  ==========  ================  ==================  ======================
+   Clock         Sinks    Leaf nets   Sinks per leaf    Leaves on an x16    Other cells on clock
+                                                        cell                paths
+   ============  =======  ==========  ================  ==================  ======================
+   ``clk_core``  10,228   511         20.0              393                 65
+   ``clk_tx``    3,345    449         7.4               338                 1,022
+   ``clk_rx0``   2,133    283         7.5               213                 508
+   ``clk_rx1``   2,133    221         9.7               209                 371
+   ============  =======  ==========  ================  ==================  ======================
+
+Under the rules above the last two columns must be 0 for every clock. The
+census of run r17 gives [[FIGURE: sinks, leaf nets, sinks per leaf, x16
+leaves and other cells of each clock on r17]].
+
 
 12 Floorplan
 ============
@@ -1035,11 +1192,19 @@ port 1 is read-only.
 The 32x256 macro is sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um) and
 the 32x512 macro is sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um).
 SRAM read data appears after the falling clock edge, so every macro output
-goes to a register within half a cycle. Port 1 pins are not all on the top
-edge. ``csb1`` and the middle address bits are on the east side and the
-highest address bits on the bottom edge (``addr1[3:1]`` and ``addr1[7:4]`` of
-the 32x256 macro, ``addr1[6:2]`` and ``addr1[8:7]`` of the 32x512 macro), so
-the read-address registers sit in the gap or channel beside those pins. The
+goes to a register within half a cycle.
+
+In the kit's orientation the read port's data (``dout1``) runs along the
+middle of the top edge, with its clock (``clk1``) and low address bits near
+the east end of that edge. The read-write port's data and mask (``din0``,
+``dout0``, ``wmask0``) lie on the bottom edge, and ``addr0`` on the west
+side. In both rows port 1 therefore faces the logic band and port 0 the
+strip between the row and the die edge (section 12.2). Port 1 pins are not
+all on the top edge. ``csb1`` and the middle address bits are on the east
+side and the highest address bits on the bottom edge (``addr1[3:1]`` and
+``addr1[7:4]`` of the 32x256 macro, ``addr1[6:2]`` and ``addr1[8:7]`` of
+the 32x512 macro), so the read-address registers sit in the gap or channel
+beside those pins. The
 macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets,
 so those pins are listed as macro pins with that reason and held to the
 constraints' own slew limit. In ``shift`` every chip select is held inactive.
@@ -1047,13 +1212,15 @@ constraints' own slew limit. In ``shift`` every chip select is held inactive.
 12.2 Core and macro placement
 -----------------------------
 
-The core is 2,899.84 x 1,933.92 um at ``QUEUE_DEPTH`` 48 (section 14.1),
-long east-west. The macros form two rows with the logic band between them.
-Each macro's read port (port 1, top edge) faces the band, and its other edge
-faces a 60 um channel of standard-cell rows at the core edge, where the port
-0 registers sit. The placement is listed below, with x measured from the
-core's south-west corner and the top edges set on the 6.9 um grid of the
-macros' pins.
+The core is 2,896.16 x 1,931.20 um and the die 2,900.76 x 1,936.64 um, an
+outline fixed at RTL freeze (section 14.1) that ``make utilisation`` checks
+on the final layout. The macros form two rows along the long sides with the
+logic band between them. Each macro's read port faces the band. Its other
+edge faces a strip of standard-cell rows about 60 um deep at the core edge,
+which holds only the registers of the macro edge that faces it, the port 0
+data, mask and address registers. The placement is listed below, with x
+measured from the core's south-west corner and the top edges set on the
+6.9 um grid of the macros' pins.
 
 .. table:: Macro rows
 
@@ -1068,16 +1235,96 @@ macros' pins.
 
 This leaves 60 um between macros, 160 um between ``u_hist1`` and
 ``u_stream0`` so that the schedule region reaches the stream tables' read
-ports, a 120 um west strip for the trunk, 274 um east of ``u_gcl1`` and
-581 um east of ``u_stream1``. The band runs from y = 474 to y = 1,470 um. Host
-and configuration is placed in its west part, the listener north of the
-centre, transmit staging south of the centre, and schedule and queue with the
-transmit and receive ports in the east. The queue sits between the stream
-table and the gate lists. Each region has a soft placement region so that its
-subtree stays compact, and soft blockages keep the channels between macros
-free of logic.
+ports, a 120 um west strip for the trunk, 270 um east of ``u_gcl1`` and
+577 um east of ``u_stream1``. The band runs from y = 474 to y = 1,470 um.
+Soft blockages keep the channels between macros free of logic.
 
-12.3 Pins
+12.3 Placement regions
+----------------------
+
+The units of the four regional clocks and the port-clock units each have a
+soft placement region, so that their subtrees stay compact and their places
+follow their nets. The nets between units, SRAM ports and pin groups
+are counted on the synthesis netlist by
+``python3 scripts/unit_nets.py build/sugarberry_tsn/synth/synth.v --top 80``.
+A cell outside every unit is taken as glue, and the nets on its pins count
+as one. A net that reaches several units counts once for every pair among
+them, so the 64-bit PTP time appears between every pair of its readers.
+The rows that place the port-clock units are listed below, for port ``N``
+of 0 and 1, with equal counts for both ports.
+
+.. table:: Nets of the port-clock units, synthesis netlist
+
+   ============================  ============================  ======
+   Unit                          Other end                     Nets
+   ============================  ============================  ======
+   ``u_tx_portN``                ``u_record_fifoN``            426
+   ``u_tx_portN``                ``u_gcl_portN``               72
+   ``u_tx_portN``                ``u_time_sync``               67
+   ``u_tx_port0``                ``u_tx_port1``                67
+   ``u_tx_portN``                ``u_ptp_clock``               66
+   ``u_tx_portN``                gate-list executor of the     64
+                                 other port
+   ``u_tx_portN``                ``u_stageN`` port 1           41
+   ``u_tx_portN``                port ``N`` pins               21
+   ``u_gcl_portN``               ``u_ptp_clock``               169
+   ``u_gcl_port0``               ``u_gcl_port1``               160
+   ``u_gcl_portN``               ``u_time_sync``               64
+   ``u_gcl_portN``               ``u_gclN`` port 1             32
+   ``u_ptp_clock``               ``u_txcmd_fifo``              282
+   ``u_ptp_clock``               ``u_time_sync``               66
+   ``u_rx_portN``                ``u_rx_fifoN``                317
+   ``u_rx_portN``                ``u_config``                  32
+   ``u_rx_portN``                ``u_rx_captureN``             20
+   ``u_rx_captureN``             port ``N`` pins               21
+   ``u_rx_fifoN``                ``u_seq_recovery``            1,408
+   ``u_record_fifoN``            ``u_tx_ingress``              212
+   ============================  ============================  ======
+
+The ``clk_tx`` units read the staging and gate-list macros through their
+port 1 in every ``clk_tx`` cycle and share the PTP time, so they take the
+south part of the band over those read ports. Each transmit port lies over
+the read port of its staging buffer, each gate-list executor over that of
+its gate list, and the PTP clock with ``u_time_sync`` between the transmit
+ports and the executors that compare its time. The receive ports and their
+capture stages take the corners east of the macro rows beside their pins.
+The receive FIFOs are not given a region. They hold 1,408 nets to recovery
+against 317 to their port, so their storage lies beside recovery and each
+receive spine reaches it. Host and configuration (G4) take the west part of
+the band, the listener (G3) and transmit staging (G2) the middle, one above
+the other, and schedule and queue (G1) the east half, all north of the
+``clk_tx`` units. The regions are listed below in die coordinates, in which
+the core starts at (2.30, 2.72) um. The clock regions are set as shares of
+the band's width and height, given in brackets, and the port-clock regions
+in um.
+
+.. table:: Placement regions
+
+   ========  ======================================  =================  ===================  ===================
+   Region    Units                                   Clock              x (um)               y (um)
+   ========  ======================================  =================  ===================  ===================
+   g4        ``u_config``                            G4                 2 to 408             770 to 1,473
+                                                                        (0 to 0.14)          (0.294 to 1.00)
+   g3        ``u_seq_recovery``, ``u_rx_egress``     G3                 408 to 1,450         1,025 to 1,473
+                                                                        (0.14 to 0.50)       (0.55 to 1.00)
+   g2        ``u_tx_ingress``                        G2                 408 to 1,450         770 to 1,025
+                                                                        (0.14 to 0.50)       (0.294 to 0.55)
+   g1        ``u_walker``, ``u_launch_queue``,       G1                 1,450 to 2,898       770 to 1,473
+             ``u_dispatch``                                             (0.50 to 1.00)       (0.294 to 1.00)
+   tx0       ``u_tx_port0``                          ``clk_tx``         260 to 930           477 to 770
+   tx1       ``u_tx_port1``                          ``clk_tx``         930 to 1,560         477 to 770
+   ptp       ``u_ptp_clock``, ``u_time_sync``        ``clk_tx``,        1,560 to 1,760       477 to 770
+                                                     ``clk_a1``
+   gclp0     ``u_gcl_port0``                         ``clk_tx``         1,760 to 2,200       477 to 770
+   gclp1     ``u_gcl_port1``                         ``clk_tx``         2,200 to 2,640       477 to 770
+   rx0       ``u_rx_port0``, ``u_rx_capture0``       ``clk_rx0``        2,360 to 2,896       1,480 to 1,868
+   rx1       ``u_rx_port1``, ``u_rx_capture1``       ``clk_rx1``        2,660 to 2,896       80 to 470
+   ========  ======================================  =================  ===================  ===================
+
+The two receive regions lie beside their own port's pins, port 0 in the
+north-east corner and port 1 in the south-east one (section 12.4).
+
+12.4 Pins
 ---------
 
 West pins lie within the band's height. East pins are grouped by port, with
@@ -1092,8 +1339,39 @@ The grid has met1 followpins, met4 straps running north-south and met5 straps
 running east-west. met5 crosses every macro and joins its met4 rings. Signals
 use met1 to met4 only. Static IR drop must be at most 3% per rail at the
 typical corner, with each SRAM taken at 3 mW. The grid is fed at the ends of
-the met5 straps on the west and east edges. IR drop has not been analysed
-yet, because the block is not routed.
+the met5 straps on the west and east edges.
+
+IR drop has been analysed on the routed layout. The sign-off of run r16b
+read 0.27% on ``VPWR`` and 0.26% on ``VGND`` (4.85 and 4.71 mV, worst at
+``u_stream0.u_macro``) at 97.9 mW, with the grid fed at the 142 strap ends
+of each rail. The layout of run r17 gives [[FIGURE: sign-off IR drop per
+rail on r17]].
+
+Clock power. On run r16b the clock network drew 29.08 of the 66.38 mW of
+standard-cell power at full load and 6.91 of 8.80 mW at idle (``make
+idle-power``, tt, wires extracted from the routed layout, the clock group of
+the power report). Release 1.2 sizes the trees for power (section 11), with
+the aims below.
+
+.. table:: Clock network power at tt
+
+   ==============  ====================  ======================  ==================  ==================
+   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17, clock
+                   network               cells in all            network             network
+   ==============  ====================  ======================  ==================  ==================
+   full load       29.08 mW              66.38 mW                at most 21.8 mW     [[FIGURE: clock
+                                                                                     power at full load
+                                                                                     on r17]]
+   idle            6.91 mW               8.80 mW                 at most 7.5 mW      [[FIGURE: clock
+                                                                                     power at idle on
+                                                                                     r17]]
+   ==============  ====================  ======================  ==================  ==================
+
+Note that the idle limit of section 10 is taken against the new full load.
+If the rest of the standard-cell power stays as on run r16b (37.30 mW at
+full load, 1.89 mW at idle), a clock network at 21.8 mW puts full load at
+59.10 mW, and 15% of that allows 8.87 mW at idle, of which 6.98 mW for the
+clock network. The idle limit then binds before the idle aim.
 
 14 Derivations
 ==============
@@ -1102,31 +1380,34 @@ yet, because the block is not routed.
 -----------------
 
 The core is sized for 45% utilisation of cells and macros at an aspect ratio
-of 1.5:1. The floorplan step reads the cell area from the synthesized
-netlist, so the outline follows the netlist. The areas at ``QUEUE_DEPTH`` 48
-are below.
+of 1.5:1. The outline was fixed at RTL freeze from the netlist of the frozen
+RTL (run r11) and is a flow setting since then, so later netlists keep it.
+The areas of that netlist are below.
 
-.. table:: Area of the core
+.. table:: Area of the core at RTL freeze
 
    ==========================================  ===============
    Item                                        Area
    ==========================================  ===============
    6 x 479.78 x 397.5 um (32x256 macros)       1,144,275 um2
    2 x 683.1 x 416.54 um (32x512 macros)       569,077 um2
-   standard cells (synthesized, depth 48)      809,476 um2
-   total                                       2,522,828 um2
-   core at 45% utilisation                     5.606 mm2
+   standard cells (netlist of run r11)         802,927 um2
+   total                                       2,516,279 um2
+   core at 45% utilisation                     5.592 mm2
    ==========================================  ===============
 
-At 1.5:1 the width is the square root of 1.5 x 5.606 mm2, 2.900 mm, and the
-height is 1.933 mm. Rounded to whole sites and rows, the core is 2,899.84 x
-1,933.92 um (5.608 mm2). The plan estimated 450,000 um2 of cells and a core
-of 2,690 x 1,795 um. The cells take 1.8 times that, because the units outside
-the queue alone come to about 52,000 cells (section 1.4). After repair and
-legalisation in run r02 the utilisation was 51.6%.
+At 1.5:1 the width is the square root of 1.5 x 5.592 mm2, 2.896 mm, and the
+height is 1.931 mm. Rounded to whole sites (0.46 um) and rows (2.72 um), the
+core is 6,296 sites by 710 rows, 2,896.16 x 1,931.20 um (5.593 mm2). The die
+adds 2.30 um on the west and east sides and 2.72 um on the south and north,
+so it is 2,900.76 x 1,936.64 um. The netlist of release 1.1 (68,171 cells,
+2,478,771 um2 with the SRAMs) uses 44.3% of the core. The plan estimated
+450,000 um2 of cells and a core of 2,690 x 1,795 um. The cells take 1.8
+times that, because the units outside the queue alone come to 48,034 cells
+(section 1.4).
 
 The south row needs 120 + 2 x 683.1 + 2 x 479.78 + 3 x 60 = 2,625.8 um,
-which leaves 274 um east of ``u_gcl1``. The south macros' top edges sit at
+which leaves 270 um east of ``u_gcl1``. The south macros' top edges sit at
 y = 474.2 um and the north macros' bottom edges at y = 1,470.5 um, which
 leaves a band of 996 um between the rows.
 
@@ -1386,3 +1667,130 @@ offset, because the register's edge comes after the edge at which the
 copies' latches close, so the register must stay on the always-on branch
 below its twin and never be clocked from the tap or the distribution.
 
+14.11 Port-clock spines
+-----------------------
+
+``clk_tx`` has the longest spine. Its pin lies on the east edge between the
+two ports (y = 897 um on run r16b), and its loads lie in the south part of
+the band (y = 477 to 770 um). The spine therefore rises about 280 um to the
+row at their median y and runs west to the tap of the westernmost copy of
+``u_gate_tx0``, whose loads run from x = 260 to 930 um, at about x = 430 um.
+That course is about 2,730 um, four stages of about 680 um.
+
+Each stage drives about 0.146 pF of met3 at the trunk's width and spacing
+(2.15e-4 pF/um, section 14.8), the next clkinv_16 (0.038 pF) and about three
+clkinv_4 taps (0.031 pF), 0.215 pF in all. The first stage's 280 um of met4
+cost less (1.48e-4 pF/um), and the last drives no inverter. A copy holds at
+most about 300 flops within 500 um, which 13 clkbuf_8 leaves of 24 sinks
+serve below one clkbuf_16 root. The budget below is set against estimates
+from the kit's Liberty at ss, with estimated wire capacitance, no wire
+resistance and a slew of 0.15 ns at the pin.
+
+.. table:: clk_tx insertion budget at ss
+
+   ===============================================  ==================  ========
+   Stage                                            Estimate            Budget
+   ===============================================  ==================  ========
+   spine to the farthest tap, four clkinv_16        1.12 ns (0.25,      1.15 ns
+                                                    0.29, 0.30, 0.27)
+   tap inverters, two clkinv_4, the second          0.26 ns             0.3 ns
+   driving the copy's clock pin and 100 um
+   port gate copy, sdlclkp_4 into its root          0.34 ns             0.4 ns
+   tree below the copy, a clkbuf_16 root to 13      0.49 ns             0.5 ns
+   leaves and inferred gates over about 960 um
+   inferred gate with a tree of its own, into       0.93 ns (0.52 +     0.95 ns
+   three clkbuf_8 leaves, then a leaf of 20 sinks   0.42)
+   total of the stages                              3.14 ns             3.3 ns
+   routed wires                                     --                  0.2 ns
+   limit                                            --                  3.5 ns
+   ===============================================  ==================  ========
+
+An ordinary leaf of 24 sinks below the root takes 0.53 ns and a direct gate
+0.63 ns (section 14.12), so the latest branch is one through an inferred gate
+that keeps a tree of its own, such as the PTP clock's, whose 268 flops sit
+behind four gates. That branch leaves 0.36 ns of the 3.5 ns for routed
+wires, about what a single routed trunk segment of run r12b added (0.33 ns,
+section 14.8), so the spine nets take the trunk's non-default rule. The
+receive spines are shorter, about 2,100 um from the pin to the FIFO storage
+beside recovery, and their deepest loads are the FIFOs' word gates of 100
+flops each, so the same budget holds for them. The stage figures of run r17
+are [[FIGURE: latest branch of clk_tx stage by stage at ss on r17]].
+
+14.12 Clock leaves
+------------------
+
+The scan flops present 1.66 fF (sdfxtp_1), 1.70 fF (sedfxtp_1) and 2.34 fF
+(sdfrtp_1) at their clock pins at ss, 1.83 fF on average over the 17,823
+flops of release 1.1. On the routed layout of run r16b the 354 leaf nets
+with 16 to 32 flop sinks carry 1.95 fF of wire per sink on average at ss
+extraction, and 0.092 pF at most. Taking every sink as an sdfrtp_1, a leaf
+of 24 sinks carries 24 x (2.34 + 1.95) fF = 0.103 pF. A clkbuf_8 at ss with
+0.2 ns of input slew drives it in 0.46 ns with 0.29 ns of output slew. The
+range of leaf sizes is given below.
+
+.. table:: Leaf driver at ss, 0.2 ns input slew
+
+   ================================  ========  ==============  =============  ==============
+   Leaf                              Load      clkbuf_8        clkbuf_8       clkbuf_16
+                                               delay           slew           slew
+   ================================  ========  ==============  =============  ==============
+   16 sinks                          0.069 pF  0.39 ns         0.20 ns        0.14 ns
+   24 sinks                          0.103 pF  0.46 ns         0.29 ns        0.19 ns
+   32 sinks                          0.137 pF  0.52 ns         0.37 ns        0.23 ns
+   24 sinks, largest wire of r16b    0.148 pF  0.54 ns         0.40 ns        --
+   ================================  ========  ==============  =============  ==============
+
+Every case lies well within the 1.0 ns clock slew limit. A clkbuf_16 would
+give about 0.1 ns less slew, but its input presents 7.5 fF against 3.9 fF,
+which every edge charges, so the leaves take the clkbuf_8. In the regional
+subtrees of ``clk_core``, whose slew aim is 0.2 ns, a clkbuf_8 reaches that
+aim at about 0.067 pF, which is 16 sinks.
+
+Direct gates. An inferred gate with 16 loads and their wire (0.069 pF), at
+the 0.38 ns input slew of a root's output, takes 0.63 ns with 0.34 ns of
+slew as sdlclkp_4. Through a clkbuf_8 leaf of its own it would take 0.46 +
+0.34 = 0.80 ns and one more cell. The same 16 loads on an sdlclkp_1 take
+1.04 ns with 1.04 ns of slew, over the 1.0 ns limit, and on an sdlclkp_2
+0.76 ns with 0.56 ns. A gate that drives its flops directly therefore takes
+the sdlclkp_4.
+
+14.13 Shift hold margin
+-----------------------
+
+A scan link from flop A to the scan data input of flop B holds at ff while
+B's clock arrives less than the shift hold margin ``m`` after A's, with
+arrivals taken midway between the early and the late edge:
+
+``m = 0.95 x tCQ - tH - u - 0.05 x (UA + UB)``
+
+where ``tCQ`` is A's shortest clock-to-output delay, ``tH`` B's largest
+hold time on SCD, ``u`` the 0.05 ns hold uncertainty of the shift
+constraints, and ``UA`` and ``UB`` the parts of the two clock paths that they
+do not share. The shift constraints derate cells and nets by 0.95 early and
+1.05 late, so the launch path loses 5% and the capture path gains 5% on its
+unshared part. The scan flops' figures from the ff_n40C_1v95 Liberty, at a
+clock slew of 0.08 ns and 2 fF on Q, are listed below.
+
+.. table:: Scan flops at ff, rising Q
+
+   ==============  =================  =================
+   Cell            Clock to Q         SCD hold
+   ==============  =================  =================
+   sdfxtp_1        0.195 ns           -0.058 ns
+   sdfrtp_1        0.187 ns           -0.115 ns
+   sedfxtp_1       0.216 ns           -0.056 ns
+   ==============  =================  =================
+
+The falling edge is no faster (0.195 ns or more) and its hold times are
+-0.118 ns or less, so the rising edge binds. The shortest clock-to-output is
+that of sdfrtp_1 and the largest hold time that of sedfxtp_1, which give
+0.95 x 0.187 = 0.178 ns and -0.056 ns. The unshared part is taken as 1.0 ns
+on each side. Below the ``clk_core`` trunk taps it is about 0.85 ns at ff
+(section 14.9), and a port clock of 3.5 ns at ss has about 1.3 ns at ff,
+part of it on the shared spine, when scaled by the ratio of ``clk_core``'s
+insertions at ff and ss on run r16b (1.196 to 3.224 ns). Then
+
+``m = 0.178 + 0.056 - 0.050 - 0.05 x (1.0 + 1.0) = 0.084 ns``
+
+and the stitch takes 0.08 ns. Two flops on one leaf share all but the leaf
+net, so a link between them keeps about 0.18 ns of slack before any rise.
