@@ -19,10 +19,8 @@ architecture in the Sugarberry-TSN specification.
 
 Every figure in these notes comes from the final layout of run r16b,
 release 1.1, or from the hand-off views that its release run r16c built
-from it (views of run r16c). Tables marked run r14e or run r11 come from
-earlier layouts whose outline, pins, power grid and scan chain lengths run
-r16b keeps unchanged (its scan shift simulation counts the same flops in
-each chain).
+from it (views of run r16c). Tables marked run r11 come from an earlier
+layout whose outline and power grid run r16b keeps unchanged.
 
 2 Outline and pins
 ==================
@@ -46,7 +44,7 @@ y-coordinates of their centres and their timing budgets. A budget is the
 external delay that the SoC may use on the path, measured from the mean
 clock arrival at the block's registers.
 
-.. table:: Pin map by edge, run r11
+.. table:: Pin map by edge, run r16b
 
    ================================  =======  =======================  ================  ===================
    Pins                              Edge     y (um)                   Clock             External budget
@@ -54,31 +52,32 @@ clock arrival at the block's registers.
    ``clk_core``                      west     18.02                    --                --
    ``rst_core_n``                    west     477.70                   asynchronous      none
    ``scan_out[4:0]``                 west     479.06 to 484.50         ``clk_core``      40% of 40 ns
-   ``irq``                           west     564.74                   ``clk_core``      4.8 ns
-   ``s_axis_tx_*``                   west     567.46 to 972.74         ``clk_core``      4.8 ns in and out
-   ``dma_req_*``                     west     621.86 to 1,123.70       ``clk_core``      4.8 ns in and out
-   ``m_axis_rx_*``                   west     1,091.06 to 1,395.70     ``clk_core``      4.8 ns in and out
-   ``test_mode``                     west     1,432.42                 static            none
+   ``s_axis_tx_*``                   west     542.98 to 945.54         ``clk_core``      4.8 ns in and out
+   ``dma_req_*``                     west     602.82 to 1,168.58       ``clk_core``      4.8 ns in and out
+   ``irq``                           west     655.86                   ``clk_core``      4.8 ns
+   ``m_axis_rx_*``                   west     1,088.34 to 1,421.54     ``clk_core``      4.8 ns in and out
    ``scan_in[4:0]``                  west     1,462.34 to 1,467.78     ``clk_core``      40% of 40 ns
    ``scan_en``                       west     1,469.14                 static            none
+   ``test_mode``                     west     1,471.86                 static            none
    ``mac1_tx_*``                     east     477.70 to 506.26         ``clk_tx``        7.2 ns in and out
-   ``clk_rx1``                       east     674.90                   --                --
-   ``rst_rx1_n``                     east     866.66                   asynchronous      none
-   ``mac1_rx_*``                     east     868.02 to 895.22         ``clk_rx1``       7.2 ns
+   ``rst_rx1_n``                     east     865.30                   asynchronous      none
+   ``mac1_rx_*``                     east     866.66 to 893.86         ``clk_rx1``       7.2 ns
+   ``clk_rx1``                       east     895.22                   --                --
    ``clk_tx``                        east     896.58                   --                --
-   ``scan_in[7:5]``                  east     897.94 to 1,054.34       chain clock       40% of 40 ns
-   ``scan_out[7:5]``                 east     1,046.18 to 1,052.98     chain clock       40% of 40 ns
-   ``rst_tx_n``                      east     1,047.54                 asynchronous      none
+   ``scan_in[7:5]``                  east     897.94 to 1,052.98       chain clock       40% of 40 ns
+   ``scan_out[7:5]``                 east     946.90 to 949.62         chain clock       40% of 40 ns
+   ``rst_tx_n``                      east     1,013.54                 asynchronous      none
    ``mac0_tx_*``                     east     1,055.70 to 1,084.26     ``clk_tx``        7.2 ns in and out
-   ``clk_rx0``                       east     1,441.94                 --                --
-   ``rst_rx0_n``                     east     1,450.10                 asynchronous      none
-   ``mac0_rx_*``                     east     1,443.30 to 1,471.86     ``clk_rx0``       7.2 ns
+   ``rst_rx0_n``                     east     1,441.94                 asynchronous      none
+   ``mac0_rx_*``                     east     1,443.30 to 1,470.50     ``clk_rx0``       7.2 ns
+   ``clk_rx0``                       east     1,471.86                 --                --
    ================================  =======  =======================  ================  ===================
 
-The exact position of every pin is in the LEF abstract (section 9). Every
-input drives one buffer and every output is driven by one, so the pin
-capacitances in the Liberty model are those of single buffer inputs (about
-3 fF).
+Within its group the pin placer sets each pin by the placement, so the
+positions can move between layouts. The exact position of every pin is in
+the LEF abstract (section 9). Every input drives one buffer and every output
+is driven by one, so the pin capacitances in the Liberty model are those of
+single buffer inputs (about 3 fF).
 
 3 Power
 =======
@@ -208,10 +207,10 @@ or ends a frame.
 ``test_mode`` and ``scan_en`` are tied low in the application. In test
 ``test_mode`` is held high, which opens every clock gate and turns the SRAM
 chip selects off, and ``scan_en`` high shifts the chains. The block has
-eight scan chains, each on one clock, with 17,769 flops in all. They are
+eight scan chains, each on one clock, with 17,815 flops in all. They are
 listed below.
 
-.. table:: Scan chains, run r14e
+.. table:: Scan chains, run r16b
 
    =====  ==============  ======  ======================  =======================
    Chain  Clock           Flops   ``scan_in`` pin         ``scan_out`` pin
@@ -221,9 +220,9 @@ listed below.
    2      ``clk_core``    2,043   west, y 1,465.06        west, y 481.78
    3      ``clk_core``    2,043   west, y 1,463.70        west, y 483.14
    4      ``clk_core``    2,042   west, y 1,462.34        west, y 484.50
-   5      ``clk_tx``      3,339   east, y 897.94          east, y 1,046.18
-   6      ``clk_rx0``     2,131   east, y 899.30          east, y 1,048.90
-   7      ``clk_rx1``     2,131   east, y 1,054.34        east, y 1,052.98
+   5      ``clk_tx``      3,339   east, y 897.94          east, y 948.26
+   6      ``clk_rx0``     2,131   east, y 899.30          east, y 949.62
+   7      ``clk_rx1``     2,131   east, y 1,052.98        east, y 946.90
    =====  ==============  ======  ======================  =======================
 
 A chain shifts one bit per rising edge of its clock, at up to 25 MHz, with
