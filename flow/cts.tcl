@@ -174,7 +174,7 @@ while {[llength $waiting] > 0} {
 }
 clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew \
     -buf_list $regional_tree_buffers -root_buf $regional_tree_root -max_slew $regional_tree_slew \
-    -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size
+    -sink_clustering_buffer $regional_leaf_cell -sink_clustering_size $leaf_cluster_size
 foreach pin $series_pins {
     lassign $pin name net
     [[$block findInst $name] findITerm CLK] connect [$block findNet $net]

@@ -235,6 +235,22 @@ puts "Scan data hold in $shift_scene before restitch: worst $worst ns, $negative
 # Elements
 # ----------------------------------------------------------------------------
 
+# Net behind the repair buffers on a net
+proc buffered_source {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match *__buf_* [[$inst getMaster] getName]] && ![string match *__dlygate* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
 # An element is a flop, or a synchroniser first stage with its second stage
 array unset element_flops
 set clock_elements [dict create]
@@ -246,7 +262,7 @@ foreach {chain clock} $chain_clocks {
         set element [list $inst]
         if {[string match $first_stage_pattern [$inst getName]]} {
             set follower [lindex $flops [expr {$index + 1}]]
-            if {$follower eq "" || [[$follower findITerm D] getNet] ne [[$inst findITerm Q] getNet]} {
+            if {$follower eq "" || [buffered_source [[$follower findITerm D] getNet]] ne [[$inst findITerm Q] getNet]} {
                 error "synchroniser stage [$inst getName] is not followed by its second stage"
             }
             lappend element $follower

@@ -111,7 +111,7 @@ set clock_regions {
     g4 {u_config}                                          0.00 0.14 0.294 1.00
     g3 {u_seq_recovery u_rx_egress}                        0.14 0.46 0.55  1.00
     g2 {u_tx_ingress}                                      0.14 0.48 0.294 0.55
-    g1 {u_walker u_launch_queue u_dispatch u_window_timer} 0.50 0.96 0.294 1.00
+    g1 {u_walker u_launch_queue u_dispatch u_window_timer} 0.50 0.86 0.294 1.00
 }
 
 # Port-clock regions in um, placed by the nets of each unit
@@ -129,9 +129,9 @@ set port_regions {
     ptp   {u_ptp_clock}      1560.0  477.0 1760.0  770.0
     gclp0 {u_gcl_port0}      1760.0  477.0 2200.0  770.0
     gclp1 {u_gcl_port1}      2200.0  477.0 2640.0  770.0
-    snap  {u_time_sync}      1380.0  780.0 1448.0 1000.0
+    snap  {u_time_sync}      1380.0  780.0 1448.0  930.0
     rx0   {u_rx_port0}       1336.0 1255.0 1448.0 1473.0
-    rx1   {u_rx_port1}       1336.0 1030.0 1448.0 1250.0
+    rx1   {u_rx_port1}       1336.0 1040.0 1448.0 1250.0
     cap0  {u_rx_capture0}    2790.0 1200.0 2896.0 1400.0
     cap1  {u_rx_capture1}    2790.0  560.0 2896.0  760.0
 }
@@ -251,11 +251,15 @@ set segment_tolerance   0.1
 
 # Regions whose gate is copied, with the number of cells; the copies share
 # the enable register and sit at the centroids of their flop clusters
+# About 450 flops a copy leaves the clusters room: with G2's 1,961 flops
+# in four clusters of at most 500, far flops spilled into a full cluster's
+# neighbour, whose tree then spanned 550 um and set the level 0.35 ns above
+# the other branches.
 set gate_copies {
-    g1 12
-    g2 4
+    g1 13
+    g2 5
     g3 2
-    g4 2
+    g4 3
 }
 # A copy's cluster stays within eight leaves of 64 flops, three levels of
 # the tree builder's tree
@@ -301,8 +305,9 @@ set region_density 0.45
 set region_growth  1.3
 
 # Clock tree targets at the slow corner
-# The regional subtrees take the large clock buffers only, with a sharper
-# slew aim than the cells' own, which takes G1 from 11 levels to 5.
+# The regional subtrees take the large clock buffers and clkbuf_8 leaves.
+# At a slew aim of 0.2 ns a leaf held about 16 flops and a G1 copy took
+# four levels; at 0.3 ns it holds 24 and the copy three.
 set tree_skew            0.3
 set regional_tree_buffers {
     sky130_fd_sc_hd__clkbuf_8
@@ -321,15 +326,16 @@ set port_tree_cells {
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16
 }
-set port_tree_slew     0.25
+set port_tree_slew     0.3
 set leaf_cell          sky130_fd_sc_hd__clkbuf_8
+set regional_leaf_cell sky130_fd_sc_hd__clkinv_8
 set leaf_cluster_size  24
 
 # Inferred gates that drive their flops without a tree of their own
 set direct_gate_loads  16
 set direct_gate_span   150.0
 set series_gate_cell     sky130_fd_sc_hd__sdlclkp_4
-set regional_tree_slew   0.2
+set regional_tree_slew   0.3
 set insertion_limit      3.5
 set region_skew_limit    0.5
 set domain_skew_limit    0.7
