@@ -540,3 +540,135 @@ change, showed in the trunk report of its final layout at ss unless stated.
        flops only.
      - r16b: latest branch of the domain (G3) 3.224 ns, with 0.53 ns of
        tap padding.
+
+5 Findings on the layout for power and port-clock placement
+===========================================================
+
+The cases below were worked by a reviewer who had only the requirements and
+the changed sections of the Sugarberry-TSN specification (sections 2.3,
+2.4, 10 to 13 and 14.11 to 14.13 as first revised for release 1.2), with
+figures from the kit's Liberty and the SRAM views and no layout tool. The
+reviewer also worked cases that held: the outline and macro arithmetic, the
+region boxes against each other, the strip capacity, the ``clk_tx``
+insertion budget (3.1 to 3.2 ns), the receive spines, the shift hold margin
+and the lock-up latch timing, the half-cycle SRAM reads (an estimate, since
+the macros have a typical view only), the 64-bit time compares, the MAC
+client budgets and port-register skew, the receive crossings and the IR
+drop. The last column gives what the layout of the change showed.
+
+.. list-table:: Findings on the layout for power and port-clock placement
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - The clock power aims allow a failing idle ratio. With the rest of the
+       cells' power as on r16b (37.30 mW at full load, 1.89 mW at idle),
+       the 15% limit allows 3.705 + 0.15 x the full-load clock power at
+       idle, 6.98 mW at the 21.8 mW aim. The new spines, tap inverters,
+       gate copies' clock pins and the tap delay cells run at idle and
+       add about 0.93 mW that no budget counts.
+     - high
+     - The idle limit of the requirements binds, and the spec states it
+       ahead of the two aims. The idle power is measured on every final
+       layout with both states taken from the same layout.
+     - r17e: idle 6.75 mW is 11.4% of 59.42 mW at full load, the clock network 4.79 of 22.21 mW (``make idle-power``); 11.0 to 11.7% over r17a to r17e.
+   * - R40
+     - The registers in the strips between a macro row and the die edge
+       are clocked from copies whose centres lie 400 to 800 um away in the
+       band. A branch balanced against a pin beyond the band came 0.3 to
+       0.6 ns late on release 1.1. The port 1 address pins of each macro
+       lie on its east side and far edge, and the text placed the read
+       address registers in channels that soft blockages keep free.
+     - high
+     - The SRAM row copies sit in the band at the row's edge (a trial of
+       the change put one in a channel, where its balance cells were
+       moved into the north strip and its SRAM clocks came 5.3 ns late,
+       with -0.72 ns of hold at ``u_stream0`` addr1). The strip and pin
+       text is taken from the LEF.
+     - r17d and r17e: no SRAM clock beyond the domain; hold at ff +0.1 ns or more in the flow's routed timing. The strip text is not yet rewritten from the LEF.
+   * - R41
+     - The receive-port boxes in the corners contradict the table of
+       nets: 317 nets to the FIFO storage beside recovery against 20 to
+       the capture stage, about 1.37 m of wire across G1.
+     - medium
+     - Each receive port sits east of G3 beside its FIFO's write side,
+       and only the capture stage at the pins.
+     - r17e placement; global-route overflow and wire length in the run record.
+   * - R42
+     - A ``clkinv_8`` root under every ``clk_core`` copy gives its flops
+       an odd count of inversions as written, and a buffer root would cost
+       0.14 ns. The smaller leaves cost 0.05 to 0.08 ns each at ss, paid
+       above them.
+     - medium
+     - The tree builder pairs the root inverter below it, and the trunk
+       report fails any sink behind an odd count. The leaves' time is won
+       back by a 0.3 ns slew aim in the regional subtrees, which holds 24
+       flops to a leaf and a copy to three levels.
+     - r17e: the trunk report's inversion check passes for ``clk_core``; the insertion is missed (3.640 ns routed at ss, run record section 4).
+   * - R43
+     - No rule balances flops inside one copy: a leaf, a direct gate and
+       a gate with its own tree differ by up to 0.45 ns at ss.
+     - medium
+     - The trunk report lists each branch's earliest and latest flop and
+       fails a region over 0.5 ns. Inferred gates sit at the middle of
+       their loads, which shortens the trees below them.
+     - r17e: region skew at ss G1 0.442, G2 0.256, G3 0.145, G4 0.385 ns, within 0.5 ns; domain 0.516 ns.
+   * - R44
+     - Taken branch by branch, the restitch gains nothing on links between
+       branches that part near the pin (0.084 ns of slack against a 0.1 ns
+       repair margin), adds some 25% of scan wire, and leaves rises inside
+       a branch that would need hundreds of latches.
+     - medium
+     - The restitch walks by location within a 0.03 ns window of the
+       latest unstitched arrival, with a 50 um penalty for a change of
+       branch, and puts a latch only on a link that rises by the margin or
+       more.
+     - r17e tree stage: 80 rising links before, none after, no latch needed; scan links 359.5 mm against 319.7 mm before; 340 hold buffers at scan data inputs on the final layout against 2,666 on r16b (aim 267 missed).
+   * - R45
+     - The balance corner is not named, and the delay cells scale from ss
+       to ff unlike the spine and trunk cells, about 0.06 ns early at ff
+       for a copy padded 0.87 ns at ss. No aim is set for functional hold
+       buffers.
+     - medium
+     - Branches are balanced at ss. The trunk report checks every corner,
+       and hold repair at ff covers the rest. Hold buffers are counted by
+       end.
+     - r17e: hold at ff +0.130 ns or more in the flow's routed timing; hold buffers by end in the run record.
+   * - R46
+     - With chains in falling order of arrival, a chain's first flop can
+       lie far from its scan input, and no scan input or output delay is
+       given with the clock latency.
+     - low
+     - The first flop of each chain is the one nearest its scan input and
+       the last the one nearest its scan output, with a latch where that
+       link rises. The scan budgets (40% of the shift period) stand in the
+       integration notes.
+     - r17e: scan inputs and outputs timed in ``shift`` by sign-off slack.
+   * - R47
+     - The port gates' test enables are covered only by the shift pattern
+       driving their enables to 0: with all ones the hold register stays 1
+       and a port copy with a wrong test enable would pass.
+     - low
+     - Open. The run with the gates closed holds only the regional gates.
+     - Not covered: listed as open in the README.
+   * - R48
+     - The leaf rules contradict each other: 16 to 32 sinks against up to
+       24 and a 0.2 ns aim that holds about 16, and the copy capacity of
+       G2 to G4 is about 2% over its flops.
+     - low
+     - Leaves of up to 24 flops at a 0.3 ns aim in every tree, with
+       remainders allowed. The copy count is kept (G1 12, G2 4, G3 2,
+       G4 2).
+     - r17e census: ``clk_core`` leaves hold 18.3 flops on average; the port clocks' word-gate trees still use clkbuf_16 leaves (open).
+   * - R49
+     - The read port of ``u_hist0`` (die x 263 to 407) lies inside the G4
+       box, so G3's 24 half-cycle read registers sit in the configuration
+       region or are pulled east.
+     - low
+     - Left as it is. The half-cycle reads are timed at every corner.
+     - Not covered: left open.

@@ -355,10 +355,13 @@ own margin of 0.1 ns. Between branches that part near the pin a link has
 only about 0.08 ns of slack before any rise (section 14.13), so the order
 keeps links as far under the shift hold margin as location allows, and the
 margin is the point at which a latch becomes necessary. The aim is at most
-267 hold buffers at scan data inputs, a tenth of the count of run r16b. Run
-r17 has [[FIGURE: hold buffers in all and at scan data inputs on r17, make
-hold-buffer-ends]] and [[FIGURE: lock-up latches and scan link length on
-r17, from the tree stage's report]].
+267 hold buffers at scan data inputs, a tenth of the count of run r16b. Run r17e has 822 hold buffers, 340 of them at scan data inputs (``make
+hold-buffer-ends``), so the aim is not met. Its tree stage found 80 links
+that rose by the margin before the restitch and none after, so it placed no
+lock-up latch, and the scan links came to 359.5 mm against 319.7 mm in the
+first stitch. Most of the remaining buffers are added by the repair on
+extracted wires, whose clock arrivals differ from the tree stage's
+estimate by up to 0.4 ns.
 
 Netlists. The tree stage writes the stitched netlist in the new order and
 reports each chain with its clock and flop count. The final netlist keeps
@@ -1017,8 +1020,9 @@ region's one enable register and on ``test_mode``, so that logically each
 region keeps one gate (section 10). The trunk stage splits the region's
 flops into columns of equal count by x and each column into rows by y,
 then moves each flop, nearest first, to the nearest cluster centroid that
-holds fewer than 500 flops, for eight rounds. 500 flops fill at most eight
-leaves of 64 flops, three levels of the tree builder's tree. Each copy is
+holds fewer than 500 flops, for eight rounds. With about 450 flops to a
+copy the clusters keep room, so that no far flop spills into a full
+cluster's neighbour. Each copy is
 placed at its cluster's centroid. The SRAM clock pins of each macro row
 take a copy of their own, because a flop cluster balanced against a pin
 beyond the band came 0.3 to 0.6 ns later than the others.
@@ -1028,14 +1032,14 @@ beyond the band came 0.3 to 0.6 ns later than the others.
    ======  =====================  ===============  =============================
    Gate    Copies for flops       Columns (taps)   Copies for SRAM clock pins
    ======  =====================  ===============  =============================
-   G1      12                     3                2 (north and south rows)
-   G2      4                      2                1 (south row)
+   G1      13                     3                2 (north and south rows)
+   G2      5                      2                1 (south row)
    G3      2                      1                1 (north row)
-   G4      2                      1                none
+   G4      3                      2                none
    ======  =====================  ===============  =============================
 
 Below the gates. Each gate copy drives one sky130_fd_sc_hd__clkinv_8, the
-root of its subtree, which the tree builder builds with a slew aim of 0.2 ns
+root of its subtree, which the tree builder builds with a slew aim of 0.3 ns
 from the clock cells given below. Every flop receives the true clock
 polarity.
 
@@ -1132,21 +1136,23 @@ clocks had trees from their pins, the timing model gave mean insertions of
 5.589 ns for ``clk_tx``, 4.281 ns for ``clk_rx0`` and 4.874 ns for
 ``clk_rx1`` at ss (views of run r16c). The port budgets of the MAC clients
 still count from the mean clock arrival at the registers, and every port
-register must stay within 0.5 ns of that mean. On run r17 the latest flops
-arrive at [[FIGURE: latest flop arrival at ss of clk_tx, clk_rx0 and
-clk_rx1 on r17]], and the timing model gives mean insertions of [[FIGURE:
-mean insertion of each port clock at ss, tt and ff, views of r17]].
+register must stay within 0.5 ns of that mean. On run r17e the timing model gives mean
+insertions at ss of 3.415 ns for ``clk_tx``, 2.895 ns for ``clk_rx0`` and
+3.504 ns for ``clk_rx1`` (1.880, 1.580 and 1.903 ns at tt, 1.259, 1.056 and
+1.267 ns at ff), so ``clk_rx1`` misses the aim by 4 ps.
 
 Clock cells. Every cell on a clock path is a clock gate, a clkbuf, a clkinv,
 or a clkdlybuf delay cell that balances a branch. The x16 cells (clkbuf_16
 and clkinv_16) are used only where a stage drives wire across a region,
 that is on the trunk, the spines, the distribution drivers and the upper
-levels of the trees. Apart from the direct gates below, every leaf is a
-clkbuf_8 with 16 to 32 sinks, and the tree builder forms leaves of up to
-24. A clkbuf_8 with 24 flop clock pins
-and their wire has a slew of about 0.29 ns at ss, within the 1.0 ns clock
-slew limit (section 14.12). In the regional subtrees of ``clk_core`` the
-0.2 ns slew aim holds a clkbuf_8 leaf to about 16 sinks.
+levels of the trees. Apart from the direct gates below, the tree builder forms leaves of up to
+24 sinks at a slew aim of 0.3 ns, with remainders allowed: clkinv_8 in the
+regional subtrees of ``clk_core``, where the builder pairs the inverters,
+and clkbuf_8 below the port gates and the inferred gates, whose trees take
+buffers only. A clkbuf_8 with 24 flop clock pins and their wire has a slew
+of about 0.29 ns at ss, within the 1.0 ns clock slew limit (section 14.12).
+The inverter leaf is 0.25 to 0.3 ns faster, which the routed layouts of
+run r17 needed (run record r17, section 4).
 
 Direct gates. An inferred gate with at most 16 loads within 150 um (the half
 perimeter of their box) drives its flops itself, without a tree of its own,
@@ -1178,8 +1184,22 @@ clock pins, and a leaf is a net that drives sinks.
    ============  =======  ==========  ================  ==================  ======================
 
 Under the rules above the last two columns must be 0 for every clock. The
-census of run r17 gives [[FIGURE: sinks, leaf nets, sinks per leaf, x16
-leaves and other cells of each clock on r17]].
+census of run r17e is below. The word-gate trees of the receive FIFOs and
+some ``clk_tx`` trees still end on clkbuf_16 leaves, which the rule does
+not allow, and the tree builder chose them against the cluster buffer
+given, so the rule is not yet met for the port clocks.
+
+.. table:: Clock network of run r17e
+
+   ============  =======  ==========  ================  ==================  ======================
+   Clock         Sinks    Leaf nets   Sinks per leaf    Leaves on an x16    Other cells on clock
+                                                        cell                paths
+   ============  =======  ==========  ================  ==================  ======================
+   ``clk_core``  10,228   558         18.3              3                   0
+   ``clk_tx``    3,345    337         9.9               89                  0
+   ``clk_rx0``   2,133    215         9.9               162                 0
+   ``clk_rx1``   2,133    234         9.1               178                 0
+   ============  =======  ==========  ================  ==================  ======================
 
 
 12 Floorplan
@@ -1301,18 +1321,22 @@ The ``clk_tx`` units read the staging and gate-list macros through their
 port 1 in every ``clk_tx`` cycle and share the PTP time, so they take the
 south part of the band over those read ports. Each transmit port lies over
 the read port of its staging buffer, each gate-list executor over that of
-its gate list, and the PTP clock with ``u_time_sync`` between the transmit
-ports and the executors that compare its time. The receive ports and their
-capture stages take the corners east of the macro rows beside their pins.
-The receive FIFOs are not given a region. They hold 1,408 nets to recovery
-against 317 to their port, so their storage lies beside recovery and each
-receive spine reaches it. Host and configuration (G4) take the west part of
-the band, the listener (G3) and transmit staging (G2) the middle, one above
-the other, and schedule and queue (G1) the east half, all north of the
-``clk_tx`` units. The regions are listed below in die coordinates, in which
-the core starts at (2.30, 2.72) um. The clock regions are set as shares of
-the band's width and height, given in brackets, and the port-clock regions
-in um.
+its gate list, and the PTP clock between the transmit ports and the
+executors that compare its time. The time snapshot (``u_time_sync``) has
+its ``clk_core`` registers on the A1 branch, so it sits in a narrow region
+between G2 and G1 beside the A1 tap. Each receive port sits east of G3
+beside the write side of its FIFO, whose storage lies with recovery
+(1,408 nets against 317 to the port), and each capture stage at its port's
+pins. Host and configuration (G4) take the west part of the band, the
+listener (G3) and transmit staging (G2) the middle, one above the other,
+and schedule, queue and the window timer (G1) the east part, all north of
+the ``clk_tx`` units. The window timer takes its clock at a G1 tap, so it
+joins G1; placed by its nets alone it spread over 1.1 mm and its tree took
+six levels. The regions are listed below in die coordinates, in which the
+core starts at (2.30, 2.72) um. The clock regions are set as shares of the
+band's width and height, given in brackets, and the port-clock regions in
+um. The clock regions hold in the first placement pass only, the
+port-clock regions in both.
 
 .. table:: Placement regions
 
@@ -1321,24 +1345,30 @@ in um.
    ========  ======================================  =================  ===================  ===================
    g4        ``u_config``                            G4                 2 to 408             770 to 1,473
                                                                         (0 to 0.14)          (0.294 to 1.00)
-   g3        ``u_seq_recovery``, ``u_rx_egress``     G3                 408 to 1,450         1,025 to 1,473
-                                                                        (0.14 to 0.50)       (0.55 to 1.00)
-   g2        ``u_tx_ingress``                        G2                 408 to 1,450         770 to 1,025
-                                                                        (0.14 to 0.50)       (0.294 to 0.55)
-   g1        ``u_walker``, ``u_launch_queue``,       G1                 1,450 to 2,898       770 to 1,473
-             ``u_dispatch``                                             (0.50 to 1.00)       (0.294 to 1.00)
+   g3        ``u_seq_recovery``, ``u_rx_egress``     G3                 408 to 1,334         1,025 to 1,473
+                                                                        (0.14 to 0.46)       (0.55 to 1.00)
+   g2        ``u_tx_ingress``                        G2                 408 to 1,392         770 to 1,025
+                                                                        (0.14 to 0.48)       (0.294 to 0.55)
+   g1        ``u_walker``, ``u_launch_queue``,       G1                 1,450 to 2,493       770 to 1,473
+             ``u_dispatch``, ``u_window_timer``                         (0.50 to 0.86)       (0.294 to 1.00)
    tx0       ``u_tx_port0``                          ``clk_tx``         260 to 930           477 to 770
    tx1       ``u_tx_port1``                          ``clk_tx``         930 to 1,560         477 to 770
-   ptp       ``u_ptp_clock``, ``u_time_sync``        ``clk_tx``,        1,560 to 1,760       477 to 770
-                                                     ``clk_a1``
+   ptp       ``u_ptp_clock``                         ``clk_tx``         1,560 to 1,760       477 to 770
    gclp0     ``u_gcl_port0``                         ``clk_tx``         1,760 to 2,200       477 to 770
    gclp1     ``u_gcl_port1``                         ``clk_tx``         2,200 to 2,640       477 to 770
-   rx0       ``u_rx_port0``, ``u_rx_capture0``       ``clk_rx0``        2,360 to 2,896       1,480 to 1,868
-   rx1       ``u_rx_port1``, ``u_rx_capture1``       ``clk_rx1``        2,660 to 2,896       80 to 470
+   snap      ``u_time_sync``                         ``clk_a1``,        1,380 to 1,448       780 to 1,000
+                                                     ``clk_tx``
+   rx0       ``u_rx_port0``                          ``clk_rx0``        1,336 to 1,448       1,255 to 1,473
+   rx1       ``u_rx_port1``                          ``clk_rx1``        1,336 to 1,448       1,030 to 1,250
+   cap0      ``u_rx_capture0``                       ``clk_rx0``        2,790 to 2,896       1,200 to 1,400
+   cap1      ``u_rx_capture1``                       ``clk_rx1``        2,790 to 2,896       560 to 760
    ========  ======================================  =================  ===================  ===================
 
-The two receive regions lie beside their own port's pins, port 0 in the
-north-east corner and port 1 in the south-east one (section 12.4).
+Each box shrinks about its centre to the area that its cells need at a
+density of 0.45 with 30% added for repair, where that is smaller. The
+receive FIFOs, the record and command FIFOs and the event FIFOs have no
+region of their own. Their registers on a regional gate join that
+region, and the rest follows the nets.
 
 12.4 Pins
 ---------
@@ -1372,15 +1402,11 @@ the aims below.
 .. table:: Clock network power at tt
 
    ==============  ====================  ======================  ==================  ==================
-   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17, clock
+   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17e, clock
                    network               cells in all            network             network
    ==============  ====================  ======================  ==================  ==================
-   full load       29.08 mW              66.38 mW                at most 21.8 mW     [[FIGURE: clock
-                                                                                     power at full load
-                                                                                     on r17]]
-   idle            6.91 mW               8.80 mW                 at most 7.5 mW      [[FIGURE: clock
-                                                                                     power at idle on
-                                                                                     r17]]
+   full load       29.08 mW              66.38 mW                at most 21.8 mW     22.21 mW
+   idle            6.91 mW               8.80 mW                 at most 7.5 mW      4.79 mW
    ==============  ====================  ======================  ==================  ==================
 
 Note that the idle limit of section 10 is taken against the new full load.
@@ -1729,8 +1755,9 @@ wires, about what a single routed trunk segment of run r12b added (0.33 ns,
 section 14.8), so the spine nets take the trunk's non-default rule. The
 receive spines are shorter, about 2,100 um from the pin to the FIFO storage
 beside recovery, and their deepest loads are the FIFOs' word gates of 100
-flops each, so the same budget holds for them. The stage figures of run r17
-are [[FIGURE: latest branch of clk_tx stage by stage at ss on r17]].
+flops each, so the same budget holds for them. On run r17e the timing
+model gives a mean ``clk_tx`` insertion of 3.415 ns at ss. Its latest
+branch was not listed stage by stage on the routed layout.
 
 14.12 Clock leaves
 ------------------
@@ -1758,9 +1785,12 @@ range of leaf sizes is given below.
 
 Every case lies well within the 1.0 ns clock slew limit. A clkbuf_16 would
 give about 0.1 ns less slew, but its input presents 7.5 fF against 3.9 fF,
-which every edge charges, so the leaves take the clkbuf_8. In the regional
-subtrees of ``clk_core``, whose slew aim is 0.2 ns, a clkbuf_8 reaches that
-aim at about 0.067 pF, which is 16 sinks.
+which every edge charges, so the leaves take the clkbuf_8. At a slew aim of 0.2 ns a clkbuf_8
+reaches the aim at about 0.067 pF, which is 16 sinks, so every tree takes an
+aim of 0.3 ns. The regional subtrees of ``clk_core`` end on clkinv_8
+leaves, which pass the edge 0.25 to 0.3 ns sooner than a clkbuf_8; with
+clkbuf_8 leaves the routed layouts of run r17 missed the 3.5 ns by up to
+0.49 ns.
 
 Direct gates. An inferred gate with 16 loads and their wire (0.069 pF), at
 the 0.38 ns input slew of a root's output, takes 0.63 ns with 0.34 ns of

@@ -50,4 +50,10 @@ worst over the modes and corners that the run timed.
    r16a  2026-12-25  3167a82, inverter trunk  detailed route, extracted    --        --        --         --        --   2,478,771   ``r16_inverter_trunk.rst``
    r16b  2026-12-25  21cb448, A1 balanced     final, extracted             +0.902    0         0.139      1,636     0    2,478,771   ``r16_inverter_trunk.rst``
    r16c  2026-12-25  d477f00, as r16b         release run, SIGNOFF PASS    +1.087    0         0.135      1,636     0    2,478,771   ``r16_inverter_trunk.rst``
+   r17   2026-12-25  regions, spines, leaves  clock tree, estimated wires  --        --        --         --        --   2,478,771   ``r17_power_placement.rst``
+   r17a  2026-12-25  d5fc997 and restitch     final, extracted             +0.415    0         0.130      1,349     0    2,478,771   ``r17_power_placement.rst``
+   r17b  2026-12-25  G1 0.86, slew aims 0.3   final, extracted             --        --        --         1,285     0    2,478,771   ``r17_power_placement.rst``
+   r17c  2026-12-25  copies 13, 5, 3, 3       final, extracted             --        --        --         --        0    2,478,771   ``r17_power_placement.rst``
+   r17d  2026-12-25  clkinv_8 leaves          final, extracted             --        --        --         --        0    2,478,771   ``r17_power_placement.rst``
+   r17e  2026-12-25  0c1a336, G3 2 copies     final, extracted             +0.586    0         0.158      1,541     0    2,478,771   ``r17_power_placement.rst``
    ====  ==========  =======================  ===========================  ========  ========  =========  ========  ===  ==========  =============================

@@ -32,11 +32,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, and again after the clock trees"
 
-# Lock-up latches of the scan chains, where a link passes to a later clock branch
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "scan lock-up latches, transparent while the launching flop's clock is low, on the scan data path alone"
+# Lock-up latches of the scan chains
+# The tree stage puts a latch (scan_lockup_*) only where a link still rises
+# by the shift hold margin, and the layout of r17e has none. Sign-off fails
+# an allowance that matches nothing, so a layout with latches needs
+#   [[allow]] what = "latch", names = ["scan_lockup_*"]
+# with its reason: transparent while the launching flop's clock is low, on
+# the scan data path alone.
 
 # ----------------------------------------------------------------------------
 # Macro pins
