@@ -554,7 +554,8 @@ insertion budget (3.1 to 3.2 ns), the receive spines, the shift hold margin
 and the lock-up latch timing, the half-cycle SRAM reads (an estimate, since
 the macros have a typical view only), the 64-bit time compares, the MAC
 client budgets and port-register skew, the receive crossings and the IR
-drop. The last column gives what the layout of the change showed.
+drop. The last column gives what the layout of the change showed. R50
+came from the sign-off of that layout.
 
 .. list-table:: Findings on the layout for power and port-clock placement
    :header-rows: 1
@@ -672,3 +673,13 @@ drop. The last column gives what the layout of the change showed.
      - low
      - Left as it is. The half-cycle reads are timed at every corner.
      - Not covered: left open.
+   * - R50
+     - Found by the sign-off of r17e, not by the review: the leaf rule was
+       checked against the 1.0 ns clock slew limit of the constraints
+       only, but sign-off holds every clock pin to 150 ps at tt. The slew
+       aim of 0.3 ns at ss gives about 0.2 ns at tt.
+     - high
+     - Open. The leaves must come back to an aim of about 0.2 ns at ss,
+       and the insertion must be met above them.
+     - r17e sign-off: 583 of 17,823 clock pins over 150 ps at tt, worst
+       210 ps at ``u_time_sync.core_time[61]``.

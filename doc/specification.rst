@@ -1150,7 +1150,10 @@ levels of the trees. Apart from the direct gates below, the tree builder forms l
 regional subtrees of ``clk_core``, where the builder pairs the inverters,
 and clkbuf_8 below the port gates and the inferred gates, whose trees take
 buffers only. A clkbuf_8 with 24 flop clock pins and their wire has a slew
-of about 0.29 ns at ss, within the 1.0 ns clock slew limit (section 14.12).
+of about 0.29 ns at ss, within the 1.0 ns clock slew limit of the
+constraints (section 14.12). Note that sign-off also holds every clock pin
+to 150 ps at tt, which an aim of 0.3 ns at ss breaks: run r17e had 583
+clock pins over it, worst 210 ps.
 The inverter leaf is 0.25 to 0.3 ns faster, which the routed layouts of
 run r17 needed (run record r17, section 4).
 
@@ -1390,8 +1393,7 @@ the met5 straps on the west and east edges.
 IR drop has been analysed on the routed layout. The sign-off of run r16b
 read 0.27% on ``VPWR`` and 0.26% on ``VGND`` (4.85 and 4.71 mV, worst at
 ``u_stream0.u_macro``) at 97.9 mW, with the grid fed at the 142 strap ends
-of each rail. The layout of run r17 gives [[FIGURE: sign-off IR drop per
-rail on r17]].
+of each rail. The sign-off of run r17e read 0.26% at 91.8 mW.
 
 Clock power. On run r16b the clock network drew 29.08 of the 66.38 mW of
 standard-cell power at full load and 6.91 of 8.80 mW at idle (``make

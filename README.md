@@ -80,7 +80,7 @@ sign-off figures.
 
 ## State
 
-Closed: the specification, interface description, design review table and
+Closed in release 1.1 (commit d477f00): the specification, interface description, design review table and
 integration notes; the RTL of every unit at full size; the recovery
 protocol models; the self-checking bench (twelve runs, all passing, with
 the reset tests and the idle-port cases of the port gates); constraints
@@ -108,14 +108,64 @@ Every target of the specification is now met, the clk_core insertion
 among them, so the job is done; release 1.1 replaces release 1.0 (commit
 b4d6294). The pending list is empty.
 
-Open items, not in this release's scope:
+Release 1.2 was attempted and is not released (run r17, record
+`runs/r17_power_placement.rst`). Its flow is on this branch: placement
+regions for every unit, the port-clock units included; a planned spine of
+clkinv_16 inverters for each port clock with copies of the port gates;
+clock cells only in every tree, with leaves of up to 24 sinks; and the scan
+chains stitched again in the tree stage from the clock arrivals. Its last
+layout, run r17e of commit 0c1a336, gave the figures below against release
+1.1 (run r16b).
+
+| Figure | Aim | r16b (release 1.1) | r17e | State |
+|---|---|---|---|---|
+| Clock network at full load, tt | at most 21.8 mW | 29.08 mW | 22.21 mW | missed by 0.41 mW (r17b: 21.68 mW) |
+| Clock network at idle, tt | at most 7.5 mW | 6.91 mW | 4.79 mW | met |
+| Idle power against full load | at most 15% | 13.3% | 11.4% (6.75 of 59.42 mW) | met |
+| Port-clock insertion at ss, views | at most 3.5 ns | 5.589, 4.281, 4.874 ns | clk_tx 3.415, clk_rx0 2.895, clk_rx1 3.504 ns | clk_rx1 over by 4 ps |
+| Hold buffers at scan data inputs | at most 267 | 2,666 of 2,954 | 340 of 822 | missed |
+| Standard-cell area | below 1,062,375 um2 | 1,062,375 um2 | 1,032,754 um2 (84,812 cells) | met |
+| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.224 ns | 3.640 ns | not held |
+| Trunk segments, routed against course | within 10% | 1.031, 1.089, 1.002 | 1.002, 1.094, 1.127 | not held |
+| Setup and hold, flow's routed timing | 0 or more | +0.902, +0.139 ns | +0.586, +0.158 ns | met |
+
+Because r17e does not hold the clk_core insertion of release 1.1, the
+trunk report fails on it, and release 1.1 stays the release. A `make
+signoff` of this branch rebuilds r17e and fails at the trunk report; the
+release is rebuilt from commit d477f00. A whole sign-off of r17e, without the release bars, passed 27 checks
+(setup +0.758 ns, hold +0.143 ns, IR drop 0.26%, DRC, LVS, RTL match of the
+restitched netlist among them) and failed three: the latch allowance
+matched nothing (r17e has no latch; taken out since), the record (figures
+of release 1.1), and clock slew at tt, where 583 clock pins exceed the
+locked 150 ps (worst 210 ps), because the trees' slew aim of 0.3 ns at ss
+was checked only against the 1.0 ns limit of the constraints. The routed
+clk_core tree comes out 0.35 to 0.5 ns later than the tree stage's
+estimate, to which its branches are balanced; the record gives the stage
+figures and the next step, a balance of the tap delay cells on the routed
+database.
+
+Open items:
+
+- Release 1.2 (above): the clk_core insertion and trunk segment 2 on the
+  layout of this branch, the clock slew at tt (583 pins over 150 ps), clock
+  power at full load, the clk_rx1 insertion and the hold buffers at scan
+  data inputs.
+- The receive FIFOs' word-gate trees and some clk_tx trees end on
+  clkbuf_16 leaves, against the rule of clkbuf_8 or clkinv_8 leaves
+  (specification, section 11).
+- Design review R47: the run with the gates closed holds only the regional
+  gates, so a port-gate copy with a wrong test enable is caught only by the
+  shift pattern. R49: the read port of `u_hist0` lies in the G4 region.
+- The equivalence check of the project runs on the stitched netlist of the
+  placement stage. On the tree stage's netlist, with the gate copies and
+  the new chain order, it ended without an answer (exit 2) after 887 s.
 
 - The south macro row faces the die edge with its 73-pin side, which
   detours wires round the row (run r15's record). The global route
   overflowed by 5,046 tracks on r15f and by 1,636 on r16b.
 - Hold buffers end mostly at scan data inputs: 3,929 of the 4,439 hold
-  buffers of r15f, and 2,666 of the 2,954 of r16b (`make
-  hold-buffer-ends`).
+  buffers of r15f, 2,666 of the 2,954 of r16b, and 340 of the 822 of r17e
+  (`make hold-buffer-ends`).
 - The clk_core trunk takes 1.43 ns to the G1 taps, over its 0.85 ns share
   of the budget; the stages below make it up (run r16's record, section 4).
 
@@ -132,9 +182,9 @@ survive every run; `doc/mutant_survivors.rst`
 argues, edge by edge, that neither changes an output of the block, so they
 stand as listed misses.
 
-The figures above come from run r16b, its sign-off with `--record` and
-its release run r16c (records in `runs/`), at the commits named in the
-table.
+The figures of the targets table come from run r16b, its sign-off with
+`--record` and its release run r16c, and those of release 1.2's table from
+run r17e (records in `runs/`), at the commits named.
 
 ## Building and testing
 
@@ -146,15 +196,15 @@ stitching, checks the placed design against the floorplan and scan targets
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift (also with the regional gates closed), four-state, gated-share
 and utilisation checks, each also on a bad case that it must fail. It ends
-with a line `N passed, N failed`. A clean run took 14 minutes here (15
-passed, commit b272e2b). The two steps of the scan shift with the regional
-gates closed were added later and took 5 and 7 seconds here.
+with a line `N passed, N failed`. A clean run took 17.5 minutes here
+(17 passed, commit 0c1a336), beside a sign-off run on the same machine.
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 13 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
 own checks on the final layout: the trunk report at every corner and mode,
-the scan shift simulation of the final netlist, also with the regional
+the scan shift simulation of the final netlist (with the chain lengths
+that the tree stage logged when it stitched the chains again), also with the regional
 gates closed and on that run's bad case, the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
@@ -169,6 +219,9 @@ final DEF and netlist), `make trunk-report`, `make idle-power`,
 (where the hold buffers of a stage end, `HOLD_STAGE=route` or `eco`), `make unit-size`
 (cells and flops by unit from the synthesis netlist, written into
 `doc/unit_size.rst`),
+`make unit-nets` (nets between units, SRAM ports and pins, which place
+the regions), `make clock-network` (clock cells, leaf nets and loads of each
+clock, `CLOCK_STAGE=cts` or `eco`),
 `make model` (the recovery protocol models, outside CI), `make docs`.
 Results go to `build/`, which may be a link to a cache folder.
 
