@@ -544,18 +544,17 @@ change, showed in the trunk report of its final layout at ss unless stated.
 5 Findings on the layout for power and port-clock placement
 ===========================================================
 
-The cases below were worked by a reviewer who had only the requirements and
-the changed sections of the Sugarberry-TSN specification (sections 2.3,
-2.4, 10 to 13 and 14.11 to 14.13 as first revised for release 1.2), with
-figures from the kit's Liberty and the SRAM views and no layout tool. The
-reviewer also worked cases that held: the outline and macro arithmetic, the
-region boxes against each other, the strip capacity, the ``clk_tx``
-insertion budget (3.1 to 3.2 ns), the receive spines, the shift hold margin
-and the lock-up latch timing, the half-cycle SRAM reads (an estimate, since
-the macros have a typical view only), the 64-bit time compares, the MAC
-client budgets and port-register skew, the receive crossings and the IR
-drop. The last column gives what the layout of the change showed. R50
-came from the sign-off of that layout.
+The cases below were worked from the requirements and the changed sections
+of the Sugarberry-TSN specification (sections 2.3, 2.4, 10 to 13 and 14.11
+to 14.13 as first revised for release 1.2), with figures from the kit's
+Liberty and the SRAM views and no layout tool. Cases that held were worked
+as well: the outline and macro arithmetic, the region boxes against each
+other, the strip capacity, the ``clk_tx`` insertion budget (3.1 to 3.2 ns),
+the receive spines, the shift hold margin and the lock-up latch timing, the
+half-cycle SRAM reads (an estimate, since the macros have a typical view
+only), the 64-bit time compares, the MAC client budgets and port-register
+skew, the receive crossings and the IR drop. The last column gives what the
+layout of the change showed. R50 came from the sign-off of that layout.
 
 .. list-table:: Findings on the layout for power and port-clock placement
    :header-rows: 1
