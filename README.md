@@ -196,8 +196,8 @@ stitching, checks the placed design against the floorplan and scan targets
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift (also with the regional gates closed), four-state, gated-share
 and utilisation checks, each also on a bad case that it must fail. It ends
-with a line `N passed, N failed`. A clean run took 17.5 minutes here
-(17 passed, commit 0c1a336), beside a sign-off run on the same machine.
+with a line `N passed, N failed`. A clean run took 12.5 minutes here
+(17 passed, commit a27903f).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 13 minutes at four threads), writes the feed points of the power
