@@ -64,6 +64,9 @@ class Cell:
     def is_latch(self):
         return "D" in self.inputs and "Q" in self.outputs and bool({"GATE", "GATE_N"} & self.inputs)
 
+    def is_constant(self):
+        return not self.inputs and bool(self.outputs)
+
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -115,27 +118,59 @@ class Netlist:
         return None, None, net
 
     # ------------------------------------------------------------------------
-    # Regional gates
+    # Regional and port gates
     # ------------------------------------------------------------------------
 
-    # A regional gate cell is a clock gate with a test enable whose enable
-    # comes straight from a register, and whose clock comes straight from a
-    # clock port, with no other gate above it. Straight means through
-    # buffers and inverters alone, which repair puts in pairs on the
-    # enables. The result maps each enable register to its gate cells.
+    # Enable source and clock input of a clock gate with a test enable that
+    # hangs straight from a clock input, with no other gate above it, or
+    # None. Straight means through buffers and inverters alone, which repair
+    # puts in pairs on the enables.
+    def top_gate(self, cell):
+        if not cell.is_clock_gate() or "SCE" not in cell.inputs or "GATE" not in cell.pins:
+            return None
+        clock_cell, _, clock_net = self.source(cell.pins.get("CLK", ""), inverters=True)
+        if clock_cell is not None or not self.is_input(clock_net):
+            return None
+        enable, pin, enable_net = self.source(cell.pins["GATE"], inverters=True)
+        return enable, pin, enable_net, clock_net
+
+    # A regional gate cell is a top gate whose enable comes from a register.
+    # The result maps each enable register to its gate cells.
     def regional_gates(self):
         regions = collections.defaultdict(list)
         for cell in self.cells.values():
-            if not cell.is_clock_gate() or "SCE" not in cell.inputs or "GATE" not in cell.pins:
+            top = self.top_gate(cell)
+            if top is None:
                 continue
-            register, pin, _ = self.source(cell.pins["GATE"], inverters=True)
-            if register is None or not register.is_register() or pin != "Q":
-                continue
-            clock_cell, _, clock_net = self.source(cell.pins.get("CLK", ""), inverters=True)
-            if clock_cell is not None or not self.is_input(clock_net):
-                continue
-            regions[register.name].append(cell.name)
+            register, pin, _, _ = top
+            if register is not None and register.is_register() and pin == "Q":
+                regions[register.name].append(cell.name)
         return {register: sorted(names) for register, names in regions.items()}
+
+    # A port gate cell is a top gate on a clock that has no regional gate,
+    # with an enable from logic. The clock rule leaves out the window
+    # timer's own gate, which also hangs from clk_core with an enable from
+    # logic. The always-on twins have a tie cell on their enable and are
+    # left out too. The result maps each enable source (cell or input) to
+    # its clock and gate cells.
+    def port_gates(self):
+        regional = {name for names in self.regional_gates().values() for name in names}
+        regional_clocks = {self.top_gate(self.cells[name])[3] for name in regional}
+        ports = {}
+        for cell in self.cells.values():
+            top = self.top_gate(cell)
+            if top is None or cell.name in regional:
+                continue
+            enable, _, enable_net, clock_net = top
+            if clock_net in regional_clocks:
+                continue
+            if enable is not None and (enable.is_constant() or enable.is_register()):
+                continue
+            if enable is None and not self.is_input(enable_net):
+                continue
+            source = enable.name if enable is not None else enable_net
+            ports.setdefault(source, (clock_net, []))[1].append(cell.name)
+        return {source: (clock, sorted(names)) for source, (clock, names) in ports.items()}
 
     # Registers clocked from a gate cell, through buffers, inverters and the
     # clock gates below it

@@ -50,25 +50,35 @@ def quiet_sram_models(folder):
     return paths
 
 
-# Every regional gate cell, the layout's copies included, gets 0 on its
-# enable in a copy of the netlist. The pins are tied in the text rather than
-# forced from a testbench, so that the value holds from time zero in any
-# simulator and the copy shows what was simulated.
-def close_gates(path, folder, regions):
+# Every regional and port gate cell, the layout's copies included, gets 0
+# on its enable in a copy of the netlist. The pins are tied in the text
+# rather than forced from a testbench, so that the value holds from time
+# zero in any simulator and the copy shows what was simulated.
+def close_gates(path, folder, regions, ports):
     try:
         netlist = scan_netlist.Netlist(path)
-        gates = netlist.regional_gates()
+        regional = netlist.regional_gates()
+        port = netlist.port_gates()
     except (OSError, scan_netlist.NetlistError) as error:
         sys.exit(f"Scan shift FAIL: {error}")
-    if not gates:
+    if not regional:
         sys.exit(f"Scan shift FAIL: no regional clock gate in {path}")
-    for register, cells in sorted(gates.items()):
+    if not port:
+        sys.exit(f"Scan shift FAIL: no port clock gate in {path}")
+    for register, cells in sorted(regional.items()):
         print(f"Scan shift: enable register {scan_netlist.display(register)} drives gate cells "
               + " ".join(scan_netlist.display(cell) for cell in cells))
-    if regions is not None and len(gates) != regions:
-        sys.exit(f"Scan shift FAIL: the regional gates hang on {len(gates)} enable registers, not {regions}")
+    for source, (clock, cells) in sorted(port.items()):
+        print(f"Scan shift: port enable {scan_netlist.display(source)} on {clock} drives gate cells "
+              + " ".join(scan_netlist.display(cell) for cell in cells))
+    if regions is not None and len(regional) != regions:
+        sys.exit(f"Scan shift FAIL: the regional gates hang on {len(regional)} enable registers, not {regions}")
+    if ports is not None and len(port) != ports:
+        sys.exit(f"Scan shift FAIL: the port gates hang on {len(port)} enables, not {ports}")
 
-    ties = {(cell, "GATE"): "1'b0" for cells in gates.values() for cell in cells}
+    regional_cells = [cell for cells in regional.values() for cell in cells]
+    port_cells = [cell for _, cells in port.values() for cell in cells]
+    ties = {(cell, "GATE"): "1'b0" for cell in regional_cells + port_cells}
     try:
         text = netlist.tied(ties)
     except scan_netlist.NetlistError as error:
@@ -76,8 +86,9 @@ def close_gates(path, folder, regions):
     closed = os.path.join(folder, "gates_closed.v")
     with open(closed, "w") as copy:
         copy.write(text)
-    print(f"Scan shift: {len(ties)} regional gate cells with their enable tied to 0")
-    return closed, len(ties)
+    counts = (len(regional_cells), len(port_cells))
+    print(f"Scan shift: {counts[0]} regional and {counts[1]} port gate cells with their enable tied to 0")
+    return closed, counts
 
 
 def main():
@@ -85,8 +96,10 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True, help="log of the stitching stage")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--gates-closed", action="store_true", help="enable of every regional gate cell at 0")
+    parser.add_argument("--gates-closed", action="store_true",
+                        help="enable of every regional and port gate cell at 0")
     parser.add_argument("--regions", type=int, help="enable registers of the regional gates")
+    parser.add_argument("--ports", type=int, help="enables of the port gates")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="simulator command, after --")
     options = parser.parse_args()
     simulator = [word for word in options.simulator if word != "--"]
@@ -96,9 +109,9 @@ def main():
     lengths = chain_lengths(options.report)
     os.makedirs(options.out, exist_ok=True)
     netlist = options.netlist
-    closed = 0
+    closed = None
     if options.gates_closed:
-        netlist, closed = close_gates(options.netlist, options.out, options.regions)
+        netlist, closed = close_gates(options.netlist, options.out, options.regions, options.ports)
 
     # Sources
     # The flops get a clock-to-output of 1 ns. At zero delay a flop behind a
@@ -136,7 +149,7 @@ def main():
     if status != 0 or len(passed) != CHAINS:
         print(f"Scan shift FAIL: {len(passed)} of {CHAINS} chains passed, simulator exit {status}, log {log_path}")
         return 1
-    closed_note = f", {closed} regional gate cells closed" if closed else ""
+    closed_note = f", {closed[0]} regional and {closed[1]} port gate cells closed" if closed else ""
     print(f"Scan shift PASS: all {CHAINS} chains, {sum(lengths.values())} flops{closed_note}")
     return 0
 
