@@ -36,41 +36,52 @@ scan-shift-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 	grep "^Scan shift FAIL chain $$chain:" $(OWN_BUILD)/scan_bad/check.log || { echo "Missed: chain $$chain"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Scan shift with the regional gates closed
+# Scan shift with the regional and port gates closed
 # ----------------------------------------------------------------------------
 
-# The four regional gates of clk_core, however many cells the layout made of
-# each
+# The four regional gates of clk_core and the four port gates (tx0, tx1,
+# rx0, rx1), however many cells the layout made of each
 REGIONS             := 4
+PORT_GATES          := 4
 GATE_BAD_CASE       := tests/cases/scan_gate_bad
-SCAN_GATES_CLOSED   = python3 scripts/scan_shift_sim.py --gates-closed --regions $(REGIONS) --report $(SCAN_REPORT)
+SCAN_GATES_CLOSED   = python3 scripts/scan_shift_sim.py --gates-closed --regions $(REGIONS) --ports $(PORT_GATES) \
+                      --report $(SCAN_REPORT)
 
-.PHONY: scan-shift-gates-closed scan-shift-gates-closed-bad-case
+.PHONY: scan-shift-gates-closed scan-shift-gates-closed-bad-case scan-shift-gates-closed-port-bad-case
 
-# Every regional gate cell has its enable tied to 0, so that its flops shift
-# only through the test enable
+# Every regional and port gate cell has its enable tied to 0, so that its
+# flops shift only through the test enable
 scan-shift-gates-closed: $(BUILD)/scan_stitch/scan_stitch.odb
 	@$(SCAN_GATES_CLOSED) --netlist $(SCAN_NETLIST) --out $(OWN_BUILD)/scan_gates_closed -- $(GATE_SIMULATION)
 
-# With one gate cell's test enable also low, exactly the chains through its
-# flops must fail
-scan-shift-gates-closed-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
-	@mkdir -p $(OWN_BUILD)/scan_gate_bad
-	@python3 $(GATE_BAD_CASE)/tie_test_enable.py $(SCAN_NETLIST) $(SCAN_REPORT) $(OWN_BUILD)/scan_gate_bad/broken.v \
-	    | tee $(OWN_BUILD)/scan_gate_bad/broken.txt
-	@if $(SCAN_GATES_CLOSED) --netlist $(OWN_BUILD)/scan_gate_bad/broken.v --out $(OWN_BUILD)/scan_gate_bad/run \
-	    -- $(GATE_SIMULATION) > $(OWN_BUILD)/scan_gate_bad/check.log 2>&1; then \
-	    echo "The scan shift check passed a gate cell with its test enable low"; exit 1; \
+# $(call gate_bad_case,KIND,FOLDER): with one gate cell of that kind also
+# low on its test enable, exactly the chains through its flops must fail
+define gate_bad_case
+	@mkdir -p $(2)
+	@python3 $(GATE_BAD_CASE)/tie_test_enable.py --kind $(1) --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --settings flow/settings.tcl $(FLOW_SETTINGS) --out $(2)/broken.v | tee $(2)/broken.txt
+	@if $(SCAN_GATES_CLOSED) --netlist $(2)/broken.v --out $(2)/run \
+	    -- $(GATE_SIMULATION) > $(2)/check.log 2>&1; then \
+	    echo "The scan shift check passed a $(1) gate cell with its test enable low"; exit 1; \
 	fi
+	@grep "^Scan shift: .* gate cells with their enable tied to 0" $(2)/check.log || \
+	    { echo "The run stopped before the simulation, log $(2)/check.log"; exit 1; }
 	@chains=$$(sed -n 's/^Chain \([0-9]*\) on .*/\1/p' $(SCAN_REPORT)); \
-	behind=" $$(sed -n 's/^Chains behind it: //p' $(OWN_BUILD)/scan_gate_bad/broken.txt) "; \
+	behind=" $$(sed -n 's/^Chains behind it: //p' $(2)/broken.txt) "; \
 	if [ -z "$$chains" ] || [ -z "$${behind// /}" ]; then echo "No chains to judge"; exit 1; fi; \
 	for chain in $$chains; do \
 	    verdict=PASS; \
 	    if [[ "$$behind" == *" $$chain "* ]]; then verdict=FAIL; fi; \
-	    grep "^Scan shift $$verdict chain $$chain:" $(OWN_BUILD)/scan_gate_bad/check.log || \
+	    grep "^Scan shift $$verdict chain $$chain:" $(2)/check.log || \
 	        { echo "Missed: chain $$chain should be $$verdict"; exit 1; }; \
 	done
+endef
+
+scan-shift-gates-closed-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	$(call gate_bad_case,regional,$(OWN_BUILD)/scan_gate_bad)
+
+scan-shift-gates-closed-port-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	$(call gate_bad_case,port,$(OWN_BUILD)/scan_port_gate_bad)
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
