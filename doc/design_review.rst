@@ -654,8 +654,16 @@ layout of the change showed. R50 came from the sign-off of that layout.
        driving their enables to 0: with all ones the hold register stays 1
        and a port copy with a wrong test enable would pass.
      - low
-     - Open. The run with the gates closed holds only the regional gates.
-     - Not covered: listed as open in the README.
+     - The run with the gates closed also ties to 0 the enable of every
+       port gate cell, copies included. The always-on twins are not tied,
+       because their enable is a tie cell and their test enable never
+       decides whether they pass the clock.
+     - r17e, final netlist: 27 regional and 22 port gate cells tied, all
+       eight chains pass. Its port bad case ties the test enable of
+       ``u_gate_tx0`` copy 3 (21 scan flops) low, and exactly chain 5
+       fails. With ``tx0_hold`` also tied to 1, the run that closed the
+       regional gates alone passed that copy, and the present run fails
+       chain 5.
    * - R48
      - The leaf rules contradict each other: 16 to 32 sinks against up to
        24 and a 0.2 ns aim that holds about 16, and the copy capacity of

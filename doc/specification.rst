@@ -383,19 +383,23 @@ netlist with the kit's cell models.
    scan shift simulation                ``test_mode`` and ``scan_en``    a pattern leaves every chain      one chain broken, which must be
    (``make scan-shift``)                high, resets released, gate      after exactly its length in       reported as failing
                                         enables free                     cycles
-   scan shift simulation with the       as above, with the enable of     as above                          one gate copy's test enable tied
-   regional gates closed                every regional gate, and so of                                     low, and exactly the chains
-   (``make scan-shift-gates-closed``)   every copy, held at 0                                              through its flops fail
+   scan shift simulation with the       as above, with the enable of     as above                          one regional and, separately, one
+   regional and port gates closed       every regional and port gate,                                      port gate copy's test enable tied
+   (``make scan-shift-gates-closed``)   and so of every copy, held at 0                                    low, and exactly the chains
+                                                                                                           through its flops fail
    equivalence check                    ``scan_en`` at 0, scan outputs   stitched and final netlists       --
                                         taken off both sides             equal the RTL
    ===================================  ===============================  ================================  ==================================
 
-With its enable held at 0, each regional gate passes the clock through its
-test enable alone, so a copy whose test enable is not ``test_mode`` stops
-the chains through its flops. This run closes design review R37, in which a
-copy with a wrong test enable still shifted because its enable register
-held its reset value of 1. The port gates are not part of it, because their
-enables come through logic from hold registers that shift with the chains.
+With its enable held at 0, each regional and port gate passes the clock
+through its test enable alone, so a copy whose test enable is not
+``test_mode`` stops the chains through its flops. This run closes design
+review R37 and R47, in which a copy with a wrong test enable could still
+shift while its enable stayed 1, from the reset value of a regional enable
+register or from a port's hold register. A port gate is found as a gate on
+a clock without regional gates whose enable comes from logic. The
+always-on twins are left open, because their enable is a tie cell, and so
+are the window timer's gate and the gates further down the trees.
 
 3 Schedule
 ==========

@@ -153,9 +153,7 @@ Open items:
 - The receive FIFOs' word-gate trees and some clk_tx trees end on
   clkbuf_16 leaves, against the rule of clkbuf_8 or clkinv_8 leaves
   (specification, section 11).
-- Design review R47: the run with the gates closed holds only the regional
-  gates, so a port-gate copy with a wrong test enable is caught only by the
-  shift pattern. R49: the read port of `u_hist0` lies in the G4 region.
+- Design review R49: the read port of `u_hist0` lies in the G4 region.
 - The equivalence check of the project runs on the stitched netlist of the
   placement stage. On the tree stage's netlist, with the gate copies and
   the new chain order, it ended without an answer (exit 2) after 887 s.
@@ -194,9 +192,10 @@ design, bench, coverage and mutants), runs the flow through global placement and
 stitching, checks the placed design against the floorplan and scan targets
 (and shows that check failing on a bad case), proves the stitched netlist
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
-scan shift (also with the regional gates closed), four-state, gated-share
-and utilisation checks, each also on a bad case that it must fail. It ends
-with a line `N passed, N failed`. A clean run took 12.5 minutes here
+scan shift (also with the regional and port gates closed), four-state,
+gated-share and utilisation checks, each also on a bad case that it must
+fail (a regional and a port gate for the run with the gates closed). It
+ends with a line `N passed, N failed`. A clean run took 12.5 minutes here
 (17 passed, commit a27903f).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
@@ -205,7 +204,7 @@ check from the final DEF, runs the whole sign-off and then the project's
 own checks on the final layout: the trunk report at every corner and mode,
 the scan shift simulation of the final netlist (with the chain lengths
 that the tree stage logged when it stitched the chains again), also with the regional
-gates closed and on that run's bad case, the four-state simulation,
+and port gates closed and on that run's two bad cases, the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
