@@ -6,7 +6,7 @@
 MODES          := func shift
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTED_CORNERS := ss_100C_1v60 ff_n40C_1v95
-TRUNK_STAGE    ?= route
+TRUNK_STAGE    ?= eco
 FINAL_FROM     ?= eco
 
 .PHONY: cts global-route route eco final routed-timing trunk-report check-trunk-bad-case picture-final
@@ -43,7 +43,7 @@ global-route: $(BUILD)/global_route/global_route.odb
 route: $(BUILD)/route/route.odb
 
 # Repair on extracted wires, which the final layout is taken from
-$(eval $(call stamp,$(BUILD)/eco/inputs.sha256,flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/route/route.odb,))
+$(eval $(call stamp,$(BUILD)/eco/inputs.sha256,flow/eco.tcl flow/tap_trim.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD)/route/route.odb,))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,flow/eco.tcl)
 

@@ -46,13 +46,7 @@ foreach inst [$block getInsts] {
         set band_y1 [expr {min($band_y1, [microns [$box yMin]])}]
     }
 }
-set trunk_y [expr {($band_y0 + $band_y1) / 2}]
-set trunk_x [expr {$core_x0 + $trunk_column}]
-
-# The trunk starts level with the clock pin
-set pin_box [[$block findBTerm clk_core] getBBox]
-set start_y [expr {max($core_y0 + 1.0, [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]])}]
-set rise [expr {$trunk_y - $start_y}]
+lassign [trunk_course] trunk_x start_y trunk_y rise
 
 # Clock sinks under a gate, through the gates below it
 proc gate_sinks {cell} {
@@ -259,7 +253,8 @@ foreach {region gate twin side} $gate_pairs {
             $unit [llength $xs] [median $xs] [median $ys] $tap_x]
     }
 }
-set taps [lsort -real -index 3 $taps]
+# Taps beyond the course's end hang from its last point
+set taps [lmap tap [lsort -real -index 3 $taps] { lset tap 3 [expr {min([lindex $tap 3], $trunk_length)}] }]
 set length [lindex $taps end 3]
 
 # Point at a distance along the course: north first, then east

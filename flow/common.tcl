@@ -226,3 +226,61 @@ proc clear_channels {} {
     }
     puts "Cells moved out of the macro channels: $moved"
 }
+
+# Course of the clk_core trunk: north from the clock pin in the trunk
+# column, then east along the middle of the band between the macro rows;
+# the result is {x start_y y rise}
+proc trunk_course {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set band_y0 [microns [$core yMin]]
+    set band_y1 [microns [$core yMax]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] < $middle} {
+            set band_y0 [expr {max($band_y0, [microns [$box yMax]])}]
+        } else {
+            set band_y1 [expr {min($band_y1, [microns [$box yMin]])}]
+        }
+    }
+    set y [expr {($band_y0 + $band_y1) / 2}]
+    set x [expr {[microns [$core xMin]] + $::trunk_column}]
+    set pin [[$block findBTerm clk_core] getBBox]
+    set start_y [expr {max([microns [$core yMin]] + 1.0, [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]])}]
+    list $x $start_y $y [expr {$y - $start_y}]
+}
+
+# Clock pins under a gate cell; the subtree's own buffers, inverters and
+# gates are walked through
+proc gate_clock_pins {cell_name} {
+    set pins {}
+    set nets [list [[[[ord::get_db_block] findInst $cell_name] findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            set term [[$iterm getMTerm] getName]
+            set gated [$inst findITerm GCLK]
+            if {$term eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } elseif {$term eq "CLK" && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
+                lappend nets [$gated getNet]
+            } else {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}

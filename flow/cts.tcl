@@ -124,6 +124,116 @@ proc gate_drives_directly {net_name} {
     expr {$loads <= $::direct_gate_loads && $span <= $::direct_gate_span}
 }
 
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
+
+# Direct drive, tried on the strongest gate cell
+# Gates of 16 flops within 150 um gave up to 0.34 ns at ss and 210 ps at
+# tt. Where the slew estimate misses the aim, the gate is split into
+# copies on the same enable, each driving the flops of one part of the
+# span, instead of taking a leaf cell and its delay.
+proc split_gate {net_name parts} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set gate [[$net getFirstOutput] getInst]
+    set fixed [expr {[$gate getPlacementStatus] eq "FIRM"}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {[llength $group] == 0} {
+            continue
+        }
+        if {$part == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$part"]
+            foreach term {GATE SCE} {
+                [$cell findITerm $term] connect [[$gate findITerm $term] getNet]
+            }
+            # A gate below a regional gate or twin is off its clock net
+            # until that tree is built, and its copies join it then
+            if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+                [$cell findITerm CLK] connect [[$gate findITerm CLK] getNet]
+            } else {
+                foreach pin $::series_pins {
+                    if {[lindex $pin 0] eq [$gate getName]} {
+                        lappend ::series_pins [list [$cell getName] [lindex $pin 1]]
+                        break
+                    }
+                }
+            }
+            set part_net [odb::dbNet_create $block "${net_name}_split$part"]
+            $part_net setSigType CLOCK
+            [$cell findITerm GCLK] connect $part_net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $part_net
+            }
+        }
+        # A gate held beside its parent at a tap keeps its place, and its
+        # copies sit next to it
+        if {$fixed} {
+            lassign [$gate getLocation] x y
+            $cell setLocation [expr {$x + $part * [[$gate getMaster] getWidth]}] $y
+        } else {
+            set cx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+            $cell setLocation [expr {$cx - [[$cell getMaster] getWidth] / 2}] $cy
+        }
+        if {$cell ne $gate} {
+            $cell setPlacementStatus PLACED
+        }
+    }
+}
+
+set_propagated_clock [all_clocks]
+set direct_candidates [dict create]
+foreach net $gated_nets {
+    if {[gate_drives_directly $net]} {
+        set driver [[[$block findNet $net] getFirstOutput] getInst]
+        dict set direct_candidates $net [[$driver getMaster] getName]
+        replace_cell [$driver getName] $series_gate_cell
+    }
+}
+estimate_parasitics -placement
+set split_count 0
+dict for {net master} $direct_candidates {
+    set slew [load_slew [$block findNet $net]]
+    if {$slew > $clock_pin_slew} {
+        split_gate $net [expr {min(4, int(ceil($slew / $clock_pin_slew)))}]
+        incr split_count
+    }
+}
+estimate_parasitics -placement
+set direct_slew 0.0
+dict for {net master} $direct_candidates {
+    foreach part [concat [list $net] [lmap index {1 2 3} { expr {[$block findNet ${net}_split$index] ne "NULL" ? "${net}_split$index" : [continue]} }]] {
+        set direct_slew [expr {max($direct_slew, [load_slew [$block findNet $part]])}]
+    }
+}
+puts [format "Gates that drive their flops: %d, %d of them split, worst estimated slew %.3f ns" \
+    [dict size $direct_candidates] $split_count $direct_slew]
+
 set direct_nets {}
 # Clock cells only in the trees
 # The tree builder still chose buf_16 and buf_12 for long clock wires
@@ -150,7 +260,7 @@ while {[llength $waiting] > 0} {
         error "clock gates nested in a loop: $waiting"
     }
     puts "Inferred and unit gates, level of [llength $level] nets"
-    set direct [lmap net $level { expr {[gate_drives_directly $net] ? $net : [continue]} }]
+    set direct [lmap net $level { expr {[dict exists $direct_candidates $net] ? $net : [continue]} }]
     set core_level [lmap net $level { expr {$net in $core_nets && $net ni $direct ? $net : [continue]} }]
     set port_level [lmap net $level { expr {$net in $core_nets || $net in $direct ? [continue] : $net} }]
     puts "  [llength $direct] gates drive their loads without a tree"
@@ -163,7 +273,7 @@ while {[llength $waiting] > 0} {
     lappend direct_nets {*}$direct
     if {[llength $core_level] > 0} {
         clock_tree_synthesis -clk_nets $core_level -max_skew $tree_skew -buf_list $port_tree_cells \
-            -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size
+            -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size -max_slew $port_tree_slew
     }
     if {[llength $port_level] > 0} {
         clock_tree_synthesis -clk_nets $port_level -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells \
@@ -172,9 +282,18 @@ while {[llength $waiting] > 0} {
     set built [concat $built $level]
     set waiting [lmap net $waiting { expr {$net in $level ? [continue] : $net} }]
 }
-clock_tree_synthesis -clk_nets $regional_nets -max_skew $tree_skew \
-    -buf_list $regional_tree_buffers -root_buf $regional_tree_root -max_slew $regional_tree_slew \
-    -sink_clustering_buffer $regional_leaf_cell -sink_clustering_size $leaf_cluster_size
+set regional_built 0
+foreach {region leaf} $regional_leaf_cells {
+    set nets [lmap net $regional_nets { expr {[regexp "^u_gate_\[ga\][string index $region 1]\[./\]" [[[[$block findNet $net] getFirstOutput] getInst] getName]] ? $net : [continue]} }]
+    puts "Region $region: [llength $nets] gate nets, leaves of $leaf"
+    clock_tree_synthesis -clk_nets $nets -max_skew $tree_skew \
+        -buf_list $regional_tree_buffers -root_buf $regional_tree_root -max_slew $regional_tree_slew \
+        -sink_clustering_buffer $leaf -sink_clustering_size $leaf_cluster_size
+    incr regional_built [llength $nets]
+}
+if {$regional_built != [llength $regional_nets]} {
+    error "regional trees built for $regional_built of [llength $regional_nets] gate nets"
+}
 foreach pin $series_pins {
     lassign $pin name net
     [[$block findInst $name] findITerm CLK] connect [$block findNet $net]
@@ -182,46 +301,39 @@ foreach pin $series_pins {
 clock_tree_synthesis -clk_nets $port_gate_nets -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells \
     -sink_clustering_buffer $leaf_cell -sink_clustering_size $leaf_cluster_size -max_slew $port_tree_slew
 if {[llength $port_nets] > 0} {
-    clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells
+    clock_tree_synthesis -clk_nets $port_nets -max_skew $tree_skew -no_inverters -buf_list $port_tree_cells \
+        -max_slew $port_tree_slew
 }
 report_cts
 unset_dont_use $data_buffers
 set_dont_use $dont_use_cells
 
+# Leaves over the clock-pin slew aim take the x16 cell of their kind
+estimate_parasitics -placement
+set stronger {
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+set raised {}
+foreach net [$block getNets] {
+    if {[$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[dict exists $stronger $master] && [load_slew $net] > $clock_pin_slew} {
+        lappend raised [list $driver [dict get $stronger $master]]
+    }
+}
+foreach pair $raised {
+    lassign $pair driver master
+    replace_cell [$driver getName] $master
+}
+puts "Leaves raised to the x16 cell for their slew: [llength $raised]"
+
 # ----------------------------------------------------------------------------
 # Tap balance
 # ----------------------------------------------------------------------------
-
-# Clock pins under a gate cell; the subtree's own buffers, inverters and
-# gates are walked through
-proc gate_sinks {cell_name} {
-    set pins {}
-    set nets [list [[[[ord::get_db_block] findInst $cell_name] findITerm GCLK] getNet]]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set output [$inst findITerm X]
-            if {$output eq "NULL"} {
-                set output [$inst findITerm Y]
-            }
-            set term [[$iterm getMTerm] getName]
-            set gated [$inst findITerm GCLK]
-            if {$term eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
-            } elseif {$term eq "CLK" && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
-                lappend nets [$gated getNet]
-            } else {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $pins
-}
 
 # Late arrival, which is the slow corner's in this session
 proc pin_arrival {pin} {
@@ -232,8 +344,12 @@ proc pin_arrival {pin} {
 # that a lopsided branch cannot hold the domain's spread over its limit
 # while its mean looks centred
 proc branch_midpoint {cell_name} {
-    set values [lmap pin [gate_sinks $cell_name] { pin_arrival $pin }]
-    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+    set values [lmap pin [gate_clock_pins $cell_name] { pin_arrival $pin }]
+    set offset 0.0
+    if {[info exists ::route_offsets] && [dict exists $::route_offsets $cell_name]} {
+        set offset [dict get $::route_offsets $cell_name]
+    }
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 + $offset}
 }
 
 # A delay cell between the trunk and the gate's clock pin
@@ -413,7 +529,7 @@ dict for {clock gates} $port_gate_groups {
 }
 
 proc clocks_flops {cell_name} {
-    foreach pin [gate_sinks $cell_name] {
+    foreach pin [gate_clock_pins $cell_name] {
         if {![[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] isBlock]} {
             return 1
         }
@@ -421,8 +537,8 @@ proc clocks_flops {cell_name} {
     return 0
 }
 
-proc branch_midpoints {} {
-    estimate_parasitics -placement
+proc branch_midpoints {{parasitics -placement}} {
+    estimate_parasitics $parasitics
     set midpoints {}
     dict for {clock cells} $::balance_groups {
         foreach cell $cells {
@@ -430,6 +546,35 @@ proc branch_midpoints {} {
         }
     }
     return $midpoints
+}
+
+# Branch arrivals on global routes
+# Balanced on placement estimates, the routed clk_core tree came out 0.35
+# to 0.5 ns later, and unevenly: the G1 copies' distribution nets gained
+# most, so the branches padded up to the window timer's became the latest.
+# The tree is therefore routed globally once, and each branch keeps the
+# difference between its routed and estimated midpoint through the balance.
+proc global_route_tree {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach {layer adjustment} $::route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
+    foreach net [lsort [lmap net [[ord::get_db_block] getNets] {
+        expr {[string match clock_trunk_*_net [$net getName]] ? [$net getName] : [continue]} }]] {
+        report_wire_length -net $net -global_route
+    }
+}
+
+set estimated [branch_midpoints]
+global_route_tree
+set routed [branch_midpoints -global_routing]
+set ::route_offsets [dict create]
+dict for {cell midpoint} $routed {
+    dict set ::route_offsets $cell [expr {$midpoint - [dict get $estimated $cell]}]
+    puts [format "Branch %-28s estimate %.3f, global route %.3f, offset %+.3f" $cell \
+        [dict get $estimated $cell] $midpoint [dict get $::route_offsets $cell]]
 }
 
 # Every branch is brought up to the latest one of its clock, one delay cell
@@ -692,7 +837,22 @@ foreach clock $port_clocks {
 puts "Delay cells on port leaves: $port_leaf_count"
 report_port_registers
 
-# Scan chains again, now that the clock arrivals are known
+# Balanced branches on global routes
+unset ::route_offsets
+global_route_tree
+set routed [branch_midpoints -global_routing]
+dict for {clock cells} $balance_groups {
+    set values [lmap cell $cells { expr {[clocks_flops $cell] ? [dict get $routed $cell] : [continue]} }]
+    puts [format "Balanced on global routes %s: branch midpoints %.3f to %.3f ns" $clock \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+dict for {cell midpoint} $routed {
+    puts [format "Balanced branch %-28s global route %.3f" $cell $midpoint]
+}
+
+# Scan chains again, from the arrivals of the balanced tree on global
+# routes
+set restitch_parasitics -global_routing
 source flow/scan_restitch.tcl
 
 # Clock cells stay as built

@@ -145,6 +145,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Trunk keep-out
+lassign [trunk_course] trunk_x start_y trunk_y rise
+create_blockage -soft -region [list $trunk_x [expr {$trunk_y - $trunk_keepout}] \
+    [expr {$trunk_x + $trunk_length - $rise}] [expr {$trunk_y + $trunk_keepout}]]
+puts [format "Trunk keep-out: x %.1f to %.1f, y %.1f to %.1f" $trunk_x [expr {$trunk_x + $trunk_length - $rise}] \
+    [expr {$trunk_y - $trunk_keepout}] [expr {$trunk_y + $trunk_keepout}]]
+
 # The placer's own routes see the same derated layers as global routing
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

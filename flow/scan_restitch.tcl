@@ -188,7 +188,10 @@ proc centre {inst} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-estimate_parasitics -placement
+if {![info exists restitch_parasitics]} {
+    set restitch_parasitics -placement
+}
+estimate_parasitics $restitch_parasitics
 set_mode shift
 array unset flop_arrival
 array unset flop_branch

@@ -242,12 +242,21 @@ proc read_modes {corners} {
 set trunk_inverter      sky130_fd_sc_hd__clkinv_16
 set trunk_stages        3
 set trunk_column        50.0
+set trunk_length        2972.0
+set trunk_keepout       8.16
 set trunk_rule          clock_trunk
 set trunk_layers        {met3 met4}
 set tap_inverter        sky130_fd_sc_hd__clkinv_4
 set distribution_driver sky130_fd_sc_hd__clkinv_16
 set macro_tap_inverter  sky130_fd_sc_hd__clkinv_8
 set segment_tolerance   0.1
+
+# The course is release 1.1's, up to the G1 tap at 2,972 um. A column of
+# gate copies farther east hangs from that tap on its distribution net:
+# taps that followed the G1 copies took the course to 3,347 um, and the
+# router then detoured segments 1 and 2 by 9 to 13%. The keep-out holds
+# the placer off the course for three rows either side, where the tap
+# inverters, the gates beside them and their delay cells sit.
 
 # Regions whose gate is copied, with the number of cells; the copies share
 # the enable register and sit at the centroids of their flop clusters
@@ -305,9 +314,13 @@ set region_density 0.45
 set region_growth  1.3
 
 # Clock tree targets at the slow corner
-# The regional subtrees take the large clock buffers and clkbuf_8 leaves.
-# At a slew aim of 0.2 ns a leaf held about 16 flops and a G1 copy took
-# four levels; at 0.3 ns it holds 24 and the copy three.
+# The tree's own nets are held to 0.3 ns; an aim of 0.2 ns there took
+# the port clocks' trees a level deeper (0.3 to 0.4 ns later). Sign-off
+# holds the clock pins to 150 ps at tt, and a clock cell's output
+# transition at tt is 0.60 to 0.66 of its value at ss in the Liberty, so
+# the nets that drive clock pins are held to 0.2 ns, which leaves about
+# 10% for the routed wire: a leaf over it takes the x16 cell of its kind,
+# and a gate that drives its flops is split.
 set tree_skew            0.3
 set regional_tree_buffers {
     sky130_fd_sc_hd__clkbuf_8
@@ -328,12 +341,21 @@ set port_tree_cells {
 }
 set port_tree_slew     0.3
 set leaf_cell          sky130_fd_sc_hd__clkbuf_8
-set regional_leaf_cell sky130_fd_sc_hd__clkinv_8
 set leaf_cluster_size  24
+
+# Leaves of the regional subtrees
+# G1 sets the domain's insertion, so it keeps the stronger inverter.
+set regional_leaf_cells {
+    g1 sky130_fd_sc_hd__clkinv_16
+    g2 sky130_fd_sc_hd__clkinv_8
+    g3 sky130_fd_sc_hd__clkinv_8
+    g4 sky130_fd_sc_hd__clkinv_8
+}
 
 # Inferred gates that drive their flops without a tree of their own
 set direct_gate_loads  16
 set direct_gate_span   150.0
+set clock_pin_slew     0.2
 set series_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set regional_tree_slew   0.3
 set insertion_limit      3.5
@@ -353,6 +375,10 @@ set port_register_skip   {^(clk_|rst_|test_mode$|scan_en$)}
 
 # Clock-path slew limit, on top of the SDC's own, which binds if lower
 set clock_slew_limit     1.0
+
+# Clock pins above this slew are counted at every corner, so that a layout
+# is seen against sign-off's 150 ps at tt before its sign-off
+set clock_pin_slew_report 0.15
 
 # Delay cells that balance the earlier taps, longest first
 set balance_cells {

@@ -410,6 +410,7 @@ set over 0
 set pin_count 0
 set sink_slew {0 {0.0 ""} 1 {0.0 ""}}
 set inverted_sinks 0
+set pins_over_report 0
 foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
     lassign [walk_tree [[$block findBTerm $port] getNet]] sinks pins inverted
     foreach sink $inverted {
@@ -421,6 +422,9 @@ foreach port {clk_core clk_tx clk_rx0 clk_rx1} {
     foreach sink $sinks {
         lassign $sink pin is_macro
         set slew [get_property [get_pins $pin] slew_max]
+        if {$slew > $clock_pin_slew_report} {
+            incr pins_over_report
+        }
         if {$slew > [lindex [dict get $sink_slew $is_macro] 0]} {
             dict set sink_slew $is_macro [list $slew $pin]
         }
@@ -447,9 +451,12 @@ line "Clock sinks reached through an odd number of inverters: $inverted_sinks"
 line [format "Clock-pin slew: registers worst %.3f ns at %s, SRAMs worst %.3f ns at %s" \
     {*}[dict get $sink_slew 0] {*}[dict get $sink_slew 1]]
 
+line [format "Clock pins over %.3f ns: %d" $clock_pin_slew_report $pins_over_report]
+
 close $channel
+set summary [format "worst clock pin %.3f ns, %d over %.3f" [lindex [dict get $sink_slew 0] 0] $pins_over_report $clock_pin_slew_report]
 if {[llength $failures] > 0} {
-    puts "Trunk $mode $corner: [llength $failures] failures"
+    puts "Trunk $mode $corner: [llength $failures] failures, $summary"
     exit 1
 }
-puts "Trunk $mode $corner: pass"
+puts "Trunk $mode $corner: pass, $summary"
