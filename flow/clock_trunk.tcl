@@ -472,11 +472,7 @@ foreach cell $spine_cells {
     $cell setDoNotTouch 1
 }
 
-set doubled {}
-foreach layer $trunk_layers {
-    lappend doubled $layer *2
-}
-create_ndr -name $trunk_rule -width $doubled -spacing $doubled
+create_ndr -name $trunk_rule -width $trunk_rule_width -spacing $trunk_rule_spacing
 foreach net $ruled_nets {
     assign_ndr -ndr $trunk_rule -net [$net getName]
     $net setDoNotTouch 1

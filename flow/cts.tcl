@@ -220,19 +220,34 @@ set split_count 0
 dict for {net master} $direct_candidates {
     set slew [load_slew [$block findNet $net]]
     if {$slew > $clock_pin_slew} {
-        split_gate $net [expr {min(4, int(ceil($slew / $clock_pin_slew)))}]
+        # The gate's own 0.05 ns of slew does not scale with its load
+        split_gate $net [expr {min(4, int(ceil(($slew - 0.05) / ($clock_pin_slew - 0.05))))}]
         incr split_count
     }
 }
 estimate_parasitics -placement
 set direct_slew 0.0
+set split_trees 0
 dict for {net master} $direct_candidates {
-    foreach part [concat [list $net] [lmap index {1 2 3} { expr {[$block findNet ${net}_split$index] ne "NULL" ? "${net}_split$index" : [continue]} }]] {
-        set direct_slew [expr {max($direct_slew, [load_slew [$block findNet $part]])}]
+    set parts [concat [list $net] [lmap index {1 2 3} { expr {[$block findNet ${net}_split$index] ne "NULL" ? "${net}_split$index" : [continue]} }]]
+    set worst [tcl::mathfunc::max {*}[lmap part $parts { load_slew [$block findNet $part] }]]
+    # Parts still over the aim, mostly beside a tap where the wire to the
+    # flops stays, get a tree each
+    if {$worst > $clock_pin_slew} {
+        dict unset direct_candidates $net
+        foreach part [lrange $parts 1 end] {
+            lappend gated_nets $part
+            if {$net in $core_nets} {
+                lappend core_nets $part
+            }
+        }
+        incr split_trees
+        continue
     }
+    set direct_slew [expr {max($direct_slew, $worst)}]
 }
-puts [format "Gates that drive their flops: %d, %d of them split, worst estimated slew %.3f ns" \
-    [dict size $direct_candidates] $split_count $direct_slew]
+puts [format "Gates that drive their flops: %d, %d split, %d split gates given trees, worst estimated slew %.3f ns" \
+    [dict size $direct_candidates] $split_count $split_trees $direct_slew]
 
 set direct_nets {}
 # Clock cells only in the trees
@@ -330,6 +345,40 @@ foreach pair $raised {
     replace_cell [$driver getName] $master
 }
 puts "Leaves raised to the x16 cell for their slew: [llength $raised]"
+
+# Gates that the tree builder left driving a few flops far apart take a
+# leaf at the middle of their loads
+set gate_leaves 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getMTerm] eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} {
+        continue
+    }
+    if {[dict exists $direct_candidates [$net getName]] || [load_slew $net] <= $clock_pin_slew} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getInst] findITerm GCLK] ne "NULL" || !([$master isSequential] || [$master isBlock])} {
+                set points {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list [microns $x] [microns $y]]
+        }
+    }
+    if {[llength $points] == 0} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    insert_buffer -net [$net getName] -buffer_cell $leaf_cell -location [list $x $y] \
+        -buffer_name gate_leaf_$gate_leaves -net_name gate_leaf_${gate_leaves}_net
+    incr gate_leaves
+}
+puts "Leaves added below gates left driving their flops: $gate_leaves"
 
 # ----------------------------------------------------------------------------
 # Tap balance

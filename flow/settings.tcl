@@ -245,11 +245,18 @@ set trunk_column        50.0
 set trunk_length        2972.0
 set trunk_keepout       8.16
 set trunk_rule          clock_trunk
+set trunk_rule_width    {met3 *1 met4 *2}
+set trunk_rule_spacing  {met3 *1 met4 *2}
 set trunk_layers        {met3 met4}
 set tap_inverter        sky130_fd_sc_hd__clkinv_4
 set distribution_driver sky130_fd_sc_hd__clkinv_16
 set macro_tap_inverter  sky130_fd_sc_hd__clkinv_8
 set segment_tolerance   0.1
+
+# The trunk's rule doubles width and spacing on met4 only. On met3 a
+# wider wire found no track clear of the power vias at both kinds of met4
+# strap, so it jogged between tracks at every strap, one each 13.6 um, and
+# the second segment routed 10.2% over its course (runs r18b and r18c).
 
 # The course is release 1.1's, up to the G1 tap at 2,972 um. A column of
 # gate copies farther east hangs from that tap on its distribution net:

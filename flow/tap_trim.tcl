@@ -85,6 +85,15 @@ proc spans_within_limits {spans} {
     return 1
 }
 
+# Worst setup slack over every scene, as the timer prints it
+proc worst_setup {} {
+    with_output_to_variable text {report_worst_slack -max}
+    if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+        error "no worst setup slack in: $text"
+    }
+    return $slack
+}
+
 proc latest_span {spans} {
     lindex [lsort -real -decreasing -index 3 $spans] 0
 }
@@ -121,10 +130,13 @@ proc swap_delay {inst master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# A step is also refused where it takes the worst setup slack below zero,
+# since an earlier capture flop loses that much; hold is repaired after
 set trim_cells [branch_cells]
+set setup_before [worst_setup]
 set spans [clock_spans]
 set latest [latest_span $spans]
-puts [format "Tap trim: latest flop %.3f ns behind %s" [lindex $latest 3] [lindex $latest 1]]
+puts [format "Tap trim: latest flop %.3f ns behind %s, worst setup slack %.2f ns" [lindex $latest 3] [lindex $latest 1] $setup_before]
 set trimmed 0
 for {set round 0} {$round < $trim_rounds} {incr round} {
     set latest [latest_span $spans]
@@ -139,10 +151,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 
     # A swap is timed on the extracted wires as they are; a cell taken out
     # is judged by its own stage delay, since its nets then change
+    set setup_after $setup_before
     if {$shorter ne ""} {
         $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster $shorter]
         set trial [clock_spans]
+        set setup_after [worst_setup]
         $inst swapMaster [[ord::get_db] findMaster $master]
         $inst setDoNotTouch 1
     } else {
@@ -153,7 +167,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         }]
     }
     set after [latest_span $trial]
-    if {[lindex $after 3] >= $late - 0.005 || ![spans_within_limits $trial]} {
+    if {[lindex $after 3] >= $late - 0.005 || ![spans_within_limits $trial] || $setup_after < min(0.0, $setup_before)} {
         puts [format "Tap trim: %s on %s kept, latest would be %.3f ns" $master $name [lindex $after 3]]
         break
     }
@@ -169,5 +183,6 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
     incr trimmed
     set spans $trial
+    set setup_before $setup_after
 }
 puts "Tap trim: $trimmed delay cells trimmed"
