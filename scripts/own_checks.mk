@@ -45,12 +45,12 @@ REGIONS             := 4
 PORT_GATES          := 4
 GATE_BAD_CASE       := tests/cases/scan_gate_bad
 SCAN_GATES_CLOSED   = python3 scripts/scan_shift_sim.py --gates-closed --regions $(REGIONS) --ports $(PORT_GATES) \
-                      --report $(SCAN_REPORT)
+                      --settings flow/settings.tcl $(FLOW_SETTINGS) --report $(SCAN_REPORT)
 
 .PHONY: scan-shift-gates-closed scan-shift-gates-closed-bad-case scan-shift-gates-closed-port-bad-case
 
-# Every regional and port gate cell has its enable tied to 0, so that its
-# flops shift only through the test enable
+# Every gate cell but the always-on twins has its enable tied to 0, so that
+# its flops shift only through the test enable
 scan-shift-gates-closed: $(BUILD)/scan_stitch/scan_stitch.odb
 	@$(SCAN_GATES_CLOSED) --netlist $(SCAN_NETLIST) --out $(OWN_BUILD)/scan_gates_closed -- $(GATE_SIMULATION)
 
@@ -82,6 +82,7 @@ scan-shift-gates-closed-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 
 scan-shift-gates-closed-port-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 	$(call gate_bad_case,port,$(OWN_BUILD)/scan_port_gate_bad)
+
 
 # ----------------------------------------------------------------------------
 # Four-state simulation

@@ -14,6 +14,8 @@ INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 INPUT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", re.M)
+GATE_MASTER = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
+COPY_NAME = re.compile(r"^(.*)_(copy|split)\d+$")
 
 
 class NetlistError(Exception):
@@ -54,6 +56,9 @@ class Cell:
 
     def is_clock_gate(self):
         return {"CLK", "GATE"} <= self.inputs and "GCLK" in self.outputs
+
+    def is_test_gate(self):
+        return bool(GATE_MASTER.match(self.master))
 
     def is_register(self):
         return "CLK" in self.inputs and "Q" in self.outputs and not self.is_clock_gate()
@@ -116,6 +121,60 @@ class Netlist:
                 continue
             return cell, pin, net
         return None, None, net
+
+    # Driver behind buffers and inverters, as (cell, pin, net, inverted),
+    # with no cell at a port, an undriven net or a literal
+    def logic_source(self, net):
+        inverted = False
+        while net in self.driver:
+            cell, pin = self.driver[net]
+            if cell.is_buffer() or cell.is_inverter():
+                inverted ^= cell.is_inverter()
+                net = cell.pins.get("A", "")
+                continue
+            return cell, pin, net, inverted
+        return None, None, net, inverted
+
+    # 0 or 1 for a net held by a literal or a tie cell, else None
+    def constant(self, net):
+        cell, pin, net, inverted = self.logic_source(net)
+        if cell is None and net in ("1'b0", "1'b1"):
+            value = int(net[-1])
+        elif cell is not None and cell.is_constant() and pin in ("LO", "HI"):
+            value = int(pin == "HI")
+        else:
+            return None
+        return value ^ inverted
+
+    # ------------------------------------------------------------------------
+    # Gate cells by kind
+    # ------------------------------------------------------------------------
+
+    # Gate cells whose enable is held at 1, the always-on twins and copies
+    def always_on_gates(self):
+        return sorted(cell.name for cell in self.cells.values()
+                      if cell.is_clock_gate() and self.constant(cell.pins.get("GATE", "")) == 1)
+
+    # Cell that a layout copy was made from, or None for a cell that is
+    # not a copy
+    def original(self, name):
+        found = COPY_NAME.match(name)
+        return found.group(1) if found else None
+
+    # Clock input above a cell's clock pin, through buffers, inverters and
+    # the gates above it, or None
+    def clock_root(self, cell):
+        net = cell.pins.get("CLK", "")
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver, _, net = self.source(net, inverters=True)
+            if driver is None:
+                return net if self.is_input(net) else None
+            if not driver.is_clock_gate():
+                return None
+            net = driver.pins.get("CLK", "")
+        return None
 
     # ------------------------------------------------------------------------
     # Regional and port gates

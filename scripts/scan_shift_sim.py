@@ -50,11 +50,24 @@ def quiet_sram_models(folder):
     return paths
 
 
-# Every regional and port gate cell, the layout's copies included, gets 0
-# on its enable in a copy of the netlist. The pins are tied in the text
-# rather than forced from a testbench, so that the value holds from time
-# zero in any simulator and the copy shows what was simulated.
-def close_gates(path, folder, regions, ports):
+# Last value of a list setting in the flow settings files, as words
+def setting(paths, name):
+    words = None
+    for path in paths:
+        with open(path) as settings:
+            for found in re.finditer(rf"^\s*set\s+{name}\s*\{{([^}}]*)\}}", settings.read(), re.M):
+                words = found.group(1).split()
+    if words is None:
+        sys.exit(f"Scan shift FAIL: no {name} in {' '.join(paths)}")
+    return words
+
+
+# Every gate cell of the kit's scan gate type (sdlclkp) gets 0 on its
+# enable in a copy of the netlist, apart from the always-on twins. The pins
+# are tied in the text rather than forced from a testbench, so that the
+# value holds from time zero in any simulator and the copy shows what was
+# simulated.
+def close_gates(path, folder, regions, ports, settings):
     try:
         netlist = scan_netlist.Netlist(path)
         regional = netlist.regional_gates()
@@ -76,19 +89,65 @@ def close_gates(path, folder, regions, ports):
     if ports is not None and len(port) != ports:
         sys.exit(f"Scan shift FAIL: the port gates hang on {len(port)} enables, not {ports}")
 
-    regional_cells = [cell for cells in regional.values() for cell in cells]
-    port_cells = [cell for _, cells in port.values() for cell in cells]
-    ties = {(cell, "GATE"): "1'b0" for cell in regional_cells + port_cells}
+    # Always-on twins
+    # A twin is recognised by its enable, which a tie cell holds at 1. The
+    # wrappers named in the settings must account for exactly those cells.
+    always_on = netlist.always_on_gates()
+    wrappers = setting(settings, "always_on_gates")
+    wrapper_of = {}
+    for cell in netlist.cells.values():
+        if cell.is_clock_gate():
+            owner = [wrapper for wrapper in wrappers if scan_netlist.display(cell.name).startswith(wrapper + ".")]
+            if owner:
+                wrapper_of[cell.name] = owner[0]
+    strays = sorted(set(always_on) ^ set(wrapper_of))
+    for name in strays:
+        role = "has its enable at 1 but is not" if name in always_on else "has an enable not held at 1 but is"
+        print(f"Scan shift FAIL: gate cell {scan_netlist.display(name)} {role} in always_on_gates")
+    unmatched = sorted(set(wrappers) - set(wrapper_of.values()))
+    if unmatched:
+        print(f"Scan shift FAIL: no gate cell of {' '.join(unmatched)} in {path}")
+    if strays or unmatched:
+        sys.exit(1)
+    print(f"Scan shift: {len(always_on)} always-on gate cells left open, their enable held at 1 by a tie cell")
+
+    # Cells to close
+    # The cells are taken by type, and every cell with the pins of a clock
+    # gate must be among them, so that a gate of another type stops the run.
+    regional_cells = {cell for cells in regional.values() for cell in cells}
+    port_cells = {cell for _, cells in port.values() for cell in cells}
+    closed = {name for name, cell in netlist.cells.items() if cell.is_test_gate() and name not in always_on}
+    gates = {name for name, cell in netlist.cells.items() if cell.is_clock_gate() and name not in always_on}
+    open_gates = sorted(gates - closed, key=scan_netlist.display)
+    if open_gates:
+        print(f"Scan shift FAIL: gate cells without a test enable to pass the clock ({len(open_gates)}): "
+              + " ".join(f"{scan_netlist.display(name)} ({netlist.cells[name].master})" for name in open_gates[:10]))
+        sys.exit(1)
+    other_cells = closed - regional_cells - port_cells
+    if not other_cells:
+        sys.exit(f"Scan shift FAIL: no inferred or other gate cell found in {path}")
+
+    ties = {(cell, "GATE"): "1'b0" for cell in closed}
     try:
         text = netlist.tied(ties)
     except scan_netlist.NetlistError as error:
         sys.exit(f"Scan shift FAIL: {error}")
-    closed = os.path.join(folder, "gates_closed.v")
-    with open(closed, "w") as copy:
+    closed_path = os.path.join(folder, "gates_closed.v")
+    with open(closed_path, "w") as copy:
         copy.write(text)
-    counts = (len(regional_cells), len(port_cells))
-    print(f"Scan shift: {counts[0]} regional and {counts[1]} port gate cells with their enable tied to 0")
-    return closed, counts
+
+    # Record of every cell tied
+    split = {cell for cell in other_cells if netlist.original(cell) in netlist.cells}
+    with open(os.path.join(folder, "gates_closed.txt"), "w") as record:
+        for name in sorted(closed, key=scan_netlist.display):
+            kind = ("regional" if name in regional_cells else "port" if name in port_cells
+                    else "copy" if name in split else "other")
+            record.write(f"{kind:<9} {scan_netlist.display(name)}\n")
+    counts = (len(regional_cells), len(port_cells), len(other_cells))
+    print(f"Scan shift: {counts[0]} regional, {counts[1]} port and {counts[2]} other gate cells "
+          "with their enable tied to 0")
+    print(f"Scan shift: {len(split)} of the other gate cells are copies made by the layout")
+    return closed_path, counts
 
 
 def main():
@@ -97,9 +156,10 @@ def main():
     parser.add_argument("--report", required=True, help="log of the stitching stage")
     parser.add_argument("--out", required=True)
     parser.add_argument("--gates-closed", action="store_true",
-                        help="enable of every regional and port gate cell at 0")
+                        help="enable of every gate cell at 0, the always-on twins apart")
     parser.add_argument("--regions", type=int, help="enable registers of the regional gates")
     parser.add_argument("--ports", type=int, help="enables of the port gates")
+    parser.add_argument("--settings", nargs="+", help="flow settings with always_on_gates")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="simulator command, after --")
     options = parser.parse_args()
     simulator = [word for word in options.simulator if word != "--"]
@@ -111,7 +171,10 @@ def main():
     netlist = options.netlist
     closed = None
     if options.gates_closed:
-        netlist, closed = close_gates(options.netlist, options.out, options.regions, options.ports)
+        if not options.settings:
+            sys.exit("Scan shift FAIL: no flow settings to name the always-on gates")
+        netlist, closed = close_gates(options.netlist, options.out, options.regions, options.ports,
+                                      options.settings)
 
     # Sources
     # The flops get a clock-to-output of 1 ns. At zero delay a flop behind a
@@ -149,7 +212,8 @@ def main():
     if status != 0 or len(passed) != CHAINS:
         print(f"Scan shift FAIL: {len(passed)} of {CHAINS} chains passed, simulator exit {status}, log {log_path}")
         return 1
-    closed_note = f", {closed[0]} regional and {closed[1]} port gate cells closed" if closed else ""
+    closed_note = (f", {closed[0]} regional, {closed[1]} port and {closed[2]} other gate cells closed"
+                   if closed else "")
     print(f"Scan shift PASS: all {CHAINS} chains, {sum(lengths.values())} flops{closed_note}")
     return 0
 
