@@ -47,7 +47,8 @@ GATE_BAD_CASE       := tests/cases/scan_gate_bad
 SCAN_GATES_CLOSED   = python3 scripts/scan_shift_sim.py --gates-closed --regions $(REGIONS) --ports $(PORT_GATES) \
                       --settings flow/settings.tcl $(FLOW_SETTINGS) --report $(SCAN_REPORT)
 
-.PHONY: scan-shift-gates-closed scan-shift-gates-closed-bad-case scan-shift-gates-closed-port-bad-case
+.PHONY: scan-shift-gates-closed scan-shift-gates-closed-bad-case scan-shift-gates-closed-port-bad-case \
+        scan-shift-gates-closed-split-bad-case
 
 # Every gate cell but the always-on twins has its enable tied to 0, so that
 # its flops shift only through the test enable
@@ -83,6 +84,10 @@ scan-shift-gates-closed-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 scan-shift-gates-closed-port-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 	$(call gate_bad_case,port,$(OWN_BUILD)/scan_port_gate_bad)
 
+# A split copy of an inferred gate, or an inferred gate on a netlist that
+# the tree stage has not split
+scan-shift-gates-closed-split-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	$(call gate_bad_case,split,$(OWN_BUILD)/scan_split_gate_bad)
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
