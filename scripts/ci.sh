@@ -40,6 +40,8 @@ step scan_shift_gates_closed make scan-shift-gates-closed
 step scan_shift_gates_closed_fails_on_bad_input make scan-shift-gates-closed-bad-case
 step scan_shift_gates_closed_port_fails_on_bad_input make scan-shift-gates-closed-port-bad-case
 step scan_shift_gates_closed_split_fails_on_bad_input make scan-shift-gates-closed-split-bad-case
+step gate_copies make gate-copies
+step gate_copies_fails_on_bad_input make gate-copies-bad-case
 step four_state  make four-state
 step four_state_fails_on_bad_input make four-state-bad-case
 step gated_share make gated-share

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # own_checks.mk
-# Scan shift, four-state and gated share checks
+# Scan shift, gate copy, four-state and gated share checks
 # ----------------------------------------------------------------------------
 
 OWN_BUILD   := build/own_checks
@@ -88,6 +88,37 @@ scan-shift-gates-closed-port-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 # the tree stage has not split
 scan-shift-gates-closed-split-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
 	$(call gate_bad_case,split,$(OWN_BUILD)/scan_split_gate_bad)
+
+# ----------------------------------------------------------------------------
+# Gate copies
+# ----------------------------------------------------------------------------
+
+MIN_GATE_COPIES       ?= 0
+GATE_COPIES_BAD_CASE  := tests/cases/gate_copies_bad
+
+.PHONY: gate-copies gate-copies-bad-case
+
+# Every copy of a gate cell, regional, port and split, on its original's
+# enable and test enable, and every test enable from test_mode
+gate-copies: $(BUILD)/scan_stitch/scan_stitch.odb
+	@mkdir -p $(OWN_BUILD)/gate_copies
+	@python3 scripts/gate_copies.py --netlist $(SCAN_NETLIST) --min-copies $(MIN_GATE_COPIES) \
+	    | tee $(OWN_BUILD)/gate_copies/check.log
+
+# A copy with its test enable moved to scan_en must fail, by name. The
+# shift simulation cannot see it, because both pins are high in shift.
+gate-copies-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb
+	@mkdir -p $(OWN_BUILD)/gate_copies_bad
+	@python3 $(GATE_COPIES_BAD_CASE)/reconnect_test_enable.py --netlist $(SCAN_NETLIST) \
+	    --out $(OWN_BUILD)/gate_copies_bad/broken.v | tee $(OWN_BUILD)/gate_copies_bad/broken.txt
+	@if python3 scripts/gate_copies.py --netlist $(OWN_BUILD)/gate_copies_bad/broken.v \
+	    > $(OWN_BUILD)/gate_copies_bad/check.log 2>&1; then \
+	    echo "The gate copy check passed a copy with its test enable moved"; exit 1; \
+	fi
+	@copy=$$(sed -n 's/^Copy: //p' $(OWN_BUILD)/gate_copies_bad/broken.txt); \
+	if [ -z "$$copy" ]; then echo "No copy to judge"; exit 1; fi; \
+	grep -F "Gate copies FAIL $$copy: test enable from scan_en, its original" $(OWN_BUILD)/gate_copies_bad/check.log || \
+	    { echo "Missed: $$copy"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
