@@ -554,7 +554,8 @@ the receive spines, the shift hold margin and the lock-up latch timing, the
 half-cycle SRAM reads (an estimate, since the macros have a typical view
 only), the 64-bit time compares, the MAC client budgets and port-register
 skew, the receive crossings and the IR drop. The last column gives what the
-layout of the change showed. R50 came from the sign-off of that layout.
+layout of the change showed. R50 came from the sign-off of that layout,
+and R51 from a later independent review of the release 1.2 closure.
 
 .. list-table:: Findings on the layout for power and port-clock placement
    :header-rows: 1
@@ -690,3 +691,30 @@ layout of the change showed. R50 came from the sign-off of that layout.
        and the insertion must be met above them.
      - r17e sign-off: 583 of 17,823 clock pins over 150 ps at tt, worst
        210 ps at ``u_time_sync.core_time[61]``.
+   * - R51
+     - Found by an independent review of the release 1.2 closure: the tree
+       stage splits inferred gates into copies on the same enable and test
+       enable, and no shift check covers these copies. A copy whose test
+       enable were wired wrongly would pass whenever its enable happened to
+       be 1 during shift, the same class as R37 and R47.
+     - low
+     - The run with the gates closed ties to 0 the enable of every sdlclkp
+       cell in the netlist, inferred gates and their split copies included.
+       Only the always-on twins are left open, recognised by an enable that
+       a tie cell holds at 1 and checked against the always-on gates named
+       in the flow settings. A structural check requires every copy to have
+       the enable and test enable of its original and every test enable to
+       come from ``test_mode``.
+     - r18b, final netlist: 27 regional, 23 port and 679 other gate cells
+       tied (250 of them split copies), 16 always-on cells open, all eight
+       chains pass (``make scan-shift-gates-closed``). The split bad case
+       ties the test enable of ``u_gcl_port0.clockgate$_38_split1`` (4 scan
+       flops) low, and exactly chain 5 fails
+       (``make scan-shift-gates-closed-split-bad-case``). The run that
+       closed the regional and port gates alone, with that copy's enable
+       free, failed chain 5 by only 1 of 40 bits. With the enable driven
+       from ``test_mode`` it passed all eight chains, and the present run
+       fails chain 5. ``make gate-copies`` finds 301 copies on
+       their originals' nets. Its bad case moves one split copy's test
+       enable to ``scan_en``, which the shift simulation passes, and the
+       check names that copy.

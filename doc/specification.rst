@@ -383,23 +383,50 @@ netlist with the kit's cell models.
    scan shift simulation                ``test_mode`` and ``scan_en``    a pattern leaves every chain      one chain broken, which must be
    (``make scan-shift``)                high, resets released, gate      after exactly its length in       reported as failing
                                         enables free                     cycles
-   scan shift simulation with the       as above, with the enable of     as above                          one regional and, separately, one
-   regional and port gates closed       every regional and port gate,                                      port gate copy's test enable tied
-   (``make scan-shift-gates-closed``)   and so of every copy, held at 0                                    low, and exactly the chains
-                                                                                                           through its flops fail
+   scan shift simulation with the       as above, with the enable of     as above                          one regional gate copy, one port
+   gates closed                         every gate cell but the                                            gate copy and one split copy of
+   (``make scan-shift-gates-closed``)   always-on twins, copies                                            an inferred gate, each on its own
+                                        included, held at 0                                                with its test enable tied low,
+                                                                                                           and exactly the chains through
+                                                                                                           its flops fail
+   gate copy check                      the netlist alone                every copy has the enable and     one split copy's test enable
+   (``make gate-copies``)                                                test enable of its original,      moved to ``scan_en``, which must
+                                                                         and every test enable comes       be named
+                                                                         from ``test_mode``
    equivalence check                    ``scan_en`` at 0, scan outputs   stitched and final netlists       --
                                         taken off both sides             equal the RTL
    ===================================  ===============================  ================================  ==================================
 
-With its enable held at 0, each regional and port gate passes the clock
-through its test enable alone, so a copy whose test enable is not
-``test_mode`` stops the chains through its flops. This run closes design
-review R37 and R47, in which a copy with a wrong test enable could still
-shift while its enable stayed 1, from the reset value of a regional enable
-register or from a port's hold register. A port gate is found as a gate on
-a clock without regional gates whose enable comes from logic. The
-always-on twins are left open, because their enable is a tie cell, and so
-are the window timer's gate and the gates further down the trees.
+With its enable held at 0, each gate passes the clock through its test
+enable alone, so a cell whose test enable is not ``test_mode`` stops the
+chains through its flops. The run with the gates closed ties the enable of
+every sdlclkp cell, found by cell type. These are the regional and port
+gates, the word, settings and window timer gates of the RTL, the inferred
+gates, and every copy that the trunk and tree stages made of them. This run
+closes design review R37, R47 and R51, in which a copy with a wrong test
+enable could still shift while its enable stayed 1, from the reset value of
+a regional enable register, from a port's hold register or from the logic
+of an inferred gate. The regional and port gates are still counted apart.
+A regional gate hangs on one of the four enable registers, and a port gate
+is a gate on a clock without regional gates whose enable comes from logic.
+On the stitched netlist of run r18b the run ties 4 regional, 4 port and 429
+other cells, and on its final netlist 27, 23 and 679, of which 250 are split
+copies. A cell with the pins of a clock gate but no test enable stops the
+run.
+
+The always-on twins are left open, because their enable is a tie cell and
+their test enable never decides whether they pass the clock. They are
+recognised by that enable, held at 1, and the cells so found must be
+exactly the cells of the always-on gates named in the flow settings (7 on
+the stitched netlist and 16 on the final one).
+
+Note that ``scan_en`` and ``test_mode`` are both high throughout shift, so
+no simulation can tell which of them a test enable is wired to. The gate
+copy check therefore reads the netlist. Every copy must have the enable and
+test enable of the cell that it was copied from, compared behind the
+buffers and inverters that repair adds, and every test enable must come
+from ``test_mode``. A copy is named after its original with a ``_copy`` or
+``_split`` suffix and a number.
 
 3 Schedule
 ==========

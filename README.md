@@ -192,9 +192,10 @@ design, bench, coverage and mutants), runs the flow through global placement and
 stitching, checks the placed design against the floorplan and scan targets
 (and shows that check failing on a bad case), proves the stitched netlist
 equal to the RTL, runs the early sign-off on the placed DEF, and runs the
-scan shift (also with the regional and port gates closed), four-state,
-gated-share and utilisation checks, each also on a bad case that it must
-fail (a regional and a port gate for the run with the gates closed). It
+scan shift (also with every gate but the always-on twins closed), the gate
+copy, four-state, gated-share and utilisation checks, each also on a bad
+case that it must fail (a regional gate, a port gate and an inferred gate
+for the run with the gates closed). It
 ends with a line `N passed, N failed`. A clean run took 12.5 minutes here
 (17 passed, commit a27903f).
 
@@ -203,8 +204,9 @@ about 13 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
 own checks on the final layout: the trunk report at every corner and mode,
 the scan shift simulation of the final netlist (with the chain lengths
-that the tree stage logged when it stitched the chains again), also with the regional
-and port gates closed and on that run's two bad cases, the four-state simulation,
+that the tree stage logged when it stitched the chains again), also with the gates
+closed and on that run's three bad cases, the gate copy check and its bad case,
+the four-state simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
