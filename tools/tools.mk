@@ -16,6 +16,9 @@ ROUTER      := laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE := eqcheck --config job.yaml
 EQUIV_JOB   := tclsh tools/eqcheck_job.tcl
 
+# Equivalence of a later stage's netlist against an earlier one
+EQUIV_PAIR_JOB := $(EQUIV_JOB) -pair
+
 # Simulation
 SIMULATOR   := poppy sim
 SIMULATION  := $(SIMULATOR) --threads $(THREADS)
