@@ -21,8 +21,8 @@ PLACED_DEF   ?= $(BUILD)/scan_stitch/scan_stitch.def
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
-        check-floorplan-bad-case picture queue-depth unit-size unit-nets signoff-function bench model docs feed-points signoff ci FORCE
+.PHONY: all synth floorplan place ci-flow equivalence equivalence-tree equivalence-tree-bad-case early \
+        check-floorplan check-floorplan-bad-case picture queue-depth unit-size unit-nets signoff-function bench model docs feed-points signoff ci FORCE
 
 all: place
 
@@ -137,6 +137,31 @@ EQ_NETLIST ?= $(BUILD)/scan_stitch/scan_stitch.v
 equivalence: $(BUILD)/scan_stitch/scan_stitch.odb
 	@$(EQUIV_JOB) $(BUILD)/equivalence $(EQ_NETLIST) $(BUILD)/synth/stages $(QUEUE_DEPTH) $(RTL_FILES)
 	@cd $$(realpath $(BUILD)/equivalence) && $(EQUIVALENCE)
+
+# The tree stage's netlist against the stitched one, register by register,
+# once the stitched one is proved against the RTL. Proved against the RTL
+# directly, the gate copies of the tree stage find no partner and the check
+# ends without an answer.
+TREE_NETLIST     ?= $(BUILD)/cts/cts.v
+EQ_TREE_BAD_CASE := tests/cases/equivalence_bad
+
+equivalence-tree: equivalence $(BUILD)/cts/cts.odb
+	@$(EQUIV_PAIR_JOB) $(BUILD)/equivalence_tree $(BUILD)/scan_stitch/scan_stitch.v $(TREE_NETLIST)
+	@cd $$(realpath $(BUILD)/equivalence_tree) && $(EQUIVALENCE)
+
+# The same check on a copy with one NAND turned into a NOR must not pass,
+# and must name that gate
+equivalence-tree-bad-case: $(BUILD)/scan_stitch/scan_stitch.odb $(BUILD)/cts/cts.odb
+	@mkdir -p $(BUILD)/equivalence_bad
+	@python3 $(EQ_TREE_BAD_CASE)/swap_gate.py $(TREE_NETLIST) $(BUILD)/equivalence_bad/swapped.v \
+	    | tee $(BUILD)/equivalence_bad/swapped.txt
+	@$(EQUIV_PAIR_JOB) $(BUILD)/equivalence_bad/run $(BUILD)/scan_stitch/scan_stitch.v $(BUILD)/equivalence_bad/swapped.v
+	@if (cd $$(realpath $(BUILD)/equivalence_bad/run) && $(EQUIVALENCE)) > $(BUILD)/equivalence_bad/check.log 2>&1; then \
+	    echo "The equivalence check passed a netlist with a swapped gate"; exit 1; \
+	fi
+	@gate=$$(sed -n 's/^Bad netlist: \([^ ]*\) .*/\1/p' $(BUILD)/equivalence_bad/swapped.txt); \
+	if [ -z "$$gate" ]; then echo "No gate was swapped"; exit 1; fi; \
+	grep -F "$$gate (" $(BUILD)/equivalence_bad/check.log || { echo "Missed: $$gate"; exit 1; }
 
 early: $(BUILD)/scan_stitch/scan_stitch.odb
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out build/signoff_early
