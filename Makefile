@@ -243,6 +243,8 @@ signoff: final feed-points
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) trunk-report || status=1; \
+	$(MAKE) equivalence-tree || status=1; \
+	$(MAKE) equivalence-tree-bad-case || status=1; \
 	$(MAKE) scan-shift $(FINAL_SCAN) || status=1; \
 	$(MAKE) scan-shift-gates-closed $(FINAL_SCAN) || status=1; \
 	$(MAKE) scan-shift-gates-closed-bad-case $(FINAL_SCAN) || status=1; \

@@ -156,9 +156,9 @@ Open items:
 - Design review R47: the run with the gates closed holds only the regional
   gates, so a port-gate copy with a wrong test enable is caught only by the
   shift pattern. R49: the read port of `u_hist0` lies in the G4 region.
-- The equivalence check of the project runs on the stitched netlist of the
-  placement stage. On the tree stage's netlist, with the gate copies and
-  the new chain order, it ended without an answer (exit 2) after 887 s.
+- The tree stage's netlist is proved against the stitched one, not against
+  the RTL. The proof pairs registers by name and assumes that the copies of
+  a clock gate power up alike (Sugarberry-TSN tools, section 3).
 
 - The south macro row faces the die edge with its 73-pin side, which
   detours wires round the row (run r15's record). The global route
@@ -202,7 +202,8 @@ with a line `N passed, N failed`. A clean run took 12.5 minutes here
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 13 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
-own checks on the final layout: the trunk report at every corner and mode,
+own checks: the trunk report at every corner and mode, the proof of the
+tree stage's netlist against the stitched one and its bad case,
 the scan shift simulation of the final netlist (with the chain lengths
 that the tree stage logged when it stitched the chains again), also with the regional
 gates closed and on that run's bad case, the four-state simulation,
@@ -214,7 +215,10 @@ clone, layout included, 70 minutes (126 to 136 minutes for release 1.0).
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
-final DEF and netlist), `make trunk-report`, `make idle-power`,
+final DEF and netlist), `make equivalence-tree` (the tree stage's netlist
+against the stitched one, register by register, after the stitched
+netlist's proof against the RTL) and `make equivalence-tree-bad-case` (one
+NAND of a copy turned into a NOR, which must not pass), `make trunk-report`, `make idle-power`,
 `make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make hold-buffer-ends`
 (where the hold buffers of a stage end, `HOLD_STAGE=route` or `eco`), `make unit-size`
 (cells and flops by unit from the synthesis netlist, written into
