@@ -319,7 +319,8 @@ repair then pads the link. On run r16b, 2,666 of the 2,954 hold buffers sat
 at scan data inputs (``make hold-buffer-ends``). The tree stage therefore
 stitches the chains a second time, after the trees are balanced and before
 timing repair, with the arrival of every flop at ff taken midway between the
-early and the late edge. Each chain keeps its clock and its scan pins, the
+early and the late edge, on the global routes of the balanced trees
+(section 11). Each chain keeps its clock and its scan pins, the
 chains keep their count of eight, and the ``clk_core`` chains stay balanced.
 
 Link rule. A link may end on a flop whose clock arrives later than that of
@@ -361,7 +362,9 @@ that rose by the margin before the restitch and none after, so it placed no
 lock-up latch, and the scan links came to 359.5 mm against 319.7 mm in the
 first stitch. Most of the remaining buffers are added by the repair on
 extracted wires, whose clock arrivals differ from the tree stage's
-estimate by up to 0.4 ns.
+estimate by up to 0.4 ns. From run r18a on, the restitch reads the
+arrivals on global routes. Run r18b has [[r18 figure: hold buffers, and
+those at scan data inputs]].
 
 Netlists. The tree stage writes the stitched netlist in the new order and
 reports each chain with its clock and flop count. The final netlist keeps
@@ -985,16 +988,23 @@ twin and unit gate at a tap takes the clock from the trunk net that passes
 its tap. The port clocks enter on the east edge, each on a spine of
 inverters of its own.
 
-Trunk. The course runs from the pin to the easternmost tap, about 3,290 um
-on the final layout, cut into three segments of equal length, each driven
-by one clkinv_16. Three segments were chosen at the trunk stage from the
-measured delay and slew at ss and the parity of the G1 taps (section 14.8).
-The routed length of every segment must stay within 10% of its planned
-course, because a detour on the segment to a gate costs about 0.3 ns.
+Trunk. The course is that of release 1.1. It runs 957 um north from the
+pin to the middle of the band and 2,015 um east along it, 2,972 um in all,
+and is cut into three segments of 991 um, each driven by one clkinv_16.
+Three segments were chosen at the trunk stage from the measured delay and
+slew at ss and the parity of the G1 taps (section 14.8). The routed length
+of every segment must stay within 10% of its planned course, because a
+detour on the segment to a gate costs about 0.3 ns. A soft placement
+keep-out holds the placer off the east course (section 12.2). On run r17e
+the course followed the G1 copies to 3,347 um, and the router took the
+second and third segments to 1.094 and 1.127 of their 1,115 um course.
 
 Taps. A gate or twin that is not copied, and a unit gate at a tap, has its
 tap at the median x of its own flops. Each column of a copied gate's cells
-(below) has a tap at the median x of the column. A tap takes the clock
+(below) has a tap at the median x of the column. A tap that would lie east
+of the course's end (x = 2,067 um) is placed at the end, and the column's
+distribution net or the gate's own tree carries the clock the rest of the
+way. A tap takes the clock
 through inverters of its own, so that every gate sees the clock after an
 even number of inversions from the pin and its latch is transparent while
 the clock is low, as in an ordinary gated clock. The cells at a tap are
@@ -1044,8 +1054,8 @@ beyond the band came 0.3 to 0.6 ns later than the others.
 
 Below the gates. Each gate copy drives one sky130_fd_sc_hd__clkinv_8, the
 root of its subtree, which the tree builder builds with a slew aim of 0.3 ns
-from the clock cells given below. Every flop receives the true clock
-polarity.
+from the clock cells given below, and whose nets at the clock pins are
+then held to 0.2 ns. Every flop receives the true clock polarity.
 
 Gates in series. A gate below another one costs 0.34 to 0.48 ns at ss,
 which the budget cannot carry as an extra level. The window timer's gate
@@ -1059,16 +1069,40 @@ flops of the twin's own tree then arrive a gate delay early, so delay
 cells ahead of that tree's root bring the midpoint of its flops level with
 the midpoint of the flops behind the series gates. The gates that synthesis
 infers below ``u_gate_timer`` stay beside their flops in the timer's tree.
+A gate directly below a regional gate, copy or twin is taken off that
+gate's output while its tree is built and joins the output afterwards, and
+so do its copies where it is split (section 14.12). Their clock pins and
+wire load the gate's output without any tree level or slew aim counting
+them (design review R52).
 
 Balance. The tree builder builds the trees under the gates in series first,
-then the subtrees under the gate copies, twins and unit gates. Delay cells
-ahead of each gate cell's clock pin (the tap padding) then balance every
-branch to the latest one. A branch is measured by the midpoint of its
-earliest and latest flop arrival, not by its mean, because a lopsided
-branch can lie within 0.1 ns of the domain by its mean and still take the
-domain over 0.7 ns (section 14.9). A copy that clocks SRAMs alone is padded
-up to the level but does not set it, since the insertion limit is taken at
-the flops.
+then the subtrees under the gate copies, twins and unit gates. The tree
+stage then legalises the trees, routes the whole design globally once and
+takes each branch's midpoint on those routes. The difference from its
+midpoint on placement estimates is kept as the branch's offset, and delay
+cells ahead of each gate cell's clock pin (the tap padding) balance every
+branch to the latest one on the estimates plus the offsets. A branch is
+measured by the midpoint of its earliest and latest flop arrival, not by
+its mean, because a lopsided branch can lie within 0.1 ns of the domain by
+its mean and still take the domain over 0.7 ns (section 14.9). A copy that
+clocks SRAMs alone is padded up to the level but does not set it, since the
+insertion limit is taken at the flops. After the balance the design is
+routed globally again, the balanced branch midpoints are logged for each
+clock, and the scan restitch reads the flop arrivals on these routes
+(section 2.4). On run r18a the offsets were +0.11 to +0.37 ns per branch.
+
+Trim. Detailed routing still moves the branches by some tens of ps, so the
+latest branch can carry padding that no longer buys anything. The repair
+stage therefore trims the tap padding on the extracted wires of the routed
+layout, inside its incremental routing window. While the latest
+``clk_core`` flop sits behind a delay cell straight ahead of its gate cell,
+that cell is swapped for the next shorter balance cell (clkdlybuf4s50_1,
+clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_1), or taken out when it is the
+shortest. A step is kept only if the latest flop comes at least 5 ps
+sooner and every region stays within 0.45 ns and the domain within
+0.65 ns at ss, 0.05 ns inside their limits. The trim stops at the first
+step refused, because no other branch can bring the latest flop sooner. On
+run r18a five cells took the latest flop from 3.749 to 3.609 ns.
 
 The insertion of ``clk_core`` must stay within 3.5 ns from the pin, its
 skew within 0.5 ns in a region and 0.7 ns across the domain (the domain's
@@ -1087,8 +1121,12 @@ and skew, the domain's maximum minus minimum, the latest branch of G1 and
 of the domain stage by stage, each trunk segment's planned and routed
 length, every port register's distance from the mean, and the enable setup
 and hold slack of each gate copy. Arrivals are taken midway between the
-early and the late edge. The final layout of run r16b is summarised below
-from the trunk report in ``func``.
+early and the late edge. At every corner the report also counts the
+register and SRAM clock pins of all four clocks whose slew exceeds
+150 ps, and its summary line gives that count with the worst clock-pin
+slew. Only the count at tt compares with sign-off's limit, and the count
+does not fail the report (section 14.12). The final layout of run r16b is
+summarised below from the trunk report in ``func``.
 
 .. table:: clk_core tree of run r16b
 
@@ -1106,7 +1144,9 @@ from the trunk report in ``func``.
    ====================================  ===========  ===========  ===========  ===========
 
 On release 1.0 (run r15f, clkbuf_16 trunk, one gate per region) the
-insertion at ss was 4.982 ns.
+insertion at ss was 4.982 ns. The final layout of run r18b gives
+[[r18 figure: the rows of the table above at ss, tt and ff, and the clock
+pins over 150 ps at each corner]].
 
 Port-clock spines. Each port clock runs from its pin on a row of
 sky130_fd_sc_hd__clkinv_16 inverters, its spine, and has no tree above its
@@ -1147,25 +1187,54 @@ insertions at ss of 3.415 ns for ``clk_tx``, 2.895 ns for ``clk_rx0`` and
 
 Clock cells. Every cell on a clock path is a clock gate, a clkbuf, a clkinv,
 or a clkdlybuf delay cell that balances a branch. The x16 cells (clkbuf_16
-and clkinv_16) are used only where a stage drives wire across a region,
-that is on the trunk, the spines, the distribution drivers and the upper
-levels of the trees. Apart from the direct gates below, the tree builder forms leaves of up to
-24 sinks at a slew aim of 0.3 ns, with remainders allowed: clkinv_8 in the
-regional subtrees of ``clk_core``, where the builder pairs the inverters,
-and clkbuf_8 below the port gates and the inferred gates, whose trees take
-buffers only. A clkbuf_8 with 24 flop clock pins and their wire has a slew
-of about 0.29 ns at ss, within the 1.0 ns clock slew limit of the
-constraints (section 14.12). Note that sign-off also holds every clock pin
-to 150 ps at tt, which an aim of 0.3 ns at ss breaks: run r17e had 583
-clock pins over it, worst 210 ps.
-The inverter leaf is 0.25 to 0.3 ns faster, which the routed layouts of
-run r17 needed (run record r17, section 4).
+and clkinv_16) drive wire across a region, that is on the trunk, the
+spines, the distribution drivers and the upper levels of the trees, and
+serve as leaves only as given below. Apart from the direct gates, the tree
+builder forms leaves of up to 24 sinks, with remainders allowed, from the
+cells listed below. In the regional subtrees of ``clk_core`` the builder
+pairs the inverters, and the trees below the port gates and the inferred
+gates take buffers only.
+
+.. table:: Leaf cells
+
+   ===============================  ==========  ==================================
+   Tree                             Leaf        Leaf whose slew estimate exceeds
+                                                0.2 ns at ss
+   ===============================  ==========  ==================================
+   regional subtrees of G1          clkinv_16   kept
+   regional subtrees of G2 to G4    clkinv_8    raised to clkinv_16
+   port gates and inferred gates    clkbuf_8    raised to clkbuf_16
+   ===============================  ==========  ==================================
+
+Slew aims. Sign-off holds every register and SRAM clock pin to 150 ps at
+tt. The nets that drive clock pins are therefore held to 0.2 ns at ss on
+the tree stage's estimates, and the trees' own nets to 0.3 ns
+(section 14.12). Once the trees are built, every net driven by a clkbuf_8
+or clkinv_8 whose estimated slew at any of its loads exceeds 0.2 ns has
+its driver raised to the x16 cell of its kind. This takes in the clkinv_8
+roots below the gate copies and the inner levels driven by an x8 cell as
+well as the leaves (design review R53). An aim of 0.2 ns on the trees' own
+nets took the port-clock trees a level deeper and 0.3 to 0.4 ns later on
+run r18a, which is why it applies to the nets at the clock pins only. G1
+takes the clkinv_16 at every leaf because its branches set the domain's
+insertion (design review R54). G2 to G4 keep the clkinv_8, whose input
+presents 0.020 pF against 0.038 pF. The inverter leaf is 0.25 to 0.3 ns
+faster than a clkbuf_8, which the routed layouts of run r17 needed (run
+record r17, section 4). With the 0.3 ns aim at every net, run r17e had
+583 clock pins over 150 ps at tt, worst 210 ps, almost all of them behind
+direct gates and 30 behind leaves.
 
 Direct gates. An inferred gate with at most 16 loads within 150 um (the half
 perimeter of their box) drives its flops itself, without a tree of its own,
 because a tree would add a leaf cell and about 0.2 ns. Such a gate takes the
 sdlclkp_4 cell, because an sdlclkp_1 with 16 loads passes the clock slew
-limit at ss (section 14.12).
+limit at ss (section 14.12). Where its slew estimate exceeds 0.2 ns, the
+gate is split into as many copies as the estimate divided by 0.2 ns,
+rounded up, and at most four. Every copy takes the gate's own enable and
+test enable nets and drives one contiguous part of the flops, taken in
+order along the longer side of their box, in parts of equal count. A copy
+sits at the centroid of its flops. The copies of a gate still fixed beside
+its twin at a tap sit next to it (design review R51).
 
 Repair. Once the trees are balanced, every buffer and inverter on a clock
 path is kept from timing repair. On run r16b repair had resized clock
@@ -1190,11 +1259,12 @@ clock pins, and a leaf is a net that drives sinks.
    ``clk_rx1``   2,133    221         9.7               209                 371
    ============  =======  ==========  ================  ==================  ======================
 
-Under the rules above the last two columns must be 0 for every clock. The
-census of run r17e is below. The word-gate trees of the receive FIFOs and
-some ``clk_tx`` trees still end on clkbuf_16 leaves, which the rule does
-not allow, and the tree builder chose them against the cluster buffer
-given, so the rule is not yet met for the port clocks.
+Under the rules above the last column must be 0 for every clock. Leaves on
+an x16 cell are G1's own leaves and the leaves raised for their slew. The
+census of run r17e is below, built under the earlier rule of x8 leaves
+only. There the word-gate trees of the receive FIFOs and some ``clk_tx``
+trees ended on clkbuf_16 leaves that the tree builder chose against the
+cluster buffer given.
 
 .. table:: Clock network of run r17e
 
@@ -1207,6 +1277,11 @@ given, so the rule is not yet met for the port clocks.
    ``clk_rx0``   2,133    215         9.9               162                 0
    ``clk_rx1``   2,133    234         9.1               178                 0
    ============  =======  ==========  ================  ==================  ======================
+
+On run r18b the tree stage split [[r18 figure: direct gates split, of the
+direct gates, and the worst estimated slew after the split]] and raised
+[[r18 figure: leaves and other x8 cells raised to the x16 cell]]. Its
+census gives [[r18 figure: the rows of the table above for run r18b]].
 
 
 12 Floorplan
@@ -1281,6 +1356,35 @@ This leaves 60 um between macros, 160 um between ``u_hist1`` and
 ports, a 120 um west strip for the trunk, 270 um east of ``u_gcl1`` and
 577 um east of ``u_stream1``. The band runs from y = 474 to y = 1,470 um.
 Soft blockages keep the channels between macros free of logic.
+
+A further soft blockage, the trunk keep-out, lies along the east course
+of the ``clk_core`` trunk (section 11), so that the placer keeps logic off
+the rows where the tap inverters, the gates beside them and their delay
+cells sit. It is given below in die coordinates, in which the core starts
+at (2.30, 2.72) um.
+
+.. table:: Trunk keep-out
+
+   ===========  ======================  ======================================================
+   Edge         Die coordinate (um)     Derivation
+   ===========  ======================  ======================================================
+   west         x = 52.3                trunk column, 50.0 um into the core
+   east         x = 2,067.3             course's end, 52.3 + 2,972 - 957 um of the north leg
+   south        y = 966.9               centre line less three rows (3 x 2.72 = 8.16 um)
+   north        y = 983.2               centre line plus three rows
+   ===========  ======================  ======================================================
+
+The centre line is the middle of the band, y = 975.1 um, midway between
+the south macros' top edges (476.9 um) and the north macros' bottom edges
+(1,473.2 um). The north leg rises from the pin at y = 18.0 um, so it is
+975.1 - 18.0 = 957 um long. The keep-out covers 2,015 x 16.32 um =
+32,885 um2, 0.6% of the core. The north leg lies in the west strip and has
+no keep-out. The flow's channel clearance moves every cell that is not
+fixed out of every soft blockage, after placement and again at the end of
+the tree stage. Inside the keep-out this leaves the trunk and tap cells and
+the gates and gate copies at the taps, which are fixed, while the delay
+cells placed beside the gates are moved 2 to 5 um to its edge (design
+review R55).
 
 12.3 Placement regions
 ----------------------
@@ -1377,6 +1481,25 @@ receive FIFOs, the record and command FIFOs and the event FIFOs have no
 region of their own. Their registers on a regional gate join that
 region, and the rest follows the nets.
 
+The trunk keep-out (section 12.2, y = 966.9 to 983.2 um) crosses four of
+the boxes at their full size, as listed below. The boxes are sized
+without it, so g2, whose box loses the most, holds its cells at a density
+of about 0.45 / (1 - 0.064) = 0.48 before repair (design review R56).
+
+.. table:: Trunk keep-out inside the placement regions
+
+   ========  ====================  =============  ==============
+   Region    Overlap in x (um)     Area (um2)     Share of box
+   ========  ====================  =============  ==============
+   g4        52.3 to 408           5,805          2.0%
+   g2        408 to 1,392          16,059         6.4%
+   snap      1,380 to 1,448        1,110          7.4%
+   g1        1,450 to 2,067.3      10,074         1.4%
+   ========  ====================  =============  ==============
+
+The snapshot box keeps 16.8 um of its height north of the keep-out and
+186.8 um south of it.
+
 12.4 Pins
 ---------
 
@@ -1420,6 +1543,12 @@ If the rest of the standard-cell power stays as on run r16b (37.30 mW at
 full load, 1.89 mW at idle), a clock network at 21.8 mW puts full load at
 59.10 mW, and 15% of that allows 8.87 mW at idle, of which 6.98 mW for the
 clock network. The idle limit then binds before the idle aim.
+
+The slew rules of section 11 add clock power at full load, in the copies
+of split gates and in the x16 cells that replace raised x8 cells. Most of
+these cells sit behind the regional and port gates, so idle power changes
+less. On run r18b the clock network draws [[r18 figure: clock network at
+full load and at idle, and standard cells at full load and at idle, tt]].
 
 14 Derivations
 ==============
@@ -1604,8 +1733,8 @@ input slew of 0.22 ns, as below.
    sdlclkp_4          0.31 ns              about 3.3 ns      0.004 pF (clock)
    =================  ===================  ================  =================
 
-Trunk. The course to the G1 tap runs about 955 um on met4 and 1,991 um on
-met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
+Trunk. The course to the G1 tap runs 957 um north on met4 and 2,015 um
+east on met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
 clkbuf_16 stages three segments reach the G1 gate in about 1.56 ns (1.569 ns
 at the trunk stage of release 1.0). Two clkinv_16 segments were estimated
 at 0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with
@@ -1614,23 +1743,44 @@ the G1 taps as well as by their delay. With two segments the G1 taps lie
 after an even count of inversions and each column driver needs a clkinv_4
 ahead of it, so the copies' clocks came at 1.50 ns. With three, the driver
 alone serves and they came at 1.43 ns; with four, at 1.90 ns. On the final
-layout the course reaches the easternmost column tap, 3,290 um, and the
-three segments reach the G1 taps in 1.43 ns routed, 0.58 ns over the trunk
+layout of release 1.1 (run r16b) the course is 2,972 um, and the three
+segments reach the G1 taps in 1.43 ns routed, 0.58 ns over the trunk
 share, which the later stages make up but for 0.16 ns. The run record
 gives the estimate against each measurement.
+
+Segments. Each segment covers 2,972 / 3 = 990.7 um of the course. The
+first runs the 957 um north leg and 34 um east, and the second and third
+inverters sit at x = 86.0 and 1,076.6 um. The 10% limit allows each
+segment 1,090 um of routed wire. An east segment carries
+990.7 x 2.15e-4 = 0.213 pF of wire, against 0.240 pF for the 1,115 um
+segments of run r17e.
+
+East of the end. On run r17e the course ended at the easternmost G1
+column tap, x = 52.3 + 3,347 - 957 = 2,442 um. On release 1.1's course
+that column's driver sits at the end, x = 2,067 um, and its distribution
+net carries the clock about 375 um farther east on the trunk's rule,
+about 0.081 pF, which adds about 0.05 ns at the clkinv_16 driver
+(0.67 ns per pF). Each of the three segments is 125 um shorter than on
+run r17e and drives about 0.027 pF less, about 0.02 ns a stage, so the
+east column's copies see the clock about as early as on run r17e and the
+other taps sooner. The distribution share of 0.5 ns (0.37 ns on run r16b)
+covers the longer net.
 
 Routed wires. On run r12b the routed wire from the second trunk buffer to
 the G1 gate added 0.33 ns and 0.78 ns of slew, against 0.04 ns estimated.
 This is why the routed length of every trunk segment is held within 10% of
 its course (section 11). On run r16b the segments route at 1.031, 1.089
-and 1.002 of their course.
+and 1.002 of their course. On run r17e, on its 3,347 um course, they
+routed at 1.002, 1.094 and 1.127, and on run r18b, with the keep-out of
+section 12.2, at [[r18 figure: routed over planned, three segments]].
 
 Distribution and gate. A column driver (clkinv_16) at its tap drives the
 clock pins of its four copies, 0.37 ns on the latest G1 branch of run r16b.
 An sdlclkp_4 driving one clkinv_8 was estimated at 0.44 ns and measured
 0.41 to 0.42 ns, with 0.20 to 0.24 ns of input slew. Driving a clkinv_16
 with 30 um of wire it takes about 0.52 ns, which is why each copy drives a
-single clkinv_8.
+single clkinv_8. A root that the slew rule raises to clkinv_16
+(section 11) costs that difference (design review R53).
 
 Below the gate. One gate over the whole G1 region needed five levels of
 clkbuf_8 and clkbuf_16 at 0.3 to 0.5 ns each on run r10 and four on run
@@ -1677,6 +1827,52 @@ balanced against each other as branches of different regions are. On run
 r16b the widest branch is ``u_gate_a1`` (0.307 ns at ss), whose flops
 straight below the twin are delayed to meet those behind its gates in
 series (section 11).
+
+Balance on global routes. The bound holds on the wires that the balance
+measures. On the layouts of run r17 the branches were balanced on placement estimates,
+and the routed tree came out 0.35 to 0.5 ns later, unevenly between
+branches. On run r18a the midpoints on global routes lay +0.11 to +0.37 ns
+from their estimates, a spread of 0.26 ns, which is more than the 0.2 ns
+allotted to the midpoints. Balanced on estimates alone, such a layout
+could span 0.25 + 0.2 + 0.26 + 0.25 = 0.96 ns once routed. Each branch
+therefore keeps its offset from the global route through the balance, so
+that the bound applies on global routes, and only the difference between
+global and detailed routes remains. After the balance the tree stage
+logs the branch midpoints on a second global route,
+[[r18 figure: Balanced on global routes, clk_core branch midpoints from
+... to ... ns on run r18b]].
+
+Trim. The trim on the routed layout (section 11) lowers the latest branch
+only while every region stays within 0.5 - 0.05 = 0.45 ns and the domain
+within 0.7 - 0.05 = 0.65 ns at ss. The 0.05 ns is kept for the routing
+of the trimmed cells' nets and for the later repair rounds. The steps
+between the balance cells are coarse, as the table below gives for a gate
+clock pin and a short wire (0.006 pF) at ss with 0.1 ns of input slew.
+
+.. table:: Balance cells at ss
+
+   =================  ==========  ============  ==============================
+   Cell               Delay       Output slew   Trim step to the next cell
+   =================  ==========  ============  ==============================
+   clkdlybuf4s50_1    0.84 ns     0.13 ns       0.33 ns
+   clkdlybuf4s25_1    0.51 ns     0.12 ns       0.13 ns
+   clkdlybuf4s15_1    0.38 ns     0.11 ns       0.18 ns
+   clkbuf_1           0.21 ns     0.13 ns       0.21 ns (taken out)
+   =================  ==========  ============  ==============================
+
+A step therefore moves a whole branch 0.13 to 0.33 ns sooner. Where the
+branch's earliest flop would then fall more than 0.45 ns before its
+region's latest, the step is refused and the trim ends. A cell taken out
+is judged by its own stage delay. The cell ahead of it then drives the
+gate's clock pin (0.004 pF) in place of a delay cell's input (0.002 pF),
+which costs that cell about 0.02 ns at ss, within the 0.05 ns kept. The
+trim reads ss only. From ss to ff the balance cells scale by 0.35 to 0.40
+and the whole insertion by about 0.37 (1.196 against 3.224 ns on run
+r16b), so a step changes the ff spans in about the same proportion, and
+the limits bind first at ss. On run r18a the trim took the latest flop
+from 3.749 to 3.609 ns, still 0.109 ns over the 3.5 ns limit. On run r18b
+it took it [[r18 figure: latest flop before and after the trim, and the
+cells trimmed]].
 
 Common path pessimism removal credits a clock path only up to the point
 where two branches part. G4's taps leave the trunk after its second
@@ -1754,8 +1950,10 @@ resistance and a slew of 0.15 ns at the pin.
    ===============================================  ==================  ========
 
 An ordinary leaf of 24 sinks below the root takes 0.53 ns and a direct gate
-0.63 ns (section 14.12), so the latest branch is one through an inferred gate
-that keeps a tree of its own, such as the PTP clock's, whose 268 flops sit
+0.63 ns (section 14.12). Under the slew rules of section 11 such a leaf is
+raised to the clkbuf_16 and such a gate is split in two, which brings them
+about 0.05 and 0.1 ns sooner. The latest branch is therefore one through an
+inferred gate that keeps a tree of its own, such as the PTP clock's, whose 268 flops sit
 behind four gates. That branch leaves 0.36 ns of the 3.5 ns for routed
 wires, about what a single routed trunk segment of run r12b added (0.33 ns,
 section 14.8), so the spine nets take the trunk's non-default rule. The
@@ -1772,10 +1970,51 @@ The scan flops present 1.66 fF (sdfxtp_1), 1.70 fF (sedfxtp_1) and 2.34 fF
 (sdfrtp_1) at their clock pins at ss, 1.83 fF on average over the 17,823
 flops of release 1.1. On the routed layout of run r16b the 354 leaf nets
 with 16 to 32 flop sinks carry 1.95 fF of wire per sink on average at ss
-extraction, and 0.092 pF at most. Taking every sink as an sdfrtp_1, a leaf
-of 24 sinks carries 24 x (2.34 + 1.95) fF = 0.103 pF. A clkbuf_8 at ss with
-0.2 ns of input slew drives it in 0.46 ns with 0.29 ns of output slew. The
-range of leaf sizes is given below.
+extraction, and 0.092 pF at most. Taking every sink as an sdfrtp_1, a sink
+costs 2.34 + 1.95 = 4.29 fF, and a leaf of 24 sinks carries 24 x 4.29 fF =
+0.103 pF.
+
+Clock-pin slew at tt. Sign-off holds every register and SRAM clock pin to
+150 ps at tt, while the tree stage works at ss on estimated wires. The
+kit's Liberty gives each clock cell's output transition at both corners
+for the same load. The table below gives the load at which each cell
+reaches 0.2 ns at ss with 0.15 ns at its input, and its transition at tt
+for that load with 0.10 ns at its input.
+
+.. table:: Clock cells at 0.2 ns of output slew at ss
+
+   ===========  ================  ================  ==============  ===========
+   Cell         Load at 0.2 ns    Sinks of          Slew at tt      tt over ss
+                at ss             4.29 fF
+   ===========  ================  ================  ==============  ===========
+   clkinv_8     0.104 pF          24                0.121 ns        0.60
+   clkinv_16    0.178 pF          41                0.124 ns        0.62
+   clkbuf_8     0.067 pF          15                0.127 ns        0.64
+   clkbuf_16    0.114 pF          26                0.131 ns        0.66
+   sdlclkp_4    0.035 pF          8                 0.120 ns        0.60
+   ===========  ================  ================  ==============  ===========
+
+Over loads of 0.03 to 0.13 pF the ratio lies between 0.59 and 0.69, the
+higher values at small loads, where the slew is far below the limit. A net
+held to 0.2 ns at ss therefore leaves its driver at no more than
+0.2 x 0.66 = 0.132 ns at tt. The remaining 18 ps, 12% of the 150 ps, is
+left for the routed wire's own degradation and for routed wire beyond
+the estimate. Wire resistance changes little between the corners, so that
+share is not scaled by the ratio. The nets that drive clock pins are
+therefore held to 0.2 ns at ss and the trees' own nets to 0.3 ns
+(section 11). With 0.3 ns at the input, as that aim allows, the inverters
+reach 0.2 ns at about 9% less load (22 and 37 sinks), while the buffers
+and the gate barely change.
+
+Leaves. A leaf of 24 sinks meets the aim on a clkinv_8 (0.199 ns), a
+clkinv_16 (0.13 ns) or a clkbuf_16 (0.19 ns), but not on a clkbuf_8, which holds
+15. The clkbuf_8 stays the cluster cell of the buffer trees because its
+input presents 3.9 fF against 7.5 fF for the clkbuf_16, which every edge
+charges. A leaf of 15 sinks or fewer keeps it, and a fuller one is raised
+to the clkbuf_16. A clkinv_8 leaf of 24 sinks lies at the aim, so one with
+more wire than the average, or with a slower input, is raised to the
+clkinv_16. The delay of the clkbuf_8 across the range of leaf sizes is
+given below.
 
 .. table:: Leaf driver at ss, 0.2 ns input slew
 
@@ -1789,14 +2028,19 @@ range of leaf sizes is given below.
    24 sinks, largest wire of r16b    0.148 pF  0.54 ns         0.40 ns        --
    ================================  ========  ==============  =============  ==============
 
-Every case lies well within the 1.0 ns clock slew limit. A clkbuf_16 would
-give about 0.1 ns less slew, but its input presents 7.5 fF against 3.9 fF,
-which every edge charges, so the leaves take the clkbuf_8. At a slew aim of 0.2 ns a clkbuf_8
-reaches the aim at about 0.067 pF, which is 16 sinks, so every tree takes an
-aim of 0.3 ns. The regional subtrees of ``clk_core`` end on clkinv_8
-leaves, which pass the edge 0.25 to 0.3 ns sooner than a clkbuf_8; with
-clkbuf_8 leaves the routed layouts of run r17 missed the 3.5 ns by up to
-0.49 ns.
+The regional subtrees of G2 to G4 end on clkinv_8 leaves, which pass the
+edge 0.25 to 0.3 ns sooner than a clkbuf_8. With clkbuf_8 leaves the
+routed layouts of run r17 missed the 3.5 ns by up to 0.49 ns.
+
+G1's leaves. A clkinv_16 passes the edge of a 24-sink leaf in 0.18 ns
+against 0.23 ns for a clkinv_8 (0.15 ns input), but its input presents
+0.038 pF against 0.020 pF to the level above. For the same shape of tree
+the two levels together are slower with it. A clkinv_16 driving four
+24-sink leaves and 0.05 pF of wire, with 0.3 ns at its input, reaches the
+flops in 0.50 ns through clkinv_8 leaves and 0.53 ns through clkinv_16
+leaves, and with eight leaves in 0.60 against 0.70 ns. The stronger leaf
+gains only where the tree builder gives the level above fewer leaves each
+(design review R54).
 
 Direct gates. An inferred gate with 16 loads and their wire (0.069 pF), at
 the 0.38 ns input slew of a root's output, takes 0.63 ns with 0.34 ns of
@@ -1805,6 +2049,18 @@ slew as sdlclkp_4. Through a clkbuf_8 leaf of its own it would take 0.46 +
 1.04 ns with 1.04 ns of slew, over the 1.0 ns limit, and on an sdlclkp_2
 0.76 ns with 0.56 ns. A gate that drives its flops directly therefore takes
 the sdlclkp_4.
+
+Split gates. Against the 0.2 ns aim an sdlclkp_4 drives about 8 sinks
+(0.035 pF) whatever its input slew, so a direct gate of more than about 8
+loads is split. Its slew rises about 4.2 ns per pF from about 0.05 ns, so
+n copies of a gate estimated at S, each with a 1/n share of the load, give
+about 0.05 + (S - 0.05) / n. Taking n as S / 0.2 ns rounded up meets the
+aim up to S = 0.64 ns, where four copies give 0.05 + 0.59 / 4 = 0.20 ns.
+The 16 loads above (0.34 ns) take two copies of 8 at about
+0.05 + 0.29 / 2 = 0.195 ns at ss, 0.12 ns at tt, and each copy takes
+about 0.53 ns against 0.63 ns for the whole gate. A copy's load falls with
+its share of the flops only where its wire does too, which is not so for
+copies held beside a twin at its tap (design review R51).
 
 14.13 Shift hold margin
 -----------------------
