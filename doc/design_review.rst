@@ -669,10 +669,18 @@ layout of the change showed. R50 came from the sign-off of that layout.
        24 and a 0.2 ns aim that holds about 16, and the copy capacity of
        G2 to G4 is about 2% over its flops.
      - low
-     - Leaves of up to 24 flops at a 0.3 ns aim in every tree, with
-       remainders allowed. The copy count is kept (G1 12, G2 4, G3 2,
-       G4 2).
-     - r17e census: ``clk_core`` leaves hold 18.3 flops on average; the port clocks' word-gate trees still use clkbuf_16 leaves (open).
+     - Leaves of up to 24 sinks, with remainders allowed. The trees' own
+       nets keep a 0.3 ns aim, and every net that drives clock pins is
+       held to 0.2 ns at ss. G1's leaves are clkinv_16, G2 to G4's
+       clkinv_8 and the port and inferred gates' clkbuf_8, and an x8
+       leaf over 0.2 ns is raised to the x16 cell of its kind
+       (specification, section 14.12). The copy count was kept at the
+       review (G1 12, G2 4, G3 2, G4 2) and is now G1 13, G2 5, G3 2,
+       G4 3.
+     - r17e census: ``clk_core`` leaves hold 18.3 flops on average; the
+       port clocks' word-gate trees ended on clkbuf_16 leaves that the
+       tree builder chose. r18b census: [[r18 figure: sinks per leaf
+       for each clock, x16 leaves and x8 cells raised]].
    * - R49
      - The read port of ``u_hist0`` (die x 263 to 407) lies inside the G4
        box, so G3's 24 half-cycle read registers sit in the configuration
@@ -686,7 +694,152 @@ layout of the change showed. R50 came from the sign-off of that layout.
        only, but sign-off holds every clock pin to 150 ps at tt. The slew
        aim of 0.3 ns at ss gives about 0.2 ns at tt.
      - high
-     - Open. The leaves must come back to an aim of about 0.2 ns at ss,
-       and the insertion must be met above them.
+     - Nets that drive clock pins are held to 0.2 ns at ss, which the
+       Liberty's ratio of 0.60 to 0.66 between tt and ss takes to at
+       most 0.132 ns at tt, leaving 18 ps for the routed wire. An x8
+       leaf over the aim is raised to the x16 cell, and a direct gate
+       over it is split into up to four copies on its own enable and
+       test enable (specification, sections 11 and 14.12). The trees'
+       own nets keep 0.3 ns. The trunk report counts the clock pins
+       over 150 ps at every corner.
      - r17e sign-off: 583 of 17,823 clock pins over 150 ps at tt, worst
-       210 ps at ``u_time_sync.core_time[61]``.
+       210 ps at ``u_time_sync.core_time[61]``. r18b: [[r18 figure:
+       clock pins over 150 ps at tt in the trunk report and in
+       sign-off, and the worst]].
+
+6 Findings on the release 1.2 closure
+=====================================
+
+The cases below were worked from the requirements, the sections of the
+Sugarberry-TSN specification changed for the release 1.2 closure
+(sections 2.4, 11, 12.2, 12.3, 13, 14.8, 14.9 and 14.12) and the flow's
+settings and clock scripts, with figures from the kit's Liberty at ss, tt
+and ff and no layout tool. Cases that held were worked as well. A leaf at
+the 0.2 ns aim leaves its driver at 0.132 ns at tt or less, and the
+routed wire of a 24-sink leaf takes a few ps of the 18 ps left. A gate of
+16 loads split in three copies of 6, 6 and 4 gives arrivals about 0.03 ns
+apart within one branch, and a scan link between two copies keeps its
+unshared path within the 1.0 ns of section 14.13. A trim step that would
+take a branch below its region's earliest flop by more than the limit
+allows is refused. Taking out the last delay cell is misjudged by about
+0.02 ns against the 0.05 ns kept, and the trim read at ss holds at ff,
+where the balance cells scale by 0.35 to 0.40 and the insertion by 0.37.
+The east G1 column that hangs from the course's end loses about 0.05 ns
+on its distribution net and gains as much on the shorter segments, and a
+tap moved to the end stays after three inversions. The copies of a split
+gate take its own enable and test enable nets, as the regional copies
+do, so in shift each copy is held open as the gate was. The
+last column names the run that shows each case, and figures of run r18b
+are placeholders until its layout is final.
+
+.. list-table:: Findings on the release 1.2 closure
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R51
+     - The six snapshot gates sit beside ``u_gate_a1`` at its tap, and
+       their flops lie in the snapshot box up to about 200 um away
+       (y = 780 to 1,000 um against the course at 975 um). Split, the
+       copies of a gate still fixed there stay beside the twin, so each
+       copy still drives that wire. A part of 3 flops with 200 um of
+       wire at about 0.2 fF per um carries about 0.047 pF, 0.25 ns at
+       ss, against the 0.035 pF at which an sdlclkp_4 meets 0.2 ns. A
+       gate estimated above 0.64 ns cannot meet the aim in four copies
+       either. The tree stage logs the worst estimate after the split
+       and goes on. R50's worst pin is a snapshot register.
+     - high
+     - Open. A copy still over 0.2 ns after the split needs a clkbuf_16
+       leaf of its own or a place at its part. The specification states
+       the rule as built (section 14.12).
+     - r18b tree stage: [[r18 figure: worst estimated slew after the
+       split]]; sign-off clock-pin slew at tt.
+   * - R52
+     - A gate directly below a regional gate, copy or twin joins that
+       gate's output only after its tree is built, and its copies join
+       with it. Each copy adds a clock pin of 0.004 pF and, where it
+       sits at its part, its own wire from the gate. The six snapshot
+       gates split in two add 0.024 pF on the output of ``u_gate_a1``
+       beside its clkinv_8 root (0.020 pF), about 0.08 ns at ss, and
+       split in four 0.072 pF, about 0.22 ns. The whole A1 branch moves
+       with it, and the tap balance lifts every branch padded to its
+       level.
+     - medium
+     - Open. The tap balance measures the branches after the gates join,
+       but no tree level or slew aim covers the twin's output. Stated in
+       the specification, section 11.
+     - r18b trunk report: the A1 branch and the latest branch stage by
+       stage [[r18 figure]].
+   * - R53
+     - The raise takes every net driven by a clkbuf_8 or clkinv_8 whose
+       estimate exceeds 0.2 ns at any load, in one pass, not the leaves
+       alone. A gate copy's clkinv_8 root drives the upper levels across
+       its cluster. Raised to clkinv_16, it presents 0.038 pF to the
+       copy's sdlclkp_4 in place of 0.020 pF, about 0.52 against 0.44 ns
+       at the gate (section 14.8). A parent whose leaves were raised
+       gains 0.018 pF for each clkinv_8 and 0.0036 pF for each clkbuf_8,
+       and its slew is not estimated again, so the 0.3 ns aim of the
+       trees' own nets is not checked after the raise.
+     - medium
+     - The specification states the rule as applied (section 11).
+       Whether the roots and inner x8 cells should be left out is open.
+       The trunk report checks the 1.0 ns clock-path slew limit at
+       every corner.
+     - r18b census: [[r18 figure: cells raised, roots among them]];
+       trunk report clock-path slew [[r18 figure]].
+   * - R54
+     - G1 takes clkinv_16 leaves to bring its flops sooner. For the same
+       tree, a clkinv_16 driving four 24-sink leaves and 0.05 pF of
+       wire, with 0.3 ns at its input, reaches the flops in 0.50 ns
+       through clkinv_8 leaves and 0.53 ns through clkinv_16 leaves, and
+       with eight leaves in 0.60 against 0.70 ns. The leaf gains 0.01 to
+       0.03 ns, and its input (0.038 against 0.020 pF) costs the level
+       above 0.06 to 0.11 ns.
+     - medium
+     - Open. The tree builder sizes the level above with the leaf's
+       input in view and can give it fewer leaves. The clkinv_16 leaves
+       are kept for run r18b and judged by G1's latest branch below the
+       gate (specification, section 14.12).
+     - r18b trunk report: latest G1 branch stage by stage [[r18
+       figure]] against r17e.
+   * - R55
+     - The flow's channel clearance moves every cell that is not fixed
+       out of every soft blockage, and the trunk keep-out is one. At the
+       end of the tree stage, after the balance and the restitch, it
+       moves the tap delay cells, placed beside their gates 6 um off
+       the centre line, 2 to 5 um to the keep-out's edge, and with them
+       the gates below a twin that the tree stage resized and so
+       unfixed, and their copies. The keep-out then holds only fixed
+       cells, and the cells that it was made for sit at its edges.
+     - low
+     - Accepted. The moves add a few fF of wire, about 1 ps, and the
+       trim and the trunk report work on the final places. Stated in the
+       specification, section 12.2.
+     - r18b: trunk report against the tree stage's midpoints on global
+       routes [[r18 figure]].
+   * - R56
+     - The keep-out crosses the g4, g2, snap and g1 boxes, which were
+       sized at a density of 0.45 with 30% for repair without it. g2
+       loses 6.4% of its box, so its cells sit at about 0.48 before
+       repair, and the snapshot box keeps only 16.8 um of its height
+       north of the keep-out.
+     - low
+     - Accepted and stated in the specification, section 12.3. The loss
+       lies within the 30% allowed for repair.
+     - r18b placement and global-route overflow [[r18 figure]].
+   * - R57
+     - On run r18a the trim ended at 3.609 ns, 0.109 ns over the 3.5 ns
+       limit. Its steps move a whole branch 0.13 to 0.33 ns
+       (section 14.9), so a step is refused once the branch's earliest
+       flop would fall more than 0.45 ns before its region's latest, and
+       the trim then ends. The changed sections give no further step for
+       the rest.
+     - high
+     - Open. The insertion is judged on run r18b, in which the G1 leaves
+       (R54) and the split gates (R51, R52) move it either way.
+     - r18a: 3.749 ns before the trim, 3.609 ns after. r18b trunk
+       report: latest flop at ss [[r18 figure]].
