@@ -1004,11 +1004,10 @@ tap at the median x of its own flops. Each column of a copied gate's cells
 (below) has a tap at the median x of the column. A tap that would lie east
 of the course's end (x = 2,067 um) is placed at the end, and the column's
 distribution net or the gate's own tree carries the clock the rest of the
-way. A tap takes the clock
-through inverters of its own, so that every gate sees the clock after an
-even number of inversions from the pin and its latch is transparent while
-the clock is low, as in an ordinary gated clock. The cells at a tap are
-listed below.
+way. A tap takes the clock through inverters of its own, so that every
+gate sees the clock after an even number of inversions from the pin and
+its latch is transparent while the clock is low, as in an ordinary gated
+clock. The cells at a tap are listed below.
 
 .. table:: Tap inverters
 
@@ -1733,20 +1732,20 @@ input slew of 0.22 ns, as below.
    sdlclkp_4          0.31 ns              about 3.3 ns      0.004 pF (clock)
    =================  ===================  ================  =================
 
-Trunk. The course to the G1 tap runs 957 um north on met4 and 2,015 um
-east on met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
+Trunk. The course to the G1 tap runs 957 um north on met4 and 2,015 um east
+on met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
 clkbuf_16 stages three segments reach the G1 gate in about 1.56 ns (1.569 ns
-at the trunk stage of release 1.0). Two clkinv_16 segments were estimated
-at 0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with
-0.40 ns at the trunk stage. The count of segments is set by the parity of
-the G1 taps as well as by their delay. With two segments the G1 taps lie
-after an even count of inversions and each column driver needs a clkinv_4
-ahead of it, so the copies' clocks came at 1.50 ns. With three, the driver
-alone serves and they came at 1.43 ns; with four, at 1.90 ns. On the final
-layout of release 1.1 (run r16b) the course is 2,972 um, and the three
-segments reach the G1 taps in 1.43 ns routed, 0.58 ns over the trunk
-share, which the later stages make up but for 0.16 ns. The run record
-gives the estimate against each measurement.
+at the trunk stage of release 1.0). Two clkinv_16 segments were estimated at
+0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with 0.40 ns at
+the trunk stage. The count of segments is set by the parity of the G1 taps
+as well as by their delay. With two segments the G1 taps lie after an even
+count of inversions and each column driver needs a clkinv_4 ahead of it, so
+the copies' clocks came at 1.50 ns. With three, the driver alone serves and
+they came at 1.43 ns; with four, at 1.90 ns. On the final layout of release
+1.1 (run r16b) the course is 2,972 um, and the three segments reach the G1
+taps in 1.43 ns routed, 0.58 ns over the trunk share, which the later stages
+make up but for 0.16 ns. The run record gives the estimate against each
+measurement.
 
 Segments. Each segment covers 2,972 / 3 = 990.7 um of the course. The
 first runs the 957 um north leg and 34 um east, and the second and third
@@ -1829,18 +1828,17 @@ straight below the twin are delayed to meet those behind its gates in
 series (section 11).
 
 Balance on global routes. The bound holds on the wires that the balance
-measures. On the layouts of run r17 the branches were balanced on placement estimates,
-and the routed tree came out 0.35 to 0.5 ns later, unevenly between
-branches. On run r18a the midpoints on global routes lay +0.11 to +0.37 ns
-from their estimates, a spread of 0.26 ns, which is more than the 0.2 ns
-allotted to the midpoints. Balanced on estimates alone, such a layout
+measures. On the layouts of run r17 the branches were balanced on placement
+estimates, and the routed tree came out 0.35 to 0.5 ns later, unevenly
+between branches. On run r18a the midpoints on global routes lay +0.11 to
++0.37 ns from their estimates, a spread of 0.26 ns, which is more than the
+0.2 ns allotted to the midpoints. Balanced on estimates alone, such a layout
 could span 0.25 + 0.2 + 0.26 + 0.25 = 0.96 ns once routed. Each branch
 therefore keeps its offset from the global route through the balance, so
 that the bound applies on global routes, and only the difference between
-global and detailed routes remains. After the balance the tree stage
-logs the branch midpoints on a second global route,
-[[r18 figure: Balanced on global routes, clk_core branch midpoints from
-... to ... ns on run r18b]].
+global and detailed routes remains. After the balance the tree stage logs
+the branch midpoints on a second global route, [[r18 figure: Balanced on
+global routes, clk_core branch midpoints from ... to ... ns on run r18b]].
 
 Trim. The trim on the routed layout (section 11) lowers the latest branch
 only while every region stays within 0.5 - 0.05 = 0.45 ns and the domain
@@ -1953,14 +1951,14 @@ An ordinary leaf of 24 sinks below the root takes 0.53 ns and a direct gate
 0.63 ns (section 14.12). Under the slew rules of section 11 such a leaf is
 raised to the clkbuf_16 and such a gate is split in two, which brings them
 about 0.05 and 0.1 ns sooner. The latest branch is therefore one through an
-inferred gate that keeps a tree of its own, such as the PTP clock's, whose 268 flops sit
-behind four gates. That branch leaves 0.36 ns of the 3.5 ns for routed
-wires, about what a single routed trunk segment of run r12b added (0.33 ns,
-section 14.8), so the spine nets take the trunk's non-default rule. The
-receive spines are shorter, about 2,100 um from the pin to the FIFO storage
-beside recovery, and their deepest loads are the FIFOs' word gates of 100
-flops each, so the same budget holds for them. On run r17e the timing
-model gives a mean ``clk_tx`` insertion of 3.415 ns at ss. Its latest
+inferred gate that keeps a tree of its own, such as the PTP clock's, whose
+268 flops sit behind four gates. That branch leaves 0.36 ns of the 3.5 ns
+for routed wires, about what a single routed trunk segment of run r12b added
+(0.33 ns, section 14.8), so the spine nets take the trunk's non-default
+rule. The receive spines are shorter, about 2,100 um from the pin to the
+FIFO storage beside recovery, and their deepest loads are the FIFOs' word
+gates of 100 flops each, so the same budget holds for them. On run r17e the
+timing model gives a mean ``clk_tx`` insertion of 3.415 ns at ss. Its latest
 branch was not listed stage by stage on the routed layout.
 
 14.12 Clock leaves
