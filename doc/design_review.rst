@@ -772,8 +772,8 @@ are placeholders until its layout is final.
      - Open. The tap balance measures the branches after the gates join,
        but no tree level or slew aim covers the twin's output. Stated in
        the specification, section 11.
-     - r18b trunk report: the A1 branch and the latest branch stage by
-       stage [[r18 figure]].
+     - r18b trunk report: [[r18 figure: the A1 branch's earliest and
+       latest flop, and the latest branch stage by stage]].
    * - R53
      - The raise takes every net driven by a clkbuf_8 or clkinv_8 whose
        estimate exceeds 0.2 ns at any load, in one pass, not the leaves
@@ -790,7 +790,8 @@ are placeholders until its layout is final.
        The trunk report checks the 1.0 ns clock-path slew limit at
        every corner.
      - r18b census: [[r18 figure: cells raised, roots among them]];
-       trunk report clock-path slew [[r18 figure]].
+       trunk report [[r18 figure: worst clock-path slew at each
+       corner]].
    * - R54
      - G1 takes clkinv_16 leaves to bring its flops sooner. For the same
        tree, a clkinv_16 driving four 24-sink leaves and 0.05 pF of
@@ -804,8 +805,8 @@ are placeholders until its layout is final.
        input in view and can give it fewer leaves. The clkinv_16 leaves
        are kept for run r18b and judged by G1's latest branch below the
        gate (specification, section 14.12).
-     - r18b trunk report: latest G1 branch stage by stage [[r18
-       figure]] against r17e.
+     - r18b trunk report: [[r18 figure: latest G1 branch stage by
+       stage]] against r17e.
    * - R55
      - The flow's channel clearance moves every cell that is not fixed
        out of every soft blockage, and the trunk keep-out is one. At the
@@ -819,8 +820,8 @@ are placeholders until its layout is final.
      - Accepted. The moves add a few fF of wire, about 1 ps, and the
        trim and the trunk report work on the final places. Stated in the
        specification, section 12.2.
-     - r18b: trunk report against the tree stage's midpoints on global
-       routes [[r18 figure]].
+     - r18b: [[r18 figure: branch midpoints in the trunk report of the
+       tree stage against those logged on global routes]].
    * - R56
      - The keep-out crosses the g4, g2, snap and g1 boxes, which were
        sized at a density of 0.45 with 30% for repair without it. g2
@@ -830,7 +831,8 @@ are placeholders until its layout is final.
      - low
      - Accepted and stated in the specification, section 12.3. The loss
        lies within the 30% allowed for repair.
-     - r18b placement and global-route overflow [[r18 figure]].
+     - r18b: [[r18 figure: global-route overflow and the densest
+       placement bins in g2 and snap]].
    * - R57
      - On run r18a the trim ended at 3.609 ns, 0.109 ns over the 3.5 ns
        limit. Its steps move a whole branch 0.13 to 0.33 ns
@@ -842,4 +844,4 @@ are placeholders until its layout is final.
      - Open. The insertion is judged on run r18b, in which the G1 leaves
        (R54) and the split gates (R51, R52) move it either way.
      - r18a: 3.749 ns before the trim, 3.609 ns after. r18b trunk
-       report: latest flop at ss [[r18 figure]].
+       report: [[r18 figure: latest flop at ss after the trim]].
