@@ -831,8 +831,8 @@ are placeholders until its layout is final.
      - low
      - Accepted and stated in the specification, section 12.3. The loss
        lies within the 30% allowed for repair.
-     - r18b: [[r18 figure: global-route overflow and the densest
-       placement bins in g2 and snap]].
+     - r18b: [[r18 figure: global-route overflow, and the cells that
+       the channel clearance moved after placement]].
    * - R57
      - On run r18a the trim ended at 3.609 ns, 0.109 ns over the 3.5 ns
        limit. Its steps move a whole branch 0.13 to 0.33 ns
