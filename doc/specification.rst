@@ -363,8 +363,14 @@ lock-up latch, and the scan links came to 359.5 mm against 319.7 mm in the
 first stitch. Most of the remaining buffers are added by the repair on
 extracted wires, whose clock arrivals differ from the tree stage's
 estimate by up to 0.4 ns. From run r18a on, the restitch reads the
-arrivals on global routes. Run r18b has [[r18 figure: hold buffers, and
-those at scan data inputs]].
+arrivals on global routes. On run r18d it found 29 links that rose by the
+margin before it and none after, placed no lock-up latch, and took the
+scan links from 317.6 to 377.8 mm. Timed at ff on those routes, 286 links
+lay under the 0.1 ns repair margin before the restitch and 3 after it. The
+final layout of run r18d still has 561 hold buffers, 272 of them at scan
+data inputs, so the aim is missed by 5. The order charges every change of
+branch the same 50 um, wherever the two branches part, and does not aim
+below the repair margin (design review R66).
 
 Netlists. The tree stage writes the stitched netlist in the new order and
 reports each chain with its clock and flop count. The final netlist keeps
@@ -413,9 +419,10 @@ of an inferred gate. The regional and port gates are still counted apart.
 A regional gate hangs on one of the four enable registers, and a port gate
 is a gate on a clock without regional gates whose enable comes from logic.
 On the stitched netlist of run r18b the run ties 4 regional, 4 port and 429
-other cells, and on its final netlist 27, 23 and 679, of which 250 are split
-copies. A cell with the pins of a clock gate but no test enable stops the
-run.
+other cells. On the final netlist of run r18d it ties 27, 23 and 680, of
+which 251 are split copies, and the gate copy check finds 302 copies among
+746 gate cells. A cell with the pins of a clock gate but no test enable
+stops the run.
 
 The always-on twins are left open, because their enable is a tie cell and
 their test enable never decides whether they pass the clock. They are
@@ -1010,7 +1017,8 @@ netlist of run r10, before the port gates were added, and 8.08 mW against
 ``clk_core`` enters at the south-west corner. A planned trunk of
 sky130_fd_sc_hd__clkinv_16 inverters runs north in the 120 um west strip to
 the middle of the logic band and then east along the middle of the band,
-on met4 and met3 with double width and spacing. Every gate, gate copy,
+on met4 at double width and spacing and on met3 at the default width and
+spacing. Every gate, gate copy,
 twin and unit gate at a tap takes the clock from the trunk net that passes
 its tap. The port clocks enter on the east edge, each on a spine of
 inverters of its own.
@@ -1025,6 +1033,18 @@ detour on the segment to a gate costs about 0.3 ns. A soft placement
 keep-out holds the placer off the east course (section 12.2). On run r17e
 the course followed the G1 copies to 3,347 um, and the router took the
 second and third segments to 1.094 and 1.127 of their 1,115 um course.
+
+Trunk rule. The trunk nets, the distribution nets and the port-clock
+spines take a non-default rule that doubles width and spacing on met4 and
+keeps the default width and spacing on met3. A met3 wire of double width
+found no track clear of the power vias at both kinds of met4 strap, so it
+jogged between tracks at every strap, one in every 13.6 um. On runs r18b
+and r18c the third segment (``clock_trunk_2_net``) routed 1,092.2 um
+against its 990.7 um course, 1.102 of it, and run r18c showed that the
+default spacing alone did not remove the jogs. At the default width the
+three segments of run r18d route at 0.994, 1.019 and 1.006 of their
+course. The met3 segments then couple to their neighbours, which no
+crosstalk analysis has covered (section 14.8, design review R65).
 
 Taps. A gate or twin that is not copied, and a unit gate at a tap, has its
 tap at the median x of its own flops. Each column of a copied gate's cells
@@ -1115,20 +1135,28 @@ clocks SRAMs alone is padded up to the level but does not set it, since the
 insertion limit is taken at the flops. After the balance the design is
 routed globally again, the balanced branch midpoints are logged for each
 clock, and the scan restitch reads the flop arrivals on these routes
-(section 2.4). On run r18a the offsets were +0.11 to +0.37 ns per branch.
+(section 2.4). On run r18a the offsets were +0.11 to +0.37 ns per branch,
+and on run r18d +0.096 to +0.388 ns over the ``clk_core`` branches.
 
 Trim. Detailed routing still moves the branches by some tens of ps, so the
 latest branch can carry padding that no longer buys anything. The repair
 stage therefore trims the tap padding on the extracted wires of the routed
-layout, inside its incremental routing window. While the latest
-``clk_core`` flop sits behind a delay cell straight ahead of its gate cell,
-that cell is swapped for the next shorter balance cell (clkdlybuf4s50_1,
-clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_1), or taken out when it is the
-shortest. A step is kept only if the latest flop comes at least 5 ps
-sooner and every region stays within 0.45 ns and the domain within
-0.65 ns at ss, 0.05 ns inside their limits. The trim stops at the first
-step refused, because no other branch can bring the latest flop sooner. On
-run r18a five cells took the latest flop from 3.749 to 3.609 ns.
+layout, inside its incremental routing window and ahead of its hold
+repair. While the latest ``clk_core`` flop sits behind a delay cell
+straight ahead of its gate cell, that cell is swapped for the next shorter
+balance cell (clkdlybuf4s50_1, clkdlybuf4s25_1, clkdlybuf4s15_1,
+clkbuf_1), or taken out when it is the shortest. A step is kept only if
+the latest flop comes at least 5 ps sooner, every region stays within
+0.45 ns and the domain within 0.65 ns at ss, 0.05 ns inside their limits,
+and, for a swap, the worst setup slack in the repair stage's timing stays
+at 0 or above (or no lower than before, where it was already negative). A
+cell taken out is judged by its own stage delay, and setup is not timed
+again for it. The trim tries only the cell straight ahead of the latest
+branch's gate, and it stops at the first step refused or at a latest
+branch with no such cell (design review R69). Hold is left to the hold
+repair that follows, and sign-off times every path. On run r18a five
+cells took the latest flop from 3.749 to 3.609 ns. On run r18d one cell
+was swapped (section 14.9).
 
 The insertion of ``clk_core`` must stay within 3.5 ns from the pin, its
 skew within 0.5 ns in a region and 0.7 ns across the domain (the domain's
@@ -1146,7 +1174,9 @@ flops, earliest and latest arrival and midpoint, each region's insertion
 and skew, the domain's maximum minus minimum, the latest branch of G1 and
 of the domain stage by stage, each trunk segment's planned and routed
 length, every port register's distance from the mean, and the enable setup
-and hold slack of each gate copy. Arrivals are taken midway between the
+and hold slack of each gate copy. It runs on the final layout, after the
+repair stage's trim and hold repair, in both modes at ss, tt and ff, with
+the wires extracted at each corner. Arrivals are taken midway between the
 early and the late edge. At every corner the report also counts the
 register and SRAM clock pins of all four clocks whose slew exceeds
 150 ps, and its summary line gives that count with the worst clock-pin
@@ -1170,9 +1200,34 @@ summarised below from the trunk report in ``func``.
    ====================================  ===========  ===========  ===========  ===========
 
 On release 1.0 (run r15f, clkbuf_16 trunk, one gate per region) the
-insertion at ss was 4.982 ns. The final layout of run r18b gives
-[[r18 figure: the rows of the table above at ss, tt and ff, and the clock
-pins over 150 ps at each corner]].
+insertion at ss was 4.982 ns. The final layout of run r18d, the release 1.2
+candidate, is summarised below in the same way. The shift mode gives the
+same arrivals and slews, with more enable setup slack.
+
+.. table:: clk_core tree of run r18d
+
+   ====================================  ===========  ===========  ===========  ===========
+   Figure                                Limit        ss           tt           ff
+   ====================================  ===========  ===========  ===========  ===========
+   insertion at the flops (max)          3.5 ns       3.222 ns     1.793 ns     1.219 ns
+   skew within a region (worst, G1)      0.5 ns       0.358 ns     0.219 ns     0.167 ns
+   domain maximum minus minimum          0.7 ns       0.385 ns     0.219 ns     0.167 ns
+   port registers from the mean          0.5 ns       0.207 ns     0.102 ns     0.061 ns
+   gate-enable setup slack (worst)       0 ns         5.085 ns     8.313 ns     9.551 ns
+   gate-enable hold slack (worst)        0 ns         1.984 ns     1.039 ns     0.651 ns
+   clock-path slew (worst)               1.0 ns       0.738 ns     0.474 ns     0.361 ns
+   register clock-pin slew (worst)       0.15 ns, tt  0.262 ns     0.146 ns     0.106 ns
+   SRAM clock-pin slew (worst)           0.15 ns, tt  0.226 ns     0.132 ns     0.099 ns
+   clock pins over 150 ps                0 at tt      4,905        0            0
+   trunk segments, routed over planned   1.10         1.019        1.019        1.019
+   ====================================  ===========  ===========  ===========  ===========
+
+The latest flop at ss is ``u_window_timer.window_length[12]``, behind
+``u_gate_timer``, an inferred gate of the timer and a clkbuf_8 leaf added
+below that gate (below). The region skews at ss are 0.358 ns in G1,
+0.175 ns in G2, 0.199 ns in G3 and 0.266 ns in G4, and the domain's mean
+arrival is 3.047 ns. The count at ss is given for reference only, because
+sign-off's 150 ps limit applies at tt.
 
 Port-clock spines. Each port clock runs from its pin on a row of
 sky130_fd_sc_hd__clkinv_16 inverters, its spine, and has no tree above its
@@ -1209,7 +1264,9 @@ still count from the mean clock arrival at the registers, and every port
 register must stay within 0.5 ns of that mean. On run r17e the timing model gives mean
 insertions at ss of 3.415 ns for ``clk_tx``, 2.895 ns for ``clk_rx0`` and
 3.504 ns for ``clk_rx1`` (1.880, 1.580 and 1.903 ns at tt, 1.259, 1.056 and
-1.267 ns at ff), so ``clk_rx1`` misses the aim by 4 ps.
+1.267 ns at ff), so ``clk_rx1`` misses the aim by 4 ps. On run r18d they
+are 3.167, 2.704 and 2.971 ns at ss (1.737, 1.449 and 1.607 ns at tt,
+1.154, 0.953 and 1.060 ns at ff), and every port clock meets the aim.
 
 Clock cells. Every cell on a clock path is a clock gate, a clkbuf, a clkinv,
 or a clkdlybuf delay cell that balances a branch. The x16 cells (clkbuf_16
@@ -1239,11 +1296,21 @@ the tree stage's estimates, and the trees' own nets to 0.3 ns
 or clkinv_8 whose estimated slew at any of its loads exceeds 0.2 ns has
 its driver raised to the x16 cell of its kind. This takes in the clkinv_8
 roots below the gate copies and the inner levels driven by an x8 cell as
-well as the leaves (design review R54). An aim of 0.2 ns on the trees' own
+well as the leaves (design review R54). The raise is one pass. It does not
+go back to a parent whose load grows with its raised cells, and it is not
+repeated after the restitch (design review R63). A raised clkbuf_16 leaf
+with more wire than the average can still exceed 0.2 ns, because no
+larger clock buffer exists (design review R64). The trunk report's
+clock-path slew limit and its count of clock pins over 150 ps at tt cover
+both cases on each layout. An aim of 0.2 ns on the trees' own
 nets took the port-clock trees a level deeper and 0.3 to 0.4 ns later on
 run r18a, which is why it applies to the nets at the clock pins only. G1
 takes the clkinv_16 at every leaf because its branches set the domain's
-insertion (design review R55). G2 to G4 keep the clkinv_8, whose input
+insertion (design review R55). Run r18e took every leaf first to the x8
+cell of its kind, G1's included, and raised only those over the aim. Its
+latest flop came at 3.424 ns against 3.222 ns on run r18d, for 1.72 mW
+less clock power, so G1 keeps the clkinv_16 (design review R71). G2 to G4
+keep the clkinv_8, whose input
 presents 0.020 pF against 0.038 pF. The inverter leaf is 0.25 to 0.3 ns
 faster than a clkbuf_8, which the routed layouts of run r17 needed (run
 record r17, section 4). With the 0.3 ns aim at every net, run r17e had
@@ -1252,15 +1319,30 @@ direct gates and 30 behind leaves.
 
 Direct gates. An inferred gate with at most 16 loads within 150 um (the half
 perimeter of their box) drives its flops itself, without a tree of its own,
-because a tree would add a leaf cell and about 0.2 ns. Such a gate takes the
-sdlclkp_4 cell, because an sdlclkp_1 with 16 loads passes the clock slew
-limit at ss (section 14.12). Where its slew estimate exceeds 0.2 ns, the
-gate is split into as many copies as the estimate divided by 0.2 ns,
-rounded up, and at most four. Every copy takes the gate's own enable and
-test enable nets and drives one contiguous part of the flops, taken in
-order along the longer side of their box, in parts of equal count. A copy
-sits at the centroid of its flops. The copies of a gate still fixed beside
-its twin at a tap sit next to it (design review R52).
+because a tree would add a leaf cell and about 0.1 ns. Such a gate takes the
+sdlclkp_4 cell, because an sdlclkp_1 with 16 loads exceeds the clock slew
+limit at ss (section 14.12). Where its slew estimate S exceeds 0.2 ns, the
+gate is split into n = (S - 0.05 ns) / 0.15 ns copies, rounded up, and at
+most four, because the gate's own 0.05 ns of slew does not fall with its
+load (section 14.12). Every copy takes the gate's own enable and test
+enable nets and drives one contiguous part of the flops, taken in order
+along the longer side of their box, in parts of equal count. A copy sits
+at the centroid of its flops. The copies of a gate still fixed beside its
+twin at a tap sit next to it (design review R52). Where a part still
+exceeds 0.2 ns after the split, mostly beside a tap where the wire to the
+flops stays, the gate no longer drives its flops directly and every part
+is given a tree of its own, as the other inferred gates are (design
+review R62).
+
+Gates left without a tree. The tree builder can leave a gate driving a few
+flops that lie far apart, with no tree below it. On run r18b two such gates
+drove 10 and 8 flops (``u_window_timer.window_length[11..20]`` and
+synchronisers of ``u_event_fifo1``), and their 18 clock pins came over
+150 ps at tt. After the raise, every gate output that drives only flops or
+SRAM clock pins, is not a direct gate, and exceeds 0.2 ns on its estimate
+therefore takes a clkbuf_8 leaf at the mean position of its loads. Run
+r18d added two such leaves, and its latest ``clk_core`` flop sits below one
+of them (``gate_leaf_028141`` below ``u_window_timer.clockgate$_5``).
 
 Repair. Once the trees are balanced, every buffer and inverter on a clock
 path is kept from timing repair. On run r16b repair had resized clock
@@ -1304,10 +1386,30 @@ cluster buffer given.
    ``clk_rx1``   2,133    234         9.1               178                 0
    ============  =======  ==========  ================  ==================  ======================
 
-On run r18b the tree stage split [[r18 figure: direct gates split, of the
-direct gates, and the worst estimated slew after the split]] and raised
-[[r18 figure: leaves and other x8 cells raised to the x16 cell]]. Its
-census gives [[r18 figure: the rows of the table above for run r18b]].
+On run r18d the tree stage found 304 direct gates and split 250 of them.
+Of the split gates, 36 still had a part over 0.2 ns and were given trees,
+so 268 gates drive their flops directly, with a worst estimated slew of
+0.200 ns. The raise took 123 x8 cells to the x16 cell. The census of run
+r18d is below. Leaves on an x16 cell are G1's clkinv_16 leaves, the raised
+leaves and clkbuf_16 leaves that the tree builder chose itself.
+
+.. table:: Clock network of run r18d
+
+   ============  =======  ==========  ================  ==================  ======================
+   Clock         Sinks    Leaf nets   Sinks per leaf    Leaves on an x16    Other cells on clock
+                                                        cell                paths
+   ============  =======  ==========  ================  ==================  ======================
+   ``clk_core``  10,228   530         19.3              260                 0
+   ``clk_tx``    3,345    499         6.7               97                  0
+   ``clk_rx0``   2,133    269         7.9               181                 0
+   ``clk_rx1``   2,133    291         7.3               199                 0
+   ============  =======  ==========  ================  ==================  ======================
+
+Of the 1,589 leaf nets, 38 hold fewer than four loads. The direct gates
+drive 555 of them, 71 on ``clk_core`` and 484 on the port clocks. Over all
+four clocks the network holds 733 sdlclkp_4, 13 sdlclkp_1, 646 clkbuf_16,
+389 clkinv_16, 253 clkinv_8, 160 clkbuf_8, 67 clkinv_4, 35 clkbuf_1 and
+48 clkdlybuf4 delay cells.
 
 
 12 Floorplan
@@ -1508,9 +1610,11 @@ region of their own. Their registers on a regional gate join that
 region, and the rest follows the nets.
 
 The trunk keep-out (section 12.2, y = 966.9 to 983.2 um) crosses four of
-the boxes at their full size, as listed below. The boxes are sized
-without it, so g2, whose box loses the most, holds its cells at a density
-of about 0.45 / (1 - 0.064) = 0.48 before repair (design review R57).
+the boxes at their full size, as listed below. The snapshot box overlaps
+g2 over x = 1,380 to 1,392 um (2,640 um2 of box), so the table counts
+196 um2 of the keep-out in both rows, and the 2 um between the snapshot
+box and g1 lie in neither. The rows therefore sum to 33,048 um2 against
+the keep-out's 32,885 um2.
 
 .. table:: Trunk keep-out inside the placement regions
 
@@ -1524,7 +1628,13 @@ of about 0.45 / (1 - 0.064) = 0.48 before repair (design review R57).
    ========  ====================  =============  ==============
 
 The snapshot box keeps 16.8 um of its height north of the keep-out and
-186.8 um south of it.
+186.8 um south of it. The boxes are sized without the keep-out, and a box
+that shrinks about its centre loses a larger share to it. The g2 box
+(y = 770 to 1,025 um, centre 897.5 um) keeps the whole keep-out down to a
+linear factor of 85.7 / 127.5 = 0.672, where the keep-out takes
+16.32 / (0.672 x 255) = 9.5% of it. Its cells then sit at a density of up
+to 0.45 / (1 - 0.095) = 0.50 before repair, against 0.48 at full size
+(design review R57 and R70).
 
 12.4 Pins
 ---------
@@ -1556,13 +1666,13 @@ the aims below.
 
 .. table:: Clock network power at tt
 
-   ==============  ====================  ======================  ==================  ==================
-   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17e, clock
-                   network               cells in all            network             network
-   ==============  ====================  ======================  ==================  ==================
-   full load       29.08 mW              66.38 mW                at most 21.8 mW     22.21 mW
-   idle            6.91 mW               8.80 mW                 at most 7.5 mW      4.79 mW
-   ==============  ====================  ======================  ==================  ==================
+   ==============  ====================  ======================  ==================  ==================  ==================
+   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17e, clock     Run r18d, clock
+                   network               cells in all            network             network             network
+   ==============  ====================  ======================  ==================  ==================  ==================
+   full load       29.08 mW              66.38 mW                at most 21.8 mW     22.21 mW            24.546 mW
+   idle            6.91 mW               8.80 mW                 at most 7.5 mW      4.79 mW             4.967 mW
+   ==============  ====================  ======================  ==================  ==================  ==================
 
 Note that the idle limit of section 10 is taken against the new full load.
 If the rest of the standard-cell power stays as on run r16b (37.30 mW at
@@ -1573,8 +1683,15 @@ clock network. The idle limit then binds before the idle aim.
 The slew rules of section 11 add clock power at full load, in the copies
 of split gates and in the x16 cells that replace raised x8 cells. Most of
 these cells sit behind the regional and port gates, so idle power changes
-less. On run r18b the clock network draws [[r18 figure: clock network at
-full load and at idle, and standard cells at full load and at idle, tt]].
+less. On run r18d the standard cells draw 61.691 mW at full load and
+6.873 mW (11.1%) at idle, of which the clock network takes 24.546 and
+4.967 mW. The full-load aim is missed by 2.75 mW. Against run r17e the
+network gained the 251 split copies (sdlclkp_4) and x16 cells in place of
+x8 ones (389 clkinv_16 against 138, 253 clkinv_8 against 546), where the
+rise is taken to lie. The power report gives the clock network as one
+group, so the split by cell is not measured. Run r18e, with x8 leaves
+raised only where needed, drew 22.828 mW, the lowest seen under the slew
+rules, at 0.202 ns more insertion (section 11).
 
 14 Derivations
 ==============
@@ -1760,7 +1877,8 @@ input slew of 0.22 ns, as below.
    =================  ===================  ================  =================
 
 Trunk. The course to the G1 tap runs 957 um north on met4 and 2,015 um east
-on met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
+on met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um, the
+platform's estimates for each layer at the default rule. With
 clkbuf_16 stages three segments reach the G1 gate in about 1.56 ns (1.569 ns
 at the trunk stage of release 1.0). Two clkinv_16 segments were estimated at
 0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with 0.40 ns at
@@ -1777,9 +1895,21 @@ measurement.
 Segments. Each segment covers 2,972 / 3 = 990.7 um of the course. The
 first runs the 957 um north leg and 34 um east, and the second and third
 inverters sit at x = 86.0 and 1,076.6 um. The 10% limit allows each
-segment 1,090 um of routed wire. An east segment carries
+segment 1,090 um of routed wire. An east segment carries an estimated
 990.7 x 2.15e-4 = 0.213 pF of wire, against 0.240 pF for the 1,115 um
 segments of run r17e.
+
+Coupling. Since run r18d the east segments run on met3 at the default
+spacing (section 11). The ss extraction of run r18d gives the three
+segments 0.139, 0.174 and 0.180 pF of wire. The north leg, on met4 at
+double spacing, has no coupling capacitance, while 0.045 and 0.053 pF of
+the two east segments couples to other nets. Timing takes that coupling
+as grounded, and no crosstalk analysis was run. A neighbour switching
+against the trunk would count its coupling up to twice, which at the
+clkinv_16's 0.67 ns per pF moves an east segment by up to about 0.035 ns
+either way. The third segment and the G1 distribution nets, which G4 does
+not share, would turn that into skew between G1 and G4 (design review
+R65).
 
 East of the end. On run r17e the course ended at the easternmost G1
 column tap, x = 52.3 + 3,347 - 957 = 2,442 um. On release 1.1's course
@@ -1797,11 +1927,14 @@ the G1 gate added 0.33 ns and 0.78 ns of slew, against 0.04 ns estimated.
 This is why the routed length of every trunk segment is held within 10% of
 its course (section 11). On run r16b the segments route at 1.031, 1.089
 and 1.002 of their course. On run r17e, on its 3,347 um course, they
-routed at 1.002, 1.094 and 1.127, and on run r18b, with the keep-out of
-section 12.2, at [[r18 figure: routed over planned, three segments]].
+routed at 1.002, 1.094 and 1.127. With the keep-out of section 12.2 they
+routed at 0.995, 1.011 and 1.102 on run r18b, where the third segment
+jogged at every met4 strap (section 11), and at 0.994, 1.019 and 1.006 on
+run r18d.
 
 Distribution and gate. A column driver (clkinv_16) at its tap drives the
-clock pins of its four copies, 0.37 ns on the latest G1 branch of run r16b.
+clock pins of its column's copies, four or five in G1 (4, 4 and 5), 0.37 ns
+on the latest G1 branch of run r16b.
 An sdlclkp_4 driving one clkinv_8 was estimated at 0.44 ns and measured
 0.41 to 0.42 ns, with 0.20 to 0.24 ns of input slew. Driving a clkinv_16
 with 30 um of wire it takes about 0.52 ns, which is why each copy drives a
@@ -1810,8 +1943,8 @@ single clkinv_8. A root that the slew rule raises to clkinv_16
 
 Below the gate. One gate over the whole G1 region needed five levels of
 clkbuf_8 and clkbuf_16 at 0.3 to 0.5 ns each on run r10 and four on run
-r12c. A cluster of at most 500 flops fills at most eight leaves of 64
-flops, so below its clkinv_8 root the tree builder needs three levels. On
+r12c. A cluster of at most 500 flops needs at least 21 leaves of 24
+sinks, so below its clkinv_8 root the tree builder needs three levels. On
 run r16b the latest G1 copy takes 0.95 ns below the gate. Clusters of at
 most 256 flops would save a level but need 22 G1 copies, whose
 distribution came 0.15 to 0.2 ns later, so they gained nothing.
@@ -1838,16 +1971,22 @@ tolerance.
 
 The domain's maximum minus minimum flop arrival, limited to 0.7 ns, is the
 binding skew figure, and the 0.5 ns within a region is a share of it. The
-tap padding brings every branch's midpoint to within one padding step of
-the latest branch's midpoint. Padded from below only, two midpoints then
-differ by at most 0.1 ns. Where a padding step may carry a branch up to
-0.1 ns past the latest one, they differ by at most 0.2 ns.
+tap padding brings every branch's midpoint to within half a padding step
+of the latest branch's midpoint, early or late. The padding is a sum of
+balance cells (table below), which gives 0, 0.21, 0.38, 0.42 and 0.51 ns
+and finer steps above that. The widest gap, 0.21 ns, lies between no
+cell and one clkbuf_1, so a branch that needs 0.105 ns ends 0.105 ns early
+or late, and two midpoints differ by at most 0.21 ns.
 
 A branch whose flops spread over at most 0.5 ns has every flop within
 0.25 ns of its midpoint. The domain's earliest flop is then no more than
 0.25 ns before the lowest midpoint and its latest no more than 0.25 ns
-after the highest. The domain therefore spans at most 0.25 + 0.2 + 0.25 =
-0.7 ns, or 0.6 ns when the midpoints lie within 0.1 ns. Each gate copy is
+after the highest. The domain therefore spans at most 0.25 + 0.21 + 0.25 =
+0.71 ns in the worst case, 0.01 ns over the limit, or 0.6 ns when the
+midpoints lie within 0.1 ns. The bound is kept as it is, because the worst
+case needs a branch at each extreme spread over the full 0.5 ns, and the
+trunk report checks the domain directly (design review R68). On run r18d
+the domain spans 0.385 ns at ss. Each gate copy is
 a branch of its own with its own padding, so copies of one region are
 balanced against each other as branches of different regions are. On run
 r16b the widest branch is ``u_gate_a1`` (0.307 ns at ss), whose flops
@@ -1859,13 +1998,17 @@ measures. On the layouts of run r17 the branches were balanced on placement
 estimates, and the routed tree came out 0.35 to 0.5 ns later, unevenly
 between branches. On run r18a the midpoints on global routes lay +0.11 to
 +0.37 ns from their estimates, a spread of 0.26 ns, which is more than the
-0.2 ns allotted to the midpoints. Balanced on estimates alone, such a layout
-could span 0.25 + 0.2 + 0.26 + 0.25 = 0.96 ns once routed. Each branch
+0.21 ns allotted to the midpoints. Balanced on estimates alone, such a
+layout could span 0.25 + 0.21 + 0.26 + 0.25 = 0.97 ns once routed. Each branch
 therefore keeps its offset from the global route through the balance, so
 that the bound applies on global routes, and only the difference between
 global and detailed routes remains. After the balance the tree stage logs
-the branch midpoints on a second global route, [[r18 figure: Balanced on
-global routes, clk_core branch midpoints from ... to ... ns on run r18b]].
+the branch midpoints on a second global route. On run r18d the
+``clk_core`` midpoints lie from 3.251 to 3.521 ns, 0.27 ns apart, more
+than the 0.21 ns that the padding alone would leave. Taken region by
+region, the routed midpoints came 0.332 to 0.362 ns sooner than those on
+the global route, so the routing moved the regions evenly and the balance
+held on the final layout.
 
 Trim. The trim on the routed layout (section 11) lowers the latest branch
 only while every region stays within 0.5 - 0.05 = 0.45 ns and the domain
@@ -1881,23 +2024,34 @@ clock pin and a short wire (0.006 pF) at ss with 0.1 ns of input slew.
    =================  ==========  ============  ==============================
    clkdlybuf4s50_1    0.84 ns     0.13 ns       0.33 ns
    clkdlybuf4s25_1    0.51 ns     0.12 ns       0.13 ns
-   clkdlybuf4s15_1    0.38 ns     0.11 ns       0.18 ns
+   clkdlybuf4s15_1    0.38 ns     0.11 ns       0.17 ns
    clkbuf_1           0.21 ns     0.13 ns       0.21 ns (taken out)
    =================  ==========  ============  ==============================
 
 A step therefore moves a whole branch 0.13 to 0.33 ns sooner. Where the
 branch's earliest flop would then fall more than 0.45 ns before its
-region's latest, the step is refused and the trim ends. A cell taken out
-is judged by its own stage delay. The cell ahead of it then drives the
+region's latest, or the domain would span more than 0.65 ns, the step is
+refused and the trim ends. A swap is also refused where it takes the worst
+setup slack below 0, because every path captured in the trimmed branch
+loses up to the step. The paths launched there, scan links included, lose
+as much of their hold slack, which the hold repair after the trim
+restores. An SRAM-only copy padded to the old level is not trimmed with
+its region's flop copies, and the restitch does not run again after the
+trim, so a scan link that now rises by the shift hold margin gets hold
+buffers and no lock-up latch (design review R60). A cell taken out is
+judged by its own stage delay. The cell ahead of it then drives the
 gate's clock pin (0.004 pF) in place of a delay cell's input (0.002 pF),
 which costs that cell about 0.02 ns at ss, within the 0.05 ns kept. The
 trim reads ss only. From ss to ff the balance cells scale by 0.35 to 0.40
 and the whole insertion by about 0.37 (1.196 against 3.224 ns on run
 r16b), so a step changes the ff spans in about the same proportion, and
 the limits bind first at ss. On run r18a the trim took the latest flop
-from 3.749 to 3.609 ns, still 0.109 ns over the 3.5 ns limit. On run r18b
-it took it [[r18 figure: latest flop before and after the trim, and the
-cells trimmed]].
+from 3.749 to 3.609 ns, still 0.109 ns over the 3.5 ns limit. On run r18d,
+in the repair stage's own timing, it swapped one cell (``clock_delay_79``
+ahead of ``u_gate_a2``, clkdlybuf4s15_1 to clkbuf_1), which took the
+latest flop from 3.399 to 3.383 ns. The latest branch was then the window
+timer's, which has no delay cell, and the trim ended. The final layout's
+trunk report gives 3.222 ns at ss.
 
 Common path pessimism removal credits a clock path only up to the point
 where two branches part. G4's taps leave the trunk after its second
@@ -1946,8 +2100,9 @@ row at their median y and runs west to the tap of the westernmost copy of
 ``u_gate_tx0``, whose loads run from x = 260 to 930 um, at about x = 430 um.
 That course is about 2,730 um, four stages of about 680 um.
 
-Each stage drives about 0.146 pF of met3 at the trunk's width and spacing
-(2.15e-4 pF/um, section 14.8), the next clkinv_16 (0.038 pF) and about three
+Each stage drives about 0.146 pF of met3 at the default width and spacing
+that the spines share with the trunk (2.15e-4 pF/um, section 14.8), the
+next clkinv_16 (0.038 pF) and about three
 clkinv_4 taps (0.031 pF), 0.215 pF in all. The first stage's 280 um of met4
 cost less (1.48e-4 pF/um), and the last drives no inverter. A copy holds at
 most about 300 flops within 500 um, which 13 clkbuf_8 leaves of 24 sinks
@@ -1984,9 +2139,10 @@ for routed wires, about what a single routed trunk segment of run r12b added
 (0.33 ns, section 14.8), so the spine nets take the trunk's non-default
 rule. The receive spines are shorter, about 2,100 um from the pin to the
 FIFO storage beside recovery, and their deepest loads are the FIFOs' word
-gates of 100 flops each, so the same budget holds for them. On run r17e the
-timing model gives a mean ``clk_tx`` insertion of 3.415 ns at ss. Its latest
-branch was not listed stage by stage on the routed layout.
+gates of 100 flops each, so the same budget holds for them. The timing
+model gives a mean ``clk_tx`` insertion at ss of 3.415 ns on run r17e and
+3.167 ns on run r18d. Its latest branch was not listed stage by stage on
+the routed layout.
 
 14.12 Clock leaves
 ------------------
@@ -2050,8 +2206,14 @@ given below.
    16 sinks                          0.069 pF  0.39 ns         0.20 ns        0.14 ns
    24 sinks                          0.103 pF  0.46 ns         0.29 ns        0.19 ns
    32 sinks                          0.137 pF  0.52 ns         0.37 ns        0.23 ns
-   24 sinks, largest wire of r16b    0.148 pF  0.54 ns         0.40 ns        --
+   24 sinks, largest wire of r16b    0.148 pF  0.54 ns         0.40 ns        0.25 ns
    ================================  ========  ==============  =============  ==============
+
+A leaf as full as the largest one of run r16b stays over the aim when it
+is raised. The clkbuf_16 gives it 0.25 ns at ss and about 0.164 ns at tt
+with 0.10 ns at its input, over the 150 ps, and no larger clock buffer
+exists. Such a leaf is not split. The trunk report's count of clock pins
+over 150 ps at tt finds it on the layout (design review R64).
 
 The regional subtrees of G2 to G4 end on clkinv_8 leaves, which pass the
 edge 0.25 to 0.3 ns sooner than a clkbuf_8. With clkbuf_8 leaves the
@@ -2065,12 +2227,19 @@ the two levels together are slower with it. A clkinv_16 driving four
 flops in 0.50 ns through clkinv_8 leaves and 0.53 ns through clkinv_16
 leaves, and with eight leaves in 0.60 against 0.70 ns. The stronger leaf
 gains only where the tree builder gives the level above fewer leaves each
-(design review R55).
+(design review R55). On run r18d the 252 clkinv_16 leaves of ``clk_core``
+present about 252 x 0.018 = 4.5 pF more than clkinv_8 leaves would. Run
+r18e measured the choice on a layout. With G1's leaves on the clkinv_8,
+raised where over the aim, its latest flop came at 3.424 ns against
+3.222 ns on run r18d, and its clock network drew 22.828 against
+24.546 mW at full load. The latest flop is the binding figure, so G1 keeps
+the clkinv_16 (design review R71).
 
 Direct gates. An inferred gate with 16 loads and their wire (0.069 pF), at
 the 0.38 ns input slew of a root's output, takes 0.63 ns with 0.34 ns of
-slew as sdlclkp_4. Through a clkbuf_8 leaf of its own it would take 0.46 +
-0.34 = 0.80 ns and one more cell. The same 16 loads on an sdlclkp_1 take
+slew as sdlclkp_4. Through a clkbuf_8 leaf of its own, whose 16 sinks take
+0.39 ns (table above), it would take 0.39 + 0.34 = 0.73 ns and one more
+cell, so the tree costs about 0.1 ns. The same 16 loads on an sdlclkp_1 take
 1.04 ns with 1.04 ns of slew, over the 1.0 ns limit, and on an sdlclkp_2
 0.76 ns with 0.56 ns. A gate that drives its flops directly therefore takes
 the sdlclkp_4.
@@ -2079,13 +2248,20 @@ Split gates. Against the 0.2 ns aim an sdlclkp_4 drives about 8 sinks
 (0.035 pF) whatever its input slew, so a direct gate of more than about 8
 loads is split. Its slew rises about 4.2 ns per pF from about 0.05 ns, so
 n copies of a gate estimated at S, each with a 1/n share of the load, give
-about 0.05 + (S - 0.05) / n. Taking n as S / 0.2 ns rounded up meets the
-aim up to S = 0.64 ns, where four copies give 0.05 + 0.59 / 4 = 0.20 ns.
-The 16 loads above (0.34 ns) take two copies of 8 at about
+about 0.05 + (S - 0.05) / n. The count is therefore
+n = (S - 0.05) / 0.15 ns, rounded up, and at most four, which meets the
+aim up to S = 0.05 + 4 x 0.15 = 0.65 ns. A count of S / 0.2 ns rounded up,
+as first written, leaves copies over the aim for S of 0.35 to 0.40 ns and
+0.50 to 0.60 ns, where S = 0.40 ns gives two copies at 0.225 ns (design
+review R59). The 16 loads above (0.34 ns) take two copies of 8 at about
 0.05 + 0.29 / 2 = 0.195 ns at ss, 0.12 ns at tt, and each copy takes
 about 0.53 ns against 0.63 ns for the whole gate. A copy's load falls with
 its share of the flops only where its wire does too, which is not so for
-copies held beside a twin at its tap (design review R52).
+copies held beside a twin at its tap (design review R52). A gate with a
+part still over 0.2 ns after the split is given trees below its parts
+(section 11), one leaf level later than the copies alone. Where its
+parts sit beside a twin, their clock pins also load the twin's output
+beyond any slew aim (design review R53 and R61).
 
 14.13 Shift hold margin
 -----------------------
