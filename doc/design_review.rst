@@ -680,8 +680,10 @@ and R51 from a later independent review of the release 1.2 closure.
        G4 3.
      - r17e census: ``clk_core`` leaves hold 18.3 flops on average; the
        port clocks' word-gate trees ended on clkbuf_16 leaves that the
-       tree builder chose. r18b census: [[r18 figure: sinks per leaf
-       for each clock, x16 leaves and x8 cells raised]].
+       tree builder chose. r18d census: 19.3 sinks per leaf on
+       ``clk_core`` and 6.7, 7.9 and 7.3 on the port clocks, with 260,
+       97, 181 and 199 leaves on an x16 cell; the tree stage raised 123
+       x8 cells.
    * - R49
      - The read port of ``u_hist0`` (die x 263 to 407) lies inside the G4
        box, so G3's 24 half-cycle read registers sit in the configuration
@@ -704,9 +706,11 @@ and R51 from a later independent review of the release 1.2 closure.
        own nets keep 0.3 ns. The trunk report counts the clock pins
        over 150 ps at every corner.
      - r17e sign-off: 583 of 17,823 clock pins over 150 ps at tt, worst
-       210 ps at ``u_time_sync.core_time[61]``. r18b: [[r18 figure:
-       clock pins over 150 ps at tt in the trunk report and in
-       sign-off, and the worst]].
+       210 ps at ``u_time_sync.core_time[61]``. r18d trunk report on
+       the final layout: no clock pin over 150 ps at tt, worst
+       0.146 ns at ``u_config.watch_seen[13]`` and 0.132 ns at an SRAM.
+       r18d sign-off: [[r18d sign-off: clock pins over 150 ps at tt and
+       the worst]].
    * - R51
      - Found by an independent review of the release 1.2 closure: the tree
        stage splits inferred gates into copies on the same enable and test
@@ -733,13 +737,21 @@ and R51 from a later independent review of the release 1.2 closure.
        fails chain 5. ``make gate-copies`` finds 301 copies on
        their originals' nets. Its bad case moves one split copy's test
        enable to ``scan_en``, which the shift simulation passes, and the
-       check names that copy.
+       check names that copy. r18d, final netlist: 27 regional, 23 port
+       and 680 other gate cells tied (251 split copies), all eight
+       chains pass. The split bad case ties
+       ``u_time_sync.clockgate$_5_split2`` (3 scan flops) and exactly
+       chain 4 fails, the regional case ``u_gate_g1`` copy 1 and chain 0,
+       the port case ``u_gate_tx0`` copy 3 and chain 5. The gate copy
+       check passes 302 copies of 746 gate cells.
 
 6 Findings on the release 1.2 closure
 =====================================
 
-The cases below were worked from the requirements, the sections of the
-Sugarberry-TSN specification changed for the release 1.2 closure
+The cases below were worked by the writer of the changed sections while
+writing them, not by an independent reviewer. They were worked from the
+requirements, the sections of the Sugarberry-TSN specification changed for
+the release 1.2 closure
 (sections 2.4, 11, 12.2, 12.3, 13, 14.8, 14.9 and 14.12) and the flow's
 settings and clock scripts, with figures from the kit's Liberty at ss, tt
 and ff and no layout tool. Cases that held were worked as well. A leaf at
@@ -756,9 +768,10 @@ The east G1 column that hangs from the course's end loses about 0.05 ns
 on its distribution net and gains as much on the shorter segments, and a
 tap moved to the end stays after three inversions. The copies of a split
 gate take its own enable and test enable nets, as the regional copies
-do, so in shift each copy is held open as the gate was. The
-last column names the run that shows each case, and figures of run r18b
-are placeholders until its layout is final.
+do, so in shift each copy is held open as the gate was. The last column
+gives what run r18d, the release 1.2 candidate, showed, unless it names
+another run. Section 7 gives the independent review of the same
+sections.
 
 .. list-table:: Findings on the release 1.2 closure
    :header-rows: 1
@@ -777,15 +790,17 @@ are placeholders until its layout is final.
        copy still drives that wire. A part of 3 flops with 200 um of
        wire at about 0.2 fF per um carries about 0.047 pF, 0.25 ns at
        ss, against the 0.035 pF at which an sdlclkp_4 meets 0.2 ns. A
-       gate estimated above 0.64 ns cannot meet the aim in four copies
+       gate estimated above 0.65 ns cannot meet the aim in four copies
        either. The tree stage logs the worst estimate after the split
        and goes on. R50's worst pin is a snapshot register.
      - high
-     - Open. A copy still over 0.2 ns after the split needs a clkbuf_16
-       leaf of its own or a place at its part. The specification states
-       the rule as built (section 14.12).
-     - r18b tree stage: [[r18 figure: worst estimated slew after the
-       split]]; sign-off clock-pin slew at tt.
+     - Fixed from run r18d: a gate with a part still over 0.2 ns after
+       the split gives every part a tree of its own (specification,
+       section 11). The order of that rule is R62, and the load on the
+       twin's output R53 and R61.
+     - r18d tree stage: 36 split gates given trees, worst estimated
+       slew of the gates that still drive their flops 0.200 ns. Trunk
+       report at tt: no clock pin over 150 ps, worst 0.146 ns.
    * - R53
      - A gate directly below a regional gate, copy or twin joins that
        gate's output only after its tree is built, and its copies join
@@ -800,8 +815,10 @@ are placeholders until its layout is final.
      - Open. The tap balance measures the branches after the gates join,
        but no tree level or slew aim covers the twin's output. Stated in
        the specification, section 11.
-     - r18b trunk report: [[r18 figure: the A1 branch's earliest and
-       latest flop, and the latest branch stage by stage]].
+     - r18d trunk report at ss: the A1 branch's 74 flops from 3.043 to
+       3.196 ns (mean 3.133 ns), 0.026 ns before the domain's latest
+       flop (3.222 ns), which lies behind the window timer's gate, an
+       inferred gate and a clkbuf_8 leaf.
    * - R54
      - The raise takes every net driven by a clkbuf_8 or clkinv_8 whose
        estimate exceeds 0.2 ns at any load, in one pass, not the leaves
@@ -817,9 +834,9 @@ are placeholders until its layout is final.
        Whether the roots and inner x8 cells should be left out is open.
        The trunk report checks the 1.0 ns clock-path slew limit at
        every corner.
-     - r18b census: [[r18 figure: cells raised, roots among them]];
-       trunk report [[r18 figure: worst clock-path slew at each
-       corner]].
+     - r18d tree stage: 123 x8 cells raised (the log does not tell the
+       roots from the leaves). Trunk report: worst clock-path slew
+       0.738, 0.474 and 0.361 ns at ss, tt and ff, none over 1.0 ns.
    * - R55
      - G1 takes clkinv_16 leaves to bring its flops sooner. For the same
        tree, a clkinv_16 driving four 24-sink leaves and 0.05 pF of
@@ -829,12 +846,12 @@ are placeholders until its layout is final.
        0.03 ns, and its input (0.038 against 0.020 pF) costs the level
        above 0.06 to 0.11 ns.
      - medium
-     - Open. The tree builder sizes the level above with the leaf's
-       input in view and can give it fewer leaves. The clkinv_16 leaves
-       are kept for run r18b and judged by G1's latest branch below the
-       gate (specification, section 14.12).
-     - r18b trunk report: [[r18 figure: latest G1 branch stage by
-       stage]] against r17e.
+     - Answered by run r18e (R71). With G1's leaves on the clkinv_8 the
+       latest flop came 0.202 ns later, so the clkinv_16 leaves stay
+       (specification, section 14.12).
+     - r18d trunk report: latest flop 3.222 ns at ss against 3.640 ns on
+       r17e. G1's latest branch is the window timer's, whose leaf is a
+       clkbuf_8, not a clkinv_16. r18e: 3.424 ns.
    * - R56
      - The flow's channel clearance moves every cell that is not fixed
        out of every soft blockage, and the trunk keep-out is one. At the
@@ -848,8 +865,10 @@ are placeholders until its layout is final.
      - Accepted. The moves add a few fF of wire, about 1 ps, and the
        trim and the trunk report work on the final places. Stated in the
        specification, section 12.2.
-     - r18b: [[r18 figure: branch midpoints in the trunk report of the
-       tree stage against those logged on global routes]].
+     - r18d: taken by region, the routed midpoints lie 0.332 to
+       0.362 ns before those logged on global routes after the balance,
+       so the moves left the branches balanced. The count of cells moved
+       is not logged.
    * - R57
      - The keep-out crosses the g4, g2, snap and g1 boxes, which were
        sized at a density of 0.45 with 30% for repair without it. g2
@@ -858,9 +877,9 @@ are placeholders until its layout is final.
        north of the keep-out.
      - low
      - Accepted and stated in the specification, section 12.3. The loss
-       lies within the 30% allowed for repair.
-     - r18b: [[r18 figure: global-route overflow, and the cells that
-       the channel clearance moved after placement]].
+       lies within the 30% allowed for repair. R70 corrects the shares.
+     - r18d: global-route overflow 1,128 tracks against 1,541 on r17e.
+       The cells that the channel clearance moved are not logged.
    * - R58
      - On run r18a the trim ended at 3.609 ns, 0.109 ns over the 3.5 ns
        limit. Its steps move a whole branch 0.13 to 0.33 ns
@@ -869,7 +888,222 @@ are placeholders until its layout is final.
        the trim then ends. The changed sections give no further step for
        the rest.
      - high
-     - Open. The insertion is judged on run r18b, in which the G1 leaves
-       (R55) and the split gates (R52, R53) move it either way.
-     - r18a: 3.749 ns before the trim, 3.609 ns after. r18b trunk
-       report: [[r18 figure: latest flop at ss after the trim]].
+     - Answered by run r18d, whose latest flop lies 0.278 ns inside the
+       limit. No further trim step was needed.
+     - r18a: 3.749 ns before the trim, 3.609 ns after. r18d: one cell
+       trimmed, 3.399 to 3.383 ns in the repair stage's timing; trunk
+       report on the final layout 3.222 ns at ss, 1.793 ns at tt and
+       1.219 ns at ff.
+
+7 Independent review of the release 1.2 closure
+===============================================
+
+The findings below come from an independent review of the sections
+changed for the release 1.2 closure. The reviewer had no part in them and
+got only excerpts of the requirements, those sections and two rules added
+after them: the trunk on met3 at the default spacing, and trees below the
+parts of a split gate still over the aim. Each finding was then settled
+against run r18d. Cases that held were worked as well: a leaf at the
+0.2 ns aim (24 sinks, 0.103 pF, 0.132 ns at tt with 18 ps left), a gate of
+16 loads split in two (0.195 ns at ss, 0.12 ns at tt) against an
+sdlclkp_1 at 1.04 ns, a trim step below a region's earliest flop refused,
+ss binding before ff (ff spans 0.46 to 0.50 of ss), the course's end at
+x = 2,067.3 um with the east column's 375 um of distribution net
+(0.081 pF, 0.054 ns) made up by three lighter segments, segments of
+990.7 um against a routed limit of 1,090 um, the keep-out's 32,885 um2
+(0.59% of the core), tap parity, common path pessimism removal and the
+budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
+267 as a tenth of 2,666, and the 13.57 um strap period of the met3 jogs.
+
+.. list-table:: Independent review of the release 1.2 closure
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R59
+     - The split count undercounts copies. A copy's slew is about
+       0.05 + (S - 0.05) / n, and with n = S / 0.2 ns rounded up a gate
+       of S = 0.38 ns takes two copies at 0.215 ns and one of 0.60 ns
+       three at 0.233 ns. The aim is missed for S of 0.35 to 0.40 ns and
+       0.50 to 0.60 ns, and such gates then take trees.
+     - medium
+     - Fixed in run r18d: n = (S - 0.05) / 0.15 ns rounded up, at most
+       four, which meets 0.2 ns up to S = 0.65 ns (specification,
+       sections 11 and 14.12).
+     - r18d tree stage: worst estimated slew of the direct gates
+       0.200 ns. Trunk report at tt: no clock pin over 150 ps, worst
+       0.146 ns.
+   * - R60
+     - The trim keeps a step on skew alone. Trimming a G1 copy by
+       0.33 ns (clkdlybuf4s50_1 to clkdlybuf4s25_1) keeps the skew
+       limits, but paths into it lose 0.33 ns of setup at ss and paths
+       out of it 0.12 to 0.13 ns of hold at ff. An SRAM-only copy padded
+       to the old level is not trimmed, so SRAM reads captured in the
+       copy lose 0.33 ns of their half cycle. Scan links out of it can
+       rise by up to 0.13 ns, over the 0.08 ns margin, with no lock-up
+       latch, since the restitch ran before.
+     - high
+     - Partly fixed. From run r18d the trim refuses a swap that takes
+       the worst setup slack below 0. Hold is left to the repair
+       stage's hold repair after the trim, and sign-off times every
+       path. Open: a cell taken out is not timed for setup, SRAM-only
+       copies are not trimmed with their region's flop copies, and the
+       restitch does not run again after the trim.
+     - r18d: the trim changed one cell, on ``u_gate_a2``, with +0.66 ns
+       of setup slack before it. Flow's routed timing: setup +0.655 ns
+       (``func``, ss), hold +0.114 ns (ff). 272 hold buffers at scan
+       data inputs. Sign-off: [[r18d sign-off: setup and hold slack
+       over both modes and every corner]].
+   * - R61
+     - Gates split below a twin or copy load its output unchecked. Six
+       unsplit series gates on the A1 twin present 0.032 pF, 0.42 ns
+       and 0.18 ns of slew. Split in two they present 0.056 pF (0.49 ns,
+       0.29 ns), and in four 0.104 pF (0.65 ns, 0.49 ns), over the
+       0.45 ns gate budget and the 0.3 ns aim. A regional copy at 0.42 of
+       its 0.45 ns budget gains about 0.04 ns from one gate split in
+       four.
+     - medium
+     - Open. The twin's output, with the pins and wire of split series
+       gates, is not estimated against 0.3 ns (as R53).
+     - r18d trunk report: worst clock-path slew 0.738 ns at ss against
+       1.0 ns, and the gate enables pass (worst setup 5.085 ns at ss,
+       hold 0.651 ns at ff).
+   * - R62
+     - Rule B's timing and order are not set. A snapshot gate held at
+       the tap (y = 975 um) lies 113 um from its 16 flops (a 68 x 82 um
+       box at y = 780 to 862 um), so it counts as direct although far
+       from them. Every copy keeps the stub, so rule B gives each part a
+       tree, 0.1 to 0.17 ns later, and these set A1's level. If A1 is
+       the latest, every branch is padded to it. The rule does not say
+       whether it runs before the twin's root delay cells are sized.
+     - medium
+     - Partly fixed. Rule B gives the parts of a held gate trees
+       (specification, section 11). The order against the twin's delay
+       cells and a 150 um box that takes in the gate's own place are
+       open.
+     - r18d trunk report at ss: the A1 branch (mean 3.133 ns, latest
+       3.196 ns) is not the latest, which is the window timer's
+       (3.222 ns).
+   * - R63
+     - The raise does not go back up the tree. A G2 inner clkinv_8
+       driving four 24-sink clkinv_8 leaves and 0.02 pF (0.100 pF) is
+       not raised, and when its leaves are raised its load grows to
+       0.172 pF, about 0.33 ns, over both aims. A lock-up latch placed
+       later adds a sink to a leaf at the limit.
+     - medium
+     - Open as a rule. The trunk report's clock-path slew limit of
+       1.0 ns and its count of clock pins over 150 ps at tt check every
+       layout (specification, section 11).
+     - r18d trunk report: no clock pin over 150 ps at tt, worst
+       clock-path slew 0.738 ns at ss. r18d has no lock-up latch.
+   * - R64
+     - A raised buffer leaf can still fail. A leaf of 24 sinks with
+       0.148 pF, the largest of run r16b, takes 0.40 ns on a clkbuf_8
+       and still 0.25 ns on the clkbuf_16, about 0.16 ns at tt, and no
+       larger buffer exists.
+     - medium
+     - Open as a rule. The empty cell of the leaf table is filled
+       (specification, section 14.12), and the count of clock pins over
+       150 ps at tt checks every layout.
+     - r18d trunk report: no clock pin over 150 ps at tt, worst
+       0.146 ns.
+   * - R65
+     - Under rule A the met3 trunk runs at the default spacing, while
+       sections 11 and 14.8 still gave double spacing on met3 and its
+       capacitance. Coupling on the third segment and the east
+       distribution nets, which G4 does not share, becomes skew between
+       G1 and G4 and insertion on G1, and the derate covers neither.
+     - medium
+     - Accepted. No crosstalk analysis was run. The text now gives met3
+       at the default width and spacing since run r18d and met4 at
+       double, with the extracted coupling of the east segments and its
+       bound, about 0.035 ns each (specification, sections 11 and
+       14.8).
+     - Not covered by a crosstalk run. r18d extraction at ss: 0.045 and
+       0.053 pF of coupling on the two east segments, none on the north
+       leg.
+   * - R66
+     - The scan order ignores the repair margin. Hold repair pads links
+       under 0.1 ns, and a link between branches that part near the pin
+       has about 0.08 ns before any rise, so a G4 to G1 link is padded
+       even with no rise. The order charges it as a link within a
+       column, so the aim of 267 depends on how often chains cross
+       regions.
+     - medium
+     - Open.
+     - r18d: 272 hold buffers at scan data inputs against the aim of
+       267. On global routes 286 links lay under the 0.1 ns margin
+       before the restitch and 3 after it.
+   * - R67
+     - Some gate copies are not covered by the shift checks. A copy of
+       an inferred gate made by the tree stage, with its test enable
+       tied low, still shifts whenever its enable is 1 during shift (the
+       class of R37 and R47). The rule that finds port gates also
+       matches every inferred gate on the port clocks.
+     - medium
+     - Fixed as R51: the run with the gates closed ties every clock
+       gate cell's enable to 0, with a bad case on a split copy, and the
+       gate copy check compares every copy's enable and test enable
+       with its original's.
+     - r18d, final netlist: all eight chains pass with 730 gate cells
+       closed; the split bad case fails exactly chain 4; the gate copy
+       check passes 302 copies.
+   * - R68
+     - The padding's resolution breaks the skew bound. Sums of the
+       balance cells give 0, 0.21, 0.38, 0.42 and 0.51 ns, so a branch
+       0.105 ns below the latest ends 0.105 ns off. Midpoints then
+       differ by up to 0.21 ns, and the domain by up to
+       0.25 + 0.21 + 0.25 = 0.71 ns.
+     - low
+     - Accepted. The bound is stated from this cell set, 0.71 ns in the
+       worst case (specification, section 14.9).
+     - r18d trunk report: domain 0.385 ns at ss, 0.219 ns at tt and
+       0.167 ns at ff.
+   * - R69
+     - The trim ends too early. Where the 0.33 ns step on the cell
+       straight ahead of the gate is refused, a clkdlybuf4s25_1 further
+       up the same branch could still give 0.13 ns.
+     - low
+     - Open. The trim tries only the cell straight ahead of the gate
+       (specification, section 11).
+     - r18d: the trim ended at a latest branch with no delay cell, the
+       window timer's, and the latest flop is 3.222 ns at ss.
+   * - R70
+     - The keep-out and the region boxes disagree. The snapshot box
+       overlaps g2 over x = 1,380 to 1,392 um (2,640 um2), the keep-out
+       table counts 196 um2 twice (its rows sum to 33,048 um2), and g2,
+       shrunk about its centre, keeps the whole keep-out down to a
+       linear factor of 0.672, where it loses 9.5% and its cells sit at
+       a density of 0.497.
+     - low
+     - Text corrected (specification, section 12.3). No change to the
+       flow.
+     - r18d: global-route overflow 1,128 tracks, standard cells at 49.1%
+       of the core.
+   * - R71
+     - G1's clkinv_16 leaves are not justified. Section 14.12 shows them
+       0.03 ns slower with four leaves to a parent and 0.10 ns with
+       eight, and about 276 G1 leaves at 0.018 pF more input add about
+       5 pF, some 1.3 mW at full load, with r17e already over the
+       21.8 mW aim.
+     - low
+     - Answered by run r18e. With every leaf first at the x8 cell of its
+       kind (G1 on clkinv_8) the latest flop came at 3.424 ns against
+       3.222 ns on run r18d, for 1.72 mW less clock power (22.828
+       against 24.546 mW). Run r18d keeps the clkinv_16 in G1.
+     - r18e and r18d: trunk report at ss and ``make idle-power`` at tt.
+   * - R72
+     - Slips in the text: eight leaves of 64 flops against leaves of at
+       most 24 sinks (500 flops need at least 21); four copies to a
+       column driver where G1's columns have 4, 4 and 5; 0.46 + 0.34 ns
+       where the 16-sink leaf takes 0.39 ns (0.73 ns, so a tree costs
+       about 0.1 ns, not 0.2 ns); a trim step of 0.18 ns that is
+       0.17 ns.
+     - low
+     - Text corrected (specification, sections 11, 14.8, 14.9 and
+       14.12).
+     - Text only.
