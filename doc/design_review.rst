@@ -682,7 +682,7 @@ and R51 from a later independent review of the release 1.2 closure.
        port clocks' word-gate trees ended on clkbuf_16 leaves that the
        tree builder chose. r18d census: 19.3 sinks per leaf on
        ``clk_core`` and 6.7, 7.9 and 7.3 on the port clocks, with 260,
-       97, 181 and 199 leaves on an x16 cell; the tree stage raised 123
+       97, 181 and 199 leaves on an x16 cell. The tree stage raised 123
        x8 cells.
    * - R49
      - The read port of ``u_hist0`` (die x 263 to 407) lies inside the G4
@@ -866,8 +866,8 @@ sections.
        trim and the trunk report work on the final places. Stated in the
        specification, section 12.2.
      - r18d: taken by region, the routed midpoints lie 0.332 to
-       0.362 ns before those logged on global routes after the balance,
-       so the moves left the branches balanced. The count of cells moved
+       0.362 ns before the tree stage's midpoints on global routes, so
+       the moves left the branches balanced. The count of cells moved
        is not logged.
    * - R57
      - The keep-out crosses the g4, g2, snap and g1 boxes, which were
@@ -890,9 +890,11 @@ sections.
      - high
      - Answered by run r18d, whose latest flop lies 0.278 ns inside the
        limit. No further trim step was needed.
-     - r18a: 3.749 ns before the trim, 3.609 ns after. r18d: one cell
-       trimmed, 3.399 to 3.383 ns in the repair stage's timing; trunk
-       report on the final layout 3.222 ns at ss, 1.793 ns at tt and
+     - r18a: 3.749 ns before the trim, 3.609 ns after, in the repair
+       stage's own timing. The trunk report on its final layout gave
+       3.481 ns, so the premise read later than the layout. r18d: one cell
+       trimmed, 3.399 to 3.383 ns in the repair stage's timing. Trunk
+       report on the final layout: 3.222 ns at ss, 1.793 ns at tt and
        1.219 ns at ff.
 
 7 Independent review of the release 1.2 closure
@@ -1050,8 +1052,8 @@ budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
        gate copy check compares every copy's enable and test enable
        with its original's.
      - r18d, final netlist: all eight chains pass with 730 gate cells
-       closed; the split bad case fails exactly chain 4; the gate copy
-       check passes 302 copies.
+       closed, and the split bad case fails exactly chain 4. The gate
+       copy check passes 302 copies.
    * - R68
      - The padding's resolution breaks the skew bound. Sums of the
        balance cells give 0, 0.21, 0.38, 0.42 and 0.51 ns, so a branch
@@ -1097,12 +1099,13 @@ budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
        against 24.546 mW). Run r18d keeps the clkinv_16 in G1.
      - r18e and r18d: trunk report at ss and ``make idle-power`` at tt.
    * - R72
-     - Slips in the text: eight leaves of 64 flops against leaves of at
-       most 24 sinks (500 flops need at least 21); four copies to a
-       column driver where G1's columns have 4, 4 and 5; 0.46 + 0.34 ns
-       where the 16-sink leaf takes 0.39 ns (0.73 ns, so a tree costs
-       about 0.1 ns, not 0.2 ns); a trim step of 0.18 ns that is
-       0.17 ns.
+     - Slips in the text. Eight leaves of 64 flops are given where
+       leaves hold at most 24 sinks, so 500 flops need at least 21. A
+       column driver is said to drive four copies, but G1's columns
+       have 4, 4 and 5. The direct gate's tree is costed with
+       0.46 + 0.34 ns, where the 16-sink leaf takes 0.39 ns, which makes
+       0.73 ns and a tree about 0.1 ns dearer, not 0.2 ns. The trim step
+       from clkdlybuf4s15_1 to clkbuf_1 is 0.17 ns, not 0.18 ns.
      - low
      - Text corrected (specification, sections 11, 14.8, 14.9 and
        14.12).

@@ -1155,8 +1155,8 @@ again for it. The trim tries only the cell straight ahead of the latest
 branch's gate, and it stops at the first step refused or at a latest
 branch with no such cell (design review R69). Hold is left to the hold
 repair that follows, and sign-off times every path. On run r18a five
-cells took the latest flop from 3.749 to 3.609 ns. On run r18d one cell
-was swapped (section 14.9).
+cells took the latest flop from 3.749 to 3.609 ns in the repair stage's
+own timing. On run r18d one cell was swapped (section 14.9).
 
 The insertion of ``clk_core`` must stay within 3.5 ns from the pin, its
 skew within 0.5 ns in a region and 0.7 ns across the domain (the domain's
@@ -2046,7 +2046,11 @@ trim reads ss only. From ss to ff the balance cells scale by 0.35 to 0.40
 and the whole insertion by about 0.37 (1.196 against 3.224 ns on run
 r16b), so a step changes the ff spans in about the same proportion, and
 the limits bind first at ss. On run r18a the trim took the latest flop
-from 3.749 to 3.609 ns, still 0.109 ns over the 3.5 ns limit. On run r18d,
+from 3.749 to 3.609 ns, still 0.109 ns over the 3.5 ns limit, but the
+trunk report on its final layout gave 3.481 ns. The trim reads the repair
+stage's own timing, before hold repair and the routing of the changed
+nets, which came 0.128 ns later than the final layout on run r18a and
+0.161 ns later on run r18d. On run r18d,
 in the repair stage's own timing, it swapped one cell (``clock_delay_79``
 ahead of ``u_gate_a2``, clkdlybuf4s15_1 to clkbuf_1), which took the
 latest flop from 3.399 to 3.383 ns. The latest branch was then the window
