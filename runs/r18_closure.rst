@@ -42,7 +42,7 @@ follows. The Sugarberry-TSN specification gives each rule (sections 11,
   nets to 0.3 ns. An x8 cell whose net exceeds 0.2 ns is raised to the x16
   cell of its kind, and G1's leaves are clkinv_16.
 - A gate that drives its flops directly and exceeds 0.2 ns is split into
-  n = (S - 0.05) / 0.15 ns copies, rounded up and at most four (r18d). A
+  n = (S - 0.05 ns) / 0.15 ns copies, rounded up and at most four (r18d). A
   gate with a part still over the aim gives every part a tree (r18d).
 - A gate that the tree builder left driving a few flops far apart takes a
   clkbuf_8 leaf at the middle of its loads (r18d).
@@ -54,14 +54,14 @@ follows. The Sugarberry-TSN specification gives each rule (sections 11,
 - The trunk's non-default rule doubles width and spacing on met4 only, and
   met3 keeps the default rule (r18d).
 
-The scan shift with every gate cell closed, the gate copy check and the
-tree stage's equivalence, which cover the split copies (design review
-R51), were merged alongside and ran on r18d.
+The scan shift with every gate cell closed and the gate copy check, which
+cover the split copies (design review R51), and the tree stage's
+equivalence were merged alongside and ran on r18d.
 
 3 Trials
 ========
 
-Each run below changed the flow against the one before and reached a
+Each run after r17e changed the flow against the one before and reached a
 final layout, apart from r18c, which was judged on its routed trunk and
 clock pins. The latest flop and domain skew are the trunk report's at ss
 on the final layout, and the clock pins are those over 150 ps at tt in
