@@ -319,7 +319,8 @@ repair then pads the link. On run r16b, 2,666 of the 2,954 hold buffers sat
 at scan data inputs (``make hold-buffer-ends``). The tree stage therefore
 stitches the chains a second time, after the trees are balanced and before
 timing repair, with the arrival of every flop at ff taken midway between the
-early and the late edge. Each chain keeps its clock and its scan pins, the
+early and the late edge, on the global routes of the balanced trees
+(section 11). Each chain keeps its clock and its scan pins, the
 chains keep their count of eight, and the ``clk_core`` chains stay balanced.
 
 Link rule. A link may end on a flop whose clock arrives later than that of
@@ -361,7 +362,15 @@ that rose by the margin before the restitch and none after, so it placed no
 lock-up latch, and the scan links came to 359.5 mm against 319.7 mm in the
 first stitch. Most of the remaining buffers are added by the repair on
 extracted wires, whose clock arrivals differ from the tree stage's
-estimate by up to 0.4 ns.
+estimate by up to 0.4 ns. From run r18a on, the restitch reads the
+arrivals on global routes. On run r18d it found 29 links that rose by the
+margin before it and none after, placed no lock-up latch, and took the
+scan links from 317.6 to 377.8 mm. Timed at ff on those routes, 286 links
+lay under the 0.1 ns repair margin before the restitch and 3 after it. The
+final layout of run r18d still has 561 hold buffers, 272 of them at scan
+data inputs, so the aim is missed by 5. The order charges every change of
+branch the same 50 um, wherever the two branches part, and does not aim
+below the repair margin (design review R66).
 
 Netlists. The tree stage writes the stitched netlist in the new order and
 reports each chain with its clock and flop count. The final netlist keeps
@@ -410,9 +419,10 @@ of an inferred gate. The regional and port gates are still counted apart.
 A regional gate hangs on one of the four enable registers, and a port gate
 is a gate on a clock without regional gates whose enable comes from logic.
 On the stitched netlist of run r18b the run ties 4 regional, 4 port and 429
-other cells, and on its final netlist 27, 23 and 679, of which 250 are split
-copies. A cell with the pins of a clock gate but no test enable stops the
-run.
+other cells. On the final netlist of run r18d it ties 27, 23 and 680, of
+which 251 are split copies, and the gate copy check finds 302 copies among
+746 gate cells. A cell with the pins of a clock gate but no test enable
+stops the run.
 
 The always-on twins are left open, because their enable is a tie cell and
 their test enable never decides whether they pass the clock. They are
@@ -1007,25 +1017,44 @@ netlist of run r10, before the port gates were added, and 8.08 mW against
 ``clk_core`` enters at the south-west corner. A planned trunk of
 sky130_fd_sc_hd__clkinv_16 inverters runs north in the 120 um west strip to
 the middle of the logic band and then east along the middle of the band,
-on met4 and met3 with double width and spacing. Every gate, gate copy,
+on met4 at double width and spacing and on met3 at the default width and
+spacing. Every gate, gate copy,
 twin and unit gate at a tap takes the clock from the trunk net that passes
 its tap. The port clocks enter on the east edge, each on a spine of
 inverters of its own.
 
-Trunk. The course runs from the pin to the easternmost tap, about 3,290 um
-on the final layout, cut into three segments of equal length, each driven
-by one clkinv_16. Three segments were chosen at the trunk stage from the
-measured delay and slew at ss and the parity of the G1 taps (section 14.8).
-The routed length of every segment must stay within 10% of its planned
-course, because a detour on the segment to a gate costs about 0.3 ns.
+Trunk. The course is that of release 1.1. It runs 957 um north from the
+pin to the middle of the band and 2,015 um east along it, 2,972 um in all,
+and is cut into three segments of 991 um, each driven by one clkinv_16.
+Three segments were chosen at the trunk stage from the measured delay and
+slew at ss and the parity of the G1 taps (section 14.8). The routed length
+of every segment must stay within 10% of its planned course, because a
+detour on the segment to a gate costs about 0.3 ns. A soft placement
+keep-out holds the placer off the east course (section 12.2). On run r17e
+the course followed the G1 copies to 3,347 um, and the router took the
+second and third segments to 1.094 and 1.127 of their 1,115 um course.
+
+Trunk rule. The trunk nets, the distribution nets and the port-clock
+spines take a non-default rule that doubles width and spacing on met4 and
+keeps the default width and spacing on met3. A met3 wire of double width
+found no track clear of the power vias at both kinds of met4 strap, so it
+jogged between tracks at every strap, one in every 13.6 um. On runs r18b
+and r18c the third segment (``clock_trunk_2_net``) routed 1,092.2 um
+against its 990.7 um course, 1.102 of it, and run r18c showed that the
+default spacing alone did not remove the jogs. At the default width the
+three segments of run r18d route at 0.994, 1.019 and 1.006 of their
+course. The met3 segments then couple to their neighbours, which no
+crosstalk analysis has covered (section 14.8, design review R65).
 
 Taps. A gate or twin that is not copied, and a unit gate at a tap, has its
 tap at the median x of its own flops. Each column of a copied gate's cells
-(below) has a tap at the median x of the column. A tap takes the clock
-through inverters of its own, so that every gate sees the clock after an
-even number of inversions from the pin and its latch is transparent while
-the clock is low, as in an ordinary gated clock. The cells at a tap are
-listed below.
+(below) has a tap at the median x of the column. A tap that would lie east
+of the course's end (x = 2,067 um) is placed at the end, and the column's
+distribution net or the gate's own tree carries the clock the rest of the
+way. A tap takes the clock through inverters of its own, so that every
+gate sees the clock after an even number of inversions from the pin and
+its latch is transparent while the clock is low, as in an ordinary gated
+clock. The cells at a tap are listed below.
 
 .. table:: Tap inverters
 
@@ -1071,8 +1100,8 @@ beyond the band came 0.3 to 0.6 ns later than the others.
 
 Below the gates. Each gate copy drives one sky130_fd_sc_hd__clkinv_8, the
 root of its subtree, which the tree builder builds with a slew aim of 0.3 ns
-from the clock cells given below. Every flop receives the true clock
-polarity.
+from the clock cells given below, and whose nets at the clock pins are
+then held to 0.2 ns. Every flop receives the true clock polarity.
 
 Gates in series. A gate below another one costs 0.34 to 0.48 ns at ss,
 which the budget cannot carry as an extra level. The window timer's gate
@@ -1086,16 +1115,48 @@ flops of the twin's own tree then arrive a gate delay early, so delay
 cells ahead of that tree's root bring the midpoint of its flops level with
 the midpoint of the flops behind the series gates. The gates that synthesis
 infers below ``u_gate_timer`` stay beside their flops in the timer's tree.
+A gate directly below a regional gate, copy or twin is taken off that
+gate's output while its tree is built and joins the output afterwards, and
+so do its copies where it is split (section 14.12). Their clock pins and
+wire load the gate's output without any tree level or slew aim counting
+them (design review R53).
 
 Balance. The tree builder builds the trees under the gates in series first,
-then the subtrees under the gate copies, twins and unit gates. Delay cells
-ahead of each gate cell's clock pin (the tap padding) then balance every
-branch to the latest one. A branch is measured by the midpoint of its
-earliest and latest flop arrival, not by its mean, because a lopsided
-branch can lie within 0.1 ns of the domain by its mean and still take the
-domain over 0.7 ns (section 14.9). A copy that clocks SRAMs alone is padded
-up to the level but does not set it, since the insertion limit is taken at
-the flops.
+then the subtrees under the gate copies, twins and unit gates. The tree
+stage then legalises the trees, routes the whole design globally once and
+takes each branch's midpoint on those routes. The difference from its
+midpoint on placement estimates is kept as the branch's offset, and delay
+cells ahead of each gate cell's clock pin (the tap padding) balance every
+branch to the latest one on the estimates plus the offsets. A branch is
+measured by the midpoint of its earliest and latest flop arrival, not by
+its mean, because a lopsided branch can lie within 0.1 ns of the domain by
+its mean and still take the domain over 0.7 ns (section 14.9). A copy that
+clocks SRAMs alone is padded up to the level but does not set it, since the
+insertion limit is taken at the flops. After the balance the design is
+routed globally again, the balanced branch midpoints are logged for each
+clock, and the scan restitch reads the flop arrivals on these routes
+(section 2.4). On run r18a the offsets were +0.11 to +0.37 ns per branch,
+and on run r18d +0.096 to +0.388 ns over the ``clk_core`` branches.
+
+Trim. Detailed routing still moves the branches by some tens of ps, so the
+latest branch can carry padding that no longer buys anything. The repair
+stage therefore trims the tap padding on the extracted wires of the routed
+layout, inside its incremental routing window and ahead of its hold
+repair. While the latest ``clk_core`` flop sits behind a delay cell
+straight ahead of its gate cell, that cell is swapped for the next shorter
+balance cell (clkdlybuf4s50_1, clkdlybuf4s25_1, clkdlybuf4s15_1,
+clkbuf_1), or taken out when it is the shortest. A step is kept only if
+the latest flop comes at least 5 ps sooner, every region stays within
+0.45 ns and the domain within 0.65 ns at ss, 0.05 ns inside their limits,
+and, for a swap, the worst setup slack in the repair stage's timing stays
+at 0 or above (or no lower than before, where it was already negative). A
+cell taken out is judged by its own stage delay, and setup is not timed
+again for it. The trim tries only the cell straight ahead of the latest
+branch's gate, and it stops at the first step refused or at a latest
+branch with no such cell (design review R69). Hold is left to the hold
+repair that follows, and sign-off times every path. On run r18a five
+cells took the latest flop from 3.749 to 3.609 ns in the repair stage's
+own timing. On run r18d one cell was swapped (section 14.9).
 
 The insertion of ``clk_core`` must stay within 3.5 ns from the pin, its
 skew within 0.5 ns in a region and 0.7 ns across the domain (the domain's
@@ -1113,9 +1174,15 @@ flops, earliest and latest arrival and midpoint, each region's insertion
 and skew, the domain's maximum minus minimum, the latest branch of G1 and
 of the domain stage by stage, each trunk segment's planned and routed
 length, every port register's distance from the mean, and the enable setup
-and hold slack of each gate copy. Arrivals are taken midway between the
-early and the late edge. The final layout of run r16b is summarised below
-from the trunk report in ``func``.
+and hold slack of each gate copy. It runs on the final layout, after the
+repair stage's trim and hold repair, in both modes at ss, tt and ff, with
+the wires extracted at each corner. Arrivals are taken midway between the
+early and the late edge. At every corner the report also counts the
+register and SRAM clock pins of all four clocks whose slew exceeds
+150 ps, and its summary line gives that count with the worst clock-pin
+slew. Only the count at tt compares with sign-off's limit, and the count
+does not fail the report (section 14.12). The final layout of run r16b is
+summarised below from the trunk report in ``func``.
 
 .. table:: clk_core tree of run r16b
 
@@ -1133,7 +1200,34 @@ from the trunk report in ``func``.
    ====================================  ===========  ===========  ===========  ===========
 
 On release 1.0 (run r15f, clkbuf_16 trunk, one gate per region) the
-insertion at ss was 4.982 ns.
+insertion at ss was 4.982 ns. The final layout of run r18d, the release 1.2
+candidate, is summarised below in the same way. The shift mode gives the
+same arrivals and slews, with more enable setup slack.
+
+.. table:: clk_core tree of run r18d
+
+   ====================================  ===========  ===========  ===========  ===========
+   Figure                                Limit        ss           tt           ff
+   ====================================  ===========  ===========  ===========  ===========
+   insertion at the flops (max)          3.5 ns       3.222 ns     1.793 ns     1.219 ns
+   skew within a region (worst, G1)      0.5 ns       0.358 ns     0.219 ns     0.167 ns
+   domain maximum minus minimum          0.7 ns       0.385 ns     0.219 ns     0.167 ns
+   port registers from the mean          0.5 ns       0.207 ns     0.102 ns     0.061 ns
+   gate-enable setup slack (worst)       0 ns         5.085 ns     8.313 ns     9.551 ns
+   gate-enable hold slack (worst)        0 ns         1.984 ns     1.039 ns     0.651 ns
+   clock-path slew (worst)               1.0 ns       0.738 ns     0.474 ns     0.361 ns
+   register clock-pin slew (worst)       0.15 ns, tt  0.262 ns     0.146 ns     0.106 ns
+   SRAM clock-pin slew (worst)           0.15 ns, tt  0.226 ns     0.132 ns     0.099 ns
+   clock pins over 150 ps                0 at tt      4,905        0            0
+   trunk segments, routed over planned   1.10         1.019        1.019        1.019
+   ====================================  ===========  ===========  ===========  ===========
+
+The latest flop at ss is ``u_window_timer.window_length[12]``, behind
+``u_gate_timer``, an inferred gate of the timer and a clkbuf_8 leaf added
+below that gate (below). The region skews at ss are 0.358 ns in G1,
+0.175 ns in G2, 0.199 ns in G3 and 0.266 ns in G4, and the domain's mean
+arrival is 3.047 ns. The count at ss is given for reference only, because
+sign-off's 150 ps limit applies at tt.
 
 Port-clock spines. Each port clock runs from its pin on a row of
 sky130_fd_sc_hd__clkinv_16 inverters, its spine, and has no tree above its
@@ -1170,29 +1264,85 @@ still count from the mean clock arrival at the registers, and every port
 register must stay within 0.5 ns of that mean. On run r17e the timing model gives mean
 insertions at ss of 3.415 ns for ``clk_tx``, 2.895 ns for ``clk_rx0`` and
 3.504 ns for ``clk_rx1`` (1.880, 1.580 and 1.903 ns at tt, 1.259, 1.056 and
-1.267 ns at ff), so ``clk_rx1`` misses the aim by 4 ps.
+1.267 ns at ff), so ``clk_rx1`` misses the aim by 4 ps. On run r18d they
+are 3.167, 2.704 and 2.971 ns at ss (1.737, 1.449 and 1.607 ns at tt,
+1.154, 0.953 and 1.060 ns at ff), and every port clock meets the aim.
 
 Clock cells. Every cell on a clock path is a clock gate, a clkbuf, a clkinv,
 or a clkdlybuf delay cell that balances a branch. The x16 cells (clkbuf_16
-and clkinv_16) are used only where a stage drives wire across a region,
-that is on the trunk, the spines, the distribution drivers and the upper
-levels of the trees. Apart from the direct gates below, the tree builder forms leaves of up to
-24 sinks at a slew aim of 0.3 ns, with remainders allowed: clkinv_8 in the
-regional subtrees of ``clk_core``, where the builder pairs the inverters,
-and clkbuf_8 below the port gates and the inferred gates, whose trees take
-buffers only. A clkbuf_8 with 24 flop clock pins and their wire has a slew
-of about 0.29 ns at ss, within the 1.0 ns clock slew limit of the
-constraints (section 14.12). Note that sign-off also holds every clock pin
-to 150 ps at tt, which an aim of 0.3 ns at ss breaks: run r17e had 583
-clock pins over it, worst 210 ps.
-The inverter leaf is 0.25 to 0.3 ns faster, which the routed layouts of
-run r17 needed (run record r17, section 4).
+and clkinv_16) drive wire across a region, that is on the trunk, the
+spines, the distribution drivers and the upper levels of the trees, and
+serve as leaves only as given below. Apart from the direct gates, the tree
+builder forms leaves of up to 24 sinks, with remainders allowed, from the
+cells listed below. In the regional subtrees of ``clk_core`` the builder
+pairs the inverters, and the trees below the port gates and the inferred
+gates take buffers only.
+
+.. table:: Leaf cells
+
+   ===============================  ==========  ==================================
+   Tree                             Leaf        Leaf whose slew estimate exceeds
+                                                0.2 ns at ss
+   ===============================  ==========  ==================================
+   regional subtrees of G1          clkinv_16   kept
+   regional subtrees of G2 to G4    clkinv_8    raised to clkinv_16
+   port gates and inferred gates    clkbuf_8    raised to clkbuf_16
+   ===============================  ==========  ==================================
+
+Slew aims. Sign-off holds every register and SRAM clock pin to 150 ps at
+tt. The nets that drive clock pins are therefore held to 0.2 ns at ss on
+the tree stage's estimates, and the trees' own nets to 0.3 ns
+(section 14.12). Once the trees are built, every net driven by a clkbuf_8
+or clkinv_8 whose estimated slew at any of its loads exceeds 0.2 ns has
+its driver raised to the x16 cell of its kind. This takes in the clkinv_8
+roots below the gate copies and the inner levels driven by an x8 cell as
+well as the leaves (design review R54). The raise is one pass. It does not
+go back to a parent whose load grows with its raised cells, and it is not
+repeated after the restitch (design review R63). A raised clkbuf_16 leaf
+with more wire than the average can still exceed 0.2 ns, because no
+larger clock buffer exists (design review R64). The trunk report's
+clock-path slew limit and its count of clock pins over 150 ps at tt cover
+both cases on each layout. An aim of 0.2 ns on the trees' own
+nets took the port-clock trees a level deeper and 0.3 to 0.4 ns later on
+run r18a, which is why it applies to the nets at the clock pins only. G1
+takes the clkinv_16 at every leaf because its branches set the domain's
+insertion (design review R55). Run r18e took every leaf first to the x8
+cell of its kind, G1's included, and raised only those over the aim. Its
+latest flop came at 3.424 ns against 3.222 ns on run r18d, for 1.72 mW
+less clock power, so G1 keeps the clkinv_16 (design review R71). G2 to G4
+keep the clkinv_8, whose input
+presents 0.020 pF against 0.038 pF. The inverter leaf is 0.25 to 0.3 ns
+faster than a clkbuf_8, which the routed layouts of run r17 needed (run
+record r17, section 4). With the 0.3 ns aim at every net, run r17e had
+583 clock pins over 150 ps at tt, worst 210 ps, almost all of them behind
+direct gates and 30 behind leaves.
 
 Direct gates. An inferred gate with at most 16 loads within 150 um (the half
 perimeter of their box) drives its flops itself, without a tree of its own,
-because a tree would add a leaf cell and about 0.2 ns. Such a gate takes the
-sdlclkp_4 cell, because an sdlclkp_1 with 16 loads passes the clock slew
-limit at ss (section 14.12).
+because a tree would add a leaf cell and about 0.1 ns. Such a gate takes the
+sdlclkp_4 cell, because an sdlclkp_1 with 16 loads exceeds the clock slew
+limit at ss (section 14.12). Where its slew estimate S exceeds 0.2 ns, the
+gate is split into n = (S - 0.05 ns) / 0.15 ns copies, rounded up, and at
+most four, because the gate's own 0.05 ns of slew does not fall with its
+load (section 14.12). Every copy takes the gate's own enable and test
+enable nets and drives one contiguous part of the flops, taken in order
+along the longer side of their box, in parts of equal count. A copy sits
+at the centroid of its flops. The copies of a gate still fixed beside its
+twin at a tap sit next to it (design review R52). Where a part still
+exceeds 0.2 ns after the split, mostly beside a tap where the wire to the
+flops stays, the gate no longer drives its flops directly and every part
+is given a tree of its own, as the other inferred gates are (design
+review R62).
+
+Gates left without a tree. The tree builder can leave a gate driving a few
+flops that lie far apart, with no tree below it. On run r18b two such gates
+drove 10 and 8 flops (``u_window_timer.window_length[11..20]`` and
+synchronisers of ``u_event_fifo1``), and their 18 clock pins came over
+150 ps at tt. After the raise, every gate output that drives only flops or
+SRAM clock pins, is not a direct gate, and exceeds 0.2 ns on its estimate
+therefore takes a clkbuf_8 leaf at the mean position of its loads. Run
+r18d added two such leaves, and its latest ``clk_core`` flop sits below one
+of them (``gate_leaf_028141`` below ``u_window_timer.clockgate$_5``).
 
 Repair. Once the trees are balanced, every buffer and inverter on a clock
 path is kept from timing repair. On run r16b repair had resized clock
@@ -1217,11 +1367,12 @@ clock pins, and a leaf is a net that drives sinks.
    ``clk_rx1``   2,133    221         9.7               209                 371
    ============  =======  ==========  ================  ==================  ======================
 
-Under the rules above the last two columns must be 0 for every clock. The
-census of run r17e is below. The word-gate trees of the receive FIFOs and
-some ``clk_tx`` trees still end on clkbuf_16 leaves, which the rule does
-not allow, and the tree builder chose them against the cluster buffer
-given, so the rule is not yet met for the port clocks.
+Under the rules above the last column must be 0 for every clock. Leaves on
+an x16 cell are G1's own leaves and the leaves raised for their slew. The
+census of run r17e is below, built under the earlier rule of x8 leaves
+only. There the word-gate trees of the receive FIFOs and some ``clk_tx``
+trees ended on clkbuf_16 leaves that the tree builder chose against the
+cluster buffer given.
 
 .. table:: Clock network of run r17e
 
@@ -1234,6 +1385,31 @@ given, so the rule is not yet met for the port clocks.
    ``clk_rx0``   2,133    215         9.9               162                 0
    ``clk_rx1``   2,133    234         9.1               178                 0
    ============  =======  ==========  ================  ==================  ======================
+
+On run r18d the tree stage found 304 direct gates and split 250 of them.
+Of the split gates, 36 still had a part over 0.2 ns and were given trees,
+so 268 gates drive their flops directly, with a worst estimated slew of
+0.200 ns. The raise took 123 x8 cells to the x16 cell. The census of run
+r18d is below. Leaves on an x16 cell are G1's clkinv_16 leaves, the raised
+leaves and clkbuf_16 leaves that the tree builder chose itself.
+
+.. table:: Clock network of run r18d
+
+   ============  =======  ==========  ================  ==================  ======================
+   Clock         Sinks    Leaf nets   Sinks per leaf    Leaves on an x16    Other cells on clock
+                                                        cell                paths
+   ============  =======  ==========  ================  ==================  ======================
+   ``clk_core``  10,228   530         19.3              260                 0
+   ``clk_tx``    3,345    499         6.7               97                  0
+   ``clk_rx0``   2,133    269         7.9               181                 0
+   ``clk_rx1``   2,133    291         7.3               199                 0
+   ============  =======  ==========  ================  ==================  ======================
+
+Of the 1,589 leaf nets, 38 hold fewer than four loads. The direct gates
+drive 555 of them, 71 on ``clk_core`` and 484 on the port clocks. Over all
+four clocks the network holds 733 sdlclkp_4, 13 sdlclkp_1, 646 clkbuf_16,
+389 clkinv_16, 253 clkinv_8, 160 clkbuf_8, 67 clkinv_4, 35 clkbuf_1 and
+48 clkdlybuf4 delay cells.
 
 
 12 Floorplan
@@ -1308,6 +1484,35 @@ This leaves 60 um between macros, 160 um between ``u_hist1`` and
 ports, a 120 um west strip for the trunk, 270 um east of ``u_gcl1`` and
 577 um east of ``u_stream1``. The band runs from y = 474 to y = 1,470 um.
 Soft blockages keep the channels between macros free of logic.
+
+A further soft blockage, the trunk keep-out, lies along the east course
+of the ``clk_core`` trunk (section 11), so that the placer keeps logic off
+the rows where the tap inverters, the gates beside them and their delay
+cells sit. It is given below in die coordinates, in which the core starts
+at (2.30, 2.72) um.
+
+.. table:: Trunk keep-out
+
+   ===========  ======================  ======================================================
+   Edge         Die coordinate (um)     Derivation
+   ===========  ======================  ======================================================
+   west         x = 52.3                trunk column, 50.0 um into the core
+   east         x = 2,067.3             course's end, 52.3 + 2,972 - 957 um of the north leg
+   south        y = 966.9               centre line less three rows (3 x 2.72 = 8.16 um)
+   north        y = 983.2               centre line plus three rows
+   ===========  ======================  ======================================================
+
+The centre line is the middle of the band, y = 975.1 um, midway between
+the south macros' top edges (476.9 um) and the north macros' bottom edges
+(1,473.2 um). The north leg rises from the pin at y = 18.0 um, so it is
+975.1 - 18.0 = 957 um long. The keep-out covers 2,015 x 16.32 um =
+32,885 um2, 0.6% of the core. The north leg lies in the west strip and has
+no keep-out. The flow's channel clearance moves every cell that is not
+fixed out of every soft blockage, after placement and again at the end of
+the tree stage. Inside the keep-out this leaves the trunk and tap cells and
+the gates and gate copies at the taps, which are fixed, while the delay
+cells placed beside the gates are moved 2 to 5 um to its edge (design
+review R56).
 
 12.3 Placement regions
 ----------------------
@@ -1404,6 +1609,33 @@ receive FIFOs, the record and command FIFOs and the event FIFOs have no
 region of their own. Their registers on a regional gate join that
 region, and the rest follows the nets.
 
+The trunk keep-out (section 12.2, y = 966.9 to 983.2 um) crosses four of
+the boxes at their full size, as listed below. The snapshot box overlaps
+g2 over x = 1,380 to 1,392 um (2,640 um2 of box), so the table counts
+196 um2 of the keep-out in both rows, and the 2 um between the snapshot
+box and g1 lie in neither. The rows therefore sum to 33,048 um2 against
+the keep-out's 32,885 um2.
+
+.. table:: Trunk keep-out inside the placement regions
+
+   ========  ====================  =============  ==============
+   Region    Overlap in x (um)     Area (um2)     Share of box
+   ========  ====================  =============  ==============
+   g4        52.3 to 408           5,805          2.0%
+   g2        408 to 1,392          16,059         6.4%
+   snap      1,380 to 1,448        1,110          7.4%
+   g1        1,450 to 2,067.3      10,074         1.4%
+   ========  ====================  =============  ==============
+
+The snapshot box keeps 16.8 um of its height north of the keep-out and
+186.8 um south of it. The boxes are sized without the keep-out, and a box
+that shrinks about its centre loses a larger share to it. The g2 box
+(y = 770 to 1,025 um, centre 897.5 um) keeps the whole keep-out down to a
+linear factor of 85.7 / 127.5 = 0.672, where the keep-out takes
+16.32 / (0.672 x 255) = 9.5% of it. Its cells then sit at a density of up
+to 0.45 / (1 - 0.095) = 0.50 before repair, against 0.48 at full size
+(design review R57 and R70).
+
 12.4 Pins
 ---------
 
@@ -1434,19 +1666,32 @@ the aims below.
 
 .. table:: Clock network power at tt
 
-   ==============  ====================  ======================  ==================  ==================
-   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17e, clock
-                   network               cells in all            network             network
-   ==============  ====================  ======================  ==================  ==================
-   full load       29.08 mW              66.38 mW                at most 21.8 mW     22.21 mW
-   idle            6.91 mW               8.80 mW                 at most 7.5 mW      4.79 mW
-   ==============  ====================  ======================  ==================  ==================
+   ==============  ====================  ======================  ==================  ==================  ==================
+   State           Run r16b, clock       Run r16b, standard      Aim, clock          Run r17e, clock     Run r18d, clock
+                   network               cells in all            network             network             network
+   ==============  ====================  ======================  ==================  ==================  ==================
+   full load       29.08 mW              66.38 mW                at most 21.8 mW     22.21 mW            24.546 mW
+   idle            6.91 mW               8.80 mW                 at most 7.5 mW      4.79 mW             4.967 mW
+   ==============  ====================  ======================  ==================  ==================  ==================
 
 Note that the idle limit of section 10 is taken against the new full load.
 If the rest of the standard-cell power stays as on run r16b (37.30 mW at
 full load, 1.89 mW at idle), a clock network at 21.8 mW puts full load at
 59.10 mW, and 15% of that allows 8.87 mW at idle, of which 6.98 mW for the
 clock network. The idle limit then binds before the idle aim.
+
+The slew rules of section 11 add clock power at full load, in the copies
+of split gates and in the x16 cells that replace raised x8 cells. Most of
+these cells sit behind the regional and port gates, so idle power changes
+less. On run r18d the standard cells draw 61.691 mW at full load and
+6.873 mW (11.1%) at idle, of which the clock network takes 24.546 and
+4.967 mW. The full-load aim is missed by 2.75 mW. Against run r17e the
+network gained the 251 split copies (sdlclkp_4) and x16 cells in place of
+x8 ones (389 clkinv_16 against 138, 253 clkinv_8 against 546), where the
+rise is taken to lie. The power report gives the clock network as one
+group, so the split by cell is not measured. Run r18e, with x8 leaves
+raised only where needed, drew 22.828 mW, the lowest seen under the slew
+rules, at 0.202 ns more insertion (section 11).
 
 14 Derivations
 ==============
@@ -1631,38 +1876,75 @@ input slew of 0.22 ns, as below.
    sdlclkp_4          0.31 ns              about 3.3 ns      0.004 pF (clock)
    =================  ===================  ================  =================
 
-Trunk. The course to the G1 tap runs about 955 um on met4 and 1,991 um on
-met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um. With
+Trunk. The course to the G1 tap runs 957 um north on met4 and 2,015 um east
+on met3, about 0.14 and 0.43 pF of wire at 1.48e-4 and 2.15e-4 pF/um, the
+platform's estimates for each layer at the default rule. With
 clkbuf_16 stages three segments reach the G1 gate in about 1.56 ns (1.569 ns
-at the trunk stage of release 1.0). Two clkinv_16 segments were estimated
-at 0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with
-0.40 ns at the trunk stage. The count of segments is set by the parity of
-the G1 taps as well as by their delay. With two segments the G1 taps lie
-after an even count of inversions and each column driver needs a clkinv_4
-ahead of it, so the copies' clocks came at 1.50 ns. With three, the driver
-alone serves and they came at 1.43 ns; with four, at 1.90 ns. On the final
-layout the course reaches the easternmost column tap, 3,290 um, and the
-three segments reach the G1 taps in 1.43 ns routed, 0.58 ns over the trunk
-share, which the later stages make up but for 0.16 ns. The run record
-gives the estimate against each measurement.
+at the trunk stage of release 1.0). Two clkinv_16 segments were estimated at
+0.85 ns with 0.39 ns of slew at the tap and measured 0.98 ns with 0.40 ns at
+the trunk stage. The count of segments is set by the parity of the G1 taps
+as well as by their delay. With two segments the G1 taps lie after an even
+count of inversions and each column driver needs a clkinv_4 ahead of it, so
+the copies' clocks came at 1.50 ns. With three, the driver alone serves and
+they came at 1.43 ns; with four, at 1.90 ns. On the final layout of release
+1.1 (run r16b) the course is 2,972 um, and the three segments reach the G1
+taps in 1.43 ns routed, 0.58 ns over the trunk share, which the later stages
+make up but for 0.16 ns. The run record gives the estimate against each
+measurement.
+
+Segments. Each segment covers 2,972 / 3 = 990.7 um of the course. The
+first runs the 957 um north leg and 34 um east, and the second and third
+inverters sit at x = 86.0 and 1,076.6 um. The 10% limit allows each
+segment 1,090 um of routed wire. An east segment carries an estimated
+990.7 x 2.15e-4 = 0.213 pF of wire, against 0.240 pF for the 1,115 um
+segments of run r17e.
+
+Coupling. Since run r18d the east segments run on met3 at the default
+spacing (section 11). The ss extraction of run r18d gives the three
+segments 0.139, 0.174 and 0.180 pF of wire. The north leg, on met4 at
+double spacing, has no coupling capacitance, while 0.045 and 0.053 pF of
+the two east segments couples to other nets. Timing takes that coupling
+as grounded, and no crosstalk analysis was run. A neighbour switching
+against the trunk would count its coupling up to twice, which at the
+clkinv_16's 0.67 ns per pF moves an east segment by up to about 0.035 ns
+either way. The third segment and the G1 distribution nets, which G4 does
+not share, would turn that into skew between G1 and G4 (design review
+R65).
+
+East of the end. On run r17e the course ended at the easternmost G1
+column tap, x = 52.3 + 3,347 - 957 = 2,442 um. On release 1.1's course
+that column's driver sits at the end, x = 2,067 um, and its distribution
+net carries the clock about 375 um farther east on the trunk's rule,
+about 0.081 pF, which adds about 0.05 ns at the clkinv_16 driver
+(0.67 ns per pF). Each of the three segments is 125 um shorter than on
+run r17e and drives about 0.027 pF less, about 0.02 ns a stage, so the
+east column's copies see the clock about as early as on run r17e and the
+other taps sooner. The distribution share of 0.5 ns (0.37 ns on run r16b)
+covers the longer net.
 
 Routed wires. On run r12b the routed wire from the second trunk buffer to
 the G1 gate added 0.33 ns and 0.78 ns of slew, against 0.04 ns estimated.
 This is why the routed length of every trunk segment is held within 10% of
 its course (section 11). On run r16b the segments route at 1.031, 1.089
-and 1.002 of their course.
+and 1.002 of their course. On run r17e, on its 3,347 um course, they
+routed at 1.002, 1.094 and 1.127. With the keep-out of section 12.2 they
+routed at 0.995, 1.011 and 1.102 on run r18b, where the third segment
+jogged at every met4 strap (section 11), and at 0.994, 1.019 and 1.006 on
+run r18d.
 
 Distribution and gate. A column driver (clkinv_16) at its tap drives the
-clock pins of its four copies, 0.37 ns on the latest G1 branch of run r16b.
+clock pins of its column's copies, four or five in G1 (4, 4 and 5), 0.37 ns
+on the latest G1 branch of run r16b.
 An sdlclkp_4 driving one clkinv_8 was estimated at 0.44 ns and measured
 0.41 to 0.42 ns, with 0.20 to 0.24 ns of input slew. Driving a clkinv_16
 with 30 um of wire it takes about 0.52 ns, which is why each copy drives a
-single clkinv_8.
+single clkinv_8. A root that the slew rule raises to clkinv_16
+(section 11) costs that difference (design review R54).
 
 Below the gate. One gate over the whole G1 region needed five levels of
 clkbuf_8 and clkbuf_16 at 0.3 to 0.5 ns each on run r10 and four on run
-r12c. A cluster of at most 500 flops fills at most eight leaves of 64
-flops, so below its clkinv_8 root the tree builder needs three levels. On
+r12c. A cluster of at most 500 flops needs at least 21 leaves of 24
+sinks, so below its clkinv_8 root the tree builder needs three levels. On
 run r16b the latest G1 copy takes 0.95 ns below the gate. Clusters of at
 most 256 flops would save a level but need 22 G1 copies, whose
 distribution came 0.15 to 0.2 ns later, so they gained nothing.
@@ -1689,21 +1971,91 @@ tolerance.
 
 The domain's maximum minus minimum flop arrival, limited to 0.7 ns, is the
 binding skew figure, and the 0.5 ns within a region is a share of it. The
-tap padding brings every branch's midpoint to within one padding step of
-the latest branch's midpoint. Padded from below only, two midpoints then
-differ by at most 0.1 ns. Where a padding step may carry a branch up to
-0.1 ns past the latest one, they differ by at most 0.2 ns.
+tap padding brings every branch's midpoint to within half a padding step
+of the latest branch's midpoint, early or late. The padding is a sum of
+balance cells (table below), which gives 0, 0.21, 0.38, 0.42 and 0.51 ns
+and finer steps above that. The widest gap, 0.21 ns, lies between no
+cell and one clkbuf_1, so a branch that needs 0.105 ns ends 0.105 ns early
+or late, and two midpoints differ by at most 0.21 ns.
 
 A branch whose flops spread over at most 0.5 ns has every flop within
 0.25 ns of its midpoint. The domain's earliest flop is then no more than
 0.25 ns before the lowest midpoint and its latest no more than 0.25 ns
-after the highest. The domain therefore spans at most 0.25 + 0.2 + 0.25 =
-0.7 ns, or 0.6 ns when the midpoints lie within 0.1 ns. Each gate copy is
+after the highest. The domain therefore spans at most 0.25 + 0.21 + 0.25 =
+0.71 ns in the worst case, 0.01 ns over the limit, or 0.6 ns when the
+midpoints lie within 0.1 ns. The bound is kept as it is, because the worst
+case needs a branch at each extreme spread over the full 0.5 ns, and the
+trunk report checks the domain directly (design review R68). On run r18d
+the domain spans 0.385 ns at ss. Each gate copy is
 a branch of its own with its own padding, so copies of one region are
 balanced against each other as branches of different regions are. On run
 r16b the widest branch is ``u_gate_a1`` (0.307 ns at ss), whose flops
 straight below the twin are delayed to meet those behind its gates in
 series (section 11).
+
+Balance on global routes. The bound holds on the wires that the balance
+measures. On the layouts of run r17 the branches were balanced on placement
+estimates, and the routed tree came out 0.35 to 0.5 ns later, unevenly
+between branches. On run r18a the midpoints on global routes lay +0.11 to
++0.37 ns from their estimates, a spread of 0.26 ns, which is more than the
+0.21 ns allotted to the midpoints. Balanced on estimates alone, such a
+layout could span 0.25 + 0.21 + 0.26 + 0.25 = 0.97 ns once routed. Each branch
+therefore keeps its offset from the global route through the balance, so
+that the bound applies on global routes, and only the difference between
+global and detailed routes remains. After the balance the tree stage logs
+the branch midpoints on a second global route. On run r18d the
+``clk_core`` midpoints lie from 3.251 to 3.521 ns, 0.27 ns apart, more
+than the 0.21 ns that the padding alone would leave. Taken region by
+region, the routed midpoints came 0.332 to 0.362 ns sooner than those on
+the global route, so the routing moved the regions evenly and the balance
+held on the final layout.
+
+Trim. The trim on the routed layout (section 11) lowers the latest branch
+only while every region stays within 0.5 - 0.05 = 0.45 ns and the domain
+within 0.7 - 0.05 = 0.65 ns at ss. The 0.05 ns is kept for the routing
+of the trimmed cells' nets and for the later repair rounds. The steps
+between the balance cells are coarse, as the table below gives for a gate
+clock pin and a short wire (0.006 pF) at ss with 0.1 ns of input slew.
+
+.. table:: Balance cells at ss
+
+   =================  ==========  ============  ==============================
+   Cell               Delay       Output slew   Trim step to the next cell
+   =================  ==========  ============  ==============================
+   clkdlybuf4s50_1    0.84 ns     0.13 ns       0.33 ns
+   clkdlybuf4s25_1    0.51 ns     0.12 ns       0.13 ns
+   clkdlybuf4s15_1    0.38 ns     0.11 ns       0.17 ns
+   clkbuf_1           0.21 ns     0.13 ns       0.21 ns (taken out)
+   =================  ==========  ============  ==============================
+
+A step therefore moves a whole branch 0.13 to 0.33 ns sooner. Where the
+branch's earliest flop would then fall more than 0.45 ns before its
+region's latest, or the domain would span more than 0.65 ns, the step is
+refused and the trim ends. A swap is also refused where it takes the worst
+setup slack below 0, because every path captured in the trimmed branch
+loses up to the step. The paths launched there, scan links included, lose
+as much of their hold slack, which the hold repair after the trim
+restores. An SRAM-only copy padded to the old level is not trimmed with
+its region's flop copies, and the restitch does not run again after the
+trim, so a scan link that now rises by the shift hold margin gets hold
+buffers and no lock-up latch (design review R60). A cell taken out is
+judged by its own stage delay. The cell ahead of it then drives the
+gate's clock pin (0.004 pF) in place of a delay cell's input (0.002 pF),
+which costs that cell about 0.02 ns at ss, within the 0.05 ns kept. The
+trim reads ss only. From ss to ff the balance cells scale by 0.35 to 0.40
+and the whole insertion by about 0.37 (1.196 against 3.224 ns on run
+r16b), so a step changes the ff spans in about the same proportion, and
+the limits bind first at ss. On run r18a the trim took the latest flop
+from 3.749 to 3.609 ns, still 0.109 ns over the 3.5 ns limit, but the
+trunk report on its final layout gave 3.481 ns. The trim reads the repair
+stage's own timing, before hold repair and the routing of the changed
+nets, which came 0.128 ns later than the final layout on run r18a and
+0.161 ns later on run r18d. On run r18d,
+in the repair stage's own timing, it swapped one cell (``clock_delay_79``
+ahead of ``u_gate_a2``, clkdlybuf4s15_1 to clkbuf_1), which took the
+latest flop from 3.399 to 3.383 ns. The latest branch was then the window
+timer's, which has no delay cell, and the trim ended. The final layout's
+trunk report gives 3.222 ns at ss.
 
 Common path pessimism removal credits a clock path only up to the point
 where two branches part. G4's taps leave the trunk after its second
@@ -1752,8 +2104,9 @@ row at their median y and runs west to the tap of the westernmost copy of
 ``u_gate_tx0``, whose loads run from x = 260 to 930 um, at about x = 430 um.
 That course is about 2,730 um, four stages of about 680 um.
 
-Each stage drives about 0.146 pF of met3 at the trunk's width and spacing
-(2.15e-4 pF/um, section 14.8), the next clkinv_16 (0.038 pF) and about three
+Each stage drives about 0.146 pF of met3 at the default width and spacing
+that the spines share with the trunk (2.15e-4 pF/um, section 14.8), the
+next clkinv_16 (0.038 pF) and about three
 clkinv_4 taps (0.031 pF), 0.215 pF in all. The first stage's 280 um of met4
 cost less (1.48e-4 pF/um), and the last drives no inverter. A copy holds at
 most about 300 flops within 500 um, which 13 clkbuf_8 leaves of 24 sinks
@@ -1781,16 +2134,19 @@ resistance and a slew of 0.15 ns at the pin.
    ===============================================  ==================  ========
 
 An ordinary leaf of 24 sinks below the root takes 0.53 ns and a direct gate
-0.63 ns (section 14.12), so the latest branch is one through an inferred gate
-that keeps a tree of its own, such as the PTP clock's, whose 268 flops sit
-behind four gates. That branch leaves 0.36 ns of the 3.5 ns for routed
-wires, about what a single routed trunk segment of run r12b added (0.33 ns,
-section 14.8), so the spine nets take the trunk's non-default rule. The
-receive spines are shorter, about 2,100 um from the pin to the FIFO storage
-beside recovery, and their deepest loads are the FIFOs' word gates of 100
-flops each, so the same budget holds for them. On run r17e the timing
-model gives a mean ``clk_tx`` insertion of 3.415 ns at ss. Its latest
-branch was not listed stage by stage on the routed layout.
+0.63 ns (section 14.12). Under the slew rules of section 11 such a leaf is
+raised to the clkbuf_16 and such a gate is split in two, which brings them
+about 0.05 and 0.1 ns sooner. The latest branch is therefore one through an
+inferred gate that keeps a tree of its own, such as the PTP clock's, whose
+268 flops sit behind four gates. That branch leaves 0.36 ns of the 3.5 ns
+for routed wires, about what a single routed trunk segment of run r12b added
+(0.33 ns, section 14.8), so the spine nets take the trunk's non-default
+rule. The receive spines are shorter, about 2,100 um from the pin to the
+FIFO storage beside recovery, and their deepest loads are the FIFOs' word
+gates of 100 flops each, so the same budget holds for them. The timing
+model gives a mean ``clk_tx`` insertion at ss of 3.415 ns on run r17e and
+3.167 ns on run r18d. Its latest branch was not listed stage by stage on
+the routed layout.
 
 14.12 Clock leaves
 ------------------
@@ -1799,10 +2155,51 @@ The scan flops present 1.66 fF (sdfxtp_1), 1.70 fF (sedfxtp_1) and 2.34 fF
 (sdfrtp_1) at their clock pins at ss, 1.83 fF on average over the 17,823
 flops of release 1.1. On the routed layout of run r16b the 354 leaf nets
 with 16 to 32 flop sinks carry 1.95 fF of wire per sink on average at ss
-extraction, and 0.092 pF at most. Taking every sink as an sdfrtp_1, a leaf
-of 24 sinks carries 24 x (2.34 + 1.95) fF = 0.103 pF. A clkbuf_8 at ss with
-0.2 ns of input slew drives it in 0.46 ns with 0.29 ns of output slew. The
-range of leaf sizes is given below.
+extraction, and 0.092 pF at most. Taking every sink as an sdfrtp_1, a sink
+costs 2.34 + 1.95 = 4.29 fF, and a leaf of 24 sinks carries 24 x 4.29 fF =
+0.103 pF.
+
+Clock-pin slew at tt. Sign-off holds every register and SRAM clock pin to
+150 ps at tt, while the tree stage works at ss on estimated wires. The
+kit's Liberty gives each clock cell's output transition at both corners
+for the same load. The table below gives the load at which each cell
+reaches 0.2 ns at ss with 0.15 ns at its input, and its transition at tt
+for that load with 0.10 ns at its input.
+
+.. table:: Clock cells at 0.2 ns of output slew at ss
+
+   ===========  ================  ================  ==============  ===========
+   Cell         Load at 0.2 ns    Sinks of          Slew at tt      tt over ss
+                at ss             4.29 fF
+   ===========  ================  ================  ==============  ===========
+   clkinv_8     0.104 pF          24                0.121 ns        0.60
+   clkinv_16    0.178 pF          41                0.124 ns        0.62
+   clkbuf_8     0.067 pF          15                0.127 ns        0.64
+   clkbuf_16    0.114 pF          26                0.131 ns        0.66
+   sdlclkp_4    0.035 pF          8                 0.120 ns        0.60
+   ===========  ================  ================  ==============  ===========
+
+Over loads of 0.03 to 0.13 pF the ratio lies between 0.59 and 0.69, the
+higher values at small loads, where the slew is far below the limit. A net
+held to 0.2 ns at ss therefore leaves its driver at no more than
+0.2 x 0.66 = 0.132 ns at tt. The remaining 18 ps, 12% of the 150 ps, is
+left for the routed wire's own degradation and for routed wire beyond
+the estimate. Wire resistance changes little between the corners, so that
+share is not scaled by the ratio. The nets that drive clock pins are
+therefore held to 0.2 ns at ss and the trees' own nets to 0.3 ns
+(section 11). With 0.3 ns at the input, as that aim allows, the inverters
+reach 0.2 ns at about 9% less load (22 and 37 sinks), while the buffers
+and the gate barely change.
+
+Leaves. A leaf of 24 sinks meets the aim on a clkinv_8 (0.199 ns), a
+clkinv_16 (0.13 ns) or a clkbuf_16 (0.19 ns), but not on a clkbuf_8, which holds
+15. The clkbuf_8 stays the cluster cell of the buffer trees because its
+input presents 3.9 fF against 7.5 fF for the clkbuf_16, which every edge
+charges. A leaf of 15 sinks or fewer keeps it, and a fuller one is raised
+to the clkbuf_16. A clkinv_8 leaf of 24 sinks lies at the aim, so one with
+more wire than the average, or with a slower input, is raised to the
+clkinv_16. The delay of the clkbuf_8 across the range of leaf sizes is
+given below.
 
 .. table:: Leaf driver at ss, 0.2 ns input slew
 
@@ -1813,25 +2210,62 @@ range of leaf sizes is given below.
    16 sinks                          0.069 pF  0.39 ns         0.20 ns        0.14 ns
    24 sinks                          0.103 pF  0.46 ns         0.29 ns        0.19 ns
    32 sinks                          0.137 pF  0.52 ns         0.37 ns        0.23 ns
-   24 sinks, largest wire of r16b    0.148 pF  0.54 ns         0.40 ns        --
+   24 sinks, largest wire of r16b    0.148 pF  0.54 ns         0.40 ns        0.25 ns
    ================================  ========  ==============  =============  ==============
 
-Every case lies well within the 1.0 ns clock slew limit. A clkbuf_16 would
-give about 0.1 ns less slew, but its input presents 7.5 fF against 3.9 fF,
-which every edge charges, so the leaves take the clkbuf_8. At a slew aim of 0.2 ns a clkbuf_8
-reaches the aim at about 0.067 pF, which is 16 sinks, so every tree takes an
-aim of 0.3 ns. The regional subtrees of ``clk_core`` end on clkinv_8
-leaves, which pass the edge 0.25 to 0.3 ns sooner than a clkbuf_8; with
-clkbuf_8 leaves the routed layouts of run r17 missed the 3.5 ns by up to
-0.49 ns.
+A leaf as full as the largest one of run r16b stays over the aim when it
+is raised. The clkbuf_16 gives it 0.25 ns at ss and about 0.164 ns at tt
+with 0.10 ns at its input, over the 150 ps, and no larger clock buffer
+exists. Such a leaf is not split. The trunk report's count of clock pins
+over 150 ps at tt finds it on the layout (design review R64).
+
+The regional subtrees of G2 to G4 end on clkinv_8 leaves, which pass the
+edge 0.25 to 0.3 ns sooner than a clkbuf_8. With clkbuf_8 leaves the
+routed layouts of run r17 missed the 3.5 ns by up to 0.49 ns.
+
+G1's leaves. A clkinv_16 passes the edge of a 24-sink leaf in 0.18 ns
+against 0.23 ns for a clkinv_8 (0.15 ns input), but its input presents
+0.038 pF against 0.020 pF to the level above. For the same shape of tree
+the two levels together are slower with it. A clkinv_16 driving four
+24-sink leaves and 0.05 pF of wire, with 0.3 ns at its input, reaches the
+flops in 0.50 ns through clkinv_8 leaves and 0.53 ns through clkinv_16
+leaves, and with eight leaves in 0.60 against 0.70 ns. The stronger leaf
+gains only where the tree builder gives the level above fewer leaves each
+(design review R55). On run r18d the 252 clkinv_16 leaves of ``clk_core``
+present about 252 x 0.018 = 4.5 pF more than clkinv_8 leaves would. Run
+r18e measured the choice on a layout. With G1's leaves on the clkinv_8,
+raised where over the aim, its latest flop came at 3.424 ns against
+3.222 ns on run r18d, and its clock network drew 22.828 against
+24.546 mW at full load. The latest flop is the binding figure, so G1 keeps
+the clkinv_16 (design review R71).
 
 Direct gates. An inferred gate with 16 loads and their wire (0.069 pF), at
 the 0.38 ns input slew of a root's output, takes 0.63 ns with 0.34 ns of
-slew as sdlclkp_4. Through a clkbuf_8 leaf of its own it would take 0.46 +
-0.34 = 0.80 ns and one more cell. The same 16 loads on an sdlclkp_1 take
+slew as sdlclkp_4. Through a clkbuf_8 leaf of its own, whose 16 sinks take
+0.39 ns (table above), it would take 0.39 + 0.34 = 0.73 ns and one more
+cell, so the tree costs about 0.1 ns. The same 16 loads on an sdlclkp_1 take
 1.04 ns with 1.04 ns of slew, over the 1.0 ns limit, and on an sdlclkp_2
 0.76 ns with 0.56 ns. A gate that drives its flops directly therefore takes
 the sdlclkp_4.
+
+Split gates. Against the 0.2 ns aim an sdlclkp_4 drives about 8 sinks
+(0.035 pF) whatever its input slew, so a direct gate of more than about 8
+loads is split. Its slew rises about 4.2 ns per pF from about 0.05 ns, so
+n copies of a gate estimated at S, each with a 1/n share of the load, give
+about 0.05 + (S - 0.05) / n. The count is therefore
+n = (S - 0.05) / 0.15 ns, rounded up, and at most four, which meets the
+aim up to S = 0.05 + 4 x 0.15 = 0.65 ns. A count of S / 0.2 ns rounded up,
+as first written, leaves copies over the aim for S of 0.35 to 0.40 ns and
+0.50 to 0.60 ns, where S = 0.40 ns gives two copies at 0.225 ns (design
+review R59). The 16 loads above (0.34 ns) take two copies of 8 at about
+0.05 + 0.29 / 2 = 0.195 ns at ss, 0.12 ns at tt, and each copy takes
+about 0.53 ns against 0.63 ns for the whole gate. A copy's load falls with
+its share of the flops only where its wire does too, which is not so for
+copies held beside a twin at its tap (design review R52). A gate with a
+part still over 0.2 ns after the split is given trees below its parts
+(section 11), one leaf level later than the copies alone. Where its
+parts sit beside a twin, their clock pins also load the twin's output
+beyond any slew aim (design review R53 and R61).
 
 14.13 Shift hold margin
 -----------------------
