@@ -709,8 +709,8 @@ and R51 from a later independent review of the release 1.2 closure.
        210 ps at ``u_time_sync.core_time[61]``. r18d trunk report on
        the final layout: no clock pin over 150 ps at tt, worst
        0.146 ns at ``u_config.watch_seen[13]`` and 0.132 ns at an SRAM.
-       r18d sign-off: [[r18d sign-off: clock pins over 150 ps at tt and
-       the worst]].
+       r18d sign-off: no clock pin over 150 ps at tt, worst 145.98 ps
+       at ``u_rx_fifo1.wr_gray_stage1[0]``.
    * - R51
      - Found by an independent review of the release 1.2 closure: the tree
        stage splits inferred gates into copies on the same enable and test
@@ -958,8 +958,8 @@ budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
      - r18d: the trim changed one cell, on ``u_gate_a2``, with +0.66 ns
        of setup slack before it. Flow's routed timing: setup +0.655 ns
        (``func``, ss), hold +0.114 ns (ff). 272 hold buffers at scan
-       data inputs. Sign-off: [[r18d sign-off: setup and hold slack
-       over both modes and every corner]].
+       data inputs. Sign-off: setup +0.856 ns and hold +0.128 ns over
+       both modes and every corner.
    * - R61
      - Gates split below a twin or copy load its output unchecked. Six
        unsplit series gates on the A1 twin present 0.032 pF, 0.42 ns
@@ -975,15 +975,16 @@ budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
        1.0 ns, and the gate enables pass (worst setup 5.085 ns at ss,
        hold 0.651 ns at ff).
    * - R62
-     - Rule B's timing and order are not set. A snapshot gate held at
+     - The order and timing of trees for split gates over the aim are
+       not set. A snapshot gate held at
        the tap (y = 975 um) lies 113 um from its 16 flops (a 68 x 82 um
        box at y = 780 to 862 um), so it counts as direct although far
-       from them. Every copy keeps the stub, so rule B gives each part a
+       from them. Every copy keeps the stub, so each part is given a
        tree, 0.1 to 0.17 ns later, and these set A1's level. If A1 is
        the latest, every branch is padded to it. The rule does not say
        whether it runs before the twin's root delay cells are sized.
      - medium
-     - Partly fixed. Rule B gives the parts of a held gate trees
+     - Partly fixed. The parts of a held gate over the aim get trees
        (specification, section 11). The order against the twin's delay
        cells and a 150 um box that takes in the gate's own place are
        open.
@@ -1014,7 +1015,8 @@ budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
      - r18d trunk report: no clock pin over 150 ps at tt, worst
        0.146 ns.
    * - R65
-     - Under rule A the met3 trunk runs at the default spacing, while
+     - With the trunk's rule at the default on met3, the met3 trunk runs
+       at the default spacing, while
        sections 11 and 14.8 still gave double spacing on met3 and its
        capacitance. Coupling on the third segment and the east
        distribution nets, which G4 does not share, becomes skew between

@@ -205,11 +205,11 @@ run, section 4, made from a clean clone of the same commit.
 A clean clone of commit 2fca51c ran ``make signoff
 SIGNOFF_FLAGS=--release`` once (136 minutes at four threads, layout
 included). Its final DEF equals that of r15f byte for byte. Lines from the
-report:
+report, in which the lock check was not applicable because the clone had
+no locked limits beside it:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  equiv        6 of 6 items passed, 267 s
    PASS  bench        18 of 18 items passed, 497 s
    PASS  crossings    7 of 7 items passed, 922 s

@@ -308,7 +308,31 @@ design review gives them (R53, R61 to R63, R66 and R69).
 7 Sign-off of r18d
 ==================
 
-[[r18d sign-off: excerpt of the whole run with --record, its checks and
-figures]]
+The whole sign-off of r18d ran once with ``--record`` (``signoff run``,
+47 minutes here, with the project's own scripts run beside it) and gave
+SIGNOFF PASS with 29 checks. Lines from its report:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 78 s
+   PASS  slack        48 of 48 items passed, 872 s
+   PASS  power        6 of 6 items passed, 1081 s
+   PASS  equiv        6 of 6 items passed, 1119 s
+   PASS  clocks       28 of 28 items passed, 1137 s
+   PASS  ir           2 of 2 items passed, 1315 s
+   PASS  rtl          7 of 7 items passed, 1662 s
+   PASS  lvs          11 of 11 items passed, 1800 s
+   PASS  drc          3 of 3 items passed, 2796 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sugarberry_tsn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup slack +0.856 ns (``func``, ss) and hold +0.128 ns
+(ff), over both modes and every corner; clock pins at tt at most
+145.98 ps (``u_rx_fifo1.wr_gray_stage1[0]``), none over 150 ps; port
+register skew at ss 0.175 ns on ``clk_core``, 0.127 ns on ``clk_tx``,
+0.116 and 0.160 ns on the receive clocks; total power 93.51 mW on the
+workload at tt, of which the clock network 19.99 mW (r17e 91.83 and
+18.23 mW, r16b 97.91 and 24.26 mW); IR drop 0.264%; wire 5,901,166 um;
+standard-cell area 1,031,352 um2; 0 router, antenna and DRC violations.
 
 The release run of this layout is listed as r18f in the run table.
