@@ -335,4 +335,14 @@ workload at tt, of which the clock network 19.99 mW (r17e 91.83 and
 18.23 mW, r16b 97.91 and 24.26 mW); IR drop 0.264%; wire 5,901,166 um;
 standard-cell area 1,031,352 um2; 0 router, antenna and DRC violations.
 
-The release run of this layout is listed as r18f in the run table.
+A clean clone of commit 08e9f7a ran ``make signoff SIGNOFF_FLAGS=--release``
+once, with the locked limits beside it (run r18f, 74 minutes at four
+threads, layout included). Its final DEF equals that of r18d byte for
+byte. Sign-off gave ``SIGNOFF PASS sugarberry_tsn: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, the record within its
+bounds, and every project script of the target passed, among them the
+trunk report (latest flop 3.222 ns at ss, no clock pin over 150 ps at tt),
+the tree stage's equivalence and its bad case (the NOR named as the
+suspect), the scan shift with every gate cell closed (27 regional, 23 port
+and 680 other cells) and its three bad cases, idle power (11.1%) and the
+views' read-back.

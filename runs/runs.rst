@@ -61,5 +61,5 @@ worst over the modes and corners that the run timed.
    r18c  2026-12-26  met3 default spacing     routed, trunk report           --        --        --         --        --        2,478,771   ``r18_closure.rst``
    r18d  2026-12-26  e9a4c1f, met3 default    final, extracted               +0.655    0         0.114      1,128     0         2,478,771   ``r18_closure.rst``
    r18e  2026-12-26  7701c11, x8 leaves       final, extracted               --        --        --         --        --        2,478,771   ``r18_closure.rst``
-   r18f  2026-12-26  [[r18f: commit]]         release run, [[r18f: result]]  [[r18f]]  [[r18f]]  [[r18f]]   [[r18f]]  [[r18f]]  2,478,771   ``r18_closure.rst``
+   r18f  2026-12-26  08e9f7a, as r18d         release run, SIGNOFF PASS      +0.856    0         0.128      1,128     0         2,478,771   ``r18_closure.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================
