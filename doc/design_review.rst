@@ -82,8 +82,9 @@ The findings on the architecture as first planned are listed below.
        before it is due, while staging takes 3 to 4.6 us.
      - high
      - Each window's sweep ends one lead time before the window opens, and
-       the lead time must cover DMA latency plus 9.2 us of staging with both ports
-       filling.
+       the lead time must cover the DMA latency plus 9.6 us, the staging of
+       a maximum frame on both ports with the snapshot's age and the block's
+       own delays (Sugarberry-TSN specification, section 14.3).
      - ``review`` run (stream 255 at offset 0, shortest window)
    * - R6
      - Port 1's gate stays closed and its buffer fills. The ingress holds

@@ -248,7 +248,8 @@ schedule.
    ``CYCLE_TIME >> WINDOW_SHIFT`` must be at least 4,000 ns, and
    ``WINDOW_SHIFT`` must be large enough that no window plus 3.2 us holds
    more than 48 launches (``QUEUE_DEPTH``).
-   ``LEAD_TIME`` must be at least the DMA latency plus 9.2 us.
+   ``LEAD_TIME`` must be at least the DMA latency plus 9.6 us
+   (Sugarberry-TSN interface description, section 3).
 3. Write the streams. For each stream, write word A (offset and phase), then
    word B with the enable bit set. To change a running stream, clear its
    enable bit in word B first, then write word A, then word B.
@@ -295,13 +296,15 @@ On transmit, DMA must meet the rules below.
 - Send no frame data without an outstanding request. Configuration packets
   (``tdest`` 1) may go between any two beats.
 - Keep the DMA latency, from request to first beat, within ``LEAD_TIME``
-  minus 9.2 us, and sustain one beat in two core cycles while a request is
+  minus 9.6 us (Sugarberry-TSN interface description, section 3), and sustain one beat in two core cycles while a request is
   outstanding.
 
 Requests are sent only when the block has room for the segment, so
 ``s_axis_tx_tready`` is low only during reset and initialisation, while a
 configuration packet is consumed, and for one or two cycles while the staging
-region wakes.
+region wakes. A packet is consumed only as fast as its responses leave
+``m_axis_rx``, so frame data behind it waits while ``m_axis_rx_tready`` is
+low.
 
 On receive, DMA reassembles frames by ``m_axis_rx_tid`` (0 and 1 for the
 ports, 2 for configuration responses). A frame whose last beat has

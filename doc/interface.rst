@@ -195,9 +195,11 @@ the previous sweep ends. A launch inserted when the time has already passed
 The queue holds ``QUEUE_DEPTH`` entries; when it is full the walker waits.
 
 Dispatch. The dispatcher removes the head of the queue once the time reaches
-``launch - LEAD_TIME`` and fetches the frame. ``LEAD_TIME`` must cover the DMA
-latency plus the staging time of a 1,522-byte frame while both ports fill
-(9.2 us).
+``launch - LEAD_TIME`` and fetches the frame. ``LEAD_TIME`` must be at least
+the DMA latency plus 9.6 us, which covers the fetch of a 1,522-byte frame for
+each port at one launch time, the age of the time snapshot and the block's
+own delays. At the reset value of 20,000 ns the DMA latency may therefore be
+up to 10.4 us.
 
 4 Receive
 =========
@@ -388,10 +390,12 @@ swap.
 Time. TIME_COMMAND 1 sets the PTP time to TIME and clears its fraction.
 TIME_COMMAND 2 adds TIME as a signed number. Each command changes the epoch
 (STATUS bits 3:2), which discards the launches of the old time (section 2.2).
-The PTP time advances by RATE every ``clk_tx`` cycle. A time command takes
-effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last beat of its
-packet, and after ``rst_tx_n`` is released the time counts from 0 within
-three ``clk_tx`` cycles. A reset of ``clk_tx``
+The PTP time advances by RATE every ``clk_tx`` cycle. Time commands and the
+clk_tx settings (RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT, list lengths,
+swaps) take effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last
+beat of their packet or of the last beat of its response, whichever is
+later. After ``rst_tx_n`` is released the time counts from 0 within three
+``clk_tx`` cycles. A reset of ``clk_tx``
 alone restarts the time at 0, changes the epoch, and the configuration block
 sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and the list lengths to
 ``clk_tx`` again.
@@ -430,10 +434,12 @@ Gate lists. Each port has 256 entries in two banks of 128 (index bit 7 is
 the bank). At every cycle start the operating list starts at its first entry.
 Each entry holds its gate states for its interval, then the next entry
 follows. After the last entry, its states hold until the next cycle start.
-Before ``BASE_TIME``, and with a list length of 0, every gate is open. A new
-gate state applies within two ``clk_tx`` cycles of the time at which it is
-due when the entry before it lasts at least 48 ns; after a shorter entry it
-may apply later, without moving the due times of the entries that follow.
+Before ``BASE_TIME``, and with a list length of 0, every gate is open. Each
+entry takes the executor 48 ns. A new gate state applies within two
+``clk_tx`` cycles of its due time, later by the delay that shorter entries
+before it have left. Each entry adds 48 ns less its length to that delay,
+down to none, and the delay never moves the due times of the entries that
+follow.
 After a time set or step, or a change of ``BASE_TIME`` or ``CYCLE_TIME``,
 the executor takes about 70 ``clk_tx`` cycles to find the current cycle,
 during which every gate is open or keeps its state.

@@ -560,9 +560,10 @@ In the removal cycle the dispatcher reads the stream's word B on port 0 of
 the next cycle.
 
 Request lists. Each port has a request list of two entries, and a replicated
-entry is written into both. Each port has one frame in progress, the head of
-its list, whose requests are all issued before the next frame of that port
-starts. Clearing ``TX_ENABLE`` stops further sweeps, but launches already in
+entry is written into both. Each port has one frame in progress, whose
+requests are all issued before the next frame of that port starts. A frame
+leaves its list when its last segment is chosen, so while that request waits
+on ``dma_req`` the list can hold two more frames. Clearing ``TX_ENABLE`` stops further sweeps, but launches already in
 the queue are still dispatched and sent. G1 stays open while the queue holds
 an entry, so that the due flag is evaluated every cycle.
 
@@ -692,14 +693,16 @@ such a frame could arrive with a matching epoch and be launched at a time
 computed from the old clock.
 
 Gate lists. ``tsn_gcl`` starts the operating list at entry 0 at every cycle
-start and prefetches the next entry while the current one holds. The prefetch
-takes three ``clk_tx`` cycles, so a gate change applies at the edge after its
-due time for intervals of at least 48 ns. Shorter intervals apply late and
-catch up, because each due time is summed from the previous due time. A
-length above 128 is taken as 128, and a length of 0 keeps every gate open, as
-does a ``CYCLE_TIME`` of 0 and any time before ``BASE_TIME``. A swap takes
-effect at the next cycle start once entry 0 of the new bank has been read,
-which takes two cycles after the request. A swap request that arrives while a
+start and prefetches the next entry while the current one holds. Every entry
+takes three ``clk_tx`` cycles (48 ns) for the advance, the read of the next
+entry and its capture. A gate change applies at the edge after its due time,
+later by the delay that shorter entries before it have left. Each entry adds
+48 ns less its interval to that delay, down to none, because each due time
+is summed from the previous due time and not from the edge at which the
+entry applied. A length above 128 is taken as 128, and a length of 0 keeps
+every gate open, as does a ``CYCLE_TIME`` of 0 and any time before
+``BASE_TIME``. A swap takes effect at the next cycle start once entry 0 of
+the new bank has been read, which takes two cycles after the request. A swap request that arrives while a
 swap is pending joins it. After the time moves back, or ``BASE_TIME`` or
 ``CYCLE_TIME`` changes, every gate opens and the executor restarts from
 ``BASE_TIME``. When the time is a whole cycle or more past the next cycle
@@ -1753,12 +1756,37 @@ launches.
 14.3 Lead time
 --------------
 
-A 1,522-byte frame is 191 host beats. With both ports filling, two such
-frames are 382 beats, and at one beat in two core cycles they take
-382 x 24 ns = 9,168 ns. ``LEAD_TIME`` must therefore be at least the DMA
-latency plus 9.2 us. The time snapshot lags the PTP time by up to 150 ns
-(section 1.3), which must be counted in the DMA latency. At the reset value
-of 20,000 ns the DMA latency may therefore be up to about 10.7 us.
+The lead time runs from the dispatch point to the launch of a 1,522-byte
+frame on each port at the same launch time, the case that stages the most
+data in one lead time. Such a frame is 191 host beats, so the two take 382
+beats, and at one beat in two core cycles 382 x 24 ns = 9,168 ns. The other
+terms are the snapshot's age and the block's own delays, listed below in
+their order along the path.
+
+.. table:: Lead-time budget
+
+   ==================================================  ==========  ====================================
+   Term                                                Time (ns)   Derivation
+   ==================================================  ==========  ====================================
+   snapshot behind the PTP time at the dispatch point  150         bound on its age (section 1.3)
+   registered due flag and removal                     36          3 core cycles (section 5)
+   descriptor read and first request handshakes        60          5 core cycles, one of them to
+                                                                   open G2
+   DMA latency                                         --          request to first beat
+   data of both frames                                 9,168       382 beats at 24 ns
+   record posted and taken on ``clk_tx``               88          2 core cycles, then 4 ``clk_tx``
+                                                                   cycles through the synchroniser
+   staged ahead of the launch time                     64          4 ``clk_tx`` cycles
+                                                                   (Sugarberry-TSN interface
+                                                                   description, section 2.2)
+   total without the DMA latency                       9,566
+   ==================================================  ==========  ====================================
+
+The later requests of both frames add nothing, because the dispatcher issues
+one every three or four core cycles while a segment's data takes 768 ns.
+``LEAD_TIME`` must therefore be at least the DMA latency plus about 9.6 us,
+and at the reset value of 20,000 ns the DMA latency may be up to about
+10.4 us.
 
 14.4 Launch window
 ------------------
