@@ -282,15 +282,15 @@ discarded and counted in ``CONFIG_DISCARDED``, and gets no response.
    ==========  ================================================
    63:60       opcode: 1 write, 2 read
    59:56       space (table 1)
-   55:48       reserved, 0
+   55:48       reserved, ignored
    47:32       index
    31:0        write data
    ==========  ================================================
 
 Commands run in order, and each completes before the next starts. Every
-packet gets one response packet on ``m_axis_rx`` with ``tid`` 2: beats 0 and 1
-of the request, then one beat for each command, with ``tlast`` on the final
-beat.
+packet gets one response packet on ``m_axis_rx`` with ``tid`` 2. The response
+echoes beats 0 and 1 with their ``tkeep``, then gives one beat for each
+command, with ``tlast`` on the final beat.
 
 .. table:: Response beat
 
@@ -305,6 +305,10 @@ beat.
    47:32       index
    31:0        read data, 0 for a write
    ==========  ================================================
+
+A command with status 1 is not carried out, and its answer carries the
+opcode, space and index as received and 0 in bits 31:0. Status 1 takes
+precedence over 2 and 3.
 
 .. table:: Spaces (table 1)
 
@@ -349,13 +353,15 @@ the table does not list give status 2. Table words read back as written
    0x09   DROP_LIMIT             RW    100,000        ns, 0 disables drops
    0x0A   TIME_LO                RW    0              operand of TIME_COMMAND, bits 31:0
    0x0B   TIME_HI                RW    0              bits 63:32
-   0x0C   TIME_COMMAND           WO    --             1 set time to TIME, 2 step time by TIME (signed)
+   0x0C   TIME_COMMAND           WO    --             1 set time to TIME, 2 step time by TIME (signed),
+                                                      other values are ignored. Reads as 0.
    0x0D   RATE                   RW    0x10000000     ns per clk_tx cycle, 8.24 fixed point
    0x0E   GCL_CONTROL            RW    0              see below
    0x0F   RECOVERY_TIMEOUT       RW    0              bits 13:0, units of 65,536 ns, 0 disables
    0x10   ENABLED_STREAMS        RO    0              streams with the enable bit set
    0x11   TIME_SNAPSHOT_LO       RO    --             PTP time as seen by the core, bits 31:0
-   0x12   TIME_SNAPSHOT_HI       RO    --             bits 63:32, taken with the read of 0x11
+   0x12   TIME_SNAPSHOT_HI       RO    0              bits 63:32, taken with the read of 0x11.
+                                                      Reads 0 until 0x11 has been read.
    0x13   STATUS                 RO    --             bit 0 initialised, bit 1 clk_tx alive,
                                                       bits 3:2 epoch
    0x18   LATE_LAUNCHES          RO    0              counters, 32 bits, wrapping
@@ -374,12 +380,14 @@ the table does not list give status 2. Table words read back as written
    0x25   RX_OVERFLOW_1          RO    0              16 bits
    0x26   RX_DUPLICATES          RO    0
    0x27   RX_ROGUE               RO    0
-   0x28   RX_FRAMES_0            RO    0              frames forwarded from port 0
+   0x28   RX_FRAMES_0            RO    0              frames forwarded from port 0, with or
+                                                      without ``tuser``
    0x29   RX_FRAMES_1            RO    0
    =====  =====================  ====  =============  ==================================================
 
 GCL_CONTROL. Bits 7:0 and 15:8 are the admin list lengths of ports 0 and 1
-(0 to 128, 0 meaning all gates open). Writing 1 to bit 16 or 17 requests a
+(0 meaning all gates open). A length above 128 reads back as written and acts
+as 128. Writing 1 to bit 16 or 17 requests a
 swap for port 0 or 1. Reading bits 16 and 17 gives the pending swaps, and
 bits 18 and 19 the operating banks. A swap takes effect at the next cycle
 start on ``clk_tx``: the admin bank becomes the operating bank with the admin
@@ -399,6 +407,41 @@ later. After ``rst_tx_n`` is released the time counts from 0 within three
 alone restarts the time at 0, changes the epoch, and the configuration block
 sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and the list lengths to
 ``clk_tx`` again.
+
+Status and counters. STATUS bit 1 clears within one ``clk_core`` cycle of the
+assertion of ``rst_tx_n`` and sets within three ``clk_tx`` cycles and three
+``clk_core`` cycles of its release. Each counter shows its event no later
+than given below, and a read after that returns it. Transmit events are
+counted in staging order, so a frame sent ahead of one staged before it on
+the same port is counted once that frame has left too.
+
+.. table:: Counter latency
+
+   ==================================  ================================================  ==========================================
+   Counters                            Event                                             Shown
+   ==================================  ================================================  ==========================================
+   LATE_LAUNCHES                       insertion of a late launch                        before the launch's first request
+                                                                                         on ``dma_req``
+   FLUSHED_LAUNCHES                    change of STATUS bits 3:2                         within 3 ``clk_core`` cycles
+   TX_FRAMES_p, TX_FLUSHED             last beat taken on ``macN_tx`` (sent or           within 2 ``clk_tx`` and 5 ``clk_core``
+                                       aborted)                                          cycles
+   TX_DROPPED_p, TX_FLUSHED            PTP time reaching launch plus ``DROP_LIMIT``,     within 4 ``clk_tx`` and 5 ``clk_core``
+                                       or a staged frame found with an old epoch         cycles
+   TX_FLUSHED                          assertion of ``rst_tx_n`` (frames staged, or      within 3 ``clk_core`` cycles
+                                       sent and not yet counted)
+   TX_FLUSHED                          last beat taken on ``s_axis_tx`` of a frame       1 ``clk_core`` cycle later
+                                       that a ``clk_tx`` reset met while it was fetched
+   OVERSIZE_DROPPED, FORMAT_ERRORS     last beat of the frame, or a stray beat, taken    1 ``clk_core`` cycle later
+                                       on ``s_axis_tx``
+   CONFIG_DISCARDED                    packet discarded                                  before any response to a later packet
+   RX_CONFIG_DROPPED_p, RX_OVERFLOW_p  word on ``macN_rx`` that decides the frame        within 2 ``clk_rxN`` and 3 ``clk_core``
+                                       (bytes 20 and 21, the last word of a shorter      cycles
+                                       frame, or the word that finds the FIFO full)
+   RX_DUPLICATES, RX_ROGUE             frame dropped by recovery                         before any beat of that port's next
+                                                                                         frame on ``m_axis_rx``
+   RX_FRAMES_p                         frame forwarded                                   by the edge that loads its last beat
+                                                                                         onto ``m_axis_rx``
+   ==================================  ================================================  ==========================================
 
 7 Tables
 ========
@@ -467,7 +510,8 @@ overflow. STATUS bit 0 shows the end of initialisation.
 ============
 
 Each bit of IRQ_STATUS is set when one of its counters advances and is
-cleared by writing 1 to it.
+cleared by writing 1 to it. The bit is set at the ``clk_core`` edge after its
+counter shows the event (section 6), and ``irq`` follows at the next edge.
 
 .. table:: Interrupt groups
 
