@@ -252,7 +252,11 @@ schedule.
    (Sugarberry-TSN interface description, section 3).
 3. Write the streams. For each stream, write word A (offset and phase), then
    word B with the enable bit set. To change a running stream, clear its
-   enable bit in word B first, then write word A, then word B.
+   enable bit in word B first, then write word A, wait one window plus
+   ``LEAD_TIME`` and 3.2 us, then write the new word B. The wait lets every
+   launch queued before the enable bit was cleared leave the queue, so that
+   none mixes old and new fields (Sugarberry-TSN interface description,
+   section 10).
 4. Write the gate lists into the admin bank of each port (index bit 7 is the
    bank, bank 1 after reset), then write ``GCL_CONTROL`` with the admin list
    lengths and the swap bits. Read ``GCL_CONTROL`` until the pending bits

@@ -135,17 +135,24 @@ A frame has started once its first beat is presented with ``tvalid`` high,
 whether or not ``tready`` is high. A ``DROP_LIMIT`` of 0 disables this.
 
 Time changes. A time set or step (``TIME_COMMAND``), or a reset of
-``clk_tx``, discards every launch that was computed from the old time: queue
-entries and requests not yet issued are counted in ``FLUSHED_LAUNCHES`` (a
+``clk_tx``, discards every launch that was computed from the old time. Queue
+entries and frames not yet requested are counted in ``FLUSHED_LAUNCHES`` (a
 launch that the walker holds for insertion at that moment is discarded
-without being counted), and
-frames already requested or staged in ``TX_FLUSHED``. A frame that is being
-transmitted when its time changes ends at its next beat with ``tlast`` and
-``tuser`` (abort) and is counted in ``TX_FLUSHED``. A replicated frame counts once for each
-port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``. Clearing
-``TX_ENABLE`` stops further sweeps; launches already queued or staged are
-still sent. The epoch has two bits,
-so at most three time commands may be given within one ``LEAD_TIME``.
+without being counted), and frames already requested or staged in
+``TX_FLUSHED``. A frame counts as requested once its first segment is
+chosen, even while that request waits. A frame that is being transmitted
+when its time changes ends at its next beat with ``tlast`` and ``tuser``
+(abort) and is counted in ``TX_FLUSHED``. A frame that ends within six
+``clk_tx`` cycles before ``rst_tx_n`` is asserted may count in
+``TX_FLUSHED`` instead of ``TX_FRAMES_p``, as may one sent ahead of a frame
+staged before it on that port that had not left. A replicated frame counts
+once for each port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``.
+The epoch has two bits, so at most three time commands may be given within
+one ``LEAD_TIME``.
+
+Enables. Clearing ``TX_ENABLE`` stops further sweeps, and launches already
+queued or staged are still sent. Likewise, launches queued before a stream's
+enable bit is cleared are still sent.
 
 R-tag. A frame of a replicated stream is sent on both ports, with the 802.1CB
 R-tag inserted after its VLAN tag, at byte 16:
@@ -190,8 +197,10 @@ Sweeps. The walker reads all 256 entries of the stream table for each window,
 one per core cycle, and inserts into the queue every enabled stream that
 launches in that cycle with an offset in that window. The sweep of a window
 that opens at time ``T`` starts at ``T - LEAD_TIME - 3,200 ns`` or as soon as
-the previous sweep ends. A launch inserted when the time has already passed
+the previous sweep ends. A new ``LEAD_TIME`` applies from the next sweep, and
+no window is swept twice. A launch inserted when the time has already passed
 ``launch - LEAD_TIME`` is counted in ``LATE_LAUNCHES`` and is still sent.
+Lateness is judged on the core's time snapshot, which is up to 150 ns old.
 The queue holds ``QUEUE_DEPTH`` entries; when it is full the walker waits.
 
 Dispatch. The dispatcher removes the head of the queue once the time reaches
@@ -485,7 +494,9 @@ down to none, and the delay never moves the due times of the entries that
 follow.
 After a time set or step, or a change of ``BASE_TIME`` or ``CYCLE_TIME``,
 the executor takes about 70 ``clk_tx`` cycles to find the current cycle,
-during which every gate is open or keeps its state.
+during which every gate is open or keeps its state. A swap pending when the
+executor restarts after a change of the time, ``BASE_TIME`` or
+``CYCLE_TIME`` takes effect at that restart.
 
 .. table:: Gate-list entry (spaces 3 and 4)
 
@@ -504,7 +515,8 @@ Initialisation. After a core reset the block writes every stream entry as 0
 (disabled) and every history entry as empty with take-any set, which takes
 about 260 core cycles. Until then ``s_axis_tx_tready`` stays low, no
 configuration packet is accepted, and received frames are dropped as
-overflow. STATUS bit 0 shows the end of initialisation.
+overflow. STATUS bit 0 shows the end of initialisation. The gate lists are
+not initialised.
 
 8 Interrupts
 ============
@@ -597,5 +609,8 @@ below.
    Frame whose gate is closed at its launch time         waits for the gate up to ``DROP_LIMIT``; other
                                                          classes on the port go ahead of it
    Word A and word B of one stream written by two        the walker can see one new and one old word; disable
-   commands                                              the stream in word B before changing word A
+   commands                                              the stream in word B before changing word A. Port,
+                                                         class and replicate flag are taken at the sweep,
+                                                         descriptor and segment count when the launch leaves
+                                                         the queue
    ====================================================  ==================================================
