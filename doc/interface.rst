@@ -235,8 +235,8 @@ received) and a take-any flag. For a frame with sequence number ``s``, let
 ``d`` be ``s - R`` as a signed 16-bit number:
 
 - with take-any set, or when more than ``RECOVERY_TIMEOUT`` units of 65,536
-  ns have passed since the stream last accepted a frame, the frame is
-  accepted, and its good end sets ``R`` to ``s`` and ``H`` to 1;
+  ns have passed since the time in history word B (section 7), the frame is
+  accepted;
 - if ``d >= 32`` or ``d <= -32`` the frame is a rogue: it is dropped and
   counted in ``RX_ROGUE``;
 - if ``d <= 0`` and bit ``-d`` of ``H`` is set, it is a duplicate: it is
@@ -244,23 +244,27 @@ received) and a take-any flag. For a frame with sequence number ``s``, let
 - otherwise it is accepted.
 
 An accepted frame is forwarded. The history is written only when a forwarded
-frame ends without error: take-any is cleared, and ``s`` is entered into the
-stream's history as it stands at the frame's end, not as it stood at its
-header (for ``d > 0`` against the ``R`` of that moment, ``H`` shifts by
-``d``, bit 0 is set and ``R`` becomes ``s``). A frame that ends with an error
-leaves the history unchanged, so the other port's copy can still be
-accepted. While one copy of a sequence number is being forwarded, the other
-port's copy is forwarded too. Every good end of an unmarked copy marks the
-other port's copy of the same stream and number, if one is in flight, as
-the second copy, whether or not the end writes the history: it ends with ``tuser`` set and writes nothing, so DMA keeps
-exactly one. The order of two ends is the order in which their last beats
-leave the crossing FIFOs, which the host can see reversed by up to a few
-beats of interleaving. An unmarked copy that ends without error after its number has
-left the history window is delivered without ``tuser`` and leaves the
-history unchanged. Two good ends in the same core cycle are entered one
-after the other, port 0 first. When both ports present the same stream in one core
-cycle, port 0 is served first. With ``RECOVERY_ENABLE`` clear, tagged frames
-are forwarded with the R-tag removed.
+frame ends without error, and take-any is then cleared. Take-any and the
+timeout are judged again at the good end. If either holds, ``R`` becomes ``s``
+and ``H`` 1. Otherwise ``s`` is entered into the stream's history as it stands
+at the frame's end, not as it stood at its header (for ``d > 0`` against the
+``R`` of that moment, ``H`` shifts by ``d``, bit 0 is set and ``R`` becomes
+``s``). A frame that ends with an error leaves the history unchanged, so the
+other port's copy can still be accepted. While one copy of a sequence number
+is being forwarded, the other port's copy is forwarded too. Every good end of
+an unmarked copy marks the other port's copy of the same stream and number, if
+one is in flight, as the second copy, whether or not the end writes the
+history: it ends with ``tuser`` set and writes nothing, so DMA keeps exactly
+one. The order of two ends is the order in which their last beats leave the
+crossing FIFOs, which the host can see reversed by up to a few beats of
+interleaving. An unmarked good end whose number is already in ``H``, or has
+left the window, writes nothing, and its frame is delivered without ``tuser``.
+Two good ends in the same core cycle are entered one after the other, port 0
+first. When both ports present the same stream in one core cycle, port 0 is
+served first. With ``RECOVERY_ENABLE`` clear, tagged frames are forwarded with
+the R-tag removed. A change of ``RECOVERY_ENABLE`` applies to frames decided
+after it. While ``clk_tx`` is in reset, recovery uses the last time seen
+before it.
 
 Forwarding. The first beat of each frame waits for the recovery decision, so
 a dropped frame is dropped whole. Other beats are forwarded as they arrive.
@@ -509,7 +513,8 @@ executor restarts after a change of the time, ``BASE_TIME`` or
 
 History. Each stream has a history word A (the 32-bit history ``H``) and a
 word B: bits 15:0 the recovery sequence number ``R``, bit 16 take-any, bits
-31:17 the time of the last accepted frame in units of 65,536 ns.
+31:17 the time of the last good end that wrote the history, in units of
+65,536 ns.
 
 Initialisation. After a core reset the block writes every stream entry as 0
 (disabled) and every history entry as empty with take-any set, which takes
@@ -561,18 +566,23 @@ its sender sees it full, until both sides are out of reset.
                     7); staged frames are discarded on ``clk_tx``, and a
                     frame being sent ends at its next beat with ``tlast``
                     and ``tuser``; frames in receive are cut short or
-                    dropped as overflow
+                    dropped as overflow; the gate-list executors keep
+                    their operating banks, lists and lengths, and the
+                    lengths sent after the reset are admin lengths for the
+                    next swap
    ``rst_tx_n``     PTP time to 0, gate lists to all open with bank 0
-                    operating, staged frames lost, a frame in transmission is
-                    cut short without ``tlast``; the core changes the epoch
-                    (section 2.2) and sends the clk_tx settings again
+                    operating and a pending swap cancelled, staged frames
+                    lost, a frame in transmission is cut short without
+                    ``tlast``; the core changes the epoch (section 2.2) and
+                    sends the clk_tx settings again; a time command written
+                    meanwhile is dropped but still changes the epoch
    ``rst_rxN_n``    the port's receive logic and FIFO are cleared; a frame
                     being forwarded from that port ends at once with an
                     added one-byte beat (``tkeep`` 0x01) carrying ``tlast``
                     and ``tuser``, and one of which no beat was forwarded
-                    yet is dropped; if the client is in the middle of a frame when
-                    the port leaves reset, the rest of that frame is
-                    discarded
+                    yet is dropped; if the client is in the middle of a
+                    frame when the port leaves reset, the rest of that
+                    frame is discarded without a count
    ===============  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset:
