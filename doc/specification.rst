@@ -746,7 +746,7 @@ cleared only by the port's own reset.
 
 History. The history sits in ``u_hist0`` (word A, the 32-bit history ``H``)
 and ``u_hist1`` (word B, the recovery sequence number ``R``, take-any and the
-time of the last accepted frame). Recovery decides when the first beat of a
+time of the last good end that wrote the history). Recovery decides when the first beat of a
 tagged frame is at the head of its FIFO, and writes the history only when a
 forwarded frame ends without error. The first beat waits in the FIFO for the
 decision, so a dropped frame is dropped whole, and the rest of an accepted
