@@ -207,7 +207,7 @@ Dispatch. The dispatcher removes the head of the queue once the time reaches
 ``launch - LEAD_TIME`` and fetches the frame. ``LEAD_TIME`` must be at least
 the DMA latency plus 9.6 us, which covers the fetch of a 1,522-byte frame for
 each port at one launch time, the age of the time snapshot and the block's
-own delays. At the reset value of 20,000 ns the DMA latency may therefore be
+own delays (Sugarberry-TSN specification, section 14.3). At the reset value of 20,000 ns the DMA latency may therefore be
 up to 10.4 us.
 
 4 Receive
@@ -412,14 +412,13 @@ Time. TIME_COMMAND 1 sets the PTP time to TIME and clears its fraction.
 TIME_COMMAND 2 adds TIME as a signed number. Each command changes the epoch
 (STATUS bits 3:2), which discards the launches of the old time (section 2.2).
 The PTP time advances by RATE every ``clk_tx`` cycle. Time commands and the
-clk_tx settings (RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT, list lengths,
-swaps) take effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last
-beat of their packet or of the last beat of its response, whichever is
-later. After ``rst_tx_n`` is released the time counts from 0 within three
-``clk_tx`` cycles. A reset of ``clk_tx``
-alone restarts the time at 0, changes the epoch, and the configuration block
-sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and the list lengths to
-``clk_tx`` again.
+clk_tx settings (RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT, list lengths, swaps)
+take effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last beat of
+their packet or of the last beat of the packet's response, whichever is later.
+After ``rst_tx_n`` is released the time counts from 0 within three ``clk_tx``
+cycles. A reset of ``clk_tx`` alone restarts the time at 0, changes the epoch,
+and the configuration block sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and
+the list lengths to ``clk_tx`` again.
 
 Status and counters. STATUS bit 1 clears within one ``clk_core`` cycle of the
 assertion of ``rst_tx_n`` and sets within three ``clk_tx`` cycles and three
