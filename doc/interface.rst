@@ -135,17 +135,24 @@ A frame has started once its first beat is presented with ``tvalid`` high,
 whether or not ``tready`` is high. A ``DROP_LIMIT`` of 0 disables this.
 
 Time changes. A time set or step (``TIME_COMMAND``), or a reset of
-``clk_tx``, discards every launch that was computed from the old time: queue
-entries and requests not yet issued are counted in ``FLUSHED_LAUNCHES`` (a
+``clk_tx``, discards every launch that was computed from the old time. Queue
+entries and frames not yet requested are counted in ``FLUSHED_LAUNCHES`` (a
 launch that the walker holds for insertion at that moment is discarded
-without being counted), and
-frames already requested or staged in ``TX_FLUSHED``. A frame that is being
-transmitted when its time changes ends at its next beat with ``tlast`` and
-``tuser`` (abort) and is counted in ``TX_FLUSHED``. A replicated frame counts once for each
-port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``. Clearing
-``TX_ENABLE`` stops further sweeps; launches already queued or staged are
-still sent. The epoch has two bits,
-so at most three time commands may be given within one ``LEAD_TIME``.
+without being counted), and frames already requested or staged in
+``TX_FLUSHED``. A frame counts as requested once its first segment is
+chosen, even while that request waits. A frame that is being transmitted
+when its time changes ends at its next beat with ``tlast`` and ``tuser``
+(abort) and is counted in ``TX_FLUSHED``. A frame that ends within six
+``clk_tx`` cycles before ``rst_tx_n`` is asserted may count in
+``TX_FLUSHED`` instead of ``TX_FRAMES_p``, as may one sent ahead of a frame
+staged before it on that port that had not left. A replicated frame counts
+once for each port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``.
+The epoch has two bits, so at most three time commands may be given within
+one ``LEAD_TIME``.
+
+Enables. Clearing ``TX_ENABLE`` stops further sweeps, and launches already
+queued or staged are still sent. Likewise, launches queued before a stream's
+enable bit is cleared are still sent.
 
 R-tag. A frame of a replicated stream is sent on both ports, with the 802.1CB
 R-tag inserted after its VLAN tag, at byte 16:
@@ -190,14 +197,18 @@ Sweeps. The walker reads all 256 entries of the stream table for each window,
 one per core cycle, and inserts into the queue every enabled stream that
 launches in that cycle with an offset in that window. The sweep of a window
 that opens at time ``T`` starts at ``T - LEAD_TIME - 3,200 ns`` or as soon as
-the previous sweep ends. A launch inserted when the time has already passed
+the previous sweep ends. A new ``LEAD_TIME`` applies from the next sweep, and
+no window is swept twice. A launch inserted when the time has already passed
 ``launch - LEAD_TIME`` is counted in ``LATE_LAUNCHES`` and is still sent.
+Lateness is judged on the core's time snapshot, which is up to 150 ns old.
 The queue holds ``QUEUE_DEPTH`` entries; when it is full the walker waits.
 
 Dispatch. The dispatcher removes the head of the queue once the time reaches
-``launch - LEAD_TIME`` and fetches the frame. ``LEAD_TIME`` must cover the DMA
-latency plus the staging time of a 1,522-byte frame while both ports fill
-(9.2 us).
+``launch - LEAD_TIME`` and fetches the frame. ``LEAD_TIME`` must be at least
+the DMA latency plus 9.6 us, which covers the fetch of a 1,522-byte frame for
+each port at one launch time, the age of the time snapshot and the block's
+own delays (Sugarberry-TSN specification, section 14.3). At the reset value of 20,000 ns the DMA latency may therefore be
+up to 10.4 us.
 
 4 Receive
 =========
@@ -224,8 +235,8 @@ received) and a take-any flag. For a frame with sequence number ``s``, let
 ``d`` be ``s - R`` as a signed 16-bit number:
 
 - with take-any set, or when more than ``RECOVERY_TIMEOUT`` units of 65,536
-  ns have passed since the stream last accepted a frame, the frame is
-  accepted, and its good end sets ``R`` to ``s`` and ``H`` to 1;
+  ns have passed since the time in history word B (section 7), the frame is
+  accepted;
 - if ``d >= 32`` or ``d <= -32`` the frame is a rogue: it is dropped and
   counted in ``RX_ROGUE``;
 - if ``d <= 0`` and bit ``-d`` of ``H`` is set, it is a duplicate: it is
@@ -233,23 +244,27 @@ received) and a take-any flag. For a frame with sequence number ``s``, let
 - otherwise it is accepted.
 
 An accepted frame is forwarded. The history is written only when a forwarded
-frame ends without error: take-any is cleared, and ``s`` is entered into the
-stream's history as it stands at the frame's end, not as it stood at its
-header (for ``d > 0`` against the ``R`` of that moment, ``H`` shifts by
-``d``, bit 0 is set and ``R`` becomes ``s``). A frame that ends with an error
-leaves the history unchanged, so the other port's copy can still be
-accepted. While one copy of a sequence number is being forwarded, the other
-port's copy is forwarded too. Every good end of an unmarked copy marks the
-other port's copy of the same stream and number, if one is in flight, as
-the second copy, whether or not the end writes the history: it ends with ``tuser`` set and writes nothing, so DMA keeps
-exactly one. The order of two ends is the order in which their last beats
-leave the crossing FIFOs, which the host can see reversed by up to a few
-beats of interleaving. An unmarked copy that ends without error after its number has
-left the history window is delivered without ``tuser`` and leaves the
-history unchanged. Two good ends in the same core cycle are entered one
-after the other, port 0 first. When both ports present the same stream in one core
-cycle, port 0 is served first. With ``RECOVERY_ENABLE`` clear, tagged frames
-are forwarded with the R-tag removed.
+frame ends without error, and take-any is then cleared. Take-any and the
+timeout are judged again at the good end. If either holds, ``R`` becomes ``s``
+and ``H`` 1. Otherwise ``s`` is entered into the stream's history as it stands
+at the frame's end, not as it stood at its header (for ``d > 0`` against the
+``R`` of that moment, ``H`` shifts by ``d``, bit 0 is set and ``R`` becomes
+``s``). A frame that ends with an error leaves the history unchanged, so the
+other port's copy can still be accepted. While one copy of a sequence number
+is being forwarded, the other port's copy is forwarded too. Every good end of
+an unmarked copy marks the other port's copy of the same stream and number, if
+one is in flight, as the second copy, whether or not the end writes the
+history: it ends with ``tuser`` set and writes nothing, so DMA keeps exactly
+one. The order of two ends is the order in which their last beats leave the
+crossing FIFOs, which the host can see reversed by up to a few beats of
+interleaving. An unmarked good end whose number is already in ``H``, or has
+left the window, writes nothing, and its frame is delivered without ``tuser``.
+Two good ends in the same core cycle are entered one after the other, port 0
+first. When both ports present the same stream in one core cycle, port 0 is
+served first. With ``RECOVERY_ENABLE`` clear, tagged frames are forwarded with
+the R-tag removed. A change of ``RECOVERY_ENABLE`` applies to frames decided
+after it. While ``clk_tx`` is in reset, recovery uses the last time seen
+before it.
 
 Forwarding. The first beat of each frame waits for the recovery decision, so
 a dropped frame is dropped whole. Other beats are forwarded as they arrive.
@@ -280,15 +295,15 @@ discarded and counted in ``CONFIG_DISCARDED``, and gets no response.
    ==========  ================================================
    63:60       opcode: 1 write, 2 read
    59:56       space (table 1)
-   55:48       reserved, 0
+   55:48       reserved, ignored
    47:32       index
    31:0        write data
    ==========  ================================================
 
 Commands run in order, and each completes before the next starts. Every
-packet gets one response packet on ``m_axis_rx`` with ``tid`` 2: beats 0 and 1
-of the request, then one beat for each command, with ``tlast`` on the final
-beat.
+packet gets one response packet on ``m_axis_rx`` with ``tid`` 2. The response
+echoes beats 0 and 1 with their ``tkeep``, then gives one beat for each
+command, with ``tlast`` on the final beat.
 
 .. table:: Response beat
 
@@ -303,6 +318,10 @@ beat.
    47:32       index
    31:0        read data, 0 for a write
    ==========  ================================================
+
+A command with status 1 is not carried out, and its answer carries the
+opcode, space and index as received and 0 in bits 31:0. Status 1 takes
+precedence over 2 and 3.
 
 .. table:: Spaces (table 1)
 
@@ -347,13 +366,15 @@ the table does not list give status 2. Table words read back as written
    0x09   DROP_LIMIT             RW    100,000        ns, 0 disables drops
    0x0A   TIME_LO                RW    0              operand of TIME_COMMAND, bits 31:0
    0x0B   TIME_HI                RW    0              bits 63:32
-   0x0C   TIME_COMMAND           WO    --             1 set time to TIME, 2 step time by TIME (signed)
+   0x0C   TIME_COMMAND           WO    --             1 set time to TIME, 2 step time by TIME (signed),
+                                                      other values are ignored. Reads as 0.
    0x0D   RATE                   RW    0x10000000     ns per clk_tx cycle, 8.24 fixed point
    0x0E   GCL_CONTROL            RW    0              see below
    0x0F   RECOVERY_TIMEOUT       RW    0              bits 13:0, units of 65,536 ns, 0 disables
    0x10   ENABLED_STREAMS        RO    0              streams with the enable bit set
    0x11   TIME_SNAPSHOT_LO       RO    --             PTP time as seen by the core, bits 31:0
-   0x12   TIME_SNAPSHOT_HI       RO    --             bits 63:32, taken with the read of 0x11
+   0x12   TIME_SNAPSHOT_HI       RO    0              bits 63:32, taken with the read of 0x11.
+                                                      Reads 0 until 0x11 has been read.
    0x13   STATUS                 RO    --             bit 0 initialised, bit 1 clk_tx alive,
                                                       bits 3:2 epoch
    0x18   LATE_LAUNCHES          RO    0              counters, 32 bits, wrapping
@@ -372,12 +393,14 @@ the table does not list give status 2. Table words read back as written
    0x25   RX_OVERFLOW_1          RO    0              16 bits
    0x26   RX_DUPLICATES          RO    0
    0x27   RX_ROGUE               RO    0
-   0x28   RX_FRAMES_0            RO    0              frames forwarded from port 0
+   0x28   RX_FRAMES_0            RO    0              frames forwarded from port 0, with or
+                                                      without ``tuser``
    0x29   RX_FRAMES_1            RO    0
    =====  =====================  ====  =============  ==================================================
 
 GCL_CONTROL. Bits 7:0 and 15:8 are the admin list lengths of ports 0 and 1
-(0 to 128, 0 meaning all gates open). Writing 1 to bit 16 or 17 requests a
+(0 meaning all gates open). A length above 128 reads back as written and acts
+as 128. Writing 1 to bit 16 or 17 requests a
 swap for port 0 or 1. Reading bits 16 and 17 gives the pending swaps, and
 bits 18 and 19 the operating banks. A swap takes effect at the next cycle
 start on ``clk_tx``: the admin bank becomes the operating bank with the admin
@@ -388,13 +411,49 @@ swap.
 Time. TIME_COMMAND 1 sets the PTP time to TIME and clears its fraction.
 TIME_COMMAND 2 adds TIME as a signed number. Each command changes the epoch
 (STATUS bits 3:2), which discards the launches of the old time (section 2.2).
-The PTP time advances by RATE every ``clk_tx`` cycle. A time command takes
-effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last beat of its
-packet, and after ``rst_tx_n`` is released the time counts from 0 within
-three ``clk_tx`` cycles. A reset of ``clk_tx``
-alone restarts the time at 0, changes the epoch, and the configuration block
-sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and the list lengths to
-``clk_tx`` again.
+The PTP time advances by RATE every ``clk_tx`` cycle. Time commands and the
+clk_tx settings (RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT, list lengths, swaps)
+take effect on ``clk_tx`` within 40 ``clk_tx`` cycles of the last beat of
+their packet or of the last beat of the packet's response, whichever is later.
+After ``rst_tx_n`` is released the time counts from 0 within three ``clk_tx``
+cycles. A reset of ``clk_tx`` alone restarts the time at 0, changes the epoch,
+and the configuration block sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and
+the list lengths to ``clk_tx`` again.
+
+Status and counters. STATUS bit 1 clears within one ``clk_core`` cycle of the
+assertion of ``rst_tx_n`` and sets within three ``clk_tx`` cycles and three
+``clk_core`` cycles of its release. Each counter shows its event no later
+than given below, and a read after that returns it. Transmit events are
+counted in staging order, so a frame sent ahead of one staged before it on
+the same port is counted once that frame has left too.
+
+.. table:: Counter latency
+
+   ==================================  ================================================  ==========================================
+   Counters                            Event                                             Shown
+   ==================================  ================================================  ==========================================
+   LATE_LAUNCHES                       insertion of a late launch                        before the launch's first request
+                                                                                         on ``dma_req``
+   FLUSHED_LAUNCHES                    change of STATUS bits 3:2                         within 3 ``clk_core`` cycles
+   TX_FRAMES_p, TX_FLUSHED             last beat taken on ``macN_tx`` (sent or           within 2 ``clk_tx`` and 5 ``clk_core``
+                                       aborted)                                          cycles
+   TX_DROPPED_p, TX_FLUSHED            PTP time reaching launch plus ``DROP_LIMIT``,     within 4 ``clk_tx`` and 5 ``clk_core``
+                                       or a staged frame found with an old epoch         cycles
+   TX_FLUSHED                          assertion of ``rst_tx_n`` (frames staged, or      within 3 ``clk_core`` cycles
+                                       sent and not yet counted)
+   TX_FLUSHED                          last beat taken on ``s_axis_tx`` of a frame       1 ``clk_core`` cycle later
+                                       that a ``clk_tx`` reset met while it was fetched
+   OVERSIZE_DROPPED, FORMAT_ERRORS     last beat of the frame, or a stray beat, taken    1 ``clk_core`` cycle later
+                                       on ``s_axis_tx``
+   CONFIG_DISCARDED                    packet discarded                                  before any response to a later packet
+   RX_CONFIG_DROPPED_p, RX_OVERFLOW_p  word on ``macN_rx`` that decides the frame        within 2 ``clk_rxN`` and 3 ``clk_core``
+                                       (bytes 20 and 21, the last word of a shorter      cycles
+                                       frame, or the word that finds the FIFO full)
+   RX_DUPLICATES, RX_ROGUE             frame dropped by recovery                         before any beat of that port's next
+                                                                                         frame on ``m_axis_rx``
+   RX_FRAMES_p                         frame forwarded                                   by the edge that loads its last beat
+                                                                                         onto ``m_axis_rx``
+   ==================================  ================================================  ==========================================
 
 7 Tables
 ========
@@ -430,13 +489,17 @@ Gate lists. Each port has 256 entries in two banks of 128 (index bit 7 is
 the bank). At every cycle start the operating list starts at its first entry.
 Each entry holds its gate states for its interval, then the next entry
 follows. After the last entry, its states hold until the next cycle start.
-Before ``BASE_TIME``, and with a list length of 0, every gate is open. A new
-gate state applies within two ``clk_tx`` cycles of the time at which it is
-due when the entry before it lasts at least 48 ns; after a shorter entry it
-may apply later, without moving the due times of the entries that follow.
+Before ``BASE_TIME``, and with a list length of 0, every gate is open. Each
+entry takes the executor 48 ns. A new gate state applies within two
+``clk_tx`` cycles of its due time, later by the delay that shorter entries
+before it have left. Each entry adds 48 ns less its length to that delay,
+down to none, and the delay never moves the due times of the entries that
+follow.
 After a time set or step, or a change of ``BASE_TIME`` or ``CYCLE_TIME``,
 the executor takes about 70 ``clk_tx`` cycles to find the current cycle,
-during which every gate is open or keeps its state.
+during which every gate is open or keeps its state. A swap pending when the
+executor restarts after a change of the time, ``BASE_TIME`` or
+``CYCLE_TIME`` takes effect at that restart.
 
 .. table:: Gate-list entry (spaces 3 and 4)
 
@@ -449,19 +512,22 @@ during which every gate is open or keeps its state.
 
 History. Each stream has a history word A (the 32-bit history ``H``) and a
 word B: bits 15:0 the recovery sequence number ``R``, bit 16 take-any, bits
-31:17 the time of the last accepted frame in units of 65,536 ns.
+31:17 the time of the last good end that wrote the history, in units of
+65,536 ns.
 
 Initialisation. After a core reset the block writes every stream entry as 0
 (disabled) and every history entry as empty with take-any set, which takes
 about 260 core cycles. Until then ``s_axis_tx_tready`` stays low, no
 configuration packet is accepted, and received frames are dropped as
-overflow. STATUS bit 0 shows the end of initialisation.
+overflow. STATUS bit 0 shows the end of initialisation. The gate lists are
+not initialised.
 
 8 Interrupts
 ============
 
 Each bit of IRQ_STATUS is set when one of its counters advances and is
-cleared by writing 1 to it.
+cleared by writing 1 to it. The bit is set at the ``clk_core`` edge after its
+counter shows the event (section 6), and ``irq`` follows at the next edge.
 
 .. table:: Interrupt groups
 
@@ -499,18 +565,23 @@ its sender sees it full, until both sides are out of reset.
                     7); staged frames are discarded on ``clk_tx``, and a
                     frame being sent ends at its next beat with ``tlast``
                     and ``tuser``; frames in receive are cut short or
-                    dropped as overflow
+                    dropped as overflow; the gate-list executors keep
+                    their operating banks, lists and lengths, and the
+                    lengths sent after the reset are admin lengths for the
+                    next swap
    ``rst_tx_n``     PTP time to 0, gate lists to all open with bank 0
-                    operating, staged frames lost, a frame in transmission is
-                    cut short without ``tlast``; the core changes the epoch
-                    (section 2.2) and sends the clk_tx settings again
+                    operating and a pending swap cancelled, staged frames
+                    lost, a frame in transmission is cut short without
+                    ``tlast``; the core changes the epoch (section 2.2) and
+                    sends the clk_tx settings again; a time command written
+                    meanwhile is dropped but still changes the epoch
    ``rst_rxN_n``    the port's receive logic and FIFO are cleared; a frame
                     being forwarded from that port ends at once with an
                     added one-byte beat (``tkeep`` 0x01) carrying ``tlast``
                     and ``tuser``, and one of which no beat was forwarded
-                    yet is dropped; if the client is in the middle of a frame when
-                    the port leaves reset, the rest of that frame is
-                    discarded
+                    yet is dropped; if the client is in the middle of a
+                    frame when the port leaves reset, the rest of that
+                    frame is discarded without a count
    ===============  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -547,5 +618,8 @@ below.
    Frame whose gate is closed at its launch time         waits for the gate up to ``DROP_LIMIT``; other
                                                          classes on the port go ahead of it
    Word A and word B of one stream written by two        the walker can see one new and one old word; disable
-   commands                                              the stream in word B before changing word A
+   commands                                              the stream in word B before changing word A. Port,
+                                                         class and replicate flag are taken at the sweep,
+                                                         descriptor and segment count when the launch leaves
+                                                         the queue
    ====================================================  ==================================================
