@@ -274,7 +274,6 @@ module tsn_tx_port
   logic        emit;
   logic        emit_last;
   logic        emit_abort;
-  logic        hold_abort;
   logic        frame_done;
   logic [15:0] emit_data;
   logic [15:0] source_half;
@@ -282,14 +281,13 @@ module tsn_tx_port
 
   assign fifo_push = read_valid_b && read_stream_b && sending;
 
-  assign abort_request = sending && ((ptp_epoch != frame_epoch) || !core_alive);
+  assign abort_request = sending && (!frame_owned || (ptp_epoch != frame_epoch) || !core_alive);
   assign can_load      = !mac_tvalid || mac_tready;
   assign tag_beat      = frame_rtag && (beat_index >= 11'(RTAG_FIRST)) && (beat_index <= 11'(RTAG_LAST));
   assign have_data     = tag_beat || (fifo_count != 3'd0);
   assign emit          = sending && !final_loaded && can_load && (have_data || abort_request);
   assign emit_abort    = emit && abort_request;
   assign emit_last     = emit_abort || (beat_index == beat_total - 11'd1);
-  assign hold_abort    = abort_request && !can_load && !mac_tuser;
   assign fifo_pop      = emit && !tag_beat && (fifo_count != 3'd0) &&
                          (half_index[0] || (half_index == half_total - 11'd1));
   assign frame_done    = sending && mac_tvalid && mac_tready && mac_tlast;
@@ -373,9 +371,6 @@ module tsn_tx_port
             final_loaded <= 1'b1;
           end
         end
-        if (hold_abort) begin
-          final_loaded <= 1'b1;
-        end
         if (frame_done) begin
           sending <= 1'b0;
         end
@@ -398,7 +393,6 @@ module tsn_tx_port
   // MAC client
   // --------------------------------------------------------------------------
 
-  // An abort while a beat waits on tready turns that beat into the last one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_tvalid <= 1'b0;
@@ -410,9 +404,6 @@ module tsn_tx_port
       mac_tlast  <= emit_last;
       mac_tuser  <= emit_abort;
       mac_tkeep  <= (emit_last && !emit_abort && frame_odd) ? 2'b01 : 2'b11;
-    end else if (hold_abort) begin
-      mac_tlast <= 1'b1;
-      mac_tuser <= 1'b1;
     end else if (mac_tready) begin
       mac_tvalid <= 1'b0;
       mac_tlast  <= 1'b0;
