@@ -50,7 +50,8 @@ module tsn_tx_port
   typedef enum logic [1:0] {
     SLOT_WAITING,
     SLOT_SENDING,
-    SLOT_FINISHED
+    SLOT_FINISHED,
+    SLOT_FREED
   } slot_state_t;
 
   // --------------------------------------------------------------------------
@@ -62,18 +63,27 @@ module tsn_tx_port
   slot_state_t slot_state       [SLOTS];
   logic [1:0]  slot_event       [SLOTS];
   logic [3:0]  precedes         [SLOTS];
+  logic [3:0]  staged_before    [SLOTS];
   logic [SLOTS-1:0] slot_used;
   logic [SLOTS-1:0] slot_settled;
   logic [SLOTS-1:0] slot_first_valid;
+  logic [SLOTS-1:0] slot_wrap;
   logic [SLOTS-1:0] reached;
   logic [SLOTS-1:0] expired;
 
-  logic [1:0]  head;
-  logic [2:0]  count;
+  // Lowest free slot
   logic [1:0]  tail;
 
-  assign tail         = head + count[1:0];
-  assign record_ready = core_alive && (count < 3'(SLOTS));
+  always_comb begin
+    tail = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_used[i]) begin
+        tail = 2'(i);
+      end
+    end
+  end
+
+  assign record_ready = core_alive && (slot_used != '1);
 
   // Launch and drop comparisons
   logic [SLOTS-1:0] reached_next;
@@ -421,45 +431,49 @@ module tsn_tx_port
   // Slot updates
   // --------------------------------------------------------------------------
 
-  logic       free_now;
-  logic       event_free;
-  logic [9:0] free_pointer;
-  logic [9:0] free_pointer_next;
-  logic [9:0] head_words;
+  logic [SLOTS-1:0] read_pending;
+  logic [SLOTS-1:0] release_ready;
+  logic [1:0]       release_index;
+  logic             release_slot;
+  logic             event_free;
+  logic [9:0]       free_pointer;
 
-  assign head_words = 10'((12'(slot_record[head].length) + 12'd3) >> 2);
-  assign event_free = !event_valid || event_ready;
+  // A finished slot returns its words once no read of them is in flight,
+  // and leaves the table with its event.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      read_pending[i]  = (stage_enable1 && (read_slot_a == 2'(i))) || (read_valid_b && (read_slot_b == 2'(i)));
+      release_ready[i] = slot_used[i] && (slot_state[i] == SLOT_FREED);
+    end
+    release_index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (release_ready[i]) begin
+        release_index = 2'(i);
+      end
+    end
+  end
 
-  // A slot is freed only when no read of its words is still in flight.
-  assign free_now = core_alive && (count != 3'd0) && (slot_state[head] == SLOT_FINISHED) && event_free &&
-                    !(stage_enable1 && (read_slot_a == head)) &&
-                    !(read_valid_b && (read_slot_b == head));
-
-  assign free_pointer_next = free_pointer + head_words;
+  assign event_free   = !event_valid || event_ready;
+  assign release_slot = core_alive && (release_ready != '0) && event_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head             <= '0;
-      count            <= '0;
       slot_used        <= '0;
       slot_settled     <= '0;
       slot_first_valid <= '0;
       for (int i = 0; i < SLOTS; i++) begin
-        slot_state[i] <= SLOT_WAITING;
-        slot_event[i] <= TXEVENT_SENT;
-        precedes[i]   <= '0;
+        slot_state[i]    <= SLOT_WAITING;
+        slot_event[i]    <= TXEVENT_SENT;
+        precedes[i]      <= '0;
+        staged_before[i] <= '0;
       end
     end else if (!core_alive) begin
-      head             <= '0;
-      count            <= '0;
       slot_used        <= '0;
       slot_settled     <= '0;
       slot_first_valid <= '0;
     end else begin
-      count <= count + 3'(record_valid && record_ready) - 3'(free_now);
-      if (free_now) begin
-        head            <= head + 2'd1;
-        slot_used[head] <= 1'b0;
+      if (release_slot) begin
+        slot_used[release_index] <= 1'b0;
       end
 
       // Settle and order
@@ -498,19 +512,35 @@ module tsn_tx_port
         slot_event[stream_slot] <= mac_tuser ? TXEVENT_FLUSHED : TXEVENT_SENT;
       end
 
-      // New record
+      // Words returned
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_used[i] && (slot_state[i] == SLOT_FINISHED) && !read_pending[i]) begin
+          slot_state[i] <= SLOT_FREED;
+        end
+      end
+
+      // New record, staged after every slot in use
       if (record_valid && record_ready) begin
         slot_used[tail]        <= 1'b1;
         slot_settled[tail]     <= 1'b0;
         slot_first_valid[tail] <= 1'b0;
         slot_state[tail]       <= SLOT_WAITING;
+        for (int j = 0; j < SLOTS; j++) begin
+          if (j != int'(tail)) begin
+            staged_before[j][tail] <= 1'b1;
+            staged_before[tail][j] <= 1'b0;
+          end
+        end
       end
     end
   end
 
+  // The freed pointer never passes the record's start, so its wrap bit
+  // follows from a comparison with the start word.
   always_ff @(posedge clk) begin
     if (record_valid && record_ready) begin
       slot_record[tail] <= record_data;
+      slot_wrap[tail]   <= free_pointer[9] ^ (record_data.start_word < free_pointer[8:0]);
     end
     if (read_valid_b && !read_stream_b) begin
       slot_first_word[read_slot_b] <= stage_rdata1;
@@ -521,24 +551,66 @@ module tsn_tx_port
   // Freed pointer and events
   // --------------------------------------------------------------------------
 
-  // The event of a slot leaves after its words are freed, so that the core
-  // always finds the new freed pointer once it has taken the event.
+  // Words are freed in staging order: the freed pointer stands at the start
+  // of the oldest slot still holding its words, or at the end of the last
+  // staged frame when none does.
+  logic [SLOTS-1:0] holding;
+  logic [SLOTS-1:0] oldest;
+  logic [1:0]       oldest_index;
+  logic [9:0]       stage_end;
+  logic [9:0]       settling_words;
+  logic [9:0]       free_target;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      holding[i] = slot_used[i] && (slot_state[i] != SLOT_FREED);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest[i] = holding[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if ((j != i) && holding[j] && staged_before[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+    oldest_index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (oldest[i]) begin
+        oldest_index = 2'(i);
+      end
+    end
+    if (holding != '0) begin
+      free_target = {slot_wrap[oldest_index], slot_record[oldest_index].start_word};
+    end else begin
+      free_target = stage_end;
+    end
+  end
+
+  assign settling_words = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
+
+  // An event leaves after the freed pointer has passed its frame's words,
+  // or, for a frame finished ahead of an older one, when its slot is free.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_pointer <= '0;
       free_gray    <= '0;
+      stage_end    <= '0;
       event_valid  <= 1'b0;
       event_data   <= '0;
     end else if (!core_alive) begin
       free_pointer <= '0;
       free_gray    <= '0;
+      stage_end    <= '0;
       event_valid  <= 1'b0;
     end else begin
-      if (free_now) begin
-        free_pointer <= free_pointer_next;
-        free_gray    <= free_pointer_next ^ (free_pointer_next >> 1);
-        event_valid  <= 1'b1;
-        event_data   <= slot_event[head];
+      free_pointer <= free_target;
+      free_gray    <= free_target ^ (free_target >> 1);
+      if (settling != '0) begin
+        stage_end <= {slot_wrap[settling_index], slot_record[settling_index].start_word} + settling_words;
+      end
+      if (release_slot) begin
+        event_valid <= 1'b1;
+        event_data  <= slot_event[release_index];
       end else if (event_ready) begin
         event_valid <= 1'b0;
       end
@@ -553,6 +625,6 @@ module tsn_tx_port
   // event waiting, an edge changes nothing that is used later: the launch
   // comparisons are redone for a new slot before it settles. The port's
   // gate may then shut until a record arrives or the core side resets.
-  assign busy = (count != 3'd0) || sending || mac_tvalid || event_valid || stage_enable1 || read_valid_b;
+  assign busy = (slot_used != '0) || sending || mac_tvalid || event_valid || stage_enable1 || read_valid_b;
 
 endmodule
