@@ -435,6 +435,7 @@ module tsn_tx_port
   logic [SLOTS-1:0] release_ready;
   logic [1:0]       release_index;
   logic             release_slot;
+  logic             event_full;
   logic             event_free;
   logic [9:0]       free_pointer;
 
@@ -453,7 +454,7 @@ module tsn_tx_port
     end
   end
 
-  assign event_free   = !event_valid || event_ready;
+  assign event_free   = !event_full || (event_valid && event_ready);
   assign release_slot = core_alive && (release_ready != '0) && event_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -560,6 +561,8 @@ module tsn_tx_port
   logic [9:0]       stage_end;
   logic [9:0]       settling_words;
   logic [9:0]       free_target;
+  logic [9:0]       free_count;
+  logic [9:0]       free_count_next;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -586,33 +589,45 @@ module tsn_tx_port
     end
   end
 
-  assign settling_words = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
+  assign settling_words  = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
+  assign free_count_next = free_count + 10'd1;
 
-  // An event leaves after the freed pointer has passed its frame's words,
-  // or, for a frame finished ahead of an older one, when its slot is free.
+  // The ingress samples free_gray bit by bit in another clock, so the count
+  // that it carries follows the freed pointer by one word per cycle. Any
+  // sample is then the old or the new count, never more room than is free.
+  // The last event waiting is held until the count has caught up, so that
+  // the ingress region, which stays open a few cycles after each event,
+  // always sees the final count.
+  assign event_valid = event_full && ((free_count == free_pointer) || (release_ready != '0));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_pointer <= '0;
+      free_count   <= '0;
       free_gray    <= '0;
       stage_end    <= '0;
-      event_valid  <= 1'b0;
+      event_full   <= 1'b0;
       event_data   <= '0;
     end else if (!core_alive) begin
       free_pointer <= '0;
+      free_count   <= '0;
       free_gray    <= '0;
       stage_end    <= '0;
-      event_valid  <= 1'b0;
+      event_full   <= 1'b0;
     end else begin
       free_pointer <= free_target;
-      free_gray    <= free_target ^ (free_target >> 1);
+      if (free_count != free_pointer) begin
+        free_count <= free_count_next;
+        free_gray  <= free_count_next ^ (free_count_next >> 1);
+      end
       if (settling != '0) begin
         stage_end <= {slot_wrap[settling_index], slot_record[settling_index].start_word} + settling_words;
       end
       if (release_slot) begin
-        event_valid <= 1'b1;
-        event_data  <= slot_event[release_index];
-      end else if (event_ready) begin
-        event_valid <= 1'b0;
+        event_full <= 1'b1;
+        event_data <= slot_event[release_index];
+      end else if (event_valid && event_ready) begin
+        event_full <= 1'b0;
       end
     end
   end
@@ -621,10 +636,12 @@ module tsn_tx_port
   // Clock gate request
   // --------------------------------------------------------------------------
 
-  // With no slot in use, no frame on the client, no read in flight and no
-  // event waiting, an edge changes nothing that is used later: the launch
-  // comparisons are redone for a new slot before it settles. The port's
-  // gate may then shut until a record arrives or the core side resets.
-  assign busy = (slot_used != '0) || sending || mac_tvalid || event_valid || stage_enable1 || read_valid_b;
+  // With no slot in use, no frame on the client, no read in flight, no
+  // event waiting and the freed count caught up, an edge changes nothing
+  // that is used later: the launch comparisons are redone for a new slot
+  // before it settles. The port's gate may then shut until a record
+  // arrives or the core side resets.
+  assign busy = (slot_used != '0) || sending || mac_tvalid || event_full || stage_enable1 || read_valid_b ||
+                (free_count != free_pointer);
 
 endmodule

@@ -112,7 +112,7 @@ from   = [
     "u_gcl_port0.operating_bank", "u_gcl_port1.operating_bank",
     "u_time_sync.request", "u_time_sync.acknowledge"
 ]
-reason = "Gray-coded FIFO pointers and counts, the snapshot request and acknowledge, and the operating bank, each sampled by a two-flop synchroniser"
+reason = "Gray-coded FIFO pointers, counts and freed-word counts, each moving by at most one count per edge of its own clock outside reset, the snapshot request and acknowledge, and the operating bank, each sampled by a two-flop synchroniser"
 
 # Raw resets reach only the reset synchronisers of their domain
 [[crossing]]
