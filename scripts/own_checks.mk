@@ -214,3 +214,56 @@ utilisation-bad-case: $(UTILISATION_DEF)
 	    grep -q "^Utilisation FAIL.*$$rule" $(OWN_BUILD)/utilisation_bad/check.log || { echo "Missed: $$rule"; exit 1; }; \
 	done
 	@grep "^Utilisation FAIL" $(OWN_BUILD)/utilisation_bad/check.log
+
+# ----------------------------------------------------------------------------
+# Late sampling at the clock crossings
+# ----------------------------------------------------------------------------
+
+CROSSING_BUILD     := $(OWN_BUILD)/crossing
+CROSSING_NETLIST   ?= $(BUILD)/synth/synth.v
+CROSSING_SEED      ?= 1
+CROSSING_WINDOW_PS ?= 8000
+CROSSING_TESTS     := tests/crossing
+CROSSING_BENCH     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# clk_core is set 1.2 ps a cycle off 3/4 of clk_tx, so that the edges of
+# the two clocks pass each other slowly and meet at every phase in a run.
+CROSSING_PLUSARGS  = +period_ns=12.0012 +late_seed=$(CROSSING_SEED) +late_window_ps=$(CROSSING_WINDOW_PS)
+
+.PHONY: crossing-sim
+
+# $(call crossing_run,FOLDER,SOURCES,TEST): runs one test of the bench and
+# prints its verdict, leaving the simulator's exit status in FOLDER/exit_status
+define crossing_run
+	@mkdir -p $(1)
+	@for macro in $(MACROS); do \
+	    sed 's/parameter VERBOSE = 1 /parameter VERBOSE = 0 /' $(SRAM_MODELS)/$$macro.v > $(1)/$$macro.v; \
+	done
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY=#1 $(CELL_MODELS)/primitives.v \
+	    $(foreach macro,$(MACROS),$(1)/$(macro).v) $(CROSSING_TESTS)/late_sampling.sv $(2) $(CROSSING_BENCH) \
+	    "--top-module tb_sugarberry_tsn" > $(1)/files.f
+	@start=$$(date +%s); \
+	$(BENCH_SIMULATION) -f $(1)/files.f +test=$(3) $(CROSSING_PLUSARGS) +watchdog_ns=8000000 > $(1)/$(3).log 2>&1; \
+	echo $$? > $(1)/exit_status; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if test "$$(cat $(1)/exit_status)" = 0 && grep -q "^BENCH PASS" $(1)/$(3).log && ! grep -q "^BENCH FAIL" $(1)/$(3).log; then \
+	    echo "Crossing sim PASS $(3) on $(notdir $(1)): $$(grep '^[0-9]* checks' $(1)/$(3).log), $$seconds s"; \
+	else \
+	    echo "Crossing sim FAIL $(3) on $(notdir $(1)): $$(grep -c '^BENCH FAIL' $(1)/$(3).log) failures, $$seconds s, log $(1)/$(3).log"; \
+	    grep "^BENCH FAIL\|error" $(1)/$(3).log | head -n 12 | sed 's/^/    /'; \
+	fi
+endef
+
+# The freed pointer on the RTL, with a synchroniser whose first stage takes
+# each changing bit one edge late at random, then the peer resets on the
+# synthesized netlist, with flops that take an input changed within the
+# window before their edge late at random
+crossing-sim: $(CROSSING_NETLIST)
+	$(call crossing_run,$(CROSSING_BUILD)/rtl,$(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(filter-out rtl/tsn_sync.sv,$(RTL_FILES)) $(CROSSING_TESTS)/late_sync.sv,freed_pointer)
+	@mkdir -p $(CROSSING_BUILD)/netlist
+	@python3 $(CROSSING_TESTS)/strip_flops.py $(CELL_MODELS)/sky130_fd_sc_hd.v $(CROSSING_BUILD)/netlist/cells.v
+	$(call crossing_run,$(CROSSING_BUILD)/netlist,$(CROSSING_BUILD)/netlist/cells.v $(CROSSING_TESTS)/late_flops.sv \
+	    $(CROSSING_NETLIST),peer_reset)
+	@test "$$(cat $(CROSSING_BUILD)/rtl/exit_status)" = 0 && grep -q "^BENCH PASS" $(CROSSING_BUILD)/rtl/freed_pointer.log && \
+	    test "$$(cat $(CROSSING_BUILD)/netlist/exit_status)" = 0 && grep -q "^BENCH PASS" $(CROSSING_BUILD)/netlist/peer_reset.log

@@ -199,6 +199,7 @@ module tb_sugarberry_tsn;
   // gaps, so both need the longer limit
   initial begin
     if ($test$plusargs("test=resets") || $test$plusargs("test=gates")) watchdog_ns = 800_000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     finish_run();
@@ -3144,11 +3145,130 @@ module tb_sugarberry_tsn;
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
   endtask
 
+
+  // ------------------------------------------------------------------------
+  // freed pointer, run on a netlist whose flops take late changes at random
+  // ------------------------------------------------------------------------
+
+  // Each port has more frames within the lead time than its staging buffer
+  // holds, so its buffer stays at its room. A small frame then frees fewer
+  // words than a segment needs, which is where a freed pointer read too far
+  // ahead lets a request go. The frames wait 3 us for their launches, so
+  // that words overwritten at the start of the oldest staged frame are
+  // still to be sent. Every frame is checked byte for byte at the MAC.
+  task automatic test_freed_pointer();
+    config_packet packet;
+    longint base;
+    int cycle;
+    int cycles = 80;
+    int lengths[8] = '{1200, 1200, 1200, 160, 160, 160, 160, 160};
+    int gap = 3_000;
+    int offset;
+    void'($value$plusargs("cycles=%d", cycles));
+    power_on();
+    check_reset_state();
+    packet = new_packet();
+    for (int port = 0; port < 2; port++) begin
+      offset = 500 + 1_300 * port;
+      for (int frame = 0; frame < 8; frame++) begin
+        add_stream(packet, 40 + 8 * port + frame, offset, 0, lengths[frame], 0, 0, port, 0, 0);
+        offset += lengths[frame] * 8 + gap;
+      end
+    end
+    config_run(packet);
+    cycle = (offset / 1_000 + 2) * 1_000;
+    start_schedule(base, cycle, 0, 30_000, 100_000);
+    add_cycles(current_epoch, 0, 0, cycles);
+    wait_ptp(base + cycles * cycle - 30_000 - 3_200 - 1_000);
+    set_control(0, 1);
+    wait_ptp(base + cycles * cycle + 5_000);
+    finish_tx(base + cycles * cycle, 0);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // peer resets, run on a netlist whose flops take late changes at random
+  // ------------------------------------------------------------------------
+
+  // Core reset alone while port 0 sends with tready high, asserted a little
+  // earlier before a clk_tx edge at each trial. The frame must end on one
+  // beat with tlast and tuser; a last beat without tuser leaves a truncated
+  // frame, which the scoreboard compares with the whole one.
+  task automatic peer_reset_core(int trials);
+    config_packet packet;
+    longint base;
+    int cycle = 20_000;
+    int aborted;
+    realtime before_edge;
+    tx_abort_allowed = 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      before_edge = 2.0 + 0.5 * (trial % 16);
+      packet = new_packet();
+      add_stream(packet, 60, 2_000, 0, 1_500, 0, 0, 0, 0, 0);
+      config_run(packet);
+      start_schedule(base, cycle, 0, 10_000, 100_000);
+      add_cycles(current_epoch, 0, 0, 1);
+      wait_ptp(base + 6_000);
+      expect_true($sformatf("trial %0d: port 0 sends when the core reset is asserted", trial), tx_in_frame[0]);
+      aborted = tx_aborted[0];
+      @(posedge clk_tx);
+      #(tx_period - before_edge);
+      note($sformatf("core reset %0.1f ns before a clk_tx edge, port 0 in a frame", before_edge));
+      pulse_reset(0, 128.0);
+      void'(retire_pending(0));
+      after_core_reset();
+      expect_true($sformatf("trial %0d: the frame cut by the core reset ends with tuser", trial),
+                  !tx_in_frame[0] && tx_aborted[0] == aborted + 1);
+    end
+  endtask
+
+  // Receive reset of port 0 alone while both ports end a copy of one
+  // tracked frame, swept over the core edges after the frames end. Either
+  // copy may then be forwarded or dropped, but port 1 must deliver every
+  // later frame whole.
+  task automatic peer_reset_rx(int trials);
+    rx_item copy[2];
+    rx_item fresh[$];
+    realtime before_edge;
+    int edges;
+    for (int trial = 0; trial < trials; trial++) begin
+      edges       = 5 + trial % 3;
+      before_edge = 2.0 + 0.75 * ((trial / 3) % 12);
+      for (int port = 0; port < 2; port++) copy[port] = rx_send(port, RX_RTAG, 70, trial, 80, 1'b0, 0);
+      while (copy[0].end_time == 0 || copy[1].end_time == 0) @(posedge clk_core);
+      repeat (edges) @(posedge clk_core);
+      #(core_period - before_edge);
+      foreach (rx_sent[0][i]) rx_sent[0][i].disturbed = 1;
+      copy[1].disturbed = 1;
+      note($sformatf("port 0 reset %0d core edges after both copies end, %0.1f ns before an edge", edges, before_edge));
+      pulse_reset(2, 128.0);
+      wait_rx_drained();
+      rx_check();
+      rx_port_reset[0] = 0;
+      fresh = {};
+      for (int frame = 0; frame < 3; frame++) fresh.push_back(rx_send(1, RX_PLAIN, 71, 0, 100 + 40 * frame, 1'b0, 0));
+      wait_rx_drained();
+      rx_check();
+      foreach (fresh[i])
+        expect_true($sformatf("trial %0d: port 1 frame %0d after the port 0 reset is not delivered whole", trial, i),
+                    fresh[i].outcome == OUTCOME_FULL && !fresh[i].outcome_tuser);
+    end
+  endtask
+
+  task automatic test_peer_reset();
+    int trials = 16;
+    void'($value$plusargs("trials=%d", trials));
+    power_on();
+    check_reset_state();
+    peer_reset_rx(3 * trials);
+    peer_reset_core(trials);
+  endtask
+
   initial begin
     #(0.01);
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "idle", "resets", "review", "timestep", "further", "gating", "queue", "gates",
-                           "listener", "resume"})) begin
+                           "listener", "resume", "freed_pointer", "peer_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3239,6 +3359,22 @@ module tb_sugarberry_tsn;
     #(0.02);
     if (test_name == "resume") begin
       test_resume();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "freed_pointer") begin
+      test_freed_pointer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "peer_reset") begin
+      test_peer_reset();
       finish_run();
     end
   end
