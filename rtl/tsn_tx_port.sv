@@ -222,7 +222,8 @@ module tsn_tx_port
   end
 
   assign issue_start    = start && (winner_words > 10'd1);
-  assign issue_stream   = core_alive && !start && sending && (fetch_remaining != 10'd0) && (stream_room != 3'd0);
+  assign issue_stream   = core_alive && !start && sending && frame_owned && (fetch_remaining != 10'd0) &&
+                          (stream_room != 3'd0);
   assign issue_prefetch = core_alive && !issue_start && !issue_stream && (prefetch_wanted != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,6 +286,8 @@ module tsn_tx_port
   logic        emit_last;
   logic        emit_abort;
   logic        frame_done;
+  logic        give_up;
+  logic [1:0]  give_up_event;
   logic [15:0] emit_data;
   logic [15:0] source_half;
   logic [15:0] tag_half;
@@ -301,6 +304,23 @@ module tsn_tx_port
   assign fifo_pop      = emit && !tag_beat && (fifo_count != 3'd0) &&
                          (half_index[0] || (half_index == half_total - 11'd1));
   assign frame_done    = sending && mac_tvalid && mac_tready && mac_tlast;
+
+  // A frame whose beat waits on tready past its drop time, or after a time
+  // change, gives up its slot and words at once. The beat that waits stays,
+  // and the abort follows it, unless it is the last beat, which ends the
+  // frame as it stands.
+  assign give_up = sending && frame_owned && mac_tvalid && !mac_tready &&
+                   (expired[stream_slot] || (ptp_epoch != frame_epoch));
+
+  always_comb begin
+    if (mac_tlast) begin
+      give_up_event = mac_tuser ? TXEVENT_FLUSHED : TXEVENT_SENT;
+    end else if (ptp_epoch != frame_epoch) begin
+      give_up_event = TXEVENT_FLUSHED;
+    end else begin
+      give_up_event = TXEVENT_DROPPED;
+    end
+  end
 
   always_comb begin
     case (beat_index[1:0])
@@ -384,7 +404,7 @@ module tsn_tx_port
         if (frame_done) begin
           sending <= 1'b0;
         end
-        if (!core_alive) begin
+        if (give_up || !core_alive) begin
           frame_owned <= 1'b0;
         end
       end
@@ -511,6 +531,9 @@ module tsn_tx_port
       if (frame_done && frame_owned) begin
         slot_state[stream_slot] <= SLOT_FINISHED;
         slot_event[stream_slot] <= mac_tuser ? TXEVENT_FLUSHED : TXEVENT_SENT;
+      end else if (give_up) begin
+        slot_state[stream_slot] <= SLOT_FINISHED;
+        slot_event[stream_slot] <= give_up_event;
       end
 
       // Words returned
