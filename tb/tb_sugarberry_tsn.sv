@@ -757,6 +757,7 @@ module tb_sugarberry_tsn;
   bit      tx_waiting[2];
   bit      tx_moved_middle[2];
   logic [15:0] tx_held_data[2];
+  logic [3:0]  tx_held_control[2];
   byte_buffer tx_buffer0 = new;
   byte_buffer tx_buffer1 = new;
   longint  tx_first_edge[2];
@@ -983,6 +984,11 @@ module tb_sugarberry_tsn;
       fail($sformatf("port %0d: tvalid fell without a handshake", port));
     if (tx_waiting[port] && mac_tvalid[port] === 1'b1 && mac_tdata[port] !== tx_held_data[port])
       fail($sformatf("port %0d: tdata changed while tvalid waited for tready", port));
+    if (tx_waiting[port] && mac_tvalid[port] === 1'b1 &&
+        {mac_tkeep[port], mac_tlast[port], mac_tuser[port]} !== tx_held_control[port])
+      fail($sformatf("port %0d: tkeep, tlast, tuser changed from %b, %b, %b to %b, %b, %b while tvalid waited for tready (tdata %04x)",
+                     port, tx_held_control[port][3:2], tx_held_control[port][1], tx_held_control[port][0],
+                     mac_tkeep[port], mac_tlast[port], mac_tuser[port], mac_tdata[port]));
     if (tx_moved_middle[port] && mac_tready[port] && mac_tvalid[port] !== 1'b1)
       fail($sformatf("port %0d: gap inside a frame while tready is high", port));
     tx_moved_middle[port] = 0;
@@ -1013,8 +1019,9 @@ module tb_sugarberry_tsn;
           tx_moved_middle[port] = 1;
         end
       end else begin
-        tx_waiting[port]   = 1;
-        tx_held_data[port] = mac_tdata[port];
+        tx_waiting[port]      = 1;
+        tx_held_data[port]    = mac_tdata[port];
+        tx_held_control[port] = {mac_tkeep[port], mac_tlast[port], mac_tuser[port]};
       end
     end
   endtask
@@ -1723,6 +1730,41 @@ module tb_sugarberry_tsn;
     wait_ns(3_000.0);
   endtask
 
+  // Core and clk_tx reset together, for a case that needs the block as
+  // after power-on. Frames still being sent are cut, and launches of the
+  // old schedule are forgotten. The receive ports and their counters are
+  // left alone.
+  task automatic restart_transmit();
+    tx_abort_allowed      = 1;
+    tx_unexpected_allowed = 1;
+    wait_rx_drained();
+    rx_check();
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    #(128.0);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    forget_core_state();
+    gate0 = new;
+    gate1 = new;
+    wait_ready();
+    launches.delete();
+    foreach (tx_sent[port]) begin
+      tx_sent[port]          = 0;
+      mac_ready_mode[port]   = 0;
+      last_launch_sent[port] = 0;
+    end
+    rx_delivered_count[0]  = 0;
+    rx_delivered_count[1]  = 0;
+    rx_expected_duplicates = 0;
+    rx_expected_rogue      = 0;
+    dma_latency_min        = 8;
+    dma_latency_max        = 30;
+    check_launch_order     = 0;
+    tx_abort_allowed       = 0;
+    tx_unexpected_allowed  = 0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -1996,6 +2038,72 @@ module tb_sugarberry_tsn;
     expect_equal("LATE_LAUNCHES after time changes", value, 0);
     read_register(REG_STATUS, value);
     expect_true("STATUS initialised after time changes", value[0]);
+    abort_on_stalled_client();
+  endtask
+
+  // Time change while a beat waits on a stalled MAC 0
+  // MAC 0 stops after 200 bytes of a 1,522-byte frame and the time then
+  // changes. The waiting beat must be taken as it was presented (the
+  // MAC monitor compares it on every edge), and the next beat ends the
+  // frame with tlast and tuser.
+  task automatic stall_and_abort(int command, longint value);
+    logic [19:0] waiting;
+    logic [19:0] taken[$];
+    int edges = 0;
+    while (!(tx_in_frame[0] && tx_buffer0.data.size() >= 200)) @(posedge clk_tx);
+    mac_ready_mode[0] = 1;
+    repeat (3) @(posedge clk_tx);
+    expect_true("a beat waits on MAC 0 before the time change", tx_waiting[0] && mac0_tx_tvalid === 1'b1);
+    waiting = {mac0_tx_tkeep, mac0_tx_tlast, mac0_tx_tuser, mac0_tx_tdata};
+    time_command(command, value);
+    void'(retire_pending(0));
+    wait_ns(1_000.0);
+    mac_ready_mode[0] = 0;
+    while (taken.size() < 2 && edges < 100) begin
+      @(posedge clk_tx);
+      edges++;
+      if (mac0_tx_tvalid === 1'b1 && mac0_tx_tready) taken.push_back({mac0_tx_tkeep, mac0_tx_tlast, mac0_tx_tuser, mac0_tx_tdata});
+    end
+    expect_equal($sformatf("TIME_COMMAND %0d: beats taken on MAC 0 after the wait", command), taken.size(), 2);
+    if (taken.size() == 0) return;
+    expect_true($sformatf("TIME_COMMAND %0d: the beat taken after the wait is %05x, presented as %05x (tkeep, tlast, tuser, tdata)",
+                          command, taken[0], waiting),
+                taken[0] === waiting);
+    if (taken.size() == 2) expect_true($sformatf("TIME_COMMAND %0d: the beat after the one that waited is %05x, without tlast and tuser",
+                          command, taken[1]),
+                taken[1][17] === 1'b1 && taken[1][16] === 1'b1);
+  endtask
+
+  // A step in cycle 0 and a set in cycle 1
+  task automatic abort_on_stalled_client();
+    config_packet packet;
+    longint base;
+    int cycle = 40_000;
+    int aborted;
+    restart_transmit();
+    aborted = tx_aborted[0];
+    packet = new_packet();
+    add_stream(packet, 33, 2_000, 0, 1522, 0, 0, 0, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    tx_abort_allowed = 1;
+
+    // Step in cycle 0, with cycle 1 still in time
+    stall_and_abort(2, 500);
+    add_cycles(current_epoch, 1, 1, 1);
+    wait_ptp(base + cycle - 9_000);
+    set_control(0, 1);
+
+    // Set in cycle 1
+    stall_and_abort(1, ptp_now() + 2_000);
+    wait_ns(2_000.0);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 2, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 0, '1);
+    config_run(packet);
+    expect_equal("frames ended with tuser on port 0", tx_aborted[0] - aborted, 2);
+    tx_abort_allowed = 0;
   endtask
 
   // ------------------------------------------------------------------------
