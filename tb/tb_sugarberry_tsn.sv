@@ -2984,6 +2984,56 @@ module tb_sugarberry_tsn;
     idle_list_changes();
     idle_launches();
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+    open_class_behind_closed_gate();
+  endtask
+
+  // Frame of an open class staged behind three frames at a closed gate
+  // Class 0 of port 0 closes 5 us into the cycle. A, B and D (class 0) wait
+  // for the next cycle start, C (class 1) leaves at once, and E (class 1)
+  // arrives while the port holds A, B, D and the sent C. It must be taken
+  // and start on time, with no drop limit to hide a late start.
+  task automatic open_class_behind_closed_gate();
+    config_packet packet;
+    longint base;
+    longint phase_edge;
+    longint reach;
+    int cycle = 40_000;
+    int found = 0;
+    restart_transmit();
+    phase_edge = tx_edge;
+    dma_latency_min = 50;
+    dma_latency_max = 50;
+    packet = new_packet();
+    add_stream(packet, 80, 10_000, 0, 60, 0, 0, 0, 0, 0);
+    add_stream(packet, 81, 11_000, 0, 60, 0, 0, 0, 0, 0);
+    add_stream(packet, 82, 12_000, 0, 60, 0, 0, 0, 0, 1);
+    add_stream(packet, 83, 13_000, 0, 60, 0, 0, 0, 0, 0);
+    add_stream(packet, 84, 14_000, 0, 60, 0, 0, 0, 0, 1);
+    config_run(packet);
+    set_gate_list(0, '{8'hFF, 8'hFE}, '{5_000, 35_000}, base);
+    start_schedule(base, cycle, 0, 16_000, 0);
+    swap_gate_lists(2, 0);
+    add_cycles(current_epoch, 0, 0, 1);
+
+    // One cycle, then class 0 leaves at the next cycle start
+    wait_ptp(base + 2_000);
+    set_control(0, 1);
+    wait_ptp(base + cycle + 3_000);
+    finish_tx(base + cycle, 0);
+
+    reach = reach_edge(current_epoch, base + 14_000) + epochs[current_epoch].base.hi;
+    foreach (tx_frames[0][i]) begin
+      tx_seen frame = tx_frames[0][i];
+      if (frame.first_edge < phase_edge || frame.data.size() < 12 || frame.data[11] != 84) continue;
+      found++;
+      expect_true($sformatf("class 1 frame E behind frames at a closed gate starts %0d clk_tx edges after its launch time, over 4",
+                            frame.first_edge - reach),
+                  frame.first_edge <= reach + 4);
+    end
+    expect_equal("frames of E sent", found, 1);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+    dma_latency_min = 8;
+    dma_latency_max = 30;
   endtask
 
   // Lists that start, swap and restart while both ports are idle
