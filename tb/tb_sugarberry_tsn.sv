@@ -195,10 +195,12 @@ module tb_sugarberry_tsn;
   always @(posedge clk_rx0) rx_edge[0] <= rx_edge[0] + 1;
   always @(posedge clk_rx1) rx_edge[1] <= rx_edge[1] + 1;
 
-  // The resets run holds every reset sweep, and the gates run long idle
-  // gaps, so both need the longer limit
+  // The resets run holds every reset sweep, the gates run long idle gaps
+  // and the further run a MAC client stopped for six cycles, so they need
+  // longer limits
   initial begin
     if ($test$plusargs("test=resets") || $test$plusargs("test=gates")) watchdog_ns = 800_000.0;
+    if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     finish_run();
@@ -590,6 +592,10 @@ module tb_sugarberry_tsn;
   realtime     last_beat_release[256];
   realtime     last_beat_taken[256];
 
+  // Longest run of core cycles in which a host beat waited for tready
+  int          host_wait;
+  int          host_wait_longest;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       requests.delete();
@@ -661,6 +667,15 @@ module tb_sugarberry_tsn;
       s_axis_tx_tkeep  <= beat_loaded ? beat_now.keep : '0;
       s_axis_tx_tlast  <= beat_loaded ? beat_now.last : 1'b0;
       s_axis_tx_tdest  <= beat_loaded ? beat_now.dest : 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && s_axis_tx_tvalid && s_axis_tx_tready !== 1'b1) begin
+      host_wait++;
+      if (host_wait > host_wait_longest) host_wait_longest = host_wait;
+    end else begin
+      host_wait = 0;
     end
   end
 
@@ -1765,6 +1780,21 @@ module tb_sugarberry_tsn;
     tx_unexpected_allowed  = 0;
   endtask
 
+  // Port's launches up to limit_time all sent
+  function automatic void expect_port_sent(int port, longint limit_time);
+    int missing = 0;
+    string first = "";
+    foreach (launches[i]) begin
+      if (!launches[i].port_mask[port] || launches[i].epoch != current_epoch || launches[i].launch > limit_time) continue;
+      check_count++;
+      if (launches[i].state[port] != LAUNCH_SENT) begin
+        if (missing == 0) first = $sformatf("stream %0d launch %0d ns", launches[i].stream, launches[i].launch);
+        missing++;
+      end
+    end
+    if (missing > 0) fail($sformatf("port %0d: %0d launches were not sent, the first %s", port, missing, first));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -2205,6 +2235,105 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_HISTORY_B, 30, 7, 32'h0001_FFFF);
     cfg_read_expect(packet, SPACE_HISTORY_A, 30, 1, '1);
     config_run(packet);
+    blocked_client();
+  endtask
+
+  // Port 0 launches from after_time whose drop time has come by limit_time
+  function automatic int drops_due(longint after_time, longint limit_time);
+    int count = 0;
+    foreach (launches[i])
+      if (launches[i].port_mask[0] && launches[i].epoch == current_epoch && launches[i].launch >= after_time &&
+          launches[i].launch + drop_limit_ns <= limit_time) count++;
+    return count;
+  endfunction
+
+  // MAC 0 holds tready low for six cycles in the middle of a frame
+  // Port 0's later frames never start, so each is dropped at its launch
+  // time plus DROP_LIMIT, and port 1 goes on sending on time. Reads of
+  // TX_DROPPED_0 fall 4 us away from every drop time. The frame that
+  // waits on MAC 0 passes its own drop time and may be counted as dropped
+  // as well. It must end with tlast and tuser once MAC 0 takes beats again.
+  task automatic blocked_client();
+    config_packet packet;
+    longint base;
+    longint hold_time;
+    longint stuck_launch;
+    longint stuck_edge;
+    longint sent_time;
+    int cycle = 20_000;
+    int aborted[2];
+    int low;
+    int high;
+    int found = 0;
+    restart_transmit();
+    packet = new_packet();
+    add_stream(packet, 64,  1_000, 0,  60, 0, 0, 0, 0, 0);
+    add_stream(packet, 65,  5_000, 0,  80, 1, 0, 0, 0, 1);
+    add_stream(packet, 66,  9_000, 0, 100, 0, 0, 0, 0, 2);
+    add_stream(packet, 67, 13_000, 0, 120, 1, 0, 0, 0, 3);
+    add_stream(packet, 68,  3_000, 0,  70, 0, 0, 1, 0, 0);
+    add_stream(packet, 69,  8_000, 0,  90, 1, 0, 1, 0, 1);
+    add_stream(packet, 70, 13_000, 0, 110, 0, 0, 1, 0, 2);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 16_000, 30_000);
+    add_cycles(current_epoch, 0, 0, 12);
+    tx_abort_allowed  = 1;
+    aborted           = tx_aborted;
+    host_wait_longest = 0;
+
+    // Three cycles, then MAC 0 stops in the middle of stream 65's frame
+    hold_time = base + 3 * cycle + 5_300;
+    wait_ptp(hold_time);
+    mac_ready_mode[0] = 1;
+    @(posedge clk_tx);
+    @(posedge clk_tx);
+    expect_true("a frame is in progress on port 0 when MAC 0 holds tready low", tx_in_frame[0]);
+    stuck_launch = base + 3 * cycle + 5_000;
+    stuck_edge   = tx_first_edge[0];
+
+    for (int n = 5; n <= 9; n += 2) begin
+      if (n == 9) begin
+        wait_ptp(base + 9 * cycle + 5_300);
+        mac_ready_mode[0] = 0;
+      end
+      wait_ptp(base + n * cycle + 7_000);
+      sent_time = ptp_now();
+      packet = new_packet();
+      add_command(packet, OP_READ, SPACE_REGISTERS, REG_TX_DROPPED_0, '0, STATUS_DONE, 0, '0, '0);
+      add_command(packet, OP_READ, SPACE_REGISTERS, REG_TX_DROPPED_1, '0, STATUS_DONE, 0, '0, '0);
+      config_run(packet);
+      if (packet.read_data.size() < 2) continue;
+      low  = drops_due(hold_time, sent_time);
+      high = drops_due(hold_time, ptp_now()) + ((stuck_launch + drop_limit_ns <= ptp_now()) ? 1 : 0);
+      check_count++;
+      if (packet.read_data[0] < low || packet.read_data[0] > high)
+        fail($sformatf("TX_DROPPED_0 reads %0d at %0d ns after MAC 0 stopped, expected %0d to %0d",
+                       packet.read_data[0], sent_time - hold_time, low, high));
+      expect_equal($sformatf("TX_DROPPED_1 at %0d ns after MAC 0 stopped", sent_time - hold_time), packet.read_data[1], 0);
+    end
+
+    // Three more cycles with MAC 0 taking beats
+    wait_ptp(base + 10 * cycle + 10_000);
+    set_control(0, 1);
+    wait_ptp(base + 11 * cycle + 16_000);
+    finish_tx(base + 11 * cycle + 14_000, 1);
+    expect_port_sent(1, base + 11 * cycle + 14_000);
+    foreach (tx_frames[0][i]) if (tx_frames[0][i].first_edge == stuck_edge) begin
+      found++;
+      expect_true($sformatf("the frame that waited on MAC 0 ends with tlast and tuser after %0d bytes",
+                            tx_frames[0][i].data.size()),
+                  tx_frames[0][i].tuser);
+    end
+    expect_equal("frames on port 0 that started before MAC 0 stopped and ended after", found, 1);
+    expect_equal("frames ended with tuser on port 0", tx_aborted[0] - aborted[0], 1);
+    expect_equal("frames ended with tuser on port 1", tx_aborted[1] - aborted[1], 0);
+    note($sformatf("longest wait of a host beat: %0d core cycles", host_wait_longest));
+    expect_true($sformatf("a host beat waited %0d core cycles for tready", host_wait_longest), host_wait_longest <= 16);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, tx_sent[1], '1);
+    config_run(packet);
+    tx_abort_allowed = 0;
   endtask
 
   // ------------------------------------------------------------------------
