@@ -2775,6 +2775,56 @@ module tb_sugarberry_tsn;
     random_resets(8);
     idle_core_reset();
     idle_tx_reset();
+    tx_reset_waiting_for_room();
+  endtask
+
+  // clk_tx reset while a replicated frame waits for staging room
+  // Stream 34's 1,522-byte frame fills 381 of port 0's 512 words, so stream
+  // 35 gets two of its six segments and the third waits until 34 leaves.
+  // The reset comes between, with no host beat due. The rest of 35's frame
+  // must be consumed without staging, and cycle 1 fetched and sent. Each
+  // port counts its frames in TX_FLUSHED: 34 on port 0 and 35 on both.
+  task automatic tx_reset_waiting_for_room();
+    config_packet packet;
+    longint base;
+    int cycle = 40_000;
+    restart_transmit();
+    dma_latency_min = 100;
+    dma_latency_max = 100;
+    requests_per_stream[34] = 0;
+    requests_per_stream[35] = 0;
+    packet = new_packet();
+    add_stream(packet, 34, 20_000, 0, 1522, 0, 0, 0, 0, 0);
+    add_stream(packet, 35, 21_000, 0, 1522, 1, 0, 0, 1, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 16_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+
+    wait_ptp(base + 15_000);
+    expect_equal("requests of stream 34 before the clk_tx reset", requests_per_stream[34], 6);
+    expect_equal("requests of stream 35 before the clk_tx reset", requests_per_stream[35], 2);
+    expect_true("no host beat is due when clk_tx is reset", requests.size() == 0 && segment_beats.size() == 0);
+    note("clk_tx reset with a frame waiting for staging room");
+    pulse_reset(1, 160.0);
+    void'(retire_pending(0));
+
+    // Cycle 1's sweep is still ahead of the time set
+    wait_ns(200.0);
+    time_command(1, base + 15_000);
+    add_cycles(current_epoch, 1, 1, 1);
+    wait_ptp(base + cycle - 12_000);
+    set_control(0, 1);
+    wait_ptp(base + cycle + 36_000);
+    finish_tx(base + cycle + 22_000, 0);
+    expect_equal("requests of stream 35", requests_per_stream[35], 12);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 3, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 2, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_FORMAT_ERRORS, 0, '1);
+    config_run(packet);
+    dma_latency_min = 8;
+    dma_latency_max = 30;
   endtask
 
   // Core reset with both ports idle
