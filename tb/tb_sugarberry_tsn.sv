@@ -3390,6 +3390,47 @@ module tb_sugarberry_tsn;
       wait_ns(1_000.0);
     end
     expect_true($sformatf("snapshot %0x has crossed bit 32", previous), previous > 64'hFFFF_FFFF);
+    receive_reset_interrupts();
+  endtask
+
+  // Receive resets clear counters that hold odd counts
+  // Each port has dropped three configuration frames, and port 1 also
+  // loses frames to overflow while the host holds tready low. The clear to
+  // 0 is no advance, so no bit of IRQ_STATUS may be set by it.
+  task automatic receive_reset_interrupts();
+    config_packet packet;
+    host_hold = 1;
+    rx_overflow_window[1] = 1;
+    void'(rx_send(1, RX_PLAIN, 4, 0, 600, 1'b0, 0));
+    void'(rx_send(1, RX_PLAIN, 4, 0, 200, 1'b0, 0));
+    void'(rx_send(1, RX_VLAN, 4, 0, 100, 1'b0, 0));
+    wait_ns(12_000.0);
+    host_hold = 0;
+    wait_ns(3_000.0);
+    rx_overflow_window[1] = 0;
+    wait_rx_drained();
+    rx_check();
+    note($sformatf("before the receive resets: RX_CONFIG_DROPPED %0d and %0d, RX_OVERFLOW %0d and %0d",
+                   rx_expected_config[0], rx_expected_config[1], rx_expected_overflow[0], rx_expected_overflow[1]));
+    for (int port = 0; port < 2; port++) begin
+      packet = new_packet();
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_CONFIG_0 + port, rx_expected_config[port], 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_0 + port, rx_expected_overflow[port], 32'hFFFF);
+      cfg_write(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'hFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 0, 32'hFF);
+      config_run(packet);
+      pulse_reset(2 + port, 160.0);
+      wait_ns(3_000.0);
+      packet = new_packet();
+      add_command(packet, OP_READ, SPACE_REGISTERS, REG_IRQ_STATUS, '0, STATUS_DONE, 0, '0, '0);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_CONFIG_0 + port, 0, 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_0 + port, 0, 32'hFFFF);
+      config_run(packet);
+      if (packet.read_data.size() > 0)
+        expect_equal($sformatf("IRQ_STATUS 3 us after rst_rx%0d_n with the port idle", port), packet.read_data[0][7:0], 0);
+      rx_expected_config[port]   = 0;
+      rx_expected_overflow[port] = 0;
+    end
   endtask
 
   // ------------------------------------------------------------------------
