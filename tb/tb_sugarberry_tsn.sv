@@ -573,6 +573,7 @@ module tb_sugarberry_tsn;
   int          progress_offset[256];
   int          progress_requests[256];
   int          progress_segments[256];
+  int          progress_length[256];
   bit          progress_open[256];
 
   int          dma_latency_min = 8;
@@ -591,6 +592,10 @@ module tb_sugarberry_tsn;
   // Last beat of a stream's frame held back until a set time
   realtime     last_beat_release[256];
   realtime     last_beat_taken[256];
+
+  // Next frame of one stream ended by tlast after dma_short_length bytes
+  int          dma_short_stream = -1;
+  int          dma_short_length;
 
   // Longest run of core cycles in which a host beat waited for tready
   int          host_wait;
@@ -629,6 +634,11 @@ module tb_sugarberry_tsn;
           progress_requests[stream]   = 1;
           progress_offset[stream]     = 0;
           progress_segments[stream]   = (schedule.word_b[stream][27:25] == 0) ? 1 : int'(schedule.word_b[stream][27:25]);
+          progress_length[stream]     = 0;
+          if (stream == dma_short_stream) begin
+            progress_length[stream] = dma_short_length;
+            dma_short_stream        = -1;
+          end
         end else if (!progress_open[stream]) begin
           fail($sformatf("request for stream %0d without dma_req_first and no frame open", stream));
         end else begin
@@ -704,6 +714,7 @@ module tb_sugarberry_tsn;
     if (!progress_open[stream]) return;
     frame  = dma_frame(stream, progress_descriptor[stream]);
     length = frame.size();
+    if (progress_length[stream] > 0 && progress_length[stream] < length) length = progress_length[stream];
     from   = progress_offset[stream];
     to     = (from + 256 < length) ? from + 256 : length;
     for (int b = from; b < to; b += 8) begin
@@ -1997,6 +2008,47 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 0, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'h8C, 32'hFF);
     config_run(packet);
+    early_tlast();
+  endtask
+
+  // tlast at the end of the first of three segments
+  // DMA ends cycle 1's frame of stream 0 after 256 bytes and sends nothing
+  // for its other two requests. The frame is a format error, and the
+  // frames of both streams in the next three cycles are staged and sent.
+  // Stream 1 is requested 6 us after stream 0, so that no other frame's
+  // data arrives before the count is read.
+  task automatic early_tlast();
+    config_packet packet;
+    logic [31:0] value;
+    longint base;
+    realtime beat_time;
+    int cycle = 20_000;
+    restart_transmit();
+    packet = new_packet();
+    add_stream(packet, 0, 2_000, 0, 700, 0, 0, 0, 0, 0);
+    add_stream(packet, 1, 8_000, 0, 300, 1, 0, 1, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 5);
+
+    // Cycle 0's frame is fetched, cycle 1's not yet requested
+    wait_ptp(base + 2_000);
+    dma_short_stream   = 0;
+    dma_short_length   = 256;
+    last_beat_taken[0] = 0;
+    foreach (launches[i]) if (launches[i].stream == 0 && launches[i].cycle == 1) launches[i].state[0] = LAUNCH_MALFORMED;
+    while (last_beat_taken[0] == 0 && ptp_now() < base + 2 * cycle) @(posedge clk_core);
+    expect_true("the frame ended early is taken on the host stream", last_beat_taken[0] != 0);
+    beat_time = last_beat_taken[0];
+    wait_ns(beat_time + 3_000.0 - $realtime);
+    read_register(REG_FORMAT_ERRORS, value);
+    expect_equal("FORMAT_ERRORS 3 us after tlast on the first of three segments", value, 1);
+
+    wait_ptp(base + 4 * cycle);
+    set_control(0, 1);
+    wait_ptp(base + 4 * cycle + 8_000);
+    finish_tx(base + 4 * cycle + 5_000, 0);
+    check_counters(0, 0, 0, 1, 0, 1, 1, 0);
   endtask
 
   // ------------------------------------------------------------------------

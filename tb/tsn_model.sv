@@ -290,10 +290,11 @@ package tsn_model;
     longint      drop_edge[2];
   } launch_t;
 
-  localparam int LAUNCH_PENDING = 0;
-  localparam int LAUNCH_SENT    = 1;
-  localparam int LAUNCH_ABORTED = 2;
-  localparam int LAUNCH_SKIPPED = 3;
+  localparam int LAUNCH_PENDING   = 0;
+  localparam int LAUNCH_SENT      = 1;
+  localparam int LAUNCH_ABORTED   = 2;
+  localparam int LAUNCH_SKIPPED   = 3;
+  localparam int LAUNCH_MALFORMED = 4;
 
   class schedule_model;
     logic [31:0] word_a[256];
