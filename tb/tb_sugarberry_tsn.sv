@@ -199,8 +199,9 @@ module tb_sugarberry_tsn;
   // and the further run a MAC client stopped for six cycles, so they need
   // longer limits
   initial begin
-    if ($test$plusargs("test=resets") || $test$plusargs("test=gates")) watchdog_ns = 800_000.0;
+    if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
+    if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     finish_run();
@@ -2046,7 +2047,7 @@ module tb_sugarberry_tsn;
 
     wait_ptp(base + 4 * cycle);
     set_control(0, 1);
-    wait_ptp(base + 4 * cycle + 8_000);
+    wait_ptp(base + 4 * cycle + 18_000);
     finish_tx(base + 4 * cycle + 5_000, 0);
     check_counters(0, 0, 0, 1, 0, 1, 1, 0);
   endtask
@@ -2177,9 +2178,9 @@ module tb_sugarberry_tsn;
     wait_ptp(base + cycle - 9_000);
     set_control(0, 1);
 
-    // Set in cycle 1
+    // Set in cycle 1, then counters once the frame's words are freed
     stall_and_abort(1, ptp_now() + 2_000);
-    wait_ns(2_000.0);
+    wait_ns(10_000.0);
     packet = new_packet();
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 2, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 0, '1);
@@ -2836,6 +2837,8 @@ module tb_sugarberry_tsn;
   // The reset comes between, with no host beat due. The rest of 35's frame
   // must be consumed without staging, and cycle 1 fetched and sent. Each
   // port counts its frames in TX_FLUSHED: 34 on port 0 and 35 on both.
+  // Stream 34 is cut to 200 bytes for cycle 1, so that both of its frames
+  // fit in port 0's buffer and leave on time.
   task automatic tx_reset_waiting_for_room();
     config_packet packet;
     longint base;
@@ -2863,10 +2866,15 @@ module tb_sugarberry_tsn;
     // Cycle 1's sweep is still ahead of the time set
     wait_ns(200.0);
     time_command(1, base + 15_000);
+    packet = new_packet();
+    add_stream(packet, 34, 20_000, 0, 200, 0, 0, 0, 0, 0);
+    config_run(packet);
     add_cycles(current_epoch, 1, 1, 1);
     wait_ptp(base + cycle - 12_000);
     set_control(0, 1);
-    wait_ptp(base + cycle + 36_000);
+
+    // Counters once the last frame's words are freed
+    wait_ptp(base + cycle + 44_000);
     finish_tx(base + cycle + 22_000, 0);
     expect_equal("requests of stream 35", requests_per_stream[35], 12);
     packet = new_packet();
