@@ -195,10 +195,13 @@ module tb_sugarberry_tsn;
   always @(posedge clk_rx0) rx_edge[0] <= rx_edge[0] + 1;
   always @(posedge clk_rx1) rx_edge[1] <= rx_edge[1] + 1;
 
-  // The resets run holds every reset sweep, and the gates run long idle
-  // gaps, so both need the longer limit
+  // The resets run holds every reset sweep, the gates run long idle gaps
+  // and the further run a MAC client stopped for six cycles, so they need
+  // longer limits
   initial begin
-    if ($test$plusargs("test=resets") || $test$plusargs("test=gates")) watchdog_ns = 800_000.0;
+    if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
+    if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
+    if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
@@ -572,6 +575,7 @@ module tb_sugarberry_tsn;
   int          progress_offset[256];
   int          progress_requests[256];
   int          progress_segments[256];
+  int          progress_length[256];
   bit          progress_open[256];
 
   int          dma_latency_min = 8;
@@ -590,6 +594,14 @@ module tb_sugarberry_tsn;
   // Last beat of a stream's frame held back until a set time
   realtime     last_beat_release[256];
   realtime     last_beat_taken[256];
+
+  // Next frame of one stream ended by tlast after dma_short_length bytes
+  int          dma_short_stream = -1;
+  int          dma_short_length;
+
+  // Longest run of core cycles in which a host beat waited for tready
+  int          host_wait;
+  int          host_wait_longest;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -624,6 +636,11 @@ module tb_sugarberry_tsn;
           progress_requests[stream]   = 1;
           progress_offset[stream]     = 0;
           progress_segments[stream]   = (schedule.word_b[stream][27:25] == 0) ? 1 : int'(schedule.word_b[stream][27:25]);
+          progress_length[stream]     = 0;
+          if (stream == dma_short_stream) begin
+            progress_length[stream] = dma_short_length;
+            dma_short_stream        = -1;
+          end
         end else if (!progress_open[stream]) begin
           fail($sformatf("request for stream %0d without dma_req_first and no frame open", stream));
         end else begin
@@ -665,6 +682,15 @@ module tb_sugarberry_tsn;
     end
   end
 
+  always @(posedge clk_core) begin
+    if (rst_core_n && s_axis_tx_tvalid && s_axis_tx_tready !== 1'b1) begin
+      host_wait++;
+      if (host_wait > host_wait_longest) host_wait_longest = host_wait;
+    end else begin
+      host_wait = 0;
+    end
+  end
+
   function automatic void start_packet();
     config_packet packet = config_queue.pop_front();
     for (int i = 0; i < packet.beats.size(); i++) begin
@@ -690,6 +716,7 @@ module tb_sugarberry_tsn;
     if (!progress_open[stream]) return;
     frame  = dma_frame(stream, progress_descriptor[stream]);
     length = frame.size();
+    if (progress_length[stream] > 0 && progress_length[stream] < length) length = progress_length[stream];
     from   = progress_offset[stream];
     to     = (from + 256 < length) ? from + 256 : length;
     for (int b = from; b < to; b += 8) begin
@@ -758,6 +785,7 @@ module tb_sugarberry_tsn;
   bit      tx_waiting[2];
   bit      tx_moved_middle[2];
   logic [15:0] tx_held_data[2];
+  logic [3:0]  tx_held_control[2];
   byte_buffer tx_buffer0 = new;
   byte_buffer tx_buffer1 = new;
   longint  tx_first_edge[2];
@@ -984,6 +1012,11 @@ module tb_sugarberry_tsn;
       fail($sformatf("port %0d: tvalid fell without a handshake", port));
     if (tx_waiting[port] && mac_tvalid[port] === 1'b1 && mac_tdata[port] !== tx_held_data[port])
       fail($sformatf("port %0d: tdata changed while tvalid waited for tready", port));
+    if (tx_waiting[port] && mac_tvalid[port] === 1'b1 &&
+        {mac_tkeep[port], mac_tlast[port], mac_tuser[port]} !== tx_held_control[port])
+      fail($sformatf("port %0d: tkeep, tlast, tuser changed from %b, %b, %b to %b, %b, %b while tvalid waited for tready (tdata %04x)",
+                     port, tx_held_control[port][3:2], tx_held_control[port][1], tx_held_control[port][0],
+                     mac_tkeep[port], mac_tlast[port], mac_tuser[port], mac_tdata[port]));
     if (tx_moved_middle[port] && mac_tready[port] && mac_tvalid[port] !== 1'b1)
       fail($sformatf("port %0d: gap inside a frame while tready is high", port));
     tx_moved_middle[port] = 0;
@@ -1014,8 +1047,9 @@ module tb_sugarberry_tsn;
           tx_moved_middle[port] = 1;
         end
       end else begin
-        tx_waiting[port]   = 1;
-        tx_held_data[port] = mac_tdata[port];
+        tx_waiting[port]      = 1;
+        tx_held_data[port]    = mac_tdata[port];
+        tx_held_control[port] = {mac_tkeep[port], mac_tlast[port], mac_tuser[port]};
       end
     end
   endtask
@@ -1724,6 +1758,56 @@ module tb_sugarberry_tsn;
     wait_ns(3_000.0);
   endtask
 
+  // Core and clk_tx reset together, for a case that needs the block as
+  // after power-on. Frames still being sent are cut, and launches of the
+  // old schedule are forgotten. The receive ports and their counters are
+  // left alone.
+  task automatic restart_transmit();
+    tx_abort_allowed      = 1;
+    tx_unexpected_allowed = 1;
+    wait_rx_drained();
+    rx_check();
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    #(128.0);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    forget_core_state();
+    gate0 = new;
+    gate1 = new;
+    wait_ready();
+    launches.delete();
+    foreach (tx_sent[port]) begin
+      tx_sent[port]          = 0;
+      mac_ready_mode[port]   = 0;
+      last_launch_sent[port] = 0;
+    end
+    rx_delivered_count[0]  = 0;
+    rx_delivered_count[1]  = 0;
+    rx_expected_duplicates = 0;
+    rx_expected_rogue      = 0;
+    dma_latency_min        = 8;
+    dma_latency_max        = 30;
+    check_launch_order     = 0;
+    tx_abort_allowed       = 0;
+    tx_unexpected_allowed  = 0;
+  endtask
+
+  // Port's launches up to limit_time all sent
+  function automatic void expect_port_sent(int port, longint limit_time);
+    int missing = 0;
+    string first = "";
+    foreach (launches[i]) begin
+      if (!launches[i].port_mask[port] || launches[i].epoch != current_epoch || launches[i].launch > limit_time) continue;
+      check_count++;
+      if (launches[i].state[port] != LAUNCH_SENT) begin
+        if (missing == 0) first = $sformatf("stream %0d launch %0d ns", launches[i].stream, launches[i].launch);
+        missing++;
+      end
+    end
+    if (missing > 0) fail($sformatf("port %0d: %0d launches were not sent, the first %s", port, missing, first));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -1926,6 +2010,47 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 0, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'h8C, 32'hFF);
     config_run(packet);
+    early_tlast();
+  endtask
+
+  // tlast at the end of the first of three segments
+  // DMA ends cycle 1's frame of stream 0 after 256 bytes and sends nothing
+  // for its other two requests. The frame is a format error, and the
+  // frames of both streams in the next three cycles are staged and sent.
+  // Stream 1 is requested 6 us after stream 0, so that no other frame's
+  // data arrives before the count is read.
+  task automatic early_tlast();
+    config_packet packet;
+    logic [31:0] value;
+    longint base;
+    realtime beat_time;
+    int cycle = 20_000;
+    restart_transmit();
+    packet = new_packet();
+    add_stream(packet, 0, 2_000, 0, 700, 0, 0, 0, 0, 0);
+    add_stream(packet, 1, 8_000, 0, 300, 1, 0, 1, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 5);
+
+    // Cycle 0's frame is fetched, cycle 1's not yet requested
+    wait_ptp(base + 2_000);
+    dma_short_stream   = 0;
+    dma_short_length   = 256;
+    last_beat_taken[0] = 0;
+    foreach (launches[i]) if (launches[i].stream == 0 && launches[i].cycle == 1) launches[i].state[0] = LAUNCH_MALFORMED;
+    while (last_beat_taken[0] == 0 && ptp_now() < base + 2 * cycle) @(posedge clk_core);
+    expect_true("the frame ended early is taken on the host stream", last_beat_taken[0] != 0);
+    beat_time = last_beat_taken[0];
+    wait_ns(beat_time + 3_000.0 - $realtime);
+    read_register(REG_FORMAT_ERRORS, value);
+    expect_equal("FORMAT_ERRORS 3 us after tlast on the first of three segments", value, 1);
+
+    wait_ptp(base + 4 * cycle);
+    set_control(0, 1);
+    wait_ptp(base + 4 * cycle + 18_000);
+    finish_tx(base + 4 * cycle + 5_000, 0);
+    check_counters(0, 0, 0, 1, 0, 1, 1, 0);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1997,6 +2122,72 @@ module tb_sugarberry_tsn;
     expect_equal("LATE_LAUNCHES after time changes", value, 0);
     read_register(REG_STATUS, value);
     expect_true("STATUS initialised after time changes", value[0]);
+    abort_on_stalled_client();
+  endtask
+
+  // Time change while a beat waits on a stalled MAC 0
+  // MAC 0 stops after 200 bytes of a 1,522-byte frame and the time then
+  // changes. The waiting beat must be taken as it was presented (the
+  // MAC monitor compares it on every edge), and the next beat ends the
+  // frame with tlast and tuser.
+  task automatic stall_and_abort(int command, longint value);
+    logic [19:0] waiting;
+    logic [19:0] taken[$];
+    int edges = 0;
+    while (!(tx_in_frame[0] && tx_buffer0.data.size() >= 200)) @(posedge clk_tx);
+    mac_ready_mode[0] = 1;
+    repeat (3) @(posedge clk_tx);
+    expect_true("a beat waits on MAC 0 before the time change", tx_waiting[0] && mac0_tx_tvalid === 1'b1);
+    waiting = {mac0_tx_tkeep, mac0_tx_tlast, mac0_tx_tuser, mac0_tx_tdata};
+    time_command(command, value);
+    void'(retire_pending(0));
+    wait_ns(1_000.0);
+    mac_ready_mode[0] = 0;
+    while (taken.size() < 2 && edges < 100) begin
+      @(posedge clk_tx);
+      edges++;
+      if (mac0_tx_tvalid === 1'b1 && mac0_tx_tready) taken.push_back({mac0_tx_tkeep, mac0_tx_tlast, mac0_tx_tuser, mac0_tx_tdata});
+    end
+    expect_equal($sformatf("TIME_COMMAND %0d: beats taken on MAC 0 after the wait", command), taken.size(), 2);
+    if (taken.size() == 0) return;
+    expect_true($sformatf("TIME_COMMAND %0d: the beat taken after the wait is %05x, presented as %05x (tkeep, tlast, tuser, tdata)",
+                          command, taken[0], waiting),
+                taken[0] === waiting);
+    if (taken.size() == 2) expect_true($sformatf("TIME_COMMAND %0d: the beat after the one that waited is %05x, without tlast and tuser",
+                          command, taken[1]),
+                taken[1][17] === 1'b1 && taken[1][16] === 1'b1);
+  endtask
+
+  // A step in cycle 0 and a set in cycle 1
+  task automatic abort_on_stalled_client();
+    config_packet packet;
+    longint base;
+    int cycle = 40_000;
+    int aborted;
+    restart_transmit();
+    aborted = tx_aborted[0];
+    packet = new_packet();
+    add_stream(packet, 33, 2_000, 0, 1522, 0, 0, 0, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 10_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    tx_abort_allowed = 1;
+
+    // Step in cycle 0, with cycle 1 still in time
+    stall_and_abort(2, 500);
+    add_cycles(current_epoch, 1, 1, 1);
+    wait_ptp(base + cycle - 9_000);
+    set_control(0, 1);
+
+    // Set in cycle 1, then counters once the frame's words are freed
+    stall_and_abort(1, ptp_now() + 2_000);
+    wait_ns(10_000.0);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 2, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 0, '1);
+    config_run(packet);
+    expect_equal("frames ended with tuser on port 0", tx_aborted[0] - aborted, 2);
+    tx_abort_allowed = 0;
   endtask
 
   // ------------------------------------------------------------------------
@@ -2098,6 +2289,105 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_HISTORY_B, 30, 7, 32'h0001_FFFF);
     cfg_read_expect(packet, SPACE_HISTORY_A, 30, 1, '1);
     config_run(packet);
+    blocked_client();
+  endtask
+
+  // Port 0 launches from after_time whose drop time has come by limit_time
+  function automatic int drops_due(longint after_time, longint limit_time);
+    int count = 0;
+    foreach (launches[i])
+      if (launches[i].port_mask[0] && launches[i].epoch == current_epoch && launches[i].launch >= after_time &&
+          launches[i].launch + drop_limit_ns <= limit_time) count++;
+    return count;
+  endfunction
+
+  // MAC 0 holds tready low for six cycles in the middle of a frame
+  // Port 0's later frames never start, so each is dropped at its launch
+  // time plus DROP_LIMIT, and port 1 goes on sending on time. Reads of
+  // TX_DROPPED_0 fall 4 us away from every drop time. The frame that
+  // waits on MAC 0 passes its own drop time and may be counted as dropped
+  // as well. It must end with tlast and tuser once MAC 0 takes beats again.
+  task automatic blocked_client();
+    config_packet packet;
+    longint base;
+    longint hold_time;
+    longint stuck_launch;
+    longint stuck_edge;
+    longint sent_time;
+    int cycle = 20_000;
+    int aborted[2];
+    int low;
+    int high;
+    int found = 0;
+    restart_transmit();
+    packet = new_packet();
+    add_stream(packet, 64,  1_000, 0,  60, 0, 0, 0, 0, 0);
+    add_stream(packet, 65,  5_000, 0,  80, 1, 0, 0, 0, 1);
+    add_stream(packet, 66,  9_000, 0, 100, 0, 0, 0, 0, 2);
+    add_stream(packet, 67, 13_000, 0, 120, 1, 0, 0, 0, 3);
+    add_stream(packet, 68,  3_000, 0,  70, 0, 0, 1, 0, 0);
+    add_stream(packet, 69,  8_000, 0,  90, 1, 0, 1, 0, 1);
+    add_stream(packet, 70, 13_000, 0, 110, 0, 0, 1, 0, 2);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 16_000, 30_000);
+    add_cycles(current_epoch, 0, 0, 12);
+    tx_abort_allowed  = 1;
+    aborted           = tx_aborted;
+    host_wait_longest = 0;
+
+    // Three cycles, then MAC 0 stops in the middle of stream 65's frame
+    hold_time = base + 3 * cycle + 5_300;
+    wait_ptp(hold_time);
+    mac_ready_mode[0] = 1;
+    @(posedge clk_tx);
+    @(posedge clk_tx);
+    expect_true("a frame is in progress on port 0 when MAC 0 holds tready low", tx_in_frame[0]);
+    stuck_launch = base + 3 * cycle + 5_000;
+    stuck_edge   = tx_first_edge[0];
+
+    for (int n = 5; n <= 9; n += 2) begin
+      if (n == 9) begin
+        wait_ptp(base + 9 * cycle + 5_300);
+        mac_ready_mode[0] = 0;
+      end
+      wait_ptp(base + n * cycle + 7_000);
+      sent_time = ptp_now();
+      packet = new_packet();
+      add_command(packet, OP_READ, SPACE_REGISTERS, REG_TX_DROPPED_0, '0, STATUS_DONE, 0, '0, '0);
+      add_command(packet, OP_READ, SPACE_REGISTERS, REG_TX_DROPPED_1, '0, STATUS_DONE, 0, '0, '0);
+      config_run(packet);
+      if (packet.read_data.size() < 2) continue;
+      low  = drops_due(hold_time, sent_time);
+      high = drops_due(hold_time, ptp_now()) + ((stuck_launch + drop_limit_ns <= ptp_now()) ? 1 : 0);
+      check_count++;
+      if (packet.read_data[0] < low || packet.read_data[0] > high)
+        fail($sformatf("TX_DROPPED_0 reads %0d at %0d ns after MAC 0 stopped, expected %0d to %0d",
+                       packet.read_data[0], sent_time - hold_time, low, high));
+      expect_equal($sformatf("TX_DROPPED_1 at %0d ns after MAC 0 stopped", sent_time - hold_time), packet.read_data[1], 0);
+    end
+
+    // Three more cycles with MAC 0 taking beats
+    wait_ptp(base + 10 * cycle + 10_000);
+    set_control(0, 1);
+    wait_ptp(base + 11 * cycle + 16_000);
+    finish_tx(base + 11 * cycle + 14_000, 1);
+    expect_port_sent(1, base + 11 * cycle + 14_000);
+    foreach (tx_frames[0][i]) if (tx_frames[0][i].first_edge == stuck_edge) begin
+      found++;
+      expect_true($sformatf("the frame that waited on MAC 0 ends with tlast and tuser after %0d bytes",
+                            tx_frames[0][i].data.size()),
+                  tx_frames[0][i].tuser);
+    end
+    expect_equal("frames on port 0 that started before MAC 0 stopped and ended after", found, 1);
+    expect_equal("frames ended with tuser on port 0", tx_aborted[0] - aborted[0], 1);
+    expect_equal("frames ended with tuser on port 1", tx_aborted[1] - aborted[1], 0);
+    note($sformatf("longest wait of a host beat: %0d core cycles", host_wait_longest));
+    expect_true($sformatf("a host beat waited %0d core cycles for tready", host_wait_longest), host_wait_longest <= 16);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, tx_sent[1], '1);
+    config_run(packet);
+    tx_abort_allowed = 0;
   endtask
 
   // ------------------------------------------------------------------------
@@ -2539,6 +2829,63 @@ module tb_sugarberry_tsn;
     random_resets(8);
     idle_core_reset();
     idle_tx_reset();
+    tx_reset_waiting_for_room();
+  endtask
+
+  // clk_tx reset while a replicated frame waits for staging room
+  // Stream 34's 1,522-byte frame fills 381 of port 0's 512 words, so stream
+  // 35 gets two of its six segments and the third waits until 34 leaves.
+  // The reset comes between, with no host beat due. The rest of 35's frame
+  // must be consumed without staging, and cycle 1 fetched and sent. Each
+  // port counts its frames in TX_FLUSHED: 34 on port 0 and 35 on both.
+  // Stream 34 is cut to 200 bytes for cycle 1, so that both of its frames
+  // fit in port 0's buffer and leave on time.
+  task automatic tx_reset_waiting_for_room();
+    config_packet packet;
+    longint base;
+    int cycle = 40_000;
+    restart_transmit();
+    dma_latency_min = 100;
+    dma_latency_max = 100;
+    requests_per_stream[34] = 0;
+    requests_per_stream[35] = 0;
+    packet = new_packet();
+    add_stream(packet, 34, 20_000, 0, 1522, 0, 0, 0, 0, 0);
+    add_stream(packet, 35, 21_000, 0, 1522, 1, 0, 0, 1, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 16_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+
+    wait_ptp(base + 15_000);
+    expect_equal("requests of stream 34 before the clk_tx reset", requests_per_stream[34], 6);
+    expect_equal("requests of stream 35 before the clk_tx reset", requests_per_stream[35], 2);
+    expect_true("no host beat is due when clk_tx is reset", requests.size() == 0 && segment_beats.size() == 0);
+    note("clk_tx reset with a frame waiting for staging room");
+    pulse_reset(1, 160.0);
+    void'(retire_pending(0));
+
+    // Cycle 1's sweep is still ahead of the time set
+    wait_ns(200.0);
+    time_command(1, base + 15_000);
+    packet = new_packet();
+    add_stream(packet, 34, 20_000, 0, 200, 0, 0, 0, 0, 0);
+    config_run(packet);
+    add_cycles(current_epoch, 1, 1, 1);
+    wait_ptp(base + cycle - 12_000);
+    set_control(0, 1);
+
+    // Counters once the last frame's words are freed
+    wait_ptp(base + cycle + 44_000);
+    finish_tx(base + cycle + 22_000, 0);
+    expect_equal("requests of stream 35", requests_per_stream[35], 12);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 3, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 2, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 1, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_FORMAT_ERRORS, 0, '1);
+    config_run(packet);
+    dma_latency_min = 8;
+    dma_latency_max = 30;
   endtask
 
   // Core reset with both ports idle
@@ -2877,6 +3224,56 @@ module tb_sugarberry_tsn;
     idle_list_changes();
     idle_launches();
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+    open_class_behind_closed_gate();
+  endtask
+
+  // Frame of an open class staged behind three frames at a closed gate
+  // Class 0 of port 0 closes 5 us into the cycle. A, B and D (class 0) wait
+  // for the next cycle start, C (class 1) leaves at once, and E (class 1)
+  // arrives while the port holds A, B, D and the sent C. It must be taken
+  // and start on time, with no drop limit to hide a late start.
+  task automatic open_class_behind_closed_gate();
+    config_packet packet;
+    longint base;
+    longint phase_edge;
+    longint reach;
+    int cycle = 40_000;
+    int found = 0;
+    restart_transmit();
+    phase_edge = tx_edge;
+    dma_latency_min = 50;
+    dma_latency_max = 50;
+    packet = new_packet();
+    add_stream(packet, 80, 10_000, 0, 60, 0, 0, 0, 0, 0);
+    add_stream(packet, 81, 11_000, 0, 60, 0, 0, 0, 0, 0);
+    add_stream(packet, 82, 12_000, 0, 60, 0, 0, 0, 0, 1);
+    add_stream(packet, 83, 13_000, 0, 60, 0, 0, 0, 0, 0);
+    add_stream(packet, 84, 14_000, 0, 60, 0, 0, 0, 0, 1);
+    config_run(packet);
+    set_gate_list(0, '{8'hFF, 8'hFE}, '{5_000, 35_000}, base);
+    start_schedule(base, cycle, 0, 16_000, 0);
+    swap_gate_lists(2, 0);
+    add_cycles(current_epoch, 0, 0, 1);
+
+    // One cycle, then class 0 leaves at the next cycle start
+    wait_ptp(base + 2_000);
+    set_control(0, 1);
+    wait_ptp(base + cycle + 3_000);
+    finish_tx(base + cycle, 0);
+
+    reach = reach_edge(current_epoch, base + 14_000) + epochs[current_epoch].base.hi;
+    foreach (tx_frames[0][i]) begin
+      tx_seen frame = tx_frames[0][i];
+      if (frame.first_edge < phase_edge || frame.data.size() < 12 || frame.data[11] != 84) continue;
+      found++;
+      expect_true($sformatf("class 1 frame E behind frames at a closed gate starts %0d clk_tx edges after its launch time, over 4",
+                            frame.first_edge - reach),
+                  frame.first_edge <= reach + 4);
+    end
+    expect_equal("frames of E sent", found, 1);
+    check_counters(0, 0, 0, 0, 0, 1, 1, 0);
+    dma_latency_min = 8;
+    dma_latency_max = 30;
   endtask
 
   // Lists that start, swap and restart while both ports are idle
@@ -3054,6 +3451,47 @@ module tb_sugarberry_tsn;
       wait_ns(1_000.0);
     end
     expect_true($sformatf("snapshot %0x has crossed bit 32", previous), previous > 64'hFFFF_FFFF);
+    receive_reset_interrupts();
+  endtask
+
+  // Receive resets clear counters that hold odd counts
+  // Each port has dropped three configuration frames, and port 1 also
+  // loses frames to overflow while the host holds tready low. The clear to
+  // 0 is no advance, so no bit of IRQ_STATUS may be set by it.
+  task automatic receive_reset_interrupts();
+    config_packet packet;
+    host_hold = 1;
+    rx_overflow_window[1] = 1;
+    void'(rx_send(1, RX_PLAIN, 4, 0, 600, 1'b0, 0));
+    void'(rx_send(1, RX_PLAIN, 4, 0, 200, 1'b0, 0));
+    void'(rx_send(1, RX_VLAN, 4, 0, 100, 1'b0, 0));
+    wait_ns(12_000.0);
+    host_hold = 0;
+    wait_ns(3_000.0);
+    rx_overflow_window[1] = 0;
+    wait_rx_drained();
+    rx_check();
+    note($sformatf("before the receive resets: RX_CONFIG_DROPPED %0d and %0d, RX_OVERFLOW %0d and %0d",
+                   rx_expected_config[0], rx_expected_config[1], rx_expected_overflow[0], rx_expected_overflow[1]));
+    for (int port = 0; port < 2; port++) begin
+      packet = new_packet();
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_CONFIG_0 + port, rx_expected_config[port], 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_0 + port, rx_expected_overflow[port], 32'hFFFF);
+      cfg_write(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'hFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 0, 32'hFF);
+      config_run(packet);
+      pulse_reset(2 + port, 160.0);
+      wait_ns(3_000.0);
+      packet = new_packet();
+      add_command(packet, OP_READ, SPACE_REGISTERS, REG_IRQ_STATUS, '0, STATUS_DONE, 0, '0, '0);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_CONFIG_0 + port, 0, 32'hFFFF);
+      cfg_read_expect(packet, SPACE_REGISTERS, REG_RX_OVERFLOW_0 + port, 0, 32'hFFFF);
+      config_run(packet);
+      if (packet.read_data.size() > 0)
+        expect_equal($sformatf("IRQ_STATUS 3 us after rst_rx%0d_n with the port idle", port), packet.read_data[0][7:0], 0);
+      rx_expected_config[port]   = 0;
+      rx_expected_overflow[port] = 0;
+    end
   endtask
 
   // ------------------------------------------------------------------------
