@@ -250,7 +250,7 @@ define crossing_run
 	    echo "Crossing sim PASS $(3) on $(notdir $(1)): $$(grep '^[0-9]* checks' $(1)/$(3).log), $$seconds s"; \
 	else \
 	    echo "Crossing sim FAIL $(3) on $(notdir $(1)): $$(grep -c '^BENCH FAIL' $(1)/$(3).log) failures, $$seconds s, log $(1)/$(3).log"; \
-	    grep "^BENCH FAIL\|error" $(1)/$(3).log | head -n 12 | sed 's/^/    /'; \
+	    grep -m 12 "^BENCH FAIL\|error" $(1)/$(3).log | sed 's/^/    /'; \
 	fi
 endef
 

@@ -940,8 +940,9 @@ module tb_sugarberry_tsn;
     number = match_launch(port, stream, with_vlan, seq, tx_first_edge[port]);
     if (number < 0) begin
       if (!tx_unexpected_allowed)
-        fail($sformatf("port %0d: frame of stream %0d%s that no launch explains, first beat at clock_edge %0d (PTP about %0d ns)",
-                       port, stream, with_vlan ? $sformatf(" seq %0d", seq) : "", tx_first_edge[port], ptp_now()));
+        fail($sformatf("port %0d: frame of stream %0d%s that no launch explains, first beat at clock_edge %0d (PTP about %0d ns), bytes 0 to 15 [%s]",
+                       port, stream, with_vlan ? $sformatf(" seq %0d", seq) : "", tx_first_edge[port], ptp_now(),
+                       show_bytes(data, 0, 16)));
       return;
     end else begin
       launch_t entry = launches[number];
@@ -3156,6 +3157,19 @@ module tb_sugarberry_tsn;
   // ahead lets a request go. The frames wait 3 us for their launches, so
   // that words overwritten at the start of the oldest staged frame are
   // still to be sent. Every frame is checked byte for byte at the MAC.
+  // Reads of STATUS, one packet after another, keep the ingress region's
+  // clock running, so that the freed pointers are sampled as they move
+  // and not only when an event wakes the region.
+  config_packet awake_packet;
+
+  task automatic keep_ingress_awake(longint until_time);
+    while (ptp_now() < until_time) begin
+      awake_packet = new_packet();
+      for (int read = 0; read < 4; read++) cfg_read_expect(awake_packet, SPACE_REGISTERS, REG_STATUS, 32'h3, 32'h3);
+      config_run(awake_packet);
+    end
+  endtask
+
   task automatic test_freed_pointer();
     config_packet packet;
     longint base;
@@ -3179,9 +3193,15 @@ module tb_sugarberry_tsn;
     cycle = (offset / 1_000 + 2) * 1_000;
     start_schedule(base, cycle, 0, 30_000, 100_000);
     add_cycles(current_epoch, 0, 0, cycles);
-    wait_ptp(base + cycles * cycle - 30_000 - 3_200 - 1_000);
-    set_control(0, 1);
-    wait_ptp(base + cycles * cycle + 5_000);
+    fork
+      begin
+        wait_ptp(base + cycles * cycle - 30_000 - 3_200 - 1_000);
+        set_control(0, 1);
+        wait_ptp(base + cycles * cycle + 5_000);
+      end
+      keep_ingress_awake(base + cycles * cycle - 30_000 - 3_200 - 2_000);
+    join
+    config_wait(awake_packet);
     finish_tx(base + cycles * cycle, 0);
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
   endtask
