@@ -222,6 +222,10 @@ utilisation-bad-case: $(UTILISATION_DEF)
 CROSSING_BUILD     := $(OWN_BUILD)/crossing
 CROSSING_NETLIST   ?= $(BUILD)/synth/synth.v
 CROSSING_SEED      ?= 1
+# The crossing constraints let a crossing path take up to 12 ns, so one bit
+# of a word can reach its flop several ns after its neighbour. The window
+# stays under the shortest period less the flops' 1 ns clock-to-output, so
+# that no change of a flop's own clock falls in it.
 CROSSING_WINDOW_PS ?= 8000
 CROSSING_TESTS     := tests/crossing
 CROSSING_BENCH     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -232,10 +236,11 @@ CROSSING_PLUSARGS  = +period_ns=12.0012 +late_seed=$(CROSSING_SEED) +late_window
 
 .PHONY: crossing-sim
 
-# $(call crossing_run,FOLDER,SOURCES,TEST): runs one test of the bench and
-# prints its verdict, leaving the simulator's exit status in FOLDER/exit_status
+# $(call crossing_run,FOLDER,SOURCES,TEST): runs one test of the bench,
+# prints its verdict and leaves it in FOLDER/verdict
 define crossing_run
 	@mkdir -p $(1)
+	@rm -f $(1)/verdict
 	@for macro in $(MACROS); do \
 	    sed 's/parameter VERBOSE = 1 /parameter VERBOSE = 0 /' $(SRAM_MODELS)/$$macro.v > $(1)/$$macro.v; \
 	done
@@ -244,20 +249,22 @@ define crossing_run
 	    "--top-module tb_sugarberry_tsn" > $(1)/files.f
 	@start=$$(date +%s); \
 	$(BENCH_SIMULATION) -f $(1)/files.f +test=$(3) $(CROSSING_PLUSARGS) +watchdog_ns=8000000 > $(1)/$(3).log 2>&1; \
-	echo $$? > $(1)/exit_status; \
+	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	if test "$$(cat $(1)/exit_status)" = 0 && grep -q "^BENCH PASS" $(1)/$(3).log && ! grep -q "^BENCH FAIL" $(1)/$(3).log; then \
+	if test $$status = 0 && grep -q "^BENCH PASS" $(1)/$(3).log && ! grep -q "^BENCH FAIL" $(1)/$(3).log; then \
+	    echo PASS > $(1)/verdict; \
 	    echo "Crossing sim PASS $(3) on $(notdir $(1)): $$(grep '^[0-9]* checks' $(1)/$(3).log), $$seconds s"; \
 	else \
+	    echo FAIL > $(1)/verdict; \
 	    echo "Crossing sim FAIL $(3) on $(notdir $(1)): $$(grep -c '^BENCH FAIL' $(1)/$(3).log) failures, $$seconds s, log $(1)/$(3).log"; \
 	    grep -m 12 "^BENCH FAIL\|error" $(1)/$(3).log | sed 's/^/    /'; \
 	fi
 endef
 
 # The freed pointer on the RTL, with a synchroniser whose first stage takes
-# each changing bit one edge late at random, then the peer resets on the
-# synthesized netlist, with flops that take an input changed within the
-# window before their edge late at random
+# a bit that changed within the window before its edge one edge late at
+# random, then the peer resets on the synthesized netlist, with flops that
+# do the same with any input
 crossing-sim: $(CROSSING_NETLIST)
 	$(call crossing_run,$(CROSSING_BUILD)/rtl,$(CELL_MODELS)/sky130_fd_sc_hd.v \
 	    $(filter-out rtl/tsn_sync.sv,$(RTL_FILES)) $(CROSSING_TESTS)/late_sync.sv,freed_pointer)
@@ -265,5 +272,4 @@ crossing-sim: $(CROSSING_NETLIST)
 	@python3 $(CROSSING_TESTS)/strip_flops.py $(CELL_MODELS)/sky130_fd_sc_hd.v $(CROSSING_BUILD)/netlist/cells.v
 	$(call crossing_run,$(CROSSING_BUILD)/netlist,$(CROSSING_BUILD)/netlist/cells.v $(CROSSING_TESTS)/late_flops.sv \
 	    $(CROSSING_NETLIST),peer_reset)
-	@test "$$(cat $(CROSSING_BUILD)/rtl/exit_status)" = 0 && grep -q "^BENCH PASS" $(CROSSING_BUILD)/rtl/freed_pointer.log && \
-	    test "$$(cat $(CROSSING_BUILD)/netlist/exit_status)" = 0 && grep -q "^BENCH PASS" $(CROSSING_BUILD)/netlist/peer_reset.log
+	@test "$$(cat $(CROSSING_BUILD)/rtl/verdict $(CROSSING_BUILD)/netlist/verdict)" = "$$(printf 'PASS\nPASS')"

@@ -3146,17 +3146,10 @@ module tb_sugarberry_tsn;
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
   endtask
 
-
   // ------------------------------------------------------------------------
-  // freed pointer, run on a netlist whose flops take late changes at random
+  // freed pointer, run with synchronisers that take changes late at random
   // ------------------------------------------------------------------------
 
-  // Each port has more frames within the lead time than its staging buffer
-  // holds, so its buffer stays at its room. A small frame then frees fewer
-  // words than a segment needs, which is where a freed pointer read too far
-  // ahead lets a request go. The frames wait 3 us for their launches, so
-  // that words overwritten at the start of the oldest staged frame are
-  // still to be sent. Every frame is checked byte for byte at the MAC.
   // Reads of STATUS, one packet after another, keep the ingress region's
   // clock running, so that the freed pointers are sampled as they move
   // and not only when an event wakes the region.
@@ -3170,6 +3163,12 @@ module tb_sugarberry_tsn;
     end
   endtask
 
+  // Each port has more frames within the lead time than its staging buffer
+  // holds, so its buffer stays at its room. A small frame then frees fewer
+  // words than a segment needs, which is where a freed pointer read too far
+  // ahead lets a request go. The frames wait 3 us for their launches, so
+  // that words overwritten at the start of the oldest staged frame are
+  // still to be sent. Every frame is checked byte for byte at the MAC.
   task automatic test_freed_pointer();
     config_packet packet;
     longint base;
@@ -3229,7 +3228,8 @@ module tb_sugarberry_tsn;
       start_schedule(base, cycle, 0, 10_000, 100_000);
       add_cycles(current_epoch, 0, 0, 1);
       wait_ptp(base + 6_000);
-      expect_true($sformatf("trial %0d: port 0 sends when the core reset is asserted", trial), tx_in_frame[0]);
+      expect_true($sformatf("trial %0d: port 0 is not sending when the core reset is asserted", trial),
+                  tx_in_frame[0]);
       aborted = tx_aborted[0];
       @(posedge clk_tx);
       #(tx_period - before_edge);
@@ -3237,7 +3237,7 @@ module tb_sugarberry_tsn;
       pulse_reset(0, 128.0);
       void'(retire_pending(0));
       after_core_reset();
-      expect_true($sformatf("trial %0d: the frame cut by the core reset ends with tuser", trial),
+      expect_true($sformatf("trial %0d: the frame cut by the core reset does not end with tuser", trial),
                   !tx_in_frame[0] && tx_aborted[0] == aborted + 1);
     end
   endtask

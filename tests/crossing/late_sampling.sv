@@ -13,7 +13,7 @@ package late_sampling;
   bit          trace  = $test$plusargs("late_trace");
 
   function automatic realtime read_window();
-    int picoseconds = 300;
+    int picoseconds = 8_000;
     void'($value$plusargs("late_window_ps=%d", picoseconds));
     return picoseconds / 1000.0;
   endfunction
