@@ -968,8 +968,9 @@ module tb_sugarberry_tsn;
     number = match_launch(port, stream, with_vlan, seq, tx_first_edge[port]);
     if (number < 0) begin
       if (!tx_unexpected_allowed)
-        fail($sformatf("port %0d: frame of stream %0d%s that no launch explains, first beat at clock_edge %0d (PTP about %0d ns)",
-                       port, stream, with_vlan ? $sformatf(" seq %0d", seq) : "", tx_first_edge[port], ptp_now()));
+        fail($sformatf("port %0d: frame of stream %0d%s that no launch explains, first beat at clock_edge %0d (PTP about %0d ns), bytes 0 to 15 [%s]",
+                       port, stream, with_vlan ? $sformatf(" seq %0d", seq) : "", tx_first_edge[port], ptp_now(),
+                       show_bytes(data, 0, 16)));
       return;
     end else begin
       launch_t entry = launches[number];
@@ -3583,10 +3584,22 @@ module tb_sugarberry_tsn;
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
   endtask
 
+  // ------------------------------------------------------------------------
+  // freed pointer, run with synchronisers that take changes late at random
+  // ------------------------------------------------------------------------
 
-  // ------------------------------------------------------------------------
-  // freed pointer, run on a netlist whose flops take late changes at random
-  // ------------------------------------------------------------------------
+  // Reads of STATUS, one packet after another, keep the ingress region's
+  // clock running, so that the freed pointers are sampled as they move
+  // and not only when an event wakes the region.
+  config_packet awake_packet;
+
+  task automatic keep_ingress_awake(longint until_time);
+    while (ptp_now() < until_time) begin
+      awake_packet = new_packet();
+      for (int read = 0; read < 4; read++) cfg_read_expect(awake_packet, SPACE_REGISTERS, REG_STATUS, 32'h3, 32'h3);
+      config_run(awake_packet);
+    end
+  endtask
 
   // Each port has more frames within the lead time than its staging buffer
   // holds, so its buffer stays at its room. A small frame then frees fewer
@@ -3617,9 +3630,15 @@ module tb_sugarberry_tsn;
     cycle = (offset / 1_000 + 2) * 1_000;
     start_schedule(base, cycle, 0, 30_000, 100_000);
     add_cycles(current_epoch, 0, 0, cycles);
-    wait_ptp(base + cycles * cycle - 30_000 - 3_200 - 1_000);
-    set_control(0, 1);
-    wait_ptp(base + cycles * cycle + 5_000);
+    fork
+      begin
+        wait_ptp(base + cycles * cycle - 30_000 - 3_200 - 1_000);
+        set_control(0, 1);
+        wait_ptp(base + cycles * cycle + 5_000);
+      end
+      keep_ingress_awake(base + cycles * cycle - 30_000 - 3_200 - 2_000);
+    join
+    config_wait(awake_packet);
     finish_tx(base + cycles * cycle, 0);
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
   endtask
@@ -3647,7 +3666,8 @@ module tb_sugarberry_tsn;
       start_schedule(base, cycle, 0, 10_000, 100_000);
       add_cycles(current_epoch, 0, 0, 1);
       wait_ptp(base + 6_000);
-      expect_true($sformatf("trial %0d: port 0 sends when the core reset is asserted", trial), tx_in_frame[0]);
+      expect_true($sformatf("trial %0d: port 0 is not sending when the core reset is asserted", trial),
+                  tx_in_frame[0]);
       aborted = tx_aborted[0];
       @(posedge clk_tx);
       #(tx_period - before_edge);
@@ -3655,7 +3675,7 @@ module tb_sugarberry_tsn;
       pulse_reset(0, 128.0);
       void'(retire_pending(0));
       after_core_reset();
-      expect_true($sformatf("trial %0d: the frame cut by the core reset ends with tuser", trial),
+      expect_true($sformatf("trial %0d: the frame cut by the core reset does not end with tuser", trial),
                   !tx_in_frame[0] && tx_aborted[0] == aborted + 1);
     end
   endtask
