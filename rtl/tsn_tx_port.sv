@@ -276,6 +276,7 @@ module tsn_tx_port
   logic [15:0] frame_sequence;
   logic [1:0]  frame_epoch;
   logic        frame_owned;
+  logic [9:0]  stream_pointer;
   logic        final_loaded;
 
   logic        abort_request;
@@ -361,6 +362,7 @@ module tsn_tx_port
       frame_odd       <= 1'b0;
       frame_sequence  <= '0;
       stream_slot     <= '0;
+      stream_pointer  <= '0;
     end else begin
       if (start) begin
         sending         <= 1'b1;
@@ -380,13 +382,15 @@ module tsn_tx_port
         frame_sequence  <= slot_record[winner_index].seq_num;
         frame_epoch     <= slot_record[winner_index].epoch;
         stream_slot     <= winner_index;
+        stream_pointer  <= {slot_wrap[winner_index], winner_start} + 10'd1;
       end else begin
         if (issue_stream) begin
           fetch_addr      <= fetch_addr + 9'd1;
           fetch_remaining <= fetch_remaining - 10'd1;
         end
         if (fifo_push) begin
-          fifo_write <= fifo_write + 2'd1;
+          fifo_write     <= fifo_write + 2'd1;
+          stream_pointer <= stream_pointer + 10'd1;
         end
         if (fifo_pop) begin
           fifo_read <= fifo_read + 2'd1;
@@ -577,7 +581,8 @@ module tsn_tx_port
 
   // Words are freed in staging order: the freed pointer stands at the start
   // of the oldest slot still holding its words, or at the end of the last
-  // staged frame when none does.
+  // staged frame when none does. A frame being sent returns its words as
+  // they are read, since none is read twice.
   logic [SLOTS-1:0] holding;
   logic [SLOTS-1:0] oldest;
   logic [1:0]       oldest_index;
@@ -586,6 +591,7 @@ module tsn_tx_port
   logic [9:0]       free_target;
   logic [9:0]       free_count;
   logic [9:0]       free_count_next;
+  logic             stream_holding;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -605,7 +611,9 @@ module tsn_tx_port
         oldest_index = 2'(i);
       end
     end
-    if (holding != '0) begin
+    if ((holding != '0) && stream_holding && (oldest_index == stream_slot)) begin
+      free_target = stream_pointer;
+    end else if (holding != '0) begin
       free_target = {slot_wrap[oldest_index], slot_record[oldest_index].start_word};
     end else begin
       free_target = stage_end;
@@ -625,20 +633,28 @@ module tsn_tx_port
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_pointer <= '0;
-      free_count   <= '0;
-      free_gray    <= '0;
-      stage_end    <= '0;
-      event_full   <= 1'b0;
-      event_data   <= '0;
+      free_pointer   <= '0;
+      free_count     <= '0;
+      free_gray      <= '0;
+      stage_end      <= '0;
+      stream_holding <= 1'b0;
+      event_full     <= 1'b0;
+      event_data     <= '0;
     end else if (!core_alive) begin
-      free_pointer <= '0;
-      free_count   <= '0;
-      free_gray    <= '0;
-      stage_end    <= '0;
-      event_full   <= 1'b0;
+      free_pointer   <= '0;
+      free_count     <= '0;
+      free_gray      <= '0;
+      stage_end      <= '0;
+      stream_holding <= 1'b0;
+      event_full     <= 1'b0;
     end else begin
       free_pointer <= free_target;
+
+      if (start) begin
+        stream_holding <= 1'b1;
+      end else if (release_slot && (release_index == stream_slot)) begin
+        stream_holding <= 1'b0;
+      end
       if (free_count != free_pointer) begin
         free_count <= free_count_next;
         free_gray  <= free_count_next ^ (free_count_next >> 1);
