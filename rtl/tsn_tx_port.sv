@@ -50,7 +50,8 @@ module tsn_tx_port
   typedef enum logic [1:0] {
     SLOT_WAITING,
     SLOT_SENDING,
-    SLOT_FINISHED
+    SLOT_FINISHED,
+    SLOT_FREED
   } slot_state_t;
 
   // --------------------------------------------------------------------------
@@ -62,18 +63,27 @@ module tsn_tx_port
   slot_state_t slot_state       [SLOTS];
   logic [1:0]  slot_event       [SLOTS];
   logic [3:0]  precedes         [SLOTS];
+  logic [3:0]  staged_before    [SLOTS];
   logic [SLOTS-1:0] slot_used;
   logic [SLOTS-1:0] slot_settled;
   logic [SLOTS-1:0] slot_first_valid;
+  logic [SLOTS-1:0] slot_wrap;
   logic [SLOTS-1:0] reached;
   logic [SLOTS-1:0] expired;
 
-  logic [1:0]  head;
-  logic [2:0]  count;
+  // Lowest free slot
   logic [1:0]  tail;
 
-  assign tail         = head + count[1:0];
-  assign record_ready = core_alive && (count < 3'(SLOTS));
+  always_comb begin
+    tail = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_used[i]) begin
+        tail = 2'(i);
+      end
+    end
+  end
+
+  assign record_ready = core_alive && (slot_used != '1);
 
   // Launch and drop comparisons
   logic [SLOTS-1:0] reached_next;
@@ -212,7 +222,8 @@ module tsn_tx_port
   end
 
   assign issue_start    = start && (winner_words > 10'd1);
-  assign issue_stream   = core_alive && !start && sending && (fetch_remaining != 10'd0) && (stream_room != 3'd0);
+  assign issue_stream   = core_alive && !start && sending && frame_owned && (fetch_remaining != 10'd0) &&
+                          (stream_room != 3'd0);
   assign issue_prefetch = core_alive && !issue_start && !issue_stream && (prefetch_wanted != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,6 +276,7 @@ module tsn_tx_port
   logic [15:0] frame_sequence;
   logic [1:0]  frame_epoch;
   logic        frame_owned;
+  logic [9:0]  stream_pointer;
   logic        final_loaded;
 
   logic        abort_request;
@@ -274,25 +286,42 @@ module tsn_tx_port
   logic        emit;
   logic        emit_last;
   logic        emit_abort;
-  logic        hold_abort;
   logic        frame_done;
+  logic        give_up;
+  logic [1:0]  give_up_event;
   logic [15:0] emit_data;
   logic [15:0] source_half;
   logic [15:0] tag_half;
 
   assign fifo_push = read_valid_b && read_stream_b && sending;
 
-  assign abort_request = sending && ((ptp_epoch != frame_epoch) || !core_alive);
+  assign abort_request = sending && (!frame_owned || (ptp_epoch != frame_epoch) || !core_alive);
   assign can_load      = !mac_tvalid || mac_tready;
   assign tag_beat      = frame_rtag && (beat_index >= 11'(RTAG_FIRST)) && (beat_index <= 11'(RTAG_LAST));
   assign have_data     = tag_beat || (fifo_count != 3'd0);
   assign emit          = sending && !final_loaded && can_load && (have_data || abort_request);
   assign emit_abort    = emit && abort_request;
   assign emit_last     = emit_abort || (beat_index == beat_total - 11'd1);
-  assign hold_abort    = abort_request && !can_load && !mac_tuser;
   assign fifo_pop      = emit && !tag_beat && (fifo_count != 3'd0) &&
                          (half_index[0] || (half_index == half_total - 11'd1));
   assign frame_done    = sending && mac_tvalid && mac_tready && mac_tlast;
+
+  // A frame whose beat waits on tready past its drop time, or after a time
+  // change, gives up its slot and words at once. The beat that waits stays,
+  // and the abort follows it, unless it is the last beat, which ends the
+  // frame as it stands.
+  assign give_up = sending && frame_owned && mac_tvalid && !mac_tready &&
+                   (expired[stream_slot] || (ptp_epoch != frame_epoch));
+
+  always_comb begin
+    if (mac_tlast) begin
+      give_up_event = mac_tuser ? TXEVENT_FLUSHED : TXEVENT_SENT;
+    end else if (ptp_epoch != frame_epoch) begin
+      give_up_event = TXEVENT_FLUSHED;
+    end else begin
+      give_up_event = TXEVENT_DROPPED;
+    end
+  end
 
   always_comb begin
     case (beat_index[1:0])
@@ -333,6 +362,7 @@ module tsn_tx_port
       frame_odd       <= 1'b0;
       frame_sequence  <= '0;
       stream_slot     <= '0;
+      stream_pointer  <= '0;
     end else begin
       if (start) begin
         sending         <= 1'b1;
@@ -352,13 +382,15 @@ module tsn_tx_port
         frame_sequence  <= slot_record[winner_index].seq_num;
         frame_epoch     <= slot_record[winner_index].epoch;
         stream_slot     <= winner_index;
+        stream_pointer  <= {slot_wrap[winner_index], winner_start} + 10'd1;
       end else begin
         if (issue_stream) begin
           fetch_addr      <= fetch_addr + 9'd1;
           fetch_remaining <= fetch_remaining - 10'd1;
         end
         if (fifo_push) begin
-          fifo_write <= fifo_write + 2'd1;
+          fifo_write     <= fifo_write + 2'd1;
+          stream_pointer <= stream_pointer + 10'd1;
         end
         if (fifo_pop) begin
           fifo_read <= fifo_read + 2'd1;
@@ -373,13 +405,10 @@ module tsn_tx_port
             final_loaded <= 1'b1;
           end
         end
-        if (hold_abort) begin
-          final_loaded <= 1'b1;
-        end
         if (frame_done) begin
           sending <= 1'b0;
         end
-        if (!core_alive) begin
+        if (give_up || !core_alive) begin
           frame_owned <= 1'b0;
         end
       end
@@ -398,7 +427,6 @@ module tsn_tx_port
   // MAC client
   // --------------------------------------------------------------------------
 
-  // An abort while a beat waits on tready turns that beat into the last one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_tvalid <= 1'b0;
@@ -410,9 +438,6 @@ module tsn_tx_port
       mac_tlast  <= emit_last;
       mac_tuser  <= emit_abort;
       mac_tkeep  <= (emit_last && !emit_abort && frame_odd) ? 2'b01 : 2'b11;
-    end else if (hold_abort) begin
-      mac_tlast <= 1'b1;
-      mac_tuser <= 1'b1;
     end else if (mac_tready) begin
       mac_tvalid <= 1'b0;
       mac_tlast  <= 1'b0;
@@ -430,45 +455,50 @@ module tsn_tx_port
   // Slot updates
   // --------------------------------------------------------------------------
 
-  logic       free_now;
-  logic       event_free;
-  logic [9:0] free_pointer;
-  logic [9:0] free_pointer_next;
-  logic [9:0] head_words;
+  logic [SLOTS-1:0] read_pending;
+  logic [SLOTS-1:0] release_ready;
+  logic [1:0]       release_index;
+  logic             release_slot;
+  logic             event_full;
+  logic             event_free;
+  logic [9:0]       free_pointer;
 
-  assign head_words = 10'((12'(slot_record[head].length) + 12'd3) >> 2);
-  assign event_free = !event_valid || event_ready;
+  // A finished slot returns its words once no read of them is in flight,
+  // and leaves the table with its event.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      read_pending[i]  = (stage_enable1 && (read_slot_a == 2'(i))) || (read_valid_b && (read_slot_b == 2'(i)));
+      release_ready[i] = slot_used[i] && (slot_state[i] == SLOT_FREED);
+    end
+    release_index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (release_ready[i]) begin
+        release_index = 2'(i);
+      end
+    end
+  end
 
-  // A slot is freed only when no read of its words is still in flight.
-  assign free_now = core_alive && (count != 3'd0) && (slot_state[head] == SLOT_FINISHED) && event_free &&
-                    !(stage_enable1 && (read_slot_a == head)) &&
-                    !(read_valid_b && (read_slot_b == head));
-
-  assign free_pointer_next = free_pointer + head_words;
+  assign event_free   = !event_full || (event_valid && event_ready);
+  assign release_slot = core_alive && (release_ready != '0) && event_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head             <= '0;
-      count            <= '0;
       slot_used        <= '0;
       slot_settled     <= '0;
       slot_first_valid <= '0;
       for (int i = 0; i < SLOTS; i++) begin
-        slot_state[i] <= SLOT_WAITING;
-        slot_event[i] <= TXEVENT_SENT;
-        precedes[i]   <= '0;
+        slot_state[i]    <= SLOT_WAITING;
+        slot_event[i]    <= TXEVENT_SENT;
+        precedes[i]      <= '0;
+        staged_before[i] <= '0;
       end
     end else if (!core_alive) begin
-      head             <= '0;
-      count            <= '0;
       slot_used        <= '0;
       slot_settled     <= '0;
       slot_first_valid <= '0;
     end else begin
-      count <= count + 3'(record_valid && record_ready) - 3'(free_now);
-      if (free_now) begin
-        head            <= head + 2'd1;
-        slot_used[head] <= 1'b0;
+      if (release_slot) begin
+        slot_used[release_index] <= 1'b0;
       end
 
       // Settle and order
@@ -505,21 +535,40 @@ module tsn_tx_port
       if (frame_done && frame_owned) begin
         slot_state[stream_slot] <= SLOT_FINISHED;
         slot_event[stream_slot] <= mac_tuser ? TXEVENT_FLUSHED : TXEVENT_SENT;
+      end else if (give_up) begin
+        slot_state[stream_slot] <= SLOT_FINISHED;
+        slot_event[stream_slot] <= give_up_event;
       end
 
-      // New record
+      // Words returned
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_used[i] && (slot_state[i] == SLOT_FINISHED) && !read_pending[i]) begin
+          slot_state[i] <= SLOT_FREED;
+        end
+      end
+
+      // New record, staged after every slot in use
       if (record_valid && record_ready) begin
         slot_used[tail]        <= 1'b1;
         slot_settled[tail]     <= 1'b0;
         slot_first_valid[tail] <= 1'b0;
         slot_state[tail]       <= SLOT_WAITING;
+        for (int j = 0; j < SLOTS; j++) begin
+          if (j != int'(tail)) begin
+            staged_before[j][tail] <= 1'b1;
+            staged_before[tail][j] <= 1'b0;
+          end
+        end
       end
     end
   end
 
+  // The freed pointer never passes the record's start, so its wrap bit
+  // follows from a comparison with the start word.
   always_ff @(posedge clk) begin
     if (record_valid && record_ready) begin
       slot_record[tail] <= record_data;
+      slot_wrap[tail]   <= free_pointer[9] ^ (record_data.start_word < free_pointer[8:0]);
     end
     if (read_valid_b && !read_stream_b) begin
       slot_first_word[read_slot_b] <= stage_rdata1;
@@ -530,26 +579,94 @@ module tsn_tx_port
   // Freed pointer and events
   // --------------------------------------------------------------------------
 
-  // The event of a slot leaves after its words are freed, so that the core
-  // always finds the new freed pointer once it has taken the event.
+  // Words are freed in staging order: the freed pointer stands at the start
+  // of the oldest slot still holding its words, or at the end of the last
+  // staged frame when none does. A frame being sent returns its words as
+  // they are read, since none is read twice.
+  logic [SLOTS-1:0] holding;
+  logic [SLOTS-1:0] oldest;
+  logic [1:0]       oldest_index;
+  logic [9:0]       stage_end;
+  logic [9:0]       settling_words;
+  logic [9:0]       free_target;
+  logic [9:0]       free_count;
+  logic [9:0]       free_count_next;
+  logic             stream_holding;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      holding[i] = slot_used[i] && (slot_state[i] != SLOT_FREED);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest[i] = holding[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if ((j != i) && holding[j] && staged_before[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+    oldest_index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (oldest[i]) begin
+        oldest_index = 2'(i);
+      end
+    end
+    if ((holding != '0) && stream_holding && (oldest_index == stream_slot)) begin
+      free_target = stream_pointer;
+    end else if (holding != '0) begin
+      free_target = {slot_wrap[oldest_index], slot_record[oldest_index].start_word};
+    end else begin
+      free_target = stage_end;
+    end
+  end
+
+  assign settling_words  = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
+  assign free_count_next = free_count + 10'd1;
+
+  // The ingress samples free_gray bit by bit in another clock, so the count
+  // that it carries follows the freed pointer by one word per cycle. Any
+  // sample is then the old or the new count, never more room than is free.
+  // The last event waiting is held until the count has caught up, so that
+  // the ingress region, which stays open a few cycles after each event,
+  // always sees the final count.
+  assign event_valid = event_full && ((free_count == free_pointer) || (release_ready != '0));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_pointer <= '0;
-      free_gray    <= '0;
-      event_valid  <= 1'b0;
-      event_data   <= '0;
+      free_pointer   <= '0;
+      free_count     <= '0;
+      free_gray      <= '0;
+      stage_end      <= '0;
+      stream_holding <= 1'b0;
+      event_full     <= 1'b0;
+      event_data     <= '0;
     end else if (!core_alive) begin
-      free_pointer <= '0;
-      free_gray    <= '0;
-      event_valid  <= 1'b0;
+      free_pointer   <= '0;
+      free_count     <= '0;
+      free_gray      <= '0;
+      stage_end      <= '0;
+      stream_holding <= 1'b0;
+      event_full     <= 1'b0;
     end else begin
-      if (free_now) begin
-        free_pointer <= free_pointer_next;
-        free_gray    <= free_pointer_next ^ (free_pointer_next >> 1);
-        event_valid  <= 1'b1;
-        event_data   <= slot_event[head];
-      end else if (event_ready) begin
-        event_valid <= 1'b0;
+      free_pointer <= free_target;
+
+      if (start) begin
+        stream_holding <= 1'b1;
+      end else if (release_slot && (release_index == stream_slot)) begin
+        stream_holding <= 1'b0;
+      end
+      if (free_count != free_pointer) begin
+        free_count <= free_count_next;
+        free_gray  <= free_count_next ^ (free_count_next >> 1);
+      end
+      if (settling != '0) begin
+        stage_end <= {slot_wrap[settling_index], slot_record[settling_index].start_word} + settling_words;
+      end
+      if (release_slot) begin
+        event_full <= 1'b1;
+        event_data <= slot_event[release_index];
+      end else if (event_valid && event_ready) begin
+        event_full <= 1'b0;
       end
     end
   end
@@ -558,10 +675,12 @@ module tsn_tx_port
   // Clock gate request
   // --------------------------------------------------------------------------
 
-  // With no slot in use, no frame on the client, no read in flight and no
-  // event waiting, an edge changes nothing that is used later: the launch
-  // comparisons are redone for a new slot before it settles. The port's
-  // gate may then shut until a record arrives or the core side resets.
-  assign busy = (count != 3'd0) || sending || mac_tvalid || event_valid || stage_enable1 || read_valid_b;
+  // With no slot in use, no frame on the client, no read in flight, no
+  // event waiting and the freed count caught up, an edge changes nothing
+  // that is used later: the launch comparisons are redone for a new slot
+  // before it settles. The port's gate may then shut until a record
+  // arrives or the core side resets.
+  assign busy = (slot_used != '0) || sending || mac_tvalid || event_full || stage_enable1 || read_valid_b ||
+                (free_count != free_pointer);
 
 endmodule
