@@ -321,7 +321,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(tx_command_t)), .ADDR_BITS(2)) u_txcmd_fifo (
     .test_mode (test_mode),
-    .wr_clk (clk_g4), .wr_sync_clk (clk_g4), .wr_rst_n (core_rst_n), .wr_valid (txcmd_valid), .wr_ready (txcmd_ready),
+    .wr_clk (clk_g4), .wr_sync_clk (clk_a4), .wr_rst_n (core_rst_n), .wr_valid (txcmd_valid), .wr_ready (txcmd_ready),
     .wr_data (txcmd_data), .wr_free (txcmd_free_unused), .wr_peer_alive (txcmd_peer_alive),
     .rd_clk (clk_tx_on), .rd_sync_clk (clk_tx_on), .rd_rst_n (tx_rst_n), .rd_valid (txcmd_rd_valid),
     .rd_ready (txcmd_rd_ready), .rd_data (txcmd_rd_data), .rd_peer_alive (txcmd_rd_alive_unused)
@@ -349,7 +349,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(tx_record_t)), .ADDR_BITS(2)) u_record_fifo0 (
     .test_mode (test_mode),
-    .wr_clk (clk_g2), .wr_sync_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record0_valid), .wr_ready (record0_ready),
+    .wr_clk (clk_g2), .wr_sync_clk (clk_a2), .wr_rst_n (core_rst_n), .wr_valid (record0_valid), .wr_ready (record0_ready),
     .wr_data (record0_data), .wr_free (record0_free_unused), .wr_peer_alive (record0_alive),
     .rd_clk (clk_tx0_g), .rd_sync_clk (clk_tx_on), .rd_rst_n (tx_rst_n), .rd_valid (record0_rd_valid),
     .rd_ready (record0_rd_ready), .rd_data (record0_rd_data), .rd_peer_alive (record0_rd_alive)
@@ -357,7 +357,7 @@ module sugarberry_tsn
 
   tsn_async_fifo #(.WIDTH($bits(tx_record_t)), .ADDR_BITS(2)) u_record_fifo1 (
     .test_mode (test_mode),
-    .wr_clk (clk_g2), .wr_sync_clk (clk_g2), .wr_rst_n (core_rst_n), .wr_valid (record1_valid), .wr_ready (record1_ready),
+    .wr_clk (clk_g2), .wr_sync_clk (clk_a2), .wr_rst_n (core_rst_n), .wr_valid (record1_valid), .wr_ready (record1_ready),
     .wr_data (record1_data), .wr_free (record1_free_unused), .wr_peer_alive (record1_alive_unused),
     .rd_clk (clk_tx1_g), .rd_sync_clk (clk_tx_on), .rd_rst_n (tx_rst_n), .rd_valid (record1_rd_valid),
     .rd_ready (record1_rd_ready), .rd_data (record1_rd_data), .rd_peer_alive (record1_rd_alive)
@@ -818,12 +818,12 @@ module sugarberry_tsn
   // port holds state that must advance, for one edge after it has none,
   // and while the core side is in reset, so that the port clears its slots
   // and freed pointer as the core does. Only the FIFO's not-empty flag acts
-  // in the same cycle: it rises only on an edge of the always-on branch,
-  // and where a core reset clears it at once the registered term, loaded
-  // from it on the edge before, still holds the gate open, so the enable
-  // never rises between edges. A reset of clk_tx sets the registered term,
-  // so that the ports see edges while their reset is asserted and are
-  // reset whatever state they started in.
+  // in the same cycle. It moves only on an edge of the always-on branch,
+  // and where a core reset clears it the registered term, loaded from it
+  // on the edge before, still holds the gate open, so the enable never
+  // rises between edges. A reset of clk_tx sets the registered term, so
+  // that the ports see edges while their reset is asserted and are reset
+  // whatever state they started in.
   logic tx0_busy;
   logic tx1_busy;
   logic tx0_hold;

@@ -42,34 +42,56 @@ module tsn_async_fifo #(
   endfunction
 
   // Peer reset chains
-  // A reset of either side clears both pointers at once, and each side
-  // stays cleared until two of its own edges after the other side leaves
-  // reset. The far side therefore reads as empty, or full, meanwhile.
-  // Each side's chain and pointer synchroniser run on that side's sync
-  // clock, the free-running branch of its clock, so that they settle while
-  // a gate in front of the side's own logic is shut.
+  // The other side's reset clears the first two flops of each chain at
+  // once, and the third passes it on at the next edge of this side's sync
+  // clock. Everything on this side, the pointer clears included, takes the
+  // third flop, so that the other side's reset reaches this side's logic
+  // only on its own edges. A reset of either side therefore clears both
+  // pointers, and each side stays cleared until three of its own edges
+  // after the other side leaves reset. The far side reads as empty, or
+  // full, meanwhile. Each chain and pointer synchroniser runs on its side's
+  // sync clock, the free-running branch of its clock, so that they settle
+  // while a gate in front of the side's own logic is shut.
   logic wr_alive_stage1;
+  logic wr_alive_stage2;
   logic rd_alive_stage1;
+  logic rd_alive_stage2;
   logic wr_active_n;
   logic rd_active_n;
 
   always_ff @(posedge wr_sync_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       wr_alive_stage1 <= 1'b0;
-      wr_peer_alive   <= 1'b0;
+      wr_alive_stage2 <= 1'b0;
     end else begin
       wr_alive_stage1 <= 1'b1;
-      wr_peer_alive   <= wr_alive_stage1;
+      wr_alive_stage2 <= wr_alive_stage1;
+    end
+  end
+
+  always_ff @(posedge wr_sync_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_peer_alive <= 1'b0;
+    end else begin
+      wr_peer_alive <= wr_alive_stage2;
     end
   end
 
   always_ff @(posedge rd_sync_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       rd_alive_stage1 <= 1'b0;
-      rd_peer_alive   <= 1'b0;
+      rd_alive_stage2 <= 1'b0;
     end else begin
       rd_alive_stage1 <= 1'b1;
-      rd_peer_alive   <= rd_alive_stage1;
+      rd_alive_stage2 <= rd_alive_stage1;
+    end
+  end
+
+  always_ff @(posedge rd_sync_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_peer_alive <= 1'b0;
+    end else begin
+      rd_peer_alive <= rd_alive_stage2;
     end
   end
 

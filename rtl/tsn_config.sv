@@ -796,8 +796,8 @@ module tsn_config
   // Clock request
   // --------------------------------------------------------------------------
 
-  // The FIFO's alive flag moves only on this region's clock, so the region
-  // stays open while clk_tx is in reset.
+  // The FIFO's alive flag moves on the free-running branch, so a change of
+  // it opens the region, which stays open while clk_tx is in reset.
   assign pending = (state != S_HEADER0) | cfg_beat_valid | resp_valid
                  | st_table_request | hs_table_request | txcmd_valid
                  | (resend_step != 3'd0) | ~txcmd_peer_alive
