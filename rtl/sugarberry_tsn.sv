@@ -399,6 +399,20 @@ module sugarberry_tsn
     .rd_ready (event1_rd_ready), .rd_data (event1_rd_data), .rd_peer_alive (event1_rd_alive_unused)
   );
 
+  // A clk_tx reset reaches the event FIFOs and the ingress's alive flag
+  // through chains of their own, whose last flops can fall one core edge
+  // apart. Events are taken only while the ingress's flag is set, so that
+  // an event is never counted as well as the flushed record it belongs to.
+  logic event0_take_valid;
+  logic event0_take_ready;
+  logic event1_take_valid;
+  logic event1_take_ready;
+
+  assign event0_take_valid = event0_rd_valid & record0_alive;
+  assign event1_take_valid = event1_rd_valid & record0_alive;
+  assign event0_rd_ready   = event0_take_ready & record0_alive;
+  assign event1_rd_ready   = event1_take_ready & record0_alive;
+
   // Received beats, port clocks to core
   logic     rx0_wr_valid;
   logic     rx0_wr_ready;
@@ -603,8 +617,8 @@ module sugarberry_tsn
     .stage_free_gray0 (stage_free_gray0), .stage_free_gray1 (stage_free_gray1),
     .record0_valid (record0_valid), .record0_ready (record0_ready), .record0_data (record0_data),
     .record1_valid (record1_valid), .record1_ready (record1_ready), .record1_data (record1_data),
-    .event0_valid (event0_rd_valid), .event0_ready (event0_rd_ready), .event0_data (event0_rd_data),
-    .event1_valid (event1_rd_valid), .event1_ready (event1_rd_ready), .event1_data (event1_rd_data),
+    .event0_valid (event0_take_valid), .event0_ready (event0_take_ready), .event0_data (event0_rd_data),
+    .event1_valid (event1_take_valid), .event1_ready (event1_take_ready), .event1_data (event1_rd_data),
     .tx_sent_count0 (tx_sent_count0), .tx_sent_count1 (tx_sent_count1),
     .tx_dropped_count0 (tx_dropped_count0), .tx_dropped_count1 (tx_dropped_count1),
     .tx_flushed_count (tx_flushed_count), .oversize_count (oversize_count), .format_count (format_count),
