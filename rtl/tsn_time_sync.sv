@@ -61,19 +61,30 @@ module tsn_time_sync (
   );
 
   // clk_tx alive
-  // The chain clears at once with the clk_tx reset and sets two core edges
-  // after it ends, as in the crossing FIFOs. It also masks time_valid, so
-  // that the flag falls with the reset and not one edge later.
+  // As in the crossing FIFOs, the clk_tx reset clears the first two flops
+  // at once, and the core logic takes only the third, which follows on the
+  // next core edge and sets three core edges after the reset ends. It also
+  // masks time_valid, so that the flag falls on that edge and not one edge
+  // later.
   logic tx_alive_stage1;
+  logic tx_alive_stage2;
   logic tx_alive;
 
   always_ff @(posedge clk_core or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
       tx_alive_stage1 <= 1'b0;
-      tx_alive        <= 1'b0;
+      tx_alive_stage2 <= 1'b0;
     end else begin
       tx_alive_stage1 <= 1'b1;
-      tx_alive        <= tx_alive_stage1;
+      tx_alive_stage2 <= tx_alive_stage1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tx_alive <= 1'b0;
+    end else begin
+      tx_alive <= tx_alive_stage2;
     end
   end
 
