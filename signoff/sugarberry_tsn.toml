@@ -130,7 +130,7 @@ reason = "asynchronous reset inputs, asserted at once and released through two f
 scheme = "reset"
 modes  = ["func"]
 from   = ["u_reset_core.stage2", "u_reset_tx.stage2", "u_reset_rx0.stage2", "u_reset_rx1.stage2"]
-reason = "each side's reset clears the peer-alive chain on the other side of its crossings, which is released through two flops there"
+reason = "each side's reset clears the first two flops of the peer-alive chain on the other side of its crossings, and the logic there takes only a third flop of its own clock, so that both the assertion and the release reach it on its own edges"
 
 # Words read only once a synchronised pointer or handshake says they are held
 [[crossing]]
