@@ -233,7 +233,7 @@ def main():
             fail(f"{instance} is not a tsn_async_fifo of the top level")
         depth, width, address_bits = shapes[instance]
         storage = depth * width
-        others = 8 * (address_bits + 1) + 4
+        others = 8 * (address_bits + 1) + 6
         if row["flops"] != storage + others:
             fail(f"{instance} has {row['flops']} flops, its shape gives {storage + others}")
         fifos.append((instance, depth, width, storage, others, row["flops"], row["cells"]))
@@ -270,7 +270,7 @@ def main():
         "The crossing FIFOs keep their entries in flops. Besides the depth times",
         "the width of storage, each holds four pointers of one bit more than its",
         "address on each side (binary and Gray pointer, two synchroniser stages)",
-        "and two peer reset chains of two flops. The table below gives that count",
+        "and two peer reset chains of three flops. The table below gives that count",
         "beside the measured one, which must agree.",
         "",
     ]
