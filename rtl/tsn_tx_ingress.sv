@@ -386,9 +386,12 @@ module tsn_tx_ingress
           frame_start[p]    <= start_word[p];
         end
 
+        // A frame in progress may get no beat while clk_tx is in reset, so
+        // it is marked flushed here as well as at its beats.
         if (!tx_alive) begin
           write_pointer[p] <= '0;
           frame_start[p]   <= '0;
+          frame_flushed[p] <= 1'b1;
         end else if (port_beat[p] && frame_end && !keep_frame[p]) begin
           write_pointer[p] <= start_word[p];
         end else if (write_low[p]) begin
