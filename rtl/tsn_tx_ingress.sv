@@ -103,20 +103,22 @@ module tsn_tx_ingress
   logic accept;
   logic accept_config;
   logic accept_data;
+  logic beat_hold;
 
   assign s_axis_tx_tready = ready_q && region_open;
   assign accept           = s_axis_tx_tvalid && s_axis_tx_tready;
   assign accept_config    = accept && s_axis_tx_tdest;
   assign accept_data      = accept && !s_axis_tx_tdest;
 
-  // One beat in two cycles. Frame beats never wait, because a segment is
-  // requested only with room for it, so only a held configuration beat
-  // stops the stream.
+  // One beat in two cycles. Frame beats never wait for room, because a
+  // segment is requested only with room for it. The stream stops only for
+  // a held configuration beat, or for a frame beat held while the records
+  // of a frame ended early by tlast are removed ahead of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= init_done && !accept && (!cfg_beat_valid || cfg_beat_ready);
+      ready_q <= init_done && !accept && !beat_hold && (!cfg_beat_valid || cfg_beat_ready);
     end
   end
 
@@ -149,7 +151,7 @@ module tsn_tx_ingress
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept_data;
+      beat_valid <= accept_data || beat_hold;
     end
   end
 
@@ -174,6 +176,8 @@ module tsn_tx_ingress
   logic       head_valid;
   logic [1:0] head_mask;
   logic       head_last;
+  logic [1:0] skip_ports;
+  logic       head_skip;
 
   assign seg_count  = seg_write - seg_read;
   assign seg_ready  = region_open && (seg_count != 5'(SEG_ENTRIES));
@@ -181,6 +185,12 @@ module tsn_tx_ingress
   assign head_valid = seg_count != 5'd0;
   assign head_mask  = seg_entry[seg_read[3:0]][2:1];
   assign head_last  = seg_entry[seg_read[3:0]][0];
+
+  // The remaining records of a frame ended early by tlast get no data.
+  // Frames of one port never interleave, and a replicated frame interleaves
+  // with none, so such a record is the next one of its ports.
+  assign head_skip  = head_valid && ((head_mask & skip_ports) != 2'b00);
+  assign beat_hold  = beat_valid && head_skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,8 +288,10 @@ module tsn_tx_ingress
   // --------------------------------------------------------------------------
 
   logic [4:0]  seg_beat;
+  logic        beat_match;
   logic        stray_beat;
   logic        seg_end;
+  logic        early_last;
   logic        frame_end;
   logic        final_beat;
   logic [3:0]  keep_bytes;
@@ -288,7 +300,6 @@ module tsn_tx_ingress
   logic [PORTS-1:0] in_frame;
   logic [10:0]      frame_length [PORTS];
   logic [PORTS-1:0] frame_oversize;
-  logic [PORTS-1:0] frame_bad;
   logic [PORTS-1:0] frame_flushed;
 
   logic [PORTS-1:0] port_beat;
@@ -311,10 +322,12 @@ module tsn_tx_ingress
     end
   end
 
+  assign beat_match = beat_valid && head_valid && !head_skip;
   assign stray_beat = beat_valid && !head_valid;
-  assign seg_end    = beat_valid && head_valid && (beat_last || (seg_beat == SEGMENT_BEATS));
-  assign frame_end  = seg_end && head_last;
-  assign seg_pop    = seg_end;
+  assign seg_end    = beat_match && (beat_last || (seg_beat == SEGMENT_BEATS));
+  assign early_last = seg_end && beat_last && !head_last;
+  assign frame_end  = seg_end && (head_last || beat_last);
+  assign seg_pop    = seg_end || head_skip;
 
   // Only the final beat of a frame may be partial; other beats count whole.
   assign final_beat = beat_last && head_last;
@@ -322,11 +335,10 @@ module tsn_tx_ingress
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_beat[p]     = beat_valid && head_valid && head_mask[p];
+      port_beat[p]     = beat_match && head_mask[p];
       length_next[p]   = (in_frame[p] ? {1'b0, frame_length[p]} : 12'd0) + {8'd0, beat_bytes};
       oversize_next[p] = (in_frame[p] && frame_oversize[p]) || (length_next[p] > FRAME_LIMIT);
-      bad_next[p]      = (in_frame[p] && frame_bad[p]) ||
-                         (beat_last && !head_last) ||
+      bad_next[p]      = (beat_last && !head_last) ||
                          ((seg_beat == SEGMENT_BEATS) && !beat_last && head_last) ||
                          (frame_end && !info_available[p]);
       flushed_next[p]  = (in_frame[p] && frame_flushed[p]) || !tx_alive;
@@ -334,6 +346,18 @@ module tsn_tx_ingress
       write_low[p]     = keep_frame[p] && (!final_beat || (beat_bytes != 4'd0));
       write_high[p]    = keep_frame[p] && (!final_beat || (beat_bytes > 4'd4));
       start_word[p]    = in_frame[p] ? frame_start[p] : write_pointer[p];
+    end
+  end
+
+  // Records removed after an early tlast. Each removal raises seg_done,
+  // whose clock request brings the edge for the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_ports <= '0;
+    end else if (head_skip && head_last) begin
+      skip_ports <= skip_ports & ~head_mask;
+    end else if (early_last) begin
+      skip_ports <= skip_ports | head_mask;
     end
   end
 
@@ -357,7 +381,6 @@ module tsn_tx_ingress
       seg_beat       <= '0;
       in_frame       <= '0;
       frame_oversize <= '0;
-      frame_bad      <= '0;
       frame_flushed  <= '0;
       high_pending   <= '0;
       write_enable   <= '0;
@@ -369,7 +392,7 @@ module tsn_tx_ingress
     end else begin
       if (seg_end) begin
         seg_beat <= '0;
-      end else if (beat_valid && head_valid) begin
+      end else if (beat_match) begin
         seg_beat <= seg_beat + 5'd1;
       end
 
@@ -381,7 +404,6 @@ module tsn_tx_ingress
           in_frame[p]       <= !frame_end;
           frame_length[p]   <= length_next[p][10:0];
           frame_oversize[p] <= oversize_next[p];
-          frame_bad[p]      <= bad_next[p];
           frame_flushed[p]  <= flushed_next[p];
           frame_start[p]    <= start_word[p];
         end
@@ -444,8 +466,8 @@ module tsn_tx_ingress
       seg_complete      <= 1'b0;
       seg_complete_mask <= '0;
     end else begin
-      seg_done          <= seg_end;
-      seg_done_mask     <= seg_end ? head_mask : 2'b00;
+      seg_done          <= seg_pop;
+      seg_done_mask     <= seg_pop ? head_mask : 2'b00;
       seg_complete      <= seg_done;
       seg_complete_mask <= seg_done_mask;
     end
