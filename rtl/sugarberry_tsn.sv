@@ -740,6 +740,7 @@ module sugarberry_tsn
     .rx_frame_count0 (rx_frame_count0), .rx_frame_count1 (rx_frame_count1),
     .rx_config_gray0 (rx_config_gray0), .rx_config_gray1 (rx_config_gray1),
     .rx_overflow_gray0 (rx_overflow_gray0), .rx_overflow_gray1 (rx_overflow_gray1),
+    .rx_alive0 (rx0_rd_alive), .rx_alive1 (rx1_rd_alive),
     .irq (irq), .pending (config_pending)
   );
 

@@ -87,6 +87,8 @@ module tsn_config
   input  logic [15:0] rx_config_gray1,
   input  logic [15:0] rx_overflow_gray0,
   input  logic [15:0] rx_overflow_gray1,
+  input  logic        rx_alive0,
+  input  logic        rx_alive1,
 
   output logic        irq,
   output logic        pending
@@ -153,6 +155,7 @@ module tsn_config
   // --------------------------------------------------------------------------
 
   logic [63:0] rx_gray_sync;
+  logic [1:0]  rx_alive_sync;
   logic [1:0]  bank_sync;
   logic [15:0] rx_config_count0;
   logic [15:0] rx_config_count1;
@@ -164,6 +167,13 @@ module tsn_config
     .rst_n (rst_n),
     .d     ({rx_overflow_gray1, rx_overflow_gray0, rx_config_gray1, rx_config_gray0}),
     .q     (rx_gray_sync)
+  );
+
+  tsn_sync #(.WIDTH(2)) u_rx_alive_sync (
+    .clk   (clk_free),
+    .rst_n (rst_n),
+    .d     ({rx_alive1, rx_alive0}),
+    .q     (rx_alive_sync)
   );
 
   tsn_sync #(.WIDTH(2)) u_bank_sync (
@@ -739,6 +749,7 @@ module tsn_config
   logic [26:0] watch_seen;
   logic [26:0] watch_change;
   logic [7:0]  group_event;
+  logic [3:0]  rx_change;
   logic [1:0]  settle_count;
 
   assign watch = {
@@ -764,20 +775,28 @@ module tsn_config
   assign group_event[2] = |watch_change[18:17];
   assign group_event[3] = |watch_change[20:19];
   assign group_event[4] = watch_change[21];
-  assign group_event[5] = |watch_change[23:22];
-  assign group_event[6] = |watch_change[25:24];
+  assign group_event[5] = |(rx_change[1:0] & rx_alive_sync);
+  assign group_event[6] = |(rx_change[3:2] & rx_alive_sync);
   assign group_event[7] = watch_change[26];
 
   // The receive counters keep counting through a core reset, so events are
   // ignored until the synchronisers have settled.
+  // A receive reset clears its port's counts, which is no advance. A change
+  // of those counts is therefore acted on one edge late, when the port's
+  // alive flag, cleared by the same reset and synchronised beside them,
+  // already shows the reset.
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       watch_seen   <= '0;
+      rx_change    <= '0;
       settle_count <= '0;
       irq_status   <= '0;
       irq          <= 1'b0;
     end else begin
       watch_seen <= watch;
+      if (settle_count == 2'd3) begin
+        rx_change <= watch_change[25:22];
+      end
       if (settle_count != 2'd3) begin
         settle_count <= settle_count + 2'd1;
       end
