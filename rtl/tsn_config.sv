@@ -155,7 +155,6 @@ module tsn_config
   // --------------------------------------------------------------------------
 
   logic [63:0] rx_gray_sync;
-  logic [1:0]  rx_alive_sync;
   logic [1:0]  bank_sync;
   logic [15:0] rx_config_count0;
   logic [15:0] rx_config_count1;
@@ -169,13 +168,6 @@ module tsn_config
     .q     (rx_gray_sync)
   );
 
-  tsn_sync #(.WIDTH(2)) u_rx_alive_sync (
-    .clk   (clk_free),
-    .rst_n (rst_n),
-    .d     ({rx_alive1, rx_alive0}),
-    .q     (rx_alive_sync)
-  );
-
   tsn_sync #(.WIDTH(2)) u_bank_sync (
     .clk   (clk_free),
     .rst_n (rst_n),
@@ -183,6 +175,9 @@ module tsn_config
     .q     (bank_sync)
   );
 
+  // A receive reset clears its port's counts in one step, which the
+  // synchroniser may take bit by bit, so the registers read 0 while the
+  // port's alive flag shows the reset.
   assign rx_config_count0   = gray_to_binary(rx_gray_sync[15:0]);
   assign rx_config_count1   = gray_to_binary(rx_gray_sync[31:16]);
   assign rx_overflow_count0 = gray_to_binary(rx_gray_sync[47:32]);
@@ -333,10 +328,10 @@ module tsn_config
       16'h1F:               register_value = oversize_count;
       16'h20:               register_value = format_count;
       16'h21:               register_value = config_discarded;
-      16'h22:               register_value = {16'd0, rx_config_count0};
-      16'h23:               register_value = {16'd0, rx_config_count1};
-      16'h24:               register_value = {16'd0, rx_overflow_count0};
-      16'h25:               register_value = {16'd0, rx_overflow_count1};
+      16'h22:               register_value = {16'd0, rx_alive0 ? rx_config_count0 : 16'd0};
+      16'h23:               register_value = {16'd0, rx_alive1 ? rx_config_count1 : 16'd0};
+      16'h24:               register_value = {16'd0, rx_alive0 ? rx_overflow_count0 : 16'd0};
+      16'h25:               register_value = {16'd0, rx_alive1 ? rx_overflow_count1 : 16'd0};
       16'h26:               register_value = rx_duplicate_count;
       16'h27:               register_value = rx_rogue_count;
       16'h28:               register_value = rx_frame_count0;
@@ -775,16 +770,16 @@ module tsn_config
   assign group_event[2] = |watch_change[18:17];
   assign group_event[3] = |watch_change[20:19];
   assign group_event[4] = watch_change[21];
-  assign group_event[5] = |(rx_change[1:0] & rx_alive_sync);
-  assign group_event[6] = |(rx_change[3:2] & rx_alive_sync);
+  assign group_event[5] = |(rx_change[1:0] & {rx_alive1, rx_alive0});
+  assign group_event[6] = |(rx_change[3:2] & {rx_alive1, rx_alive0});
   assign group_event[7] = watch_change[26];
 
   // The receive counters keep counting through a core reset, so events are
   // ignored until the synchronisers have settled.
   // A receive reset clears its port's counts, which is no advance. A change
   // of those counts is therefore acted on one edge late, when the port's
-  // alive flag, cleared by the same reset and synchronised beside them,
-  // already shows the reset.
+  // alive flag, which falls on this clock one or two edges after the reset,
+  // already shows it.
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       watch_seen   <= '0;
