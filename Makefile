@@ -253,6 +253,7 @@ signoff: final feed-points
 	$(MAKE) gate-copies $(FINAL_SCAN) MIN_GATE_COPIES=1 || status=1; \
 	$(MAKE) gate-copies-bad-case $(FINAL_SCAN) || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) crossing-sim || status=1; \
 	$(MAKE) gated-share GATED_DEF=$(BUILD)/final/final.def || status=1; \
 	$(MAKE) idle-power POWER_STAGE=final POWER_SPEF=$(BUILD)/$(FINAL_FROM)/tt_025C_1v80.spef || status=1; \
 	$(MAKE) utilisation || status=1; \

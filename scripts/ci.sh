@@ -43,6 +43,7 @@ step scan_shift_gates_closed_split_fails_on_bad_input make scan-shift-gates-clos
 step gate_copies make gate-copies
 step gate_copies_fails_on_bad_input make gate-copies-bad-case
 step four_state  make four-state
+step crossing_sim make crossing-sim
 step four_state_fails_on_bad_input make four-state-bad-case
 step gated_share make gated-share
 step gated_share_fails_on_bad_input make gated-share-bad-case
