@@ -2200,6 +2200,8 @@ module tb_sugarberry_tsn;
     logic [31:0] value;
     longint base;
     int cycle = 25_000;
+    int aborted[2];
+    int first_frame;
     rx_item cut;
     rx_item intact;
     power_on();
@@ -2269,15 +2271,27 @@ module tb_sugarberry_tsn;
     void'(rx_send(0, RX_PLAIN, 1, 0, 300, 1'b0, $realtime + 2_000.0));
 
     // MAC tready held low on port 0 through cycle 1
+    // The frame that starts on port 0 meanwhile waits past its drop time,
+    // so it is given up and counted in TX_DROPPED_0. Its first beat waits
+    // for MAC 0, and the beat after it ends the frame with tlast and tuser.
     wait_ptp(base + cycle - 2_000);
     mac_ready_mode[0] = 1;
-    tx_abort_allowed = 0;
+    tx_abort_allowed  = 1;
+    aborted           = tx_aborted;
+    first_frame       = tx_frames[0].size();
     packet = new_packet();
     cfg_read(packet, SPACE_REGISTERS, REG_ENABLED_STREAMS);
     config_run(packet);
     wait_ptp(base + 2 * cycle + 2_000);
     mac_ready_mode[0] = 0;
     wait_ptp(base + 3 * cycle + 14_000);
+    tx_abort_allowed = 0;
+    expect_equal("frames ended with tuser on port 0 after MAC 0 held tready low", tx_aborted[0] - aborted[0], 1);
+    expect_equal("frames ended with tuser on port 1 while MAC 0 held tready low", tx_aborted[1] - aborted[1], 0);
+    for (int i = first_frame; i < tx_frames[0].size(); i++)
+      if (tx_frames[0][i].tuser)
+        expect_equal("bytes of the frame given up on port 0, its waiting first beat and the abort beat",
+                     tx_frames[0][i].data.size(), 4);
     wait_rx_drained();
     rx_check();
     expect_true("the cut copy ends with tuser", cut.outcome == OUTCOME_CUT && cut.outcome_tuser);
