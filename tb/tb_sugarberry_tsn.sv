@@ -1945,6 +1945,8 @@ module tb_sugarberry_tsn;
     longint base;
     rx_item first;
     rx_item second;
+    logic [31:0] dropped[2];
+    realtime deadline;
     power_on();
     check_reset_state();
 
@@ -1997,20 +1999,43 @@ module tb_sugarberry_tsn;
     rx_check();
     expect_true("the errored first copy is forwarded with tuser", first.outcome == OUTCOME_FULL && first.outcome_tuser);
     expect_true("the good second copy is forwarded without tuser", second.outcome == OUTCOME_FULL && !second.outcome_tuser);
+    read_register(REG_OVERSIZE, value);
+    expect_true($sformatf("OVERSIZE_DROPPED %0d counts the oversize frames", value), value == 1 || value == 2);
+    check_counters(0, 0, int'(value), 0, 0, 0, 0, 1);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'h8C, 32'hFF);
+    config_run(packet);
+
+    // Drops of cycle 1 behind the closed gate
+    // Port 1 frees no word staged after stream 71's frame until that frame
+    // is dropped at 81 us, so cycle 1's frames of streams 59 and 73 (launch
+    // 68 us, drop 88 us) wait for room. Stream 59's frame may start just
+    // before its drop time and is still on MAC 1 here. Stream 73's frame
+    // needs room for 381 words on both ports and cannot start on port 1
+    // before stream 59's frame ends, so both ports drop it.
+    while (tx_in_frame[1]) @(posedge clk_tx);
     finish_tx(base + 32_000 + 20_000, 1);
     foreach (launches[i]) begin
       if (launches[i].stream == 71 && launches[i].cycle == 0)
         expect_true("closed-gate frame of stream 71 is dropped", launches[i].state[1] == LAUNCH_PENDING);
       if (launches[i].stream == 71 && launches[i].cycle == 0) launches[i].state[1] = LAUNCH_SKIPPED;
+      if (launches[i].stream == 73 && launches[i].cycle == 1)
+        expect_true("cycle 1's frame of stream 73 is dropped on both ports",
+                    launches[i].state[0] == LAUNCH_SKIPPED && launches[i].state[1] == LAUNCH_SKIPPED);
     end
-    read_register(REG_OVERSIZE, value);
-    expect_true($sformatf("OVERSIZE_DROPPED %0d counts the oversize frames", value), value == 1 || value == 2);
-    check_counters(0, 0, int'(value), 0, 0, 0, 0, 1);
-    packet = new_packet();
-    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 1, '1);
-    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 0, '1);
-    cfg_read_expect(packet, SPACE_REGISTERS, REG_IRQ_STATUS, 32'h8C, 32'hFF);
-    config_run(packet);
+
+    // Drop counts within 10 us, once the freed words have returned
+    // The counts are polled rather than read once at the limit, because by
+    // then cycle 2's frames leave late behind port 1's backlog and the
+    // latency check would take port 0 for idle.
+    deadline = $realtime + 10_000.0;
+    do begin
+      read_register(REG_TX_DROPPED_0, dropped[0]);
+      read_register(REG_TX_DROPPED_1, dropped[1]);
+    end while ((dropped[0] < count_state(0, LAUNCH_SKIPPED) || dropped[1] < count_state(1, LAUNCH_SKIPPED)) &&
+               $realtime < deadline);
+    expect_equal("TX_DROPPED_0 after cycle 1", dropped[0], count_state(0, LAUNCH_SKIPPED));
+    expect_equal("TX_DROPPED_1 after cycle 1", dropped[1], count_state(1, LAUNCH_SKIPPED));
     early_tlast();
   endtask
 
