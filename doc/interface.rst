@@ -106,6 +106,11 @@ The ingress checks each frame as it arrives:
   format error: the frame is dropped, the beat is consumed, and
   ``FORMAT_ERRORS`` counts it.
 
+The remaining requests of a frame ended early by tlast get no data. The
+ingress passes over them at one per core cycle, and a beat for a later
+request that arrives before it has done so holds ``s_axis_tx_tready`` low
+until then.
+
 Configuration packets (``tdest`` 1) may arrive between any two beats of
 frame data. The ingress passes them to the configuration block and goes on
 with the segment afterwards.
@@ -117,9 +122,11 @@ A staged frame of port ``p`` is eligible when the PTP time is at or past its
 launch time and bit ``tc`` (its traffic class) of the port's gate states is
 1. Each port holds up to four staged frames and releases the eligible one
 with the earliest launch time, ties in staging order, so that a frame behind
-a closed gate does not hold back a frame of another class. Frames are
-released one at a time, and a frame that has started completes, unless a
-time change or a core reset ends it early (below and section 9).
+a closed gate does not hold back a frame of another class. A frame that has
+been sent, dropped or flushed no longer takes one of the four places.
+Frames are released one at a time, and a frame that has started completes,
+unless the drop limit, a time change or a core reset ends it early (below
+and section 9).
 
 Latency. A frame counts as staged once its record has reached ``clk_tx``. If
 the frame was staged at least four ``clk_tx`` cycles before its launch time
@@ -132,7 +139,9 @@ follow without gaps while ``tready`` is high.
 Drop limit. A frame that has not started when the PTP time reaches its
 launch time plus ``DROP_LIMIT`` is dropped and counted in ``TX_DROPPED_p``.
 A frame has started once its first beat is presented with ``tvalid`` high,
-whether or not ``tready`` is high. A ``DROP_LIMIT`` of 0 disables this.
+whether or not ``tready`` is high. A frame that has started is ended early
+and counted in ``TX_DROPPED_p`` if its beat waits on ``tready`` low at any
+``clk_tx`` edge at or past that time. A ``DROP_LIMIT`` of 0 disables both.
 
 Time changes. A time set or step (``TIME_COMMAND``), or a reset of
 ``clk_tx``, discards every launch that was computed from the old time. Queue
@@ -141,14 +150,19 @@ launch that the walker holds for insertion at that moment is discarded
 without being counted), and frames already requested or staged in
 ``TX_FLUSHED``. A frame counts as requested once its first segment is
 chosen, even while that request waits. A frame that is being transmitted
-when its time changes ends at its next beat with ``tlast`` and ``tuser``
-(abort) and is counted in ``TX_FLUSHED``. A frame that ends within six
-``clk_tx`` cycles before ``rst_tx_n`` is asserted may count in
-``TX_FLUSHED`` instead of ``TX_FRAMES_p``, as may one sent ahead of a frame
-staged before it on that port that had not left. A replicated frame counts
-once for each port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``.
-The epoch has two bits, so at most three time commands may be given within
-one ``LEAD_TIME``.
+when its time changes is ended early and counted in ``TX_FLUSHED``. A frame
+that ends within seven ``clk_tx`` cycles before ``rst_tx_n`` is asserted, or
+whose count is still delayed as section 6 describes, may count in
+``TX_FLUSHED`` instead of ``TX_FRAMES_p``. A replicated frame counts once
+for each port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``. The
+epoch has two bits, so at most three time commands may be given within one
+``LEAD_TIME``.
+
+Early end. A frame that is ended early keeps the beat that it presents
+unchanged until that beat is taken, and its next beat carries ``tlast`` and
+``tuser`` (abort). If the beat presented is already the frame's last, the
+frame ends with that beat and counts as it shows, in ``TX_FRAMES_p``
+without ``tuser`` and in ``TX_FLUSHED`` with it.
 
 Enables. Clearing ``TX_ENABLE`` stops further sweeps, and launches already
 queued or staged are still sent. Likewise, launches queued before a stream's
@@ -420,12 +434,14 @@ cycles. A reset of ``clk_tx`` alone restarts the time at 0, changes the epoch,
 and the configuration block sends RATE, BASE_TIME, CYCLE_TIME, DROP_LIMIT and
 the list lengths to ``clk_tx`` again.
 
-Status and counters. STATUS bit 1 clears within one ``clk_core`` cycle of the
-assertion of ``rst_tx_n`` and sets within three ``clk_tx`` cycles and three
-``clk_core`` cycles of its release. Each counter shows its event no later
-than given below, and a read after that returns it. Transmit events are
-counted in staging order, so a frame sent ahead of one staged before it on
-the same port is counted once that frame has left too.
+Status and counters. STATUS bit 1 clears within two ``clk_core`` cycles of
+the assertion of ``rst_tx_n`` and sets within three ``clk_tx`` cycles and
+four ``clk_core`` cycles of its release. Each counter shows its event no
+later than given below, and a read after that returns it. Staging words
+that a drop or flush frees at once return to the ingress at one word per
+``clk_tx`` cycle, and the transmit counters wait for them, so a transmit
+event can be shown up to 512 ``clk_tx`` cycles (8.2 us) later than the
+table gives.
 
 .. table:: Counter latency
 
@@ -435,11 +451,12 @@ the same port is counted once that frame has left too.
    LATE_LAUNCHES                       insertion of a late launch                        before the launch's first request
                                                                                          on ``dma_req``
    FLUSHED_LAUNCHES                    change of STATUS bits 3:2                         within 3 ``clk_core`` cycles
-   TX_FRAMES_p, TX_FLUSHED             last beat taken on ``macN_tx`` (sent or           within 2 ``clk_tx`` and 5 ``clk_core``
+   TX_FRAMES_p, TX_FLUSHED             last beat taken on ``macN_tx`` (sent or           within 3 ``clk_tx`` and 5 ``clk_core``
                                        aborted)                                          cycles
-   TX_DROPPED_p, TX_FLUSHED            PTP time reaching launch plus ``DROP_LIMIT``,     within 4 ``clk_tx`` and 5 ``clk_core``
-                                       or a staged frame found with an old epoch         cycles
-   TX_FLUSHED                          assertion of ``rst_tx_n`` (frames staged, or      within 3 ``clk_core`` cycles
+   TX_DROPPED_p, TX_FLUSHED            PTP time reaching launch plus ``DROP_LIMIT``,     within 7 ``clk_tx`` and 5 ``clk_core``
+                                       a beat waiting on ``tready`` after it, or a       cycles
+                                       frame found with an old epoch
+   TX_FLUSHED                          assertion of ``rst_tx_n`` (frames staged, or      within 4 ``clk_core`` cycles
                                        sent and not yet counted)
    TX_FLUSHED                          last beat taken on ``s_axis_tx`` of a frame       1 ``clk_core`` cycle later
                                        that a ``clk_tx`` reset met while it was fetched
@@ -527,7 +544,9 @@ not initialised.
 
 Each bit of IRQ_STATUS is set when one of its counters advances and is
 cleared by writing 1 to it. The bit is set at the ``clk_core`` edge after its
-counter shows the event (section 6), and ``irq`` follows at the next edge.
+counter shows the event (section 6), bits 5 and 6 one edge later, and
+``irq`` follows at the next edge. The clear of ``RX_CONFIG_DROPPED_p`` and
+``RX_OVERFLOW_p`` by ``rst_rxN_n`` is not an advance and sets no bit.
 
 .. table:: Interrupt groups
 
@@ -551,7 +570,9 @@ Each of the four resets is asserted asynchronously and released through a
 synchroniser of its own clock. Every reset must be held low for at least
 128 ns (eight ``clk_tx`` cycles), which clears its domain's logic and the near
 side of every crossing it touches. A crossing's far side is held empty, and
-its sender sees it full, until both sides are out of reset.
+its sender sees it full, from the first or second edge of the far side's
+clock after the assertion until the third edge after both sides are out of
+reset.
 
 .. table:: Effect of each reset alone
 
@@ -560,28 +581,31 @@ its sender sees it full, until both sides are out of reset.
    ===============  ==========================================================
    ``rst_core_n``   registers, counters (but for RX_CONFIG_DROPPED_p and
                     RX_OVERFLOW_p, which are kept on ``clk_rxN`` and cleared
-                    by ``rst_rxN_n``), queue and request lists return to
-                    their reset values; the tables are initialised (section
-                    7); staged frames are discarded on ``clk_tx``, and a
-                    frame being sent ends at its next beat with ``tlast``
-                    and ``tuser``; frames in receive are cut short or
-                    dropped as overflow; the gate-list executors keep
-                    their operating banks, lists and lengths, and the
-                    lengths sent after the reset are admin lengths for the
-                    next swap
+                    by ``rst_rxN_n``), queue and request lists return to their
+                    reset values; the tables are initialised (section 7);
+                    staged frames are discarded on ``clk_tx``, and a frame
+                    being sent ends with ``tlast`` and ``tuser`` no later than
+                    the third beat after the one presented at the assertion;
+                    frames in receive are cut short or dropped as overflow;
+                    the gate-list executors keep their operating banks, lists
+                    and lengths, and the lengths sent after the reset are
+                    admin lengths for the next swap
    ``rst_tx_n``     PTP time to 0, gate lists to all open with bank 0
                     operating and a pending swap cancelled, staged frames
                     lost, a frame in transmission is cut short without
-                    ``tlast``; the core changes the epoch (section 2.2) and
-                    sends the clk_tx settings again; a time command written
-                    meanwhile is dropped but still changes the epoch
+                    ``tlast``, frames being fetched are fetched to their
+                    end without being staged; the core changes the epoch
+                    (section 2.2) and sends the clk_tx settings again; a
+                    time command written meanwhile is dropped but still
+                    changes the epoch
    ``rst_rxN_n``    the port's receive logic and FIFO are cleared; a frame
-                    being forwarded from that port ends at once with an
-                    added one-byte beat (``tkeep`` 0x01) carrying ``tlast``
-                    and ``tuser``, and one of which no beat was forwarded
-                    yet is dropped; if the client is in the middle of a
-                    frame when the port leaves reset, the rest of that
-                    frame is discarded without a count
+                    being forwarded from that port passes up to two more
+                    beats and then ends with an added one-byte beat
+                    (``tkeep`` 0x01) carrying ``tlast`` and ``tuser``, and
+                    one of which no beat was forwarded yet is dropped; if
+                    the client is in the middle of a frame when the port
+                    leaves reset, the rest of that frame is discarded
+                    without a count
    ===============  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset:
