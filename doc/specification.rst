@@ -81,11 +81,11 @@ below by region.
                              ``clk_rx1_g``)
    ========================  ======================================  ==============================================
 
-The crossing FIFOs' read-side synchronisers, the core reset synchroniser, the
-interrupt status and the pending-swap bits also sit on the always-on
-branches. On the port clocks, the FIFOs' peer chains and pointer
-synchronisers of both sides sit on the always-on branches, and each port
-behind its own gate (section 10).
+The crossing FIFOs' synchronisers and peer chains on the ``clk_core`` side,
+the core reset synchroniser, the interrupt status and the pending-swap bits
+also sit on the always-on branches. On the port clocks, the FIFOs' peer chains
+and pointer synchronisers of both sides sit on the always-on branches, and
+each port behind its own gate (section 10).
 
 1.3 Crossings
 -------------
@@ -93,7 +93,11 @@ behind its own gate (section 10).
 Every transfer between clocks goes through one of the crossings below. The
 FIFOs are ``tsn_async_fifo`` with Gray pointers. Where the reader sits in a
 gated region, its copy of the write pointer is synchronised on the region's
-always-on branch, so that a non-empty FIFO can wake the region.
+always-on branch, so that a non-empty FIFO can wake the region. Where the
+writer sits in a gated region (``u_txcmd_fifo`` in G4, ``u_record_fifoN`` in
+G2), its peer chain and its copy of the read pointer run on the region's
+always-on branch (``clk_a4``, ``clk_a2``), so that a reset of ``clk_tx``
+opens the region.
 
 .. table:: Clock crossings
 
@@ -107,7 +111,7 @@ always-on branch, so that a non-empty FIFO can wake the region.
    ``u_event_fifoN``       ``clk_tx``          ``clk_g2``          4          frame sent, dropped or flushed
    ``u_rx_fifoN``          ``clk_rxN``         ``clk_g3``          16         64-bit beat with keep, start, end,
                                                                               error, R-tag flag, stream, sequence
-   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, freed pointer returned
+   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, freed-word count returned
    ``u_stage1``                                                               in Gray code
    ``u_gcl0``, ``u_gcl1``  ``clk_g1``          ``clk_tx``          256        admin bank written, operating bank read
    ``u_time_sync``         ``clk_tx``          ``clk_a1``          1          64-bit PTP time and epoch by handshake
@@ -220,23 +224,26 @@ description, section 9. Inside the block each reset does the following.
                     write every entry of the stream and history tables (256
                     cycles) before any other access, with ``s_axis_tx_tready``
                     held low. The transmit ports see the record FIFOs' write side
-                    in reset, discard their staged records, and end a frame that
-                    is being sent at its next beat with ``tlast`` and ``tuser``.
-                    The receive ports see their FIFOs closed, so a frame in
-                    progress and every new frame are dropped and counted as
-                    overflow. Once ``clk_tx`` is out of reset the configuration
-                    block changes the epoch and sends the reset values of the
-                    clk_tx settings.
+                    in reset one or two ``clk_tx`` edges later, discard their
+                    staged records, and end a frame that is being sent as at a
+                    time change (section 7). The receive ports see their FIFOs
+                    closed, so a frame in progress and every new frame are dropped
+                    and counted as overflow. Once ``clk_tx`` is out of reset the
+                    configuration block changes the epoch and sends the reset
+                    values of the clk_tx settings.
    ``rst_tx_n``     Clears the PTP clock, both gate-list executors and both
                     transmit ports. The ingress sees the record FIFOs' read side
-                    in reset, resets both staging buffers, counts the records
-                    that had no event in ``TX_FLUSHED``, and consumes without
-                    staging the data of requests already sent. Commands to
-                    ``clk_tx`` are dropped while the command FIFO's read side is
-                    in reset, and the registers keep the values written. When
-                    ``clk_tx`` leaves reset the configuration block changes the
-                    epoch, which flushes the queue and request lists, and sends
-                    the whole clk_tx set again.
+                    in reset, resets both staging buffers, and counts the records
+                    that had no event in ``TX_FLUSHED``. It marks every frame in
+                    progress as flushed for as long as it sees the reset, whether
+                    or not a beat of the frame arrives, consumes the rest of such
+                    a frame without staging, and counts it once for each of its
+                    ports in ``TX_FLUSHED`` at its end. Commands to ``clk_tx`` are
+                    dropped while the command FIFO's read side is in reset, and
+                    the registers keep the values written. When ``clk_tx`` leaves
+                    reset the configuration block changes the epoch, which flushes
+                    the queue and request lists, and sends the whole clk_tx set
+                    again.
    ``rst_rxN_n``    Clears receive port ``N`` and the write side of its FIFO,
                     including its two 16-bit counters, which no other reset
                     clears. Recovery sees the FIFO's write side in reset and
@@ -247,15 +254,27 @@ description, section 9. Inside the block each reset does the following.
                     the tail of a frame is never taken for a whole one.
    ===============  ==============================================================
 
-The far side of each crossing is held empty, and its writer sees it full,
-from the assertion of either side's reset until two edges of its own clock
-after both sides are out of reset (``tsn_async_fifo`` peer chains).
+The far side of each crossing is held empty, and its writer sees it full, from
+the first or second edge of its own clock after the reset is asserted until
+three edges of its own clock after both sides are out of reset. Each side of a
+``tsn_async_fifo`` takes the other side's reset through a peer chain of three
+flops on its synchroniser clock. The other side's reset clears the first two
+at once, and the side's logic, its pointer clears included, takes only the
+third, which is cleared by the side's own reset. A reset therefore reaches the
+far side's logic only at the far side's own edges. The ``clk_tx`` alive chain
+of the time snapshot is built in the same way. The event FIFOs and the ingress
+see a ``clk_tx`` reset through chains of their own, whose third flops can fall
+one core edge apart, so the ingress takes events only while its own chain
+shows ``clk_tx`` alive. No event is then counted as well as the flushed record
+that it belongs to.
 
 Minimum length. Every reset must be held low for at least 128 ns. That is 8
 cycles of ``clk_tx`` or ``clk_rxN`` and 10 whole cycles of ``clk_core``. The
-flops and the peer chains of the crossings clear at assertion without a
-clock, so the length is set by the work that needs clock edges while the
-reset is held:
+flops and the first two flops of each peer chain clear at assertion without
+a clock. The third takes the reset at the next edge of its always-on
+branch, however short the reset, because the first two stay clear for two
+edges after release. The length is therefore set by the work that needs
+clock edges while the reset is held:
 
 - the gate enables are forced open at assertion, and each gate's latch passes
   the new enable only in a low phase of ``clk_core``, so the regions are
@@ -599,17 +618,21 @@ and the transmit port discards it when its record arrives with the old epoch.
 Each port has a 512 x 32 staging buffer (``u_stage0``, ``u_stage1``), written
 by the ingress on port 0 in G2 and read by the transmit port on port 1 in
 ``clk_tx``. The buffer is used as a dual-clock FIFO. The ingress owns the
-write pointer, and the port returns its freed pointer in Gray code
-(``stage_free_gray``), which the ingress synchronises on G2.
+write pointer, and the port returns a count of freed words in Gray code
+(``stage_free_gray``), which the ingress synchronises on G2. The count
+follows the port's freed pointer by one word per ``clk_tx`` cycle, so every
+sample that the ingress takes is the old or the new count and never shows
+more room than is free.
 
 Host beats. The ingress takes one beat in two cycles and keeps that rate
 without bubbles while ``tvalid`` is high. A configuration beat is held in a
-one-beat register until the configuration block takes it, and only such a
-held beat stops the host stream. Frame beats are checked against a 16-entry
-FIFO of segment records from the dispatcher. The frame records wait in a
-two-entry metadata FIFO per port, each entry from the frame's first request
-until its record is posted, so at most two frames per port lie between
-request and record.
+one-beat register until the configuration block takes it. Such a held beat
+stops the host stream, and so does a frame beat that waits while the records
+of a frame ended early pass the head of the segment FIFO (below). Frame beats
+are checked against a 16-entry FIFO of segment records from the dispatcher.
+The frame records wait in a two-entry metadata FIFO per port, each entry from
+the frame's first request until its record is posted, so at most two frames
+per port lie between request and record.
 
 Writes. A 64-bit beat is written as two 32-bit words in consecutive cycles,
 and a last beat of four bytes or fewer as one word. Words of a replicated
@@ -621,17 +644,31 @@ pointer returns to the frame's start. ``seg_complete`` is raised two edges
 after the segment's last beat is taken, when the write pointer already counts
 its words, so that the dispatcher never sees the segment's room twice.
 
+Early tlast. ``tlast`` on a beat that does not end the frame's last segment
+ends the frame at that beat. The frame is dropped and counted in
+``FORMAT_ERRORS`` at that beat, the write pointer returns to the frame's
+start, and its metadata entry is discarded. The frame's remaining segment
+records, the next records of the same ports up to the one marked last, are
+removed as they reach the head of the FIFO, one per cycle, and each raises
+``seg_complete``. A frame beat that arrives while such a record is at the
+head waits in the beat register with ``s_axis_tx_tready`` low.
+
 Records. When a frame's last segment ends, its metadata entry takes the
 frame's start word and length and is posted across ``u_record_fifoN``. If the
 FIFO is full, the entry waits, and the next frame record for that port is
 refused once two are waiting.
 
-The port holds up to four staged records. It may release them out of order
-(section 7), but it returns space in staging order, so the freed pointer
-passes a frame only when every frame staged before it has been sent, dropped
-or flushed. For each record that leaves, the port sends an event (sent,
-dropped or flushed) back to the ingress, which keeps the transmit counters.
-Events leave in staging order, each after its words have been freed.
+The port holds up to four staged records, and a new record takes the lowest
+free slot. It may release them out of order (section 7). A slot is freed as
+soon as its frame has been sent, dropped or flushed and no read of its words
+is in flight, in any order, but space is returned in staging order. The
+freed pointer stands at the start of the oldest frame that still holds its
+words, after the last word read when that frame is being sent, and at the
+end of the last staged frame when no frame holds words. For each freed slot
+the port sends an event (sent, dropped or flushed) to the ingress, which
+keeps the transmit counters. Events leave in the order in which slots are
+freed, and the last waiting event is held until the freed count has reached
+the freed pointer (section 10).
 
 7 Launch
 ========
@@ -647,8 +684,8 @@ the others in the cycle after it arrives. A frame behind a closed gate
 therefore never holds back a frame of another class. The first word of every
 staged frame is prefetched into a register, so that no SRAM read lies
 between selection and the first beat. Frames are released one at a time, and
-a frame that has started is sent to its end unless the epoch changes or the
-core side goes into reset.
+a frame that has started is sent to its end unless the epoch changes, the
+core side goes into reset, or its beat waits past its drop time (below).
 
 Latency. The interface allows the first beat to be on ``macN_tx_tdata`` with
 ``tvalid`` high by the fourth ``clk_tx`` edge after the PTP time first
@@ -672,18 +709,24 @@ Drop limit. A frame that has not started when the PTP time reaches its launch
 time plus ``DROP_LIMIT`` is dropped and counted in ``TX_DROPPED_p``. The
 comparison is made for every staged record in every cycle. A record that is
 already past that time when it arrives is dropped once it is ordered, and a
-record that becomes eligible and expired in the same cycle is launched. One
-blocked port (gate closed or ``tready`` low) therefore holds its buffer for
-at most the drop limit, and never the host stream.
+record that becomes eligible and expired in the same cycle is launched. A
+frame that has started and whose beat waits on ``tready`` low at or past
+that time is given up and counted as dropped. Its slot and words are freed
+at once, and it ends as at a time change (below). One blocked port (gate
+closed or ``tready`` low) therefore holds its buffer for at most the drop
+limit, and never the host stream.
 
 Time changes. The epoch (2 bits) advances on every ``TIME_COMMAND`` and on
 every ``clk_tx`` reset. Every launch carries the epoch in which it was
 computed, and each holder discards a launch of another epoch: the queue and
 request lists at once in the core, and the port for its staged records and
 for the record at the head of its FIFO in every ``clk_tx`` cycle. A frame
-that is being sent when the epoch changes ends at its next beat with
-``tlast`` and ``tuser`` and is counted as flushed. A time set back therefore
-never blocks a port for the length of the step.
+that is being sent when the epoch changes ends with ``tlast`` and ``tuser``
+on the beat after the one presented, which stays unchanged until it is
+taken, and is counted as flushed. If that beat waits on ``tready``, the
+frame's slot and words are freed at once. If it is already the frame's last
+beat, the frame ends with it and counts as that beat shows. A time set back
+therefore never blocks a port for the length of the step.
 
 Note that a 2-bit epoch repeats after four changes. A frame fetched in epoch
 ``e`` reaches the port within one lead time after the first change (its
@@ -843,12 +886,18 @@ sent and the registers keep their values. After a core reset and after a
 are sent again, ahead of any new command. The operating banks come back from
 ``clk_tx`` through synchronisers.
 
-Counters and interrupt. Each counter is kept in the unit that sees its
-event. The 16-bit receive counters are kept on ``clk_rxN`` and read in Gray
-code on ``clk_a4``, where one changing bit at a time gives a valid count in
-every sample. ``IRQ_STATUS`` is kept on the always-on branch ``clk_a4``,
-where it watches a low bit of each counter (the low byte of
-``FLUSHED_LAUNCHES``), so that an event sets it while G4 is closed.
+Counters and interrupt. Each counter is kept in the unit that sees its event.
+The 16-bit receive counters are kept on ``clk_rxN`` and read in Gray code on
+``clk_a4``, where one changing bit at a time gives a valid count in every
+sample. ``IRQ_STATUS`` is kept on the always-on branch ``clk_a4``, where it
+watches a low bit of each counter (the low bytes of ``FLUSHED_LAUNCHES`` and
+``TX_FLUSHED``), so that an event sets it while G4 is closed. A receive reset
+clears its port's two counters at once, which is no advance, and the
+synchroniser may take the clear bit by bit. A change of a receive counter is
+therefore acted on one edge late, and only while the port's receive FIFO alive
+flag (``rx0_rd_alive``, ``rx1_rd_alive``) is set. The flag falls one or two
+core edges after the reset is asserted, and the counter registers read 0 while
+it is clear.
 
 10 Clock gating
 ===============
@@ -896,20 +945,20 @@ Always-on branches. Beside each regional gate, a twin of the same cell with
 its enable tied high (``u_gate_a1`` to ``u_gate_a4``) drives an always-on
 branch (``clk_a1`` to ``clk_a4``), balanced with the regional branches
 (section 11). The gate enables, the core reset synchroniser, the time
-snapshot, the read-side synchronisers of the crossing FIFOs and the
-interrupt status sit on these branches. Every ``clk_core`` flop
-is then an ordinary balanced sink. The snapshot copy (``core_time``,
-``time_epoch``) sits behind gates that synthesis infers and is clocked once
-per handshake. Every register of the window timer loads only while the
-timer runs or leaves idle, and synthesis leaves the widest of them (window
-start, cycle start, cycle counter, ``cycle_low``) ungated because that
-enable arrives late by its estimate. The whole timer therefore sits behind
-an explicit gate (``u_gate_timer``), open while it runs and in reset, with
-the gates that synthesis infers for its smaller groups below it. The
-timer's gate takes ``clk_core`` at a tap of its own beside the twins, not
-``clk_a1``, because below ``u_gate_a1`` the gates in series set the latest
-branch of the domain (section 11). ``clk_a1``'s enable is tied high, so the
-timer's enable alone is the AND of the two.
+snapshot, the crossing FIFOs' synchronisers and peer chains on the
+``clk_core`` side and the interrupt status sit on these branches. Every
+``clk_core`` flop is then an ordinary balanced sink. The snapshot copy
+(``core_time``, ``time_epoch``) sits behind gates that synthesis infers and is
+clocked once per handshake. Every register of the window timer loads only
+while the timer runs or leaves idle, and synthesis leaves the widest of them
+(window start, cycle start, cycle counter, ``cycle_low``) ungated because that
+enable arrives late by its estimate. The whole timer therefore sits behind an
+explicit gate (``u_gate_timer``), open while it runs and in reset, with the
+gates that synthesis infers for its smaller groups below it. The timer's gate
+takes ``clk_core`` at a tap of its own beside the twins, not ``clk_a1``,
+because below ``u_gate_a1`` the gates in series set the latest branch of the
+domain (section 11). ``clk_a1``'s enable is tied high, so the timer's enable
+alone is the AND of the two.
 
 Port clocks. Each transmit port and each receive port sits behind a clock
 gate of its own. The port gates are ``tsn_clock_gate`` cells like the
@@ -936,23 +985,23 @@ the table below, and each enable is the OR of its two terms.
                                  ``u_rx_fifo1``                            (``cap1_tvalid``)
    ===============  ===========  ========================================  ==================================
 
-Port enables. The hold registers sit on the always-on branch of their
-clock. ``tx0_hold`` and ``tx1_hold`` load the port's ``busy`` output, the
-record FIFO's not-empty flag, and a core-side reset as seen by the FIFO's
-peer chain. A transmit port is busy while a slot is in use, a frame is being
-sent, ``tvalid`` is high on its MAC client, an event is waiting or a staging
-read is in flight. ``rx0_hold`` and ``rx1_hold`` load the receive port's
-``busy`` output and the captured valid, and a receive port is busy while its
-beat queue holds a beat or a frame is in progress. Each hold register is set
-by its clock's reset (``rst_tx_n`` or ``rst_rxN_n``), so that the ports see
-edges while their reset is asserted and are reset whatever state they
-started in.
+Port enables. The hold registers sit on the always-on branch of their clock.
+``tx0_hold`` and ``tx1_hold`` load the port's ``busy`` output, the record
+FIFO's not-empty flag, and a core-side reset as seen by the FIFO's peer chain.
+A transmit port is busy while a slot is in use, a frame is being sent,
+``tvalid`` is high on its MAC client, an event is waiting, a staging read is
+in flight or its freed-word count has not reached its freed pointer.
+``rx0_hold`` and ``rx1_hold`` load the receive port's ``busy`` output and the
+captured valid, and a receive port is busy while its beat queue holds a beat
+or a frame is in progress. Each hold register is set by its clock's reset
+(``rst_tx_n`` or ``rst_rxN_n``), so that the ports see edges while their reset
+is asserted and are reset whatever state they started in.
 
 Both terms of a receive enable are registers on the always-on branch. Of
 the transmit terms, only the FIFO's not-empty flag acts in the same cycle.
-It rises only on an edge of the always-on branch, and where a core reset
-clears it at once, the hold register, loaded from it on the edge before,
-keeps the gate open. The enable therefore never rises between edges.
+It moves only on an edge of the always-on branch, and where a core reset
+clears it, the hold register, loaded from it on the edge before, keeps the
+gate open. The enable therefore never rises between edges.
 
 Port wake. A record that becomes visible on the FIFO's always-on read side
 after edge ``t0`` opens the gate for edge ``t0 + 1``, at which the port pops
@@ -977,11 +1026,12 @@ need the division of about 66 cycles (section 7). The capture stage
 (``tsn_rx_capture``) registers each MAC receive word, because the client has
 no ``tready``, and holds the frame-alignment flag of section 2.2.
 
-Freed pointer. The freed pointer of each staging buffer comes from a gated
-transmit port and is synchronised in G2. The ingress's settle counter keeps
-G2 open for three edges after each event is taken, and the port moves the
-freed pointer before its event leaves, so the pointer has passed the
-synchroniser before G2 can shut.
+Freed count. The freed-word count of each staging buffer comes from a gated
+transmit port and is synchronised in G2. The port's gate stays open while
+the count lags the freed pointer, and the port holds its last waiting event
+until the count has reached the freed pointer. The ingress's settle counter
+keeps G2 open for three edges after each event is taken, so the final count
+has passed the synchroniser before G2 can shut.
 
 Inferred gates on the port clocks. Synthesis still infers gates for the port
 logic and for the registers on the port clocks' always-on branches. It
@@ -1787,6 +1837,12 @@ one every three or four core cycles while a segment's data takes 768 ns.
 ``LEAD_TIME`` must therefore be at least the DMA latency plus about 9.6 us,
 and at the reset value of 20,000 ns the DMA latency may be up to about
 10.4 us.
+
+Words of a sent frame return to the ingress as they are read, so a buffer
+has room at the dispatch point once the frames before have left. Words that
+a drop or flush frees at once return at one per ``clk_tx`` cycle, so just
+after such a free the first request of each port can wait up to 1,024 ns
+(64 words) for room, which the budget does not cover.
 
 14.4 Launch window
 ------------------
