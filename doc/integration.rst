@@ -196,10 +196,10 @@ of reset.
 A reset of ``clk_tx`` alone restarts the PTP time at 0 and discards every
 launch, so software must set the time again afterwards. A frame that is being
 sent stops without ``tlast``, so the MAC transmit client should be reset
-together with ``rst_tx_n``. A core reset alone ends a frame that is being
-sent at its next beat with ``tlast`` and ``tuser``, which the MAC treats as
-an abort. After a receive reset the port ignores the client until it is idle
-or ends a frame.
+together with ``rst_tx_n``. A core reset alone ends a frame that is being sent
+with ``tlast`` and ``tuser`` (Sugarberry-TSN interface description, section
+9), which the MAC treats as an abort. After a receive reset the port ignores
+the client until it is idle or ends a frame.
 
 6 Test mode and scan
 ====================
@@ -305,10 +305,11 @@ On transmit, DMA must meet the rules below.
 
 Requests are sent only when the block has room for the segment, so
 ``s_axis_tx_tready`` is low only during reset and initialisation, while a
-configuration packet is consumed, and for one or two cycles while the staging
-region wakes. A packet is consumed only as fast as its responses leave
-``m_axis_rx``, so frame data behind it waits while ``m_axis_rx_tready`` is
-low.
+configuration packet is consumed, for one or two cycles while the staging
+region wakes, and while the block passes over the remaining requests of a
+frame ended early by ``tlast`` (Sugarberry-TSN interface description, section
+2.1). A packet is consumed only as fast as its responses leave ``m_axis_rx``,
+so frame data behind it waits while ``m_axis_rx_tready`` is low.
 
 On receive, DMA reassembles frames by ``m_axis_rx_tid`` (0 and 1 for the
 ports, 2 for configuration responses). A frame whose last beat has
@@ -330,7 +331,8 @@ Transmit. The MAC must honour ``tkeep[1:0]`` on the last beat, so that odd
 lengths are sent exactly. Once a frame has started, its beats follow without
 gaps while ``tready`` is high, and the MAC should hold ``tready`` high for a
 whole frame, because a frame that cannot start within ``DROP_LIMIT`` of its
-launch is dropped. A last beat with ``tuser`` set is an abort, and the MAC
+launch is dropped, and one whose beat waits on ``tready`` past that time is
+ended with an abort. A last beat with ``tuser`` set is an abort, and the MAC
 must end that frame with a bad FCS. The launch latency is measured to the
 first beat on the client, which the block presents by the third ``clk_tx``
 edge after the launch time against a limit of four, so the MAC's own delay to
