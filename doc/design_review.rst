@@ -94,9 +94,14 @@ The findings on the architecture as first planned are listed below.
      - high
      - Segment requests are sent only for a port with room. A staged frame
        not started within ``DROP_LIMIT`` of its launch is dropped and
-       counted, and a frame over 1,522 bytes is dropped and counted.
+       counted, and a frame over 1,522 bytes is dropped and counted. A
+       started frame whose beat waits on ``tready`` at or past its launch
+       time plus ``DROP_LIMIT`` gives up its slot and words, is counted as
+       dropped, and ends with ``tlast`` and ``tuser`` on the beat after the
+       one waiting (R74).
      - ``review`` run (gate held closed on one port, ``tready`` held low,
-       oversize frame)
+       oversize frame); ``further`` run (MAC 0 holds ``tready`` low for six
+       cycles in the middle of a frame, port 1 sends on time)
    * - R7
      - Back-to-back 1,518-byte frames on both ports in phase. The in-order
        host stream fills port 1 only after port 0, which waits for space, so
@@ -199,10 +204,12 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
        and a due frame of class 5 waits behind it.
      - high
      - Each port holds up to four staged records and releases the eligible
-       one with the earliest launch time. Buffer space is reclaimed in
-       staging order.
+       one with the earliest launch time. Slots are freed in any order, and
+       buffer space is returned in staging order (R73).
      - ``further`` and ``workload`` runs (closed gate on one class, eligible
-       frame of another sent first)
+       frame of another sent first); ``gates`` run (frame of an open class
+       staged behind three frames at a closed gate and a sent one, started
+       within four ``clk_tx`` edges of its launch time)
    * - R17
      - The dispatcher does not know a frame's length, so it cannot tell how
        many 256-byte segments to request.
@@ -378,13 +385,16 @@ final layout of the run named.
        G2 branch, so G2 can shut before the synchroniser has settled and
        leave the ingress one frame short of room.
      - medium
-     - The freed pointer stays synchronised on G2. The ingress's existing
-       settle counter keeps G2 open for three edges after each event is
-       taken, and the port moves the freed pointer before its event leaves,
-       so the synchroniser has passed the pointer before G2 can shut.
+     - The freed-word count (R79) stays synchronised on G2. The port holds
+       its last waiting event until the count has reached the freed
+       pointer, and the ingress's settle counter keeps G2 open for three
+       edges after each event is taken, so the synchroniser has passed the
+       final count before G2 can shut.
      - No case of its own. The ``workload`` and ``further`` runs fill the
        staging buffers to their room, but none isolates a frame that needs
-       exactly the room just freed.
+       exactly the room just freed. The crossing simulation's
+       ``freed_pointer`` run keeps both buffers at their room, but holds G2
+       open throughout.
    * - R29
      - The change left the length of the reset wake term, the test enable of
        the port gates and their enable timing undefined.
@@ -1113,3 +1123,144 @@ budget arithmetic, the 0.03 ns bound on a scan link's rise, the aim of
      - Text corrected (specification, sections 11, 14.8, 14.9 and
        14.12).
      - Text only.
+
+8 Faults found at the ports and crossings
+=========================================
+
+The faults below were found in the RTL at the block's ports and in its
+clock crossings. Each row gives the case that failed, the fix now in the
+RTL and the Sugarberry-TSN specification, and the test that covers it,
+named as a bench run with its task in parentheses, or as a run of the
+crossing simulation (``make crossing-sim``). R79 and R80 cannot show in a
+simulation that samples every bit of a synchroniser at once, so the
+crossing simulation lets a synchroniser flop take a bit that changes close
+to its edge one edge late, at random and bit by bit. Its ``freed_pointer``
+run does this on the RTL with a model of the two-flop synchroniser, and its
+``peer_reset`` run on the synthesized netlist with flop models that take a
+change of D within 8 ns of the edge late.
+
+.. list-table:: Faults found at the ports and crossings
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R73
+     - Port 0 stages A, B and D of class 0 at 10, 11 and 13 us behind a
+       gate that closes class 0 5 us into the cycle, and sends C of class
+       1 at 12 us. A slot was freed only at the head of its ring, so C's
+       slot stayed taken until A, B and D had left, and E of class 1 at
+       14 us started 27.6 us late, or was dropped with a shorter
+       ``DROP_LIMIT``.
+     - high
+     - A record takes the lowest free slot, and a slot is freed as soon as
+       its frame has been sent, dropped or flushed and no read of its
+       words is in flight, in any order. Words are still returned in
+       staging order (specification, sections 6 and 7).
+     - ``gates`` run (``open_class_behind_closed_gate``): E must start
+       within four ``clk_tx`` edges of its launch time.
+   * - R74
+     - MAC 0 holds ``tready`` low for 20 cycles with ``DROP_LIMIT`` at
+       30 us. The frame presented when ``tready`` fell never ended, the
+       frames staged behind it expired but kept their slots, and the full
+       record FIFO held the dispatcher on port 0's frame record. Port 1
+       sent 8 of its 60 frames, and ``TX_DROPPED_0`` stayed 0.
+     - high
+     - A started frame whose beat waits on ``tready`` low at or past its
+       launch time plus ``DROP_LIMIT`` is given up. Its slot and words are
+       freed at once, it is counted as dropped, and the beat after the one
+       waiting carries ``tlast`` and ``tuser``. With slots freed in any
+       order (R73), the frames behind it are dropped and counted.
+     - ``further`` run (``blocked_client``): MAC 0 holds ``tready`` low for
+       six cycles, port 0's frames are counted in ``TX_DROPPED_0``, and
+       port 1's start on time.
+   * - R75
+     - ``rst_tx_n`` is held for 128 to 228 ns while a replicated 1,522-byte
+       frame waits for room on port 0 after two of its six segments. With
+       no beat of it during the reset, the frame was not marked flushed.
+       Its last four segments were staged from word 0 and posted as 1,522
+       bytes, the port freed 381 words past the write pointer, and no
+       segment was requested again until the next ``clk_tx`` reset.
+     - high
+     - Every frame in progress is marked flushed for as long as the
+       ingress sees ``clk_tx`` in reset, whether or not a beat arrives. The
+       rest of it is consumed without staging and counted once for each
+       port in ``TX_FLUSHED`` (specification, section 2.2).
+     - ``resets`` run (``tx_reset_waiting_for_room``)
+   * - R76
+     - MAC 0 holds ``tready`` low after 200 bytes of a 1,522-byte frame,
+       and a time step or set follows. The abort set ``tlast`` and
+       ``tuser`` on the beat that waited on ``tready`` (0x13afc7 became
+       0x1fafc7), where AXI4-Stream keeps a presented beat unchanged until
+       it is taken. A core reset did the same.
+     - medium
+     - The waiting beat stays as presented, and the next beat carries
+       ``tlast`` and ``tuser``. The abort also holds once the port has
+       given the frame up, so a core-reset abort is not lost when the core
+       side returns before the client takes the waiting beat
+       (specification, section 7).
+     - ``timestep`` run (``abort_on_stalled_client``, both commands); the
+       MAC transmit check of every run compares ``tdata``, ``tkeep``,
+       ``tlast`` and ``tuser`` of a waiting beat at every edge.
+   * - R77
+     - One to three configuration frames are received on port 0, so
+       ``RX_CONFIG_DROPPED_0`` reads 1 to 3, ``IRQ_STATUS`` is cleared, and
+       ``rst_rx0_n`` is then held for 128 to 228 ns. The clear changed the
+       parity of the Gray count that the interrupt watches, so
+       ``IRQ_STATUS`` read 0x20. The same held for ``RX_OVERFLOW_p`` and
+       bit 6.
+     - low
+     - A change of a receive count is acted on one edge late, and only
+       while the port's receive FIFO alive flag is set, which falls one or
+       two core edges after the reset is asserted. The count registers
+       read 0 while the flag is clear (specification, section 9).
+     - ``listener`` run (``receive_reset_interrupts``)
+   * - R78
+     - DMA ends a frame of three segments after 256 bytes with ``tlast``
+       and sends nothing for its other two requests. The error was counted
+       only at the end of the last segment record, and the frame's other
+       records stayed in the segment FIFO, so ``FORMAT_ERRORS`` read 0,
+       the data of later frames was taken as the missing segments, and no
+       frame of either stream was sent for three cycles.
+     - medium
+     - The error is counted at the ``tlast`` beat and the frame dropped.
+       Its remaining segment records are removed as they reach the head
+       of the FIFO, one per core cycle, and each raises ``seg_complete``.
+       A beat that arrives meanwhile waits with ``s_axis_tx_tready`` low
+       (specification, section 6).
+     - ``review`` run (``early_tlast``)
+   * - R79
+     - The freed pointer crossed to G2 as a Gray code that jumped a whole
+       frame, 16 to 381 words, in one edge. Sampled bit by bit it could
+       read ahead: a move from 992 to 0 read as 31 gave 64 words of room
+       where 33 were free, and a segment then overwrote the first 124
+       bytes of the oldest staged frame, which left with a good FCS.
+     - high
+     - The port returns a freed-word count that follows its freed pointer
+       by one word per ``clk_tx`` cycle, so every sample is the old or the
+       new count. The port's gate stays open while the count lags, and the
+       last waiting event is held until it has caught up (R28;
+       specification, sections 6 and 10).
+     - ``make crossing-sim``, run ``freed_pointer``: both buffers kept at
+       their room, frames checked byte for byte at the MACs.
+   * - R80
+     - The peer-alive flops that the other side's reset clears at once fed
+       logic on their own side. A core reset in the setup window of a
+       ``clk_tx`` edge could raise ``mac_tlast`` without ``mac_tuser``, a
+       truncated frame with a good FCS, and a reset of port 0 alone near a
+       core edge could move only some read-pointer flops of port 1's
+       receive FIFO, which then skipped or repeated words.
+     - high
+     - A third flop of the side's own clock, cleared by the side's own
+       reset, follows the two that the other side's reset clears and
+       drives all of that side's logic, its pointer clears included. The
+       write-side chains of the command and record FIFOs run on
+       ``clk_a4`` and ``clk_a2``, and transmit events are taken only while
+       the ingress sees ``clk_tx`` alive (specification, sections 1.3 and
+       2.2).
+     - ``make crossing-sim``, run ``peer_reset``: core resets swept over a
+       ``clk_tx`` edge while port 0 sends, and port 0 receive resets swept
+       over the core edges after both ports end a copy of one frame.
