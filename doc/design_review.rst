@@ -100,7 +100,7 @@ The findings on the architecture as first planned are listed below.
        dropped, and ends with ``tlast`` and ``tuser`` on the beat after the
        one waiting (R74).
      - ``review`` run (gate held closed on one port, ``tready`` held low,
-       oversize frame); ``further`` run (MAC 0 holds ``tready`` low for six
+       oversize frame), ``further`` run (MAC 0 holds ``tready`` low for six
        cycles in the middle of a frame, port 1 sends on time)
    * - R7
      - Back-to-back 1,518-byte frames on both ports in phase. The in-order
@@ -207,7 +207,7 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
        one with the earliest launch time. Slots are freed in any order, and
        buffer space is returned in staging order (R73).
      - ``further`` and ``workload`` runs (closed gate on one class, eligible
-       frame of another sent first); ``gates`` run (frame of an open class
+       frame of another sent first), ``gates`` run (frame of an open class
        staged behind three frames at a closed gate and a sent one, started
        within four ``clk_tx`` edges of its launch time)
    * - R17
@@ -1202,7 +1202,7 @@ change of D within 8 ns of the edge late.
        given the frame up, so a core-reset abort is not lost when the core
        side returns before the client takes the waiting beat
        (specification, section 7).
-     - ``timestep`` run (``abort_on_stalled_client``, both commands); the
+     - ``timestep`` run (``abort_on_stalled_client``, both commands). The
        MAC transmit check of every run compares ``tdata``, ``tkeep``,
        ``tlast`` and ``tuser`` of a waiting beat at every edge.
    * - R77
@@ -1242,7 +1242,7 @@ change of D within 8 ns of the edge late.
      - The port returns a freed-word count that follows its freed pointer
        by one word per ``clk_tx`` cycle, so every sample is the old or the
        new count. The port's gate stays open while the count lags, and the
-       last waiting event is held until it has caught up (R28;
+       last waiting event is held until it has caught up (R28, and
        specification, sections 6 and 10).
      - ``make crossing-sim``, run ``freed_pointer``: both buffers kept at
        their room, frames checked byte for byte at the MACs.
