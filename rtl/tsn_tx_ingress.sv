@@ -618,8 +618,9 @@ module tsn_tx_ingress
         end
       end
 
-      // The freed pointer moves before its event is sent, so the region
-      // stays open long enough for the synchroniser to pass it.
+      // The port holds its last event until the freed count has caught up,
+      // so the region stays open long enough for the synchroniser to pass
+      // the count.
       if (event_take != '0) begin
         settle <= 2'd3;
       end else if (settle != 2'd0) begin
