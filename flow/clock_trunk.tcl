@@ -440,6 +440,7 @@ puts "Clock gates moved to the middle of their loads: $moved_gates"
 # ----------------------------------------------------------------------------
 
 source flow/port_spines.tcl
+tie_gate_copies
 
 # ----------------------------------------------------------------------------
 # Legal places and wiring rule

@@ -284,3 +284,60 @@ proc gate_clock_pins {cell_name} {
     }
     return $pins
 }
+
+# Tie cells of the gate copies
+# Copies of a gate with a constant enable share its tie net, whose wire
+# then runs between copies across the die and reaches their enable pins
+# with the slew of its whole length. Each copy gets a tie cell beside it.
+proc tie_gate_copies {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set enable [$inst findITerm GATE]
+        if {$enable eq "NULL" || ![regexp {_(copy|split)[0-9]+$} $name]} {
+            continue
+        }
+        set net [$enable getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [string match gate_tie_* [$net getName]]} {
+            continue
+        }
+        set high 1
+        set tie ""
+        while {$net ne "NULL" && $tie eq ""} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[$driver getInst] getMaster]
+            if {[string match *__conb_* [$master getName]]} {
+                set tie $master
+                set high [expr {$high == ([[$driver getMTerm] getName] eq "HI")}]
+            } elseif {[regexp {__(buf|inv|clkbuf|clkinv)_} [$master getName] -> kind]} {
+                if {[string match *inv $kind]} {
+                    set high [expr {!$high}]
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        if {$tie eq ""} {
+            continue
+        }
+        set index 0
+        while {[$block findInst "gate_tie_$index"] ne "NULL"} {
+            incr index
+        }
+        set cell [odb::dbInst_create $block $tie "gate_tie_$index"]
+        set tie_net [odb::dbNet_create $block "gate_tie_${index}_net"]
+        $enable disconnect
+        $enable connect $tie_net
+        [$cell findITerm [expr {$high ? "HI" : "LO"}]] connect $tie_net
+        lassign [$inst getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr count
+    }
+    puts "Gate copies on a tie cell of their own: $count"
+}

@@ -225,6 +225,7 @@ dict for {net master} $direct_candidates {
         incr split_count
     }
 }
+tie_gate_copies
 estimate_parasitics -placement
 set direct_slew 0.0
 set split_trees 0
