@@ -27,10 +27,15 @@ if not gates:
     sys.exit(f"Gate copies FAIL: no clock gate in {options.netlist}")
 
 
-# Net behind repair's buffers and inverters, and whether it arrives inverted
+# Net behind repair's buffers and inverters, and whether it arrives inverted.
+# A constant counts by its value, since each copy on a tie has a tie cell
+# of its own.
 def source(cell, pin):
     if pin not in cell.pins:
         return None
+    value = netlist.constant(cell.pins[pin])
+    if value is not None:
+        return f"1'b{value}", False
     _, _, net, inverted = netlist.logic_source(cell.pins[pin])
     return net, inverted
 
