@@ -195,12 +195,14 @@ module tb_sugarberry_tsn;
   always @(posedge clk_rx0) rx_edge[0] <= rx_edge[0] + 1;
   always @(posedge clk_rx1) rx_edge[1] <= rx_edge[1] + 1;
 
-  // The resets run holds every reset sweep, the gates run long idle gaps
-  // and the further run a MAC client stopped for six cycles, so they need
-  // longer limits
+  // The resets run holds every reset sweep, the gates run long idle gaps,
+  // the further run a MAC client stopped for six cycles and the queue run
+  // a schedule with a 30 us lead time after its own, so they need longer
+  // limits
   initial begin
     if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
+    if ($test$plusargs("test=queue")) watchdog_ns = 600_000.0;
     if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
@@ -3190,6 +3192,50 @@ module tb_sugarberry_tsn;
     expect_equal("TX_FRAMES_0", value, tx_sent[0]);
     read_register(REG_TX_FRAMES_1, value);
     expect_equal("TX_FRAMES_1", value, tx_sent[1]);
+    full_staging_buffer();
+  endtask
+
+  // Port 1 staging buffer full of frames that wait for their launches
+  // With a lead time of 30 us every frame of the cycle is requested before
+  // the first launch. Streams 160 to 163 stage 450 of the 512 words, so
+  // port 1 holds four frames and stream 164 waits for room until stream
+  // 160 leaves, and stream 165 until stream 161 leaves. A freed pointer
+  // that runs ahead of the oldest staged frame lets those writes land on
+  // frames still to be sent, which the byte compare at the MAC shows.
+  task automatic full_staging_buffer();
+    config_packet packet;
+    longint base;
+    int cycle = 32_000;
+    int lengths[6] = '{800, 400, 300, 300, 800, 400};
+    int offsets[6] = '{1_000, 8_000, 12_000, 15_000, 18_000, 25_000};
+    restart_transmit();
+    foreach (lengths[i]) requests_per_stream[160 + i] = 0;
+    packet = new_packet();
+    foreach (lengths[i]) add_stream(packet, 160 + i, offsets[i], 0, lengths[i], 0, 0, 1, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 30_000, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    check_launch_order = 1;
+
+    // Cycle 1 is never swept
+    wait_ptp(base + cycle - 30_000 - 3_200 - 1_000);
+    set_control(0, 1);
+    wait_ptp(base + offsets[0] - 500);
+    for (int i = 0; i < 4; i++)
+      expect_equal($sformatf("requests of stream %0d before the first launch", 160 + i),
+                   requests_per_stream[160 + i], segments_of(lengths[i]));
+    expect_equal("requests of stream 164 before the first launch", requests_per_stream[164], 0);
+    expect_equal("requests of stream 165 before the first launch", requests_per_stream[165], 0);
+
+    wait_ptp(base + cycle + 2_000);
+    finish_tx(base + cycle, 0);
+    expect_port_sent(1, base + cycle);
+    expect_equal("frames sent on port 1 from a full staging buffer", tx_sent[1], 6);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 6, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 0, '1);
+    config_run(packet);
   endtask
 
   // ------------------------------------------------------------------------
