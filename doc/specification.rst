@@ -344,8 +344,9 @@ chains keep their count of eight, and the ``clk_core`` chains stay balanced.
 
 Link rule. A link may end on a flop whose clock arrives later than that of
 the launching flop only by less than the shift hold margin, 0.08 ns at ff
-(section 14.13). A link that would rise by the margin or more passes through
-a lock-up latch.
+(section 14.13). A link that would rise by the margin or more is padded by
+hold repair, and one that would rise by 0.2 ns or more passes through a
+lock-up latch.
 
 Order. Each next flop of a chain is the nearest one whose clock arrives no
 more than 0.03 ns before the latest arrival still unstitched, with 50 um
@@ -360,21 +361,23 @@ port clocks' area. Taken branch by branch in falling order of arrival, the
 scan links of run r16b's data came to 781 mm against 336 mm by location.
 
 Lock-up latches. A link whose capturing clock arrives later than the
-launching one by the shift hold margin or more, which the first and last
-flops can cause, passes through a lock-up latch
+launching one by 0.2 ns or more, which the first and last flops can cause,
+passes through a lock-up latch
 (sky130_fd_sc_hd__dlxtn_1), placed beside the launching flop and clocked
 from that flop's clock net, so that it is open while the clock is low. The
 latch holds the old bit through the high phase, in which the later flop
 captures, and passes the new bit at the falling edge. A chain therefore
 still shifts one bit per flop and cycle. The stage reads the chains back
-from the netlist and stops with an error if a link rises by the margin or
-more without a latch.
+from the netlist and stops with an error if a link rises by 0.2 ns or more
+without a latch. A rise between the shift hold margin and 0.2 ns is left to
+hold repair, which pads it with one or two delay cells, because a latch is
+state that the register-by-register proof of the tree stage's netlist
+cannot pair.
 
 Note that hold repair pads every link whose hold slack at ff is under its
 own margin of 0.1 ns. Between branches that part near the pin a link has
 only about 0.08 ns of slack before any rise (section 14.13), so the order
-keeps links as far under the shift hold margin as location allows, and the
-margin is the point at which a latch becomes necessary. The aim is at most
+keeps links as far under the shift hold margin as location allows. The aim is at most
 267 hold buffers at scan data inputs, a tenth of the count of run r16b. Run r17e has 822 hold buffers, 340 of them at scan data inputs (``make
 hold-buffer-ends``), so the aim is not met. Its tree stage found 80 links
 that rose by the margin before the restitch and none after, so it placed no

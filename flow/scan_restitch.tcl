@@ -41,6 +41,12 @@ set restitch_branch_penalty 50.0
 set restitch_bin            50.0
 set lockup_cell             sky130_fd_sc_hd__dlxtn_1
 
+# A link that rises by the margin but by less than this is left to hold
+# repair, which pads it with a delay cell or two. A lock-up latch is state
+# that the tree stage's register-by-register proof cannot pair with the
+# stitched netlist, so it goes only where the rise is larger.
+set lockup_rise             0.2
+
 set shift_scene ""
 foreach {corner role} $timing_corners {
     if {$role eq "min"} {
@@ -529,9 +535,12 @@ proc late_links {links} {
     set launch ""
     foreach link $links {
         lassign $link inst latched
-        if {$launch ne "" && $::flop_arrival([$inst getName]) - $::flop_arrival([$launch getName]) >= $::shift_hold_margin} {
-            incr late
-            if {!$latched} {
+        if {$launch ne ""} {
+            set rise [expr {$::flop_arrival([$inst getName]) - $::flop_arrival([$launch getName])}]
+            if {$rise >= $::shift_hold_margin} {
+                incr late
+            }
+            if {$rise >= $::lockup_rise && !$latched} {
                 incr unlatched
             }
         }
@@ -542,6 +551,7 @@ proc late_links {links} {
 
 set old_nets {}
 set lockups {}
+set padded_links {}
 foreach {chain clock} $chain_clocks {
     set flops [dict get $new_chains $chain]
     foreach inst $flops {
@@ -558,10 +568,12 @@ foreach {chain clock} $chain_clocks {
     foreach inst $flops {
         if {$launch ne ""} {
             set rise [expr {$flop_arrival([$inst getName]) - $flop_arrival([$launch getName])}]
-            if {$rise >= $shift_hold_margin} {
+            if {$rise >= $lockup_rise} {
                 set previous [lockup_latch $launch $chain $latches]
                 lappend lockups [format "  chain %d: %s -> %s, %+.3f ns" $chain [$launch getName] [$inst getName] $rise]
                 incr latches
+            } elseif {$rise >= $shift_hold_margin} {
+                lappend padded_links [format "  chain %d: %s -> %s, %+.3f ns" $chain [$launch getName] [$inst getName] $rise]
             }
         }
         [$inst findITerm SCD] connect $previous
@@ -632,11 +644,15 @@ puts "Lock-up latches: [dict get $totals latches]"
 foreach line $lockups {
     puts $line
 }
-puts "Scan links that rise by the margin or more: [dict get $totals before] before, [dict get $totals after] after, [dict get $totals unlatched] of them without a latch"
+puts "Scan links left to hold repair, rising by the margin but less than $lockup_rise ns: [llength $padded_links]"
+foreach line $padded_links {
+    puts $line
+}
+puts "Scan links that rise by the margin or more: [dict get $totals before] before, [dict get $totals after] after, [dict get $totals unlatched] of them by $lockup_rise ns or more without a latch"
 puts [format "Scan link length: %.1f mm before, %.1f mm after" \
     [expr {[dict get $totals length_before] / 1000}] [expr {[dict get $totals length_after] / 1000}]]
 if {[dict get $totals unlatched] > 0} {
-    error "scan links rise by the margin or more without a lock-up latch"
+    error "scan links rise by $lockup_rise ns or more without a lock-up latch"
 }
 
 estimate_parasitics -placement

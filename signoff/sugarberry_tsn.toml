@@ -34,7 +34,7 @@ reason = "scan chains are stitched after global placement, and again after the c
 
 # Lock-up latches of the scan chains
 # The tree stage puts a latch (scan_lockup_*) only where a link still rises
-# by the shift hold margin, and the layout of r17e has none. Sign-off fails
+# by 0.2 ns at ff, and the layouts since r17e have none. Sign-off fails
 # an allowance that matches nothing, so a layout with latches needs
 #   [[allow]] what = "latch", names = ["scan_lockup_*"]
 # with its reason: transparent while the launching flop's clock is low, on
