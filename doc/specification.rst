@@ -15,8 +15,8 @@ Gigabit TSN ports. It sits between the DMA engine of the SoC (west edge) and
 two Gigabit MAC clients (east edge). The block is one flat level,
 ``sugarberry_tsn``, built in sky130hd with eight sky130 SRAM macros and signed
 off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). At
-``QUEUE_DEPTH`` 48 the RTL holds 68,171 cells, 17,823 of them
-registers, which is about 1.84 times the plan's estimate of 37,000 and
+``QUEUE_DEPTH`` 48 the RTL holds 66,178 cells, 17,920 of them
+registers, which is about 1.79 times the plan's estimate of 37,000 and
 within the locked limit of 74,000 (section 1.4). A flat level is used
 because the single-cycle queue insertion and the regional clock gates must
 be timed together with the clock trunk.
@@ -152,15 +152,15 @@ cells.
 
 .. include:: unit_size.rst
 
-Against the estimate. The netlist holds 68,171 cells against the estimate of
+Against the estimate. The netlist holds 66,178 cells against the estimate of
 about 37,000. Four causes account for most of the difference.
 
-- The launch queue takes 20,137 cells (29.5%). Its insertion completes in one
+- The launch queue takes 20,333 cells (30.7%). Its insertion completes in one
   cycle (section 4), so each of the 48 positions has its own 64-bit
   comparator against the broadcast entry and a select of hold, shift or new
   entry on each of its 94 bits, about 420 cells a position.
 - Storage is kept in flops. The queue and the crossing FIFOs hold 8,862 of the
-  17,823 flops as storage (4,518 and 4,344), and the two receive FIFOs with
+  17,920 flops as storage (4,518 and 4,344), and the two receive FIFOs with
   their read selects take 3,781 cells.
 - The ``clk_tx`` units work on the 64-bit PTP time in every cycle. Each
   transmit port subtracts the launch time of each of its four staged records
@@ -168,7 +168,7 @@ about 37,000. Four causes account for most of the difference.
   the records by launch time. Each gate-list executor compares the time with
   its due and previous times, sums due times and divides after a restart,
   and the window timer divides the time since ``BASE_TIME``. Together with
-  the PTP clock these units take 22,841 cells (33.5%).
+  the PTP clock these units take 20,726 cells (31.3%).
 - Registers keep their names, polarity and count, so that the sign-off
   comparison with the RTL pairs every flop. On the RTL before the port
   gates, a synthesis without these settings gave 70,495 cells and 17,535
