@@ -197,12 +197,11 @@ module tb_sugarberry_tsn;
 
   // The resets run holds every reset sweep, the gates run long idle gaps,
   // the further run a MAC client stopped for six cycles and the queue run
-  // a schedule with a 30 us lead time after its own, so they need longer
-  // limits
+  // two long-lead schedules after its own, so they need longer limits
   initial begin
     if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
-    if ($test$plusargs("test=queue")) watchdog_ns = 600_000.0;
+    if ($test$plusargs("test=queue")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
@@ -3193,6 +3192,7 @@ module tb_sugarberry_tsn;
     read_register(REG_TX_FRAMES_1, value);
     expect_equal("TX_FRAMES_1", value, tx_sent[1]);
     full_staging_buffer();
+    staging_slot_rotation();
   endtask
 
   // Port 1 staging buffer full of frames that wait for their launches
@@ -3233,6 +3233,59 @@ module tb_sugarberry_tsn;
     expect_equal("frames sent on port 1 from a full staging buffer", tx_sent[1], 6);
     packet = new_packet();
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, 6, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 0, '1);
+    config_run(packet);
+  endtask
+
+  // Port 1 staging slots taken in turn from a full buffer
+  // Each frame takes 120 of the 512 words, so four staged frames leave 32
+  // words and the next frame waits for the oldest one to leave. Its record
+  // then takes the slot just freed, so each slot in turn is the oldest one
+  // holding words while a frame waits. Launches are 10 us apart with a
+  // 50 us lead time, so that a freed pointer that passes over any single
+  // slot lets the waiting frames be requested before the launch ahead of
+  // them and written over that frame before it is read.
+  task automatic staging_slot_rotation();
+    config_packet packet;
+    longint base;
+    int frames = 12;
+    int length = 480;
+    int spacing = 10_000;
+    int lead = 50_000;
+    int cycle = 120_000;
+    restart_transmit();
+    for (int i = 0; i < frames; i++) requests_per_stream[166 + i] = 0;
+    packet = new_packet();
+    for (int i = 0; i < frames; i++) add_stream(packet, 166 + i, 1_000 + spacing * i, 0, length, 0, 0, 1, 0, 0);
+    config_run(packet);
+    start_schedule(base, cycle, 0, lead, 100_000);
+    add_cycles(current_epoch, 0, 0, 1);
+    check_launch_order = 1;
+
+    fork
+      // Cycle 1 is never swept
+      begin
+        wait_ptp(base + cycle - lead - 3_200 - 1_000);
+        set_control(0, 1);
+      end
+
+      // Room before each launch
+      for (int i = 0; i + 4 < frames; i++) begin
+        wait_ptp(base + 1_000 + spacing * i - 500);
+        expect_equal($sformatf("requests of stream %0d before the launch of stream %0d", 169 + i, 166 + i),
+                     requests_per_stream[169 + i], segments_of(length));
+        expect_equal($sformatf("requests of stream %0d before the launch of stream %0d", 170 + i, 166 + i),
+                     requests_per_stream[170 + i], 0);
+      end
+    join
+
+    wait_ptp(base + cycle + 2_000);
+    finish_tx(base + cycle, 0);
+    expect_port_sent(1, base + cycle);
+    expect_equal("frames sent on port 1 with the slots taken in turn", tx_sent[1], frames);
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_1, frames, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 0, '1);
     config_run(packet);
