@@ -62,4 +62,8 @@ worst over the modes and corners that the run timed.
    r18d  2026-12-26  e9a4c1f, met3 default    final, extracted               +0.655    0         0.114      1,128     0         2,478,771   ``r18_closure.rst``
    r18e  2026-12-26  7701c11, x8 leaves       final, extracted               --        --        --         --        --        2,478,771   ``r18_closure.rst``
    r18f  2026-12-26  08e9f7a, as r18d         release run, SIGNOFF PASS      +0.856    0         0.128      1,128     0         2,478,771   ``r18_closure.rst``
+   r19a  2026-12-26  0228e2a, rebuilt         final, repair timing           +0.66     0         --         1,128     0         2,478,771   ``r19_port_faults.rst``
+   r19b  2026-12-26  12dcded, faults mended   final, sign-off partial        +1.171    0         0.109      1,497     0         2,478,047   ``r19_port_faults.rst``
+   r19c  2026-12-26  ca9ac81, gate copy ties  whole sign-off, stopped        +0.982    0         0.091      1,374     0         2,478,047   ``r19_port_faults.rst``
+   r19d  2026-12-26  2bf1fd0, no latches      whole sign-off                 +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================
