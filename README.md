@@ -12,27 +12,33 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Routed layout, run r18d](doc/images/layout_r18d.png)
+![Routed layout, run r19d](doc/images/layout_r19d.png)
 
-The picture is the routed layout of run r18d (commit e9a4c1f), the layout
-of release 1.2, drawn by `make picture-final` (`flow/picture.tcl`) from
-the final DEF: the SRAM rows north and south, the logic band between them,
-the power straps on met4 and met5. The congestion map of its global route
-is in `doc/images/congestion_r18d.png` (`scripts/congestion_map.py`).
+The picture is the routed layout of run r19d (commit 2bf1fd0), the layout
+of release 1.3, drawn by `flow/picture.tcl` (`make picture-final`) from the
+final DEF: the SRAM rows north and south, the logic band between them, the
+power straps on met4 and met5. The congestion map of its global route is in
+`doc/images/congestion_r19d.png` (`scripts/congestion_map.py`).
 
 ## RTL and outline
 
-The RTL was frozen at commit 4fc6a62 for run r11. It changed twice after
-that. For idle power (run r13's report), each transmit and receive port
-now sits behind a clock gate of its own, with always-on twins for the
+The RTL was frozen at commit 4fc6a62 for run r11. It changed three times
+after that. For idle power (run r13's report), each transmit and receive
+port sits behind a clock gate of its own, with always-on twins for the
 logic that must see edges at idle, a capture stage on the MAC receive
-inputs, word gates on the receive FIFOs and explicit gates on the
-`clk_tx` settings and the window timer (Sugarberry-TSN specification,
-section 10; design review R21 to R29). For the clk_core insertion (the
-trunk report of release 1.0 and run r16), the window timer's gate takes
-`clk_core` at a tap of its own instead of `clk_a1` (commit 90978e6); the
-bench passes unchanged. Later RTL changes need a reason from a report, a
-review or a failing test.
+inputs, word gates on the receive FIFOs and explicit gates on the `clk_tx`
+settings and the window timer (Sugarberry-TSN specification, section 10;
+design review R21 to R29). For the clk_core insertion, the window timer's
+gate takes `clk_core` at a tap of its own (commit 90978e6). For release
+1.3, eight faults found at the ports and in the clock crossings were mended
+(design review R73 to R80, run record `runs/r19_port_faults.rst`): transmit
+slots are freed in any order, a frame stalled on a MAC client is given up
+at its drop limit, a `clk_tx` reset flushes every frame in progress, an
+abort keeps the waiting beat, a receive reset sets no interrupt, an early
+`tlast` ends its frame and is counted, the staging buffers return freed
+words one per `clk_tx` cycle, and every side of a crossing sees a peer's
+reset through a flop of its own clock. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
 `make utilisation` checks on the final layout.
@@ -42,123 +48,132 @@ The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
 | Die | 2,900.76 | 1,936.64 | 5,617,728 |
 | Core | 2,896.16 | 1,931.20 | 5,593,064 |
 
-The netlist (68,171 cells, 2,478,771 um2 with the SRAMs) uses 44.3% of the
+The netlist (66,178 cells, 2,478,047 um2 with the SRAMs) uses 44.3% of the
 core.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Run r18d is the
-layout of commit e9a4c1f, release 1.2: the clk_core trunk on release 1.1's
-course with a placement keep-out, branches balanced on a global route of
-the tree stage, the tap delay cells trimmed on the routed database, and
-every net that drives clock pins held to 0.2 ns at ss
-(`runs/r18_closure.rst`). Its whole sign-off with `--record` (commit
-08e9f7a renews `runs/signoff.csv` from it) gave the sign-off figures, and
-its release run is run r18f.
+measured figure, with the run and commit that gave it. Run r19d is the
+layout of commit 2bf1fd0, release 1.3: the mended RTL on release 1.2's
+flow, with a tie cell beside each clock-gate copy on a constant enable and
+scan links that rise by less than 0.2 ns left to hold repair instead of a
+lock-up latch (`runs/r19_port_faults.rst`). Its whole sign-off with
+`--record` (commit e9bdd87 renews `runs/signoff.csv` from it) gave the
+sign-off figures, and its release run is run r19e.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +0.856 ns, hold +0.128 ns, over both modes and every corner; the flow's routed timing reads +0.655 ns, hold +0.114 ns | r18d, e9a4c1f | met |
-| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r18d | met |
-| shift mode, all clocks | 40.0 ns | met in the same report (setup +14.229 ns) | r18d | met |
+| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +1.207 ns, hold +0.095 ns, over both modes and every corner | r19d, 2bf1fd0 | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r19d | met |
+| shift mode, all clocks | 40.0 ns | met in the same report (setup +14.673 ns) | r19d | met |
 | Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload` | met |
 | Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload` | met |
 | Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports | bench | met on RTL |
-| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 68,171 at QUEUE_DEPTH 48 by the synthesis report, 1.84 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 90978e6, `make unit-size` | met (locked limit) |
+| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 66,178 at QUEUE_DEPTH 48 by the synthesis report, 1.79 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 2bf1fd0, `make unit-size` | met (locked limit) |
 | Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.3% at synthesis | `make utilisation` | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.222 ns at ss, 1.793 ns at tt, 1.219 ns at ff; skew 0.358 ns in a region (G1), 0.385 ns across the domain at ss; trunk segments routed at 0.994, 1.019 and 1.006 of their course | `make trunk-report`, r18d | met |
-| Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.175 ns, clk_tx 0.127 ns, clk_rx0 0.116 ns, clk_rx1 0.160 ns | sign-off clocks, r18d | met |
-| Gated share of core flops | >= 90% | 92.3% (9,433 of 10,216) | `make gated-share`, r18d | met |
-| Idle power | <= 15% of full load | 11.1% (6.873 of 61.691 mW, tt, final layout of r18d with extracted wires; 13.3% on r16b) | `make idle-power`, r18d | met |
-| Coverage | 90% of lines and branches | 98.2% of lines, 96.1% of branches | sign-off coverage, r18d | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst` | sign-off mutants, r18d | met |
-| Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, and resets with every port idle | bench | met on RTL, with the gaps listed below |
-| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r18d | met |
-| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 145.98 ps at tt against 150 ps | sign-off electrical and clocks, r18d | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.26%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes | release run r18f, 08e9f7a | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.248 ns at ss, 1.841 ns at tt, 1.249 ns at ff; skew 0.298 ns in a region (G1) and across the domain at ss; trunk segments routed at 0.994, 1.003 and 1.029 of their course | `make trunk-report`, r19d | met |
+| Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.115 ns, clk_tx 0.202 ns, clk_rx0 0.087 ns, clk_rx1 0.100 ns | sign-off clocks, r19d | met |
+| Gated share of core flops | >= 90% | 92.0% (9,409 of 10,228) | `make gated-share`, r19e | met |
+| Idle power | <= 15% of full load | 11.9% (7.701 of 64.726 mW, tt, final layout with extracted wires) | `make idle-power`, r19e | met |
+| Coverage | 90% of lines and branches | 98.7% of lines, 96.7% of branches | sign-off coverage, r19d | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20; survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst`; survivor 28 (one slot of the transmit port's freed-word search) is caught by the bench from commit 2ccb370 on (`make signoff-function` on the final commit) | sign-off mutants, r19d | met |
+| Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, resets with every port idle, and a `clk_tx` reset while a frame waits for staging room; the crossing simulation asserts core and receive resets a fraction of a cycle before an edge of the far clock, with late sampling | bench, `make crossing-sim` | met on RTL, with the gaps listed below |
+| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r19d | met |
+| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 139.41 ps at tt against 150 ps | sign-off electrical and clocks, r19d | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes but the views' read-back, whose timing model misses its 0.010 ns tolerance at 7 output hold slacks at ss (the pending row) | release run r19e, e9bdd87 | sign-off met; one project check open |
 
 ## State
 
-Closed in release 1.2 (commit 08e9f7a): the specification, interface
+Closed in release 1.3 (commit e9bdd87): the specification, interface
 description, design review table and integration notes; the RTL of every
-unit at full size; the recovery protocol models; the self-checking bench
-(twelve runs, all passing, with the reset tests and the idle-port cases of
-the port gates); constraints for `func` and `shift`; synthesis and its size
-by unit; the floorplan with placement regions for every unit and a keep-out
-along the clk_core trunk, power grid, scan swap, global placement, location
-stitching of eight scan chains, detailed placement, the clock trunk, the
-port-clock spines and the trees, the chains stitched again from the
-arrivals of the balanced tree, routing and GDS, with timing met in both
-modes at every corner; the clk_core insertion within 3.5 ns at ss (3.222
-ns), with skew within its limits and every trunk segment within 10% of its
-course; every clock pin within 150 ps at tt; equivalence of the stitched
-netlist to the RTL and of the tree stage's netlist to the stitched one;
-coverage; the scan shift simulation on the final netlist, also with every
-clock gate cell but the always-on twins closed, and the gate copy check;
-the four-state simulation, the gated share and the utilisation of the
-outline; idle power within 15% of full load (11.1%); the electrical limits
-and the port skew in sign-off; the hand-off views with their read-back;
-and the landing checks in CI.
+unit at full size, with the eight faults found at the ports and crossings
+mended; the recovery protocol models; the self-checking bench (twelve
+runs, all passing, with the reset tests, the idle-port cases of the port
+gates and a test of each mended fault); the crossing simulation, which
+takes changing bits late at random on the RTL's synchronisers and on every
+flop of the synthesized netlist; constraints for `func` and `shift`;
+synthesis and its size by unit; the floorplan with placement regions for
+every unit and a keep-out along the clk_core trunk, power grid, scan swap,
+global placement, location stitching of eight scan chains, detailed
+placement, the clock trunk, the port-clock spines and the trees, the chains
+stitched again from the arrivals of the balanced tree, routing and GDS,
+with timing met in both modes at every corner; the clk_core insertion
+within 3.5 ns at ss (3.248 ns), with skew within its limits and every trunk
+segment within 10% of its course; every clock pin within 150 ps at tt;
+equivalence of the stitched netlist to the RTL and of the tree stage's
+netlist to the stitched one; coverage; the scan shift simulation on the
+final netlist, also with every clock gate cell but the always-on twins
+closed, and the gate copy check; the four-state simulation, the gated share
+and the utilisation of the outline; idle power within 15% of full load; the
+electrical limits and the port skew in sign-off; the hand-off views with
+their read-back; and the landing checks in CI.
 
-Release 1.2 (commit 08e9f7a, layout of run r18d). The release run,
+Release 1.3 (commit e9bdd87, layout of run r19d). The release run,
 `make signoff SIGNOFF_FLAGS=--release` once in a clean clone with the
-locked limits beside it (run r18f, 74 minutes, layout included), gave
-SIGNOFF PASS with 30 checks passed, the record among them, and every
-project script of the target passed: the trunk report in both modes at
-every corner, the tree stage's equivalence and its bad case, the scan
-shift of all eight chains, also with the gates closed and on its three bad
-cases, the gate copy check and its bad case, the four-state simulation,
-the gated share, idle power, the utilisation and the views' read-back. Its
-final DEF equals that of r18d byte for byte. Release 1.2 holds every figure
-of release 1.1 and improves on it in clock-network power (24.55 against
-29.08 mW) and standard-cell area (1,031,212 against 1,062,375 um2); it
-replaces release 1.1 (commit d477f00). The pending list is empty.
+locked limits beside it (run r19e, 68 minutes, layout included), gave
+SIGNOFF PASS with 30 checks passed, the record among them. Its final DEF
+equals that of r19d byte for byte. Every project script of the target
+passed but one: the trunk report in both modes at every corner, the tree
+stage's equivalence and its bad case, the scan shift of all eight chains,
+also with the gates closed and on its three bad cases, the gate copy check
+and its bad case, the four-state simulation, the crossing simulation, the
+gated share, idle power and the utilisation passed. The views' read-back
+passed on the abstract, the GDS, the SDC and the timing model at tt and ff,
+and failed the timing model at ss: 7 of 568 port slacks, all output hold
+at the DMA request outputs, differ from flat timing by up to 0.0113 ns
+against the check's tolerance of 0.010 ns, the model being pessimistic.
+That miss stands in `signoff/pending`, so release 1.3 is signed off by the
+sign-off command but not by every project check. It replaces release 1.2
+(commit 08e9f7a) for the port and crossing faults that it mends.
 
-Release 1.2 against release 1.1, with the aims of the recovery. Figures of
-r16b and r17e are from their records; those of r18d from `make
-idle-power`, `make clock-network`, `make hold-buffer-ends`, `make
-utilisation`, the trunk report and the timing models (`make views`) on its
-final layout, and from its sign-off.
+Release 1.3 against release 1.2. Figures of r18d are from its record;
+those of r19d from its sign-off, the trunk report, and `make idle-power`,
+`make clock-network`, `make hold-buffer-ends` and the timing models of
+`make views` in the release run's build.
 
-| Figure | Aim | r16b (release 1.1) | r17e | r18d (release 1.2) | State |
-|---|---|---|---|---|---|
-| Clock network at full load, tt | at most 21.8 mW | 29.08 mW | 22.21 mW | 24.55 mW | improved on 1.1; aim missed by 2.75 mW (r18e: 22.83 mW, not taken) |
-| Clock network at idle, tt | at most 7.5 mW | 6.91 mW | 4.79 mW | 4.97 mW | met |
-| Idle power against full load | at most 15% | 13.3% | 11.4% | 11.1% (6.873 of 61.691 mW) | met |
-| Port-clock insertion at ss, views | at most 3.5 ns | 5.589, 4.281, 4.874 ns | 3.415, 2.895, 3.504 ns | clk_tx 3.167, clk_rx0 2.704, clk_rx1 2.971 ns | met |
-| Hold buffers at scan data inputs | at most 267 | 2,666 of 2,954 | 340 of 822 | 272 of 561 | missed by 5 |
-| Standard-cell area | below 1,062,375 um2 | 1,062,375 um2 | 1,032,754 um2 | 1,031,212 um2 (85,184 cells) | met |
-| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.224 ns | 3.640 ns | 3.222 ns | held |
-| Trunk segments, routed against course | within 10% | 1.031, 1.089, 1.002 | 1.002, 1.094, 1.127 | 0.994, 1.019, 1.006 | held |
-| Clock pins at tt, sign-off | at most 150 ps | passed | 210.23 ps, 583 over | 145.98 ps, 0 over | held |
-| Setup and hold, sign-off | 0 or more | +1.087, +0.135 ns | +0.758, +0.143 ns | +0.856, +0.128 ns | held |
-| Total power, sign-off workload | -- | 97.91 mW | 91.83 mW | 93.51 mW (clock 19.99 mW) | -- |
+| Figure | Aim | r18d (release 1.2) | r19d (release 1.3) |
+|---|---|---|---|
+| Clock network at full load, tt | at most 21.8 mW | 24.55 mW | 25.90 mW |
+| Clock network at idle, tt | at most 7.5 mW | 4.97 mW | 5.60 mW |
+| Idle power against full load | at most 15% | 11.1% | 11.9% |
+| Port-clock insertion at ss, views | at most 3.5 ns | clk_tx 3.167, clk_rx0 2.704, clk_rx1 2.971 ns | clk_tx 2.707, clk_rx0 2.716, clk_rx1 3.073 ns |
+| Hold buffers at scan data inputs | at most 267 | 272 of 561 | 312 of 493 |
+| Standard-cell area | below 1,062,375 um2 | 1,031,212 um2 | 1,037,319 um2 (82,833 cells) |
+| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.222 ns | 3.248 ns |
+| Trunk segments, routed against course | within 10% | 0.994, 1.019, 1.006 | 0.994, 1.003, 1.029 |
+| Clock pins at tt, sign-off | at most 150 ps | 145.98 ps | 139.41 ps |
+| Setup and hold, sign-off | 0 or more | +0.856, +0.128 ns | +1.207, +0.095 ns |
+| Total power, sign-off workload | -- | 93.51 mW (clock 19.99 mW) | 96.58 mW (clock 21.41 mW) |
 
-Release 1.2 took runs r18a to r18e (record `runs/r18_closure.rst`). The
-trunk went back to release 1.1's course with a placement keep-out, the
-tree stage balances its branches on a global route instead of placement
-estimates, the tap delay cells of the latest branch are trimmed on the
-routed layout, and every net that drives clock pins is held to 0.2 ns at
-ss (leaves raised to the x16 cell where needed, directly driving gates
-split into copies on the same enables). The met3 trunk at double width
-jogged at every power strap and took segment 2 to 1.102 of its course on
-r18b and r18c, so met3 keeps the default rule. Run r18e, which first took
-every leaf to the x8 cell, drew 22.83 mW in its clock network (3.424 ns
-latest flop), but its restitch placed one lock-up latch that the tree
-stage's equivalence could not pair; it was neither signed off nor taken.
+Release 1.3 took runs r19a to r19e (record `runs/r19_port_faults.rst`).
+Run r19a rebuilt release 1.2 on this machine. Run r19b, the first layout
+of the mended RTL, broke the slew limit at the enable pins of the seven
+port copies of `u_gate_tx_on`, whose shared tie net ran 2.5 mm; each gate
+copy on a constant enable now has a tie cell of its own. Run r19c placed
+two lock-up latches, which the sign-off's structure check refuses; links
+that rise by less than 0.2 ns at ff are now left to hold repair. No ECO or
+metal patch of release 1.2 became unneeded: the tap trim still runs in the
+repair stage.
 
 Open items:
 
-- Clock network power at full load: 24.55 mW on r18d against the aim of
-  21.8 mW. The 251 split gate copies (sdlclkp_4) and the x16 leaves that
-  hold the clock pins to 0.2 ns cost most of what r17e had saved; the
-  best figure seen is r18e's 22.83 mW.
-- Hold buffers at scan data inputs: 272 against the aim of 267.
-- Clock pins at tt reach 145.98 ps against 150 ps, a margin of 4 ps.
+- The views' timing model at ss misses the check's 0.010 ns on 7 output
+  hold slacks (worst 0.0113 ns, pessimistic); the cause was not traced.
+- Clock network power at full load: 25.90 mW against the aim of 21.8 mW.
+- Hold buffers at scan data inputs: 312 against the aim of 267. Two scan
+  links of r19d rise by the shift hold margin and are padded by repair.
+- The crossing simulation runs on the synthesized netlist only, takes
+  neither a reset release nor a clock-gate latch enable as late, and does
+  not sweep a `clk_tx` reset seen from the core or a core reset against
+  receive traffic.
+- The transmit counters can advance up to 8.2 us after a bulk free of
+  staging words (Sugarberry-TSN interface description, section 6), and a
+  receive count that advances in the few core cycles before its port's
+  reset sets no interrupt bit.
 - The receive FIFOs' word-gate trees and some clk_tx trees end on
   clkbuf_16 leaves of seven to eight loads on average, which the tree
-  builder chose (r18e took them to clkbuf_8).
+  builder chose.
 - Findings of the closure's review left open (design review R53, R60 to
   R63, R65, R66 and R69): the trim's step of taking a cell out is not
   timed for setup, SRAM-only copies are not trimmed with their region,
@@ -172,7 +187,7 @@ Open items:
   a clock gate power up alike (Sugarberry-TSN tools, section 3).
 - The south macro row faces the die edge with its 73-pin side, which
   detours wires round the row (run r15's record). The global route
-  overflowed by 1,128 tracks on r18d (1,636 on r16b).
+  overflowed by 1,229 tracks on r19d (1,128 on r18d).
 
 Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
@@ -183,12 +198,11 @@ pass every run, and no case isolates a frame that needs exactly the
 staging room just freed (design review R21, R28, R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
 antennas on nets across its edge are not judged. Sign-off mutants 17 and 21
-survive every run; `doc/mutant_survivors.rst`
-argues, edge by edge, that neither changes an output of the block, so they
-stand as listed misses.
+survive every run; `doc/mutant_survivors.rst` argues, edge by edge, that
+neither changes an output of the block, so they stand as listed misses.
 
-The figures of the targets table and of release 1.2's table come from run
-r18d, its sign-off with `--record` and its release run r18f (records in
+The figures of the targets table and of release 1.3's table come from run
+r19d, its sign-off with `--record` and its release run r19e (records in
 `runs/`), at the commits named.
 
 ## Building and testing
@@ -202,24 +216,25 @@ equal to the RTL, runs the early sign-off on the placed DEF, and runs the
 scan shift (also with every gate but the always-on twins closed), the gate
 copy, four-state, gated-share and utilisation checks, each also on a bad
 case that it must fail (a regional gate, a port gate and an inferred gate
-for the run with the gates closed). It
-ends with a line `N passed, N failed`. A clean run took 14.1 minutes here
-(21 passed, commit 08e9f7a).
+for the run with the gates closed), and the crossing simulation
+(`make crossing-sim`, whose two tests failed on the RTL of release 1.2). It
+ends with a line `N passed, N failed`. A clean run took 16.0 minutes here
+beside the release run (22 passed, commit e9bdd87).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
-about 13 minutes at four threads), writes the feed points of the power
+about 15 minutes at four threads), writes the feed points of the power
 check from the final DEF, runs the whole sign-off and then the project's
 own checks: the trunk report at every corner and mode, the proof of the
 tree stage's netlist against the stitched one and its bad case,
 the scan shift simulation of the final netlist (with the chain lengths
 that the tree stage logged when it stitched the chains again), also with the gates
 closed and on that run's three bad cases, the gate copy check and its bad case,
-the four-state simulation,
+the four-state simulation, the crossing simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off of r18d took 47 minutes here, and its release run from a clean
-clone, layout included, 74 minutes (70 for release 1.1).
+sign-off of r19d took 40 minutes here, and its release run from a clean
+clone, layout included, 68 minutes (74 for release 1.2).
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
@@ -259,4 +274,4 @@ platform files from the OpenROAD flow scripts in `$FLOW_HOME`.
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface description, design review, integration notes, surviving mutants |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/` | cases written by the project (`tests/cases/`) |
+| `tests/` | cases written by the project (`tests/cases/`), the four-state bench and the late-sampling models of the crossing simulation (`tests/crossing/`) |
