@@ -66,4 +66,5 @@ worst over the modes and corners that the run timed.
    r19b  2026-12-26  12dcded, faults mended   final, sign-off partial        +1.171    0         0.109      1,497     0         2,478,047   ``r19_port_faults.rst``
    r19c  2026-12-26  ca9ac81, gate copy ties  whole sign-off, stopped        +0.982    0         0.091      1,374     0         2,478,047   ``r19_port_faults.rst``
    r19d  2026-12-26  2bf1fd0, no latches      whole sign-off                 +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
+   r19e  2026-12-26  e9bdd87, as r19d         release run, SIGNOFF PASS      +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================
