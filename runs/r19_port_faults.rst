@@ -225,9 +225,13 @@ read-back passed the abstract, the GDS, the SDC and the timing model at tt
 
 Output hold reads lower in the model than in flat timing on every output
 group at ss, by 0.007 to 0.011 ns, while output setup agrees within
-0.005 ns. The model holds two clock-to-output groups for these pins about
-0.012 ns apart. The cause was not traced, and the tolerance was left as it
-was. The miss stands in ``signoff/pending``.
+0.005 ns. With derates off and 1.3 fF on ``dma_req_descriptor[11]``, the
+session that writes the model times the earliest arrival at 7.4731 ns, as
+flat timing does, while the arc written into the model gives 7.4636 ns
+(7.5083 and 7.4965 ns at 10 fF). The difference therefore arises in the
+router's model writer, which holds two clock-to-output groups for these
+pins about 0.012 ns apart; its cause was not traced further, and the
+tolerance was left as it was. The miss stands in ``signoff/pending``.
 
 On the release run's build, ``make hold-buffer-ends`` counted 493 hold
 buffers, 312 of them at scan data inputs (r18d 561 and 272), and the

@@ -159,7 +159,9 @@ repair stage.
 Open items:
 
 - The views' timing model at ss misses the check's 0.010 ns on 7 output
-  hold slacks (worst 0.0113 ns, pessimistic); the cause was not traced.
+  hold slacks (worst 0.0113 ns, pessimistic). The session that writes the
+  model times those paths as flat timing does, so the difference arises in
+  the router's model writer; its cause was not traced further.
 - Clock network power at full load: 25.90 mW against the aim of 21.8 mW.
 - Hold buffers at scan data inputs: 312 against the aim of 267. Two scan
   links of r19d rise by the shift hold margin and are padded by repair.
