@@ -17,10 +17,10 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r16b,
-release 1.1, or from the hand-off views that its release run r16c built
-from it (views of run r16c). Tables marked run r11 come from an earlier
-layout whose outline and power grid run r16b keeps unchanged.
+Every figure in these notes comes from the final layout of run r19d,
+release 1.3, or from the hand-off views that its release run r19e built
+from it (views of run r19e). Run r19e rebuilt the layout from a clean
+checkout, and its final DEF is byte-identical to that of run r19d.
 
 2 Outline and pins
 ==================
@@ -28,7 +28,7 @@ layout whose outline and power grid run r16b keeps unchanged.
 The outline below is fixed at RTL freeze. The SRAM rows lie along the north
 and south edges of the core and the logic band between them.
 
-.. table:: Outline, run r11
+.. table:: Outline, run r19d
 
    ==========  ==========  ===========  =======================
    Outline     Width (um)  Height (um)  Origin
@@ -44,40 +44,42 @@ y-coordinates of their centres and their timing budgets. A budget is the
 external delay that the SoC may use on the path, measured from the mean
 clock arrival at the block's registers.
 
-.. table:: Pin map by edge, run r16b
+.. table:: Pin map by edge, run r19d
 
-   ================================  =======  =======================  ================  ===================
-   Pins                              Edge     y (um)                   Clock             External budget
-   ================================  =======  =======================  ================  ===================
-   ``clk_core``                      west     18.02                    --                --
-   ``rst_core_n``                    west     477.70                   asynchronous      none
-   ``scan_out[4:0]``                 west     479.06 to 484.50         ``clk_core``      40% of 40 ns
-   ``s_axis_tx_*``                   west     542.98 to 945.54         ``clk_core``      4.8 ns in and out
-   ``dma_req_*``                     west     602.82 to 1,168.58       ``clk_core``      4.8 ns in and out
-   ``irq``                           west     655.86                   ``clk_core``      4.8 ns
-   ``m_axis_rx_*``                   west     1,088.34 to 1,421.54     ``clk_core``      4.8 ns in and out
-   ``scan_in[4:0]``                  west     1,462.34 to 1,467.78     ``clk_core``      40% of 40 ns
-   ``scan_en``                       west     1,469.14                 static            none
-   ``test_mode``                     west     1,471.86                 static            none
-   ``mac1_tx_*``                     east     477.70 to 506.26         ``clk_tx``        7.2 ns in and out
-   ``rst_rx1_n``                     east     865.30                   asynchronous      none
-   ``mac1_rx_*``                     east     866.66 to 893.86         ``clk_rx1``       7.2 ns
-   ``clk_rx1``                       east     895.22                   --                --
-   ``clk_tx``                        east     896.58                   --                --
-   ``scan_in[7:5]``                  east     897.94 to 1,052.98       chain clock       40% of 40 ns
-   ``scan_out[7:5]``                 east     946.90 to 949.62         chain clock       40% of 40 ns
-   ``rst_tx_n``                      east     1,013.54                 asynchronous      none
-   ``mac0_tx_*``                     east     1,055.70 to 1,084.26     ``clk_tx``        7.2 ns in and out
-   ``rst_rx0_n``                     east     1,441.94                 asynchronous      none
-   ``mac0_rx_*``                     east     1,443.30 to 1,470.50     ``clk_rx0``       7.2 ns
-   ``clk_rx0``                       east     1,471.86                 --                --
-   ================================  =======  =======================  ================  ===================
+   ================================  =======  ===========================  ================  ===================
+   Pins                              Edge     y (um)                       Clock             External budget
+   ================================  =======  ===========================  ================  ===================
+   ``clk_core``                      west     18.02                        --                --
+   ``scan_in[4:0]``                  west     477.70 to 481.78, 1,439.22   ``clk_core``      40% of 40 ns
+   ``rst_core_n``                    west     483.14                       asynchronous      none
+   ``test_mode``                     west     485.86                       static            none
+   ``scan_out[4:0]``                 west     733.38 to 738.82             ``clk_core``      40% of 40 ns
+   ``s_axis_tx_*``                   west     760.58 to 940.10             ``clk_core``      4.8 ns in and out
+   ``dma_req_*``                     west     819.06 to 927.86             ``clk_core``      4.8 ns in and out
+   ``m_axis_rx_*``                   west     1,059.78 to 1,471.86         ``clk_core``      4.8 ns in and out
+   ``irq``                           west     1,106.02                     ``clk_core``      4.8 ns
+   ``scan_en``                       west     1,440.58                     static            none
+   ``mac1_tx_*``                     east     540.26 to 590.58             ``clk_tx``        7.2 ns in and out
+   ``mac1_rx_*``                     east     742.90 to 770.10             ``clk_rx1``       7.2 ns
+   ``rst_rx1_n``                     east     850.34                       asynchronous      none
+   ``clk_rx1``                       east     895.22                       --                --
+   ``clk_tx``                        east     896.58                       --                --
+   ``rst_tx_n``                      east     897.94                       asynchronous      none
+   ``scan_out[7:5]``                 east     899.30 to 902.02             chain clock       40% of 40 ns
+   ``scan_in[7:5]``                  east     903.38 to 1,054.34           chain clock       40% of 40 ns
+   ``mac0_tx_*``                     east     1,055.70 to 1,084.26         ``clk_tx``        7.2 ns in and out
+   ``mac0_rx_*``                     east     1,350.82 to 1,397.06         ``clk_rx0``       7.2 ns
+   ``rst_rx0_n``                     east     1,432.42                     asynchronous      none
+   ``clk_rx0``                       east     1,471.86                     --                --
+   ================================  =======  ===========================  ================  ===================
 
 Within its group the pin placer sets each pin by the placement, so the
 positions can move between layouts. The exact position of every pin is in
-the LEF abstract (section 9). Every input drives one buffer and every output
-is driven by one, so the pin capacitances in the Liberty model are those of
-single buffer inputs (about 3 fF).
+the LEF abstract (section 9). Every output is driven by one buffer, and
+every data input drives one, so most pin capacitances in the Liberty model
+are those of single buffer inputs (3 to 4.5 fF at tt). The exceptions are
+``dma_req_ready`` (41 fF), ``test_mode`` (28 fF), and ``rst_core_n``,
+``rst_tx_n`` and ``scan_en`` (about 15 fF).
 
 3 Power
 =======
@@ -92,7 +94,7 @@ The SoC ring must join every met5 strap at both its west and its east end.
 The abstract gives each strap end as a 1.6 x 1.6 um pin square at the die
 edge. The strap ends are listed below.
 
-.. table:: met5 strap ends, run r11
+.. table:: met5 strap ends, run r19d
 
    ======  =======  ======================================  ========================
    Rail    Straps   Centre y (um)                           Pin squares, x (um)
@@ -103,11 +105,9 @@ edge. The strap ends are listed below.
    ======  =======  ======================================  ========================
 
 The static IR drop was judged with the block fed at exactly these 142 strap
-ends of each rail. Sign-off of run r11 read 0.26% on VGND and 0.27% on VPWR
-(4.70 and 4.84 mV worst) at 102 mW, at the typical corner with each SRAM
-taken at 3 mW, against a limit of 3% per rail. The sign-off of run r16b
-read 0.26% on VGND and 0.27% on VPWR (4.71 and 4.85 mV, at
-``u_stream0.u_macro``) at 97.9 mW. A ring that joins fewer
+ends of each rail, at the typical corner, against a limit of 3% per rail.
+The sign-off of run r19d read 0.26% on VGND and 0.27% on VPWR (4.66 and
+4.80 mV, at ``u_stream0.u_macro``) at 96.6 mW. A ring that joins fewer
 strap ends gives a larger drop than this figure, so such a feed must be
 judged again.
 
@@ -139,41 +139,41 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of the release run r16c of the layout of run r16b, mode ``func``).
+(views of the release run r19e of the layout of run r19d, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r16c
+.. table:: Insertion delay from the clock pin, views of run r19e
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
    ==============  ==========  ==========  ==========
-   ``clk_core``    2.917       1.612       1.080
-   ``clk_tx``      5.589       3.065       2.044
-   ``clk_rx0``     4.281       2.341       1.554
-   ``clk_rx1``     4.874       2.600       1.695
+   ``clk_core``    2.999       1.675       1.132
+   ``clk_tx``      2.707       1.472       0.978
+   ``clk_rx0``     2.716       1.462       0.964
+   ``clk_rx1``     3.073       1.661       1.097
    ==============  ==========  ==========  ==========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
 -40 C). The block's SDC assumes a ``sky130_fd_sc_hd__clkbuf_8`` driving each
 clock pin, which adds about 0.07 ns at ss to these figures.
 
-The trunk report of ``clk_core`` gives its spread over the 10,216 flops of
+The trunk report of ``clk_core`` gives its spread over the 10,228 flops of
 the domain, with arrivals midway between the early and the late edge. The
 figures below include that driver.
 
-.. table:: clk_core tree, trunk report of run r16b
+.. table:: clk_core tree, trunk report of run r19d
 
    ======  ==========  ==========  ==========  ====================
    Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
    ======  ==========  ==========  ==========  ====================
-   ss      3.091       2.851       3.224       0.373
-   tt      1.710       1.540       1.769       0.229
-   ff      1.146       1.024       1.196       0.172
+   ss      3.170       2.949       3.248       0.298
+   tt      1.771       1.624       1.841       0.217
+   ff      1.198       1.084       1.249       0.165
    ======  ==========  ==========  ==========  ====================
 
 The target for ``clk_core`` insertion is at most 3.5 ns at ss, which run
-r16b meets. The SoC tree must be balanced to the views of the release that
-it integrates; the views of release 1.0 (run r15f) gave 4.774 ns at ss for
-``clk_core``.
+r19d meets. The SoC tree must be balanced to the views of the release that
+it integrates. The views of release 1.1 (run r16c) gave 2.917 ns at ss for
+``clk_core`` and 5.589 ns for ``clk_tx``.
 
 5 Resets
 ========
@@ -207,22 +207,22 @@ the client until it is idle or ends a frame.
 ``test_mode`` and ``scan_en`` are tied low in the application. In test
 ``test_mode`` is held high, which opens every clock gate and turns the SRAM
 chip selects off, and ``scan_en`` high shifts the chains. The block has
-eight scan chains, each on one clock, with 17,815 flops in all. They are
+eight scan chains, each on one clock, with 17,912 flops in all. They are
 listed below.
 
-.. table:: Scan chains, run r16b
+.. table:: Scan chains, run r19d
 
    =====  ==============  ======  ======================  =======================
    Chain  Clock           Flops   ``scan_in`` pin         ``scan_out`` pin
    =====  ==============  ======  ======================  =======================
-   0      ``clk_core``    2,043   west, y 1,467.78        west, y 479.06
-   1      ``clk_core``    2,043   west, y 1,466.42        west, y 480.42
-   2      ``clk_core``    2,043   west, y 1,465.06        west, y 481.78
-   3      ``clk_core``    2,043   west, y 1,463.70        west, y 483.14
-   4      ``clk_core``    2,042   west, y 1,462.34        west, y 484.50
-   5      ``clk_tx``      3,339   east, y 897.94          east, y 948.26
-   6      ``clk_rx0``     2,131   east, y 899.30          east, y 949.62
-   7      ``clk_rx1``     2,131   east, y 1,052.98        east, y 946.90
+   0      ``clk_core``    2,046   west, y 1,439.22        west, y 733.38
+   1      ``clk_core``    2,045   west, y 481.78          west, y 737.46
+   2      ``clk_core``    2,045   west, y 480.42          west, y 734.74
+   3      ``clk_core``    2,045   west, y 479.06          west, y 738.82
+   4      ``clk_core``    2,045   west, y 477.70          west, y 736.10
+   5      ``clk_tx``      3,422   east, y 903.38          east, y 899.30
+   6      ``clk_rx0``     2,132   east, y 1,052.98        east, y 900.66
+   7      ``clk_rx1``     2,132   east, y 1,054.34        east, y 902.02
    =====  ==============  ======  ======================  =======================
 
 A chain shifts one bit per rising edge of its clock, at up to 25 MHz, with
@@ -383,9 +383,10 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r16c are listed below.
+fault. The results on the views of run r19e are listed below. The timing
+model failed at ss.
 
-.. table:: Read-back of the views of run r16c
+.. table:: Read-back of the views of run r19e
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
@@ -395,8 +396,11 @@ fault. The results on the views of run r16c are listed below.
                    compared with the final layout and feed points
    GDS             top cell, outline, met1 to met5, pin labels and       PASS: 296 pins labelled, 6 + 2 SRAMs
                    the SRAM cells against the kit's layouts              with the kit's layouts
-   Timing model    port slacks of the model in the empty top against     PASS at ss, tt and ff: 568 slacks each
-                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0061 ns (ss)
+   Timing model    port slacks of the model in the empty top against     FAIL at ss: 7 of 568 slacks beyond
+                   the flat final netlist with its SPEF and SDC          0.010 ns, all output hold, worst
+                                                                         -0.0113 ns at ``dma_req_descriptor[11]``.
+                                                                         PASS at tt and ff: 568 slacks each
+                                                                         within 0.010 ns
    SDC             every object that each file names, looked up in       PASS: 304 objects in each of ``func``
                    the final netlist                                     and ``shift``, none unmatched
    ==============  ====================================================  ==========================================
@@ -404,7 +408,13 @@ fault. The results on the views of run r16c are listed below.
 The timing model is compared at input setup and hold and at output setup
 and hold of every data and scan port, with port delays taken from the clock
 edge at the pin. The tolerance is 0.010 ns. The worst differences were
-0.0061 ns at ss, 0.0029 ns at tt and 0.0030 ns at ff.
+0.0113 ns at ss, 0.0034 ns at tt and 0.0030 ns at ff. The seven slacks
+beyond the tolerance at ss are output hold checks of ``dma_req_descriptor``
+(bits 0, 1, 4, 6, 9 and 11) and ``dma_req_stream[1]``, with differences of
+-0.0104 to -0.0113 ns. The model gives less hold slack than the flat
+netlist at each of them, so it is pessimistic there, and a top timed with it
+sees these outputs slightly worse than the block is. The read-back of these
+views therefore fails, and the fault stands in the project's pending list.
 The four reset pins are not compared, because their bound is a maximum
 delay without clock latency, while the model gives them recovery arcs that
 count the latency inside the block.
