@@ -107,7 +107,8 @@ final netlist, also with every clock gate cell but the always-on twins
 closed, and the gate copy check; the four-state simulation, the gated share
 and the utilisation of the outline; idle power within 15% of full load; the
 electrical limits and the port skew in sign-off; the hand-off views with
-their read-back; and the landing checks in CI.
+their read-back, except the timing model at ss (below); and the landing
+checks in CI.
 
 Release 1.3 (commit e9bdd87, layout of run r19d). The release run,
 `make signoff SIGNOFF_FLAGS=--release` once in a clean clone with the
