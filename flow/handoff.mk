@@ -33,7 +33,7 @@ $(HANDOFF)/%.sdc: $(BUILD)/final/final.def flow/handoff_sdc.tcl $(CONSTRAINTS)
 	@$(HANDOFF_ENV) MODE=$* $(ROUTER) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
 
 # Timing model of mode func, one corner a session
-$(HANDOFF)/liberty/$(TOP)_func_%.lib: $(HANDOFF)/func.sdc flow/timing_model.tcl
+$(HANDOFF)/liberty/$(TOP)_func_%.lib: $(HANDOFF)/func.sdc flow/timing_model.tcl scripts/output_arcs.py
 	@mkdir -p $(@D)
 	@echo "Timing model, corner $*"
 	@$(HANDOFF_ENV) CORNER=$* $(ROUTER) flow/timing_model.tcl > $(@D)/model_$*.log 2>&1 || { tail -n 30 $(@D)/model_$*.log; exit 1; }
@@ -144,8 +144,10 @@ views-check: views
 # ----------------------------------------------------------------------------
 
 # An abstract without a pin, a GDS without met4, a model with one arc
-# moved and an SDC naming a missing port must each fail its check
-views-bad-case: $(HANDOFF)/$(TOP)_shell.v $(VIEWS_CHECKS)/flat_ss_100C_1v60.csv $(HANDOFF)/$(TOP).gds
+# moved and an SDC naming a missing port must each fail its check, and
+# the output-arc script must stop on a point that was not timed
+views-bad-case: $(HANDOFF)/$(TOP)_shell.v $(VIEWS_CHECKS)/flat_ss_100C_1v60.csv $(HANDOFF)/$(TOP).gds \
+    $(HANDOFF)/liberty/$(TOP)_func_ss_100C_1v60.lib
 	@mkdir -p $(VIEWS_CHECKS)/bad
 	@python3 $(VIEWS_BAD_CASE)/break_views.py lef $(HANDOFF)/$(TOP).lef $(VIEWS_CHECKS)/bad/$(TOP).lef
 	@if $(call abstract_check,$(VIEWS_CHECKS)/bad/$(TOP).lef,$(VIEWS_CHECKS)/bad/abstract.log); then \
@@ -179,4 +181,12 @@ views-bad-case: $(HANDOFF)/$(TOP)_shell.v $(VIEWS_CHECKS)/flat_ss_100C_1v60.csv 
 	@grep "^SDC FAIL" $(VIEWS_CHECKS)/bad/sdc.log | head -n 3
 	@grep -q "^SDC FAIL .*$$(cat $(VIEWS_BAD_CASE)/missing_port)" $(VIEWS_CHECKS)/bad/sdc.log || \
 	    { echo "Missed: port $$(cat $(VIEWS_BAD_CASE)/missing_port)"; exit 1; }
-	@echo "Views bad cases: all four checks fail"
+	@head -n -1 $(HANDOFF)/liberty/output_arcs_ss_100C_1v60.measured > $(VIEWS_CHECKS)/bad/output_arcs.measured
+	@if python3 scripts/output_arcs.py apply $(VIEWS_CHECKS)/model_writer_ss_100C_1v60.lib \
+	    $(VIEWS_CHECKS)/bad/output_arcs.measured $(VIEWS_CHECKS)/bad/output_arcs.lib > $(VIEWS_CHECKS)/bad/output_arcs.log 2>&1; then \
+	    echo "The output-arc script wrote a model with a point not timed"; exit 1; \
+	fi
+	@grep "^Output arcs FAIL" $(VIEWS_CHECKS)/bad/output_arcs.log
+	@grep -q "^Output arcs FAIL: .*no arrival at" $(VIEWS_CHECKS)/bad/output_arcs.log || \
+	    { echo "Missed: the point left out"; exit 1; }
+	@echo "Views bad cases: all four checks and the output-arc script fail"

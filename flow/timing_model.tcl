@@ -49,6 +49,82 @@ foreach clock {clk_core clk_tx clk_rx0 clk_rx1} {
 }
 close $channel
 
+# Clock-to-output tables timed at every index
+# The writer's early and late clock-to-output values lie up to 0.012 ns
+# off this session's own arrivals, and its load axis is the output
+# driver's, sparse below 24 fF. scripts/output_arcs.py lists each table's
+# clock slews and loads, this session times the earliest and latest
+# arrival at each point, with derates off as the writer has them, and the
+# script writes them into the model.
+set requests_file $model_dir/output_arcs_$corner.requests
+set measured_file $model_dir/output_arcs_$corner.measured
+puts [exec python3 scripts/output_arcs.py requests $model.raw $requests_file]
+unset_timing_derate
+
+proc output_arrival {clock rf pin min_max} {
+    set paths [find_timing_paths -path_delay $min_max -rise_from [get_clocks $clock] \
+        -${rf}_to [get_ports $pin]]
+    if {[llength $paths] == 0} {
+        error "Output arcs FAIL: no $min_max path from $clock to $pin ($rf)"
+    }
+    return [get_property [lindex $paths 0] arrival]
+}
+
+set by_clock [dict create]
+set channel [open $requests_file r]
+while {[gets $channel line] >= 0} {
+    lassign $line pin clock edge rf slews extras
+    if {$edge ne "rise"} {
+        error "Output arcs FAIL: $pin: clock edge $edge is not handled"
+    }
+    dict lappend by_clock $clock [list $pin $rf [split $slews ,] [split $extras ,]]
+}
+close $channel
+
+set measured [open $measured_file w]
+set points 0
+dict for {clock tables} $by_clock {
+    set clock_slews {}
+    set columns 0
+    foreach table $tables {
+        lassign $table pin rf slews extras
+        set clock_slews [lsort -unique -real [concat $clock_slews $slews]]
+        set columns [expr {max($columns, [llength $extras])}]
+    }
+    foreach slew $clock_slews {
+        set_input_transition $slew [get_ports $clock]
+        foreach rf {rise fall} {
+            for {set column 0} {$column < $columns} {incr column} {
+                set timed {}
+                foreach table $tables {
+                    lassign $table pin table_rf slews extras
+                    if {$table_rf ne $rf || $column >= [llength $extras]} { continue }
+                    if {[lsearch -exact -real $slews $slew] < 0} { continue }
+                    set extra [lindex $extras $column]
+                    set_load -pin_load $extra [get_ports $pin]
+                    lappend timed [list $pin [lindex $slews [lsearch -exact -real $slews $slew]] $extra]
+                }
+                foreach point $timed {
+                    lassign $point pin slew_text extra
+                    set early [output_arrival $clock $rf $pin min]
+                    set late [output_arrival $clock $rf $pin max]
+                    puts $measured [format "%s %s rise %s %s %s %.5f %.5f" \
+                        $pin $clock $rf $slew_text $extra $early $late]
+                    incr points
+                }
+            }
+        }
+    }
+    set_input_transition 0 [get_ports $clock]
+}
+close $measured
+puts "Output arcs: $points points timed"
+puts [exec python3 scripts/output_arcs.py apply $model.raw $measured_file $model.timed]
+# The writer's own file stays beside the read-back checks, for comparison
+file mkdir $handoff_dir/checks
+file rename -force $model.raw $handoff_dir/checks/model_writer_$corner.lib
+file rename -force $model.timed $model.raw
+
 # Estimate mark
 # The SRAMs have a typical view only, so arcs through them carry the
 # derate of the constraints instead of a characterised corner.
