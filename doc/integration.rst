@@ -17,10 +17,11 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r19d,
-release 1.3, or from the hand-off views that its release run r19e built
-from it (views of run r19e). Run r19e rebuilt the layout from a clean
-checkout, and its final DEF is byte-identical to that of run r19d.
+Every figure in these notes comes from the final layout of run r19d or
+from the hand-off views of release 1.4, which its release run r20a built
+(views of run r20a). Run r20a rebuilt the layout from a clean checkout of
+commit c103e87, and its final DEF is byte-identical to that of run r19d,
+the layout of release 1.3.
 
 2 Outline and pins
 ==================
@@ -139,9 +140,9 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of the release run r19e of the layout of run r19d, mode ``func``).
+(views of the release run r20a of the layout of run r19d, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r19e
+.. table:: Insertion delay from the clock pin, views of run r20a
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
@@ -374,6 +375,20 @@ model was written in a session with its corner alone, from the ``func`` SDC
 without its ``set_driving_cell`` lines, so that no driver is counted into
 the arcs.
 
+Each output has two clock-to-output groups for the rising edge of its
+clock: earliest arrivals in the group with ``sdf_cond : "1'b1"`` and
+latest in the other, as the file's header says. A top that reads both
+times hold with the earlier and setup with the later. Their tables were
+timed in the modelling session at every index (``scripts/output_arcs.py``,
+run record r20): clock slews of 0, 0.05, 0.1, 0.2, 0.4 and 0.63 ns and
+the clock pin's ``max_transition`` of about 1.0 ns (and 0.22 ns on some
+tables), and loads
+of the port's own capacitance plus 0, 2.5, 5, 10, 20, 40, 80, 160 and
+320 fF, up to the port's ``max_capacitance``. Between those points a
+reader interpolates; at ss, three probes off the points (7, 30 and 100 fF,
+clock slews of 0.15, 0 and 0.3 ns) came within 0.0018 ns of flat timing,
+either way.
+
 The SDC files give the port delays against a reference register of the
 block (``-reference_pin``), as the block was timed after its tree. They also
 hold the derates of 5% on cells and nets and 10% on the SRAMs. The delay
@@ -383,10 +398,9 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r19e are listed below. The timing
-model failed at ss.
+fault. The results on the views of run r20a are listed below.
 
-.. table:: Read-back of the views of run r19e
+.. table:: Read-back of the views of run r20a
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
@@ -396,26 +410,18 @@ model failed at ss.
                    compared with the final layout and feed points
    GDS             top cell, outline, met1 to met5, pin labels and       PASS: 296 pins labelled, 6 + 2 SRAMs
                    the SRAM cells against the kit's layouts              with the kit's layouts
-   Timing model    port slacks of the model in the empty top against     FAIL at ss: 7 of 568 slacks beyond
-                   the flat final netlist with its SPEF and SDC          0.010 ns, all output hold, worst
-                                                                         -0.0113 ns at ``dma_req_descriptor[11]``.
-                                                                         PASS at tt and ff: 568 slacks each
-                                                                         within 0.010 ns
+   Timing model    port slacks of the model in the empty top against     PASS at ss, tt and ff: 568 slacks each
+                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0001 ns
    SDC             every object that each file names, looked up in       PASS: 304 objects in each of ``func``
                    the final netlist                                     and ``shift``, none unmatched
    ==============  ====================================================  ==========================================
 
 The timing model is compared at input setup and hold and at output setup
 and hold of every data and scan port, with port delays taken from the clock
-edge at the pin. The tolerance is 0.010 ns. The worst differences were
-0.0113 ns at ss, 0.0034 ns at tt and 0.0030 ns at ff. The seven slacks
-beyond the tolerance at ss are output hold checks of ``dma_req_descriptor``
-(bits 0, 1, 4, 6, 9 and 11) and ``dma_req_stream[1]``, with differences of
--0.0104 to -0.0113 ns. The model gives less hold slack than the flat
-netlist at each of them, so it is pessimistic there, and a top timed with it
-sees these outputs slightly worse than the block is. The read-back of these
-views therefore fails, and the fault stands in the project's pending list.
-The four reset pins are not compared, because their bound is a maximum
+edge at the pin. The tolerance is 0.010 ns. The worst difference was
+0.0001 ns at every corner. The check's loads (10 fF) and clock slew (0)
+lie on points of the clock-to-output tables, so the probes off the points
+above are the measure of the tables between points. The four reset pins are not compared, because their bound is a maximum
 delay without clock latency, while the model gives them recovery arcs that
 count the latency inside the block.
 

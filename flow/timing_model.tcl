@@ -50,8 +50,8 @@ foreach clock {clk_core clk_tx clk_rx0 clk_rx1} {
 close $channel
 
 # Clock-to-output tables timed at every index
-# The writer's early and late clock-to-output values lie up to 0.012 ns
-# off this session's own arrivals, and its load axis is the output
+# The writer's early and late clock-to-output values lay up to 0.007 ns
+# off this session's own arrivals at ss, and its load axis is the output
 # driver's, sparse below 24 fF. scripts/output_arcs.py lists each table's
 # clock slews and loads, this session times the earliest and latest
 # arrival at each point, with derates off as the writer has them, and the

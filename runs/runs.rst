@@ -67,4 +67,5 @@ worst over the modes and corners that the run timed.
    r19c  2026-12-26  ca9ac81, gate copy ties  whole sign-off, stopped        +0.982    0         0.091      1,374     0         2,478,047   ``r19_port_faults.rst``
    r19d  2026-12-26  2bf1fd0, no latches      whole sign-off                 +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
    r19e  2026-12-26  e9bdd87, as r19d         release run, SIGNOFF PASS      +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
+   r20a  2026-12-26  c103e87, model tables    release run, SIGNOFF PASS      +1.207    0         0.095      1,229     0         2,478,047   ``r20_timing_model.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================

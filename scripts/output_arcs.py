@@ -8,11 +8,13 @@
 
 The router's model writer gives each output two clock-to-output groups
 for each clock edge: early times in the group with an sdf_cond, late
-times in the other (the file says so in its header). At the corner of
-each model, their values lie up to 0.012 ns before (early) and 0.009 ns
-after (late) the arrivals that the writing session itself times, and its
-load axis is the output driver's, whose second point lies at about
-24 fF, so that a load of 10 fF falls between two points 0.09 ns apart.
+times in the other (the file says so in its header). On the views of
+release 1.3 at ss, with no external load, the early values lay 0.003 to
+0.007 ns before and the late ones up to 0.007 ns after the arrivals that
+the writing session itself times. Its load axis is the output driver's,
+whose second point lies at about 24 fF, so that a load of 10 fF falls
+between two points 0.09 ns apart; with both, output hold at 10 fF read up
+to 0.012 ns early.
 
 'requests' lists, for each table, the clock slews (the writer's rows and
 EXTRA_SLEWS) and the loads at which the session is to time the port:

@@ -15,7 +15,7 @@ regionally gated branches of the core clock.
 ![Routed layout, run r19d](doc/images/layout_r19d.png)
 
 The picture is the routed layout of run r19d (commit 2bf1fd0), the layout
-of release 1.3, drawn by `flow/picture.tcl` (`make picture-final`) from the
+of releases 1.3 and 1.4, drawn by `flow/picture.tcl` (`make picture-final`) from the
 final DEF: the SRAM rows north and south, the logic band between them, the
 power straps on met4 and met5. The congestion map of its global route is in
 `doc/images/congestion_r19d.png` (`scripts/congestion_map.py`).
@@ -60,7 +60,9 @@ flow, with a tie cell beside each clock-gate copy on a constant enable and
 scan links that rise by less than 0.2 ns left to hold repair instead of a
 lock-up latch (`runs/r19_port_faults.rst`). Its whole sign-off with
 `--record` (commit e9bdd87 renews `runs/signoff.csv` from it) gave the
-sign-off figures, and its release run is run r19e.
+sign-off figures, and its release run is run r19e. Release 1.4 (commit
+c103e87) changes only how the hand-off timing models are written; its
+release run r20a rebuilt the same layout (`runs/r20_timing_model.rst`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -74,18 +76,18 @@ sign-off figures, and its release run is run r19e.
 | Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.3% at synthesis | `make utilisation` | met |
 | clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.248 ns at ss, 1.841 ns at tt, 1.249 ns at ff; skew 0.298 ns in a region (G1) and across the domain at ss; trunk segments routed at 0.994, 1.003 and 1.029 of their course | `make trunk-report`, r19d | met |
 | Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.115 ns, clk_tx 0.202 ns, clk_rx0 0.087 ns, clk_rx1 0.100 ns | sign-off clocks, r19d | met |
-| Gated share of core flops | >= 90% | 92.0% (9,409 of 10,228) | `make gated-share`, r19e | met |
-| Idle power | <= 15% of full load | 11.9% (7.701 of 64.726 mW, tt, final layout with extracted wires) | `make idle-power`, r19e | met |
+| Gated share of core flops | >= 90% | 92.0% (9,409 of 10,228) | `make gated-share`, r19e and r20a | met |
+| Idle power | <= 15% of full load | 11.9% (7.701 of 64.726 mW, tt, final layout with extracted wires) | `make idle-power`, r19e and r20a | met |
 | Coverage | 90% of lines and branches | 98.7% of lines, 96.7% of branches | sign-off coverage, r19d | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20; survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst`; survivor 28 (one slot of the transmit port's freed-word search) is caught by the bench from commit 2ccb370 on (`make signoff-function` on the final commit) | sign-off mutants, r19d | met |
 | Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, resets with every port idle, and a `clk_tx` reset while a frame waits for staging room; the crossing simulation asserts core and receive resets a fraction of a cycle before an edge of the far clock, with late sampling | bench, `make crossing-sim` | met on RTL, with the gaps listed below |
 | Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r19d | met |
 | Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 139.41 ps at tt against 150 ps | sign-off electrical and clocks, r19d | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes but the views' read-back, whose timing model misses its 0.010 ns tolerance at 7 output hold slacks at ss (the pending row) | release run r19e, e9bdd87 | sign-off met; one project check open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes, the views' read-back included (timing models within 0.0001 ns of flat timing at every corner) | release run r20a, c103e87 | met |
 
 ## State
 
-Closed in release 1.3 (commit e9bdd87): the specification, interface
+Closed in release 1.4 (commit c103e87): the specification, interface
 description, design review table and integration notes; the RTL of every
 unit at full size, with the eight faults found at the ports and crossings
 mended; the recovery protocol models; the self-checking bench (twelve
@@ -107,8 +109,25 @@ final netlist, also with every clock gate cell but the always-on twins
 closed, and the gate copy check; the four-state simulation, the gated share
 and the utilisation of the outline; idle power within 15% of full load; the
 electrical limits and the port skew in sign-off; the hand-off views with
-their read-back, except the timing model at ss (below); and the landing
-checks in CI.
+their read-back, the timing models at every corner included; and the
+landing checks in CI.
+
+Release 1.4 (commit c103e87, layout of run r19d). The router's model
+writer had given the outputs' clock-to-output arcs values up to 0.007 ns
+before (early) and after (late) the arrivals that its own session times
+at ss, on a load axis with no point between the port's capacitance and
+24 fF, so the read-back of release 1.3's model failed at ss (output hold
+up to 0.0113 ns pessimistic against a tolerance of 0.010 ns). The modelling session now
+times those tables at every index itself (`scripts/output_arcs.py`, commit
+b3def70), and the read-back came within 0.0001 ns at every corner; off the
+table points, three probes at ss came within 0.0018 ns. The release run,
+`make signoff SIGNOFF_FLAGS=--release` once in a clean clone with the
+locked limits beside it (run r20a, 57 minutes, layout included), gave
+SIGNOFF PASS with 30 checks passed, the record among them, and every
+project script of the target passed. Its final DEF equals that of r19d
+byte for byte, and its sign-off figures equal those of r19e. It replaces
+release 1.3 (commit e9bdd87) for the timing models; the pending list is
+empty. Commits after c103e87 change documents and comments only.
 
 Release 1.3 (commit e9bdd87, layout of run r19d). The release run,
 `make signoff SIGNOFF_FLAGS=--release` once in a clean clone with the
@@ -124,11 +143,11 @@ passed on the abstract, the GDS, the SDC and the timing model at tt and ff,
 and failed the timing model at ss: 7 of 568 port slacks, all output hold
 at the DMA request outputs, differ from flat timing by up to 0.0113 ns
 against the check's tolerance of 0.010 ns, the model being pessimistic.
-That miss stands in `signoff/pending`, so release 1.3 is signed off by the
-sign-off command but not by every project check. It replaces release 1.2
-(commit 08e9f7a) for the port and crossing faults that it mends.
+Release 1.4 mends that miss. Release 1.3 replaced release 1.2 (commit
+08e9f7a) for the port and crossing faults that it mends.
 
-Release 1.3 against release 1.2. Figures of r18d are from its record;
+Release 1.3 against release 1.2 (release 1.4 has the layout and figures of
+release 1.3). Figures of r18d are from its record;
 those of r19d from its sign-off, the trunk report, and `make idle-power`,
 `make clock-network`, `make hold-buffer-ends` and the timing models of
 `make views` in the release run's build.
@@ -159,10 +178,9 @@ repair stage.
 
 Open items:
 
-- The views' timing model at ss misses the check's 0.010 ns on 7 output
-  hold slacks (worst 0.0113 ns, pessimistic). The session that writes the
-  model times those paths as flat timing does, so the difference arises in
-  the router's model writer; its cause was not traced further.
+- The cause of the router's model-writer offsets on clock-to-output arcs
+  was not found; the project times those tables itself. The off-point
+  probes of the new tables ran at ss only.
 - Clock network power at full load: 25.90 mW against the aim of 21.8 mW.
 - Hold buffers at scan data inputs: 312 against the aim of 267. Two scan
   links of r19d rise by the shift hold margin and are padded by repair.
@@ -205,8 +223,8 @@ survive every run; `doc/mutant_survivors.rst` argues, edge by edge, that
 neither changes an output of the block, so they stand as listed misses.
 
 The figures of the targets table and of release 1.3's table come from run
-r19d, its sign-off with `--record` and its release run r19e (records in
-`runs/`), at the commits named.
+r19d, its sign-off with `--record` and the release runs r19e and r20a
+(records in `runs/`), at the commits named.
 
 ## Building and testing
 
@@ -236,8 +254,8 @@ the four-state simulation, the crossing simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off of r19d took 40 minutes here, and its release run from a clean
-clone, layout included, 68 minutes (74 for release 1.2).
+sign-off of r19d took 40 minutes here, and the release run from a clean
+clone, layout included, 57 minutes for release 1.4 (68 for release 1.3).
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
@@ -245,7 +263,7 @@ final DEF and netlist), `make equivalence-tree` (the tree stage's netlist
 against the stitched one, register by register, after the stitched
 netlist's proof against the RTL) and `make equivalence-tree-bad-case` (one
 NAND of a copy turned into a NOR, which must not pass), `make trunk-report`, `make idle-power`,
-`make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make hold-buffer-ends`
+`make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make views-bad-case` (a bad abstract, GDS, timing model and SDC that the read-back must fail, and a measured file without one point that the timing models' output-arc script must refuse), `make hold-buffer-ends`
 (where the hold buffers of a stage end, `HOLD_STAGE=route` or `eco`), `make unit-size`
 (cells and flops by unit from the synthesis netlist, written into
 `doc/unit_size.rst`),
