@@ -583,8 +583,8 @@ module sugarberry_tsn
   // Transmit staging (G2)
   // --------------------------------------------------------------------------
 
-  logic [9:0]  stage_free_gray0;
-  logic [9:0]  stage_free_gray1;
+  logic [5:0]  stage_free_gray0;
+  logic [5:0]  stage_free_gray1;
   logic        cfg_beat_valid;
   logic        cfg_beat_ready;
   logic [63:0] cfg_beat_data;
@@ -600,7 +600,7 @@ module sugarberry_tsn
   logic        ingress_pending;
 
   tsn_tx_ingress u_tx_ingress (
-    .clk (clk_g2), .rst_n (core_rst_n), .region_open (g2_open), .init_done (stream_init_done),
+    .clk (clk_g2), .clk_free (clk_a2), .rst_n (core_rst_n), .region_open (g2_open), .init_done (stream_init_done),
     .tx_alive (record0_alive),
     .s_axis_tx_tdata (s_axis_tx_tdata), .s_axis_tx_tkeep (s_axis_tx_tkeep), .s_axis_tx_tlast (s_axis_tx_tlast),
     .s_axis_tx_tdest (s_axis_tx_tdest), .s_axis_tx_tvalid (s_axis_tx_tvalid), .s_axis_tx_tready (s_axis_tx_tready),

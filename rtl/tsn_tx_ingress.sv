@@ -7,6 +7,7 @@ module tsn_tx_ingress
   import tsn_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        region_open,
   input  logic        init_done,
@@ -50,8 +51,8 @@ module tsn_tx_ingress
   output logic        stage1_write0,
   output logic [8:0]  stage1_addr0,
   output logic [31:0] stage1_wdata0,
-  input  logic [9:0]  stage_free_gray0,
-  input  logic [9:0]  stage_free_gray1,
+  input  logic [5:0]  stage_free_gray0,
+  input  logic [5:0]  stage_free_gray1,
 
   // Records to clk_tx
   output logic        record0_valid,
@@ -257,20 +258,24 @@ module tsn_tx_ingress
 
   logic [9:0] write_pointer [PORTS];
   logic [9:0] frame_start   [PORTS];
-  logic [9:0] free_gray     [PORTS];
+  logic [5:0] free_gray     [PORTS];
   logic [9:0] free_pointer  [PORTS];
   logic [9:0] used_words    [PORTS];
   logic [9:0] space_words   [PORTS];
 
-  tsn_sync #(.WIDTH(10)) u_free_sync0 (.clk(clk), .rst_n(rst_n), .d(stage_free_gray0), .q(free_gray[0]));
-  tsn_sync #(.WIDTH(10)) u_free_sync1 (.clk(clk), .rst_n(rst_n), .d(stage_free_gray1), .q(free_gray[1]));
+  // The freed counts are synchronised on the region's free-running clock,
+  // so room freed while the region is shut reaches the dispatcher at once.
+  tsn_sync #(.WIDTH(6)) u_free_sync0 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_gray0), .q(free_gray[0]));
+  tsn_sync #(.WIDTH(6)) u_free_sync1 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_gray1), .q(free_gray[1]));
 
+  // Freed pointer in 16-word blocks, rounded down
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      free_pointer[p][9] = free_gray[p][9];
-      for (int i = 8; i >= 0; i--) begin
-        free_pointer[p][i] = free_pointer[p][i + 1] ^ free_gray[p][i];
+      free_pointer[p][9]   = free_gray[p][5];
+      for (int i = 8; i >= 4; i--) begin
+        free_pointer[p][i] = free_pointer[p][i + 1] ^ free_gray[p][i - 4];
       end
+      free_pointer[p][3:0] = '0;
       used_words[p] = write_pointer[p] - free_pointer[p];
       if (!tx_alive || (used_words[p] > BUFFER_WORDS)) begin
         space_words[p] = '0;
@@ -554,7 +559,6 @@ module tsn_tx_ingress
   logic [PORTS-1:0] event_take;
   logic [1:0]       event_code [PORTS];
   logic [4:0]       outstanding [PORTS];
-  logic [1:0]       settle;
   logic [5:0]       flushed_add;
 
   assign event0_ready  = region_open;
@@ -585,7 +589,6 @@ module tsn_tx_ingress
       tx_flushed_count  <= '0;
       oversize_count    <= '0;
       format_count      <= '0;
-      settle            <= '0;
       for (int p = 0; p < PORTS; p++) begin
         outstanding[p] <= '0;
       end
@@ -617,15 +620,6 @@ module tsn_tx_ingress
           outstanding[p] <= outstanding[p] + 5'(post_valid[p] && post_ready[p]) - 5'(event_take[p]);
         end
       end
-
-      // The port holds its last event until the freed count has caught up,
-      // so the region stays open long enough for the synchroniser to pass
-      // the count.
-      if (event_take != '0) begin
-        settle <= 2'd3;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
-      end
     end
   end
 
@@ -635,6 +629,6 @@ module tsn_tx_ingress
 
   assign pending = s_axis_tx_tvalid || cfg_beat_valid || beat_valid || seg_valid || frame_valid ||
                    (high_pending != '0) || (write_enable != '0) || seg_done || seg_complete ||
-                   (post_head != '0) || event0_valid || event1_valid || (settle != 2'd0) || !tx_alive;
+                   (post_head != '0) || event0_valid || event1_valid || !tx_alive;
 
 endmodule

@@ -23,7 +23,7 @@ module tsn_tx_port
   output logic        stage_enable1,
   output logic [8:0]  stage_addr1,
   input  logic [31:0] stage_rdata1,
-  output logic [9:0]  free_gray,
+  output logic [5:0]  free_gray,
 
   // Completion events
   output logic        event_valid,
@@ -581,16 +581,16 @@ module tsn_tx_port
 
   // Words are freed in staging order: the freed pointer stands at the start
   // of the oldest slot still holding its words, or at the end of the last
-  // staged frame when none does. A frame being sent returns its words as
-  // they are read, since none is read twice.
+  // staged frame when none does. While the oldest slot is the frame being
+  // sent, its words return as they are read, since none is read twice.
   logic [SLOTS-1:0] holding;
   logic [SLOTS-1:0] oldest;
   logic [1:0]       oldest_index;
   logic [9:0]       stage_end;
   logic [9:0]       settling_words;
   logic [9:0]       free_target;
-  logic [9:0]       free_count;
-  logic [9:0]       free_count_next;
+  logic [5:0]       free_blocks;
+  logic [5:0]       free_blocks_next;
   logic             stream_holding;
 
   always_comb begin
@@ -621,20 +621,18 @@ module tsn_tx_port
   end
 
   assign settling_words  = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
-  assign free_count_next = free_count + 10'd1;
+  assign free_blocks_next = free_blocks + 6'd1;
 
   // The ingress samples free_gray bit by bit in another clock, so the count
-  // that it carries follows the freed pointer by one word per cycle. Any
-  // sample is then the old or the new count, never more room than is free.
-  // The last event waiting is held until the count has caught up, so that
-  // the ingress region, which stays open a few cycles after each event,
-  // always sees the final count.
-  assign event_valid = event_full && ((free_count == free_pointer) || (release_ready != '0));
+  // that it carries moves by one 16-word block per cycle towards the freed
+  // pointer rounded down. Any sample is then the old or the new count, never
+  // more room than is free, and 512 words return in 32 cycles.
+  assign event_valid = event_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_pointer   <= '0;
-      free_count     <= '0;
+      free_blocks    <= '0;
       free_gray      <= '0;
       stage_end      <= '0;
       stream_holding <= 1'b0;
@@ -642,7 +640,7 @@ module tsn_tx_port
       event_data     <= '0;
     end else if (!core_alive) begin
       free_pointer   <= '0;
-      free_count     <= '0;
+      free_blocks    <= '0;
       free_gray      <= '0;
       stage_end      <= '0;
       stream_holding <= 1'b0;
@@ -655,9 +653,9 @@ module tsn_tx_port
       end else if (release_slot && (release_index == stream_slot)) begin
         stream_holding <= 1'b0;
       end
-      if (free_count != free_pointer) begin
-        free_count <= free_count_next;
-        free_gray  <= free_count_next ^ (free_count_next >> 1);
+      if (free_blocks != free_pointer[9:4]) begin
+        free_blocks <= free_blocks_next;
+        free_gray   <= free_blocks_next ^ (free_blocks_next >> 1);
       end
       if (settling != '0) begin
         stage_end <= {slot_wrap[settling_index], slot_record[settling_index].start_word} + settling_words;
@@ -681,6 +679,6 @@ module tsn_tx_port
   // before it settles. The port's gate may then shut until a record
   // arrives or the core side resets.
   assign busy = (slot_used != '0) || sending || mac_tvalid || event_full || stage_enable1 || read_valid_b ||
-                (free_count != free_pointer);
+                (free_blocks != free_pointer[9:4]);
 
 endmodule
