@@ -827,6 +827,13 @@ module tb_sugarberry_tsn;
     return 0;
   endfunction
 
+  // Last frame end on a port before a clock edge
+  function automatic longint end_before(int port, longint clock_edge);
+    for (int i = tx_frames[port].size() - 1; i >= 0; i--)
+      if (tx_frames[port][i].last_edge < clock_edge) return tx_frames[port][i].last_edge;
+    return 0;
+  endfunction
+
   // Launch check on the first beat of a frame
   function automatic void check_launch_time(int port, int number, longint first_edge, longint previous_end, int length);
     launch_t   entry = launches[number];
@@ -839,9 +846,13 @@ module tb_sugarberry_tsn;
     int        high = int'(offset - 1);
     int        low  = int'(offset - 4 - slack);
     string     what = $sformatf("port %0d stream %0d seq %0d launch %0d ns", port, entry.stream, entry.seq, entry.launch);
+    // A replicated frame is staged in both buffers, so the other port's
+    // last frame counts as well.
+    longint    other_end = (entry.port_mask == 3) ? end_before(1 - port, first_edge) : 0;
+    longint    busy_end = (other_end > previous_end) ? other_end : previous_end;
     // Idle means no frame since long enough before the launch to stage this
     // one at 6 ns a byte, the rate of each port while both fill
-    bit        idle = (reach + base.lo - previous_end) > 16 + (length * 6 + 1_000) / 16;
+    bit        idle = (reach + base.lo - busy_end) > 16 + (length * 6 + 1_000) / 16;
     check_count++;
     if (gate_time < 0) begin
       fail($sformatf("%s: sent although its gate never opens", what));
