@@ -172,21 +172,31 @@ foreach {region count} $gate_copies {
     set gated [[$original findITerm GCLK] getNet]
     set flops {}
     set macro_rows [dict create]
+    set far_rows [dict create]
     foreach iterm [$gated getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
+        lassign [$iterm getAvgXY] found x y
         if {[[[$iterm getInst] getMaster] isBlock]} {
-            lassign [$iterm getAvgXY] found x y
             dict lappend macro_rows [expr {$y < $core_middle ? "south" : "north"}] [list $x $y $iterm]
+        } elseif {[microns $y] > $band_y1 || [microns $y] < $band_y0} {
+            dict lappend far_rows [expr {$y < $core_middle ? "south_far" : "north_far"}] [list $x $y $iterm]
         } else {
             lappend flops $iterm
         }
     }
 
     # The SRAM clock pins of each macro row take a copy of their own, so
-    # that no flop cluster is balanced against a pin beyond the band
+    # that no flop cluster is balanced against a pin beyond the band.
+    # Registers that placement left beyond a macro row, beside the SRAM
+    # pins on its far side, take a copy at their own centroid, since a
+    # cluster in the band that took them would stretch its tree across the
+    # row and set a late level for the whole domain.
     set groups [refine_clusters [clusters $flops $count] $cluster_rounds $cluster_size_limit]
+    dict for {row points} $far_rows {
+        lappend groups [list $row $points]
+    }
     dict for {row points} $macro_rows {
         lappend groups [list $row $points]
     }
