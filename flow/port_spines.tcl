@@ -73,17 +73,16 @@ foreach {clock gates} $port_gate_groups {
         }
         set loads [lsort -real -index 0 $loads]
         # Groups west to east, each within the copy span and flop count
-        set index 0
+        set unit_groups {}
         set group {}
         set start 0.0
         set taken 0
         foreach load $loads {
             lassign $load x y flops
             if {[llength $group] > 0 && ($x - $start > $port_copy_span || $taken + $flops > $port_copy_flops)} {
-                lappend groups [list $unit $index $group]
+                lappend unit_groups $group
                 set group {}
                 set taken 0
-                incr index
             }
             if {[llength $group] == 0} {
                 set start $x
@@ -91,7 +90,36 @@ foreach {clock gates} $port_gate_groups {
             lappend group $load
             incr taken $flops
         }
-        lappend groups [list $unit $index $group]
+        lappend unit_groups $group
+
+        # A group of no more flops than a leaf takes gets one leaf, which
+        # drives the whole group on one net. A group wider than a leaf's
+        # reach is split at its widest gap in x: a leaf of 18 flops over
+        # 380 um reached 179 ps at the clock pins at tt, over the 150 ps
+        # limit.
+        set index 0
+        foreach group $unit_groups {
+            set flops [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]]
+            set span [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+            set parts [list $group]
+            if {$flops <= $leaf_cluster_size && $span > $port_leaf_span && [llength $group] > 1} {
+                set cut 1
+                set widest -1.0
+                for {set position 1} {$position < [llength $group]} {incr position} {
+                    set gap [expr {[lindex $group $position 0] - [lindex $group [expr {$position - 1}] 0]}]
+                    if {$gap > $widest} {
+                        set widest $gap
+                        set cut $position
+                    }
+                }
+                set parts [list [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]]
+                puts [format "Spine group %s: %d flops over %.0f um, split at a gap of %.0f um" $unit $flops $span $widest]
+            }
+            foreach part $parts {
+                lappend groups [list $unit $index $part]
+                incr index
+            }
+        }
     }
     set spine_y [median $all_y]
 

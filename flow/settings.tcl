@@ -314,6 +314,7 @@ set spine_spacing      700.0
 set spine_inset        20.0
 set port_copy_span     400.0
 set port_copy_flops    300
+set port_leaf_span     250.0
 
 # Region boxes, shrunk in placement to their cells' area at this density,
 # with room for the area that repair adds
