@@ -385,11 +385,9 @@ final layout of the run named.
        G2 branch, so G2 can shut before the synchroniser has settled and
        leave the ingress one frame short of room.
      - medium
-     - The freed-word count (R79) stays synchronised on G2. The port holds
-       its last waiting event until the count has reached the freed
-       pointer, and the ingress's settle counter keeps G2 open for three
-       edges after each event is taken, so the synchroniser has passed the
-       final count before G2 can shut.
+     - The freed count (R79, R81) is synchronised on G2's always-on
+       branch (``clk_a2``), and the room that the dispatcher sees follows
+       it while G2 is shut.
      - No case of its own. The ``workload`` and ``further`` runs fill the
        staging buffers to their room, but none isolates a frame that needs
        exactly the room just freed. The crossing simulation's
@@ -1239,11 +1237,11 @@ change of D within 8 ns of the edge late.
        where 33 were free, and a segment then overwrote the first 124
        bytes of the oldest staged frame, which left with a good FCS.
      - high
-     - The port returns a freed-word count that follows its freed pointer
-       by one word per ``clk_tx`` cycle, so every sample is the old or the
-       new count. The port's gate stays open while the count lags, and the
-       last waiting event is held until it has caught up (R28, and
-       specification, sections 6 and 10).
+     - The port returns a count of freed 16-word blocks that moves one
+       block per ``clk_tx`` cycle towards its freed pointer rounded down,
+       so every sample is the old or the new count. The port's gate stays
+       open while the count lags (R81, and specification, sections 6 and
+       10).
      - ``make crossing-sim``, run ``freed_pointer``: both buffers kept at
        their room, frames checked byte for byte at the MACs.
    * - R80

@@ -151,9 +151,8 @@ without being counted), and frames already requested or staged in
 ``TX_FLUSHED``. A frame counts as requested once its first segment is
 chosen, even while that request waits. A frame that is being transmitted
 when its time changes is ended early and counted in ``TX_FLUSHED``. A frame
-that ends within seven ``clk_tx`` cycles before ``rst_tx_n`` is asserted, or
-whose count is still delayed as section 6 describes, may count in
-``TX_FLUSHED`` instead of ``TX_FRAMES_p``. A replicated frame counts once
+that ends within seven ``clk_tx`` cycles before ``rst_tx_n`` is asserted may
+count in ``TX_FLUSHED`` instead of ``TX_FRAMES_p``. A replicated frame counts once
 for each port in ``TX_FLUSHED``, ``TX_DROPPED_p`` and ``TX_FRAMES_p``. The
 epoch has two bits, so at most three time commands may be given within one
 ``LEAD_TIME``.
@@ -437,11 +436,7 @@ the list lengths to ``clk_tx`` again.
 Status and counters. STATUS bit 1 clears within two ``clk_core`` cycles of
 the assertion of ``rst_tx_n`` and sets within three ``clk_tx`` cycles and
 four ``clk_core`` cycles of its release. Each counter shows its event no
-later than given below, and a read after that returns it. Staging words
-that a drop or flush frees at once return to the ingress at one word per
-``clk_tx`` cycle, and the transmit counters wait for them, so a transmit
-event can be shown up to 512 ``clk_tx`` cycles (8.2 us) later than the
-table gives.
+later than given below, and a read after that returns it.
 
 .. table:: Counter latency
 

@@ -15,8 +15,8 @@ Gigabit TSN ports. It sits between the DMA engine of the SoC (west edge) and
 two Gigabit MAC clients (east edge). The block is one flat level,
 ``sugarberry_tsn``, built in sky130hd with eight sky130 SRAM macros and signed
 off at ss, 1.60 V, 100 C with ``clk_core`` at 12.0 ns (83.3 MHz). At
-``QUEUE_DEPTH`` 48 the RTL holds 66,178 cells, 17,920 of them
-registers, which is about 1.79 times the plan's estimate of 37,000 and
+``QUEUE_DEPTH`` 48 the RTL holds 65,493 cells, 17,886 of them
+registers, which is about 1.77 times the plan's estimate of 37,000 and
 within the locked limit of 74,000 (section 1.4). A flat level is used
 because the single-cycle queue insertion and the regional clock gates must
 be timed together with the clock trunk.
@@ -111,8 +111,8 @@ opens the region.
    ``u_event_fifoN``       ``clk_tx``          ``clk_g2``          4          frame sent, dropped or flushed
    ``u_rx_fifoN``          ``clk_rxN``         ``clk_g3``          16         64-bit beat with keep, start, end,
                                                                               error, R-tag flag, stream, sequence
-   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, freed-word count returned
-   ``u_stage1``                                                               in Gray code
+   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, count of freed 16-word
+   ``u_stage1``                                                               blocks returned in Gray code
    ``u_gcl0``, ``u_gcl1``  ``clk_g1``          ``clk_tx``          256        admin bank written, operating bank read
    ``u_time_sync``         ``clk_tx``          ``clk_a1``          1          64-bit PTP time and epoch by handshake
    receive counters        ``clk_rxN``         ``clk_a4``          1          16-bit Gray counts of configuration
@@ -152,30 +152,30 @@ cells.
 
 .. include:: unit_size.rst
 
-Against the estimate. The netlist holds 66,178 cells against the estimate of
+Against the estimate. The netlist holds 65,493 cells against the estimate of
 about 37,000. Four causes account for most of the difference.
 
-- The launch queue takes 20,333 cells (30.7%). Its insertion completes in one
+- The launch queue takes 19,664 cells (30.0%). Its insertion completes in one
   cycle (section 4), so each of the 48 positions has its own 64-bit
   comparator against the broadcast entry and a select of hold, shift or new
   entry on each of its 94 bits, about 420 cells a position.
 - Storage is kept in flops. The queue and the crossing FIFOs hold 8,862 of the
-  17,920 flops as storage (4,518 and 4,344), and the two receive FIFOs with
-  their read selects take 3,781 cells.
+  17,886 flops as storage (4,518 and 4,344), and the two receive FIFOs with
+  their read selects take 3,780 cells.
 - The ``clk_tx`` units work on the 64-bit PTP time in every cycle. Each
   transmit port subtracts the launch time of each of its four staged records
   from the PTP time, compares the difference with ``DROP_LIMIT`` and orders
   the records by launch time. Each gate-list executor compares the time with
   its due and previous times, sums due times and divides after a restart,
   and the window timer divides the time since ``BASE_TIME``. Together with
-  the PTP clock these units take 20,726 cells (31.3%).
+  the PTP clock these units take 20,899 cells (31.9%).
 - Registers keep their names, polarity and count, so that the sign-off
   comparison with the RTL pairs every flop. On the RTL before the port
   gates, a synthesis without these settings gave 70,495 cells and 17,535
   registers against 72,254 and 17,777, so they cost about 1,759 cells
   (2.4%) and 242 registers.
 
-Everything outside the queue comes to 48,034 cells, which alone exceeds the
+Everything outside the queue comes to 45,829 cells, which alone exceeds the
 estimate.
 
 2 Clocks, resets and modes
@@ -621,11 +621,14 @@ and the transmit port discards it when its record arrives with the old epoch.
 Each port has a 512 x 32 staging buffer (``u_stage0``, ``u_stage1``), written
 by the ingress on port 0 in G2 and read by the transmit port on port 1 in
 ``clk_tx``. The buffer is used as a dual-clock FIFO. The ingress owns the
-write pointer, and the port returns a count of freed words in Gray code
-(``stage_free_gray``), which the ingress synchronises on G2. The count
-follows the port's freed pointer by one word per ``clk_tx`` cycle, so every
-sample that the ingress takes is the old or the new count and never shows
-more room than is free.
+write pointer, and the port returns a count of freed 16-word blocks in Gray
+code (``stage_free_gray``), which the ingress synchronises on G2's always-on
+branch (``clk_a2``). The count moves one block per ``clk_tx`` cycle towards
+the port's freed pointer rounded down to a block, so every sample that the
+ingress takes is the old or the new count and never shows more room than is
+free. The room that the ingress gives the dispatcher is low by less than 16
+words, and 512 freed words reach it within 33 ``clk_tx`` and 3 ``clk_core``
+cycles, whether G2 is open or not.
 
 Host beats. The ingress takes one beat in two cycles and keeps that rate
 without bubbles while ``tvalid`` is high. A configuration beat is held in a
@@ -670,8 +673,7 @@ words, after the last word read when that frame is being sent, and at the
 end of the last staged frame when no frame holds words. For each freed slot
 the port sends an event (sent, dropped or flushed) to the ingress, which
 keeps the transmit counters. Events leave in the order in which slots are
-freed, and the last waiting event is held until the freed count has reached
-the freed pointer (section 10).
+freed.
 
 7 Launch
 ========
@@ -993,7 +995,8 @@ Port enables. The hold registers sit on the always-on branch of their clock.
 FIFO's not-empty flag, and a core-side reset as seen by the FIFO's peer chain.
 A transmit port is busy while a slot is in use, a frame is being sent,
 ``tvalid`` is high on its MAC client, an event is waiting, a staging read is
-in flight or its freed-word count has not reached its freed pointer.
+in flight or its freed count has not reached its freed pointer rounded down
+to a block.
 ``rx0_hold`` and ``rx1_hold`` load the receive port's ``busy`` output and the
 captured valid, and a receive port is busy while its beat queue holds a beat
 or a frame is in progress. Each hold register is set by its clock's reset
@@ -1029,12 +1032,11 @@ need the division of about 66 cycles (section 7). The capture stage
 (``tsn_rx_capture``) registers each MAC receive word, because the client has
 no ``tready``, and holds the frame-alignment flag of section 2.2.
 
-Freed count. The freed-word count of each staging buffer comes from a gated
-transmit port and is synchronised in G2. The port's gate stays open while
-the count lags the freed pointer, and the port holds its last waiting event
-until the count has reached the freed pointer. The ingress's settle counter
-keeps G2 open for three edges after each event is taken, so the final count
-has passed the synchroniser before G2 can shut.
+Freed count. The freed count of each staging buffer comes from a gated
+transmit port, whose gate stays open while the count lags the freed
+pointer. It is synchronised on ``clk_a2``, and the room that the dispatcher
+sees follows it while G2 is shut, so freed words never wait for an event to
+open G2.
 
 Inferred gates on the port clocks. Synthesis still infers gates for the port
 logic and for the registers on the port clocks' always-on branches. It
@@ -1841,11 +1843,17 @@ one every three or four core cycles while a segment's data takes 768 ns.
 and at the reset value of 20,000 ns the DMA latency may be up to about
 10.4 us.
 
-Words of a sent frame return to the ingress as they are read, so a buffer
-has room at the dispatch point once the frames before have left. Words that
-a drop or flush frees at once return at one per ``clk_tx`` cycle, so just
-after such a free the first request of each port can wait up to 1,024 ns
-(64 words) for room, which the budget does not cover.
+A buffer has room at the dispatch point once the frames staged before have
+left it. The words of the oldest staged frame return as they are read, and
+words are freed in bulk when that frame is dropped or flushed, or leaves
+after younger frames sent ahead of it past a closed gate. The freed count
+then moves 16 words per ``clk_tx`` cycle (section 6), so the 64 words of a
+first request of an emptied buffer reach the dispatcher within 6 ``clk_tx``
+and 3 ``clk_core`` cycles of the free (132 ns), five blocks with the
+rounding. The budget allows 246 ns from the dispatch point to the first
+request, so a free at or before the dispatch point keeps the request within
+it. The later requests then follow the count, one every 4 ``clk_tx`` cycles
+at most, well ahead of the 768 ns that each segment's data takes.
 
 14.4 Launch window
 ------------------
@@ -1909,9 +1917,10 @@ measured flops of each FIFO are given in section 1.4.
 -------------------
 
 A buffer holds 512 words (2,048 bytes). A 1,522-byte frame takes 381 words
-but reserves six segments of 64 words (384) while it is fetched. That leaves
-128 words, two segments of the next frame, so a port can fetch its next frame
-while a maximum frame waits for launch. A frame is staged without its R-tag,
+but reserves six segments of 64 words (384) while it is fetched. Once it is
+staged, 131 words are free, of which the freed count shows at least 116
+(section 6), so a port fetches at least the first segment of its next frame
+while a maximum frame waits for launch, and the rest as the frame is sent. A frame is staged without its R-tag,
 so the R-tag needs no room.
 
 14.7 Host rate
