@@ -273,3 +273,46 @@ crossing-sim: $(CROSSING_NETLIST)
 	$(call crossing_run,$(CROSSING_BUILD)/netlist,$(CROSSING_BUILD)/netlist/cells.v $(CROSSING_TESTS)/late_flops.sv \
 	    $(CROSSING_NETLIST),peer_reset)
 	@test "$$(cat $(CROSSING_BUILD)/rtl/verdict $(CROSSING_BUILD)/netlist/verdict)" = "$$(printf 'PASS\nPASS')"
+
+# ----------------------------------------------------------------------------
+# Bench runs at other queue depths
+# ----------------------------------------------------------------------------
+
+DEPTH_BUILD  := $(OWN_BUILD)/depth
+BENCH_DEPTHS ?= 48 64 80
+DEPTH_TEST   ?= queue
+DEPTH_RTL     = $(filter-out rtl/sugarberry_tsn.sv,$(RTL_FILES))
+
+.PHONY: bench-depths
+
+# The bench may not set the parameter, so each depth takes a copy of the
+# top level with its default changed. A copy that still reads 48 where
+# another depth was asked for fails the target.
+bench-depths:
+	@status=0; \
+	for depth in $(BENCH_DEPTHS); do \
+	    folder=$(DEPTH_BUILD)/$$depth; \
+	    mkdir -p $$folder; \
+	    sed 's/^  parameter int QUEUE_DEPTH = 48$$/  parameter int QUEUE_DEPTH = '$$depth'/' rtl/sugarberry_tsn.sv > $$folder/sugarberry_tsn.sv; \
+	    if ! grep -q "^  parameter int QUEUE_DEPTH = $$depth$$" $$folder/sugarberry_tsn.sv; then \
+	        echo "Bench depth FAIL $$depth: no QUEUE_DEPTH default to change"; status=1; continue; \
+	    fi; \
+	    for macro in $(MACROS); do \
+	        sed 's/parameter VERBOSE = 1 /parameter VERBOSE = 0 /' $(SRAM_MODELS)/$$macro.v > $$folder/$$macro.v; \
+	    done; \
+	    printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY=#1 $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	        $(foreach macro,$(MACROS),$$folder/$(macro).v) $(DEPTH_RTL) $$folder/sugarberry_tsn.sv $(CROSSING_BENCH) \
+	        "--top-module tb_sugarberry_tsn" > $$folder/files.f; \
+	    start=$$(date +%s); \
+	    $(BENCH_SIMULATION) -f $$folder/files.f +test=$(DEPTH_TEST) +period_ns=12 > $$folder/$(DEPTH_TEST).log 2>&1; \
+	    result=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if test $$result = 0 && grep -q "^BENCH PASS" $$folder/$(DEPTH_TEST).log && ! grep -q "^BENCH FAIL" $$folder/$(DEPTH_TEST).log; then \
+	        echo "Bench depth PASS $$depth, run $(DEPTH_TEST): $$(grep '^[0-9]* checks' $$folder/$(DEPTH_TEST).log), $$seconds s"; \
+	    else \
+	        echo "Bench depth FAIL $$depth, run $(DEPTH_TEST): $$(grep -c '^BENCH FAIL' $$folder/$(DEPTH_TEST).log) failures, $$seconds s, log $$folder/$(DEPTH_TEST).log"; \
+	        grep -m 8 "^BENCH FAIL\|rror" $$folder/$(DEPTH_TEST).log | sed 's/^/    /'; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
