@@ -541,7 +541,9 @@ Each bit of IRQ_STATUS is set when one of its counters advances and is
 cleared by writing 1 to it. The bit is set at the ``clk_core`` edge after its
 counter shows the event (section 6), bits 5 and 6 one edge later, and
 ``irq`` follows at the next edge. The clear of ``RX_CONFIG_DROPPED_p`` and
-``RX_OVERFLOW_p`` by ``rst_rxN_n`` is not an advance and sets no bit.
+``RX_OVERFLOW_p`` by ``rst_rxN_n`` is not an advance and sets no bit. An
+advance of ``RX_CONFIG_DROPPED_p`` or ``RX_OVERFLOW_p`` within 4 ``clk_core``
+cycles before ``rst_rxN_n`` is asserted may set no bit.
 
 .. table:: Interrupt groups
 
