@@ -197,11 +197,11 @@ module tb_sugarberry_tsn;
 
   // The resets run holds every reset sweep, the gates run long idle gaps,
   // the further run a MAC client stopped for six cycles and the queue run
-  // two long-lead schedules after its own, so they need longer limits
+  // five long-lead schedules after its own, so they need longer limits
   initial begin
     if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
-    if ($test$plusargs("test=queue")) watchdog_ns = 800_000.0;
+    if ($test$plusargs("test=queue")) watchdog_ns = 1_500_000.0;
     if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
@@ -1056,7 +1056,7 @@ module tb_sugarberry_tsn;
     end
   endtask
 
-  // MAC ready: a gap of twelve cycles after each frame, or held low
+  // MAC ready: a gap of twelve cycles after each frame, held low or held high
   task automatic mac_ready_step(int port);
     bit ready;
     if (mac_gap[port] > 0) mac_gap[port]--;
@@ -1064,6 +1064,7 @@ module tb_sugarberry_tsn;
     case (mac_ready_mode[port])
       1:       ready = 0;
       2:       ready = (random.range(0, 3) != 0);
+      3:       ready = 1;
       default: ready = (mac_gap[port] == 0);
     endcase
     if (port == 0) mac0_tx_tready <= ready;
@@ -3193,6 +3194,7 @@ module tb_sugarberry_tsn;
     expect_equal("TX_FRAMES_1", value, tx_sent[1]);
     full_staging_buffer();
     staging_slot_rotation();
+    for (int variant = 1; variant <= 3; variant++) launch_after_bulk_free(variant);
   endtask
 
   // Port 1 staging buffer full of frames that wait for their launches
@@ -3289,6 +3291,121 @@ module tb_sugarberry_tsn;
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_1, 0, '1);
     cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FLUSHED, 0, '1);
     config_run(packet);
+  endtask
+
+  // Launch dispatched just after the port 0 staging buffer frees 493 words
+  // at once
+  // L0 (stream 180, class 1) on port 0 and L1 (stream 181, class 0) on
+  // port 1 are 1,522-byte frames launched at 70 us and 70.008 us, so both
+  // are dispatched at 50 us. In variant 1 frame P waits at the closed
+  // class 0 gate while Q1 to Q3 (class 1), staged behind it, leave at
+  // their launch times, and P leaves from 49.3 us. In variants 2 and 3
+  // class 0 frames are dropped at their drop limit from 49.7 us. The DMA
+  // latency of 866 core cycles (10,392 ns) from request to first beat is
+  // the lead time less 9.6 us, the most that the lead time covers, and
+  // both MAC clients hold tready high. Every L0 and L1 must then start
+  // within four clk_tx cycles of its launch time, and only the class 0
+  // frames of variants 2 and 3 may be dropped.
+  task automatic launch_after_bulk_free(int variant);
+    config_packet packet;
+    logic [31:0]  value;
+    longint       base;
+    longint       phase_edge;
+    int           cycle = 100_000;
+    int           cycles = 2;
+    int           lead = 20_000;
+    int           drop_limit = (variant == 1) ? 0 : (variant == 2) ? 10_000 : 1_000;
+    int           closed = (variant == 1) ? 20_300 : 31_000;
+    int           dropped = (variant == 1) ? 0 : (variant == 2) ? 3 : 2;
+    int           sent = (variant == 1) ? 5 : 1;
+    restart_transmit();
+    phase_edge        = tx_edge;
+    dma_latency_min   = 866;
+    dma_latency_max   = 866;
+    mac_ready_mode[0] = 3;
+    mac_ready_mode[1] = 3;
+
+    packet = new_packet();
+    add_stream(packet, 180, 70_000, 0, 1_522, 0, 0, 0, 0, 1);
+    add_stream(packet, 181, 70_008, 0, 1_522, 0, 0, 1, 0, 0);
+    case (variant)
+      1: begin
+        add_stream(packet, 182, 30_000, 0,    60, 0, 0, 0, 0, 0);
+        add_stream(packet, 183, 31_000, 0, 1_522, 0, 0, 0, 0, 1);
+        add_stream(packet, 184, 44_000, 0,   208, 0, 0, 0, 0, 1);
+        add_stream(packet, 185, 46_000, 0,   240, 0, 0, 0, 0, 1);
+      end
+      2: begin
+        add_stream(packet, 182, 39_700, 0, 1_522, 0, 0, 0, 0, 0);
+        add_stream(packet, 183, 39_750, 0,   208, 0, 0, 0, 0, 0);
+        add_stream(packet, 184, 39_800, 0,   240, 0, 0, 0, 0, 0);
+      end
+      default: begin
+        add_stream(packet, 182, 48_700, 0, 1_522, 0, 0, 0, 0, 0);
+        add_stream(packet, 183, 48_750, 0,   256, 0, 0, 0, 0, 0);
+      end
+    endcase
+    config_run(packet);
+    set_gate_list(0, '{8'hFF, 8'hFE, 8'hFF}, '{29_000, closed, cycle - 29_000 - closed}, base);
+
+    // Cycle 0 starts as soon as its sweep can begin in time
+    base = ((ptp_now() + lead + 3_200 + 4_000) / 1_000 + 1) * 1_000;
+    set_schedule(base, cycle, 0, lead, drop_limit);
+    gate0.active_from = base;
+    gate1.active_from = base;
+    set_control(1, 1);
+    swap_gate_lists(3, 0);
+    add_cycles(current_epoch, 0, 0, cycles);
+
+    // Stop after the sweep of the last cycle
+    wait_ptp(base + (cycles - 1) * cycle - 10_000);
+    set_control(0, 1);
+    wait_ptp(base + (cycles - 1) * cycle + 90_000);
+
+    // Class 0 frames of variants 2 and 3 are left to TX_DROPPED_0
+    foreach (launches[i]) begin
+      if (launches[i].stream < 182 || launches[i].stream >= 182 + dropped) continue;
+      launches[i].required = 0;
+      expect_true($sformatf("port 0 stream %0d launch %0d ns is sent, it should be dropped at its drop limit",
+                            launches[i].stream, launches[i].launch),
+                  launches[i].state[0] == LAUNCH_PENDING);
+    end
+    finish_tx(base + (cycles - 1) * cycle + 80_000, 0);
+
+    // First beat of every L0 and L1 against the latest edge at which the time reaches its launch
+    foreach (launches[i]) begin
+      launch_t entry = launches[i];
+      int      port = (entry.stream == 180) ? 0 : 1;
+      int      found = 0;
+      longint  reach;
+      if (entry.stream != 180 && entry.stream != 181) continue;
+      reach = reach_edge(entry.epoch, entry.launch) + epochs[entry.epoch].base.hi;
+      foreach (tx_frames[port][f]) begin
+        tx_seen frame = tx_frames[port][f];
+        if (frame.first_edge < phase_edge || frame.data.size() < 12 || frame.data[11] != entry.stream) continue;
+        if (frame.first_edge < reach - 2_000 || frame.first_edge > reach + 2_000) continue;
+        found++;
+        expect_true($sformatf("port %0d stream %0d launch %0d ns starts %0d clk_tx cycles after its launch time, over 4",
+                              port, entry.stream, entry.launch, frame.first_edge - reach),
+                    frame.first_edge <= reach + 4);
+      end
+      expect_equal($sformatf("frames of port %0d stream %0d started for launch %0d ns", port, entry.stream,
+                             entry.launch), found, 1);
+    end
+
+    expect_equal("frames sent on port 0", tx_sent[0], sent * cycles);
+    expect_equal("frames sent on port 1", tx_sent[1], cycles);
+    check_counters(0, 0, 0, 0, 0, 1, 0, 0);
+    read_register(REG_TX_DROPPED_0, value);
+    expect_equal("TX_DROPPED_0", value, dropped * cycles);
+    read_register(REG_TX_DROPPED_1, value);
+    expect_equal("TX_DROPPED_1", value, 0);
+    read_register(REG_TX_FLUSHED, value);
+    expect_equal("TX_FLUSHED", value, 0);
+    dma_latency_min   = 8;
+    dma_latency_max   = 30;
+    mac_ready_mode[0] = 0;
+    mac_ready_mode[1] = 0;
   endtask
 
   // ------------------------------------------------------------------------
