@@ -3293,19 +3293,19 @@ module tb_sugarberry_tsn;
     config_run(packet);
   endtask
 
-  // Launch dispatched just after the port 0 staging buffer frees 493 words
-  // at once
+  // Launches dispatched just after a bulk free of port 0 staging words
   // L0 (stream 180, class 1) on port 0 and L1 (stream 181, class 0) on
   // port 1 are 1,522-byte frames launched at 70 us and 70.008 us, so both
-  // are dispatched at 50 us. In variant 1 frame P waits at the closed
-  // class 0 gate while Q1 to Q3 (class 1), staged behind it, leave at
-  // their launch times, and P leaves from 49.3 us. In variants 2 and 3
-  // class 0 frames are dropped at their drop limit from 49.7 us. The DMA
-  // latency of 866 core cycles (10,392 ns) from request to first beat is
-  // the lead time less 9.6 us, the most that the lead time covers, and
-  // both MAC clients hold tready high. Every L0 and L1 must then start
-  // within four clk_tx cycles of its launch time, and only the class 0
-  // frames of variants 2 and 3 may be dropped.
+  // are dispatched at 50 us, just after port 0 has freed 450 to 500 words
+  // at once. In variant 1 frame P waits at the closed class 0 gate while
+  // Q1 to Q3 (class 1), staged behind it, leave at their launch times,
+  // and P leaves from 49.3 us. In variants 2 and 3 class 0 frames are
+  // dropped at their drop limit from 49.7 us. The DMA latency of 866 core
+  // cycles (10,392 ns) from request to first beat is the lead time less
+  // 9.6 us, the most that the lead time covers, and both MAC clients hold
+  // tready high. Every L0 and L1 must then start within four clk_tx cycles
+  // of its launch time, and only the class 0 frames of variants 2 and 3
+  // may be dropped.
   task automatic launch_after_bulk_free(int variant);
     config_packet packet;
     logic [31:0]  value;
@@ -3319,6 +3319,7 @@ module tb_sugarberry_tsn;
     int           dropped = (variant == 1) ? 0 : (variant == 2) ? 3 : 2;
     int           sent = (variant == 1) ? 5 : 1;
     restart_transmit();
+    note($sformatf("launches after a bulk free, variant %0d", variant));
     phase_edge        = tx_edge;
     dma_latency_min   = 866;
     dma_latency_max   = 866;
@@ -3366,13 +3367,13 @@ module tb_sugarberry_tsn;
     foreach (launches[i]) begin
       if (launches[i].stream < 182 || launches[i].stream >= 182 + dropped) continue;
       launches[i].required = 0;
-      expect_true($sformatf("port 0 stream %0d launch %0d ns is sent, it should be dropped at its drop limit",
-                            launches[i].stream, launches[i].launch),
+      expect_true($sformatf("variant %0d: port 0 stream %0d launch %0d ns is sent, it should be dropped at its drop limit",
+                            variant, launches[i].stream, launches[i].launch),
                   launches[i].state[0] == LAUNCH_PENDING);
     end
     finish_tx(base + (cycles - 1) * cycle + 80_000, 0);
 
-    // First beat of every L0 and L1 against the latest edge at which the time reaches its launch
+    // First beat of each L0 and L1 within four edges of its launch
     foreach (launches[i]) begin
       launch_t entry = launches[i];
       int      port = (entry.stream == 180) ? 0 : 1;
@@ -3385,23 +3386,23 @@ module tb_sugarberry_tsn;
         if (frame.first_edge < phase_edge || frame.data.size() < 12 || frame.data[11] != entry.stream) continue;
         if (frame.first_edge < reach - 2_000 || frame.first_edge > reach + 2_000) continue;
         found++;
-        expect_true($sformatf("port %0d stream %0d launch %0d ns starts %0d clk_tx cycles after its launch time, over 4",
-                              port, entry.stream, entry.launch, frame.first_edge - reach),
+        expect_true($sformatf("variant %0d: port %0d stream %0d launch %0d ns starts %0d clk_tx cycles after its launch time, over 4",
+                              variant, port, entry.stream, entry.launch, frame.first_edge - reach),
                     frame.first_edge <= reach + 4);
       end
-      expect_equal($sformatf("frames of port %0d stream %0d started for launch %0d ns", port, entry.stream,
-                             entry.launch), found, 1);
+      expect_equal($sformatf("variant %0d: frames of port %0d stream %0d started for launch %0d ns", variant, port,
+                             entry.stream, entry.launch), found, 1);
     end
 
-    expect_equal("frames sent on port 0", tx_sent[0], sent * cycles);
-    expect_equal("frames sent on port 1", tx_sent[1], cycles);
+    expect_equal($sformatf("variant %0d: frames sent on port 0", variant), tx_sent[0], sent * cycles);
+    expect_equal($sformatf("variant %0d: frames sent on port 1", variant), tx_sent[1], cycles);
     check_counters(0, 0, 0, 0, 0, 1, 0, 0);
     read_register(REG_TX_DROPPED_0, value);
-    expect_equal("TX_DROPPED_0", value, dropped * cycles);
+    expect_equal($sformatf("variant %0d: TX_DROPPED_0", variant), value, dropped * cycles);
     read_register(REG_TX_DROPPED_1, value);
-    expect_equal("TX_DROPPED_1", value, 0);
+    expect_equal($sformatf("variant %0d: TX_DROPPED_1", variant), value, 0);
     read_register(REG_TX_FLUSHED, value);
-    expect_equal("TX_FLUSHED", value, 0);
+    expect_equal($sformatf("variant %0d: TX_FLUSHED", variant), value, 0);
     dma_latency_min   = 8;
     dma_latency_max   = 30;
     mac_ready_mode[0] = 0;
