@@ -388,11 +388,12 @@ final layout of the run named.
      - The freed count (R79, R81) is synchronised on G2's always-on
        branch (``clk_a2``), and the room that the dispatcher sees follows
        it while G2 is shut.
-     - No case of its own. The ``workload`` and ``further`` runs fill the
-       staging buffers to their room, but none isolates a frame that needs
-       exactly the room just freed. The crossing simulation's
-       ``freed_pointer`` run keeps both buffers at their room, but holds G2
-       open throughout.
+     - ``queue`` run (``launch_after_bulk_free``): about 500 words of port
+       0 are freed at once just before a 1,522-byte frame is dispatched
+       with the lead time at the DMA latency plus 9.6 us, and the frame
+       must start within four ``clk_tx`` cycles of its launch time. The
+       crossing simulation's ``freed_pointer`` run keeps both buffers at
+       their room with G2 held open.
    * - R29
      - The change left the length of the reset wake term, the test enable of
        the port gates and their enable timing undefined.
@@ -1262,3 +1263,24 @@ change of D within 8 ns of the edge late.
      - ``make crossing-sim``, run ``peer_reset``: core resets swept over a
        ``clk_tx`` edge while port 0 sends, and port 0 receive resets swept
        over the core edges after both ports end a copy of one frame.
+   * - R81
+     - With ``LEAD_TIME`` 20,000 ns and a DMA latency of 10,392 ns, port 0
+       freed about 500 staging words at once some 0.2 us before a
+       1,522-byte frame was dispatched: a frame sent past a closed gate
+       freed the three frames sent ahead of it, or three frames were
+       dropped at their drop limit. The freed-word count returned one word
+       per ``clk_tx`` cycle, and the port held its last event until the
+       count had caught up, so G2 stayed shut and the dispatcher saw 54
+       words of room for 7.4 us. The frame started 2.9 us late in every
+       cycle, or was dropped with a ``DROP_LIMIT`` of 1 us.
+     - high
+     - The port counts freed 16-word blocks, one per ``clk_tx`` cycle, and
+       the ingress synchronises the count on ``clk_a2``, so the room that
+       the dispatcher sees follows it while G2 is shut. A first request's
+       64 words reach the dispatcher within 6 ``clk_tx`` and 3
+       ``clk_core`` cycles of the free. Events no longer wait for the
+       count (specification, sections 6, 10 and 14.3).
+     - ``queue`` run (``launch_after_bulk_free``, variants 1 to 3): every
+       launch of both ports within four ``clk_tx`` cycles, and only the
+       frames meant to be dropped counted in ``TX_DROPPED_0``. ``make
+       bench-depths`` runs it at queue depths 48, 64 and 80.
