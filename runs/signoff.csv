@@ -1,18 +1,18 @@
 name,figure,value
 sugarberry_tsn,bench_host_rx_mbps,2666.7
-sugarberry_tsn,bench_host_tx_mbps,2669.2
+sugarberry_tsn,bench_host_tx_mbps,2666.7
 sugarberry_tsn,bench_idle_end_ns,36247
 sugarberry_tsn,bench_idle_start_ns,6247
-sugarberry_tsn,cell_area_um2,1.03749e+06
+sugarberry_tsn,cell_area_um2,1.03386e+06
 sugarberry_tsn,core_area_um2,5.59306e+06
 sugarberry_tsn,die_area_um2,5.61773e+06
-sugarberry_tsn,excepted_endpoints,10404
+sugarberry_tsn,excepted_endpoints,10368
 sugarberry_tsn,exceptions,8
-sugarberry_tsn,hold_slack_ns,0.094975
+sugarberry_tsn,hold_slack_ns,0.111496
 sugarberry_tsn,max_delays_ns,93.999
 sugarberry_tsn,period_ns,12
-sugarberry_tsn,power_mw,96.5808
-sugarberry_tsn,setup_slack_ns,1.20651
-sugarberry_tsn,synth_cells,66170
-sugarberry_tsn,timed_endpoints,94212
-sugarberry_tsn,wire_length_um,5.69098e+06
+sugarberry_tsn,power_mw,95.8065
+sugarberry_tsn,setup_slack_ns,1.24181
+sugarberry_tsn,synth_cells,65485
+sugarberry_tsn,timed_endpoints,93982
+sugarberry_tsn,wire_length_um,5.63578e+06
