@@ -9,6 +9,13 @@
 import re
 import sys
 
+
+# An escaped identifier loses its backslash, as the checker's reports print it
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
 source, bad = sys.argv[1], sys.argv[2]
 with open(source) as netlist:
     text = netlist.read()
@@ -37,4 +44,4 @@ else:
 
 with open(bad, "w") as netlist:
     netlist.write(text)
-print(f"Bad netlist: {found.group(2).strip()} is a NOR in place of a NAND, driving {pins['Y'].strip()}")
+print(f"Bad netlist: {plain(found.group(2))} is a NOR in place of a NAND, driving {plain(pins['Y'])}")
