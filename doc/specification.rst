@@ -951,7 +951,8 @@ its enable tied high (``u_gate_a1`` to ``u_gate_a4``) drives an always-on
 branch (``clk_a1`` to ``clk_a4``), balanced with the regional branches
 (section 11). The gate enables, the core reset synchroniser, the time
 snapshot, the crossing FIFOs' synchronisers and peer chains on the
-``clk_core`` side and the interrupt status sit on these branches. Every
+``clk_core`` side, the synchronisers of the staging buffers' freed counts
+and the interrupt status sit on these branches. Every
 ``clk_core`` flop is then an ordinary balanced sink. The snapshot copy
 (``core_time``, ``time_epoch``) sits behind gates that synthesis infers and is
 clocked once per handshake. Every register of the window timer loads only
