@@ -19,7 +19,9 @@ architecture in the Sugarberry-TSN specification.
 
 Every figure in these notes comes from the final layout of run r21c or
 from the hand-off views that its sign-off run r21d rebuilt from that layout
-(views of run r21d), unless the text names another run.
+(views of run r21d), unless the text names another run. The release run
+r21e of release 1.5 (commit 51ee26a) rebuilt the layout from a clean
+checkout, and its final DEF is byte-identical to that of run r21c.
 
 2 Outline and pins
 ==================

@@ -68,4 +68,9 @@ worst over the modes and corners that the run timed.
    r19d  2026-12-26  2bf1fd0, no latches      whole sign-off                 +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
    r19e  2026-12-26  e9bdd87, as r19d         release run, SIGNOFF PASS      +1.207    0         0.095      1,229     0         2,478,047   ``r19_port_faults.rst``
    r20a  2026-12-26  c103e87, model tables    release run, SIGNOFF PASS      +1.207    0         0.095      1,229     0         2,478,047   ``r20_timing_model.rst``
+   r21a  2026-12-26  e9907d1, block count     final, trunk report failed     --        --        --         1,010     0         2,474,899   ``r21_bulk_free.rst``
+   r21b  2026-12-26  171d09a, far registers   final, trunk report            --        --        --         1,022     0         2,474,899   ``r21_bulk_free.rst``
+   r21c  2026-12-26  0471d9f, leaf groups     final, trunk report            --        --        --         1,052     0         2,474,899   ``r21_bulk_free.rst``
+   r21d  2026-12-26  cc3c103, as r21c         whole sign-off                 +1.242    0         0.111      1,052     0         2,474,899   ``r21_bulk_free.rst``
+   r21e  2026-12-26  51ee26a, as r21c         release run, SIGNOFF PASS      +1.242    0         0.111      1,052     0         2,474,899   ``r21_bulk_free.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================

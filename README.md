@@ -12,17 +12,17 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Routed layout, run r19d](doc/images/layout_r19d.png)
+![Routed layout, run r21c](doc/images/layout_r21c.png)
 
-The picture is the routed layout of run r19d (commit 2bf1fd0), the layout
-of releases 1.3 and 1.4, drawn by `flow/picture.tcl` (`make picture-final`) from the
+The picture is the routed layout of run r21c (commit 0471d9f), the layout
+of release 1.5, drawn by `flow/picture.tcl` (`make picture-final`) from the
 final DEF: the SRAM rows north and south, the logic band between them, the
 power straps on met4 and met5. The congestion map of its global route is in
-`doc/images/congestion_r19d.png` (`scripts/congestion_map.py`).
+`doc/images/congestion_r21c.png` (`scripts/congestion_map.py`).
 
 ## RTL and outline
 
-The RTL was frozen at commit 4fc6a62 for run r11. It changed three times
+The RTL was frozen at commit 4fc6a62 for run r11. It changed four times
 after that. For idle power (run r13's report), each transmit and receive
 port sits behind a clock gate of its own, with always-on twins for the
 logic that must see edges at idle, a capture stage on the MAC receive
@@ -36,9 +36,13 @@ slots are freed in any order, a frame stalled on a MAC client is given up
 at its drop limit, a `clk_tx` reset flushes every frame in progress, an
 abort keeps the waiting beat, a receive reset sets no interrupt, an early
 `tlast` ends its frame and is counted, the staging buffers return freed
-words one per `clk_tx` cycle, and every side of a crossing sees a peer's
-reset through a flop of its own clock. Later RTL changes need a reason from
-a report, a review or a failing test.
+words through a Gray count that never shows more room than is free, and
+every side of a crossing sees a peer's reset through a flop of its own
+clock. For release 1.5 that count moves in 16-word blocks and is sampled
+on G2's always-on branch, so that words freed in bulk reach the
+dispatcher within the lead time (design review R81, run record
+`runs/r21_bulk_free.rst`). Later RTL changes need a reason from a report,
+a review or a failing test.
 
 The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
 `make utilisation` checks on the final layout.
@@ -48,132 +52,129 @@ The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
 | Die | 2,900.76 | 1,936.64 | 5,617,728 |
 | Core | 2,896.16 | 1,931.20 | 5,593,064 |
 
-The netlist (66,178 cells, 2,478,047 um2 with the SRAMs) uses 44.3% of the
+The netlist (65,493 cells, 2,474,899 um2 with the SRAMs) uses 44.2% of the
 core.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Run r19d is the
-layout of commit 2bf1fd0, release 1.3: the mended RTL on release 1.2's
-flow, with a tie cell beside each clock-gate copy on a constant enable and
-scan links that rise by less than 0.2 ns left to hold repair instead of a
-lock-up latch (`runs/r19_port_faults.rst`). Its whole sign-off with
-`--record` (commit e9bdd87 renews `runs/signoff.csv` from it) gave the
-sign-off figures, and its release run is run r19e. Release 1.4 (commit
-c103e87) changes only how the hand-off timing models are written; its
-release run r20a rebuilt the same layout (`runs/r20_timing_model.rst`).
+measured figure, with the run and commit that gave it. Run r21c is the
+layout of release 1.5: the RTL with the freed count in 16-word blocks
+(commit e9907d1) on release 1.4's flow, with registers beyond a macro row
+on a gate copy of their own and port-spine groups of one leaf split when
+wider than 250 um (commits 171d09a and 0471d9f, `runs/r21_bulk_free.rst`).
+Its whole sign-off with `--record`, run r21d (commit 9841c34 renews
+`runs/signoff.csv` from it), gave the sign-off figures, and the release
+run r21e rebuilt the layout from a clean clone of commit 51ee26a.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +1.207 ns, hold +0.095 ns, over both modes and every corner | r19d, 2bf1fd0 | met |
-| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r19d | met |
-| shift mode, all clocks | 40.0 ns | met in the same report (setup +14.673 ns) | r19d | met |
-| Host transmit rate | >= 2,600 Mb/s | 2,669.2 Mb/s | bench `workload` | met |
-| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload` | met |
-| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports | bench | met on RTL |
-| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 66,178 at QUEUE_DEPTH 48 by the synthesis report, 1.79 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of 2bf1fd0, `make unit-size` | met (locked limit) |
-| Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.3% at synthesis | `make utilisation` | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.248 ns at ss, 1.841 ns at tt, 1.249 ns at ff; skew 0.298 ns in a region (G1) and across the domain at ss; trunk segments routed at 0.994, 1.003 and 1.029 of their course | `make trunk-report`, r19d | met |
-| Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.115 ns, clk_tx 0.202 ns, clk_rx0 0.087 ns, clk_rx1 0.100 ns | sign-off clocks, r19d | met |
-| Gated share of core flops | >= 90% | 92.0% (9,409 of 10,228) | `make gated-share`, r19e and r20a | met |
-| Idle power | <= 15% of full load | 11.9% (7.701 of 64.726 mW, tt, final layout with extracted wires) | `make idle-power`, r19e and r20a | met |
-| Coverage | 90% of lines and branches | 98.7% of lines, 96.7% of branches | sign-off coverage, r19d | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20; survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst`; survivor 28 (one slot of the transmit port's freed-word search) is caught by the bench from commit 2ccb370 on (`make signoff-function` on the final commit) | sign-off mutants, r19d | met |
+| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +1.242 ns, hold +0.111 ns, over both modes and every corner | r21d, 9841c34 | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r21d | met |
+| shift mode, all clocks | 40.0 ns | met in the same report (setup +14.610 ns) | r21d | met |
+| Host transmit rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, r21d | met |
+| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, r21d | met |
+| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports, and in the `queue` run on frames dispatched just after a bulk free with the lead time at the DMA latency plus 9.6 us, at queue depths 48, 64 and 80 (`make bench-depths`) | bench | met on RTL |
+| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 65,493 at QUEUE_DEPTH 48 by the synthesis report, 1.77 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of e9907d1, `make unit-size` | met (locked limit) |
+| Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.2% at synthesis | `make utilisation` | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.276 ns at ss, 1.828 ns at tt, 1.240 ns at ff; skew at most 0.389 ns in a region (G4) and 0.394 ns across the domain at ss; trunk segments routed at 0.994, 1.012 and 1.017 of their course | `make trunk-report`, r21c | met |
+| Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.099 ns, clk_tx 0.173 ns, clk_rx0 0.194 ns, clk_rx1 0.117 ns | sign-off clocks, r21d | met |
+| Gated share of core flops | >= 90% | 91.7% (9,367 of 10,210) | `make gated-share`, r21d | met |
+| Idle power | <= 15% of full load | 11.7% (7.516 of 63.980 mW, tt, final layout with extracted wires) | `make idle-power`, r21d | met |
+| Coverage | 90% of lines and branches | 98.7% of lines, 96.7% of branches | sign-off coverage, r21d | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst` | sign-off mutants, r21d | met |
 | Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, resets with every port idle, and a `clk_tx` reset while a frame waits for staging room; the crossing simulation asserts core and receive resets a fraction of a cycle before an edge of the far clock, with late sampling | bench, `make crossing-sim` | met on RTL, with the gaps listed below |
-| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r19d | met |
-| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 139.41 ps at tt against 150 ps | sign-off electrical and clocks, r19d | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes, the views' read-back included (timing models within 0.0001 ns of flat timing at every corner) | release run r20a, c103e87 | met |
+| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r21d | met |
+| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 137.48 ps at tt against 150 ps | sign-off electrical and clocks, r21d | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes, the views' read-back included (timing models within 0.0014 ns of flat timing at every corner) | release run r21e, 51ee26a | met |
 
 ## State
 
-Closed in release 1.4 (commit c103e87): the specification, interface
+Closed in release 1.5 (commit 51ee26a): the specification, interface
 description, design review table and integration notes; the RTL of every
 unit at full size, with the eight faults found at the ports and crossings
-mended; the recovery protocol models; the self-checking bench (twelve
-runs, all passing, with the reset tests, the idle-port cases of the port
-gates and a test of each mended fault); the crossing simulation, which
-takes changing bits late at random on the RTL's synchronisers and on every
-flop of the synthesized netlist; constraints for `func` and `shift`;
-synthesis and its size by unit; the floorplan with placement regions for
-every unit and a keep-out along the clk_core trunk, power grid, scan swap,
-global placement, location stitching of eight scan chains, detailed
-placement, the clock trunk, the port-clock spines and the trees, the chains
-stitched again from the arrivals of the balanced tree, routing and GDS,
-with timing met in both modes at every corner; the clk_core insertion
-within 3.5 ns at ss (3.248 ns), with skew within its limits and every trunk
-segment within 10% of its course; every clock pin within 150 ps at tt;
-equivalence of the stitched netlist to the RTL and of the tree stage's
-netlist to the stitched one; coverage; the scan shift simulation on the
-final netlist, also with every clock gate cell but the always-on twins
-closed, and the gate copy check; the four-state simulation, the gated share
-and the utilisation of the outline; idle power within 15% of full load; the
+and the late return of staging words freed in bulk mended; the recovery
+protocol models; the self-checking bench (twelve runs, all passing, with
+the reset tests, the idle-port cases of the port gates and a test of each
+mended fault); the crossing simulation, which takes changing bits late at
+random on the RTL's synchronisers and on every flop of the synthesized
+netlist; constraints for `func` and `shift`; synthesis and its size by
+unit; the floorplan with placement regions for every unit and a keep-out
+along the clk_core trunk, power grid, scan swap, global placement,
+location stitching of eight scan chains, detailed placement, the clock
+trunk, the port-clock spines and the trees, the chains stitched again from
+the arrivals of the balanced tree, routing and GDS, with timing met in
+both modes at every corner; the clk_core insertion within 3.5 ns at ss
+(3.276 ns), with skew within its limits and every trunk segment within 10%
+of its course; every register clock pin within 150 ps at tt; equivalence
+of the stitched netlist to the RTL and of the tree stage's netlist to the
+stitched one; coverage; the scan shift simulation on the final netlist,
+also with every clock gate cell but the always-on twins closed, and the
+gate copy check; the four-state simulation, the gated share and the
+utilisation of the outline; idle power within 15% of full load; the
 electrical limits and the port skew in sign-off; the hand-off views with
 their read-back, the timing models at every corner included; and the
 landing checks in CI.
 
-Release 1.4 (commit c103e87, layout of run r19d). The router's model
-writer had given the outputs' clock-to-output arcs values up to 0.007 ns
-before (early) and after (late) the arrivals that its own session times
-at ss, on a load axis with no point between the port's capacitance and
-24 fF, so the read-back of release 1.3's model failed at ss (output hold
-up to 0.0113 ns pessimistic against a tolerance of 0.010 ns). The modelling session now
-times those tables at every index itself (`scripts/output_arcs.py`, commit
-b3def70), and the read-back came within 0.0001 ns at every corner; off the
-table points, three probes at ss came within 0.0018 ns. The release run,
-`make signoff SIGNOFF_FLAGS=--release` once in a clean clone with the
-locked limits beside it (run r20a, 57 minutes, layout included), gave
-SIGNOFF PASS with 30 checks passed, the record among them, and every
-project script of the target passed. Its final DEF equals that of r19d
-byte for byte, and its sign-off figures equal those of r19e. It replaces
-release 1.3 (commit e9bdd87) for the timing models; the pending list is
-empty. Commits after c103e87 change documents and comments only.
+Release 1.5 (commit 51ee26a, layout of run r21c). The staging buffers had
+returned freed words one per `clk_tx` cycle, and the port held its last
+event until the count had caught up, so words freed in bulk reached the
+dispatcher up to 8.2 us late, and a frame dispatched just after such a
+free started 2.9 us late or was dropped although the lead time covered it.
+The port now counts freed 16-word blocks, one per `clk_tx` cycle, and the
+ingress samples the count on G2's always-on branch (commit e9907d1). The
+bench's `queue` run drives the three cases that showed the fault; they
+failed on release 1.4's RTL and pass on the mended RTL at queue depths 48,
+64 and 80 (`make bench-depths`). The room that the ingress reports is now
+low by less than 16 words, so a port whose buffer holds a maximum frame
+waiting for launch fetches at least one segment of its next frame instead
+of two (Sugarberry-TSN specification, section 14.6). The transmit counters
+no longer wait for freed words, and the interface description gives the
+interrupt rule for a receive count that advances just before its port's
+reset. The release run, `make signoff SIGNOFF_FLAGS=--release` once in a
+clean clone of 51ee26a with the locked limits beside it (run r21e, 58
+minutes, layout included), gave SIGNOFF PASS with 30 checks passed, the
+lock and the record among them, and every project script of the target
+passed. Its final DEF equals that of r21c byte for byte, and its sign-off
+figures equal those of r21d. Commits after 51ee26a change documents only.
 
-Release 1.3 (commit e9bdd87, layout of run r19d). The release run,
-`make signoff SIGNOFF_FLAGS=--release` once in a clean clone with the
-locked limits beside it (run r19e, 68 minutes, layout included), gave
-SIGNOFF PASS with 30 checks passed, the record among them. Its final DEF
-equals that of r19d byte for byte. Every project script of the target
-passed but one: the trunk report in both modes at every corner, the tree
-stage's equivalence and its bad case, the scan shift of all eight chains,
-also with the gates closed and on its three bad cases, the gate copy check
-and its bad case, the four-state simulation, the crossing simulation, the
-gated share, idle power and the utilisation passed. The views' read-back
-passed on the abstract, the GDS, the SDC and the timing model at tt and ff,
-and failed the timing model at ss: 7 of 568 port slacks, all output hold
-at the DMA request outputs, differ from flat timing by up to 0.0113 ns
-against the check's tolerance of 0.010 ns, the model being pessimistic.
-Release 1.4 mends that miss. Release 1.3 replaced release 1.2 (commit
-08e9f7a) for the port and crossing faults that it mends.
+Release 1.4 (commit c103e87, layout of run r19d) made the views' timing
+models time their clock-to-output tables at every index
+(`runs/r20_timing_model.rst`), and release 1.3 (commit e9bdd87, layout of
+run r19d) mended eight faults at the ports and crossings
+(`runs/r19_port_faults.rst`). Both passed their release runs (r20a and
+r19e).
 
-Release 1.3 against release 1.2 (release 1.4 has the layout and figures of
-release 1.3). Figures of r18d are from its record;
-those of r19d from its sign-off, the trunk report, and `make idle-power`,
-`make clock-network`, `make hold-buffer-ends` and the timing models of
-`make views` in the release run's build.
+Release 1.5 against release 1.4. Figures of r19d are from its sign-off,
+the trunk report and the release run's build; those of r21c from the
+trunk report and the sign-off run r21d, with `make idle-power`, `make
+clock-network`, `make hold-buffer-ends` and the timing models of `make
+views` in its build.
 
-| Figure | Aim | r18d (release 1.2) | r19d (release 1.3) |
+| Figure | Aim | r19d (releases 1.3, 1.4) | r21c (release 1.5) |
 |---|---|---|---|
-| Clock network at full load, tt | at most 21.8 mW | 24.55 mW | 25.90 mW |
-| Clock network at idle, tt | at most 7.5 mW | 4.97 mW | 5.60 mW |
-| Idle power against full load | at most 15% | 11.1% | 11.9% |
-| Port-clock insertion at ss, views | at most 3.5 ns | clk_tx 3.167, clk_rx0 2.704, clk_rx1 2.971 ns | clk_tx 2.707, clk_rx0 2.716, clk_rx1 3.073 ns |
-| Hold buffers at scan data inputs | at most 267 | 272 of 561 | 312 of 493 |
-| Standard-cell area | below 1,062,375 um2 | 1,031,212 um2 | 1,037,319 um2 (82,833 cells) |
-| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.222 ns | 3.248 ns |
-| Trunk segments, routed against course | within 10% | 0.994, 1.019, 1.006 | 0.994, 1.003, 1.029 |
-| Clock pins at tt, sign-off | at most 150 ps | 145.98 ps | 139.41 ps |
-| Setup and hold, sign-off | 0 or more | +0.856, +0.128 ns | +1.207, +0.095 ns |
-| Total power, sign-off workload | -- | 93.51 mW (clock 19.99 mW) | 96.58 mW (clock 21.41 mW) |
+| Clock network at full load, tt | at most 21.8 mW | 25.90 mW | 25.39 mW |
+| Clock network at idle, tt | at most 7.5 mW | 5.60 mW | 5.29 mW |
+| Idle power against full load | at most 15% | 11.9% | 11.7% |
+| Port-clock insertion at ss, views | at most 3.5 ns | clk_tx 2.707, clk_rx0 2.716, clk_rx1 3.073 ns | clk_tx 2.837, clk_rx0 2.901, clk_rx1 2.991 ns |
+| Hold buffers at scan data inputs | at most 267 | 312 of 493 | 281 of 468 |
+| Standard-cell area | below 1,062,375 um2 | 1,037,319 um2 (82,833 cells) | 1,033,688 um2 (81,761 cells) |
+| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.248 ns | 3.276 ns |
+| Trunk segments, routed against course | within 10% | 0.994, 1.003, 1.029 | 0.994, 1.012, 1.017 |
+| Clock pins at tt, sign-off | at most 150 ps | 139.41 ps | 137.48 ps |
+| Setup and hold, sign-off | 0 or more | +1.207, +0.095 ns | +1.242, +0.111 ns |
+| Total power, sign-off workload | -- | 96.58 mW (clock 21.41 mW) | 95.81 mW (clock 20.88 mW) |
+| Global route overflow | -- | 1,229 tracks | 1,052 tracks |
 
-Release 1.3 took runs r19a to r19e (record `runs/r19_port_faults.rst`).
-Run r19a rebuilt release 1.2 on this machine. Run r19b, the first layout
-of the mended RTL, broke the slew limit at the enable pins of the seven
-port copies of `u_gate_tx_on`, whose shared tie net ran 2.5 mm; each gate
-copy on a constant enable now has a tie cell of its own. Run r19c placed
-two lock-up latches, which the sign-off's structure check refuses; links
-that rise by less than 0.2 ns at ff are now left to hold repair. No ECO or
-metal patch of release 1.2 became unneeded: the tap trim still runs in the
+Release 1.5 took runs r21a to r21e (record `runs/r21_bulk_free.rst`). Run
+r21a, the flow of release 1.4 on the new netlist, came out 3.8 to 4.06 ns
+on every clk_core branch: nine dispatcher registers placed above the
+north SRAM row had joined a G1 cluster in the band, whose tree then set
+the level that every branch was balanced to. Run r21b gave those
+registers a gate copy of their own and met the trunk report, but one
+`u_gate_tx_on` copy drove 18 registers over 380 um from one leaf, 179 ps
+at tt. Run r21c splits such a group at its widest gap. No ECO or metal
+patch of release 1.4 became unneeded: the tap trim still runs in the
 repair stage.
 
 Open items:
@@ -181,17 +182,15 @@ Open items:
 - The cause of the router's model-writer offsets on clock-to-output arcs
   was not found; the project times those tables itself. The off-point
   probes of the new tables ran at ss only.
-- Clock network power at full load: 25.90 mW against the aim of 21.8 mW.
-- Hold buffers at scan data inputs: 312 against the aim of 267. Two scan
-  links of r19d rise by the shift hold margin and are padded by repair.
+- Clock network power at full load: 25.39 mW against the aim of 21.8 mW.
+- Hold buffers at scan data inputs: 281 against the aim of 267.
 - The crossing simulation runs on the synthesized netlist only, takes
   neither a reset release nor a clock-gate latch enable as late, and does
   not sweep a `clk_tx` reset seen from the core or a core reset against
   receive traffic.
-- The transmit counters can advance up to 8.2 us after a bulk free of
-  staging words (Sugarberry-TSN interface description, section 6), and a
-  receive count that advances in the few core cycles before its port's
-  reset sets no interrupt bit.
+- The crossing simulation's `freed_pointer` run samples the freed counts
+  late with G2 held open; the bench's bulk-free cases let G2 shut but
+  sample every bit at once.
 - The receive FIFOs' word-gate trees and some clk_tx trees end on
   clkbuf_16 leaves of seven to eight loads on average, which the tree
   builder chose.
@@ -208,22 +207,21 @@ Open items:
   a clock gate power up alike (Sugarberry-TSN tools, section 3).
 - The south macro row faces the die edge with its 73-pin side, which
   detours wires round the row (run r15's record). The global route
-  overflowed by 1,229 tracks on r19d (1,128 on r18d).
+  overflowed by 1,052 tracks on r21c (1,229 on r19d).
 
 Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
 reset is not tested, and the record FIFO crossing is not swept edge by
 edge. Of the port-gate cases, resetting the transmit hold register to 0
 and moving a receive FIFO's write-side synchroniser onto the gated clock
-pass every run, and no case isolates a frame that needs exactly the
-staging room just freed (design review R21, R28, R29). The views check
+pass every run (design review R21 and R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
 antennas on nets across its edge are not judged. Sign-off mutants 17 and 21
 survive every run; `doc/mutant_survivors.rst` argues, edge by edge, that
 neither changes an output of the block, so they stand as listed misses.
 
-The figures of the targets table and of release 1.3's table come from run
-r19d, its sign-off with `--record` and the release runs r19e and r20a
+The figures of the targets table and of release 1.5's table come from run
+r21c, its sign-off with `--record` (run r21d) and the release run r21e
 (records in `runs/`), at the commits named.
 
 ## Building and testing
@@ -239,8 +237,8 @@ copy, four-state, gated-share and utilisation checks, each also on a bad
 case that it must fail (a regional gate, a port gate and an inferred gate
 for the run with the gates closed), and the crossing simulation
 (`make crossing-sim`, whose two tests failed on the RTL of release 1.2). It
-ends with a line `N passed, N failed`. A clean run took 13.0 minutes here
-(22 passed, 0 failed, commit b400a61).
+ends with a line `N passed, N failed`. A clean run took 11.5 minutes here
+(22 passed, 0 failed, commit 51ee26a).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 15 minutes at four threads), writes the feed points of the power
@@ -254,8 +252,9 @@ the four-state simulation, the crossing simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off of r19d took 40 minutes here, and the release run from a clean
-clone, layout included, 57 minutes for release 1.4 (68 for release 1.3).
+sign-off of r21d with the project's scripts took 45 minutes here, and the
+release run of release 1.5 from a clean clone, layout included, 58
+minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
@@ -263,7 +262,9 @@ final DEF and netlist), `make equivalence-tree` (the tree stage's netlist
 against the stitched one, register by register, after the stitched
 netlist's proof against the RTL) and `make equivalence-tree-bad-case` (one
 NAND of a copy turned into a NOR, which must not pass), `make trunk-report`, `make idle-power`,
-`make picture-final`, `make picture`, `make bench`, `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make views-bad-case` (a bad abstract, GDS, timing model and SDC that the read-back must fail, and a measured file without one point that the timing models' output-arc script must refuse), `make hold-buffer-ends`
+`make picture-final`, `make picture`, `make bench`, `make bench-depths` (the
+`queue` run, or `DEPTH_TEST`, at queue depths 48, 64 and 80 on a copy of the
+top level with its default changed), `make views` (the hand-off views into `build/sugarberry_tsn/handoff/`), `make views-check` (their read-back), `make views-bad-case` (a bad abstract, GDS, timing model and SDC that the read-back must fail, and a measured file without one point that the timing models' output-arc script must refuse), `make hold-buffer-ends`
 (where the hold buffers of a stage end, `HOLD_STAGE=route` or `eco`), `make unit-size`
 (cells and flops by unit from the synthesis netlist, written into
 `doc/unit_size.rst`),
