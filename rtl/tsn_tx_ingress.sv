@@ -51,8 +51,10 @@ module tsn_tx_ingress
   output logic        stage1_write0,
   output logic [8:0]  stage1_addr0,
   output logic [31:0] stage1_wdata0,
-  input  logic [5:0]  stage_free_gray0,
-  input  logic [5:0]  stage_free_gray1,
+  input  logic [5:0]  stage_free_block_gray0,
+  input  logic [5:0]  stage_free_block_gray1,
+  input  logic [9:0]  stage_free_word_gray0,
+  input  logic [9:0]  stage_free_word_gray1,
 
   // Records to clk_tx
   output logic        record0_valid,
@@ -258,25 +260,41 @@ module tsn_tx_ingress
 
   logic [9:0] write_pointer [PORTS];
   logic [9:0] frame_start   [PORTS];
-  logic [5:0] free_gray     [PORTS];
-  logic [9:0] free_pointer  [PORTS];
+  logic [5:0] block_gray    [PORTS];
+  logic [9:0] word_gray     [PORTS];
+  logic [9:0] block_pointer [PORTS];
+  logic [9:0] word_pointer  [PORTS];
+  logic [9:0] block_used    [PORTS];
+  logic [9:0] word_used     [PORTS];
   logic [9:0] used_words    [PORTS];
   logic [9:0] space_words   [PORTS];
 
   // The freed counts are synchronised on the region's free-running clock,
   // so room freed while the region is shut reaches the dispatcher at once.
-  tsn_sync #(.WIDTH(6)) u_free_sync0 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_gray0), .q(free_gray[0]));
-  tsn_sync #(.WIDTH(6)) u_free_sync1 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_gray1), .q(free_gray[1]));
+  tsn_sync #(.WIDTH(6))  u_block_sync0 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_block_gray0), .q(block_gray[0]));
+  tsn_sync #(.WIDTH(6))  u_block_sync1 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_block_gray1), .q(block_gray[1]));
+  tsn_sync #(.WIDTH(10)) u_word_sync0  (.clk(clk_free), .rst_n(rst_n), .d(stage_free_word_gray0),  .q(word_gray[0]));
+  tsn_sync #(.WIDTH(10)) u_word_sync1  (.clk(clk_free), .rst_n(rst_n), .d(stage_free_word_gray1),  .q(word_gray[1]));
 
-  // Freed pointer in 16-word blocks, rounded down
+  // Room from the nearer of the two freed pointers
+  // Either count alone trails the freed pointer, so the smaller used figure
+  // is still never less than the words held. The word count gains a word
+  // per clk_tx cycle while it trails, faster than words are written, so it
+  // never trails the write pointer by a whole wrap.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      free_pointer[p][9]   = free_gray[p][5];
+      block_pointer[p][9] = block_gray[p][5];
       for (int i = 8; i >= 4; i--) begin
-        free_pointer[p][i] = free_pointer[p][i + 1] ^ free_gray[p][i - 4];
+        block_pointer[p][i] = block_pointer[p][i + 1] ^ block_gray[p][i - 4];
       end
-      free_pointer[p][3:0] = '0;
-      used_words[p] = write_pointer[p] - free_pointer[p];
+      block_pointer[p][3:0] = '0;
+      word_pointer[p][9] = word_gray[p][9];
+      for (int i = 8; i >= 0; i--) begin
+        word_pointer[p][i] = word_pointer[p][i + 1] ^ word_gray[p][i];
+      end
+      block_used[p] = write_pointer[p] - block_pointer[p];
+      word_used[p]  = write_pointer[p] - word_pointer[p];
+      used_words[p] = (word_used[p] < block_used[p]) ? word_used[p] : block_used[p];
       if (!tx_alive || (used_words[p] > BUFFER_WORDS)) begin
         space_words[p] = '0;
       end else begin

@@ -23,7 +23,8 @@ module tsn_tx_port
   output logic        stage_enable1,
   output logic [8:0]  stage_addr1,
   input  logic [31:0] stage_rdata1,
-  output logic [5:0]  free_gray,
+  output logic [5:0]  free_block_gray,
+  output logic [9:0]  free_word_gray,
 
   // Completion events
   output logic        event_valid,
@@ -591,6 +592,8 @@ module tsn_tx_port
   logic [9:0]       free_target;
   logic [5:0]       free_blocks;
   logic [5:0]       free_blocks_next;
+  logic [9:0]       free_words;
+  logic [9:0]       free_words_next;
   logic             stream_holding;
 
   always_comb begin
@@ -622,29 +625,36 @@ module tsn_tx_port
 
   assign settling_words  = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
   assign free_blocks_next = free_blocks + 6'd1;
+  assign free_words_next  = free_words + 10'd1;
 
-  // The ingress samples free_gray bit by bit in another clock, so the count
-  // that it carries moves by one 16-word block per cycle towards the freed
-  // pointer rounded down. Any sample is then the old or the new count, never
-  // more room than is free, and 512 words return in 32 cycles.
+  // The ingress samples both Gray counts bit by bit in another clock, so
+  // each moves by one step per cycle towards the freed pointer: the block
+  // count in 16-word blocks, rounded down, the word count in words. Any
+  // sample of either is then the old or the new count, never more room than
+  // is free. The block count returns 512 words in 32 cycles, and the word
+  // count makes the room exact once it has caught up.
   assign event_valid = event_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_pointer   <= '0;
-      free_blocks    <= '0;
-      free_gray      <= '0;
-      stage_end      <= '0;
-      stream_holding <= 1'b0;
-      event_full     <= 1'b0;
-      event_data     <= '0;
+      free_pointer    <= '0;
+      free_blocks     <= '0;
+      free_block_gray <= '0;
+      free_words      <= '0;
+      free_word_gray  <= '0;
+      stage_end       <= '0;
+      stream_holding  <= 1'b0;
+      event_full      <= 1'b0;
+      event_data      <= '0;
     end else if (!core_alive) begin
-      free_pointer   <= '0;
-      free_blocks    <= '0;
-      free_gray      <= '0;
-      stage_end      <= '0;
-      stream_holding <= 1'b0;
-      event_full     <= 1'b0;
+      free_pointer    <= '0;
+      free_blocks     <= '0;
+      free_block_gray <= '0;
+      free_words      <= '0;
+      free_word_gray  <= '0;
+      stage_end       <= '0;
+      stream_holding  <= 1'b0;
+      event_full      <= 1'b0;
     end else begin
       free_pointer <= free_target;
 
@@ -654,8 +664,12 @@ module tsn_tx_port
         stream_holding <= 1'b0;
       end
       if (free_blocks != free_pointer[9:4]) begin
-        free_blocks <= free_blocks_next;
-        free_gray   <= free_blocks_next ^ (free_blocks_next >> 1);
+        free_blocks     <= free_blocks_next;
+        free_block_gray <= free_blocks_next ^ (free_blocks_next >> 1);
+      end
+      if (free_words != free_pointer) begin
+        free_words     <= free_words_next;
+        free_word_gray <= free_words_next ^ (free_words_next >> 1);
       end
       if (settling != '0) begin
         stage_end <= {slot_wrap[settling_index], slot_record[settling_index].start_word} + settling_words;
@@ -674,11 +688,11 @@ module tsn_tx_port
   // --------------------------------------------------------------------------
 
   // With no slot in use, no frame on the client, no read in flight, no
-  // event waiting and the freed count caught up, an edge changes nothing
+  // event waiting and both freed counts caught up, an edge changes nothing
   // that is used later: the launch comparisons are redone for a new slot
   // before it settles. The port's gate may then shut until a record
   // arrives or the core side resets.
   assign busy = (slot_used != '0) || sending || mac_tvalid || event_full || stage_enable1 || read_valid_b ||
-                (free_blocks != free_pointer[9:4]);
+                (free_blocks != free_pointer[9:4]) || (free_words != free_pointer);
 
 endmodule

@@ -43,10 +43,11 @@ ROWS = [
     ("``tsn_gate_ctrl``",      "``u_gate_ctrl_g1`` to ``g4``",  ["u_gate_ctrl_g?"]),
     ("``tsn_clock_gate``",     "regional and port gates",       ["u_gate_g?", "u_gate_a?", "u_gate_tx*", "u_gate_rx*"]),
     ("``tsn_reset_sync``",     "``u_reset_*``",                 ["u_reset_*"]),
-    ("``tsn_sync``",           "six, in three units",           ["u_config.u_rx_count_sync", "u_config.u_bank_sync",
+    ("``tsn_sync``",           "eight, in three units",         ["u_config.u_rx_count_sync", "u_config.u_bank_sync",
                                                                  "u_time_sync.u_request_sync",
                                                                  "u_time_sync.u_acknowledge_sync",
-                                                                 "u_tx_ingress.u_free_sync?"]),
+                                                                 "u_tx_ingress.u_block_sync?",
+                                                                 "u_tx_ingress.u_word_sync?"]),
     ("SRAM macros, wrappers",  "``u_stream0`` to ``u_hist1``",  ["u_stream?", "u_stage?", "u_gcl?", "u_hist?"]),
     ("top level",              "glue, ties",                    [""]),
 ]
