@@ -347,6 +347,103 @@ foreach pair $raised {
 }
 puts "Leaves raised to the x16 cell for their slew: [llength $raised]"
 
+# Tree nets over the split limit
+# On r22a the tree builder left one clkbuf_16 of clk_a4 driving nine
+# leaves spread over 570 um, 0.73 ns at ss on placement estimates, and the
+# leaves below it read up to 156 ps at tt on 13 register clock pins. A tree
+# net whose loads are all clock cells and whose slew is over the limit is
+# split at the widest gap of its loads along its longer side, and the part
+# farther from the driver takes a copy of the driver at its centre, on the
+# same input. Tap balance below evens out the copy's delay.
+proc is_clock_cell {inst} {
+    regexp {__clk(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc split_tree_net {net name} {
+    set block [ord::get_db_block]
+    set output [$net getFirstOutput]
+    set driver [$output getInst]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend points [list $iterm $x $y]
+        }
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set low [lrange $points 0 [expr {$cut - 1}]]
+    set high [lrange $points $cut end]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low_centre [expr {[tcl::mathop::+ {*}[lmap point $low { lindex $point $axis }]] / double([llength $low])}]
+    set high_centre [expr {[tcl::mathop::+ {*}[lmap point $high { lindex $point $axis }]] / double([llength $high])}]
+    set far [expr {abs($high_centre - $driver_at) >= abs($low_centre - $driver_at) ? $high : $low}]
+
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach point $far {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 2 }]] / double([llength $far]))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return [list [llength $far] [expr {[llength $points] - [llength $far]}]]
+}
+
+set split_candidates {}
+foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || ![is_clock_cell [$output getInst]]} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }]
+    if {[llength $loads] < 2 || [llength [lmap inst $loads { expr {[is_clock_cell $inst] ? [continue] : $inst} }]] > 0} {
+        continue
+    }
+    set slew [load_slew $net]
+    if {$slew > $tree_net_slew_limit} {
+        lappend split_candidates [list $net $slew]
+    }
+}
+set tree_splits 0
+foreach candidate $split_candidates {
+    lassign $candidate net slew
+    lassign [split_tree_net $net tree_split_$tree_splits] moved kept
+    puts [format "Tree net %s at %.3f ns split: %d loads kept, %d on tree_split_%d" [$net getName] $slew $kept $moved $tree_splits]
+    incr tree_splits
+}
+if {$tree_splits > 0} {
+    estimate_parasitics -placement
+    foreach candidate $split_candidates {
+        set net [lindex $candidate 0]
+        puts [format "Tree net %s after the split: %.3f ns" [$net getName] [load_slew $net]]
+    }
+    for {set i 0} {$i < $tree_splits} {incr i} {
+        set net [$block findNet tree_split_${i}_net]
+        puts [format "Tree net %s: %.3f ns" [$net getName] [load_slew $net]]
+    }
+}
+puts "Tree nets split for their slew: $tree_splits"
+
 # Gates that the tree builder left driving a few flops far apart take a
 # leaf at the middle of their loads
 set gate_leaves 0

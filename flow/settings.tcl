@@ -328,7 +328,10 @@ set region_growth  1.3
 # transition at tt is 0.60 to 0.66 of its value at ss in the Liberty, so
 # the nets that drive clock pins are held to 0.2 ns, which leaves about
 # 10% for the routed wire: a leaf over it takes the x16 cell of its kind,
-# and a gate that drives its flops is split.
+# and a gate that drives its flops is split. A tree net that the builder
+# leaves over 0.5 ns at ss is split too: on r22a one at 0.73 ns put 13
+# clock pins at 156 ps at tt, while nets up to 0.49 ns kept theirs under
+# 150 ps.
 set tree_skew            0.3
 set regional_tree_buffers {
     sky130_fd_sc_hd__clkbuf_8
@@ -366,6 +369,7 @@ set direct_gate_span   150.0
 set clock_pin_slew     0.2
 set series_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set regional_tree_slew   0.3
+set tree_net_slew_limit  0.5
 set insertion_limit      3.5
 set region_skew_limit    0.5
 set domain_skew_limit    0.7
