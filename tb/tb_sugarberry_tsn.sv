@@ -197,11 +197,11 @@ module tb_sugarberry_tsn;
 
   // The resets run holds every reset sweep, the gates run long idle gaps,
   // the further run a MAC client stopped for six cycles and the queue run
-  // five long-lead schedules after its own, so they need longer limits
+  // seven long-lead schedules after its own, so they need longer limits
   initial begin
     if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
-    if ($test$plusargs("test=queue")) watchdog_ns = 1_500_000.0;
+    if ($test$plusargs("test=queue")) watchdog_ns = 3_000_000.0;
     if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
@@ -591,6 +591,7 @@ module tb_sugarberry_tsn;
   longint      host_tx_valid_cycles;
   bit          measure_tx;
   int          requests_per_stream[256];
+  realtime     first_request_time[256];
 
   // Last beat of a stream's frame held back until a set time
   realtime     last_beat_release[256];
@@ -629,6 +630,7 @@ module tb_sugarberry_tsn;
           fail($sformatf("request for stream %0d names descriptor %04x, its word B holds %04x",
                          stream, dma_req_descriptor, schedule.word_b[stream][15:0]));
         if (dma_req_first) begin
+          first_request_time[stream] = $realtime;
           if (progress_open[stream] && progress_requests[stream] != progress_segments[stream])
             fail($sformatf("stream %0d: new frame after %0d of %0d requests of the previous one",
                            stream, progress_requests[stream], progress_segments[stream]));
@@ -3205,7 +3207,8 @@ module tb_sugarberry_tsn;
     expect_equal("TX_FRAMES_1", value, tx_sent[1]);
     full_staging_buffer();
     staging_slot_rotation();
-    for (int variant = 1; variant <= 3; variant++) launch_after_bulk_free(variant);
+    for (int variant = 1; variant <= 4; variant++) launch_after_bulk_free(variant);
+    next_frame_behind_maximum_frame();
   endtask
 
   // Port 1 staging buffer full of frames that wait for their launches
@@ -3316,19 +3319,22 @@ module tb_sugarberry_tsn;
   // 9.6 us, the most that the lead time covers, and both MAC clients hold
   // tready high. Every L0 and L1 must then start within four clk_tx cycles
   // of its launch time, and only the class 0 frames of variants 2 and 3
-  // may be dropped.
+  // may be dropped. Variant 4 runs the frames of variant 1 for six cycles,
+  // in which P starts at words 0, 377, 242, 107, 484 and 349, and checks
+  // that Q3 is requested while P still waits at its gate.
   task automatic launch_after_bulk_free(int variant);
     config_packet packet;
     logic [31:0]  value;
     longint       base;
     longint       phase_edge;
+    int           layout = (variant == 4) ? 1 : variant;
     int           cycle = 100_000;
-    int           cycles = 2;
+    int           cycles = (variant == 4) ? 6 : 2;
     int           lead = 20_000;
-    int           drop_limit = (variant == 1) ? 0 : (variant == 2) ? 10_000 : 1_000;
-    int           closed = (variant == 1) ? 20_300 : 31_000;
-    int           dropped = (variant == 1) ? 0 : (variant == 2) ? 3 : 2;
-    int           sent = (variant == 1) ? 5 : 1;
+    int           drop_limit = (layout == 1) ? 0 : (layout == 2) ? 10_000 : 1_000;
+    int           closed = (layout == 1) ? 20_300 : 31_000;
+    int           dropped = (layout == 1) ? 0 : (layout == 2) ? 3 : 2;
+    int           sent = (layout == 1) ? 5 : 1;
     restart_transmit();
     note($sformatf("launches after a bulk free, variant %0d", variant));
     phase_edge        = tx_edge;
@@ -3340,7 +3346,7 @@ module tb_sugarberry_tsn;
     packet = new_packet();
     add_stream(packet, 180, 70_000, 0, 1_522, 0, 0, 0, 0, 1);
     add_stream(packet, 181, 70_008, 0, 1_522, 0, 0, 1, 0, 0);
-    case (variant)
+    case (layout)
       1: begin
         add_stream(packet, 182, 30_000, 0,    60, 0, 0, 0, 0, 0);
         add_stream(packet, 183, 31_000, 0, 1_522, 0, 0, 0, 0, 1);
@@ -3369,9 +3375,17 @@ module tb_sugarberry_tsn;
     swap_gate_lists(3, 0);
     add_cycles(current_epoch, 0, 0, cycles);
 
-    // Stop after the sweep of the last cycle
-    wait_ptp(base + (cycles - 1) * cycle - 10_000);
-    set_control(0, 1);
+    fork
+      // Stop after the sweep of the last cycle
+      begin
+        wait_ptp(base + (cycles - 1) * cycle - 10_000);
+        set_control(0, 1);
+      end
+
+      begin
+        if (variant == 4) expect_request_behind_closed_gate(base, cycle, cycles);
+      end
+    join
     wait_ptp(base + (cycles - 1) * cycle + 90_000);
 
     // Class 0 frames of variants 2 and 3 are left to TX_DROPPED_0
@@ -3385,25 +3399,8 @@ module tb_sugarberry_tsn;
     finish_tx(base + (cycles - 1) * cycle + 80_000, 0);
 
     // First beat of each L0 and L1 within four edges of its launch
-    foreach (launches[i]) begin
-      launch_t entry = launches[i];
-      int      port = (entry.stream == 180) ? 0 : 1;
-      int      found = 0;
-      longint  reach;
-      if (entry.stream != 180 && entry.stream != 181) continue;
-      reach = reach_edge(entry.epoch, entry.launch) + epochs[entry.epoch].base.hi;
-      foreach (tx_frames[port][f]) begin
-        tx_seen frame = tx_frames[port][f];
-        if (frame.first_edge < phase_edge || frame.data.size() < 12 || frame.data[11] != entry.stream) continue;
-        if (frame.first_edge < reach - 2_000 || frame.first_edge > reach + 2_000) continue;
-        found++;
-        expect_true($sformatf("variant %0d: port %0d stream %0d launch %0d ns starts %0d clk_tx cycles after its launch time, over 4",
-                              variant, port, entry.stream, entry.launch, frame.first_edge - reach),
-                    frame.first_edge <= reach + 4);
-      end
-      expect_equal($sformatf("variant %0d: frames of port %0d stream %0d started for launch %0d ns", variant, port,
-                             entry.stream, entry.launch), found, 1);
-    end
+    expect_on_time($sformatf("variant %0d", variant), 0, 180, phase_edge);
+    expect_on_time($sformatf("variant %0d", variant), 1, 181, phase_edge);
 
     expect_equal($sformatf("variant %0d: frames sent on port 0", variant), tx_sent[0], sent * cycles);
     expect_equal($sformatf("variant %0d: frames sent on port 1", variant), tx_sent[1], cycles);
@@ -3414,6 +3411,130 @@ module tb_sugarberry_tsn;
     expect_equal($sformatf("variant %0d: TX_DROPPED_1", variant), value, 0);
     read_register(REG_TX_FLUSHED, value);
     expect_equal($sformatf("variant %0d: TX_FLUSHED", variant), value, 0);
+    dma_latency_min   = 8;
+    dma_latency_max   = 30;
+    mac_ready_mode[0] = 0;
+    mac_ready_mode[1] = 0;
+  endtask
+
+  // First beat of every launch of a stream within four clk_tx cycles of
+  // its launch time, one frame for each launch from phase_edge on
+  function automatic void expect_on_time(string label, int port, int stream, longint phase_edge);
+    foreach (launches[i]) begin
+      launch_t entry = launches[i];
+      int      found = 0;
+      longint  reach;
+      if (entry.stream != stream) continue;
+      reach = reach_edge(entry.epoch, entry.launch) + epochs[entry.epoch].base.hi;
+      foreach (tx_frames[port][f]) begin
+        tx_seen frame = tx_frames[port][f];
+        if (frame.first_edge < phase_edge || frame.data.size() < 12 || frame.data[11] != entry.stream) continue;
+        if (frame.first_edge < reach - 2_000 || frame.first_edge > reach + 2_000) continue;
+        found++;
+        expect_true($sformatf("%s: port %0d stream %0d launch %0d ns starts %0d clk_tx cycles after its launch time, over 4",
+                              label, port, entry.stream, entry.launch, frame.first_edge - reach),
+                    frame.first_edge <= reach + 4);
+      end
+      expect_equal($sformatf("%s: frames of port %0d stream %0d started for launch %0d ns", label, port,
+                             entry.stream, entry.launch), found, 1);
+    end
+  endfunction
+
+  // Q3 requested once Q2 has landed
+  // Q2's last beat leaves P, Q1 and Q2 in the port 0 buffer with exactly
+  // the 64 words of Q3's reservation free, and no other frame of port 0
+  // waits for DMA, so Q3 has room from then on. The request is judged at
+  // 60 us into the cycle and must follow Q2's last beat on the host stream
+  // within 1 us. That covers the segment's completion and the dispatcher's
+  // path many times over, and lies 13 us before the class 0 gate opens and
+  // P frees its words.
+  task automatic expect_request_behind_closed_gate(longint base, int cycle, int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      realtime start;
+      realtime landed;
+      realtime requested;
+      wait_ptp(base + n * cycle + 20_000);
+      start = $realtime;
+      wait_ptp(base + n * cycle + 60_000);
+      landed    = last_beat_taken[184];
+      requested = first_request_time[185];
+      check_count++;
+      if (landed <= start)
+        fail($sformatf("cycle %0d: the last beat of stream 184 is not taken by 60,000 ns into the cycle", n));
+      else if (requested <= start)
+        fail($sformatf("cycle %0d: stream 185 is not requested by 60,000 ns into the cycle", n));
+      else if (requested > landed + 1_000.0)
+        fail($sformatf("cycle %0d: stream 185 is requested %0.0f ns after the last beat of stream 184, at about %0.0f ns into the cycle, not within 1,000 ns",
+                       n, requested - landed, 20_000.0 + requested - start));
+      if ($test$plusargs("debug"))
+        note($sformatf("cycle %0d: stream 185 requested %0.0f ns after the last beat of stream 184, %0.0f ns into the cycle",
+                       n, requested - landed, 20_000.0 + requested - start));
+    end
+  endtask
+
+  // Next frame behind a maximum frame that waits for its launch
+  // After the core reset port 0 stages Z (stream 186, 60 bytes) in words 0
+  // to 14 and A (stream 187, 1,522 bytes) in words 15 to 395. Once Z has
+  // left at 25 us, A waits from about 56 us for its launch at 70 us with
+  // 131 words free, room for two segments of B (stream 188, 1,522 bytes),
+  // which is dispatched at 65 us. Both must be requested before A's first
+  // beat. A starts at words 15, 280, 33, 298, 51 and 316 in the six
+  // cycles, so the freed pointer stands at a different offset within its
+  // 16-word block in each. The DMA latency is 60 core cycles (720 ns).
+  task automatic next_frame_behind_maximum_frame();
+    config_packet packet;
+    logic [31:0]  value;
+    longint       base;
+    longint       phase_edge;
+    int           cycle = 100_000;
+    int           cycles = 6;
+    int           lead = 20_000;
+    restart_transmit();
+    note("next frame behind a maximum frame waiting for its launch");
+    phase_edge        = tx_edge;
+    dma_latency_min   = 60;
+    dma_latency_max   = 60;
+    mac_ready_mode[0] = 3;
+    mac_ready_mode[1] = 3;
+
+    packet = new_packet();
+    add_stream(packet, 186, 25_000, 0,    60, 0, 0, 0, 0, 0);
+    add_stream(packet, 187, 70_000, 0, 1_522, 0, 0, 0, 0, 0);
+    add_stream(packet, 188, 85_000, 0, 1_522, 0, 0, 0, 0, 0);
+    config_run(packet);
+    base = ((ptp_now() + lead + 3_200 + 4_000) / 1_000 + 1) * 1_000;
+    set_schedule(base, cycle, 0, lead, 0);
+    set_control(1, 1);
+    add_cycles(current_epoch, 0, 0, cycles);
+
+    fork
+      // Stop after the sweep of the last cycle
+      begin
+        wait_ptp(base + (cycles - 1) * cycle - 10_000);
+        set_control(0, 1);
+      end
+
+      // Requests of B up to the first beat of A
+      for (int n = 0; n < cycles; n++) begin
+        int earlier;
+        wait_ptp(base + n * cycle + 60_000);
+        earlier = requests_per_stream[188];
+        while (mac0_tx_tvalid !== 1'b1 && ptp_now() < base + n * cycle + 72_000) @(posedge clk_tx);
+        expect_equal($sformatf("cycle %0d: requests of stream 188 before stream 187 starts on port 0", n),
+                     requests_per_stream[188] - earlier, 2);
+      end
+    join
+    wait_ptp(base + (cycles - 1) * cycle + 99_000);
+
+    finish_tx(base + (cycles - 1) * cycle + 90_000, 0);
+    expect_on_time("next frame", 0, 187, phase_edge);
+    expect_on_time("next frame", 0, 188, phase_edge);
+    expect_equal("frames sent on port 0 behind a waiting maximum frame", tx_sent[0], 3 * cycles);
+    check_counters(0, 0, 0, 0, 0, 1, 0, 0);
+    read_register(REG_TX_DROPPED_0, value);
+    expect_equal("TX_DROPPED_0 behind a waiting maximum frame", value, 0);
+    read_register(REG_TX_FLUSHED, value);
+    expect_equal("TX_FLUSHED behind a waiting maximum frame", value, 0);
     dma_latency_min   = 8;
     dma_latency_max   = 30;
     mac_ready_mode[0] = 0;
