@@ -3443,7 +3443,8 @@ module tb_sugarberry_tsn;
   // Q3 requested once Q2 has landed
   // Q2's last beat leaves P, Q1 and Q2 in the port 0 buffer with exactly
   // the 64 words of Q3's reservation free, and no other frame of port 0
-  // waits for DMA, so Q3 has room from then on. The request is judged at
+  // waits for DMA, so Q3 has room from then on and its request is due
+  // (Sugarberry-TSN interface description, section 2.1). It is judged at
   // 60 us into the cycle and must follow Q2's last beat on the host stream
   // within 1 us. That covers the segment's completion and the dispatcher's
   // path many times over, and lies 13 us before the class 0 gate opens and
