@@ -385,9 +385,9 @@ final layout of the run named.
        G2 branch, so G2 can shut before the synchroniser has settled and
        leave the ingress one frame short of room.
      - medium
-     - The freed count (R79, R81) is synchronised on G2's always-on
-       branch (``clk_a2``), and the room that the dispatcher sees follows
-       it while G2 is shut.
+     - The freed counts (R79, R81, R82) are synchronised on G2's
+       always-on branch (``clk_a2``), and the room that the dispatcher sees
+       follows them while G2 is shut.
      - ``queue`` run (``launch_after_bulk_free``): about 500 words of port
        0 are freed at once just before a 1,522-byte frame is dispatched
        with the lead time at the DMA latency plus 9.6 us, and the frame
@@ -1238,11 +1238,11 @@ change of D within 8 ns of the edge late.
        where 33 were free, and a segment then overwrote the first 124
        bytes of the oldest staged frame, which left with a good FCS.
      - high
-     - The port returns a count of freed 16-word blocks that moves one
-       block per ``clk_tx`` cycle towards its freed pointer rounded down,
-       so every sample is the old or the new count. The port's gate stays
-       open while the count lags (R81, and specification, sections 6 and
-       10).
+     - The port returns two Gray counts that move one step per ``clk_tx``
+       cycle towards its freed pointer, one in 16-word blocks rounded down
+       and one in words, so every sample of either is the old or the new
+       count. The port's gate stays open while a count lags (R81, R82, and
+       specification, sections 6 and 10).
      - ``make crossing-sim``, run ``freed_pointer``: both buffers kept at
        their room, frames checked byte for byte at the MACs.
    * - R80
@@ -1274,13 +1274,38 @@ change of D within 8 ns of the edge late.
        words of room for 7.4 us. The frame started 2.9 us late in every
        cycle, or was dropped with a ``DROP_LIMIT`` of 1 us.
      - high
-     - The port counts freed 16-word blocks, one per ``clk_tx`` cycle, and
-       the ingress synchronises the count on ``clk_a2``, so the room that
-       the dispatcher sees follows it while G2 is shut. A first request's
+     - The port counts freed 16-word blocks, one per ``clk_tx`` cycle,
+       beside its count of freed words (R82), and the ingress synchronises
+       both on ``clk_a2``, so the room that the dispatcher sees follows
+       them while G2 is shut. Through the block count a first request's
        64 words reach the dispatcher within 6 ``clk_tx`` and 3
        ``clk_core`` cycles of the free. Events no longer wait for the
-       count (specification, sections 6, 10 and 14.3).
-     - ``queue`` run (``launch_after_bulk_free``, variants 1 to 3): every
+       counts (specification, sections 6, 10 and 14.3).
+     - ``queue`` run (``launch_after_bulk_free``, variants 1 to 4): every
        launch of both ports within four ``clk_tx`` cycles, and only the
        frames meant to be dropped counted in ``TX_DROPPED_0``. ``make
        bench-depths`` runs it at queue depths 48, 64 and 80.
+   * - R82
+     - The freed count in 16-word blocks read the room low by the freed
+       pointer's offset within its block, up to 15 words, for as long as
+       the oldest frame waited. A 1,522-byte frame waiting for its launch
+       then left room for one segment of the next frame instead of two in
+       4 of 6 cycles. A 240-byte frame that fitted the 64 words free
+       behind a frame at a closed gate was requested only when that frame
+       left, about 14.4 us later, and port 1's 1,522-byte frame, whose
+       data then came behind it, started 9 and 14 ``clk_tx`` cycles late
+       in 2 of 6 cycles.
+     - medium
+     - The port also returns a count of freed words, one word per
+       ``clk_tx`` cycle in a 10-bit Gray code, and the ingress takes the
+       smaller of the two used figures. The room is exact once the word
+       count has caught up, and words freed in bulk still return through
+       the block count (specification, sections 6 and 14.6).
+     - ``queue`` run (``launch_after_bulk_free`` variant 4,
+       ``next_frame_behind_maximum_frame``): over six cycles the 240-byte
+       frame is requested within 1 us of the last host beat before it and
+       every launch of both ports starts within four ``clk_tx`` cycles, and
+       two requests of the next frame come before the waiting maximum
+       frame starts, with the freed pointer at a different offset within
+       its block in each cycle. ``make bench-depths`` runs both at queue
+       depths 48, 64 and 80.

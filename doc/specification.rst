@@ -111,8 +111,9 @@ opens the region.
    ``u_event_fifoN``       ``clk_tx``          ``clk_g2``          4          frame sent, dropped or flushed
    ``u_rx_fifoN``          ``clk_rxN``         ``clk_g3``          16         64-bit beat with keep, start, end,
                                                                               error, R-tag flag, stream, sequence
-   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, count of freed 16-word
-   ``u_stage1``                                                               blocks returned in Gray code
+   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, counts of freed 16-word
+   ``u_stage1``                                                               blocks and freed words returned in
+                                                                              Gray code
    ``u_gcl0``, ``u_gcl1``  ``clk_g1``          ``clk_tx``          256        admin bank written, operating bank read
    ``u_time_sync``         ``clk_tx``          ``clk_a1``          1          64-bit PTP time and epoch by handshake
    receive counters        ``clk_rxN``         ``clk_a4``          1          16-bit Gray counts of configuration
@@ -621,14 +622,21 @@ and the transmit port discards it when its record arrives with the old epoch.
 Each port has a 512 x 32 staging buffer (``u_stage0``, ``u_stage1``), written
 by the ingress on port 0 in G2 and read by the transmit port on port 1 in
 ``clk_tx``. The buffer is used as a dual-clock FIFO. The ingress owns the
-write pointer, and the port returns a count of freed 16-word blocks in Gray
-code (``stage_free_gray``), which the ingress synchronises on G2's always-on
-branch (``clk_a2``). The count moves one block per ``clk_tx`` cycle towards
-the port's freed pointer rounded down to a block, so every sample that the
-ingress takes is the old or the new count and never shows more room than is
-free. The room that the ingress gives the dispatcher is low by less than 16
-words, and 512 freed words reach it within 33 ``clk_tx`` and 3 ``clk_core``
-cycles, whether G2 is open or not.
+write pointer, and the port returns two Gray counts of its freed pointer,
+which the ingress synchronises on G2's always-on branch (``clk_a2``). The
+block count (``stage_free_block_gray``) moves one 16-word block per
+``clk_tx`` cycle towards the freed pointer rounded down to a block, and the
+word count (``stage_free_word_gray``) one word per ``clk_tx`` cycle towards
+the freed pointer itself. Each sample that the ingress takes is the old or
+the new value of a count, so neither shows more room than is free, and the
+ingress takes the smaller of the two used figures. Words freed in bulk
+reach the dispatcher through the block count, 512 words within 33
+``clk_tx`` and 3 ``clk_core`` cycles, and the room is exact once the word
+count has caught up, at most 512 ``clk_tx`` cycles (4.1 us) after a free,
+whether G2 is open or not. While it trails, the word count gains a word per
+``clk_tx`` cycle and the ingress writes at most one per ``clk_core`` cycle,
+so the write pointer never leads the word count by a whole wrap of the
+10-bit pointers.
 
 Host beats. The ingress takes one beat in two cycles and keeps that rate
 without bubbles while ``tvalid`` is high. A configuration beat is held in a
@@ -996,8 +1004,8 @@ Port enables. The hold registers sit on the always-on branch of their clock.
 FIFO's not-empty flag, and a core-side reset as seen by the FIFO's peer chain.
 A transmit port is busy while a slot is in use, a frame is being sent,
 ``tvalid`` is high on its MAC client, an event is waiting, a staging read is
-in flight or its freed count has not reached its freed pointer rounded down
-to a block.
+in flight or one of its freed counts has not reached its freed pointer
+(section 6).
 ``rx0_hold`` and ``rx1_hold`` load the receive port's ``busy`` output and the
 captured valid, and a receive port is busy while its beat queue holds a beat
 or a frame is in progress. Each hold register is set by its clock's reset
@@ -1033,11 +1041,11 @@ need the division of about 66 cycles (section 7). The capture stage
 (``tsn_rx_capture``) registers each MAC receive word, because the client has
 no ``tready``, and holds the frame-alignment flag of section 2.2.
 
-Freed count. The freed count of each staging buffer comes from a gated
-transmit port, whose gate stays open while the count lags the freed
-pointer. It is synchronised on ``clk_a2``, and the room that the dispatcher
-sees follows it while G2 is shut, so freed words never wait for an event to
-open G2.
+Freed counts. The freed counts of each staging buffer come from a gated
+transmit port, whose gate stays open while either count lags the freed
+pointer. They are synchronised on ``clk_a2``, and the room that the
+dispatcher sees follows them while G2 is shut, so freed words never wait for
+an event to open G2.
 
 Inferred gates on the port clocks. Synthesis still infers gates for the port
 logic and for the registers on the port clocks' always-on branches. It
@@ -1847,11 +1855,11 @@ and at the reset value of 20,000 ns the DMA latency may be up to about
 A buffer has room at the dispatch point once the frames staged before have
 left it. The words of the oldest staged frame return as they are read, and
 words are freed in bulk when that frame is dropped or flushed, or leaves
-after younger frames sent ahead of it past a closed gate. The freed count
+after younger frames sent ahead of it past a closed gate. The block count
 then moves 16 words per ``clk_tx`` cycle (section 6), so the 64 words of a
 first request of an emptied buffer reach the dispatcher within 6 ``clk_tx``
 and 3 ``clk_core`` cycles of the free (132 ns), five blocks with the
-rounding. The budget allows 246 ns from the dispatch point to the first
+rounding. The word count removes the rounding within 512 ``clk_tx`` cycles. The budget allows 246 ns from the dispatch point to the first
 request, so a free at or before the dispatch point keeps the request within
 it. The later requests then follow the count, one every 4 ``clk_tx`` cycles
 at most, well ahead of the 768 ns that each segment's data takes.
@@ -1919,10 +1927,11 @@ measured flops of each FIFO are given in section 1.4.
 
 A buffer holds 512 words (2,048 bytes). A 1,522-byte frame takes 381 words
 but reserves six segments of 64 words (384) while it is fetched. Once it is
-staged, 131 words are free, of which the freed count shows at least 116
-(section 6), so a port fetches at least the first segment of its next frame
-while a maximum frame waits for launch, and the rest as the frame is sent. A frame is staged without its R-tag,
-so the R-tag needs no room.
+staged, 131 words are free and shown exactly once the word count has caught
+up (section 6). That is room for two segments of the next frame, so a port
+fetches its next frame's first two segments while a maximum frame waits for
+launch, and the rest as the frame is sent. A frame is staged without its
+R-tag, so the R-tag needs no room.
 
 14.7 Host rate
 --------------
