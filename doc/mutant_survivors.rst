@@ -9,14 +9,15 @@ Sugarberry-TSN surviving mutants
 
 Sign-off draws mutants of the RTL and requires the bench runs to catch them.
 A survivor is answered with a better test, and the RTL is never changed to
-remove one. Two mutants of the draw over all modules, 17 and 21, change no
+remove one. Two mutants of the draw over all modules, 16 and 21, change no
 output of the block under any stimulus that the Sugarberry-TSN interface
 description allows, so no test can catch them. The argument for each is
 given below edge by edge. With each of the two switched on, every output of
-the twelve bench runs was compared in every cycle with the same run without
-it, and no output differed.
+the twelve bench runs of release 1.5 was compared in every cycle with the
+same run without it, and no output differed. That comparison was not
+repeated on the ``queue`` run's later cases.
 
-Mutant 11, which inverts the copy condition of the time snapshot, is caught
+Mutant 12, which inverts the copy condition of the time snapshot, is caught
 by the ``resets`` run. It copies the held word as soon as ``clk_tx`` leaves
 reset, so reads just after the release show the time from before the
 resets, which ``snapshot_across_release`` checks.
@@ -24,7 +25,7 @@ resets, which ``snapshot_across_release`` checks.
 1 List length of port 0 in clk_tx
 =================================
 
-Mutant 17 inverts bit 1 of the value that ``u_ptp_clock`` loads into
+Mutant 16 inverts bit 1 of the value that ``u_ptp_clock`` loads into
 ``gcl_length0`` for a ``TXCMD_GCL_LENGTH`` command. That value is the
 output of the case multiplexer, which returns the register itself for
 every other code, so the register also inverts its bit 1 at each command of
