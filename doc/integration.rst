@@ -17,11 +17,9 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r21c or
-from the hand-off views that its sign-off run r21d rebuilt from that layout
-(views of run r21d), unless the text names another run. The release run
-r21e of release 1.5 (commit 51ee26a) rebuilt the layout from a clean
-checkout, and its final DEF is byte-identical to that of run r21c.
+Every figure in these notes comes from the final layout of run r22b or
+from the hand-off views that its sign-off run r22c rebuilt from that layout
+(views of run r22c), unless the text names another run.
 
 2 Outline and pins
 ==================
@@ -29,7 +27,7 @@ checkout, and its final DEF is byte-identical to that of run r21c.
 The outline below is fixed at RTL freeze. The SRAM rows lie along the north
 and south edges of the core and the logic band between them.
 
-.. table:: Outline, run r21c
+.. table:: Outline, run r22b
 
    ==========  ==========  ===========  =======================
    Outline     Width (um)  Height (um)  Origin
@@ -45,33 +43,33 @@ y-coordinates of their centres and their timing budgets. A budget is the
 external delay that the SoC may use on the path, measured from the mean
 clock arrival at the block's registers.
 
-.. table:: Pin map by edge, run r21c
+.. table:: Pin map by edge, run r22b
 
    ================================  =======  ===========================  ================  ===================
    Pins                              Edge     y (um)                       Clock             External budget
    ================================  =======  ===========================  ================  ===================
    ``clk_core``                      west     18.02                        --                --
-   ``scan_in[4:2]``                  west     477.70 to 481.78             ``clk_core``      40% of 40 ns
-   ``test_mode``                     west     480.42                       static            none
-   ``scan_out[4:0]``                 west     736.10 to 742.90             ``clk_core``      40% of 40 ns
-   ``s_axis_tx_*``                   west     770.10 to 915.62             ``clk_core``      4.8 ns in and out
-   ``dma_req_*``                     west     812.26 to 1,031.22           ``clk_core``      4.8 ns in and out
-   ``m_axis_rx_*``                   west     1,110.10 to 1,399.78         ``clk_core``      4.8 ns in and out
-   ``irq``                           west     1,123.70                     ``clk_core``      4.8 ns
-   ``scan_in[1:0]``                  west     1,462.34 to 1,463.70         ``clk_core``      40% of 40 ns
-   ``scan_en``                       west     1,465.06                     static            none
-   ``rst_core_n``                    west     1,471.86                     asynchronous      none
-   ``mac1_tx_*``                     east     513.06 to 601.46             ``clk_tx``        7.2 ns in and out
-   ``mac1_rx_*``                     east     744.26 to 771.46             ``clk_rx1``       7.2 ns
-   ``rst_rx1_n``                     east     842.18                       asynchronous      none
+   ``scan_in[4:1]``                  west     477.70 to 481.78             ``clk_core``      40% of 40 ns
+   ``rst_core_n``                    west     562.02                       asynchronous      none
+   ``scan_out[4:0]``                 west     695.30 to 700.74             ``clk_core``      40% of 40 ns
+   ``s_axis_tx_*``                   west     723.86 to 915.62             ``clk_core``      4.8 ns in and out
+   ``dma_req_*``                     west     862.58 to 1,345.38           ``clk_core``      4.8 ns in and out
+   ``m_axis_rx_*``                   west     1,073.38 to 1,417.46         ``clk_core``      4.8 ns in and out
+   ``irq``                           west     1,088.34                     ``clk_core``      4.8 ns
+   ``scan_in[0]``                    west     1,462.34                     ``clk_core``      40% of 40 ns
+   ``scan_en``                       west     1,463.70                     static            none
+   ``test_mode``                     west     1,471.86                     static            none
+   ``mac1_tx_*``                     east     510.34 to 601.46             ``clk_tx``        7.2 ns in and out
+   ``mac1_rx_*``                     east     742.90 to 770.10             ``clk_rx1``       7.2 ns
+   ``rst_rx1_n``                     east     814.98                       asynchronous      none
    ``clk_rx1``                       east     895.22                       --                --
    ``clk_tx``                        east     896.58                       --                --
    ``rst_tx_n``                      east     897.94                       asynchronous      none
    ``scan_out[7:5]``                 east     899.30 to 902.02             chain clock       40% of 40 ns
    ``scan_in[7:5]``                  east     903.38 to 1,054.34           chain clock       40% of 40 ns
    ``mac0_tx_*``                     east     1,055.70 to 1,084.26         ``clk_tx``        7.2 ns in and out
-   ``mac0_rx_*``                     east     1,342.66 to 1,397.06         ``clk_rx0``       7.2 ns
-   ``rst_rx0_n``                     east     1,432.42                     asynchronous      none
+   ``mac0_rx_*``                     east     1,369.86 to 1,397.06         ``clk_rx0``       7.2 ns
+   ``rst_rx0_n``                     east     1,412.02                     asynchronous      none
    ``clk_rx0``                       east     1,471.86                     --                --
    ================================  =======  ===========================  ================  ===================
 
@@ -79,10 +77,10 @@ Within its group the pin placer sets each pin by the placement, so the
 positions can move between layouts. The exact position of every pin is in
 the LEF abstract (section 9). Every output is driven by one buffer, and
 every data input drives one, so most pin capacitances in the Liberty model
-are those of single buffer inputs (2.8 to 4.1 fF at tt). The exceptions are
-``s_axis_tx_tkeep[1]``, ``s_axis_tx_tkeep[6]`` and ``s_axis_tx_tkeep[7]``
-(31 to 33 fF), ``rst_core_n`` (19 fF), ``rst_tx_n`` and ``scan_en`` (about
-15 fF), ``mac0_tx_tready`` (12 fF) and ``test_mode`` (11 fF).
+are those of single buffer inputs (2.6 to 4.8 fF at tt). The exceptions are
+``dma_req_ready`` (38 fF), ``test_mode`` (29 fF), ``rst_tx_n``,
+``rst_core_n`` and ``scan_en`` (15 to 16 fF) and ``mac0_tx_tready``
+(12 fF).
 
 3 Power
 =======
@@ -97,7 +95,7 @@ The SoC ring must join every met5 strap at both its west and its east end.
 The abstract gives each strap end as a 1.6 x 1.6 um pin square at the die
 edge. The strap ends are listed below.
 
-.. table:: met5 strap ends, run r21c
+.. table:: met5 strap ends, run r22b
 
    ======  =======  ======================================  ========================
    Rail    Straps   Centre y (um)                           Pin squares, x (um)
@@ -109,8 +107,8 @@ edge. The strap ends are listed below.
 
 The static IR drop was judged with the block fed at exactly these 142 strap
 ends of each rail, at the typical corner, against a limit of 3% per rail.
-The sign-off of run r21d read 0.26% on VGND and 0.27% on VPWR (4.64 and
-4.78 mV, at ``u_stream0.u_macro``) at 95.8 mW. A ring that joins fewer
+The sign-off of run r22c read 0.26% on VGND and 0.27% on VPWR (4.65 and
+4.79 mV, at ``u_stream0.u_macro``) at 96.3 mW. A ring that joins fewer
 strap ends gives a larger drop than this figure, so such a feed must be
 judged again.
 
@@ -142,39 +140,39 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of run r21d, mode ``func``).
+(views of run r22c, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r21d
+.. table:: Insertion delay from the clock pin, views of run r22c
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
    ==============  ==========  ==========  ==========
-   ``clk_core``    2.965       1.662       1.125
-   ``clk_tx``      2.837       1.538       1.021
-   ``clk_rx0``     2.901       1.558       1.026
-   ``clk_rx1``     2.991       1.614       1.064
+   ``clk_core``    3.041       1.704       1.153
+   ``clk_tx``      2.933       1.589       1.054
+   ``clk_rx0``     2.759       1.490       0.986
+   ``clk_rx1``     2.943       1.588       1.046
    ==============  ==========  ==========  ==========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
 -40 C). The block's SDC assumes a ``sky130_fd_sc_hd__clkbuf_8`` driving each
 clock pin, which added about 0.07 ns at ss to these figures in run r19d.
 
-The trunk report of ``clk_core`` gives its spread over the 10,210 flops of
+The trunk report of ``clk_core`` gives its spread over the 10,250 flops of
 the domain, with arrivals midway between the early and the late edge. The
 figures below include that driver.
 
-.. table:: clk_core tree, trunk report of run r21c
+.. table:: clk_core tree, trunk report of run r22b
 
    ======  ==========  ==========  ==========  ====================
    Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
    ======  ==========  ==========  ==========  ====================
-   ss      3.136       2.883       3.276       0.394
-   tt      1.758       1.604       1.828       0.224
-   ff      1.191       1.069       1.240       0.171
+   ss      3.212       2.972       3.396       0.425
+   tt      1.799       1.667       1.893       0.226
+   ff      1.219       1.127       1.279       0.152
    ======  ==========  ==========  ==========  ====================
 
 The target for ``clk_core`` insertion is at most 3.5 ns at ss, which run
-r21c meets. The SoC tree must be balanced to the views of the release that
+r22b meets. The SoC tree must be balanced to the views of the release that
 it integrates. The views of release 1.1 (run r16c) gave 2.917 ns at ss for
 ``clk_core`` and 5.589 ns for ``clk_tx``.
 
@@ -210,20 +208,20 @@ the client until it is idle or ends a frame.
 ``test_mode`` and ``scan_en`` are tied low in the application. In test
 ``test_mode`` is held high, which opens every clock gate and turns the SRAM
 chip selects off, and ``scan_en`` high shifts the chains. The block has
-eight scan chains, each on one clock, with 17,878 flops in all. They are
+eight scan chains, each on one clock, with 17,958 flops in all. They are
 listed below.
 
-.. table:: Scan chains, run r21c
+.. table:: Scan chains, run r22b
 
    =====  ==============  ======  ======================  =======================
    Chain  Clock           Flops   ``scan_in`` pin         ``scan_out`` pin
    =====  ==============  ======  ======================  =======================
-   0      ``clk_core``    2,042   west, y 1,463.70        west, y 740.18
-   1      ``clk_core``    2,042   west, y 1,462.34        west, y 736.10
-   2      ``clk_core``    2,041   west, y 481.78          west, y 738.82
-   3      ``clk_core``    2,042   west, y 479.06          west, y 737.46
-   4      ``clk_core``    2,041   west, y 477.70          west, y 742.90
-   5      ``clk_tx``      3,406   east, y 903.38          east, y 899.30
+   0      ``clk_core``    2,050   west, y 1,462.34        west, y 696.66
+   1      ``clk_core``    2,050   west, y 481.78          west, y 695.30
+   2      ``clk_core``    2,049   west, y 480.42          west, y 698.02
+   3      ``clk_core``    2,050   west, y 479.06          west, y 699.38
+   4      ``clk_core``    2,049   west, y 477.70          west, y 700.74
+   5      ``clk_tx``      3,446   east, y 903.38          east, y 899.30
    6      ``clk_rx0``     2,132   east, y 1,052.98        east, y 900.66
    7      ``clk_rx1``     2,132   east, y 1,054.34        east, y 902.02
    =====  ==============  ======  ======================  =======================
@@ -400,9 +398,9 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r21d are listed below.
+fault. The results on the views of run r22c are listed below.
 
-.. table:: Read-back of the views of run r21d
+.. table:: Read-back of the views of run r22c
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
@@ -413,7 +411,7 @@ fault. The results on the views of run r21d are listed below.
    GDS             top cell, outline, met1 to met5, pin labels and       PASS: 296 pins labelled, 6 + 2 SRAMs
                    the SRAM cells against the kit's layouts              with the kit's layouts
    Timing model    port slacks of the model in the empty top against     PASS at ss, tt and ff: 568 slacks each
-                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0014 ns
+                   the flat final netlist with its SPEF and SDC          within 0.010 ns, worst 0.0001 ns
    SDC             every object that each file names, looked up in       PASS: 304 objects in each of ``func``
                    the final netlist                                     and ``shift``, none unmatched
    ==============  ====================================================  ==========================================
@@ -421,7 +419,7 @@ fault. The results on the views of run r21d are listed below.
 The timing model is compared at input setup and hold and at output setup
 and hold of every data and scan port, with port delays taken from the clock
 edge at the pin. The tolerance is 0.010 ns. The worst difference was
-0.0006 ns at ss, 0.0001 ns at tt and 0.0014 ns at ff. The check's loads
+0.0001 ns at each corner. The check's loads
 (10 fF) and clock slew (0) lie on points of the clock-to-output tables, so
 the probes off the points above are the measure of the tables between
 points. The four reset pins are not compared, because their bound is a
