@@ -73,4 +73,8 @@ worst over the modes and corners that the run timed.
    r21c  2026-12-26  0471d9f, leaf groups     final, trunk report            --        --        --         1,052     0         2,474,899   ``r21_bulk_free.rst``
    r21d  2026-12-26  cc3c103, as r21c         whole sign-off                 +1.242    0         0.111      1,052     0         2,474,899   ``r21_bulk_free.rst``
    r21e  2026-12-26  51ee26a, as r21c         release run, SIGNOFF PASS      +1.242    0         0.111      1,052     0         2,474,899   ``r21_bulk_free.rst``
+   r22a  2026-12-26  c99fa0d, freed words     final, clock pins over at tt   --        --        --         933       --        2,480,965   ``r22_exact_room.rst``
+   r22b  2026-12-26  62d2c8d, tree-net split  final, trunk report            --        --        --         863       0         2,480,965   ``r22_exact_room.rst``
+   r22c  2026-12-26  0e195c7, as r22b         whole sign-off                 +0.733    0         0.122      863       0         2,480,965   ``r22_exact_room.rst``
+   r22d  2026-12-27  9a0cc41, as r22b         release run, SIGNOFF PASS      +0.733    0         0.122      863       0         2,480,965   ``r22_exact_room.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================

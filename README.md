@@ -12,13 +12,13 @@ DMA. It is one flat level, `sugarberry_tsn`, in sky130hd with eight SRAM
 macros, timed at 83.3 MHz (ss, 1.60 V, 100 C) with four clocks and four
 regionally gated branches of the core clock.
 
-![Routed layout, run r21c](doc/images/layout_r21c.png)
+![Routed layout, run r22b](doc/images/layout_r22b.png)
 
-The picture is the routed layout of run r21c (commit 0471d9f), the layout
-of release 1.5, drawn by `flow/picture.tcl` (`make picture-final`) from the
+The picture is the routed layout of run r22b (commit 62d2c8d), the layout
+of release 1.6, drawn by `flow/picture.tcl` (`make picture-final`) from the
 final DEF: the SRAM rows north and south, the logic band between them, the
 power straps on met4 and met5. The congestion map of its global route is in
-`doc/images/congestion_r21c.png` (`scripts/congestion_map.py`).
+`doc/images/congestion_r22b.png` (`scripts/congestion_map.py`).
 
 ## RTL and outline
 
@@ -41,7 +41,10 @@ every side of a crossing sees a peer's reset through a flop of its own
 clock. For release 1.5 that count moves in 16-word blocks and is sampled
 on G2's always-on branch, so that words freed in bulk reach the
 dispatcher within the lead time (design review R81, run record
-`runs/r21_bulk_free.rst`). Later RTL changes need a reason from a report,
+`runs/r21_bulk_free.rst`). For release 1.6 a count of freed words returns
+beside it, and the ingress takes the nearer of the two, so that the room
+is exact once the word count has caught up (design review R82, run record
+`runs/r22_exact_room.rst`). Later RTL changes need a reason from a report,
 a review or a failing test.
 
 The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
@@ -52,49 +55,49 @@ The outline stayed fixed (`core_size` in `flow/settings.tcl`), which
 | Die | 2,900.76 | 1,936.64 | 5,617,728 |
 | Core | 2,896.16 | 1,931.20 | 5,593,064 |
 
-The netlist (65,493 cells, 2,474,899 um2 with the SRAMs) uses 44.2% of the
+The netlist (66,097 cells, 2,480,965 um2 with the SRAMs) uses 44.4% of the
 core.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Run r21c is the
-layout of release 1.5: the RTL with the freed count in 16-word blocks
-(commit e9907d1) on release 1.4's flow, with registers beyond a macro row
-on a gate copy of their own and port-spine groups of one leaf split when
-wider than 250 um (commits 171d09a and 0471d9f, `runs/r21_bulk_free.rst`).
-Its whole sign-off with `--record`, run r21d (commit 9841c34 renews
-`runs/signoff.csv` from it), gave the sign-off figures, and the release
-run r21e rebuilt the layout from a clean clone of commit 51ee26a.
+measured figure, with the run and commit that gave it. Run r22b is the
+layout of release 1.6: the RTL with a freed-word count beside the count of
+freed 16-word blocks (commit c99fa0d) on release 1.5's flow, with a
+clock-tree net that the tree builder leaves over 0.5 ns of slew split in
+two (commit 62d2c8d, `runs/r22_exact_room.rst`). Its whole sign-off with
+`--record`, run r22c (commit 6a89d09 renews `runs/signoff.csv` from it),
+gave the sign-off figures, and the release run r22d rebuilt the layout
+from a clean clone of commit 9a0cc41.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +1.242 ns, hold +0.111 ns, over both modes and every corner | r21d, 9841c34 | met |
-| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r21d | met |
-| shift mode, all clocks | 40.0 ns | met in the same report (setup +14.610 ns) | r21d | met |
-| Host transmit rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, r21d | met |
-| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, r21d | met |
-| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports, and in the `queue` run on frames dispatched just after a bulk free with the lead time at the DMA latency plus 9.6 us, at queue depths 48, 64 and 80 (`make bench-depths`) | bench | met on RTL |
-| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 65,493 at QUEUE_DEPTH 48 by the synthesis report, 1.77 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of e9907d1, `make unit-size` | met (locked limit) |
-| Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.2% at synthesis | `make utilisation` | met |
-| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.276 ns at ss, 1.828 ns at tt, 1.240 ns at ff; skew at most 0.389 ns in a region (G4) and 0.394 ns across the domain at ss; trunk segments routed at 0.994, 1.012 and 1.017 of their course | `make trunk-report`, r21c | met |
-| Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.099 ns, clk_tx 0.173 ns, clk_rx0 0.194 ns, clk_rx1 0.117 ns | sign-off clocks, r21d | met |
-| Gated share of core flops | >= 90% | 91.7% (9,367 of 10,210) | `make gated-share`, r21d | met |
-| Idle power | <= 15% of full load | 11.7% (7.516 of 63.980 mW, tt, final layout with extracted wires) | `make idle-power`, r21d | met |
-| Coverage | 90% of lines and branches | 98.7% of lines, 96.7% of branches | sign-off coverage, r21d | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 17 and 21 change no output, as argued in `doc/mutant_survivors.rst` | sign-off mutants, r21d | met |
+| clk_core, func | 12.0 ns, slack >= 0 | sign-off: worst setup slack +0.733 ns, hold +0.122 ns, over both modes and every corner | r22c, 6a89d09 | met |
+| clk_tx, clk_rx0, clk_rx1, func | 16.0 ns, 15.998 ns | met in the same report | r22c | met |
+| shift mode, all clocks | 40.0 ns | met in the same report (setup +14.443 ns) | r22c | met |
+| Host transmit rate | >= 2,600 Mb/s | 2,667.9 Mb/s | bench `workload`, r22c | met |
+| Host receive rate | >= 2,600 Mb/s | 2,666.7 Mb/s | bench `workload`, r22c | met |
+| Launch latency | <= 4 clk_tx cycles | asserted on every launch of every run, with launches staged exactly four cycles ahead on idle ports, and in the `queue` run on frames dispatched just after a bulk free with the lead time at the DMA latency plus 9.6 us and on a frame that fits the room behind a frame at a closed gate, over six cycles, at queue depths 48, 64 and 80 (`make bench-depths`) | bench | met on RTL |
+| Cells | 74,000 (locked), estimate about 37,000 (requirements) | 66,097 at QUEUE_DEPTH 48 by the synthesis report, 1.79 times the estimate, by unit in the Sugarberry-TSN specification, section 1.4 | synthesis of c99fa0d, `make unit-size` | met (locked limit) |
+| Outline | 1.5:1, 45% starting utilisation | fixed at 2,896.16 x 1,931.20 um core, 44.4% at synthesis | `make utilisation` | met |
+| clk_core tree | insertion <= 3.5 ns, skew <= 0.5 ns per region, <= 0.7 ns domain | insertion 3.396 ns at ss, 1.893 ns at tt, 1.279 ns at ff; skew at most 0.377 ns in a region (G1 and G4) and 0.425 ns across the domain at ss; trunk segments routed at 0.994, 1.011 and 1.014 of their course | `make trunk-report`, r22b | met |
+| Port registers | within 0.5 ns of the clock's mean | sign-off at ss: clk_core 0.106 ns, clk_tx 0.125 ns, clk_rx0 0.204 ns, clk_rx1 0.149 ns | sign-off clocks, r22c | met |
+| Gated share of core flops | >= 90% | 91.4% (9,367 of 10,250) | `make gated-share`, r22c | met |
+| Idle power | <= 15% of full load | 12.8% (8.210 of 64.287 mW, tt, final layout with extracted wires) | `make idle-power`, r22c | met |
+| Coverage | 90% of lines and branches | 98.7% of lines, 96.7% of branches | sign-off coverage, r22c | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 16 and 21 change no output, as argued in `doc/mutant_survivors.rst` | sign-off mutants, r22c | met |
 | Resets | each sentence of the requirements on resets tested | the `resets` run holds each reset alone in mid-traffic, an access in the first cycle after each reset, resets of 128 ns alone and together, eight at random times, resets over the snapshot handshake, resets with every port idle, and a `clk_tx` reset while a frame waits for staging room; the crossing simulation asserts core and receive resets a fraction of a cycle before an edge of the far clock, with late sampling | bench, `make crossing-sim` | met on RTL, with the gaps listed below |
-| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r21d | met |
-| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 137.48 ps at tt against 150 ps | sign-off electrical and clocks, r21d | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes, the views' read-back included (timing models within 0.0014 ns of flat timing at every corner) | release run r21e, 51ee26a | met |
+| Routing | no DRC, no antenna violation | 0 router violations, 0 antenna violations; sign-off routing, antenna, DRC and LVS pass | r22c | met |
+| Electrical | Liberty's slew and capacitance | no pin over the slew, capacitance or fanout limits at any corner; clock pins at most 127.76 ps at tt against 150 ps | sign-off electrical and clocks, r22c | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks pass (among them lock, slack, clocks, electrical, crossings, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, power, IR drop 0.27%, routing, antenna, DRC with the SRAMs as black boxes and no density check, LVS, goals with the die area, record); every script of `make signoff` passes, the views' read-back included (timing models within 0.0001 ns of flat timing at every corner) | release run r22d, 9a0cc41 | met |
 
 ## State
 
-Closed in release 1.5 (commit 51ee26a): the specification, interface
+Closed in release 1.6 (commit 9a0cc41): the specification, interface
 description, design review table and integration notes; the RTL of every
-unit at full size, with the eight faults found at the ports and crossings
-and the late return of staging words freed in bulk mended; the recovery
-protocol models; the self-checking bench (twelve runs, all passing, with
+unit at full size, with the eight faults found at the ports and crossings,
+the late return of staging words freed in bulk and the rounded staging
+room mended; the recovery protocol models; the self-checking bench (twelve runs, all passing, with
 the reset tests, the idle-port cases of the port gates and a test of each
 mended fault); the crossing simulation, which takes changing bits late at
 random on the RTL's synchronisers and on every flop of the synthesized
@@ -105,7 +108,7 @@ location stitching of eight scan chains, detailed placement, the clock
 trunk, the port-clock spines and the trees, the chains stitched again from
 the arrivals of the balanced tree, routing and GDS, with timing met in
 both modes at every corner; the clk_core insertion within 3.5 ns at ss
-(3.276 ns), with skew within its limits and every trunk segment within 10%
+(3.396 ns), with skew within its limits and every trunk segment within 10%
 of its course; every register clock pin within 150 ps at tt; equivalence
 of the stitched netlist to the RTL and of the tree stage's netlist to the
 stitched one; coverage; the scan shift simulation on the final netlist,
@@ -116,80 +119,77 @@ electrical limits and the port skew in sign-off; the hand-off views with
 their read-back, the timing models at every corner included; and the
 landing checks in CI.
 
-Release 1.5 (commit 51ee26a, layout of run r21c). The staging buffers had
-returned freed words one per `clk_tx` cycle, and the port held its last
-event until the count had caught up, so words freed in bulk reached the
-dispatcher up to 8.2 us late, and a frame dispatched just after such a
-free started 2.9 us late or was dropped although the lead time covered it.
-The port now counts freed 16-word blocks, one per `clk_tx` cycle, and the
-ingress samples the count on G2's always-on branch (commit e9907d1). The
-bench's `queue` run drives the three cases that showed the fault; they
-failed on release 1.4's RTL and pass on the mended RTL at queue depths 48,
-64 and 80 (`make bench-depths`). The room that the ingress reports is now
-low by less than 16 words, so a port whose buffer holds a maximum frame
-waiting for launch fetches at least one segment of its next frame instead
-of two (Sugarberry-TSN specification, section 14.6). The transmit counters
-no longer wait for freed words, and the interface description gives the
-interrupt rule for a receive count that advances just before its port's
-reset. The release run, `make signoff SIGNOFF_FLAGS=--release` once in a
-clean clone of 51ee26a with the locked limits beside it (run r21e, 58
+Release 1.6 (commit 9a0cc41, layout of run r22b). The count of freed
+16-word blocks of release 1.5 read each staging buffer's room low by the
+freed pointer's offset within its block, up to 15 words, for as long as
+the oldest frame waited. A maximum frame waiting for its launch then left
+room for one segment of the next frame instead of two, and a frame that
+fitted the room behind a frame at a closed gate waited for that frame to
+leave, which made the other port's frame start up to 14 `clk_tx` cycles
+late. Each port now also returns a Gray count of freed words, one word per
+`clk_tx` cycle, and the ingress takes the smaller used figure of the two
+counts (commit c99fa0d). Words freed in bulk still return through the
+block count within the lead time. The bench's `queue` run drives both
+cases over six cycles; they failed on release 1.5's RTL and pass on the
+mended RTL at queue depths 48, 64 and 80 (`make bench-depths`). The
+layout was built again: the flow of release 1.5 left one clock-tree net of
+`clk_a4` at 0.73 ns of slew and 13 register clock pins at 156 ps at tt
+(run r22a), and a tree net over 0.5 ns is now split (commit 62d2c8d, run
+r22b). The release run, `make signoff SIGNOFF_FLAGS=--release` once in a
+clean clone of 9a0cc41 with the locked limits beside it (run r22d, 72
 minutes, layout included), gave SIGNOFF PASS with 30 checks passed, the
 lock and the record among them, and every project script of the target
-passed. Its final DEF equals that of r21c byte for byte, and its sign-off
-figures equal those of r21d. Commits after 51ee26a change documents only.
+passed. Its final DEF equals that of r22b byte for byte. No ECO or metal
+patch of release 1.5 became unneeded: the tap trim of the repair stage
+still takes out a delay cell. The hold buffers at scan data inputs came to
+223 on r22b, within their aim of 267. Commits after 9a0cc41 change
+documents only.
 
-Release 1.4 (commit c103e87, layout of run r19d) made the views' timing
-models time their clock-to-output tables at every index
-(`runs/r20_timing_model.rst`), and release 1.3 (commit e9bdd87, layout of
-run r19d) mended eight faults at the ports and crossings
-(`runs/r19_port_faults.rst`). Both passed their release runs (r20a and
-r19e).
+Release 1.5 (commit 51ee26a, layout of run r21c) returned freed staging
+words in 16-word blocks sampled on G2's always-on branch
+(`runs/r21_bulk_free.rst`), release 1.4 (commit c103e87, layout of run
+r19d) made the views' timing models time their clock-to-output tables at
+every index (`runs/r20_timing_model.rst`), and release 1.3 (commit
+e9bdd87, layout of run r19d) mended eight faults at the ports and
+crossings (`runs/r19_port_faults.rst`). Each passed its release run (r21e,
+r20a and r19e).
 
-Release 1.5 against release 1.4. Figures of r19d are from its sign-off,
-the trunk report and the release run's build; those of r21c from the
-trunk report and the sign-off run r21d, with `make idle-power`, `make
-clock-network`, `make hold-buffer-ends` and the timing models of `make
-views` in its build.
+Release 1.6 against release 1.5. Figures of r21c are from the trunk report
+and its sign-off run r21d, those of r22b from the trunk report and the
+sign-off run r22c, each with `make idle-power`, `make hold-buffer-ends`
+and the timing models of `make views` in its build.
 
-| Figure | Aim | r19d (releases 1.3, 1.4) | r21c (release 1.5) |
+| Figure | Aim | r21c (release 1.5) | r22b (release 1.6) |
 |---|---|---|---|
-| Clock network at full load, tt | at most 21.8 mW | 25.90 mW | 25.39 mW |
-| Clock network at idle, tt | at most 7.5 mW | 5.60 mW | 5.29 mW |
-| Idle power against full load | at most 15% | 11.9% | 11.7% |
-| Port-clock insertion at ss, views | at most 3.5 ns | clk_tx 2.707, clk_rx0 2.716, clk_rx1 3.073 ns | clk_tx 2.837, clk_rx0 2.901, clk_rx1 2.991 ns |
-| Hold buffers at scan data inputs | at most 267 | 312 of 493 | 281 of 468 |
-| Standard-cell area | below 1,062,375 um2 | 1,037,319 um2 (82,833 cells) | 1,033,688 um2 (81,761 cells) |
-| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.248 ns | 3.276 ns |
-| Trunk segments, routed against course | within 10% | 0.994, 1.003, 1.029 | 0.994, 1.012, 1.017 |
-| Clock pins at tt, sign-off | at most 150 ps | 139.41 ps | 137.48 ps |
-| Setup and hold, sign-off | 0 or more | +1.207, +0.095 ns | +1.242, +0.111 ns |
-| Total power, sign-off workload | -- | 96.58 mW (clock 21.41 mW) | 95.81 mW (clock 20.88 mW) |
-| Global route overflow | -- | 1,229 tracks | 1,052 tracks |
+| Clock network at full load, tt | at most 21.8 mW | 25.39 mW | 26.29 mW |
+| Clock network at idle, tt | at most 7.5 mW | 5.29 mW | 5.87 mW |
+| Idle power against full load | at most 15% | 11.7% | 12.8% |
+| Port-clock insertion at ss, views | at most 3.5 ns | clk_tx 2.837, clk_rx0 2.901, clk_rx1 2.991 ns | clk_tx 2.933, clk_rx0 2.759, clk_rx1 2.943 ns |
+| Hold buffers at scan data inputs | at most 267 | 281 of 468 | 223 of 447 |
+| Standard-cell area | below 1,062,375 um2 | 1,033,688 um2 (81,761 cells) | 1,035,927 um2 (82,351 cells) |
+| clk_core latest flop at ss, trunk report | at most 3.5 ns | 3.276 ns | 3.396 ns |
+| Trunk segments, routed against course | within 10% | 0.994, 1.012, 1.017 | 0.994, 1.011, 1.014 |
+| Clock pins at tt, sign-off | at most 150 ps | 137.48 ps | 127.76 ps |
+| Setup and hold, sign-off | 0 or more | +1.242, +0.111 ns | +0.733, +0.122 ns |
+| Total power, sign-off workload | -- | 95.81 mW (clock 20.88 mW) | 96.27 mW (clock 21.75 mW) |
+| Global route overflow | -- | 1,052 tracks | 863 tracks |
 
-Release 1.5 took runs r21a to r21e (record `runs/r21_bulk_free.rst`). Run
-r21a, the flow of release 1.4 on the new netlist, came out 3.8 to 4.06 ns
-on every clk_core branch: nine dispatcher registers placed above the
-north SRAM row had joined a G1 cluster in the band, whose tree then set
-the level that every branch was balanced to. Run r21b gave those
-registers a gate copy of their own and met the trunk report, but one
-`u_gate_tx_on` copy drove 18 registers over 380 um from one leaf, 179 ps
-at tt. Run r21c splits such a group at its widest gap. No ECO or metal
-patch of release 1.4 became unneeded: the tap trim still runs in the
-repair stage.
+The worst setup path of r22c runs from the synchroniser of the new word
+count through the room's arithmetic into the dispatcher, with 0.733 ns of
+slack at ss.
 
 Open items:
 
 - The cause of the router's model-writer offsets on clock-to-output arcs
   was not found; the project times those tables itself. The off-point
   probes of the new tables ran at ss only.
-- Clock network power at full load: 25.39 mW against the aim of 21.8 mW.
-- Hold buffers at scan data inputs: 281 against the aim of 267.
+- Clock network power at full load: 26.29 mW against the aim of 21.8 mW.
 - The crossing simulation runs on the synthesized netlist only, takes
   neither a reset release nor a clock-gate latch enable as late, and does
   not sweep a `clk_tx` reset seen from the core or a core reset against
   receive traffic.
 - The crossing simulation's `freed_pointer` run samples the freed counts
-  late with G2 held open; the bench's bulk-free cases let G2 shut but
+  late with G2 held open; the bench's freed-word cases let G2 shut but
   sample every bit at once.
 - The receive FIFOs' word-gate trees and some clk_tx trees end on
   clkbuf_16 leaves of seven to eight loads on average, which the tree
@@ -207,7 +207,7 @@ Open items:
   a clock gate power up alike (Sugarberry-TSN tools, section 3).
 - The south macro row faces the die edge with its 73-pin side, which
   detours wires round the row (run r15's record). The global route
-  overflowed by 1,052 tracks on r21c (1,229 on r19d).
+  overflowed by 863 tracks on r22b (1,052 on r21c).
 
 Gaps of the tests: the one-byte end beat of a frame already being
 forwarded is not reached, a receive frame in the first cycle after a core
@@ -216,12 +216,14 @@ edge. Of the port-gate cases, resetting the transmit hold register to 0
 and moving a receive FIFO's write-side synchroniser onto the gated clock
 pass every run (design review R21 and R29). The views check
 pins and obstructions of the abstract but routes nothing to the block, so
-antennas on nets across its edge are not judged. Sign-off mutants 17 and 21
+antennas on nets across its edge are not judged. Sign-off mutants 16 and 21
 survive every run; `doc/mutant_survivors.rst` argues, edge by edge, that
 neither changes an output of the block, so they stand as listed misses.
+Their run-by-run output comparison was made on release 1.5's bench and was
+not repeated with the `queue` run's later cases.
 
-The figures of the targets table and of release 1.5's table come from run
-r21c, its sign-off with `--record` (run r21d) and the release run r21e
+The figures of the targets table and of release 1.6's table come from run
+r22b, its sign-off with `--record` (run r22c) and the release run r22d
 (records in `runs/`), at the commits named.
 
 ## Building and testing
@@ -237,8 +239,8 @@ copy, four-state, gated-share and utilisation checks, each also on a bad
 case that it must fail (a regional gate, a port gate and an inferred gate
 for the run with the gates closed), and the crossing simulation
 (`make crossing-sim`, whose two tests failed on the RTL of release 1.2). It
-ends with a line `N passed, N failed`. A clean run took 11.5 minutes here
-(22 passed, 0 failed, commit 51ee26a).
+ends with a line `N passed, N failed`. A clean run took 15.0 minutes here
+beside the release run (22 passed, 0 failed, commit 9a0cc41).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 15 minutes at four threads), writes the feed points of the power
@@ -252,9 +254,9 @@ the four-state simulation, the crossing simulation,
 the gated share, idle power on the typical extraction of the routed wires,
 the utilisation of the outline, and the hand-off views with their
 read-back. `SIGNOFF_FLAGS=--release` applies the release bars. The whole
-sign-off of r21d with the project's scripts took 45 minutes here, and the
-release run of release 1.5 from a clean clone, layout included, 58
-minutes.
+sign-off of r22c with the project's scripts took 49 minutes here, and the
+release run of release 1.6 from a clean clone, layout included, 72
+minutes beside a CI run.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through
 detailed placement, with timing per mode), `make final` (to the GDS and the
