@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Clock crossings
-# Every path between two clocks ends in a synchroniser or in a FIFO word
-# that a synchronised Gray pointer qualifies.
+# Every path between two clocks ends in a synchroniser, in a FIFO word that
+# a synchronised Gray pointer qualifies, or in a copy that a synchronised
+# handshake qualifies.
 foreach {launch capture} {
     clk_core clk_tx
     clk_tx   clk_core

@@ -583,10 +583,12 @@ module sugarberry_tsn
   // Transmit staging (G2)
   // --------------------------------------------------------------------------
 
-  logic [5:0]  stage_free_block_gray0;
-  logic [5:0]  stage_free_block_gray1;
-  logic [9:0]  stage_free_word_gray0;
-  logic [9:0]  stage_free_word_gray1;
+  logic [9:0]  stage_free_held0;
+  logic [9:0]  stage_free_held1;
+  logic        stage_free_request0;
+  logic        stage_free_request1;
+  logic        stage_free_acknowledge0;
+  logic        stage_free_acknowledge1;
   logic        cfg_beat_valid;
   logic        cfg_beat_ready;
   logic [63:0] cfg_beat_data;
@@ -616,8 +618,9 @@ module sugarberry_tsn
     .stage0_wdata0 (stage0_wdata0),
     .stage1_enable0 (stage1_enable0), .stage1_write0 (stage1_write0), .stage1_addr0 (stage1_addr0),
     .stage1_wdata0 (stage1_wdata0),
-    .stage_free_block_gray0 (stage_free_block_gray0), .stage_free_block_gray1 (stage_free_block_gray1),
-    .stage_free_word_gray0 (stage_free_word_gray0), .stage_free_word_gray1 (stage_free_word_gray1),
+    .stage_free_held0 (stage_free_held0), .stage_free_held1 (stage_free_held1),
+    .stage_free_request0 (stage_free_request0), .stage_free_request1 (stage_free_request1),
+    .stage_free_acknowledge0 (stage_free_acknowledge0), .stage_free_acknowledge1 (stage_free_acknowledge1),
     .record0_valid (record0_valid), .record0_ready (record0_ready), .record0_data (record0_data),
     .record1_valid (record1_valid), .record1_ready (record1_ready), .record1_data (record1_data),
     .event0_valid (event0_take_valid), .event0_ready (event0_take_ready), .event0_data (event0_rd_data),
@@ -810,7 +813,7 @@ module sugarberry_tsn
     .drop_limit (tx_drop_limit), .gate_states (gate_states0),
     .record_valid (record0_rd_valid), .record_ready (record0_rd_ready), .record_data (record0_rd_data),
     .stage_enable1 (stage0_enable1), .stage_addr1 (stage0_addr1), .stage_rdata1 (stage0_rdata1),
-    .free_block_gray (stage_free_block_gray0), .free_word_gray (stage_free_word_gray0),
+    .free_held (stage_free_held0), .free_request (stage_free_request0), .free_acknowledge (stage_free_acknowledge0),
     .event_valid (event0_valid), .event_ready (event0_ready), .event_data (event0_data),
     .mac_tdata (mac0_tx_tdata), .mac_tkeep (mac0_tx_tkeep), .mac_tvalid (mac0_tx_tvalid),
     .mac_tready (mac0_tx_tready), .mac_tlast (mac0_tx_tlast), .mac_tuser (mac0_tx_tuser),
@@ -822,7 +825,7 @@ module sugarberry_tsn
     .drop_limit (tx_drop_limit), .gate_states (gate_states1),
     .record_valid (record1_rd_valid), .record_ready (record1_rd_ready), .record_data (record1_rd_data),
     .stage_enable1 (stage1_enable1), .stage_addr1 (stage1_addr1), .stage_rdata1 (stage1_rdata1),
-    .free_block_gray (stage_free_block_gray1), .free_word_gray (stage_free_word_gray1),
+    .free_held (stage_free_held1), .free_request (stage_free_request1), .free_acknowledge (stage_free_acknowledge1),
     .event_valid (event1_valid), .event_ready (event1_ready), .event_data (event1_data),
     .mac_tdata (mac1_tx_tdata), .mac_tkeep (mac1_tx_tkeep), .mac_tvalid (mac1_tx_tvalid),
     .mac_tready (mac1_tx_tready), .mac_tlast (mac1_tx_tlast), .mac_tuser (mac1_tx_tuser),

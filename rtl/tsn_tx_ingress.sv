@@ -51,10 +51,12 @@ module tsn_tx_ingress
   output logic        stage1_write0,
   output logic [8:0]  stage1_addr0,
   output logic [31:0] stage1_wdata0,
-  input  logic [5:0]  stage_free_block_gray0,
-  input  logic [5:0]  stage_free_block_gray1,
-  input  logic [9:0]  stage_free_word_gray0,
-  input  logic [9:0]  stage_free_word_gray1,
+  input  logic [9:0]  stage_free_held0,
+  input  logic [9:0]  stage_free_held1,
+  input  logic        stage_free_request0,
+  input  logic        stage_free_request1,
+  output logic        stage_free_acknowledge0,
+  output logic        stage_free_acknowledge1,
 
   // Records to clk_tx
   output logic        record0_valid,
@@ -258,43 +260,56 @@ module tsn_tx_ingress
   // Staging pointers and free space
   // --------------------------------------------------------------------------
 
-  logic [9:0] write_pointer [PORTS];
-  logic [9:0] frame_start   [PORTS];
-  logic [5:0] block_gray    [PORTS];
-  logic [9:0] word_gray     [PORTS];
-  logic [9:0] block_pointer [PORTS];
-  logic [9:0] word_pointer  [PORTS];
-  logic [9:0] block_used    [PORTS];
-  logic [9:0] word_used     [PORTS];
-  logic [9:0] used_words    [PORTS];
-  logic [9:0] space_words   [PORTS];
+  logic [9:0]            write_pointer [PORTS];
+  logic [9:0]            frame_start   [PORTS];
+  logic [9:0]            used_words    [PORTS];
+  logic [9:0]            space_words   [PORTS];
+  logic [PORTS-1:0]      free_request;
+  logic [PORTS-1:0]      free_acknowledge;
+  logic [PORTS-1:0][9:0] free_held;
+  logic [PORTS-1:0][9:0] freed_pointer;
 
-  // The freed counts are synchronised on the region's free-running clock,
-  // so room freed while the region is shut reaches the dispatcher at once.
-  tsn_sync #(.WIDTH(6))  u_block_sync0 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_block_gray0), .q(block_gray[0]));
-  tsn_sync #(.WIDTH(6))  u_block_sync1 (.clk(clk_free), .rst_n(rst_n), .d(stage_free_block_gray1), .q(block_gray[1]));
-  tsn_sync #(.WIDTH(10)) u_word_sync0  (.clk(clk_free), .rst_n(rst_n), .d(stage_free_word_gray0),  .q(word_gray[0]));
-  tsn_sync #(.WIDTH(10)) u_word_sync1  (.clk(clk_free), .rst_n(rst_n), .d(stage_free_word_gray1),  .q(word_gray[1]));
+  // Freed pointers
+  // Each port holds its freed pointer while its request toggle is in
+  // flight, and the copy is taken on the region's free-running clock, so
+  // room freed while the region is shut reaches the dispatcher at once.
+  // The copy is cleared with the write pointer while clk_tx is in reset,
+  // because the port then restarts its freed pointer at 0.
+  assign free_held[0] = stage_free_held0;
+  assign free_held[1] = stage_free_held1;
 
-  // Room from the nearer of the two freed pointers
-  // Either count alone trails the freed pointer, so the smaller used figure
-  // is still never less than the words held. The word count gains a word
-  // per clk_tx cycle while it trails, faster than words are written, so it
-  // never trails the write pointer by a whole wrap.
+  tsn_sync #(.WIDTH(PORTS)) u_free_request_sync (
+    .clk   (clk_free),
+    .rst_n (rst_n),
+    .d     ({stage_free_request1, stage_free_request0}),
+    .q     (free_request)
+  );
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      free_acknowledge <= '0;
+      freed_pointer    <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (free_request[p] != free_acknowledge[p]) begin
+          free_acknowledge[p] <= free_request[p];
+        end
+        if (!tx_alive) begin
+          freed_pointer[p] <= '0;
+        end else if (free_request[p] != free_acknowledge[p]) begin
+          freed_pointer[p] <= free_held[p];
+        end
+      end
+    end
+  end
+
+  assign stage_free_acknowledge0 = free_acknowledge[0];
+  assign stage_free_acknowledge1 = free_acknowledge[1];
+
+  // Room
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      block_pointer[p][9] = block_gray[p][5];
-      for (int i = 8; i >= 4; i--) begin
-        block_pointer[p][i] = block_pointer[p][i + 1] ^ block_gray[p][i - 4];
-      end
-      block_pointer[p][3:0] = '0;
-      word_pointer[p][9] = word_gray[p][9];
-      for (int i = 8; i >= 0; i--) begin
-        word_pointer[p][i] = word_pointer[p][i + 1] ^ word_gray[p][i];
-      end
-      block_used[p] = write_pointer[p] - block_pointer[p];
-      word_used[p]  = write_pointer[p] - word_pointer[p];
-      used_words[p] = (word_used[p] < block_used[p]) ? word_used[p] : block_used[p];
+      used_words[p] = write_pointer[p] - freed_pointer[p];
       if (!tx_alive || (used_words[p] > BUFFER_WORDS)) begin
         space_words[p] = '0;
       end else begin

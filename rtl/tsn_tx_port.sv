@@ -23,8 +23,9 @@ module tsn_tx_port
   output logic        stage_enable1,
   output logic [8:0]  stage_addr1,
   input  logic [31:0] stage_rdata1,
-  output logic [5:0]  free_block_gray,
-  output logic [9:0]  free_word_gray,
+  output logic [9:0]  free_held,
+  output logic        free_request,
+  input  logic        free_acknowledge,
 
   // Completion events
   output logic        event_valid,
@@ -590,10 +591,6 @@ module tsn_tx_port
   logic [9:0]       stage_end;
   logic [9:0]       settling_words;
   logic [9:0]       free_target;
-  logic [5:0]       free_blocks;
-  logic [5:0]       free_blocks_next;
-  logic [9:0]       free_words;
-  logic [9:0]       free_words_next;
   logic             stream_holding;
 
   always_comb begin
@@ -623,38 +620,21 @@ module tsn_tx_port
     end
   end
 
-  assign settling_words  = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
-  assign free_blocks_next = free_blocks + 6'd1;
-  assign free_words_next  = free_words + 10'd1;
-
-  // The ingress samples both Gray counts bit by bit in another clock, so
-  // each moves by one step per cycle towards the freed pointer: the block
-  // count in 16-word blocks, rounded down, the word count in words. Any
-  // sample of either is then the old or the new count, never more room than
-  // is free. The block count returns 512 words in 32 cycles, and the word
-  // count makes the room exact once it has caught up.
-  assign event_valid = event_full;
+  assign settling_words = 10'((12'(slot_record[settling_index].length) + 12'd3) >> 2);
+  assign event_valid    = event_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_pointer    <= '0;
-      free_blocks     <= '0;
-      free_block_gray <= '0;
-      free_words      <= '0;
-      free_word_gray  <= '0;
-      stage_end       <= '0;
-      stream_holding  <= 1'b0;
-      event_full      <= 1'b0;
-      event_data      <= '0;
+      free_pointer   <= '0;
+      stage_end      <= '0;
+      stream_holding <= 1'b0;
+      event_full     <= 1'b0;
+      event_data     <= '0;
     end else if (!core_alive) begin
-      free_pointer    <= '0;
-      free_blocks     <= '0;
-      free_block_gray <= '0;
-      free_words      <= '0;
-      free_word_gray  <= '0;
-      stage_end       <= '0;
-      stream_holding  <= 1'b0;
-      event_full      <= 1'b0;
+      free_pointer   <= '0;
+      stage_end      <= '0;
+      stream_holding <= 1'b0;
+      event_full     <= 1'b0;
     end else begin
       free_pointer <= free_target;
 
@@ -662,14 +642,6 @@ module tsn_tx_port
         stream_holding <= 1'b1;
       end else if (release_slot && (release_index == stream_slot)) begin
         stream_holding <= 1'b0;
-      end
-      if (free_blocks != free_pointer[9:4]) begin
-        free_blocks     <= free_blocks_next;
-        free_block_gray <= free_blocks_next ^ (free_blocks_next >> 1);
-      end
-      if (free_words != free_pointer) begin
-        free_words     <= free_words_next;
-        free_word_gray <= free_words_next ^ (free_words_next >> 1);
       end
       if (settling != '0) begin
         stage_end <= {slot_wrap[settling_index], slot_record[settling_index].start_word} + settling_words;
@@ -684,15 +656,49 @@ module tsn_tx_port
   end
 
   // --------------------------------------------------------------------------
+  // Freed pointer handshake
+  // --------------------------------------------------------------------------
+
+  // The ingress copies free_held once it sees the request toggle, and
+  // returns the toggle as the acknowledge. free_held changes only between
+  // an acknowledge and the next request, so the copy never takes a word in
+  // change. A request left open by a reset on either side is closed by the
+  // ingress, which answers any request that differs from its acknowledge.
+  logic free_acknowledge_tx;
+  logic free_idle;
+
+  tsn_sync u_free_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (free_acknowledge),
+    .q     (free_acknowledge_tx)
+  );
+
+  assign free_idle = free_request == free_acknowledge_tx;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_held    <= '0;
+      free_request <= 1'b0;
+    end else if (!core_alive) begin
+      free_held    <= '0;
+      free_request <= 1'b0;
+    end else if (free_idle && (free_held != free_pointer)) begin
+      free_held    <= free_pointer;
+      free_request <= !free_request;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Clock gate request
   // --------------------------------------------------------------------------
 
   // With no slot in use, no frame on the client, no read in flight, no
-  // event waiting and both freed counts caught up, an edge changes nothing
-  // that is used later: the launch comparisons are redone for a new slot
-  // before it settles. The port's gate may then shut until a record
+  // event waiting and the freed pointer passed across, an edge changes
+  // nothing that is used later: the launch comparisons are redone for a new
+  // slot before it settles. The port's gate may then shut until a record
   // arrives or the core side resets.
   assign busy = (slot_used != '0) || sending || mac_tvalid || event_full || stage_enable1 || read_valid_b ||
-                (free_blocks != free_pointer[9:4]) || (free_words != free_pointer);
+                !free_idle || (free_held != free_pointer);
 
 endmodule

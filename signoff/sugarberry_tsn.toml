@@ -106,14 +106,13 @@ from   = [
     "u_record_fifo0.rd_gray", "u_record_fifo0.wr_gray", "u_record_fifo1.rd_gray", "u_record_fifo1.wr_gray",
     "u_rx_fifo0.rd_gray", "u_rx_fifo0.wr_gray", "u_rx_fifo1.rd_gray", "u_rx_fifo1.wr_gray",
     "u_txcmd_fifo.rd_gray", "u_txcmd_fifo.wr_gray",
-    "u_tx_port0.free_block_gray", "u_tx_port1.free_block_gray",
-    "u_tx_port0.free_word_gray", "u_tx_port1.free_word_gray",
+    "u_tx_port0.free_request", "u_tx_port1.free_request", "u_tx_ingress.free_acknowledge",
     "u_rx_port0.overflow_gray", "u_rx_port1.overflow_gray",
     "u_rx_port0.config_drop_gray", "u_rx_port1.config_drop_gray",
     "u_gcl_port0.operating_bank", "u_gcl_port1.operating_bank",
     "u_time_sync.request", "u_time_sync.acknowledge"
 ]
-reason = "Gray-coded FIFO pointers, counts and the staging buffers' freed-block and freed-word counts, each moving by at most one count per edge of its own clock outside reset, the snapshot request and acknowledge, and the operating bank, each sampled by a two-flop synchroniser"
+reason = "Gray-coded FIFO pointers and counts, each moving by at most one count per edge of its own clock outside reset, the request and acknowledge toggles of the snapshot and freed-pointer handshakes, and the operating bank, each sampled by a two-flop synchroniser"
 
 # Raw resets reach only the reset synchronisers of their domain
 [[crossing]]
@@ -148,6 +147,12 @@ scheme = "qualified"
 from   = ["u_time_sync.held"]
 to     = ["u_time_sync.core_time", "u_time_sync.time_epoch"]
 reason = "time snapshot, held on clk_tx and copied only after the synchronised request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_port0.free_held", "u_tx_port1.free_held"]
+to     = ["u_tx_ingress.freed_pointer"]
+reason = "freed pointers of the staging buffers, held on clk_tx while a request toggle is in flight and copied on clk_core only while the synchronised request differs from the acknowledge"
 
 # ----------------------------------------------------------------------------
 # Power and IR drop
