@@ -197,11 +197,11 @@ module tb_sugarberry_tsn;
 
   // The resets run holds every reset sweep, the gates run long idle gaps,
   // the further run a MAC client stopped for six cycles and the queue run
-  // seven long-lead schedules after its own, so they need longer limits
+  // eight long-lead schedules after its own, so they need longer limits
   initial begin
     if ($test$plusargs("test=gates")) watchdog_ns = 800_000.0;
     if ($test$plusargs("test=further")) watchdog_ns = 600_000.0;
-    if ($test$plusargs("test=queue")) watchdog_ns = 3_000_000.0;
+    if ($test$plusargs("test=queue")) watchdog_ns = 3_500_000.0;
     if ($test$plusargs("test=resets")) watchdog_ns = 900_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
@@ -795,6 +795,7 @@ module tb_sugarberry_tsn;
   longint  tx_last_end[2];
   bit      tx_abort_allowed;
   bit      tx_unexpected_allowed;
+  bit      tx_backlog_allowed;
   longint  drop_limit_ns = 100_000;
   longint  worst_latency[2];
   bit      check_launch_order;
@@ -853,8 +854,10 @@ module tb_sugarberry_tsn;
     longint    other_end = (entry.port_mask == 3) ? end_before(1 - port, first_edge) : 0;
     longint    busy_end = (other_end > previous_end) ? other_end : previous_end;
     // Idle means no frame since long enough before the launch to stage this
-    // one at 6 ns a byte, the rate of each port while both fill
-    bit        idle = (reach + base.lo - busy_end) > 16 + (length * 6 + 1_000) / 16;
+    // one at 6 ns a byte, the rate of each port while both fill. Frames
+    // dropped on the port also take the host stream, so a case with a
+    // backlog of them sets tx_backlog_allowed and no port counts as idle.
+    bit        idle = !tx_backlog_allowed && (reach + base.lo - busy_end) > 16 + (length * 6 + 1_000) / 16;
     check_count++;
     if (gate_time < 0) begin
       fail($sformatf("%s: sent although its gate never opens", what));
@@ -3209,6 +3212,7 @@ module tb_sugarberry_tsn;
     staging_slot_rotation();
     for (int variant = 1; variant <= 4; variant++) launch_after_bulk_free(variant);
     next_frame_behind_maximum_frame();
+    room_after_drops_faster_than_clk_tx();
   endtask
 
   // Port 1 staging buffer full of frames that wait for their launches
@@ -3541,6 +3545,219 @@ module tb_sugarberry_tsn;
     mac_ready_mode[0] = 0;
     mac_ready_mode[1] = 0;
   endtask
+
+  // Words that a segment of a frame takes in a staging buffer
+  // A beat is written as two words, and a last beat of four bytes or
+  // fewer as one.
+  function automatic int segment_words(int length, int segment);
+    int bytes = length - 256 * segment;
+    if (bytes > 256) bytes = 256;
+    if (bytes <= 0) return 0;
+    return 2 * ((bytes + 7) / 8) - ((((bytes - 1) % 8) < 4) ? 1 : 0);
+  endfunction
+
+  // Words requested for a port against its 512-word staging buffer
+  // The n-th frame requested of a stream belongs to its n-th launch. A
+  // frame's words count as freed from its launch time when its gate is
+  // open then, since a frame that is sent returns its words as they are
+  // read, and otherwise from its drop time. Both are the earliest that the
+  // block can free them, and the time is the latest that the model allows,
+  // so a correct design never shows more than the bench counts here.
+  bit room_watch;
+  int room_overruns;
+
+  task automatic watch_room(int port);
+    longint free_time[$];
+    int     words[$];
+    int     current[256];
+    int     room_frames[256];
+    int     room_segment[256];
+    foreach (room_frames[s]) begin
+      room_frames[s]  = 0;
+      room_segment[s] = 0;
+    end
+    room_overruns = 0;
+    while (room_watch) begin
+      @(posedge clk_core);
+      if (dma_req_valid === 1'b1 && dma_req_ready &&
+          (schedule.word_b[dma_req_stream][20] || schedule.word_b[dma_req_stream][19] == port[0])) begin
+        int     stream = int'(dma_req_stream);
+        int     length = descriptor_length(dma_req_descriptor);
+        int     used = 0;
+        longint now = ptp_now();
+        if (dma_req_first) begin
+          int seen = 0;
+          longint freed = -1;
+          foreach (launches[i]) begin
+            if (launches[i].stream != stream || !launches[i].port_mask[port] || launches[i].epoch != current_epoch)
+              continue;
+            if (seen == room_frames[stream]) begin
+              freed = launches[i].launch;
+              if (!(gates(port).states_at(freed) & (1 << launches[i].traffic_class))) freed += drop_limit_ns;
+            end
+            seen++;
+          end
+          room_frames[stream]++;
+          room_segment[stream] = 0;
+          if (freed < 0) fail($sformatf("port %0d: request for stream %0d, frame %0d of the run, with no launch",
+                                        port, stream, room_frames[stream]));
+          free_time.push_back(freed);
+          words.push_back(0);
+          current[stream] = words.size() - 1;
+        end
+        words[current[stream]] += segment_words(length, room_segment[stream]);
+        foreach (words[f]) if (free_time[f] < 0 || now < free_time[f]) used += words[f];
+        check_count++;
+        if (used > 512) room_overruns++;
+        if (used > 512 && room_overruns <= 8)
+          fail($sformatf("port %0d: segment %0d of stream %0d requested with %0d words staged or requested of 512, %0d ns into cycle %0d",
+                         port, room_segment[stream], stream, used, (now - schedule.base_time) % schedule.cycle_time,
+                         (now - schedule.base_time) / schedule.cycle_time));
+        room_segment[stream]++;
+      end
+    end
+  endtask
+
+  // Staging room while words are freed faster than one per clk_tx cycle
+  // Port 0 has 29 class 0 frames of 1,522 bytes, one every 5.6 us, at a
+  // gate that stays closed. Each is dropped 1 us after its launch, so 381
+  // words are freed at once every 350 clk_tx cycles. Stream 15 (class 1,
+  // 1,522 bytes) waits in the buffer for its launch at 92 us, 3 us after
+  // its place in that sequence, and nine 60-byte class 1 frames leave
+  // between the drops. DMA answers after 24 core cycles and both MAC
+  // clients hold tready high. Every request for port 0 must find room for
+  // its segment, and stream 15 must start on time with its own bytes.
+  // Stream 15 holds the buffer until about 104 us, and the host stream
+  // cannot fetch the frames queued behind it before the 60-byte frames at
+  // 107.8 and 124.6 us pass their drop time. The class 1 frames after
+  // stream 15 may therefore be late or dropped, and TX_DROPPED_0 counts 29
+  // class 0 frames a cycle plus those.
+  task automatic room_after_drops_faster_than_clk_tx();
+    config_packet packet;
+    logic [31:0]  value;
+    longint       base;
+    longint       phase_edge;
+    int           cycle = 200_000;
+    int           cycles = 2;
+    int           lead = 20_000;
+    int           drop_limit = 1_000;
+    int           late = 15;
+    int           late_offset = 92_000;
+    int           short_frames[9] = '{0, 3, 6, 9, 12, 18, 21, 24, 27};
+    int           missed;
+    restart_transmit();
+    note("staging room while dropped frames free words faster than one per clk_tx cycle");
+    phase_edge         = tx_edge;
+    dma_latency_min    = 24;
+    dma_latency_max    = 24;
+    mac_ready_mode[0]  = 3;
+    mac_ready_mode[1]  = 3;
+    tx_backlog_allowed = 1;
+
+    for (int group = 0; group < 3; group++) begin
+      packet = new_packet();
+      for (int stream = 10 * group; stream < 10 * group + 10; stream++)
+        if (stream == late) add_stream(packet, stream, late_offset, 0, 1_522, 0, 0, 0, 0, 1);
+        else add_stream(packet, stream, 5_000 + 5_600 * stream, 0, 1_522, 0, 0, 0, 0, 0);
+      config_run(packet);
+    end
+    packet = new_packet();
+    foreach (short_frames[i]) add_stream(packet, 30 + short_frames[i], 7_000 + 5_600 * short_frames[i], 0, 60, 0, 0, 0, 0, 1);
+    config_run(packet);
+    set_gate_list(0, '{8'hFE}, '{cycle}, base);
+
+    // Cycle 0 starts as soon as its sweep can begin in time
+    base = ((ptp_now() + lead + 3_200 + 4_000) / 1_000 + 1) * 1_000;
+    set_schedule(base, cycle, 0, lead, drop_limit);
+    gate0.active_from = base;
+    gate1.active_from = base;
+    set_control(1, 1);
+    swap_gate_lists(1, 0);
+    add_cycles(current_epoch, 0, 0, cycles);
+
+    room_watch = 1;
+    fork
+      watch_room(0);
+
+      // Stop after the sweep of the last cycle
+      begin
+        wait_ptp(base + (cycles - 1) * cycle - 10_000);
+        set_control(0, 1);
+      end
+
+      // Counts once each cycle's drops are over
+      begin
+        for (int n = 0; n < cycles; n++) begin
+          wait_ptp(base + n * cycle + 185_000);
+          missed = 0;
+          foreach (launches[i])
+            if (launches[i].traffic_class == 1 && launches[i].cycle <= n && launches[i].state[0] != LAUNCH_SENT) missed++;
+          packet = new_packet();
+          cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 29 * (n + 1) + missed, '1);
+          cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, tx_sent[0], '1);
+          config_run(packet);
+          note($sformatf("cycle %0d: %0d class 1 frames not sent so far", n, missed));
+        end
+        room_watch = 0;
+      end
+    join
+
+    // Class 0 frames are left to TX_DROPPED_0, and those behind stream 15
+    // to the counts above
+    foreach (launches[i]) begin
+      if (launches[i].traffic_class == 0) begin
+        launches[i].required = 0;
+        expect_true($sformatf("port 0 stream %0d launch %0d ns is sent behind its closed gate", launches[i].stream,
+                              launches[i].launch),
+                    launches[i].state[0] == LAUNCH_PENDING);
+      end else if (launches[i].launch - schedule.cycle_start(launches[i].cycle) > late_offset) begin
+        launches[i].required = 0;
+      end
+    end
+    finish_tx(base + (cycles - 1) * cycle + 170_000, 0);
+    expect_own_bytes(0, late, phase_edge);
+    expect_on_time("room after drops", 0, late, phase_edge);
+    for (int i = 0; i < 5; i++) expect_on_time("room after drops", 0, 30 + short_frames[i], phase_edge);
+    expect_true($sformatf("port 0: %0d requests without room for their segment", room_overruns), room_overruns == 0);
+    check_counters(0, 0, 0, 0, 0, 1, 0, 0);
+    read_register(REG_TX_FLUSHED, value);
+    expect_equal("TX_FLUSHED while class 0 frames are dropped", value, 0);
+    dma_latency_min    = 8;
+    dma_latency_max    = 30;
+    mac_ready_mode[0]  = 0;
+    mac_ready_mode[1]  = 0;
+    tx_backlog_allowed = 0;
+  endtask
+
+  // Frame sent for each launch of a stream matches what DMA served
+  // The frame is found by its start near the launch time, so that one
+  // whose first bytes were overwritten by another stream's data is still
+  // compared.
+  function automatic void expect_own_bytes(int port, int stream, longint phase_edge);
+    foreach (launches[i]) begin
+      launch_t entry = launches[i];
+      longint  reach;
+      int      found = 0;
+      bytes_t  expected;
+      if (entry.stream != stream || !entry.port_mask[port] || entry.epoch != current_epoch) continue;
+      reach    = reach_edge(entry.epoch, entry.launch) + epochs[entry.epoch].base.lo;
+      expected = dma_frame(stream, entry.descriptor);
+      foreach (tx_frames[port][f]) begin
+        tx_seen frame = tx_frames[port][f];
+        int     difference;
+        if (frame.first_edge < phase_edge || frame.first_edge < reach - 8 || frame.first_edge > reach + 64) continue;
+        found++;
+        difference = first_difference(frame.data, expected);
+        check_count++;
+        if (difference >= 0)
+          fail($sformatf("port %0d stream %0d launch %0d ns: %0d bytes sent, %0d served by DMA; byte %0d is [%s] expected [%s]",
+                         port, stream, entry.launch, frame.data.size(), expected.size(), difference,
+                         show_bytes(frame.data, difference, 4), show_bytes(expected, difference, 4)));
+      end
+      expect_equal($sformatf("frames of port %0d starting at stream %0d launch %0d ns", port, stream, entry.launch),
+                   found, 1);
+    end
+  endfunction
 
   // ------------------------------------------------------------------------
   // gate lists
