@@ -385,9 +385,9 @@ final layout of the run named.
        G2 branch, so G2 can shut before the synchroniser has settled and
        leave the ingress one frame short of room.
      - medium
-     - The freed counts (R79, R81, R82) are synchronised on G2's
-       always-on branch (``clk_a2``), and the room that the dispatcher sees
-       follows them while G2 is shut.
+     - The freed pointer crosses by handshake on G2's always-on branch
+       (``clk_a2``), and the room that the dispatcher sees follows it while
+       G2 is shut (R83).
      - ``queue`` run (``launch_after_bulk_free``): about 500 words of port
        0 are freed at once just before a 1,522-byte frame is dispatched
        with the lead time at the DMA latency plus 9.6 us, and the frame
@@ -1238,10 +1238,10 @@ change of D within 8 ns of the edge late.
        where 33 were free, and a segment then overwrote the first 124
        bytes of the oldest staged frame, which left with a good FCS.
      - high
-     - The port returns two Gray counts that move one step per ``clk_tx``
-       cycle towards its freed pointer, one in 16-word blocks rounded down
-       and one in words, so every sample of either is the old or the new
-       count. The port's gate stays open while a count lags (R81, R82, and
+     - The port holds its freed pointer while a request toggle crosses,
+       and the ingress copies it only once the synchronised request
+       arrives, so the copy never takes a pointer in change. The port's
+       gate stays open until the pointer has been passed across (R83, and
        specification, sections 6 and 10).
      - ``make crossing-sim``, run ``freed_pointer``: both buffers kept at
        their room, frames checked byte for byte at the MACs.
@@ -1274,13 +1274,11 @@ change of D within 8 ns of the edge late.
        words of room for 7.4 us. The frame started 2.9 us late in every
        cycle, or was dropped with a ``DROP_LIMIT`` of 1 us.
      - high
-     - The port counts freed 16-word blocks, one per ``clk_tx`` cycle,
-       beside its count of freed words (R82), and the ingress synchronises
-       both on ``clk_a2``, so the room that the dispatcher sees follows
-       them while G2 is shut. Through the block count a first request's
-       64 words reach the dispatcher within 6 ``clk_tx`` and 3
-       ``clk_core`` cycles of the free. Events no longer wait for the
-       counts (specification, sections 6, 10 and 14.3).
+     - The freed pointer crosses whole by handshake on ``clk_a2`` (R83),
+       so the room that the dispatcher sees follows it while G2 is shut,
+       and every word freed reaches the dispatcher within 116 ns of the
+       free. Events do not wait for the handshake (specification, sections
+       6, 10 and 14.3).
      - ``queue`` run (``launch_after_bulk_free``, variants 1 to 4): every
        launch of both ports within four ``clk_tx`` cycles, and only the
        frames meant to be dropped counted in ``TX_DROPPED_0``. ``make
@@ -1296,11 +1294,9 @@ change of D within 8 ns of the edge late.
        data then came behind it, started 9 and 14 ``clk_tx`` cycles late
        in 2 of 6 cycles.
      - medium
-     - The port also returns a count of freed words, one word per
-       ``clk_tx`` cycle in a 10-bit Gray code, and the ingress takes the
-       smaller of the two used figures. The room is exact once the word
-       count has caught up, and words freed in bulk still return through
-       the block count (specification, sections 6 and 14.6).
+     - The freed pointer crosses whole by handshake (R83), so the room is
+       exact within 116 ns of a free and nothing rounds it (specification,
+       sections 6 and 14.6).
      - ``queue`` run (``launch_after_bulk_free`` variant 4,
        ``next_frame_behind_maximum_frame``): over six cycles the 240-byte
        frame is requested within 1 us of the last host beat before it and
@@ -1308,4 +1304,28 @@ change of D within 8 ns of the edge late.
        two requests of the next frame come before the waiting maximum
        frame starts, with the freed pointer at a different offset within
        its block in each cycle. ``make bench-depths`` runs both at queue
+       depths 48, 64 and 80.
+   * - R83
+     - The freed-word count of R82 gained one word per ``clk_tx`` cycle,
+       fewer than the ingress can write, so frames dropped in bulk faster
+       than that let it trail the freed pointer without bound. Once the
+       write pointer led it by 1,024 words, the word used figure wrapped to
+       near zero and the ingress took it as the smaller figure. With 29
+       class 0 frames of 1,522 bytes dropped at a closed gate every 5.6 us,
+       port 0 showed 512 words of room while a 1,522-byte frame waited for
+       its launch, 826 words were requested of the 512-word buffer, and the
+       waiting frame left at its launch time with a good FCS and another
+       frame's bytes.
+     - high
+     - The port passes its exact freed pointer by a request and acknowledge
+       toggle handshake on ``clk_a2`` and holds it while the request is in
+       flight, and the ingress takes the room from its copy. No room is
+       shown that is not free, for frees at any rate, and a free reaches
+       the dispatcher within 116 ns. Neither Gray count remains
+       (specification, sections 6, 10, 14.3 and 14.6).
+     - ``queue`` run (``room_after_drops_faster_than_clk_tx``): two cycles
+       of that input, every request of port 0 within the 512 words that
+       the bench counts as staged or requested, the waiting frame sent on
+       time with its own bytes, and every class 0 frame dropped and
+       counted in ``TX_DROPPED_0``. ``make bench-depths`` runs it at queue
        depths 48, 64 and 80.

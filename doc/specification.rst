@@ -111,9 +111,8 @@ opens the region.
    ``u_event_fifoN``       ``clk_tx``          ``clk_g2``          4          frame sent, dropped or flushed
    ``u_rx_fifoN``          ``clk_rxN``         ``clk_g3``          16         64-bit beat with keep, start, end,
                                                                               error, R-tag flag, stream, sequence
-   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, counts of freed 16-word
-   ``u_stage1``                                                               blocks and freed words returned in
-                                                                              Gray code
+   ``u_stage0``,           ``clk_g2``          ``clk_tx``          512 words  frame words, with the freed pointer
+   ``u_stage1``                                                               returned by handshake
    ``u_gcl0``, ``u_gcl1``  ``clk_g1``          ``clk_tx``          256        admin bank written, operating bank read
    ``u_time_sync``         ``clk_tx``          ``clk_a1``          1          64-bit PTP time and epoch by handshake
    receive counters        ``clk_rxN``         ``clk_a4``          1          16-bit Gray counts of configuration
@@ -153,30 +152,30 @@ cells.
 
 .. include:: unit_size.rst
 
-Against the estimate. The netlist holds 65,493 cells against the estimate of
+Against the estimate. The netlist holds 66,192 cells against the estimate of
 about 37,000. Four causes account for most of the difference.
 
-- The launch queue takes 19,664 cells (30.0%). Its insertion completes in one
+- The launch queue takes 20,102 cells (30.4%). Its insertion completes in one
   cycle (section 4), so each of the 48 positions has its own 64-bit
   comparator against the broadcast entry and a select of hold, shift or new
   entry on each of its 94 bits, about 420 cells a position.
 - Storage is kept in flops. The queue and the crossing FIFOs hold 8,862 of the
-  17,886 flops as storage (4,518 and 4,344), and the two receive FIFOs with
-  their read selects take 3,780 cells.
+  17,890 flops as storage (4,518 and 4,344), and the two receive FIFOs with
+  their read selects take 3,779 cells.
 - The ``clk_tx`` units work on the 64-bit PTP time in every cycle. Each
   transmit port subtracts the launch time of each of its four staged records
   from the PTP time, compares the difference with ``DROP_LIMIT`` and orders
   the records by launch time. Each gate-list executor compares the time with
   its due and previous times, sums due times and divides after a restart,
   and the window timer divides the time since ``BASE_TIME``. Together with
-  the PTP clock these units take 20,899 cells (31.9%).
+  the PTP clock these units take 21,052 cells (31.8%).
 - Registers keep their names, polarity and count, so that the sign-off
   comparison with the RTL pairs every flop. On the RTL before the port
   gates, a synthesis without these settings gave 70,495 cells and 17,535
   registers against 72,254 and 17,777, so they cost about 1,759 cells
   (2.4%) and 242 registers.
 
-Everything outside the queue comes to 45,829 cells, which alone exceeds the
+Everything outside the queue comes to 46,090 cells, which alone exceeds the
 estimate.
 
 2 Clocks, resets and modes
@@ -622,21 +621,25 @@ and the transmit port discards it when its record arrives with the old epoch.
 Each port has a 512 x 32 staging buffer (``u_stage0``, ``u_stage1``), written
 by the ingress on port 0 in G2 and read by the transmit port on port 1 in
 ``clk_tx``. The buffer is used as a dual-clock FIFO. The ingress owns the
-write pointer, and the port returns two Gray counts of its freed pointer,
-which the ingress synchronises on G2's always-on branch (``clk_a2``). The
-block count (``stage_free_block_gray``) moves one 16-word block per
-``clk_tx`` cycle towards the freed pointer rounded down to a block, and the
-word count (``stage_free_word_gray``) one word per ``clk_tx`` cycle towards
-the freed pointer itself. Each sample that the ingress takes is the old or
-the new value of a count, so neither shows more room than is free, and the
-ingress takes the smaller of the two used figures. Words freed in bulk
-reach the dispatcher through the block count, 512 words within 33
-``clk_tx`` and 3 ``clk_core`` cycles, and the room is exact once the word
-count has caught up, at most 512 ``clk_tx`` cycles (4.1 us) after a free,
-whether G2 is open or not. While it trails, the word count gains a word per
-``clk_tx`` cycle and the ingress writes at most one per ``clk_core`` cycle,
-so the write pointer never leads the word count by a whole wrap of the
-10-bit pointers.
+write pointer, and the port returns its 10-bit freed pointer by a toggle
+handshake on G2's always-on branch (``clk_a2``). The port loads the pointer
+into ``stage_free_held`` and toggles ``stage_free_request``. The ingress
+synchronises the request through two flops, copies the held pointer while
+the synchronised request differs from its acknowledge, and sets
+``stage_free_acknowledge`` to the request. The port synchronises the
+acknowledge through two flops on its own clock and sends the next value
+only once it matches the request, so the held pointer never changes while
+the ingress may copy it. The room is the write pointer less the copy,
+modulo 1,024. The copy is the freed pointer of an earlier edge, and the
+freed pointer never passes the write pointer or trails it by more than 512
+words, so the room is exact up to the words freed since that edge, never
+larger than what is free, for frees at any rate and for any length of time.
+A free reaches the dispatcher within 5 ``clk_tx`` and 3 ``clk_core`` cycles
+(116 ns) whether G2 is open or not, because a new value may wait for the
+exchange in flight. While ``clk_tx`` is in reset, the copy is cleared with
+the write pointer. A request left open by a reset of either side is closed
+by the ingress, which answers any request that differs from its
+acknowledge.
 
 Host beats. The ingress takes one beat in two cycles and keeps that rate
 without bubbles while ``tvalid`` is high. A configuration beat is held in a
@@ -959,7 +962,7 @@ its enable tied high (``u_gate_a1`` to ``u_gate_a4``) drives an always-on
 branch (``clk_a1`` to ``clk_a4``), balanced with the regional branches
 (section 11). The gate enables, the core reset synchroniser, the time
 snapshot, the crossing FIFOs' synchronisers and peer chains on the
-``clk_core`` side, the synchronisers of the staging buffers' freed counts
+``clk_core`` side, the freed-pointer handshakes of the staging buffers
 and the interrupt status sit on these branches. Every
 ``clk_core`` flop is then an ordinary balanced sink. The snapshot copy
 (``core_time``, ``time_epoch``) sits behind gates that synthesis infers and is
@@ -1004,8 +1007,8 @@ Port enables. The hold registers sit on the always-on branch of their clock.
 FIFO's not-empty flag, and a core-side reset as seen by the FIFO's peer chain.
 A transmit port is busy while a slot is in use, a frame is being sent,
 ``tvalid`` is high on its MAC client, an event is waiting, a staging read is
-in flight or one of its freed counts has not reached its freed pointer
-(section 6).
+in flight, or a freed-pointer request is in flight or its held pointer is
+not the freed pointer (section 6).
 ``rx0_hold`` and ``rx1_hold`` load the receive port's ``busy`` output and the
 captured valid, and a receive port is busy while its beat queue holds a beat
 or a frame is in progress. Each hold register is set by its clock's reset
@@ -1041,11 +1044,14 @@ need the division of about 66 cycles (section 7). The capture stage
 (``tsn_rx_capture``) registers each MAC receive word, because the client has
 no ``tready``, and holds the frame-alignment flag of section 2.2.
 
-Freed counts. The freed counts of each staging buffer come from a gated
-transmit port, whose gate stays open while either count lags the freed
-pointer. They are synchronised on ``clk_a2``, and the room that the
-dispatcher sees follows them while G2 is shut, so freed words never wait for
-an event to open G2.
+Freed pointers. The freed pointer of each staging buffer comes from a gated
+transmit port, whose gate stays open until the pointer has been passed
+across. The port synchronises the acknowledge on its gated clock, because
+the acknowledge changes only in answer to a request, while the gate is
+open, or after a reset of either side, which opens the gate. The ingress
+copies the pointer on ``clk_a2``, and the room that the dispatcher sees
+follows it while G2 is shut, so freed words never wait for an event to open
+G2.
 
 Inferred gates on the port clocks. Synthesis still infers gates for the port
 logic and for the registers on the port clocks' always-on branches. It
@@ -1855,14 +1861,18 @@ and at the reset value of 20,000 ns the DMA latency may be up to about
 A buffer has room at the dispatch point once the frames staged before have
 left it. The words of the oldest staged frame return as they are read, and
 words are freed in bulk when that frame is dropped or flushed, or leaves
-after younger frames sent ahead of it past a closed gate. The block count
-then moves 16 words per ``clk_tx`` cycle (section 6), so the 64 words of a
-first request of an emptied buffer reach the dispatcher within 6 ``clk_tx``
-and 3 ``clk_core`` cycles of the free (132 ns), five blocks with the
-rounding. The word count removes the rounding within 512 ``clk_tx`` cycles. The budget allows 246 ns from the dispatch point to the first
+after younger frames sent ahead of it past a closed gate. The freed pointer
+then crosses by handshake (section 6). The port's acknowledge of an exchange
+in flight arrives within 3 ``clk_core`` and 3 ``clk_tx`` cycles of its
+request, since each side takes two flops and an edge, so the port sends the
+new pointer at most 5 ``clk_tx`` cycles after the free and the ingress
+copies it within 3 ``clk_core`` cycles after that. Every word freed,
+however many, therefore reaches the dispatcher within 116 ns of the free,
+and within 160 ns where each first synchroniser flop takes its change one
+edge late. The budget allows 246 ns from the dispatch point to the first
 request, so a free at or before the dispatch point keeps the request within
-it. The later requests then follow the count, one every 4 ``clk_tx`` cycles
-at most, well ahead of the 768 ns that each segment's data takes.
+it. The later requests follow the room as the frames leave, well ahead of
+the 768 ns that each segment's data takes.
 
 14.4 Launch window
 ------------------
@@ -1927,10 +1937,10 @@ measured flops of each FIFO are given in section 1.4.
 
 A buffer holds 512 words (2,048 bytes). A 1,522-byte frame takes 381 words
 but reserves six segments of 64 words (384) while it is fetched. Once it is
-staged, 131 words are free and shown exactly once the word count has caught
-up (section 6). That is room for two segments of the next frame, so a port
-fetches its next frame's first two segments while a maximum frame waits for
-launch, and the rest as the frame is sent. A frame is staged without its
+staged, 131 words are free, and the room shown is exactly that, because the
+freed pointer crosses whole (section 6). That is room for two segments of
+the next frame, so a port fetches its next frame's first two segments while
+a maximum frame waits for launch, and the rest as the frame is sent. A frame is staged without its
 R-tag, so the R-tag needs no room.
 
 14.7 Host rate
