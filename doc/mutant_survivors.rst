@@ -9,13 +9,14 @@ Sugarberry-TSN surviving mutants
 
 Sign-off draws mutants of the RTL and requires the bench runs to catch them.
 A survivor is answered with a better test, and the RTL is never changed to
-remove one. Two mutants of the draw over all modules, 16 and 21, change no
-output of the block under any stimulus that the Sugarberry-TSN interface
-description allows, so no test can catch them. The argument for each is
-given below edge by edge. With each of the two switched on, every output of
-the twelve bench runs of release 1.5 was compared in every cycle with the
-same run without it, and no output differed. That comparison was not
-repeated on the ``queue`` run's later cases.
+remove one. Three mutants of the draw over all modules, 16, 20 and 21,
+change no output of the block under any stimulus that the Sugarberry-TSN
+interface description allows, so no test can catch them. The argument for
+each is given below edge by edge. With mutant 16 or 21 switched on, every
+output of the twelve bench runs of release 1.5 was compared in every cycle
+with the same run without it, and no output differed. That comparison was
+not repeated on the ``queue`` run's later cases, and it was not made for
+mutant 20, which the draw of release 1.7's RTL added.
 
 Mutant 12, which inverts the copy condition of the time snapshot, is caught
 by the ``resets`` run. It copies the held word as soon as ``clk_tx`` leaves
@@ -85,3 +86,30 @@ output changes. The enable itself can be seen only inside the block. The
 mutant runs simulate the flattened design, whose internal nets keep no
 names, and the bench may not refer into ``dut``, so no assertion on it can
 run there.
+
+3 Reset of the operating-bank synchroniser
+==========================================
+
+Mutant 20 removes the reset of the second stage of ``u_config.u_bank_sync``
+(``bank_sync``), which takes the operating bank of each gate list into
+``clk_a4``. That flop then loads the first stage at every edge of
+``clk_a4``, in the reset as well. Let ``A`` be the assertion of
+``core_rst_n``.
+
+- From ``A`` the first stage holds 0 in both designs. The design clears
+  ``bank_sync`` at ``A``, and the mutant at the first edge of ``clk_a4``
+  after ``A``. That edge comes within one core cycle, because ``clk_core``
+  must run during a core reset (Sugarberry-TSN specification, section 2.2)
+  and the enable of ``u_gate_a4`` is tied high.
+- ``bank_sync`` is read only by ``bank_seen`` and ``swap_pending``, which
+  the core reset clears, and by the decode of a configuration command
+  (``gcl_refused`` and the ``GCL_CONTROL`` read value), whose command and
+  response registers the core reset clears too. None of these registers
+  loads while ``core_rst_n`` is low.
+- From that first edge on, ``bank_sync`` is 0 in both designs and follows
+  the same first stage, so the two designs hold the same state. The bench
+  starts with the core reset asserted, so the power-up value of the flop
+  is overwritten in the same way.
+
+No register outside ``bank_sync`` differs at any edge, and no output
+changes.
