@@ -17,9 +17,9 @@ edge and two Gigabit MACs on its east edge. Its ports, packets, registers
 and tables are given in the Sugarberry-TSN interface description, and its
 architecture in the Sugarberry-TSN specification.
 
-Every figure in these notes comes from the final layout of run r22b or
-from the hand-off views that its sign-off run r22c rebuilt from that layout
-(views of run r22c), unless the text names another run.
+Every figure in these notes comes from the final layout of run r23a or
+from the hand-off views that its sign-off run r23b rebuilt from that layout
+(views of run r23b), unless the text names another run.
 
 2 Outline and pins
 ==================
@@ -27,7 +27,7 @@ from the hand-off views that its sign-off run r22c rebuilt from that layout
 The outline below is fixed at RTL freeze. The SRAM rows lie along the north
 and south edges of the core and the logic band between them.
 
-.. table:: Outline, run r22b
+.. table:: Outline, run r23a
 
    ==========  ==========  ===========  =======================
    Outline     Width (um)  Height (um)  Origin
@@ -43,33 +43,33 @@ y-coordinates of their centres and their timing budgets. A budget is the
 external delay that the SoC may use on the path, measured from the mean
 clock arrival at the block's registers.
 
-.. table:: Pin map by edge, run r22b
+.. table:: Pin map by edge, run r23a
 
    ================================  =======  ===========================  ================  ===================
    Pins                              Edge     y (um)                       Clock             External budget
    ================================  =======  ===========================  ================  ===================
    ``clk_core``                      west     18.02                        --                --
    ``scan_in[4:1]``                  west     477.70 to 481.78             ``clk_core``      40% of 40 ns
-   ``rst_core_n``                    west     562.02                       asynchronous      none
-   ``scan_out[4:0]``                 west     695.30 to 700.74             ``clk_core``      40% of 40 ns
-   ``s_axis_tx_*``                   west     723.86 to 915.62             ``clk_core``      4.8 ns in and out
-   ``dma_req_*``                     west     862.58 to 1,345.38           ``clk_core``      4.8 ns in and out
-   ``m_axis_rx_*``                   west     1,073.38 to 1,417.46         ``clk_core``      4.8 ns in and out
-   ``irq``                           west     1,088.34                     ``clk_core``      4.8 ns
+   ``test_mode``                     west     491.30                       static            none
+   ``rst_core_n``                    west     504.90                       asynchronous      none
+   ``s_axis_tx_*``                   west     734.74 to 911.54             ``clk_core``      4.8 ns in and out
+   ``scan_out[4:0]``                 west     736.10 to 741.54             ``clk_core``      40% of 40 ns
+   ``dma_req_*``                     west     828.58 to 1,356.26           ``clk_core``      4.8 ns in and out
+   ``m_axis_rx_*``                   west     1,118.26 to 1,407.94         ``clk_core``      4.8 ns in and out
+   ``irq``                           west     1,142.74                     ``clk_core``      4.8 ns
    ``scan_in[0]``                    west     1,462.34                     ``clk_core``      40% of 40 ns
    ``scan_en``                       west     1,463.70                     static            none
-   ``test_mode``                     west     1,471.86                     static            none
-   ``mac1_tx_*``                     east     510.34 to 601.46             ``clk_tx``        7.2 ns in and out
+   ``mac1_tx_*``                     east     513.06 to 586.50             ``clk_tx``        7.2 ns in and out
    ``mac1_rx_*``                     east     742.90 to 770.10             ``clk_rx1``       7.2 ns
-   ``rst_rx1_n``                     east     814.98                       asynchronous      none
+   ``rst_rx1_n``                     east     806.82                       asynchronous      none
    ``clk_rx1``                       east     895.22                       --                --
    ``clk_tx``                        east     896.58                       --                --
    ``rst_tx_n``                      east     897.94                       asynchronous      none
    ``scan_out[7:5]``                 east     899.30 to 902.02             chain clock       40% of 40 ns
    ``scan_in[7:5]``                  east     903.38 to 1,054.34           chain clock       40% of 40 ns
    ``mac0_tx_*``                     east     1,055.70 to 1,084.26         ``clk_tx``        7.2 ns in and out
-   ``mac0_rx_*``                     east     1,369.86 to 1,397.06         ``clk_rx0``       7.2 ns
-   ``rst_rx0_n``                     east     1,412.02                     asynchronous      none
+   ``mac0_rx_*``                     east     1,373.94 to 1,401.14         ``clk_rx0``       7.2 ns
+   ``rst_rx0_n``                     east     1,417.46                     asynchronous      none
    ``clk_rx0``                       east     1,471.86                     --                --
    ================================  =======  ===========================  ================  ===================
 
@@ -77,10 +77,9 @@ Within its group the pin placer sets each pin by the placement, so the
 positions can move between layouts. The exact position of every pin is in
 the LEF abstract (section 9). Every output is driven by one buffer, and
 every data input drives one, so most pin capacitances in the Liberty model
-are those of single buffer inputs (2.6 to 4.8 fF at tt). The exceptions are
-``dma_req_ready`` (38 fF), ``test_mode`` (29 fF), ``rst_tx_n``,
-``rst_core_n`` and ``scan_en`` (15 to 16 fF) and ``mac0_tx_tready``
-(12 fF).
+are those of single buffer inputs (3.0 to 5.1 fF at tt). The exceptions are
+``test_mode`` (20 fF), ``scan_en`` (15 fF), ``rst_core_n`` (13 fF) and
+``mac0_tx_tready`` (12 fF).
 
 3 Power
 =======
@@ -95,7 +94,7 @@ The SoC ring must join every met5 strap at both its west and its east end.
 The abstract gives each strap end as a 1.6 x 1.6 um pin square at the die
 edge. The strap ends are listed below.
 
-.. table:: met5 strap ends, run r22b
+.. table:: met5 strap ends, run r23a
 
    ======  =======  ======================================  ========================
    Rail    Straps   Centre y (um)                           Pin squares, x (um)
@@ -107,8 +106,8 @@ edge. The strap ends are listed below.
 
 The static IR drop was judged with the block fed at exactly these 142 strap
 ends of each rail, at the typical corner, against a limit of 3% per rail.
-The sign-off of run r22c read 0.26% on VGND and 0.27% on VPWR (4.65 and
-4.79 mV, at ``u_stream0.u_macro``) at 96.3 mW. A ring that joins fewer
+The sign-off of run r23b read 0.26% on VGND and 0.27% on VPWR (4.66 and
+4.80 mV, at ``u_stream0.u_macro``) at 96.3 mW. A ring that joins fewer
 strap ends gives a larger drop than this figure, so such a feed must be
 judged again.
 
@@ -140,39 +139,39 @@ the block's own tree. Because the port budgets count from the mean clock
 arrival at the block's registers, the SoC must balance its own tree to the
 insertion delays below. They are the mean arrival over each clock's
 registers, from the pin with an ideal edge, as the timing model gives them
-(views of run r22c, mode ``func``).
+(views of run r23b, mode ``func``).
 
-.. table:: Insertion delay from the clock pin, views of run r22c
+.. table:: Insertion delay from the clock pin, views of run r23b
 
    ==============  ==========  ==========  ==========
    Clock           ss (ns)     tt (ns)     ff (ns)
    ==============  ==========  ==========  ==========
-   ``clk_core``    3.041       1.704       1.153
-   ``clk_tx``      2.933       1.589       1.054
-   ``clk_rx0``     2.759       1.490       0.986
-   ``clk_rx1``     2.943       1.588       1.046
+   ``clk_core``    3.189       1.788       1.208
+   ``clk_tx``      3.036       1.655       1.099
+   ``clk_rx0``     2.866       1.542       1.017
+   ``clk_rx1``     3.182       1.716       1.130
    ==============  ==========  ==========  ==========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
 -40 C). The block's SDC assumes a ``sky130_fd_sc_hd__clkbuf_8`` driving each
 clock pin, which added about 0.07 ns at ss to these figures in run r19d.
 
-The trunk report of ``clk_core`` gives its spread over the 10,250 flops of
+The trunk report of ``clk_core`` gives its spread over the 10,212 flops of
 the domain, with arrivals midway between the early and the late edge. The
 figures below include that driver.
 
-.. table:: clk_core tree, trunk report of run r22b
+.. table:: clk_core tree, trunk report of run r23a
 
    ======  ==========  ==========  ==========  ====================
    Corner  Mean (ns)   Min (ns)    Max (ns)    Domain spread (ns)
    ======  ==========  ==========  ==========  ====================
-   ss      3.212       2.972       3.396       0.425
-   tt      1.799       1.667       1.893       0.226
-   ff      1.219       1.127       1.279       0.152
+   ss      3.360       3.141       3.482       0.342
+   tt      1.884       1.715       1.967       0.252
+   ff      1.274       1.143       1.332       0.189
    ======  ==========  ==========  ==========  ====================
 
 The target for ``clk_core`` insertion is at most 3.5 ns at ss, which run
-r22b meets. The SoC tree must be balanced to the views of the release that
+r23a meets. The SoC tree must be balanced to the views of the release that
 it integrates. The views of release 1.1 (run r16c) gave 2.917 ns at ss for
 ``clk_core`` and 5.589 ns for ``clk_tx``.
 
@@ -208,20 +207,20 @@ the client until it is idle or ends a frame.
 ``test_mode`` and ``scan_en`` are tied low in the application. In test
 ``test_mode`` is held high, which opens every clock gate and turns the SRAM
 chip selects off, and ``scan_en`` high shifts the chains. The block has
-eight scan chains, each on one clock, with 17,958 flops in all. They are
+eight scan chains, each on one clock, with 17,882 flops in all. They are
 listed below.
 
-.. table:: Scan chains, run r22b
+.. table:: Scan chains, run r23a
 
    =====  ==============  ======  ======================  =======================
    Chain  Clock           Flops   ``scan_in`` pin         ``scan_out`` pin
    =====  ==============  ======  ======================  =======================
-   0      ``clk_core``    2,050   west, y 1,462.34        west, y 696.66
-   1      ``clk_core``    2,050   west, y 481.78          west, y 695.30
-   2      ``clk_core``    2,049   west, y 480.42          west, y 698.02
-   3      ``clk_core``    2,050   west, y 479.06          west, y 699.38
-   4      ``clk_core``    2,049   west, y 477.70          west, y 700.74
-   5      ``clk_tx``      3,446   east, y 903.38          east, y 899.30
+   0      ``clk_core``    2,042   west, y 1,462.34        west, y 741.54
+   1      ``clk_core``    2,042   west, y 481.78          west, y 736.10
+   2      ``clk_core``    2,042   west, y 480.42          west, y 738.82
+   3      ``clk_core``    2,042   west, y 479.06          west, y 740.18
+   4      ``clk_core``    2,042   west, y 477.70          west, y 737.46
+   5      ``clk_tx``      3,408   east, y 903.38          east, y 899.30
    6      ``clk_rx0``     2,132   east, y 1,052.98        east, y 900.66
    7      ``clk_rx1``     2,132   east, y 1,054.34        east, y 902.02
    =====  ==============  ======  ======================  =======================
@@ -398,9 +397,9 @@ apply the same derates to it.
 
 The views are read back by ``make views-check``, which ``make signoff`` also
 runs. Each check prints one PASS or FAIL line and fails the target on a
-fault. The results on the views of run r22c are listed below.
+fault. The results on the views of run r23b are listed below.
 
-.. table:: Read-back of the views of run r22c
+.. table:: Read-back of the views of run r23b
 
    ==============  ====================================================  ==========================================
    Check           Method                                                Result
