@@ -4195,8 +4195,9 @@ module tb_sugarberry_tsn;
   // ------------------------------------------------------------------------
 
   // Reads of STATUS, one packet after another, keep the ingress region's
-  // clock running, so that the late samples of the freed counts meet its
-  // write side in every state and not only while a frame is fetched.
+  // clock running, so that the late samples of the freed-pointer handshake
+  // meet its write side in every state and not only while a frame is
+  // fetched.
   config_packet awake_packet;
 
   task automatic keep_ingress_awake(longint until_time);
