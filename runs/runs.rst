@@ -77,4 +77,7 @@ worst over the modes and corners that the run timed.
    r22b  2026-12-26  62d2c8d, tree-net split  final, trunk report            --        --        --         863       0         2,480,965   ``r22_exact_room.rst``
    r22c  2026-12-26  0e195c7, as r22b         whole sign-off                 +0.733    0         0.122      863       0         2,480,965   ``r22_exact_room.rst``
    r22d  2026-12-27  9a0cc41, as r22b         release run, SIGNOFF PASS      +0.733    0         0.122      863       0         2,480,965   ``r22_exact_room.rst``
+   r23a  2026-12-27  f99d02d, handshake       final, trunk report            --        --        --         811       0         2,476,175   ``r23_freed_handshake.rst``
+   r23b  2026-12-27  5bff7d3, as r23a         whole sign-off                 +0.955    0         0.126      811       0         2,476,175   ``r23_freed_handshake.rst``
+   r23c  2026-12-27  2522a1f, as r23a         release run, SIGNOFF PASS      +0.955    0         0.126      811       0         2,476,175   ``r23_freed_handshake.rst``
    ====  ==========  =======================  =============================  ========  ========  =========  ========  ========  ==========  =============================
