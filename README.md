@@ -253,8 +253,8 @@ copy, four-state, gated-share and utilisation checks, each also on a bad
 case that it must fail (a regional gate, a port gate and an inferred gate
 for the run with the gates closed), and the crossing simulation
 (`make crossing-sim`, whose two tests failed on the RTL of release 1.2). It
-ends with a line `N passed, N failed`. A clean run took 13.7 minutes here
-(22 passed, 0 failed, commit f7e6bf4).
+ends with a line `N passed, N failed`. A clean run took 14.3 minutes here
+(22 passed, 0 failed, commit d42449b).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 15 minutes at four threads), writes the feed points of the power
