@@ -3832,6 +3832,7 @@ module tb_sugarberry_tsn;
     idle_launches();
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
     open_class_behind_closed_gate();
+    ties_in_staging_order();
   endtask
 
   // Frame of an open class staged behind three frames at a closed gate
@@ -3881,6 +3882,84 @@ module tb_sugarberry_tsn;
     check_counters(0, 0, 0, 0, 0, 1, 1, 0);
     dma_latency_min = 8;
     dma_latency_max = 30;
+  endtask
+
+  // Frames of one port with equal launch times
+  // Streams 190 to 193 (port 0, class 2, 60 to 72 bytes) share offset
+  // 10 us and are requested 16 us ahead. In each of two cycles all four
+  // are staged into port 0 while it holds no other frame, well before
+  // their launch, and become eligible at the same clk_tx edge. They must
+  // leave in staging order (interface description, section 2.2): the order
+  // in which the host stream delivered their last beats, read 500 ns before
+  // the launch. There is no drop limit, so that each frame is sent.
+  task automatic ties_in_staging_order();
+    config_packet packet;
+    longint  base;
+    longint  phase_edge;
+    longint  reach;
+    realtime since;
+    int      cycle = 20_000;
+    int      offset = 10_000;
+    int      staged[2][$];
+    int      left[$];
+    string   expected_text;
+    string   seen_text;
+    bit      same;
+    restart_transmit();
+    phase_edge = tx_edge;
+    packet = new_packet();
+    for (int i = 0; i < 4; i++) add_stream(packet, 190 + i, offset, 0, 60 + 4 * i, 0, 0, 0, 0, 2);
+    config_run(packet);
+    start_schedule(base, cycle, 0, 16_000, 0);
+    add_cycles(current_epoch, 0, 0, 2);
+    check_launch_order = 1;
+
+    // Staging order of each cycle; cycle 2 is never swept
+    since = $realtime;
+    for (int c = 0; c < 2; c++) begin
+      wait_ptp(base + c * cycle + offset - 500);
+      for (int stream = 190; stream < 194; stream++) begin
+        int at = 0;
+        expect_true($sformatf("cycle %0d: stream %0d staged before its launch", c, stream),
+                    last_beat_taken[stream] > since);
+        while (at < staged[c].size() && last_beat_taken[staged[c][at]] < last_beat_taken[stream]) at++;
+        staged[c].insert(at, stream);
+      end
+      since = $realtime;
+      if (c == 0) begin
+        wait_ptp(base + 2 * cycle - 16_000 - 3_200 - 1_000);
+        set_control(0, 1);
+      end
+    end
+    wait_ptp(base + 2 * cycle);
+    finish_tx(base + 2 * cycle, 0);
+    expect_port_sent(0, base + 2 * cycle);
+
+    // Frames of each cycle in the order they left
+    for (int c = 0; c < 2; c++) begin
+      reach = reach_edge(current_epoch, base + c * cycle + offset);
+      left.delete();
+      foreach (tx_frames[0][i]) begin
+        tx_seen frame = tx_frames[0][i];
+        if (frame.first_edge < phase_edge || frame.first_edge < reach || frame.first_edge >= reach + cycle / 16 ||
+            frame.data.size() < 12 || frame.data[11] < 190 || frame.data[11] > 193)
+          continue;
+        left.push_back(frame.data[11]);
+      end
+      expected_text = "";
+      seen_text     = "";
+      foreach (staged[c][k]) expected_text = {expected_text, $sformatf(" %0d", staged[c][k])};
+      foreach (left[k]) seen_text = {seen_text, $sformatf(" %0d", left[k])};
+      same = (left.size() == staged[c].size());
+      foreach (left[k]) if (same && left[k] != staged[c][k]) same = 0;
+      expect_true($sformatf("cycle %0d: frames of equal launch time leave in staging order,%s; seen%s", c,
+                            expected_text, seen_text),
+                  same);
+    end
+    packet = new_packet();
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_FRAMES_0, 8, '1);
+    cfg_read_expect(packet, SPACE_REGISTERS, REG_TX_DROPPED_0, 0, '1);
+    config_run(packet);
   endtask
 
   // Lists that start, swap and restart while both ports are idle
