@@ -19,8 +19,10 @@ named as in the testbench (``workload``, ``idle``, ``resets``, ``review``,
 ``timestep``, ``further``, ``gating``, ``gates``, ``listener``); the
 launch-latency assertion holds in every run. Flow items are the trunk
 report, the floorplan check and the idle-power script. Every bench run named
-in rows R1 to R20 passed on the RTL of commit 9fda0de. Section 3 gives what
-the routed layouts showed of R1, R2 and R11. Rows R21 to R29 are findings on
+in rows R1 to R20 passed on the RTL of commit 9fda0de; the case of R16 with
+frames of one launch time was added later and passes on the RTL of commit
+f99d02d. Section 3 gives what the routed layouts showed of R1, R2 and R11.
+Rows R21 to R29 are findings on
 the port clock gates for idle power, worked from the requirements and a
 draft of that change. Their fixes are in the RTL of commit 81171c0 and in
 the Sugarberry-TSN specification, section 10. Their covers are cases of the
@@ -204,12 +206,15 @@ Sugarberry-TSN interface description. Each is fixed in the specification.
        and a due frame of class 5 waits behind it.
      - high
      - Each port holds up to four staged records and releases the eligible
-       one with the earliest launch time. Slots are freed in any order, and
-       buffer space is returned in staging order (R73).
+       one with the earliest launch time, ties in staging order. Slots are
+       freed in any order, and buffer space is returned in staging order
+       (R73).
      - ``further`` and ``workload`` runs (closed gate on one class, eligible
        frame of another sent first), ``gates`` run (frame of an open class
        staged behind three frames at a closed gate and a sent one, started
-       within four ``clk_tx`` edges of its launch time)
+       within four ``clk_tx`` edges of its launch time; four frames of one
+       launch time, staged into a port that holds no other frame, leave in
+       staging order in each of two cycles)
    * - R17
      - The dispatcher does not know a frame's length, so it cannot tell how
        many 256-byte segments to request.

@@ -15,8 +15,9 @@ interface description allows, so no test can catch them. The argument for
 each is given below edge by edge. With mutant 16 or 21 switched on, every
 output of the twelve bench runs of release 1.5 was compared in every cycle
 with the same run without it, and no output differed. That comparison was
-not repeated on the ``queue`` run's later cases, and it was not made for
-mutant 20, which the draw of release 1.7's RTL added.
+not repeated on the ``queue`` run's later cases or the ``gates`` run's case
+of frames with one launch time, and it was not made for mutant 20, which
+the draw of release 1.7's RTL added.
 
 Mutant 12, which inverts the copy condition of the time snapshot, is caught
 by the ``resets`` run. It copies the held word as soon as ``clk_tx`` leaves

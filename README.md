@@ -141,8 +141,23 @@ passed, the lock and the record among them, and every project script of
 the target passed. Its final DEF equals that of r23a byte for byte. No ECO
 or metal patch became unneeded: the tap trim of the repair stage still takes out a delay cell.
 The hold buffers at scan data inputs came to 326 on r23a, over their aim
-of 267 (223 on r22b). Commits after 2522a1f change documents and one bench
-comment only.
+of 267 (223 on r22b). Commits after 2522a1f change documents and the bench
+only.
+
+After release 1.7 the bench's `gates` run gained a case of selection
+(commit fe4ca05): four port 0 frames with one launch time, staged into a
+port that holds no other frame, must leave in staging order in each of two
+cycles (interface description, section 2.2). It reads the staging order
+from the order in which the host stream delivered the frames' last beats.
+With the settle condition of the transmit port's slot table inverted
+(`settling != '1` in `tsn_tx_port`) the case fails in both cycles, with the
+simulator and in sign-off's bench run (staged 190 191 192 193, sent 191
+192 193 190); on the RTL it passes, and the `gates` run has 303 checks.
+`make signoff-function` at commit fe4ca05 passed lock, design, bench,
+coverage (98.7% of lines, 96.7% of branches) and mutants (27 of 30 and 20
+of 20, survivors 16, 20 and 21). No RTL, constraint or flow file changed, so
+the layout and the whole sign-off were not run again; release 1.7's figures
+stand.
 
 Release 1.6 (commit 9a0cc41, layout of run r22b) added a count of freed
 words beside the block count (`runs/r22_exact_room.rst`), release 1.5
@@ -233,8 +248,11 @@ antennas on nets across its edge are not judged. Sign-off mutants 16, 20
 and 21 survive every run; `doc/mutant_survivors.rst` argues, edge by edge,
 that none changes an output of the block, so they stand as listed misses.
 The run-by-run output comparison of 16 and 21 was made on release 1.5's
-bench and was not repeated with the `queue` run's later cases, and none
-was made for 20.
+bench and was not repeated with the `queue` run's later cases or the
+`gates` run's case of frames with one launch time, and none was made for
+20. Frames with one launch time are tested only when staged into a port
+that holds no other frame; tied frames staged behind a frame that the port
+still holds are not tested.
 
 The figures of the targets table and of release 1.7's table come from run
 r23a, its sign-off with `--record` (run r23b) and the release run r23c
