@@ -271,8 +271,8 @@ copy, four-state, gated-share and utilisation checks, each also on a bad
 case that it must fail (a regional gate, a port gate and an inferred gate
 for the run with the gates closed), and the crossing simulation
 (`make crossing-sim`, whose two tests failed on the RTL of release 1.2). It
-ends with a line `N passed, N failed`. A clean run took 14.3 minutes here
-(22 passed, 0 failed, commit d42449b).
+ends with a line `N passed, N failed`. A clean run took 14.2 minutes here
+(22 passed, 0 failed, commit 38aaf4d).
 
 `make signoff` rebuilds every result from synthesis to GDS (`make final`,
 about 15 minutes at four threads), writes the feed points of the power
